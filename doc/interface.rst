@@ -97,7 +97,8 @@ Register bus
 The register bus is reached from the management port's command protocol (*Management port*), whose
 command engine is the only master in the design. Addresses, fields and access types are in *Unit interfaces and data
 formats*, and access times under Register bus timing in the *Specification*. Reads of counters are
-not atomic across registers, and a 32-bit counter wraps.
+taken from a snapshot copy that one register write makes at one cell cycle, and a port counter is
+64 bits wide (*Unit interfaces and data formats*, Cell registers).
 
 .. list-table::
    :header-rows: 1

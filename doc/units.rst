@@ -445,6 +445,16 @@ Reference registers (base 16'h0000):
      - ``SCRATCH``
      - RW
      - read and write, no effect
+   * - 16'h008
+     - ``RELEASE``
+     - RO
+     - [31:24] major and [23:16] minor release number, [15:1] zero, [0] set when the image was
+       built from a tree with uncommitted changes
+   * - 16'h00C
+     - ``COMMIT``
+     - RO
+     - the first eight hexadecimal digits of the commit the image was built from, the first digit
+       in [31:28]
    * - 16'h010
      - ``TIME_SEC``
      - RO
@@ -473,6 +483,15 @@ Reference registers (base 16'h0000):
      - RO
      - error measured at the last PPS edge used, in ns, signed, the nearest whole second less the
        time base, so positive while the time base is behind. Zero after a reference reset
+   * - 16'h040 + 4 n
+     - ``RX_DELAY`` of capture port n (n = 0 to 7)
+     - RW
+     - [6:0] target tap of the port's receive delay, its DELAYG value after a reference reset.
+       Reads [6:0] the target, [14:8] the tap in use, [16] moving and [17] a limit reached
+   * - 16'h060
+     - ``RX_DELAY`` of the management port
+     - RW
+     - as for a capture port
 
 Cell registers (base 16'h1000):
 
@@ -519,46 +538,74 @@ Cell registers (base 16'h1000):
      - ``FREE_LOW``
      - RO
      - lowest free count since the last read
-   * - 16'h100 + 16'h40 n
+   * - 16'h024
+     - ``COUNTER_CONTROL``
+     - RW
+     - [0] snapshot and [1] load, each self-clearing. Reads [8] copy in progress
+   * - 16'h028
+     - ``COUNTER_LOAD_LOW``
+     - RW
+     - [31:0] of the value a load writes into every port counter, zero after a cell reset
+   * - 16'h02C
+     - ``COUNTER_LOAD_HIGH``
+     - RW
+     - [63:32] of that value
+   * - 16'h100 + 16'h80 n
      - port n counters
      - RO
-     - see below
+     - snapshot copy, see below
 
 ``LT_INJECT`` flips stored bits of one link-table write. Bit 0 flips link data bit 0 and bit 1 flips
 check bit 0 (stored bit 11), so 2'b11 gives a double-bit error. Writing bit 2 arms the injection,
 which then applies to the first link write from the next cycle on and clears itself. A read returns
 the armed flag in bit 2 and the pattern in [1:0].
 
-Port counters, at offset 16'h100 + 16'h40 n + k:
+Every port counter is 64 bits wide and does not wrap in service (``BYTES_QUEUED`` at line rate
+takes over 4,000 years). Hosts read the counters from a snapshot copy. A write of
+``COUNTER_CONTROL`` with [0] set copies every counter of every port as it stands at one cell cycle,
+the cycle after the write reaches the cell registers. Every event counted before that cycle is in
+the copy and no later event is, so the difference of two snapshots counts every event once. The
+copy is complete within 128 ``cell_clk`` cycles (1.43 us), and [8] reads 1 until then. A read of
+the copy while [8] is set returns an undefined value. The copy reads zero after a cell reset until
+the first snapshot.
+
+A write with [1] set loads every port counter with the value of ``COUNTER_LOAD_HIGH`` and
+``COUNTER_LOAD_LOW`` at the same cycle, so that events from that cycle on count up from it. A load
+of zero clears the counters. A write with both bits set takes the snapshot first and then loads. A
+write while [8] is set is ignored. The per-port histograms of the upgrade take the same snapshot
+strobe, so one write freezes counters and histograms at the same cycle.
+
+Port counters, at offset 16'h100 + 16'h80 n + 8 k, with the low word at +0 and the high word at +4
+of each counter:
 
 .. list-table::
    :header-rows: 1
 
-   * - k
+   * - 8 k
      - counter
    * - 16'h00
      - ``FRAMES_QUEUED`` (good frames given a descriptor)
-   * - 16'h04
-     - ``BYTES_QUEUED``
    * - 16'h08
-     - ``DROP_CRC``
-   * - 16'h0C
-     - ``DROP_RUNT``
+     - ``BYTES_QUEUED``
    * - 16'h10
-     - ``DROP_OVERSIZE``
-   * - 16'h14
-     - ``DROP_ABORT``
+     - ``DROP_CRC``
    * - 16'h18
-     - ``DROP_NO_CELL``
-   * - 16'h1C
-     - ``DROP_NO_DESCRIPTOR``
+     - ``DROP_RUNT``
    * - 16'h20
-     - ``DROP_LOST_CLOCK``
-   * - 16'h24
-     - ``DROP_OVERFLOW``
+     - ``DROP_OVERSIZE``
    * - 16'h28
+     - ``DROP_ABORT``
+   * - 16'h30
+     - ``DROP_NO_CELL``
+   * - 16'h38
+     - ``DROP_NO_DESCRIPTOR``
+   * - 16'h40
+     - ``DROP_LOST_CLOCK``
+   * - 16'h48
+     - ``DROP_OVERFLOW``
+   * - 16'h50
      - ``LOST_CLOCK_EVENTS`` (times the port went down, for a lost clock or ``PORT_RESET``)
-   * - 16'h2C
+   * - 16'h58
      - ``DROP_FLUSH``
 
 Link registers (base 16'h2000):
