@@ -96,6 +96,11 @@ the preamble, SFD and minimum gap, so 64-byte frames arrive at 1.488 M/s a port 
 and 65-byte frames at 1.471 M/s a port. A maximum-length frame of 9,018 bytes occupies the line for
 72.3 us.
 
+A full-length run lasts long enough for ports at +100 and -100 ppm to slip several frames against
+each other. A 64-byte frame holds a line slot of 84 bytes (672 ns), which a 200 ppm difference
+slips in 3.36 ms, so we take 20 ms of traffic as full length (about six slots). The full-length
+cases are in tests/cases/full/ and run outside CI (`make tb-full`).
+
 Link load
 ^^^^^^^^^
 
