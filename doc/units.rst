@@ -399,7 +399,7 @@ Bits [15:12] of the address select the target.
      - reference
    * - 5
      - histograms (upgrade, not built, answers ``rb_err``)
-     - reference
+     - cell (bridge, with the upgrade)
 
 The time base, the management port and the flash controller each take a local bus on ``ref_clk``
 with the same timing as a far domain's local bus below (``lb_req`` for one cycle, ``lb_rdata`` one

@@ -187,6 +187,13 @@ top-plant: $(TOP_BUILD)/probe/report.json
 	@iverilog -g2012 -s tb_link_start -o $(TOP_PLANT)/early.vvp $(TOP_START_SOURCES) $(TOP_PLANT)/clock_gen_early.v
 	@! vvp -n $(TOP_PLANT)/early.vvp > $(TOP_PLANT)/early.log 2>&1
 	@grep -m2 -E 'FAIL' $(TOP_PLANT)/early.log; grep -E 'passed,' $(TOP_PLANT)/early.log
+	@echo "plant 14: a cell placed inside the histogram keep-out"
+	@printf '%s' '{"modules": {"top": {"cells": {"a": {"attributes": {"NEXTPNR_BEL": "X20/Y20/SLICEA.K0"}}}}}}' \
+	  > $(TOP_PLANT)/outside.json
+	@python3 flow/floorplan_check.py $(TOP_PLANT)/outside.json > $(TOP_PLANT)/outside.txt
+	@sed 's#X20/Y20/#X110/Y50/#' $(TOP_PLANT)/outside.json > $(TOP_PLANT)/inside.json
+	@! python3 flow/floorplan_check.py $(TOP_PLANT)/inside.json > $(TOP_PLANT)/inside.txt
+	@grep FAIL $(TOP_PLANT)/inside.txt
 	@echo "top-plant: every planted fault was caught"
 
 # SYNTHESIS
@@ -228,22 +235,25 @@ $(TOP_PLACED_JSON): $(TOP_JSON) flow/floorplan.py
 # PLACE AND ROUTE
 # make pnr SEEDS="1 2 3 4" -j3 runs one nextpnr a seed. A seed passes when nextpnr, the clock
 # report and the crossing check all pass. The committed seed must pass and at least one other too.
-$(TOP_BUILD)/pnr/seed%/result: $(TOP_PLACED_JSON) $(TOP_LPF)
+$(TOP_BUILD)/pnr/seed%/result: $(TOP_PLACED_JSON) $(TOP_LPF) flow/keepout.py
 	@mkdir -p $(dir $@)
 	$(NEXTPNR) --lpf $(TOP_LPF) --json $(TOP_PLACED_JSON) --placer static --seed $* --threads 1 \
+	  --pre-place flow/keepout.py \
 	  --report $(dir $@)report.json --detailed-timing-report --textcfg $(dir $@)massicot.config \
 	  --write $(dir $@)routed.json --log $(dir $@)pnr.log > /dev/null 2>&1; echo "nextpnr exit $$?" > $@
 	python3 flow/report.py $(dir $@)report.json --log $(dir $@)pnr.log --edge-banks 6,7 --globals \
 	  --edge-config $(dir $@)massicot.config \
 	  $(foreach c,$(TOP_CLOCKS),--expect '$(c)') > $(dir $@)summary.txt 2>&1; echo "report exit $$?" >> $@
 	python3 flow/crossings.py $(dir $@)report.json > $(dir $@)crossings.txt 2>&1; echo "crossings exit $$?" >> $@
+	python3 flow/floorplan_check.py $(dir $@)routed.json > $(dir $@)floorplan.txt 2>&1; echo "floorplan exit $$?" >> $@
 
-# A result passes only with its three lines, each ending in exit 0.
-top_seed_passes = test "$$(grep -cE '^(nextpnr|report|crossings) exit 0$$' $(1))" -eq 3
+# A result passes only with its four lines, each ending in exit 0.
+top_seed_passes = test "$$(grep -cE '^(nextpnr|report|crossings|floorplan) exit 0$$' $(1))" -eq 4
 
 pnr top-pnr: $(foreach s,$(SEEDS),$(TOP_BUILD)/pnr/seed$(s)/result)
 	@for s in $(SEEDS); do echo "== seed $$s: $$(tr '\n' ' ' < $(TOP_BUILD)/pnr/seed$$s/result)"; \
-	  cat $(TOP_BUILD)/pnr/seed$$s/summary.txt $(TOP_BUILD)/pnr/seed$$s/crossings.txt; done
+	  cat $(TOP_BUILD)/pnr/seed$$s/summary.txt $(TOP_BUILD)/pnr/seed$$s/crossings.txt \
+	    $(TOP_BUILD)/pnr/seed$$s/floorplan.txt; done
 	@$(call top_seed_passes,$(TOP_BUILD)/pnr/seed$(SEED)/result) || \
 	  { echo "pnr: committed seed $(SEED) misses"; exit 1; }
 	@for s in $(filter-out $(SEED),$(SEEDS)); do \
