@@ -4,7 +4,7 @@ set -u
 build=$1
 plants=$2
 jobs=${3:-2}
-testbench=tb/fourstate/tb_fourstate.v
+testbench=${FOURSTATE_TB:-tb/fourstate/tb_fourstate.v}
 models="$(ls sim/ecp5/*.v | sort) sim/flash/qspi_flash.v"
 rtl=$(ls rtl/*/*.v | sort)
 

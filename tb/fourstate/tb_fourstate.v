@@ -25,7 +25,7 @@ module tb_fourstate;
     localparam real CREDIT_START_PS = 3.0e6;
     localparam real COMMAND_START_PS = 3.0e6;
     localparam real CAPTURE_START_PS = 26.0e6;
-    localparam real REPLY_WAIT_PS = 20.0e6;
+    localparam real REPLY_WAIT_PS = 10.0e6;
     localparam real MDIO_WAIT_PS = 45.0e6;
 
     // Three good frames on each of ports 0, 2, 5 and 7
@@ -611,8 +611,11 @@ module tb_fourstate;
         #(1000.0);
         if (transmitting) begin
             reply_samples = reply_samples + 1;
-            if (^{mgmt_txd, low_nibble, mgmt_tx_ctl, low_enable} === 1'bx || mgmt_tx_ctl !== low_enable)
+            if (^{mgmt_txd, low_nibble, mgmt_tx_ctl, low_enable} === 1'bx || mgmt_tx_ctl !== low_enable) begin
+                if (reply_unknown == 0)
+                    first_miss[C_REPLY_KNOWN] = $realtime;
                 reply_unknown = reply_unknown + 1;
+            end
             if (reply_length < 2048)
                 reply_bytes[reply_length] = {mgmt_txd, low_nibble};
             reply_length = reply_length + 1;
@@ -705,6 +708,8 @@ module tb_fourstate;
     task automatic link_fault;
         input [8*64-1:0] text;
         begin
+            if (link_faults == 0)
+                first_miss[C_LINK_WORDS] = $realtime;
             if (link_faults < 5)
                 $display("  link decoder: %0s at %0.3f us", text, $realtime / 1.0e6);
             link_faults = link_faults + 1;
@@ -774,6 +779,8 @@ module tb_fourstate;
     task automatic record_fault;
         input [8*64-1:0] text;
         begin
+            if (record_faults == 0)
+                first_miss[C_RECORD_BYTES] = $realtime;
             if (record_faults < 5)
                 $display("  record %0d of port %0d: %0s at %0.3f us", record_index, record_port, text,
                          $realtime / 1.0e6);
@@ -980,7 +987,7 @@ module tb_fourstate;
             end
         join_none
 
-        // Traffic, one PPS edge and a few credit toggles inside the window
+        // Traffic runs on its own, so a command without a reply cannot hold the window open
         fork
             begin
                 #(CREDIT_START_PS - SETTLE_PS);
@@ -1013,6 +1020,10 @@ module tb_fourstate;
                 exchange(C_REPLY_MDIO_READ, 8'h01, 8'd1, 32'h0000_3018, 32'd0, 0, 32'd0, 32'd1, 1,
                          {96'd0, 16'd0, MDIO_READ_DATA});
             end
+        join_none
+
+        // One PPS edge and a few credit toggles inside the window
+        fork
             begin
                 #(WINDOW_PS / 2.0);
                 pps_in = 1'b1;
