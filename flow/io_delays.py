@@ -31,6 +31,11 @@ DETOUR_SPREAD = 1.0        # of a clock detour through general routing, which ch
 RATE_ARC = "span6he_to_span6he_e6"
 RATE_TILES = 6
 
+# REFERENCE CLOCK
+REFERENCE_PAD = "ref_clk$tr_io"
+REFERENCE_HOP_LIMIT = 1.0  # ns, pad to DCC in general routing, as charged in the PLL input jitter
+TRANSMIT_PINS = ["mgmt_txc", "mgmt_tx_ctl"] + [f"mgmt_txd[{bit}]" for bit in range(4)]
+
 
 class BudgetError(Exception):
     pass
@@ -149,6 +154,8 @@ def load_trellis(db_root):
         raise BudgetError(f"Trellis speed_8 has no {kind} {match} for {cell}")
 
     pad = arc("PIO:IOTYPE=LVCMOS25", "IOPath", from_pin="PAD", to_pin="PADDI")["rising"]
+    pad_out = arc("PIO:IOTYPE=LVCMOS25", "IOPath", from_pin="PADDO", to_pin="PAD")["rising"]
+    oddr_out = arc("IOLOGIC:MODE=ODDRX1F", "IOPath", from_pin="CLK", to_pin="IOLDO")["rising"]
     iddr = arc("IOLOGIC:MODE=IDDRX1F", "SetupHold", pin="DI")
     oddr_data = arc("IOLOGIC:MODE=ODDRX2F", "SetupHold", pin="TXDATA0")
     oddr_sclk = arc("IOLOGIC:MODE=ODDRX2F", "SetupHold", pin=["posedge", "CLK"])
@@ -165,6 +172,8 @@ def load_trellis(db_root):
         raise BudgetError(f"{DEVICE} has no PCLKT pin on the top edge in the I/O database")
     return {
         "pad_ns": [value / 1000.0 for value in pad],
+        "pad_out_ns": [value / 1000.0 for value in pad_out],
+        "oddr_out_ns": [value / 1000.0 for value in oddr_out],
         "iddr_setup_ns": iddr["setup"][2] / 1000.0,
         "iddr_hold_ns": iddr["hold"][2] / 1000.0,
         "oddr_data_setup_ns": oddr_data["setup"][2] / 1000.0,
@@ -403,6 +412,80 @@ def print_link(summary, dividers, span, trellis):
           f"{trellis['oddr_sclk_setup_ns']:.3f} hold {trellis['oddr_sclk_hold_ns']:.3f} ns")
 
 
+# REFERENCE CLOCK
+
+def reference_paths(design):
+    # Every PLL must take CLKI from the ref_clk global, entered from the pad through one DCC.
+    rows = []
+    problems = []
+    for name, cell in sorted(design.cells.items()):
+        if cell["type"] != "EHXPLLL":
+            continue
+        source, steps = design.chain(name, "CLKI")
+        row = {"pll": name, "bel": cell["bel"], "source": source, "steps": steps}
+        rows.append(row)
+        if source != REFERENCE_PAD:
+            problems.append(f"{name}: CLKI comes from {source}, not {REFERENCE_PAD}")
+            continue
+        if len(steps) != 2 or steps[-1]["type"] != "DCCA":
+            first = steps[-1]
+            problems.append(f"{name}: CLKI comes from the pad without the ref_clk DCC "
+                            f"({first['delay_ps']} ps, {first['pips']} pips), a route the budget does not cover")
+            continue
+        hop = steps[-1]
+        if hop["delay_ps"] / 1000.0 > REFERENCE_HOP_LIMIT:
+            problems.append(f"{name}: pad to DCC takes {hop['delay_ps']} ps, over the "
+                            f"{REFERENCE_HOP_LIMIT:.2f} ns charged")
+        if not hop["complete"]:
+            problems.append(f"{name}: the route into the DCC stops before the pad")
+    if not rows:
+        problems.append("no PLL in the routed design")
+    return rows, problems
+
+
+def print_reference(rows, trellis):
+    pad = trellis["pad_ns"]
+    print(f"ref_clk pad (LVCMOS25, PAD to PADDI) {pad[0]:.3f}/{pad[2]:.3f} ns")
+    for row in rows:
+        parts = []
+        for step in reversed(row["steps"]):
+            if step["type"] == "DCCA":
+                kind = "general routing" if step["fabric"] else "dedicated"
+            elif len(row["steps"]) > 1:
+                kind = "global, from the row wire"
+            else:
+                kind = "straight from the pad"
+            parts.append(f"to {step['type']} {step['delay_ps']} ps over {step['pips']} pips ({kind})")
+        print(f"{row['pll']} at {row['bel']}: from {row['source']} " + ", ".join(parts))
+
+
+def transmit_paths(design, trellis):
+    rows = []
+    for pin in TRANSMIT_PINS:
+        iologic = f"{pin}$tr_io$IOL"
+        if iologic not in design.cells:
+            raise BudgetError(f"no I/O logic cell {iologic} in the routed design")
+        source, steps = design.chain(iologic, "CLK")
+        if source != REFERENCE_PAD:
+            raise BudgetError(f"{pin} is launched from {source}, not {REFERENCE_PAD}")
+        rows.append({"pin": pin, "bel": design.cells[iologic]["bel"], "clock_ps": chain_ps(steps)})
+    low = trellis["pad_ns"][0] + trellis["oddr_out_ns"][0] + trellis["pad_out_ns"][0]
+    high = trellis["pad_ns"][2] + trellis["oddr_out_ns"][2] + trellis["pad_out_ns"][2]
+    for row in rows:
+        row["pad_to_pad_ns"] = (low + row["clock_ps"] / 1000.0, high + row["clock_ps"] / 1000.0)
+    return rows
+
+
+def print_transmit(rows, trellis):
+    print(f"Trellis: ODDRX1F CLK to IOLDO {trellis['oddr_out_ns'][0]:.3f}/{trellis['oddr_out_ns'][2]:.3f} ns, "
+          f"LVCMOS25 PADDO to PAD {trellis['pad_out_ns'][0]:.3f}/{trellis['pad_out_ns'][2]:.3f} ns")
+    for row in rows:
+        print(f"{row['pin']:<13} {row['bel']:<22} clock {row['clock_ps']:>5} ps  "
+              f"ref_clk pin to output pin {row['pad_to_pad_ns'][0]:.3f} to {row['pad_to_pad_ns'][1]:.3f} ns")
+    clocks = [row["clock_ps"] for row in rows]
+    print(f"transmit clock spread over the six pins {max(clocks) - min(clocks)} ps in the routed model")
+
+
 # MAIN
 
 def main():
@@ -412,6 +495,9 @@ def main():
     parser.add_argument("--report", help="nextpnr --report JSON with --detailed-timing-report")
     parser.add_argument("--rtl", help="massicot_top.v, whose RX_DELAY_TAPS must equal the budget")
     parser.add_argument("--link-only", action="store_true", help="only the link clocks (probe designs)")
+    parser.add_argument("--reference", action="store_true",
+                        help="fail unless every PLL takes CLKI from the ref_clk global as budgeted")
+    parser.add_argument("--transmit", action="store_true", help="management transmit clock to pad")
     parser.add_argument("--db", default=DEFAULT_DB, help="Trellis database root")
     parser.add_argument("--work", help="folder for the extracted delays (default: a temporary one)")
     args = parser.parse_args()
@@ -450,6 +536,14 @@ def main():
 
         summary, dividers, span = link_clocks(design, trellis)
         print_link(summary, dividers, span, trellis)
+
+        if args.transmit:
+            print_transmit(transmit_paths(design, trellis), trellis)
+        if args.reference:
+            rows, problems = reference_paths(design)
+            print_reference(rows, trellis)
+            if problems:
+                raise BudgetError("; ".join(problems))
     except BudgetError as error:
         print(f"io_delays: {error}", file=sys.stderr)
         return 1

@@ -12,7 +12,7 @@ SEED ?= 1
 # Clock names as the report gives them, after the clock buffers of the top level
 TOP_CLOCKS := ref_clk=125 cell_clk=90 link_sclk=150 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
 
-.PHONY: budgets utilization top-pins top-pins-check top-lint top-models-test top-start-test top-plant top-probe top-xbuf-test top-xbuf-plant \
+.PHONY: budgets utilization top-pins top-pins-check pin-list top-lint top-models-test top-start-test top-plant top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
         top-picture
 lint: top-lint
@@ -21,9 +21,16 @@ test: top-models-test top-xbuf-test top-start-test
 # PIN PLAN
 top-pins:
 	python3 flow/pinplan.py
+	python3 flow/pin_list.py --out doc/pin_list.rst
 
 top-pins-check:
 	python3 flow/pinplan.py --check
+	python3 flow/pin_list.py --check doc/pin_list.rst
+
+# The board designer's pin list, checked to cover every port of the pin file
+pin-list:
+	@mkdir -p $(TOP_BUILD)
+	python3 flow/pin_list.py --out $(TOP_BUILD)/pin_list.rst --check $(TOP_BUILD)/pin_list.rst
 
 # LINT
 top-lint:
@@ -187,6 +194,14 @@ top-plant: $(TOP_BUILD)/probe/report.json
 	@iverilog -g2012 -s tb_link_start -o $(TOP_PLANT)/early.vvp $(TOP_START_SOURCES) $(TOP_PLANT)/clock_gen_early.v
 	@! vvp -n $(TOP_PLANT)/early.vvp > $(TOP_PLANT)/early.log 2>&1
 	@grep -m2 -E 'FAIL' $(TOP_PLANT)/early.log; grep -E 'passed,' $(TOP_PLANT)/early.log
+	@echo "plant 14: one port left out of the pin list"
+	@grep -v '^   AE26,' doc/pin_list.rst > $(TOP_PLANT)/pin_list.rst
+	@! cmp -s $(TOP_PLANT)/pin_list.rst doc/pin_list.rst
+	@! python3 flow/pin_list.py --check $(TOP_PLANT)/pin_list.rst > $(TOP_PLANT)/pin_list.txt
+	@grep -m1 missing $(TOP_PLANT)/pin_list.txt
+	@echo "plant 15: a PLL input fed from the pad through general routing (the probe)"
+	@! python3 flow/io_delays.py $(TOP_BUILD)/probe/routed.json --link-only --reference > $(TOP_PLANT)/reference.txt 2>&1
+	@grep -m1 'io_delays:' $(TOP_PLANT)/reference.txt
 	@echo "top-plant: every planted fault was caught"
 
 # SYNTHESIS
@@ -273,7 +288,7 @@ bitstream top-bitstream: $(TOP_BUILD)/pnr/seed$(SEED)/result
 # the top level equal the budget's choice
 budgets: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	python3 flow/io_delays.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json \
-	  --report $(TOP_BUILD)/pnr/seed$(SEED)/report.json --rtl rtl/top/massicot_top.v
+	  --report $(TOP_BUILD)/pnr/seed$(SEED)/report.json --rtl rtl/top/massicot_top.v --transmit --reference
 
 top-picture: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	python3 flow/placement_png.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json runs/top/placement.png
@@ -290,7 +305,7 @@ $(TOP_BUILD)/probe/probe.json: flow/probe/probe_top.v
 $(TOP_BUILD)/probe/report.json: $(TOP_BUILD)/probe/probe.json $(TOP_LPF)
 	$(NEXTPNR) --lpf $(TOP_LPF) --json $< --placer static --seed $(SEED) --threads 1 \
 	  --report $@ --detailed-timing-report --textcfg $(TOP_BUILD)/probe/probe.config \
-	  --log $(TOP_BUILD)/probe/pnr.log > /dev/null 2>&1 || { grep ERROR $(TOP_BUILD)/probe/pnr.log; exit 1; }
+	  --write $(TOP_BUILD)/probe/routed.json --log $(TOP_BUILD)/probe/pnr.log > /dev/null 2>&1 || { grep ERROR $(TOP_BUILD)/probe/pnr.log; exit 1; }
 
 top-probe: $(TOP_BUILD)/probe/report.json
 	python3 flow/report.py $< --log $(TOP_BUILD)/probe/pnr.log --edge-banks 6,7 \
