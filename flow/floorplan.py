@@ -56,6 +56,14 @@ RULES = [
 ]
 
 
+# PLLS
+# Only the two left-corner PLLs reach the left edge-clock tile on a dedicated wire, and nextpnr
+# stops when the link PLL's CLKOP cannot reach the ECLKSYNCB that way. Left to itself it puts the
+# first PLL of its cell order next to ref_clk on E13, which is the upper-right PLL, so the link PLL
+# is fixed in the upper left and the cell PLL takes the upper right.
+PLL_SITES = {"u_clock_gen.link_pll": "X1/Y4/EHXPLL_UL", "u_clock_gen.cell_pll": "X125/Y4/EHXPLL_UR"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -90,6 +98,13 @@ def main():
             failed = True
     if failed:
         sys.exit("floorplan: FAIL, a rule did not find all its cells")
+
+    for name, bel in PLL_SITES.items():
+        cell = top["cells"].get(name)
+        if cell is None or cell["type"] != "EHXPLLL":
+            sys.exit(f"floorplan: FAIL, no PLL {name} to fix at {bel}")
+        cell["attributes"]["BEL"] = bel
+        print(f"floorplan: {name} fixed at {bel}")
 
     # nextpnr hands out globals in the reverse of the order in which it holds the buffers, those it
     # inserts itself first. The buffers of the pin clocks go to the front of the netlist, so they
