@@ -62,10 +62,10 @@ def read_lpf(path):
             continue
         match = re.fullmatch(r'IOBUF\s+PORT\s+"([^"]+)"\s+(.*);', line)
         if match:
-            found = re.search(r"IO_TYPE=(\w+)", match.group(2))
-            if not found:
+            settings = dict(re.findall(r"(\w+)=(\w+)", match.group(2)))
+            if "IO_TYPE" not in settings:
                 raise ListError(f"{path} line {number}: IOBUF without IO_TYPE")
-            types[match.group(1)] = found.group(1)
+            types[match.group(1)] = settings
             continue
         if re.match(r"FREQUENCY\b", line):
             continue
@@ -152,7 +152,8 @@ def build(sites, types, directions, pins):
         if site not in pins:
             raise ListError(f"{port}: {site} is not a pin of {PACKAGE}")
         direction = directions[port]
-        kind = types[port]
+        kind = types[port]["IO_TYPE"]
+        shown = " ".join([kind] + [f"{key}={value}" for key, value in types[port].items() if key != "IO_TYPE"])
         bank = pins[site]["bank"]
         match = re.fullmatch(r"LVCMOS(\d)(\d)", kind)
         if match:
@@ -170,12 +171,12 @@ def build(sites, types, directions, pins):
             mate = complement_of(pins, site)
             if mate in sites.values():
                 raise ListError(f"{port}: complement {mate} also carries a port")
-            rows.append({"pin": site, "port": port, "dir": direction, "bank": bank, "I/O type": kind,
+            rows.append({"pin": site, "port": port, "dir": direction, "bank": bank, "I/O type": shown,
                          "pair": f"true (complement {mate})", "termination": text})
-            rows.append({"pin": mate, "port": port, "dir": direction, "bank": bank, "I/O type": kind,
+            rows.append({"pin": mate, "port": port, "dir": direction, "bank": bank, "I/O type": shown,
                          "pair": f"complement (true {site})", "termination": text})
         else:
-            rows.append({"pin": site, "port": port, "dir": direction, "bank": bank, "I/O type": kind,
+            rows.append({"pin": site, "port": port, "dir": direction, "bank": bank, "I/O type": shown,
                          "pair": "", "termination": text})
     for row in rows:
         if row["bank"] not in bank_vccio:
