@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 DEVICE = "LFE5U-85F"
@@ -64,6 +65,44 @@ def load_pins(db_root):
         else:
             raise PlanError(f"pin {name} is on no edge")
     return pins
+
+
+def pll_reference_pads(db_root, pins):
+    # The reference selector of each corner PLL takes a few pads on fixed wires of its own tile.
+    root = os.path.join(db_root, "ECP5")
+    try:
+        with open(os.path.join(root, DEVICE, "tilegrid.json")) as handle:
+            tiles = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise PlanError(f"cannot read the tile grid of {DEVICE}: {error}")
+    at = {(p["row"], p["col"], p["pio"]): p["name"] for p in pins.values()}
+    corners = {}
+    for name, tile in tiles.items():
+        kind = tile["type"]
+        match = re.fullmatch(r"PLL0_([UL][LR])", kind)
+        if not match:
+            continue
+        row, col = map(int, re.match(r"\w+_R(\d+)C(\d+):", name).groups())
+        path = os.path.join(root, "tiledata", kind, "bits.db")
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            raise PlanError(f"cannot read {path}: {error.strerror}")
+        pads = []
+        for offset, pio in re.findall(r"^\.fixed_conn \w+_JREFCLK0_\d 85K_(\w+?)_JPADDI([A-D])_PIO$", text, re.M):
+            drow = sum({"N": -1, "S": 1}.get(way, 0) * int(n) for way, n in re.findall(r"([NSEW])(\d+)", offset))
+            dcol = sum({"W": -1, "E": 1}.get(way, 0) * int(n) for way, n in re.findall(r"([NSEW])(\d+)", offset))
+            pad = at.get((row + drow, col + dcol, pio))
+            if pad is None:
+                raise PlanError(f"{kind} names a pad at R{row + drow}C{col + dcol}{pio}, which is not bonded")
+            pads.append(pad)
+        if not pads:
+            raise PlanError(f"{path} gives {kind} no pad input")
+        corners[match.group(1)] = pads
+    if sorted(corners) != ["LL", "LR", "UL", "UR"]:
+        raise PlanError(f"found PLL corners {sorted(corners)}, wanted four")
+    return corners
 
 
 def by_function(pins, function):
@@ -272,7 +311,7 @@ def rst_table(header, rows):
     return out
 
 
-def doc_text(plan, pclkt, sides, pins):
+def doc_text(plan, pclkt, sides, pins, pll_pads):
     count = {side: len(sides.get(side, [])) for side in ("top", "bottom", "left", "right")}
     clocks_from_pins = 10
     side_needed = clocks_from_pins - count["top"]
@@ -323,6 +362,11 @@ def doc_text(plan, pclkt, sides, pins):
                 for bank in (6, 7)}
     spare_left = {0: "no spare LVDS pair is left", 1: "one spare LVDS pair is left"}.get(
         free_pairs("left"), f"{free_pairs('left')} spare LVDS pairs are left")
+    spare = [p for p in pins.values() if p["side"] == "left" and p["name"] not in plan.used
+             and re.match(r"(GR_PCLK|PCLKT|\w+_GPLL)", p["function"])]
+    spare.sort(key=lambda p: (p["row"], p["pio"]))
+    named = [f"{p['name']} ({p['function']})" for p in spare]
+    spare_clock_pins = ", ".join(named[:-1]) + " and " + named[-1] if len(named) > 1 else "".join(named)
     pin_functions = ", ".join(f"{row['pin']['name']} ({row['pin']['function']})" for row in plan.rows
                               if row["port"].startswith("link_data[") and row["pin"]["function"])
     contents = {
@@ -374,7 +418,29 @@ def doc_text(plan, pclkt, sides, pins):
             clock_rows.append([f"``{row['port']}``", pin["name"], pin["function"], pin["side"],
                                str(pin["bank"]), pin["pio"]])
     text += rst_table(["port", "pin", "function", "side", "bank", "PIO"], clock_rows)
+    port_on = {row["pin"]["name"]: row["port"] for row in plan.rows}
+    pll_role = {"UL": "link PLL", "UR": "cell PLL", "LL": "unused", "LR": "unused"}
+    pll_rows = []
+    for corner in ("UL", "UR", "LL", "LR"):
+        pads = ", ".join(f"{pad} (``{port_on[pad]}``)" if pad in port_on else f"{pad} (free)"
+                         for pad in pll_pads[corner])
+        pll_rows.append([corner, pll_role[corner], pads])
+    free_pll_pads = [pad for corner in ("UL", "LL") for pad in pll_pads[corner] if pad not in port_on]
     text += [
+        "",
+        "Each corner PLL can take its reference straight from a few pads, which the Trellis routing data"
+        " lists for the reference selector of the PLL's tile. Only the two left-corner PLLs reach the"
+        " left edge clocks, so the floorplan fixes the link PLL in the upper left and the cell PLL in"
+        " the upper right.",
+        "",
+    ]
+    text += rst_table(["corner", "holds", "pads with a dedicated reference path"], pll_rows)
+    text += [
+        "",
+        "``ref_clk`` on E13 is a reference pad of the upper-right PLL only. nextpnr uses none of these"
+        " paths while ``ref_clk`` also clocks logic. It feeds both PLLs from the ``ref_clk`` global"
+        " instead, as *Clock and reset plan* (Reference clock into the PLLs) describes, where the"
+        f" choice between E13 and the free left-corner reference pad {', '.join(free_pll_pads)} is made.",
         "",
         "LVDS pairs",
         "----------",
@@ -400,9 +466,9 @@ def doc_text(plan, pclkt, sides, pins):
         f" LVDS and the link takes {LINK_PAIRS} of them, so {spare_left} on the left. The right side has"
         f" {free_pairs('right') + 1} of {all_pairs('right')} (1 carries the credit return).",
         "",
-        f"Lanes sit on pins with a clock or PLL function: {pin_functions}. With the pin file frozen the"
-        " left side therefore has no spare clock-capable pin. No requirement needs another one, since"
-        " every receive clock and ``ref_clk`` already have their PCLKT pins.",
+        f"Lanes sit on pins with a clock or PLL function: {pin_functions}. On the left,"
+        f" {spare_clock_pins} stay free. No requirement needs them, since every receive clock and"
+        " ``ref_clk`` already have their pins.",
         "",
         "Pin table",
         "---------",
@@ -433,7 +499,8 @@ def main():
     try:
         pins = load_pins(args.db)
         plan, pclkt, sides = build(pins)
-        outputs = {args.lpf: lpf_text(plan), args.doc: doc_text(plan, pclkt, sides, pins)}
+        pll_pads = pll_reference_pads(args.db, pins)
+        outputs = {args.lpf: lpf_text(plan), args.doc: doc_text(plan, pclkt, sides, pins, pll_pads)}
     except PlanError as error:
         print(f"pinplan: {error}", file=sys.stderr)
         return 1

@@ -17,7 +17,7 @@ STEPS = [
     ("management command unit tests", ["make", "-j3", "mgmtcmd-test"]),
     ("flash controller unit tests", ["make", "-j3", "flash-test"]),
     ("flash and boot model tests", ["make", "flashmodel-test"]),
-    ("pin file check", ["make", "lpf-check"]),
+    ("pin file check", ["make", "lpf-check", "top-pins-check"]),
     ("top-level testbench, short case", ["make", "tb-short"]),
     ("four-state top-level run", ["make", "tb-fourstate"]),
     ("synthesis and pack", ["make", "pack-only"]),
