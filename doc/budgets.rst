@@ -1,5 +1,53 @@
-Receive and link clock budgets
-==============================
+Interface timing budgets
+========================
+
+Every external interface of the design has its budget in this note. Each starts from the clock that
+launches or samples the pins, adds what the routed design and the Project Trellis timing database
+give, and takes the rest from data sheets and the board. A figure is marked assumed where no stored
+copy confirms it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - clock at the FPGA
+     - section
+   * - RGMII receive, eight capture ports and management
+     - RXC, RXD, RX_CTL on the top edge, RXC on PCLKT pins
+     - each port's RXC
+     - RGMII receive budget
+   * - management RGMII transmit
+     - TXC, TXD, TX_CTL in bank 4
+     - ``ref_clk``, TXC forwarded
+     - Management RGMII transmit
+   * - link
+     - 16 lanes, clock pair, two frame pairs in banks 6 and 7
+     - ``link_eclk``, ``link_sclk``
+     - Link clocks, and the lane-skew budget of the *Specification*
+   * - credit return
+     - one LVDS pair in bank 3
+     - ``link_sclk``, two flops
+     - Credit return
+   * - configuration flash
+     - chip select and four data lines in bank 8, clock on the configuration clock pin
+     - ``ref_clk``/4 through ``USRMCLK``
+     - QSPI flash
+   * - PHY management
+     - MDC, MDIO in bank 4
+     - ``ref_clk``/64
+     - MDIO
+   * - PPS
+     - ``pps_in`` in bank 4
+     - ``ref_clk``, two flops
+     - PPS
+   * - PHY reset, reconfiguration
+     - ``phy_rst_n``, ``programn_out`` in bank 4
+     - none
+     - PHY reset and PROGRAMN
+
+The reference clock's route into the PLLs and its jitter are in *Clock and reset plan*, Reference
+clock into the PLLs.
 
 Every RGMII port captures RXD and RX_CTL in IDDRX1F on the top edge, behind a DELAYG whose setting
 is fixed for each port in ``RX_DELAY_TAPS`` of the top level. Its clock enters on a PCLKT pin and
@@ -9,8 +57,8 @@ not. We set each DELAYG so that the data window is centred on the clock edge at 
 
 The link sends every lane through ODDRX2F gearing on the left side, in banks 6 and 7. One ECLKSYNCB
 drives the edge clock of both banks, and the CLKDIVF that makes ``link_sclk`` divides the same edge
-clock. The second part of this note looks at the SCLK to ECLK transfer inside the gearing, which
-nextpnr does not time. The lane-skew budget of the link is in the *Specification*.
+clock. The link section looks at the SCLK to ECLK transfer inside the gearing, which nextpnr does
+not time.
 
 What the routed design gives
 ----------------------------
@@ -28,18 +76,17 @@ nextpnr gives each pip. The model is too coarse to budget an interface with:
   0.60 ns for the same net.
 
 The Project Trellis timing database for speed grade 8 has the pad (LVCMOS25, PAD to PADDI, 0.826 to
-0.876 ns), the IDDRX1F register (DI setup 0.305 ns, hold 0.197 ns) and the ODDRX2F (TXDATA setup
-0.092 ns, hold 0, and a check of SCLK against ECLK with zero setup and zero hold). It has nothing for
-the clock network or the delay line. The clock insertion below therefore comes from the data sheet
-window and from an estimate of the clock path length, and both are marked assumed.
+0.876 ns), the IDDRX1F register (DI setup 0.305 ns, hold 0.197 ns), the ODDRX2F (TXDATA setup
+0.092 ns, hold 0, and a check of SCLK against ECLK with zero setup and zero hold), the ODDRX1F
+(clock to output 0.739 to 0.743 ns) and the LVCMOS25 output buffer (PADDO to PAD, 1.736 to
+1.766 ns). It has nothing for the clock network or the delay line. The clock insertion below
+therefore comes from the data sheet window and from an estimate of the clock path length, and both
+are marked assumed.
 
-Two facts about the routed designs bear on both budgets:
+Two facts about the routed designs bear on the receive and link budgets:
 
-* In the seed 2 run of the first release netlist four of the twelve global nets had no route at
-  all, because nextpnr puts a clock that also feeds a block RAM or PLL input only on globals 0 to 7
-  and skips it silently once those are taken. The clock plan now keeps every receive clock off
-  block RAM (*Clock and reset plan*, Global clocks), and the figures below come from the full base
-  image of commit 9892fc8, seed 1, in which all twelve clocks have their routes.
+* All twelve global clocks are routed, and ``flow/report.py --globals`` fails any run in which one
+  is not. The RGMII figures below come from the full base image of commit 9892fc8, seed 1.
 * PCLKT1_1 (E13) has no dedicated path from its pad to the primary clock input in the Trellis
   routing data. The only path runs through the DLL delay block, so nextpnr routes that clock through
   general routing into a PCLKCIB input of the DCC. It was the clock pin of port 4 and now carries
@@ -217,6 +264,63 @@ The pin plan therefore swaps ``ref_clk`` and ``cap_rxc[4]``: ``ref_clk`` to E13 
   on that run while ``RX_DELAY_TAPS`` still held 62 for port 4
   (``capture 4: RX_DELAY_TAPS holds 62 taps, the budget gives 55``) and passes with 55.
 
+Management RGMII transmit
+-------------------------
+
+The transmit MAC hands over two nibbles and two control bits every ``ref_clk`` cycle. Six ODDRX1F in
+bank 4, all on ``ref_clk``, send TXD[3:0], TX_CTL and TXC, the last with 1 on its first half and 0
+on its second. TXC therefore rises with the first nibble and falls with the second, edge-aligned with
+the data at the pins, and the PHY adds the transmit delay internally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - data to TXC skew that the PHY accepts, TskewT
+     - +/-0.50 ns
+     - *Reduced Gigabit Media Independent Interface (RGMII)*, Version 2.0, Timing Specifics,
+       transmitter without delay. Assumed to be what the PHY expects with its internal delay on.
+   * - ODDRX1F output window, clock and data aligned at the pins
+     - +/-0.30 ns
+     - *ECP5 and ECP5-5G Family Data Sheet*, External Switching Characteristics, generic DDRX1
+       aligned output. Not confirmed from a stored copy, assumed.
+   * - clock spread over the six I/O logic cells
+     - 0 ps in the routed model
+     - ``make budgets`` on seed 1 of the tree of commit c479b56. Taken to lie inside the window above.
+   * - board skew of TXC against TXD and TX_CTL
+     - +/-0.05 ns
+     - assumed
+   * - margin each side
+     - 0.15 ns
+     - 0.50 - 0.30 - 0.05
+   * - TXC duty cycle at the PHY, Duty_G
+     - 45 to 55 %
+     - RGMII Version 2.0, Timing Specifics, assumed
+   * - ``ref_clk`` oscillator duty cycle
+     - 48 to 52 %
+     - assumed, a requirement on the board part
+   * - distortion of the high time from the ``ref_clk`` pin to the ODDRX1F
+     - 0.10 ns
+     - *Clock and reset plan*, Reference clock into the PLLs, assumed
+   * - distortion in the ODDRX1F and the output buffer
+     - 0.05 ns
+     - assumed
+   * - TXC high and low time, worst
+     - 3.69 ns, 46.1 %
+     - 3.84 - 0.10 - 0.05 ns of 8 ns
+
+TXC takes its duty cycle from ``ref_clk``, so the oscillator's duty cycle is the board's part of this
+budget. A part specified only to 45 to 55 % would leave TXC below 45 %. The TXC period is the
+oscillator's (*Clock and reset plan*), well inside the 7.2 to 8.8 ns of RGMII.
+
+``make budgets`` also prints the delay from the ``ref_clk`` pin to each transmit pin: the pad, the
+route through the DCC to the I/O logic clock, the ODDRX1F and the output buffer. On seed 1 it gives
+4.50 to 4.59 ns for every pin. The global tree from the DCC to the row wire is not in the model, so
+the real figure is larger by the tree's insertion. No budget uses it, because TXC travels with the
+data.
+
 Link clocks
 -----------
 
@@ -319,14 +423,223 @@ text configuration and fails unless exactly one ECLKSYNCB is used (ECLKSYNC0 of 
 ECLK0 comes from it, bank 7 ECLK0 comes from the neighbour input, the one CLKDIVF takes bank 6
 ECLK0 and no bridge arc is present. The ``pnr`` recipe and ``make top-probe`` run both.
 
+Credit return
+-------------
+
+The far end returns credit by toggling the level of the credit pair and holds each level for at
+least four cycles of its copy of ``link_sclk``, as *Unit interfaces and data formats* states. Its copy
+comes from the forwarded clock, so four of its cycles are 26.7 ns here. The pair enters bank 3 as an
+LVDS input and passes two flops on ``link_sclk`` (6.67 ns) and an edge detector. No setup or hold
+relation exists between the level and ``link_sclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - level width at the far end
+     - 26.7 ns min
+     - four ``link_sclk`` cycles
+   * - pulse-width distortion of the far-end driver, the cable and the LVDS receiver
+     - 0.3 ns
+     - assumed
+   * - level width at the first flop
+     - 26.4 ns min
+     -
+   * - ``link_sclk`` edges inside one level
+     - 3 at least
+     - 26.4 / 6.67, rounded down
+
+Only the first and last of those samples can fall near a level change, so every level is taken
+cleanly at least once and every toggle counts once. At one toggle per four cycles the pair carries
+37.5 M credit units a second, twice the link's rate.
+
+QSPI flash
+----------
+
+The flash controller runs the serial clock at ``ref_clk``/4 (31.25 MHz) in SPI mode 0 and reaches the
+flash clock only through ``USRMCLK``, whose path to the configuration clock pin is not published. A
+slot is four ``ref_clk`` cycles with the clock low in the first two. Chip select and every output
+change with the falling edge at the start of a slot, and the flash samples on the rising edge 16 ns
+later. Reads use the quad output fast read (6Bh, 8 dummy clocks). Each bit is sampled on the
+``ref_clk`` edge that ends its slot, 32 ns after the edge that launched the falling clock edge, so the
+whole clock period covers the ``USRMCLK`` path, the flash's output time and the input path. Program,
+erase and status reads use the same clock with one data line.
+
+We assume the figures of a generic 128-Mbit quad SPI NOR part, as the fitted part is not chosen
+(*Flash layout and update*). Its output time is given at a 30 pF load. A data line carries the
+flash, one FPGA pin and a short trace, about 15 pF (assumed), so the 30 pF figure is the slower one.
+
+.. list-table:: read sample
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+     - source
+   * - ``ref_clk`` to the flash clock pin through ``USRMCLK``
+     - 12 ns
+     - 1 ns
+     - assumed
+   * - flash clock low to output valid, tCLQV, at 30 pF
+     - 9 ns
+     - 2 ns
+     - assumed
+   * - flash output hold, tCLQX
+     - 1 ns
+     - 0 ns
+     - assumed
+   * - pad and routing to the sampling register
+     - 4 ns
+     - 0.5 ns
+     - assumed
+   * - data valid at the register after the launching edge
+     - 25 ns
+     - 3.5 ns
+     - sum of the first, second and fourth rows
+   * - setup margin before the 32 ns sample
+     - 7 ns
+     - 28.5 ns
+     -
+   * - hold margin after the sample, from the next falling edge
+     - 17 ns
+     - 1.5 ns
+     - clock path plus tCLQX plus input path
+
+.. list-table:: program and commands, at the flash
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+     - source
+   * - ``ref_clk`` to the flash clock pin through ``USRMCLK``
+     - 12 ns
+     - 1 ns
+     - as above, assumed
+   * - ``ref_clk`` to the chip select and data pins
+     - 4 ns
+     - 1 ns
+     - assumed
+   * - flash data setup tDVCH, chip select setup tSLCH
+     - 2 ns, 5 ns
+     -
+     - assumed, generic part
+   * - flash data hold tCHDX, chip select hold tCHSH
+     - 3 ns, 5 ns
+     -
+     - assumed, generic part
+   * - setup at the flash, 16 ns plus clock path less data path
+     - 24 ns
+     - 16 ns
+     -
+   * - hold at the flash, 16 ns plus data path less clock path
+     - 8 ns
+     - 16 ns
+     -
+
+On seed 1 the routed model gives 1.95 to 2.09 ns from the chip select and data registers to their
+pads and 2.09 ns from the clock register to ``USRMCLK``, whose path to the pin it does not model.
+With the register's clock to output (about 0.5 ns) and the LVCMOS33 output buffer (1.819 to
+2.193 ns, Trellis) the data path comes to about 4.8 ns, so the slow column's 4 ns is short by about
+0.8 ns. Taken at 4.8 ns it leaves 23.2 ns of setup and 8.8 ns of hold, and the mixed corner below is
+unchanged.
+
+Chip select falls one slot before the first rising clock edge and rises 16 ns after the last one,
+so it meets tSLCH and tCHSH with the same arithmetic. We take both paths at the same corner, as they
+share the die. With the clock path slow and the data path fast the hold comes to 5 ns, which meets
+tCHDX and meets tCHSH with nothing to spare. Chip select stays high for four slots (128 ns) between
+commands, and 31.25 MHz lies below the clock limit of every command used. The flash controller's
+unit testbench runs both columns of both tables with these delays on its pins and checks DQ0 setup
+and hold at the flash.
+
+MDIO
+----
+
+The MDIO master makes MDC from bit 5 of a counter on ``ref_clk``, so MDC runs at ``ref_clk``/64
+(1.95 MHz, 512 ns a bit), low for the first 256 ns of a bit and high for the last. The master changes
+MDIO with the falling MDC edge. On a read it samples MDIO through two flops, taking the pin 62
+``ref_clk`` cycles (496 ns) after the edge that launched the previous rising MDC edge, which is two
+cycles before the edge that launches the next one. One MDC and one MDIO line reach all nine PHYs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - design
+     - source
+   * - MDC period, high and low time
+     - 400 ns, 160 ns and 160 ns min
+     - 512 ns, 256 ns, 256 ns
+     - *IEEE 802.3*, clause 22, management interface timing, assumed
+   * - MDIO setup and hold at the PHY, master driving
+     - 10 ns and 10 ns min
+     - 256 ns each, less the skew of MDC against MDIO
+     - as above, assumed
+   * - MDIO valid after the rising MDC edge, PHY driving
+     - 0 to 300 ns
+     - sampled at 496 ns
+     - as above, assumed
+   * - MDC and MDIO register, routing, pad and board flight
+     - 10 ns each way
+     -
+     - assumed. On seed 1 the routed model gives 3.09 ns from the MDC register to its pad and
+       1.91 ns from the MDIO pad to the first synchronizer flop.
+
+On a read the bit is valid at the PHY's pin by 300 ns after the MDC edge reaches it, 310 ns after
+the launching edge, and reaches the sampling flop 10 ns later. The sample at 496 ns therefore keeps
+176 ns of setup. The PHY changes MDIO no earlier than its own rising MDC edge,
+which follows the sample by two ``ref_clk`` cycles plus the MDC path, so the hold margin is at least
+16 ns. On a write the 256 ns either side of the rising edge dwarfs the paths. The master releases
+MDIO for the whole turnaround of a read, and the board pull-up of the pin list holds the line high
+until a PHY drives it.
+
+PPS
+---
+
+``pps_in`` passes two flops on ``ref_clk`` and an edge detector. The time base sees a rising edge one
+to two cycles (8 to 16 ns) after the first flop could have sampled it, and takes the edge as 12 ns
+old (``PPS_LATENCY_NS``), so sampling adds +/-4 ns. The pad (0.826 to 0.876 ns, Trellis) and the
+route to the first flop are not taken off, a fixed lateness of the time base against the pin. The
+timing report of a routed seed gives that route as the delay of net ``pps_in$TRELLIS_IO_IN``
+(``--detailed-timing-report``, which every ``make pnr`` seed writes). On seed 1 it is 1.16 ns,
+so the time base sits about 2.0 ns late, well inside the 1,000 ns lock window. The source's own jitter
+(assumed +/-20 ns for a timing receiver) goes straight into the PPS error and is averaged by the
+loop. The pulse must stay high and low for at least three ``ref_clk`` cycles (24 ns), so that the
+edge detector sees both levels. Receivers give 1 ms or more (assumed).
+
+PHY reset and PROGRAMN
+----------------------
+
+``phy_rst_n`` is the inverse of the board reset ORed with ``PHY_CONTROL[0]``, with no register after
+the gate, so it follows ``board_rst_n`` within the pad and routing delay. ``PHY_CONTROL[0]`` is
+cleared while the board reset is asserted, so the pin cannot glitch when the board reset ends. No
+clock relation exists at the PHY, whose reset is asynchronous. The PHY's minimum reset pulse
+(assumed 10 ms) is the board supervisor's to meet for the board reset and the host's for
+``PHY_CONTROL``, whose two writes are as far apart as the host sends them. While the device is
+unconfigured the pin is not driven, and the board pull-down of the pin list holds every PHY in
+reset.
+
+``programn_out`` falls 2^17 ``ref_clk`` cycles (1.05 ms) after an accepted reboot and stays low until
+the device clears its configuration, so its low time is the device's own accept time and needs no
+count. The pin is LVCMOS25 in bank 4 and drives ``PROGRAMN``, which sits in the 3.3 V configuration
+bank with its board pull-up. A high level of 2.5 V meets the 2.0 V input threshold of LVCMOS33, and
+a 10 kOhm pull-up returns at most 80 uA into the driver (both assumed).
+
 Not checked
 -----------
 
-* Every clock insertion and tap figure above is a model figure or an assumption. Nothing was
-  measured on a board.
-* The skew of the global tree along the top row is taken to lie inside the data sheet window.
-* Four of the twelve global clocks have no route in the full design (see above). Until that is
-  fixed, a bitstream of the full design does not clock those domains.
+* Every clock insertion, tap, jitter and path figure above is a model figure or an assumption.
+  Nothing was measured on a board, and no PHY, flash, oscillator or timing receiver is chosen.
+* The skew of the global tree along the top row is taken to lie inside the data sheet window, and
+  so is the clock spread over the six transmit cells.
+* The ``USRMCLK`` path and the flash's own figures are assumed, and the mixed corner of the program
+  table leaves nothing to spare on tCHSH. The slow data path of 4 ns, which the flash unit testbench
+  also uses, is about 0.8 ns below the routed model's.
+* No budget covers the configuration engine's own reads of the flash at boot, which the device
+  clocks itself.
 * The start-up sequence (stop the edge clock, reset the CLKDIVF and the gearing, release the reset,
   then the stop) follows the vendor flow for x2 gearing as recalled from the High-Speed I/O
   technical note, not confirmed. It is checked on the primitive models only, which take STOP on a

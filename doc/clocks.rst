@@ -1,11 +1,11 @@
 Clock and reset plan
 ====================
 
-The board reference ``ref_clk`` (125 MHz) enters on a left PCLKT pin and feeds two PLLs. The link
-PLL gives the 300 MHz edge clock, and a CLKDIVF divides it by two for the 150 MHz link system
-clock. The cell PLL gives the 90 MHz cell clock. The nine RGMII receive clocks enter on their own
-PCLKT pins, so the design has twelve global clocks, ten of them from pins. The pin plan, with the
-arithmetic of the PCLKT pins, is in the pin and bank plan.
+The board reference ``ref_clk`` (125 MHz) enters on E13 (PCLKT1_1) on the top edge and feeds two
+PLLs. The link PLL gives the 300 MHz edge clock, and a CLKDIVF divides it by two for the 150 MHz
+link system clock. The cell PLL gives the 90 MHz cell clock. The nine RGMII receive clocks enter on
+their own PCLKT pins, so the design has twelve global clocks, ten of them from pins. The pin plan,
+with the arithmetic of the PCLKT pins, is in the pin and bank plan.
 
 PLLs
 ----
@@ -50,6 +50,159 @@ The cell PLL runs its phase detector at 5 MHz because 90/125 reduces to 18/25 an
 divider pair exists. The coarse phase is half the output period in VCO cycles, the setting the
 Trellis ``ecppll`` tool writes. Because CLKOP closes the loop, it does not move CLKOP against CLKI.
 
+Reference clock into the PLLs
+-----------------------------
+
+E13 has no dedicated path onto the global network, so nextpnr takes ``ref_clk`` through general
+routing into a DCC. Because ``ref_clk`` also clocks logic, nextpnr moves every PLL input onto that
+DCC's output and routes CLKI from the global row wire in the PLL's tile, through the ``JCLK`` input
+of the PLL's reference selector. Neither PLL takes its reference straight from a pad, wherever
+``ref_clk`` sits. The dedicated pad inputs of each corner PLL are listed in *Pin and bank plan*.
+E13 is one of those of the upper-right PLL, which holds the cell PLL, and the link PLL sits in the
+upper left, whose pad inputs all carry ports. The floorplan fixes both PLL sites.
+
+We placed and routed the clock-plan probe with ``ref_clk`` on E13 and on W2 (the free reference pad
+of the lower-left PLL), once with ``ref_clk`` also clocking a register, as in the design, and once
+with ``ref_clk`` reaching the PLLs alone (seed 1, nextpnr's delay model).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ref_clk`` pin and loads
+     - PLL sites
+     - route into CLKI
+   * - E13, PLLs and logic (the design)
+     - link UL, cell UR
+     - pad to DCC 574 ps over 9 pips of general routing, then the global, 300 ps from the row wire
+   * - W2, PLLs and logic
+     - link LL, cell UL
+     - pad to DCC 2,345 ps over 14 pips of general routing, then the global
+   * - E13, PLLs alone
+     - link UL, cell UR
+     - link 3,364 ps over 22 pips of general routing from the pad, cell 250 ps on the dedicated path
+   * - W2, PLLs alone
+     - link LL, cell UL
+     - link 250 ps on the dedicated path, cell 4,161 ps over 25 pips of general routing
+
+We keep ``ref_clk`` on E13 and feed both PLLs from its global, for these reasons:
+
+- W2 is free and moving ``ref_clk`` there would move no lane, but with the design as written it only
+  lengthens the general routing into the DCC.
+- The dedicated path is used only when the pad reaches nothing but PLL inputs. That needs the
+  logic's copy of ``ref_clk`` to come through a buffer written in ``clock_gen``, and even then the
+  other PLL gets 3.4 to 4.2 ns of general routing straight from the pad instead of the global.
+- Every crossing between ``ref_clk`` and the PLL clocks is synchronized (*Specification*, Clock
+  crossings), so the delay of the route enters no budget. Its jitter and its distortion of the duty
+  cycle do, and the tables below keep them inside the PLLs' input limits.
+
+``flow/io_delays.py --reference`` (run by ``make budgets``) fails a routed design in which a PLL
+takes CLKI other than from the ``ref_clk`` global, or in which the general routing from the pad to
+the DCC exceeds the 1.5 ns that the jitter table charges. On the full design (seed 1, tree of commit
+c479b56) that route is 1,102 ps over 10 pips.
+
+.. list-table:: PLL input limits at CLKI
+   :header-rows: 1
+
+   * - limit
+     - value
+     - at CLKI
+     - source
+   * - input frequency
+     - 8 to 400 MHz
+     - 125 MHz, oscillator within +/-50 ppm (assumed)
+     - *ECP5 and ECP5-5G Family Data Sheet*, sysCLOCK PLL Timing, recalled and not confirmed from a
+       stored copy, assumed. Trellis ``ecppll`` accepts both PLL settings.
+   * - input high and low time
+     - 0.5 ns min
+     - 3.5 ns min, from an oscillator at 45 to 55 % (assumed) less the 0.10 ns distortion of the
+       next table
+     - as above, assumed
+   * - input period jitter, phase detector at 20 MHz or more (link PLL)
+     - 1,000 ps peak to peak
+     - 0.25 ns (next table)
+     - as above, assumed
+   * - input period jitter, phase detector below 20 MHz (cell PLL)
+     - 0.02 UI peak to peak
+     - 0.25 ns against 4.0 ns
+     - as above, assumed. We read the UI as the 200 ns phase-detector period, because the two rules
+       then meet at 20 MHz (0.02 x 50 ns = 1,000 ps).
+
+The phase-detector and VCO ranges are met as shown under PLLs. Read as the 8 ns CLKI period, the
+cell PLL's limit would be 0.16 ns, below the 0.25 ns of the next table, so that reading is the first
+figure to confirm from the data sheet.
+
+.. list-table:: what the route adds at CLKI and at the ``ref_clk`` flops
+   :header-rows: 1
+
+   * - contribution
+     - period jitter, peak to peak
+     - duty-cycle distortion
+     - source
+   * - oscillator
+     - 0.025 ns
+     - (its own duty cycle)
+     - assumed, board part
+   * - LVCMOS25 input buffer
+     - 0.02 ns
+     - 0.05 ns
+     - assumed
+   * - general routing from the pad to the DCC, up to 1.5 ns
+     - 0.15 ns
+     - 0.03 ns
+     - assumed, a tenth of the route's delay for the jitter
+   * - DCC and global tree
+     - 0.05 ns
+     - 0.02 ns
+     - assumed
+   * - total
+     - 0.25 ns
+     - 0.10 ns
+     - sums, the jitter rounded up
+
+The link PLL keeps 0.75 ns of its input jitter limit and the cell PLL 3.75 ns.
+
+Jitter in the clock budgets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+nextpnr gives each clock's maximum frequency with no jitter term. We charge half of each clock's
+peak-to-peak period jitter against the worst path of the two passing seeds of run r7, the place
+and route of the full base image from the netlist of commit aafe998.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period jitter
+     - charged
+     - margin before, seed 1 and seed 2
+     - margin after, seed 1 and seed 2
+   * - ``ref_clk``
+     - 0.25 ns (table above)
+     - 0.125 ns
+     - 0.232, 0.121 ns
+     - 0.107, -0.004 ns
+   * - ``cell_clk``
+     - 0.28 ns, 0.025 UI at 90 MHz (PLL output below 100 MHz, data sheet as above, assumed)
+     - 0.14 ns
+     - 1.442, 1.528 ns
+     - 1.302, 1.388 ns
+   * - ``link_sclk``
+     - 0.10 ns (PLL output at 100 MHz or more, data sheet as above, assumed)
+     - 0.05 ns
+     - 0.609, 0.003 ns
+     - 0.559, -0.047 ns
+
+With the jitter charged, seed 2 misses ``link_sclk`` and ``ref_clk``, and only the committed seed keeps every clock,
+so the seed rule rests on a margin that nextpnr does not see. The output jitter figures are taken
+to hold for any reference within the input limits above.
+
+The link sends the forwarded clock and every lane on the same edge-clock edges, so reference jitter
+that passes the link PLL moves clock and data together. The far end sees only the change within one
+bit time, which the link PLL's output jitter bounds. We charge half of its 0.10 ns to each side of
+the sample point, against what the lane-skew budget of the *Specification* leaves for jitter. The
+bank 6 lanes then keep 0.44 ns a side, and the bank 7 lanes 0.04 ns on their late side. If the data
+sheet window of that budget already holds the PLL's jitter, this counts it twice.
+
 Edge clocks
 -----------
 
@@ -58,7 +211,7 @@ bank 6 carries lanes 6 to 15, the clock pair and frame pair 0. The link PLL driv
 ``ECLKSYNCB``, which feeds bank 6 ECLK0 directly and bank 7 ECLK0 through the neighbour input of
 that bank's edge-clock selector. The CLKDIVF takes bank 6 ECLK0, and its output is ``link_sclk``.
 No edge-clock bridge is used, because a divider can only serve the side it sits on and the bridge
-delay is not published (*Receive and link clock budgets*).
+delay is not published (*Interface timing budgets*).
 
 .. list-table::
    :header-rows: 1

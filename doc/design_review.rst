@@ -6,8 +6,9 @@ that covers it. Rows DR-01 to DR-10 come from the first review of the plan, DR-1
 second pass over the plan, DR-16 to DR-18 from the protocol models, DR-19 to DR-21 from a review
 of a changed clock plan (buffers of the global clocks, one bridged edge clock, receive crossing with
 its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link moved to the left
-side (one forwarded clock, one edge clock in banks 6 and 7). A covering test that is not yet
-written or not yet passing is marked open.
+side (one forwarded clock, one edge clock in banks 6 and 7). Rows from DR-45 on come from a review
+of the reference clock's path into the PLLs and of the external interface budgets. A covering test
+that is not yet written or not yet passing is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +168,7 @@ written or not yet passing is marked open.
      - With one bridged edge clock for both halves, nextpnr puts the CLKDIVF on the right, so the left
        half meets a system clock divided from the far end of the bridge wire. The unbounded
        SCLK-to-ECLK transfer moves from the right half to the left, with at most 0.41 ns left against
-       the half ECLK period by the wire estimate of *Receive and link clock budgets*. The first plan
+       the half ECLK period by the wire estimate of *Interface timing budgets*. The first plan
        has the same unknown on the right half, and a CLKDIVF a side needs a thirteenth global.
      - high
      - every output pair moves to banks 6 and 7, with one forwarded clock. One ECLKSYNCB drives bank 6
@@ -228,4 +229,52 @@ written or not yet passing is marked open.
        the frozen pin file leaves no clock-capable pin and no LVDS pair free on the left.
      - low
      - stated in the pin and bank plan; no requirement needs a further clock pin
+     - ``make top-pins-check``
+   * - DR-45
+     - ``ref_clk`` enters on E13, which reaches its DCC only through general routing (0.57 to
+       1.10 ns), and both PLLs take CLKI from the ``ref_clk`` global. C2, a pad input of the
+       upper-left PLL that holds the link PLL, carries lane 0. Nothing showed that the PLL input
+       limits hold through that route.
+     - medium
+     - ``ref_clk`` stays on E13 and the limits are shown against the route: 0.25 ns of period jitter
+       at CLKI against 1,000 ps for the link PLL and 4.0 ns for the cell PLL, 3.5 ns high time
+       against 0.5 ns, data sheet figures assumed, and the jitter charged in the clock and link
+       budgets. W2, the free reference pad of the lower-left PLL, was placed and routed and only
+       lengthens the route into the DCC (2.35 ns), because nextpnr feeds every PLL from the global
+       while ``ref_clk`` also clocks logic
+     - ``make budgets`` (``io_delays.py --reference``), seen failing on the probe, whose PLLs take
+       CLKI straight from the pad (``make top-plant`` plant 15); probe variants of the reference
+       clock run record
+   * - DR-46
+     - nextpnr puts the first PLL of its cell order next to ``ref_clk``, and next to E13 is the
+       upper-right PLL, which cannot reach the left edge clocks. A probe with the link PLL placed
+       there stops with ``Unable to route edge clock source 'pll_link_clkop' to pin
+       'edge_sync.ECLKI' using dedicated routing``. The link plan held only because the cell PLL
+       came first in the netlist.
+     - medium
+     - ``flow/floorplan.py`` fixes the link PLL in the upper left and the cell PLL in the upper right,
+       and stops when either is missing
+     - floorplan run on a netlist with the link PLL renamed (fails); every ``make pnr`` seed
+   * - DR-47
+     - With the assumed period jitter charged, seed 2 of r7 misses ``link_sclk`` by 0.047 ns (0.003 ns
+       before jitter) and ``ref_clk`` by 0.004 ns, so only the committed seed meets every
+       clock. nextpnr's frequency figures carry no jitter term.
+     - medium
+     - none yet. Frequency targets in the pin file raised by the jitter would make nextpnr hold it
+     - open (*Clock and reset plan*, Jitter in the clock budgets)
+   * - DR-48
+     - TXC follows the duty cycle of ``ref_clk``. An oscillator at 45 %, which a 45 to 55 % part
+       allows, gives TXC 3.6 ns high before the 0.15 ns of distortion along the route and the output,
+       below the 45 % that RGMII asks at the PHY.
+     - low
+     - the board takes an oscillator at 48 to 52 % or better, which leaves 1.1 % above 45 %
+       (*Interface timing budgets*, Management RGMII transmit)
+     - budget only, nothing measured
+   * - DR-49
+     - The pin and bank plan stated that the lanes leave no spare clock-capable pin on the left
+       (DR-26), but K3 and M6 (GR_PCLK) and W2 and W3 (the reference pair of the lower-left PLL)
+       are free.
+     - low
+     - the plan's generator lists the free left pins with a clock or PLL function and the reference
+       pads of every corner PLL
      - ``make top-pins-check``

@@ -134,46 +134,8 @@ next falling edge, 32 ns after the edge that launched the bit. The flash holds a
 falling edge until after the next, so this late sample gives the whole clock period to the clock
 path through ``USRMCLK``, the flash's output time and the input path.
 
-.. list-table:: read sample
-   :header-rows: 1
-
-   * - item
-     - slow
-     - fast
-     - source
-   * - ``ref_clk`` to the flash clock pin through ``USRMCLK``
-     - 12 ns
-     - 1 ns
-     - assumed
-   * - flash clock low to output valid, tCLQV
-     - 9 ns
-     - 2 ns
-     - assumed, generic part at 30 pF
-   * - flash output hold, tCLQX
-     - 1 ns
-     - 0 ns
-     - assumed
-   * - pad and routing to the sampling register
-     - 4 ns
-     - 0.5 ns
-     - assumed
-   * - data valid at the register after the launching edge
-     - 25 ns
-     - 3.5 ns
-     - sum of the first, second and fourth rows
-   * - setup margin before the 32 ns sample
-     - 7 ns
-     - 28.5 ns
-     -
-   * - hold margin after the sample, from the next falling edge
-     - 17 ns
-     - 1.5 ns
-     - clock path plus tCLQX plus input path
-
-On the output side the skew between the clock path and the data path (4 ns for data in the slow
-case) moves the rising edge within the 16 ns either side of the data change, which leaves 24 ns of
-setup and 8 ns of hold at the flash in the slow case. The unit testbench runs both columns with
-these delays on its pins and checks DQ0 setup and hold at the flash.
+The read sample and the timing at the flash for program and commands are budgeted, with their
+assumed figures and the unit testbench that runs them, in *Interface timing budgets*, QSPI flash.
 
 Quad output read needs the quad enable bit on parts that have one. The bitstream is packed for quad
 SPI boot, which needs the same bit, so we assume it is set at manufacture.

@@ -249,7 +249,7 @@ forwarded clock is edge-aligned with the data, and the far end shifts it to mid-
      - 1.667 - 0.32 - 0.07 - 0.30
    * - bank 7 pins late against the forwarded clock, within a bit time
      - 0.40 ns
-     - assumed, no published figure for the neighbour input (*Receive and link clock budgets*,
+     - assumed, no published figure for the neighbour input (*Interface timing budgets*,
        Link clocks)
    * - left for jitter, bank 7 lanes, late side
      - about 0.09 ns

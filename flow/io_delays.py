@@ -33,7 +33,7 @@ RATE_TILES = 6
 
 # REFERENCE CLOCK
 REFERENCE_PAD = "ref_clk$tr_io"
-REFERENCE_HOP_LIMIT = 1.0  # ns, pad to DCC in general routing, as charged in the PLL input jitter
+REFERENCE_HOP_LIMIT = 1.5  # ns, pad to DCC in general routing, as charged in the PLL input jitter
 TRANSMIT_PINS = ["mgmt_txc", "mgmt_tx_ctl"] + [f"mgmt_txd[{bit}]" for bit in range(4)]
 
 

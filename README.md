@@ -9,8 +9,8 @@ protocol for registers, counters and flash updates.
 The design is described in doc/: the specification (budgets, resets, crossings, stamps, PPS
 discipline), the unit interfaces, data formats and command protocol, the interface seen at the pins
 and registers, the management port note, the flash layout and update note, the clock and reset
-plan, the pin and bank plan, the RGMII and link clock budgets, the protocol models and the design
-review table.
+plan, the pin and bank plan, the board pin list, the timing budget of every external interface, the
+protocol models and the design review table.
 
 ## Test command
 
@@ -37,7 +37,8 @@ does on a clean checkout.
 | `make tb-fourstate`, `make tb-fourstate-plants` | four-state Icarus run of the top level after reset, and its planted faults |
 | `make model`, `make model-planted` | both Murphi models, and each with its planted bug (outside CI) |
 | `make synth`, `make pnr SEEDS="1 2 3 4" -j4` | full synthesis, floorplan, and place and route a seed |
-| `make budgets` | RGMII budgets from the routed seed, checked against the DELAYG taps |
+| `make budgets` | RGMII budgets from the routed seed, checked against the DELAYG taps, with the management transmit clock to pad and a check of both PLLs' reference route |
+| `make pin-list` | the board designer's pin list in build/, checked to cover every port of the pin file |
 | `make utilization` | LUT, FF and EBR by unit beside the requirements' estimates |
 | `make bitstream` | packs the committed seed's routed configuration with ecppack |
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
@@ -110,7 +111,8 @@ of commit e4939d7. Other figures name their own trees.
 | hold check | no violation on any seed of r7; seen failing on a planted fabric clock (31 violations, nextpnr exit 1, report FAIL) | runs/top/pnr-base.md, runs/top/plants.md |
 | endpoint slack | `flow/slack.py` lists every failing endpoint of a routed seed, agrees with nextpnr's arrivals within 2 ps, and finds none on the passing seeds | runs/top/slack.md |
 | RGMII receive budgets | every port closes with its DELAYG setting (side ports 0.076/0.091 ns setup/hold margin, top ports 0.33 ns or more), PHY delay, board skew and tap size marked assumed; `make budgets` passes on seed 1 of r7 | doc/budgets.rst, runs/top/budgets.md |
-| pin file | 92 ports with LOC and IO_TYPE; ten clocks on PCLKT pins with dedicated paths | `make lpf-check`, doc/pins.rst |
+| pin file | 92 ports with LOC and IO_TYPE; ten clocks on PCLKT pins, nine with dedicated paths to their DCC (`ref_clk` on E13 takes general routing, inside the PLL input limits) | `make lpf-check`, doc/pins.rst, doc/clocks.rst |
+| pin list | 112 pins with bank, VCCIO, I/O type, pair and termination; every port of the pin file covered, and a list missing one fails | `make top-pins-check`, doc/pin_list.rst, runs/top/ref-clock.md |
 | four-state run | no control output X or Z after reset in a 40 us Icarus run of the top level, 32 of 32 checks; 9 of 9 planted faults caught | runs/tb/fourstate.md |
 | planted faults | table rows 1 and 3 to 7 all caught (row 2 retired with its line) (`make mutation-run`); unit areas' own plants all caught | runs/ci/checks.md and each area's record |
 
@@ -174,7 +176,9 @@ These are the known issues, each with its reason. None is waived.
    register bus (-0.55 ns). Seed 1 of r5 missed on the same engine path. The seed rule holds on
    seeds 1 and 2, and `link_sclk` on seed 2 passes by 0.05 MHz. The next steps, a registered
    decision in the engine's state logic and one more register stage in the flash decode, were not
-   made (runs/top/pnr-base.md).
+   made (runs/top/pnr-base.md). nextpnr's figures carry no clock jitter. Charged at the assumed
+   figures, seed 2 also misses `link_sclk` (by 0.047 ns) and `ref_clk` (by 0.004 ns), so only seed 1 meets every clock (DR-47,
+   doc/clocks.rst).
 4. **Management port out of context.** The whole port reaches 161.19 MHz against 166 MHz (154.4 MHz
    before the registered bus answer), on the receive slot's block RAM read without its output
    register into the command engine, and it takes 5,079 TRELLIS_COMB out of context (5,510
@@ -183,8 +187,10 @@ These are the known issues, each with its reason. None is waived.
 5. **External budgets rest on assumed figures.** The RGMII budget's data-sheet window, DELAYG tap
    size, PHY internal delay and board skew are assumed, as are the lane-skew budget's FPGA output
    window (a technical-note example), board match and far-end figures. The flash timing (USRMCLK
-   path, flash output time) and the ECP5 dual-boot fall-back through a jump table are assumed too
-   (doc/budgets.rst, doc/flash.rst).
+   path, flash output time) and the ECP5 dual-boot fall-back through a jump table are assumed too,
+   as are the PLL input limits, the reference clock's jitter and every figure of the management
+   transmit, MDIO, credit, PPS, PHY reset and `PROGRAMN` budgets (doc/budgets.rst, doc/clocks.rst,
+   doc/flash.rst).
 6. **Release checks not done in full.** Full-length line-rate runs from a clean checkout are not
    run (the line-rate cases run 5 ms). The netlist smoke test (`make tb-netlist`) runs the case
    `short` without its lost-clock, link-reset and cell-reset events, because their checks go through
