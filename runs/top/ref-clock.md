@@ -86,6 +86,10 @@ passes (exit 0, 1 min 46 s):
     mgmt_txc  X107/Y95/SIOLOGICA  clock 1202 ps  ref_clk pin to output pin 4.503 to 4.587 ns
     transmit clock spread over the six pins 0 ps in the routed model
 
+With the seed 1 result of build/top/pnr/seed1-pll put in place of the first (the floorplanned
+netlist that `make` rebuilt is byte-identical to the one it was routed from), `make budgets` passes
+on the final tree (exit 0, 1 min 49 s) with the same lines.
+
 The timing report of the same run gives the other routed figures of doc/budgets.rst: `pps_in`
 1.164 ns to its first flop, `phy_mdio` 1.905 ns, `phy_mdc` 3.091 ns, the flash data and chip select
 1.947 to 2.091 ns to their pads and `flash_clk` 2.088 ns to `USRMCLK`. The flash data path with its
@@ -94,7 +98,8 @@ uses. The margins stay positive, and the testbench was not changed.
 
 ## Checks seen failing
 
-`make top-plant`, 15 of 15 plants caught in 118 s, the two new ones:
+`make top-plant`, 15 of 15 plants caught (118 s, and 82 s again on the final tree), the two new
+ones:
 
     plant 14: one port left out of the pin list
     pin-list: pps_in of the pin file is missing from build/top/plant/pin_list.rst
