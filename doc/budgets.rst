@@ -428,7 +428,7 @@ Credit return
 
 The far end returns credit by toggling the level of the credit pair and holds each level for at
 least four cycles of its copy of ``link_sclk``, as *Unit interfaces and data formats* states. Its copy
-comes from the forwarded clock, so four of its cycles are 26.7 ns here. The pair enters bank 3 as an
+comes from the forwarded clock (assumed), so four of its cycles are 26.7 ns here. The pair enters bank 3 as an
 LVDS input and passes two flops on ``link_sclk`` (6.67 ns) and an edge detector. No setup or hold
 relation exists between the level and ``link_sclk``.
 

@@ -192,9 +192,9 @@ and route of the full base image from the netlist of commit aafe998.
      - 0.609, 0.003 ns
      - 0.559, -0.047 ns
 
-With the jitter charged, seed 2 misses ``link_sclk`` and ``ref_clk``, and only the committed seed keeps every clock,
-so the seed rule rests on a margin that nextpnr does not see. The output jitter figures are taken
-to hold for any reference within the input limits above.
+With the jitter charged, seed 2 misses ``link_sclk`` and ``ref_clk``, and only the committed seed
+keeps every clock, so the seed rule rests on a margin that nextpnr does not see. The output jitter
+figures are taken to hold for any reference within the input limits above.
 
 The link sends the forwarded clock and every lane on the same edge-clock edges, so reference jitter
 that passes the link PLL moves clock and data together. The far end sees only the change within one
