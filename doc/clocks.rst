@@ -193,7 +193,11 @@ and route of the full base image from the netlist of commit aafe998.
      - 0.559, -0.047 ns
 
 With the jitter charged, seed 2 misses ``link_sclk`` and ``ref_clk``, and only the committed seed
-keeps every clock, so the seed rule rests on a margin that nextpnr does not see. The output jitter
+keeps every clock, so the seed rule rests on a margin that nextpnr does not see. From release 1.0 on, the pin file
+therefore constrains ``ref_clk`` at 127 MHz instead of 125 MHz. nextpnr derives the PLL clocks from
+it, so ``cell_clk`` is timed at 91.44 MHz and ``link_sclk`` at 152.4 MHz. The shortened periods
+take 0.126, 0.175 and 0.105 ns off the three clocks, at least the charge of each in the table above,
+and ``make pnr`` judges every seed against them. The output jitter
 figures are taken to hold for any reference within the input limits above.
 
 The link sends the forwarded clock and every lane on the same edge-clock edges, so reference jitter

@@ -10,7 +10,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 IODB = pathlib.Path(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")) \
     / "ECP5" / "LFE5U-85F" / "iodb.json"
 
-CLOCK_PORTS = {"ref_clk": 125.0, "mgmt_rxc": 125.0}
+# ref_clk runs at 125 MHz and is constrained at 127 MHz to carry the PLL clocks' period jitter
+CLOCK_PORTS = {"ref_clk": 127.0, "mgmt_rxc": 125.0}
 CLOCK_PORTS.update({f"cap_rxc[{n}]": 125.0 for n in range(8)})
 LEFT_BANKS, RIGHT_BANKS, TOP_BANKS, BOTTOM_BANKS = {6, 7}, {2, 3}, {0, 1}, {4, 8}
 

@@ -14,6 +14,10 @@ DEFAULT_DB = "/usr/local/share/trellis/database"
 LVDS_OUTPUT_BANKS = (2, 3, 6, 7)
 BANK_VOLTAGE = {0: "2.5", 1: "2.5", 2: "2.5", 3: "2.5", 4: "2.5", 6: "2.5", 7: "2.5", 8: "3.3"}
 RGMII_HZ = 125
+# The reference is constrained 1.6 % above its 125 MHz, so that it and the PLL clocks derived from
+# it keep their period jitter as margin, which nextpnr's timing does not charge (Clock and reset
+# plan, Jitter in the clock budgets).
+REFERENCE_CONSTRAINT_MHZ = 127
 EDGE_CLOCK_ROW = 46      # ECLK_L tile, which holds the ECLKSYNCB and CLKDIVF of banks 6 and 7
 LINK_PAIRS = 19          # 16 lanes, the clock and two frame pairs
 BANK7_LANES = 6
@@ -286,7 +290,9 @@ def lpf_text(plan):
             lines.append(f'LOCATE COMP "{row["port"]}" SITE "{row["pin"]["name"]}";')
             extra = " SLEWRATE=FAST" if row["group"] == "mgmt_tx" else ""
             lines.append(f'IOBUF PORT "{row["port"]}" IO_TYPE={row["iotype"]}{extra};')
-            if row["group"] == "clock":
+            if row["port"] == "ref_clk":
+                lines.append(f'FREQUENCY PORT "{row["port"]}" {REFERENCE_CONSTRAINT_MHZ} MHZ;')
+            elif row["group"] == "clock":
                 lines.append(f'FREQUENCY PORT "{row["port"]}" {RGMII_HZ} MHZ;')
         lines.append("")
 

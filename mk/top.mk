@@ -10,7 +10,7 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 SEEDS ?= 1 2 3 4
 SEED ?= 1
 # Clock names as the report gives them, after the clock buffers of the top level
-TOP_CLOCKS := ref_clk=125 cell_clk=90 link_sclk=150 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
+TOP_CLOCKS := ref_clk=127 cell_clk=91.44 link_sclk=152.4 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
 
 .PHONY: budgets utilization top-pins top-pins-check pin-list top-lint top-models-test top-start-test top-plant top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
