@@ -64,5 +64,7 @@ Global clocks and I/O
 ---------------------
 
 The twelve global clocks and the edge clock of the link are described in *Clock and reset plan*,
-and the pins and banks in *Pin and bank plan*. The keep-out area holds no I/O, PLL or clock
-buffer site.
+and the pins and banks in *Pin and bank plan*. The keep-out area holds no I/O or PLL site. The
+clock buffers of three right-side pin clocks (``mgmt_rxc`` and capture ports 6 and 7) sit at
+X123/Y46 inside it. They are fixed by their pins, take no logic site, and the check lists them
+apart.

@@ -37,6 +37,7 @@ def main():
 
     placed = 0
     inside = []
+    buffers = []
     for name, cell in top["cells"].items():
         bel = cell["attributes"].get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
@@ -44,14 +45,21 @@ def main():
             continue
         placed += 1
         x, y = int(match[1]), int(match[2])
-        if x0 <= x <= x1 and y0 <= y <= y1:
-            inside.append(f"{name} at {bel}")
+        if not (x0 <= x <= x1 and y0 <= y <= y1):
+            continue
+        # The right edge's clock buffers sit at X123/Y46 beside the area; they are fixed by the
+        # pin clocks before placement and take no logic or block RAM site from the upgrade.
+        if cell.get("type") == "DCCA" or re.search(r"/[LRTB]DCC\d+$", bel):
+            buffers.append(f"{name} at {bel}")
+            continue
+        inside.append(f"{name} at {bel}")
 
     if placed == 0:
         sys.exit("floorplan_check: FAIL, no placed cell found")
     print(f"floorplan_check: keep-out X{x0}..{x1} Y{y0}..{y1}, {len(reserved)} EBR sites reserved "
           f"({', '.join(reserved)})")
-    print(f"floorplan_check: {placed} placed cells, {len(inside)} inside the keep-out")
+    print(f"floorplan_check: {placed} placed cells, {len(inside)} inside the keep-out, "
+          f"{len(buffers)} clock buffers on the edge sites inside it")
     for line in inside[:20]:
         print(f"  {line}")
     if len(reserved) < 16:
