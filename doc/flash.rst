@@ -30,10 +30,20 @@ the shipping image through a jump command in the last page.
      - 24'h800000 to 24'hFEFFFF
      - 128 to 254
      - read only
+   * - board settings, in the primary slot
+     - 24'h7F0000 to 24'h7FFFFF
+     - 127
+     - erase, program, read
    * - jump table
      - 24'hFFFF00 to 24'hFFFFFF, in sector 255
      - 255
      - read only
+
+The last sector of the primary slot holds the board settings that the host tool writes, the centred
+receive delays (*Specification*, Centring at manufacture). A primary image must end below
+24'h7F0000. An update erases only the sectors that its image covers, so the settings survive it. The
+controller gives the sector no protection of its own, and the last sector of the flash cannot take
+the settings because it holds the jump table inside the protected area.
 
 The protected area is everything from 24'h800000 to the end of the flash (``PROTECT_BASE``), so an
 erase or program is refused when the last byte it would touch is at or above that address. A

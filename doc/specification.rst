@@ -57,6 +57,10 @@ Units and clocks
      - ``ref_clk``, far domains
      - none
      - built, driven by the management port's command engine
+   * - receive delay control
+     - ``ref_clk``
+     - none
+     - built
    * - management port
      - ``mgmt_rx_clk``, ``ref_clk``
      - two frame slots and the reply area (3 EBR), receive FIFO in distributed RAM
@@ -269,6 +273,106 @@ is not assumed. Each bank has its own frame pair and the far end realigns the ba
 pair 1, so a whole-word shift of bank 7 is absorbed. The link unit testbench checks this with the
 bank 7 edge clock 0, 0.1, 0.4 and 0.9 ns behind bank 6 (``ECLK7_DELAY``). These delays also move the
 bank 7 pins, so they test the realignment and not the sub-bit margin.
+
+Receive delay at run time
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every RGMII data and control input passes a DELAYF. It starts at the port's budget setting
+(``DEL_VALUE``, *Receive and link clock budgets*) and can be moved through ``RX_DELAY`` while the
+image runs, so a board can be centred on its own PHYs and traces. nextpnr packs each DELAYF into the
+I/O logic of its pin beside the IDDRX1F, as it does a DELAYG.
+
+The tap runs from 0 to 127. At the assumed step of 25 ps the delay spans 0 to 3.18 ns, and each port
+can move from its budget setting by the amounts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``DEL_VALUE``
+     - earliest, ns
+     - latest, ns
+   * - 0, 1, 6, 7
+     - 59
+     - -1.48
+     - +1.70
+   * - 4, management
+     - 55
+     - -1.38
+     - +1.80
+   * - 5
+     - 44
+     - -1.10
+     - +2.08
+   * - 3
+     - 36
+     - -0.90
+     - +2.28
+   * - 2
+     - 34
+     - -0.85
+     - +2.33
+
+The nominal error-free window of the budget is about 0.85 ns (34 taps), so every port can reach
+either edge of its window from the budget setting. Three figures of the DELAYF are assumed, because
+we found them in no stored document: the 25 ps step, ``DIRECTION`` 0 adding delay and 1 removing it,
+and a ``MOVE`` pulse of 32 ns with 88 ns low after it being long enough. The centring below finds the
+window in taps as ``RX_DELAY`` counts them, so a wrong step size or a reversed ``DIRECTION`` moves
+the window in that count but still gives its centre.
+
+A step while a frame arrives can shift the sampling point inside that frame, so the frame can fail
+its FCS (``DROP_CRC``) or lose its SFD and not be counted. Settings are therefore moved while the
+ports are idle, or the loss is accepted.
+
+Centring at manufacture
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A manufacturing fixture drives frames into every capture port and talks to the management port. The
+link is connected to a sink that grants credit, so no frame is dropped for lack of a cell. The eight
+capture ports are swept together, since each has its own delay and counters and one snapshot copies
+them all. For each tap t from 0 to 127:
+
+1. With the generators idle, write t into ``RX_DELAY`` of ports 0 to 7 and read each until [16] is 0.
+2. Take a counter snapshot and read ``FRAMES_QUEUED`` and ``DROP_CRC`` of every port.
+3. Send 10,000 frames of 64 to 1,518 bytes with random payload at line rate into every port.
+4. Take a snapshot again. Tap t is error-free for a port when its ``DROP_CRC`` did not change and its
+   ``FRAMES_QUEUED`` grew by exactly 10,000.
+
+A port's window is the longest run of consecutive error-free taps, and its centre is the first tap of
+the run plus half its length, rounded down. A port whose window is shorter than 16 taps fails the
+board. A sweep takes about 10 s.
+
+The management port carries the commands, so its own sweep is different. The host writes t into
+``RX_DELAY`` at 16'h060, waits 20 us, and sends 1,000 ICMP echo requests. Tap t is error-free when
+every request is answered. A tap outside the window cuts the command path, so the host then pulses
+the board reset, which returns the delay to ``DEL_VALUE``, and goes on with the next tap. Inside the
+window the host writes ``DEL_VALUE`` back before the next tap.
+
+The image never reads the settings by itself. The host tool saves the nine centred taps in the board
+settings sector of the flash, sector 127 (24'h7F0000 to 24'h7FFFFF, *Flash layout and update*,
+Layout), as a 20-byte record at its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - content
+   * - 0 to 3
+     - ``MCRD`` in ASCII
+   * - 4 to 12
+     - centred taps of ports 0 to 7 and of the management port, one a byte
+   * - 13 to 15
+     - zero
+   * - 16 to 19
+     - CRC-32 of bytes 0 to 15, computed as ``FLASH_CHECK`` computes it
+
+After every boot the host reads the record with ``FLASH_READ``, checks the marker and the CRC, and
+writes each port's ``RX_DELAY``. It writes the management port last and waits 20 us before its next
+command. The management port's budget setting and its centre both lie in its window, so the move
+passes only taps of the window, though a frame that arrives during a step can still be lost and is
+then retried. The host then writes a nonzero ``SCRATCH``. Since a reference reset returns every delay
+to ``DEL_VALUE`` and ``SCRATCH`` to zero, a ``SCRATCH`` that reads zero tells the host to apply the
+record again. Without a good record every port stays at its budget setting.
 
 Time and stamps
 ---------------
@@ -533,6 +637,8 @@ the input of that domain's reset synchronizer.
        ``time_toggle`` have no reset, so reloads into the receive domains go on. ``TIME_INCREMENT``
        returns to 8 ns and ``SCRATCH`` to zero. The PPS loop starts again from its first edge, as
        under PPS discipline. Both bridges are reset as units and answer with errors while held.
+       Every receive delay returns to ``DEL_VALUE`` in one jump, so a frame arriving then can fail
+       its FCS.
 
 A flush (``CELL_CONTROL`` bit 0) is not a reset. It restarts the free list as a cell reset does and
 keeps every counter. The frames it drops, the frame in progress in each writer and every descriptor
@@ -642,6 +748,15 @@ from the routed design yet, so none of the bounds has been checked.
      - management receive FIFO
      - Gray code, two flops
      - under one ``ref_clk`` period
+   * - ``ref_clk``, ``rx_clk[n]`` and ``mgmt_rx_clk``
+     - DELAYF ``LOADN``, ``MOVE`` and ``DIRECTION``
+     - none. The DELAYF has no clock, but nextpnr times these pins against the receive clock of the
+       I/O logic. ``DIRECTION`` settles a cycle before ``MOVE`` rises and ``MOVE`` stays high 4 cycles
+     - each under one ``ref_clk`` period (8.0 ns)
+   * - ``rx_clk[n]`` and ``mgmt_rx_clk``, ``ref_clk``
+     - DELAYF ``CFLAG``
+     - two flops, sampled 10 cycles after ``MOVE`` falls
+     - single bit, no bound
 
 Register bus timing
 -------------------
@@ -655,10 +770,10 @@ new request can start in the next cycle.
 
    * - access
      - ``rb_ack`` in cycle
-   * - ``ID``, ``SCRATCH``, an unmapped address (targets 5 to 15 and unmapped offsets of 3 and 4
-       included)
+   * - ``ID``, ``SCRATCH``, ``RELEASE``, ``COMMIT``, an unmapped address (targets 5 to 15 and
+       unmapped offsets of 3 and 4 included)
      - 2
-   * - time base registers (``TIME_*``, ``PPS_*``), mapped offsets of targets 3 and 4
+   * - time base registers (``TIME_*``, ``PPS_*``), ``RX_DELAY``, mapped offsets of targets 3 and 4
      - 3
    * - refused by a bridge (far domain in reset or not ready, or after a time-out)
      - 1
@@ -670,10 +785,26 @@ new request can start in the next cycle.
      - about 1,025
 
 The first two rows are measured in the register bus unit testbench, on every offset of targets 3
-and 4 that it tries. A bridged access runs from the launch edge through seven far-domain edges (two synchronizer stages,
+and 4 that it tries, and on ``RELEASE``, ``COMMIT`` and the ``RX_DELAY`` offsets. A bridged access runs from the launch edge through seven far-domain edges (two synchronizer stages,
 three cycles pending, the local access and its read-data cycle) and three ``ref_clk`` edges (two
 synchronizer stages and the answer register). The first edge of each clock adds up to one period of
 phase. The cell and link figures come from a short simulation of ``regbus`` alone, with
 synchronizers that resolve at once, which is not part of the unit tests. A synchronizer that
 resolves late adds up to one far and one ``ref_clk`` cycle, so a cell access can take up to
 15 cycles.
+
+Identity
+--------
+
+``RELEASE`` and ``COMMIT`` identify the tree an image was built from. Before every synthesis
+``flow/identity.py`` reads them and hands them to Yosys as the ``regbus`` parameters:
+
+* the release number comes from the file ``RELEASE`` at the top of the repository, one line
+  ``major.minor`` with each part from 0 to 255 (``1.0`` gives 32'h0100_0000);
+* ``COMMIT`` holds the first eight hexadecimal digits of ``git rev-parse HEAD``;
+* ``RELEASE`` [0] is set when ``git status --porcelain -- rtl flow constraints`` lists anything,
+  untracked files included.
+
+Synthesis stops with an error when the tree has no ``.git``, when git fails, or when the ``RELEASE``
+file is missing or malformed. An image therefore never carries zeros in place of its identity.
+Simulation uses the defaults of ``regbus``, 32'h0100_0000 and 32'h0000_0000.

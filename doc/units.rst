@@ -401,9 +401,10 @@ Bits [15:12] of the address select the target.
      - histograms (upgrade, not built, answers ``rb_err``)
      - reference
 
-The time base, the management port and the flash controller each take a local bus on ``ref_clk``
-with the same timing as a far domain's local bus below (``lb_req`` for one cycle, ``lb_rdata`` one
-cycle later). The decoder answers them like the identity registers. The management port and the
+The time base, the receive delay control, the management port and the flash controller each take a
+local bus on ``ref_clk`` with the same timing as a far domain's local bus below (``lb_req`` for one
+cycle, ``lb_rdata`` one cycle later). The decoder answers them like the identity registers. The
+receive delay control is answered in the same cycle as the time base. The management port and the
 flash controller sit across the die from the decoder, so their bus passes one more register stage
 and their accesses are acknowledged one cycle later than those of the time base.
 
@@ -486,12 +487,48 @@ Reference registers (base 16'h0000):
    * - 16'h040 + 4 n
      - ``RX_DELAY`` of capture port n (n = 0 to 7)
      - RW
-     - [6:0] target tap of the port's receive delay, its DELAYG value after a reference reset.
+     - [6:0] target tap of the port's receive delay, its ``DEL_VALUE`` after a reference reset.
        Reads [6:0] the target, [14:8] the tap in use, [16] moving and [17] a limit reached
    * - 16'h060
      - ``RX_DELAY`` of the management port
      - RW
      - as for a capture port
+
+``RELEASE`` and ``COMMIT`` are constants of the image, the ``regbus`` parameters of the same names.
+Synthesis sets them from the tree being built (*Specification*, Identity). Simulation uses the
+defaults, 32'h0100_0000 and 32'h0000_0000.
+
+Each receive port has five DELAYF, on RX_CTL and RXD[3:0], which always hold the same tap. A
+reference reset loads every DELAYF with its ``DEL_VALUE`` and sets each target and tap in use to that
+value. ``LOADN`` is low during the reset and the first frame after it, and no step starts in that
+frame. ``DEL_VALUE`` of each port is the budget setting of *Receive and link clock budgets*.
+
+A write of ``RX_DELAY`` sets the target to [6:0] and ignores the other bits. The delay then moves
+one tap a step toward the target until the tap in use equals it, so it passes every tap in between.
+Steps follow a 16-cycle frame of ``ref_clk`` that all nine ports share. The frame counts from the end
+of the reference reset. In the table a cycle is the one in which the output of ``rx_delay_ctrl``
+holds the value, and the DELAYF sees it one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame cycle
+     - a port whose tap in use differs from its target at cycle 0
+   * - 0
+     - ``delay_direction`` set, 0 to add a tap and 1 to remove one
+   * - 1 to 4
+     - ``delay_move`` high
+   * - 5
+     - the tap in use counts the step
+   * - 15
+     - [17] takes the synchronized ``CFLAG``, and the step ends
+
+A step takes 128 ns, so a move across the whole range of 127 taps takes 16.3 us. A port that does
+not step keeps ``delay_direction`` at its last value and ``delay_move`` low. [16] reads 1 while the
+tap in use differs from the target or a step is in progress. A write during a move sets a new target
+that applies from the next frame. [17] holds the ``CFLAG`` of the last step and is zero after a
+reference reset. The tap in use is the count of steps made, not a value read back from the DELAYF.
+The write that moves the management port's own delay is acknowledged before its first step.
 
 Cell registers (base 16'h1000):
 
@@ -1298,3 +1335,30 @@ area keeps its bytes between commands, so a retry sends it again without rewriti
      - low to reboot the device
 
 ``time_base`` keeps its ports and takes ``pps_in`` from the pin, synchronized inside.
+
+``rx_delay_ctrl`` (``DEFAULT_TAPS``, nine bytes as ``RX_DELAY_TAPS`` of the top level, port 8 in the
+top byte):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``lb_req``, ``lb_we``, ``lb_addr``, ``lb_wdata``, ``lb_rdata``
+     - in, out
+     - 1, 1, 12, 32, 32
+     - local bus of the ``RX_DELAY`` registers, offsets 16'h040 to 16'h060 of target 0
+   * - ``delay_loadn``, ``delay_move``, ``delay_direction``
+     - out
+     - 9, 9, 9
+     - registered, bit n to the five DELAYF of port n, bit 8 to the management port
+   * - ``delay_cflag``
+     - in
+     - 9
+     - ``CFLAG`` of each port's RX_CTL DELAYF, synchronized inside
+
+``rgmii_rx_io`` and ``mgmt_io`` take ``ref_clk`` and their port's ``delay_loadn``, ``delay_move`` and
+``delay_direction`` into a register stage of their own before the DELAYF, and return ``CFLAG`` of
+the RX_CTL DELAYF as ``delay_cflag``. The stage delays all three by one cycle together.
