@@ -500,20 +500,21 @@ defaults, 32'h0100_0000 and 32'h0000_0000.
 
 Each receive port has five DELAYF, on RX_CTL and RXD[3:0], which always hold the same tap. A
 reference reset loads every DELAYF with its ``DEL_VALUE`` and sets each target and tap in use to that
-value. ``LOADN`` is low during the reset and the first frame after it, and no step starts in that
-frame. ``DEL_VALUE`` of each port is the budget setting of *Receive and link clock budgets*.
+value. ``LOADN`` is low during the reset and the first frame after it, and the first step can start
+in the third frame. ``DEL_VALUE`` of each port is the budget setting of *Receive and link clock budgets*.
 
 A write of ``RX_DELAY`` sets the target to [6:0] and ignores the other bits. The delay then moves
 one tap a step toward the target until the tap in use equals it, so it passes every tap in between.
 Steps follow a 16-cycle frame of ``ref_clk`` that all nine ports share. The frame counts from the end
-of the reference reset. In the table a cycle is the one in which the output of ``rx_delay_ctrl``
+of the reference reset. A port whose tap in use differs from its target in the last cycle of a frame
+steps in the next frame. In the table a cycle is the one in which the output of ``rx_delay_ctrl``
 holds the value, and the DELAYF sees it one cycle later.
 
 .. list-table::
    :header-rows: 1
 
    * - frame cycle
-     - a port whose tap in use differs from its target at cycle 0
+     - a port that steps
    * - 0
      - ``delay_direction`` set, 0 to add a tap and 1 to remove one
    * - 1 to 4
@@ -525,8 +526,8 @@ holds the value, and the DELAYF sees it one cycle later.
 
 A step takes 128 ns, so a move across the whole range of 127 taps takes 16.3 us. A port that does
 not step keeps ``delay_direction`` at its last value and ``delay_move`` low. [16] reads 1 while the
-tap in use differs from the target or a step is in progress. A write during a move sets a new target
-that applies from the next frame. [17] holds the ``CFLAG`` of the last step and is zero after a
+tap in use differs from the target or a step is in progress. A write during a move sets a new target,
+and the step under way completes. [17] holds the ``CFLAG`` of the last step and is zero after a
 reference reset. The tap in use is the count of steps made, not a value read back from the DELAYF.
 The write that moves the management port's own delay is acknowledged before its first step.
 

@@ -4,7 +4,7 @@ TOP_LPF := constraints/massicot.lpf
 TOP_RTL = $(sort $(wildcard rtl/*/*.v))
 TOP_JSON := $(TOP_BUILD)/massicot.json
 TOP_MODELS := $(addprefix sim/ecp5/,EHXPLLL.v ECLKSYNCB.v ECLKBRIDGECS.v CLKDIVF.v ODDRX2F.v \
-              IDDRX1F.v ODDRX1F.v DELAYG.v DCCA.v USRMCLK.v)
+              IDDRX1F.v ODDRX1F.v DELAYG.v DELAYF.v DCCA.v USRMCLK.v)
 TOP_OWN_RTL := rtl/common/reset_sync.v $(wildcard rtl/top/*.v)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 SEEDS ?= 1 2 3 4
@@ -31,6 +31,7 @@ top-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module mgmt_io $(TOP_MODELS) rtl/top/mgmt_io.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module rgmii_rx_io $(TOP_MODELS) rtl/top/rgmii_rx_io.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module regbus_stub rtl/top/regbus_stub.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module rx_delay_ctrl rtl/top/rx_delay_ctrl.v rtl/common/sync_bits.v
 
 # PRIMITIVE MODELS
 # The same test runs in Icarus and in Verilator, and each must end with "N passed, 0 failed".

@@ -1,7 +1,10 @@
 // Register bus decoder on the reference clock, with the reference registers and the domain bridges.
 `default_nettype none
 
-module regbus (
+module regbus #(
+    parameter [31:0] RELEASE = 32'h0100_0000,   // set at synthesis from the tree
+    parameter [31:0] COMMIT = 32'h0000_0000
+) (
     input  wire        ref_clk,
     input  wire        ref_rst,
     input  wire        rb_req,
@@ -17,6 +20,12 @@ module regbus (
     output reg  [11:0] time_lb_addr,
     output reg  [31:0] time_lb_wdata,
     input  wire [31:0] time_lb_rdata,
+
+    output reg         delay_lb_req,
+    output reg         delay_lb_we,
+    output reg  [11:0] delay_lb_addr,
+    output reg  [31:0] delay_lb_wdata,
+    input  wire [31:0] delay_lb_rdata,
 
     output reg         mgmt_lb_req,
     output reg         mgmt_lb_we,
@@ -53,6 +62,10 @@ module regbus (
 
     localparam [11:0] ADDR_ID = 12'h000;
     localparam [11:0] ADDR_SCRATCH = 12'h004;
+    localparam [11:0] ADDR_RELEASE = 12'h008;
+    localparam [11:0] ADDR_COMMIT = 12'h00C;
+    localparam [11:0] ADDR_DELAY_FIRST = 12'h040;
+    localparam [11:0] ADDR_DELAY_LAST = 12'h060;
     localparam [11:0] ADDR_TIME_SEC = 12'h010;
     localparam [11:0] ADDR_PPS_ERROR = 12'h024;
 
@@ -67,7 +80,9 @@ module regbus (
     wire link_mapped = aligned && offset <= 12'h014;
     // A write to a read-only register is ignored and acknowledged without an error
     wire time_mapped = aligned && offset >= ADDR_TIME_SEC && offset <= ADDR_PPS_ERROR;
-    wire local_mapped = aligned && (offset == ADDR_SCRATCH || offset == ADDR_ID);
+    wire delay_mapped = aligned && offset >= ADDR_DELAY_FIRST && offset <= ADDR_DELAY_LAST;
+    wire local_mapped = aligned && (offset == ADDR_SCRATCH || offset == ADDR_ID || offset == ADDR_RELEASE
+                                    || offset == ADDR_COMMIT);
     // Management: settings and MDIO up to 16'h01C, counters 16'h040 to 16'h078
     wire mgmt_mapped = aligned && (offset <= 12'h01C || (offset >= 12'h040 && offset <= 12'h078));
     // Flash: control up to 16'h01C, page window 16'h100 to 16'h1FC
@@ -76,9 +91,10 @@ module regbus (
     wire to_cell = target == 4'd1 && cell_mapped;
     wire to_link = target == 4'd2 && link_mapped;
     wire to_time = target == 4'd0 && time_mapped;
+    wire to_delay = target == 4'd0 && delay_mapped;
     wire to_mgmt = target == 4'd3 && mgmt_mapped;
     wire to_flash = target == 4'd4 && flash_mapped;
-    wire to_unit = to_time || to_mgmt || to_flash;
+    wire to_unit = to_time || to_delay || to_mgmt || to_flash;
     wire to_local = !to_cell && !to_link;
 
     // BRIDGES
@@ -107,7 +123,7 @@ module regbus (
     // their accesses pass one more register stage and answer a cycle later.
     reg        local_busy;
     reg        local_unit;
-    reg [1:0]  local_source;            // 0 time base, 1 management, 2 flash
+    reg [1:0]  local_source;            // 0 time base, 1 management, 2 flash, 3 receive delays
     reg        local_ack;
     reg        local_err;
     reg [31:0] local_rdata;
@@ -133,6 +149,10 @@ module regbus (
             time_lb_we <= 1'b0;
             time_lb_addr <= 12'd0;
             time_lb_wdata <= 32'd0;
+            delay_lb_req <= 1'b0;
+            delay_lb_we <= 1'b0;
+            delay_lb_addr <= 12'd0;
+            delay_lb_wdata <= 32'd0;
             mgmt_lb_req <= 1'b0;
             mgmt_lb_we <= 1'b0;
             mgmt_lb_addr <= 12'd0;
@@ -148,6 +168,7 @@ module regbus (
             stage_wdata <= 32'd0;
         end else begin
             time_lb_req <= 1'b0;
+            delay_lb_req <= 1'b0;
             mgmt_stage_req <= 1'b0;
             flash_stage_req <= 1'b0;
             local_ack <= 1'b0;
@@ -165,11 +186,15 @@ module regbus (
             if (local_start) begin
                 local_busy <= 1'b1;
                 local_unit <= to_unit;
-                local_source <= to_flash ? 2'd2 : to_mgmt ? 2'd1 : 2'd0;
+                local_source <= to_delay ? 2'd3 : to_flash ? 2'd2 : to_mgmt ? 2'd1 : 2'd0;
                 time_lb_req <= to_time;
                 time_lb_we <= rb_we;
                 time_lb_addr <= offset;
                 time_lb_wdata <= rb_wdata;
+                delay_lb_req <= to_delay;
+                delay_lb_we <= rb_we;
+                delay_lb_addr <= offset;
+                delay_lb_wdata <= rb_wdata;
                 mgmt_stage_req <= to_mgmt;
                 flash_stage_req <= to_flash;
                 stage_we <= rb_we;
@@ -181,8 +206,13 @@ module regbus (
                 if (rb_we || target != 4'd0 || !local_mapped)
                     local_rdata <= 32'd0;
                 else
-                    local_rdata <= offset == ADDR_ID ? ID_VALUE : scratch;
-            end else if (local_busy && !(time_lb_req || mgmt_stage_req || flash_stage_req
+                    case (offset)
+                        ADDR_ID:      local_rdata <= ID_VALUE;
+                        ADDR_RELEASE: local_rdata <= RELEASE;
+                        ADDR_COMMIT:  local_rdata <= COMMIT;
+                        default:      local_rdata <= scratch;
+                    endcase
+            end else if (local_busy && !(time_lb_req || delay_lb_req || mgmt_stage_req || flash_stage_req
                                          || mgmt_lb_req || flash_lb_req)) begin
                 local_busy <= 1'b0;
                 local_ack <= 1'b1;
@@ -190,6 +220,7 @@ module regbus (
                     case (local_source)
                         2'd1:    local_rdata <= mgmt_lb_rdata;
                         2'd2:    local_rdata <= flash_lb_rdata;
+                        2'd3:    local_rdata <= delay_lb_rdata;
                         default: local_rdata <= time_lb_rdata;
                     endcase
             end

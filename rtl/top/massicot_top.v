@@ -32,8 +32,9 @@ module massicot_top #(
     output wire        programn_out
 );
 
-    // DELAYG taps on RXD and RX_CTL, one byte a port, port 8 being the management port. Each value
-    // centres the receive window for the port's clock pin (flow/io_delays.py).
+    // DELAYF taps on RXD and RX_CTL after a reference reset, one byte a port, port 8 being the
+    // management port. Each value centres the receive window for the port's clock pin
+    // (flow/io_delays.py); RX_DELAY moves them at run time.
     localparam [71:0] RX_DELAY_TAPS = {8'd55, 8'd59, 8'd59, 8'd44, 8'd55, 8'd36, 8'd34, 8'd59, 8'd59};
 
     // PIN CLOCK BUFFERS
@@ -136,6 +137,12 @@ module massicot_top #(
     wire [31:0] time_lb_wdata;
     wire [31:0] time_lb_rdata;
 
+    wire        delay_lb_req;
+    wire        delay_lb_we;
+    wire [11:0] delay_lb_addr;
+    wire [31:0] delay_lb_wdata;
+    wire [31:0] delay_lb_rdata;
+
     wire        mgmt_lb_req;
     wire        mgmt_lb_we;
     wire [11:0] mgmt_lb_addr;
@@ -176,6 +183,11 @@ module massicot_top #(
         .time_lb_addr(time_lb_addr),
         .time_lb_wdata(time_lb_wdata),
         .time_lb_rdata(time_lb_rdata),
+        .delay_lb_req(delay_lb_req),
+        .delay_lb_we(delay_lb_we),
+        .delay_lb_addr(delay_lb_addr),
+        .delay_lb_wdata(delay_lb_wdata),
+        .delay_lb_rdata(delay_lb_rdata),
         .mgmt_lb_req(mgmt_lb_req),
         .mgmt_lb_we(mgmt_lb_we),
         .mgmt_lb_addr(mgmt_lb_addr),
@@ -225,6 +237,26 @@ module massicot_top #(
         .lb_rdata(time_lb_rdata)
     );
 
+    // RECEIVE DELAYS
+    wire [8:0] delay_loadn;
+    wire [8:0] delay_move;
+    wire [8:0] delay_direction;
+    wire [8:0] delay_cflag;
+
+    rx_delay_ctrl #(.DEFAULT_TAPS(RX_DELAY_TAPS)) u_rx_delay (
+        .ref_clk(ref_clk),
+        .ref_rst(ref_rst),
+        .lb_req(delay_lb_req),
+        .lb_we(delay_lb_we),
+        .lb_addr(delay_lb_addr),
+        .lb_wdata(delay_lb_wdata),
+        .lb_rdata(delay_lb_rdata),
+        .delay_loadn(delay_loadn),
+        .delay_move(delay_move),
+        .delay_direction(delay_direction),
+        .delay_cflag(delay_cflag)
+    );
+
     // CAPTURE PORTS
     wire [7:0]    xf_pop;
     wire [7:0]    xf_valid;
@@ -251,7 +283,12 @@ module massicot_top #(
                 .rxd_rise(rxd_rise),
                 .rxd_fall(rxd_fall),
                 .ctl_rise(ctl_rise),
-                .ctl_fall(ctl_fall)
+                .ctl_fall(ctl_fall),
+                .ref_clk(ref_clk),
+                .delay_loadn(delay_loadn[port]),
+                .delay_move(delay_move[port]),
+                .delay_direction(delay_direction[port]),
+                .delay_cflag(delay_cflag[port])
             );
 
             capture_port #(.PORT(port)) u_port (
@@ -350,6 +387,10 @@ module massicot_top #(
         .rxd_fall(mgmt_rxd_fall),
         .ctl_rise(mgmt_ctl_rise),
         .ctl_fall(mgmt_ctl_fall),
+        .delay_loadn(delay_loadn[8]),
+        .delay_move(delay_move[8]),
+        .delay_direction(delay_direction[8]),
+        .delay_cflag(delay_cflag[8]),
         .ref_clk(ref_clk),
         .ref_rst(ref_rst),
         .txd_rise(mgmt_txd_rise),

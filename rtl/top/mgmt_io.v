@@ -2,7 +2,7 @@
 `default_nettype none
 
 module mgmt_io #(
-    parameter integer RX_DELAY = 0           // DELAYG taps on RXD and RX_CTL
+    parameter integer RX_DELAY = 0           // DELAYF taps on RXD and RX_CTL after a load
 ) (
     // RECEIVE
     input  wire       mgmt_rxc,
@@ -12,6 +12,12 @@ module mgmt_io #(
     output wire [3:0] rxd_fall,
     output wire       ctl_rise,
     output wire       ctl_fall,
+
+    // RECEIVE DELAY CONTROL
+    input  wire       delay_loadn,
+    input  wire       delay_move,
+    input  wire       delay_direction,
+    output wire       delay_cflag,
 
     // TRANSMIT
     input  wire       ref_clk,
@@ -33,6 +39,18 @@ module mgmt_io #(
     output wire       phy_mdc
 );
 
+    // RECEIVE DELAY CONTROL STAGE
+    // Taken into a register beside the pins, as in rgmii_rx_io
+    reg stage_loadn;
+    reg stage_move;
+    reg stage_direction;
+
+    always @(posedge ref_clk) begin
+        stage_loadn <= delay_loadn;
+        stage_move <= delay_move;
+        stage_direction <= delay_direction;
+    end
+
     // RECEIVE REGISTERS
     // The input registers are kept while nothing reads them, so the pins, their delays and the
     // ninth receive clock are placed and timed as they will be once the management port exists.
@@ -40,12 +58,14 @@ module mgmt_io #(
     wire [4:0] rx_delayed;
     wire [4:0] rx_rise;
     wire [4:0] rx_fall;
+    wire [4:0] rx_cflag;
 
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : receive
-            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY)) input_delay (
-                .A(rx_pins[bit_index]), .Z(rx_delayed[bit_index])
+            DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY)) input_delay (
+                .A(rx_pins[bit_index]), .LOADN(stage_loadn), .MOVE(stage_move),
+                .DIRECTION(stage_direction), .Z(rx_delayed[bit_index]), .CFLAG(rx_cflag[bit_index])
             );
             (* keep *)
             IDDRX1F capture (
@@ -59,6 +79,11 @@ module mgmt_io #(
     assign rxd_fall = rx_fall[3:0];
     assign ctl_rise = rx_rise[4];
     assign ctl_fall = rx_fall[4];
+    assign delay_cflag = rx_cflag[4];
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0] data_cflag = rx_cflag[3:0];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // TRANSMIT REGISTERS
     // TXC leaves through the same register type as the data, so clock and data are edge-aligned
