@@ -83,6 +83,9 @@ module tb_regbus;
     wire [31:0] time_lb_wdata, time_lb_rdata;
     wire [63:0] time_hold, time_now;
     wire        time_toggle;
+    wire        delay_lb_req, delay_lb_we;
+    wire [11:0] delay_lb_addr;
+    wire [31:0] delay_lb_wdata, delay_lb_rdata;
     wire        mgmt_lb_req, mgmt_lb_we, flash_lb_req, flash_lb_we;
     wire [11:0] mgmt_lb_addr, flash_lb_addr;
     wire [31:0] mgmt_lb_wdata, flash_lb_wdata, mgmt_lb_rdata, flash_lb_rdata;
@@ -95,6 +98,8 @@ module tb_regbus;
         .rb_wdata(rb_wdata), .rb_ack(rb_ack), .rb_rdata(rb_rdata), .rb_err(rb_err),
         .time_lb_req(time_lb_req), .time_lb_we(time_lb_we), .time_lb_addr(time_lb_addr),
         .time_lb_wdata(time_lb_wdata), .time_lb_rdata(time_lb_rdata),
+        .delay_lb_req(delay_lb_req), .delay_lb_we(delay_lb_we), .delay_lb_addr(delay_lb_addr),
+        .delay_lb_wdata(delay_lb_wdata), .delay_lb_rdata(delay_lb_rdata),
         .mgmt_lb_req(mgmt_lb_req), .mgmt_lb_we(mgmt_lb_we), .mgmt_lb_addr(mgmt_lb_addr),
         .mgmt_lb_wdata(mgmt_lb_wdata), .mgmt_lb_rdata(mgmt_lb_rdata),
         .flash_lb_req(flash_lb_req), .flash_lb_we(flash_lb_we), .flash_lb_addr(flash_lb_addr),
@@ -113,6 +118,8 @@ module tb_regbus;
 
     far_target #(.TAG(4'h1), .LATENCY(3)) cell_target (.clk(cell_clk), .lb_req(cell_lb_req),
         .lb_we(cell_lb_we), .lb_addr(cell_lb_addr), .lb_wdata(cell_lb_wdata), .lb_rdata(cell_lb_rdata));
+    far_target #(.TAG(4'h0)) delay_target (.clk(ref_clk), .lb_req(delay_lb_req), .lb_we(delay_lb_we),
+        .lb_addr(delay_lb_addr), .lb_wdata(delay_lb_wdata), .lb_rdata(delay_lb_rdata));
     far_target #(.TAG(4'h3)) mgmt_target (.clk(ref_clk), .lb_req(mgmt_lb_req), .lb_we(mgmt_lb_we),
         .lb_addr(mgmt_lb_addr), .lb_wdata(mgmt_lb_wdata), .lb_rdata(mgmt_lb_rdata));
     far_target #(.TAG(4'h4)) flash_target (.clk(ref_clk), .lb_req(flash_lb_req), .lb_we(flash_lb_we),
@@ -121,12 +128,12 @@ module tb_regbus;
         .lb_addr(link_lb_addr), .lb_wdata(link_lb_wdata), .lb_rdata(link_lb_rdata));
 
     // CHECK BOOKKEEPING
-    localparam NCHECK = 19;
+    localparam NCHECK = 21;
     localparam C_LOCAL = 0, C_UNMAPPED = 1, C_TIME = 2, C_FAR = 3, C_RESET_ERROR = 4,
                C_NOT_READY = 5, C_TIMEOUT = 6, C_STUCK = 7, C_WRITE_DONE = 8, C_ONE_ACK = 9,
                C_FIRST_CYCLE = 10, C_UNIT_RESET = 11, C_NO_STRAY = 12, C_UNIT_MAPPED = 13,
                C_UNIT_UNMAPPED = 14, C_PPS_MAPPED = 15, C_UPPER_TARGETS = 16, C_CELL_POISON = 17,
-               C_CELL_SAMPLE = 18;
+               C_CELL_SAMPLE = 18, C_IDENTITY = 19, C_DELAY = 20;
     integer runs [0:NCHECK-1];
     integer errors [0:NCHECK-1];
     string check_name [0:NCHECK-1];
@@ -155,6 +162,8 @@ module tb_regbus;
         check_name[C_UPPER_TARGETS] = "targets 5 to 15 answer rb_err";
         check_name[C_CELL_POISON] = "cell reads never return the word before the third cycle";
         check_name[C_CELL_SAMPLE] = "cell bridge takes lb_rdata in the third cycle after lb_req";
+        check_name[C_IDENTITY] = "RELEASE and COMMIT defaults in cycle 2";
+        check_name[C_DELAY] = "RX_DELAY offsets reach the delay bus, answer in cycle 3";
     end
 
     task check(input integer id, input bit ok, input string what);
@@ -303,7 +312,7 @@ module tb_regbus;
         // Unmapped addresses
         for (i = 0; i < 13; i = i + 1) begin
             case (i)
-                0: value = 16'h0008;  1: value = 16'h0100;  2: value = 16'h0FFC;  3: value = 16'h0002;
+                0: value = 16'h0064;  1: value = 16'h0100;  2: value = 16'h0FFC;  3: value = 16'h0002;
                 4: value = 16'h3020;  5: value = 16'h4200;  6: value = 16'h5000;  7: value = 16'hF000;
                 8: value = 16'h1024;  9: value = 16'h1400; 10: value = 16'h112C; 11: value = 16'h2018;
                 default: value = 16'h2100;
@@ -347,6 +356,40 @@ module tb_regbus;
         access(1'b0, 16'h001C, 0);
         check(C_PPS_MAPPED, !read_err && read_data == 0, "PPS_CONTROL not written");
         access(1'b1, 16'h001C, 1);
+
+        // Identity
+        access(1'b0, 16'h0008, 0);
+        check(C_IDENTITY, !read_err && read_data == 32'h0100_0000 && latency + 1 == 2,
+              $sformatf("RELEASE %h, err %b in cycle %0d", read_data, read_err, latency + 1));
+        access(1'b0, 16'h000C, 0);
+        check(C_IDENTITY, !read_err && read_data == 32'h0000_0000 && latency + 1 == 2,
+              $sformatf("COMMIT %h, err %b in cycle %0d", read_data, read_err, latency + 1));
+        access(1'b1, 16'h0008, 32'hFFFF_FFFF);
+        access(1'b0, 16'h0008, 0);
+        check(C_IDENTITY, !read_err && read_data == 32'h0100_0000, "RELEASE written");
+
+        // Receive delays: every port's offset, and the gaps beside them
+        for (i = 0; i < 9; i = i + 1) begin
+            offset = 12'h040 + 4 * i;
+            before_writes = delay_target.writes;
+            before_reads = delay_target.reads;
+            value = $urandom;
+            access(1'b1, {4'h0, offset}, value);
+            check(C_DELAY, !read_err && latency + 1 == 3 && delay_target.writes == before_writes + 1
+                  && delay_target.last_write_addr == offset && delay_target.last_write_data == value,
+                  $sformatf("write %h: err %b in cycle %0d", offset, read_err, latency + 1));
+            access(1'b0, {4'h0, offset}, 0);
+            check(C_DELAY, !read_err && latency + 1 == 3 && read_data == value
+                  && delay_target.reads == before_reads + 1,
+                  $sformatf("read %h: %h, err %b in cycle %0d", offset, read_data, read_err, latency + 1));
+        end
+        for (i = 0; i < 3; i = i + 1) begin
+            offset = i == 0 ? 12'h03C : i == 1 ? 12'h042 : 12'h064;
+            before_reads = delay_target.reads;
+            access(1'b0, {4'h0, offset}, 0);
+            check(C_DELAY, read_err && read_data == 0 && delay_target.reads == before_reads,
+                  $sformatf("unmapped %h: err %b, data %h", offset, read_err, read_data));
+        end
 
         // Management (target 3) and flash (target 4)
         for (i = 0; i < 5; i = i + 1)
