@@ -1,3 +1,4 @@
+# The synthesis target puts the chparam of flow/identity.py after the read_verilog line
 read_verilog -D SYNTHESIS rtl/*/*.v
 
 # The &mfs step of this ABC build stops on an assertion on the full netlist, after the mapping

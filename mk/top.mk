@@ -12,7 +12,7 @@ SEED ?= 1
 # Clock names as the report gives them, after the clock buffers of the top level
 TOP_CLOCKS := ref_clk=125 cell_clk=90 link_sclk=150 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
 
-.PHONY: budgets utilization top-pins top-pins-check top-lint top-models-test top-start-test top-plant top-probe top-xbuf-test top-xbuf-plant \
+.PHONY: budgets utilization top-pins top-pins-check top-lint top-models-test top-start-test top-plant top-identity-plant top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
         top-picture
 lint: top-lint
@@ -101,12 +101,28 @@ top-xbuf-plant:
 	  if $$dir/tb > $$dir/run.log 2>&1; then echo "$$name: NOT caught"; exit 1; fi; \
 	  echo "$$name: caught, $$(grep -m1 '^FAIL' $$dir/run.log)"; done
 
+# IDENTITY PLANTS
+# Synthesis must stop when the tree is not a git checkout or the RELEASE file is malformed.
+top-identity-plant:
+	@rm -rf $(TOP_BUILD)/identity-plant && mkdir -p $(TOP_BUILD)/identity-plant/nogit $(TOP_BUILD)/identity-plant/badrelease
+	@echo "identity plant 1: a copy of the tree without .git"
+	@cp RELEASE $(TOP_BUILD)/identity-plant/nogit/ && cp -r rtl flow $(TOP_BUILD)/identity-plant/nogit/
+	@! python3 flow/identity.py --root $(TOP_BUILD)/identity-plant/nogit > $(TOP_BUILD)/identity-plant/nogit.ys
+	@test ! -s $(TOP_BUILD)/identity-plant/nogit.ys
+	@echo "identity plant 2: RELEASE reads 1.0.1 in a git checkout"
+	@git init -q $(TOP_BUILD)/identity-plant/badrelease && echo "1.0.1" > $(TOP_BUILD)/identity-plant/badrelease/RELEASE
+	@git -C $(TOP_BUILD)/identity-plant/badrelease -c user.name=plant -c user.email=plant@localhost \
+	  commit -q --allow-empty -m plant
+	@! python3 flow/identity.py --root $(TOP_BUILD)/identity-plant/badrelease > $(TOP_BUILD)/identity-plant/bad.ys
+	@test ! -s $(TOP_BUILD)/identity-plant/bad.ys
+	@echo "top-identity-plant: both plants stopped the identity"
+
 # PLANTED FAULTS
 # Every check of this area is run once on a bad copy and must fail. Each line prints the
 # check's own complaint, so the run record can quote it.
 TOP_PLANT := $(TOP_BUILD)/plant
 
-top-plant: $(TOP_BUILD)/probe/report.json
+top-plant: $(TOP_BUILD)/probe/report.json top-identity-plant
 	@rm -rf $(TOP_PLANT) && mkdir -p $(TOP_PLANT)/root/constraints $(TOP_PLANT)/root/rtl/top $(TOP_PLANT)/root/flow
 	@echo "plant 1: ODDRX2F sends D2 before D1"
 	@cp $(TOP_MODELS) $(TOP_PLANT)/
@@ -191,9 +207,24 @@ top-plant: $(TOP_BUILD)/probe/report.json
 	@echo "top-plant: every planted fault was caught"
 
 # SYNTHESIS
-$(TOP_JSON): $(TOP_RTL) flow/synth.ys
+# RELEASE and COMMIT of the tree go into regbus by a chparam after the RTL is read. The identity
+# file is rewritten only when it changes, so a new commit synthesizes again and nothing else does.
+TOP_IDENTITY := $(TOP_BUILD)/identity.ys
+
+.PHONY: top-identity-always
+$(TOP_IDENTITY): top-identity-always
 	@mkdir -p $(TOP_BUILD)
-	yosys -q -l $(TOP_BUILD)/synth.log -p "script flow/synth.ys; tee -q -o $(TOP_BUILD)/synth.stat stat; write_json $@.tmp"
+	python3 flow/identity.py > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TOP_BUILD)/synth.ys: flow/synth.ys $(TOP_IDENTITY)
+	@test "$$(grep -c '^read_verilog' flow/synth.ys)" -eq 1 || \
+	  { echo "synth: flow/synth.ys must read the RTL in exactly one read_verilog line"; exit 1; }
+	sed '/^read_verilog/r $(TOP_IDENTITY)' flow/synth.ys > $@
+
+$(TOP_JSON): $(TOP_RTL) $(TOP_BUILD)/synth.ys
+	@mkdir -p $(TOP_BUILD)
+	yosys -q -l $(TOP_BUILD)/synth.log -p "script $(TOP_BUILD)/synth.ys; tee -q -o $(TOP_BUILD)/synth.stat stat; write_json $@.tmp"
 	@! grep -E 'ABC: execution of command|Assertion .* failed' $(TOP_BUILD)/synth.log || \
 	  { echo "synth: ABC stopped, netlist not taken"; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Prints the Yosys command that gives regbus the release number and commit of the tree."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+
+class IdentityError(Exception):
+    pass
+
+
+def git(root, *arguments):
+    try:
+        result = subprocess.run(["git", "-C", root, *arguments], capture_output=True, text=True)
+    except OSError as error:
+        raise IdentityError(f"cannot run git: {error.strerror}")
+    if result.returncode != 0:
+        raise IdentityError(f"git {' '.join(arguments)} failed: {result.stderr.strip()}")
+    return result.stdout
+
+
+def release_number(root):
+    path = os.path.join(root, "RELEASE")
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise IdentityError(f"cannot read {path}: {error.strerror}")
+    match = re.fullmatch(r"(\d+)\.(\d+)\n?", text)
+    if not match or int(match.group(1)) > 255 or int(match.group(2)) > 255:
+        raise IdentityError(f"{path} must hold one line major.minor, each 0 to 255, not {text.strip()!r}")
+    return int(match.group(1)), int(match.group(2))
+
+
+def identity(root):
+    if not os.path.exists(os.path.join(root, ".git")):
+        raise IdentityError(f"{root} is not a git checkout, so the image would carry no commit")
+    major, minor = release_number(root)
+    head = git(root, "rev-parse", "HEAD").strip()
+    if not re.fullmatch(r"[0-9a-f]{40}", head):
+        raise IdentityError(f"git rev-parse HEAD gave {head!r}")
+    changes = git(root, "status", "--porcelain", "--", "rtl", "flow", "constraints")
+    dirty = 1 if changes.strip() else 0
+    return (major << 24) | (minor << 16) | dirty, int(head[:8], 16), head, dirty
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", default=".", help="top of the repository (default: here)")
+    args = parser.parse_args()
+
+    try:
+        release, commit, head, dirty = identity(os.path.abspath(args.root))
+    except IdentityError as error:
+        print(f"identity: {error}", file=sys.stderr)
+        return 1
+    state = "uncommitted changes" if dirty else "clean"
+    print(f"# release {release >> 24}.{(release >> 16) & 0xFF}, commit {head}, {state}")
+    print(f"chparam -set RELEASE 32'h{release:08x} -set COMMIT 32'h{commit:08x} regbus")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
