@@ -204,6 +204,20 @@ top-plant: $(TOP_BUILD)/probe/report.json top-identity-plant
 	@iverilog -g2012 -s tb_link_start -o $(TOP_PLANT)/early.vvp $(TOP_START_SOURCES) $(TOP_PLANT)/clock_gen_early.v
 	@! vvp -n $(TOP_PLANT)/early.vvp > $(TOP_PLANT)/early.log 2>&1
 	@grep -m2 -E 'FAIL' $(TOP_PLANT)/early.log; grep -E 'passed,' $(TOP_PLANT)/early.log
+	@echo "plant 14: DIRECTION changed in the cycle MOVE rises"
+	@rm -rf $(TOP_PLANT)/delay && mkdir -p $(TOP_PLANT)/delay/models && cp $(TOP_MODELS) $(TOP_PLANT)/delay/models/
+	@sed 's/#8000 step_move = 1.b1;/step_move = 1'"'"'b1;/' $(TOP_MODEL_TB) > $(TOP_PLANT)/delay/tb_direction.v
+	@! cmp -s $(TOP_PLANT)/delay/tb_direction.v $(TOP_MODEL_TB)
+	@iverilog -g2012 -s tb_primitives -o $(TOP_PLANT)/delay/direction.vvp $(TOP_PLANT)/delay/tb_direction.v \
+	  $(TOP_PLANT)/delay/models/*.v
+	@! vvp -n $(TOP_PLANT)/delay/direction.vvp > $(TOP_PLANT)/delay/direction.log 2>&1
+	@grep -m1 'DIRECTION changed' $(TOP_PLANT)/delay/direction.log; grep -E '^FAIL|passed,' $(TOP_PLANT)/delay/direction.log
+	@echo "plant 15: DELAYF steps the wrong way"
+	@sed -i "s/DIRECTION === 1'b0 \&\& tap < 127/DIRECTION === 1'b1 \&\& tap < 127/" $(TOP_PLANT)/delay/models/DELAYF.v
+	@! cmp -s $(TOP_PLANT)/delay/models/DELAYF.v sim/ecp5/DELAYF.v
+	@iverilog -g2012 -s tb_primitives -o $(TOP_PLANT)/delay/reversed.vvp $(TOP_MODEL_TB) $(TOP_PLANT)/delay/models/*.v
+	@! vvp -n $(TOP_PLANT)/delay/reversed.vvp > $(TOP_PLANT)/delay/reversed.log 2>&1
+	@grep -E '^FAIL|passed,' $(TOP_PLANT)/delay/reversed.log
 	@echo "top-plant: every planted fault was caught"
 
 # SYNTHESIS

@@ -24,13 +24,11 @@ module DELAYF #(
     integer tap;
 
     // Transport delay of the tap in use when the edge arrives, so a pulse shorter than the delay
-    // still passes. Tap 0 takes the edge at once, so no zero delay is ever scheduled.
+    // still passes. Tap 0 is modelled as 1 ps, because simulators schedule a zero transport delay
+    // differently and Verilator loses the edge inside a branch.
     /* verilator lint_off ZERODLY */
     always @(A)
-        if (tap == 0)
-            delayed <= A;
-        else
-            delayed <= #(tap * STEP_PS) A;
+        delayed <= #(tap == 0 ? 1 : tap * STEP_PS) A;
     /* verilator lint_on ZERODLY */
 
     assign Z = delayed;

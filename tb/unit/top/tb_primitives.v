@@ -164,6 +164,43 @@ module tb_primitives;
         end
 
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(8)) rx_delay (.A(rx_data), .Z(rx_delayed));
+
+    // ADJUSTABLE DELAY
+    reg  step_loadn = 1'b1;
+    reg  step_move = 1'b0;
+    reg  step_direction = 1'b0;
+    wire adjusted;
+    wire adjusted_flag;
+    wire top_flag;
+
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(8)) adjustable (
+        .A(rx_data), .LOADN(step_loadn), .MOVE(step_move), .DIRECTION(step_direction), .Z(adjusted),
+        .CFLAG(adjusted_flag)
+    );
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(126)) near_top (
+        .A(rx_data), .LOADN(step_loadn), .MOVE(step_move), .DIRECTION(step_direction), .Z(),
+        .CFLAG(top_flag)
+    );
+
+    // One step as rx_delay_ctrl makes it: DIRECTION a cycle ahead, MOVE high 32 ns, 88 ns low
+    task step(input direction);
+        begin
+            step_direction = direction;
+            #8000 step_move = 1'b1;
+            #32000 step_move = 1'b0;
+            #88000;
+        end
+    endtask
+
+    task adjusted_delay(output realtime seen);
+        realtime start;
+        begin
+            @(posedge rx_data or negedge rx_data);
+            start = $realtime;
+            @(posedge adjusted or negedge adjusted);
+            seen = $realtime - start;
+        end
+    endtask
     IDDRX1F rx_ddr (.D(rx_delayed), .SCLK(rx_clk), .RST(1'b0), .Q0(rx_q0), .Q1(rx_q1));
 
     // OUTPUT DDR STIMULUS
@@ -252,6 +289,26 @@ module tb_primitives;
         @(posedge rx_delayed or negedge rx_delayed);
         delay_seen = $realtime - edge_time;
         check(delay_seen > 199.0 && delay_seen < 201.0, "DELAYG delays by DEL_VALUE taps");
+
+        // Adjustable delay
+        adjusted_delay(delay_seen);
+        check(delay_seen > 199.0 && delay_seen < 201.0, "DELAYF starts at DEL_VALUE taps");
+        check(adjusted_flag === 1'b0 && top_flag === 1'b0, "DELAYF CFLAG low inside the range");
+        step(1'b0);
+        step(1'b0);
+        adjusted_delay(delay_seen);
+        check(delay_seen > 249.0 && delay_seen < 251.0, "DELAYF DIRECTION 0 adds a tap a MOVE");
+        check(top_flag === 1'b1, "DELAYF CFLAG high at tap 127 moving up");
+        step(1'b1);
+        step(1'b1);
+        step(1'b1);
+        adjusted_delay(delay_seen);
+        check(delay_seen > 174.0 && delay_seen < 176.0, "DELAYF DIRECTION 1 removes a tap a MOVE");
+        step_loadn = 1'b0;
+        #8000 step_loadn = 1'b1;
+        adjusted_delay(delay_seen);
+        check(delay_seen > 199.0 && delay_seen < 201.0, "DELAYF LOADN low returns to DEL_VALUE");
+        check(adjustable.violations == 0 && near_top.violations == 0, "DELAYF control timing kept");
 
         // Output DDR order
         @(negedge ref_clk);
