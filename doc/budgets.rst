@@ -1,11 +1,14 @@
 Receive and link clock budgets
 ==============================
 
-Every RGMII port captures RXD and RX_CTL in IDDRX1F on the top edge, behind a DELAYG whose setting
-is fixed for each port in ``RX_DELAY_TAPS`` of the top level. Its clock enters on a PCLKT pin and
+Every RGMII port captures RXD and RX_CTL in IDDRX1F on the top edge, behind a DELAYF whose setting
+after a reference reset (``DEL_VALUE``) is fixed for each port in ``RX_DELAY_TAPS`` of the top level. Its clock enters on a PCLKT pin and
 reaches the I/O logic through a DCC and the global network. Four receive clocks enter on top pins
 and five on side pins, so the clock insertion differs from port to port while the data path does
-not. We set each DELAYG so that the data window is centred on the clock edge at the IDDRX1F.
+not. We set each ``DEL_VALUE`` so that the data window is centred on the clock edge at the IDDRX1F.
+The budget below holds for that setting. A host can move the delay at run time (*Specification*,
+Receive delay at run time), and a board centred that way no longer depends on the assumed figures
+of this note.
 
 The link sends every lane through ODDRX2F gearing on the left side, in banks 6 and 7. One ECLKSYNCB
 drives the edge clock of both banks, and the CLKDIVF that makes ``link_sclk`` divides the same edge
@@ -24,8 +27,8 @@ nextpnr gives each pip. The model is too coarse to budget an interface with:
   to 0.35 ns at every ODDRX2F, whichever input of its bank's selector it takes.
 * The global tree from the DCC down to the row wire is not in the route. Each route starts at the
   row's HPBX wire.
-* DELAYG is not modelled. The data route is 0.15 ns at any setting, and the timing report gives
-  0.60 ns for the same net.
+* The delay line is not modelled. The data route is 0.15 ns at any setting, and the timing report
+  gives 0.60 ns for the same net.
 
 The Project Trellis timing database for speed grade 8 has the pad (LVCMOS25, PAD to PADDI, 0.826 to
 0.876 ns), the IDDRX1F register (DI setup 0.305 ns, hold 0.197 ns) and the ODDRX2F (TXDATA setup
@@ -52,7 +55,7 @@ We refer every port to a clock that enters on a top PCLKT pin, for which we use 
 window of a centred generic DDR input at the factory DELAYG setting. A clock that enters elsewhere
 reaches the centre clock switch (column 63, row 47.5) over a different length of dedicated wire. The
 four top PCLKT pins lie 47.5 to 55.5 tiles from it, 51.5 on average, and the side pins 63.5 to 66.5
-tiles. Each tile beyond the average makes the clock later by the wire rate, and the DELAYG moves the
+tiles. Each tile beyond the average makes the clock later by the wire rate, and the delay moves the
 data by the same amount, so the setting is 39 taps plus the extra insertion in whole taps.
 
 .. list-table::
@@ -80,7 +83,7 @@ data by the same amount, so the setting is 39 taps plus the extra insertion in w
      - 39 taps
      - DEL_MODE SCLK_CENTERED as nextpnr's ECP5 packer resolves it (50 for SCLK_ALIGNED, 59 for
        SCLK_ZEROHOLD). Assumed to be the setting the data sheet window holds at.
-   * - DELAYG step and range
+   * - delay step and range
      - 25 ps, 0 to 127 taps
      - range from the 7-bit DEL_VALUE word of the top PIC tiles in the Trellis database. The step
        was not found in a stored copy of *ECP5 and ECP5-5G High-Speed I/O Interface*, Input/Output
@@ -128,7 +131,7 @@ IDDRX1F, where the routed model has 0.35 ns.
      - -0.131
      - 0.493
      - 0.394
-   * - DELAYG setting, shift from 39
+   * - ``DEL_VALUE``, shift from 39
      - 34, -0.125
      - 59, +0.500
      - 55, +0.400
@@ -145,7 +148,7 @@ Ports 0, 1, 6 and 7 share the worst case, since their PCLKT pins all lie 66.5 ti
 with a dedicated clock path closes with at least 0.076 ns left on each side at the corners of the
 assumed spreads.
 
-.. list-table:: DELAYG settings (``RX_DELAY_TAPS``, port 8 in the top byte)
+.. list-table:: ``DEL_VALUE`` of each port (``RX_DELAY_TAPS``, port 8 in the top byte)
    :header-rows: 1
 
    * - port
@@ -196,6 +199,11 @@ assumed spreads.
      - 63.5
      - 55
      - 0.147, 0.158
+
+``flow/io_delays.py --rtl`` also reads ``DEL_VALUE`` from the I/O logic of every RGMII input in the
+routed design. It fails unless the five inputs of a port carry one setting equal to
+``RX_DELAY_TAPS`` and each has ``LOADN``, ``MOVE`` and ``DIRECTION`` connected, which only a DELAYF
+gives.
 
 Port 4 and the pin change
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -12,8 +12,12 @@ Capture ports
 Each capture port takes RGMII from its PHY. RXC runs at 125 MHz. RX_CTL carries RX_DV on the rising
 edge and RX_DV xor RX_ER on the falling edge, and RXD[3:0] carries the low nibble of a byte on the
 rising edge and the high nibble on the falling edge. The PHY's internal receive delay is assumed on,
-so data and control are centred on the clock edges at the pins. Each data and control input has a
-DELAYG.
+so data and control are centred on the clock edges at the pins. Each data and control input passes
+a DELAYF, which starts at the port's budget setting after a reference reset and can be moved one tap
+at a time through the port's ``RX_DELAY`` register (*Unit interfaces and data formats*, Register
+bus). A frame that arrives while its port's delay steps can fail its FCS (``DROP_CRC``) or lose its
+SFD and not be counted. The host centres each port as the *Specification* describes (Centring at
+manufacture), and the image keeps no setting across a reference reset.
 
 .. list-table::
    :header-rows: 1

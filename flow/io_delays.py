@@ -102,7 +102,8 @@ def extract(ctx, routed_path, out_path):
                                 "complete": complete, "fabric": fabric})
 
     cells = {name: {"type": cell["type"], "bel": cell["attributes"].get("NEXTPNR_BEL", ""),
-                    "connections": cell["connections"]}
+                    "connections": cell["connections"],
+                    "del_value": cell.get("parameters", {}).get("DELAY.DEL_VALUE")}
              for name, cell in module["cells"].items()
              if cell["type"] in SINK_CELLS or cell["type"] == "TRELLIS_IO"}
     with open(out_path, "w") as handle:
@@ -253,6 +254,26 @@ def rgmii_ports():
     return ports
 
 
+def parameter_value(text):
+    return int(text, 2) if re.fullmatch(r"[01]{32}", text) else int(text)
+
+
+def delay_settings(design, label, pins):
+    # Each input must be an adjustable DELAYF packed into its I/O logic, all five at one setting.
+    settings = set()
+    for pin in pins:
+        cell = design.cells.get(f"{pin}$tr_io$IOL", {})
+        if cell.get("del_value") is None:
+            raise BudgetError(f"{label}: {pin} has no delay setting in its I/O logic")
+        missing = [port for port in ("LOADN", "MOVE", "DIRECTION") if not cell["connections"].get(port)]
+        if missing:
+            raise BudgetError(f"{label}: {pin} delay has no {', '.join(missing)}, so it is not a DELAYF")
+        settings.add(parameter_value(cell["del_value"]))
+    if len(settings) != 1:
+        raise BudgetError(f"{label}: the five delays are routed with DEL_VALUE {sorted(settings)}")
+    return settings.pop()
+
+
 def port_budgets(design, trellis, report_delays):
     centre_x, centre_y = trellis["centre"]
     rate = trellis["rate_ns_per_tile"]
@@ -280,7 +301,7 @@ def port_budgets(design, trellis, report_delays):
                      "tiles": abs(x - centre_x) + abs(y - centre_y),
                      "dcc_ps": entry["delay_ps"], "tree_ps": chain_ps(worst[:-1]), "fabric": entry["fabric"],
                      "incomplete": [s["root"] for s in worst if not s["complete"]],
-                     "data_ps": max(data_ps),
+                     "data_ps": max(data_ps), "routed_taps": delay_settings(design, label, pins),
                      "report_ns": max(report_delays.get(f"{pin}$TRELLIS_IO_IN", 0.0) for pin in pins)})
 
     dedicated = [row["dcc_ps"] for row in rows if not row["fabric"]]
@@ -438,11 +459,15 @@ def main():
                                     f"({row['dcc_ps']} ps), so no fixed tap setting holds from run to run")
                 elif min(row["setup_worst_ns"], row["hold_worst_ns"]) < 0:
                     problems.append(f"{row['label']}: no tap setting closes the window")
+            print(f"routed DEL_VALUE = {taps_line([{'taps': r['routed_taps']} for r in rows])}")
             if args.rtl:
                 for row, taps in zip(rows, rtl_taps(args.rtl)):
                     if not row["fabric"] and taps != row["taps"]:
                         problems.append(f"{row['label']}: RX_DELAY_TAPS holds {taps} taps, the budget gives "
                                         f"{row['taps']}")
+                    if row["routed_taps"] != taps:
+                        problems.append(f"{row['label']}: routed with DEL_VALUE {row['routed_taps']}, "
+                                        f"RX_DELAY_TAPS holds {taps}")
                     row["rtl"] = taps
                 print(f"{args.rtl}: RX_DELAY_TAPS = {taps_line([{'taps': r['rtl']} for r in rows])}")
             if problems:

@@ -12,7 +12,7 @@ SEED ?= 1
 # Clock names as the report gives them, after the clock buffers of the top level
 TOP_CLOCKS := ref_clk=125 cell_clk=90 link_sclk=150 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
 
-.PHONY: budgets utilization top-pins top-pins-check top-lint top-models-test top-start-test top-plant top-identity-plant top-probe top-xbuf-test top-xbuf-plant \
+.PHONY: budgets budgets-plant utilization top-pins top-pins-check top-lint top-models-test top-start-test top-plant top-identity-plant top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
         top-picture
 lint: top-lint
@@ -315,11 +315,37 @@ bitstream top-bitstream: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	  --bit $(TOP_BUILD)/massicot.bit
 	@ls -l $(TOP_BUILD)/massicot.bit
 
-# RGMII receive budgets and link clock delays from the routed seed; fails unless the DELAYG taps in
-# the top level equal the budget's choice
+# RGMII receive budgets and link clock delays from the routed seed; fails unless the DELAYF taps in
+# the top level equal the budget's choice and the routed DEL_VALUE
 budgets: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	python3 flow/io_delays.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json \
 	  --report $(TOP_BUILD)/pnr/seed$(SEED)/report.json --rtl rtl/top/massicot_top.v
+
+# Each plant must make the budget check fail on the routed seed.
+BUDGET_PLANT := $(TOP_BUILD)/budget-plant
+BUDGET_ROUTED := $(TOP_BUILD)/pnr/seed$(SEED)/routed.json
+
+budgets-plant: $(TOP_BUILD)/pnr/seed$(SEED)/result
+	@rm -rf $(BUDGET_PLANT) && mkdir -p $(BUDGET_PLANT)
+	@echo "budget plant 1: port 2 at 40 taps in a copy of the top level"
+	@sed 's/8'"'"'d36, 8'"'"'d34, 8'"'"'d59, 8'"'"'d59}/8'"'"'d36, 8'"'"'d40, 8'"'"'d59, 8'"'"'d59}/' rtl/top/massicot_top.v \
+	  > $(BUDGET_PLANT)/massicot_top.v
+	@! cmp -s $(BUDGET_PLANT)/massicot_top.v rtl/top/massicot_top.v
+	@! python3 flow/io_delays.py $(BUDGET_ROUTED) --rtl $(BUDGET_PLANT)/massicot_top.v > /dev/null 2> $(BUDGET_PLANT)/taps.txt
+	@grep -o 'capture 2: RX_DELAY_TAPS holds 40 taps, the budget gives [0-9]*' $(BUDGET_PLANT)/taps.txt
+	@echo "budget plant 2: one RXD delay of port 2 routed at 40 taps"
+	@python3 -c "import json; d = json.load(open('$(BUDGET_ROUTED)')); m = next(iter(d['modules'].values())); \
+	  m['cells']['cap_rxd[8]\$$tr_io\$$IOL']['parameters']['DELAY.DEL_VALUE'] = format(40, '032b'); \
+	  json.dump(d, open('$(BUDGET_PLANT)/one_pin.json', 'w'))"
+	@! python3 flow/io_delays.py $(BUDGET_PLANT)/one_pin.json --rtl rtl/top/massicot_top.v > /dev/null 2> $(BUDGET_PLANT)/one_pin.txt
+	@grep -o 'capture 2: the five delays are routed with DEL_VALUE \[[0-9, ]*\]' $(BUDGET_PLANT)/one_pin.txt
+	@echo "budget plant 3: the MOVE input of one delay left open"
+	@python3 -c "import json; d = json.load(open('$(BUDGET_ROUTED)')); m = next(iter(d['modules'].values())); \
+	  m['cells']['mgmt_rxd[0]\$$tr_io\$$IOL']['connections']['MOVE'] = []; \
+	  json.dump(d, open('$(BUDGET_PLANT)/no_move.json', 'w'))"
+	@! python3 flow/io_delays.py $(BUDGET_PLANT)/no_move.json > /dev/null 2> $(BUDGET_PLANT)/no_move.txt
+	@grep -o 'management: mgmt_rxd\[0\] delay has no MOVE, so it is not a DELAYF' $(BUDGET_PLANT)/no_move.txt
+	@echo "budgets-plant: every planted fault was caught"
 
 top-picture: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	python3 flow/placement_png.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json runs/top/placement.png
