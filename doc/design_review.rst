@@ -6,8 +6,9 @@ that covers it. Rows DR-01 to DR-10 come from the first review of the plan, DR-1
 second pass over the plan, DR-16 to DR-18 from the protocol models, DR-19 to DR-21 from a review
 of a changed clock plan (buffers of the global clocks, one bridged edge clock, receive crossing with
 its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link moved to the left
-side (one forwarded clock, one edge clock in banks 6 and 7). A covering test that is not yet
-written or not yet passing is marked open.
+side (one forwarded clock, one edge clock in banks 6 and 7). DR-35 to DR-39 are the hazards of the
+run-time receive delays, listed when that change was planned and not yet reviewed by anyone outside
+it. A covering test that is not yet written or not yet passing is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,53 @@ written or not yet passing is marked open.
      - low
      - stated in the pin and bank plan; no requirement needs a further clock pin
      - ``make top-pins-check``
+   * - DR-35
+     - The host writes 20 into the management port's ``RX_DELAY`` (``DEL_VALUE`` 55). Taps below the
+       window cut the only command path, and the write that would move the delay back never
+       arrives. Inside the window, a command that arrives during one of the 35 steps (4.5 us) can
+       fail its FCS.
+     - high
+     - the write is acknowledged before its first step. The host writes only a centred tap from a
+       sweep, writes the management port last and waits 20 us. A board reset returns the delay to
+       ``DEL_VALUE`` through ``LOADN``, and the sweep of the management port relies on it
+     - unit test ``tb_rx_delay`` (acknowledge before the first step, ``LOADN`` at reset), open;
+       top-level case ``rx_delay_sweep``, open
+   * - DR-36
+     - Port 3 receives a 1,518-byte frame (12.3 us) while a write moves its delay by 10 taps. A step
+       near an edge of the window shifts the sampling point inside the frame, so the frame fails
+       its FCS (``DROP_CRC``), or its SFD is lost and it is counted nowhere.
+     - medium
+     - the loss is stated in the interface note. Centring moves the delays only while the generators
+       are idle, and every setting is applied before traffic
+     - top-level case ``rx_delay_sweep``, open
+   * - DR-37
+     - ``DIRECTION`` and ``MOVE`` reach the DELAYF over separate routes, 3.5 to 4.3 ns each in a
+       small probe on the top edge and more from a register at the bus across the die. Changed in
+       the same cycle, a ``MOVE`` can meet the old ``DIRECTION`` and step the wrong way, and the
+       count of ``RX_DELAY`` [14:8] then differs from the DELAYF by two taps.
+     - medium
+     - ``DIRECTION`` is set a cycle before ``MOVE``, and the three controls pass a ``ref_clk``
+       register beside the pins. The stage-to-DELAYF path is a crossing into the receive clock,
+       bounded at 8 ns by ``flow/crossings.py``. The DELAYF model flags a ``DIRECTION`` change less
+       than 4 ns before ``MOVE`` or while ``MOVE`` is high
+     - ``make top-plant`` plant 14; the crossing check of every ``make pnr`` seed; ``tb_rx_delay``,
+       open
+   * - DR-38
+     - The DELAYF has no read-back. A ``MOVE`` pulse shorter than the part needs, a figure we did not
+       find, is missed by the DELAYF but counted by ``rx_delay_ctrl``, so [14:8] names a tap the
+       DELAYF does not hold and a sweep reports its window shifted.
+     - medium
+     - ``MOVE`` stays high 32 ns and low 88 ns, both assumed ample. [17] shows ``CFLAG``, so a move to
+       either end of the range shows a count that slipped. A reference reset realigns the count and
+       the DELAYF through ``LOADN``
+     - primitive test and ``make top-plant`` plant 15 (model steps); ``tb_rx_delay`` ([17] at the
+       range ends), open
+   * - DR-39
+     - A board reset during capture loads every DELAYF with ``DEL_VALUE`` in one jump and sets every
+       target back. A board centred at manufacture silently returns to its budget settings, which
+       leave the side ports 0.076 ns at the assumed corners, and a frame arriving at the jump can
+       fail its FCS.
+     - medium
+     - the host writes a nonzero ``SCRATCH`` after applying the saved taps, and applies them again
+       whenever ``SCRATCH`` reads zero (*Specification*, Centring at manufacture)
+     - top-level case ``rx_delay_sweep`` with a reference reset, open
