@@ -773,8 +773,10 @@ new request can start in the next cycle.
    * - ``ID``, ``SCRATCH``, ``RELEASE``, ``COMMIT``, an unmapped address (targets 5 to 15 and
        unmapped offsets of 3 and 4 included)
      - 2
-   * - time base registers (``TIME_*``, ``PPS_*``), ``RX_DELAY``, mapped offsets of targets 3 and 4
+   * - time base registers (``TIME_*``, ``PPS_*``), ``RX_DELAY``
      - 3
+   * - mapped offsets of targets 3 and 4
+     - 4
    * - refused by a bridge (far domain in reset or not ready, or after a time-out)
      - 1
    * - cell register, read or write
@@ -784,10 +786,11 @@ new request can start in the next cycle.
    * - no acknowledge (time-out)
      - about 1,025
 
-The first two rows are measured in the register bus unit testbench, on every offset of targets 3
-and 4 that it tries, and on ``RELEASE``, ``COMMIT`` and the ``RX_DELAY`` offsets. A bridged access runs from the launch edge through seven far-domain edges (two synchronizer stages,
-three cycles pending, the local access and its read-data cycle) and three ``ref_clk`` edges (two
-synchronizer stages and the answer register). The first edge of each clock adds up to one period of
+The first three rows are measured in the register bus unit testbench, on every offset of targets 3
+and 4 that it tries, and on ``RELEASE``, ``COMMIT`` and the ``RX_DELAY`` offsets. A bridged access
+runs from the launch edge through seven far-domain edges (two synchronizer stages, three cycles
+pending, the local access and its read-data cycle) and three ``ref_clk`` edges (two synchronizer
+stages and the answer register). The first edge of each clock adds up to one period of
 phase. The cell and link figures come from a short simulation of ``regbus`` alone, with
 synchronizers that resolve at once, which is not part of the unit tests. A synchronizer that
 resolves late adds up to one far and one ``ref_clk`` cycle, so a cell access can take up to
