@@ -37,11 +37,12 @@ does on a clean checkout.
 | `make tb-fourstate`, `make tb-fourstate-plants` | four-state Icarus run of the top level after reset, and its planted faults |
 | `make model`, `make model-planted` | both Murphi models, and each with its planted bug (outside CI) |
 | `make synth`, `make pnr SEEDS="1 2 3 4" -j4` | full synthesis, floorplan, and place and route a seed |
-| `make budgets` | RGMII budgets from the routed seed, checked against the DELAYG taps |
+| `make budgets`, `make budgets-plant` | RGMII budgets from the routed seed, checked against `RX_DELAY_TAPS` and the routed DELAYF settings, and its planted faults |
 | `make utilization` | LUT, FF and EBR by unit beside the requirements' estimates |
 | `make bitstream` | packs the committed seed's routed configuration with ecppack |
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
-| `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks and the crossing buffer |
+| `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
+| `make top-identity-plant` | synthesis identity refused without git or with a malformed `RELEASE` file |
 | `make mutation-draw N=k SEED=s` | appends k planted-fault rows to tests/mutation/table.tsv |
 
 `build/` is where every target writes. The full-size runs (`make pnr`, `make model`, `make
@@ -57,10 +58,16 @@ of commit e4939d7. Other figures name their own trees.
 
 ### Built
 
-- Eight capture ports (RGMII receive through DELAYG and IDDRX1F with per-port taps, CRC-32, start
+- Eight capture ports (RGMII receive through DELAYF and IDDRX1F with per-port taps, CRC-32, start
   stamp from a compensated time copy, oversize close, cell words, a 32-bit skip count reported 63 a
   word, lost-clock watchdog) with a crossing buffer whose 512-word block RAM runs on `cell_clk`
   behind a 16-word distributed-RAM stage.
+- Run-time receive delays: `rx_delay_ctrl` steps the five DELAYF of each of the nine receive ports
+  one tap at a time toward the target in its `RX_DELAY` register, through a `ref_clk` stage beside
+  the pins, and loads `DEL_VALUE` at a reference reset. The centring procedure and the board
+  settings sector (flash sector 127) are in the specification.
+- `RELEASE` and `COMMIT` identity registers, filled at synthesis from the `RELEASE` file and git by
+  `flow/identity.py`, which stops synthesis without git.
 - The 16-bank cell buffer (64 DP16KD) with a registered write grant, the allocator (free FIFO with
   prefetch, SECDED link table, one-step discard of whole chains, registered grants), eight ingress
   writers, eight descriptor FIFOs, the 8-way (stamp, port) merge, reassembly with free on read, and
@@ -180,7 +187,7 @@ These are the known issues, each with its reason. None is waived.
    register into the command engine, and it takes 5,079 TRELLIS_COMB out of context (5,510
    LUT-equivalents in the design with the register bus) against the 4,500 estimate
    (runs/mgmt/command.md). In the full design `ref_clk` is met on every seed.
-5. **External budgets rest on assumed figures.** The RGMII budget's data-sheet window, DELAYG tap
+5. **External budgets rest on assumed figures.** The RGMII budget's data-sheet window, delay tap
    size, PHY internal delay and board skew are assumed, as are the lane-skew budget's FPGA output
    window (a technical-note example), board match and far-end figures. The flash timing (USRMCLK
    path, flash output time) and the ECP5 dual-boot fall-back through a jump table are assumed too
@@ -221,3 +228,9 @@ These are the known issues, each with its reason. None is waived.
    - The cell and link register reads answer three and two cycles after `lb_req`, and the
      management and flash targets one cycle later than the time base, so the command engine takes
      50 + 10 n cycles for a READ of n words on the time base and 50 + 11 n on targets 3 and 4.
+   - `RELEASE` and `COMMIT` change with every commit, so `make synth` and every target after it
+     (place and route, budgets, bitstream) run again after any commit, documents included.
+11. **Run-time receive delays not tested at the top level.** The unit test `tb_rx_delay` and the
+   top-level case `rx_delay_sweep`, which cover DR-35 to DR-39, are not yet in the tree. The
+   DELAYF step size, the sense of `DIRECTION` and the shortest `MOVE` pulse are assumed, and the
+   centring procedure has not been run on a board (runs/top/rx-delay.md).
