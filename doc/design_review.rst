@@ -255,9 +255,9 @@ it. A covering test that is not yet written or not yet passing is marked open.
        the same cycle, a ``MOVE`` can meet the old ``DIRECTION`` and step the wrong way, and the
        count of ``RX_DELAY`` [14:8] then differs from the DELAYF by two taps.
      - medium
-     - ``DIRECTION`` is set a cycle before ``MOVE``, and the three controls pass a ``ref_clk``
-       register beside the pins. The stage-to-DELAYF path is a crossing into the receive clock,
-       bounded at 8 ns by ``flow/crossings.py``. The DELAYF model flags a ``DIRECTION`` change less
+     - ``DIRECTION`` is set a cycle before ``MOVE``, and both pass a ``ref_clk`` register beside
+       the pins. The stage-to-DELAYF path is a crossing into the receive clock, bounded at 8 ns by
+       ``flow/crossings.py``. The DELAYF model flags a ``DIRECTION`` change less
        than 4 ns before ``MOVE`` or while ``MOVE`` is high
      - ``make top-plant`` plant 14; the crossing check of every ``make pnr`` seed; ``tb_rx_delay``,
        open

@@ -749,10 +749,14 @@ from the routed design yet, so none of the bounds has been checked.
      - Gray code, two flops
      - under one ``ref_clk`` period
    * - ``ref_clk``, ``rx_clk[n]`` and ``mgmt_rx_clk``
-     - DELAYF ``LOADN``, ``MOVE`` and ``DIRECTION``
+     - DELAYF ``MOVE`` and ``DIRECTION``, from a register beside the pins
      - none. The DELAYF has no clock, but nextpnr times these pins against the receive clock of the
        I/O logic. ``DIRECTION`` settles a cycle before ``MOVE`` rises and ``MOVE`` stays high 4 cycles
      - each under one ``ref_clk`` period (8.0 ns)
+   * - ``ref_clk``, ``rx_clk[n]`` and ``mgmt_rx_clk``
+     - DELAYF ``LOADN``
+     - none. It changes only at a reference reset and a 16-cycle frame before the first ``MOVE``
+     - under 16 ``ref_clk`` periods (128 ns)
    * - ``rx_clk[n]`` and ``mgmt_rx_clk``, ``ref_clk``
      - DELAYF ``CFLAG``
      - two flops, sampled 10 cycles after ``MOVE`` falls

@@ -1360,6 +1360,7 @@ top byte):
      - 9
      - ``CFLAG`` of each port's RX_CTL DELAYF, synchronized inside
 
-``rgmii_rx_io`` and ``mgmt_io`` take ``ref_clk`` and their port's ``delay_loadn``, ``delay_move`` and
-``delay_direction`` into a register stage of their own before the DELAYF, and return ``CFLAG`` of
-the RX_CTL DELAYF as ``delay_cflag``. The stage delays all three by one cycle together.
+``rgmii_rx_io`` and ``mgmt_io`` take ``ref_clk`` and their port's ``delay_move`` and
+``delay_direction`` into a register stage of their own before the DELAYF, which delays both by one
+cycle. ``delay_loadn`` goes to the DELAYF without a stage. Each returns ``CFLAG`` of the RX_CTL
+DELAYF as ``delay_cflag``.

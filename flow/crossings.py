@@ -14,7 +14,8 @@ REQUIRED = [("rx", "cell", "FIFO pointer, Gray code"), ("cell", "rx", "FIFO poin
             ("ref", "cell", "register bridge"), ("cell", "ref", "register bridge"),
             ("ref", "link", "register bridge"), ("link", "ref", "register bridge"),
             ("mgmt", "ref", "FIFO pointer, Gray code"), ("ref", "mgmt", "FIFO pointer, Gray code"),
-            ("ref", "rx", "receive delay control"), ("ref", "mgmt", "receive delay control")]
+            ("ref", "rx", "receive delay control"), ("ref", "mgmt", "receive delay control"),
+            ("ref", "rx", "receive delay load"), ("ref", "mgmt", "receive delay load")]
 
 PERIOD_NS = {"rx": 8.0, "cell": 1000 / 90, "link": 1000 / 150, "ref": 8.0, "mgmt": 8.0}
 
@@ -42,9 +43,12 @@ def bound(net, source, sink):
     if re.search(r"bridge|regbus|far_|near_|rb_|lb_", net):
         far = sink if source == "ref" else source
         return 0.0, 2 * PERIOD_NS["ref" if sink == "ref" else far], "register bridge"
-    # nextpnr times the DELAYF control pins against the receive clock of their I/O logic
-    if re.search(r"stage_(loadn|move|direction)", net):
+    # nextpnr times the DELAYF control pins against the receive clock of their I/O logic. LOADN
+    # changes only at a reference reset and a whole 16-cycle frame before the first MOVE.
+    if re.search(r"stage_(move|direction)", net):
         return 0.0, PERIOD_NS["ref"], "receive delay control"
+    if "delay_loadn" in net:
+        return 0.0, 16 * PERIOD_NS["ref"], "receive delay load"
     if re.search(r"reset|rst|held|hold|alive|flag|stop|down|ready|sync|level|abandon", net):
         return None, None, "single-bit synchronizer input"
     if re.search(r"mem|ram|DP16KD|rd_word|wr_data", net):

@@ -126,6 +126,8 @@ module regbus #(
     reg [1:0]  local_source;            // 0 time base, 1 management, 2 flash, 3 receive delays
     reg        local_ack;
     reg        local_err;
+    reg        local_read;              // a read of ID, SCRATCH, RELEASE or COMMIT
+    reg [1:0]  local_select;            // 0 SCRATCH, 1 ID, 2 RELEASE, 3 COMMIT
     reg [31:0] local_rdata;
     reg [31:0] scratch;
     reg        mgmt_stage_req;
@@ -143,6 +145,8 @@ module regbus #(
             local_source <= 2'd0;
             local_ack <= 1'b0;
             local_err <= 1'b0;
+            local_read <= 1'b0;
+            local_select <= 2'd0;
             local_rdata <= 32'd0;
             scratch <= 32'd0;
             time_lb_req <= 1'b0;
@@ -173,6 +177,16 @@ module regbus #(
             flash_stage_req <= 1'b0;
             local_ack <= 1'b0;
 
+            // LOCAL READ SELECT
+            // Decoded every cycle from the address the master holds until rb_ack, and used only when
+            // the access completes, which keeps the full address decode out of local_rdata.
+            case (offset)
+                ADDR_ID:      local_select <= 2'd1;
+                ADDR_RELEASE: local_select <= 2'd2;
+                ADDR_COMMIT:  local_select <= 2'd3;
+                default:      local_select <= 2'd0;
+            endcase
+
             // UNIT STAGE
             mgmt_lb_req <= mgmt_stage_req;
             mgmt_lb_we <= stage_we;
@@ -201,28 +215,33 @@ module regbus #(
                 stage_addr <= offset;
                 stage_wdata <= rb_wdata;
                 local_err <= !(to_unit || (target == 4'd0 && local_mapped));
+                local_read <= !rb_we && target == 4'd0 && local_mapped;
                 if (target == 4'd0 && local_mapped && rb_we && offset == ADDR_SCRATCH)
                     scratch <= rb_wdata;
-                if (rb_we || target != 4'd0 || !local_mapped)
-                    local_rdata <= 32'd0;
-                else
-                    case (offset)
-                        ADDR_ID:      local_rdata <= ID_VALUE;
-                        ADDR_RELEASE: local_rdata <= RELEASE;
-                        ADDR_COMMIT:  local_rdata <= COMMIT;
-                        default:      local_rdata <= scratch;
-                    endcase
-            end else if (local_busy && !(time_lb_req || delay_lb_req || mgmt_stage_req || flash_stage_req
-                                         || mgmt_lb_req || flash_lb_req)) begin
+            end
+
+            // COMPLETION
+            // A start needs the bus idle and a completion needs it busy, so the two never meet.
+            if (local_busy && !(time_lb_req || delay_lb_req || mgmt_stage_req || flash_stage_req
+                                || mgmt_lb_req || flash_lb_req)) begin
                 local_busy <= 1'b0;
                 local_ack <= 1'b1;
-                if (local_unit && !rb_we)
+                if (local_unit && !stage_we)
                     case (local_source)
                         2'd1:    local_rdata <= mgmt_lb_rdata;
                         2'd2:    local_rdata <= flash_lb_rdata;
                         2'd3:    local_rdata <= delay_lb_rdata;
                         default: local_rdata <= time_lb_rdata;
                     endcase
+                else if (local_read)
+                    case (local_select)
+                        2'd1:    local_rdata <= ID_VALUE;
+                        2'd2:    local_rdata <= RELEASE;
+                        2'd3:    local_rdata <= COMMIT;
+                        default: local_rdata <= scratch;
+                    endcase
+                else
+                    local_rdata <= 32'd0;
             end
         end
 

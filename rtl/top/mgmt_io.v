@@ -41,12 +41,10 @@ module mgmt_io #(
 
     // RECEIVE DELAY CONTROL STAGE
     // Taken into a register beside the pins, as in rgmii_rx_io
-    reg stage_loadn;
     reg stage_move;
     reg stage_direction;
 
     always @(posedge ref_clk) begin
-        stage_loadn <= delay_loadn;
         stage_move <= delay_move;
         stage_direction <= delay_direction;
     end
@@ -64,7 +62,7 @@ module mgmt_io #(
     generate
         for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : receive
             DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY)) input_delay (
-                .A(rx_pins[bit_index]), .LOADN(stage_loadn), .MOVE(stage_move),
+                .A(rx_pins[bit_index]), .LOADN(delay_loadn), .MOVE(stage_move),
                 .DIRECTION(stage_direction), .Z(rx_delayed[bit_index]), .CFLAG(rx_cflag[bit_index])
             );
             (* keep *)

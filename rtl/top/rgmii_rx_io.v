@@ -21,14 +21,13 @@ module rgmii_rx_io #(
 );
 
     // DELAY CONTROL STAGE
-    // The controller sits at the register bus, so its outputs are taken into a register beside the
-    // pins. The path from here to the DELAYF stays short, and the long path is timed on ref_clk.
-    reg stage_loadn;
+    // The controller sits at the register bus, so MOVE and DIRECTION are taken into a register
+    // beside the pins and the long path is timed on ref_clk. LOADN needs no stage, because it
+    // changes only at a reference reset and a frame before the first MOVE.
     reg stage_move;
     reg stage_direction;
 
     always @(posedge ref_clk) begin
-        stage_loadn <= delay_loadn;
         stage_move <= delay_move;
         stage_direction <= delay_direction;
     end
@@ -44,7 +43,7 @@ module rgmii_rx_io #(
     generate
         for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : pin
             DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY)) input_delay (
-                .A(pins[bit_index]), .LOADN(stage_loadn), .MOVE(stage_move),
+                .A(pins[bit_index]), .LOADN(delay_loadn), .MOVE(stage_move),
                 .DIRECTION(stage_direction), .Z(delayed[bit_index]), .CFLAG(cflag[bit_index])
             );
             IDDRX1F capture (
