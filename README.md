@@ -110,13 +110,13 @@ of commit e4939d7. Other figures name their own trees.
 | Murphi models | both pass after the registered grants (alloc_pipe 139 s, merge_msg 140 s); each fails on its planted bug | runs/model/record.md |
 | unit timing out of context | link `sclk` 203.9 to 214.6 MHz on four seeds (200 MHz target); capture port 177.5 MHz rx and 121.2 MHz cell; time base 176.2 MHz; flash 169.6 to 175.9 MHz; management network layer 177 MHz; command engine 167 to 187 MHz (166 MHz targets) | runs/link/ooc.md, runs/capture/, runs/flash/ooc.md, runs/mgmt/ |
 | route time | every seed of the full base image routes in 761 to 1,888 s (r4 to r7), against 10,800 s for a smaller netlist before the floorplan and 2,164 to 3,645 s before the cell reset copies | runs/top/route-time.md, runs/top/pnr-base.md |
-| every clock of the full base image, seed rule | seeds 1 (committed) and 2 of r7 meet every clock, `make pnr` passes; seeds 3 and 4 miss `ref_clk` (open item 3). On the earlier tree of r4 all four seeds met every clock | runs/top/pnr-base.md |
+| every clock of the full base image, seed rule | seeds 1 (committed) and 2 of r7 meet every clock, `make pnr` passes; seeds 3 and 4 miss `ref_clk` (open item 3). On the earlier tree of r4 all four seeds met every clock. Not met since the run-time receive delays: seed 1 misses `ref_clk` (open item 3) | runs/top/pnr-base.md, runs/top/rx-delay.md |
 | bitstream | `make bitstream` packs seed 1 of r7 with ecppack (not committed) | runs/top/pnr-base.md |
 | global clocks | all twelve routed on globals, `ref_clk`, `link_sclk` and `cell_clk` on 0 to 2; a run with a clock left off fails `report.py --globals` | runs/top/pnr-base.md |
 | crossings | every crossing found and inside its bound on all four routed seeds of r7, the register bridges and the management receive FIFO included | runs/top/pnr-base.md |
 | hold check | no violation on any seed of r7; seen failing on a planted fabric clock (31 violations, nextpnr exit 1, report FAIL) | runs/top/pnr-base.md, runs/top/plants.md |
 | endpoint slack | `flow/slack.py` lists every failing endpoint of a routed seed, agrees with nextpnr's arrivals within 2 ps, and finds none on the passing seeds | runs/top/slack.md |
-| RGMII receive budgets | every port closes with its DELAYG setting (side ports 0.076/0.091 ns setup/hold margin, top ports 0.33 ns or more), PHY delay, board skew and tap size marked assumed; `make budgets` passes on seed 1 of r7 | doc/budgets.rst, runs/top/budgets.md |
+| RGMII receive budgets | every port closes with its `DEL_VALUE` (side ports 0.076/0.091 ns setup/hold margin, top ports 0.33 ns or more), PHY delay, board skew and tap size marked assumed; `make budgets` passes on seed 1 of r7, and its checks pass on seed 1 of 063d6b9 with the routed DELAYF settings equal to `RX_DELAY_TAPS` | doc/budgets.rst, runs/top/budgets.md, runs/top/rx-delay.md |
 | pin file | 92 ports with LOC and IO_TYPE; ten clocks on PCLKT pins with dedicated paths | `make lpf-check`, doc/pins.rst |
 | four-state run | no control output X or Z after reset in a 40 us Icarus run of the top level, 32 of 32 checks; 9 of 9 planted faults caught | runs/tb/fourstate.md |
 | planted faults | table rows 1 and 3 to 7 all caught (row 2 retired with its line) (`make mutation-run`); unit areas' own plants all caught | runs/ci/checks.md and each area's record |
@@ -175,7 +175,10 @@ These are the known issues, each with its reason. None is waived.
    checked on the project's own primitive models only and its order is the vendor's as recalled, not
    from a stored document. The earlier plan, with the right half on a bridged edge clock across the
    die, could not be bounded either (DR-20).
-3. **`ref_clk` on seeds 3 and 4.** With the final link plan, seeds 3 and 4 of r7 miss `ref_clk`
+3. **`ref_clk` on the committed seed and on seeds 3 and 4.** With the run-time receive delays, the
+   committed seed 1 misses `ref_clk` (121.74 MHz on 063d6b9, 118.71 MHz on 01e042d) on the flash
+   controller's CRC path from its page window, so `make pnr` fails; seed 2 meets every clock on
+   both trees (runs/top/rx-delay.md). With the final link plan, seeds 3 and 4 of r7 miss `ref_clk`
    (110.00 and 117.03 MHz of 125): the command engine's state register from its access-address
    logic (-1.09 ns), and the flash controller's command decode behind the flash unit stage of the
    register bus (-0.55 ns). Seed 1 of r5 missed on the same engine path. The seed rule holds on
