@@ -116,7 +116,7 @@ of commit e4939d7. Other figures name their own trees.
 | crossings | every crossing found and inside its bound on all four routed seeds of r7, the register bridges and the management receive FIFO included | runs/top/pnr-base.md |
 | hold check | no violation on any seed of r7; seen failing on a planted fabric clock (31 violations, nextpnr exit 1, report FAIL) | runs/top/pnr-base.md, runs/top/plants.md |
 | endpoint slack | `flow/slack.py` lists every failing endpoint of a routed seed, agrees with nextpnr's arrivals within 2 ps, and finds none on the passing seeds | runs/top/slack.md |
-| RGMII receive budgets | every port closes with its `DEL_VALUE` (side ports 0.076/0.091 ns setup/hold margin, top ports 0.33 ns or more), PHY delay, board skew and tap size marked assumed; `make budgets` passes on seed 1 of r7, and its checks pass on seed 1 of 063d6b9 with the routed DELAYF settings equal to `RX_DELAY_TAPS` | doc/budgets.rst, runs/top/budgets.md, runs/top/rx-delay.md |
+| RGMII receive budgets | every port closes with its `DEL_VALUE` (side ports 0.076/0.091 ns setup/hold margin, top ports 0.33 ns or more), PHY delay, board skew and tap size marked assumed; `make budgets` passes on seed 1 of r7, and its checks pass on seed 1 of 063d6b9 and of 01e042d with the routed DELAYF settings equal to `RX_DELAY_TAPS` | doc/budgets.rst, runs/top/budgets.md, runs/top/rx-delay.md |
 | pin file | 92 ports with LOC and IO_TYPE; ten clocks on PCLKT pins with dedicated paths | `make lpf-check`, doc/pins.rst |
 | four-state run | no control output X or Z after reset in a 40 us Icarus run of the top level, 32 of 32 checks; 9 of 9 planted faults caught | runs/tb/fourstate.md |
 | planted faults | table rows 1 and 3 to 7 all caught (row 2 retired with its line) (`make mutation-run`); unit areas' own plants all caught | runs/ci/checks.md and each area's record |

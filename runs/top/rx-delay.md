@@ -50,8 +50,8 @@ the register bus and runs through the flash window's distributed RAM and the CRC
     Info:      logic  0.18  8.10 Source u_flash.crc_final_LUT4_Z_1_D_LUT4_C_B_..._LUT4_Z_10.F
     Info:      setup  0.00  8.21 Source u_regbus.to_unit_..._TRELLIS_FF_Q.DI
 
-This is the path that seeds 3 and 4 of r7 missed by 0.55 ns (open item 3 of the README), now on
-the committed seed. Seed 2 met every clock. The run also showed that Yosys had merged the nine
+The flash decode behind that stage was already 0.55 ns short on seeds 3 and 4 of r7 (open item 3
+of the README), and now it is the worst path of the committed seed. Seed 2 met every clock. The run also showed that Yosys had merged the nine
 `LOADN` stage registers, whose inputs are equal, into one register that drove all 45 DELAYF across
 the die (6.75 ns of route). We therefore took `LOADN` out of the stage and bounded it by the step
 frame, since it changes only at a reference reset and a whole frame before the first `MOVE`. We
@@ -88,10 +88,10 @@ controller, from the page window's distributed RAM through the CRC logic to the 
     Info:      logic  0.18  5.29 Source u_flash.crc_final_LUT4_Z_10_D_..._CCU2C_S1_6_B1_LUT4_B_Z_LUT4_Z_B_...
     Info:      setup  0.00  8.42 Source programn_out_TRELLIS_FF_Q_CE_..._TRELLIS_FF_Q_3.CE
 
-Seed 2 meets every clock, so the seed rule holds only on the other seed, and the committed seed
-misses `ref_clk` in both runs. The added `ref_clk` logic (`rx_delay_ctrl` and the stages) moved the
-placement, and the flash path, already short of 125 MHz on seeds 3 and 4 of r7, is now the worst on
-seed 1. It lies in the flash controller, which this change does not touch, and the register stage
+Seed 2 meets every clock, but the committed seed misses `ref_clk` in both runs, so the seed rule
+fails. We take the cause to be the placement moved by the added `ref_clk` logic (`rx_delay_ctrl`
+and the stages), which leaves the flash logic, already short of 125 MHz on seeds 3 and 4 of r7, as
+the worst path of seed 1. This was not tested further. It lies in the flash controller, which this change does not touch, and the register stage
 that open item 3 proposes there was not made. The crossings of run B, with `LOADN` unstaged:
 
     ref    mgmt   receive delay control                 5.03      8.00  u_mgmt_io.stage_direction
@@ -103,8 +103,8 @@ that open item 3 proposes there was not made. The crossings of run B, with `LOAD
 
 ## Budgets
 
-`flow/io_delays.py` with the arguments of `make budgets` passed on seed 1 of run A (2 min 6 s). The
-routed settings and the margins are those of r7:
+`flow/io_delays.py` with the arguments of `make budgets` passed on seed 1 of run A (2 min 6 s) and
+again on seed 1 of run B (1 min 48 s). The routed settings and the margins are those of r7:
 
     RX_DELAY_TAPS = {8'd55, 8'd59, 8'd59, 8'd44, 8'd55, 8'd36, 8'd34, 8'd59, 8'd59}
     routed DEL_VALUE = {8'd55, 8'd59, 8'd59, 8'd44, 8'd55, 8'd36, 8'd34, 8'd59, 8'd59}
