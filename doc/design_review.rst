@@ -311,8 +311,10 @@ that is not yet written or not yet passing is marked open.
        before jitter) and ``ref_clk`` by 0.004 ns, so only the committed seed meets every
        clock. nextpnr's frequency figures carry no jitter term.
      - medium
-     - none yet. Frequency targets in the pin file raised by the jitter would make nextpnr hold it
-     - open (*Clock and reset plan*, Jitter in the clock budgets)
+     - the pin file constrains ``ref_clk`` at 127 MHz, so nextpnr times ``ref_clk``, ``cell_clk``
+       and ``link_sclk`` with 0.126, 0.175 and 0.105 ns taken off their periods, at least each
+       clock's jitter charge (*Clock and reset plan*, Jitter in the clock budgets)
+     - ``make lpf-check`` (the constraint); every ``make pnr`` seed from release 1.0 on
    * - DR-48
      - TXC follows the duty cycle of ``ref_clk``. An oscillator at 45 %, which a 45 to 55 % part
        allows, gives TXC 3.6 ns high before the 0.15 ns of distortion along the route and the output,
