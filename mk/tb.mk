@@ -23,7 +23,7 @@ TB_VERILATOR_FLAGS := --cc --exe --build --timing --vpi -Wno-fatal -Wno-lint -Wn
   -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top" \
   $(if $(COVERAGE),--coverage-line)
 
-.PHONY: tb-build tb-top tb-short tb-all tb-coverage tb-plants
+.PHONY: tb-build tb-top tb-short tb-all tb-coverage tb-plants tb-release-plant
 
 $(TB_SIM): tb/top/tb_top.sv tb/top/tb_top.vlt $(TB_RTL) $(TB_HARNESS) $(TB_MODEL) $(TB_HEADERS) mk/tb.mk
 	@mkdir -p $(TB_DIR)
@@ -75,12 +75,17 @@ TB_PLANTS := equal_stamps:stamp16 equal_stamps:noprobe credit_stall:backlog equa
   mgmt_commands:mgmt_byte mgmt_commands:mgmt_fcs mgmt_commands:mgmt_preamble \
   mgmt_commands:mgmt_counter mgmt_commands:mgmt_access mgmt_commands:mgmt_lost \
   mgmt_commands:mgmt_gap mgmt_commands:mgmt_short mgmt_commands:mgmt_tx_er mgmt_commands:mgmt_sfd \
-  mgmt_commands:mgmt_cut mgmt_commands:mgmt_replay flash_shipping:flash_target flash_shipping:flash_byte
+  mgmt_commands:mgmt_cut mgmt_commands:mgmt_replay flash_shipping:flash_target flash_shipping:flash_byte \
+  lost_clock_last_cell:release lost_clock_last_cell:lost_free
+# The same in the netlist run's mode, where the reset and lost-clock checks go over UDP
+TB_NETLIST_PLANTS := cell_reset:after link_reset:after lost_clock_last_cell:release \
+  lost_clock_last_cell:lost_free
 TB_BAD_CASES := jumbo_eight:s/expect_low.920/expect_low\ 900/ \
   credit_stall:s/^credit.64/expect\ no_drops\\ncredit\ 64/ \
   equal_stamps:s/back_to_back.50/back_to_back\ 500/ \
   mgmt_commands:s/mgmt_expect.0x0004.0x12345678/mgmt_expect\ 0x0004\ 0x12345679/ \
-  flash_cut:s/boot_expect.fallback/boot_expect\ primary/
+  flash_cut:s/boot_expect.fallback/boot_expect\ primary/ \
+  ppm_drift:s/^bound.stamp.48ns/bound\ stamp\ 48ns\\nstamp_offset\ 37ns/
 tb-plants: $(TB_SIM)
 	@mkdir -p $(TB_DIR)/plants; caught=0; missed=0; \
 	for item in $(TB_PLANTS); do \
@@ -90,6 +95,13 @@ tb-plants: $(TB_SIM)
 	    caught=$$((caught + 1)); echo "caught  $$c --plant $$p: $$(grep -m 1 'FAIL\|^mismatch' $$log)"; \
 	  else missed=$$((missed + 1)); echo "MISSED  $$c --plant $$p"; fi; \
 	done; \
+	for item in $(TB_NETLIST_PLANTS); do \
+	  c=$${item%%:*}; p=$${item#*:}; log=$(TB_DIR)/plants/$$c-$$p-netlist.log; \
+	  $(TB_SIM) --case $(TB_CASE_DIR)/$$c.case --plant $$p --netlist > $$log 2>&1; \
+	  if [ $$? -ne 0 ] && tail -n 1 $$log | grep -q '^[0-9]* passed, [1-9][0-9]* failed$$'; then \
+	    caught=$$((caught + 1)); echo "caught  $$c --plant $$p --netlist: $$(grep -m 1 'FAIL' $$log)"; \
+	  else missed=$$((missed + 1)); echo "MISSED  $$c --plant $$p --netlist"; fi; \
+	done; \
 	for item in $(TB_BAD_CASES); do \
 	  c=$${item%%:*}; edit=$${item#*:}; bad=$(TB_DIR)/plants/$$c-bad.case; log=$(TB_DIR)/plants/$$c-bad.log; \
 	  sed "$$edit" $(TB_CASE_DIR)/$$c.case > $$bad; \
@@ -98,5 +110,34 @@ tb-plants: $(TB_SIM)
 	  if [ $$? -ne 0 ] && tail -n 1 $$log | grep -q '^[0-9]* passed, [1-9][0-9]* failed$$'; then \
 	    caught=$$((caught + 1)); echo "caught  $$bad: $$(grep -m 1 'FAIL\|^mismatch' $$log)"; \
 	  else missed=$$((missed + 1)); echo "MISSED  $$bad"; fi; \
+	done; \
+	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
+
+# A copy of the RTL whose merge lets a stopped port go only once its receive reset has reset the
+# crossing FIFO, about 7.6 us after the stop. The far-end check must fail, also with the probe
+# checks off as on the netlist.
+TB_RELEASE_DIR := $(TB_DIR)/release-plant
+TB_RELEASE_FILE := rtl/cell/cell_core.v
+TB_RELEASE_EDIT := s/\.port_off(port_down | xf_in_reset)/.port_off(xf_in_reset)/
+TB_RELEASE_RTL := $(sort $(wildcard sim/ecp5/*.v sim/flash/*.v)) \
+  $(patsubst rtl/%,$(TB_RELEASE_DIR)/rtl/%,$(sort $(shell find rtl -name '*.v')))
+
+tb-release-plant: $(TB_SIM)
+	@rm -rf $(TB_RELEASE_DIR) && mkdir -p $(TB_RELEASE_DIR) && cp -r rtl $(TB_RELEASE_DIR)/
+	sed -i '$(TB_RELEASE_EDIT)' $(TB_RELEASE_DIR)/$(TB_RELEASE_FILE)
+	@! cmp -s $(TB_RELEASE_FILE) $(TB_RELEASE_DIR)/$(TB_RELEASE_FILE) || \
+	  { echo "release plant: line gone from $(TB_RELEASE_FILE)"; exit 1; }
+	@diff $(TB_RELEASE_FILE) $(TB_RELEASE_DIR)/$(TB_RELEASE_FILE) || true
+	verilator $(subst -Mdir $(TB_OBJ),-Mdir $(TB_RELEASE_DIR)/obj,$(TB_VERILATOR_FLAGS)) \
+	  tb/top/tb_top.vlt tb/top/tb_top.sv $(TB_RELEASE_RTL) $(abspath $(TB_HARNESS) $(TB_MODEL)) \
+	  > $(TB_RELEASE_DIR)/obj.log 2>&1 || { tail -n 40 $(TB_RELEASE_DIR)/obj.log; exit 1; }
+	@caught=0; missed=0; \
+	for mode in "" --netlist; do \
+	  log=$(TB_RELEASE_DIR)/lost_clock_last_cell$$mode.log; \
+	  $(TB_RELEASE_DIR)/obj/tb_top --case $(TB_CASE_DIR)/lost_clock_last_cell.case $$mode > $$log 2>&1; \
+	  if [ $$? -ne 0 ] && tail -n 1 $$log | grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' && \
+	    grep -q 'FAIL  lost clock: first record held back' $$log; then \
+	    caught=$$((caught + 1)); echo "caught  lost_clock_last_cell $$mode: $$(grep -m 1 'FAIL  lost clock: first' $$log)"; \
+	  else missed=$$((missed + 1)); echo "MISSED  lost_clock_last_cell $$mode"; fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; test $$missed -eq 0

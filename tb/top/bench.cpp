@@ -15,6 +15,9 @@ namespace {
 constexpr Ps kHousekeeping = 250 * kPsPerNs;
 constexpr Ps kLostWindow = 12 * kPsPerUs;
 constexpr Ps kInitBound = 30 * kPsPerUs;
+constexpr Ps kInitLeast = 22 * kPsPerUs;       // the free list takes 22.8 us to initialize
+constexpr Ps kRestartLeast = 427 * kPsPerNs;    // 64 restart words at 150 MHz
+constexpr Ps kRestartMost = 2 * kPsPerUs;
 constexpr Ps kFinalReadLimit = 2000 * kPsPerUs;
 // A port back from PORT_RESET: the drain (640 cell cycles, 7.1 us) runs to its end, then the
 // receive reset is released and the first time reload lands.
@@ -56,14 +59,28 @@ constexpr int kLostClockEvents = 10;
 int counter_register(unsigned model_index) { return model_index < 10 ? int(model_index) : 11; }
 
 // STAMP BOUND
-// The specification's bound is +/-16 ns around a fixed offset. The offset is taken as the middle
-// of the stamp errors of the first records of the run.
+// The specification's bound is +/-16 ns around the design's fixed offset, which a case can shift.
 constexpr double kStampBoundNs = 16.0;
 constexpr size_t kCalibrationRecords = 64;
 // A step reaches every receive copy within 272 ns, and a backward step holds the copies still for
 // its size as well.
 constexpr Ps kStepReach = 272 * kPsPerNs;
 constexpr Ps kStepBefore = 16 * kPsPerNs;
+
+// LOST CLOCK AT THE FAR END
+// The specification's lost-clock limit, and the transfer from a merge release to the record's
+// last word at the far end: a fixed part, one cell cycle for each output FIFO word and one link
+// cycle for each record word after the header.
+constexpr Ps kLostLimit = 5 * kPsPerUs;
+constexpr Ps kTransferFixed = 300 * kPsPerNs;
+constexpr double kCellCycleNs = 1000.0 / 90.0;
+constexpr double kLinkWordNs = 20.0 / 3.0;
+// Two stamps differ from the difference of their SFD times by at most twice the stamp bound.
+constexpr Ps kStampMargin = 32 * kPsPerNs;
+// A frame that leaves no record has its chain discarded within this time of its end.
+constexpr Ps kDiscardTime = 2 * kPsPerUs;
+
+Ps link_words(double words) { return Ps(words * kLinkWordNs * double(kPsPerNs)); }
 
 // A stall's backlog must be gone within the time to drain a full buffer of 64-byte records and a
 // full output FIFO with the link's spare rate at the worst record load: (163,840 + 8,192) bytes
@@ -427,6 +444,20 @@ void Bench::start_event(CaseEvent event)
         insert({now_ + parse_time(args[0]), "cell_release", {}, event.line});
     } else if (action == "cell_release") {
         hold_cell_ = false;
+        if (options_.netlist) {
+            Ps released = now_ - (options_.plant == "after" ? 40 * kPsPerUs : 0);
+            registers_.read(reg::cell_status, [this, released](const RegisterResult &r) {
+                // Refused while the free list initializes, and initialized once the bound is past
+                Ps since = r.issued - released;
+                bool ok = !r.hung && (since < kInitLeast ? r.error
+                                      : since > kInitBound ? !r.error && (r.data & 1) : true);
+                char detail[96];
+                std::snprintf(detail, sizeof detail, "(%.3f us after the release, %s)", to_us(since),
+                              r.hung ? "hung" : r.error ? "error" : "answered");
+                check("cell access over UDP after a cell reset refused while initializing", ok, detail);
+            }, now_, true);
+            return;
+        }
         Ps released = now_ + (options_.plant == "after" ? 40 * kPsPerUs : 0);
         registers_.exact_read(reg::cell_status, [this](const RegisterResult &r) {
             check("cell access in the first cycle after reset answered with an error",
@@ -443,6 +474,21 @@ void Bench::start_event(CaseEvent event)
         insert({now_ + parse_time(args[0]), "link_release", {}, event.line});
     } else if (action == "link_release") {
         hold_link_ = false;
+        if (options_.netlist) {
+            Ps released = now_ + (options_.plant == "after" ? 40 * kPsPerUs : 0);
+            registers_.read(reg::link_status, [this, released](const RegisterResult &r) {
+                // No link can be past its 64 restart words before they have been sent, and none
+                // should still be restarting well after them
+                Ps since = r.issued - released;
+                bool restarting = r.error || (r.data & 1);
+                bool ok = !r.hung && (restarting ? since <= kRestartMost : since >= kRestartLeast);
+                char detail[96];
+                std::snprintf(detail, sizeof detail, "(%.3f us after the release, %s, LINK_STATUS %X)",
+                              to_us(since), r.hung ? "hung" : r.error ? "error" : "answered", r.data);
+                check("link access over UDP after a link reset refused or past the restart", ok, detail);
+            }, now_, true);
+            return;
+        }
         Ps released = now_ + (options_.plant == "after" ? 40 * kPsPerUs : 0);
         registers_.exact_read(reg::link_status, [this](const RegisterResult &r) {
             bool ok = !r.hung && (r.error || (r.data & 1));
@@ -673,6 +719,25 @@ void Bench::watch_merge()
 void Bench::judge_lost_clock(LostClock &lost)
 {
     lost.judged = true;
+
+    // one FREE_COUNT read over UDP serves every port stopped at the same moment
+    size_t index = size_t(&lost - &lost_[0]);
+    for (size_t other = 0; other < index && lost.free_read < 0; other++)
+        if (std::llabs(lost_[other].stop - lost.stop) <= kPsPerUs)
+            lost.free_read = lost_[other].free_read;
+    if (lost.free_read < 0) {
+        lost.free_read = int(index);
+        registers_.read(reg::free_count, [this, index](const RegisterResult &r) {
+            lost_[index].free_result = r;
+            lost_[index].free_answered = true;
+            lost_[index].free_expected = model_->expected_free_count();
+        });
+    }
+    if (options_.netlist) {
+        note("port %d lost clock: probe and stand-in checks off on the netlist", lost.port);
+        return;
+    }
+
     Ps scale = options_.plant == "lost" ? 100 : 1;
     auto judge = [&](const char *what, Ps measured, Ps bound) {
         char detail[160];
@@ -694,6 +759,175 @@ void Bench::judge_lost_clock(LostClock &lost)
         check("merge probe present for the lost-clock timing", false, options_.merge_probe);
     judge("merge released", lost.release, spec_.release_bound);
     judge("cells back", lost.cells_back, spec_.cells_back_bound);
+}
+
+// A frame holds its port's merge key until its end word has passed the writer, or an oversize
+// frame until its 9,019th byte.
+Ps Bench::hold_end(const refmodel::FrameState &state) const
+{
+    Ps sfd = Ps(state.frame.sfd_ns) * kPsPerNs;
+    Ps last = Ps(state.frame.last_byte_ns) * kPsPerNs;
+    return std::min(last, sfd + Ps(refmodel::kOversizeLength + 1) * 8 * kPsPerNs);
+}
+
+// Cells that some frame may still hold at a moment in [from, until]: a frame that left a record
+// until its last word reached the far end, one that left none until its discard, and no more
+// cells than had arrived by then. A frame cut by a stopped clock is allowed the specification's
+// lost-clock limit.
+int Bench::cells_possibly_held(Ps from, Ps until) const
+{
+    int cells = 0;
+    for (const auto &state : model_->frames()) {
+        Ps sfd = Ps(state.frame.sfd_ns) * kPsPerNs;
+        if (sfd >= until)
+            continue;
+        Ps freed = hold_end(state) + kDiscardTime;
+        if (state.record != refmodel::kNoFrame) {
+            const auto &record = model_->records()[state.record];
+            freed = Ps(record.arrival_ns) * kPsPerNs + link_words(record.header.record_words);
+        }
+        for (const auto &lost : lost_)
+            if (int(state.frame.port) == lost.port && sfd <= lost.stop &&
+                Ps(state.frame.last_byte_ns) * kPsPerNs >= lost.stop)
+                freed = lost.stop + kLostLimit;
+        if (freed <= from)
+            continue;
+        int arrived = int((until - sfd) / (512 * kPsPerNs)) + 1;
+        cells += std::min(int(state.prediction.cells), arrived);
+    }
+    return cells;
+}
+
+// Judged from the far end and the management port alone: the first record that only the
+// stopped ports held back must reach the far end within the lost-clock limit plus its transfer,
+// and FREE_COUNT read over UDP afterwards must show the cut frames' cells back.
+void Bench::judge_far_end()
+{
+    const auto &frames = model_->frames();
+    const auto &records = model_->records();
+    int judged = 0;
+    for (size_t index = 0; index < lost_.size(); index++) {
+        const LostClock &lost = lost_[index];
+        if (lost.free_read != int(index))
+            continue;
+
+        // ports stopped at this moment
+        unsigned stopped = 0;
+        Ps stop = lost.stop;
+        std::string names;
+        for (const auto &other : lost_)
+            if (other.free_read == lost.free_read) {
+                stopped |= 1u << other.port;
+                stop = std::min(stop, other.stop);
+                names += (names.empty() ? "" : ",") + std::to_string(other.port);
+            }
+        char detail[384];
+
+        // free count over UDP
+        if (!lost.free_answered || lost.free_result.hung || lost.free_result.error) {
+            check("FREE_COUNT read over UDP after a lost clock", false,
+                  "(ports " + names + std::string(lost.free_answered ? ", answered with an error)" : ", no answer)"));
+        } else {
+            const auto &read = lost.free_result;
+            uint32_t value = (read.data & 0xFFF) + (options_.plant == "lost_free" ? 1 : 0);
+            int held = cells_possibly_held(read.issued, read.answered);
+            int low = int(lost.free_expected) - held;
+            std::snprintf(detail, sizeof detail,
+                          "(ports %s stopped at %.3f us; read at %.3f us: %u, model %u less 0 to %d "
+                          "cells still held)", names.c_str(), to_us(stop), to_us(read.answered),
+                          value, lost.free_expected, held);
+            note("lost clock free count %s", detail);
+            check("FREE_COUNT over UDP after a lost clock is 2,048 less the cells still held",
+                  int(value) >= low && value <= lost.free_expected, detail);
+        }
+
+        // where each stopped port holds the merge: its cut frame, or its last horizon
+        Ps held[8];
+        for (int port = 0; port < 8; port++)
+            held[port] = stop - 16 * 8 * kPsPerNs;
+        for (const auto &state : frames)
+            if (((stopped >> state.frame.port) & 1) && Ps(state.frame.sfd_ns) * kPsPerNs <= stop &&
+                Ps(state.frame.last_byte_ns) * kPsPerNs >= stop)
+                held[state.frame.port] = Ps(state.frame.sfd_ns) * kPsPerNs;
+
+        // the first record on the link that only the stopped ports hold back
+        size_t chosen = refmodel::kNoFrame;
+        const refmodel::FrameState *blocker = nullptr;
+        for (size_t candidate = 0; candidate < frames.size(); candidate++) {
+            const auto &state = frames[candidate];
+            Ps sfd = Ps(state.frame.sfd_ns) * kPsPerNs;
+            if (state.record == refmodel::kNoFrame || Ps(state.frame.last_byte_ns) * kPsPerNs > stop)
+                continue;
+            bool behind = false;
+            for (int port = 0; port < 8; port++)
+                behind = behind || (((stopped >> port) & 1) && sfd > held[port] + kStampMargin);
+            if (!behind)
+                continue;
+            const refmodel::FrameState *holding = nullptr;
+            for (const auto &other : frames)
+                if (!((stopped >> other.frame.port) & 1) &&
+                    Ps(other.frame.sfd_ns) * kPsPerNs < sfd + kStampMargin && hold_end(other) > stop &&
+                    (!holding || hold_end(other) > hold_end(*holding)))
+                    holding = &other;
+            if (holding) {
+                if (!blocker)
+                    blocker = holding;
+                continue;
+            }
+            if (chosen == refmodel::kNoFrame || state.record < frames[chosen].record)
+                chosen = candidate;
+        }
+        if (chosen == refmodel::kNoFrame) {
+            if (blocker)
+                note("ports %s stopped at %.3f us: every later record is also held by port %u (frame "
+                     "from %.3f us to %.3f us), far end not judged", names.c_str(), to_us(stop),
+                     blocker->frame.port, double(blocker->frame.sfd_ns) / 1000.0,
+                     to_us(hold_end(*blocker)));
+            else
+                note("ports %s stopped at %.3f us: no record started behind them and ended before "
+                     "the stop, far end not judged", names.c_str(), to_us(stop));
+            continue;
+        }
+
+        const auto &state = frames[chosen];
+        const auto &record = records[state.record];
+        unsigned words = record.header.record_words;
+        unsigned ahead = 0;
+        for (size_t other = 0; other < state.record; other++)
+            if (Ps(records[other].arrival_ns) * kPsPerNs > stop)
+                ahead += records[other].header.record_words;
+        Ps transfer = kTransferFixed + Ps(double((words + 1) / 2) * kCellCycleNs * double(kPsPerNs)) +
+                      link_words(words - 1);
+        Ps deadline = stop + kLostLimit + transfer + link_words(ahead);
+        Ps last_word = Ps(record.arrival_ns) * kPsPerNs + link_words(words - 1);
+        if (options_.plant == "release") {
+            last_word += kLostLimit;
+            note("plant: the far end takes the held record %.0f us late", to_us(kLostLimit));
+        }
+
+        bool stalled = false;
+        for (const auto &backlog : far_end_.backlogs())
+            stalled = stalled || (backlog.from < deadline && (backlog.gone == kNever || backlog.gone > stop));
+        std::snprintf(detail, sizeof detail,
+                      "(ports %s stopped at %.3f us; port %u frame from %.3f us, %u words, last word "
+                      "%+.3f us; bound %.3f us: 5 us, transfer %.3f us, %u words ahead)",
+                      names.c_str(), to_us(stop), state.frame.port, double(state.frame.sfd_ns) / 1000.0,
+                      words, to_us(last_word - stop), to_us(deadline - stop), to_us(transfer), ahead);
+        note("lost clock far end %s", detail);
+        if (lost.release >= 0)
+            note("lost clock far end: merge released %+.3f us, release to last word %.3f us",
+                 to_us(lost.release - stop), to_us(last_word - lost.release));
+        if (stalled) {
+            note("lost clock far end not judged: a credit stall or its backlog overlaps");
+            continue;
+        }
+        judged++;
+        check("lost clock: first record held back by the stopped ports reaches the far end in time",
+              last_word <= deadline, detail);
+    }
+    if (!lost_.empty() && judged == 0)
+        check("far end judged for a clock stop of the case", false,
+              "(no stop has a record that only the stopped ports hold back)");
 }
 
 void Bench::check_quiet()
@@ -768,7 +1002,7 @@ void Bench::housekeeping()
             continue;
         if (now_ > lost.stop + kLostWindow)
             judge_lost_clock(lost);
-        else
+        else if (!options_.netlist)
             poll_lost_clock(lost);
     }
 
@@ -871,6 +1105,7 @@ void Bench::judge_backlogs()
 void Bench::judge_stamps()
 {
     std::vector<double> errors;
+    std::vector<double> port_errors[8];
     size_t near_step = 0, unknown = 0;
     for (const auto &record : model_->records()) {
         if (record.frame == refmodel::kNoFrame || !refmodel::stamp_valid(record.stamp))
@@ -893,6 +1128,7 @@ void Bench::judge_stamps()
         if (options_.plant == "stamp16" && errors.size() == 100)
             error += kStampBoundNs + 1.0;
         errors.push_back(error);
+        port_errors[record.header.port & 7].push_back(error);
     }
     if (unknown > 0)
         check("time base known at every SFD", false,
@@ -902,9 +1138,23 @@ void Bench::judge_stamps()
         return;
     }
 
+    // measured middles, printed beside the judgement
     size_t first = std::min(kCalibrationRecords, errors.size());
     auto span = std::minmax_element(errors.begin(), errors.begin() + long(first));
-    double offset = (*span.first + *span.second) / 2;
+    auto whole = std::minmax_element(errors.begin(), errors.end());
+    note("stamp middle %.2f ns from the first %zu records (spread %.2f ns), %.2f ns over all %zu "
+         "(spread %.2f ns)", (*span.first + *span.second) / 2, first, *span.second - *span.first,
+         (*whole.first + *whole.second) / 2, errors.size(), *whole.second - *whole.first);
+    for (int port = 0; port < 8; port++) {
+        const auto &own = port_errors[size_t(port)];
+        if (own.empty())
+            continue;
+        auto range = std::minmax_element(own.begin(), own.end());
+        note("stamp middle port %d: %.2f ns (spread %.2f ns, %zu records)", port,
+             (*range.first + *range.second) / 2, *range.second - *range.first, own.size());
+    }
+
+    double offset = double(spec_.stamp_offset) / double(kPsPerNs);
     double low = 0, high = 0;
     size_t outside = 0;
     for (double error : errors) {
@@ -914,12 +1164,10 @@ void Bench::judge_stamps()
     }
     char detail[256];
     std::snprintf(detail, sizeof detail,
-                  "(offset %.2f ns from the first %zu records, their spread %.2f ns; %zu stamps "
-                  "%+.2f to %+.2f ns around it, %zu outside; %zu near a time step)",
-                  offset, first, *span.second - *span.first, errors.size(), low, high, outside,
-                  near_step);
+                  "(offset %.2f ns; %zu stamps %+.2f to %+.2f ns around it, %zu outside; %zu near a "
+                  "time step)", offset, errors.size(), low, high, outside, near_step);
     note("stamp bound %s", detail);
-    check("stamps within 16 ns of a fixed offset", outside == 0, detail);
+    check("stamps within 16 ns of the design's offset", outside == 0, detail);
 }
 
 void Bench::report()
@@ -1004,6 +1252,7 @@ void Bench::report()
     model_->finish(to_ns(now_));
     model_step("records, order and latency", before);
     judge_stamps();
+    judge_far_end();
 
     // records judged one by one
     int good = 0, bad = 0;
@@ -1109,7 +1358,8 @@ int Bench::run()
         return 1;
     }
 
-    merge_off_ = vpi_handle_by_name(const_cast<PLI_BYTE8 *>(options_.merge_probe.c_str()), nullptr);
+    if (!options_.netlist)
+        merge_off_ = vpi_handle_by_name(const_cast<PLI_BYTE8 *>(options_.merge_probe.c_str()), nullptr);
     std::string probe = options_.plant == "noprobe" ? options_.time_probe + "_missing" : options_.time_probe;
     if (!time_probe_.bind(probe))
         check("time base probe present for the stamp bound", false, probe);

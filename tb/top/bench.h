@@ -23,6 +23,7 @@ struct BenchOptions {
     std::string merge_probe = "TOP.tb_top.dut.u_cell_core.merge.port_off";
     std::string time_probe = "TOP.tb_top.dut.u_time_base.time_now";
     Ps stamp_delay = 0;                 // design's stamp minus its time at the SFD edge
+    bool netlist = false;               // no stand-in master or probes, far-end checks only
     bool verbose = false;
 };
 
@@ -43,6 +44,10 @@ class Bench {
         bool polling = false;
         bool reading_status = true;
         bool judged = false;
+        int free_read = -1;             // entry whose FREE_COUNT read serves this stop
+        RegisterResult free_result;
+        bool free_answered = false;
+        unsigned free_expected = 0;     // model's free count with nothing held, at the answer
     };
 
     // CHECKS
@@ -70,6 +75,9 @@ class Bench {
     void calibrated(uint64_t design_ns, Ps issued, Ps answered);
     void poll_lost_clock(LostClock &lost);
     void judge_lost_clock(LostClock &lost);
+    void judge_far_end();
+    Ps hold_end(const refmodel::FrameState &state) const;
+    int cells_possibly_held(Ps from, Ps until) const;
     void watch_merge();
     void check_quiet();
     void final_reads();

@@ -327,6 +327,9 @@ CaseSpec load_case(const std::string &path)
                 } else {
                     throw LineError("unknown expectation: " + words[1]);
                 }
+            } else if (key == "stamp_offset") {
+                need(words, 2);
+                spec.stamp_offset = parse_time(words[1]);
             } else if (key == "bound") {
                 need(words, 3);
                 bool lost_clock = words[1] == "detect" || words[1] == "release" ||

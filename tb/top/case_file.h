@@ -90,6 +90,7 @@ struct CaseSpec {
     int credit_grant = 0;
 
     // bounds
+    Ps stamp_offset = 20 * kPsPerNs;    // stamp minus the time base at the SFD's first edge
     Ps stamp_bound = 48 * kPsPerNs;
     Ps latency_bound = 100 * kPsPerUs;
     Ps detect_bound = 1 * kPsPerUs;
