@@ -81,7 +81,7 @@ $(NETLIST_DIR)/$(NETLIST_CASE).case: tests/cases/$(NETLIST_CASE).case tb/netlist
 
 tb-netlist: $(NETLIST_DIR)/obj/tb_top $(NETLIST_DIR)/$(NETLIST_CASE).case
 	@log=$(NETLIST_DIR)/$(NETLIST_CASE).log; start=$$(date +%s); \
-	  $(NETLIST_DIR)/obj/tb_top --case $(NETLIST_DIR)/$(NETLIST_CASE).case > $$log 2>&1; \
+	  $(NETLIST_DIR)/obj/tb_top --case $(NETLIST_DIR)/$(NETLIST_CASE).case --netlist > $$log 2>&1; \
 	  status=$$?; tail -n 40 $$log; echo "log: $$log, exit $$status, $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0 && tail -n 1 $$log | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
@@ -102,7 +102,7 @@ $(NETLIST_PLANT)/obj/tb_top: $(NETLIST_PLANT)/massicot_netlist.v $(NETLIST_DIR)/
 
 tb-netlist-plant: $(NETLIST_PLANT)/obj/tb_top $(NETLIST_DIR)/$(NETLIST_CASE).case
 	@log=$(NETLIST_PLANT)/$(NETLIST_CASE).log; start=$$(date +%s); \
-	  $(NETLIST_PLANT)/obj/tb_top --case $(NETLIST_DIR)/$(NETLIST_CASE).case > $$log 2>&1; \
+	  $(NETLIST_PLANT)/obj/tb_top --case $(NETLIST_DIR)/$(NETLIST_CASE).case --netlist > $$log 2>&1; \
 	  status=$$?; tail -n 1 $$log; echo "log: $$log, exit $$status, $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -ne 0 ] && tail -n 1 $$log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'; then \
 	    echo "caught: $$(grep -m 1 'FAIL' $$log)"; \

@@ -76,16 +76,30 @@ module massicot_top (
 
     // DOMAIN RESETS
     // The RTL testbench holds one domain in reset by forcing the input of its reset synchronizer.
-    // In the netlist those inputs are aliases that no flip-flop reads, or the board reset itself,
-    // so the holds land here and stop the run.
-    reg ref_reset_hold = 1'b0;
-    reg cell_reset_hold = 1'b0;
-    reg link_reset_hold = 1'b0;
-    reg mgmt_reset_hold = 1'b0;
+    // In the netlist that input is an alias that no flip-flop reads, so a cell or link hold forces
+    // the request net that reaches the synchronizer's LSR pins instead, which is the same net in
+    // the RTL. The reference and management inputs are the board reset itself, so those holds
+    // stop the run. The holds are nets, so that a release returns them to zero.
+    wire ref_reset_hold = 1'b0;
+    wire cell_reset_hold = 1'b0;
+    wire link_reset_hold = 1'b0;
+    wire mgmt_reset_hold = 1'b0;
 
-    always @(ref_reset_hold or cell_reset_hold or link_reset_hold or mgmt_reset_hold)
-        if (ref_reset_hold || cell_reset_hold || link_reset_hold || mgmt_reset_hold)
-            $fatal(1, "netlist: a single-domain reset cannot be held in the netlist");
+    always @(cell_reset_hold)
+        if (cell_reset_hold)
+            force u_netlist.\u_clock_gen.cell_reset_request  = 1'b1;
+        else
+            release u_netlist.\u_clock_gen.cell_reset_request ;
+
+    always @(link_reset_hold)
+        if (link_reset_hold)
+            force u_netlist.\u_clock_gen.link_reset_request  = 1'b1;
+        else
+            release u_netlist.\u_clock_gen.link_reset_request ;
+
+    always @(ref_reset_hold or mgmt_reset_hold)
+        if (ref_reset_hold || mgmt_reset_hold)
+            $fatal(1, "netlist: the reference and management domains have no reset apart from the board reset");
 
 endmodule
 
