@@ -6,8 +6,9 @@ that covers it. Rows DR-01 to DR-10 come from the first review of the plan, DR-1
 second pass over the plan, DR-16 to DR-18 from the protocol models, DR-19 to DR-21 from a review
 of a changed clock plan (buffers of the global clocks, one bridged edge clock, receive crossing with
 its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link moved to the left
-side (one forwarded clock, one edge clock in banks 6 and 7). A covering test that is not yet
-written or not yet passing is marked open.
+side (one forwarded clock, one edge clock in banks 6 and 7). DR-40 to DR-44 record faults found in
+the stamp and lost-clock checks of the top-level testbench and in its netlist run. A covering test
+that is not yet written or not yet passing is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,50 @@ written or not yet passing is marked open.
      - low
      - stated in the pin and bank plan; no requirement needs a further clock pin
      - ``make top-pins-check``
+   * - DR-40
+     - The stamp offset was taken in each run as the middle of its first 64 stamp errors, so a build
+       whose stamps all moved by 30 ns passed every case, and a user had no figure to subtract.
+     - high
+     - one constant of the design, 20 ns after the time base at the SFD's first edge at the pins,
+       derived from the receive pipeline and judged in every case
+     - the stamp check of every case (``stamps within 16 ns of the design's offset``); bad case
+       ``ppm_drift`` with ``stamp_offset 37ns`` in ``make tb-plants``
+   * - DR-41
+     - The stamp was specified as the time base at the SFD plus P - 8 ns with a 16 ns wide window for
+       a late synchronizer. With d = 0, as in simulation, and the PPS terms a stamp lies up to
+       25.19 ns after the time base at the pins, 17.19 ns above that offset, and ``pps_lock_fast``
+       measured 24.45 ns.
+     - medium
+     - a late first flop only moves r1 to the next edge, so the window is 8 ns wide; the constant is
+       the window's centre at d = 0 (20 ns), and the routed bound of ``time_toggle`` becomes under
+       10.81 ns
+     - stamp check of ``pps_lock_fast`` and ``ppm_drift``; the routed d is open, no script reads it
+   * - DR-42
+     - Recovery from a lost clock was judged on the merge's ``port_off`` and on stand-in polls. In
+       ``lost_clock_last_cell`` the held record taken 5 us late at the far end (plant ``release``)
+       fails only the new far-end check, and a delay of up to 99 us after the merge would still pass
+       the 100 us latency bound.
+     - medium
+     - the first record that only the stopped ports held back must reach the far end within 5 us
+       plus its transfer, and ``FREE_COUNT`` read over UDP must show the cut frames' cells back
+     - lost-clock cases and ``short``; plants ``release`` and ``lost_free`` and ``make
+       tb-release-plant`` (merge released only at the receive reset, last word at +7.88 us)
+   * - DR-43
+     - No lost-clock case had such a record: in ``lost_clock_queued`` every record after port 3's stop
+       waits for port 0's jumbo until 102 us, in ``lost_clock_all_ports`` no other port has a frame,
+       and in ``short`` the stopped ports were inside frames of 182 and 214 bytes.
+     - medium
+     - ``lost_clock_queued`` gains a second stop with a held frame, port 7 of
+       ``lost_clock_all_ports`` sends a short frame before its own long one, and each stopped port of
+       ``short`` is cut inside a 4,000-byte frame
+     - check ``far end judged for a clock stop of the case`` in every case with a stop
+   * - DR-44
+     - The netlist run left out its lost clocks and its cell and link resets. A force on the
+       synchronizer input changes nothing in the flattened netlist, where that name is an alias, and
+       a hold kept in a shell register stays high after its release.
+     - medium
+     - the shell forces the netlist's ``cell_reset_request`` and ``link_reset_request`` nets from
+       hold nets, and ``--netlist`` judges lost clocks at the far end and reads ``CELL_STATUS`` and
+       ``LINK_STATUS`` over UDP after a reset
+     - ``make tb-netlist``; plants ``after``, ``release`` and ``lost_free`` with ``--netlist`` in
+       ``make tb-plants``

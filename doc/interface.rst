@@ -55,6 +55,11 @@ byte after the previous one is still stamped in the cycle that takes its SFD. Th
 accept frames of any length from one byte, and only good frames of 64 to 9,018 bytes leave as
 records.
 
+A frame's stamp is the time base at the SFD's first edge at the pins, the RXC rising edge that
+carries the low nibble of 8'hD5, plus 20 ns, within +/-16 ns. The constant is the same for every
+capture port and every receive delay setting. *Specification*, Stamp offset, derives it and gives
+the routed toggle delay for which the bound holds on the device.
+
 Link
 ----
 
@@ -197,3 +202,12 @@ A port whose RXC stops is marked down within 0.5 us. Its merge key is infinity w
 partial frame's cells are back in the free count within 5 us, and its queued descriptors leave in
 order. The port comes back when RXC has run regularly for 11.4 us, and its first record follows its
 first time reload.
+
+At the link and the management port this shows as follows.
+
+* A record that only the stopped port held back, a frame of another port that started after the
+  stopped port's cut frame and ended before the stop, reaches the far end with its last word within
+  5 us of the stop plus its transfer from the merge and the link time of the records ahead of it
+  (*Specification*, Lost clock at the far end). The link must have credit throughout.
+* ``FREE_COUNT`` read after that shows 2,048 less the cells lost to link-table errors and less the
+  cells that other frames hold at that moment. The cut frame holds none.

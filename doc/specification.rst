@@ -212,6 +212,52 @@ free-FIFO read is in flight and the prefetch queue holds fewer than four cells.
      - 9 cycles
      - 3,387 cycles (37.6 us)
 
+Lost clock at the far end
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The far end sees a lost clock only through the records that the stopped port held back. We judge the
+first record on the link whose frame started after the stopped port's cut frame, or after its last
+horizon, ended before the stop, and was held back by no port that kept running. Its last word must
+reach the far end within 5 us of the stop, the requirement's limit for letting go of the merge, plus
+the transfer from the merge release to that word. A record of n link words (n = 2 + ceil(L/8) for L
+frame bytes) fills ceil(n/2) output FIFO words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - port's key set to infinity, key copy, three compare levels, release queue
+     - 6 cell cycles
+   * - reassembly takes the descriptor and starts the record
+     - 2 cell cycles
+   * - header through the read pipeline (``RD_LATENCY`` 6) into the output FIFO
+     - 7 cell cycles
+   * - payload words into the output FIFO, one a cell cycle
+     - ceil(n/2) - 1 cell cycles
+   * - write pointer across to ``link_sclk``, FIFO count, fill and credit rule, start
+     - 7 link cycles
+   * - link register, ODDRX2F and the far end's word assembly
+     - 3 link cycles
+   * - the n - 1 words after the header at 9.6 Gb/s
+     - n - 1 link cycles
+
+The link starts a record of fewer than 768 words only once the whole record is in the output FIFO,
+so the fill and the link's words follow one another. Apart from one cell cycle a FIFO word and one
+link cycle a word after the header, the steps come to 14 cell cycles and 10 link cycles, 222 ns. We
+take 0.3 us for them, so the transfer is 0.3 us + 11.1 ns x ceil(n/2) + 6.67 ns x (n - 1). That is 0.416 us for a 64-byte frame and 1.64 us for 1,518 bytes. Records that
+left the merge before the stop and reach the far end after it add 6.67 ns a word, because they are
+ahead on the link. The testbench does not judge a stop whose bound overlaps a credit stall or its
+backlog.
+
+After the stop a ``FREE_COUNT`` read through the management port must show the cut frames' cells
+back. The read lands a command's round trip after the 12 us window of the lost-clock checks. Under
+traffic other frames hold cells at that moment, so the value must lie between 2,048 less the cells
+lost to link-table errors and that figure less every cell another frame may hold during the access.
+A frame may hold its cells from its SFD until its record's last word reaches the far end, or until
+2 us after its end if it leaves no record, and never more cells than have arrived. A cut frame is
+allowed the 5 us limit. With no other traffic the read must show exactly 2,048.
+
 Link skew budget
 ^^^^^^^^^^^^^^^^
 
@@ -405,31 +451,28 @@ Stamp error bound
 
 The stamp error E is the stamp less the time base at the SFD, taken at the ``rx_clk`` edge that
 samples the SFD at the capture port's input registers. A fixed pipeline offset P from the pins to
-that edge is excluded from E, because it does not vary with the clocks. The compensation removes
-the rest of the crossing delay. We derive E for a time base at 8 ns a cycle and a receive clock
-within 200 ppm of it.
+that edge is excluded from E, because it does not vary with the clocks (Stamp offset below). The
+compensation removes the rest of the crossing delay. We derive E for a time base at 8 ns a cycle and
+a receive clock within 200 ppm of it. Both clocks are taken at their pins, and the insertion of each
+into the fabric is folded into d below.
 
 * At a ``ref_clk`` edge e0 the time base loads ``time_hold`` and flips ``time_toggle``. The value
   loaded is the time of the cycle before e0 plus C = 128 ns, so it stands for the time at e0 less
   8 ns plus C.
 * The flip reaches the first synchronizer flop d after e0, where d is the routed delay from the
   toggle flop to that flop, clock skew included. The first ``rx_clk`` edge r1 that takes it lies in
-  (e0 + d, e0 + d + 8 ns], or one cycle later when the flop resolves late.
+  (e0 + d, e0 + d + 8 ns]. A first flop that resolves late does so only for a flip that reaches it
+  within its aperture of an edge, and r1 is then the next edge, d + 8 ns after e0, still in the
+  window.
 * The port waits ten ``rx_clk`` cycles after it sees the flip before it uses ``time_hold``. With the
   second synchronizer stage, the flip detector and the reload register, the estimate loads
   ``time_hold`` 13 edges after r1, and the copy takes it one edge later, at r1 + 112 ns.
 * The copy then holds the time base's value for the instant e0 + 120 ns, while the edge itself
-  falls at r1 + 112 ns. E is therefore 8 ns - (r1 - e0), which lies in [-d, 8 - d) ns, or in
-  [-8 - d, -d) ns with a late synchronizer.
+  falls at r1 + 112 ns, and it advances 8 ns a cycle from there. At any later edge it is the time
+  base plus E = 8 ns - (r1 - e0), which lies in [-d, 8 - d) ns.
 * The crossing takes 14 ``rx_clk`` cycles and the reload interval 16 ``ref_clk`` cycles, both counted
   at 8 ns a cycle, so a frequency difference of 200 ppm adds at most 0.05 ns.
 * The copy takes the larger of itself and the estimate, so it stays inside the same window.
-
-The stamp therefore lies between -8 - d - 0.05 ns and 8 - d + 0.05 ns of the time base at the SFD,
-after the offset P. We specify the stamp as the time base at the SFD plus a fixed offset of P - 8 ns,
-within +/-16 ns. The derived window lies inside this bound for every d from 0.05 to 15.95 ns, which
-is the routed bound given for ``time_toggle`` in Clock crossings. The reload alone needs d under
-16 ns, so that the last use of ``time_hold`` falls inside its 128 ns stable time.
 
 The derivation above takes the increment at exactly 8 ns. With the PPS loop running, the trim t is
 up to 488 ppm either way, and two more terms enter.
@@ -445,9 +488,48 @@ up to 488 ppm either way, and two more terms enter.
   dropped in the time base at the SFD differ by up to 1 ns either way. At exactly 8 ns the fraction
   stays zero.
 
-E then lies between -9 - d - 0.19 ns and 9 - d + 0.19 ns, so the +/-16 ns bound holds for d from
-1.19 to 14.81 ns while the loop runs. While the time base slews, a copy that has run ahead of a
-reload stands still until the reload passes it, so no stamp goes back.
+E then lies between -1.19 - d and 9.19 - d ns while the loop runs. While the time base slews, a
+copy that has run ahead of a reload stands still until the reload passes it, so no stamp goes back.
+
+Stamp offset
+^^^^^^^^^^^^
+
+The stamp is the time base at the SFD's first edge at the pins, the RXC rising edge t0 that carries
+the low nibble of 8'hD5, plus 20 ns, within the stamp bound of +/-16 ns. The
+constant is the same for every capture port. It follows from the receive pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it adds after t0
+   * - DELAYG of RXD and RX_CTL (``RX_DELAY_TAPS``, or the run-time ``RX_DELAY`` tap)
+     - nothing. The delay centres the data on the RXC edge at the IDDRX1F and never changes which
+       edge samples the SFD, so a port's setting does not enter the constant.
+   * - IDDRX1F
+     - 8 ns. The edge at t0 takes the low nibble, the falling edge the high nibble, and both leave
+       together at the next rising edge.
+   * - input stage (``in_byte``, ``in_sfd``)
+     - 8 ns. The register takes the SFD at t0 + 16 ns, and the start word takes the copy as it
+       stands in the cycle after that edge.
+   * - time copy at that edge
+     - 8 ns - (r1 - e0), from 8 - d down to -d ns (Stamp error bound)
+
+The stamp therefore lies from 16 - d to 24 - d ns after the time base at t0, and from 14.81 - d to
+25.19 - d ns while the PPS loop trims the rate. In our simulation models no clock or route has a
+delay, so d is zero, the window is 16 to 24 ns, and its centre is the constant of 20 ns. The routed
+d cannot be derived from the design. It has not been measured, because no script reads the routed
+delay of ``time_toggle`` yet, so the constant is taken at d = 0 and confirmed by measurement below.
+On the device the window moves down by d, and the +/-16 ns bound around 20 ns holds for d up to
+10.81 ns (Clock crossings). The reload alone needs d under 16 ns, so that the last use of
+``time_hold`` falls inside its 128 ns stable time.
+
+The side ports take 59 or 55 DELAYG taps and the top ports 34 to 44 (*Receive and link clock
+budgets*), because their receive clocks reach the I/O logic up to 0.62 ns later. The taps follow that
+insertion, so they add nothing to the stamp, but the later clock makes d of a side port up to
+0.62 ns smaller for the same route, and its stamps sit up to 0.62 ns later. Both figures rest on the
+assumed clock wire rate of that note. In simulation the DELAYG model delays the data by 0.85 to
+1.48 ns and the clock not at all, and every port measures the same middle.
 
 A forward step of S ns lands at a ``ref_clk`` edge es. Every hold loaded from es + 8 ns on carries
 it, the first at most 128 ns after es, and that hold reaches every copy at most 144 ns later (d under
@@ -462,7 +544,7 @@ it on a port already reloaded.
 
    * - run
      - d
-     - derived window
+     - derived window of E
      - measured
    * - capture unit testbench, +100 ppm, synchronizer late on half the flips
      - 0.3 ns (modelled)
@@ -480,16 +562,47 @@ it on a port already reloaded.
      - 0.3 ns (modelled)
      - -682,795 to 8.86 ns
      - -682,788.7 ns
-   * - top-level testbench, every case, ports up to 200 ppm apart, offset taken in each run as the
-       middle of its first 64 stamp errors
-     - not separable from P
-     - 16.1 ns wide, placed by d
-     - every stamp -4.3 to +5.0 ns from its run's offset, and 16.0 to 25.0 ns after the time base
-       at the SFD on the pins over all 34 cases
 
-The top-level testbench reads the time base at every ``ref_clk`` edge and judges every stamp against
-the time base at the SFD on the pins, within +/-16 ns of an offset taken in each run from its first
-64 records. It sees P and d only together. The routed d has not been measured.
+The capture unit testbench delays half the flips by a cycle whatever their arrival, which widens
+the window by 8 ns beyond what a real flop does, so those rows are a harder test than the device
+needs.
+
+The top-level testbench judges every stamp of every case against the time base at t0 plus 20 ns,
+within +/-16 ns, and prints the middle and spread of the stamp errors of the run and of each port.
+The measured middles confirm the constant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - records
+     - middle of all stamps
+     - spread
+     - middles of the eight ports
+     - around 20 ns
+   * - ``short``, ports at -100 to +100 ppm
+     - 5,995
+     - 20.00 ns
+     - 8.02 ns
+     - 19.97 to 20.01 ns
+     - -4.02 to +4.01 ns
+   * - ``ppm_drift``, four ports at +100 ppm and four at -100 ppm
+     - 2,449
+     - 20.00 ns
+     - 8.01 ns
+     - 19.97 to 20.03 ns
+     - -4.01 to +4.01 ns
+   * - ``pps_lock_fast``, board reference at +50 ppm, PPS loop trimming
+     - 853
+     - 20.23 ns
+     - 8.43 ns
+     - 19.98 to 20.29 ns
+     - -3.98 to +4.45 ns
+
+A case whose ports all start in phase with ``ref_clk`` and at its rate sees a single value,
+22.00 ns, inside the window (``lost_clock_last_cell``). Before this change the offset was taken in
+each run from its first 64 records and lay between 19.5 and 22.0 ns over the 34 cases, every stamp
+16.0 to 25.0 ns after the time base at t0, inside the window with the PPS terms.
 
 Resets
 ------
@@ -605,7 +718,8 @@ from the routed design yet, so none of the bounds has been checked.
    * - ``ref_clk``, ``rx_clk[n]``
      - ``time_toggle``
      - two flops
-     - 1.19 to 14.81 ns including clock skew while the PPS loop trims the rate (d of Stamp error bound)
+     - under 10.81 ns including clock skew while the PPS loop trims the rate (d of Stamp error bound
+       and Stamp offset)
    * - ``ref_clk``, ``rx_clk[n]``
      - ``time_hold[63:0]``
      - none, sampled every ``rx_clk`` cycle and used at a reload 88 ns or more after the flip

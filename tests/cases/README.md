@@ -29,7 +29,8 @@ line stops the run with the file name and line number.
 | `frame PORTS at T [length N] [kind K] [stop_clock_at B] [name X]` | one frame on each port listed, started at the first idle byte at or after T |
 | `at T ACTION ARGS` | an event, see below |
 | `credit UNITS [drain G] [hold T] [grant N]` | far-end buffer in 64-byte units (512), drain rate in Gb/s (12), level hold of the credit pair (30 ns), and a `CREDIT_GRANT` write after start-up |
-| `bound NAME T` | overrides a bound: `stamp` (48 ns, the window that matches a record to its frame; every stamp is also judged against the specification's +/-16 ns), `latency` (100 us), `detect` (1 us), `release` (5 us), `cells_back` (5 us), `quiet` (20 us); `off` leaves one of the three lost-clock bounds unjudged |
+| `stamp_offset T` | the constant by which a stamp follows the time base at the SFD's first edge at the pins (20 ns, the design's); every stamp is judged within the specification's +/-16 ns of it |
+| `bound NAME T` | overrides a bound: `stamp` (48 ns, the window that matches a record to its frame), `latency` (100 us), `detect` (1 us), `release` (5 us), `cells_back` (5 us), `quiet` (20 us); `off` leaves one of the three lost-clock bounds unjudged |
 | `expect no_drops` | no frame may be counted in `DROP_NO_CELL`, `DROP_NO_DESCRIPTOR`, `DROP_LOST_CLOCK` or `DROP_OVERFLOW` |
 | `expect back_to_back N` | at least N consecutive records leave with no idle word between them |
 
@@ -95,6 +96,16 @@ master on the register bus instead (exact accesses):
 | --- | --- |
 | the read after `cell_reset`, `link_reset` and `ref_reset` | it must fall in the first `ref_clk` cycle after the reset ends; the management port itself is reset with the reference domain |
 | the `CELL_STATUS` and `FREE_COUNT` polls after a stopped clock | the detection and cells-back times are judged against 1 us and 5 us, finer than a command's round trip of about 2 us |
+
+Every stopped clock is judged at the far end and over UDP as well. The first record that only the
+stopped ports held back must reach the far end in time (*Specification*, Lost clock at the far end),
+and a `FREE_COUNT` read over UDP 12 us after the stop must show the cut frames' cells back. A stop
+behind which no complete record waits for the stopped ports alone is named in the log and not
+judged at the far end, and a case in which no stop is judged fails. `--netlist` leaves out the merge
+probe and every stand-in access: the lost-clock times are then judged at the far end only, and the
+read after `cell_reset` and `link_reset` goes over UDP and is judged by its bus cycle against the
+free list's 22.8 us initialization and the link's 64 restart words. The netlist run of `make
+tb-netlist` uses it.
 
 The time base calibration and `PORT_RESET` go through UDP, and take the cycle of the access from
 the bus monitor. A `ref_reset` waits until no command is on its way, because the management port is
