@@ -569,7 +569,7 @@ needs.
 
 The top-level testbench judges every stamp of every case against the time base at t0 plus 20 ns,
 within +/-16 ns, and prints the middle and spread of the stamp errors of the run and of each port.
-The measured middles confirm the constant:
+The measured middles on the tree of commit 6fe746c confirm the constant:
 
 .. list-table::
    :header-rows: 1
@@ -581,11 +581,11 @@ The measured middles confirm the constant:
      - middles of the eight ports
      - around 20 ns
    * - ``short``, ports at -100 to +100 ppm
-     - 5,995
+     - 5,987
      - 20.00 ns
-     - 8.02 ns
-     - 19.97 to 20.01 ns
-     - -4.02 to +4.01 ns
+     - 8.03 ns
+     - 19.97 to 20.02 ns
+     - -4.02 to +4.02 ns
    * - ``ppm_drift``, four ports at +100 ppm and four at -100 ppm
      - 2,449
      - 20.00 ns
