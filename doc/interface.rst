@@ -56,9 +56,10 @@ accept frames of any length from one byte, and only good frames of 64 to 9,018 b
 records.
 
 A frame's stamp is the time base at the SFD's first edge at the pins, the RXC rising edge that
-carries the low nibble of 8'hD5, plus 20 ns, within +/-16 ns. The constant is the same for every
-capture port and every receive delay setting. *Specification*, Stamp offset, derives it and gives
-the routed toggle delay for which the bound holds on the device.
+carries the low nibble of 8'hD5, plus 20 ns, within +/-16 ns. One constant serves every capture
+port. It does not depend on the port's receive delay setting, and the clock insertion of a side port
+moves its stamps by under 1 ns. *Specification*, Stamp offset, derives it and gives the routed
+toggle delay for which the bound holds on the device.
 
 Link
 ----
