@@ -495,8 +495,8 @@ Stamp offset
 ^^^^^^^^^^^^
 
 The stamp is the time base at the SFD's first edge at the pins, the RXC rising edge t0 that carries
-the low nibble of 8'hD5, plus 20 ns, within the stamp bound of +/-16 ns. The constant is the same
-for every capture port. It follows from the receive pipeline.
+the low nibble of 8'hD5, plus 20 ns, within the stamp bound of +/-16 ns. One constant serves every
+capture port. It follows from the receive pipeline.
 
 .. list-table::
    :header-rows: 1
