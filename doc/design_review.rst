@@ -261,11 +261,13 @@ that is not yet written or not yet passing is marked open.
    * - DR-43
      - No lost-clock case had such a record: in ``lost_clock_queued`` every record after port 3's stop
        waits for port 0's jumbo until 102 us, in ``lost_clock_all_ports`` no other port has a frame,
-       and in ``short`` the stopped ports were inside frames of 182 and 214 bytes.
+       in ``short`` the stopped ports were inside frames of 182 and 214 bytes, and in
+       ``mgmt_port_down`` port 3 stopped between frames.
      - medium
      - ``lost_clock_queued`` gains a second stop with a held frame, port 7 of
-       ``lost_clock_all_ports`` sends a short frame before its own long one, and each stopped port of
-       ``short`` is cut inside a 4,000-byte frame
+       ``lost_clock_all_ports`` sends a short frame before its own long one, each stopped port of
+       ``short`` is cut inside a 4,000-byte frame, and port 3 of ``mgmt_port_down`` inside a
+       6,000-byte frame
      - check ``far end judged for a clock stop of the case`` in every case with a stop
    * - DR-44
      - The netlist run left out its lost clocks and its cell and link resets. A force on the
