@@ -447,7 +447,7 @@ void Bench::start_event(CaseEvent event)
         if (options_.netlist) {
             Ps released = now_ - (options_.plant == "after" ? 40 * kPsPerUs : 0);
             registers_.read(reg::cell_status, [this, released](const RegisterResult &r) {
-                // Refused while the free list initializes, and initialized once the bound is past
+                // Refused while the free list initializes, and initialized once the bound is past.
                 Ps since = r.issued - released;
                 bool ok = !r.hung && (since < kInitLeast ? r.error
                                       : since > kInitBound ? !r.error && (r.data & 1) : true);
@@ -478,7 +478,7 @@ void Bench::start_event(CaseEvent event)
             Ps released = now_ + (options_.plant == "after" ? 40 * kPsPerUs : 0);
             registers_.read(reg::link_status, [this, released](const RegisterResult &r) {
                 // No link can be past its 64 restart words before they have been sent, and none
-                // should still be restarting well after them
+                // should still be restarting well after them.
                 Ps since = r.issued - released;
                 bool restarting = r.error || (r.data & 1);
                 bool ok = !r.hung && (restarting ? since <= kRestartMost : since >= kRestartLeast);

@@ -100,9 +100,10 @@ The netlist-mode harness ran short on the RTL first, 6,343 passed and 0 failed.
 `make tb-netlist NETLIST_JOBS=3` then synthesized the RTL of c479b56 (29,407 LUT4, 32,301
 TRELLIS_FF, 7,115 CCU2C, 115 DP16KD, 233 TRELLIS_DPR16X4), built the netlist model in 30 min 41 s
 and ran the case in 925 s, 2,770 s for the whole target. No event was left out. The three stops
-were judged at the far end with the same figures as the RTL run of short in the table above, both
-cell resets were refused over UDP while the free list initialized, both link reads showed the link
-past its restart, and the link was seen to restart three times.
+were judged at the far end with the same figures as the RTL run of short in the table above, the
+reads after both cell resets and both link resets passed their checks (a passing check prints no
+line, so their bus cycles were not kept), and the far end saw three link restarts, power-up
+included.
 
     lost clock far end (ports 4 stopped at 700.003 us; port 3 frame from 691.160 us, 13 words, last word +0.810 us; bound 5.458 us: 5 us, transfer 0.458 us, 0 words ahead)
     lost clock far end (ports 0 stopped at 2200.004 us; port 6 frame from 2182.965 us, 34 words, last word +1.136 us; bound 5.709 us: 5 us, transfer 0.709 us, 0 words ahead)
@@ -136,8 +137,8 @@ plant was run on the RTL with `--netlist`, which takes the same checks as the ne
 | mgmt_port_down | 355 passed | 359 passed, 1 failed; 357 passed, 0 failed with the cut frame |
 
 `make tb-all` on 216163b ran all 34 cases three at a time in 971 s. 33 passed with 0 failed, and
-mgmt_port_down failed as above. That case was then changed and run again alone. The other 33 were
-not run again after that change, which touched only mgmt_port_down.case.
+mgmt_port_down failed as above. After the change `make tb-all` on c08fa3a passed all 34 cases with
+0 failed in 830 s, with the same counts as the table for the cases in it.
 
 ## Not checked, weaknesses
 
