@@ -513,7 +513,10 @@ capture port. It follows from the receive pipeline.
      - 8 ns. The register takes the SFD at t0 + 16 ns, and the start word takes the copy as it
        stands in the cycle after that edge.
    * - time copy at that edge
-     - 8 ns - (r1 - e0), from 8 - d down to -d ns (Stamp error bound)
+     - 8 ns - (r1 - e0), from 8 - d down to -d ns. The hold carries the time at e0 - 8 ns plus the
+       128 ns compensation, the estimate loads it and the copy takes the larger of itself and the
+       estimate 112 ns after r1 (*Unit interfaces and data formats*, Time format), and the copy
+       advances 8 ns a cycle from there (Stamp error bound).
 
 The stamp therefore lies from 16 - d to 24 - d ns after the time base at t0, and from 14.81 - d to
 25.19 - d ns while the PPS loop trims the rate. In our simulation models no clock or route has a
