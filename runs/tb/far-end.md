@@ -113,8 +113,20 @@ included.
     6343 passed, 0 failed
     log: build/netlist/short.log, exit 0, 925 s
 
-The netlist plant (`make tb-netlist-plant`, a lane swap in the link) was not run again. The release
-plant was run on the RTL with `--netlist`, which takes the same checks as the netlist run.
+The release plant was then synthesized into a netlist of its own (29,384 LUT4) through the netlist
+plant rule, with the merge's `port_off` taken from `xf_in_reset` alone, and run on the same case. It
+failed the three far-end checks and nothing else, each last word about 7.5 us late:
+
+    make tb-netlist-plant NETLIST_JOBS=3 NETLIST_PLANT_FILE=rtl/cell/cell_core.v \
+      'NETLIST_PLANT_EDIT=s/\.port_off(port_down | xf_in_reset)/.port_off(xf_in_reset)/'
+
+    FAIL  lost clock: first record held back by the stopped ports reaches the far end in time (ports 4 stopped at 700.003 us; .. last word +7.917 us; bound 5.458 us ..)
+    FAIL  .. (ports 0 stopped at 2200.004 us; .. last word +8.249 us; bound 5.709 us ..)
+    FAIL  .. (ports 7 stopped at 3500.001 us; .. last word +8.265 us; bound 5.702 us ..)
+    6340 passed, 3 failed
+    log: build/netlist/plant/short.log, exit 1, 474 s
+
+The committed netlist plant (a lane swap in the link) was not run again.
 
 ## Commands
 
@@ -123,6 +135,7 @@ plant was run on the RTL with `--netlist`, which takes the same checks as the ne
     make tb-plants
     make tb-release-plant
     make tb-netlist NETLIST_JOBS=3
+    make tb-netlist-plant NETLIST_JOBS=3 NETLIST_PLANT_FILE=.. NETLIST_PLANT_EDIT=..   # as above
 
 | case | before: all-cases record on e4939d7, and the three lost-clock cases again on c479b56 | after, on 6fe746c |
 | --- | --- | --- |
@@ -157,4 +170,4 @@ mgmt_port_down failed as above. After the change `make tb-all` on c08fa3a passed
 - The netlist-mode cell check accepts either answer between 22 and 30 us after the release.
 - The README still says that the offset is measured per run and that the netlist run leaves out its
   lost clock and resets.
-- `make tb-coverage` and `make tb-netlist-plant` were not run again.
+- `make tb-coverage` and the committed lane-swap netlist plant were not run again.
