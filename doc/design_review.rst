@@ -257,7 +257,8 @@ that is not yet written or not yet passing is marked open.
      - the first record that only the stopped ports held back must reach the far end within 5 us
        plus its transfer, and ``FREE_COUNT`` read over UDP must show the cut frames' cells back
      - lost-clock cases and ``short``; plants ``release`` and ``lost_free`` and ``make
-       tb-release-plant`` (merge released only at the receive reset, last word at +7.88 us)
+       tb-release-plant`` (merge released only at the receive reset, last word at +7.88 us); the same
+       plant synthesized and run on the netlist fails the three far-end checks of ``short``
    * - DR-43
      - No lost-clock case had such a record: in ``lost_clock_queued`` every record after port 3's stop
        waits for port 0's jumbo until 102 us, in ``lost_clock_all_ports`` no other port has a frame,
