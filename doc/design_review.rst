@@ -8,7 +8,8 @@ of a changed clock plan (buffers of the global clocks, one bridged edge clock, r
 its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link moved to the left
 side (one forwarded clock, one edge clock in banks 6 and 7). DR-35 to DR-39 are the hazards of the
 run-time receive delays, listed when that change was planned. Rows from DR-45 on come from a review
-of the reference clock's path into the PLLs and of the external interface budgets. A covering test
+of the reference clock's path into the PLLs and of the external interface budgets. DR-40 to DR-44 record faults found in
+the stamp and lost-clock checks of the top-level testbench and in its netlist run. A covering test
 that is not yet written or not yet passing is marked open.
 
 .. list-table::
@@ -281,6 +282,56 @@ that is not yet written or not yet passing is marked open.
      - the host writes a nonzero ``SCRATCH`` after applying the saved taps, and applies them again
        whenever ``SCRATCH`` reads zero (*Specification*, Centring at manufacture)
      - top-level case ``rx_delay_sweep`` with a reference reset, open
+   * - DR-40
+     - The stamp offset was taken in each run as the middle of its first 64 stamp errors, so a build
+       whose stamps all moved by 30 ns passed every case, and a user had no figure to subtract.
+     - high
+     - one constant of the design, 20 ns after the time base at the SFD's first edge at the pins,
+       derived from the receive pipeline and judged in every case
+     - the stamp check of every case (``stamps within 16 ns of the design's offset``); bad case
+       ``ppm_drift`` with ``stamp_offset 37ns`` in ``make tb-plants``
+   * - DR-41
+     - The stamp was specified as the time base at the SFD plus P - 8 ns with a 16 ns wide window for
+       a late synchronizer. With d = 0, as in simulation, and the PPS terms a stamp lies up to
+       25.19 ns after the time base at the pins, 17.19 ns above that offset, and ``pps_lock_fast``
+       measured 24.45 ns.
+     - medium
+     - a late first flop only moves r1 to the next edge, so the window is 8 ns wide; the constant is
+       the window's centre at d = 0 (20 ns), and the routed bound of ``time_toggle`` becomes under
+       10.81 ns
+     - stamp check of ``pps_lock_fast`` and ``ppm_drift``; the routed d is open, no script reads it
+   * - DR-42
+     - Recovery from a lost clock was judged on the merge's ``port_off`` and on stand-in polls. In
+       ``lost_clock_last_cell`` the held record taken 5 us late at the far end (plant ``release``)
+       fails only the new far-end check, and a delay of up to 99 us after the merge would still pass
+       the 100 us latency bound.
+     - medium
+     - the first record that only the stopped ports held back must reach the far end within 5 us
+       plus its transfer, and ``FREE_COUNT`` read over UDP must show the cut frames' cells back
+     - lost-clock cases and ``short``; plants ``release`` and ``lost_free`` and ``make
+       tb-release-plant`` (merge released only at the receive reset, last word at +7.88 us); the same
+       plant synthesized and run on the netlist fails the three far-end checks of ``short``
+   * - DR-43
+     - No lost-clock case had such a record: in ``lost_clock_queued`` every record after port 3's stop
+       waits for port 0's jumbo until 102 us, in ``lost_clock_all_ports`` no other port has a frame,
+       in ``short`` the stopped ports were inside frames of 182 and 214 bytes, and in
+       ``mgmt_port_down`` port 3 stopped between frames.
+     - medium
+     - ``lost_clock_queued`` gains a second stop with a held frame, port 7 of
+       ``lost_clock_all_ports`` sends a short frame before its own long one, each stopped port of
+       ``short`` is cut inside a 4,000-byte frame, and port 3 of ``mgmt_port_down`` inside a
+       6,000-byte frame
+     - check ``far end judged for a clock stop of the case`` in every case with a stop
+   * - DR-44
+     - The netlist run left out its lost clocks and its cell and link resets. A force on the
+       synchronizer input changes nothing in the flattened netlist, where that name is an alias, and
+       a hold kept in a shell register stays high after its release.
+     - medium
+     - the shell forces the netlist's ``cell_reset_request`` and ``link_reset_request`` nets from
+       hold nets, and ``--netlist`` judges lost clocks at the far end and reads ``CELL_STATUS`` and
+       ``LINK_STATUS`` over UDP after a reset
+     - ``make tb-netlist``; plants ``after``, ``release`` and ``lost_free`` with ``--netlist`` in
+       ``make tb-plants``
    * - DR-45
      - ``ref_clk`` enters on E13, which reaches its DCC only through general routing (0.57 to
        1.10 ns), and both PLLs take CLKI from the ``ref_clk`` global. C2, a pad input of the
