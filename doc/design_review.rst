@@ -6,8 +6,11 @@ that covers it. Rows DR-01 to DR-10 come from the first review of the plan, DR-1
 second pass over the plan, DR-16 to DR-18 from the protocol models, DR-19 to DR-21 from a review
 of a changed clock plan (buffers of the global clocks, one bridged edge clock, receive crossing with
 its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link moved to the left
-side (one forwarded clock, one edge clock in banks 6 and 7). A covering test that is not yet
-written or not yet passing is marked open.
+side (one forwarded clock, one edge clock in banks 6 and 7). DR-35 to DR-39 are the hazards of the
+run-time receive delays, listed when that change was planned. Rows from DR-45 on come from a review
+of the reference clock's path into the PLLs and of the external interface budgets. DR-40 to DR-44 record faults found in
+the stamp and lost-clock checks of the top-level testbench and in its netlist run. A covering test
+that is not yet written or not yet passing is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +170,7 @@ written or not yet passing is marked open.
      - With one bridged edge clock for both halves, nextpnr puts the CLKDIVF on the right, so the left
        half meets a system clock divided from the far end of the bridge wire. The unbounded
        SCLK-to-ECLK transfer moves from the right half to the left, with at most 0.41 ns left against
-       the half ECLK period by the wire estimate of *Receive and link clock budgets*. The first plan
+       the half ECLK period by the wire estimate of *Interface timing budgets*. The first plan
        has the same unknown on the right half, and a CLKDIVF a side needs a thirteenth global.
      - high
      - every output pair moves to banks 6 and 7, with one forwarded clock. One ECLKSYNCB drives bank 6
@@ -228,4 +231,154 @@ written or not yet passing is marked open.
        the frozen pin file leaves no clock-capable pin and no LVDS pair free on the left.
      - low
      - stated in the pin and bank plan; no requirement needs a further clock pin
+     - ``make top-pins-check``
+   * - DR-35
+     - The host writes 20 into the management port's ``RX_DELAY`` (``DEL_VALUE`` 55). Taps below the
+       window cut the only command path, and the write that would move the delay back never
+       arrives. Inside the window, a command that arrives during one of the 35 steps (4.5 us) can
+       fail its FCS.
+     - high
+     - the write is acknowledged before its first step. The host writes only a centred tap from a
+       sweep, writes the management port last and waits 20 us. A board reset returns the delay to
+       ``DEL_VALUE`` through ``LOADN``, and the sweep of the management port relies on it
+     - unit test ``tb_rx_delay`` (acknowledge before the first step, ``LOADN`` at reset), open;
+       top-level case ``rx_delay_sweep``, open
+   * - DR-36
+     - Port 3 receives a 1,518-byte frame (12.3 us) while a write moves its delay by 10 taps. A step
+       near an edge of the window shifts the sampling point inside the frame, so the frame fails
+       its FCS (``DROP_CRC``), or its SFD is lost and it is counted nowhere.
+     - medium
+     - the loss is stated in the interface note. Centring moves the delays only while the generators
+       are idle, and every setting is applied before traffic
+     - top-level case ``rx_delay_sweep``, open
+   * - DR-37
+     - ``DIRECTION`` and ``MOVE`` reach the DELAYF over separate routes, 3.5 to 4.3 ns each in a
+       small probe on the top edge and more from a register at the bus across the die. Changed in
+       the same cycle, a ``MOVE`` can meet the old ``DIRECTION`` and step the wrong way, and the
+       count of ``RX_DELAY`` [14:8] then differs from the DELAYF by two taps.
+     - medium
+     - ``DIRECTION`` is set a cycle before ``MOVE``, and both pass a ``ref_clk`` register beside
+       the pins. The stage-to-DELAYF path is a crossing into the receive clock, bounded at 8 ns by
+       ``flow/crossings.py``. The DELAYF model flags a ``DIRECTION`` change less
+       than 4 ns before ``MOVE`` or while ``MOVE`` is high
+     - ``make top-plant`` plant 14; the crossing check of every ``make pnr`` seed; ``tb_rx_delay``,
+       open
+   * - DR-38
+     - The DELAYF has no read-back. A ``MOVE`` pulse shorter than the part needs, a figure we did not
+       find, is missed by the DELAYF but counted by ``rx_delay_ctrl``, so [14:8] names a tap the
+       DELAYF does not hold and a sweep reports its window shifted.
+     - medium
+     - ``MOVE`` stays high 32 ns and low 88 ns, both assumed ample. [17] shows ``CFLAG``, so a move to
+       either end of the range shows a count that slipped. A reference reset realigns the count and
+       the DELAYF through ``LOADN``
+     - primitive test and ``make top-plant`` plant 15 (model steps); ``tb_rx_delay`` ([17] at the
+       range ends), open
+   * - DR-39
+     - A board reset during capture loads every DELAYF with ``DEL_VALUE`` in one jump and sets every
+       target back. A board centred at manufacture silently returns to its budget settings, which
+       leave the side ports 0.076 ns at the assumed corners, and a frame arriving at the jump can
+       fail its FCS.
+     - medium
+     - the host writes a nonzero ``SCRATCH`` after applying the saved taps, and applies them again
+       whenever ``SCRATCH`` reads zero (*Specification*, Centring at manufacture)
+     - top-level case ``rx_delay_sweep`` with a reference reset, open
+   * - DR-40
+     - The stamp offset was taken in each run as the middle of its first 64 stamp errors, so a build
+       whose stamps all moved by 30 ns passed every case, and a user had no figure to subtract.
+     - high
+     - one constant of the design, 20 ns after the time base at the SFD's first edge at the pins,
+       derived from the receive pipeline and judged in every case
+     - the stamp check of every case (``stamps within 16 ns of the design's offset``); bad case
+       ``ppm_drift`` with ``stamp_offset 37ns`` in ``make tb-plants``
+   * - DR-41
+     - The stamp was specified as the time base at the SFD plus P - 8 ns with a 16 ns wide window for
+       a late synchronizer. With d = 0, as in simulation, and the PPS terms a stamp lies up to
+       25.19 ns after the time base at the pins, 17.19 ns above that offset, and ``pps_lock_fast``
+       measured 24.45 ns.
+     - medium
+     - a late first flop only moves r1 to the next edge, so the window is 8 ns wide; the constant is
+       the window's centre at d = 0 (20 ns), and the routed bound of ``time_toggle`` becomes under
+       10.81 ns
+     - stamp check of ``pps_lock_fast`` and ``ppm_drift``; the routed d is open, no script reads it
+   * - DR-42
+     - Recovery from a lost clock was judged on the merge's ``port_off`` and on stand-in polls. In
+       ``lost_clock_last_cell`` the held record taken 5 us late at the far end (plant ``release``)
+       fails only the new far-end check, and a delay of up to 99 us after the merge would still pass
+       the 100 us latency bound.
+     - medium
+     - the first record that only the stopped ports held back must reach the far end within 5 us
+       plus its transfer, and ``FREE_COUNT`` read over UDP must show the cut frames' cells back
+     - lost-clock cases and ``short``; plants ``release`` and ``lost_free`` and ``make
+       tb-release-plant`` (merge released only at the receive reset, last word at +7.88 us); the same
+       plant synthesized and run on the netlist fails the three far-end checks of ``short``
+   * - DR-43
+     - No lost-clock case had such a record: in ``lost_clock_queued`` every record after port 3's stop
+       waits for port 0's jumbo until 102 us, in ``lost_clock_all_ports`` no other port has a frame,
+       in ``short`` the stopped ports were inside frames of 182 and 214 bytes, and in
+       ``mgmt_port_down`` port 3 stopped between frames.
+     - medium
+     - ``lost_clock_queued`` gains a second stop with a held frame, port 7 of
+       ``lost_clock_all_ports`` sends a short frame before its own long one, each stopped port of
+       ``short`` is cut inside a 4,000-byte frame, and port 3 of ``mgmt_port_down`` inside a
+       6,000-byte frame
+     - check ``far end judged for a clock stop of the case`` in every case with a stop
+   * - DR-44
+     - The netlist run left out its lost clocks and its cell and link resets. A force on the
+       synchronizer input changes nothing in the flattened netlist, where that name is an alias, and
+       a hold kept in a shell register stays high after its release.
+     - medium
+     - the shell forces the netlist's ``cell_reset_request`` and ``link_reset_request`` nets from
+       hold nets, and ``--netlist`` judges lost clocks at the far end and reads ``CELL_STATUS`` and
+       ``LINK_STATUS`` over UDP after a reset
+     - ``make tb-netlist``; plants ``after``, ``release`` and ``lost_free`` with ``--netlist`` in
+       ``make tb-plants``
+   * - DR-45
+     - ``ref_clk`` enters on E13, which reaches its DCC only through general routing (0.57 to
+       1.10 ns), and both PLLs take CLKI from the ``ref_clk`` global. C2, a pad input of the
+       upper-left PLL that holds the link PLL, carries lane 0. Nothing showed that the PLL input
+       limits hold through that route.
+     - medium
+     - ``ref_clk`` stays on E13 and the limits are shown against the route: 0.25 ns of period jitter
+       at CLKI against 1,000 ps for the link PLL and 4.0 ns for the cell PLL, 3.5 ns high time
+       against 0.5 ns, data sheet figures assumed, and the jitter charged in the clock and link
+       budgets. W2, the free reference pad of the lower-left PLL, was placed and routed and only
+       lengthens the route into the DCC (2.35 ns), because nextpnr feeds every PLL from the global
+       while ``ref_clk`` also clocks logic
+     - ``make budgets`` (``io_delays.py --reference``), seen failing on the probe, whose PLLs take
+       CLKI straight from the pad (``make top-plant`` plant 15); probe variants of the reference
+       clock run record
+   * - DR-46
+     - nextpnr puts the first PLL of its cell order next to ``ref_clk``, and next to E13 is the
+       upper-right PLL, which cannot reach the left edge clocks. A probe with the link PLL placed
+       there stops with ``Unable to route edge clock source 'pll_link_clkop' to pin
+       'edge_sync.ECLKI' using dedicated routing``. The link plan held only because the cell PLL
+       came first in the netlist.
+     - medium
+     - ``flow/floorplan.py`` fixes the link PLL in the upper left and the cell PLL in the upper right,
+       and stops when either is missing
+     - floorplan run on a netlist with the link PLL renamed (fails); every ``make pnr`` seed
+   * - DR-47
+     - With the assumed period jitter charged, seed 2 of r7 misses ``link_sclk`` by 0.047 ns (0.003 ns
+       before jitter) and ``ref_clk`` by 0.004 ns, so only the committed seed meets every
+       clock. nextpnr's frequency figures carry no jitter term.
+     - medium
+     - the pin file constrains ``ref_clk`` at 127 MHz, so nextpnr times ``ref_clk``, ``cell_clk``
+       and ``link_sclk`` with 0.126, 0.175 and 0.105 ns taken off their periods, at least each
+       clock's jitter charge (*Clock and reset plan*, Jitter in the clock budgets)
+     - ``make lpf-check`` (the constraint); every ``make pnr`` seed from release 1.0 on
+   * - DR-48
+     - TXC follows the duty cycle of ``ref_clk``. An oscillator at 45 %, which a 45 to 55 % part
+       allows, gives TXC 3.6 ns high before the 0.15 ns of distortion along the route and the output,
+       below the 45 % that RGMII asks at the PHY.
+     - low
+     - the board takes an oscillator at 48 to 52 % or better, which leaves 1.1 % above 45 %
+       (*Interface timing budgets*, Management RGMII transmit)
+     - budget only, nothing measured
+   * - DR-49
+     - The pin and bank plan stated that the lanes leave no spare clock-capable pin on the left
+       (DR-26), but K3 and M6 (GR_PCLK) and W2 and W3 (the reference pair of the lower-left PLL)
+       are free.
+     - low
+     - the plan's generator lists the free left pins with a clock or PLL function and the reference
+       pads of every corner PLL
      - ``make top-pins-check``

@@ -12,8 +12,12 @@ Capture ports
 Each capture port takes RGMII from its PHY. RXC runs at 125 MHz. RX_CTL carries RX_DV on the rising
 edge and RX_DV xor RX_ER on the falling edge, and RXD[3:0] carries the low nibble of a byte on the
 rising edge and the high nibble on the falling edge. The PHY's internal receive delay is assumed on,
-so data and control are centred on the clock edges at the pins. Each data and control input has a
-DELAYG.
+so data and control are centred on the clock edges at the pins. Each data and control input passes
+a DELAYF, which starts at the port's budget setting after a reference reset and can be moved one tap
+at a time through the port's ``RX_DELAY`` register (*Unit interfaces and data formats*, Register
+bus). A frame that arrives while its port's delay steps can fail its FCS (``DROP_CRC``) or lose its
+SFD and not be counted. The host centres each port as the *Specification* describes (Centring at
+manufacture), and the image keeps no setting across a reference reset.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +58,12 @@ Frames are accepted back to back with a gap of one byte time or more. A frame th
 byte after the previous one is still stamped in the cycle that takes its SFD. The capture ports
 accept frames of any length from one byte, and only good frames of 64 to 9,018 bytes leave as
 records.
+
+A frame's stamp is the time base at the SFD's first edge at the pins, the RXC rising edge that
+carries the low nibble of 8'hD5, plus 20 ns, within +/-16 ns. One constant serves every capture
+port. It does not depend on the port's receive delay setting, and the clock insertion of a side port
+moves its stamps by under 1 ns. *Specification*, Stamp offset, derives it and gives the routed
+toggle delay for which the bound holds on the device.
 
 Link
 ----
@@ -197,3 +207,12 @@ A port whose RXC stops is marked down within 0.5 us. Its merge key is infinity w
 partial frame's cells are back in the free count within 5 us, and its queued descriptors leave in
 order. The port comes back when RXC has run regularly for 11.4 us, and its first record follows its
 first time reload.
+
+At the link and the management port this shows as follows.
+
+* A record that only the stopped port held back, a frame of another port that started after the
+  stopped port's cut frame and ended before the stop, reaches the far end with its last word within
+  5 us of the stop plus its transfer from the merge and the link time of the records ahead of it
+  (*Specification*, Lost clock at the far end). The link must have credit throughout.
+* ``FREE_COUNT`` read after that shows 2,048 less the cells lost to link-table errors and less the
+  cells that other frames hold at that moment. The cut frame holds none.

@@ -4,15 +4,15 @@ TOP_LPF := constraints/massicot.lpf
 TOP_RTL = $(sort $(wildcard rtl/*/*.v))
 TOP_JSON := $(TOP_BUILD)/massicot.json
 TOP_MODELS := $(addprefix sim/ecp5/,EHXPLLL.v ECLKSYNCB.v ECLKBRIDGECS.v CLKDIVF.v ODDRX2F.v \
-              IDDRX1F.v ODDRX1F.v DELAYG.v DCCA.v USRMCLK.v)
+              IDDRX1F.v ODDRX1F.v DELAYG.v DELAYF.v DCCA.v USRMCLK.v)
 TOP_OWN_RTL := rtl/common/reset_sync.v $(wildcard rtl/top/*.v)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 SEEDS ?= 1 2 3 4
 SEED ?= 1
 # Clock names as the report gives them, after the clock buffers of the top level
-TOP_CLOCKS := ref_clk=125 cell_clk=90 link_sclk=150 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
+TOP_CLOCKS := ref_clk=127 cell_clk=91.44 link_sclk=152.4 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
 
-.PHONY: budgets utilization top-pins top-pins-check top-lint top-models-test top-start-test top-plant top-probe top-xbuf-test top-xbuf-plant \
+.PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-start-test top-plant top-identity-plant top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
         top-picture
 lint: top-lint
@@ -21,9 +21,16 @@ test: top-models-test top-xbuf-test top-start-test
 # PIN PLAN
 top-pins:
 	python3 flow/pinplan.py
+	python3 flow/pin_list.py --out doc/pin_list.rst
 
 top-pins-check:
 	python3 flow/pinplan.py --check
+	python3 flow/pin_list.py --check doc/pin_list.rst
+
+# The board designer's pin list, checked to cover every port of the pin file
+pin-list:
+	@mkdir -p $(TOP_BUILD)
+	python3 flow/pin_list.py --out $(TOP_BUILD)/pin_list.rst --check $(TOP_BUILD)/pin_list.rst
 
 # LINT
 top-lint:
@@ -31,6 +38,7 @@ top-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module mgmt_io $(TOP_MODELS) rtl/top/mgmt_io.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME --timing --top-module rgmii_rx_io $(TOP_MODELS) rtl/top/rgmii_rx_io.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module regbus_stub rtl/top/regbus_stub.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module rx_delay_ctrl rtl/top/rx_delay_ctrl.v rtl/common/sync_bits.v
 
 # PRIMITIVE MODELS
 # The same test runs in Icarus and in Verilator, and each must end with "N passed, 0 failed".
@@ -100,12 +108,28 @@ top-xbuf-plant:
 	  if $$dir/tb > $$dir/run.log 2>&1; then echo "$$name: NOT caught"; exit 1; fi; \
 	  echo "$$name: caught, $$(grep -m1 '^FAIL' $$dir/run.log)"; done
 
+# IDENTITY PLANTS
+# Synthesis must stop when the tree is not a git checkout or the RELEASE file is malformed.
+top-identity-plant:
+	@rm -rf $(TOP_BUILD)/identity-plant && mkdir -p $(TOP_BUILD)/identity-plant/nogit $(TOP_BUILD)/identity-plant/badrelease
+	@echo "identity plant 1: a copy of the tree without .git"
+	@cp RELEASE $(TOP_BUILD)/identity-plant/nogit/ && cp -r rtl flow $(TOP_BUILD)/identity-plant/nogit/
+	@! python3 flow/identity.py --root $(TOP_BUILD)/identity-plant/nogit > $(TOP_BUILD)/identity-plant/nogit.ys
+	@test ! -s $(TOP_BUILD)/identity-plant/nogit.ys
+	@echo "identity plant 2: RELEASE reads 1.0.1 in a git checkout"
+	@git init -q $(TOP_BUILD)/identity-plant/badrelease && echo "1.0.1" > $(TOP_BUILD)/identity-plant/badrelease/RELEASE
+	@git -C $(TOP_BUILD)/identity-plant/badrelease -c user.name=plant -c user.email=plant@localhost \
+	  commit -q --allow-empty -m plant
+	@! python3 flow/identity.py --root $(TOP_BUILD)/identity-plant/badrelease > $(TOP_BUILD)/identity-plant/bad.ys
+	@test ! -s $(TOP_BUILD)/identity-plant/bad.ys
+	@echo "top-identity-plant: both plants stopped the identity"
+
 # PLANTED FAULTS
 # Every check of this area is run once on a bad copy and must fail. Each line prints the
 # check's own complaint, so the run record can quote it.
 TOP_PLANT := $(TOP_BUILD)/plant
 
-top-plant: $(TOP_BUILD)/probe/report.json
+top-plant: $(TOP_BUILD)/probe/report.json top-identity-plant
 	@rm -rf $(TOP_PLANT) && mkdir -p $(TOP_PLANT)/root/constraints $(TOP_PLANT)/root/rtl/top $(TOP_PLANT)/root/flow
 	@echo "plant 1: ODDRX2F sends D2 before D1"
 	@cp $(TOP_MODELS) $(TOP_PLANT)/
@@ -187,19 +211,56 @@ top-plant: $(TOP_BUILD)/probe/report.json
 	@iverilog -g2012 -s tb_link_start -o $(TOP_PLANT)/early.vvp $(TOP_START_SOURCES) $(TOP_PLANT)/clock_gen_early.v
 	@! vvp -n $(TOP_PLANT)/early.vvp > $(TOP_PLANT)/early.log 2>&1
 	@grep -m2 -E 'FAIL' $(TOP_PLANT)/early.log; grep -E 'passed,' $(TOP_PLANT)/early.log
-	@echo "plant 14: a cell placed inside the histogram keep-out"
+	@echo "plant 14: one port left out of the pin list"
+	@grep -v '^   AE26,' doc/pin_list.rst > $(TOP_PLANT)/pin_list.rst
+	@! cmp -s $(TOP_PLANT)/pin_list.rst doc/pin_list.rst
+	@! python3 flow/pin_list.py --check $(TOP_PLANT)/pin_list.rst > $(TOP_PLANT)/pin_list.txt
+	@grep -m1 missing $(TOP_PLANT)/pin_list.txt
+	@echo "plant 15: a PLL input fed from the pad through general routing (the probe)"
+	@! python3 flow/io_delays.py $(TOP_BUILD)/probe/routed.json --link-only --reference > $(TOP_PLANT)/reference.txt 2>&1
+	@grep -m1 'io_delays:' $(TOP_PLANT)/reference.txt
+	@echo "plant 16: a cell placed inside the histogram keep-out"
 	@printf '%s' '{"modules": {"top": {"cells": {"a": {"attributes": {"NEXTPNR_BEL": "X20/Y20/SLICEA.K0"}}}}}}' \
 	  > $(TOP_PLANT)/outside.json
 	@python3 flow/floorplan_check.py $(TOP_PLANT)/outside.json > $(TOP_PLANT)/outside.txt
 	@sed 's#X20/Y20/#X110/Y50/#' $(TOP_PLANT)/outside.json > $(TOP_PLANT)/inside.json
 	@! python3 flow/floorplan_check.py $(TOP_PLANT)/inside.json > $(TOP_PLANT)/inside.txt
 	@grep FAIL $(TOP_PLANT)/inside.txt
+	@echo "plant 17: DIRECTION changed in the cycle MOVE rises"
+	@rm -rf $(TOP_PLANT)/delay && mkdir -p $(TOP_PLANT)/delay/models && cp $(TOP_MODELS) $(TOP_PLANT)/delay/models/
+	@sed 's/#8000 step_move = 1.b1;/step_move = 1'"'"'b1;/' $(TOP_MODEL_TB) > $(TOP_PLANT)/delay/tb_direction.v
+	@! cmp -s $(TOP_PLANT)/delay/tb_direction.v $(TOP_MODEL_TB)
+	@iverilog -g2012 -s tb_primitives -o $(TOP_PLANT)/delay/direction.vvp $(TOP_PLANT)/delay/tb_direction.v \
+	  $(TOP_PLANT)/delay/models/*.v
+	@! vvp -n $(TOP_PLANT)/delay/direction.vvp > $(TOP_PLANT)/delay/direction.log 2>&1
+	@grep -m1 'DIRECTION changed' $(TOP_PLANT)/delay/direction.log; grep -E '^FAIL|passed,' $(TOP_PLANT)/delay/direction.log
+	@echo "plant 18: DELAYF steps the wrong way"
+	@sed -i "s/DIRECTION === 1'b0 \&\& tap < 127/DIRECTION === 1'b1 \&\& tap < 127/" $(TOP_PLANT)/delay/models/DELAYF.v
+	@! cmp -s $(TOP_PLANT)/delay/models/DELAYF.v sim/ecp5/DELAYF.v
+	@iverilog -g2012 -s tb_primitives -o $(TOP_PLANT)/delay/reversed.vvp $(TOP_MODEL_TB) $(TOP_PLANT)/delay/models/*.v
+	@! vvp -n $(TOP_PLANT)/delay/reversed.vvp > $(TOP_PLANT)/delay/reversed.log 2>&1
+	@grep -E '^FAIL|passed,' $(TOP_PLANT)/delay/reversed.log
 	@echo "top-plant: every planted fault was caught"
 
 # SYNTHESIS
-$(TOP_JSON): $(TOP_RTL) flow/synth.ys
+# RELEASE and COMMIT of the tree go into regbus by a chparam after the RTL is read. The identity
+# file is rewritten only when it changes, so a new commit synthesizes again and nothing else does.
+TOP_IDENTITY := $(TOP_BUILD)/identity.ys
+
+.PHONY: top-identity-always
+$(TOP_IDENTITY): top-identity-always
 	@mkdir -p $(TOP_BUILD)
-	yosys -q -l $(TOP_BUILD)/synth.log -p "script flow/synth.ys; tee -q -o $(TOP_BUILD)/synth.stat stat; write_json $@.tmp"
+	python3 flow/identity.py > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TOP_BUILD)/synth.ys: flow/synth.ys $(TOP_IDENTITY)
+	@test "$$(grep -c '^read_verilog' flow/synth.ys)" -eq 1 || \
+	  { echo "synth: flow/synth.ys must read the RTL in exactly one read_verilog line"; exit 1; }
+	sed '/^read_verilog/r $(TOP_IDENTITY)' flow/synth.ys > $@
+
+$(TOP_JSON): $(TOP_RTL) $(TOP_BUILD)/synth.ys
+	@mkdir -p $(TOP_BUILD)
+	yosys -q -l $(TOP_BUILD)/synth.log -p "script $(TOP_BUILD)/synth.ys; tee -q -o $(TOP_BUILD)/synth.stat stat; write_json $@.tmp"
 	@! grep -E 'ABC: execution of command|Assertion .* failed' $(TOP_BUILD)/synth.log || \
 	  { echo "synth: ABC stopped, netlist not taken"; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
@@ -279,11 +340,37 @@ bitstream top-bitstream: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	  --bit $(TOP_BUILD)/massicot.bit
 	@ls -l $(TOP_BUILD)/massicot.bit
 
-# RGMII receive budgets and link clock delays from the routed seed; fails unless the DELAYG taps in
-# the top level equal the budget's choice
+# RGMII receive budgets and link clock delays from the routed seed; fails unless the DELAYF taps in
+# the top level equal the budget's choice and the routed DEL_VALUE
 budgets: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	python3 flow/io_delays.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json \
-	  --report $(TOP_BUILD)/pnr/seed$(SEED)/report.json --rtl rtl/top/massicot_top.v
+	  --report $(TOP_BUILD)/pnr/seed$(SEED)/report.json --rtl rtl/top/massicot_top.v --transmit --reference
+
+# Each plant must make the budget check fail on the routed seed.
+BUDGET_PLANT := $(TOP_BUILD)/budget-plant
+BUDGET_ROUTED := $(TOP_BUILD)/pnr/seed$(SEED)/routed.json
+
+budgets-plant: $(TOP_BUILD)/pnr/seed$(SEED)/result
+	@rm -rf $(BUDGET_PLANT) && mkdir -p $(BUDGET_PLANT)
+	@echo "budget plant 1: port 2 at 40 taps in a copy of the top level"
+	@sed 's/8'"'"'d36, 8'"'"'d34, 8'"'"'d59, 8'"'"'d59}/8'"'"'d36, 8'"'"'d40, 8'"'"'d59, 8'"'"'d59}/' rtl/top/massicot_top.v \
+	  > $(BUDGET_PLANT)/massicot_top.v
+	@! cmp -s $(BUDGET_PLANT)/massicot_top.v rtl/top/massicot_top.v
+	@! python3 flow/io_delays.py $(BUDGET_ROUTED) --rtl $(BUDGET_PLANT)/massicot_top.v > /dev/null 2> $(BUDGET_PLANT)/taps.txt
+	@grep -o 'capture 2: RX_DELAY_TAPS holds 40 taps, the budget gives [0-9]*' $(BUDGET_PLANT)/taps.txt
+	@echo "budget plant 2: one RXD delay of port 2 routed at 40 taps"
+	@python3 -c "import json; d = json.load(open('$(BUDGET_ROUTED)')); m = next(iter(d['modules'].values())); \
+	  m['cells']['cap_rxd[8]\$$tr_io\$$IOL']['parameters']['DELAY.DEL_VALUE'] = format(40, '032b'); \
+	  json.dump(d, open('$(BUDGET_PLANT)/one_pin.json', 'w'))"
+	@! python3 flow/io_delays.py $(BUDGET_PLANT)/one_pin.json --rtl rtl/top/massicot_top.v > /dev/null 2> $(BUDGET_PLANT)/one_pin.txt
+	@grep -o 'capture 2: the five delays are routed with DEL_VALUE \[[0-9, ]*\]' $(BUDGET_PLANT)/one_pin.txt
+	@echo "budget plant 3: the MOVE input of one delay left open"
+	@python3 -c "import json; d = json.load(open('$(BUDGET_ROUTED)')); m = next(iter(d['modules'].values())); \
+	  m['cells']['mgmt_rxd[0]\$$tr_io\$$IOL']['connections']['MOVE'] = []; \
+	  json.dump(d, open('$(BUDGET_PLANT)/no_move.json', 'w'))"
+	@! python3 flow/io_delays.py $(BUDGET_PLANT)/no_move.json > /dev/null 2> $(BUDGET_PLANT)/no_move.txt
+	@grep -o 'management: mgmt_rxd\[0\] delay has no MOVE, so it is not a DELAYF' $(BUDGET_PLANT)/no_move.txt
+	@echo "budgets-plant: every planted fault was caught"
 
 top-picture: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	python3 flow/placement_png.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json runs/top/placement.png
@@ -300,7 +387,7 @@ $(TOP_BUILD)/probe/probe.json: flow/probe/probe_top.v
 $(TOP_BUILD)/probe/report.json: $(TOP_BUILD)/probe/probe.json $(TOP_LPF)
 	$(NEXTPNR) --lpf $(TOP_LPF) --json $< --placer static --seed $(SEED) --threads 1 \
 	  --report $@ --detailed-timing-report --textcfg $(TOP_BUILD)/probe/probe.config \
-	  --log $(TOP_BUILD)/probe/pnr.log > /dev/null 2>&1 || { grep ERROR $(TOP_BUILD)/probe/pnr.log; exit 1; }
+	  --write $(TOP_BUILD)/probe/routed.json --log $(TOP_BUILD)/probe/pnr.log > /dev/null 2>&1 || { grep ERROR $(TOP_BUILD)/probe/pnr.log; exit 1; }
 
 top-probe: $(TOP_BUILD)/probe/report.json
 	python3 flow/report.py $< --log $(TOP_BUILD)/probe/pnr.log --edge-banks 6,7 \

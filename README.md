@@ -9,8 +9,8 @@ protocol for registers, counters and flash updates.
 The design is described in doc/: the specification (budgets, resets, crossings, stamps, PPS
 discipline), the unit interfaces, data formats and command protocol, the interface seen at the pins
 and registers, the management port note, the flash layout and update note, the clock and reset
-plan, the pin and bank plan, the RGMII and link clock budgets, the protocol models and the design
-review table.
+plan, the pin and bank plan, the board pin list, the timing budget of every external interface, the
+protocol models and the design review table.
 
 ## Test command
 
@@ -37,11 +37,13 @@ does on a clean checkout.
 | `make tb-fourstate`, `make tb-fourstate-plants` | four-state Icarus run of the top level after reset, and its planted faults |
 | `make model`, `make model-planted` | both Murphi models, and each with its planted bug (outside CI) |
 | `make synth`, `make pnr SEEDS="1 2 3 4" -j4` | full synthesis, floorplan, and place and route a seed |
-| `make budgets` | RGMII budgets from the routed seed, checked against the DELAYG taps |
+| `make budgets`, `make budgets-plant` | RGMII budgets from the routed seed, checked against `RX_DELAY_TAPS` and the routed DELAYF settings, with the management transmit clock to pad and a check of both PLLs' reference route, and the planted faults of these checks |
+| `make pin-list` | the board designer's pin list in build/, checked to cover every port of the pin file |
 | `make utilization` | LUT, FF and EBR by unit beside the requirements' estimates |
 | `make bitstream` | packs the committed seed's routed configuration with ecppack |
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
-| `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks and the crossing buffer |
+| `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
+| `make top-identity-plant` | synthesis identity refused without git or with a malformed `RELEASE` file |
 | `make mutation-draw N=k SEED=s` | appends k planted-fault rows to tests/mutation/table.tsv |
 
 `build/` is where every target writes. The full-size runs (`make pnr`, `make model`, `make
@@ -57,10 +59,16 @@ of commit e4939d7. Other figures name their own trees.
 
 ### Built
 
-- Eight capture ports (RGMII receive through DELAYG and IDDRX1F with per-port taps, CRC-32, start
+- Eight capture ports (RGMII receive through DELAYF and IDDRX1F with per-port taps, CRC-32, start
   stamp from a compensated time copy, oversize close, cell words, a 32-bit skip count reported 63 a
   word, lost-clock watchdog) with a crossing buffer whose 512-word block RAM runs on `cell_clk`
   behind a 16-word distributed-RAM stage.
+- Run-time receive delays: `rx_delay_ctrl` steps the five DELAYF of each of the nine receive ports
+  one tap at a time toward the target in its `RX_DELAY` register, through a `ref_clk` stage beside
+  the pins, and loads `DEL_VALUE` at a reference reset. The centring procedure and the board
+  settings sector (flash sector 127) are in the specification.
+- `RELEASE` and `COMMIT` identity registers, filled at synthesis from the `RELEASE` file and git by
+  `flow/identity.py`, which stops synthesis without git.
 - The 16-bank cell buffer (64 DP16KD) with a registered write grant, the allocator (free FIFO with
   prefetch, SECDED link table, one-step discard of whole chains, registered grants), eight ingress
   writers, eight descriptor FIFOs, the 8-way (stamp, port) merge, reassembly with free on read, and
@@ -103,14 +111,15 @@ of commit e4939d7. Other figures name their own trees.
 | Murphi models | both pass after the registered grants (alloc_pipe 139 s, merge_msg 140 s); each fails on its planted bug | runs/model/record.md |
 | unit timing out of context | link `sclk` 203.9 to 214.6 MHz on four seeds (200 MHz target); capture port 177.5 MHz rx and 121.2 MHz cell; time base 176.2 MHz; flash 169.6 to 175.9 MHz; management network layer 177 MHz; command engine 167 to 187 MHz (166 MHz targets) | runs/link/ooc.md, runs/capture/, runs/flash/ooc.md, runs/mgmt/ |
 | route time | every seed of the full base image routes in 761 to 1,888 s (r4 to r7), against 10,800 s for a smaller netlist before the floorplan and 2,164 to 3,645 s before the cell reset copies | runs/top/route-time.md, runs/top/pnr-base.md |
-| every clock of the full base image, seed rule | seeds 1 (committed) and 2 of r7 meet every clock, `make pnr` passes; seeds 3 and 4 miss `ref_clk` (open item 3). On the earlier tree of r4 all four seeds met every clock | runs/top/pnr-base.md |
+| every clock of the full base image, seed rule | seeds 1 (committed) and 2 of r7 meet every clock, `make pnr` passes; seeds 3 and 4 miss `ref_clk` (open item 3). On the earlier tree of r4 all four seeds met every clock. Not met since the run-time receive delays: seed 1 misses `ref_clk` (open item 3) | runs/top/pnr-base.md, runs/top/rx-delay.md |
 | bitstream | `make bitstream` packs seed 1 of r7 with ecppack (not committed) | runs/top/pnr-base.md |
 | global clocks | all twelve routed on globals, `ref_clk`, `link_sclk` and `cell_clk` on 0 to 2; a run with a clock left off fails `report.py --globals` | runs/top/pnr-base.md |
 | crossings | every crossing found and inside its bound on all four routed seeds of r7, the register bridges and the management receive FIFO included | runs/top/pnr-base.md |
 | hold check | no violation on any seed of r7; seen failing on a planted fabric clock (31 violations, nextpnr exit 1, report FAIL) | runs/top/pnr-base.md, runs/top/plants.md |
 | endpoint slack | `flow/slack.py` lists every failing endpoint of a routed seed, agrees with nextpnr's arrivals within 2 ps, and finds none on the passing seeds | runs/top/slack.md |
-| RGMII receive budgets | every port closes with its DELAYG setting (side ports 0.076/0.091 ns setup/hold margin, top ports 0.33 ns or more), PHY delay, board skew and tap size marked assumed; `make budgets` passes on seed 1 of r7 | doc/budgets.rst, runs/top/budgets.md |
-| pin file | 92 ports with LOC and IO_TYPE; ten clocks on PCLKT pins with dedicated paths | `make lpf-check`, doc/pins.rst |
+| RGMII receive budgets | every port closes with its `DEL_VALUE` (side ports 0.076/0.091 ns setup/hold margin, top ports 0.33 ns or more), PHY delay, board skew and tap size marked assumed; `make budgets` passes on seed 1 of r7, and its checks pass on seed 1 of 063d6b9 and of 01e042d with the routed DELAYF settings equal to `RX_DELAY_TAPS` | doc/budgets.rst, runs/top/budgets.md, runs/top/rx-delay.md |
+| pin file | 92 ports with LOC and IO_TYPE; ten clocks on PCLKT pins, nine with dedicated paths to their DCC (`ref_clk` on E13 takes general routing, inside the PLL input limits) | `make lpf-check`, doc/pins.rst, doc/clocks.rst |
+| pin list | 112 pins with bank, VCCIO, I/O type, pair and termination; every port of the pin file covered, and a list missing one fails | `make top-pins-check`, doc/pin_list.rst, runs/top/ref-clock.md |
 | four-state run | no control output X or Z after reset in a 40 us Icarus run of the top level, 32 of 32 checks; 9 of 9 planted faults caught | runs/tb/fourstate.md |
 | planted faults | table rows 1 and 3 to 7 all caught (row 2 retired with its line) (`make mutation-run`); unit areas' own plants all caught | runs/ci/checks.md and each area's record |
 
@@ -168,23 +177,30 @@ These are the known issues, each with its reason. None is waived.
    checked on the project's own primitive models only and its order is the vendor's as recalled, not
    from a stored document. The earlier plan, with the right half on a bridged edge clock across the
    die, could not be bounded either (DR-20).
-3. **`ref_clk` on seeds 3 and 4.** With the final link plan, seeds 3 and 4 of r7 miss `ref_clk`
+3. **`ref_clk` on the committed seed and on seeds 3 and 4.** With the run-time receive delays, the
+   committed seed 1 misses `ref_clk` (121.74 MHz on 063d6b9, 118.71 MHz on 01e042d) on the flash
+   controller's CRC path from its page window, so `make pnr` fails; seed 2 meets every clock on
+   both trees (runs/top/rx-delay.md). With the final link plan, seeds 3 and 4 of r7 miss `ref_clk`
    (110.00 and 117.03 MHz of 125): the command engine's state register from its access-address
    logic (-1.09 ns), and the flash controller's command decode behind the flash unit stage of the
    register bus (-0.55 ns). Seed 1 of r5 missed on the same engine path. The seed rule holds on
    seeds 1 and 2, and `link_sclk` on seed 2 passes by 0.05 MHz. The next steps, a registered
    decision in the engine's state logic and one more register stage in the flash decode, were not
-   made (runs/top/pnr-base.md).
+   made (runs/top/pnr-base.md). nextpnr's figures carry no clock jitter. Charged at the assumed
+   figures, seed 2 also misses `link_sclk` (by 0.047 ns) and `ref_clk` (by 0.004 ns), so only seed 1 meets every clock (DR-47,
+   doc/clocks.rst).
 4. **Management port out of context.** The whole port reaches 161.19 MHz against 166 MHz (154.4 MHz
    before the registered bus answer), on the receive slot's block RAM read without its output
    register into the command engine, and it takes 5,079 TRELLIS_COMB out of context (5,510
    LUT-equivalents in the design with the register bus) against the 4,500 estimate
    (runs/mgmt/command.md). In the full design `ref_clk` is met on every seed.
-5. **External budgets rest on assumed figures.** The RGMII budget's data-sheet window, DELAYG tap
+5. **External budgets rest on assumed figures.** The RGMII budget's data-sheet window, delay tap
    size, PHY internal delay and board skew are assumed, as are the lane-skew budget's FPGA output
    window (a technical-note example), board match and far-end figures. The flash timing (USRMCLK
-   path, flash output time) and the ECP5 dual-boot fall-back through a jump table are assumed too
-   (doc/budgets.rst, doc/flash.rst).
+   path, flash output time) and the ECP5 dual-boot fall-back through a jump table are assumed too,
+   as are the PLL input limits, the reference clock's jitter and every figure of the management
+   transmit, MDIO, credit, PPS, PHY reset and `PROGRAMN` budgets (doc/budgets.rst, doc/clocks.rst,
+   doc/flash.rst).
 6. **Release checks not done in full.** Full-length line-rate runs from a clean checkout are not
    run (the line-rate cases run 5 ms). The netlist smoke test (`make tb-netlist`) runs the case
    `short` without its lost-clock, link-reset and cell-reset events, because their checks go through
@@ -221,3 +237,9 @@ These are the known issues, each with its reason. None is waived.
    - The cell and link register reads answer three and two cycles after `lb_req`, and the
      management and flash targets one cycle later than the time base, so the command engine takes
      50 + 10 n cycles for a READ of n words on the time base and 50 + 11 n on targets 3 and 4.
+   - `RELEASE` and `COMMIT` change with every commit, so `make synth` and every target after it
+     (place and route, budgets, bitstream) run again after any commit, documents included.
+11. **Run-time receive delays not tested at the top level.** The unit test `tb_rx_delay` and the
+   top-level case `rx_delay_sweep`, which cover DR-35 to DR-39, are not yet in the tree. The
+   DELAYF step size, the sense of `DIRECTION` and the shortest `MOVE` pulse are assumed, and the
+   centring procedure has not been run on a board (runs/top/rx-delay.md).
