@@ -1,10 +1,11 @@
 # Four-state run of the top level in Icarus
 
 `make tb-fourstate` runs `massicot_top` in Icarus Verilog with four-state values from a small
-testbench (tb/fourstate/tb_fourstate.v) and checks that no control output is unknown after reset.
-It builds all of rtl/*/*.v with the primitive models of sim/ecp5 and the flash model of sim/flash.
-The run passes with 32 of 32 checks on the tree of commit 1839c6e, whose rtl/ and sim/ are
-unchanged at 546cfd0. Every planted fault fails it.
+testbench (tb/fourstate/tb_fourstate.v). It checks that no pin is unknown after reset, first while
+the design is idle and then while it carries traffic on every interface: good frames on four
+capture ports, six UDP commands on the management port, an MDIO read and a flash read. It builds
+all of rtl/*/*.v with the primitive models of sim/ecp5 and the flash model of sim/flash. The run
+stays in CI, because it takes 66 to 71 s against 52 s for the earlier idle run.
 
 ## Set-up
 
@@ -13,8 +14,7 @@ We compile with `-D SYNTHESIS`, the configuration that is built. Without it the 
 no driver in Icarus, and an owner bit that gets its value from an `initial`. With `SYNTHESIS` the
 stand-in drops out and the management port is the only register-bus master, as on the board.
 `regbus_stub` is still compiled but not elaborated (`-s tb_fourstate`). The testbench forces and
-deposits nothing in the design. One run without `SYNTHESIS` also passed 32 of 32, but it is not
-part of the target.
+deposits nothing in the design. It writes 16 bytes into the flash model's array before reset.
 
 The testbench drives the following:
 
@@ -22,13 +22,32 @@ The testbench drives the following:
 - The eight receive clocks and the management receive clock at 125 MHz, offset by +100, -100, +50,
   -50, +25, -25, +75, -75 and +30 ppm, each with its own start phase. Each edge is placed from its
   absolute time, so the offset holds to 1 ps.
-- RGMII receive data and control idle (low) on all nine ports.
 - The board reset asserted as an edge at 1 ns and released at 2 us. A level set at time zero can
   come before the asynchronous reset processes are waiting, and in an earlier version it hid a
   fault (see below).
 - `qspi_flash` on `qspi_cs_n`, `qspi_dq` and the USRMCLK net. Pull-ups are placed on MDIO, WP#
   and HOLD#.
-- One PPS pulse in mid-window and eight credit toggles in the last quarter of the window.
+- RGMII receive data idle (low) until traffic starts. Data and control change 2 ns before each
+  clock edge, the low nibble and RX_DV for the rising edge, the high nibble and RX_DV xor RX_ER for
+  the falling edge.
+- Three good frames on each of ports 0, 2, 5 and 7, of 64, 93 + 11n and 160 + 13n bytes on port n,
+  each with seven preamble bytes, the SFD, the Ethernet FCS and a 12-byte gap.
+- Six UDP commands from a host at 192.168.1.100, port 49152, to the board's settings after reset,
+  each in an Ethernet II, IPv4 and UDP frame with a correct header checksum, a UDP checksum of zero
+  and the FCS. The next command is sent when the reply has arrived or 10 us have passed.
+- An MDIO PHY that answers a read of any PHY and register with 16'hA31C, driving the turnaround
+  zero and each data bit 10 ns after its own rising MDC edge.
+- 100 credit toggles of 60 ns from 3 us into the window, one PPS pulse in mid-window and eight
+  more credit toggles in the last quarter.
+
+| command | address | data | reply result and data |
+| --- | --- | --- | --- |
+| `READ` 1 word | `ID` 16'h0000 | | 1, 32'h4D43_0001 |
+| `WRITE` 1 word | `SCRATCH` 16'h0004 | 32'hA5C3_0F5A | 1 |
+| `READ` 1 word | `SCRATCH` 16'h0004 | | 1, 32'hA5C3_0F5A |
+| `WRITE` 1 word | `MDIO_COMMAND` 16'h3014 | read of PHY 3, register 2 | 1 |
+| `FLASH_READ` 4 words | flash byte 24'h12_3450 | | 4, the 16 bytes placed in the model |
+| `READ` 1 word, after the MDIO frame | `MDIO_STATUS` 16'h3018 | | 1, 32'h0000_A31C |
 
 ## Window and settling time
 
@@ -36,34 +55,57 @@ Both PLL models lock after 64 stable `ref_clk` cycles (0.524 us), well inside th
 internal reset leaves its `reset_sync` two cycles of its own clock after the board reset. Up to one
 more cycle can pass before the first flop sees the release. The slowest clock is `cell_clk`, so
 3 x 11.1 ns gives 33 ns, which we round up to 40 ns. Every internal reset must be low from 40 ns
-after the later of release and lock. We use no fixed settling time for the pins. Each pin is
-judged from the release of its own domain's reset: `ref_rst` for the management, PHY and flash
-pins and `link_rst` for the link pins. That way a pipeline flop without reset cannot flush its
-unknown out before sampling begins. The window is 40 us long, which is longer than the free-list
-initialization (2,048 `cell_clk` cycles, 22.8 us) and the port recovery (11.4 us).
+after the later of release and lock. The link leaves reset through its start-up sequence, so
+`link_rst` is judged from 160 ns. We use no fixed settling time for the pins. Each pin is judged
+from the release of its own domain's reset: `ref_rst` for the management, PHY and flash pins and
+`link_rst` for the link pins. That way a pipeline flop without reset cannot flush its unknown out
+before sampling begins.
+
+Capture frames start 26 us into the window, after the free-list initialization (2,048 `cell_clk`
+cycles, 22.8 us). The MDIO read frame is 64 MDC cycles of 512 ns (32.8 us), and the window of
+60 us holds it with the last reply.
 
 | event | time |
 | --- | --- |
 | both PLLs locked | 0.524 us |
 | board reset released, window opens | 2.000 us |
-| `link_rst`, `ref_rst`, `cell_rst` released | 2.011, 2.012, 2.013 us |
-| window closes, run ends | 42.000 us |
+| `ref_rst`, `cell_rst` and `link_rst` released | 2.012, 2.013 and 2.121 us |
+| first credit toggle, first command | 5.0 us |
+| replies to the first five commands | 6.878, 8.774, 10.654, 12.550 and 17.530 us |
+| capture frames start | 28.0 us |
+| reply to `READ MDIO_STATUS` | 47.109 us |
+| window closes, run ends | 62.000 us |
 
 ## Outputs checked
 
 A pin passes if it is 0 or 1 at every sample. An inout passes if its drive enable is 0 or 1 and
 the pin is 0 or 1 whenever it is driven. Every check also needs at least 99% of the samples that a
-full window gives, so a check that never runs fails.
+full window gives, so a check that never runs fails. The traffic falls inside the window, so every
+sample below includes the traffic.
 
 | output | sampled on | samples |
 | --- | --- | --- |
-| `phy_rst_n`, `phy_mdc` | `ref_clk` rising | 4,998 |
-| `phy_mdio` with `mdio_drive` | `ref_clk` rising | 4,998 |
-| `mgmt_txc`, `mgmt_tx_ctl`, `mgmt_txd[3:0]` | both `ref_clk` edges (ODDRX1F) | 9,996 |
-| `link_clk`, `link_frame`, `link_data[15:0]` | both `link_eclk` edges (ODDRX2F) | 23,993 |
-| `qspi_cs_n`, flash clock (USRMCLK net) | `ref_clk` rising | 4,998 |
-| `qspi_dq[3:0]` with `flash_dq_drive` | `ref_clk` rising | 4,998 |
-| `programn_out`, known and high | `ref_clk` rising | 4,998 |
+| `phy_rst_n`, `phy_mdc` | `ref_clk` rising | 7,498 |
+| `phy_mdio` with `mdio_drive` | `ref_clk` rising | 7,498 |
+| `mgmt_txc`, `mgmt_tx_ctl`, `mgmt_txd[3:0]` | both `ref_clk` edges (ODDRX1F) | 14,996 |
+| `link_clk`, `link_frame[1:0]`, `link_data[15:0]` | both `link_eclk` edges (ODDRX2F) | 35,927 |
+| `qspi_cs_n`, flash clock (USRMCLK net) | `ref_clk` rising | 7,498 |
+| `qspi_dq[3:0]` with `flash_dq_drive` | `ref_clk` rising | 7,498 |
+| `programn_out`, known and high | `ref_clk` rising | 7,498 |
+
+The traffic has its own checks.
+
+| check | how | least |
+| --- | --- | --- |
+| reply to each of the six commands | frame on the transmit pins compared byte for byte, preamble and FCS included, with the reply built in the testbench (IPv4 identification 0 to 5, TTL 64, UDP checksum 0, padding to 60 bytes) | 1 each |
+| reply nibbles known | every nibble of a reply known, taken 1 ns after each TXC edge, and TX_CTL equal on both edges | 432 |
+| MDIO frame | exactly one read frame for PHY 3, register 2 seen on MDC and MDIO | 1 |
+| records on the link | one record a frame sent, per port, and none from the idle ports | 8 ports |
+| record content | frame length, record length, every frame byte and zero padding against the frame sent, and a known stamp | 12 |
+| link words | both frame pairs keep word alignment, the clock pair reads 1010 in every word, and the banks agree | 8,796 |
+
+The link is decoded as the far end does it. Each bank is sampled 0.7 ns after every edge of
+`link_clk`, cut into words on its own frame pair and joined with the other bank word by word.
 
 Other checks cover the following:
 
@@ -71,46 +113,77 @@ Other checks cover the following:
 - `ref_rst`, `cell_rst`, `link_rst`, `mgmt_rx_rst` and the eight `rx_rst` (inside each capture
   port) are all asserted at the end of the board reset and low throughout the window.
 - `cell_ready` and `link_ready` are high at the end of the window.
-- The link's credit has moved after the toggles.
+- The link's credit has moved after the last toggles.
 
 ## Results
 
+On the tree of commit 6d37509, which merges the run-time receive delays on DELAYF and the
+identity registers into this testbench:
+
 ```
-make tb-fourstate           # 32 passed, 0 failed, vvp exit 0
-make tb-fourstate-plants    # plants caught: 9 of 9
+make tb-fourstate                        # 43 passed, 0 failed, vvp exit 0, run time 76 s
+FOURSTATE_JOBS=4 make tb-fourstate-plants  # plants caught: 13 of 13, 294 s
+```
+
+```
+capture frames sent 12, records 12 (3 0 3 0 0 3 0 3), link words 8976, restart words 64
+management replies 6, MDIO read frames 1, other frames 0
 ```
 
 | run | simulated | wall time | result |
 | --- | --- | --- | --- |
-| `make tb-fourstate` | 42.0 us | 52 s run, 1.5 s compile | 32 passed, 0 failed |
-| without `SYNTHESIS` (by hand) | 42.0 us | 41 s | 32 passed, 0 failed |
-| `make tb-fourstate-plants`, two at a time | 9 x 42 to 82 us | 4 min 16 s | 9 of 9 caught |
+| `make tb-fourstate`, idle only (earlier testbench) | 42.0 us | 52 s | 32 passed, 0 failed |
+| `make tb-fourstate` with traffic, tree of e7de488 (rtl/ as at 8e2f5f3) | 62.0 us | 66 and 71 s | 43 passed, 0 failed |
+| `make tb-fourstate` with traffic, tree of 6d37509 | 62.0 us | 76 s, 1.5 s compile | 43 passed, 0 failed |
+| `make tb-fourstate-plants`, four at a time, 6d37509 | 13 x 62 to 122 us | 294 s | 13 of 13 caught |
 
-The machine load was about 13 (other jobs) throughout. Icarus is 13.0.
-
-No control output was unknown, so no RTL fix is proposed.
+Both trees give the same reply times, record counts and sample counts. The machine load was 15 to
+23 (other jobs) throughout. Icarus is 13.0. No pin was unknown under
+traffic, so no RTL fix is proposed.
 
 ## Planted faults
 
 `tb/fourstate/plant.sh` copies one file into build/fourstate/plant/, edits it with the sed line
 from tb/fourstate/plants.txt, and builds and runs the copy. A plant counts as caught only if the
 run ends normally with failed checks. A sed edit that changes nothing counts as an error.
+`FOURSTATE_TB` names another testbench, which we used to run the new plants against the idle
+testbench of commit 8e2f5f3.
 
-| plant | copy of | edit | failing line |
-| --- | --- | --- | --- |
-| phy_reset | mgmt_regs.v | `phy_reset` out of reset | `FAIL phy_rst_n known: 4998 of 4998 samples missed, first at 2.020 us` |
-| mdio_drive | mdio_master.v | `mdio_drive` out of reset | `FAIL phy_mdio drive and value known: 4998 of 4998 samples missed, first at 2.020 us` |
-| link_restart | lvds_link.v | `restarting` out of reset | `FAIL link_frame known: 11986 of 23993 samples missed, first at 2.051 us` |
-| frame_out_flush | lvds_link.v | `frame_bits_out` (last stage before the framing ODDRX2F) out of reset | `FAIL link_frame known: 4 of 23993 samples missed, first at 2.022 us` |
-| out_word_flush | lvds_link.v | `out_word` out of reset | `FAIL link_data[15:0] known: 4 of 23993 samples missed, first at 2.036 us` |
-| programn_open | massicot_top.v | `programn_out` left undriven | `FAIL programn_out known: 4998 of 4998 samples missed, first at 2.020 us` |
-| cs_open | massicot_top.v | `qspi_cs_n` left undriven | `FAIL qspi_cs_n known: 4998 of 4998 samples missed, first at 2.020 us` |
-| link_held | clock_gen.v | link reset request tied high | `FAIL link_clk known: 0 samples, 23760 or more expected` |
-| link_pll_dead | clock_gen.v | link PLL input tied low | `FAIL run stopped at 82.000 us, window never closed` |
+The first nine plants are those of the idle run, and all are caught again. Traffic changes some of
+their failing lines. `mdio_drive` now misses 1,204 of 7,498 samples instead of all of them,
+because the MDIO frame loads the drive enable. `cs_open` also leaves the flash reply with unknown
+nibbles (`reply to FLASH_READ`, `mgmt_txd[3:0] known: 40 of 14996 samples missed`), and the link
+plants also stop every record. The last four leave a register
+on a traffic path without its reset, and the idle testbench missed every one of them (`32 passed,
+0 failed` each).
 
-The first miss of each is also printed with its value, for example
-`programn_out known: first miss at 2.020 us, value z` and
-`link_data[15:0] known: first miss at 2.036 us, value xxxxxxxxxxxxxxxx`.
+| plant | copy of | register left unreset | idle testbench | traffic testbench, failing lines |
+| --- | --- | --- | --- | --- |
+| record_sequence | reassembly.v | record sequence number | missed | `link_data[15:0] known: 12 of 35927 samples missed, first at 29.037 us` |
+| reply_identification | mgmt_net.v | IPv4 identification of replies | missed | `mgmt_txd[3:0] known: 96 of 14996 samples missed, first at 6.472 us`, the six replies, `reply nibbles known` |
+| stamp_copy | capture_port.v | time copy that stamps the SFD | missed | `link_data[15:0] known: 12 of 35927 samples missed, first at 29.072 us`, `one record on the link for every frame sent: 3 of 8 samples missed`, `records equal to the frames sent: 3 samples, 12 or more expected` |
+| flash_step_valid | flash_ctrl.v | step request to the flash SPI stage | missed | `reply to FLASH_READ: 1 of 1 samples missed, first at 23.130 us`, `reply to READ MDIO_STATUS`, `reply nibbles known: 292 samples, 432 or more expected` |
+
+Before flash_step_valid was caught cleanly, the commands ran inside the same `fork` as the window,
+so a missing reply held the window open and the run stopped at 122 us without its check lines.
+The commands now run beside the window, and a command without a reply leaves its check with no
+sample.
+
+Not every unreset register can be seen. On the tree of e7de488 we tried 24 more registers on the
+same paths, and each ran `43 passed, 0 failed`, because the design loads them before their first
+use:
+
+- in the capture port the skip total, end status, estimate, estimate margin and time-valid flag;
+- in the ingress writer the word count;
+- in the flash controller and its SPI stage the output shift register, output data, step kind,
+  receive byte, address byte, byte index, remaining count, fetch index and last operation;
+- in the management transmitter the frame length, data flag and CRC;
+- in the command engine the stored-reply flag, step enables, result, reply pointer and word index;
+- in the network layer the reply job's identification.
+
+Under Icarus these faults are equivalent for this stimulus, so they are not in plants.txt. The
+MDIO master's registers are loaded at the start of a frame, and its read data is shifted through
+all 16 bits, so no MDIO plant was found.
 
 ## Changes to the testbench on the way
 
@@ -133,13 +206,19 @@ overwrote each other's arguments: `phy_rst_n` showed 3 samples and `rx_rst[7]` t
 and the run still passed because one sample was enough. The task is now automatic, and every check
 needs a minimum sample count. The link_held plant shows that rule failing.
 
+
 ## Not checked
 
-- Only idle inputs are used. No frame reaches a capture port or the management port, so no
-  management transmit frame, MDIO frame, flash command, PHY reset by register or record on the
-  link is seen. Unknowns on those paths under traffic are not covered.
+- Only good frames reach the capture ports, four ports of eight, three frames each. No frame with
+  a bad FCS, RX_ER, a runt, an oversize frame or a lost clock is sent, and no port is backed up.
+- Only the six commands above are sent. ARP, ICMP echo, retries, rejected commands, writes of the
+  settings, `PHY_CONTROL`, and the flash commands that write, check or reboot are not run. An MDIO
+  write is not run.
+- The records are checked for content and count against the frames sent, not for order across
+  ports or for their stamps' values, which the Verilator cases judge.
 - Icarus is X-optimistic. An `if` or `case` on an unknown condition takes the `else` or default
-  branch, so an unknown control can still produce a known output, as shown above.
+  branch, so an unknown control can still produce a known output, as shown above. The 24 masked
+  plants above are of this kind or are loaded before use.
 - The power-up values that RTL gives through `initial` blocks (capture_port input and watchdog
   registers, time_base, mgmt_rx, the link's counters) and the power-up states of the primitive
   models are taken as given. This run does not show that the synthesized flops start at those
@@ -150,8 +229,8 @@ needs a minimum sample count. The link_held plant shows that rule failing.
   do not reach a pin are not looked for.
 - `cell_ready` and `link_ready` are checked only at the end of the window.
 - The testbench reads internal nets by hierarchical name (`dut.capture[n].u_port.rx_rst`,
-  `dut.mdio_drive`, `dut.flash_dq_drive`, `dut.u_link.credit`). A rename breaks the build, which
-  fails the target.
+  `dut.mdio_drive`, `dut.flash_dq_drive`, `dut.u_link.credit`, `dut.u_flash_clock.mclk`) and
+  writes the flash model's array. A rename breaks the build, which fails the target.
 
 ## After the link start-up sequence and the second frame pair
 
