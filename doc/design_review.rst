@@ -6,8 +6,9 @@ that covers it. Rows DR-01 to DR-10 come from the first review of the plan, DR-1
 second pass over the plan, DR-16 to DR-18 from the protocol models, DR-19 to DR-21 from a review
 of a changed clock plan (buffers of the global clocks, one bridged edge clock, receive crossing with
 its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link moved to the left
-side (one forwarded clock, one edge clock in banks 6 and 7). A covering test that is not yet
-written or not yet passing is marked open.
+side (one forwarded clock, one edge clock in banks 6 and 7). DR-30 to DR-34 are the hazards of the
+port counters kept in block RAM with a snapshot copy, which have not yet been through a separate
+review. A covering test that is not yet written or not yet passing is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,47 @@ written or not yet passing is marked open.
      - low
      - stated in the pin and bank plan; no requirement needs a further clock pin
      - ``make top-pins-check``
+   * - DR-30
+     - A frame of port 3 is queued in the cycle the snapshot strobe reaches the deltas. If the move
+       into the pending register took the delta after that cycle's event was added, the event would
+       be in the copy although it came after the snapshot cycle, and a later snapshot would count it
+       again.
+     - high
+     - the move takes the delta as it stood before the cycle, and the delta restarts from that
+       cycle's events. The rule is stated per cycle at the inputs of ``cell_regs``
+     - cell register unit check "event in the snapshot cycle" (open); top-level case
+       ``counters_snapshot`` (open)
+   * - DR-31
+     - A load is written while the sweep has just issued the normal visit of port 2 counter 5. That
+       visit writes the old total plus its delta four cycles later. A load pass that began at port 0
+       would write the load value first and then lose it to the late write.
+     - high
+     - the pass starts where the sweep stopped, so the counters with a write in flight are visited
+       last, more than 90 cycles after their write has landed
+     - cell register unit check "load races a sweep write" (open); top-level case
+       ``counters_snapshot`` (open)
+   * - DR-32
+     - After a snapshot the counter visited last in the copy pass keeps its live delta for 192 cycles.
+       ``BYTES_QUEUED`` at the 14-bit length limit every cycle gains 3.1 M, which a delta sized for
+       one 96-cycle sweep (21 bits) cannot hold.
+     - high
+     - every delta is sized for 256 cycles of its counter's most a cycle (9, 22, 14 and 19 bits),
+       and a simulation assertion stops any run in which a delta would overflow
+     - the assertion in every unit and top-level run; cell register unit check "delta at its bound"
+       (open)
+   * - DR-33
+     - A total of 32'hFFFF_FFF0 in its low word gains 32. The 64-bit add is split over two cycles,
+       so a carry that is not kept with the low sum is lost and the counter falls back by 2^32. A
+       host that read the low and high words of a live counter in two accesses would see a torn value.
+     - medium
+     - the carry is registered with the low sum and added into the high word in the next cycle.
+       Hosts read only the snapshot copy, so both words of a counter come from one cycle
+     - top-level case ``counters_carry`` (a load just below 2^32, open); cell register unit check
+       "carry into the high word" (open)
+   * - DR-34
+     - A second snapshot is written 50 cycles into a copy pass. Its move would overwrite pending
+       values not yet copied, and those events would be lost from the totals.
+     - medium
+     - a ``COUNTER_CONTROL`` write whose ``lb_req`` falls while [8] is set is ignored, and [8] stays
+       set until the last write of the pass has landed
+     - cell register unit check "write during a copy ignored" (open)

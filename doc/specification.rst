@@ -65,6 +65,10 @@ Units and clocks
      - ``ref_clk``
      - page window in distributed RAM
      - built
+   * - per-port counters
+     - ``cell_clk``
+     - totals and snapshot copy, 2 x 512 x 72 (4 EBR)
+     - built
    * - histograms (upgrade)
      - ``cell_clk``
      - 16 EBR (plan)
@@ -490,6 +494,129 @@ it on a port already reloaded.
 The top-level testbench reads the time base at every ``ref_clk`` edge and judges every stamp against
 the time base at the SFD on the pins, within +/-16 ns of an offset taken in each run from its first
 64 records. It sees P and d only together. The routed d has not been measured.
+
+Port counters
+-------------
+
+The 96 port counters (12 for each of the eight ports) are 64 bits wide. We keep each total in block
+RAM and update it by read-modify-write. Events go into a small delta register for each counter in
+fabric, and a sweep adds one delta into its total every cycle. Hosts never read the totals. They
+read a snapshot copy in a second block RAM, which a copy sweep fills from the totals.
+
+Structure
+^^^^^^^^^
+
+* The totals RAM and the snapshot RAM are each two DP16KD in 512 x 36 pseudo-dual-port mode, with
+  the low word in one and the high word in the other, both read through the EBR output register.
+  Counter k of port n is word 16 n + k of either RAM.
+* Every event input is registered once at the counter store. The registered events are added to the
+  deltas in the next cycle.
+* The sweep visits the counters in the order port 0 counter 0 to 11, port 1 counter 0 to 11, and so
+  on to port 7 counter 11, one a cycle, so each counter is visited every 96 cycles.
+* A visit issued in cycle c takes the counter's delta in cycle c, and the delta restarts from that
+  cycle's registered events. The total is read in cycle c, the low halves are added with the carry
+  registered in cycle c + 2, the high halves in cycle c + 3, and the sum is written in cycle c + 4.
+  Two visits of one counter are 96 cycles apart, so a read never meets a pending write of its own
+  counter.
+
+Event timing
+^^^^^^^^^^^^
+
+An event belongs to the cycle in which it is at the inputs of ``cell_regs``:
+
+* ``event_valid[n]`` with ``event_code`` 7 adds 1 to ``FRAMES_QUEUED`` and ``event_length`` to
+  ``BYTES_QUEUED``. Codes 0 to 6 add 1 to the drop counters 2 to 8 in table order.
+* ``event_skipped`` is added to ``DROP_OVERFLOW`` in every cycle.
+* ``flush_frame``, ``flush_queued``, ``flush_released`` and ``flush_waiting`` are summed into
+  ``DROP_FLUSH`` in the cycle they are given.
+* ``LOST_CLOCK_EVENTS`` counts the first cycle in which ``port_down[n]`` is high, or the first
+  cycle after the cell reset if it is high then.
+
+Snapshot and load
+^^^^^^^^^^^^^^^^^
+
+Let W be the cycle of ``lb_req`` for a write of ``COUNTER_CONTROL`` that is not ignored.
+
+* In cycle W + 1, ``counter_snapshot`` is high for one cycle if [0] was written, and
+  ``COUNTER_CONTROL`` [8] is set. The load value is taken from ``COUNTER_LOAD_HIGH`` and
+  ``COUNTER_LOAD_LOW`` in this cycle.
+* In cycle W + 2 every delta moves into a pending register of its own counter and restarts from
+  that cycle's registered events, which are the events of cycle W + 1. The sweep issues no visit in
+  this cycle. For a load without a snapshot the pending registers are cleared instead.
+* From cycle W + 3 the sweep makes one copy pass of 96 visits, starting where it stopped. A visit of
+  the pass adds the pending value to the total and does not take the delta. With [0] written, it
+  writes the sum into the snapshot RAM. It writes the load value into the totals RAM if [1] was
+  written and the sum otherwise.
+* The last visit's write lands in cycle W + 102. ``COUNTER_CONTROL`` [8] reads 1 from cycle W + 1 to
+  W + 102, 102 cycles, and a write whose ``lb_req`` falls in that span is ignored.
+
+A snapshot written in cycle W therefore holds, for every counter, the value of the latest load
+(zero after the cell reset) plus exactly the events of the cycles after that load's write cycle up
+to and including W. After a load written in cycle W, the total counts the events from cycle W + 1
+on. A port counter read returns a word of
+the snapshot RAM as it stands at the end of the cycle of ``lb_req``. The copy changes only while [8]
+is set.
+
+After the cell reset the deltas and pending registers are zero and the store makes a clear pass,
+which writes zero into both RAMs at word 0 to 95 in the first 96 cycles after the reset and is
+otherwise a load pass. [8] reads 1 until its last write has landed. The cell registers accept no
+access until the free list is initialized, long after the clear pass.
+
+Delta widths
+^^^^^^^^^^^^
+
+A delta collects the events of the cycles from its restart to the next time it is taken or moved.
+Between two visits this is 96 cycles. A copy pass visits a counter without taking its delta, so a
+delta that restarted at a move is next taken 97 + j cycles later, where j (0 to 95) is the
+counter's place in the pass. The longest span is therefore 192 cycles. A pending value holds the
+events between two moves or from a visit to the next move, which is at most 192 cycles too. After
+the cell reset the first visit that takes a delta comes at most 191 cycles after the reset falls.
+
+We size every delta for 256 cycles of the most its counter can gain in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counters
+     - most in one cycle
+     - times 256
+     - delta and pending width
+   * - ``FRAMES_QUEUED``, drop counters 2 to 8, ``LOST_CLOCK_EVENTS``
+     - 1 (one event a port a cycle)
+     - 256
+     - 9 bits
+   * - ``BYTES_QUEUED``
+     - 16,383 (the 14-bit ``event_length``)
+     - 4,194,048
+     - 22 bits
+   * - ``DROP_OVERFLOW``
+     - 63 (the 6-bit ``event_skipped``)
+     - 16,128
+     - 14 bits
+   * - ``DROP_FLUSH``
+     - 1,032 (1 + 1,023 + 7 + 1 from the four flush inputs)
+     - 264,192
+     - 19 bits
+
+A port takes 136 delta bits and as many pending bits, 2,176 flip-flops for the eight ports. In
+simulation an assertion stops the run if a delta would overflow its width.
+
+Resource choice
+^^^^^^^^^^^^^^^
+
+Kept in fabric, the 96 totals would take 6,144 flip-flops and 96 adders of 64 bits, about 6,100
+LUTs, and the snapshot copy another 6,144 flip-flops with a 96-to-1 read select of 64 bits. Block
+RAM takes four EBR for both, one 64-bit adder split in two halves, and the deltas and pending
+registers above. We chose block RAM for the following reasons:
+
+* It removes about 10,000 flip-flops and most of the counter LUTs from the cell clock, where the
+  design already exceeds its LUT estimate.
+* Every path is short. The 64-bit carry is split over two cycles, and the widest delta adder is
+  22 bits.
+* The snapshot needs a second copy, which costs two EBR in RAM and 6,144 flip-flops in fabric.
+
+The four EBR bring the design to 119 of the 121 block RAMs of the requirements, against two planned
+for the time base and per-port counters.
 
 Resets
 ------

@@ -424,9 +424,10 @@ In a far domain the bridge drives a local bus. ``lb_req`` is high for one cycle 
 ``lb_addr[11:0]`` and ``lb_wdata``, which stay unchanged until the next access. The bridge takes
 ``lb_rdata`` a fixed number of cycles after ``lb_req`` (its ``READ_LATENCY``). The link registers
 answer two cycles later, because the link takes the bus into registers first. The cell registers
-answer three cycles later, because their read select spans the counters of eight ports and is
-split into three registered stages. A cell register keeps its read side effect and its value in
-the cycle of ``lb_req``, and a port counter is read as it stood one cycle after ``lb_req``.
+answer three cycles later, because a port counter is read from the snapshot RAM through its output
+register and then selected. A cell register keeps its read side effect and its value in the cycle
+of ``lb_req``. A port counter word is read from the snapshot copy as it stands at the end of that
+cycle, and the copy changes only while ``COUNTER_CONTROL`` [8] is set.
 
 Reference registers (base 16'h0000):
 
@@ -572,8 +573,13 @@ the first snapshot.
 A write with [1] set loads every port counter with the value of ``COUNTER_LOAD_HIGH`` and
 ``COUNTER_LOAD_LOW`` at the same cycle, so that events from that cycle on count up from it. A load
 of zero clears the counters. A write with both bits set takes the snapshot first and then loads. A
-write while [8] is set is ignored. The per-port histograms of the upgrade take the same snapshot
-strobe, so one write freezes counters and histograms at the same cycle.
+write while [8] is set is ignored. The cycle rules of the snapshot and the load are given in the
+*Specification*, Port counters.
+
+The snapshot strobe leaves the cell registers as ``counter_snapshot``, high for one cycle in the
+cycle after a snapshot write, and reaches the boundary of ``cell_core`` as an output that nothing
+above uses yet. The per-port histograms of the upgrade take the same strobe, so one write freezes
+counters and histograms at the same cycle.
 
 Port counters, at offset 16'h100 + 16'h80 n + 8 k, with the low word at +0 and the high word at +4
 of each counter:
@@ -1144,6 +1150,49 @@ initialization.
 ``free_count`` counts the free FIFO, the free-FIFO reads in flight, the prefetch queue and the cells
 of discarded chains that have not yet gone back to the free FIFO. A discard of 0 cells is granted and
 ignored.
+
+``counter_store`` keeps the 96 port counters for ``cell_regs``, which passes its event inputs
+through unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``event_valid``, ``event_code``, ``event_length``, ``event_skipped``
+     - in
+     - 8, 8 x 3, 8 x 14, 8 x 6
+     - the writers' events, as at ``cell_regs``
+   * - ``flush_frame``, ``flush_queued``, ``flush_released``, ``flush_waiting``
+     - in
+     - 8, 8 x 10, 8 x 3, 8
+     - the one-cycle counts of a flush
+   * - ``port_down``
+     - in
+     - 8
+     - the first cycle high counts in ``LOST_CLOCK_EVENTS``
+   * - ``snapshot``, ``load``
+     - in
+     - 1, 1
+     - one-cycle strobes in cycle W + 1 of a ``COUNTER_CONTROL`` write
+   * - ``load_value``
+     - in
+     - 64
+     - ``COUNTER_LOAD_HIGH`` and ``COUNTER_LOAD_LOW``, taken with ``load``
+   * - ``busy``
+     - out
+     - 1
+     - ``COUNTER_CONTROL`` [8]
+   * - ``read_address``
+     - in
+     - 7
+     - snapshot word 16 n + k, in the cycle of ``lb_req``
+   * - ``read_data``
+     - out
+     - 64
+     - that word two cycles later
 
 ``desc_fifo``, ``merge`` and ``reassembly`` connect inside ``cell_core``. Reassembly writes the
 output FIFO through ``of_wr`` and ``of_data[143:0]``. It reads ``of_free[9:0]``, the free words as
