@@ -13,7 +13,7 @@ UNITS = [
     ("reassembly", ["reassembly"], 4500, 8),
     ("LVDS link", ["lvds_link"], 3000, 4),
     ("management port and register bus", ["mgmt_port", "mgmt_io", "regbus"], 4500, 4),
-    ("time base and per-port counters", ["time_base", "cell_regs"], 3000, 2),
+    ("time base and per-port counters", ["time_base", "cell_regs", "counter_store"], 3000, 2),
     ("flash update", ["flash_ctrl"], 1200, 1),
 ]
 KINDS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD"]

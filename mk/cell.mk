@@ -3,7 +3,7 @@ CELL_BUILD := $(BUILD)/cell
 CELL_TB := tb/unit/cell
 
 CELL_UNITS := rtl/cell/desc_fifo.v rtl/cell/ingress_writer.v rtl/cell/merge.v \
-              rtl/cell/reassembly.v rtl/cell/cell_regs.v
+              rtl/cell/reassembly.v rtl/cell/cell_regs.v rtl/cell/counter_store.v
 CELL_BUFFER_RTL := $(sort $(wildcard rtl/cellbuf/*.v)) sim/ecp5/DP16KD.v
 CELL_CORE_RTL := $(CELL_UNITS) rtl/cell/cell_core.v rtl/common/reset_copy.v $(CELL_BUFFER_RTL)
 
@@ -16,7 +16,7 @@ cell_merge_SRC := $(CELL_TB)/tb_merge.sv rtl/cell/desc_fifo.v rtl/cell/merge.v
 cell_writer_SRC := $(CELL_TB)/tb_ingress_writer.sv rtl/cell/ingress_writer.v
 cell_writer_rate_SRC := $(CELL_TB)/tb_writer_rate.sv rtl/cell/ingress_writer.v
 cell_reassembly_SRC := $(CELL_TB)/tb_reassembly.sv rtl/cell/reassembly.v
-cell_regs_SRC := $(CELL_TB)/tb_cell_regs.sv rtl/cell/cell_regs.v
+cell_regs_SRC := $(CELL_TB)/tb_cell_regs.sv rtl/cell/cell_regs.v rtl/cell/counter_store.v sim/ecp5/DP16KD.v
 cell_core_SRC := $(CELL_TB)/tb_cell_core.sv $(CELL_CORE_RTL)
 cell_desc_fifo_TOP := tb_desc_fifo
 cell_merge_TOP := tb_merge

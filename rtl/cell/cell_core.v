@@ -23,7 +23,8 @@ module cell_core (
     input  wire [31:0]    lb_wdata,
     output wire [31:0]    lb_rdata,
 
-    output wire           ready
+    output wire           ready,
+    output wire           counter_snapshot
 );
 
     localparam RD_LATENCY = 6;
@@ -200,6 +201,7 @@ module cell_core (
         .lb_req(lb_req), .lb_we(lb_we), .lb_addr(lb_addr), .lb_wdata(lb_wdata), .lb_rdata(lb_rdata),
         .init_done(init_done), .free_count(free_count), .port_down(port_down),
         .flush(flush), .ready(ready), .port_reset(port_reset),
+        .counter_snapshot(counter_snapshot),
         .lt_inject_bits(inject_bits), .lt_inject_arm(inject_arm),
         .link_write(|(alloc_gnt & prev_valid)),
         .event_valid(event_valid), .event_code(event_code), .event_length(event_length),

@@ -8,9 +8,7 @@ module cell_regs (
     input  wire          lb_req,
     input  wire          lb_we,
     input  wire [11:0]   lb_addr,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [31:0]   lb_wdata,           // registers use only some of the bits
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [31:0]   lb_wdata,
     output reg  [31:0]   lb_rdata,
 
     input  wire          init_done,
@@ -19,6 +17,8 @@ module cell_regs (
     output reg           flush,
     output reg           ready,
     output reg  [7:0]    port_reset,
+
+    output reg           counter_snapshot,   // one cycle, the snapshot instant
 
     output reg  [1:0]    lt_inject_bits,
     output reg           lt_inject_arm,      // one cycle after the write
@@ -40,12 +40,10 @@ module cell_regs (
     // ADDRESS MAP
     localparam [11:0] A_STATUS = 12'h000, A_FREE_COUNT = 12'h004, A_ALARM_CLEAR = 12'h008,
                       A_CONTROL = 12'h00C, A_LT_CORRECTED = 12'h010, A_LT_UNCORRECTABLE = 12'h014,
-                      A_BUF_PARITY = 12'h018, A_LT_INJECT = 12'h01C, A_FREE_LOW = 12'h020;
+                      A_BUF_PARITY = 12'h018, A_LT_INJECT = 12'h01C, A_FREE_LOW = 12'h020,
+                      A_COUNTER_CONTROL = 12'h024, A_LOAD_LOW = 12'h028, A_LOAD_HIGH = 12'h02C;
     localparam [11:0] PORT_BASE = 12'h100;
     localparam COUNTERS = 12;
-
-    localparam [2:0] EV_QUEUED = 3'd7;
-    localparam K_FRAMES = 0, K_BYTES = 1, K_OVERFLOW = 9, K_LOST_EVENTS = 10, K_FLUSH = 11;
 
     // ACCESS DECODE
 
@@ -141,89 +139,68 @@ module cell_regs (
 
     // PORT COUNTERS
 
-    reg [31:0] counter [0:8*COUNTERS-1];
-    reg [7:0]  down_seen;
-    reg [10:0] flush_dropped [0:7];
+    reg  [31:0] load_low;
+    reg  [31:0] load_high;
+    reg         counter_load;
+    wire        counter_busy;
+    wire [63:0] counter_word;
+
+    wire counter_write = write & (lb_addr == A_COUNTER_CONTROL) & ~counter_busy;
 
     always @(posedge clk)
-        down_seen <= rst ? 8'd0 : port_down;
-
-    // Frame in progress, descriptors queued and descriptors released but not started
-    integer m;
-    always @(posedge clk)
-        for (m = 0; m < 8; m = m + 1)
-            if (rst)
-                flush_dropped[m] <= 11'd0;
-            else
-                flush_dropped[m] <= {10'd0, flush_frame[m]} + {1'd0, flush_queued[10*m +: 10]}
-                                  + {8'd0, flush_released[3*m +: 3]} + {10'd0, flush_waiting[m]};
-
-    genvar n, k;
-    generate
-        for (n = 0; n < 8; n = n + 1) begin : ports
-            wire       valid = event_valid[n];
-            wire [2:0] code = event_code[3*n +: 3];
-            for (k = 0; k < COUNTERS; k = k + 1) begin : counters
-                reg [31:0] step;
-                always @* begin
-                    step = 32'd0;
-                    if (k == K_FRAMES)
-                        step = {31'd0, valid && code == EV_QUEUED};
-                    else if (k == K_BYTES)
-                        step = (valid && code == EV_QUEUED) ? {18'd0, event_length[14*n +: 14]} : 32'd0;
-                    else if (k == K_OVERFLOW)
-                        step = {26'd0, event_skipped[6*n +: 6]};
-                    else if (k == K_LOST_EVENTS)
-                        step = {31'd0, port_down[n] & ~down_seen[n]};
-                    else if (k == K_FLUSH)
-                        step = {21'd0, flush_dropped[n]};
-                    else
-                        step = {31'd0, valid && {29'd0, code} == k - 2};
-                end
-
-                always @(posedge clk)
-                    if (rst)
-                        counter[COUNTERS*n + k] <= 32'd0;
-                    else
-                        counter[COUNTERS*n + k] <= counter[COUNTERS*n + k] + step;
-            end
+        if (rst) begin
+            load_low <= 32'd0;
+            load_high <= 32'd0;
+            counter_snapshot <= 1'b0;
+            counter_load <= 1'b0;
+        end else begin
+            if (write & (lb_addr == A_LOAD_LOW))
+                load_low <= lb_wdata;
+            if (write & (lb_addr == A_LOAD_HIGH))
+                load_high <= lb_wdata;
+            counter_snapshot <= counter_write & lb_wdata[0];
+            counter_load <= counter_write & lb_wdata[1];
         end
-    endgenerate
 
-    // READ
-    // The read select is split over three registered stages, because the counters of eight ports
-    // sit across the die. The bridge holds lb_addr from lb_req until its next access and samples
-    // lb_rdata three cycles after lb_req (its READ_LATENCY). A register with a read side effect is
-    // captured in the first stage, in the cycle of lb_req.
-    wire [6:0]  port_offset = lb_addr[8:2] - PORT_BASE[8:2];
-    wire [2:0]  port_index = port_offset[6:4];
-    wire [3:0]  counter_index = port_offset[3:0];
-    wire        port_hit = (lb_addr >= PORT_BASE) && (lb_addr < PORT_BASE + 12'h200)
+    // The snapshot word follows lb_addr in every cycle, so it is ready two cycles after lb_req
+    wire [2:0]  port_index = lb_addr[9:7] - PORT_BASE[9:7];
+    wire [3:0]  counter_index = lb_addr[6:3];
+    wire        port_hit = (lb_addr >= PORT_BASE) && (lb_addr < PORT_BASE + 12'h400)
                          && (counter_index < COUNTERS) && (lb_addr[1:0] == 2'd0);
 
+    counter_store store (
+        .clk(clk), .rst(rst),
+        .event_valid(event_valid), .event_code(event_code), .event_length(event_length),
+        .event_skipped(event_skipped),
+        .flush_frame(flush_frame), .flush_queued(flush_queued), .flush_released(flush_released),
+        .flush_waiting(flush_waiting), .port_down(port_down),
+        .snapshot(counter_snapshot), .load(counter_load), .load_value({load_high, load_low}),
+        .busy(counter_busy),
+        .read_address({port_index, counter_index}), .read_data(counter_word));
+
+    // READ
+    // The bridge holds lb_addr from lb_req until its next access and samples lb_rdata three cycles
+    // after lb_req (its READ_LATENCY). A register with a read side effect is captured in the cycle
+    // of lb_req.
     reg         read_1;
     reg         read_2;
     reg         select_port_hit;
-    reg  [2:0]  select_port;
-    reg  [3:0]  select_counter;
+    reg         select_high;
     reg  [31:0] local_word;
-    reg  [31:0] port_word [0:7];
 
     always @(posedge clk)
         if (rst) begin
             read_1 <= 1'b0;
             read_2 <= 1'b0;
             select_port_hit <= 1'b0;
-            select_port <= 3'd0;
-            select_counter <= 4'd0;
+            select_high <= 1'b0;
             local_word <= 32'd0;
         end else begin
             read_1 <= read;
             read_2 <= read_1;
             if (read) begin
                 select_port_hit <= port_hit;
-                select_port <= port_index;
-                select_counter <= counter_index;
+                select_high <= lb_addr[2];
                 case (lb_addr)
                     A_STATUS:          local_word <= {16'd0, port_down, 5'd0, alarm_parity,
                                                       alarm_link, init_done};
@@ -234,22 +211,20 @@ module cell_regs (
                     A_BUF_PARITY:      local_word <= parity_count;
                     A_LT_INJECT:       local_word <= {29'd0, lt_inject_armed, lt_inject_bits};
                     A_FREE_LOW:        local_word <= {20'd0, free_low};
+                    A_COUNTER_CONTROL: local_word <= {23'd0, counter_busy, 8'd0};
+                    A_LOAD_LOW:        local_word <= load_low;
+                    A_LOAD_HIGH:       local_word <= load_high;
                     default:           local_word <= 32'd0;
                 endcase
             end
         end
 
-    // Counter snapshot, one word a port
-    integer p;
-    always @(posedge clk)
-        for (p = 0; p < 8; p = p + 1)
-            port_word[p] <= counter[COUNTERS*p + {28'd0, select_counter}];
-
     always @(posedge clk)
         if (rst)
             lb_rdata <= 32'd0;
         else if (read_2)
-            lb_rdata <= select_port_hit ? port_word[select_port] : local_word;
+            lb_rdata <= !select_port_hit ? local_word
+                      : select_high ? counter_word[63:32] : counter_word[31:0];
 
 endmodule
 
