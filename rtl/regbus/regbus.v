@@ -62,8 +62,8 @@ module regbus (
     wire        aligned = rb_addr[1:0] == 2'd0;
 
     // Port counters sit at 16'h100 + 16'h40 n + k, with k up to 16'h2C
-    wire cell_mapped = aligned && (offset <= 12'h020
-                       || (offset >= 12'h100 && offset < 12'h300 && offset[5:0] <= 6'h2C));
+    wire cell_mapped = aligned && (offset <= 12'h02C
+                       || (offset >= 12'h100 && offset < 12'h500 && offset[6:0] <= 7'h5C));
     wire link_mapped = aligned && offset <= 12'h014;
     // A write to a read-only register is ignored and acknowledged without an error
     wire time_mapped = aligned && offset >= ADDR_TIME_SEC && offset <= ADDR_PPS_ERROR;

@@ -305,7 +305,7 @@ module tb_regbus;
             case (i)
                 0: value = 16'h0008;  1: value = 16'h0100;  2: value = 16'h0FFC;  3: value = 16'h0002;
                 4: value = 16'h3020;  5: value = 16'h4200;  6: value = 16'h5000;  7: value = 16'hF000;
-                8: value = 16'h1024;  9: value = 16'h1400; 10: value = 16'h112C; 11: value = 16'h2018;
+                8: value = 16'h1030;  9: value = 16'h1500; 10: value = 16'h1160; 11: value = 16'h2018;
                 default: value = 16'h2100;
             endcase
             before_reads = cell_target.reads + link_target.reads;
