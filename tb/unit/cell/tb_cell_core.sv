@@ -326,6 +326,27 @@ module tb_cell_core;
         reg_access(0, addr, 0, value);
     endtask
 
+    // Port counters are read from the snapshot copy, so every read follows a snapshot
+    function automatic logic [11:0] counter_address(input int p, input int k);
+        return 12'h100 + 12'(p * 'h80) + 12'(k * 8);
+    endfunction
+
+    task automatic snapshot();
+        logic [31:0] control;
+        reg_write(12'h024, 32'h1);
+        control = 32'h100;
+        for (int poll = 0; poll < 40 && control[8]; poll++)
+            reg_read(12'h024, control);
+        check(c_counters, !control[8], "snapshot copy still in progress after 40 polls");
+    endtask
+
+    task automatic counter_read(input int p, input int k, output longint value);
+        logic [31:0] low, high;
+        reg_read(counter_address(p, k), low);
+        reg_read(counter_address(p, k) + 12'h4, high);
+        value = {high, low};
+    endtask
+
     // RELEASE MONITOR
     int pop_cycles [$];
     always @(posedge clk) if (|dut.pop) pop_cycles.push_back(cycle);
@@ -373,9 +394,10 @@ module tb_cell_core;
     endtask
 
     task automatic check_counters(input string where);
-        logic [31:0] value;
+        longint value;
         bit same;
         same = 1;
+        snapshot();
         for (int p = 0; p < 8; p++)
             for (int k = 0; k < 12; k++) begin
                 longint want;
@@ -386,11 +408,11 @@ module tb_cell_core;
                     want -= missing_bytes[p];
                 if (k == K_NO_CELL || k == K_NO_DESCRIPTOR)
                     continue;
-                reg_read(12'h100 + 12'(p * 'h40) + 12'(k * 4), value);
-                if (value != 32'(want)) begin
+                counter_read(p, k, value);
+                if (value != want) begin
                     same = 0;
                     $display("  %s: port %0d counter %0d reads %0d, expected %0d", where, p, k, value,
-                             32'(want));
+                             want);
                 end
             end
         check(c_counters, same, $sformatf("%s: counters differ", where));
@@ -398,10 +420,10 @@ module tb_cell_core;
         // every good frame that never appeared is a counted drop
         same = 1;
         for (int p = 0; p < 8; p++) begin
-            logic [31:0] no_cell, no_descriptor;
-            reg_read(12'h100 + 12'(p * 'h40) + 12'h18, no_cell);
-            reg_read(12'h100 + 12'(p * 'h40) + 12'h1C, no_descriptor);
-            if (no_cell + no_descriptor != 32'(missing[p] + expected_count[p][K_NO_CELL])) begin
+            longint no_cell, no_descriptor;
+            counter_read(p, K_NO_CELL, no_cell);
+            counter_read(p, K_NO_DESCRIPTOR, no_descriptor);
+            if (no_cell + no_descriptor != missing[p] + expected_count[p][K_NO_CELL]) begin
                 same = 0;
                 $display("  %s: port %0d missing %0d, drops %0d + %0d", where, p, missing[p],
                          no_cell, no_descriptor);
@@ -651,7 +673,8 @@ module tb_cell_core;
             xf_in_reset[3] = 0;
             port_down[3] = 0;
             in_frame[3] = 0;
-            reg_read(12'h100 + 12'(3 * 'h40) + 12'h28, events);
+            snapshot();
+            reg_read(counter_address(3, 10), events);
             check(c_down_queue, events == 1, $sformatf("LOST_CLOCK_EVENTS %0d", events));
         end
         check_counters("port down");
@@ -788,10 +811,11 @@ module tb_cell_core;
             reg_write(12'h00C, 32'h1);
             for (int limit = 0; limit < 5000 && !ready; limit++)
                 cycles(1);
+            snapshot();
             for (int p = 0; p < 8; p++) begin
                 awaiting[p].delete();
                 expected_count[p][K_FLUSH] += (p == 0) ? 1 : queued[p];
-                reg_read(12'h100 + 12'(p * 'h40) + 12'h2C, flushed);
+                reg_read(counter_address(p, 11), flushed);
                 check(c_flush_count, flushed == 32'((p == 0) ? 1 : queued[p]),
                       $sformatf("port %0d DROP_FLUSH %0d, expected %0d", p, flushed,
                                 (p == 0) ? 1 : queued[p]));

@@ -75,7 +75,7 @@ module tb_cell_regs;
         c_not_ready = check_add("no write performed while not ready");
         c_answer_cycle = check_add("lb_rdata changes only on the third edge after a read");
         c_back_to_back = check_add("reads at the bridge spacing return their own registers");
-        c_snapshot = check_add("port counter read as it stood one cycle after lb_req");
+        c_snapshot = check_add("port counter reads keep the snapshot while events run");
         c_read_cycle = check_add("register value and FREE_LOW restart taken in the lb_req cycle");
     end
 
@@ -83,10 +83,10 @@ module tb_cell_regs;
     longint model [8][12];
     longint model_seen [8][12];
 
-    // The model changes on falling edges only. At the edge that ends the lb_req cycle it holds
-    // what the counters hold in the next cycle, which is the cycle a read snapshots.
+    // The model changes on falling edges only. At the edge that ends the lb_req cycle of a
+    // snapshot write it holds every event up to that cycle, which is what the copy holds.
     always @(posedge clk)
-        if (lb_req && !lb_we)
+        if (lb_req && lb_we && lb_addr == 12'h024 && lb_wdata[0] && ready)
             model_seen = model;
 
     // As from the bridge: lb_req for one cycle, the other fields held until the next access, and
@@ -123,8 +123,25 @@ module tb_cell_regs;
     endtask
 
     function automatic logic [11:0] counter_address(input int port, input int k);
-        return 12'h100 + 12'(port * 'h40) + 12'(k * 4);
+        return 12'h100 + 12'(port * 'h80) + 12'(k * 8);
     endfunction
+
+    // Port counters are read from the snapshot copy, complete once COUNTER_CONTROL [8] falls
+    task automatic snapshot();
+        logic [31:0] control;
+        write(12'h024, 32'h1);
+        control = 32'h100;
+        for (int poll = 0; poll < 40 && control[8]; poll++)
+            access(0, 12'h024, 0, control);
+        check(c_counters, !control[8], "snapshot copy still in progress after 40 polls");
+    endtask
+
+    task automatic counter_read(input int port, input int k, output longint value);
+        logic [31:0] low, high;
+        access(0, counter_address(port, k), 0, low);
+        access(0, counter_address(port, k) + 12'h4, 0, high);
+        value = {high, low};
+    endtask
 
     // Random events for a number of cycles, mirrored into the model
     task automatic events(input int count);
@@ -181,13 +198,14 @@ module tb_cell_regs;
     endtask
 
     task automatic compare_counters(input string where);
-        logic [31:0] value;
+        longint value;
+        snapshot();
         for (int n = 0; n < 8; n++)
             for (int k = 0; k < 12; k++) begin
-                access(0, counter_address(n, k), 0, value);
-                check(c_counters, value == 32'(model_seen[n][k]),
+                counter_read(n, k, value);
+                check(c_counters, value == model_seen[n][k],
                       $sformatf("%s: port %0d counter %0d reads %0d, expected %0d", where, n, k, value,
-                                32'(model_seen[n][k])));
+                                model_seen[n][k]));
             end
     endtask
 
@@ -195,7 +213,7 @@ module tb_cell_regs;
     always @(posedge clk) if (flush) flush_pulses++;
 
     logic [31:0] value;
-    logic [11:0] unmapped [7] = '{12'h024, 12'h0FC, 12'h130, 12'h13C, 12'h300, 12'h102, 12'hFFC};
+    logic [11:0] unmapped [7] = '{12'h030, 12'h0FC, 12'h160, 12'h17C, 12'h500, 12'h102, 12'hFFC};
 
     initial begin
         void'($urandom(SEED));
@@ -232,18 +250,18 @@ module tb_cell_regs;
         compare_counters("lost-clock events");
 
         // COUNTERS READ WHILE EVENTS RUN
-        // Flush counts pass a register before the counters, a cycle behind the model, so they
-        // stay out of this step.
+        snapshot();
         fork
             events(600);
             begin
                 repeat (5) @(negedge clk);
                 for (int n = 0; n < 8; n++)
                     for (int k = 0; k < 12; k++) begin
-                        access(0, counter_address(n, k), 0, value);
-                        check(c_snapshot, value == 32'(model_seen[n][k]),
-                              $sformatf("port %0d counter %0d reads %0d, expected %0d", n, k, value,
-                                        32'(model_seen[n][k])));
+                        longint count;
+                        counter_read(n, k, count);
+                        check(c_snapshot, count == model_seen[n][k],
+                              $sformatf("port %0d counter %0d reads %0d, expected %0d", n, k, count,
+                                        model_seen[n][k]));
                     end
             end
         join
@@ -359,7 +377,7 @@ module tb_cell_regs;
             address[3] = counter_address(2, 1);
             address[4] = 12'h018;
             address[5] = counter_address(5, 0);
-            expected = '{7, 3, 2048, 32'(model[2][1]), 1, 32'(model[5][0])};
+            expected = '{7, 3, 2048, 32'(model_seen[2][1]), 1, 32'(model_seen[5][0])};
             foreach (address[i]) begin
                 access(0, address[i], 0, value);
                 check(c_back_to_back, value == expected[i],
