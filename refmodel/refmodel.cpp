@@ -1171,10 +1171,9 @@ void Checker::reconcile(unsigned port, const PortCounters& counters, uint64_t ti
   uint64_t link_lost = std::min(unseen - std::min(unseen, flushed_queued), link_candidates);
   state.link_lost = unsigned(link_lost);
 
-  uint64_t bytes_low = bytes & 0xFFFFFFFFull;
-  uint64_t bytes_extra = queued_bytes >= bytes_low ? queued_bytes - bytes_low
-                                                   : queued_bytes + (1ull << 32) - bytes_low;
-  if (link_candidates + flush_queued == 0 ? bytes_extra != 0 : bytes_extra > link_bytes + flush_bytes)
+  uint64_t bytes_extra = queued_bytes - bytes;
+  if (queued_bytes < bytes ||
+      (link_candidates + flush_queued == 0 ? bytes_extra != 0 : bytes_extra > link_bytes + flush_bytes))
     s.fail(time_ns, "accounting", name + "BYTES_QUEUED " + number(queued_bytes) +
                                       ", bytes in records seen " + number(bytes));
 

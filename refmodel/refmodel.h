@@ -106,10 +106,11 @@ struct CheckerConfig {
   uint64_t reset_settle_ns = 1000;    // margin around a cell reset for uncertain frames
 };
 
+// Port counters as the design keeps them, 64 bits wide
 struct PortCounters {
-  uint32_t value[kCounters] = {};
-  uint32_t& operator[](Counter counter) { return value[static_cast<unsigned>(counter)]; }
-  uint32_t operator[](Counter counter) const { return value[static_cast<unsigned>(counter)]; }
+  uint64_t value[kCounters] = {};
+  uint64_t& operator[](Counter counter) { return value[static_cast<unsigned>(counter)]; }
+  uint64_t operator[](Counter counter) const { return value[static_cast<unsigned>(counter)]; }
 };
 
 struct Mismatch {

@@ -744,6 +744,19 @@ static void test_accounting() {
   check(count_kind(*checker, "accounting") == 1, "BYTES_QUEUED: " + listing(*checker));
   delete checker;
 
+  // Counters are compared in all 64 bits
+  PortCounters bytes_high = good;
+  bytes_high[Counter::BytesQueued] += 1ull << 32;
+  checker = run_with(false, bytes_high);
+  check(count_kind(*checker, "accounting") == 1, "BYTES_QUEUED 2^32 high: " + listing(*checker));
+  delete checker;
+
+  PortCounters crc_high = good;
+  crc_high[Counter::DropCrc] += 1ull << 32;
+  checker = run_with(false, crc_high);
+  check(has_kind(*checker, "accounting"), "DROP_CRC 2^32 high: " + listing(*checker));
+  delete checker;
+
   PortCounters late = counters(2, 220);
   late[Counter::DropCrc] = 1;
   late[Counter::DropRunt] = 1;

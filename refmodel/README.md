@@ -78,6 +78,10 @@ applied, each estimate erring towards allowing it:
 - `DROP_LOST_CLOCK` for a frame that ended less than 1 us before its port's clock stopped;
 - any counter, or none, for an uncertain frame.
 
+Counters are 64 bits wide, as the design keeps them, and every counter is compared in full. The
+model keeps no register view of them, so the snapshot and load of the cell registers are the
+testbench's to follow.
+
 A frame with no possible cause fails the run. `FRAMES_QUEUED` equals the records seen, plus at most
 the frames lost in the output FIFO at a link restart and the queued frames a flush dropped, and at
 least all but one a flush of the frames in `DROP_FLUSH`. `BYTES_QUEUED` agrees, and the sum of
