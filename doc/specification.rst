@@ -513,8 +513,8 @@ Structure
   deltas in the next cycle.
 * The sweep visits the counters in the order port 0 counter 0 to 11, port 1 counter 0 to 11, and so
   on to port 7 counter 11, one a cycle, so each counter is visited every 96 cycles.
-* A visit issued in cycle c takes the counter's delta in cycle c, and the delta restarts from that
-  cycle's registered events. The total is read in cycle c, the low halves are added with the carry
+* A visit issued in cycle c takes the counter's delta together with that cycle's registered events,
+  and the delta restarts from zero. The total is read in cycle c, the low halves are added with the carry
   registered in cycle c + 2, the high halves in cycle c + 3, and the sum is written in cycle c + 4.
   Two visits of one counter are 96 cycles apart, so a read never meets a pending write of its own
   counter.
@@ -540,14 +540,14 @@ Let W be the cycle of ``lb_req`` for a write of ``COUNTER_CONTROL`` that is not 
 * In cycle W + 1, ``counter_snapshot`` is high for one cycle if [0] was written, and
   ``COUNTER_CONTROL`` [8] is set. The load value is taken from ``COUNTER_LOAD_HIGH`` and
   ``COUNTER_LOAD_LOW`` in this cycle.
-* In cycle W + 2 every delta moves into a pending register of its own counter and restarts from
-  that cycle's registered events, which are the events of cycle W + 1. The sweep issues no visit in
-  this cycle. For a load without a snapshot the pending registers are cleared instead.
-* From cycle W + 3 the sweep makes one copy pass of 96 visits, starting where it stopped. A visit of
+* In cycle W + 1 every delta moves into a pending register of its own counter together with that
+  cycle's registered events, which are the events of cycle W, and restarts from zero. The sweep
+  issues no visit in this cycle.
+* From cycle W + 2 the sweep makes one copy pass of 96 visits, starting where it stopped. A visit of
   the pass adds the pending value to the total and does not take the delta. With [0] written, it
   writes the sum into the snapshot RAM. It writes the load value into the totals RAM if [1] was
-  written and the sum otherwise.
-* The last visit's write lands in cycle W + 102. ``COUNTER_CONTROL`` [8] reads 1 from cycle W + 1 to
+  written and the sum otherwise, so a load without a snapshot drops the pending values.
+* The last visit's write lands in cycle W + 101. ``COUNTER_CONTROL`` [8] reads 1 from cycle W + 1 to
   W + 102, 102 cycles, and a write whose ``lb_req`` falls in that span is ignored.
 
 A snapshot written in cycle W therefore holds, for every counter, the value of the latest load
@@ -565,12 +565,13 @@ access until the free list is initialized, long after the clear pass.
 Delta widths
 ^^^^^^^^^^^^
 
-A delta collects the events of the cycles from its restart to the next time it is taken or moved.
-Between two visits this is 96 cycles. A copy pass visits a counter without taking its delta, so a
-delta that restarted at a move is next taken 97 + j cycles later, where j (0 to 95) is the
-counter's place in the pass. The longest span is therefore 192 cycles. A pending value holds the
-events between two moves or from a visit to the next move, which is at most 192 cycles too. After
-the cell reset the first visit that takes a delta comes at most 191 cycles after the reset falls.
+A delta, with the step of the cycle that takes it, collects the events of the cycles after its
+restart up to and including the next time it is taken or moved. Between two visits this is 96
+cycles. A copy pass visits a counter without taking its delta, so a delta that restarted at a move
+is next taken 97 + j cycles later, where j (0 to 95) is the counter's place in the pass. The
+longest span is therefore 192 cycles. A pending value holds the events between two moves or from a
+visit to the next move, which is at most 192 cycles too. After the cell reset the clear pass runs
+first, and every delta is taken within 192 cycles.
 
 We size every delta for 256 cycles of the most its counter can gain in one cycle.
 

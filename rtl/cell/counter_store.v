@@ -69,9 +69,6 @@ module counter_store (
 
     // SWEEP
 
-    reg        move;                 // deltas move into the pending set
-    reg        move_keep;            // a snapshot keeps them, a load alone drops them
-    reg        move_load;
     reg        pass;                 // copy, load or clear pass in progress
     reg        pass_snapshot;
     reg        pass_load;
@@ -84,26 +81,23 @@ module counter_store (
     reg [63:0] load_hold;
     reg        busy_hold;
     reg        last_written;         // the last write of a pass lands in this cycle
+    reg        last_landed;
 
+    // Every delta moves into the pending set in the strobe cycle, so the sweep skips that cycle
+    wire move = snapshot | load;
     wire visit = ~move;
     wire take = visit & ~pass;
 
     always @(posedge clk)
         if (rst) begin
-            move <= 1'b0;
-            move_keep <= 1'b0;
-            move_load <= 1'b0;
             load_hold <= 64'd0;
             busy_hold <= 1'b1;
         end else begin
-            move <= snapshot | load;
-            move_keep <= snapshot;
-            move_load <= load;
             if (load)
                 load_hold <= load_value;
-            if (snapshot | load)
+            if (move)
                 busy_hold <= 1'b1;
-            else if (last_written)
+            else if (last_landed)
                 busy_hold <= 1'b0;
         end
 
@@ -123,8 +117,8 @@ module counter_store (
             counter_select <= 12'd1;
         end else if (move) begin
             pass <= 1'b1;
-            pass_snapshot <= move_keep;
-            pass_load <= move_load;
+            pass_snapshot <= snapshot;
+            pass_load <= load;
             pass_clear <= 1'b0;
             pass_left <= VISITS[6:0];
         end else begin
@@ -146,6 +140,7 @@ module counter_store (
     // DELTAS AND PENDING SET
 
     reg [WIDEST-1:0] port_value [0:7];
+    reg [13:0]       port_step [0:7];
 
     genvar n, k;
     generate
@@ -154,6 +149,7 @@ module counter_store (
             wire [2:0]                code = code_in[3*n +: 3];
             wire                      queued = valid && code == EV_QUEUED;
             wire [COUNTERS*WIDEST-1:0] values;   // pending during a pass, delta otherwise
+            wire [COUNTERS*14-1:0]     steps;
 
             for (k = 0; k < COUNTERS; k = k + 1) begin : counters
                 localparam WIDTH = delta_width(k);
@@ -179,40 +175,52 @@ module counter_store (
                     assign step = {{(WIDTH-1){1'b0}}, valid && code == CODE[2:0]};
                 end
 
+                // A visit takes the delta together with this cycle's step, so the delta restarts
+                // from zero through the flip-flops' synchronous reset and needs no select.
                 always @(posedge clk)
-                    if (rst) begin
+                    if (rst | move | taken)
                         delta <= {WIDTH{1'b0}};
+                    else
+                        delta <= grown[WIDTH-1:0];
+
+                always @(posedge clk)
+                    if (rst)
                         pending <= {WIDTH{1'b0}};
-                    end else begin
-                        if (move | taken)
-                            delta <= step;
-                        else
-                            delta <= grown[WIDTH-1:0];
-                        if (move)
-                            pending <= move_keep ? delta : {WIDTH{1'b0}};
-                    end
+                    else if (move)
+                        pending <= grown[WIDTH-1:0];
 
 `ifndef SYNTHESIS
                 always @(posedge clk)
-                    if (!rst && !(move | taken) && grown[WIDTH])
+                    if (!rst && grown[WIDTH])
                         $fatal(1, "counter_store: delta of port %0d counter %0d overflows %0d bits",
                                n, k, WIDTH);
 `endif
 
                 assign values[WIDEST*k +: WIDEST] = {{(WIDEST-WIDTH){1'b0}}, pass ? pending : delta};
+                if (WIDTH >= 14) begin : wide_step
+                    assign steps[14*k +: 14] = step[13:0];
+                end else begin : narrow_step
+                    assign steps[14*k +: 14] = {{(14-WIDTH){1'b0}}, step};
+                end
             end
 
             // Select within the port by the one-hot sweep position
             reg [WIDEST-1:0] chosen;
+            reg [13:0]       chosen_step;
             integer c;
             always @* begin
                 chosen = {WIDEST{1'b0}};
-                for (c = 0; c < COUNTERS; c = c + 1)
+                chosen_step = 14'd0;
+                for (c = 0; c < COUNTERS; c = c + 1) begin
                     chosen = chosen | (values[WIDEST*c +: WIDEST] & {WIDEST{counter_select[c]}});
+                    chosen_step = chosen_step | (steps[14*c +: 14] & {14{counter_select[c] & ~pass}});
+                end
             end
 
-            always @(posedge clk)
+            always @(posedge clk) begin
                 port_value[n] <= chosen;
+                port_step[n] <= chosen_step;
+            end
         end
     endgenerate
 
@@ -251,7 +259,7 @@ module counter_store (
         select_clear <= pass & pass_clear;
         select_last <= pass & (pass_left == 7'd1);
 
-        operand <= port_value[select_address[6:4]];
+        operand <= port_value[select_address[6:4]] + {{(WIDEST-14){1'b0}}, port_step[select_address[6:4]]};
         operand_address <= select_address;
         operand_snapshot <= select_snapshot;
         operand_load <= select_load;
@@ -279,6 +287,7 @@ module counter_store (
             write_total <= 1'b0;
             write_snapshot <= 1'b0;
             last_written <= 1'b0;
+            last_landed <= 1'b0;
         end else begin
             select_valid <= visit;
             operand_valid <= select_valid;
@@ -286,6 +295,7 @@ module counter_store (
             write_total <= low_valid;
             write_snapshot <= low_valid & low_snapshot;
             last_written <= low_valid & low_last;
+            last_landed <= last_written;
         end
 
     // BLOCK RAMS
