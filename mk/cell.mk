@@ -10,13 +10,14 @@ CELL_CORE_RTL := $(CELL_UNITS) rtl/cell/cell_core.v rtl/common/reset_copy.v $(CE
 CELL_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -I$(CELL_TB)
 
 # Unit testbenches: name, sources and top module
-CELL_TESTS := desc_fifo merge writer writer_rate reassembly regs core
+CELL_TESTS := desc_fifo merge writer writer_rate reassembly regs store core
 cell_desc_fifo_SRC := $(CELL_TB)/tb_desc_fifo.sv rtl/cell/desc_fifo.v
 cell_merge_SRC := $(CELL_TB)/tb_merge.sv rtl/cell/desc_fifo.v rtl/cell/merge.v
 cell_writer_SRC := $(CELL_TB)/tb_ingress_writer.sv rtl/cell/ingress_writer.v
 cell_writer_rate_SRC := $(CELL_TB)/tb_writer_rate.sv rtl/cell/ingress_writer.v
 cell_reassembly_SRC := $(CELL_TB)/tb_reassembly.sv rtl/cell/reassembly.v
 cell_regs_SRC := $(CELL_TB)/tb_cell_regs.sv rtl/cell/cell_regs.v rtl/cell/counter_store.v sim/ecp5/DP16KD.v
+cell_store_SRC := $(CELL_TB)/tb_counter_store.sv rtl/cell/counter_store.v sim/ecp5/DP16KD.v
 cell_core_SRC := $(CELL_TB)/tb_cell_core.sv $(CELL_CORE_RTL)
 cell_desc_fifo_TOP := tb_desc_fifo
 cell_merge_TOP := tb_merge
@@ -24,6 +25,7 @@ cell_writer_TOP := tb_ingress_writer
 cell_writer_rate_TOP := tb_writer_rate
 cell_reassembly_TOP := tb_reassembly
 cell_regs_TOP := tb_cell_regs
+cell_store_TOP := tb_counter_store
 cell_core_TOP := tb_cell_core
 
 .PHONY: cell-lint cell-test cell-plant lint test
