@@ -231,15 +231,17 @@ review. A covering test that is not yet written or not yet passing is marked ope
      - stated in the pin and bank plan; no requirement needs a further clock pin
      - ``make top-pins-check``
    * - DR-30
-     - A frame of port 3 is queued in the cycle the snapshot strobe reaches the deltas. If the move
-       into the pending register took the delta after that cycle's event was added, the event would
-       be in the copy although it came after the snapshot cycle, and a later snapshot would count it
-       again.
+     - A frame of port 3 is queued at the inputs of ``cell_regs`` in cycle W + 1, the cycle after the
+       snapshot write, and reaches the deltas through the input register in cycle W + 2. A move one
+       cycle late would put it in the copy although it came after the snapshot cycle, and the next
+       snapshot would count it again. A move that kept the delta would count its events twice.
      - high
-     - the move takes the delta as it stood before the cycle, and the delta restarts from that
-       cycle's events. The rule is stated per cycle at the inputs of ``cell_regs``
-     - cell register unit check "event in the snapshot cycle" (open); top-level case
-       ``counters_snapshot`` (open)
+     - the move happens in the strobe cycle W + 1. It takes each delta with the registered events of
+       cycle W, and the delta restarts from zero, so events from cycle W + 1 on count after the
+       snapshot
+     - counter store unit check "copy holds the load value and every event up to the write cycle"
+       with plants S3, S4 and S7; cell register unit check "event in the snapshot cycle" (open);
+       top-level case ``counters_snapshot`` (open)
    * - DR-31
      - A load is written while the sweep has just issued the normal visit of port 2 counter 5. That
        visit writes the old total plus its delta four cycles later. A load pass that began at port 0
@@ -247,7 +249,8 @@ review. A covering test that is not yet written or not yet passing is marked ope
      - high
      - the pass starts where the sweep stopped, so the counters with a write in flight are visited
        last, more than 90 cycles after their write has landed
-     - cell register unit check "load races a sweep write" (open); top-level case
+     - counter store unit check "copy holds the load value and every event up to the write cycle"
+       with plant S2; cell register unit check "load races a sweep write" (open); top-level case
        ``counters_snapshot`` (open)
    * - DR-32
      - After a snapshot the counter visited last in the copy pass keeps its live delta for 192 cycles.
@@ -256,8 +259,9 @@ review. A covering test that is not yet written or not yet passing is marked ope
      - high
      - every delta is sized for 256 cycles of its counter's most a cycle (9, 22, 14 and 19 bits),
        and a simulation assertion stops any run in which a delta would overflow
-     - the assertion in every unit and top-level run; cell register unit check "delta at its bound"
-       (open)
+     - the assertion in every unit and top-level run; counter store unit test with every input at its
+       largest value in every cycle and 200 passes back to back; cell register unit check "delta at
+       its bound" (open)
    * - DR-33
      - A total of 32'hFFFF_FFF0 in its low word gains 32. The 64-bit add is split over two cycles,
        so a carry that is not kept with the low sum is lost and the counter falls back by 2^32. A
@@ -265,12 +269,13 @@ review. A covering test that is not yet written or not yet passing is marked ope
      - medium
      - the carry is registered with the low sum and added into the high word in the next cycle.
        Hosts read only the snapshot copy, so both words of a counter come from one cycle
-     - top-level case ``counters_carry`` (a load just below 2^32, open); cell register unit check
-       "carry into the high word" (open)
+     - counter store unit check "counters carried past 2^32" with plant S1; top-level case
+       ``counters_carry`` (a load just below 2^32, open)
    * - DR-34
      - A second snapshot is written 50 cycles into a copy pass. Its move would overwrite pending
        values not yet copied, and those events would be lost from the totals.
      - medium
      - a ``COUNTER_CONTROL`` write whose ``lb_req`` falls while [8] is set is ignored, and [8] stays
-       set until the last write of the pass has landed
-     - cell register unit check "write during a copy ignored" (open)
+       set until the cycle after the last write of the pass has landed
+     - counter store unit check "busy for exactly 102 cycles from the strobe" with plant S5; cell
+       register unit check "write during a copy ignored" (open)
