@@ -158,9 +158,10 @@ module tb_counter_store;
             int kind;
             full_load = round < 200;
             kind = $urandom_range(3);   // snapshot twice as often as a load alone or both
+            // The wait moves the sweep to any counter at the strobe
             while (busy)
                 next_cycle();
-            repeat ($urandom_range(3))
+            repeat ($urandom_range(95))
                 next_cycle();
 
             // cycle W
