@@ -112,9 +112,15 @@ def run_plant(plant, root, build):
         handle.write(output)
     failed = re.findall(r"^FAIL (.+): ([1-9][0-9]*) errors in [0-9]+ checks$", output, re.MULTILINE)
     built = "passed, " in output
+    # A simulation assertion stops the run before the closing line, and that is a catch.
+    assertion = re.search(r"^.*%Fatal: .*Assertion failed.*$", output, re.MULTILINE)
     lines = [line for line in output.splitlines() if re.match(r"^[0-9]+ passed, [0-9]+ failed$", line)]
+    if assertion and not lines:
+        lines = [assertion.group(0).strip()]
     if code == 0:
         status = "equivalent" if plant["equivalent"] else "missed"
+    elif assertion:
+        status = "caught"
     elif not built:
         status = "no build"
     else:
