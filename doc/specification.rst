@@ -514,8 +514,9 @@ Structure
 * The sweep visits the counters in the order port 0 counter 0 to 11, port 1 counter 0 to 11, and so
   on to port 7 counter 11, one a cycle, so each counter is visited every 96 cycles.
 * A visit issued in cycle c takes the counter's delta together with that cycle's registered events,
-  and the delta restarts from zero. The total is read in cycle c, the low halves are added with the carry
-  registered in cycle c + 2, the high halves in cycle c + 3, and the sum is written in cycle c + 4.
+  and the delta restarts from zero. The total is read in cycle c, the low halves are added with the
+  carry registered in cycle c + 2, the high halves in cycle c + 3, and the sum is written in cycle
+  c + 4.
   Two visits of one counter are 96 cycles apart, so a read never meets a pending write of its own
   counter.
 
@@ -540,7 +541,7 @@ Let W be the cycle of ``lb_req`` for a write of ``COUNTER_CONTROL`` that is not 
 * In cycle W + 1, ``counter_snapshot`` is high for one cycle if [0] was written, and
   ``COUNTER_CONTROL`` [8] is set. The load value is taken from ``COUNTER_LOAD_HIGH`` and
   ``COUNTER_LOAD_LOW`` in this cycle.
-* In cycle W + 1 every delta moves into a pending register of its own counter together with that
+* In the same cycle every delta moves into a pending register of its own counter together with that
   cycle's registered events, which are the events of cycle W, and restarts from zero. The sweep
   issues no visit in this cycle.
 * From cycle W + 2 the sweep makes one copy pass of 96 visits, starting where it stopped. A visit of
@@ -553,14 +554,13 @@ Let W be the cycle of ``lb_req`` for a write of ``COUNTER_CONTROL`` that is not 
 A snapshot written in cycle W therefore holds, for every counter, the value of the latest load
 (zero after the cell reset) plus exactly the events of the cycles after that load's write cycle up
 to and including W. After a load written in cycle W, the total counts the events from cycle W + 1
-on. A port counter read returns a word of
-the snapshot RAM as it stands at the end of the cycle of ``lb_req``. The copy changes only while [8]
-is set.
+on. A port counter read returns a word of the snapshot RAM as it stands at the end of the cycle of
+``lb_req``. The copy changes only while [8] is set.
 
-After the cell reset the deltas and pending registers are zero and the store makes a clear pass,
-which writes zero into both RAMs at word 0 to 95 in the first 96 cycles after the reset and is
-otherwise a load pass. [8] reads 1 until its last write has landed. The cell registers accept no
-access until the free list is initialized, long after the clear pass.
+After the cell reset the deltas and pending registers are zero. The store then makes a clear pass,
+which visits the 96 counters in the first 96 cycles after the reset, writes zero into both RAMs and
+is otherwise a load pass. [8] reads 1 until a cycle after its last write has landed. The cell
+registers accept no access until the free list is initialized, long after the clear pass.
 
 Delta widths
 ^^^^^^^^^^^^
@@ -618,6 +618,11 @@ registers above. We chose block RAM for the following reasons:
 
 The four EBR bring the design to 119 of the 121 block RAMs of the requirements, against two planned
 for the time base and per-port counters.
+
+Synthesized alone (yosys ``synth_ecp5 -nowidelut``, tree of commit d838219), the cell registers
+with the counter store take 2,704 LUT4, 734 carry cells (4,172 LUT-equivalents), 3,386 flip-flops
+and 4 DP16KD. The same run on the cell registers with 32-bit counters in fabric gave 4,203 LUT4,
+1,640 carry cells (7,483 LUT-equivalents) and 3,625 flip-flops.
 
 Resets
 ------
