@@ -240,8 +240,8 @@ review. A covering test that is not yet written or not yet passing is marked ope
        cycle W, and the delta restarts from zero, so events from cycle W + 1 on count after the
        snapshot
      - counter store unit check "copy holds the load value and every event up to the write cycle"
-       with plants S3, S4 and S7; cell register unit check "event in the snapshot cycle" (open);
-       top-level case ``counters_snapshot`` (open)
+       with plants S7 and S8, and the delta assertion with plant S3; cell register unit check "event
+       in the snapshot cycle" (open); top-level case ``counters_snapshot`` (open)
    * - DR-31
      - A load is written while the sweep has just issued the normal visit of port 2 counter 5. That
        visit writes the old total plus its delta four cycles later. A load pass that began at port 0
@@ -259,9 +259,9 @@ review. A covering test that is not yet written or not yet passing is marked ope
      - high
      - every delta is sized for 256 cycles of its counter's most a cycle (9, 22, 14 and 19 bits),
        and a simulation assertion stops any run in which a delta would overflow
-     - the assertion in every unit and top-level run; counter store unit test with every input at its
-       largest value in every cycle and 200 passes back to back; cell register unit check "delta at
-       its bound" (open)
+     - the assertion in every unit and top-level run, seen firing with plant S9; counter store unit
+       test with every input at its largest value in every cycle and 200 passes back to back; cell
+       register unit check "delta at its bound" (open)
    * - DR-33
      - A total of 32'hFFFF_FFF0 in its low word gains 32. The 64-bit add is split over two cycles,
        so a carry that is not kept with the low sum is lost and the counter falls back by 2^32. A
