@@ -22,8 +22,8 @@ Run on the machine shared with other jobs (load average 14 to 24), TMPDIR=/tmp.
 | `make refmodel-test`, `make refmodel-planted` | d1d8888 | 31 of 31 and 13 of 13 pass, 17 of 17 plants caught |
 | `make lint` | 288f898 | 23 of 24 steps pass, `massicot_top` fails (below) |
 | `make ooc UNIT=cell_core FREQ=120`, seed 1 | 0a88ed3 | 127.65 MHz, pass, no hold violation |
-| `make ooc UNIT=cell_core FREQ=120`, seed 1 | d838219 | routing not finished (below) |
-| the same netlist placed on seed 2 (`--no-route`) | d838219 | wirelength 167,464 |
+| `make ooc UNIT=cell_core FREQ=120`, seed 1 | d838219 | stopped after 5,462 s of routing, 31,326 wires overused (below) |
+| nextpnr of the same netlist on seed 2, same options | d838219 | 129.87 MHz, pass, no hold violation |
 | `make tb-top CASE=short` | 288f898 | 6,311 passed, 66 failed (below) |
 | `python3 tb/unit/cell/plant.py ... --only` regs and store rows, C6, C13, C18 | 29a58ed | every row caught but S4, shown equivalent |
 
@@ -38,15 +38,19 @@ The cell core out of context, seed 1, 120 MHz target:
 | e4939d7, fabric counters (runs/cell/ooc.md, `make cell-ooc`) | 127.08 MHz | | | 92 | flush pulse into reassembly |
 | 0a88ed3, first counter store | 127.65 MHz | 21,340 | 17,020 | 96 | reassembly reset copy into the link table |
 | d838219, final counter store | not routed | 20,241 | 17,130 | 96 | |
+| d838219, seed 2 | 129.87 MHz | 20,241 | 17,130 | 96 | writer discard into the allocator's granted count |
 
-No path of the counter store is the worst on the 0a88ed3 run. The e4939d7 figure came from `make
+No path of the counter store is the worst on either routed run. The e4939d7 figure came from `make
 cell-ooc`, which runs the same synthesis and nextpnr settings with the detailed timing report.
 
-The seed 1 run of d838219 placed with a wirelength of 237,768 against 170,182 for 0a88ed3, and
-after 4,606 s of routing (207,000 iterations) 34,393 wires were still overused, where the 0a88ed3
-run had finished in 869 s. The same netlist placed on seed 2 comes to 167,464, so we take it for a
-poor placement of this seed rather than congestion in the design. The seed 1 figure of the final
-tree is therefore not known.
+The seed 1 run of d838219 placed with a wirelength of 237,768 against 170,182 for 0a88ed3. After
+5,462 s of routing (223,000 iterations) 31,326 wires were still overused, where the 0a88ed3 run had
+finished in 869 s, and the run was stopped. The same netlist on seed 2 placed at 167,464, routed in
+317 s and met 120 MHz, so we take seed 1 for a poor placement of this netlist rather than
+congestion in the design. The seed 1 figure of the final tree is not known.
+
+    Info: Max frequency for clock 'clk': 129.87 MHz (PASS at 120.00 MHz)
+    path clk -> clk: 7.70 ns (6.04 ns routing) ports[3].writer.discard_pending_TRELLIS_FF_Q -> allocator.granted_count_TRELLIS_FF_Q_5
 
 The cell registers synthesized alone (yosys `synth_ecp5 -nowidelut`, stat of `cell_regs` with its
 submodules):
@@ -88,6 +92,7 @@ A run stopped by an assertion used to count as "no build" in `plant.py`. It now 
   other checks pass, records and order included. The cases `counters_snapshot` and
   `counters_carry` and the cell register checks named in the design review are not yet written.
 - The full `make cell-plant` over every row, `make synth`, `make utilization`, the four-state run,
-  the netlist smoke test and the other seeds of the out-of-context run were not run.
+  the netlist smoke test and seed 3 of the out-of-context run were not run, and seed 1 of the final
+  tree did not finish.
 - The store test drives `counter_store` alone. The bound of 192 cycles is checked by the test at
   the largest step of every input, not by a proof.
