@@ -317,6 +317,9 @@ module massicot_top #(
     wire [143:0] of_data;
     wire [9:0]   of_free;
     wire         of_reset;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire         counter_snapshot;   // snapshot strobe for the histogram upgrade
+    /* verilator lint_on UNUSEDSIGNAL */
 
     cell_core u_cell_core (
         .clk(cell_clk),
@@ -336,7 +339,8 @@ module massicot_top #(
         .lb_addr(cell_lb_addr),
         .lb_wdata(cell_lb_wdata),
         .lb_rdata(cell_lb_rdata),
-        .ready(cell_ready)
+        .ready(cell_ready),
+        .counter_snapshot(counter_snapshot)
     );
 
     // LINK
