@@ -198,19 +198,19 @@ module lvds_link (
     reg         charge;
     wire        start;
 
+    // The flags are low whenever no header is pending, so they clear on a start or flush only and
+    // the capture, which comes from the input entries, reaches hdr_pending alone.
     always @(posedge sclk or posedge rst)
         if (rst) begin
             hdr_pending <= 1'b0;
             credit_ok <= 1'b0;
             fill_ok <= 1'b0;
-        end else if (flush || start || capture) begin
-            hdr_pending <= capture & ~flush & ~start;
-            credit_ok <= 1'b0;
-            fill_ok <= 1'b0;
-        end else if (hdr_pending) begin
-            credit_ok <= credit_ok | (~charge & ({credit, 3'b000} >= {8'd0, hdr_length}));
-            fill_ok <= fill_ok | ({hdr_total, 1'b0} >= hdr_length) |
-                       (hdr_total >= {1'b0, START_WORDS});
+        end else begin
+            hdr_pending <= (hdr_pending | capture) & ~flush & ~start;
+            credit_ok <= hdr_pending & ~flush & ~start &
+                         (credit_ok | (~charge & ({credit, 3'b000} >= {8'd0, hdr_length})));
+            fill_ok <= hdr_pending & ~flush & ~start &
+                       (fill_ok | ({hdr_total, 1'b0} >= hdr_length) | (hdr_total >= {1'b0, START_WORDS}));
         end
 
     always @(posedge sclk or posedge rst)
