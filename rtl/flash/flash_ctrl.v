@@ -111,13 +111,30 @@ module flash_ctrl #(
     reg        timed_out;
     reg        reboot_pending;
 
-    wire window_access = lb_addr[11:8] == 4'h1;
-    wire lb_write = lb_req && lb_we;
-    wire command_write = lb_write && lb_addr == ADDR_COMMAND && !busy && !reboot_pending;
-    wire [3:0] command_code = lb_wdata[3:0];
+    // WRITE STAGE
+    // A write is decoded from these registers a cycle after lb_req, because the bus stage in front
+    // of the controller sits across the die. The decoder leaves at least one idle cycle after every
+    // access, so a read never sees a write before it has acted.
+    reg        write_valid;
+    reg [11:0] write_addr;
+    reg [31:0] write_data;
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst) begin
+            write_valid <= 1'b0;
+            write_addr <= 12'd0;
+            write_data <= 32'd0;
+        end else begin
+            write_valid <= lb_req && lb_we;
+            write_addr <= lb_addr;
+            write_data <= lb_wdata;
+        end
+
+    wire command_write = write_valid && write_addr == ADDR_COMMAND && !busy && !reboot_pending;
+    wire [3:0] command_code = write_data[3:0];
     wire command_starts = command_write && command_code >= CMD_READ_ID && command_code <= CMD_CHECK;
     wire reboot_write = command_write && command_code == CMD_REBOOT;
-    wire reboot_allowed = lb_wdata[31:16] == REBOOT_KEY && check_good;
+    wire reboot_allowed = write_data[31:16] == REBOOT_KEY && check_good;
 
     // OPERATION STATE
     reg [4:0]  state;
@@ -173,18 +190,18 @@ module flash_ctrl #(
     reg  [31:0] program_word;
     reg         program_word_valid;
 
-    wire        lb_window_read = lb_req && !lb_we && window_access;
-    wire        lb_window_write = lb_write && window_access && !busy;
+    wire        lb_window_read = lb_req && !lb_we && lb_addr[11:8] == 4'h1;
+    wire        window_write = write_valid && write_addr[11:8] == 4'h1 && !busy;
     wire        fetch_issue = fetch_request && !lb_window_read;
     wire        rx_to_window = rx_valid && operation == CMD_READ;
     wire [31:0] window_read_data;
 
     flash_window window (
         .clk(ref_clk),
-        .write_enable(lb_window_write || rx_to_window),
-        .write_index(busy ? byte_index[7:2] : lb_addr[7:2]),
+        .write_enable(window_write || rx_to_window),
+        .write_index(busy ? byte_index[7:2] : write_addr[7:2]),
         .write_lanes(busy ? 4'b1000 >> byte_index[1:0] : 4'b1111),
-        .write_data(busy ? {4{rx_byte}} : lb_wdata),
+        .write_data(busy ? {4{rx_byte}} : write_data),
         .read_index(lb_window_read ? lb_addr[7:2] : fetch_index),
         .read_data(window_read_data));
 
@@ -557,11 +574,11 @@ module flash_ctrl #(
             address <= 24'd0;
             length <= 24'd0;
             expected <= 32'd0;
-        end else if (lb_write && !busy)
-            case (lb_addr)
-                ADDR_ADDRESS:  address <= lb_wdata[23:0];
-                ADDR_LENGTH:   length <= lb_wdata[23:0];
-                ADDR_EXPECTED: expected <= lb_wdata;
+        end else if (write_valid && !busy)
+            case (write_addr)
+                ADDR_ADDRESS:  address <= write_data[23:0];
+                ADDR_LENGTH:   length <= write_data[23:0];
+                ADDR_EXPECTED: expected <= write_data;
                 default: ;
             endcase
 
