@@ -172,7 +172,9 @@ one addition:
 
 ``cmd_length``, ``cmd_source_ip`` and ``cmd_source_port`` hold from ``cmd_valid`` until
 ``cmd_done``. The engine may read the payload from the cycle of ``cmd_take`` on. ``cmd_rd_data``
-comes straight from the slot's DP16KD output, so the engine should register it before using it.
+is the byte at ``cmd_rd_addr`` two cycles earlier. It leaves the slot's DP16KD through the block's
+output register and passes only the slot select, so the engine uses it without a register of its
+own.
 
 Resets and a stopped receive clock
 ----------------------------------
@@ -386,17 +388,19 @@ flash targets (3 and 4) in the fifth. At the speed of the time base, the engine 
    * - command
      - ``ref_clk`` cycles
    * - ``READ`` of n words
-     - 50 + 10 n (690 for 64 words, 5.5 us), and 50 + 11 n on targets 3 and 4
+     - 50 + 11 n (754 for 64 words, 6.0 us), and 50 + 12 n on targets 3 and 4
    * - ``WRITE`` of n words
-     - 50 + 13 n
+     - 50 + 14 n
    * - rejected
      - 40
    * - retry
      - 23
 
-The engine acts on a bus answer one cycle after ``rb_ack``, from registers, because the answer is
-a select across the register bus that reaches most of the engine. A bridged target (cell or link)
-adds its crossing time to every access. A flash command adds the
+The engine takes a bus answer into registers in the cycle after ``rb_ack``, because the answer is
+a select across the register bus that reaches most of the engine. It decides its next state from
+them in the following cycle and moves to that state one cycle later, so that the step decode it
+shares with the access address stays off its state register. The engine is therefore in its next
+state three cycles after ``rb_ack``. A bridged target (cell or link) adds its crossing time to every access. A flash command adds the
 flash's own busy time.
 
 ``REBOOT``

@@ -5,6 +5,7 @@ MGMT_TB := tb/unit/mgmt
 MGMT_COMMON := rtl/common/reset_sync.v rtl/common/sync_bits.v rtl/common/async_fifo.v
 MGMT_NET_RTL := $(MGMT_COMMON) rtl/mgmt/mgmt_rx.v rtl/mgmt/mgmt_tx.v rtl/mgmt/mgmt_net.v \
                 $(sort $(wildcard rtl/mgmt/mgmt_net_*.v))
+MGMT_NET_SIM := $(MGMT_NET_RTL) sim/ecp5/DP16KD.v
 
 MGMT_JOBS ?= 3
 MGMT_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
@@ -20,16 +21,16 @@ lint: mgmt-lint
 test: mgmt-test
 
 mgmt-lint:
-	verilator --lint-only -Wall $(MGMT_NET_RTL) --top-module mgmt_net
+	verilator --lint-only -Wall $(MGMT_NET_SIM) --top-module mgmt_net
 	verilator --lint-only -Wall rtl/mgmt/mgmt_tx.v --top-module mgmt_tx
 	verilator --lint-only -Wall $(MGMT_COMMON) rtl/mgmt/mgmt_rx.v --top-module mgmt_rx
 
 # Each testbench is built in its own folder and must end with "N passed, 0 failed".
 define MGMT_TEST_RULE
-$(MGMT_BUILD)/$(1)/tb: $(MGMT_TB)/tb_mgmt_net.sv $(MGMT_TB)/frames.svh $(MGMT_NET_RTL)
+$(MGMT_BUILD)/$(1)/tb: $(MGMT_TB)/tb_mgmt_net.sv $(MGMT_TB)/frames.svh $(MGMT_NET_SIM)
 	@mkdir -p $(MGMT_BUILD)/$(1)
 	$(MGMT_VERILATOR) $$(mgmt_$(1)_OPT) -Mdir $(MGMT_BUILD)/$(1)/obj -o ../tb \
-		--top-module tb_mgmt_net $(MGMT_TB)/tb_mgmt_net.sv $(MGMT_NET_RTL) \
+		--top-module tb_mgmt_net $(MGMT_TB)/tb_mgmt_net.sv $(MGMT_NET_SIM) \
 		> $(MGMT_BUILD)/$(1)/build.log 2>&1 || (tail -20 $(MGMT_BUILD)/$(1)/build.log; exit 1)
 
 .PHONY: mgmt-test-$(1)

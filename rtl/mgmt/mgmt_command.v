@@ -94,6 +94,7 @@ module mgmt_command #(
     localparam [3:0] S_REPLY    = 4'd10;
     localparam [3:0] S_FINISH   = 4'd11;
     localparam [3:0] S_ANSWER   = 4'd13;
+    localparam [3:0] S_APPLY    = 4'd14;
 
     localparam [1:0] OUTCOME_EXECUTED = 2'd0;
     localparam [1:0] OUTCOME_REPLAYED = 2'd1;
@@ -102,7 +103,7 @@ module mgmt_command #(
 
     reg [3:0]   state;
     reg [3:0]   step;
-    reg [9:0]   steps_enabled;
+    reg [9:0]   steps_left;             // bit 0 enables the current step
     reg [1:0]   outcome;
     reg [7:0]   status;
 
@@ -255,13 +256,10 @@ module mgmt_command #(
 
     // PAYLOAD READS
     // Bytes are asked for in order from offset 0, so the read address only ever counts up.
-    // cmd_rd_data comes straight from the receive buffer's block RAM, so it is registered once
-    // before any logic sees it.
     reg [4:0] ask_left;
     reg       asked;                // cmd_rd_addr names a wanted byte this cycle
-    reg       arriving;             // cmd_rd_data carries it this cycle
-    reg       landed;               // payload_byte holds it this cycle
-    reg [7:0] payload_byte;
+    reg       arriving;             // the slot RAM reads it this cycle
+    reg       landed;               // cmd_rd_data carries it this cycle
     reg [4:0] arrive_left;
 
     wire reading = state == S_HEADER || state == S_FETCH;
@@ -270,6 +268,7 @@ module mgmt_command #(
     // BUS ANSWER
     reg        answer_err;
     reg [31:0] answer_rdata;
+    reg [3:0]  answer_next;             // state after S_APPLY
 
     always @(posedge ref_clk) begin
         answer_err <= rb_err;
@@ -281,7 +280,7 @@ module mgmt_command #(
         if (ref_rst) begin
             state <= S_IDLE;
             step <= STEP_WAIT;
-            steps_enabled <= 10'd0;
+            steps_left <= 10'd0;
             outcome <= OUTCOME_EXECUTED;
             status <= STATUS_DONE;
             header <= 128'd0;
@@ -319,8 +318,8 @@ module mgmt_command #(
             asked <= 1'b0;
             arriving <= 1'b0;
             landed <= 1'b0;
-            payload_byte <= 8'd0;
             arrive_left <= 5'd0;
+            answer_next <= S_IDLE;
             cmd_take <= 1'b0;
             cmd_rd_addr <= 11'd0;
             reply_wr <= 1'b0;
@@ -352,7 +351,6 @@ module mgmt_command #(
             // payload byte pipeline
             arriving <= asked;
             landed <= arriving;
-            payload_byte <= cmd_rd_data;
             asked <= 1'b0;
             if (reading && ask_left != 5'd0) begin
                 cmd_rd_addr <= cmd_rd_addr + 11'd1;
@@ -362,9 +360,9 @@ module mgmt_command #(
             if (landed) begin
                 arrive_left <= arrive_left - 5'd1;
                 if (state == S_HEADER)
-                    header <= {header[119:0], payload_byte};
+                    header <= {header[119:0], cmd_rd_data};
                 else
-                    word <= {word[23:0], payload_byte};
+                    word <= {word[23:0], cmd_rd_data};
             end
 
             case (state)
@@ -413,7 +411,7 @@ module mgmt_command #(
                 S_JUDGE: begin
                     rejected_unknown <= !known;
                     rejected_malformed <= !well_formed;
-                    steps_enabled <= opcode_steps;
+                    steps_left <= opcode_steps;
                     state <= S_DECIDE;
                 end
 
@@ -446,7 +444,7 @@ module mgmt_command #(
                 S_NEXT:
                     if (step == STEP_REPLY)
                         state <= S_LOAD;
-                    else if (steps_enabled[step]) begin
+                    else if (steps_left[0]) begin
                         word_index <= 7'd0;
                         poll_time <= {(POLL_LIMIT_LOG2 + 1){1'b0}};
                         if (step == STEP_LOOP_IN || step == STEP_EXPECTED) begin
@@ -455,8 +453,10 @@ module mgmt_command #(
                             state <= S_FETCH;
                         end else
                             state <= S_ISSUE;
-                    end else
+                    end else begin
                         step <= step + 4'd1;
+                        steps_left <= steps_left >> 1;
+                    end
 
                 S_FETCH:
                     if (last_arrival)
@@ -478,21 +478,26 @@ module mgmt_command #(
                         state <= S_ANSWER;
                     end
 
+                // The next state is decided here into answer_next and taken a cycle later, so the
+                // step and answer decode that also builds the access address stays off the state
+                // register.
                 S_ANSWER: begin
+                    state <= S_APPLY;
                     if (answer_err) begin
                         status <= STATUS_REGISTER;
-                        state <= S_LOAD;
+                        answer_next <= S_LOAD;
                     end else
                         case (step)
                             STEP_LOOP_IN: begin
                                 word_index <= word_index + 7'd1;
                                 if (last_word) begin
                                     step <= step + 4'd1;
-                                    state <= S_NEXT;
+                                    steps_left <= steps_left >> 1;
+                                    answer_next <= S_NEXT;
                                 end else begin
                                     ask_left <= 5'd4;
                                     arrive_left <= 5'd4;
-                                    state <= S_FETCH;
+                                    answer_next <= S_FETCH;
                                 end
                             end
 
@@ -500,20 +505,21 @@ module mgmt_command #(
                                 if (answer_rdata[0]) begin
                                     if (poll_time[POLL_LIMIT_LOG2]) begin
                                         status <= STATUS_TIMEOUT;
-                                        state <= S_LOAD;
+                                        answer_next <= S_LOAD;
                                     end else
-                                        state <= S_ISSUE;
+                                        answer_next <= S_ISSUE;
                                 end else if (step == STEP_POLL ? answer_rdata[2] : answer_rdata[4]) begin
                                     // The controller ignores every command once a reboot
                                     // is pending, so none is written.
                                     status <= STATUS_REFUSED;
-                                    state <= S_LOAD;
+                                    answer_next <= S_LOAD;
                                 end else if (step == STEP_POLL && answer_rdata[3]) begin
                                     status <= STATUS_TIMEOUT;
-                                    state <= S_LOAD;
+                                    answer_next <= S_LOAD;
                                 end else begin
                                     step <= step + 4'd1;
-                                    state <= S_NEXT;
+                                    steps_left <= steps_left >> 1;
+                                    answer_next <= S_NEXT;
                                 end
 
                             STEP_RESULT: begin
@@ -524,21 +530,26 @@ module mgmt_command #(
                                 end else
                                     result <= {8'd0, answer_rdata[23:0]};
                                 step <= step + 4'd1;
-                                state <= S_NEXT;
+                                steps_left <= steps_left >> 1;
+                                answer_next <= S_NEXT;
                             end
 
                             STEP_LOOP_OUT: begin
                                 word <= answer_rdata;
                                 byte_index <= 2'd0;
-                                state <= S_STORE;
+                                answer_next <= S_STORE;
                             end
 
                             default: begin
                                 step <= step + 4'd1;
-                                state <= S_NEXT;
+                                steps_left <= steps_left >> 1;
+                                answer_next <= S_NEXT;
                             end
                         endcase
                 end
+
+                S_APPLY:
+                    state <= answer_next;
 
                 // REPLY DATA
                 S_STORE: begin
@@ -552,6 +563,7 @@ module mgmt_command #(
                         word_index <= word_index + 7'd1;
                         if (last_word) begin
                             step <= step + 4'd1;
+                            steps_left <= steps_left >> 1;
                             state <= S_NEXT;
                         end else
                             state <= S_ISSUE;

@@ -501,26 +501,22 @@ module mgmt_net (
             slot_checksum[keep_slot] <= echo_checksum;
         end
 
-    reg  [7:0] slot_ram_0 [0:2047];
-    reg  [7:0] slot_ram_1 [0:2047];
-    reg  [7:0] slot_data_0;
-    reg  [7:0] slot_data_1;
+    // Both slots are read through the EBR output register, two cycles after the address, because
+    // the block RAM's own clock-to-out leaves no room for the engine's select in the same cycle.
+    wire [7:0]  slot_out_0;
+    wire [7:0]  slot_out_1;
     wire [10:0] slot_read_0;
     wire [10:0] slot_read_1;
     wire slot_write = frame_byte && frame_has_slot && offset != 11'd2047;
     wire slot_write_index = frame_slot;
 
-    always @(posedge ref_clk) begin
-        if (slot_write && !slot_write_index)
-            slot_ram_0[offset] <= word_byte;
-        slot_data_0 <= slot_ram_0[slot_read_0];
-    end
+    mgmt_net_slot slot_ram_0 (
+        .clk(ref_clk), .write_enable(slot_write && !slot_write_index), .write_address(offset),
+        .write_data(word_byte), .read_address(slot_read_0), .read_data(slot_out_0));
 
-    always @(posedge ref_clk) begin
-        if (slot_write && slot_write_index)
-            slot_ram_1[offset] <= word_byte;
-        slot_data_1 <= slot_ram_1[slot_read_1];
-    end
+    mgmt_net_slot slot_ram_1 (
+        .clk(ref_clk), .write_enable(slot_write && slot_write_index), .write_address(offset),
+        .write_data(word_byte), .read_address(slot_read_1), .read_data(slot_out_1));
 
     // COMMAND HAND-OFF
     localparam [1:0] C_IDLE = 2'd0;
@@ -545,7 +541,7 @@ module mgmt_net (
     assign cmd_length = slot_length[command_slot];
     assign cmd_source_ip = slot_ip[command_slot];
     assign cmd_source_port = slot_port[command_slot];
-    assign cmd_rd_data = command_slot ? slot_data_1 : slot_data_0;
+    assign cmd_rd_data = command_slot ? slot_out_1 : slot_out_0;
 
     wire reply_done;
 
@@ -763,8 +759,6 @@ module mgmt_net (
     reg  [7:0]  head_data_2;
     reg  [7:0]  head_data_3;
     reg         use_head_3;
-    reg  [7:0]  slot_copy_0;
-    reg  [7:0]  slot_copy_1;
     reg  [7:0]  reply_copy;
     reg  [7:0]  ram_data;
 
@@ -794,12 +788,10 @@ module mgmt_net (
         head_data_2 <= head_data;
         head_data_3 <= head_data_2;
 
-        // Each EBR output goes straight into a register, because its clock-to-out leaves no room
-        // for a multiplexer in the same cycle
-        slot_copy_0 <= slot_data_0;
-        slot_copy_1 <= slot_data_1;
+        // The reply area's EBR output goes straight into a register, because its clock-to-out
+        // leaves no room for a multiplexer in the same cycle. The slots have their own.
         reply_copy <= reply_data;
-        ram_data <= job_kind == KIND_REPLY ? reply_copy : job_slot ? slot_copy_1 : slot_copy_0;
+        ram_data <= job_kind == KIND_REPLY ? reply_copy : job_slot ? slot_out_1 : slot_out_0;
         fetch_data <= use_head_3 ? head_data_3 : ram_data;
     end
 

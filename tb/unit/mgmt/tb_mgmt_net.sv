@@ -120,7 +120,7 @@ module tb_mgmt_net;
         C_ICMP_LONG = check_add("echo reply for a 1,518-byte request");
         C_COMMAND = check_add("command length, requester IP and port");
         C_PAYLOAD = check_add("command payload bytes read back");
-        C_READ_TIMING = check_add("payload byte one cycle after its address");
+        C_READ_TIMING = check_add("payload byte two cycles after its address");
         C_REPLY = check_add("UDP reply frame bytes and FCS");
         C_RETRY = check_add("retry resends the reply area unchanged");
         C_REPLY_KEPT = check_add("ARP and echo replies leave the reply area alone");
@@ -382,17 +382,23 @@ module tb_mgmt_net;
                 @(posedge ref_clk);
                 #0.1;
                 cmd_take = 1'b0;
+                cmd_rd_addr = 1;
+                @(posedge ref_clk);
+                #0.1;
                 for (int i = 0; i < engine_length; i++) begin
-                    cmd_rd_addr = i + 1;
+                    cmd_rd_addr = i + 2;
                     payload.push_back(cmd_rd_data);
                     @(posedge ref_clk);
                     #0.1;
                     check(C_READ_TIMING, cmd_valid == 1'b0, "cmd_valid still high after cmd_take");
                 end
-                // Out of order reads, each byte exactly one cycle after its address
+                // Out of order reads, each byte exactly two cycles after its address
                 for (int i = 0; i < 8 && i < engine_length; i++) begin
                     automatic int at = $urandom % engine_length;
                     cmd_rd_addr = at;
+                    @(posedge ref_clk);
+                    #0.1;
+                    cmd_rd_addr = $urandom % engine_length;
                     @(posedge ref_clk);
                     #0.1;
                     check(C_READ_TIMING, cmd_rd_data == payload[at],

@@ -145,12 +145,15 @@ module tb_mgmt_command;
     typedef bit [31:0] words_t[$];
 
     byte unsigned payload [0:2047];
+    byte unsigned payload_read = 8'd0;
     byte unsigned reply_area [0:511];
     int  reply_writes = 0;
     bit  in_command = 1'b0;
 
     always @(posedge clk) begin
-        cmd_rd_data <= payload[cmd_rd_addr];
+        // two cycles, as the slot RAM's output register
+        payload_read <= payload[cmd_rd_addr];
+        cmd_rd_data <= payload_read;
         if (reply_wr) begin
             reply_area[reply_wr_addr] = reply_wr_data;
             reply_writes++;
@@ -713,8 +716,8 @@ module tb_mgmt_command;
         exchange(make_message(8'h01, 8'd0, s, 32'h1000, 0, none), host_ip, host_port, REPLAYED,
                  s[0], reply);
         cycles[5] = last_cycles;
-        check(c_timing, cycles[0] == 50 + 10 && cycles[1] == 50 + 10 * 64 && cycles[2] == 50 + 13
-                        && cycles[3] == 50 + 13 * 64 && cycles[4] == 40 && cycles[5] == 23,
+        check(c_timing, cycles[0] == 50 + 11 && cycles[1] == 50 + 11 * 64 && cycles[2] == 50 + 14
+                        && cycles[3] == 50 + 14 * 64 && cycles[4] == 40 && cycles[5] == 23,
               $sformatf("READ 1 %0d, READ 64 %0d, WRITE 1 %0d, WRITE 64 %0d, rejected %0d, replay %0d",
                         cycles[0], cycles[1], cycles[2], cycles[3], cycles[4], cycles[5]));
         latency_max = 6;

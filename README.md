@@ -220,4 +220,4 @@ These are the known issues, each with its reason. None is waived.
      the flow maps without `&mfs` and fails on any ABC stop (runs/top/synth-abc.md).
    - The cell and link register reads answer three and two cycles after `lb_req`, and the
      management and flash targets one cycle later than the time base, so the command engine takes
-     50 + 10 n cycles for a READ of n words on the time base and 50 + 11 n on targets 3 and 4.
+     50 + 11 n cycles for a READ of n words on the time base and 50 + 12 n on targets 3 and 4.
