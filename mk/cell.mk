@@ -5,7 +5,8 @@ CELL_TB := tb/unit/cell
 CELL_UNITS := rtl/cell/desc_fifo.v rtl/cell/ingress_writer.v rtl/cell/merge.v \
               rtl/cell/reassembly.v rtl/cell/cell_regs.v
 CELL_BUFFER_RTL := $(sort $(wildcard rtl/cellbuf/*.v)) sim/ecp5/DP16KD.v
-CELL_CORE_RTL := $(CELL_UNITS) rtl/cell/cell_core.v rtl/common/reset_copy.v $(CELL_BUFFER_RTL)
+CELL_CORE_RTL := $(CELL_UNITS) rtl/cell/cell_core.v rtl/common/reset_copy.v rtl/common/pulse_copy.v \
+                 $(CELL_BUFFER_RTL)
 
 CELL_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -I$(CELL_TB)
 

@@ -110,15 +110,28 @@ module cell_core (
     reset_copy reassembly_reset (.clk(clk), .rst_in(rst), .rst_out(reassembly_rst));
     reset_copy regs_reset (.clk(clk), .rst_in(rst), .rst_out(regs_rst));
 
+    // FLUSH COPIES
+    // The flush pulse of the registers reaches the same units, so each takes its own copy too. Every
+    // unit acts on the flush in the same cycle, one after ready has fallen.
+    wire [7:0] port_flush;
+    wire       allocator_flush;
+    wire       merge_flush;
+    wire       reassembly_flush;
+
+    pulse_copy allocator_flush_copy (.clk(clk), .pulse_in(flush), .pulse_out(allocator_flush));
+    pulse_copy merge_flush_copy (.clk(clk), .pulse_in(flush), .pulse_out(merge_flush));
+    pulse_copy reassembly_flush_copy (.clk(clk), .pulse_in(flush), .pulse_out(reassembly_flush));
+
     // INGRESS WRITERS AND DESCRIPTOR FIFOS
 
     genvar n;
     generate
         for (n = 0; n < 8; n = n + 1) begin : ports
             reset_copy port_reset_copy (.clk(clk), .rst_in(rst), .rst_out(port_rst[n]));
+            pulse_copy port_flush_copy (.clk(clk), .pulse_in(flush), .pulse_out(port_flush[n]));
 
             ingress_writer writer (
-                .clk(clk), .rst(port_rst[n]), .enable(ready), .flush(flush),
+                .clk(clk), .rst(port_rst[n]), .enable(ready), .flush(port_flush[n]),
                 .xf_valid(xf_valid[n]), .xf_data(xf_data[72*n +: 72]), .xf_pop(xf_pop[n]),
                 .xf_in_reset(xf_in_reset[n]), .port_down(port_down[n]),
                 .alloc_req(alloc_req[n]), .alloc_prev(alloc_prev[12*n +: 12]),
@@ -134,7 +147,7 @@ module cell_core (
                 .event_length(event_length[14*n +: 14]), .event_skipped(event_skipped[6*n +: 6]));
 
             desc_fifo queue (
-                .clk(clk), .rst(port_rst[n]), .flush(flush),
+                .clk(clk), .rst(port_rst[n]), .flush(port_flush[n]),
                 .push(desc_push[n]), .push_data(desc_data[108*n +: 108]), .full(desc_full[n]),
                 .pop(pop[n]), .head_valid(head_valid[n]), .head_data(head_data[108*n +: 108]),
                 .next_valid(next_valid[n]), .next_data(next_data[108*n +: 108]),
@@ -155,7 +168,7 @@ module cell_core (
 
     /* verilator lint_off PINCONNECTEMPTY */
     cell_allocator #(.WALK_LATENCY(WALK_LATENCY)) allocator (
-        .clk(clk), .rst(allocator_rst), .flush(flush),
+        .clk(clk), .rst(allocator_rst), .flush(allocator_flush),
         .alloc_req(alloc_req), .alloc_prev(alloc_prev), .alloc_gnt(alloc_gnt),
         .alloc_cell(alloc_cell), .alloc_empty(alloc_empty),
         .discard_req(discard_req), .discard_head(discard_head), .discard_count(discard_count),
@@ -172,7 +185,7 @@ module cell_core (
     // MERGE
 
     merge merge (
-        .clk(clk), .rst(merge_rst), .flush(flush),
+        .clk(clk), .rst(merge_rst), .flush(merge_flush),
         .head_valid(head_valid), .head_data(head_data), .next_valid(next_valid),
         .next_data(next_data), .more_queued(more_queued), .loading(loading),
         .port_off(port_down | xf_in_reset), .horizon(horizon), .pop(pop),
@@ -182,7 +195,7 @@ module cell_core (
     // REASSEMBLY
 
     reassembly #(.RD_LATENCY(RD_LATENCY)) reassembly (
-        .clk(clk), .rst(reassembly_rst), .enable(ready), .flush(flush),
+        .clk(clk), .rst(reassembly_rst), .enable(ready), .flush(reassembly_flush),
         .release_valid(release_valid), .release_data(release_data), .release_pop(release_pop),
         .rd_req(rd_req), .rd_addr(rd_addr), .rd_valid(rd_valid), .rd_data(rd_data),
         .rd_parity_error(rd_parity_error),
