@@ -538,7 +538,8 @@ A flush (``CELL_CONTROL`` bit 0) is not a reset. It restarts the free list as a 
 keeps every counter. The frames it drops, the frame in progress in each writer and every descriptor
 not yet started by reassembly, are each counted once in ``DROP_FLUSH``, and the record that
 reassembly is sending is completed with filler. The rule that every frame reaching a crossing FIFO
-leaves as a record or is counted once therefore holds across a flush.
+leaves as a record or is counted once therefore holds across a flush. The units act on the flush
+together, two cycles after the write to ``CELL_CONTROL`` and one cycle after ``ready`` has fallen.
 
 What the protocol models settled
 --------------------------------

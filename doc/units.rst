@@ -352,6 +352,13 @@ reassembly is sending when the flush comes is completed to its declared length, 
 8'hE7 from the flush on, and is not counted as a drop. The rest of a cut frame is consumed up to its
 end word without a count.
 
+The cell registers raise ``flush`` for one cycle, the cycle after the write, and ``ready`` falls in
+that same cycle. Each writer with its descriptor FIFO, the allocator, the merge and reassembly take
+their own registered copy of the pulse, so all of them flush together one cycle later. In the cycle
+between, no writer takes a word or pushes a descriptor and reassembly returns no cell, while the
+allocator, the merge and reassembly's reads go on. The frames and descriptors that a flush drops are
+those in place in the cycle of the copies.
+
 Lost clock
 ----------
 
@@ -405,7 +412,10 @@ The time base, the management port and the flash controller each take a local bu
 with the same timing as a far domain's local bus below (``lb_req`` for one cycle, ``lb_rdata`` one
 cycle later). The decoder answers them like the identity registers. The management port and the
 flash controller sit across the die from the decoder, so their bus passes one more register stage
-and their accesses are acknowledged one cycle later than those of the time base.
+and their accesses are acknowledged one cycle later than those of the time base. The flash
+controller also takes every write into a register stage of its own and acts on it one cycle after
+``lb_req``, so its bus must leave at least one idle cycle after a write. The decoder leaves at least
+four between any two accesses of one target.
 
 An unmapped address reads zero and is acknowledged with ``rb_err`` set. The decoder holds the cell
 and link maps itself, so an unmapped offset in those targets is refused without crossing. A write to
@@ -1246,7 +1256,7 @@ payload to ``mgmt_command`` (engine, register-bus master, retry store).
    * - ``cmd_rd_addr``, ``cmd_rd_data``
      - engine to net, net to engine
      - 11, 8
-     - payload byte at offset ``cmd_rd_addr``, one cycle later
+     - payload byte at offset ``cmd_rd_addr``, two cycles later
    * - ``reply_wr``, ``reply_wr_addr``, ``reply_wr_data``
      - engine to net
      - 1, 9, 8
