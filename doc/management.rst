@@ -396,12 +396,12 @@ flash targets (3 and 4) in the fifth. At the speed of the time base, the engine 
    * - retry
      - 23
 
-The engine takes a bus answer into registers in the cycle after ``rb_ack``, because the answer is
-a select across the register bus that reaches most of the engine. It decides its next state from
-them in the following cycle and moves to that state one cycle later, so that the step decode it
-shares with the access address stays off its state register. The engine is therefore in its next
-state three cycles after ``rb_ack``. A bridged target (cell or link) adds its crossing time to every access. A flash command adds the
-flash's own busy time.
+The engine takes a bus answer into registers in the cycle after ``rb_ack``, because the answer is a
+select across the register bus that reaches most of the engine. It decides its next state from them
+in the following cycle and moves to that state one cycle later, so that the step decode it shares
+with the access address stays off its state register. The engine is therefore in its next state
+three cycles after ``rb_ack``. A bridged target (cell or link) adds its crossing time to every
+access. A flash command adds the flash's own busy time.
 
 ``REBOOT``
 ^^^^^^^^^^
