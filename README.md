@@ -34,7 +34,8 @@ does on a clean checkout.
 | `make tb-coverage TB_COVER_CASES="..."` | line coverage of rtl/ over the named cases |
 | `make tb-plants` | every planted fault of the top-level harness must fail its case |
 | `make tb-netlist`, `make tb-netlist-plant` | the case `short`, less its stand-in events, on the synthesized netlist (about 35 min) |
-| `make tb-fourstate`, `make tb-fourstate-plants` | four-state Icarus run of the top level after reset, and its planted faults |
+| `make tb-fourstate`, `make tb-fourstate-plants` | four-state Icarus run of the top level after reset, idle and then with traffic, and its planted faults |
+| `make time-base-long`, `make time-base-long-plant` | the time base alone in Verilator for 5 s after PPS lock at +50 and -50 ppm, about 9 min (outside CI), and the same with the trim sign flipped |
 | `make model`, `make model-planted` | both Murphi models, and each with its planted bug (outside CI) |
 | `make synth`, `make pnr SEEDS="1 2 3 4" -j4` | full synthesis, floorplan, and place and route a seed |
 | `make budgets`, `make budgets-plant` | RGMII budgets from the routed seed, checked against `RX_DELAY_TAPS` and the routed DELAYF settings, with the management transmit clock to pad and a check of both PLLs' reference route, and the planted faults of these checks |
@@ -120,7 +121,7 @@ of commit e4939d7. Other figures name their own trees.
 | RGMII receive budgets | every port closes with its `DEL_VALUE` (side ports 0.076/0.091 ns setup/hold margin, top ports 0.33 ns or more), PHY delay, board skew and tap size marked assumed; `make budgets` passes on seed 1 of r7, and its checks pass on seed 1 of 063d6b9 and of 01e042d with the routed DELAYF settings equal to `RX_DELAY_TAPS` | doc/budgets.rst, runs/top/budgets.md, runs/top/rx-delay.md |
 | pin file | 92 ports with LOC and IO_TYPE; ten clocks on PCLKT pins, nine with dedicated paths to their DCC (`ref_clk` on E13 takes general routing, inside the PLL input limits) | `make lpf-check`, doc/pins.rst, doc/clocks.rst |
 | pin list | 112 pins with bank, VCCIO, I/O type, pair and termination; every port of the pin file covered, and a list missing one fails | `make top-pins-check`, doc/pin_list.rst, runs/top/ref-clock.md |
-| four-state run | no control output X or Z after reset in a 40 us Icarus run of the top level, 32 of 32 checks; 9 of 9 planted faults caught | runs/tb/fourstate.md |
+| four-state run | no pin X or Z after reset in a 60 us Icarus run of the top level with frames on four capture ports, six UDP commands with their replies byte for byte, an MDIO read and a flash read, 43 of 43 checks on 0b01458; 13 of 13 planted faults caught | runs/tb/fourstate.md |
 | planted faults | table rows 1 and 3 to 7 all caught (row 2 retired with its line) (`make mutation-run`); unit areas' own plants all caught | runs/ci/checks.md and each area's record |
 
 ### Place and route of the full base image
@@ -204,8 +205,7 @@ These are the known issues, each with its reason. None is waived.
 6. **Release checks not done in full.** Full-length line-rate runs from a clean checkout are not
    run (the line-rate cases run 5 ms). The netlist smoke test (`make tb-netlist`) runs the case
    `short` without its lost-clock, link-reset and cell-reset events, because their checks go through
-   the simulation stand-in master, which is not in the netlist (runs/tb/netlist.md). The four-state
-   run covers an idle top level only, with no traffic, MDIO or flash command.
+   the simulation stand-in master, which is not in the netlist (runs/tb/netlist.md).
 7. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
    reference reset and the polls that time a lost clock against 1 us and 5 us use the stand-in
    master, because a UDP command takes about 2 us; these checks therefore say nothing about the
@@ -221,11 +221,12 @@ These are the known issues, each with its reason. None is waived.
      without a reset and restarts within two far cycles of the time-out.
    - The stamp offset is measured per run (19.5 to 22.0 ns across runs), not once a build.
    - A queued frame dropped by a flush counts in both `FRAMES_QUEUED` and `DROP_FLUSH`, by rule.
-   - `RX_DROP_BUSY`, the management receive FIFO overflow and MDIO are not exercised at the top
-     level, only in the unit tests; no case reaches `DROP_NO_DESCRIPTOR`.
+   - `RX_DROP_BUSY` and the management receive FIFO overflow are not exercised at the top level,
+     only in the unit tests, and MDIO only in the four-state run; no case reaches
+     `DROP_NO_DESCRIPTOR`.
    - The merge's shortest release interval is exactly the required 6 cycles, with no margin.
-   - The PPS loop is tested end to end only with a shortened second; the real-second figures are
-     checked by setting counters. A time 0.5 s ahead takes about 1,140 s to slew out.
+   - The PPS loop is tested at the top level only with a shortened second. A time 0.5 s ahead takes
+     about 1,140 s to slew out.
    - A burst of fewer than about ten bytes on the management port, cut by a receive reset just
      after its end, can be lost uncounted.
    - Several units exceed the requirements' LUT estimates (`make utilization`); the total is
@@ -243,3 +244,9 @@ These are the known issues, each with its reason. None is waived.
    top-level case `rx_delay_sweep`, which cover DR-35 to DR-39, are not yet in the tree. The
    DELAYF step size, the sense of `DIRECTION` and the shortest `MOVE` pulse are assumed, and the
    centring procedure has not been run on a board (runs/top/rx-delay.md).
+12. **Time base against true time after lock.** `make time-base-long` fails. Over real seconds the
+   loop locks 11 s after its first edge at +50 and -50 ppm, as specified, but lock admits 1,000 ns
+   of error, and the time stays outside the specification's +/-16 ns for 13.5 s (+50 ppm) and
+   8.9 s (-50 ppm) after lock, with up to 36 and 128 ns at the PPS edges in the first 5 s. It holds
+   the bound after that (runs/capture/time_base_long.md). The lock rule, the integral gain and the
+   specification's statement on the locked error are not yet revisited.

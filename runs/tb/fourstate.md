@@ -1,11 +1,12 @@
 # Four-state run of the top level in Icarus
 
 `make tb-fourstate` runs `massicot_top` in Icarus Verilog with four-state values from a small
-testbench (tb/fourstate/tb_fourstate.v). It checks that no pin is unknown after reset, first while
-the design is idle and then while it carries traffic on every interface: good frames on four
-capture ports, six UDP commands on the management port, an MDIO read and a flash read. It builds
-all of rtl/*/*.v with the primitive models of sim/ecp5 and the flash model of sim/flash. The run
-stays in CI, because it takes 66 to 71 s against 52 s for the earlier idle run.
+testbench (tb/fourstate/tb_fourstate.v). It checks that no pin is unknown from the release of each
+reset to the end of a 60 us window, in which the design carries traffic on every interface: good
+frames on four capture ports, six UDP commands on the management port, an MDIO read and a flash
+read. It builds all of rtl/*/*.v with the primitive models of sim/ecp5 and the flash model of
+sim/flash. The run stays in CI, because it takes 66 to 83 s against 52 s for the earlier idle run of
+40 us.
 
 ## Set-up
 
@@ -71,7 +72,7 @@ cycles, 22.8 us). The MDIO read frame is 64 MDC cycles of 512 ns (32.8 us), and 
 | board reset released, window opens | 2.000 us |
 | `ref_rst`, `cell_rst` and `link_rst` released | 2.012, 2.013 and 2.121 us |
 | first credit toggle, first command | 5.0 us |
-| replies to the first five commands | 6.878, 8.774, 10.654, 12.550 and 17.530 us |
+| replies to the first five commands | 6.878, 8.774, 10.654, 12.550 and 17.630 us |
 | capture frames start | 28.0 us |
 | reply to `READ MDIO_STATUS` | 47.109 us |
 | window closes, run ends | 62.000 us |
@@ -117,12 +118,13 @@ Other checks cover the following:
 
 ## Results
 
-On the tree of commit 6d37509, which merges the run-time receive delays on DELAYF and the
-identity registers into this testbench:
+On the tree of commit 0b01458, which merges the run-time receive delays on DELAYF, the identity
+registers and the timing fixes of the management port, flash decode, link and cell core into this
+testbench:
 
 ```
-make tb-fourstate                        # 43 passed, 0 failed, vvp exit 0, run time 76 s
-FOURSTATE_JOBS=4 make tb-fourstate-plants  # plants caught: 13 of 13, 294 s
+make tb-fourstate                          # 43 passed, 0 failed, vvp exit 0, run time 83 s
+FOURSTATE_JOBS=4 make tb-fourstate-plants  # plants caught: 13 of 13, 348 s
 ```
 
 ```
@@ -136,10 +138,12 @@ management replies 6, MDIO read frames 1, other frames 0
 | `make tb-fourstate` with traffic, tree of e7de488 (rtl/ as at 8e2f5f3) | 62.0 us | 66 and 71 s | 43 passed, 0 failed |
 | `make tb-fourstate` with traffic, tree of 6d37509 | 62.0 us | 76 s, 1.5 s compile | 43 passed, 0 failed |
 | `make tb-fourstate-plants`, four at a time, 6d37509 | 13 x 62 to 122 us | 294 s | 13 of 13 caught |
+| `make tb-fourstate` with traffic, tree of 0b01458 | 62.0 us | 83 s | 43 passed, 0 failed |
+| `make tb-fourstate-plants`, four at a time, 0b01458 | 13 x 62 to 122 us | 348 s | 13 of 13 caught |
 
-Both trees give the same reply times, record counts and sample counts. The machine load was 15 to
-23 (other jobs) throughout. Icarus is 13.0. No pin was unknown under
-traffic, so no RTL fix is proposed.
+The three trees give the same record counts and sample counts. On 0b01458 the `FLASH_READ` reply
+comes 0.1 us later (17.630 us), after the merged timing fixes. The machine load was 15 to 23 (other
+jobs) throughout. Icarus is 13.0. No pin was unknown under traffic, so no RTL fix is proposed.
 
 ## Planted faults
 
@@ -149,18 +153,18 @@ run ends normally with failed checks. A sed edit that changes nothing counts as 
 `FOURSTATE_TB` names another testbench, which we used to run the new plants against the idle
 testbench of commit 8e2f5f3.
 
-The first nine plants are those of the idle run, and all are caught again. Traffic changes some of
-their failing lines. `mdio_drive` now misses 1,204 of 7,498 samples instead of all of them,
-because the MDIO frame loads the drive enable. `cs_open` also leaves the flash reply with unknown
-nibbles (`reply to FLASH_READ`, `mgmt_txd[3:0] known: 40 of 14996 samples missed`), and the link
-plants also stop every record. The last four leave a register
-on a traffic path without its reset, and the idle testbench missed every one of them (`32 passed,
-0 failed` each).
+The failing lines below are from 0b01458. The first nine plants are those of the idle run, and all
+are caught again. Traffic changes some of their failing lines. `mdio_drive` now misses 1,204 of
+7,498 samples instead of all of them, because the MDIO frame loads the drive enable. `cs_open` also
+leaves the flash reply with unknown nibbles (`reply to FLASH_READ`, `mgmt_txd[3:0] known: 40 of
+14996 samples missed`), and the link plants also stop every record. The last four leave a register
+on a traffic path without its reset, and the idle testbench missed every one of them (`32 passed, 0
+failed` each).
 
 | plant | copy of | register left unreset | idle testbench | traffic testbench, failing lines |
 | --- | --- | --- | --- | --- |
 | record_sequence | reassembly.v | record sequence number | missed | `link_data[15:0] known: 12 of 35927 samples missed, first at 29.037 us` |
-| reply_identification | mgmt_net.v | IPv4 identification of replies | missed | `mgmt_txd[3:0] known: 96 of 14996 samples missed, first at 6.472 us`, the six replies, `reply nibbles known` |
+| reply_identification | mgmt_net.v | IPv4 identification of replies | missed | `mgmt_txd[3:0] known: 96 of 14996 samples missed, first at 6.480 us`, the six replies, `reply nibbles known` |
 | stamp_copy | capture_port.v | time copy that stamps the SFD | missed | `link_data[15:0] known: 12 of 35927 samples missed, first at 29.072 us`, `one record on the link for every frame sent: 3 of 8 samples missed`, `records equal to the frames sent: 3 samples, 12 or more expected` |
 | flash_step_valid | flash_ctrl.v | step request to the flash SPI stage | missed | `reply to FLASH_READ: 1 of 1 samples missed, first at 23.130 us`, `reply to READ MDIO_STATUS`, `reply nibbles known: 292 samples, 432 or more expected` |
 
