@@ -38,7 +38,8 @@ error of a stamp against true time. The capture port's time copy is not in this 
 
 ## Results
 
-On the tree of commit 6d37509 (time_base.v unchanged since 8e2f5f3), Verilator 5.046:
+On the tree of commit 6d37509, Verilator 5.046. time_base.v and sync_bits.v are the same there as
+at 8e2f5f3 and at the final merge 0b01458.
 
 ```
 make time-base-long    # each run 4 passed, 3 failed, exit 1
