@@ -10,7 +10,7 @@ CELL_CORE_RTL := $(CELL_UNITS) rtl/cell/cell_core.v rtl/common/reset_copy.v $(CE
 CELL_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -I$(CELL_TB)
 
 # Unit testbenches: name, sources and top module
-CELL_TESTS := desc_fifo merge writer writer_rate reassembly regs core
+CELL_TESTS := desc_fifo merge writer writer_rate reassembly regs counters core
 cell_desc_fifo_SRC := $(CELL_TB)/tb_desc_fifo.sv rtl/cell/desc_fifo.v
 cell_merge_SRC := $(CELL_TB)/tb_merge.sv rtl/cell/desc_fifo.v rtl/cell/merge.v
 cell_writer_SRC := $(CELL_TB)/tb_ingress_writer.sv rtl/cell/ingress_writer.v
@@ -18,6 +18,7 @@ cell_writer_rate_SRC := $(CELL_TB)/tb_writer_rate.sv rtl/cell/ingress_writer.v
 cell_reassembly_SRC := $(CELL_TB)/tb_reassembly.sv rtl/cell/reassembly.v
 cell_regs_SRC := $(CELL_TB)/tb_cell_regs.sv rtl/cell/cell_regs.v
 cell_core_SRC := $(CELL_TB)/tb_cell_core.sv $(CELL_CORE_RTL)
+cell_counters_SRC := $(CELL_TB)/tb_counters.sv $(filter-out $(CELL_TB)/%,$(cell_regs_SRC))
 cell_desc_fifo_TOP := tb_desc_fifo
 cell_merge_TOP := tb_merge
 cell_writer_TOP := tb_ingress_writer
@@ -25,6 +26,7 @@ cell_writer_rate_TOP := tb_writer_rate
 cell_reassembly_TOP := tb_reassembly
 cell_regs_TOP := tb_cell_regs
 cell_core_TOP := tb_cell_core
+cell_counters_TOP := tb_counters
 
 .PHONY: cell-lint cell-test cell-plant lint test
 lint: cell-lint

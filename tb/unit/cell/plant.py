@@ -19,6 +19,7 @@ TESTBENCHES = {
     "writer_rate": "tb_writer_rate.sv",
     "reassembly": "tb_reassembly.sv",
     "regs": "tb_cell_regs.sv",
+    "counters": "tb_counters.sv",
     "core": "tb_cell_core.sv",
 }
 COPIED = ["rtl", "sim", "tb/unit/cell", "mk/cell.mk"]
