@@ -33,19 +33,21 @@ int event_arguments(const std::string &action)
                  {"cell_reset", 1}, {"link_reset", 1}, {"lt_inject", 1},
                  {"flush", 0},      {"credit_stall", 1}, {"expect_free", 0},
                  {"read", 1},       {"write", 2},        {"expect_low", 1},        {"port_release", 1},
-                 {"cell_release", 0}, {"link_release", 0}, {"ref_reset", 1}, {"ref_release", 0}};
+                 {"cell_release", 0}, {"link_release", 0}, {"ref_reset", 1}, {"ref_release", 0},
+                 {"counter_snapshot", 0}, {"counter_load", 1}};
     for (const auto &entry : table)
         if (action == entry.name)
             return entry.count;
     return MgmtHost::event_arguments(action);
 }
 
+// Low word of a port counter in the snapshot copy; the high word follows at +4.
 uint16_t port_counter(int port, int index)
 {
-    return uint16_t(reg::port_base + reg::port_stride * port + 4 * index);
+    return uint16_t(reg::port_base + reg::port_stride * port + 8 * index);
 }
 
-// Port counters in register order, 16'h00 to 16'h2C
+// Port counters in register order, 16'h00 to 16'h58
 const char *const kCounterNames[12] = {
     "FRAMES_QUEUED", "BYTES_QUEUED",  "DROP_CRC",           "DROP_RUNT",
     "DROP_OVERSIZE", "DROP_ABORT",    "DROP_NO_CELL",       "DROP_NO_DESCRIPTOR",
@@ -83,6 +85,7 @@ Bench::Bench(const CaseSpec &spec, const BenchOptions &options, VerilatedContext
       pps_(spec)
 {
     registers_.host().set_plant(options.plant);
+    shadow_.set_plant(options.plant);
     top_ = std::make_unique<Vtb_top>(context_);
 
     for (int port = 0; port < 8; port++)
@@ -221,6 +224,7 @@ void Bench::advance()
     }
     registers_.host().observe(now_, top_->mgmt_txc, top_->mgmt_tx_ctl, top_->mgmt_txd);
     decoder_.observe(now_, top_->link_clk, top_->link_frame, top_->link_data);
+    shadow_.step(now_);
 
     if (now_ >= watch_next_)
         watch_merge();
@@ -531,6 +535,23 @@ void Bench::start_event(CaseEvent event)
             note("read %04X = %08X%s%s", r.address, r.data, r.error ? " error" : "",
                  r.hung ? " hung" : "");
         });
+    } else if (action == "counter_snapshot") {
+        if (counters_busy_ || init_done_at_ < 0 || hold_cell_) {
+            CaseEvent retry = event;
+            retry.at = now_ + 1 * kPsPerUs;
+            insert(retry);
+            return;
+        }
+        std::string label = "snapshot " + std::to_string(++counter_snapshots_);
+        read_counters(label, [this](const CounterRead &read) { judge_counter_snapshot(read); });
+    } else if (action == "counter_load") {
+        if (counters_busy_ || init_done_at_ < 0 || hold_cell_) {
+            CaseEvent retry = event;
+            retry.at = now_ + 1 * kPsPerUs;
+            insert(retry);
+            return;
+        }
+        load_counters(event);
     } else if (MgmtHost::event_arguments(action) >= 0) {
         registers_.host().event(action, args, now_);
     } else if (action == "write") {
@@ -837,9 +858,11 @@ void Bench::final_reads()
     read(reg::cell_status, &final_status_);
     read(reg::lt_corrected, &final_corrected_);
     read(reg::lt_uncorrectable, &final_uncorrectable_);
-    for (int port = 0; port < 8; port++)
-        for (int index = 0; index < 12; index++)
-            read(port_counter(port, index), &final_counters_[port][index]);
+    final_pending_++;
+    read_counters("final", [this](const CounterRead &counters) {
+        final_counters(counters);
+        final_pending_--;
+    });
     read(reg::records_sent, &final_records_sent_);
     read(reg::records_filled, &final_filled_);
     read(reg::restarts, &final_restarts_);
@@ -961,7 +984,7 @@ void Bench::report()
 
     if (spec_.no_drops)
         for (int port = 0; port < 8; port++) {
-            uint32_t dynamic = final_counters_[port][6] + final_counters_[port][7] +
+            uint64_t dynamic = final_counters_[port][6] + final_counters_[port][7] +
                                final_counters_[port][8] + final_counters_[port][9];
             check("no frame lost to space or clock, port " + std::to_string(port), dynamic == 0,
                   "(" + std::to_string(dynamic) + " dropped)");
@@ -983,8 +1006,9 @@ void Bench::report()
     check("LT_CORRECTED counts the single-bit injections", final_corrected_ == single_injections_,
           detail);
     for (int port = 0; port < 8; port++) {
-        std::snprintf(detail, sizeof detail, "port %d: %u, clock stops %u", port,
-                      final_counters_[port][kLostClockEvents], stops_since_reset_[port]);
+        std::snprintf(detail, sizeof detail, "port %d: %llu, clock stops %u", port,
+                      (unsigned long long)final_counters_[port][kLostClockEvents],
+                      stops_since_reset_[port]);
         check("LOST_CLOCK_EVENTS", final_counters_[port][kLostClockEvents] == stops_since_reset_[port],
               detail);
     }
@@ -999,6 +1023,7 @@ void Bench::report()
         check("RECORDS_SENT counts every header sent since power-up", ok, detail);
     }
 
+    judge_counter_edges();
     judge_backlogs();
     before = model_->mismatches().size();
     model_->finish(to_ns(now_));
@@ -1108,6 +1133,9 @@ int Bench::run()
         std::printf("%d passed, %d failed\n", passed_, failed_);
         return 1;
     }
+    missing = shadow_.bind(options_.counter_scope);
+    if (!missing.empty())
+        check("counter store input present for the shadow count", false, missing);
 
     merge_off_ = vpi_handle_by_name(const_cast<PLI_BYTE8 *>(options_.merge_probe.c_str()), nullptr);
     std::string probe = options_.plant == "noprobe" ? options_.time_probe + "_missing" : options_.time_probe;

@@ -1,6 +1,7 @@
 #pragma once
 
 #include "case_file.h"
+#include "counter_shadow.h"
 #include "link_sink.h"
 #include "pps_source.h"
 #include "refmodel.h"
@@ -8,6 +9,7 @@
 #include "rgmii_source.h"
 
 #include <cstdint>
+#include <functional>
 #include <memory>
 #include <string>
 #include <vector>
@@ -22,6 +24,7 @@ struct BenchOptions {
     std::string bus_scope = "TOP.tb_top.dut";
     std::string merge_probe = "TOP.tb_top.dut.u_cell_core.merge.port_off";
     std::string time_probe = "TOP.tb_top.dut.u_time_base.time_now";
+    std::string counter_scope = "TOP.tb_top.dut.u_cell_core.regs";
     Ps stamp_delay = 0;                 // design's stamp minus its time at the SFD edge
     bool verbose = false;
 };
@@ -43,6 +46,17 @@ class Bench {
         bool polling = false;
         bool reading_status = true;
         bool judged = false;
+    };
+
+    // A snapshot of the port counters read over UDP
+    struct CounterRead {
+        std::string label;
+        bool ok = true;
+        size_t seen = 0;                    // shadow snapshots before the write
+        size_t shadow_index = SIZE_MAX;
+        int pending = 0;
+        CounterShadow::Values values{};
+        std::function<void(const CounterRead &)> done;
     };
 
     // CHECKS
@@ -76,6 +90,14 @@ class Bench {
     void judge_stamps();
     void judge_backlogs();
     void report();
+
+    // PORT COUNTERS
+    void read_counters(const std::string &label, std::function<void(const CounterRead &)> done);
+    void poll_counter_copy(std::shared_ptr<CounterRead> read, int polls);
+    bool judge_counter_snapshot(const CounterRead &read);
+    void load_counters(CaseEvent event);
+    void final_counters(const CounterRead &read);
+    void judge_counter_edges();
     uint32_t control_value(bool flush) const { return uint32_t(port_reset_ << 8) | (flush ? 1u : 0u); }
     int other_cells(int port) const;
     bool quiet(Ps span) const;
@@ -144,7 +166,14 @@ class Bench {
     enum class Phase { traffic, settle, final_reads, done } phase_ = Phase::traffic;
     Ps final_deadline_ = 0;
     int final_pending_ = 0;
-    uint32_t final_counters_[8][12] = {};
+    uint64_t final_counters_[8][12] = {};  // events since the cell reset, loads taken out
+    uint64_t final_raw_[8][12] = {};       // as read from the copy
+
+    CounterShadow shadow_;
+    bool counters_busy_ = false;
+    int counter_snapshots_ = 0;
+    int snapshots_write_edge_ = 0;          // snapshots with an event in the write cycle
+    int snapshots_next_edge_ = 0;           // and in the cycle after it
     uint32_t final_free_ = 0;
     uint32_t final_status_ = 0;
     uint32_t final_uncorrectable_ = 0;

@@ -324,6 +324,12 @@ CaseSpec load_case(const std::string &path)
                 } else if (words[1] == "back_to_back") {
                     need(words, 3);
                     spec.back_to_back = parse_int(words[2]);
+                } else if (words[1] == "carry") {
+                    need(words, 3);
+                    spec.carry_ports = parse_int(words[2]);
+                } else if (words[1] == "snapshot_edges") {
+                    need(words, 3);
+                    spec.snapshot_edges = parse_int(words[2]);
                 } else {
                     throw LineError("unknown expectation: " + words[1]);
                 }

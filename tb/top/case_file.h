@@ -98,6 +98,8 @@ struct CaseSpec {
     Ps quiet_time = 20 * kPsPerUs;
     bool no_drops = false;          // no frame may be lost to buffer, descriptor or FIFO space
     int back_to_back = 0;           // longest run of records with no idle word between them
+    int carry_ports = 0;            // ports whose FRAMES_QUEUED and BYTES_QUEUED pass bit 31
+    int snapshot_edges = 0;         // counter snapshots with events in the write and next cycles
 };
 
 // Throws std::runtime_error with the file name and line on any unknown or malformed line.

@@ -123,6 +123,8 @@ class RegisterPort {
 namespace reg {
 constexpr uint16_t id = 0x0000;
 constexpr uint16_t scratch = 0x0004;
+constexpr uint16_t release = 0x0008;
+constexpr uint16_t commit = 0x000C;
 constexpr uint16_t time_sec = 0x0010;
 constexpr uint16_t time_ns = 0x0014;
 constexpr uint16_t time_increment = 0x0018;
@@ -138,9 +140,12 @@ constexpr uint16_t lt_uncorrectable = 0x1014;
 constexpr uint16_t buf_parity = 0x1018;
 constexpr uint16_t lt_inject = 0x101C;
 constexpr uint16_t free_low = 0x1020;
+constexpr uint16_t counter_control = 0x1024;
+constexpr uint16_t counter_load_low = 0x1028;
+constexpr uint16_t counter_load_high = 0x102C;
 constexpr uint16_t port_base = 0x1100;
-constexpr uint16_t port_stride = 0x40;
-constexpr uint16_t lost_clock_events = 0x28;
+constexpr uint16_t port_stride = 0x80;
+constexpr uint16_t lost_clock_events = 0x50;
 constexpr uint16_t link_status = 0x2000;
 constexpr uint16_t credit = 0x2004;
 constexpr uint16_t credit_grant = 0x2008;

@@ -8,3 +8,11 @@ public_flat_rd -module "massicot_top" -var "rb_*"
 
 // The time base is sampled to map stamps back to testbench time in the PPS cases.
 public_flat_rd -module "time_base" -var "time_now"
+
+// The shadow count reads the counter store's inputs at the cell registers every cell cycle.
+public_flat_rd -module "cell_regs" -var "clk"
+public_flat_rd -module "cell_regs" -var "rst"
+public_flat_rd -module "cell_regs" -var "event_*"
+public_flat_rd -module "cell_regs" -var "flush_*"
+public_flat_rd -module "cell_regs" -var "port_down"
+public_flat_rd -module "cell_regs" -var "lb_*"

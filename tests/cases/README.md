@@ -32,6 +32,8 @@ line stops the run with the file name and line number.
 | `bound NAME T` | overrides a bound: `stamp` (48 ns, the window that matches a record to its frame; every stamp is also judged against the specification's +/-16 ns), `latency` (100 us), `detect` (1 us), `release` (5 us), `cells_back` (5 us), `quiet` (20 us); `off` leaves one of the three lost-clock bounds unjudged |
 | `expect no_drops` | no frame may be counted in `DROP_NO_CELL`, `DROP_NO_DESCRIPTOR`, `DROP_LOST_CLOCK` or `DROP_OVERFLOW` |
 | `expect back_to_back N` | at least N consecutive records leave with no idle word between them |
+| `expect carry N` | on at least N ports the final `FRAMES_QUEUED` and `BYTES_QUEUED` read 2^32 or more |
+| `expect snapshot_edges N` | at least N counter snapshots have an event in their write cycle, and at least N in the cycle after it |
 
 Where two `traffic` lines cover a port at the same time, the later line applies. Lengths are a single
 length (`64`), a uniform range (`64..1518`) or a weighted list (`64..127:6,1518:3,9000:1`). All
@@ -59,6 +61,8 @@ it returns its whole free buffer, starting from zero.
 | `credit_stall T` | the far end returns no credit for T |
 | `expect_free` | reads `FREE_COUNT` and compares it with the model |
 | `read A`, `write A D` | a register access, printed |
+| `counter_snapshot` | a snapshot write of `COUNTER_CONTROL`, reads of it until [8] is clear, then a `READ` of both words of every counter of each port, compared with the shadow count |
+| `counter_load V` | writes the 64-bit V into `COUNTER_LOAD_LOW` and `COUNTER_LOAD_HIGH`, then loads it with `COUNTER_CONTROL` [1] |
 | `mgmt_write A D` | a `WRITE` command of one word |
 | `mgmt_expect A D` | a `READ` command of one word, whose data must be D |
 | `mgmt_burst A N` | a `READ` command of N words from A |
@@ -95,6 +99,20 @@ master on the register bus instead (exact accesses):
 | --- | --- |
 | the read after `cell_reset`, `link_reset` and `ref_reset` | it must fall in the first `ref_clk` cycle after the reset ends; the management port itself is reset with the reference domain |
 | the `CELL_STATUS` and `FREE_COUNT` polls after a stopped clock | the detection and cells-back times are judged against 1 us and 5 us, finer than a command's round trip of about 2 us |
+
+## Port counters
+
+The testbench keeps a shadow of the 96 port counters. In every cell cycle it reads the event
+inputs of `cell_regs` by their hierarchical names (`event_valid`, `event_code`, `event_length`,
+`event_skipped`, the four `flush_*` counts and `port_down`) and counts them as the specification
+gives (Port counters, Event timing). It follows the writes of `COUNTER_LOAD_LOW`,
+`COUNTER_LOAD_HIGH` and `COUNTER_CONTROL` on the local bus of `cell_regs`, ignores a control write
+inside the 102 cycles of [8], and keeps the shadow at the write cycle of every snapshot. A cell
+reset clears it. Each `counter_snapshot`, and the snapshot that ends every case, must read back
+equal to the shadow at its write cycle in all 192 words. The final snapshot, less its loads and
+with the events that loads overwrote added back, is then compared with the reference model as
+before. A `counter_snapshot` or `counter_load` waits while another one is on its way or the cell
+domain is not initialized.
 
 The time base calibration and `PORT_RESET` go through UDP, and take the cycle of the access from
 the bus monitor. A `ref_reset` waits until no command is on its way, because the management port is
