@@ -60,7 +60,8 @@ module tb_counters;
 
     // CHECKS
     int c_copy, c_write_cycle, c_next_cycle, c_difference, c_busy_falls, c_busy_level, c_busy_write,
-        c_busy_edge, c_strobe, c_carry, c_load_zero, c_load_cycle, c_both, c_reset, c_registers;
+        c_busy_edge, c_strobe, c_carry, c_load_zero, c_load_cycle, c_both, c_reset, c_registers,
+        c_peak;
     initial begin
         c_copy = check_add("snapshot copy equals the shadow count");
         c_write_cycle = check_add("event in the write cycle is in the copy");
@@ -77,14 +78,16 @@ module tb_counters;
         c_both = check_add("both bits take the snapshot before the load");
         c_reset = check_add("cell reset clears the copy and the load value");
         c_registers = check_add("control and load registers read back");
+        c_peak = check_add("counts exact with the most every counter can gain each cycle");
     end
 
     // SHADOW COUNT
     // Inputs are driven on falling edges, so every rising edge sees one cycle's events. An event
     // belongs to the cycle in which it is at the inputs, and a lost-clock event to the first cycle
-    // of port_down. The control writes are followed as the map gives them: the copy holds every
-    // event up to the write cycle, and a load replaces the count from the next cycle on, so events
-    // in the write cycle itself are lost to a load.
+    // of port_down. A control write in cycle W is ignored while [8] is set, from W + 1 to W + 102
+    // of the last one taken, whether it loaded or took a snapshot. The copy holds every event up
+    // to the write cycle, and a load replaces the count from the next cycle on, so events in the
+    // write cycle itself are lost to a load.
     longint unsigned shadow [8][COUNTERS];
     longint unsigned copied [8][COUNTERS];      // shadow at the latest accepted snapshot
     longint unsigned events_since [8][COUNTERS]; // events since that snapshot
@@ -92,7 +95,9 @@ module tb_counters;
     longint unsigned cycle = 0;
     longint unsigned snapshot_cycle = 0;         // write cycle of the latest accepted snapshot
     bit              copy_taken = 0;
-    bit              ignore_control = 0;         // the next control write is expected to be ignored
+    longint unsigned busy_last = 0;              // last cycle of [8] after a control write
+    bit              busy = 0;
+    int              ignored_writes = 0;
     longint unsigned strobe_cycle = 0;           // cycle the next counter_snapshot is due
     bit              strobe_due = 0;
     reg  [7:0]       down_before = 0;
@@ -129,6 +134,7 @@ module tb_counters;
             load_value = 0;
             copy_taken = 0;
             strobe_due = 0;
+            busy = 0;
             down_before <= 8'd0;
         end else begin
             for (int n = 0; n < 8; n++)
@@ -144,9 +150,11 @@ module tb_counters;
                 load_value[63:32] = lb_wdata;
             if (lb_req && lb_we && ready && lb_addr == A_COUNTER_CONTROL && |lb_wdata[1:0]) begin
                 controls_seen++;
-                if (ignore_control) begin
-                    ignore_control = 0;
+                if (busy && cycle <= busy_last) begin
+                    ignored_writes++;
                 end else begin
+                    busy = 1;
+                    busy_last = cycle + COPY_LAST;
                     if (lb_wdata[0]) begin
                         copied = shadow;
                         foreach (events_since[n, k])
@@ -246,6 +254,7 @@ module tb_counters;
         write(A_LOAD_LOW, value[31:0]);
         write(A_LOAD_HIGH, value[63:32]);
         control(2'b10, at);
+        wait_copy(at, where);
     endtask
 
     // Reads both words of every counter of the copy.
@@ -305,8 +314,29 @@ module tb_counters;
         end
     endtask
 
+    // Every input at its largest in every cycle, and a lost-clock rise every other cycle. With
+    // `peak_own_code` each port counts its own drop counter, otherwise FRAMES_QUEUED.
+    bit peak_events = 0;
+    bit peak_own_code = 0;
+
+    task automatic peak_cycle();
+        for (int n = 0; n < 8; n++) begin
+            event_valid[n] = 1;
+            event_code[3*n +: 3] = peak_own_code ? 3'(n) : 3'd7;
+            event_length[14*n +: 14] = 14'h3FFF;
+            event_skipped[6*n +: 6] = 6'd63;
+            flush_frame[n] = 1;
+            flush_queued[10*n +: 10] = 10'h3FF;
+            flush_released[3*n +: 3] = 3'd7;
+            flush_waiting[n] = 1;
+        end
+        port_down = ~port_down;
+    endtask
+
     always @(negedge clk)
-        if (random_events)
+        if (peak_events)
+            peak_cycle();
+        else if (random_events)
             random_cycle();
         else if (!rst)
             clear_events();
@@ -331,15 +361,12 @@ module tb_counters;
     // Events are placed in the write cycle and in the next cycle on every port. The first copy
     // must hold the former and not the latter, and the second copy both.
     task automatic edge_test(input bit with_load, input string where);
-        longint unsigned start [8][COUNTERS];
-        longint unsigned after_write [8][COUNTERS];
         longint unsigned values [8][COUNTERS];
         longint unsigned at;
         logic [31:0] unused;
         random_events = 0;
         port_down = 0;
         repeat (4) @(negedge clk);
-        start = shadow;
 
         // write cycle
         @(negedge clk);
@@ -353,7 +380,6 @@ module tb_counters;
         // snapshot cycle
         @(negedge clk);
         lb_req = 0;
-        after_write = shadow;
         clear_events();
         all_counters_cycle(3, 8'hFF);
         @(negedge clk);
@@ -364,16 +390,12 @@ module tb_counters;
         read_copy(values);
         for (int n = 0; n < 8; n++)
             for (int k = 0; k < COUNTERS; k++) begin
-                longint unsigned added;
-                added = after_write[n][k] - start[n][k];
-                if (added == 0)
-                    continue;
-                check(c_write_cycle, values[n][k] >= after_write[n][k],
+                check(c_write_cycle, values[n][k] >= copied[n][k],
                       $sformatf("%s: port %0d counter %0d copy %h, write-cycle count %h missing",
-                                where, n, k, values[n][k], after_write[n][k]));
-                check(c_next_cycle, values[n][k] <= after_write[n][k],
+                                where, n, k, values[n][k], copied[n][k]));
+                check(c_next_cycle, values[n][k] <= copied[n][k],
                       $sformatf("%s: port %0d counter %0d copy %h, holds events after %h", where, n,
-                                k, values[n][k], after_write[n][k]));
+                                k, values[n][k], copied[n][k]));
             end
 
         // the second copy holds the next cycle's events, counted from the load when one was made
@@ -435,6 +457,32 @@ module tb_counters;
         edge_test(1, "edge with load");
         random_events = 1;
 
+        // PEAK LOAD
+        // Snapshots and loads while every delta fills at its fastest, so that a counter waits
+        // the longest span between two visits.
+        random_events = 0;
+        port_down = 0;
+        for (int round = 0; round < 2; round++) begin
+            peak_own_code = round == 0;
+            peak_events = 1;
+            repeat (300) @(negedge clk);
+            snapshot($sformatf("peak %0d", round), round);
+            compare_copy(c_peak, $sformatf("peak %0d", round));
+            load(64'h0000_0000_FFF0_0000, $sformatf("peak %0d load", round));
+            repeat (97) @(negedge clk);
+            snapshot($sformatf("peak %0d after the load", round), round + 2);
+            compare_copy(c_peak, $sformatf("peak %0d after the load", round));
+            control(2'b11, at);
+            wait_copy(at, $sformatf("peak %0d both bits", round), round + 1);
+            compare_copy(c_peak, $sformatf("peak %0d both bits", round));
+            repeat (50) @(negedge clk);
+            snapshot($sformatf("peak %0d last", round), round + 3);
+            peak_events = 0;
+            compare_copy(c_peak, $sformatf("peak %0d last", round));
+        end
+        port_down = 0;
+        random_events = 1;
+
         // LOAD AND CARRY
         load(64'h0000_0000_FFFF_FF38, "load below 2^32");
         read(A_LOAD_LOW, value);
@@ -459,9 +507,8 @@ module tb_counters;
         compare_copy(c_carry, "high word counts on");
 
         // LOAD OF ZERO
-        load(64'd0, "load of zero");
         random_events = 0;
-        repeat (4) @(negedge clk);
+        load(64'd0, "load of zero");
         snapshot("after the load of zero");
         read_copy(values);
         foreach (values[n, k])
@@ -496,12 +543,9 @@ module tb_counters;
             write(A_LOAD_HIGH, 32'h0000_0BAD);
             repeat (100) @(negedge clk);
             control(2'b01, written);
-            ignore_control = 1;
             control(2'b10, at);
             access(0, A_COUNTER_CONTROL, 0, value, at);
             busy_seen = value[8];
-            if (!busy_seen)
-                ignore_control = 0;
             check(c_busy_write, busy_seen,
                   "[8] already clear after the second write, so the rule was not exercised");
             wait_copy(written, "load behind a snapshot");
@@ -512,12 +556,9 @@ module tb_counters;
 
             repeat (200) @(negedge clk);
             control(2'b01, written);
-            ignore_control = 1;
             control(2'b01, at);
             access(0, A_COUNTER_CONTROL, 0, value, at);
             busy_seen = value[8];
-            if (!busy_seen)
-                ignore_control = 0;
             check(c_busy_write, busy_seen,
                   "[8] already clear after the second snapshot write, so the rule was not exercised");
             wait_copy(written, "snapshot behind a snapshot");
@@ -527,7 +568,6 @@ module tb_counters;
             repeat (200) @(negedge clk);
             control(2'b01, written);
             align(written + COPY_LAST);
-            ignore_control = 1;
             control(2'b11, at);
             check(c_busy_edge, at == written + COPY_LAST, $sformatf("write %0d cycles after", at - written));
             access(0, A_COUNTER_CONTROL, 0, value, at);
