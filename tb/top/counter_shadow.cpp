@@ -204,6 +204,8 @@ void CounterShadow::cycle(Ps now)
     }
     if (in.lb_wdata & 2) {
         // The load replaces the count from the next cycle on, so this cycle's events are lost.
+        if (plant_ == "shadow_load")
+            load_value_++;
         for (int port = 0; port < kPorts; port++)
             for (int index = 0; index < kCounters; index++) {
                 auto &value = shadow_[size_t(port)][size_t(index)];
