@@ -617,9 +617,10 @@ Structure
   deltas in the next cycle.
 * The sweep visits the counters in the order port 0 counter 0 to 11, port 1 counter 0 to 11, and so
   on to port 7 counter 11, one a cycle, so each counter is visited every 96 cycles.
-* A visit issued in cycle c takes the counter's delta in cycle c, and the delta restarts from that
-  cycle's registered events. The total is read in cycle c, the low halves are added with the carry
-  registered in cycle c + 2, the high halves in cycle c + 3, and the sum is written in cycle c + 4.
+* A visit issued in cycle c takes the counter's delta together with that cycle's registered events,
+  and the delta restarts from zero. The total is read in cycle c, the low halves are added with the
+  carry registered in cycle c + 2, the high halves in cycle c + 3, and the sum is written in cycle
+  c + 4.
   Two visits of one counter are 96 cycles apart, so a read never meets a pending write of its own
   counter.
 
@@ -644,37 +645,37 @@ Let W be the cycle of ``lb_req`` for a write of ``COUNTER_CONTROL`` that is not 
 * In cycle W + 1, ``counter_snapshot`` is high for one cycle if [0] was written, and
   ``COUNTER_CONTROL`` [8] is set. The load value is taken from ``COUNTER_LOAD_HIGH`` and
   ``COUNTER_LOAD_LOW`` in this cycle.
-* In cycle W + 2 every delta moves into a pending register of its own counter and restarts from
-  that cycle's registered events, which are the events of cycle W + 1. The sweep issues no visit in
-  this cycle. For a load without a snapshot the pending registers are cleared instead.
-* From cycle W + 3 the sweep makes one copy pass of 96 visits, starting where it stopped. A visit of
+* In the same cycle every delta moves into a pending register of its own counter together with that
+  cycle's registered events, which are the events of cycle W, and restarts from zero. The sweep
+  issues no visit in this cycle.
+* From cycle W + 2 the sweep makes one copy pass of 96 visits, starting where it stopped. A visit of
   the pass adds the pending value to the total and does not take the delta. With [0] written, it
   writes the sum into the snapshot RAM. It writes the load value into the totals RAM if [1] was
-  written and the sum otherwise.
-* The last visit's write lands in cycle W + 102. ``COUNTER_CONTROL`` [8] reads 1 from cycle W + 1 to
+  written and the sum otherwise, so a load without a snapshot drops the pending values.
+* The last visit's write lands in cycle W + 101. ``COUNTER_CONTROL`` [8] reads 1 from cycle W + 1 to
   W + 102, 102 cycles, and a write whose ``lb_req`` falls in that span is ignored.
 
 A snapshot written in cycle W therefore holds, for every counter, the value of the latest load
 (zero after the cell reset) plus exactly the events of the cycles after that load's write cycle up
 to and including W. After a load written in cycle W, the total counts the events from cycle W + 1
-on. A port counter read returns a word of
-the snapshot RAM as it stands at the end of the cycle of ``lb_req``. The copy changes only while [8]
-is set.
+on. A port counter read returns a word of the snapshot RAM as it stands at the end of the cycle of
+``lb_req``. The copy changes only while [8] is set.
 
-After the cell reset the deltas and pending registers are zero and the store makes a clear pass,
-which writes zero into both RAMs at word 0 to 95 in the first 96 cycles after the reset and is
-otherwise a load pass. [8] reads 1 until its last write has landed. The cell registers accept no
-access until the free list is initialized, long after the clear pass.
+After the cell reset the deltas and pending registers are zero. The store then makes a clear pass,
+which visits the 96 counters in the first 96 cycles after the reset, writes zero into both RAMs and
+is otherwise a load pass. [8] reads 1 until a cycle after its last write has landed. The cell
+registers accept no access until the free list is initialized, long after the clear pass.
 
 Delta widths
 ^^^^^^^^^^^^
 
-A delta collects the events of the cycles from its restart to the next time it is taken or moved.
-Between two visits this is 96 cycles. A copy pass visits a counter without taking its delta, so a
-delta that restarted at a move is next taken 97 + j cycles later, where j (0 to 95) is the
-counter's place in the pass. The longest span is therefore 192 cycles. A pending value holds the
-events between two moves or from a visit to the next move, which is at most 192 cycles too. After
-the cell reset the first visit that takes a delta comes at most 191 cycles after the reset falls.
+A delta, with the step of the cycle that takes it, collects the events of the cycles after its
+restart up to and including the next time it is taken or moved. Between two visits this is 96
+cycles. A copy pass visits a counter without taking its delta, so a delta that restarted at a move
+is next taken 97 + j cycles later, where j (0 to 95) is the counter's place in the pass. The
+longest span is therefore 192 cycles. A pending value holds the events between two moves or from a
+visit to the next move, which is at most 192 cycles too. After the cell reset the clear pass runs
+first, and every delta is taken within 192 cycles.
 
 We size every delta for 256 cycles of the most its counter can gain in one cycle.
 
@@ -721,6 +722,11 @@ registers above. We chose block RAM for the following reasons:
 
 The four EBR bring the design to 119 of the 121 block RAMs of the requirements, against two planned
 for the time base and per-port counters.
+
+Synthesized alone (yosys ``synth_ecp5 -nowidelut``, tree of commit d838219), the cell registers
+with the counter store take 2,704 LUT4, 734 carry cells (4,172 LUT-equivalents), 3,386 flip-flops
+and 4 DP16KD. The same run on the cell registers with 32-bit counters in fabric gave 4,203 LUT4,
+1,640 carry cells (7,483 LUT-equivalents) and 3,625 flip-flops.
 
 Resets
 ------
