@@ -161,6 +161,9 @@ void Bench::final_counters(const CounterRead &read)
         }
     check("final counts within the reference model's counter width", too_wide == 0,
           "(" + std::to_string(too_wide) + " counters)");
+    note("counter shadow: %llu cell cycles, %llu cell resets, %llu control writes ignored",
+         (unsigned long long)shadow_.cycles(), (unsigned long long)shadow_.resets(),
+         (unsigned long long)shadow_.ignored_writes());
 
     if (shadow_.loads().empty())
         return;

@@ -40,7 +40,6 @@ class CounterShadow {
 
     const std::vector<Snapshot> &snapshots() const { return snapshots_; }
     const std::vector<Load> &loads() const { return loads_; }
-    const Values &values() const { return shadow_; }
     uint64_t cycles() const { return cycles_; }
     uint64_t ignored_writes() const { return ignored_writes_; }
     uint64_t resets() const { return resets_; }
