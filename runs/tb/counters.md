@@ -147,12 +147,17 @@ not rerun.
 ## Not checked
 
 - The [8] span and the busy-write rule are checked only in the unit testbench. A UDP command takes
-  about 2 us, longer than the 102 cycles of [8], so the top level never sees [8] set.
+  about 2 us, longer than the 102 cycles of [8], so the first poll at the top level comes after
+  [8] has fallen.
 - The top-level snapshot cycle is checked only where traffic happens to put an event in W or W + 1
-  (4 and 9 of 41 snapshots). The one-cycle-early and late plants are caught on those few.
+  (4 and 9 of 42 copies). The one-cycle-early and late plants are caught on those few.
 - The identity is checked only at the simulation defaults, so a `COMMIT` stuck at zero passes at
   the top level. `flow/identity.py` is not exercised by these tests.
-- A cell reset with `port_down` high, which counts one `LOST_CLOCK_EVENTS`, is in the unit test and
-  not at the top level. `short` takes no snapshot except the final one.
+- A cell reset with `port_down` high, which counts one `LOST_CLOCK_EVENTS`, is modelled by both
+  shadows but occurs in the unit test only where a random `port_down` happens to be high at the
+  reset, and not at all at the top level. `short` takes no snapshot except the final one.
+- The comparison with the reference model adds back the events that a load overwrote, as the
+  shadow counted them, so it is independent of the shadow only where no event came before the load.
+  In `counters_carry` the load lands before any traffic.
 - The shadow takes every `lb_req` with `lb_we` as a performed write, because the bridge refuses an
   access before it reaches the local bus while the cell domain is not ready.
