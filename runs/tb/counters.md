@@ -94,6 +94,18 @@ ignored control write in any case:
 
     4094.784 us  counter shadow: 368484 cell cycles, 3 cell resets, 0 control writes ignored
 
+Three more cases ran with the same binary to reach the shadow's other inputs, and in each the final
+copy equals the shadow:
+
+| case | result | counters reached |
+| --- | --- | --- |
+| `flush` | 270 passed, 0 failed | `DROP_FLUSH` 6 to 11 a port |
+| `lost_clock_all_ports` | 181 passed, 0 failed | `LOST_CLOCK_EVENTS` 1 on every port |
+| `skip_long` | 367 passed, 0 failed | `DROP_OVERFLOW` 142 on port 0, across a cell reset |
+
+Pass counts are lower than in earlier records of the same cases, because the 96 final counter
+reads were one check each and the snapshot read now counts as a few checks.
+
 ## Planted faults
 
 Unit plants P1 to P15 ran with `plant.py --only` on the counter store of bb7e1f4, and P16 alone
