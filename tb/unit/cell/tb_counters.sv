@@ -90,18 +90,14 @@ module tb_counters;
     // write cycle itself are lost to a load.
     longint unsigned shadow [8][COUNTERS];
     longint unsigned copied [8][COUNTERS];      // shadow at the latest accepted snapshot
-    longint unsigned events_since [8][COUNTERS]; // events since that snapshot
     longint unsigned load_value = 0;
     longint unsigned cycle = 0;
-    longint unsigned snapshot_cycle = 0;         // write cycle of the latest accepted snapshot
-    bit              copy_taken = 0;
     longint unsigned busy_last = 0;              // last cycle of [8] after a control write
     bit              busy = 0;
     int              ignored_writes = 0;
     longint unsigned strobe_cycle = 0;           // cycle the next counter_snapshot is due
     bit              strobe_due = 0;
     reg  [7:0]       down_before = 0;
-    int              controls_seen = 0;
 
     function automatic longint unsigned step_of(input int n, input int k);
         logic [2:0] code;
@@ -129,19 +125,14 @@ module tb_counters;
             foreach (shadow[n, k]) begin
                 shadow[n][k] = 0;
                 copied[n][k] = 0;
-                events_since[n][k] = 0;
             end
             load_value = 0;
-            copy_taken = 0;
             strobe_due = 0;
             busy = 0;
             down_before <= 8'd0;
         end else begin
-            for (int n = 0; n < 8; n++)
-                for (int k = 0; k < COUNTERS; k++) begin
-                    shadow[n][k] += step_of(n, k);
-                    events_since[n][k] += step_of(n, k);
-                end
+            foreach (shadow[n, k])
+                shadow[n][k] += step_of(n, k);
             down_before <= port_down;
 
             if (lb_req && lb_we && ready && lb_addr == A_LOAD_LOW)
@@ -149,7 +140,6 @@ module tb_counters;
             if (lb_req && lb_we && ready && lb_addr == A_LOAD_HIGH)
                 load_value[63:32] = lb_wdata;
             if (lb_req && lb_we && ready && lb_addr == A_COUNTER_CONTROL && |lb_wdata[1:0]) begin
-                controls_seen++;
                 if (busy && cycle <= busy_last) begin
                     ignored_writes++;
                 end else begin
@@ -157,10 +147,6 @@ module tb_counters;
                     busy_last = cycle + COPY_LAST;
                     if (lb_wdata[0]) begin
                         copied = shadow;
-                        foreach (events_since[n, k])
-                            events_since[n][k] = 0;
-                        copy_taken = 1;
-                        snapshot_cycle = cycle;
                         strobe_due = 1;
                         strobe_cycle = cycle + 1;
                     end
@@ -612,6 +598,7 @@ module tb_counters;
         compare_copy(c_reset, "counters restart at zero");
 
         random_events = 0;
+        $display("control writes ignored while [8] was set: %0d", ignored_writes);
         report();
     end
 
