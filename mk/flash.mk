@@ -48,3 +48,40 @@ flash-test: $(addprefix flash-test-,$(FLASH_RUNS))
 flash-plant:
 	python3 $(FLASH_TB)/plant.py --build $(abspath $(FLASH_BUILD))/plant --jobs 3 \
 		$(FLASH_TB)/plants.txt
+
+# FLASH IMAGE
+# The primary slot holds ecppack's bitstream, which keeps its SPI mode command and a next-boot
+# address of 0. ecpmulti rewrites every input without the SPI mode command and points each at the
+# next image, so only the shipping image is taken from its two-image run. With --golden it stops
+# unless a third image follows, so the jump page comes from a run with a third copy at C0_0000.
+FLASH_CONFIG ?= $(BUILD)/top/pnr/seed$(SEED)/massicot.config
+FLASH_IMAGE_DIR ?= $(FLASH_BUILD)/image
+FLASH_FREQ := 19.4
+FLASH_FREQ_CODE := 0x30
+FLASH_SPIMODE := qspi
+FLASH_SPIMODE_CODE := 0x59
+
+# $(1) routed configuration, $(2) output folder
+define FLASH_IMAGE_STEPS
+	@test -f $(1) || { echo "flash image: no routed configuration $(1)"; exit 1; }
+	@mkdir -p $(2)
+	ecppack --spimode $(FLASH_SPIMODE) --freq $(FLASH_FREQ) --bootaddr 0x000000 --input $(1) \
+	  --bit $(2)/primary.bit
+	ecpmulti --input $(2)/primary.bit --input $(2)/primary.bit --address 0x800000 --flashsize 128 \
+	  --output $(2)/images.bin > $(2)/ecpmulti.log 2>&1
+	ecpmulti --input $(2)/primary.bit --golden $(2)/primary.bit --goldenaddr 0x800000 \
+	  --input $(2)/primary.bit --address 0xC00000 --flashsize 128 \
+	  --output $(2)/golden_run.bin > $(2)/ecpmulti_golden.log 2>&1
+	python3 flow/flash_image.py --primary $(2)/primary.bit --images $(2)/images.bin \
+	  --golden-run $(2)/golden_run.bin --freq-code $(FLASH_FREQ_CODE) \
+	  --spi-mode $(FLASH_SPIMODE_CODE) --output $(2)
+endef
+
+.PHONY: flash-image flash-image-boot
+flash-image:
+	$(call FLASH_IMAGE_STEPS,$(FLASH_CONFIG),$(FLASH_IMAGE_DIR))
+
+# The boot test on the release image, outside CI
+flash-image-boot: flash-image
+	$(MAKE) flashmodel-image-test FLASHMODEL_IMAGE=$(FLASH_IMAGE_DIR)/massicot_flash.bin \
+	  FLASHMODEL_IMAGE_RUN=+full

@@ -42,3 +42,35 @@ flashmodel-test: flashmodel-test-2state flashmodel-test-4state
 flashmodel-plant:
 	python3 $(FLASHMODEL_TB)/plant.py --build $(abspath $(FLASHMODEL_BUILD))/plant --jobs 3 \
 		$(FLASHMODEL_TB)/plants.txt
+
+# BOOT FROM THE BUILT IMAGE
+# CI builds the image from a small routed design. Its frames have the release's count and size,
+# so the boot reads as many bytes, less the block RAM contents.
+FLASHMODEL_PROBE := $(FLASHMODEL_BUILD)/probe
+FLASHMODEL_IMAGE ?= $(FLASHMODEL_PROBE)/image/massicot_flash.bin
+FLASHMODEL_IMAGE_RUN ?= +short
+
+$(FLASHMODEL_PROBE)/probe.config: $(FLASHMODEL_TB)/boot_probe.v
+	@mkdir -p $(FLASHMODEL_PROBE)
+	yosys -q -l $(FLASHMODEL_PROBE)/synth.log -p "read_verilog $<; synth_ecp5 -top boot_probe; \
+	  write_json $(FLASHMODEL_PROBE)/probe.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(FLASHMODEL_PROBE)/probe.json \
+	  --textcfg $@ --log $(FLASHMODEL_PROBE)/pnr.log > /dev/null 2>&1 \
+	  || { grep ERROR $(FLASHMODEL_PROBE)/pnr.log; exit 1; }
+
+$(FLASHMODEL_PROBE)/image/massicot_flash.bin: $(FLASHMODEL_PROBE)/probe.config flow/flash_image.py
+	$(call FLASH_IMAGE_STEPS,$<,$(FLASHMODEL_PROBE)/image)
+
+$(FLASHMODEL_BUILD)/image/tb: $(FLASHMODEL_TB)/tb_boot_image.sv sim/flash/qspi_flash.v sim/flash/boot_model.v
+	@mkdir -p $(FLASHMODEL_BUILD)/image
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+		--build-jobs $(FLASHMODEL_JOBS) -Mdir $(FLASHMODEL_BUILD)/image/obj -o ../tb \
+		--top-module tb_boot_image $(abspath $^) > $(FLASHMODEL_BUILD)/image/build.log 2>&1 \
+		|| (tail -20 $(FLASHMODEL_BUILD)/image/build.log; exit 1)
+
+.PHONY: flashmodel-image-test
+flashmodel-image-test: $(FLASHMODEL_BUILD)/image/tb $(FLASHMODEL_IMAGE)
+	cd $(FLASHMODEL_BUILD)/image && ./tb $(FLASHMODEL_IMAGE_RUN) +image=$(abspath $(FLASHMODEL_IMAGE)) \
+		+slot=$(abspath $(dir $(FLASHMODEL_IMAGE))primary_slot.bin) > run.log 2>&1; status=$$?; \
+		grep -v '^-' run.log | tail -30; \
+		test "$$(grep -v '^-' run.log | tail -1 | grep -Ec '^[0-9]+ passed, 0 failed$$')" = 1 && test $$status -eq 0

@@ -322,7 +322,9 @@ module qspi_flash #(
         begin
             last_cs_rise = $time;
             out_enable = 4'b0000;
-            if (rising_count % 8 != 0) begin
+            // A quad output byte takes two clocks, every other byte eight.
+            if (command == QUAD_OUTPUT_READ && rising_count > output_start(command) ?
+                (rising_count - output_start(command)) % 2 != 0 : rising_count % 8 != 0) begin
                 flash_error("cs_n high inside a byte");
             end else if (!ignore_rest && rising_count >= 8) begin
                 if (command != RESET)

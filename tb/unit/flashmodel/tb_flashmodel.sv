@@ -64,13 +64,13 @@ module tb_flashmodel;
     wire [1:0] loaded_image;
     wire [31:0] loaded_id;
     wire [23:0] loaded_address;
-    wire       boot_sck, boot_cs_n, boot_si;
+    wire       boot_sck, boot_cs_n, boot_si, boot_si_enable;
 
     wire       sck = configuring ? boot_sck : host_sck;
     wire       cs_n = configuring ? boot_cs_n : host_cs_n;
     wire [3:0] dq;
 
-    assign dq[0] = configuring ? boot_si : host_drive[0] ? host_out[0] : 1'bz;
+    assign dq[0] = configuring ? (boot_si_enable ? boot_si : 1'bz) : host_drive[0] ? host_out[0] : 1'bz;
     assign dq[1] = !configuring && host_drive[1] ? host_out[1] : 1'bz;
     assign dq[2] = !configuring && host_drive[2] ? host_out[2] : 1'bz;
     assign dq[3] = !configuring && host_drive[3] ? host_out[3] : 1'bz;
@@ -78,9 +78,12 @@ module tb_flashmodel;
     qspi_flash #(.JEDEC_ID(ID), .PAGE_PROGRAM_NS(PROGRAM_NS), .ERASE_4K_NS(ERASE_4K_NS),
                  .ERASE_64K_NS(ERASE_64K_NS)) flash (.sck(sck), .cs_n(cs_n), .dq(dq));
 
-    boot_model #(.PRIMARY_ADDRESS(PRIMARY), .FALLBACK_ADDRESS(FALLBACK), .MAX_IMAGE_BYTES(65536))
+    // Bitstreams written here have two frames of four bytes.
+    boot_model #(.PRIMARY_ADDRESS(PRIMARY), .FALLBACK_ADDRESS(FALLBACK), .MAX_IMAGE_BYTES(65536),
+                 .SEARCH_BYTES(1024), .FRAMES(2), .FRAME_BYTES(4))
         boot (.programn(programn), .configuring(configuring), .loaded_image(loaded_image),
-              .loaded_id(loaded_id), .loaded_address(loaded_address), .sck(boot_sck), .cs_n(boot_cs_n), .si(boot_si), .so(dq[1]));
+              .loaded_id(loaded_id), .loaded_address(loaded_address), .sck(boot_sck),
+              .cs_n(boot_cs_n), .si(boot_si), .si_enable(boot_si_enable), .so(dq[1]), .dq_in(dq));
 
     // SPI HOST
     integer half_ns = 8;                        // 62.5 MHz
@@ -228,6 +231,97 @@ module tb_flashmodel;
             put(address + 8 + length + i, crc >> (8 * i));
     endtask
 
+    // BITSTREAMS
+    // The command sequence of ecppack with two frames: SPI mode, CRC reset, device ID, control
+    // word, frames with their CRC-16 and a dummy byte, USERCODE with its CRC-16, and DONE.
+    reg [15:0] crc16;
+    integer put_at;
+
+    task put_next(input [7:0] value, input bit counted);
+        integer i;
+        reg top;
+        put(put_at, value);
+        put_at = put_at + 1;
+        if (counted)
+            for (i = 7; i >= 0; i = i - 1) begin
+                top = crc16[15];
+                crc16 = {crc16[14:0], value[i]};
+                if (top)
+                    crc16 = crc16 ^ 16'h8005;
+            end
+    endtask
+
+    task put_word(input [31:0] value);
+        integer i;
+        for (i = 3; i >= 0; i = i - 1)
+            put_next(value[8 * i +: 8], 1);
+    endtask
+
+    task put_crc16(input bit good);
+        integer i;
+        reg [15:0] value;
+        value = crc16;
+        for (i = 0; i < 16; i = i + 1)
+            value = value[15] ? {value[14:0], 1'b0} ^ 16'h8005 : {value[14:0], 1'b0};
+        if (!good)
+            value = value ^ 16'h0100;
+        put_next(value[15:8], 1);
+        put_next(value[7:0], 1);
+        crc16 = 16'h0;
+    endtask
+
+    task write_bitstream(input integer address, input [31:0] idcode, input [31:0] usercode,
+                         input bit frame_crc_good);
+        integer i, frame;
+        put_at = address;
+        for (i = 0; i < 16; i = i + 1)
+            put_next(8'hFF, 0);
+        put_word(32'hFFFF_BDB3);
+        put_word(32'hFFFF_FFFF);
+        put_word(32'h7959_0000);
+        put_word(32'h3B00_0000);
+        crc16 = 16'h0;
+        put_word(32'hE200_0000);
+        put_word(idcode);
+        put_word(32'h2200_0000);
+        put_word(32'h4010_003B);
+        put_word(32'h4600_0000);
+        put_word(32'h8291_0002);
+        for (frame = 0; frame < 2; frame = frame + 1) begin
+            put_word(32'h1234_5600 + frame);
+            put_crc16(frame_crc_good || frame == 0);
+            put_next(8'hFF, 1);
+        end
+        for (i = 0; i < 12; i = i + 1)
+            put_next(8'hFF, 0);
+        put_word(32'hC280_0000);
+        put_word(usercode);
+        put_crc16(1);
+        put_word(32'h5E00_0000);
+        put_word(32'hFFFF_FFFF);
+    endtask
+
+    // The jump bitstream as ecpmulti writes it: dummy bytes, preamble, a zero control word, and
+    // JUMP with the read command 03h and the address.
+    task write_jump(input [23:0] target);
+        integer i;
+        reg [7:0] jump [0:57];
+        for (i = 0; i < 58; i = i + 1)
+            jump[i] = 8'hFF;
+        jump[18] = 8'hBD;
+        jump[19] = 8'hB3;
+        for (i = 24; i < 39; i = i + 1)
+            jump[i] = 8'h00;
+        jump[24] = 8'h22;
+        jump[32] = 8'h7E;
+        jump[36] = 8'h03;
+        jump[37] = target[23:16];
+        jump[38] = target[15:8];
+        jump[39] = target[7:0];
+        for (i = 0; i < 58; i = i + 1)
+            put(JUMP + i, jump[i]);
+    endtask
+
     task boot_and_wait(input bit by_pin);
         if (by_pin) begin
             programn = 1'b0;
@@ -246,7 +340,7 @@ module tb_flashmodel;
     integer c_erase64, c_erase4, c_erase_time, c_no_wel, c_busy, c_clocking, c_read_clocking;
     integer c_pulse, c_mid_byte, c_cs_high, c_unsupported, c_contention, c_quiet;
     integer c_boot_primary, c_boot_crc, c_boot_erased, c_boot_none, c_boot_pin, c_boot_clean;
-    integer c_boot_jump;
+    integer c_boot_jump, c_bit_good, c_bit_id, c_bit_crc;
 
     initial begin
         c_id = check_add("9Fh returns the ID, repeating");
@@ -277,7 +371,10 @@ module tb_flashmodel;
         c_boot_none = check_add("no good image loads nothing");
         c_boot_pin = check_add("PROGRAMN low starts a configuration");
         c_boot_clean = check_add("boot reads raise no flash error");
-        c_boot_jump = check_add("jump command in the last page names the fallback");
+        c_boot_jump = check_add("jump bitstream in the last page names the fallback");
+        c_bit_good = check_add("bitstream loads in quad mode at its MCLK, USERCODE reported");
+        c_bit_id = check_add("bitstream for another device fails");
+        c_bit_crc = check_add("bitstream with a bad frame CRC-16 fails");
     end
 
     integer errors_before;
@@ -565,17 +662,14 @@ module tb_flashmodel;
               $sformatf("image %0d id %08h", loaded_image, loaded_id));
         check(c_boot_pin, boot.boot_count == boots + 1, $sformatf("%0d boots", boot.boot_count - boots));
 
-        // a jump command written in the last page takes the engine elsewhere
+        // a jump bitstream written in the last page takes the engine elsewhere
         write_image(24'hA00000, 32'h4A554D50, 100);
-        put(JUMP, 8'hFE);
-        put(JUMP + 1, 8'hA0);
-        put(JUMP + 2, 8'h00);
-        put(JUMP + 3, 8'h00);
+        write_jump(24'hA00000);
         boot_and_wait(0);
         check(c_boot_jump, loaded_image == 2'd2 && loaded_address == 24'hA00000 &&
               loaded_id == 32'h4A554D50,
               $sformatf("image %0d at %06h id %08h", loaded_image, loaded_address, loaded_id));
-        for (i = 0; i < 4; i = i + 1)
+        for (i = 0; i < 256; i = i + 1)
             put(JUMP + i, 8'hFF);
         boot_and_wait(0);
         check(c_boot_jump, loaded_image == 2'd2 && loaded_address == FALLBACK,
@@ -590,6 +684,26 @@ module tb_flashmodel;
         check(c_boot_pin, loaded_image == 2'd1 && boot.boot_count == boots + 5,
               $sformatf("image %0d after PROGRAMN, %0d boots", loaded_image, boot.boot_count - boots));
         expect_errors(c_boot_clean, 0, "boots");
+
+        // BITSTREAMS
+        // The primary slot starts with ecpmulti's 256-byte pad.
+        write_image(FALLBACK, 32'h5348_4950, 300);
+        for (i = 0; i < 1024; i = i + 1)
+            put(PRIMARY + i, 8'hFF);
+        write_bitstream(PRIMARY + 256, 32'h4111_3043, 32'h5553_4552, 1);
+        boot_and_wait(0);
+        check(c_bit_good, loaded_image == 2'd1 && loaded_id == 32'h5553_4552 &&
+              boot.loaded_read == 8'h6B && boot.loaded_period_ps == 16_130,
+              $sformatf("image %0d id %08h, read %02h, MCLK period %0d ps", loaded_image, loaded_id,
+                        boot.loaded_read, boot.loaded_period_ps));
+        write_bitstream(PRIMARY + 256, 32'h4111_2043, 32'h5553_4552, 1);
+        boot_and_wait(0);
+        check(c_bit_id, loaded_image == 2'd2 && boot.primary_failure == "device ID",
+              $sformatf("image %0d after %0s", loaded_image, boot.primary_failure));
+        write_bitstream(PRIMARY + 256, 32'h4111_3043, 32'h5553_4552, 0);
+        boot_and_wait(0);
+        check(c_bit_crc, loaded_image == 2'd2, $sformatf("image %0d", loaded_image));
+        expect_errors(c_boot_clean, 0, "bitstream boots");
 
         report;
         $finish;
