@@ -4,6 +4,7 @@
 module flash_ctrl #(
     parameter [23:0] PRIMARY_BASE = 24'h000000,
     parameter [23:0] PROTECT_BASE = 24'h800000,         // shipping image from here to the end
+    parameter [23:0] SETTINGS_BASE = 24'hFE0000,        // board settings sector, left writable
     parameter [7:0]  TICK_CYCLES = 8'd125,              // 1 us of ref_clk
     parameter [22:0] PROGRAM_TIMEOUT_US = 23'd10_000,
     parameter [22:0] ERASE_TIMEOUT_US = 23'd4_000_000,
@@ -133,10 +134,14 @@ module flash_ctrl #(
     reg        polling_after_write;
     reg        write_in_progress;
 
-    // The shipping image's area runs to the end of the flash, so a range touches it exactly when
-    // its last byte is at or above the base. A program that would wrap past the end counts too.
-    wire sector_protected = {address[23:16], 16'hFFFF} >= PROTECT_BASE;
-    wire program_protected = !length_zero && op_last >= {1'b0, PROTECT_BASE};
+    // The protected area runs from the shipping image to the end of the flash, so a range touches
+    // it exactly when its last byte is at or above the base. A program that would wrap past the
+    // end counts too. The settings sector inside it stays writable, and a program counts as inside
+    // the sector only when its first and last bytes both are.
+    wire settings_sector = address[23:16] == SETTINGS_BASE[23:16];
+    wire sector_protected = {address[23:16], 16'hFFFF} >= PROTECT_BASE && !settings_sector;
+    wire program_protected = !length_zero && op_last >= {1'b0, PROTECT_BASE} &&
+                             !(settings_sector && op_last[24:16] == {1'b0, SETTINGS_BASE[23:16]});
     wire page_crossing = op_last[24:8] != {1'b0, address[23:8]};
     wire is_program = operation == CMD_PROGRAM;
     localparam [23:0] SLOT_BYTES = PROTECT_BASE - PRIMARY_BASE;

@@ -113,26 +113,12 @@ module tb_flash_ctrl #(
         for (int i = 0; i < 256; i++)
             opcode_count[i] = 0;
 
-    // The flash model reports a chip select rise that is not on a multiple of eight clocks even
-    // in the quad data phase of 6Bh, where a byte is two clocks. Those reports are counted here
-    // and allowed for, every other model error fails the run.
-    int sniff_clocks;
-    int quad_end_reports = 0;
-
-    always @(negedge select_pin) begin
+    always @(negedge select_pin)
         sniff_bits = 0;
-        sniff_clocks = 0;
-    end
-
-    always @(posedge select_pin)
-        if (!configuring && sniff_bits == 8 && sniff == 8'h6B && sniff_clocks % 8 != 0
-            && (sniff_clocks - 40) % 2 == 0)
-            quad_end_reports++;
 
     always @(posedge clock_pin)
         if (!select_pin && !configuring) begin
             last_rise = $realtime;
-            sniff_clocks++;
             if (master_drive_pin[0]) begin
                 edge_checks++;
                 if ($realtime - last_data_change < FLASH_SETUP) begin
@@ -215,7 +201,7 @@ module tb_flash_ctrl #(
 
     int C_ID, C_READ, C_PROGRAM, C_ERASE, C_POLL, C_TIMEOUT, C_REFUSE_ERASE, C_REFUSE_PROGRAM;
     int C_BOUNDARY, C_CHECK_GOOD, C_CHECK_BAD, C_CRC_VECTOR, C_REBOOT_REFUSED, C_REBOOT;
-    int C_CLEARS_GOOD, C_REGISTERS, C_BUSY_WRITES, C_LENGTH_RULES, C_UPDATE, C_PINS;
+    int C_CLEARS_GOOD, C_REGISTERS, C_BUSY_WRITES, C_LENGTH_RULES, C_UPDATE, C_PINS, C_SETTINGS;
 
     initial begin
         if (TIMEOUT_RUN) begin
@@ -231,6 +217,7 @@ module tb_flash_ctrl #(
             C_REFUSE_ERASE = check_add("erase in the shipping area refused");
             C_REFUSE_PROGRAM = check_add("program in the shipping area refused");
             C_BOUNDARY = check_add("last primary page and sector allowed");
+            C_SETTINGS = check_add("settings sector writable, its neighbours refused");
             C_CRC_VECTOR = check_add("CRC-32 of 123456789 is CBF43926");
             C_CHECK_GOOD = check_add("check good on the primary image");
             C_CHECK_BAD = check_add("check bad or elsewhere is not good");
@@ -575,6 +562,28 @@ module tb_flash_ctrl #(
               $sformatf("last byte %h, shipping bytes %h %h", flash.memory[24'h7FFFFF],
                         flash.memory[24'h800000], flash.memory[24'h800002]));
 
+        // Board settings sector between the shipping image and the jump table sector
+        flash.memory[24'hFE1234] = 8'h00;
+        flash_op(4'd4, 24'hFE8000, 24'd0, status);
+        check(C_SETTINGS, status[3:0] == 4'd0 && flash.memory[24'hFE1234] == 8'hFF,
+              $sformatf("erase FE8000, status %h, byte %h", status, flash.memory[24'hFE1234]));
+        fill_window(13);
+        flash_op(4'd3, 24'hFEFF00, 24'd256, status);
+        check(C_SETTINGS, status[3:0] == 4'd0 && flash.memory[24'hFEFFFF] == window_byte(13, 255),
+              $sformatf("program FEFF00, status %h, last byte %h", status, flash.memory[24'hFEFFFF]));
+        shipping_sum = sum_area(24'hFD0000, 64 * 1024) ^ sum_area(24'hFF0000, 64 * 1024);
+        lb_read(REFUSED, refused_before);
+        flash_op(4'd4, 24'hFDFFFF, 24'd0, status);
+        check(C_SETTINGS, status[2], $sformatf("erase of the last shipping sector, status %h", status));
+        flash_op(4'd3, 24'hFEFFFF, 24'd2, status);
+        check(C_SETTINGS, status[2], $sformatf("program into the jump table sector, status %h", status));
+        flash_op(4'd3, 24'hFDFFFF, 24'd2, status);
+        check(C_SETTINGS, status[2], $sformatf("program from the shipping area, status %h", status));
+        lb_read(REFUSED, value);
+        check(C_SETTINGS, value == refused_before + 3 &&
+                          (sum_area(24'hFD0000, 64 * 1024) ^ sum_area(24'hFF0000, 64 * 1024)) == shipping_sum,
+              $sformatf("FLASH_REFUSED rose by %0d, or a neighbour changed", value - refused_before));
+
         // CRC of the standard vector
         lb_write(PAGE + 12'h000, "1234");
         lb_write(PAGE + 12'h004, "5678");
@@ -750,7 +759,7 @@ module tb_flash_ctrl #(
                          && $realtime - started < ERASE_TIMEOUT_US * 1us + 20us,
               $sformatf("erase gave up after %0t", $realtime - started));
         check(C_TIMEOUT,
-              opcode_count[8'hD8] == count_before && flash.error_count == quad_end_reports,
+              opcode_count[8'hD8] == count_before && flash.error_count == 0,
               "erase sent while the flash was busy");
 
         // An erase that the flash does not finish in time
@@ -800,9 +809,7 @@ module tb_flash_ctrl #(
               $sformatf("%0d contentions", contentions));
         check(C_PINS, edge_errors == 0 && edge_checks > 1000,
               $sformatf("%0d violations in %0d edges", edge_errors, edge_checks));
-        check(C_PINS, flash.error_count == quad_end_reports,
-              $sformatf("%0d flash model errors, %0d of them quad read ends", flash.error_count,
-                        quad_end_reports));
+        check(C_PINS, flash.error_count == 0, $sformatf("%0d flash model errors", flash.error_count));
         report();
     end
 
