@@ -229,3 +229,51 @@ written or not yet passing is marked open.
      - low
      - stated in the pin and bank plan; no requirement needs a further clock pin
      - ``make top-pins-check``
+   * - DR-55
+     - The settings sector planned in the last 64 KB sector shares it with the jump bitstream that
+       ``ecpmulti`` writes at 24'hFFFF00. The host tool's first erase at 24'hFF0000 removes the
+       jump page, and the next cut update leaves a board that loads no image.
+     - high
+     - the settings sector is sector 254 (24'hFE0000), and sector 255 stays protected with the
+       shipping image; ``flash_ctrl`` exempts only the settings sector (``SETTINGS_BASE``)
+     - flash controller check "settings sector writable, its neighbours refused" and the jump
+       table sector refusal, with plants ``settings-exception-dropped``,
+       ``settings-exception-on-jump-sector`` and ``settings-program-end-unchecked``;
+       ``flow/flash_image.py`` fails on any byte in sector 255 outside the jump page
+   * - DR-56
+     - ``ecpmulti`` writes every input again without its SPI mode command and points its next-boot
+       address at the following image. A primary taken from its output boots from one data line,
+       and the ``REBOOT`` after an update made from a running primary loads the shipping image
+       instead of the new primary.
+     - high
+     - the primary slot holds ``ecppack``'s bitstream with ``--spimode qspi`` and ``--bootaddr
+       0x000000``; only the shipping image, whose next boot is 0, is taken from ``ecpmulti``
+     - ``flow/flash_image.py`` (SPI mode, MCLK code, multi-boot bit, ``BOOTADDR`` of both images
+       through ``ecpunpack``); boot test "good primary boots in quad mode at 19.4 MHz";
+       ``make flash-image-plant`` (one-line SPI mode refused)
+   * - DR-57
+     - The update procedure wrote page 0 last because it held the preamble, but behind the pad the
+       preamble is at offset 11Dh in page 1, which was written first. A cut after page 1 leaves a
+       preamble in front of erased frames, and the fall-back then rests on the frame CRC alone.
+     - low
+     - pages are written from the last down to page 0, so a cut leaves no preamble
+     - boot test "update cut mid-image boots the shipping image" on the built image
+   * - DR-58
+     - At ``--freq 38.8`` half an MCLK period is 12.9 ns, less than the 15 ns that the flash output
+       time, the board delay and the input setup need (assumed figures), so the device samples bits
+       before they are valid. At 62.0 MHz the shipping image's 03h reads also exceed a generic
+       part's 50 MHz limit.
+     - high
+     - ``--freq 19.4``, with 10.8 ns of setup margin
+     - boot test with the flash's 9 ns output time and a 6 ns sample lead; ``make flash-image-plant``
+       builds at 38.8 MHz and its boot test must fail
+   * - DR-59
+     - The installed ``ecpmulti`` stops with ``std::out_of_range`` when ``--golden`` has no further
+       ``--address``. With a third image it runs, but the golden image's next boot then names the
+       third image, so ``PROGRAMN`` from the shipping image would load it.
+     - medium
+     - the shipping image comes from a two-image run and only the jump page from a ``--golden`` run
+       with a third copy at 24'hC00000
+     - ``flow/flash_image.py`` checks the jump target and both next-boot addresses;
+       ``make flash-image-plant`` (jump page aimed at 24'h900000 refused); boot test "fallback
+       needs the jump page"

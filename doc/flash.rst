@@ -2,18 +2,19 @@ Flash layout and update
 =======================
 
 The configuration flash is a 128-Mbit quad SPI NOR part with 256-byte pages and 64 KB sectors on
-bank 8. It holds two bitstreams. The shipping image is written at manufacture and is never erased
-or programmed from the running design. The primary slot holds the field update. ``flash_ctrl``
-reads, programs and erases the flash on ``ref_clk`` for the management port, refuses in logic any
-erase or program that touches the shipping image's area, checks the primary image by CRC-32 and
-pulls ``PROGRAMN`` to boot it. Its registers and ports are in *Unit interfaces and data formats*
-(Flash update, Unit ports).
+bank 8. It holds two bitstreams, a sector of board settings and the jump table. The shipping image
+is written at manufacture and is never erased or programmed from the running design. The primary
+slot holds the field update. ``flash_ctrl`` reads, programs and erases the flash on ``ref_clk`` for
+the management port, refuses in logic any erase or program in the protected area, checks the
+primary image by CRC-32 and pulls ``PROGRAMN`` to boot it. Its registers and ports are in *Unit
+interfaces and data formats* (Flash update, Unit ports).
 
 Layout
 ------
 
-We split the flash in halves. The device boots the primary image from address 0 and falls back to
-the shipping image through a jump command in the last page.
+The layout is the one that Project Trellis's ``ecpmulti`` writes for a primary image at address 0
+and a golden image at 24'h800000. Every image sits behind 256 bytes of 8'hFF at the start of its
+64 KB sector, and the jump bitstream fills the start of the last page of the flash.
 
 .. list-table::
    :header-rows: 1
@@ -21,31 +22,86 @@ the shipping image through a jump command in the last page.
    * - area
      - addresses
      - sectors
+     - contents
      - access from the design
    * - primary slot
      - 24'h000000 to 24'h7FFFFF (8 MB)
      - 0 to 127
+     - 256 bytes of 8'hFF, then the primary bitstream as ``ecppack`` writes it
      - erase, program, read, check
    * - shipping image
-     - 24'h800000 to 24'hFEFFFF
-     - 128 to 254
+     - 24'h800000 to 24'hFDFFFF
+     - 128 to 253
+     - 256 bytes of 8'hFF, then the bitstream as ``ecpmulti`` writes it again
      - read only
+   * - board settings
+     - 24'hFE0000 to 24'hFEFFFF
+     - 254
+     - receive-delay taps saved by the host tool, erased at manufacture
+     - erase, program, read
    * - jump table
-     - 24'hFFFF00 to 24'hFFFFFF, in sector 255
+     - 24'hFF0000 to 24'hFFFFFF
      - 255
+     - 58-byte jump bitstream at 24'hFFFF00, the rest erased
      - read only
 
-The protected area is everything from 24'h800000 to the end of the flash (``PROTECT_BASE``), so an
-erase or program is refused when the last byte it would touch is at or above that address. A
-program that would run past the end of the flash counts as touching it. A good check must start at
-24'h000000 (``PRIMARY_BASE``).
+The protected area runs from 24'h800000 (``PROTECT_BASE``) to the end of the flash, less the
+settings sector at 24'hFE0000 (``SETTINGS_BASE``). An erase is refused unless its sector lies below
+``PROTECT_BASE`` or is the settings sector. A program is refused when its last byte is at or above
+``PROTECT_BASE``, unless its first and last bytes both lie in the settings sector. A program that
+would run past the end of the flash counts as touching the protected area. A good check must start
+at 24'h000000 (``PRIMARY_BASE``).
+
+The settings sector is the second-to-last sector because ``ecpmulti`` writes the jump bitstream
+into the last page of the flash. A writable last sector would let one erase remove the fall-back.
 
 Each slot must hold an uncompressed LFE5U-85F bitstream. The configuration frames are 13,294 frames
-of 1,136 bits (the Project Trellis device database), 1,887,748 bytes, and the initial contents of
-all 208 EBRs add about 479 KB, so we assume at most 2.4 MB. ``ecppack`` without compression wrote
-2,187,341 bytes for a routed netlist of this design. A slot of 8 MB leaves room for the histogram
-upgrade and for any later growth of the EBR contents. Halves also make the protection rule a single
-comparison.
+of 142 bytes, each followed by a CRC-16 and a dummy byte, and the initial contents of all 208 EBRs
+add about 479 KB, so we assume at most 2.4 MB. The release bitstream of seed 1 on the tree of
+commit c479b56 is 2,194,299 bytes, so its slot file is 2,194,555 bytes in 34 sectors and the
+shipping image ends at 24'hA17C76. The primary slot of 8 MB and the shipping area of 126 sectors
+leave room for the histogram upgrade and for any later growth of the EBR contents.
+
+Building the image
+------------------
+
+``make flash-image`` builds the image from the routed configuration of the committed seed, or from
+the one named by ``FLASH_CONFIG``. The steps are:
+
+1. ``ecppack --spimode qspi --freq 19.4 --bootaddr 0x000000`` packs the configuration as
+   ``primary.bit``.
+2. ``ecpmulti --input primary.bit --input primary.bit --address 0x800000 --flashsize 128`` writes
+   both images. Only the shipping image is taken from its output.
+3. ``ecpmulti --input primary.bit --golden primary.bit --goldenaddr 0x800000 --input primary.bit
+   --address 0xC00000 --flashsize 128`` writes the jump bitstream. Only the last page is taken.
+4. ``flow/flash_image.py`` checks each part and writes ``massicot_flash.bin`` (16,777,018 bytes,
+   up to the end of the jump bitstream) and ``primary_slot.bin``, the file that a field update
+   writes.
+
+We read what the tools write from their source and from the bytes they produced:
+
+- ``ecppack`` writes a ``.bit`` header (8'hFF, 8'h00, the part name string, 8'hFF), the preamble
+  FF FF BD B3 and four dummy bytes. ``--spimode`` adds the SPI mode command (8'h79 with 8'h49 for
+  fast read, 8'h51 for dual and 8'h59 for quad). ``--freq`` sets the low byte of the control word
+  (command 8'h22) to 8'h00, 8'h01, 8'h20, 8'h30, 8'h38 or 8'h3B for 2.4, 4.8, 9.7, 19.4, 38.8 or
+  62.0 MHz. ``--bootaddr`` sets bit 20 of the control word (multi-boot) and writes the sector
+  number into the ``BOOTADDR`` word of tile ``EFB1_PICB1``, which is configuration data that
+  ``ecpunpack`` shows.
+- ``ecpmulti`` decodes every input and writes it again with only the multi-boot option. The SPI
+  mode command is lost and a compressed input comes out uncompressed, while the control word and
+  its MCLK code are kept. Each image's ``BOOTADDR`` names the next image, and the last one names 0.
+- With ``--golden``, ``ecpmulti`` puts the golden image second and writes the jump bitstream at the
+  last page of the given flash size: 16 dummy bytes, the preamble, four dummy bytes, a zero
+  control word, and the jump command 8'h7E with the read command 8'h03 and a 24-bit address.
+  The installed version (1.4-12-ge821bcb) stops with ``std::out_of_range`` unless a further
+  ``--address`` is given, and the further image then becomes the golden image's next boot.
+
+We keep ``ecppack``'s primary because ``ecpmulti``'s copy would boot from one data line and would
+send a ``PROGRAMN`` pulse to the shipping image. The shipping image comes from ``ecpmulti`` without
+its SPI mode command, so it is read from one data line. ``flow/flash_image.py`` fails when the
+primary lacks the quad mode, the MCLK code or a next-boot address of 0, when the shipping image has
+another MCLK code or next-boot address, when the jump bitstream does not name 24'h800000, or when
+anything is written in the settings sector or in the last sector outside the jump page.
 
 Boot rule
 ---------
@@ -53,56 +109,121 @@ Boot rule
 The scheme of a golden image in protected sectors beside a primary image that is replaced in the
 field is the one of *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot
 Feature* (Lattice technical note, Introduction). We could not read its ECP5 sections, nor the dual
-boot part of *ECP5 and ECP5-5G sysCONFIG Usage Guide* (Lattice technical note), so the items marked
-assumed follow the way open tools build ECP5 dual-boot flash images and must be confirmed on a
+boot part of *ECP5 and ECP5-5G sysCONFIG Usage Guide* (Lattice technical note). The items marked
+assumed follow the way the Trellis tools build ECP5 dual-boot images and must be confirmed on a
 board.
 
-- At power-up and on a falling ``PROGRAMN`` the device reads the bitstream at address 0 in SPI
-  master mode.
-- When that read fails (no preamble, bitstream CRC error, or wrong device ID), the device reads the
-  jump command in the last 256 bytes of the flash and loads the bitstream at the address it names
-  (assumed).
-- The jump table therefore points at 24'h800000 and is written at manufacture together with the
-  shipping image (assumed).
-- Neither bitstream carries a next-boot address, so a ``PROGRAMN`` pulse always starts again from
-  address 0 (assumed).
+- At power-up and on a falling ``PROGRAMN`` the device reads from address 0 with command 03h at
+  2.4 MHz and skips bytes until it finds the preamble, so the pad and the ``.bit`` header are
+  passed over (assumed).
+- The SPI mode command makes it read on with quad output read 6Bh, and the control word sets MCLK
+  to 19.4 MHz (assumed).
+- The load fails on a missing preamble, another device ID, or a CRC-16 error in a frame or in a
+  checked command. The device then runs the jump bitstream at 24'hFFFF00, the last page of any
+  flash with 24-bit addresses, and loads the shipping image with command 03h (assumed).
+- On ``PROGRAMN`` the device loads from the next-boot address of the running image (assumed). Both
+  images name address 0, so a ``REBOOT`` always starts the primary, with the same fall-back as at
+  power-up.
 - ``PROGRAMN`` low clears the configuration, so the design stops driving the pin and the board
   pull-up releases it (assumed).
 
 The golden image is protected by the controller's refusal, not by the flash's own block protection
 bits, which the controller never writes. A host with JTAG can still rewrite the whole flash.
 
+Configuration clock
+-------------------
+
+We pack with ``--spimode qspi --freq 19.4``. The device samples the flash data on its rising MCLK
+edge and the flash drives it from the falling edge, so half a period must cover the flash output
+time, the board delay and the input setup.
+
+.. list-table:: MCLK read timing
+   :header-rows: 1
+
+   * - item
+     - 19.4 MHz
+     - 38.8 MHz
+     - 62.0 MHz
+     - source
+   * - half period at 50% duty
+     - 25.8 ns
+     - 12.9 ns
+     - 8.1 ns
+     - duty assumed
+   * - flash clock low to output valid, tCLQV
+     - 9 ns
+     - 9 ns
+     - 9 ns
+     - assumed, generic part at 30 pF
+   * - board delay, clock out and data back
+     - 1 ns
+     - 1 ns
+     - 1 ns
+     - assumed
+   * - ECP5 input setup to MCLK
+     - 5 ns
+     - 5 ns
+     - 5 ns
+     - assumed
+   * - setup margin
+     - 10.8 ns
+     - -2.1 ns
+     - -6.9 ns
+     -
+
+The hold side has half a period plus the flash's output hold of at least 1 ns (assumed). 19.4 MHz is
+the fastest code with a positive margin. It is also below the 50 MHz limit of command 03h (assumed,
+generic part), which reads the jump page and the whole shipping image, and below the 100 MHz limit
+of 6Bh. At 19.4 MHz the primary of 2,194,299 bytes loads in about 0.23 s at two clocks a byte and
+the shipping image in about 0.91 s at eight clocks a byte, after the failed primary.
+
+Quad output read needs the quad enable bit on parts that have one. The controller's own reads use
+the same bit, so we assume it is set at manufacture.
+
 Update procedure
 ----------------
 
 A host updates the primary slot over UDP with the commands of *Unit interfaces and data formats*
-(Command protocol). It waits for each reply and uses a new sequence number for every command. A
-retry of the same sequence number is answered from the stored reply and not carried out again.
+(Command protocol). It writes the slot file ``primary_slot.bin`` that ``make flash-image`` builds,
+which is the pad and the primary bitstream. It waits for each reply and uses a new sequence number
+for every command. A retry of the same sequence number is answered from the stored reply and not
+carried out again.
 
 1. ``FLASH_ID`` confirms that the part answers. The capacity byte, [7:0] of the result, is 8'h18
    for 128 Mbit.
-2. ``FLASH_ERASE`` for each sector the image covers, from sector 0 up (34 sectors for 2.19 MB).
-   Each reply comes after the erase, up to the 4 s time-out, so the host waits at least 5 s before
-   it retries.
-3. ``FLASH_PROGRAM`` for each 256-byte page (count 64), pages 1 to the last first and page 0, which
-   holds the preamble, at the end. The last page is padded with 8'hFF.
-4. ``FLASH_CHECK`` at address 0 with the image length as argument and the image's CRC-32 as data
-   word 0. Status 0 sets check good. Status 6 means a page differs and the host programs the image
+2. ``FLASH_ERASE`` for each sector the slot file covers, from sector 0 up (34 sectors for the
+   release). Each reply comes after the erase, up to the 4 s time-out, so the host waits at least
+   5 s before it retries.
+3. ``FLASH_PROGRAM`` for each 256-byte page (count 64), from the last page down to page 0. The
+   last page is padded with 8'hFF. The preamble sits in page 1, so it is written after every
+   page of frames.
+4. ``FLASH_CHECK`` at address 0 with the slot file's length as argument and its CRC-32 as data
+   word 0. Status 0 sets check good. Status 6 means a page differs and the host programs the file
    again from step 2.
 5. ``REBOOT``. The reply is sent first, and ``PROGRAMN`` falls 2^17 ``ref_clk`` cycles (1.05 ms)
    after the command. The device then boots the new primary image.
 
 When power or the link is lost part way, the next boot falls back to the shipping image:
 
-- A cut during the erases leaves sector 0 erased or part-erased, so no valid bitstream is found.
-- A cut during programming leaves page 0 erased, because it is written last.
+- A cut during the erases leaves sector 0 erased or part-erased, so no preamble is found.
+- A cut during programming leaves pages 0 and 1 erased, because they are written last.
 - A page that arrived corrupted fails the check, and ``REBOOT`` is refused (status 4). If the board
-  is power-cycled anyway, the bitstream CRC fails at boot.
+  is power-cycled anyway, the frame CRC-16 fails at boot.
 
 The shipping image contains the same management port and flash controller, so the host can repeat
 the update after a fallback. A bitstream that is valid but does not bring up the management port
 would boot and could not be replaced over the network. The check only guards against a damaged or
 partial image.
+
+Board settings
+--------------
+
+The host tool keeps the receive-delay taps of the nine ports (``RX_DELAY``) in the settings sector.
+It saves them with ``FLASH_ERASE`` at 24'hFE0000 and ``FLASH_PROGRAM`` of the pages it needs, and
+after every boot it reads them back with ``FLASH_READ`` and writes the ``RX_DELAY`` registers. The
+design never reads the sector itself, and the record format belongs to the host tool. An erased
+sector means that the taps after a reference reset are kept. An update of the primary slot and a
+fall-back leave the sector untouched.
 
 Controller rules
 ----------------
@@ -212,6 +333,23 @@ about 5 s of typical erase time and 6.6 s of typical program time, and at most 6
 Simulation values
 -----------------
 
-The unit testbench keeps the 2^17-cycle reboot delay and the 10 ms program time-out, and shortens
+The boot test loads the built image into the flash model and boots it through the boot model,
+which reads the bitstream bit by bit and checks every CRC-16. The flash model drives data 9 ns
+after its falling clock edge and the boot model samples 6 ns before its rising edge, the figures of
+the MCLK table. The update steps act on the flash array directly, with the page order of the update
+procedure. The test has six boots:
+
+- power-up loads the primary in quad mode at 19.4 MHz;
+- an update cut after the upper half of the pages loads the shipping image through the jump page;
+- the completed update loads the primary;
+- an update cut after the first erase loads the shipping image;
+- one flipped bit in the frames loads the shipping image;
+- without the jump page, a failed primary leaves no image loaded.
+
+CI builds the image from a small routed design, whose frames are as many as the release's, and
+runs the first two boots (``make flashmodel-test``). ``make flash-image-boot`` runs all six on the
+release image, outside CI.
+
+The unit testbench of the controller keeps the 2^17-cycle reboot delay and the 10 ms program time-out, and shortens
 the erase time-out to 2 ms (``ERASE_TIMEOUT_US`` = 2,000) so that a flash model with a 3 ms erase
 times out.

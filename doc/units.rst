@@ -898,8 +898,9 @@ Flash update
 
 The flash controller runs on ``ref_clk`` and drives the configuration flash in quad SPI mode on bank
 8, with its clock through USRMCLK. It reads the ID, reads, programs pages, erases 64 KB sectors and
-polls the flash status. Erase and program anywhere in the shipping image's area are refused in logic,
-counted in ``FLASH_REFUSED`` and never sent to the flash. The flash layout and the boot rule are in
+polls the flash status. Erase and program anywhere in the shipping image's area or the jump table
+sector are refused in logic, counted in ``FLASH_REFUSED`` and never sent to the flash. The board
+settings sector between them stays writable. The flash layout and the boot rule are in
 the *Specification*.
 
 Flash registers, base 16'h4000:

@@ -4,6 +4,12 @@ FLASHMODEL_TB := tb/unit/flashmodel
 FLASHMODEL_JOBS ?= 3
 FLASHMODEL_SRC := $(FLASHMODEL_TB)/tb_flashmodel.sv sim/flash/qspi_flash.v sim/flash/boot_model.v
 
+# CI builds the boot test's image from a small routed design. Its frames have the release's count
+# and size, so the boot reads as many bytes, less the block RAM contents.
+FLASHMODEL_PROBE := $(FLASHMODEL_BUILD)/probe
+FLASHMODEL_IMAGE ?= $(FLASHMODEL_PROBE)/image/massicot_flash.bin
+FLASHMODEL_IMAGE_RUN ?= +short
+
 .PHONY: flashmodel-lint flashmodel-test flashmodel-test-2state flashmodel-test-4state flashmodel-plant
 lint: flashmodel-lint
 test: flashmodel-test
@@ -36,19 +42,14 @@ flashmodel-test-4state: $(FLASHMODEL_BUILD)/icarus/tb.vvp
 		test "$$(grep -v '^\S*: \$$finish' run.log | tail -1 | grep -Ec '^[0-9]+ passed, 0 failed$$')" = 1 \
 		&& test $$status -eq 0
 
-flashmodel-test: flashmodel-test-2state flashmodel-test-4state
+flashmodel-test: flashmodel-test-2state flashmodel-test-4state flashmodel-image-test
 
 # Planted faults: every plant must fail the testbench and every named check must fail once.
-flashmodel-plant:
+flashmodel-plant: $(FLASHMODEL_IMAGE)
 	python3 $(FLASHMODEL_TB)/plant.py --build $(abspath $(FLASHMODEL_BUILD))/plant --jobs 3 \
-		$(FLASHMODEL_TB)/plants.txt
+		--image $(abspath $(FLASHMODEL_IMAGE)) $(FLASHMODEL_TB)/plants.txt
 
 # BOOT FROM THE BUILT IMAGE
-# CI builds the image from a small routed design. Its frames have the release's count and size,
-# so the boot reads as many bytes, less the block RAM contents.
-FLASHMODEL_PROBE := $(FLASHMODEL_BUILD)/probe
-FLASHMODEL_IMAGE ?= $(FLASHMODEL_PROBE)/image/massicot_flash.bin
-FLASHMODEL_IMAGE_RUN ?= +short
 
 $(FLASHMODEL_PROBE)/probe.config: $(FLASHMODEL_TB)/boot_probe.v
 	@mkdir -p $(FLASHMODEL_PROBE)

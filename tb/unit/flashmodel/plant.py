@@ -13,7 +13,7 @@ import subprocess
 import sys
 
 COPIED = ["sim/flash", "tb/unit/flashmodel", "mk/flashmodel.mk"]
-TESTBENCH = "tb/unit/flashmodel/tb_flashmodel.sv"
+TESTBENCHES = ["tb/unit/flashmodel/tb_flashmodel.sv", "tb/unit/flashmodel/tb_boot_image.sv"]
 TIMEOUT = 900
 
 
@@ -48,7 +48,7 @@ def read_plants(path):
     return plants
 
 
-def run_plant(plant, root, build):
+def run_plant(plant, root, build, image):
     work = os.path.join(build, plant["id"])
     tree = os.path.join(work, "tree")
     shutil.rmtree(work, ignore_errors=True)
@@ -71,7 +71,7 @@ def run_plant(plant, root, build):
         with open(path, "w") as handle:
             handle.write(text.replace(edit["find"], edit["replace"]))
     command = ["make", "-s", "-k", "-f", "mk/flashmodel.mk", f"BUILD={work}", "FLASHMODEL_JOBS=1",
-               "flashmodel-test"]
+               f"FLASHMODEL_IMAGE={image}", "FLASHMODEL_IMAGE_RUN=+full", "flashmodel-test"]
     try:
         result = subprocess.run(command, cwd=tree, capture_output=True, text=True, timeout=TIMEOUT)
         output, code = result.stdout + result.stderr, result.returncode
@@ -99,6 +99,7 @@ def main():
     parser.add_argument("plants")
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--image", required=True, help="flash image for the boot test")
     parser.add_argument("--only", nargs="*", default=[])
     args = parser.parse_args()
 
@@ -114,7 +115,7 @@ def main():
     os.makedirs(args.build, exist_ok=True)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda p: run_plant(p, root, args.build), plants))
+        results = list(pool.map(lambda p: run_plant(p, root, args.build, args.image), plants))
 
     passed, failed = 0, 0
     caught = set()
@@ -132,8 +133,10 @@ def main():
 
     # every named check must have failed under some plant
     if not args.only:
-        with open(os.path.join(root, TESTBENCH)) as handle:
-            names = re.findall(r'check_add\("([^"]+)"\)', handle.read())
+        names = []
+        for testbench in TESTBENCHES:
+            with open(os.path.join(root, testbench)) as handle:
+                names += re.findall(r'check_add\("([^"]+)"\)', handle.read())
         never = [name for name in names if name not in caught]
         print(f"{len(names) - len(never)} of {len(names)} checks seen failing")
         for name in never:

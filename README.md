@@ -40,6 +40,8 @@ does on a clean checkout.
 | `make budgets` | RGMII budgets from the routed seed, checked against the DELAYG taps |
 | `make utilization` | LUT, FF and EBR by unit beside the requirements' estimates |
 | `make bitstream` | packs the committed seed's routed configuration with ecppack |
+| `make flash-image`, `make flash-image-boot` | the flash image that manufacture writes, built with ecppack and ecpmulti, and the boot test on it (outside CI) |
+| `make flash-image-plant` | planted faults of the image flow (MCLK too fast, one-line SPI mode, wrong jump address) |
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks and the crossing buffer |
 | `make mutation-draw N=k SEED=s` | appends k planted-fault rows to tests/mutation/table.tsv |
@@ -75,8 +77,9 @@ of commit e4939d7. Other figures name their own trees.
 - The time base with PPS discipline (rate trim, forward step, slew of a time that is ahead, missing
   and early pulse flags, lock rule).
 - The flash controller (quad SPI through USRMCLK, read ID, read, page program, sector erase, status
-  polling, refusal of any erase or program in the shipping image's area, CRC check read back from
-  the flash, reboot through `programn_out` only after a good check).
+  polling, refusal of any erase or program in the shipping image's area and the jump table sector,
+  a writable board settings sector, CRC check read back from the flash, reboot through
+  `programn_out` only after a good check), and the flash image built with ecppack and ecpmulti.
 - Clock generation (two PLLs, one ECLKSYNCB, CLKDIVF, twelve global clocks with the nine
   pin-clock buffers written in the top level), reset synchronizers, the pin file and its
   generator, and an EBR floorplan applied to the netlist before place and route.
@@ -105,6 +108,7 @@ of commit e4939d7. Other figures name their own trees.
 | route time | every seed of the full base image routes in 761 to 1,888 s (r4 to r7), against 10,800 s for a smaller netlist before the floorplan and 2,164 to 3,645 s before the cell reset copies | runs/top/route-time.md, runs/top/pnr-base.md |
 | every clock of the full base image, seed rule | seeds 1 (committed) and 2 of r7 meet every clock, `make pnr` passes; seeds 3 and 4 miss `ref_clk` (open item 3). On the earlier tree of r4 all four seeds met every clock | runs/top/pnr-base.md |
 | bitstream | `make bitstream` packs seed 1 of r7 with ecppack (not committed) | runs/top/pnr-base.md |
+| flash image | `make flash-image` builds the manufacture image from seed 1 of c479b56; its boot test loads the primary in quad mode at 19.4 MHz and falls back to the shipping image after a cut update | runs/flash/image.md |
 | global clocks | all twelve routed on globals, `ref_clk`, `link_sclk` and `cell_clk` on 0 to 2; a run with a clock left off fails `report.py --globals` | runs/top/pnr-base.md |
 | crossings | every crossing found and inside its bound on all four routed seeds of r7, the register bridges and the management receive FIFO included | runs/top/pnr-base.md |
 | hold check | no violation on any seed of r7; seen failing on a planted fabric clock (31 violations, nextpnr exit 1, report FAIL) | runs/top/pnr-base.md, runs/top/plants.md |
