@@ -266,7 +266,7 @@ written or not yet passing is marked open.
      - high
      - ``--freq 19.4``, with 10.8 ns of setup margin
      - boot test with the flash's 9 ns output time and a 6 ns sample lead; ``make flash-image-plant``
-       builds at 38.8 MHz and its boot test must fail
+       builds at 38.8 and at 62.0 MHz, and each boot test must fail
    * - DR-59
      - The installed ``ecpmulti`` stops with ``std::out_of_range`` when ``--golden`` has no further
        ``--address``. With a third image it runs, but the golden image's next boot then names the

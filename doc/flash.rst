@@ -80,12 +80,12 @@ the one named by ``FLASH_CONFIG``. The steps are:
 
 We read what the tools write from their source and from the bytes they produced:
 
-- ``ecppack`` writes a ``.bit`` header (8'hFF, 8'h00, the part name string, 8'hFF), the preamble
-  FF FF BD B3 and four dummy bytes. ``--spimode`` adds the SPI mode command (8'h79 with 8'h49 for
-  fast read, 8'h51 for dual and 8'h59 for quad). ``--freq`` sets the low byte of the control word
-  (command 8'h22) to 8'h00, 8'h01, 8'h20, 8'h30, 8'h38 or 8'h3B for 2.4, 4.8, 9.7, 19.4, 38.8 or
-  62.0 MHz. ``--bootaddr`` sets bit 20 of the control word (multi-boot) and writes the sector
-  number into the ``BOOTADDR`` word of tile ``EFB1_PICB1``, which is configuration data that
+- ``ecppack`` writes a ``.bit`` header (8'hFF 8'h00, the part name string and its 8'h00, 8'hFF), the
+  preamble FF FF BD B3 and four dummy bytes. ``--spimode`` adds the SPI mode command (8'h79 with
+  8'h49 for fast read, 8'h51 for dual and 8'h59 for quad). ``--freq`` sets the low byte of the
+  control word (command 8'h22) to 8'h00, 8'h01, 8'h20, 8'h30, 8'h38 or 8'h3B for 2.4, 4.8, 9.7,
+  19.4, 38.8 or 62.0 MHz. ``--bootaddr`` sets bit 20 of the control word (multi-boot) and writes the
+  sector number into the ``BOOTADDR`` word of tile ``EFB1_PICB1``, which is configuration data that
   ``ecpunpack`` shows.
 - ``ecpmulti`` decodes every input and writes it again with only the multi-boot option. The SPI
   mode command is lost and a compressed input comes out uncompressed, while the control word and
@@ -347,9 +347,9 @@ procedure. The test has six boots:
 - without the jump page, a failed primary leaves no image loaded.
 
 CI builds the image from a small routed design, whose frames are as many as the release's, and
-runs the first two boots (``make flashmodel-test``). ``make flash-image-boot`` runs all six on the
-release image, outside CI.
+runs the first two boots and the last (``make flashmodel-test``). ``make flash-image-boot`` runs
+all six on the release image, outside CI.
 
-The unit testbench of the controller keeps the 2^17-cycle reboot delay and the 10 ms program time-out, and shortens
-the erase time-out to 2 ms (``ERASE_TIMEOUT_US`` = 2,000) so that a flash model with a 3 ms erase
-times out.
+The unit testbench of the controller keeps the 2^17-cycle reboot delay and the 10 ms program
+time-out, and shortens the erase time-out to 2 ms (``ERASE_TIMEOUT_US`` = 2,000) so that a flash
+model with a 3 ms erase times out.

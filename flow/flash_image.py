@@ -123,7 +123,9 @@ def main():
         header_end(primary, "primary")
         _, spi_mode, control, idcode = commands(primary, "primary")
         require(idcode == IDCODE, f"primary: device ID {idcode}")
-        require(spi_mode == args.spi_mode, f"primary: SPI mode {spi_mode}, expected {args.spi_mode:02x}")
+        require(spi_mode == args.spi_mode,
+                f"primary: SPI mode {'none' if spi_mode is None else format(spi_mode, '02x')}, "
+                f"expected {args.spi_mode:02x}")
         require(control & 0xFF == args.freq_code,
                 f"primary: MCLK code {control & 0xFF:02x}, expected {args.freq_code:02x}")
         require(control & MULTIBOOT, "primary: multi-boot bit clear")

@@ -86,24 +86,3 @@ flash-image:
 flash-image-boot: flash-image
 	$(MAKE) flashmodel-image-test FLASHMODEL_IMAGE=$(FLASH_IMAGE_DIR)/massicot_flash.bin \
 	  FLASHMODEL_IMAGE_RUN=+full
-
-# Planted faults of the image flow, each of which must fail: MCLK one step too fast for the read
-# timing, a one-line SPI mode, and a jump page that names the wrong address.
-FLASH_IMAGE_PLANT := $(FLASH_BUILD)/image_plant
-
-.PHONY: flash-image-plant
-flash-image-plant: $(FLASHMODEL_PROBE)/probe.config
-	@rm -rf $(FLASH_IMAGE_PLANT)
-	! $(MAKE) flashmodel-image-test FLASHMODEL_BUILD=$(FLASH_IMAGE_PLANT)/freq FLASH_FREQ=38.8 \
-	  FLASH_FREQ_CODE=0x38 \
-	  > $(FLASH_IMAGE_PLANT).freq.log 2>&1 || { echo "plant freq: missed"; exit 1; }
-	@grep -E 'FAIL|passed' $(FLASH_IMAGE_PLANT).freq.log
-	! $(MAKE) flash-image FLASH_CONFIG=$(FLASHMODEL_PROBE)/probe.config FLASH_SPIMODE=fast-read \
-	  FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/mode > $(FLASH_IMAGE_PLANT).mode.log 2>&1 \
-	  || { echo "plant mode: missed"; exit 1; }
-	@grep 'flash image:' $(FLASH_IMAGE_PLANT).mode.log
-	! $(MAKE) flash-image FLASH_CONFIG=$(FLASHMODEL_PROBE)/probe.config FLASH_JUMP_TARGET=0x900000 \
-	  FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/jump > $(FLASH_IMAGE_PLANT).jump.log 2>&1 \
-	  || { echo "plant jump: missed"; exit 1; }
-	@grep 'flash image:' $(FLASH_IMAGE_PLANT).jump.log
-	@echo "3 of 3 image flow plants caught"

@@ -75,3 +75,28 @@ flashmodel-image-test: $(FLASHMODEL_BUILD)/image/tb $(FLASHMODEL_IMAGE)
 		+slot=$(abspath $(dir $(FLASHMODEL_IMAGE))primary_slot.bin) > run.log 2>&1; status=$$?; \
 		grep -v '^-' run.log | tail -30; \
 		test "$$(grep -v '^-' run.log | tail -1 | grep -Ec '^[0-9]+ passed, 0 failed$$')" = 1 && test $$status -eq 0
+
+# Planted faults of the image flow, each of which must fail: MCLK one and two steps too fast for
+# the read timing, a one-line SPI mode, and a jump page that names the wrong address.
+FLASH_IMAGE_PLANT := $(FLASH_BUILD)/image_plant
+
+.PHONY: flash-image-plant
+flash-image-plant: $(FLASHMODEL_PROBE)/probe.config
+	@rm -rf $(FLASH_IMAGE_PLANT) && mkdir -p $(FLASH_IMAGE_PLANT)
+	for freq in 38.8:0x38 62.0:0x3B; do \
+	  $(MAKE) flash-image FLASH_CONFIG=$< FLASH_FREQ=$${freq%:*} FLASH_FREQ_CODE=$${freq#*:} \
+	    FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/$${freq%:*} > $(FLASH_IMAGE_PLANT)/$${freq%:*}.log 2>&1 \
+	    || { echo "plant $${freq%:*} MHz: image not built"; exit 1; }; \
+	  ! $(MAKE) flashmodel-image-test FLASHMODEL_IMAGE=$(FLASH_IMAGE_PLANT)/$${freq%:*}/massicot_flash.bin \
+	    >> $(FLASH_IMAGE_PLANT)/$${freq%:*}.log 2>&1 || { echo "plant $${freq%:*} MHz: missed"; exit 1; }; \
+	  grep -E '^FAIL|passed' $(FLASH_IMAGE_PLANT)/$${freq%:*}.log; \
+	done
+	! $(MAKE) flash-image FLASH_CONFIG=$< FLASH_SPIMODE=fast-read \
+	  FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/mode > $(FLASH_IMAGE_PLANT)/mode.log 2>&1 \
+	  || { echo "plant mode: missed"; exit 1; }
+	@grep 'flash image:' $(FLASH_IMAGE_PLANT)/mode.log
+	! $(MAKE) flash-image FLASH_CONFIG=$< FLASH_JUMP_TARGET=0x900000 \
+	  FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/jump > $(FLASH_IMAGE_PLANT)/jump.log 2>&1 \
+	  || { echo "plant jump: missed"; exit 1; }
+	@grep 'flash image:' $(FLASH_IMAGE_PLANT)/jump.log
+	@echo "4 of 4 image flow plants caught"

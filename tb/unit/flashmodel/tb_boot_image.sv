@@ -137,7 +137,7 @@ module tb_boot_image;
     integer c_files, c_layout, c_primary, c_cut, c_cut_erase, c_complete, c_corrupt, c_jump;
     integer c_clean;
 
-    // The short run, used in CI, has the first two boots only.
+    // The short run, used in CI, has the first two boots and the one without a jump page.
     bit short_run;
 
     initial begin
@@ -146,14 +146,25 @@ module tb_boot_image;
         c_layout = check_add("slot file at 0, settings sector erased, jump page last");
         c_primary = check_add("good primary boots in quad mode at 19.4 MHz");
         c_cut = check_add("update cut mid-image boots the shipping image");
+        c_jump = check_add("fallback needs the jump page");
         c_clean = check_add("boot reads raise no flash error");
         if (!short_run) begin
             c_cut_erase = check_add("update cut in the erases boots the shipping image");
             c_complete = check_add("completed update boots the primary");
             c_corrupt = check_add("flipped configuration bit boots the shipping image");
-            c_jump = check_add("fallback needs the jump page");
         end
     end
+
+    // Last step of both runs, because it erases the jump page
+    task automatic no_jump_page;
+        integer i;
+        erase_sector(0);
+        for (i = 0; i < PAGE; i = i + 1)
+            flash.memory[JUMP_PAGE + i] = 8'hFF;
+        boot_and_wait;
+        check(c_jump, loaded_image == 2'd0, loaded_text());
+        check(c_clean, flash.error_count == 0, $sformatf("%0d flash errors", flash.error_count));
+    endtask
 
     string image_name, slot_name;
     integer i, pages, sectors, failures;
@@ -205,7 +216,7 @@ module tb_boot_image;
         check(c_cut, shipping_loaded() && boot.primary_failures == failures + 1, loaded_text());
 
         if (short_run) begin
-            check(c_clean, flash.error_count == 0, $sformatf("%0d flash errors", flash.error_count));
+            no_jump_page;
             report;
             $finish;
         end
@@ -232,14 +243,7 @@ module tb_boot_image;
         check(c_corrupt, shipping_loaded(), loaded_text());
         flash.memory[slot_bytes / 2] = slot[slot_bytes / 2];
 
-        // NO JUMP PAGE
-        erase_sector(0);
-        for (i = 0; i < PAGE; i = i + 1)
-            flash.memory[JUMP_PAGE + i] = 8'hFF;
-        boot_and_wait;
-        check(c_jump, loaded_image == 2'd0, loaded_text());
-
-        check(c_clean, flash.error_count == 0, $sformatf("%0d flash errors", flash.error_count));
+        no_jump_page;
         report;
         $finish;
     end
