@@ -134,8 +134,8 @@ Configuration clock
 -------------------
 
 We pack with ``--spimode qspi --freq 19.4``. The device samples the flash data on its rising MCLK
-edge and the flash drives it from the falling edge, so half a period must cover the flash output
-time, the board delay and the input setup.
+edge (assumed) and the flash drives it from the falling edge, so half a period must cover the flash
+output time, the board delay and the input setup.
 
 .. list-table:: MCLK read timing
    :header-rows: 1

@@ -155,36 +155,12 @@ module tb_boot_image;
         end
     end
 
-    // Last step of both runs, because it erases the jump page
-    task automatic no_jump_page;
-        integer i;
-        erase_sector(0);
-        for (i = 0; i < PAGE; i = i + 1)
-            flash.memory[JUMP_PAGE + i] = 8'hFF;
-        boot_and_wait;
-        check(c_jump, loaded_image == 2'd0, loaded_text());
-        check(c_clean, flash.error_count == 0, $sformatf("%0d flash errors", flash.error_count));
-    endtask
 
     string image_name, slot_name;
     integer i, pages, sectors, failures;
     bit ok;
 
-    initial begin
-        #(1000 * 1000);
-        ok = $value$plusargs("image=%s", image_name) && $value$plusargs("slot=%s", slot_name);
-        image_bytes = 0;
-        slot_bytes = 0;
-        if (ok) begin
-            load(image_name, image_bytes, 1);
-            load(slot_name, slot_bytes, 0);
-        end
-        check(c_files, ok && image_bytes > JUMP_PAGE && slot_bytes > PAGE && slot_bytes <= SLOT_BYTES,
-              $sformatf("image %0d bytes, slot file %0d bytes", image_bytes, slot_bytes));
-        if (image_bytes <= JUMP_PAGE || slot_bytes <= PAGE) begin
-            report;
-            $finish;
-        end
+    task automatic scenarios;
         pages = (slot_bytes + PAGE - 1) / PAGE;
         sectors = (slot_bytes + SECTOR - 1) / SECTOR;
 
@@ -215,35 +191,53 @@ module tb_boot_image;
         boot_and_wait;
         check(c_cut, shipping_loaded() && boot.primary_failures == failures + 1, loaded_text());
 
-        if (short_run) begin
-            no_jump_page;
-            report;
-            $finish;
+        if (!short_run) begin
+            // UPDATE COMPLETED
+            for (i = pages / 2 - 1; i >= 0; i = i - 1)
+                program_page(i);
+            boot_and_wait;
+            check(c_complete, primary_loaded(), loaded_text());
+
+            // UPDATE CUT AFTER THE FIRST ERASE
+            erase_sector(0);
+            boot_and_wait;
+            check(c_cut_erase, shipping_loaded(), loaded_text());
+            for (i = pages - 1; i >= 0; i = i - 1)
+                program_page(i);
+            boot_and_wait;
+            check(c_complete, primary_loaded(), loaded_text());
+
+            // CORRUPTED PAGE
+            // One bit in the middle of the frames, as a page damaged after its check would be.
+            flash.memory[slot_bytes / 2] = flash.memory[slot_bytes / 2] ^ 8'h10;
+            boot_and_wait;
+            check(c_corrupt, shipping_loaded(), loaded_text());
+            flash.memory[slot_bytes / 2] = slot[slot_bytes / 2];
         end
 
-        // UPDATE COMPLETED
-        for (i = pages / 2 - 1; i >= 0; i = i - 1)
-            program_page(i);
-        boot_and_wait;
-        check(c_complete, primary_loaded(), loaded_text());
-
-        // UPDATE CUT AFTER THE FIRST ERASE
+        // NO JUMP PAGE
+        // Last, because it erases the jump page
         erase_sector(0);
+        for (i = 0; i < PAGE; i = i + 1)
+            flash.memory[JUMP_PAGE + i] = 8'hFF;
         boot_and_wait;
-        check(c_cut_erase, shipping_loaded(), loaded_text());
-        for (i = pages - 1; i >= 0; i = i - 1)
-            program_page(i);
-        boot_and_wait;
-        check(c_complete, primary_loaded(), loaded_text());
+        check(c_jump, loaded_image == 2'd0, loaded_text());
+        check(c_clean, flash.error_count == 0, $sformatf("%0d flash errors", flash.error_count));
+    endtask
 
-        // CORRUPTED PAGE
-        // One bit in the middle of the frames, as a page damaged after its check would be.
-        flash.memory[slot_bytes / 2] = flash.memory[slot_bytes / 2] ^ 8'h10;
-        boot_and_wait;
-        check(c_corrupt, shipping_loaded(), loaded_text());
-        flash.memory[slot_bytes / 2] = slot[slot_bytes / 2];
-
-        no_jump_page;
+    initial begin
+        #(1000 * 1000);
+        ok = $value$plusargs("image=%s", image_name) && $value$plusargs("slot=%s", slot_name);
+        image_bytes = 0;
+        slot_bytes = 0;
+        if (ok) begin
+            load(image_name, image_bytes, 1);
+            load(slot_name, slot_bytes, 0);
+        end
+        check(c_files, ok && image_bytes > JUMP_PAGE && slot_bytes > PAGE && slot_bytes <= SLOT_BYTES,
+              $sformatf("image %0d bytes, slot file %0d bytes", image_bytes, slot_bytes));
+        if (image_bytes > JUMP_PAGE && slot_bytes > PAGE)
+            scenarios;
         report;
         $finish;
     end
