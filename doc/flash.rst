@@ -66,7 +66,8 @@ Building the image
 ------------------
 
 ``make flash-image`` builds the image from the routed configuration of the committed seed, or from
-the one named by ``FLASH_CONFIG``. The steps are:
+the one named by ``FLASH_CONFIG``. It packs the configuration itself, because ``make bitstream``
+compresses and sets neither MCLK nor a next-boot address. The steps are:
 
 1. ``ecppack --spimode qspi --freq 19.4 --bootaddr 0x000000`` packs the configuration as
    ``primary.bit``.
