@@ -12,8 +12,9 @@ Yosys, nextpnr-ecp5 and Verilator 5.046, at a machine load of 10 to 14 on 15 cor
     make flashmodel-test
     make -j3 flash-test
     make flash-image-plant
+    make flash-plant
     make ooc UNIT=flash_ctrl FREQ=166 SEED=1
-    make tb-top CASE=flash_update     # and flash_cut, flash_corrupt, flash_shipping, flash_under_load
+    make tb-top CASE=flash_update     # and flash_cut, flash_corrupt, flash_shipping, flash_under_load, short
     python3 tb/unit/flash/plant.py tb/unit/flash/plants.txt --build build/flash/plant --jobs 3 \
       --only settings-exception-dropped settings-exception-on-jump-sector \
       settings-program-end-unchecked protect-program-start-only protect-sector-first-byte \
@@ -87,8 +88,8 @@ The MCLK setting was checked against the flash read timing with assumed figures 
 | `make flash-image-boot`, release image, six boots | 9 of 9 checks pass, 399 s of simulation, 7 min 34 s in all |
 | `make flashmodel-test` (CI step), probe image | 32 of 32 (Verilator) and 32 of 32 (Icarus) model checks, 6 of 6 boot checks; 2 min 45 s with three build jobs, 4 min 13 s with one |
 | `make -j3 flash-test` | 20 of 20 (slow), 20 of 20 (fast), 2 of 2 (time-out) |
-| top-level flash cases with the new boot model | `flash_update` 663, `flash_cut` 555, `flash_corrupt` 741, `flash_shipping` 374, `flash_under_load` 1,209 checks, none failed |
-| flash controller plants on the protection rule | 6 of 6 caught |
+| top-level cases with the new boot model | `flash_update` 663, `flash_cut` 555, `flash_corrupt` 741, `flash_shipping` 374, `flash_under_load` 1,209, `short` 6,336 checks, none failed |
+| flash controller plants on the protection rule | 6 of 6 caught, then `make flash-plant` 26 of 26 caught |
 | boot and flash model plants B1 to B13 and M19 | 14 of 14 caught |
 | `make flash-image-plant` | 4 of 4 caught, 28 min 44 s |
 | `make ooc UNIT=flash_ctrl FREQ=166 SEED=1` | 174.40 MHz, 1,307 TRELLIS_COMB (175.90 MHz and 1,272 before the settings sector) |
