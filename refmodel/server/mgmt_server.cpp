@@ -1,0 +1,612 @@
+#include "mgmt_model.h"
+#include "refmodel.h"
+
+#include <arpa/inet.h>
+#include <netinet/in.h>
+#include <poll.h>
+#include <sys/socket.h>
+#include <unistd.h>
+
+#include <array>
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <map>
+#include <sstream>
+#include <string>
+#include <vector>
+
+using namespace refmodel::mgmt;
+
+namespace {
+
+constexpr unsigned kPorts = 8;
+constexpr unsigned kPortCounters = 12;
+constexpr unsigned kPhys = 9;
+constexpr unsigned kSnapshotAccesses = 2;   // COUNTER_CONTROL reads [8] set this many accesses
+constexpr unsigned kMdioAccesses = 3;
+constexpr uint32_t kShippingBase = 0x800000;
+constexpr uint32_t kUndefined = 0xDEAD0000;
+constexpr uint32_t kBudgetTaps[9] = {59, 59, 34, 36, 55, 44, 59, 59, 55};
+
+double seconds_now()
+{
+    using namespace std::chrono;
+    return duration<double>(steady_clock::now().time_since_epoch()).count();
+}
+
+// Receive delay of one port: the target, the tap in use and the accesses left while it moves.
+struct Delay {
+    uint32_t target = 0;
+    uint32_t in_use = 0;
+    unsigned moving = 0;
+};
+
+// Traffic on a capture port. Taps inside the eye see no CRC error, taps near it see errors, and
+// taps far from it see no frame at all.
+struct Traffic {
+    double frames_per_second = 2000.0;
+    double errors_per_second = 300.0;
+    int eye_low = 30;
+    int eye_high = 70;
+    int reach = 12;
+    double frames = 0.0;
+    double errors = 0.0;
+};
+
+// REGISTER FILE
+// A stand-in for every register-bus target behind the command engine, with the counter snapshot
+// rule of the cell registers. Registers the model knows are answered from the model.
+class Registers : public Bus {
+  public:
+    explicit Registers(Model &model) : model_(model) { reset(); }
+
+    void reset()
+    {
+        start_ = seconds_now();
+        last_ = start_;
+        time_increment_ = 0x08000000;
+        pps_control_ = 1;
+        pps_status_ = 0x1;
+        latched_ns_ = 0;
+        for (unsigned port = 0; port <= kPorts; port++)
+            delays_[port] = Delay{kBudgetTaps[port], kBudgetTaps[port], 0};
+        for (unsigned port = 0; port < kPorts; port++) {
+            traffic_[port].frames = 0.0;
+            traffic_[port].errors = 0.0;
+            for (unsigned k = 0; k < kPortCounters; k++)
+                live_[port][k] = 0;
+            // Low words close to wrapping, so a host that drops the high word is seen
+            live_[port][1] = (uint64_t(port + 1) << 32) + 0xFFFFF000u;
+            live_[port][0] = 0xFFFFFF00u;
+            copy_[port].fill(0);
+        }
+        load_low_ = load_high_ = 0;
+        snapshot_busy_ = 0;
+        credit_ = 512;
+        mdio_busy_ = 0;
+        mdio_data_ = 0;
+        for (unsigned phy = 0; phy < kPhys; phy++) {
+            phys_[phy].fill(0);
+            phys_[phy][0] = 0x1140;
+            phys_[phy][1] = 0x796D;
+            phys_[phy][2] = 0x0022;
+            phys_[phy][3] = uint16_t(0x1620 + phy);
+        }
+        cell_control_ = 0;
+        lt_inject_ = 0;
+    }
+
+    BusAnswer access(bool write, uint16_t address, uint32_t data) override
+    {
+        advance();
+        if (write)
+            writes[address]++;
+        BusAnswer answer{true, 0, false};
+        bool mapped = false;
+        switch (address >> 12) {
+        case 0: mapped = reference(write, address & 0xFFF, data, answer.data); break;
+        case 1: mapped = cell(write, address & 0xFFF, data, answer.data); break;
+        case 2: mapped = link(write, address & 0xFFF, data, answer.data); break;
+        case 3: mapped = management(write, address, data, answer.data); break;
+        case 4: mapped = flash(write, address & 0xFFF, data, answer.data); break;
+        default: break;
+        }
+        if (snapshot_busy_ > 0 && !(address == 0x1024 && write))
+            snapshot_busy_--;
+        if (!mapped) {
+            answer.data = 0;
+            answer.error = true;
+        }
+        return answer;
+    }
+
+    void set_eye(unsigned port, int low, int high)
+    {
+        traffic_[port].eye_low = low;
+        traffic_[port].eye_high = high;
+    }
+
+    const std::array<uint64_t, kPortCounters> &copy(unsigned port) const { return copy_[port]; }
+
+    uint8_t ports_down = 0;
+    uint32_t release = 0x01000000;
+    uint32_t commit = 0x0c479b50;
+    std::map<uint16_t, unsigned> writes;
+
+  private:
+    // LIVE COUNTERS
+    void advance()
+    {
+        double now = seconds_now();
+        double step = now - last_;
+        last_ = now;
+        for (unsigned port = 0; port < kPorts; port++) {
+            Traffic &traffic = traffic_[port];
+            if (ports_down >> port & 1)
+                continue;
+            int tap = int(delays_[port].in_use);
+            bool inside = tap >= traffic.eye_low && tap <= traffic.eye_high;
+            bool near = tap >= traffic.eye_low - traffic.reach && tap <= traffic.eye_high + traffic.reach;
+            if (!near)
+                continue;
+            traffic.frames += traffic.frames_per_second * step;
+            if (!inside)
+                traffic.errors += traffic.errors_per_second * step;
+            uint64_t frames = uint64_t(traffic.frames);
+            uint64_t errors = uint64_t(traffic.errors);
+            traffic.frames -= double(frames);
+            traffic.errors -= double(errors);
+            live_[port][0] += frames;
+            live_[port][1] += frames * 700;
+            live_[port][2] += errors;
+            records_sent_ += uint32_t(frames);
+        }
+    }
+
+    // TARGET 0
+    bool reference(bool write, uint16_t offset, uint32_t data, uint32_t &value)
+    {
+        uint32_t known = 0;
+        if (offset >= 0x040 && offset <= 0x060 && offset % 4 == 0) {
+            unsigned port = (offset - 0x040) / 4;
+            Delay &delay = delays_[port];
+            if (write) {
+                delay.target = data & 0x7F;
+                delay.moving = delay.target == delay.in_use ? 0 : 2;
+                return true;
+            }
+            if (delay.moving > 0 && --delay.moving == 0)
+                delay.in_use = delay.target;
+            value = delay.target | delay.in_use << 8 | uint32_t(delay.moving > 0) << 16;
+            return true;
+        }
+        switch (offset) {
+        case 0x000:
+        case 0x004:
+            model_.known_register(offset, known);
+            value = known;
+            return true;
+        case 0x008: value = release; return true;
+        case 0x00C: value = commit; return true;
+        case 0x010: {
+            double elapsed = seconds_now() - start_ + 1700000000.0;
+            value = uint32_t(elapsed);
+            latched_ns_ = uint32_t((elapsed - std::floor(elapsed)) * 1e9);
+            return true;
+        }
+        case 0x014: value = latched_ns_; return true;
+        case 0x018:
+            if (write)
+                time_increment_ = data;
+            value = time_increment_;
+            return true;
+        case 0x01C:
+            if (write)
+                pps_control_ = data & 1;
+            value = pps_control_;
+            return true;
+        case 0x020:
+            value = pps_status_;
+            if (!write)
+                pps_status_ &= 0x3;
+            return true;
+        case 0x024: value = uint32_t(-7); return true;
+        default: return false;
+        }
+    }
+
+    // TARGET 1
+    bool cell(bool write, uint16_t offset, uint32_t data, uint32_t &value)
+    {
+        if (offset >= 0x100 && offset < 0x100 + 0x80 * kPorts) {
+            unsigned port = (offset - 0x100) / 0x80, within = (offset - 0x100) % 0x80;
+            if (within >= 8 * kPortCounters)
+                return false;
+            uint64_t counter = copy_[port][within / 8];
+            value = within % 8 ? uint32_t(counter >> 32) : uint32_t(counter);
+            if (snapshot_busy_ > 0)
+                value = kUndefined | (offset & 0xFFFF);
+            return true;
+        }
+        switch (offset) {
+        case 0x000: value = 1u | uint32_t(ports_down) << 8; return true;
+        case 0x004: value = 2048; return true;
+        case 0x008: return true;
+        case 0x00C:
+            if (write)
+                cell_control_ = data & 0xFF00;
+            value = cell_control_;
+            return true;
+        case 0x010: value = 5; return true;
+        case 0x014: value = 0; return true;
+        case 0x018: value = 0; return true;
+        case 0x01C:
+            if (write)
+                lt_inject_ = data & 7;
+            value = lt_inject_;
+            return true;
+        case 0x020: value = 2011; return true;
+        case 0x024:
+            if (write && snapshot_busy_ == 0) {
+                if (data & 1) {
+                    copy_ = live_;
+                    snapshot_busy_ = kSnapshotAccesses;
+                }
+                if (data & 2)
+                    for (auto &port : live_)
+                        port.fill(uint64_t(load_high_) << 32 | load_low_);
+            }
+            value = snapshot_busy_ > 0 ? 0x100 : 0;
+            return true;
+        case 0x028:
+            if (write)
+                load_low_ = data;
+            value = load_low_;
+            return true;
+        case 0x02C:
+            if (write)
+                load_high_ = data;
+            value = load_high_;
+            return true;
+        default: return false;
+        }
+    }
+
+    // TARGET 2
+    bool link(bool write, uint16_t offset, uint32_t data, uint32_t &value)
+    {
+        switch (offset) {
+        case 0x000: value = 0; return true;
+        case 0x004: value = credit_; return true;
+        case 0x008:
+            if (write)
+                credit_ = std::min<uint32_t>(65535, credit_ + (data & 0xFFFF));
+            return true;
+        case 0x00C: value = records_sent_; return true;
+        case 0x010: value = 0; return true;
+        case 0x014: value = 1; return true;
+        default: return false;
+        }
+    }
+
+    // TARGET 3
+    bool management(bool write, uint16_t address, uint32_t data, uint32_t &value)
+    {
+        if (address == 0x3014) {
+            if (write && mdio_busy_ == 0) {
+                unsigned phy = data >> 21 & 0x1F, reg = data >> 16 & 0x1F;
+                bool present = phy < kPhys;
+                if (data >> 26 & 1) {
+                    if (present)
+                        phys_[phy][reg] = uint16_t(data);
+                } else {
+                    mdio_data_ = present ? phys_[phy][reg] : 0xFFFF;
+                }
+                mdio_busy_ = kMdioAccesses;
+            }
+            return true;
+        }
+        if (address == 0x3018) {
+            value = (mdio_busy_ > 0 ? 0x80000000u : 0) | mdio_data_;
+            if (mdio_busy_ > 0)
+                mdio_busy_--;
+            return true;
+        }
+        uint32_t known = 0;
+        if (model_.known_register(address, known)) {
+            value = known;
+            return true;
+        }
+        return false;
+    }
+
+    // TARGET 4
+    bool flash(bool write, uint16_t offset, uint32_t data, uint32_t &value)
+    {
+        uint32_t known = 0;
+        if (offset == 0x01C && model_.known_register(0x401C, known)) {
+            value = known;
+            return true;
+        }
+        if (offset >= 0x100 && offset < 0x200 && offset % 4 == 0) {
+            if (write)
+                page_[(offset - 0x100) / 4] = data;
+            value = page_[(offset - 0x100) / 4];
+            return true;
+        }
+        return offset <= 0x01C && offset % 4 == 0;
+    }
+
+    Model &model_;
+    double start_ = 0.0;
+    double last_ = 0.0;
+    uint32_t time_increment_ = 0;
+    uint32_t pps_control_ = 0;
+    uint32_t pps_status_ = 0;
+    uint32_t latched_ns_ = 0;
+    std::array<Delay, kPorts + 1> delays_;
+    std::array<Traffic, kPorts> traffic_;
+    std::array<std::array<uint64_t, kPortCounters>, kPorts> live_{};
+    std::array<std::array<uint64_t, kPortCounters>, kPorts> copy_{};
+    uint32_t load_low_ = 0;
+    uint32_t load_high_ = 0;
+    unsigned snapshot_busy_ = 0;
+    uint32_t credit_ = 0;
+    uint32_t records_sent_ = 0;
+    unsigned mdio_busy_ = 0;
+    uint32_t mdio_data_ = 0;
+    std::array<std::array<uint16_t, 32>, kPhys> phys_{};
+    uint32_t cell_control_ = 0;
+    uint32_t lt_inject_ = 0;
+    std::array<uint32_t, 64> page_{};
+};
+
+// SERVER
+struct Options {
+    uint16_t port = 0;
+    double boot_seconds = 0.3;
+};
+
+class Server {
+  public:
+    explicit Server(const Options &options) : options_(options), registers_(model_)
+    {
+        FlashLayout layout;
+        layout.size = 16u << 20;
+        layout.shipping_start = kShippingBase;
+        layout.shipping_end = layout.size;
+        layout.primary_start = 0;
+        layout.slot_size = kShippingBase;
+        layout.jedec_id = 0x5A4018;
+        model_.set_flash(layout);
+        // A stand-in for the shipping image, so that a change to it can be seen
+        for (uint32_t i = 0; i < 4096; i++)
+            model_.flash()->bytes()[kShippingBase + i] = uint8_t(i * 31 + 7);
+    }
+
+    int run()
+    {
+        socket_ = ::socket(AF_INET, SOCK_DGRAM, 0);
+        sockaddr_in local{};
+        local.sin_family = AF_INET;
+        local.sin_addr.s_addr = htonl(INADDR_LOOPBACK);
+        local.sin_port = htons(options_.port);
+        if (socket_ < 0 || bind(socket_, reinterpret_cast<sockaddr *>(&local), sizeof local) != 0) {
+            std::perror("mgmt_server: bind");
+            return 1;
+        }
+        socklen_t length = sizeof local;
+        getsockname(socket_, reinterpret_cast<sockaddr *>(&local), &length);
+        std::printf("listening on 127.0.0.1:%u\n", ntohs(local.sin_port));
+        std::fflush(stdout);
+
+        std::vector<uint8_t> buffer(2048);
+        while (!stopping_) {
+            pollfd wait{socket_, POLLIN, 0};
+            poll(&wait, 1, 50);
+            if (booting_ && seconds_now() >= boot_at_)
+                boot();
+            if (!(wait.revents & POLLIN))
+                continue;
+            sockaddr_in source{};
+            socklen_t source_length = sizeof source;
+            ssize_t received = recvfrom(socket_, buffer.data(), buffer.size(), 0,
+                                        reinterpret_cast<sockaddr *>(&source), &source_length);
+            if (received < 0)
+                continue;
+            std::vector<uint8_t> payload(buffer.begin(), buffer.begin() + received);
+            if (!payload.empty() && payload[0] == '#')
+                control(std::string(payload.begin() + 1, payload.end()), source);
+            else if (!booting_ && seconds_now() >= quiet_until_)
+                command(payload, source);
+        }
+        close(socket_);
+        return 0;
+    }
+
+  private:
+    void send(const std::vector<uint8_t> &payload, const sockaddr_in &to)
+    {
+        sendto(socket_, payload.data(), payload.size(), 0, reinterpret_cast<const sockaddr *>(&to),
+               sizeof to);
+    }
+
+    void send_text(const std::string &text, const sockaddr_in &to)
+    {
+        send(std::vector<uint8_t>(text.begin(), text.end()), to);
+    }
+
+    // The datagram is framed as the board's PHY would hand it over and given to the model.
+    void command(std::vector<uint8_t> payload, const sockaddr_in &source)
+    {
+        if (payload.size() > 20 && garble_.count(payload[2]) && garble_[payload[2]] > 0) {
+            garble_[payload[2]]--;
+            payload[21] ^= 0x01;
+        }
+        Endpoint host{{0x02, 0x00, 0x5E, 0x10, 0x00, 0x42}, ntohl(source.sin_addr.s_addr),
+                      ntohs(source.sin_port)};
+        std::vector<uint8_t> frame = command_frame(host, model_.settings(), payload);
+        Outcome outcome = model_.receive(frame, registers_);
+        for (; reported_ < model_.mismatches().size(); reported_++)
+            std::fprintf(stderr, "mgmt_server: model mismatch (%s) %s\n",
+                         model_.mismatches()[reported_].kind.c_str(),
+                         model_.mismatches()[reported_].text.c_str());
+        if (outcome.command && !outcome.replayed && outcome.answer.status != kUnknownOpcode &&
+            outcome.answer.status != kMalformed)
+            performed_[outcome.request.opcode]++;
+        if (outcome.command && !outcome.replayed && outcome.request.opcode == kFlashProgram &&
+            outcome.answer.status == kDone)
+            last_program_ = outcome.request.address;
+        if (model_.reboot_pending() && !booting_) {
+            booting_ = true;
+            boot_at_ = seconds_now() + options_.boot_seconds;
+        }
+        if (!outcome.reply)
+            return;
+
+        std::vector<uint8_t> reply;
+        if (!udp_payload(outcome.frame, reply))
+            return;
+        uint8_t opcode = outcome.request.opcode;
+        if (stale_.count(opcode) && stale_[opcode] > 0 && !last_reply_.empty()) {
+            stale_[opcode]--;
+            send(last_reply_, source);
+        }
+        last_reply_ = reply;
+        for (uint8_t key : {opcode, uint8_t(0)})
+            if (drops_.count(key) && drops_[key] > 0) {
+                drops_[key]--;
+                dropped_++;
+                return;
+            }
+        send(reply, source);
+    }
+
+    // The board reloads. The primary image had a good check, or the reboot would have been
+    // refused, so it comes up with the identity given for the next image.
+    void boot()
+    {
+        booting_ = false;
+        boots_++;
+        model_.reference_reset();
+        registers_.reset();
+        registers_.release = next_release_;
+        registers_.commit = next_commit_;
+    }
+
+    void control(const std::string &line, const sockaddr_in &source)
+    {
+        std::istringstream words(line);
+        std::string verb;
+        words >> verb;
+        std::ostringstream answer;
+        auto number = [&words]() {
+            std::string text;
+            words >> text;
+            return uint32_t(std::strtoul(text.c_str(), nullptr, 0));
+        };
+
+        if (verb == "drop") {
+            uint32_t opcode = number();
+            drops_[uint8_t(opcode)] += number();
+            answer << "ok";
+        } else if (verb == "stale") {
+            uint32_t opcode = number();
+            stale_[uint8_t(opcode)] += 1;
+            answer << "ok";
+        } else if (verb == "garble") {
+            uint32_t opcode = number();
+            garble_[uint8_t(opcode)] += number();
+            answer << "ok";
+        } else if (verb == "lastprogram") {
+            answer << last_program_;
+        } else if (verb == "writes") {
+            answer << registers_.writes[uint16_t(number())];
+        } else if (verb == "performed") {
+            answer << performed_[uint8_t(number())];
+        } else if (verb == "dropped") {
+            answer << dropped_;
+        } else if (verb == "copy") {
+            unsigned port = number();
+            for (uint64_t value : registers_.copy(port % kPorts))
+                answer << value << " ";
+        } else if (verb == "eye") {
+            unsigned port = number();
+            int low = int(number());
+            registers_.set_eye(port % kPorts, low, int(number()));
+            answer << "ok";
+        } else if (verb == "down") {
+            registers_.ports_down = uint8_t(number());
+            answer << "ok";
+        } else if (verb == "next") {
+            next_release_ = number();
+            next_commit_ = number();
+            answer << "ok";
+        } else if (verb == "boots") {
+            answer << boots_;
+        } else if (verb == "crc") {
+            uint32_t address = number();
+            answer << model_.flash()->crc(address, number());
+        } else if (verb == "peek") {
+            answer << unsigned(model_.flash()->byte(number()));
+        } else if (verb == "corrupt") {
+            uint32_t address = number();
+            model_.flash()->bytes()[address] ^= uint8_t(number());
+            answer << "ok";
+        } else if (verb == "quiet") {
+            quiet_until_ = seconds_now() + double(number()) / 1000.0;
+            answer << "ok";
+        } else if (verb == "mismatches") {
+            answer << model_.mismatches().size();
+        } else if (verb == "stop") {
+            stopping_ = true;
+            answer << "ok";
+        } else {
+            answer << "unknown " << verb;
+        }
+        send_text(answer.str(), source);
+    }
+
+    Options options_;
+    Model model_;
+    Registers registers_;
+    int socket_ = -1;
+    bool stopping_ = false;
+    bool booting_ = false;
+    double boot_at_ = 0.0;
+    double quiet_until_ = 0.0;
+    unsigned boots_ = 0;
+    unsigned dropped_ = 0;
+    size_t reported_ = 0;
+    uint32_t next_release_ = 0x01010000;
+    uint32_t next_commit_ = 0xfeedc0de;
+    std::map<uint8_t, unsigned> drops_;
+    std::map<uint8_t, unsigned> stale_;
+    std::map<uint8_t, unsigned> performed_;
+    std::map<uint8_t, unsigned> garble_;
+    uint32_t last_program_ = 0xFFFFFFFF;
+    std::vector<uint8_t> last_reply_;
+};
+
+} // namespace
+
+int main(int argc, char **argv)
+{
+    Options options;
+    for (int i = 1; i + 1 < argc; i += 2) {
+        std::string name = argv[i];
+        if (name == "--port")
+            options.port = uint16_t(std::atoi(argv[i + 1]));
+        else if (name == "--boot-seconds")
+            options.boot_seconds = std::atof(argv[i + 1]);
+        else {
+            std::fprintf(stderr, "usage: %s [--port N] [--boot-seconds S]\n", argv[0]);
+            return 2;
+        }
+    }
+    Server server(options);
+    return server.run();
+}
