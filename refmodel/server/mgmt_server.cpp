@@ -482,6 +482,10 @@ class Server {
                 dropped_++;
                 return;
             }
+        if (slow_.count(opcode) && slow_[opcode].count > 0) {
+            slow_[opcode].count--;
+            usleep(useconds_t(slow_[opcode].milliseconds * 1000));
+        }
         send(reply, source);
     }
 
@@ -520,6 +524,11 @@ class Server {
         } else if (verb == "garble") {
             uint32_t opcode = number();
             garble_[uint8_t(opcode)] += number();
+            answer << "ok";
+        } else if (verb == "slow") {
+            uint32_t opcode = number();
+            slow_[uint8_t(opcode)].count += number();
+            slow_[uint8_t(opcode)].milliseconds = number();
             answer << "ok";
         } else if (verb == "lastprogram") {
             answer << last_program_;
@@ -587,6 +596,11 @@ class Server {
     std::map<uint8_t, unsigned> stale_;
     std::map<uint8_t, unsigned> performed_;
     std::map<uint8_t, unsigned> garble_;
+    struct Slow {
+        unsigned count = 0;
+        unsigned milliseconds = 0;
+    };
+    std::map<uint8_t, Slow> slow_;    // replies held back as a flash that takes its time
     uint32_t last_program_ = 0xFFFFFFFF;
     std::vector<uint8_t> last_reply_;
 };

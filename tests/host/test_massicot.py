@@ -262,8 +262,8 @@ class Update(ServerCase):
     def image(self, length, seed=7):
         return random.Random(seed).randbytes(length)
 
-    def update(self, image, **options):
-        return massicot.update(self.board, image, erase_timeout=0.3,
+    def update(self, image, erase_timeout=0.3, **options):
+        return massicot.update(self.board, image, erase_timeout=erase_timeout,
                                reboot_wait=BOOT_SECONDS + 0.3, log=quiet, **options)
 
     def assert_written(self, image):
@@ -309,6 +309,13 @@ class Update(ServerCase):
         after = self.update(self.image(1000), expect_commit="12345678")
         self.assertEqual(after["release"], "1.1")
         self.assertEqual(self.number("boots"), 1)
+
+    def test_erase_reply_is_awaited_for_the_erase_time(self):
+        image = self.image(140000, seed=5)
+        self.control("slow 0x12 3 400")
+        self.update(image, erase_timeout=1.0)
+        self.assert_written(image)
+        self.assertEqual(self.board.resent, 0)
 
     def test_corrupted_page_is_found_by_read_back(self):
         image = self.image(5000, seed=3)
