@@ -2,7 +2,7 @@
 HOST_DIR := $(BUILD)/host
 HOST_SERVER := $(HOST_DIR)/mgmt_server
 
-.PHONY: host-server host-test host-plants host-rtl
+.PHONY: host-server host-test host-plants host-rtl host-rtl-plant
 
 $(HOST_DIR)/%.o: refmodel/%.cpp refmodel/mgmt_model.h refmodel/refmodel.h
 	@mkdir -p $(@D)
@@ -23,3 +23,7 @@ host-plants: $(HOST_SERVER)
 # The tool through the RTL top level on the management pins; outside CI.
 host-rtl: $(TB_SIM)
 	python3 tests/host/rtl_run.py --sim $(TB_SIM) --build $(HOST_DIR)/rtl
+
+# The boot check told to expect another image must fail the run.
+host-rtl-plant: $(TB_SIM)
+	python3 tests/host/rtl_run.py --sim $(TB_SIM) --build $(HOST_DIR)/rtl-plant --plant wrong_image

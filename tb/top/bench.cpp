@@ -1,4 +1,5 @@
 #include "bench.h"
+#include "udp_relay.h"
 
 #include "Vtb_top.h"
 #include "verilated.h"
@@ -97,6 +98,11 @@ Bench::Bench(const CaseSpec &spec, const BenchOptions &options, VerilatedContext
             throw std::runtime_error(spec_.name + ".case:" + std::to_string(event.line) +
                                      ": bad event " + event.action);
     }
+    if (options_.relay_port > 0)
+        relay_ = std::make_unique<UdpRelay>(
+            options_.relay_port, registers_.host(),
+            [this](const std::string &name, bool ok, const std::string &detail) { check(name, ok, detail); },
+            [this](const std::string &text) { note("%s", text.c_str()); });
     std::stable_sort(events_.begin(), events_.end(),
                      [](const CaseEvent &a, const CaseEvent &b) { return a.at < b.at; });
 }
@@ -227,6 +233,8 @@ void Bench::advance()
     if (now_ >= housekeeping_next_) {
         housekeeping_next_ = now_ + kHousekeeping;
         housekeeping();
+        if (relay_)
+            relay_->step(now_);
     }
 }
 
@@ -787,7 +795,7 @@ void Bench::housekeeping()
 
     switch (phase_) {
     case Phase::traffic:
-        if (now_ >= spec_.duration)
+        if (now_ >= spec_.duration && !(relay_ && relay_->active()))
             phase_ = Phase::settle;
         break;
     case Phase::settle: {
@@ -1122,6 +1130,8 @@ int Bench::run()
     Ps wall_limit = spec_.duration + spec_.settle + kFinalReadLimit;
     while (phase_ != Phase::done && !context_->gotFinish()) {
         advance();
+        if (relay_ && relay_->active())
+            wall_limit = std::max(wall_limit, now_ + spec_.settle + kFinalReadLimit);
         if (now_ > wall_limit) {
             check("run finished within its time limit", false);
             break;

@@ -14,6 +14,7 @@
 
 class Vtb_top;
 class VerilatedContext;
+class UdpRelay;
 
 struct BenchOptions {
     std::string case_path;
@@ -24,6 +25,7 @@ struct BenchOptions {
     std::string time_probe = "TOP.tb_top.dut.u_time_base.time_now";
     Ps stamp_delay = 0;                 // design's stamp minus its time at the SFD edge
     bool verbose = false;
+    int relay_port = 0;                 // host datagrams relayed to the management pins
 };
 
 class Bench {
@@ -84,6 +86,7 @@ class Bench {
     BenchOptions options_;
     VerilatedContext *context_;
     std::unique_ptr<Vtb_top> top_;
+    std::unique_ptr<UdpRelay> relay_;
 
     Ps now_ = 0;
     Ps ref_next_ = 0;

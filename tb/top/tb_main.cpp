@@ -6,6 +6,7 @@
 #endif
 
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <exception>
 #include <memory>
@@ -29,6 +30,8 @@ int main(int argc, char **argv)
             options.stub_scope = text;
         else if (const char *text = value("--stamp-delay"))
             options.stamp_delay = parse_time(text);
+        else if (const char *text = value("--relay"))
+            options.relay_port = std::atoi(text);
         else if (const char *text = value("--coverage"))
             coverage = text;
         else if (std::strcmp(argv[i], "--verbose") == 0)

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import socket
+import struct
+import subprocess
+import sys
+import time
+import zlib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+TOOL = os.path.join(ROOT, "tools", "massicot.py")
+CASE = os.path.join(ROOT, "tests", "cases", "host_relay.case")
+
+IMAGE_ID = 0x1A6E00F0
+IMAGE_BODY_BYTES = 2000
+SIMULATION_LIMIT = 3600
+
+
+# A stand-in bitstream as the boot model reads it: the preamble, the body length most significant
+# byte first, the body starting with its id, and the CRC-32 of length and body, least significant
+# byte first.
+def test_image(identifier, body_bytes):
+    body = struct.pack(">I", identifier)
+    body += bytes((i * 29 + identifier) & 0xFF for i in range(4, body_bytes))
+    counted = struct.pack(">I", body_bytes) + body
+    return b"\xff\xff\xbd\xb3" + counted + struct.pack("<I", zlib.crc32(counted))
+
+
+def free_port():
+    probe = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
+    probe.bind(("127.0.0.1", 0))
+    port = probe.getsockname()[1]
+    probe.close()
+    return port
+
+
+def control(port, text, wait=5.0):
+    link = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
+    link.settimeout(wait)
+    try:
+        link.sendto(b"#" + text.encode(), ("127.0.0.1", port))
+        return link.recv(256).decode()
+    except socket.timeout:
+        return None
+    finally:
+        link.close()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sim", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--plant", choices=["wrong_image"],
+                        help="tell the testbench to expect another image, so its boot check fails")
+    args = parser.parse_args()
+    os.makedirs(args.build, exist_ok=True)
+
+    session_path = os.path.join(args.build, "session.log")
+    if os.path.exists(session_path):
+        os.remove(session_path)
+    image_path = os.path.join(args.build, "image.bin")
+    with open(image_path, "wb") as image:
+        image.write(test_image(IMAGE_ID, IMAGE_BODY_BYTES))
+
+    port = free_port()
+    log_path = os.path.join(args.build, "tb.log")
+    log = open(log_path, "w")
+    simulation = subprocess.Popen([args.sim, "--case", CASE, "--relay", str(port), "--verbose"],
+                                  stdout=log,
+                                  stderr=subprocess.STDOUT)
+    start = time.time()
+    results = []
+
+    def step(name, argv, expected=0):
+        began = time.time()
+        run = subprocess.run([sys.executable, TOOL, "--board", "127.0.0.1", "--udp-port",
+                              str(port), "--timeout", "120", "--retries", "1", *argv],
+                             capture_output=True, text=True)
+        seconds = time.time() - began
+        with open(session_path, "a") as session:
+            session.write(f"$ massicot {' '.join(argv)}\n{run.stdout}{run.stderr}"
+                          f"exit {run.returncode} after {seconds:.0f} s\n\n")
+        results.append((name, run.returncode == expected, f"exit {run.returncode}, {seconds:.0f} s"))
+
+    for _ in range(120):
+        if control(port, "ping", 1.0) == "ok" or simulation.poll() is not None:
+            break
+    else:
+        results.append(("relay answers", False, "no answer in 120 s"))
+
+    if simulation.poll() is None:
+        step("ID and SCRATCH read", ["read", "0x0", "2"])
+        step("identity", ["identity"])
+        step("status", ["status"])
+        step("update, check, reboot and identity", ["update", image_path, "--erase-timeout", "120",
+                                                    "--reboot-wait", "2", "--attempts", "1"])
+        expected = IMAGE_ID + 1 if args.plant == "wrong_image" else IMAGE_ID
+        control(port, f"expect {expected:#x}")
+        control(port, "end")
+
+    try:
+        simulation.wait(timeout=SIMULATION_LIMIT)
+    except subprocess.TimeoutExpired:
+        simulation.kill()
+        simulation.wait()
+    log.close()
+    with open(log_path) as output:
+        lines = output.read().splitlines()
+    closing = lines[-1] if lines else ""
+    parts = closing.split()
+    tb_passed = (len(parts) == 4 and parts[1] == "passed," and parts[3] == "failed" and
+                 parts[2] == "0" and simulation.returncode == 0)
+    results.append(("testbench checks", tb_passed, closing or "no closing count"))
+
+    for name, passed, detail in results:
+        print(f"{'pass' if passed else 'FAIL'}  {name} ({detail})")
+    print(f"host-rtl took {time.time() - start:.0f} s, logs in {args.build}")
+    if args.plant:
+        caught = not tb_passed and any("FAIL" in line and "boot model" in line for line in lines)
+        print(f"plant {args.plant}: {'caught' if caught else 'MISSED'} by the boot check")
+        print(f"{int(caught)} passed, {int(not caught)} failed")
+        return 0 if caught else 1
+    failed = sum(not passed for _, passed, _ in results)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
