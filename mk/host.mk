@@ -21,9 +21,9 @@ host-plants: $(HOST_SERVER)
 	MASSICOT_SERVER=$(abspath $(HOST_SERVER)) python3 tests/host/plant.py --build $(HOST_DIR)/plants
 
 # The tool through the RTL top level on the management pins; outside CI.
-host-rtl: $(TB_SIM)
+host-rtl: tb-build
 	python3 tests/host/rtl_run.py --sim $(TB_SIM) --build $(HOST_DIR)/rtl
 
 # The boot check told to expect another image must fail the run.
-host-rtl-plant: $(TB_SIM)
+host-rtl-plant: tb-build
 	python3 tests/host/rtl_run.py --sim $(TB_SIM) --build $(HOST_DIR)/rtl-plant --plant wrong_image

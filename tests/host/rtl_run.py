@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import importlib.util
 import os
 import socket
 import struct
@@ -13,6 +14,8 @@ TOOL = os.path.join(ROOT, "tools", "massicot.py")
 CASE = os.path.join(ROOT, "tests", "cases", "host_relay.case")
 
 IMAGE_ID = 0x1A6E00F0
+# The management port keeps its tap, so that the command path stays where the testbench drives it
+SAVED_TAPS = [52, 57, 40, 30, 50, 47, 61, 63, 55]
 IMAGE_BODY_BYTES = 2000
 SIMULATION_LIMIT = 3600
 
@@ -45,6 +48,32 @@ def control(port, text, wait=5.0):
         return None
     finally:
         link.close()
+
+
+# The record is saved through the tool's module, since the command line saves only centred taps.
+def settings_step(port, session_path):
+    spec = importlib.util.spec_from_file_location("massicot", TOOL)
+    massicot = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(massicot)
+    board = massicot.Board("127.0.0.1", port, timeout=120, retries=1)
+    began = time.time()
+    lines = []
+    try:
+        massicot.save_settings(board, SAVED_TAPS, erase_timeout=120)
+        applied = massicot.apply_settings(board, log=lines.append)
+        in_use = [board.read_word(massicot.delay_address(n)) >> 8 & 0x7F for n in range(9)]
+        scratch = board.read_word(massicot.SCRATCH)
+        passed = applied == SAVED_TAPS and in_use == SAVED_TAPS and scratch == 1
+        detail = f"taps in use {in_use}, SCRATCH {scratch}"
+    except massicot.ToolError as error:
+        passed, detail = False, str(error)
+    finally:
+        board.close()
+    with open(session_path, "a") as session:
+        session.write("$ save_settings and apply_settings through the module\n" +
+                      "".join(line + "\n" for line in lines) +
+                      f"{detail} after {time.time() - began:.0f} s\n\n")
+    return ("settings saved, applied and read back", passed, detail)
 
 
 def main():
@@ -93,6 +122,9 @@ def main():
         step("ID and SCRATCH read", ["read", "0x0", "2"])
         step("identity", ["identity"])
         step("status", ["status"])
+        # Flash commands first, since an accepted reboot leaves the running image refusing them.
+        results.append(settings_step(port, session_path))
+        step("RX_DELAY read", ["read", "0x40", "9"])
         step("update, check, reboot and identity", ["update", image_path, "--erase-timeout", "120",
                                                     "--reboot-wait", "2", "--attempts", "1"])
         expected = IMAGE_ID + 1 if args.plant == "wrong_image" else IMAGE_ID
