@@ -9,6 +9,7 @@
 #include <sys/socket.h>
 #include <unistd.h>
 
+#include <algorithm>
 #include <chrono>
 #include <cstdio>
 #include <cstdlib>
@@ -123,7 +124,9 @@ void UdpRelay::forward(const std::vector<uint8_t> &payload, Ps now)
     job.frame = command_frame(host_.endpoint(), host_.model().settings(), payload);
     job.flash = opcode >= kFlashId;
     job.wait = job.flash ? kFlashWait : kCommandWait;
-    job.not_before = now;
+    // The testbench keeps the design running through the boot, so a datagram that arrives while
+    // the boot model loads is held back until the boot is over, as a reloading board would answer.
+    job.not_before = std::max(now, free_run_until_);
     job.done = [this](const MgmtResult &result) {
         in_flight_--;
         std::vector<uint8_t> reply;
