@@ -5,8 +5,9 @@ Each row is a fault in the plan shown by a concrete failing case, with its fix a
 that covers it. Rows DR-01 to DR-10 come from the first review of the plan, DR-11 to DR-15 from a
 second pass over the plan, DR-16 to DR-18 from the protocol models, DR-19 to DR-21 from a review
 of a changed clock plan (buffers of the global clocks, one bridged edge clock, receive crossing with
-its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link moved to the left
-side (one forwarded clock, one edge clock in banks 6 and 7). A covering test that is not yet
+its block RAM on the cell clock), DR-22 to DR-26 from a review of the link moved to the left
+side (one forwarded clock, one edge clock in banks 6 and 7), and DR-60 to DR-64 from the host tool
+worked against the command protocol and the flash layout. A covering test that is not yet
 written or not yet passing is marked open.
 
 .. list-table::
@@ -229,3 +230,48 @@ written or not yet passing is marked open.
      - low
      - stated in the pin and bank plan; no requirement needs a further clock pin
      - ``make top-pins-check``
+   * - DR-60
+     - A host that starts each session at sequence number 0 from a fixed UDP port sends a ``WRITE``
+       of ``SCRATCH`` with the number of the previous session's last command. The retry store
+       matches address, port and number, so the board replays the old reply and the write is not
+       performed.
+     - medium
+     - the host tool starts every session at a random 32-bit number and takes a new one for every
+       command
+     - ``make host-test`` (two sessions from one port) with ``make host-plants`` plant
+       ``fixed_first_sequence``
+   * - DR-61
+     - Board settings placed in the last 64 KB sector of the flash (24'hFF0000) fall in the protected
+       area, so every erase is refused, and an erase that got through would remove the jump command
+       and with it the fallback to the shipping image.
+     - high
+     - the settings sit in sector 127, the last sector of the primary slot (*Flash layout and
+       update*, Layout). The tool refuses an image that reaches 24'h7F0000 and any erase or program
+       at 24'h800000 or above before sending it
+     - ``make host-test`` with plant ``no_shipping_guard``; ``make host-rtl`` saves and applies the
+       record through the RTL
+   * - DR-62
+     - The reply to an accepted ``REBOOT`` is lost and the host resends it. The resend reaches a
+       board that is reloading and gets no reply, or the new image, whose retry store is empty and
+       whose check flag is clear, and gets status 4, so a good update is reported as failed.
+     - medium
+     - the tool sends ``REBOOT`` once and settles a lost reply by reading ``ID``, ``RELEASE`` and
+       ``COMMIT`` after the reboot wait
+     - ``make host-test`` (reboot reply dropped) with plant ``reboot_resent``
+   * - DR-63
+     - An erase is answered only after the flash finishes, up to the 4 s time-out. A host with a 1 s
+       reply time-out and three resends gives up after 4 s on an erase that then succeeds, and its
+       resends occupy the second frame slot while the erase runs.
+     - low
+     - the tool waits 5 s for an erase reply before it resends (``--erase-timeout``)
+     - ``make host-test`` (erase replies held back 0.4 s against a 0.15 s reply time-out) with plant
+       ``erase_time_out_ignored``
+   * - DR-64
+     - A host that reads the counter copy in the access after the snapshot write reads it while
+       ``COUNTER_CONTROL`` [8] is set and gets undefined values, so a rate computed from two such
+       reads is wrong.
+     - medium
+     - the tool reads ``COUNTER_CONTROL`` until [8] is clear before any copy read, and fails after
+       100 reads
+     - ``make host-test`` (the server answers copy reads with 32'hDEADxxxx while the copy runs) with
+       plant ``no_snapshot_wait``

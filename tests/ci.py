@@ -7,6 +7,7 @@ import time
 STEPS = [
     ("lint", ["make", "lint"]),
     ("reference model unit tests", ["make", "refmodel-test"]),
+    ("host tool tests", ["make", "host-test"]),
     ("capture unit tests", ["make", "-j6", "capture-test"]),
     ("cell buffer unit tests", ["make", "-j6", "cellbuf-test"]),
     ("cell core unit tests", ["make", "-j6", "cell-test"]),

@@ -9,8 +9,8 @@ protocol for registers, counters and flash updates.
 The design is described in doc/: the specification (budgets, resets, crossings, stamps, PPS
 discipline), the unit interfaces, data formats and command protocol, the interface seen at the pins
 and registers, the management port note, the flash layout and update note, the clock and reset
-plan, the pin and bank plan, the RGMII and link clock budgets, the protocol models and the design
-review table.
+plan, the pin and bank plan, the RGMII and link clock budgets, the protocol models, the host
+tool's user guide and the design review table.
 
 ## Test command
 
@@ -19,9 +19,9 @@ review table.
 `make ci` lints all RTL, runs the unit tests of every unit (capture and time base, cell buffer,
 cell core, link, management network layer and command engine, flash controller, flash and boot
 models, crossing buffer, link start-up sequence and primitive models), the reference model's
-tests, the pin-file check, the short top-level testbench through the real management port, a
-four-state run of the top level in Icarus, synthesis of the whole design with nextpnr packing, and
-the planted-fault table. It ends with `N passed, N failed`, one count a step.
+tests, the host tool's tests, the pin-file check, the short top-level testbench through the real
+management port, a four-state run of the top level in Icarus, synthesis of the whole design with
+nextpnr packing, and the planted-fault table. It ends with `N passed, N failed`, one count a step.
 `bash .ci/run` installs what the tests use (apt packages included) and then runs `make ci`, as CI
 does on a clean checkout.
 
@@ -43,6 +43,8 @@ does on a clean checkout.
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks and the crossing buffer |
 | `make mutation-draw N=k SEED=s` | appends k planted-fault rows to tests/mutation/table.tsv |
+| `make host-test`, `make host-plants` | the host tool's tests against the protocol model server, and its planted faults |
+| `make host-rtl`, `make host-rtl-plant` | the host tool through the top-level testbench's relay to the management pins (about 1 min) |
 
 `build/` is where every target writes. The full-size runs (`make pnr`, `make model`, `make
 tb-all`) are outside CI.

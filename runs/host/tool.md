@@ -1,0 +1,95 @@
+# Host tool against the protocol model and once through the RTL
+
+The host tool (tools/massicot.py) was tested in two ways. `make host-test` runs 30 unit tests
+against refmodel/server/mgmt_server.cpp, a localhost UDP server that frames each datagram and hands
+it to the management model of the reference model, with a stand-in register file behind the model's
+bus. `make host-rtl` starts the top-level testbench in its relay mode (`tb_top --case
+tests/cases/host_relay.case --relay PORT`), which turns each datagram into a command frame on the
+management receive pins and sends the decoded reply back, and runs the tool against it.
+
+## Protocol model
+
+Tree of commit a053843, on a machine with a load average near 22.
+
+```
+make host-test      # 30 passed, 0 failed, 16.4 s
+make host-plants    # 13 passed, 0 failed, 61 s, four copies at a time
+```
+
+Every subcommand runs at least once, in process and through the script. The server drops, delays,
+garbles or repeats chosen replies, so the tests cover a retried write performed once (two replies
+dropped, `CMD_REPLAYED` 2, one write seen on the bus), a late reply of an earlier command ignored, a
+new session from the same UDP port, a full update of a 70,000-byte image (2 erases, 274 programs,
+274 read-backs, one check, page 0 programmed last, shipping area unchanged), an update with six
+replies lost, a lost `REBOOT` reply, a garbled page found by the read-back before the check, and
+erase replies held back longer than the reply time-out.
+
+Each of the 13 plants below went into a copy of the tool and failed at least one test.
+
+| plant | caught by |
+| --- | --- |
+| resend takes a new sequence number | retried write happens once, update with lost replies |
+| one sequence number for every command | snapshot counters, rate mode, bad settings record |
+| first sequence number fixed at 0 | new session not answered from the retry store |
+| reply sequence not compared | late reply of an earlier command |
+| no read-back | corrupted page found by read-back, full update, corrupted image not booted |
+| no wait for the copy bit | snapshot counters, rate mode, every subcommand |
+| high counter word dropped | snapshot counters, rate mode |
+| page 0 programmed first | full update |
+| shipping-area guard moved to the flash end | shipping area refused by the tool |
+| window start taken as centre | centring, every subcommand |
+| `REBOOT` resent | lost reboot reply |
+| settings CRC not checked | bad settings record refused |
+| erase reply awaited only the reply time-out | erase reply awaited for the erase time |
+
+With the server missing, `tests/host/run.py` ends `0 passed, 30 failed` and exits 1.
+
+## Through the RTL
+
+The first runs, on the tree of commit 2b9e634, failed `identity` and the identity read at the end
+of `update` with status 3, because that RTL had no `RELEASE` and `COMMIT` yet. We merged the
+run-time receive delays and the identity registers (commit 7cbb78e) and found that `host-rtl` had
+not rebuilt the simulator. mk/host.mk is read before mk/tb.mk, so `$(TB_SIM)` was still empty in
+its prerequisites. The targets now depend on `tb-build`. The relay then held datagrams that arrive
+during the boot until the boot model has loaded, so the identity read follows the load in
+simulated time.
+
+| step (`make host-rtl`) | 2b9e634 | a053843 |
+| --- | --- | --- |
+| `read 0x0 2` | pass | pass |
+| `identity` | status 3 | pass, release 1.0, commit 00000000 |
+| `status` | pass | pass |
+| nine taps saved in sector 127, applied, read back | not run | pass, `SCRATCH` 1 |
+| `read 0x40 9` | not run | pass |
+| `update` of a 2,012-byte image | reboot accepted, identity status 3 | pass, 39 s |
+| testbench checks | 311 passed, 0 failed | 417 passed, 0 failed |
+
+Lines from the run on a053843, 45 s in all:
+
+```
+check passed, CRC-32 40641346 over 2012 bytes
+reboot accepted
+now running release 1.0 commit 00000000
+  1439.440 us  relay: reboot accepted, simulation runs on through the boot
+  3042.250 us  relay: host ended the session, 60 datagrams relayed, 60 answered
+  3042.500 us  pass  boot model loaded the primary image (loaded image 1 id 1A6E00F0, expected 1 id 1A6E00F0)
+```
+
+The testbench checked 86 replies byte for byte against the management model, 60 of them relayed,
+and that the 24 relayed flash commands reached only the flash registers. `make host-rtl-plant`
+(tree e9ea7b2) tells the testbench to expect image 1A6E00F1 and ends `416 passed, 1 failed`, the
+boot check. Without `--relay` the case `host_relay` runs as a 20 us idle case (212 passed).
+
+## Not checked
+
+- The server's register file was written from the register map together with the tool, so a
+  misreading shared by both would pass. Through the RTL we ran identity, status, `RX_DELAY`, the
+  settings record and the update. Counters, MDIO and time were not run through the RTL, and the
+  RTL of this tree still has 32-bit port counters at the old stride.
+- The testbench does not reset the design when the boot model loads, so the identity read after a
+  reboot in simulation comes from the image that was already running.
+- A page answered with status 5 restarts the whole image, and no test produces status 5. `--frames`
+  and the management port's sweep are not tested, and the tool does not sweep the management port.
+- The byte order of the settings record's CRC is not stated in the *Specification*. We store it most
+  significant byte first.
+- The 120 s limit of `tests/host/run.py` was never seen failing, and no full-size image was written.
