@@ -76,6 +76,16 @@ def settings_step(port, session_path):
     return ("settings saved, applied and read back", passed, detail)
 
 
+# Frames have arrived on every port by the time of the counters command, each of 64 bytes or more.
+def queued_frames(output):
+    rows = {line.split()[0]: [int(value) for value in line.split()[1:]]
+            for line in output.splitlines() if line.startswith(("FRAMES_QUEUED", "BYTES_QUEUED"))}
+    frames, octets = rows.get("FRAMES_QUEUED", []), rows.get("BYTES_QUEUED", [])
+    good = len(frames) == 8 and len(octets) == 8 and all(
+        count > 0 and total >= 64 * count for count, total in zip(frames, octets))
+    return good, f"FRAMES_QUEUED {frames}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True)
@@ -101,7 +111,7 @@ def main():
     start = time.time()
     results = []
 
-    def step(name, argv, expected=0):
+    def step(name, argv, expected=0, judge=None):
         began = time.time()
         run = subprocess.run([sys.executable, TOOL, "--board", "127.0.0.1", "--udp-port",
                               str(port), "--timeout", "120", "--retries", "1", *argv],
@@ -110,7 +120,12 @@ def main():
         with open(session_path, "a") as session:
             session.write(f"$ massicot {' '.join(argv)}\n{run.stdout}{run.stderr}"
                           f"exit {run.returncode} after {seconds:.0f} s\n\n")
-        results.append((name, run.returncode == expected, f"exit {run.returncode}, {seconds:.0f} s"))
+        passed = run.returncode == expected
+        detail = f"exit {run.returncode}, {seconds:.0f} s"
+        if passed and judge:
+            passed, note = judge(run.stdout)
+            detail += ", " + note
+        results.append((name, passed, detail))
 
     for _ in range(120):
         if control(port, "ping", 1.0) == "ok" or simulation.poll() is not None:
@@ -122,6 +137,9 @@ def main():
         step("ID and SCRATCH read", ["read", "0x0", "2"])
         step("identity", ["identity"])
         step("status", ["status"])
+        step("counters", ["counters"], judge=queued_frames)
+        step("time and PPS", ["time"])
+        step("MDIO read", ["mdio", "3", "2"])
         # Flash commands first, since an accepted reboot leaves the running image refusing them.
         results.append(settings_step(port, session_path))
         step("RX_DELAY read", ["read", "0x40", "9"])
