@@ -16,7 +16,8 @@ make host-test      # 30 passed, 0 failed, 16.4 s
 make host-plants    # 13 passed, 0 failed, 61 s, four copies at a time
 ```
 
-Every subcommand runs at least once, in process and through the script. The server drops, delays,
+`make host-test` passed again, 30 of 30, on ab19704 after the counters merge. Every subcommand
+runs at least once, in process and through the script. The server drops, delays,
 garbles or repeats chosen replies, so the tests cover a retried write performed once (two replies
 dropped, `CMD_REPLAYED` 2, one write seen on the bus), a late reply of an earlier command ignored, a
 new session from the same UDP port, a full update of a 70,000-byte image (2 erases, 274 programs,
@@ -52,17 +53,21 @@ run-time receive delays and the identity registers (commit 7cbb78e) and found th
 not rebuilt the simulator. mk/host.mk is read before mk/tb.mk, so `$(TB_SIM)` was still empty in
 its prerequisites. The targets now depend on `tb-build`. The relay then held datagrams that arrive
 during the boot until the boot model has loaded, so the identity read follows the load in
-simulated time.
+simulated time. Last we merged the 64-bit port counters with their snapshot copy (commit ab19704)
+and added `counters`, `time` and `mdio` to the session, with light traffic on every port.
 
-| step (`make host-rtl`) | 2b9e634 | a053843 |
-| --- | --- | --- |
-| `read 0x0 2` | pass | pass |
-| `identity` | status 3 | pass, release 1.0, commit 00000000 |
-| `status` | pass | pass |
-| nine taps saved in sector 127, applied, read back | not run | pass, `SCRATCH` 1 |
-| `read 0x40 9` | not run | pass |
-| `update` of a 2,012-byte image | reboot accepted, identity status 3 | pass, 39 s |
-| testbench checks | 311 passed, 0 failed | 417 passed, 0 failed |
+| step (`make host-rtl`) | 2b9e634 | a053843 | 4b23821 |
+| --- | --- | --- | --- |
+| `read 0x0 2` | pass | pass | pass |
+| `identity` | status 3 | pass, release 1.0, commit 00000000 | pass |
+| `status` | pass | pass | pass |
+| `counters`, every port's `FRAMES_QUEUED` above zero | not run | not run | pass, 1 to 3 frames a port |
+| `time` | not run | not run | pass |
+| `mdio 3 2` | not run | not run | pass, reads 0000 |
+| nine taps saved in sector 127, applied, read back | not run | pass, `SCRATCH` 1 | pass |
+| `read 0x40 9` | not run | pass | pass |
+| `update` of a 2,012-byte image | identity status 3 | pass, 39 s | pass, 51 s |
+| testbench checks | 311 passed, 0 failed | 417 passed, 0 failed | 506 passed, 0 failed |
 
 Lines from the run on a053843, 45 s in all:
 
@@ -75,17 +80,21 @@ now running release 1.0 commit 00000000
   3042.500 us  pass  boot model loaded the primary image (loaded image 1 id 1A6E00F0, expected 1 id 1A6E00F0)
 ```
 
-The testbench checked 86 replies byte for byte against the management model, 60 of them relayed,
-and that the 24 relayed flash commands reached only the flash registers. `make host-rtl-plant`
-(tree e9ea7b2) tells the testbench to expect image 1A6E00F1 and ends `416 passed, 1 failed`, the
-boot check. Without `--relay` the case `host_relay` runs as a 20 us idle case (212 passed).
+On a053843 the testbench checked 86 replies byte for byte against the management model, 60 of them
+relayed, and that the 24 relayed flash commands reached only the flash registers. `make
+host-rtl-plant` tells the testbench to expect image 1A6E00F1 and ends with one failed check, the
+boot check, on e9ea7b2 (416 passed, 1 failed) and on 4b23821. Without `--relay` the case
+`host_relay` runs as a short case with light traffic (199 passed, 0 failed on 4b23821), and the CI
+case `short` still passes with the relay hook in the testbench (`make tb-short`, 6,252 passed, 0
+failed on 4b23821). The run on 4b23821 took 63 s.
 
 ## Not checked
 
 - The server's register file was written from the register map together with the tool, so a
-  misreading shared by both would pass. Through the RTL we ran identity, status, `RX_DELAY`, the
-  settings record and the update. Counters, MDIO and time were not run through the RTL, and the
-  RTL of this tree still has 32-bit port counters at the old stride.
+  misreading shared by both would pass. Through the RTL every subcommand ran except
+  `delay-centre`, `apply-settings` (its functions ran from the module) and `counters --rate`. The
+  testbench has no PHY on MDIO, so the value read is not checked, and the counter values read
+  through the RTL are checked only to be nonzero.
 - The testbench does not reset the design when the boot model loads, so the identity read after a
   reboot in simulation comes from the image that was already running.
 - A page answered with status 5 restarts the whole image, and no test produces status 5. `--frames`
