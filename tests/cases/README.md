@@ -134,3 +134,12 @@ rather than against one calibration, because the discipline steps and slews the 
 The reference, cell, link and management receive domains have no reset input of their own, so the
 testbench forces the input of the domain's reset synchronizer in `clock_gen` (`ref_reset_sync`,
 `cell_reset_sync`, `link_reset_sync` and `mgmt_reset_sync`).
+
+## Relay mode
+
+With `--relay PORT` the harness also listens on the localhost UDP port and sends every datagram it
+receives to the management pins as a command frame from its own host, and the reply's UDP payload
+back to the sender. The model checks these replies as it checks the harness's own. Simulated time
+advances only while a datagram is in flight, and the run lasts until the host sends `#end`, after
+which the boot model must have loaded the image named by an earlier `#expect ID`. `make host-rtl`
+runs the case `host_relay` this way.
