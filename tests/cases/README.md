@@ -139,7 +139,8 @@ testbench forces the input of the domain's reset synchronizer in `clock_gen` (`r
 
 With `--relay PORT` the harness also listens on the localhost UDP port and sends every datagram it
 receives to the management pins as a command frame from its own host, and the reply's UDP payload
-back to the sender. The model checks these replies as it checks the harness's own. Simulated time
-advances only while a datagram is in flight, and the run lasts until the host sends `#end`, after
-which the boot model must have loaded the image named by an earlier `#expect ID`. `make host-rtl`
+back to the sender. The model checks these replies as it checks the harness's own. While nothing
+is in flight the harness waits up to 20 ms for a datagram at every 250 ns of simulated time, so
+simulated time hardly moves between the host's commands. After an accepted `REBOOT` it runs freely
+for 1.6 ms, through the boot. The run lasts until the host sends `#end`, after which the boot model must have loaded the image named by an earlier `#expect ID`. `make host-rtl`
 runs the case `host_relay` this way.
