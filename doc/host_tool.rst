@@ -191,8 +191,10 @@ Field update
 7. ``REBOOT``, and after ``--reboot-wait`` seconds (10 s) a read of ``ID``, ``RELEASE`` and
    ``COMMIT``. ``--expect-release`` and ``--expect-commit`` make a difference an error.
 
-When the read-back or the check fails, the tool starts again from the erases, up to ``--attempts``
-times (2). An image that still fails is not booted.
+An erase or program answered with status 5 (flash timed out) is sent again as a new command, up to
+three times in all, since programming the same bytes again leaves a NOR page unchanged. When the
+read-back or the check fails, the tool starts again from the erases, up to ``--attempts`` times (2).
+An image that still fails is not booted.
 
 The tool refuses, before any command is sent, an image that would reach the settings sector, and any
 erase or program that would touch 24'h800000 or above, the shipping image's area. The controller
@@ -209,8 +211,8 @@ Testing
 datagram as the management model of the reference model does, and runs the unit tests in
 ``tests/host/`` against it. The server puts a stand-in register file behind the model's bus, with
 the counter snapshot rule, receive delays with a simulated eye, nine PHYs and a time base, and a
-flash from the model. On request it drops, delays, garbles or repeats replies and reboots with a
-given identity. ``make host-plants`` plants faults in copies of the tool and fails unless the tests
+flash from the model. On request it drops, delays, garbles or repeats replies, answers a chosen
+command with an error status, and reboots with a given identity. ``make host-plants`` plants faults in copies of the tool and fails unless the tests
 catch each. ``make host-rtl`` runs the tool against the RTL top level through the testbench's relay
 mode (``tb_top --relay PORT``), which passes datagrams between a localhost port and the management
 pins and checks every reply against the model.

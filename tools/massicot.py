@@ -94,6 +94,7 @@ APPLIED_MARK = 1
 MGMT_MOVE_WAIT = 0.001
 
 ERASE_WAIT = 5.0
+FLASH_TIMED_OUT = 5
 TAP_LIMIT = 127
 
 
@@ -573,7 +574,17 @@ def check_image(image):
                         f"past the primary slot")
 
 
-def program_image(board, image, erase_timeout, log):
+def again_on_time_out(action, tries, log):
+    for attempt in range(tries):
+        try:
+            return action()
+        except CommandFailed as failure:
+            if failure.status != FLASH_TIMED_OUT or attempt == tries - 1:
+                raise
+            log("flash timed out, command sent again")
+
+
+def program_image(board, image, erase_timeout, tries, log):
     padded = image + b"\xff" * (-len(image) % PAGE)
     sectors = (len(padded) + SECTOR - 1) // SECTOR
     pages = len(padded) // PAGE
@@ -582,12 +593,13 @@ def program_image(board, image, erase_timeout, log):
         address = sector * SECTOR
         if address >= PRIMARY_LIMIT:
             raise ToolError(f"refusing to erase {address:#08x}, outside the primary slot")
-        board.flash_erase(address, erase_timeout)
+        again_on_time_out(lambda: board.flash_erase(address, erase_timeout), tries, log)
     log(f"erased {sectors} sectors")
 
     # Page 0 holds the preamble and goes last, so a cut update leaves no bootable image.
     for page in list(range(1, pages)) + [0]:
-        board.flash_program(page * PAGE, padded[page * PAGE:(page + 1) * PAGE])
+        data = padded[page * PAGE:(page + 1) * PAGE]
+        again_on_time_out(lambda: board.flash_program(page * PAGE, data), tries, log)
     log(f"programmed {pages} pages")
 
     differing = []
@@ -598,7 +610,7 @@ def program_image(board, image, erase_timeout, log):
 
 
 def update(board, image, erase_timeout=ERASE_WAIT, attempts=2, reboot_wait=10.0,
-           expect_release=None, expect_commit=None, log=print):
+           expect_release=None, expect_commit=None, tries=3, log=print):
     check_image(image)
     try:
         before = identity(board)
@@ -613,7 +625,7 @@ def update(board, image, erase_timeout=ERASE_WAIT, attempts=2, reboot_wait=10.0,
 
     expected = crc32(image)
     for attempt in range(1, attempts + 1):
-        differing = program_image(board, image, erase_timeout, log)
+        differing = program_image(board, image, erase_timeout, tries, log)
         if differing:
             log(f"attempt {attempt}: read-back differs in pages "
                 + ", ".join(str(page) for page in differing[:8])

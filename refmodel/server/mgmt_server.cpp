@@ -446,6 +446,18 @@ class Server {
             garble_[payload[2]]--;
             payload[21] ^= 0x01;
         }
+        if (payload.size() >= 16 && get16(payload, 0) == kMagic && fails_.count(payload[2]) &&
+            fails_[payload[2]].count > 0) {
+            fails_[payload[2]].count--;
+            Reply failed;
+            failed.magic = kMagic;
+            failed.opcode = uint8_t(payload[2] | 0x80);
+            failed.status = fails_[payload[2]].status;
+            failed.sequence = get32(payload, 4);
+            failed.address = get32(payload, 8);
+            send(reply_payload(failed), source);
+            return;
+        }
         Endpoint host{{0x02, 0x00, 0x5E, 0x10, 0x00, 0x42}, ntohl(source.sin_addr.s_addr),
                       ntohs(source.sin_port)};
         std::vector<uint8_t> frame = command_frame(host, model_.settings(), payload);
@@ -530,6 +542,11 @@ class Server {
             slow_[uint8_t(opcode)].count += number();
             slow_[uint8_t(opcode)].milliseconds = number();
             answer << "ok";
+        } else if (verb == "fail") {
+            uint32_t opcode = number();
+            fails_[uint8_t(opcode)].count += number();
+            fails_[uint8_t(opcode)].status = uint8_t(number());
+            answer << "ok";
         } else if (verb == "lastprogram") {
             answer << last_program_;
         } else if (verb == "writes") {
@@ -601,6 +618,11 @@ class Server {
         unsigned milliseconds = 0;
     };
     std::map<uint8_t, Slow> slow_;    // replies held back as a flash that takes its time
+    struct Fail {
+        unsigned count = 0;
+        uint8_t status = 0;
+    };
+    std::map<uint8_t, Fail> fails_;   // answered with this status and not performed
     uint32_t last_program_ = 0xFFFFFFFF;
     std::vector<uint8_t> last_reply_;
 };

@@ -317,6 +317,21 @@ class Update(ServerCase):
         self.assert_written(image)
         self.assertEqual(self.board.resent, 0)
 
+    def test_flash_time_out_is_sent_again(self):
+        image = self.image(4000, seed=11)
+        self.control("fail 0x13 2 5")
+        self.control("fail 0x12 1 5")
+        self.update(image)
+        self.assert_written(image)
+        self.assertEqual(self.number("performed 0x12"), 1)
+        self.assertEqual(self.number("performed 0x13"), 16)
+
+    def test_repeated_flash_time_out_stops_the_update(self):
+        self.control("fail 0x13 3 5")
+        with self.assertRaises(massicot.CommandFailed):
+            self.update(self.image(4000))
+        self.assertEqual(self.number("performed 0x15"), 0)
+
     def test_corrupted_page_is_found_by_read_back(self):
         image = self.image(5000, seed=3)
         self.control("garble 0x13 1")
@@ -384,7 +399,7 @@ class CommandLine(ServerCase):
         self.assertIn("no settings record", output)
         self.control("eye 7 40 90")
         status, output, _ = self.cli("delay-centre", "7", "--taps", "30..100", "--dwell", "0.02",
-                                     "--generate", "true")
+                                     "--generate", "sleep 0.03")
         self.assertEqual(status, 0)
         status, output, _ = self.cli("settings")
         self.assertIn("port 7: tap 65", output)
