@@ -1,6 +1,6 @@
 # Host tool against the protocol model and once through the RTL
 
-The host tool (tools/massicot.py) was tested in two ways. `make host-test` runs 30 unit tests
+The host tool (tools/massicot.py) was tested in two ways. `make host-test` runs 32 unit tests
 against refmodel/server/mgmt_server.cpp, a localhost UDP server that frames each datagram and hands
 it to the management model of the reference model, with a stand-in register file behind the model's
 bus. `make host-rtl` starts the top-level testbench in its relay mode (`tb_top --case
@@ -9,23 +9,28 @@ management receive pins and sends the decoded reply back, and runs the tool agai
 
 ## Protocol model
 
-Tree of commit a053843, on a machine with a load average near 22.
+The figures below are from the tree of commit b7b74c9, on a machine with a load average near 22. The 30 tests of a053843 had passed there too, and again on ab19704 after the
+counters merge.
 
 ```
-make host-test      # 30 passed, 0 failed, 16.4 s
-make host-plants    # 13 passed, 0 failed, 61 s, four copies at a time
+make host-test      # 32 passed, 0 failed, 15 to 19 s, eight runs in a row
+make host-plants    # 14 passed, 0 failed, 76 s, four copies at a time
 ```
 
-`make host-test` passed again, 30 of 30, on ab19704 after the counters merge. Every subcommand
-runs at least once, in process and through the script. The server drops, delays,
+`test_every_subcommand` failed once in six runs before the last fix. Its `delay-centre --generate
+true` left about 3 ms between the two snapshots of a tap, in which the server's 300 errors a second
+often round down to none, so a tap outside the eye counted as error-free and the centre moved by
+one. The test now runs `sleep 0.03` between the snapshots, and the tool is unchanged.
+
+Every subcommand runs at least once, in process and through the script. The server drops, delays,
 garbles or repeats chosen replies, so the tests cover a retried write performed once (two replies
 dropped, `CMD_REPLAYED` 2, one write seen on the bus), a late reply of an earlier command ignored, a
 new session from the same UDP port, a full update of a 70,000-byte image (2 erases, 274 programs,
 274 read-backs, one check, page 0 programmed last, shipping area unchanged), an update with six
-replies lost, a lost `REBOOT` reply, a garbled page found by the read-back before the check, and
-erase replies held back longer than the reply time-out.
+replies lost, a lost `REBOOT` reply, a garbled page found by the read-back before the check, erase replies held
+back longer than the reply time-out, and erases and programs answered with status 5.
 
-Each of the 13 plants below went into a copy of the tool and failed at least one test.
+Each of the 14 plants below went into a copy of the tool and failed at least one test.
 
 | plant | caught by |
 | --- | --- |
@@ -41,9 +46,10 @@ Each of the 13 plants below went into a copy of the tool and failed at least one
 | window start taken as centre | centring, every subcommand |
 | `REBOOT` resent | lost reboot reply |
 | settings CRC not checked | bad settings record refused |
+| status 5 not sent again | flash time-out sent again |
 | erase reply awaited only the reply time-out | erase reply awaited for the erase time |
 
-With the server missing, `tests/host/run.py` ends `0 passed, 30 failed` and exits 1.
+With the server missing, `tests/host/run.py` ends `0 passed, 30 failed` (on a053843) and exits 1.
 
 ## Through the RTL
 
@@ -97,8 +103,9 @@ failed on 4b23821). The run on 4b23821 took 63 s.
   through the RTL are checked only to be nonzero.
 - The testbench does not reset the design when the boot model loads, so the identity read after a
   reboot in simulation comes from the image that was already running.
-- A page answered with status 5 restarts the whole image, and no test produces status 5. `--frames`
-  and the management port's sweep are not tested, and the tool does not sweep the management port.
+- Status 5 comes from the server, which then leaves the page untouched, so a page left partly
+  programmed by a real time-out is not modelled. `--frames` is not tested, and the tool does not
+  sweep the management port.
 - The byte order of the settings record's CRC is not stated in the *Specification*. We store it most
   significant byte first.
 - The 120 s limit of `tests/host/run.py` was never seen failing, and no full-size image was written.
