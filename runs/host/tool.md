@@ -92,7 +92,10 @@ host-rtl-plant` tells the testbench to expect image 1A6E00F1 and ends with one f
 boot check, on e9ea7b2 (416 passed, 1 failed) and on 4b23821. Without `--relay` the case
 `host_relay` runs as a short case with light traffic (199 passed, 0 failed on 4b23821), and the CI
 case `short` still passes with the relay hook in the testbench (`make tb-short`, 6,252 passed, 0
-failed on 4b23821). The run on 4b23821 took 63 s.
+failed on 4b23821). The run on 4b23821 took 63 s. It passed again, 10 of 10, with the tool of
+d861aad (testbench 512 passed, 0 failed, 55 s). The number of testbench checks varies from run to
+run, because the frames that arrive depend on how far simulated time runs between the host's
+commands.
 
 ## Not checked
 
