@@ -9,8 +9,8 @@ management receive pins and sends the decoded reply back, and runs the tool agai
 
 ## Protocol model
 
-The figures below are from the tree of commit b7b74c9, on a machine with a load average near 22. The 30 tests of a053843 had passed there too, and again on ab19704 after the
-counters merge.
+The figures below are from the tree of commit b7b74c9, on a machine with a load average near 22.
+Earlier, the 30 tests of that time passed on a053843 and again on ab19704 after the counters merge.
 
 ```
 make host-test      # 32 passed, 0 failed, 15 to 19 s, eight runs in a row
@@ -27,8 +27,8 @@ garbles or repeats chosen replies, so the tests cover a retried write performed 
 dropped, `CMD_REPLAYED` 2, one write seen on the bus), a late reply of an earlier command ignored, a
 new session from the same UDP port, a full update of a 70,000-byte image (2 erases, 274 programs,
 274 read-backs, one check, page 0 programmed last, shipping area unchanged), an update with six
-replies lost, a lost `REBOOT` reply, a garbled page found by the read-back before the check, erase replies held
-back longer than the reply time-out, and erases and programs answered with status 5.
+replies lost, a lost `REBOOT` reply, a garbled page found by the read-back before the check, erase
+replies held back longer than the reply time-out, and erases and programs answered with status 5.
 
 Each of the 14 plants below went into a copy of the tool and failed at least one test.
 
