@@ -130,8 +130,8 @@ the tap into ``RX_DELAY`` of every named port, reads each until [16] is clear an
 tap, takes a snapshot, lets frames arrive, takes a second snapshot and compares ``FRAMES_QUEUED``
 and ``DROP_CRC`` of each port. A tap is error-free for a port when ``DROP_CRC`` did not change and
 frames were queued. With ``--frames N`` it must have queued exactly N frames. The frames arrive
-either during ``--dwell`` seconds or while the ``--generate`` command runs, which lets a fixture send
-a fixed burst at each tap (``{tap}`` in the command is replaced by the tap).
+either during ``--dwell`` seconds or while the ``--generate`` command runs, which lets a fixture
+send a fixed burst at each tap (``{tap}`` in the command is replaced by the tap).
 
 A port's window is its longest run of consecutive error-free taps, and its centre is the run's
 middle tap, the first tap plus half the length rounded down with the default step of one. A window
@@ -212,7 +212,7 @@ datagram as the management model of the reference model does, and runs the unit 
 ``tests/host/`` against it. The server puts a stand-in register file behind the model's bus, with
 the counter snapshot rule, receive delays with a simulated eye, nine PHYs and a time base, and a
 flash from the model. On request it drops, delays, garbles or repeats replies, answers a chosen
-command with an error status, and reboots with a given identity. ``make host-plants`` plants faults in copies of the tool and fails unless the tests
-catch each. ``make host-rtl`` runs the tool against the RTL top level through the testbench's relay
-mode (``tb_top --relay PORT``), which passes datagrams between a localhost port and the management
-pins and checks every reply against the model.
+command with an error status, and reboots with a given identity. ``make host-plants`` plants faults
+in copies of the tool and fails unless the tests catch each. ``make host-rtl`` runs the tool against
+the RTL top level through the testbench's relay mode (``tb_top --relay PORT``), which passes
+datagrams between a localhost port and the management pins and checks every reply against the model.

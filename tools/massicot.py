@@ -694,7 +694,8 @@ def run_identity(board, args):
     if found["id"] != ID_VALUE:
         raise ToolError(f"ID reads {found['id']:08x}, not {ID_VALUE:08x}")
     print(f"ID       {found['id']:08x}")
-    print(f"release  {found['release']}" + (" (built from a modified tree)" if found["modified"] else ""))
+    modified = " (built from a modified tree)" if found["modified"] else ""
+    print(f"release  {found['release']}{modified}")
     print(f"commit   {found['commit']}")
 
 

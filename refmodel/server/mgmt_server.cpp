@@ -149,7 +149,8 @@ class Registers : public Bus {
                 continue;
             int tap = int(delays_[port].in_use);
             bool inside = tap >= traffic.eye_low && tap <= traffic.eye_high;
-            bool near = tap >= traffic.eye_low - traffic.reach && tap <= traffic.eye_high + traffic.reach;
+            bool near = tap >= traffic.eye_low - traffic.reach &&
+                        tap <= traffic.eye_high + traffic.reach;
             if (!near)
                 continue;
             traffic.frames += traffic.frames_per_second * step;
