@@ -16,6 +16,7 @@
 
 class Vtb_top;
 class VerilatedContext;
+class UdpRelay;
 
 struct BenchOptions {
     std::string case_path;
@@ -28,6 +29,7 @@ struct BenchOptions {
     Ps stamp_delay = 0;                 // design's stamp minus its time at the SFD edge
     bool netlist = false;               // no stand-in master or probes, far-end checks only
     bool verbose = false;
+    int relay_port = 0;                 // host datagrams relayed to the management pins
 };
 
 class Bench {
@@ -114,6 +116,7 @@ class Bench {
     BenchOptions options_;
     VerilatedContext *context_;
     std::unique_ptr<Vtb_top> top_;
+    std::unique_ptr<UdpRelay> relay_;
 
     Ps now_ = 0;
     Ps ref_next_ = 0;
