@@ -7,7 +7,6 @@ second pass over the plan, DR-16 to DR-18 from the protocol models, DR-19 to DR-
 of a changed clock plan (buffers of the global clocks, one bridged edge clock, receive crossing with
 its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link moved to the left
 side (one forwarded clock, one edge clock in banks 6 and 7). DR-30 to DR-34 are the hazards of the
-side (one forwarded clock, one edge clock in banks 6 and 7). DR-30 to DR-34 are the hazards of the
 port counters kept in block RAM with a snapshot copy, and DR-35 to DR-39 those of the run-time
 receive delays, each listed when the change was planned. DR-40 to DR-44 record faults found in
 the stamp and lost-clock checks of the top-level testbench and in its netlist run. DR-45 to DR-49

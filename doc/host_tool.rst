@@ -145,7 +145,7 @@ port's own delay is not swept, because a tap outside its window cuts the command
 Board settings
 --------------
 
-The taps are kept in sector 127 (24'h7F0000), the last sector of the primary slot, in the 20-byte
+The taps are kept in sector 254 (24'hFE0000), the writable sector of the protected area, in the 20-byte
 record of *Specification* (Centring at manufacture). We store its CRC-32 most significant byte
 first, as ``FLASH_PROGRAM`` orders the bytes of a data word.
 
@@ -184,7 +184,7 @@ Field update
 3. ``FLASH_ERASE`` of each sector the image covers, from sector 0 up. Each erase reply is awaited
    for ``--erase-timeout`` seconds (5 s), longer than the controller's 4 s erase time-out, so an
    erase is not sent again while it runs.
-4. ``FLASH_PROGRAM`` of each 256-byte page, page 1 to the last first and page 0 last, the last page
+4. ``FLASH_PROGRAM`` of each 256-byte page, from the last page down to page 0, the last page
    padded with 8'hFF.
 5. ``FLASH_READ`` of every page and a comparison with the image.
 6. ``FLASH_CHECK`` from address 0 over the image length with the image's CRC-32.
@@ -196,8 +196,9 @@ three times in all, since programming the same bytes again leaves a NOR page unc
 read-back or the check fails, the tool starts again from the erases, up to ``--attempts`` times (2).
 An image that still fails is not booted.
 
-The tool refuses, before any command is sent, an image that would reach the settings sector, and any
-erase or program that would touch 24'h800000 or above, the shipping image's area. The controller
+The tool refuses, before any command is sent, an image that would reach 24'h800000, and any erase or
+program that would touch 24'h800000 or above, the shipping image's area, except in the settings
+sector. The controller
 refuses these as well, and the tool does not rely on it.
 
 ``REBOOT`` is sent once. A resend would reach a board that is already reloading, or one that has

@@ -404,7 +404,7 @@ the board reset, which returns the delay to ``DEL_VALUE``, and goes on with the 
 window the host writes ``DEL_VALUE`` back before the next tap.
 
 The image never reads the settings by itself. The host tool saves the nine centred taps in the board
-settings sector of the flash, sector 127 (24'h7F0000 to 24'h7FFFFF, *Flash layout and update*,
+settings sector of the flash, sector 254 (24'hFE0000 to 24'hFEFFFF, *Flash layout and update*,
 Layout), as a 20-byte record at its start:
 
 .. list-table::

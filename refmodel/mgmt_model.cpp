@@ -248,6 +248,7 @@ uint8_t Flash::byte(uint32_t address) const {
 
 bool Flash::shipping(uint32_t address, uint32_t length) const {
   uint64_t end = uint64_t(address) + std::max<uint32_t>(length, 1);
+  if (address >= layout_.settings_start && end <= layout_.settings_end) return false;
   return address < layout_.shipping_end && end > layout_.shipping_start;
 }
 

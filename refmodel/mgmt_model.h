@@ -139,6 +139,8 @@ struct FlashLayout {
   uint32_t page = 256;
   uint32_t shipping_start = 0;          // erase and program refused in [start, end)
   uint32_t shipping_end = 0;
+  uint32_t settings_start = 0;          // writable sector inside the protected range
+  uint32_t settings_end = 0;
   uint32_t primary_start = 0;
   uint32_t slot_size = 0;
   uint32_t jedec_id = 0;

@@ -83,8 +83,8 @@ FLASH_CAPACITY_CODE = 0x18
 PAGE = 256
 SECTOR = 0x10000
 SHIPPING_BASE = 0x800000
-SETTINGS_BASE = SHIPPING_BASE - SECTOR
-PRIMARY_LIMIT = SETTINGS_BASE
+SETTINGS_BASE = 0xFE0000
+PRIMARY_LIMIT = SHIPPING_BASE
 
 # Board settings record at the start of the settings sector
 SETTINGS_MARKER = b"MCRD"
@@ -143,6 +143,8 @@ def parse_int(text):
 
 # The controller refuses these too, and the tool does not rely on it.
 def guard(address, length):
+    if SETTINGS_BASE <= address and address + length <= SETTINGS_BASE + SECTOR:
+        return
     if address + length > SHIPPING_BASE:
         raise ToolError(f"refusing to erase or program {address:#08x} to "
                         f"{address + length - 1:#08x}, in the shipping image's area")
@@ -596,8 +598,9 @@ def program_image(board, image, erase_timeout, tries, log):
         again_on_time_out(lambda: board.flash_erase(address, erase_timeout), tries, log)
     log(f"erased {sectors} sectors")
 
-    # Page 0 holds the preamble and goes last, so a cut update leaves no bootable image.
-    for page in list(range(1, pages)) + [0]:
+    # Pages go from the last down to page 0, so a cut update leaves the preamble in page 1 and the
+    # header in page 0 erased and no bootable image.
+    for page in range(pages - 1, -1, -1):
         data = padded[page * PAGE:(page + 1) * PAGE]
         again_on_time_out(lambda: board.flash_program(page * PAGE, data), tries, log)
     log(f"programmed {pages} pages")

@@ -379,6 +379,8 @@ class Server {
         layout.size = 16u << 20;
         layout.shipping_start = kShippingBase;
         layout.shipping_end = layout.size;
+    layout.settings_start = 0xFE0000;
+    layout.settings_end = 0xFF0000;
         layout.primary_start = 0;
         layout.slot_size = kShippingBase;
         layout.jedec_id = 0x5A4018;

@@ -672,6 +672,8 @@ bool MgmtHost::bind_flash(const std::string &scope)
     layout.size = 16u << 20;
     layout.shipping_start = kShippingBase;
     layout.shipping_end = layout.size;
+    layout.settings_start = 0xFE0000;
+    layout.settings_end = 0xFF0000;
     layout.primary_start = 0;
     layout.slot_size = kShippingBase;
     layout.jedec_id = 0x5A4018;

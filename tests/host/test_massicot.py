@@ -232,7 +232,7 @@ class Delay(ServerCase):
     def test_settings_record_and_apply(self):
         taps = [10, 20, 30, 40, 50, 60, 70, 80, 90]
         massicot.save_settings(self.board, taps)
-        record = bytes(self.number(f"peek {0x7F0000 + i}") for i in range(20))
+        record = bytes(self.number(f"peek {massicot.SETTINGS_BASE + i}") for i in range(20))
         self.assertEqual(record[:4], b"MCRD")
         self.assertEqual(record[13:16], bytes(3))
         self.assertEqual(int.from_bytes(record[16:], "big"), zlib.crc32(record[:16]))
@@ -247,7 +247,7 @@ class Delay(ServerCase):
 
     def test_bad_settings_record_is_refused(self):
         massicot.save_settings(self.board, [1] * 9)
-        self.control(f"corrupt {0x7F0006} 0x10")
+        self.control(f"corrupt {massicot.SETTINGS_BASE + 6} 0x10")
         with self.assertRaises(massicot.ToolError):
             massicot.apply_settings(self.board, log=quiet)
         self.assertEqual(self.number("writes 0x40"), 0)

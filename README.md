@@ -71,7 +71,7 @@ of commit e4939d7. Other figures name their own trees.
 - Run-time receive delays: `rx_delay_ctrl` steps the five DELAYF of each of the nine receive ports
   one tap at a time toward the target in its `RX_DELAY` register, through a `ref_clk` stage beside
   the pins, and loads `DEL_VALUE` at a reference reset. The centring procedure and the board
-  settings sector (flash sector 127) are in the specification.
+  settings sector (flash sector 254) are in the specification.
 - `RELEASE` and `COMMIT` identity registers, filled at synthesis from the `RELEASE` file and git by
   `flow/identity.py`, which stops synthesis without git.
 - The 16-bank cell buffer (64 DP16KD) with a registered write grant, the allocator (free FIFO with
