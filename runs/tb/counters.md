@@ -153,8 +153,8 @@ Top-level plants ran with the binary of bb7e1f4, and each run failed:
 
 The late and early plants fail exactly on the snapshots that met an event in the next cycle (9) and
 in the write cycle (4). The four harness plants and the three bad cases are in `TB_PLANTS` and
-`TB_BAD_CASES`. We ran them one by one, not through `make tb-plants`, whose other 32 entries were
-not rerun.
+`TB_BAD_CASES`. `make tb-plants` then ran every entry with the binary of 03fe181 and caught all of
+them (`41 passed, 0 failed`), the earlier harness plants included.
 
 ## Not checked
 
