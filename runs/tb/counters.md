@@ -131,8 +131,8 @@ after it. Every plant was caught and each of the 16 checks failed under at least
 | P15 | high word reads the low word | 6 passed, 10 failed |
 | P16 | snapshot and load strobes a cycle late inside the store | 4 passed, 12 failed |
 
-After unused bookkeeping was removed from the testbench (commit d1ad2ca), P1 to P12 ran again
-with the same counts. The rerun of P13 to P16 had not finished when this record was written.
+After unused bookkeeping was removed from the testbench (commit d1ad2ca), P1 to P14 ran again
+with the same counts. The rerun of P15 and P16 had not finished when this record was written.
 
 P1 was written as "snapshot one cycle late" for the first counter store, where it failed the
 next-cycle check. On the reworked store the same edit also delays the pass flags, so no copy is
