@@ -131,6 +131,9 @@ after it. Every plant was caught and each of the 16 checks failed under at least
 | P15 | high word reads the low word | 6 passed, 10 failed |
 | P16 | snapshot and load strobes a cycle late inside the store | 4 passed, 12 failed |
 
+After unused bookkeeping was removed from the testbench (commit d1ad2ca), P1 to P14 ran again
+with the same counts. The rerun of P15 and P16 had not finished when this record was written.
+
 P1 was written as "snapshot one cycle late" for the first counter store, where it failed the
 next-cycle check. On the reworked store the same edit also delays the pass flags, so no copy is
 written at all and only the write-cycle check fails. P16 delays the strobes and the flags together
@@ -153,8 +156,8 @@ Top-level plants ran with the binary of bb7e1f4, and each run failed:
 
 The late and early plants fail exactly on the snapshots that met an event in the next cycle (9) and
 in the write cycle (4). The four harness plants and the three bad cases are in `TB_PLANTS` and
-`TB_BAD_CASES`. We ran them one by one, not through `make tb-plants`, whose other 32 entries were
-not rerun.
+`TB_BAD_CASES`. `make tb-plants` then ran every entry with the binary of 03fe181 and caught all of
+them (`41 passed, 0 failed`), the earlier harness plants included.
 
 ## Not checked
 
