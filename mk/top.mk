@@ -12,7 +12,7 @@ SEED ?= 1
 # Clock names as the report gives them, after the clock buffers of the top level
 TOP_CLOCKS := ref_clk=127 cell_clk=91.44 link_sclk=152.4 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
 
-.PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-start-test top-plant top-identity-plant top-probe top-xbuf-test top-xbuf-plant \
+.PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-delay-test top-delay-plant top-start-test top-plant top-identity-plant top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
         top-picture
 lint: top-lint
@@ -54,13 +54,57 @@ $(TOP_BUILD)/models/obj/tb_primitives: $(TOP_MODEL_TB) $(TOP_MODELS)
 	  -Mdir $(TOP_BUILD)/models/obj -o tb_primitives $^ > $(TOP_BUILD)/models/verilator.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/models/verilator.log; exit 1; }
 
-top-models-test: $(TOP_BUILD)/models/icarus.vvp $(TOP_BUILD)/models/obj/tb_primitives
+top-models-test: $(TOP_BUILD)/models/icarus.vvp $(TOP_BUILD)/models/obj/tb_primitives top-delay-test
 	vvp -n $(TOP_BUILD)/models/icarus.vvp > $(TOP_BUILD)/models/icarus.log; \
 	  status=$$?; cat $(TOP_BUILD)/models/icarus.log; \
 	  test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOP_BUILD)/models/icarus.log
 	$(TOP_BUILD)/models/obj/tb_primitives > $(TOP_BUILD)/models/verilator.run.log; \
 	  status=$$?; grep -v '^-' $(TOP_BUILD)/models/verilator.run.log; \
 	  test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOP_BUILD)/models/verilator.run.log
+
+# RECEIVE DELAYS
+# rx_delay_ctrl behind the register bus decoder, with the pins and DELAYF models of all nine ports
+DELAY_BUILD := $(TOP_BUILD)/delay
+DELAY_TB := tb/unit/top/tb_rx_delay.v
+DELAY_SOURCES := $(addprefix sim/ecp5/,DELAYF.v IDDRX1F.v ODDRX1F.v) rtl/top/rgmii_rx_io.v rtl/top/mgmt_io.v \
+  rtl/regbus/regbus.v rtl/regbus/reg_bridge.v rtl/common/sync_bits.v rtl/common/reset_sync.v
+
+$(DELAY_BUILD)/tb.vvp: $(DELAY_TB) $(DELAY_SOURCES) rtl/top/rx_delay_ctrl.v
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -s tb_rx_delay -o $@ $^
+
+top-delay-test: $(DELAY_BUILD)/tb.vvp
+	vvp -n $< > $(DELAY_BUILD)/run.log; status=$$?; grep -v 'finish called' $(DELAY_BUILD)/run.log | tail -n 32; \
+	  test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(DELAY_BUILD)/run.log
+
+# Each plant edits one line of a copy of rx_delay_ctrl and must make tb_rx_delay fail.
+DELAY_PLANTS := \
+  move_short:'s/CYCLE_MOVE_END = 4.d4;/CYCLE_MOVE_END = 4'"'"'d3;/' \
+  move_with_direction:'s/delay_move\[port\] <= stepping\[port\] \&\& frame_cycle < CYCLE_MOVE_END;/delay_move[port] <= stepping[port] \&\& (frame_cycle < CYCLE_MOVE_END || frame_cycle == CYCLE_END);/' \
+  reversed:'s/delay_direction\[port\] <= target\[port\] < tap\[port\];/delay_direction[port] <= target[port] > tap[port];/' \
+  no_limit:'s/limit\[port\] <= cflag_sync\[port\];/limit[port] <= 1'"'"'b0;/' \
+  no_load:'s/delay_loadn <= 9.d0;/delay_loadn <= 9'"'"'h1FF;/' \
+  early_step:'s/loaded <= 1.b0;/loaded <= 1'"'"'b1;/' \
+  shared_target:'s/stepping\[port\] <= loaded \&\& tap\[port\] != target\[port\];/stepping[port] <= loaded \&\& tap[port] != target[port \& 7];/' \
+  idle_early:'s/stepping\[port_select\] || tap\[port_select\]/tap[port_select]/'
+
+top-delay-plant:
+	@for plant in $(DELAY_PLANTS); do name=$${plant%%:*}; expr=$${plant#*:}; dir=$(DELAY_BUILD)/plant-$$name; \
+	  mkdir -p $$dir; sed "$$expr" rtl/top/rx_delay_ctrl.v > $$dir/rx_delay_ctrl.v; \
+	  if cmp -s $$dir/rx_delay_ctrl.v rtl/top/rx_delay_ctrl.v; then echo "$$name: line gone"; exit 1; fi; \
+	  iverilog -g2012 -s tb_rx_delay -o $$dir/tb.vvp $(DELAY_TB) $(DELAY_SOURCES) $$dir/rx_delay_ctrl.v \
+	    > $$dir/build.log 2>&1 || { echo "$$name: does not build"; exit 1; }; \
+	  if vvp -n $$dir/tb.vvp > $$dir/run.log 2>&1; then echo "$$name: NOT caught"; exit 1; fi; \
+	  echo "$$name: caught, $$(grep -m1 'FAIL' $$dir/run.log), $$(grep -E 'passed,' $$dir/run.log | tail -n 1)"; done
+	@echo "slip: a DELAYF model that stops one tap short of 127 while the count goes on"
+	@mkdir -p $(DELAY_BUILD)/plant-slip
+	@sed "s/DIRECTION === 1'b0 \&\& tap < 127/DIRECTION === 1'b0 \&\& tap < 126/" sim/ecp5/DELAYF.v > $(DELAY_BUILD)/plant-slip/DELAYF.v
+	@! cmp -s $(DELAY_BUILD)/plant-slip/DELAYF.v sim/ecp5/DELAYF.v
+	@iverilog -g2012 -s tb_rx_delay -o $(DELAY_BUILD)/plant-slip/tb.vvp $(DELAY_TB) $(DELAY_BUILD)/plant-slip/DELAYF.v \
+	  $(filter-out sim/ecp5/DELAYF.v,$(DELAY_SOURCES)) rtl/top/rx_delay_ctrl.v
+	@! vvp -n $(DELAY_BUILD)/plant-slip/tb.vvp > $(DELAY_BUILD)/plant-slip/run.log 2>&1
+	@grep -m1 'limit flag' $(DELAY_BUILD)/plant-slip/run.log; grep -E 'passed,' $(DELAY_BUILD)/plant-slip/run.log | tail -n 1
+	@echo "top-delay-plant: every planted fault was caught"
 
 # LINK START-UP
 # Lock and every link reset must stop the edge clock around the release of the CLKDIVF and
@@ -129,7 +173,7 @@ top-identity-plant:
 # check's own complaint, so the run record can quote it.
 TOP_PLANT := $(TOP_BUILD)/plant
 
-top-plant: $(TOP_BUILD)/probe/report.json top-identity-plant
+top-plant: $(TOP_BUILD)/probe/report.json top-identity-plant top-delay-plant
 	@rm -rf $(TOP_PLANT) && mkdir -p $(TOP_PLANT)/root/constraints $(TOP_PLANT)/root/rtl/top $(TOP_PLANT)/root/flow
 	@echo "plant 1: ODDRX2F sends D2 before D1"
 	@cp $(TOP_MODELS) $(TOP_PLANT)/
