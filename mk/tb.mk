@@ -75,12 +75,15 @@ TB_PLANTS := equal_stamps:stamp16 equal_stamps:noprobe credit_stall:backlog equa
   mgmt_commands:mgmt_byte mgmt_commands:mgmt_fcs mgmt_commands:mgmt_preamble \
   mgmt_commands:mgmt_counter mgmt_commands:mgmt_access mgmt_commands:mgmt_lost \
   mgmt_commands:mgmt_gap mgmt_commands:mgmt_short mgmt_commands:mgmt_tx_er mgmt_commands:mgmt_sfd \
-  mgmt_commands:mgmt_cut mgmt_commands:mgmt_replay flash_shipping:flash_target flash_shipping:flash_byte
+  mgmt_commands:mgmt_cut mgmt_commands:mgmt_replay flash_shipping:flash_target flash_shipping:flash_byte \
+  rx_delay_sweep:delay_write
 TB_BAD_CASES := jumbo_eight:s/expect_low.920/expect_low\ 900/ \
   credit_stall:s/^credit.64/expect\ no_drops\\ncredit\ 64/ \
   equal_stamps:s/back_to_back.50/back_to_back\ 500/ \
   mgmt_commands:s/mgmt_expect.0x0004.0x12345678/mgmt_expect\ 0x0004\ 0x12345679/ \
-  flash_cut:s/boot_expect.fallback/boot_expect\ primary/
+  flash_cut:s/boot_expect.fallback/boot_expect\ primary/ \
+  rx_delay_sweep:s/^skew.0.1.1ns/skew\ 0\ 0ns/ \
+  rx_delay_sweep:s/delay_tap.0.30.inside/delay_tap\ 0\ 30\ outside/
 tb-plants: $(TB_SIM)
 	@mkdir -p $(TB_DIR)/plants; caught=0; missed=0; \
 	for item in $(TB_PLANTS); do \

@@ -37,6 +37,8 @@ int event_arguments(const std::string &action)
     for (const auto &entry : table)
         if (action == entry.name)
             return entry.count;
+    if (rx_delay_arguments(action) >= 0)
+        return rx_delay_arguments(action);
     return MgmtHost::event_arguments(action);
 }
 
@@ -362,7 +364,8 @@ void Bench::start_event(CaseEvent event)
         events_.insert(at, follow);
     };
 
-    if (action == "stop_clock") {
+    if (delay_event(event)) {
+    } else if (action == "stop_clock") {
         sources_[size_t(std::stoi(args[0]))]->stop_clock(now_);
     } else if (action == "start_clock") {
         int port = std::stoi(args[0]);
@@ -1000,6 +1003,7 @@ void Bench::report()
     }
 
     judge_backlogs();
+    delay_windows_closed();
     before = model_->mismatches().size();
     model_->finish(to_ns(now_));
     model_step("records, order and latency", before);

@@ -8,11 +8,15 @@
 #include "rgmii_source.h"
 
 #include <cstdint>
+#include <functional>
 #include <memory>
 #include <string>
 #include <vector>
 
 class Vtb_top;
+
+// Arguments of the receive delay events, or -1 for another action
+int rx_delay_arguments(const std::string &action);
 class VerilatedContext;
 
 struct BenchOptions {
@@ -45,6 +49,18 @@ class Bench {
         bool judged = false;
     };
 
+    struct DelayWindow {
+        Ps open = -1;                   // counters read, frames from here on belong to it
+        int tap = 0;
+        bool inside = true;
+        int started = 0;                // frames the port had started when it opened
+        uint32_t counters[12] = {};
+        int next_tap = 0;
+        bool next_inside = true;
+        int event_started = 0;
+        int judged = 0;
+    };
+
     // CHECKS
     void check(const std::string &name, bool ok, const std::string &detail = "");
     void note(const char *format, ...);
@@ -71,6 +87,13 @@ class Bench {
     void poll_lost_clock(LostClock &lost);
     void judge_lost_clock(LostClock &lost);
     void watch_merge();
+
+    // RECEIVE DELAY SWEEP (rx_delay.cpp)
+    bool delay_event(const CaseEvent &event);
+    void delay_poll(int port, bool unchanged, int polls);
+    void delay_counters(int port, std::function<void(const uint32_t *)> done);
+    void delay_close(int port);
+    void delay_windows_closed();
     void check_quiet();
     void final_reads();
     void judge_stamps();
@@ -123,6 +146,7 @@ class Bench {
     std::pair<Ps, Ps> pending_cell_reset_{-1, -1};
     Ps pending_cell_release_ = -1;
     std::vector<LostClock> lost_;
+    DelayWindow delay_windows_[8];
     bool quiet_checked_ = false;
     Ps quiet_after_ = 0;
     Ps init_done_at_ = -1;

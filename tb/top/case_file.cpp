@@ -220,6 +220,16 @@ CaseSpec load_case(const std::string &path)
                 for (int port = 0; port < 8; port++)
                     if (ports & (1u << port))
                         spec.phase[port] = parse_time(words[2]);
+            } else if (key == "skew") {
+                need(words, 3);
+                uint8_t ports = parse_ports(words[1]);
+                Ps skew = parse_time(words[2]);
+                // The data steps must stay between the clock edges of the source.
+                if (skew < 0 || skew >= 2 * kPsPerNs)
+                    throw LineError("skew must lie from 0 to below 2 ns");
+                for (int port = 0; port < 8; port++)
+                    if (ports & (1u << port))
+                        spec.skew[port] = skew;
             } else if (key == "ref_ppm") {
                 need(words, 2);
                 spec.ref_ppm = parse_double(words[1]);

@@ -60,6 +60,7 @@ struct CaseSpec {
 
     double ppm[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     Ps phase[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    Ps skew[8] = {0, 0, 0, 0, 0, 0, 0, 0};     // RXD and RX_CTL behind RXC at the pins
     Ps restart_quiet = 20 * kPsPerUs;
 
     std::vector<Traffic> traffic;

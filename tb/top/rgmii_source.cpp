@@ -24,6 +24,8 @@ RgmiiSource::RgmiiSource(int port, const CaseSpec &spec, FrameHook on_end, Frame
 void RgmiiSource::schedule()
 {
     int64_t fs = origin_fs_ + cycle_ * period_fs_ + step_ * period_fs_ / 4;
+    if (step_ == data_rise || step_ == data_fall)
+        fs += spec_.skew[port_] * 1000;
     next_ps_ = (fs + 500) / 1000;
 }
 
@@ -142,8 +144,9 @@ void RgmiiSource::drive_nibble(RgmiiPins &pins, bool high) const
 
 void RgmiiSource::fire(Ps now, RgmiiPins &pins)
 {
-    Ps rise_time = now + period_fs_ / 4000;
-    Ps fall_time = now + (3 * period_fs_ / 4) / 1000;
+    // Edge times of the clock, which the skew of the data does not move
+    Ps rise_time = now - spec_.skew[port_] + period_fs_ / 4000;
+    Ps fall_time = now - spec_.skew[port_] + (3 * period_fs_ / 4) / 1000;
 
     switch (step_) {
     case data_rise: {

@@ -27,7 +27,8 @@ struct RgmiiPins {
     uint32_t rxd = 0;
 };
 
-// Drives one capture port: a clock with its own ppm and phase, data centred between edges.
+// Drives one capture port: a clock with its own ppm and phase, data centred between edges unless
+// the case skews it.
 class RgmiiSource {
   public:
     using FrameHook = std::function<void(const SentFrame &)>;

@@ -41,14 +41,15 @@ int main(int argc, char **argv)
                                          "mgmt_access", "mgmt_lost", "time_back", "mgmt_gap",
                                          "mgmt_short", "mgmt_tx_er", "mgmt_sfd", "mgmt_cut",
                                          "mgmt_replay", "flash_target", "flash_byte", "stamp16",
-                                         "backlog", "noprobe"};
+                                         "backlog", "noprobe", "delay_write"};
     bool known = false;
     for (const char *plant : plants)
         known = known || options.plant == plant;
     if (options.case_path.empty() || !known) {
         std::fprintf(stderr, "usage: %s --case FILE [--plant byte|swap|late|frame|free|counter|"
                              "stamp|credit|lost|after|status|mgmt_byte|mgmt_fcs|mgmt_preamble|mgmt_counter|mgmt_access|mgmt_lost|time_back|mgmt_gap|mgmt_short|"
-                             "mgmt_tx_er|mgmt_sfd|mgmt_cut|mgmt_replay|flash_target|flash_byte|stamp16|backlog|noprobe] "
+                             "mgmt_tx_er|mgmt_sfd|mgmt_cut|mgmt_replay|flash_target|flash_byte|stamp16|backlog|noprobe|"
+                             "delay_write] "
                              "[--stub SCOPE] [--stamp-delay TIME] [--verbose]\n",
                      argv[0]);
         std::printf("0 passed, 1 failed\n");

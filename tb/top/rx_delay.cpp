@@ -1,0 +1,186 @@
+#include "bench.h"
+
+#include <algorithm>
+#include <cstdio>
+#include <memory>
+
+namespace {
+
+constexpr int kDelayPolls = 100;
+constexpr Ps kDelayPollGap = 1 * kPsPerUs;
+constexpr int kCounterCount = 12;
+
+uint64_t to_ns(Ps time) { return uint64_t(std::max<Ps>(0, time) / kPsPerNs); }
+
+uint16_t rx_delay_register(int port)
+{
+    return uint16_t(port == 8 ? 0x0060 : 0x0040 + 4 * port);
+}
+
+uint16_t counter_address(int port, int index)
+{
+    return uint16_t(reg::port_base + reg::port_stride * port + 4 * index);
+}
+
+} // namespace
+
+int rx_delay_arguments(const std::string &action)
+{
+    if (action == "delay_tap" || action == "delay_window")
+        return 3;
+    if (action == "delay_end")
+        return 1;
+    return -1;
+}
+
+// EVENTS
+// A window runs from the moment a port's delay has settled and its counters are read until the
+// next delay event of that port. The port must be idle at both ends, so every frame started in
+// between belongs to the window.
+bool Bench::delay_event(const CaseEvent &event)
+{
+    if (rx_delay_arguments(event.action) < 0)
+        return false;
+
+    int port = std::stoi(event.args[0]);
+    if (port < 0 || port > 7) {
+        check("receive delay event names a capture port", false, "(port " + event.args[0] + ")");
+        return true;
+    }
+    DelayWindow &window = delay_windows_[port];
+    window.event_started = sources_[size_t(port)]->frames_started();
+    delay_close(port);
+    if (event.action == "delay_end")
+        return true;
+
+    int tap = std::stoi(event.args[1]);
+    const std::string &kind = event.args[2];
+    if ((kind != "inside" && kind != "outside") || tap < 0 || tap > 127) {
+        check("receive delay event has a tap and inside or outside", false,
+              "(line " + std::to_string(event.line) + ")");
+        return true;
+    }
+    window.next_tap = tap;
+    window.next_inside = kind == "inside";
+
+    if (event.action == "delay_window") {
+        delay_poll(port, true, 0);
+        return true;
+    }
+
+    uint16_t address = options_.plant == "delay_write" ? reg::scratch : rx_delay_register(port);
+    if (options_.plant == "delay_write")
+        note("plant: the RX_DELAY write of port %d goes to SCRATCH", port);
+    registers_.write(address, uint32_t(tap), [this, port](const RegisterResult &r) {
+        check("RX_DELAY write acknowledged", !r.hung && !r.error, "(port " + std::to_string(port) + ")");
+        delay_poll(port, false, 0);
+    });
+    return true;
+}
+
+// Reads RX_DELAY until [16] is 0, then checks the target and the tap in use.
+void Bench::delay_poll(int port, bool unchanged, int polls)
+{
+    registers_.read(rx_delay_register(port), [this, port, unchanged, polls](const RegisterResult &r) {
+        DelayWindow &window = delay_windows_[port];
+        bool moving = (r.data >> 16) & 1;
+        if (!r.hung && !r.error && moving && polls < kDelayPolls) {
+            delay_poll(port, unchanged, polls + 1);
+            return;
+        }
+        unsigned target = r.data & 0x7F;
+        unsigned in_use = (r.data >> 8) & 0x7F;
+        char detail[128];
+        std::snprintf(detail, sizeof detail, "(port %d read %08X after %d polls, tap %d expected)",
+                      port, r.data, polls, window.next_tap);
+        check(unchanged ? "RX_DELAY holds the expected tap" : "RX_DELAY settles at the written tap",
+              !r.hung && !r.error && !moving && target == unsigned(window.next_tap) &&
+                  in_use == unsigned(window.next_tap),
+              detail);
+        note("port %d receive delay at tap %u after %d polls, window %s", port, in_use, polls,
+             window.next_inside ? "inside" : "outside");
+        delay_counters(port, [this, port](const uint32_t *counters) {
+            DelayWindow &window = delay_windows_[port];
+            auto &source = *sources_[size_t(port)];
+            check("port idle while its delay moves",
+                  source.frames_started() == window.event_started && !source.busy(),
+                  "(port " + std::to_string(port) + ")");
+            window.open = now_;
+            window.tap = window.next_tap;
+            window.inside = window.next_inside;
+            window.started = source.frames_started();
+            std::copy(counters, counters + kCounterCount, window.counters);
+        });
+    }, kDelayPollGap);
+}
+
+// Reads the counters of a port, one READ command for the twelve.
+void Bench::delay_counters(int port, std::function<void(const uint32_t *)> done)
+{
+    auto values = std::make_shared<std::vector<uint32_t>>(kCounterCount, 0);
+    auto left = std::make_shared<int>(kCounterCount);
+    for (int index = 0; index < kCounterCount; index++)
+        registers_.read(counter_address(port, index), [this, port, index, values, left, done](const RegisterResult &r) {
+            check("port counter read", !r.hung && !r.error, "(port " + std::to_string(port) + ")");
+            (*values)[size_t(index)] = r.data;
+            if (--*left == 0)
+                done(values->data());
+        });
+}
+
+// JUDGEMENT
+// Inside the window every frame is queued and none is dropped. Outside it no frame is queued,
+// each is lost to DROP_CRC or uncounted when the SFD is not found, and the model takes them as
+// uncertain.
+void Bench::delay_close(int port)
+{
+    DelayWindow &window = delay_windows_[port];
+    if (window.open < 0)
+        return;
+    Ps open = window.open;
+    Ps close = now_;
+    int frames = sources_[size_t(port)]->frames_started() - window.started;
+    bool idle = !sources_[size_t(port)]->busy();
+    auto before = std::make_shared<std::vector<uint32_t>>(window.counters, window.counters + kCounterCount);
+    int tap = window.tap;
+    bool inside = window.inside;
+    window.open = -1;
+    window.judged++;
+
+    if (!inside && model_)
+        model_->uncertain(unsigned(port), to_ns(open), to_ns(close));
+
+    delay_counters(port, [this, port, open, close, frames, idle, before, tap, inside](const uint32_t *after) {
+        auto delta = [&](int index) { return after[index] - (*before)[size_t(index)]; };
+        uint32_t queued = delta(0);
+        uint32_t crc = delta(2);
+        uint32_t other = 0;
+        for (int index = 3; index < kCounterCount; index++)
+            if (index != 10)
+                other += delta(index);
+        char detail[192];
+        std::snprintf(detail, sizeof detail,
+                      "(port %d tap %d, %.1f to %.1f us: %d frames, FRAMES_QUEUED +%u, DROP_CRC +%u, "
+                      "other drops +%u)",
+                      port, tap, double(open) / kPsPerUs, double(close) / kPsPerUs, frames, queued,
+                      crc, other);
+        note("receive delay window %s %s", inside ? "inside" : "outside", detail);
+        check("port idle when its delay window closes", idle, detail);
+        check("frames sent in every delay window", frames > 0, detail);
+        if (inside) {
+            check("inside the window every frame queued and none dropped",
+                  queued == uint32_t(frames) && crc == 0 && other == 0, detail);
+        } else {
+            check("outside the window no frame queued, each lost to DROP_CRC or uncounted",
+                  queued == 0 && crc + other <= uint32_t(frames), detail);
+        }
+    });
+}
+
+void Bench::delay_windows_closed()
+{
+    for (int port = 0; port < 8; port++)
+        if (delay_windows_[port].open >= 0)
+            check("every receive delay window closed by delay_end", false,
+                  "(port " + std::to_string(port) + ")");
+}

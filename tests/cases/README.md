@@ -20,6 +20,7 @@ line stops the run with the file name and line number.
 | `settle T` | longest wait after `duration` for the output to drain (300 us by default) |
 | `ppm PORTS V` | frequency offset of the receive clocks, +100 is fast |
 | `phase PORTS T` | delay of the first receive clock edge |
+| `skew PORTS T` | RXD and RX_CTL of the ports reach the pins T after the centre between clock edges, from 0 to below 2 ns |
 | `restart_quiet T` | idle time on a port after its clock restarts (20 us by default) |
 | `ref_ppm V` | frequency offset of the board reference `ref_clk`, at most 200 |
 | `mgmt_ppm V`, `mgmt_phase T` | frequency offset and first-edge delay of the management receive clock |
@@ -59,6 +60,9 @@ it returns its whole free buffer, starting from zero.
 | `credit_stall T` | the far end returns no credit for T |
 | `expect_free` | reads `FREE_COUNT` and compares it with the model |
 | `read A`, `write A D` | a register access, printed |
+| `delay_tap P TAP KIND` | writes TAP into `RX_DELAY` of capture port P, reads it until [16] is 0 and the target and tap in use equal TAP, reads the port's counters and opens a delay window; KIND is `inside` or `outside` the data eye |
+| `delay_window P TAP KIND` | the same without the write, after a reference reset for example, where the register must already hold TAP |
+| `delay_end P` | closes the port's delay window |
 | `mgmt_write A D` | a `WRITE` command of one word |
 | `mgmt_expect A D` | a `READ` command of one word, whose data must be D |
 | `mgmt_burst A N` | a `READ` command of N words from A |
@@ -76,6 +80,15 @@ it returns its whole free buffer, starting from zero.
 | `flash_shipping` | erase and program aimed at the shipping image (status 4), then `FLASH_REFUSED` against the model and the shipping image's bytes in the flash model |
 | `boot_expect IMAGE` | the boot model has loaded `primary` (the last good update), `fallback` (the shipping image) or `none` |
 | `boot_power_cycle` | the boot model starts a configuration as at power-up |
+
+## Receive delay windows
+
+A delay event first closes the port's open window. The counters are read again, and the window is
+judged on the frames that the port started since it opened. Inside the eye every frame must be in
+`FRAMES_QUEUED` and no drop counter may change. Outside it no frame may be queued, each is lost to
+`DROP_CRC` or uncounted, and the model takes the window's frames as uncertain. The port must be idle
+from the event until its window opens and when it closes, so its `traffic` lines leave gaps around
+the events. The plant `delay_write` sends every `RX_DELAY` write to `SCRATCH` instead.
 
 ## Register access and the management port
 
