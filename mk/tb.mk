@@ -87,7 +87,8 @@ TB_BAD_CASES := jumbo_eight:s/expect_low.920/expect_low\ 900/ \
   flash_cut:s/boot_expect.fallback/boot_expect\ primary/ \
   ppm_drift:s/^bound.stamp.48ns/bound\ stamp\ 48ns\\nstamp_offset\ 37ns/ \
   rx_delay_sweep:s/^skew.0.1.1ns/skew\ 0\ 0ns/ \
-  rx_delay_sweep:s/delay_tap.0.30.inside/delay_tap\ 0\ 30\ outside/
+  rx_delay_sweep:s/delay_tap.0.30.inside/delay_tap\ 0\ 30\ outside/ \
+  rx_delay_sweep:s/delay_move.0.30/delay_move\ 0\ 45/
 tb-plants: $(TB_SIM)
 	@mkdir -p $(TB_DIR)/plants; caught=0; missed=0; \
 	for item in $(TB_PLANTS); do \

@@ -99,6 +99,8 @@ class Bench {
     // RECEIVE DELAY SWEEP (rx_delay.cpp)
     bool delay_event(const CaseEvent &event);
     void delay_poll(int port, bool unchanged, int polls);
+    void delay_move(int port, int tap);
+    void delay_move_poll(int port, int tap, int started, bool busy, Ps issued, int polls);
     void delay_counters(int port, std::function<void(const uint32_t *)> done);
     void delay_close(int port);
     void delay_windows_closed();

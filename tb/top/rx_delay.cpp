@@ -28,6 +28,8 @@ int rx_delay_arguments(const std::string &action)
 {
     if (action == "delay_tap" || action == "delay_window")
         return 3;
+    if (action == "delay_move")
+        return 2;
     if (action == "delay_end")
         return 1;
     return -1;
@@ -48,6 +50,10 @@ bool Bench::delay_event(const CaseEvent &event)
         return true;
     }
     DelayWindow &window = delay_windows_[port];
+    if (event.action == "delay_move") {
+        delay_move(port, std::stoi(event.args[1]));
+        return true;
+    }
     window.event_started = sources_[size_t(port)]->frames_started();
     delay_close(port);
     if (event.action == "delay_end")
@@ -76,6 +82,44 @@ bool Bench::delay_event(const CaseEvent &event)
         delay_poll(port, false, 0);
     });
     return true;
+}
+
+// A move while frames arrive, between taps inside the eye. The model stays exact, so a frame
+// that a step corrupts fails the run. No window may be open, since its count would mix in the move.
+void Bench::delay_move(int port, int tap)
+{
+    check("no delay window open during a move under traffic", delay_windows_[port].open < 0,
+          "(port " + std::to_string(port) + ")");
+    int started = sources_[size_t(port)]->frames_started();
+    bool busy = sources_[size_t(port)]->busy();
+    registers_.write(rx_delay_register(port), uint32_t(tap), [this, port, tap, started, busy](const RegisterResult &w) {
+        check("RX_DELAY write acknowledged", !w.hung && !w.error, "(port " + std::to_string(port) + ")");
+        delay_move_poll(port, tap, started, busy, w.issued, 0);
+    });
+}
+
+void Bench::delay_move_poll(int port, int tap, int started, bool busy, Ps issued, int polls)
+{
+    registers_.read(rx_delay_register(port), [this, port, tap, started, busy, issued, polls](const RegisterResult &r) {
+        bool moving = (r.data >> 16) & 1;
+        if (!r.hung && !r.error && moving && polls < kDelayPolls) {
+            delay_move_poll(port, tap, started, busy, issued, polls + 1);
+            return;
+        }
+        int frames = sources_[size_t(port)]->frames_started() - started;
+        char detail[192];
+        std::snprintf(detail, sizeof detail,
+                      "(port %d read %08X, moved from %.3f to %.3f us, %d frames started, one in "
+                      "progress at the write: %s)",
+                      port, r.data, double(issued) / kPsPerUs, double(r.answered) / kPsPerUs, frames,
+                      busy ? "yes" : "no");
+        note("receive delay moved under traffic %s", detail);
+        check("RX_DELAY settles at the written tap under traffic",
+              !r.hung && !r.error && !moving && (r.data & 0x7F) == unsigned(tap) &&
+                  ((r.data >> 8) & 0x7F) == unsigned(tap),
+              detail);
+        check("frames arrive while the delay moves", frames > 0 || busy, detail);
+    }, kDelayPollGap);
 }
 
 // Reads RX_DELAY until [16] is 0, then checks the target and the tap in use.

@@ -64,6 +64,7 @@ it returns its whole free buffer, starting from zero.
 | `delay_tap P TAP KIND` | writes TAP into `RX_DELAY` of capture port P, reads it until [16] is 0 and the target and tap in use equal TAP, reads the port's counters and opens a delay window; KIND is `inside` or `outside` the data eye |
 | `delay_window P TAP KIND` | the same without the write, after a reference reset for example, where the register must already hold TAP |
 | `delay_end P` | closes the port's delay window |
+| `delay_move P TAP` | writes TAP into `RX_DELAY` of capture port P while its frames arrive and reads it until [16] is 0; no window may be open, and the model stays exact, so the move must stay inside the eye |
 | `mgmt_write A D` | a `WRITE` command of one word |
 | `mgmt_expect A D` | a `READ` command of one word, whose data must be D |
 | `mgmt_burst A N` | a `READ` command of N words from A |
