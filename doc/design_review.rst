@@ -241,8 +241,11 @@ that is not yet written or not yet passing is marked open.
      - the write is acknowledged before its first step. The host writes only a centred tap from a
        sweep, writes the management port last and waits 20 us. A board reset returns the delay to
        ``DEL_VALUE`` through ``LOADN``, and the sweep of the management port relies on it
-     - unit test ``tb_rx_delay`` (acknowledge before the first step, ``LOADN`` at reset), open;
-       top-level case ``rx_delay_sweep``, open
+     - ``tb_rx_delay`` (the write acknowledged at least 2 cycles before the DELAYF sees its first
+       ``MOVE``, from a request in each of the 16 frame cycles, and ``LOADN`` at a reference
+       reset); ``rx_delay_sweep`` (the management port's delay moved inside its window over UDP
+       while commands go on, and back at ``DEL_VALUE`` after a reference reset). The management
+       port's sweep outside its window, recovered by a board reset, is open
    * - DR-36
      - Port 3 receives a 1,518-byte frame (12.3 us) while a write moves its delay by 10 taps. A step
        near an edge of the window shifts the sampling point inside the frame, so the frame fails
@@ -250,7 +253,10 @@ that is not yet written or not yet passing is marked open.
      - medium
      - the loss is stated in the interface note. Centring moves the delays only while the generators
        are idle, and every setting is applied before traffic
-     - top-level case ``rx_delay_sweep``, open
+     - ``rx_delay_sweep`` (moves of 10 and 15 taps inside the eye under back-to-back 1,518-byte
+       frames lose none; a move across the eye's edge under traffic, a bad case of
+       ``make tb-plants``, loses frames uncounted and to ``DROP_ABORT``). A step near a real
+       window edge is open, because the DELAYF and IDDRX1F models have no setup or hold window
    * - DR-37
      - ``DIRECTION`` and ``MOVE`` reach the DELAYF over separate routes, 3.5 to 4.3 ns each in a
        small probe on the top edge and more from a register at the bus across the die. Changed in
@@ -261,8 +267,9 @@ that is not yet written or not yet passing is marked open.
        the pins. The stage-to-DELAYF path is a crossing into the receive clock, bounded at 8 ns by
        ``flow/crossings.py``. The DELAYF model flags a ``DIRECTION`` change less
        than 4 ns before ``MOVE`` or while ``MOVE`` is high
-     - ``make top-plant`` plant 14; the crossing check of every ``make pnr`` seed; ``tb_rx_delay``,
-       open
+     - ``make top-plant`` plant 17; the crossing check of every ``make pnr`` seed; ``tb_rx_delay``
+       (``DIRECTION`` a cycle ahead of four cycles of ``MOVE`` at every DELAYF, no model
+       violation, plants ``move_with_direction`` and ``reversed``)
    * - DR-38
      - The DELAYF has no read-back. A ``MOVE`` pulse shorter than the part needs, a figure we did not
        find, is missed by the DELAYF but counted by ``rx_delay_ctrl``, so [14:8] names a tap the
@@ -271,8 +278,10 @@ that is not yet written or not yet passing is marked open.
      - ``MOVE`` stays high 32 ns and low 88 ns, both assumed ample. [17] shows ``CFLAG``, so a move to
        either end of the range shows a count that slipped. A reference reset realigns the count and
        the DELAYF through ``LOADN``
-     - primitive test and ``make top-plant`` plant 15 (model steps); ``tb_rx_delay`` ([17] at the
-       range ends), open
+     - primitive test and ``make top-plant`` plant 18 (model steps); ``tb_rx_delay`` ([17] set at
+       taps 127 and 0 and clear one step away; plant ``slip``, a DELAYF that stops one tap short,
+       leaves [17] clear at 127). A ``MOVE`` too short for the real part is open, since its figure
+       is assumed
    * - DR-39
      - A board reset during capture loads every DELAYF with ``DEL_VALUE`` in one jump and sets every
        target back. A board centred at manufacture silently returns to its budget settings, which
@@ -281,7 +290,9 @@ that is not yet written or not yet passing is marked open.
      - medium
      - the host writes a nonzero ``SCRATCH`` after applying the saved taps, and applies them again
        whenever ``SCRATCH`` reads zero (*Specification*, Centring at manufacture)
-     - top-level case ``rx_delay_sweep`` with a reference reset, open
+     - ``rx_delay_sweep`` (after a reference reset port 0 reads ``DEL_VALUE`` 59 and loses every
+       frame until its tap is written again, ``SCRATCH`` reads zero and the management port reads
+       55). A frame arriving at the jump is not tried
    * - DR-40
      - The stamp offset was taken in each run as the middle of its first 64 stamp errors, so a build
        whose stamps all moved by 30 ns passed every case, and a user had no figure to subtract.
