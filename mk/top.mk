@@ -73,9 +73,19 @@ $(DELAY_BUILD)/tb.vvp: $(DELAY_TB) $(DELAY_SOURCES) rtl/top/rx_delay_ctrl.v
 	@mkdir -p $(dir $@)
 	iverilog -g2012 -s tb_rx_delay -o $@ $^
 
-top-delay-test: $(DELAY_BUILD)/tb.vvp
-	vvp -n $< > $(DELAY_BUILD)/run.log; status=$$?; grep -v 'finish called' $(DELAY_BUILD)/run.log | tail -n 32; \
+$(DELAY_BUILD)/obj/tb_rx_delay: $(DELAY_TB) $(DELAY_SOURCES) rtl/top/rx_delay_ctrl.v
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_rx_delay --build-jobs 2 \
+	  -Mdir $(DELAY_BUILD)/obj -o tb_rx_delay $^ > $(DELAY_BUILD)/verilator.log 2>&1 \
+	  || { tail -n 20 $(DELAY_BUILD)/verilator.log; exit 1; }
+
+# The same test in Icarus and in Verilator, each ending with "N passed, 0 failed"
+top-delay-test: $(DELAY_BUILD)/tb.vvp $(DELAY_BUILD)/obj/tb_rx_delay
+	vvp -n $(DELAY_BUILD)/tb.vvp > $(DELAY_BUILD)/run.log; status=$$?; grep -v 'finish called' $(DELAY_BUILD)/run.log | tail -n 32; \
 	  test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(DELAY_BUILD)/run.log
+	$(DELAY_BUILD)/obj/tb_rx_delay > $(DELAY_BUILD)/verilator.run.log 2>&1; status=$$?; \
+	  grep -v '^-' $(DELAY_BUILD)/verilator.run.log | tail -n 32; \
+	  test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(DELAY_BUILD)/verilator.run.log
 
 # Each plant edits one line of a copy of rx_delay_ctrl and must make tb_rx_delay fail.
 DELAY_PLANTS := \
