@@ -59,11 +59,13 @@ class Bench {
         int tap = 0;
         bool inside = true;
         int started = 0;                // frames the port had started when it opened
-        uint32_t counters[12] = {};
+        uint64_t counters[12] = {};
         int next_tap = 0;
         bool next_inside = true;
         int event_started = 0;
-        int judged = 0;
+        Ps closed = -1;                 // at the closing event, with the frames started by then
+        int frames = 0;
+        bool idle = true;
     };
 
     // CHECKS
@@ -101,8 +103,9 @@ class Bench {
     void delay_poll(int port, bool unchanged, int polls);
     void delay_move(int port, int tap);
     void delay_move_poll(int port, int tap, int started, bool busy, Ps issued, int polls);
-    void delay_counters(int port, std::function<void(const uint32_t *)> done);
-    void delay_close(int port);
+    void delay_counters(int port, std::function<void(const uint64_t *)> done);
+    void delay_copy_poll(int port, std::function<void(const uint64_t *)> done, int polls);
+    void delay_judge(int port, const DelayWindow &window, const uint64_t *after);
     void delay_windows_closed();
     void check_quiet();
     void final_reads();

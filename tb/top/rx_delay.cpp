@@ -17,9 +17,13 @@ uint16_t rx_delay_register(int port)
     return uint16_t(port == 8 ? 0x0060 : 0x0040 + 4 * port);
 }
 
-uint16_t counter_address(int port, int index)
+// COUNTER_CONTROL and the snapshot copy of the port counters, low word first
+constexpr uint16_t kCounterControl = 0x1024;
+constexpr int kCopyPolls = 4;
+
+uint16_t counter_word(int port, int index, int half)
 {
-    return uint16_t(reg::port_base + reg::port_stride * port + 4 * index);
+    return uint16_t(0x1100 + 0x80 * port + 8 * index + 4 * half);
 }
 
 } // namespace
@@ -36,9 +40,10 @@ int rx_delay_arguments(const std::string &action)
 }
 
 // EVENTS
-// A window runs from the moment a port's delay has settled and its counters are read until the
-// next delay event of that port. The port must be idle at both ends, so every frame started in
-// between belongs to the window.
+// A window runs from the moment a port's delay has settled until the next delay event of that
+// port. One counter snapshot at the event closes the old window and is the base of the new one,
+// so the port must be idle from the event until the new window opens. Every frame started inside
+// a window then belongs to it.
 bool Bench::delay_event(const CaseEvent &event)
 {
     if (rx_delay_arguments(event.action) < 0)
@@ -49,37 +54,50 @@ bool Bench::delay_event(const CaseEvent &event)
         check("receive delay event names a capture port", false, "(port " + event.args[0] + ")");
         return true;
     }
-    DelayWindow &window = delay_windows_[port];
     if (event.action == "delay_move") {
         delay_move(port, std::stoi(event.args[1]));
         return true;
     }
-    window.event_started = sources_[size_t(port)]->frames_started();
-    delay_close(port);
-    if (event.action == "delay_end")
-        return true;
 
-    int tap = std::stoi(event.args[1]);
-    const std::string &kind = event.args[2];
+    bool end = event.action == "delay_end";
+    int tap = end ? 0 : std::stoi(event.args[1]);
+    std::string kind = end ? "inside" : event.args[2];
     if ((kind != "inside" && kind != "outside") || tap < 0 || tap > 127) {
         check("receive delay event has a tap and inside or outside", false,
               "(line " + std::to_string(event.line) + ")");
         return true;
     }
+
+    DelayWindow &window = delay_windows_[port];
+    DelayWindow closing = window;
+    closing.closed = now_;
+    closing.frames = sources_[size_t(port)]->frames_started() - window.started;
+    closing.idle = !sources_[size_t(port)]->busy();
+    window.open = -1;
+    window.event_started = sources_[size_t(port)]->frames_started();
     window.next_tap = tap;
     window.next_inside = kind == "inside";
+    if (closing.open >= 0 && !closing.inside && model_)
+        model_->uncertain(unsigned(port), to_ns(closing.open), to_ns(closing.closed));
 
-    if (event.action == "delay_window") {
-        delay_poll(port, true, 0);
-        return true;
-    }
-
-    uint16_t address = options_.plant == "delay_write" ? reg::scratch : rx_delay_register(port);
-    if (options_.plant == "delay_write")
-        note("plant: the RX_DELAY write of port %d goes to SCRATCH", port);
-    registers_.write(address, uint32_t(tap), [this, port](const RegisterResult &r) {
-        check("RX_DELAY write acknowledged", !r.hung && !r.error, "(port " + std::to_string(port) + ")");
-        delay_poll(port, false, 0);
+    bool write = event.action == "delay_tap";
+    delay_counters(port, [this, port, closing, end, write, tap](const uint64_t *counters) {
+        if (closing.open >= 0)
+            delay_judge(port, closing, counters);
+        if (end)
+            return;
+        std::copy(counters, counters + kCounterCount, delay_windows_[port].counters);
+        if (!write) {
+            delay_poll(port, true, 0);
+            return;
+        }
+        uint16_t address = options_.plant == "delay_write" ? reg::scratch : rx_delay_register(port);
+        if (options_.plant == "delay_write")
+            note("plant: the RX_DELAY write of port %d goes to SCRATCH", port);
+        registers_.write(address, uint32_t(tap), [this, port](const RegisterResult &r) {
+            check("RX_DELAY write acknowledged", !r.hung && !r.error, "(port " + std::to_string(port) + ")");
+            delay_poll(port, false, 0);
+        });
     });
     return true;
 }
@@ -143,82 +161,81 @@ void Bench::delay_poll(int port, bool unchanged, int polls)
               detail);
         note("port %d receive delay at tap %u after %d polls, window %s", port, in_use, polls,
              window.next_inside ? "inside" : "outside");
-        delay_counters(port, [this, port](const uint32_t *counters) {
-            DelayWindow &window = delay_windows_[port];
-            auto &source = *sources_[size_t(port)];
-            check("port idle while its delay moves",
-                  source.frames_started() == window.event_started && !source.busy(),
-                  "(port " + std::to_string(port) + ")");
-            window.open = now_;
-            window.tap = window.next_tap;
-            window.inside = window.next_inside;
-            window.started = source.frames_started();
-            std::copy(counters, counters + kCounterCount, window.counters);
-        });
+        auto &source = *sources_[size_t(port)];
+        check("port idle while its delay moves",
+              source.frames_started() == window.event_started && !source.busy(),
+              "(port " + std::to_string(port) + ")");
+        window.open = now_;
+        window.tap = window.next_tap;
+        window.inside = window.next_inside;
+        window.started = source.frames_started();
     }, kDelayPollGap);
 }
 
-// Reads the counters of a port, one READ command for the twelve.
-void Bench::delay_counters(int port, std::function<void(const uint32_t *)> done)
+// Takes a counter snapshot, waits for the copy and reads both words of the port's twelve counters.
+void Bench::delay_counters(int port, std::function<void(const uint64_t *)> done)
 {
-    auto values = std::make_shared<std::vector<uint32_t>>(kCounterCount, 0);
-    auto left = std::make_shared<int>(kCounterCount);
-    for (int index = 0; index < kCounterCount; index++)
-        registers_.read(counter_address(port, index), [this, port, index, values, left, done](const RegisterResult &r) {
-            check("port counter read", !r.hung && !r.error, "(port " + std::to_string(port) + ")");
-            (*values)[size_t(index)] = r.data;
-            if (--*left == 0)
-                done(values->data());
-        });
+    registers_.write(kCounterControl, 1, [this, port, done](const RegisterResult &r) {
+        check("COUNTER_CONTROL snapshot write acknowledged", !r.hung && !r.error,
+              "(port " + std::to_string(port) + ")");
+        delay_copy_poll(port, done, 0);
+    });
+}
+
+void Bench::delay_copy_poll(int port, std::function<void(const uint64_t *)> done, int polls)
+{
+    registers_.read(kCounterControl, [this, port, done, polls](const RegisterResult &r) {
+        bool copying = (r.data >> 8) & 1;
+        if (!r.hung && !r.error && copying && polls < kCopyPolls) {
+            delay_copy_poll(port, done, polls + 1);
+            return;
+        }
+        check("counter snapshot copied", !r.hung && !r.error && !copying,
+              "(port " + std::to_string(port) + ", " + std::to_string(polls) + " polls)");
+
+        auto values = std::make_shared<std::vector<uint64_t>>(kCounterCount, 0);
+        auto left = std::make_shared<int>(2 * kCounterCount);
+        for (int index = 0; index < kCounterCount; index++)
+            for (int half = 0; half < 2; half++)
+                registers_.read(counter_word(port, index, half),
+                                [this, port, index, half, values, left, done](const RegisterResult &word) {
+                    check("port counter read", !word.hung && !word.error, "(port " + std::to_string(port) + ")");
+                    (*values)[size_t(index)] |= uint64_t(word.data) << (32 * half);
+                    if (--*left == 0)
+                        done(values->data());
+                });
+    });
 }
 
 // JUDGEMENT
 // Inside the window every frame is queued and none is dropped. Outside it no frame is queued,
 // each is lost to DROP_CRC or uncounted when the SFD is not found, and the model takes them as
 // uncertain.
-void Bench::delay_close(int port)
+void Bench::delay_judge(int port, const DelayWindow &window, const uint64_t *after)
 {
-    DelayWindow &window = delay_windows_[port];
-    if (window.open < 0)
-        return;
-    Ps open = window.open;
-    Ps close = now_;
-    int frames = sources_[size_t(port)]->frames_started() - window.started;
-    bool idle = !sources_[size_t(port)]->busy();
-    auto before = std::make_shared<std::vector<uint32_t>>(window.counters, window.counters + kCounterCount);
-    int tap = window.tap;
-    bool inside = window.inside;
-    window.open = -1;
-    window.judged++;
-
-    if (!inside && model_)
-        model_->uncertain(unsigned(port), to_ns(open), to_ns(close));
-
-    delay_counters(port, [this, port, open, close, frames, idle, before, tap, inside](const uint32_t *after) {
-        auto delta = [&](int index) { return after[index] - (*before)[size_t(index)]; };
-        uint32_t queued = delta(0);
-        uint32_t crc = delta(2);
-        uint32_t other = 0;
-        for (int index = 3; index < kCounterCount; index++)
-            if (index != 10)
-                other += delta(index);
-        char detail[192];
-        std::snprintf(detail, sizeof detail,
-                      "(port %d tap %d, %.1f to %.1f us: %d frames, FRAMES_QUEUED +%u, DROP_CRC +%u, "
-                      "other drops +%u)",
-                      port, tap, double(open) / kPsPerUs, double(close) / kPsPerUs, frames, queued,
-                      crc, other);
-        note("receive delay window %s %s", inside ? "inside" : "outside", detail);
-        check("port idle when its delay window closes", idle, detail);
-        check("frames sent in every delay window", frames > 0, detail);
-        if (inside) {
-            check("inside the window every frame queued and none dropped",
-                  queued == uint32_t(frames) && crc == 0 && other == 0, detail);
-        } else {
-            check("outside the window no frame queued, each lost to DROP_CRC or uncounted",
-                  queued == 0 && crc + other <= uint32_t(frames), detail);
-        }
-    });
+    auto delta = [&](int index) { return after[index] - window.counters[index]; };
+    uint64_t queued = delta(0);
+    uint64_t crc = delta(2);
+    uint64_t other = 0;
+    for (int index = 3; index < kCounterCount; index++)
+        if (index != 10)
+            other += delta(index);
+    char detail[192];
+    std::snprintf(detail, sizeof detail,
+                  "(port %d tap %d, %.1f to %.1f us: %d frames, FRAMES_QUEUED +%llu, DROP_CRC +%llu, "
+                  "other drops +%llu)",
+                  port, window.tap, double(window.open) / kPsPerUs, double(window.closed) / kPsPerUs,
+                  window.frames, (unsigned long long)queued, (unsigned long long)crc,
+                  (unsigned long long)other);
+    note("receive delay window %s %s", window.inside ? "inside" : "outside", detail);
+    check("port idle when its delay window closes", window.idle, detail);
+    check("frames sent in every delay window", window.frames > 0, detail);
+    if (window.inside)
+        check("inside the window every frame queued and none dropped",
+              queued == uint64_t(window.frames) && crc == 0 && other == 0, detail);
+    else
+        check("outside the window no frame queued, each lost to DROP_CRC or uncounted",
+              queued == 0 && crc + other <= uint64_t(window.frames), detail);
 }
 
 void Bench::delay_windows_closed()
