@@ -239,7 +239,10 @@ These are the known issues, each with its reason. None is waived.
      50 + 11 n cycles for a READ of n words on the time base and 50 + 12 n on targets 3 and 4.
    - `RELEASE` and `COMMIT` change with every commit, so `make synth` and every target after it
      (place and route, budgets, bitstream) run again after any commit, documents included.
-11. **Run-time receive delays not tested at the top level.** The unit test `tb_rx_delay` and the
-   top-level case `rx_delay_sweep`, which cover DR-35 to DR-39, are not yet in the tree. The
-   DELAYF step size, the sense of `DIRECTION` and the shortest `MOVE` pulse are assumed, and the
+11. **Run-time receive delays partly tested.** `tb_rx_delay` (in `make top-models-test`) and the
+   case `rx_delay_sweep` cover DR-35 to DR-39 in simulation (runs/tb/rx-delay.md). The management
+   port's sweep outside its window and a frame arriving at the reset's jump are not tested. The eye
+   in simulation has one edge only, because the DELAYF and IDDRX1F models have no setup or hold
+   window, so a step near a real window edge is not tried either.
+   The DELAYF step size, the sense of `DIRECTION` and the shortest `MOVE` pulse are assumed, and the
    centring procedure has not been run on a board (runs/top/rx-delay.md).
