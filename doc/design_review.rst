@@ -6,11 +6,15 @@ that covers it. Rows DR-01 to DR-10 come from the first review of the plan, DR-1
 second pass over the plan, DR-16 to DR-18 from the protocol models, DR-19 to DR-21 from a review
 of a changed clock plan (buffers of the global clocks, one bridged edge clock, receive crossing with
 its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link moved to the left
-side (one forwarded clock, one edge clock in banks 6 and 7). DR-35 to DR-39 are the hazards of the
-run-time receive delays, listed when that change was planned. Rows from DR-45 on come from a review
-of the reference clock's path into the PLLs and of the external interface budgets. DR-40 to DR-44 record faults found in
-the stamp and lost-clock checks of the top-level testbench and in its netlist run. A covering test
-that is not yet written or not yet passing is marked open.
+side (one forwarded clock, one edge clock in banks 6 and 7). DR-30 to DR-34 are the hazards of the
+side (one forwarded clock, one edge clock in banks 6 and 7). DR-30 to DR-34 are the hazards of the
+port counters kept in block RAM with a snapshot copy, and DR-35 to DR-39 those of the run-time
+receive delays, each listed when the change was planned. DR-40 to DR-44 record faults found in
+the stamp and lost-clock checks of the top-level testbench and in its netlist run. DR-45 to DR-49
+come from a review of the reference clock's path into the PLLs and of the external interface
+budgets, DR-55 to DR-59 from the flash image that the Trellis tools write, DR-60 to DR-64 from the
+host tool, and DR-65 from the time base run over real seconds. A covering test that is not yet
+written or not yet passing is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -442,3 +446,96 @@ that is not yet written or not yet passing is marked open.
      - the plan's generator lists the free left pins with a clock or PLL function and the reference
        pads of every corner PLL
      - ``make top-pins-check``
+   * - DR-55
+     - The settings sector planned in the last 64 KB sector shares it with the jump bitstream that
+       ``ecpmulti`` writes at 24'hFFFF00. The host tool's first erase at 24'hFF0000 removes the
+       jump page, and the next cut update leaves a board that loads no image.
+     - high
+     - the settings sector is sector 254 (24'hFE0000), and sector 255 stays protected with the
+       shipping image; ``flash_ctrl`` exempts only the settings sector (``SETTINGS_BASE``)
+     - flash controller check "settings sector writable, its neighbours refused" and the jump
+       table sector refusal, with plants ``settings-exception-dropped``,
+       ``settings-exception-on-jump-sector`` and ``settings-program-end-unchecked``;
+       ``flow/flash_image.py`` fails on any byte in sector 255 outside the jump page
+   * - DR-56
+     - ``ecpmulti`` writes every input again without its SPI mode command and points its next-boot
+       address at the following image. A primary taken from its output boots from one data line,
+       and the ``REBOOT`` after an update made from a running primary loads the shipping image
+       instead of the new primary.
+     - high
+     - the primary slot holds ``ecppack``'s bitstream with ``--spimode qspi`` and ``--bootaddr
+       0x000000``; only the shipping image, whose next boot is 0, is taken from ``ecpmulti``
+     - ``flow/flash_image.py`` (SPI mode, MCLK code, multi-boot bit, ``BOOTADDR`` of both images
+       through ``ecpunpack``); boot test "good primary boots in quad mode at 19.4 MHz";
+       ``make flash-image-plant`` (one-line SPI mode refused)
+   * - DR-57
+     - The update procedure wrote page 0 last because it held the preamble, but behind the pad the
+       preamble is at offset 11Dh in page 1, which was written first. A cut after page 1 leaves a
+       preamble in front of erased frames, and the fall-back then rests on the frame CRC alone.
+     - low
+     - pages are written from the last down to page 0, so a cut leaves no preamble
+     - boot test "update cut mid-image boots the shipping image" on the built image
+   * - DR-58
+     - At ``--freq 38.8`` half an MCLK period is 12.9 ns, less than the 15 ns that the flash output
+       time, the board delay and the input setup need (assumed figures), so the device samples bits
+       before they are valid. At 62.0 MHz the shipping image's 03h reads also exceed a generic
+       part's 50 MHz limit.
+     - high
+     - ``--freq 19.4``, with 10.8 ns of setup margin
+     - boot test with the flash's 9 ns output time and a 6 ns sample lead; ``make flash-image-plant``
+       builds at 38.8 and at 62.0 MHz, and each boot test must fail
+   * - DR-59
+     - The installed ``ecpmulti`` stops with ``std::out_of_range`` when ``--golden`` has no further
+       ``--address``. With a third image it runs, but the golden image's next boot then names the
+       third image, so ``PROGRAMN`` from the shipping image would load it.
+     - medium
+     - the shipping image comes from a two-image run and only the jump page from a ``--golden`` run
+       with a third copy at 24'hC00000
+     - ``flow/flash_image.py`` checks the jump target and both next-boot addresses;
+       ``make flash-image-plant`` (jump page aimed at 24'h900000 refused); boot test "fallback
+       needs the jump page"
+   * - DR-60
+     - A host that starts each session at sequence number 0 from a fixed UDP port sends a ``WRITE``
+       of ``SCRATCH`` with the number of the previous session's last command. The retry store
+       matches address, port and number, so the board replays the old reply and the write is not
+       performed.
+     - medium
+     - the host tool starts every session at a random 32-bit number and takes a new one for every
+       command
+     - ``make host-test`` (two sessions from one port) with ``make host-plants`` plant
+       ``fixed_first_sequence``
+   * - DR-61
+     - Board settings placed in the last 64 KB sector of the flash (24'hFF0000) fall in the protected
+       area, so every erase is refused, and an erase that got through would remove the jump command
+       and with it the fallback to the shipping image.
+     - high
+     - the settings sit in sector 127, the last sector of the primary slot (*Flash layout and
+       update*, Layout). The tool refuses an image that reaches 24'h7F0000 and any erase or program
+       at 24'h800000 or above before sending it
+     - ``make host-test`` with plant ``no_shipping_guard``; ``make host-rtl`` saves and applies the
+       record through the RTL
+   * - DR-62
+     - The reply to an accepted ``REBOOT`` is lost and the host resends it. The resend reaches a
+       board that is reloading and gets no reply, or the new image, whose retry store is empty and
+       whose check flag is clear, and gets status 4, so a good update is reported as failed.
+     - medium
+     - the tool sends ``REBOOT`` once and settles a lost reply by reading ``ID``, ``RELEASE`` and
+       ``COMMIT`` after the reboot wait
+     - ``make host-test`` (reboot reply dropped) with plant ``reboot_resent``
+   * - DR-63
+     - An erase is answered only after the flash finishes, up to the 4 s time-out. A host with a 1 s
+       reply time-out and three resends gives up after 4 s on an erase that then succeeds, and its
+       resends occupy the second frame slot while the erase runs.
+     - low
+     - the tool waits 5 s for an erase reply before it resends (``--erase-timeout``)
+     - ``make host-test`` (erase replies held back 0.4 s against a 0.15 s reply time-out) with plant
+       ``erase_time_out_ignored``
+   * - DR-64
+     - A host that reads the counter copy in the access after the snapshot write reads it while
+       ``COUNTER_CONTROL`` [8] is set and gets undefined values, so a rate computed from two such
+       reads is wrong.
+     - medium
+     - the tool reads ``COUNTER_CONTROL`` until [8] is clear before any copy read, and fails after
+       100 reads
+     - ``make host-test`` (the server answers copy reads with 32'hDEADxxxx while the copy runs) with
+       plant ``no_snapshot_wait``

@@ -76,7 +76,9 @@ TB_PLANTS := equal_stamps:stamp16 equal_stamps:noprobe credit_stall:backlog equa
   mgmt_commands:mgmt_counter mgmt_commands:mgmt_access mgmt_commands:mgmt_lost \
   mgmt_commands:mgmt_gap mgmt_commands:mgmt_short mgmt_commands:mgmt_tx_er mgmt_commands:mgmt_sfd \
   mgmt_commands:mgmt_cut mgmt_commands:mgmt_replay flash_shipping:flash_target flash_shipping:flash_byte \
-  lost_clock_last_cell:release lost_clock_last_cell:lost_free rx_delay_sweep:delay_write
+  lost_clock_last_cell:release lost_clock_last_cell:lost_free \
+  counters_snapshot:shadow_event counters_snapshot:snapshot_late counters_snapshot:snapshot_early \
+  counters_carry:shadow_load rx_delay_sweep:delay_write
 # The same in the netlist run's mode, where the reset and lost-clock checks go over UDP
 TB_NETLIST_PLANTS := cell_reset:after link_reset:after lost_clock_last_cell:release \
   lost_clock_last_cell:lost_free
@@ -86,6 +88,9 @@ TB_BAD_CASES := jumbo_eight:s/expect_low.920/expect_low\ 900/ \
   mgmt_commands:s/mgmt_expect.0x0004.0x12345678/mgmt_expect\ 0x0004\ 0x12345679/ \
   flash_cut:s/boot_expect.fallback/boot_expect\ primary/ \
   ppm_drift:s/^bound.stamp.48ns/bound\ stamp\ 48ns\\nstamp_offset\ 37ns/ \
+  counters_snapshot:s/mgmt_expect.0x000C.0x00000000/mgmt_expect\ 0x000C\ 0x00000001/ \
+  counters_snapshot:s/mgmt_expect.0x0008.0x01000000/mgmt_expect\ 0x0008\ 0x01000001/ \
+  counters_carry:s/expect.carry.5/expect\ carry\ 9/ \
   rx_delay_sweep:s/^skew.0.1.1ns/skew\ 0\ 0ns/ \
   rx_delay_sweep:s/delay_tap.0.30.inside/delay_tap\ 0\ 30\ outside/ \
   rx_delay_sweep:s/delay_move.0.30/delay_move\ 0\ 45/

@@ -18,12 +18,12 @@ uint16_t rx_delay_register(int port)
 }
 
 // COUNTER_CONTROL and the snapshot copy of the port counters, low word first
-constexpr uint16_t kCounterControl = 0x1024;
+constexpr uint16_t kCounterControl = reg::counter_control;
 constexpr int kCopyPolls = 4;
 
 uint16_t counter_word(int port, int index, int half)
 {
-    return uint16_t(0x1100 + 0x80 * port + 8 * index + 4 * half);
+    return uint16_t(reg::port_base + reg::port_stride * port + 8 * index + 4 * half);
 }
 
 } // namespace
@@ -173,6 +173,7 @@ void Bench::delay_poll(int port, bool unchanged, int polls)
 }
 
 // Takes a counter snapshot, waits for the copy and reads both words of the port's twelve counters.
+// read_counters reads every port, which takes longer than the idle gaps of the case allow.
 void Bench::delay_counters(int port, std::function<void(const uint64_t *)> done)
 {
     registers_.write(kCounterControl, 1, [this, port, done](const RegisterResult &r) {

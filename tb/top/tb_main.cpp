@@ -6,6 +6,7 @@
 #endif
 
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <exception>
 #include <memory>
@@ -29,6 +30,8 @@ int main(int argc, char **argv)
             options.stub_scope = text;
         else if (const char *text = value("--stamp-delay"))
             options.stamp_delay = parse_time(text);
+        else if (const char *text = value("--relay"))
+            options.relay_port = std::atoi(text);
         else if (const char *text = value("--coverage"))
             coverage = text;
         else if (std::strcmp(argv[i], "--netlist") == 0)
@@ -43,7 +46,8 @@ int main(int argc, char **argv)
                                          "mgmt_access", "mgmt_lost", "time_back", "mgmt_gap",
                                          "mgmt_short", "mgmt_tx_er", "mgmt_sfd", "mgmt_cut",
                                          "mgmt_replay", "flash_target", "flash_byte", "stamp16",
-                                         "backlog", "noprobe", "release", "lost_free",
+                                         "backlog", "noprobe", "release", "lost_free", "shadow_event",
+                                         "snapshot_late", "snapshot_early", "shadow_load",
                                          "delay_write"};
     bool known = false;
     for (const char *plant : plants)
@@ -52,8 +56,8 @@ int main(int argc, char **argv)
         std::fprintf(stderr, "usage: %s --case FILE [--plant byte|swap|late|frame|free|counter|"
                              "stamp|credit|lost|after|status|mgmt_byte|mgmt_fcs|mgmt_preamble|mgmt_counter|mgmt_access|mgmt_lost|time_back|mgmt_gap|mgmt_short|"
                              "mgmt_tx_er|mgmt_sfd|mgmt_cut|mgmt_replay|flash_target|flash_byte|stamp16|backlog|noprobe|"
-                             "release|lost_free|delay_write] [--stub SCOPE] [--stamp-delay TIME] [--netlist] "
-                             "[--verbose]\n",
+                             "release|lost_free|shadow_event|snapshot_late|snapshot_early|shadow_load|delay_write] "
+                             "[--stub SCOPE] [--stamp-delay TIME] [--netlist] [--verbose]\n",
                      argv[0]);
         std::printf("0 passed, 1 failed\n");
         return 2;
