@@ -65,7 +65,7 @@ it returns its whole free buffer, starting from zero.
 | `read A`, `write A D` | a register access, printed |
 | `counter_snapshot` | a snapshot write of `COUNTER_CONTROL`, reads of it until [8] is clear, then a `READ` of both words of every counter of each port, compared with the shadow count |
 | `counter_load V` | writes the 64-bit V into `COUNTER_LOAD_LOW` and `COUNTER_LOAD_HIGH`, then loads it with `COUNTER_CONTROL` [1] |
-| `delay_tap P TAP KIND` | writes TAP into `RX_DELAY` of capture port P, reads it until [16] is 0 and the target and tap in use equal TAP, reads the port's counters and opens a delay window; KIND is `inside` or `outside` the data eye |
+| `delay_tap P TAP KIND` | takes a counter snapshot, writes TAP into `RX_DELAY` of capture port P, reads it until [16] is 0 and the target and tap in use equal TAP, and opens a delay window; KIND is `inside` or `outside` the data eye |
 | `delay_window P TAP KIND` | the same without the write, after a reference reset for example, where the register must already hold TAP |
 | `delay_end P` | closes the port's delay window |
 | `delay_move P TAP` | writes TAP into `RX_DELAY` of capture port P while its frames arrive and reads it until [16] is 0; no window may be open, and the model stays exact, so the move must stay inside the eye |
@@ -89,12 +89,13 @@ it returns its whole free buffer, starting from zero.
 
 ## Receive delay windows
 
-A delay event first closes the port's open window. The counters are read again, and the window is
-judged on the frames that the port started since it opened. Inside the eye every frame must be in
-`FRAMES_QUEUED` and no drop counter may change. Outside it no frame may be queued, each is lost to
-`DROP_CRC` or uncounted, and the model takes the window's frames as uncertain. The port must be idle
-from the event until its window opens and when it closes, so its `traffic` lines leave gaps around
-the events. The plant `delay_write` sends every `RX_DELAY` write to `SCRATCH` instead.
+A delay event first takes a counter snapshot (`COUNTER_CONTROL` [0], reads until [8] is clear, both
+words of the port's counters). It closes the port's open window, which is judged on the frames that
+the port started since it opened, and is the base of the next window. Inside the eye every frame
+must be in `FRAMES_QUEUED` and no drop counter may change. Outside it no frame may be queued, each
+is lost to `DROP_CRC` or uncounted, and the model takes the window's frames as uncertain. The port
+must be idle from the event until its window opens and when it closes, so its `traffic` lines leave
+gaps around the events. The plant `delay_write` sends every `RX_DELAY` write to `SCRATCH` instead.
 
 ## Register access and the management port
 
