@@ -15,6 +15,9 @@
 #include <vector>
 
 class Vtb_top;
+
+// Arguments of the receive delay events, or -1 for another action
+int rx_delay_arguments(const std::string &action);
 class VerilatedContext;
 class UdpRelay;
 
@@ -66,6 +69,20 @@ class Bench {
         std::function<void(const CounterRead &)> done;
     };
 
+    struct DelayWindow {
+        Ps open = -1;                   // delay settled, frames from here on belong to it
+        int tap = 0;
+        bool inside = true;
+        int started = 0;                // frames the port had started when it opened
+        uint64_t counters[12] = {};
+        int next_tap = 0;
+        bool next_inside = true;
+        int event_started = 0;
+        Ps closed = -1;                 // at the closing event, with the frames started by then
+        int frames = 0;
+        bool idle = true;
+    };
+
     // CHECKS
     void check(const std::string &name, bool ok, const std::string &detail = "");
     void note(const char *format, ...);
@@ -95,6 +112,16 @@ class Bench {
     Ps hold_end(const refmodel::FrameState &state) const;
     int cells_possibly_held(Ps from, Ps until) const;
     void watch_merge();
+
+    // RECEIVE DELAY SWEEP (rx_delay.cpp)
+    bool delay_event(const CaseEvent &event);
+    void delay_poll(int port, bool unchanged, int polls);
+    void delay_move(int port, int tap);
+    void delay_move_poll(int port, int tap, int started, bool busy, Ps issued, int polls);
+    void delay_counters(int port, std::function<void(const uint64_t *)> done);
+    void delay_copy_poll(int port, std::function<void(const uint64_t *)> done, int polls);
+    void delay_judge(int port, const DelayWindow &window, const uint64_t *after);
+    void delay_windows_closed();
     void check_quiet();
     void final_reads();
     void judge_stamps();
@@ -156,6 +183,7 @@ class Bench {
     std::pair<Ps, Ps> pending_cell_reset_{-1, -1};
     Ps pending_cell_release_ = -1;
     std::vector<LostClock> lost_;
+    DelayWindow delay_windows_[8];
     bool quiet_checked_ = false;
     Ps quiet_after_ = 0;
     Ps init_done_at_ = -1;
