@@ -197,9 +197,10 @@ module flash_ctrl #(
 
     wire        lb_window_read = lb_req && !lb_we && lb_addr[11:8] == 4'h1;
     wire        window_write = write_valid && write_addr[11:8] == 4'h1 && !busy;
-    wire        fetch_issue = fetch_request && !lb_window_read;
+    wire        fetch_issue = fetch_request;
     wire        rx_to_window = rx_valid && operation == CMD_READ;
     wire [31:0] window_read_data;
+    wire [31:0] window_bus_data;
 
     flash_window window (
         .clk(ref_clk),
@@ -207,8 +208,10 @@ module flash_ctrl #(
         .write_index(busy ? byte_index[7:2] : write_addr[7:2]),
         .write_lanes(busy ? 4'b1000 >> byte_index[1:0] : 4'b1111),
         .write_data(busy ? {4{rx_byte}} : write_data),
-        .read_index(lb_window_read ? lb_addr[7:2] : fetch_index),
-        .read_data(window_read_data));
+        .read_index(fetch_index),
+        .read_data(window_read_data),
+        .bus_index(lb_addr[7:2]),
+        .bus_data(window_bus_data));
 
     // CRC
     // One bit a cycle, least significant first. The first bit is folded in as the byte arrives and
@@ -558,7 +561,7 @@ module flash_ctrl #(
         if (ref_rst)
             lb_rdata <= 32'd0;
         else if (lb_window_read)
-            lb_rdata <= window_read_data;
+            lb_rdata <= window_bus_data;
         else if (lb_req && !lb_we)
             case (lb_addr[4:2])
                 ADDR_STATUS[4:2]:

@@ -10,11 +10,15 @@ module flash_window (
     input  wire [31:0] write_data,
 
     input  wire [5:0]  read_index,
-    output wire [31:0] read_data
+    output wire [31:0] read_data,
+    input  wire [5:0]  bus_index,
+    output wire [31:0] bus_data
 );
 
     // An EBR would put its slow clock-to-out in front of the local bus read mux, so the window
-    // lives in LUT RAM and the local bus takes the word into a register in the request cycle.
+    // lives in LUT RAM and the local bus takes the word into a register in the request cycle. The
+    // bus has a read port of its own, addressed by lb_addr alone, so lb_req reaches only the
+    // register enable and not the read address.
     reg [7:0] lane0 [0:63];
     reg [7:0] lane1 [0:63];
     reg [7:0] lane2 [0:63];
@@ -32,6 +36,7 @@ module flash_window (
     end
 
     assign read_data = {lane3[read_index], lane2[read_index], lane1[read_index], lane0[read_index]};
+    assign bus_data = {lane3[bus_index], lane2[bus_index], lane1[bus_index], lane0[bus_index]};
 
 endmodule
 
