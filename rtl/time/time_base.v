@@ -38,7 +38,9 @@ module time_base #(
     localparam [27:0] MISSING_CYCLES = PERIOD_CYCLES + (PERIOD_CYCLES >> 1);
     localparam [31:0] PPS_LATENCY_NS = 32'd12;            // pin to sampled time, 8 to 16 ns
     localparam [31:0] STEP_THRESHOLD_NS = 32'd131_072 >> PERIOD_SHIFT;
-    localparam [31:0] LOCK_WINDOW_NS = 32'd1000;
+    localparam [31:0] TRACK_WINDOW_NS = 32'd1000;
+    localparam [2:0]  TRACK_EDGES = 3'd4;
+    localparam [31:0] LOCK_WINDOW_NS = 32'd12;           // stamp bound less half the sampling window
     localparam [2:0]  LOCK_EDGES = 3'd4;
     localparam        PROPORTIONAL_SHIFT = 4;             // 2^-4 increment units per ns
     localparam        FRACTION_BITS = 8;                  // of the frequency term
@@ -156,9 +158,11 @@ module time_base #(
     reg         edge_pending;
     reg         load_pending;              // frequency term to be taken from a written increment
     reg         loading;
-    reg         locked;
-    reg         was_locked;                // lock before the edge being worked on
+    reg         tracking;                  // frequency term from the integrator
+    reg         was_tracking;              // tracking before the edge being worked on
     reg  [2:0]  good_edges;
+    reg         locked;                    // PPS_STATUS[0]
+    reg  [2:0]  bounded_edges;
     reg         missing;
     reg         early_seen;
     reg         stepped;
@@ -166,7 +170,8 @@ module time_base #(
     reg  [31:0] phase_ns;                  // time at the edge within the period
     reg  signed [31:0] pps_error;
     reg         error_behind;              // above the step threshold
-    reg         error_near;                // inside the lock window
+    reg         error_near;                // inside the tracking window
+    reg         error_bounded;             // inside the lock window
     reg  signed [33:0] scaled_error;       // error as if the period were one second
     reg  signed [33:0] last_residual;      // scaled error left after the last edge's step
     reg         estimate_valid;
@@ -217,9 +222,11 @@ module time_base #(
             edge_pending <= 1'b0;
             load_pending <= 1'b0;
             loading <= 1'b0;
-            locked <= 1'b0;
-            was_locked <= 1'b0;
+            tracking <= 1'b0;
+            was_tracking <= 1'b0;
             good_edges <= 3'd0;
+            locked <= 1'b0;
+            bounded_edges <= 3'd0;
             missing <= 1'b0;
             early_seen <= 1'b0;
             stepped <= 1'b0;
@@ -228,6 +235,7 @@ module time_base #(
             pps_error <= 32'sd0;
             error_behind <= 1'b0;
             error_near <= 1'b0;
+            error_bounded <= 1'b0;
             scaled_error <= 34'sd0;
             last_residual <= 34'sd0;
             estimate_valid <= 1'b0;
@@ -262,8 +270,10 @@ module time_base #(
                 early_seen <= 1'b1;
             if (since_edge == MISSING_CYCLES - 28'd1) begin
                 missing <= 1'b1;
-                locked <= 1'b0;
+                tracking <= 1'b0;
                 good_edges <= 3'd0;
+                locked <= 1'b0;
+                bounded_edges <= 3'd0;
                 estimate_valid <= 1'b0;
             end
 
@@ -302,29 +312,34 @@ module time_base #(
                     else
                         pps_error <= -$signed(phase_ns);
                     error_behind <= phase_ns >= HALF_PERIOD_NS && phase_ns < PERIOD_NS - STEP_THRESHOLD_NS;
-                    error_near <= phase_ns < LOCK_WINDOW_NS || phase_ns > PERIOD_NS - LOCK_WINDOW_NS;
+                    error_near <= phase_ns < TRACK_WINDOW_NS || phase_ns > PERIOD_NS - TRACK_WINDOW_NS;
+                    error_bounded <= phase_ns <= LOCK_WINDOW_NS || phase_ns >= PERIOD_NS - LOCK_WINDOW_NS;
                     loop_state <= L_DECIDE;
                 end
 
                 L_DECIDE: begin
                     scaled_error <= error_wide <<< PERIOD_SHIFT;
                     drift <= (error_wide <<< PERIOD_SHIFT) - last_residual;
-                    was_locked <= locked;
+                    was_tracking <= tracking;
                     estimate <= trim_in_use;
                     estimate_term <= 3'd0;
                     drift_term <= 34'sd0;
-                    use_estimate <= estimate_valid && !locked;
+                    use_estimate <= estimate_valid && !tracking;
                     if (!pps_enable) begin
-                        locked <= 1'b0;
+                        tracking <= 1'b0;
                         good_edges <= 3'd0;
+                        locked <= 1'b0;
+                        bounded_edges <= 3'd0;
                         estimate_valid <= 1'b0;
                         loop_state <= L_IDLE;
                     end else if (error_behind) begin
                         step_request <= 1'b1;
                         step_amount <= pps_error[28:0];
                         stepped <= 1'b1;
-                        locked <= 1'b0;
+                        tracking <= 1'b0;
                         good_edges <= 3'd0;
+                        locked <= 1'b0;
+                        bounded_edges <= 3'd0;
                         last_residual <= 34'sd0;
                         estimate_valid <= 1'b1;
                         proportional <= 34'sd0;
@@ -333,20 +348,31 @@ module time_base #(
                         last_residual <= error_wide <<< PERIOD_SHIFT;
                         proportional <= (error_wide <<< PERIOD_SHIFT) >>> PROPORTIONAL_SHIFT;
                         if (error_near) begin
-                            if (good_edges != LOCK_EDGES)
+                            if (good_edges != TRACK_EDGES)
                                 good_edges <= good_edges + 3'd1;
-                            if (good_edges >= LOCK_EDGES - 3'd1)
-                                locked <= 1'b1;
+                            if (good_edges >= TRACK_EDGES - 3'd1)
+                                tracking <= 1'b1;
                         end else begin
                             good_edges <= 3'd0;
+                            tracking <= 1'b0;
+                        end
+
+                        // Lock is reported only for edges worked by the integrator
+                        if (tracking && error_bounded) begin
+                            if (bounded_edges != LOCK_EDGES)
+                                bounded_edges <= bounded_edges + 3'd1;
+                            if (bounded_edges >= LOCK_EDGES - 3'd1)
+                                locked <= 1'b1;
+                        end else begin
+                            bounded_edges <= 3'd0;
                             locked <= 1'b0;
                         end
                         estimate_valid <= 1'b1;
-                        loop_state <= estimate_valid && !locked ? L_ESTIMATE : L_INTEGRATE;
+                        loop_state <= estimate_valid && !tracking ? L_ESTIMATE : L_INTEGRATE;
                     end
                 end
 
-                // Frequency from the drift over the last period, used while not locked
+                // Frequency from the drift over the last period, used while not tracking
                 L_ESTIMATE: begin
                     drift_term <= drift >>> estimate_shift(estimate_term);
                     estimate <= estimate + drift_term;
@@ -355,12 +381,12 @@ module time_base #(
                         loop_state <= L_INTEGRATE;
                 end
 
-                // While locked the error is integrated. The trim cannot reach its limit then,
-                // because an error that large ends the lock.
+                // While tracking the error is integrated. The trim cannot reach its limit then,
+                // because an error that large ends the tracking.
                 L_INTEGRATE: begin
                     if (use_estimate)
                         frequency_sum <= estimate <<< FRACTION_BITS;
-                    else if (was_locked)
+                    else if (was_tracking)
                         frequency_sum <= frequency_wide + (scaled_error <<< 1);
                     else
                         frequency_sum <= frequency_wide;
@@ -402,8 +428,10 @@ module time_base #(
             if (control_write) begin
                 pps_enable <= lb_wdata[0];
                 if (!lb_wdata[0]) begin
-                    locked <= 1'b0;
+                    tracking <= 1'b0;
                     good_edges <= 3'd0;
+                    locked <= 1'b0;
+                    bounded_edges <= 3'd0;
                     estimate_valid <= 1'b0;
                 end
             end

@@ -58,7 +58,7 @@ module tb_pps;
         check_name[C_STEP] = "step forward by the error, above the threshold only";
         check_name[C_NO_BACK_STEP] = "negative error never stepped";
         check_name[C_LOCK] = "locks with the trim at the ideal value";
-        check_name[C_LOCK_RULE] = "lock after 4 edges within 1 us, lost on step or missing";
+        check_name[C_LOCK_RULE] = "lock after 4 tracking edges within 12 ns, lost on step or missing";
         check_name[C_SLEW] = "negative error slewed at the 488 ppm limit";
         check_name[C_MISSING] = "missing pulse flagged at 1.5 periods, trim held";
         check_name[C_EARLY] = "early pulse flagged, cleared on read and not used";
@@ -202,6 +202,8 @@ module tb_pps;
     // After each edge the testbench reads the registers, compares the error with the time base
     // at the pin, and keeps its own lock count and sticky bits from what it read.
     integer    model_good = 0;
+    bit        model_tracking = 1'b0;
+    integer    model_bounded = 0;
     bit        model_locked = 1'b0;
     bit        enabled = 1'b1;
     real       true_error;
@@ -238,17 +240,26 @@ module tb_pps;
                       $sformatf("error %0d: status %b, %0d jumps, last jump %.0f ns", read_error, status[3:0],
                                 jumps - jumps_before, last_jump));
                 model_good = 0;
+                model_tracking = 1'b0;
+                model_bounded = 0;
                 model_locked = 1'b0;
             end else begin
                 check(C_STEP, !status[3] && jumps == jumps_before,
                       $sformatf("error %0d: status %b after no step", read_error, status[3:0]));
                 if (!enabled || (read_error <= -1000 || read_error >= 1000)) begin
                     model_good = 0;
+                    model_tracking = 1'b0;
+                    model_bounded = 0;
                     model_locked = 1'b0;
                 end else begin
+                    if (model_tracking && read_error >= -12 && read_error <= 12)
+                        model_bounded = model_bounded + 1;
+                    else
+                        model_bounded = 0;
+                    model_locked = model_bounded >= 4;
                     model_good = model_good + 1;
                     if (model_good >= 4)
-                        model_locked = 1'b1;
+                        model_tracking = 1'b1;
                 end
             end
             check(C_STEP, expect_step == (jumps != jumps_before), $sformatf("step %0d expected %0d", jumps != jumps_before, expect_step));
@@ -355,6 +366,8 @@ module tb_pps;
                 bus(1'b0, A_STATUS, 0, status);
                 check(C_MISSING, status[1] && !status[0], $sformatf("status %b when missing", status[3:0]));
                 model_good = 0;
+                model_tracking = 1'b0;
+                model_bounded = 0;
                 model_locked = 1'b0;
             end
             if (dut.increment != increment)
@@ -407,6 +420,8 @@ module tb_pps;
         check(C_RESET, data == 0, "error not cleared by reset");
         check(C_RESET, dut.frequency == 0, "frequency term survived the reset");
         model_good = 0;
+        model_tracking = 1'b0;
+        model_bounded = 0;
         model_locked = 1'b0;
         next_edge(1'b0);
         check(C_REACQUIRE, read_error > -4.0 * STEP_THRESHOLD && read_error < STEP_THRESHOLD, "time disturbed by the reset");
@@ -419,6 +434,8 @@ module tb_pps;
         bus(1'b1, A_CONTROL, 0, data);
         enabled = 1'b0;
         model_good = 0;
+        model_tracking = 1'b0;
+        model_bounded = 0;
         model_locked = 1'b0;
         bus(1'b0, A_INCREMENT, 0, increment);
         written = increment;
