@@ -24,7 +24,7 @@ struct Settings {
     double ppm = 50.0;
     double phase_ns = 0.6e9;              // first edge finds the time base 0.4 s behind
     double width_ns = 100.0e6;
-    double lock_limit_s = 20.0;           // from the first edge
+    double lock_limit_s = 40.0;           // from the first edge, the specification's lock time
     double hold_s = 5.0;                  // judged after lock
     uint64_t least_cycles = 625000000;
 };
