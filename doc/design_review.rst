@@ -9,7 +9,8 @@ its block RAM on the cell clock), and DR-22 to DR-26 from a review of the link m
 side (one forwarded clock, one edge clock in banks 6 and 7). DR-35 to DR-39 are the hazards of the
 run-time receive delays, listed when that change was planned. Rows from DR-45 on come from a review
 of the reference clock's path into the PLLs and of the external interface budgets. DR-40 to DR-44 record faults found in
-the stamp and lost-clock checks of the top-level testbench and in its netlist run. A covering test
+the stamp and lost-clock checks of the top-level testbench and in its netlist run. DR-65 is a fault
+of the PPS lock rule found when the time base ran alone over real seconds. A covering test
 that is not yet written or not yet passing is marked open.
 
 .. list-table::
@@ -431,3 +432,14 @@ that is not yet written or not yet passing is marked open.
      - the plan's generator lists the free left pins with a clock or PLL function and the reference
        pads of every corner PLL
      - ``make top-pins-check``
+   * - DR-65
+     - With ``ref_clk`` at +50 and -50 ppm and a real one-second PPS, lock was set after 4 edges below
+       1,000 ns, at 11 s, while the time was still 63 and 179 ns from true time. It then stayed outside
+       the 16 ns stamp bound for 13.5 and 8.9 s with lock set. The shortened second of the top-level
+       cases hid this.
+     - high
+     - the integrator still takes over after 4 edges below 1,000 ns, and ``PPS_STATUS[0]`` is set only
+       after 4 of its edges in a row within 12 ns and cleared at the first edge outside, within 40 s
+       of the first edge (*Specification*, PPS discipline)
+     - ``make time-base-long``; PPS unit tests (lock rule model); cases ``pps_lock_fast`` and
+       ``pps_lock_slow``

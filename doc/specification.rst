@@ -453,12 +453,14 @@ frequency term plus a proportional term.
 
 * The proportional term is 2^-4 increment units per ns of error. One unit moves the time by 7.45 ns
   in a second, so each second removes 47% of the error.
-* While the loop is not locked, the frequency term is loaded at each edge with an estimate: the trim
+* While the loop is not tracking, the frequency term is loaded at each edge with an estimate: the trim
   of the last second plus the drift seen over it (the error less the error left after the previous
   edge), at 2^24 / 125,000,000 units per ns. That factor is a sum of six shifts and is 0.001% low.
-* While locked, the frequency term integrates 2^-7 units per ns of error instead, with 8 fraction
-  bits. The loop then has its poles at 0.77, a time constant of about 4 s. The trim cannot reach its
-  limit while locked, because an error that large ends the lock, so the integral needs no guard.
+* The loop is tracking from the fourth edge in a row with an error below 1,000 ns. While tracking,
+  the frequency term integrates 2^-7 units per ns of error instead, with 8 fraction bits. The loop
+  then has its poles at 0.84 and 0.64 a second, so the error shrinks by about 16% a second, a time
+  constant of about 6 s. The trim cannot reach its limit while tracking, because an error that large
+  ends the tracking, so the integral needs no guard.
 * The frequency term is limited to +/-16,384 units (+/-122 ppm) and the trim to -65,536 to 65,535
   units (+/-488 ppm).
 
@@ -485,9 +487,17 @@ The arithmetic of an edge takes one step a cycle, about 20 cycles in all, and us
    * - missing pulse
      - 187,500,000 cycles (1.5 s) without an edge used
      - halfway to the second expected edge
-   * - lock
+   * - tracking (integrator in use)
      - 4 edges in a row with an error below 1,000 ns
      - well above the 8 ns sampling window and the jitter of a receiver's PPS output
+   * - lock (``PPS_STATUS[0]``)
+     - 4 tracking edges in a row with a ``PPS_ERROR`` of -12 to 12 ns, lost at the first edge outside
+       that window
+     - the stamp bound of 16 ns less the 4 ns between the measured error and the error at the pin
+   * - time to lock at +/-50 ppm
+     - within 40 s of the first edge
+     - 11 s to tracking, at most 26 s for the integrator to take 1,000 ns down to 12 ns, and 3 more
+       edges
 
 Normal operation goes as follows.
 
@@ -496,8 +506,26 @@ Normal operation goes as follows.
   term alone, and ``PPS_STATUS[3]`` is set.
 * The next second shows the drift of the reference, at most 50 us inside the capture range, and the
   estimate sets the frequency term from it to within a few units. The proportional term then takes
-  50 us down to 1 us in 7 s, and the loop locks 3 edges later, about 11 s after the step.
-* While locked the error stays within the sampling window plus the jitter of the source.
+  50 us down to 1 us in 7 s, and the loop is tracking 3 edges later, about 11 s after the step.
+* The integrator then removes the rest of the error at the slower pole. Lock is reported 4 edges
+  after the error has come within 12 ns, within 40 s of the first edge. Over real seconds the loop
+  locked 28 s (+50 ppm) and 31 s (-50 ppm) after the first edge (``make time-base-long`` on commit
+  77777a0).
+* While locked the time stays within the stamp bound of true time, as derived below.
+
+We chose the lock window from the sampling and from the drift between edges. The measured error is
+within 4 ns of the error at the pin, so an edge with a ``PPS_ERROR`` of at most 12 ns finds the time
+within 16 ns of the pin. The increment is constant from one edge's arithmetic to the next, so the
+error moves in a straight line over the second, and its largest value lies at one of the two edges.
+Every second that starts and ends with a locked edge therefore keeps the time within 16 ns. The drift
+between edges is the part the window cannot cover. At the locked rate the trim is the frequency
+term's whole units plus a proportional term of 0 or -1 unit, within 2 units of the ideal, so the
+error moves by under 15 ns in a second, and an edge at 12 ns may be followed by one near 27 ns. Lock
+is then cleared at that edge. The flag can only report a second after its end, so the second that
+ends at the edge which clears lock may already have left the bound. We use one window for setting
+and clearing lock, because a wider clearing threshold would keep lock set through further seconds
+outside the bound. An edge at which the first synchronizer flop resolves late reads 8 ns low, and
+the window does not cover that edge.
 
 A time ahead of the pin is never stepped back. Beyond about 1 ms the proportional term asks for more
 than the trim limit, so the time runs 488 ppm below nominal until the error has come down to that.
@@ -513,9 +541,10 @@ Special cases:
 * After 1.5 s without an edge used, ``PPS_STATUS[1]`` is set and lock is lost. The trim is kept, so
   the time runs on at the last rate. The next edge clears the flag and is used, and the frequency
   estimate waits for the edge after it.
-* Lock is lost on a missing pulse, on a step, on an edge with an error of 1,000 ns or more, and when
-  ``PPS_CONTROL[0]`` is cleared. A disabled loop still updates ``PPS_ERROR`` and flags early and
-  missing pulses, but it neither trims nor steps.
+* Tracking and lock are lost on a missing pulse, on a step, on an edge with an error of 1,000 ns or
+  more, and when ``PPS_CONTROL[0]`` is cleared. Lock alone is lost on an edge outside 12 ns. A
+  disabled loop still updates ``PPS_ERROR`` and flags early and missing pulses, but it neither trims
+  nor steps.
 * A write of ``TIME_INCREMENT`` takes effect at once, and the frequency term is set to the written
   trim (within its limit), so the loop continues from it at the next edge. A write during the
   arithmetic of an edge takes precedence over the result.
@@ -523,13 +552,14 @@ Special cases:
   ``PPS_CONTROL`` to 1. The rest of the loop state (frequency term, lock count, flags, ``PPS_ERROR``
   and the count since the last edge) is cleared, so the first edge after the reset is used without
   the early check. A loop that was locked has drifted by at most 50 us by then, below the
-  threshold, so it locks again without a step.
+  threshold, so it tracks and locks again without a step.
 
 The PPS testbench and the PPS run of the capture testbench use a period of 1/512 s (``PERIOD_SHIFT`` =
 9, 0 by default). The period boundaries, the step threshold and the early and missing counts are divided by 512, and the
-error is multiplied by 512 before the gains, so a period behaves as a second does. The lock window
-is not scaled, which makes lock come sooner in these runs. The real figures are checked in the time
-base testbench by moving the cycle counter near each limit and by setting the time before an edge.
+error is multiplied by 512 before the gains, so a period behaves as a second does. The tracking and
+lock windows are not scaled, which makes both come sooner in these runs. The real figures are
+checked in the time base testbench by moving the cycle counter near each limit and by setting the
+time before an edge, and over real seconds by ``make time-base-long``.
 
 .. list-table::
    :header-rows: 1
@@ -538,26 +568,27 @@ base testbench by moving the cycle counter near each limit and by setting the ti
      - +50 ppm
      - -50 ppm
    * - edges to lock after the first step
-     - 4
-     - 4
+     - 8
+     - 8
    * - frequency term when locked, against the ideal trim
-     - -6,743 (-6,710.6)
-     - 6,775 (6,711.2)
+     - -6,719 (-6,710.6)
+     - 6,743 (6,711.2)
    * - largest error over 12 locked periods
      - 8 ns
      - 9 ns
    * - slew from 6,144 ns ahead (3.1 ms at full scale)
-     - 437.2 to 441.9 ppm
-     - 539.6 to 540.2 ppm
+     - 437.8 to 441.3 ppm
+     - 535.6 to 540.2 ppm
    * - missing flagged after the last edge
      - 1.4999 periods
      - 1.5001 periods
    * - edges to lock after a reference reset, without a step
-     - 3
-     - 3
+     - 10
+     - 10
 
 Every cycle of these runs is checked for time going back, every 4,096 cycles for a rate more than
 488 ppm off nominal outside a step, and every edge for the error against the time base at the pin.
+The figures above come from ``make capture-test`` on the tree of commit 016b084.
 
 Stamp error bound
 ^^^^^^^^^^^^^^^^^

@@ -488,8 +488,10 @@ Reference registers (base 16'h0000):
    * - 16'h020
      - ``PPS_STATUS``
      - RO
-     - [0] locked, [1] PPS missing (no edge used for 1.5 s, cleared by the next), [2] early or
-       extra pulse seen, [3] time stepped. A read clears [3:2]
+     - [0] locked, set after 4 edges in a row with ``PPS_ERROR`` within +/-12 ns while the loop's
+       integrator is in use and cleared at the first edge outside, within 40 s of the first edge at
+       +/-50 ppm, [1] PPS missing (no edge used for 1.5 s, cleared by the next), [2] early or extra
+       pulse seen, [3] time stepped. A read clears [3:2]
    * - 16'h024
      - ``PPS_ERROR``
      - RO

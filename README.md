@@ -104,6 +104,7 @@ of commit e4939d7. Other figures name their own trees.
 | management replies | every ARP, echo and command reply byte for byte with its FCS; the 15 management counters exact in every case | runs/tb/management.md |
 | flash update | good update then reboot boots the primary; cut update falls back to the shipping image; corrupt page refused at the check; shipping area refused and unchanged; flash command under full traffic with no capture drop | runs/tb/management.md |
 | PPS | lock at +50 and -50 ppm, forward step, slew with time never going back, missing PPS, reference reset, stamps within +/-16 ns throughout (period 1 s / 1,024 in simulation) | runs/tb/management.md, runs/capture/unit_tests.md |
+| PPS over real seconds | the time base alone locks 28 s (+50 ppm) and 31 s (-50 ppm) after the first edge, inside the specification's 40 s, and stays within +/-16 ns of true time at every cycle of the 5 s after lock, on 77777a0 | runs/capture/time_base_long.md |
 | stamp bound | every stamp of every case within +/-16 ns of its run's offset (all within 5.0 ns) | runs/tb/checks.md |
 | drop accounting | every per-cause counter exact except the windows the specification names; `DROP_FLUSH` and 142 consecutive skipped frames exact | runs/tb/checks.md |
 | latency bound, 100 us | holds in every case, with the rule for records after a credit stall stated in the interface note | runs/tb/checks.md |
@@ -227,6 +228,9 @@ These are the known issues, each with its reason. None is waived.
    - The merge's shortest release interval is exactly the required 6 cycles, with no margin.
    - The PPS loop is tested at the top level only with a shortened second. A time 0.5 s ahead takes
      about 1,140 s to slew out.
+   - The PPS proportional term rounds toward minus infinity, so over real seconds a positive error
+     of up to 15 ns gets no proportional correction, and lock at -50 ppm takes 31 s of the 40 s
+     allowed.
    - A burst of fewer than about ten bytes on the management port, cut by a receive reset just
      after its end, can be lost uncounted.
    - Several units exceed the requirements' LUT estimates (`make utilization`); the total is
@@ -244,9 +248,3 @@ These are the known issues, each with its reason. None is waived.
    top-level case `rx_delay_sweep`, which cover DR-35 to DR-39, are not yet in the tree. The
    DELAYF step size, the sense of `DIRECTION` and the shortest `MOVE` pulse are assumed, and the
    centring procedure has not been run on a board (runs/top/rx-delay.md).
-12. **Time base against true time after lock.** `make time-base-long` fails. Over real seconds the
-   loop locks 11 s after its first edge at +50 and -50 ppm, as specified, but lock admits 1,000 ns
-   of error, and the time stays outside the specification's +/-16 ns for 13.5 s (+50 ppm) and
-   8.9 s (-50 ppm) after lock, with up to 36 and 128 ns at the PPS edges in the first 5 s. It holds
-   the bound after that (runs/capture/time_base_long.md). The lock rule, the integral gain and the
-   specification's statement on the locked error are not yet revisited.
