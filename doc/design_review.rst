@@ -538,3 +538,14 @@ written or not yet passing is marked open.
        100 reads
      - ``make host-test`` (the server answers copy reads with 32'hDEADxxxx while the copy runs) with
        plant ``no_snapshot_wait``
+   * - DR-65
+     - With ``ref_clk`` at +50 and -50 ppm and a real one-second PPS, lock was set after 4 edges below
+       1,000 ns, at 11 s, while the time was still 63 and 179 ns from true time. It then stayed outside
+       the 16 ns stamp bound for 13.5 and 8.9 s with lock set. The shortened second of the top-level
+       cases hid this.
+     - high
+     - the integrator still takes over after 4 edges below 1,000 ns, and ``PPS_STATUS[0]`` is set only
+       after 4 of its edges in a row within 12 ns and cleared at the first edge outside, within 40 s
+       of the first edge (*Specification*, PPS discipline)
+     - ``make time-base-long``; PPS unit tests (lock rule model); cases ``pps_lock_fast`` and
+       ``pps_lock_slow``
