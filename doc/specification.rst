@@ -1069,23 +1069,24 @@ new request can start in the next cycle.
    * - mapped offsets of targets 3 and 4
      - 4
    * - refused by a bridge (far domain in reset or not ready, or after a time-out)
-     - 1
+     - 2
    * - cell register, read or write
-     - 12 to 13
+     - 13 to 14
    * - link register, read or write
-     - 8 to 9
+     - 9 to 10
    * - no acknowledge (time-out)
      - about 1,025
 
 The first three rows are measured in the register bus unit testbench, on every offset of targets 3
-and 4 that it tries, and on ``RELEASE``, ``COMMIT`` and the ``RX_DELAY`` offsets. A bridged access
-runs from the launch edge through seven far-domain edges (two synchronizer stages, three cycles
+and 4 that it tries, and on ``RELEASE``, ``COMMIT`` and the ``RX_DELAY`` offsets. A bridge takes the
+request a cycle after ``rb_req`` from a registered decode of the address, because the address
+comes from the command engine across the die. A bridged access then runs from the launch edge through seven far-domain edges (two synchronizer stages, three cycles
 pending, the local access and its read-data cycle) and three ``ref_clk`` edges (two synchronizer
 stages and the answer register). The first edge of each clock adds up to one period of
 phase. The cell and link figures come from a short simulation of ``regbus`` alone, with
-synchronizers that resolve at once, which is not part of the unit tests. A synchronizer that
-resolves late adds up to one far and one ``ref_clk`` cycle, so a cell access can take up to
-15 cycles.
+synchronizers that resolve at once, which is not part of the unit tests, plus the cycle of the
+registered decode, which was added later and not simulated on its own. A synchronizer that resolves
+late adds up to one far and one ``ref_clk`` cycle, so a cell access can take up to 16 cycles.
 
 Identity
 --------

@@ -101,9 +101,25 @@ module regbus #(
     wire        cell_ack, cell_err, link_ack, link_err;
     wire [31:0] cell_rdata, link_rdata;
 
+    // A bridge starts a cycle after rb_req, from a registered decode, because the address comes
+    // from the command engine across the die and the request fans out to the bridge's address
+    // and data registers. The master holds the address until rb_ack, and the request register
+    // clears in the cycle of the bridge's own ack, so one access never starts twice.
+    reg cell_request;
+    reg link_request;
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst) begin
+            cell_request <= 1'b0;
+            link_request <= 1'b0;
+        end else begin
+            cell_request <= rb_req && to_cell && !cell_ack;
+            link_request <= rb_req && to_link && !link_ack;
+        end
+
     // The cell registers answer three cycles after lb_req
     reg_bridge #(.READ_LATENCY(3)) cell_bridge (
-        .ref_clk(ref_clk), .ref_rst(ref_rst), .req(rb_req && to_cell), .we(rb_we), .addr(offset),
+        .ref_clk(ref_clk), .ref_rst(ref_rst), .req(cell_request), .we(rb_we), .addr(offset),
         .wdata(rb_wdata), .ack(cell_ack), .rdata(cell_rdata), .err(cell_err),
         .far_clk(cell_clk), .far_rst(cell_rst), .far_ready(cell_ready),
         .lb_req(cell_lb_req), .lb_we(cell_lb_we), .lb_addr(cell_lb_addr), .lb_wdata(cell_lb_wdata),
@@ -111,7 +127,7 @@ module regbus #(
 
     // The link registers answer two cycles after lb_req
     reg_bridge #(.READ_LATENCY(2)) link_bridge (
-        .ref_clk(ref_clk), .ref_rst(ref_rst), .req(rb_req && to_link), .we(rb_we), .addr(offset),
+        .ref_clk(ref_clk), .ref_rst(ref_rst), .req(link_request), .we(rb_we), .addr(offset),
         .wdata(rb_wdata), .ack(link_ack), .rdata(link_rdata), .err(link_err),
         .far_clk(link_clk), .far_rst(link_rst), .far_ready(link_ready),
         .lb_req(link_lb_req), .lb_we(link_lb_we), .lb_addr(link_lb_addr), .lb_wdata(link_lb_wdata),
