@@ -245,8 +245,8 @@ written or not yet passing is marked open.
        cycle W, and the delta restarts from zero, so events from cycle W + 1 on count after the
        snapshot
      - counter store unit check "copy holds the load value and every event up to the write cycle"
-       with plants S7 and S8, and the delta assertion with plant S3; cell register unit check "event
-       in the snapshot cycle" (open); top-level case ``counters_snapshot`` (open)
+       with plants S7 and S8, and the delta assertion with plant S3; ``tb_counters`` checks of events in
+       the write cycle and the next cycle with plants P1 to P16; top-level case ``counters_snapshot``
    * - DR-31
      - A load is written while the sweep has just issued the normal visit of port 2 counter 5. That
        visit writes the old total plus its delta four cycles later. A load pass that began at port 0
@@ -255,8 +255,8 @@ written or not yet passing is marked open.
      - the pass starts where the sweep stopped, so the counters with a write in flight are visited
        last, more than 90 cycles after their write has landed
      - counter store unit check "copy holds the load value and every event up to the write cycle"
-       with plant S2; cell register unit check "load races a sweep write" (open); top-level case
-       ``counters_snapshot`` (open)
+       with plant S2; ``tb_counters`` load and carry checks; top-level
+       cases ``counters_snapshot`` and ``counters_carry``
    * - DR-32
      - After a snapshot the counter visited last in the copy pass keeps its live delta for 192 cycles.
        ``BYTES_QUEUED`` at the 14-bit length limit every cycle gains 3.1 M, which a delta sized for
@@ -265,8 +265,8 @@ written or not yet passing is marked open.
      - every delta is sized for 256 cycles of its counter's most a cycle (9, 22, 14 and 19 bits),
        and a simulation assertion stops any run in which a delta would overflow
      - the assertion in every unit and top-level run, seen firing with plant S9; counter store unit
-       test with every input at its largest value in every cycle and 200 passes back to back; cell
-       register unit check "delta at its bound" (open)
+       test with every input at its largest value in every cycle and 200 passes back to back; ``tb_counters``
+       with every input at its largest value in every cycle
    * - DR-33
      - A total of 32'hFFFF_FFF0 in its low word gains 32. The 64-bit add is split over two cycles,
        so a carry that is not kept with the low sum is lost and the counter falls back by 2^32. A
@@ -275,15 +275,15 @@ written or not yet passing is marked open.
      - the carry is registered with the low sum and added into the high word in the next cycle.
        Hosts read only the snapshot copy, so both words of a counter come from one cycle
      - counter store unit check "counters carried past 2^32" with plant S1; top-level case
-       ``counters_carry`` (a load just below 2^32, open)
+       ``counters_carry`` (a load just below 2^32)
    * - DR-34
      - A second snapshot is written 50 cycles into a copy pass. Its move would overwrite pending
        values not yet copied, and those events would be lost from the totals.
      - medium
      - a ``COUNTER_CONTROL`` write whose ``lb_req`` falls while [8] is set is ignored, and [8] stays
        set until the cycle after the last write of the pass has landed
-     - counter store unit check "busy for exactly 102 cycles from the strobe" with plant S5; cell
-       register unit check "write during a copy ignored" (open)
+     - counter store unit check "busy for exactly 102 cycles from the strobe" with plant S5; ``tb_counters``
+       checks that writes at W + 4 and W + 102 are ignored and one at W + 103 is taken
    * - DR-35
      - The host writes 20 into the management port's ``RX_DELAY`` (``DEL_VALUE`` 55). Taps below the
        window cut the only command path, and the write that would move the delay back never
