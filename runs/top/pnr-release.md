@@ -50,5 +50,5 @@ seed 4: flash_ctrl.v:552 3 endpoints -0.347, reg_bridge.v:89 1 endpoint -0.089
   start fanned out to the bridge's address, data and timer enables. Each bridge now takes a
   registered request a cycle later (commit 6ed384c), so a bridged access answers a cycle later.
 
-Both paths pass at 125 MHz on every seed but one (seed 2's bridge path, 0.16 ns short); the
-jitter margin of the 127 MHz target is what makes them fail.
+At 125 MHz (0.126 ns more) seed 1 would pass, and seeds 2 to 4 would still miss by 0.18 to
+0.42 ns, so the jitter margin is not the only cause.
