@@ -525,7 +525,9 @@ is then cleared at that edge. The flag can only report a second after its end, s
 ends at the edge which clears lock may already have left the bound. We use one window for setting
 and clearing lock, because a wider clearing threshold would keep lock set through further seconds
 outside the bound. An edge at which the first synchronizer flop resolves late reads 8 ns low, and
-the window does not cover that edge.
+the window does not cover that edge. Where a second is not a whole number of ``ref_clk`` cycles, the sampling
+phase moves from edge to edge and the measured error spreads over up to 8 ns, so an edge near the
+window's limit can restart the count and delay lock by a few edges.
 
 A time ahead of the pin is never stepped back. Beyond about 1 ms the proportional term asks for more
 than the trim limit, so the time runs 488 ppm below nominal until the error has come down to that.

@@ -230,7 +230,9 @@ These are the known issues, each with its reason. None is waived.
      about 1,140 s to slew out.
    - The PPS proportional term rounds toward minus infinity, so over real seconds a positive error
      of up to 15 ns gets no proportional correction, and lock at -50 ppm takes 31 s of the 40 s
-     allowed.
+     allowed. Where the sampling phase moves from edge to edge, the measured error spreads over 8 ns
+     and an edge near the 12 ns lock window restarts the lock count (in the case `pps_ref_reset` an
+     edge at 14 ns delayed lock after the reference reset by three edges).
    - A burst of fewer than about ten bytes on the management port, cut by a receive reset just
      after its end, can be lost uncounted.
    - Several units exceed the requirements' LUT estimates (`make utilization`); the total is
@@ -248,3 +250,8 @@ These are the known issues, each with its reason. None is waived.
    top-level case `rx_delay_sweep`, which cover DR-35 to DR-39, are not yet in the tree. The
    DELAYF step size, the sense of `DIRECTION` and the shortest `MOVE` pulse are assumed, and the
    centring procedure has not been run on a board (runs/top/rx-delay.md).
+12. **Final counter reads of the top-level cases.** On the tree of commit e87ae11 the case
+   `equal_stamps` fails 40 checks (338 passed): the final register reads of the port counters
+   fail, and the drop accounting that rests on them finds every counter at 0. The five PPS cases
+   fail the same 40 checks on 016b084, with every PPS check passing (runs/capture/time_base_long.md).
+   The cause has not been looked into.
