@@ -142,7 +142,7 @@ With the new lock rule the loop locked at 8.79 ms (+50 ppm) and 7.81 ms (-50 ppm
 that read `PPS_STATUS` every 0.2 to 0.5 ms, that is 5 and 4 edges after it began to track at
 3.91 ms.
 
-| case | result on 016b084 (`make tb-top`) |
+| case | result, RTL of 016b084 with the case files above (`make tb-top`) |
 | --- | --- |
 | `pps_lock_fast` | 1,775 passed, 40 failed, every PPS check passed |
 | `pps_lock_slow` | 1,787 passed, 40 failed, every PPS check passed |
