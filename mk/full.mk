@@ -6,7 +6,7 @@ TB_FULL_JOBS ?= 4
 
 .PHONY: tb-full
 
-tb-full: $(TB_SIM)
+tb-full: tb-build
 	@mkdir -p $(TB_DIR)/full
 	@ls $(TB_FULL_DIR)/*.case | xargs -n 1 basename | sed 's/\.case$$//' | \
 	  xargs -P $(TB_FULL_JOBS) -I{} sh -c 'start=$$(date +%s); load=$$(cut -d" " -f1 /proc/loadavg); \
