@@ -57,9 +57,9 @@ TB_COVER_CASES ?= short
 tb-coverage:
 	$(MAKE) tb-build COVERAGE=1
 	@mkdir -p $(TB_DIR)/cov
-	@for c in $(TB_COVER_CASES); do \
-	  $(TB_DIR)/obj-cov/tb_top --case $(TB_CASE_DIR)/$$c.case --coverage $(TB_DIR)/cov/$$c.dat \
-	    > $(TB_DIR)/cov/$$c.log 2>&1; echo "$$c: $$(tail -n 1 $(TB_DIR)/cov/$$c.log)"; done
+	@echo $(TB_COVER_CASES) | tr ' ' '\n' | xargs -P $(TB_JOBS) -I{} sh -c \
+	  '$(TB_DIR)/obj-cov/tb_top --case $(TB_CASE_DIR)/{}.case --coverage $(TB_DIR)/cov/{}.dat \
+	    > $(TB_DIR)/cov/{}.log 2>&1; echo "{}: $$(tail -n 1 $(TB_DIR)/cov/{}.log)"'
 	verilator_coverage --write-info $(TB_DIR)/cov/all.info $(TB_DIR)/cov/*.dat
 	@awk -F'[:,]' '/^SF:/ { keep = ($$2 ~ /(^|\/)rtl\//) } \
 	  keep && /^DA:/ { total++; if ($$3 > 0) hit++ } \
