@@ -1,0 +1,30 @@
+# Full-length runs
+
+The specification takes 20 ms of traffic as full length, long enough for ports at +100 and -100 ppm
+to slip about six 64-byte line slots against each other. `make tb-full` ran the four cases of
+tests/cases/full/ side by side, four at a time, on the tree of commit 6ed384c (rtl/ equal to the
+release tree), in a clone with its own build folder. The Verilator testbench was built for the
+run. The machine had a load of 15 at the start and 11 to 15 at the end, with place and route, the
+netlist build and the coverage run beside it.
+
+| case | traffic | records | checks | max latency | free count | wall time |
+| --- | --- | --- | --- | --- | --- | --- |
+| `line_rate_64` | 64-byte frames back to back on all eight ports, even ports +100 ppm, odd ports -100 ppm | 237,744 | 237,886 passed, 0 failed | 0.99 us | 2,048 at the end | 1,061 s |
+| `line_rate_65` | 65-byte frames, the same clocks | 234,944 | 235,086 passed, 0 failed | 1.14 us | 2,048 at the end | 1,082 s |
+| `line_rate_mix` | 64 to 127, 128 to 1,518 and 9,000-byte frames in 6:3:1, ports spread from -100 to +100 ppm | 16,259 | 16,401 passed, 0 failed | 46.3 us | 2,048 at the end | 1,136 s |
+| `jumbo_bursts` | 66 bursts of eight 9,000-byte frames (1,128 cells held at once), each followed by 65-byte frames on ports 1 to 7 queued behind a jumbo on port 0 that started earlier | 46,332 | 47,129 passed, 0 failed | 62.9 us | 2,048 after each of the 66 bursts and at the end | 956 s |
+
+Every record was byte-identical to the reference model and in order, every record was judged
+against the 100 us latency bound, and no case had a drop, which each case requires with `expect
+no_drops`. Every stamp was within +/-16 ns of the design's 20 ns offset; the stamp middle over all
+records was 20.00 ns, and 19.98 to 20.02 ns per port in `line_rate_64`.
+
+`jumbo_bursts` is written by tests/cases/full/gen_bursts.py. A first probe of the same case cut to
+700 us (two bursts) passed 1,659 checks before the full case was committed.
+
+The first `make tb-full` did not start: mk/full.mk is read before mk/tb.mk, so its dependency on
+the simulator's path was empty and every case failed with "tb_top: not found" (exit 127), which the
+target reported as a failure. The target now depends on `tb-build`.
+
+Not run: the full-length cases on the synthesized netlist, and any full-length case with errors,
+resets or lost clocks.
