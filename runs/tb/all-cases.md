@@ -1,4 +1,64 @@
-# All top-level cases on the integrated base image
+# All top-level cases on the release tree
+
+`make TB_JOBS=4 tb-all` ran the 38 cases of tests/cases/ on the tree of commit f5bfefa, whose rtl/
+equals the release tree's (the 64-bit counters, the run-time receive delays, the identity registers,
+the PPS lock rule and the timing fixes; the flash window's second read port and the registered
+bridge request included). It took about 25 min at a machine load of 8 to 19 with place and route
+beside it. All 38 passed:
+
+    cell_reset: 286 passed, 0 failed, exit 0
+    counters_carry: 4096 passed, 0 failed, exit 0
+    counters_snapshot: 24198 passed, 0 failed, exit 0
+    credit_stall: 1008 passed, 0 failed, exit 0
+    equal_stamps: 278 passed, 0 failed, exit 0
+    errors_full_load: 1328 passed, 0 failed, exit 0
+    flash_corrupt: 657 passed, 0 failed, exit 0
+    flash_cut: 471 passed, 0 failed, exit 0
+    flash_shipping: 290 passed, 0 failed, exit 0
+    flash_under_load: 1125 passed, 0 failed, exit 0
+    flash_update: 579 passed, 0 failed, exit 0
+    flush: 270 passed, 0 failed, exit 0
+    host_relay: 199 passed, 0 failed, exit 0
+    jumbo_eight: 169 passed, 0 failed, exit 0
+    jumbo_then_short: 1805 passed, 0 failed, exit 0
+    line_rate_64: 59314 passed, 0 failed, exit 0
+    line_rate_65: 58618 passed, 0 failed, exit 0
+    line_rate_mix: 8020 passed, 0 failed, exit 0
+    link_reset: 265 passed, 0 failed, exit 0
+    lost_clock_all_ports: 187 passed, 0 failed, exit 0
+    lost_clock_last_cell: 181 passed, 0 failed, exit 0
+    lost_clock_queued: 387 passed, 0 failed, exit 0
+    lt_errors: 160 passed, 0 failed, exit 0
+    mgmt_burst_load: 499 passed, 0 failed, exit 0
+    mgmt_commands: 373 passed, 0 failed, exit 0
+    mgmt_port_down: 273 passed, 0 failed, exit 0
+    mgmt_reset: 514 passed, 0 failed, exit 0
+    port_reset: 453 passed, 0 failed, exit 0
+    ppm_drift: 2591 passed, 0 failed, exit 0
+    pps_lock_fast: 1715 passed, 0 failed, exit 0
+    pps_lock_slow: 1727 passed, 0 failed, exit 0
+    pps_missing: 3142 passed, 0 failed, exit 0
+    pps_ref_reset: 3104 passed, 0 failed, exit 0
+    pps_step_slew: 1494 passed, 0 failed, exit 0
+    ref_reset: 283 passed, 0 failed, exit 0
+    rx_delay_sweep: 691 passed, 0 failed, exit 0
+    short: 6259 passed, 0 failed, exit 0
+    skip_long: 367 passed, 0 failed, exit 0
+
+The new cases are `counters_snapshot`, `counters_carry`, `rx_delay_sweep` and `host_relay` (here
+without a host, a short run with light traffic). Every stamp is judged against the design's 20 ns
+offset, every lost clock at the far end as well, and every port counter through a snapshot.
+
+## Line coverage on the release tree
+
+`make BUILD=build/cov3 TB_JOBS=4 tb-coverage` with 30 cases (the 26 of the earlier run, plus
+`counters_snapshot`, `counters_carry`, `rx_delay_sweep` and `port_reset`) on the same tree:
+
+    rtl line coverage 3146 of 3308, 95.1%
+
+Every case of the coverage build passed.
+
+## Earlier: all top-level cases on the integrated base image
 
 `make TB_JOBS=3 tb-all` ran every case in tests/cases/, three at a time, on the tree of commit
 e4939d7: the management port as the register-bus master, the flash controller with the project's
