@@ -47,8 +47,8 @@ def main():
         x, y = int(match[1]), int(match[2])
         if not (x0 <= x <= x1 and y0 <= y <= y1):
             continue
-        # The right edge's clock buffers sit at X123/Y46 beside the area; they are fixed by the
-        # pin clocks before placement and take no logic or block RAM site from the upgrade.
+        # Clock buffers are fixed by the pin clocks before placement and take no logic or block
+        # RAM site from the upgrade.
         if cell.get("type") == "DCCA" or re.search(r"/[LRTB]DCC\d+$", bel):
             buffers.append(f"{name} at {bel}")
             continue

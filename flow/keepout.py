@@ -2,7 +2,7 @@
 # per-port histograms of the upgrade will take (doc/floorplan.rst).
 import re
 
-KEEPOUT = (105, 32, 124, 73)  # x0, y0, x1, y1 in tiles, inclusive
+KEEPOUT = (2, 51, 23, 92)  # x0, y0, x1, y1 in tiles, inclusive
 
 x0, y0, x1, y1 = KEEPOUT
 ctx.createRectangularRegion("base", 0, 0, 0, 0)

@@ -277,7 +277,7 @@ top-plant: $(TOP_BUILD)/probe/report.json top-identity-plant top-delay-plant
 	@printf '%s' '{"modules": {"top": {"cells": {"a": {"attributes": {"NEXTPNR_BEL": "X20/Y20/SLICEA.K0"}}}}}}' \
 	  > $(TOP_PLANT)/outside.json
 	@python3 flow/floorplan_check.py $(TOP_PLANT)/outside.json > $(TOP_PLANT)/outside.txt
-	@sed 's#X20/Y20/#X110/Y50/#' $(TOP_PLANT)/outside.json > $(TOP_PLANT)/inside.json
+	@sed 's#X20/Y20/#X10/Y60/#' $(TOP_PLANT)/outside.json > $(TOP_PLANT)/inside.json
 	@! python3 flow/floorplan_check.py $(TOP_PLANT)/inside.json > $(TOP_PLANT)/inside.txt
 	@grep FAIL $(TOP_PLANT)/inside.txt
 	@echo "plant 17: DIRECTION changed in the cycle MOVE rises"
