@@ -45,10 +45,16 @@ Histogram area
 The upgrade adds per-port histograms of frame length and inter-arrival time, kept by
 read-modify-write in block RAM on ``cell_clk`` and frozen by the counter snapshot strobe
 (``counter_snapshot`` at the cell core boundary). It adds up to 16 EBR and about a tenth of the
-base image's LUTs (about 4,800). We reserve for it the rectangle X 105 to 124, Y 32 to 73 on the
-right side of the die, which holds 840 logic tiles (6,720 LUT4) and the 16 EBR sites of rows 46
-and 70 at X 105 to 120. The base image used this area least in the routed runs before the
-keep-out, with about 1,100 LUTs of 47,500 placed there.
+base image's LUTs (about 4,600). We reserve for it the rectangle X 2 to 23, Y 51 to 92 on the left
+edge of the die, which holds 6,240 LUT4 and 18 free EBR sites (rows 70 and 82 at X 4 to 22). The
+base image used this area least in the routed runs without a keep-out, with about 1,000 LUTs of the
+link's fabric logic, which moves right and keeps a large margin on ``link_sclk``. The link's
+gearing sits in the I/O tiles at X 0, outside the area.
+
+A first choice, X 105 to 124 and Y 32 to 73 on the right edge, covered the entry of the management
+port's receive clock and the natural place of the management receive logic and the time base.
+With it, ``mgmt_rx_clk`` missed on three of five routed runs (112.74 to 123.73 MHz), so the area
+moved (runs/top/floorplan.md).
 
 ``flow/keepout.py`` runs in nextpnr before placement. It puts every bel outside the rectangle in
 one region and constrains every cell of the base image to that region, so no logic, block RAM or
@@ -57,14 +63,13 @@ routed netlist of every seed and fails when any cell sits inside the rectangle. 
 counts it as the fourth line of a seed's result.
 
 The histograms sit on ``cell_clk``, between the ingress writers in the middle of the die, which
-give the frame events, and the right edge. Their register target (16'h5000) will be reached through
+give the frame events, and the left edge. Their register target (16'h5000) will be reached through
 a register bridge into the cell domain, as the cell registers are.
 
 Global clocks and I/O
 ---------------------
 
 The twelve global clocks and the edge clock of the link are described in *Clock and reset plan*,
-and the pins and banks in *Pin and bank plan*. The keep-out area holds no I/O or PLL site. The
-clock buffers of three right-side pin clocks (``mgmt_rxc`` and capture ports 6 and 7) sit at
-X123/Y46 inside it. They are fixed by their pins, take no logic site, and the check lists them
-apart.
+and the pins and banks in *Pin and bank plan*. The keep-out area holds no I/O, PLL or clock
+buffer site. The check lists any clock buffer inside it apart, because such a buffer is fixed by
+its pin clock before placement and takes no logic site.

@@ -44,3 +44,28 @@ the keep-out), and on the planted netlist of `make top-plant` plant 16.
 
 Not done here: the release netlist with the keep-out on four seeds (the release run), and any
 placement of the histograms themselves, which are not built.
+
+## The keep-out moved to the left edge
+
+On the release tree the right-edge keep-out cost the management port its receive timing. Run r10
+(tree of commit 6ed384c) missed `mgmt_rx_clk` on seeds 2 and 3 (123.73 and 112.74 MHz) and the
+release run on seed 1 (119.99 MHz). `make slack CLOCK=mgmt_rx_clk` on seed 3:
+
+```
+rank    slack  arrival  routing levels  endpoint <- start
+   1   -0.870    8.583    7.468      4  u_mgmt.net.receive.cut_pending...LSR (mgmt_rx.v:115) <- u_mgmt.net.receive.cut_pending...Q (mgmt_rx.v:115)
+   2   -0.599    8.599    7.124      6  u_mgmt.net.receive.frame_next_...CE (mgmt_rx.v:125) <- u_mgmt.net.receive.held_to_rx.q...Q
+```
+
+A register's own loop through 7.5 ns of routing means its unit is spread out. `mgmt_rxc` enters on
+the right edge at Y 46, inside the area's rows, and the receive logic sat from Y 48 to Y 79 around
+the area, with the time base beside it. r8, with the same keep-out, had passed `mgmt_rx_clk` on all
+four seeds (139.08 MHz or more), so the keep-out left the management port too little room rather
+than making every placement fail.
+
+We counted the base image's LUTs again in every rectangle with 16 or more free EBR sites, this time
+leaving out any with more than 150 LUTs of the management port, the register bus or the time base.
+The least used is X 2 to 23, Y 51 to 92 on the left edge (about 1,010 LUTs in r7b seed 3, all of
+them the link's fabric logic), which holds 6,240 LUT4 and 18 free EBR sites and no I/O, PLL or clock
+site. `flow/keepout.py` now keeps that area free, and plant 16 of `make top-plant` puts its cell at
+X10/Y60. The routed runs with the new area are in runs/top/pnr-release.md.
