@@ -1394,9 +1394,12 @@ int Bench::run()
         std::printf("%d passed, %d failed\n", passed_, failed_);
         return 1;
     }
-    missing = shadow_.bind(options_.counter_scope);
-    if (!missing.empty())
-        check("counter store input present for the shadow count", false, missing);
+    // The netlist keeps no cell_regs hierarchy, so its counters are judged against the model only
+    if (!options_.netlist) {
+        missing = shadow_.bind(options_.counter_scope);
+        if (!missing.empty())
+            check("counter store input present for the shadow count", false, missing);
+    }
 
     if (!options_.netlist)
         merge_off_ = vpi_handle_by_name(const_cast<PLI_BYTE8 *>(options_.merge_probe.c_str()), nullptr);

@@ -64,6 +64,7 @@ class Bench {
         bool ok = true;
         size_t seen = 0;                    // shadow snapshots before the write
         size_t shadow_index = SIZE_MAX;
+        bool shadowed = true;               // false on the netlist, which has no shadow
         int pending = 0;
         CounterShadow::Values values{};
         std::function<void(const CounterRead &)> done;

@@ -34,6 +34,17 @@ void Bench::read_counters(const std::string &label, std::function<void(const Cou
     counters_busy_ = true;
     registers_.write(reg::counter_control, 1, [this, read](const RegisterResult &r) {
         check("COUNTER_CONTROL snapshot write acknowledged", !r.hung && !r.error, "(" + read->label + ")");
+        if (options_.netlist) {
+            read->shadowed = false;
+            if (r.hung || r.error) {
+                read->ok = false;
+                counters_busy_ = false;
+                read->done(*read);
+                return;
+            }
+            poll_counter_copy(read, 1);
+            return;
+        }
         size_t taken = shadow_.snapshots().size() - read->seen;
         check("snapshot write seen once at the cell registers", taken == 1,
               "(" + read->label + ", " + std::to_string(taken) + " seen)");
@@ -84,6 +95,8 @@ void Bench::poll_counter_copy(std::shared_ptr<CounterRead> read, int polls)
 // The copy must equal the shadow at the write cycle exactly, both words of every counter.
 bool Bench::judge_counter_snapshot(const CounterRead &read)
 {
+    if (!read.shadowed)
+        return read.ok;
     if (!read.ok || read.shadow_index >= shadow_.snapshots().size())
         return false;
     const auto &shadow = shadow_.snapshots()[read.shadow_index];
@@ -149,6 +162,15 @@ void Bench::final_counters(const CounterRead &read)
     judge_counter_snapshot(read);
     if (!read.ok)
         return;
+    if (!read.shadowed) {
+        for (int port = 0; port < CounterShadow::kPorts; port++)
+            for (int index = 0; index < CounterShadow::kCounters; index++) {
+                final_raw_[port][index] = read.values[size_t(port)][size_t(index)];
+                final_counters_[port][index] = final_raw_[port][index];
+            }
+        note("counter shadow off on the netlist: the final copy is judged against the model only");
+        return;
+    }
     const auto &shadow = shadow_.snapshots()[read.shadow_index];
     int too_wide = 0;
     for (int port = 0; port < CounterShadow::kPorts; port++)
