@@ -25,6 +25,16 @@ drawn with `make mutation-draw N=4 SEED=1`, one of them in the pin file as the d
 
 `python3 tests/mutation/run.py` printed `4 passed, 0 failed` in 4 min 14 s.
 
+For release 1.0, `make mutation-draw N=3 SEED=7` added rows 8 to 10 in a scratch clone of commit
+7439d33, and `make mutation-run` there caught every active row (`9 passed, 0 failed`, about 12 min
+beside place and route) before the same rows were committed:
+
+| row | file | operator | caught by |
+| --- | --- | --- | --- |
+| 8 | rtl/common/sync_bits.v | const-plus-one (the width of the input) | `make lint capture-test` |
+| 9 | rtl/time/time_base.v | const-plus-one (the width of `pps_error`) | `make lint capture-test` |
+| 10 | rtl/mgmt/mgmt_rx.v | const-plus-one (the width of `write_word`) | `make lint mgmt-test mgmtcmd-test` |
+
 ## Clean-clone runs of .ci/run
 
 Both runs cloned the repository into /tmp and ran `env -i PATH=... HOME=<empty folder> CI=true bash
