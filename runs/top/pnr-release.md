@@ -52,3 +52,41 @@ seed 4: flash_ctrl.v:552 3 endpoints -0.347, reg_bridge.v:89 1 endpoint -0.089
 
 At 125 MHz (0.126 ns more) seed 1 would pass, and seeds 2 to 4 would still miss by 0.18 to
 0.42 ns, so the jitter margin is not the only cause.
+
+## r10: flash window read port and registered bridge request
+
+Tree of commit 6ed384c, the release RTL: r8 plus the flash window's own bus read port, the
+registered bridge request, the PPS lock rule and the settings sector. Seeds 2 to 4 finished; seed 1
+was still routing after 1,423 s (15,645 overused wires) when it was stopped to free the machine.
+The first `make release` ran seed 1 of the same RTL from a clean clone (commit bf3913b, which
+differs only in `COMMIT`) and is given in its place. Machine load 10 to 19.
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127 MHz (125 and jitter) | not run | 126.10, FAIL | 125.50, FAIL | 123.55, FAIL |
+| `cell_clk` | 91.44 MHz (90 and jitter) | not run | 100.47 | 107.11 | 106.08 |
+| `link_sclk` | 152.44 MHz (150 and jitter) | not run | 182.12 | 196.39 | 167.84 |
+| `mgmt_rx_clk` | 125 MHz | not run | 123.73, FAIL | 112.74, FAIL | 130.06 |
+| receive clocks 0 to 7 | 125 MHz | not run | 160.67 or more | 169.18 or more | 154.01 or more |
+| hold violations | | - | 0 | 0 | 0 |
+| result lines | | not finished | nextpnr 1, report 1, crossings 0, floorplan 0 | nextpnr 1, report 1, crossings 0, floorplan 0 | nextpnr 1, report 1, crossings 0, floorplan 0 |
+| router1 | | - s | 1201.02 s | 1200.56 s | 1289.03 s |
+
+Release run, seed 1: `ref_clk` 126.15 MHz (FAIL), `cell_clk` 105.32, `link_sclk` 190.44,
+`mgmt_rx_clk` 119.99 MHz (FAIL), no hold violation, crossings and keep-out pass; `make release`
+stopped with "release: seed 1 misses".
+
+The r8 paths are gone: no seed fails on the flash window or a bridge enable. What is left:
+
+```
+ref_clk   seed 2: mgmt_command.v:279 <- mgmt_command.v:273   1 endpoint  -0.056
+          seed 3: mgmt_regs.v:98     <- regbus.v:157         3 endpoints -0.094
+          seed 4: mgmt_regs.v:98     <- regbus.v:157         3 endpoints -0.220
+mgmt_rx_clk seed 3: mgmt_rx.v:115 <- mgmt_rx.v:115 -0.870, mgmt_rx.v:125 <- held_to_rx -0.599
+```
+
+Every remaining path is in the management port, which sat squeezed beside the right-edge keep-out
+(runs/top/floorplan.md). The keep-out moved to the left edge for r11.
+
+A first r11 and a second release run died in synthesis when the machine's disk filled with old
+build folders; they were started again after the folders were removed.
