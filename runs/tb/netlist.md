@@ -1,5 +1,28 @@
 # Smoke test of the top-level testbench on the synthesized netlist
 
+## Release run
+
+On the tree of commit 7439d33 (release RTL), `make tb-netlist` ran the case `short` with every
+event kept (51 lines, none left out): three lost clocks judged at the far end only, two link
+resets and two cell resets with their reads over UDP, and the final counters read through a
+snapshot over UDP. The counter shadow of the RTL runs needs `cell_regs` signals that the netlist
+does not keep, so on the netlist the final copy is judged against the reference model only.
+Synthesis, the Verilator build and the 680 s run took about 45 minutes at a load of 9 to 11.
+
+```
+  4102.750 us  lost clock far end (ports 4 stopped at 700.003 us; port 3 frame from 691.160 us, 13 words, last word +0.810 us; bound 5.458 us: 5 us, transfer 0.458 us, 0 words ahead)
+  4102.750 us  lost clock free count (ports 4 stopped at 700.003 us; read at 713.352 us: 2040, model 2048 less 0 to 17 cells still held)
+6253 passed, 0 failed
+```
+
+The first run of this tree failed 53 checks: the harness looked for the shadow's signals, found
+none, refused the final snapshot, and the drop accounting then saw every counter at zero. The
+harness now leaves the shadow out in `--netlist` mode (commit 7439d33). An earlier run of the
+release RTL in another clone was lost when the machine's disk filled.
+
+The sections below are the earlier record.
+
+
 `make tb-netlist` synthesizes the whole design with flow/synth.ys, writes the flattened netlist as
 Verilog to build/netlist/, and runs the top-level harness of tb/top on it with the CI case
 `short`. The fabric cells (LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4) take Yosys's own ECP5
