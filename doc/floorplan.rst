@@ -48,7 +48,7 @@ read-modify-write in block RAM on ``cell_clk`` and frozen by the counter snapsho
 base image's LUTs (about 4,600). We reserve for it the rectangle X 2 to 23, Y 51 to 92 on the left
 edge of the die, which holds 6,240 LUT4 and 18 free EBR sites (rows 70 and 82 at X 4 to 22). The
 base image used this area least in the routed runs without a keep-out, with about 1,000 LUTs of the
-link's fabric logic, which moves right and keeps a large margin on ``link_sclk``. The link's
+link's fabric logic, which moves right and keeps 11% margin on ``link_sclk`` in r11. The link's
 gearing sits in the I/O tiles at X 0, outside the area.
 
 A first choice, X 105 to 124 and Y 32 to 73 on the right edge, covered the entry of the management

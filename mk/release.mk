@@ -22,8 +22,8 @@ release:
 	$(MAKE) BUILD=$(RELEASE_BUILD) bitstream
 	$(MAKE) BUILD=$(RELEASE_BUILD) flash-image
 	$(MAKE) BUILD=$(RELEASE_BUILD) pin-list
-	@cd $(RELEASE_BUILD) && { \
-	  echo "commit $$(git rev-parse HEAD)"; \
+	@commit=$$(git rev-parse HEAD); cd $(RELEASE_BUILD) && { \
+	  echo "commit $$commit"; \
 	  echo "seed $(SEED)"; \
 	  echo "wall time $$(( $$(date +%s) - $$(cat start) )) s"; \
 	  echo "load $$(cut -d' ' -f1-3 /proc/loadavg)"; \

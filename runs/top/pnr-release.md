@@ -90,3 +90,37 @@ Every remaining path is in the management port, which sat squeezed beside the ri
 
 A first r11 and a second release run died in synthesis when the machine's disk filled with old
 build folders; they were started again after the folders were removed.
+
+## r11: the keep-out on the left edge
+
+Tree of commit fb6167e: the release RTL with the histogram keep-out moved to X 2 to 23, Y 51 to 92
+(runs/top/floorplan.md). Four seeds side by side at a load of 9 to 12, beside the netlist run and
+CI. Every seed passes all four checks:
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127 MHz (125 and jitter) | 129.62 | 128.82 | 131.49 | 128.87 |
+| `cell_clk` | 91.44 MHz (90 and jitter) | 102.34 | 101.39 | 103.42 | 105.32 |
+| `link_sclk` | 152.44 MHz (150 and jitter) | 174.89 | 169.92 | 170.21 | 169.81 |
+| `mgmt_rx_clk` | 125 MHz | 194.89 | 140.21 | 172.38 | 166.25 |
+| receive clocks 0 to 7 | 125 MHz | 164.85 or more | 157.60 or more | 153.54 or more | 159.72 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| result lines | | nextpnr 0, report 0, crossings 0, floorplan 0 | nextpnr 0, report 0, crossings 0, floorplan 0 | nextpnr 0, report 0, crossings 0, floorplan 0 | nextpnr 0, report 0, crossings 0, floorplan 0 |
+| router1 | | 1130.46 s | 1097.83 s | 1103.85 s | 1229.53 s |
+
+Every crossing is inside its bound (23 of 23 on every seed), all twelve clocks are on globals, and
+no cell of the base image is in the keep-out on any seed (78,892 placed cells). The management port
+and the time base, which r10 had squeezed beside the right-edge area, now pass `ref_clk` at 127 MHz
+with 1.4 to 3.5% and `mgmt_rx_clk` with 12 to 56%. `link_sclk`, whose fabric logic left the new area,
+keeps 11 to 15% over its jitter-charged 152.44 MHz.
+
+| clock | r10 worst of three seeds | r11 worst of four seeds |
+| --- | --- | --- |
+| `ref_clk` (127 MHz) | 123.55, FAIL | 128.82 |
+| `mgmt_rx_clk` (125 MHz) | 112.74, FAIL | 140.21 |
+| `cell_clk` (91.44 MHz) | 100.47 | 101.39 |
+| `link_sclk` (152.44 MHz) | 167.84 | 169.81 |
+
+The release run (`make release` on a clean clone of commit 7439d33, the same RTL and floorplan)
+placed and routed seed 1 to the same figures as r11's seed 1: `ref_clk` 129.62, `cell_clk` 102.34,
+`link_sclk` 174.89, `mgmt_rx_clk` 194.89 MHz (runs/release/1.0.md).
