@@ -63,9 +63,9 @@ are the ones that the field upgrade must keep. The figures below come from the r
 runs/, each of which names its commands, its tree and the machine load. The RTL of the release is
 that of commit 6ed384c; later commits change the floorplan's keep-out area, the testbench's netlist
 mode, the release recipe, documents, run records and test targets only. The place-and-route figures
-come from run r11 (commit fb6167e, the release flow with the keep-out on the left edge). The top-
-level cases, the line coverage and the full-length runs used trees whose rtl/ equals the release's
-(commits f5bfefa and 6ed384c).
+come from run r11 (commit fb6167e, the release flow with the keep-out on the left edge). The
+top-level cases, the line coverage and the full-length runs used trees whose rtl/ equals the
+release's (commits f5bfefa and 6ed384c).
 
 ### Built
 
