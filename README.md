@@ -211,10 +211,10 @@ These are the known issues, each with its reason. None is waived.
    jump after a failed load, `PROGRAMN` loading the next-boot address) are taken from recalled
    data-sheet figures or from the tools' output, not from stored vendor documents, and none is
    measured on a board (doc/budgets.rst, doc/clocks.rst, doc/flash.rst).
-5. **Release checks not done in full.** `make release` ran from a clean clone and passed
-   (runs/release/1.0.md), but its summary's commit line came out empty, since fixed in the recipe,
-   and the boot test of the flash image ran on an image of an earlier tree, not on the release's.
-   The full-length cases ran on the RTL model, not on the netlist. The time base ran over real seconds only at exactly +50 and -50 ppm,
+5. **Release checks not done in full.** `make release` ran from a clean clone and passed, and
+   the boot model booted its flash image (9 of 9), but the summary's commit line came out empty,
+   since fixed in the recipe (runs/release/1.0.md). The full-length cases ran on the RTL model, not
+   on the netlist. The time base ran over real seconds only at exactly +50 and -50 ppm,
    with no PPS jitter.
 6. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
    reference reset uses the stand-in master, because a UDP command takes about 2 us. The lost-clock

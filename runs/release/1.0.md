@@ -112,7 +112,7 @@ name:
 | netlist smoke test | case `short` with every event, 6,253 passed, 0 failed | 7439d33 | runs/tb/netlist.md |
 | four-state run with traffic | 43 of 43, 13 plants caught | 0b01458 | runs/tb/fourstate.md |
 | time base over real seconds | lock at 28 s and 31 s, within +/-16 ns after lock, at +50 and -50 ppm | 77777a0 (rtl/time as released) | runs/capture/time_base_long.md |
-| flash image and boot | ecppack and ecpmulti image boots the primary, a cut update falls back | c479b56 (image from seed 1 of that tree) | runs/flash/image.md |
+| flash image and boot | `make BUILD=build/release flash-image-boot` on the release's own image: good primary boots in quad mode at 19.4 MHz, an update cut mid-image or in the erases boots the shipping image, a flipped configuration bit boots the shipping image, the fallback needs the jump page; 9 of 9 in 321 s | 7439d33 | runs/flash/image.md |
 | host tool | 32 tests, 14 plants; update through the RTL 10 of 10 | b7c6911 and later | runs/host/tool.md |
 | CI | `.ci/run` on a clean clone, 17 passed, 0 failed, 2,608 s with installs at a load of 9 to 19 | 7439d33 | runs/ci/checks.md |
 
@@ -122,7 +122,5 @@ name:
   on the same pins, clocks and floorplan are not shown.
 - Nothing here is measured on a board; every external figure marked assumed in doc/budgets.rst,
   doc/clocks.rst and doc/flash.rst stays assumed.
-- The flash image's boot test (`make flash-image-boot`) ran on an image from an earlier routed tree
-  (commit c479b56), not on the release's image.
 - CI took 43 min on a loaded machine, against about 25 min earlier; its time on an idle machine
   was not measured for this tree.
