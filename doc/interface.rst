@@ -108,15 +108,18 @@ The register bus is reached from the management port's command protocol (*Manage
 command engine is the only master in the design. Addresses, fields and access types are in *Unit interfaces and data
 formats*, and access times under Register bus timing in the *Specification*. Reads of counters are
 taken from a snapshot copy that one register write makes at one cell cycle, and a port counter is
-64 bits wide (*Unit interfaces and data formats*, Cell registers).
+64 bits wide (*Unit interfaces and data formats*, Cell registers). The same write freezes the
+per-port histograms, whose frozen copy is read through target 5 or the command protocol's
+``HIST_READ`` (*Unit interfaces and data formats*, Histogram registers, and *Specification*,
+Histograms).
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - outcome
-   * - unmapped address, an unmapped offset of the cell or link target included, or targets 5 to 15
-       and unmapped offsets of 3 and 4
+   * - unmapped address, an unmapped offset of the cell, link or histogram target included, or
+       targets 6 to 15 and unmapped offsets of 3 and 4
      - reads zero with ``rb_err`` set and has no side effect. The decoder answers itself, also while
        the cell or link domain is in reset.
    * - a write to a read-only register
@@ -136,7 +139,8 @@ taken from a snapshot copy that one register write makes at one cell cycle, and 
        ready from the cycle after its reset falls and accepts ``CREDIT_GRANT`` during the restart
        words.
    * - access in the first cycle after the cell reset ends
-     - ``rb_err`` until the free list is initialized
+     - ``rb_err`` until the free list is initialized, and for target 5 also until every histogram
+       bin has been cleared
    * - a new request in the cycle after ``rb_ack``
      - accepted
 
@@ -197,6 +201,30 @@ Where requests meet
      - both count. The record takes its units at once and the toggle is applied a cycle or two later.
    * - a ``CREDIT_GRANT`` write and a credit toggle
      - both count, and the credit saturates at 65,535
+   * - two events on one histogram bin back to back
+     - both are counted. The sequencer finishes one operation before it reads for the next.
+   * - an event on a bin that the sweep has not reached yet, after a freeze, clear or load
+     - the event copies and rewrites the bin as the sweep would, then adds one. The sweep later
+       finds the bin's phase current and leaves it alone.
+   * - an event on a bin that the sweep has already rewritten
+     - an ordinary increment
+   * - an event and a freeze, clear or load in one cycle
+     - the boundary is the counters' boundary. An event whose counter event falls in cycle W or
+       earlier belongs to the old interval.
+   * - an event on a bin that holds 2^35 - 1
+     - not counted, and the histogram's live saturation flag is set
+   * - a register read of a frozen bin and the sequencer on one EBR
+     - the read takes the read port and the sequencer waits a cycle. The read always answers four
+       cycles after ``lb_req``.
+   * - a ``COUNTER_CONTROL`` write while the sweep runs
+     - ignored for counters and histograms, as while the counter copy runs
+   * - a read of a frozen bin or ``HIST_FLAGS`` [15:0] while ``COUNTER_CONTROL`` [8] is set
+     - undefined value
+   * - an event while the bins are cleared after the cell reset
+     - not counted, and counted in ``HIST_MISSED``
+   * - ``HIST_READ`` while another command changes ``HIST_SELECT``
+     - cannot happen, because the command engine performs one command at a time. A ``HIST_READ``
+       leaves ``HIST_SELECT`` at its histogram.
    * - a second ``CREDIT_GRANT`` within two ``link_sclk`` cycles of the first
      - the second would overwrite the first. The bridge cannot issue two writes that close together.
 

@@ -882,6 +882,214 @@ with the counter store take 2,704 LUT4, 734 carry cells (4,172 LUT-equivalents),
 and 4 DP16KD. The same run on the cell registers with 32-bit counters in fabric gave 4,203 LUT4,
 1,640 carry cells (7,483 LUT-equivalents) and 3,625 flip-flops.
 
+Histograms
+----------
+
+Each capture port has two histograms, one of frame length and one of the time between the starts
+of frames, 16 in all. They are kept on ``cell_clk`` by read-modify-write in block RAM. Hosts read a
+frozen copy that the counter snapshot takes at the same cycle as the counters.
+
+Counted frames
+^^^^^^^^^^^^^^
+
+A histogram counts the good frames of its port, good FCS and 64 to 9,018 bytes, whether the frame
+then finds a cell and a descriptor or not. These are the frames counted in ``FRAMES_QUEUED``,
+``DROP_NO_CELL`` and ``DROP_NO_DESCRIPTOR``. At every snapshot the frozen bins of a port's length
+histogram therefore sum to the growth of those three counters from the latest clear of the
+histograms, a load of zero or the cell reset, up to the snapshot.
+
+A frame refused a cell is therefore counted at its end word and not at the refusal. The writer
+hands its chain to the discard path at the refusal as before, skips its remaining words, and at the
+end word counts ``DROP_NO_CELL`` if the status is good and the matching bad cause otherwise. A frame
+refused a cell that is cut before its end word (port down, receive reset, a start word without an
+end word, or a flush) is counted as such a frame would be without the refusal. This makes
+``DROP_NO_CELL`` count good frames only, as *Interface* states, where release 1.0 counted the
+refusal.
+
+A histogram event leaves the writer with the counter event of the same frame, the ``FRAMES_QUEUED``
+event at the descriptor push or the drop event at the end word. It carries the length bin and the
+inter-arrival bin of the frame. Frames dropped for any other cause, frames cut by a flush and frames
+lost at a receive reset are not counted.
+
+Length bins
+^^^^^^^^^^^
+
+The length L counts every byte after the SFD, the FCS included, as ``event_length`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - bin
+     - bins
+     - width
+   * - 64
+     - 0
+     - 1
+     - 1
+   * - 65 to 127
+     - 1 + (L - 65) / 8
+     - 1 to 8
+     - 8, the last 7
+   * - 128 to 1,023
+     - 9 + (L - 128) / 16
+     - 9 to 64
+     - 16
+   * - 1,024 to 1,518
+     - 65 + (L - 1,024) / 16
+     - 65 to 95
+     - 16, the last 15
+   * - 1,519 to 9,018
+     - 96 + (L - 1,519) / 64
+     - 96 to 213
+     - 64, the last 12
+
+Division is integer division. Bins 214 to 255 stay zero. The RMON size ranges are sums of whole
+bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - range
+     - bins
+   * - 64
+     - 0
+   * - 65 to 127
+     - 1 to 8
+   * - 128 to 255
+     - 9 to 16
+   * - 256 to 511
+     - 17 to 32
+   * - 512 to 1,023
+     - 33 to 64
+   * - 1,024 to 1,518
+     - 65 to 95
+   * - 1,519 to 9,018
+     - 96 to 213
+
+Inter-arrival bins
+^^^^^^^^^^^^^^^^^^
+
+The interval of a counted frame is its start stamp less the start stamp of the port's previous
+counted frame. Stamps are 32-bit seconds and 32-bit nanoseconds below 10^9, so the interval is
+taken as v = (seconds difference) x 10^9 + (nanoseconds difference), never as one 64-bit
+subtraction. A port's stamps never decrease, so v is never negative. A seconds difference of 3 or
+more gives the overflow bin without the product being formed, and below that v fits in 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - v in ns
+     - bin
+   * - below 512
+     - 0 (underflow)
+   * - 512 to 2^30 - 1
+     - 1 + 8 (e - 9) + m, where e is the position of the highest set bit of v (9 to 29) and m is
+       the three bits of v below it, bits e - 1 to e - 3
+   * - 2^30 (1.074 s) and over
+     - 169 (overflow)
+
+Bins 170 to 255 stay zero. Bin i of 1 to 168 starts at (8 + m) x 2^(e - 3) ns with e = 9 + (i - 1)
+/ 8 and m = (i - 1) mod 8, so the bins below 1,024 ns are 64 ns wide and each octave has eight.
+Back-to-back 64-byte frames start 672 ns apart. A port at +/-100 ppm shows 664 or 680 ns where a
+time reload falls between two stamps, still bin 3 (640 to 703 ns), and the stamp bound of +/-16 ns
+on each stamp allows 640 to 704 ns. The range starts at 512 ns so that no interval of real frames
+falls below it.
+
+The first counted frame after a cell reset, and the first after its port has been down, has no
+interval and adds nothing to the inter-arrival histogram. A flush keeps the previous stamp. A
+forward step of the time base lands in one interval of every busy port, which grows by the step. A
+time that is slewed back makes a port's copy advance by 0 ns instead of 8 ns in some cycles, and
+shortens the intervals across it by at most 8 ns a cycle so held.
+
+Counts and saturation
+^^^^^^^^^^^^^^^^^^^^^
+
+A bin is a 35-bit count, which at 1.49 M frames a second (64-byte frames at line rate, all in one
+bin) lasts 6.4 hours. A count stops at 2^35 - 1. An event that finds its bin at 2^35 - 1 is not
+counted and sets the histogram's live saturation flag, so the flag means that the live bins have
+lost an event since they were last cleared or loaded. At a freeze the frozen flag takes the live
+flag. A clear or load clears the live flag, and a freeze alone keeps it. The cell reset clears both.
+
+Freeze, clear and load
+^^^^^^^^^^^^^^^^^^^^^^
+
+Let W be the cycle of ``lb_req`` for a ``COUNTER_CONTROL`` write that is not ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits written
+     - counters
+     - histograms
+   * - [0]
+     - snapshot
+     - freeze: frozen bins take the live bins, which keep counting
+   * - [1]
+     - load
+     - load: live bins take the 35-bit load value
+   * - [2]
+     - unchanged
+     - clear: live bins take zero
+   * - [0] and [1]
+     - snapshot, then load
+     - freeze, then load
+   * - [0] and [2]
+     - snapshot
+     - freeze, then clear
+   * - [1] and [2]
+     - load
+     - clear
+
+The boundary is the same as the counters' (*Port counters*, Snapshot and load). The frozen copy
+holds exactly the events of frames whose counter events fell in cycles up to and including W, since
+the latest load or clear, and the live bins after a clear or load count the events from cycle W + 1
+on. Freeze and clear in one write therefore loses no frame between two intervals, and the bins of
+two consecutive freeze-and-clear intervals add up to the counters' difference over the same span.
+
+Each live word holds its count and a phase bit. The unit keeps a phase of its own, which a freeze,
+clear or load flips at the boundary. The rewrite is lazy: the first touch of a bin whose phase
+differs from the unit's, by an event or by the sweep, copies the old count to the frozen bin if
+freezing, writes the old count, the load value or zero as the live count, sets the bin's phase, and
+then, for an event, adds one. After that the bin is an ordinary live bin, so the sweep never
+overwrites a bin that an event has already handled. The sweep visits every bin of every histogram in
+the sequencer cycles that events leave free. ``COUNTER_CONTROL`` [8] reads 1 until the counter copy
+and the sweep of every histogram have both ended, at most 4,096 cycles (45.5 us) after W, and a
+``COUNTER_CONTROL`` write whose ``lb_req`` falls while [8] is set is ignored for counters and
+histograms alike.
+
+Sequencer and event queue
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each histogram has one DP16KD in 512 x 36 pseudo-dual-port mode, live bins at addresses 0 to 255
+and frozen bins at 256 to 511, and one sequencer. The sequencer performs one operation at a time (an
+event, a sweep step, or a freeze marker), each complete before the next reads, so two events on one
+bin back to back never read a stale count. An event queue of four entries is ahead of each
+sequencer. A freeze, clear or load enters every queue as a marker in order with the events, so the
+events ahead of the marker belong to the old interval whatever the queue's depth.
+
+A port ends a counted frame at most once every 10 cell cycles, because the shortest counted frame is
+10 crossing-FIFO words and the writer takes at most one a cycle. An event operation and a sweep
+step each take at most 6 cycles, and a sweep step starts only with the queue empty. An event
+therefore waits at most 6 cycles for a sweep step in progress and takes 6 itself, so it leaves the
+queue within 12 cycles of its arrival, before the second event after it can arrive (20 cycles).
+With a marker and a register read each taking a cycle, at most three entries are ever queued, and
+the fourth is a spare. A simulation assertion stops the run if a queue would overflow.
+
+A register read of a frozen bin takes the read port of its EBR in the cycle after ``lb_req`` and
+delays the sequencer's next read by one cycle. The histogram unit answers ``lb_rdata`` four cycles
+after ``lb_req`` (the bridge's ``READ_LATENCY`` of target 5).
+
+Reset
+^^^^^
+
+After the cell reset the unit writes zero with phase 0 into all 512 words of every EBR, which
+takes 512 cycles, and clears ``HIST_SELECT``, the flags and the phase. Until it has finished it
+takes no event and its bridge refuses every access. An event that arrives while it clears is
+counted in ``HIST_MISSED``. The writers take no word until the free list is initialized, 2,048
+cycles after the reset, so in normal operation no event arrives and ``HIST_MISSED`` reads zero. A
+flush does not touch the histograms.
+
 Resets
 ------
 

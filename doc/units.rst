@@ -405,8 +405,8 @@ Bits [15:12] of the address select the target.
      - flash update
      - reference
    * - 5
-     - histograms (upgrade, not built, answers ``rb_err``)
-     - cell (bridge, with the upgrade)
+     - histograms
+     - cell (bridge of its own)
 
 The time base, the receive delay control, the management port and the flash controller each take a
 local bus on ``ref_clk`` with the same timing as a far domain's local bus below (``lb_req`` for one
@@ -592,7 +592,8 @@ Cell registers (base 16'h1000):
    * - 16'h024
      - ``COUNTER_CONTROL``
      - RW
-     - [0] snapshot and [1] load, each self-clearing. Reads [8] copy in progress
+     - [0] snapshot, [1] load and [2] histogram clear, each self-clearing. Reads [8] copy or
+       histogram sweep in progress
    * - 16'h028
      - ``COUNTER_LOAD_LOW``
      - RW
@@ -626,10 +627,10 @@ of zero clears the counters. A write with both bits set takes the snapshot first
 write while [8] is set is ignored. The cycle rules of the snapshot and the load are given in the
 *Specification*, Port counters.
 
-The snapshot strobe leaves the cell registers as ``counter_snapshot``, high for one cycle in the
-cycle after a snapshot write, and reaches the boundary of ``cell_core`` as an output that nothing
-above uses yet. The per-port histograms of the upgrade take the same strobe, so one write freezes
-counters and histograms at the same cycle.
+The same write freezes the histograms at the same cycle ([0]), loads their live bins with
+``COUNTER_LOAD_LOW`` and [2:0] of ``COUNTER_LOAD_HIGH`` ([1]), or clears their live bins and leaves
+the counters alone ([2]). [8] then reads 1 until the histogram sweep has ended too, which can take
+up to 4,096 ``cell_clk`` cycles (*Specification*, Histograms).
 
 Port counters, at offset 16'h100 + 16'h80 n + 8 k, with the low word at +0 and the high word at +4
 of each counter:
@@ -663,6 +664,49 @@ of each counter:
      - ``LOST_CLOCK_EVENTS`` (times the port went down, for a lost clock or ``PORT_RESET``)
    * - 16'h58
      - ``DROP_FLUSH``
+
+Histogram registers (base 16'h5000):
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - meaning
+   * - 16'h000
+     - ``HIST_SELECT``
+     - RW
+     - [3:0] histogram shown in the window, zero after a cell reset
+   * - 16'h004
+     - ``HIST_FLAGS``
+     - RO
+     - [15:0] saturation flag of each histogram in the frozen copy, [31:16] the same flags of the
+       live bins, bit h (or 16 + h) for histogram h
+   * - 16'h008
+     - ``HIST_STATUS``
+     - RO
+     - [0] sweep in progress
+   * - 16'h00C
+     - ``HIST_MISSED``
+     - RO
+     - events not counted since the cell reset because the bins were being cleared
+   * - 16'h010
+     - ``HIST_LAYOUT``
+     - RO
+     - 32'h4849_0001, the bin layout of the *Specification*, Histograms
+   * - 16'h800 + 8 b
+     - bin b of the selected histogram
+     - RO
+     - frozen copy, [31:0] of the count at +0 and [34:32] at +4
+
+Histogram h is the frame length histogram of port h / 2 when h is even and the inter-arrival
+histogram of port (h - 1) / 2 when h is odd. Bins are 35-bit counts. Every histogram has 256 bins,
+of which the layout uses the first 214 (length) or 170 (inter-arrival), and the rest read zero.
+Hosts read the frozen copy only, which changes only while ``COUNTER_CONTROL`` [8] is set, and a read
+while [8] is set returns an undefined value. The window reads zero after a cell reset until the
+first freeze. An access to target 5 is refused with ``rb_err`` while the cell domain is in reset,
+until the free list is initialized and until the bins have been cleared after the reset.
 
 Link registers (base 16'h2000):
 
@@ -778,6 +822,11 @@ A command is one UDP payload and its reply is one UDP payload, both in network b
      - ``WRITE``
      - write count words (1 to 64) from the data to consecutive register addresses
      - result is the number of words written
+   * - 8'h03
+     - ``HIST_READ``
+     - write address [3:0] to ``HIST_SELECT``, then read count bins (1 to 64) of that histogram's
+       frozen copy from bin argument [7:0] on
+     - result is the number of bins read, data 5 bytes a bin
    * - 8'h10
      - ``FLASH_ID``
      - read the flash JEDEC ID
@@ -825,6 +874,14 @@ A command is one UDP payload and its reply is one UDP payload, both in network b
      - flash timed out
    * - 6
      - check failed: the CRC read back differs from the expected one
+
+A ``HIST_READ`` reply carries each bin as 5 bytes, the 35-bit count right-aligned in a 40-bit
+big-endian field, so its payload is 16 + 5 x count bytes. It is malformed when address [31:4] is not
+zero, when argument [31:8] is not zero, or when argument [7:0] plus count exceeds 256. A whole
+histogram takes four commands (first bins 0, 64, 128 and 192, count 64), each reply 336 bytes, and
+the frozen copy does not change between them unless a snapshot is written. A ``HIST_READ`` that
+meets ``rb_err`` stops there and returns the bins read before it with status 3. A board without
+histograms answers ``HIST_READ`` with status 3, because its target 5 answers ``rb_err``.
 
 A payload shorter than 16 bytes or without the magic is dropped without a reply and counted in
 ``CMD_DROPPED``. The reply to a command with status 1 or 2 has no data and is counted in
@@ -1244,6 +1301,80 @@ through unchanged.
      - out
      - 64
      - that word two cycles later
+
+Each ``ingress_writer`` also gives its histogram event, in the cycle of its ``event_valid`` for
+``EV_QUEUED``, ``EV_NO_CELL`` and ``EV_NO_DESCRIPTOR``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``hist_valid``
+     - out
+     - 1
+     - a counted frame
+   * - ``hist_length_bin``
+     - out
+     - 8
+     - its length bin
+   * - ``hist_interval_valid``
+     - out
+     - 1
+     - it has an interval
+   * - ``hist_interval_bin``
+     - out
+     - 8
+     - its inter-arrival bin
+
+``hist_unit`` (inside the histogram area, events and freeze through register stages of equal
+depth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``event_valid``, ``event_interval_valid``
+     - in
+     - 8, 8
+     - the writers' histogram events, bit n is port n
+   * - ``event_length_bin``, ``event_interval_bin``
+     - in
+     - 8 x 8, 8 x 8
+     - their bins, port n in [8n+7:8n]
+   * - ``freeze``, ``rewrite``
+     - in
+     - 1, 1
+     - one-cycle strobes. The boundary falls before the events of the strobe's cycle
+   * - ``rewrite_value``
+     - in
+     - 35
+     - the value a rewrite writes into every live bin, zero for a clear
+   * - ``busy``
+     - out
+     - 1
+     - a marker or sweep still pending, high from the cycle after a strobe
+   * - ``ready``
+     - out
+     - 1
+     - every bin cleared after the reset
+   * - ``lb_req``, ``lb_we``, ``lb_addr``, ``lb_wdata``
+     - in
+     - 1, 1, 12, 32
+     - local bus of target 5, as for a far domain
+   * - ``lb_rdata``
+     - out
+     - 32
+     - read data four cycles after ``lb_req``
+
+``cell_core`` brings out ``hist_lb_req``, ``hist_lb_we``, ``hist_lb_addr[11:0]``,
+``hist_lb_wdata[31:0]``, ``hist_lb_rdata[31:0]`` and ``hist_ready`` (the free list initialized and
+the bins cleared) for the target 5 bridge of ``regbus``.
 
 ``desc_fifo``, ``merge`` and ``reassembly`` connect inside ``cell_core``. Reassembly writes the
 output FIFO through ``of_wr`` and ``of_data[143:0]``. It reads ``of_free[9:0]``, the free words as
