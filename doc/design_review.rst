@@ -12,7 +12,9 @@ receive delays, each listed when the change was planned. DR-40 to DR-44 record f
 the stamp and lost-clock checks of the top-level testbench and in its netlist run. DR-45 to DR-49
 come from a review of the reference clock's path into the PLLs and of the external interface
 budgets, DR-55 to DR-59 from the flash image that the Trellis tools write, DR-60 to DR-64 from the
-host tool, and DR-65 from the time base run over real seconds. A covering test that is not yet
+host tool, and DR-65 from the time base run over real seconds. H1 to H5 come from a review of the
+histogram upgrade against the requirements and the released base image, and DR-66 to DR-68 from the
+first work on it. A covering test that is not yet
 written or not yet passing is marked open.
 
 .. list-table::
@@ -549,3 +551,80 @@ written or not yet passing is marked open.
        of the first edge (*Specification*, PPS discipline)
      - ``make time-base-long``; PPS unit tests (lock rule model); cases ``pps_lock_fast`` and
        ``pps_lock_slow``
+   * - H1
+     - The freeze strobe reaches the unit at cycle S and a copy sweep starts at bin 0. At S + 40 port 4
+       ends a 9,000-byte frame in bin 250, so a copy-on-write sets frozen N and live N + 1. At about
+       S + 260 the sweep reaches bin 250 and copies N + 1 into the frozen bin, one more than the
+       ``FRAMES_QUEUED`` snapshot implies. A lazy clear fails the same way, and a second strobe during
+       a 256-bin sweep is undefined because the counters are free again after 102 cycles.
+     - high
+     - a phase bit in every live word (35-bit counts). The first touch of a bin, by the sweep or an
+       event, copies and rewrites it and sets its phase, and the sweep leaves a bin with the current
+       phase alone. ``COUNTER_CONTROL`` [8] covers the counter copy and the sweep, and a write while it
+       is set is ignored for both (*Specification*, Histograms)
+     - histogram unit test (events on bins ahead of and behind the sweep, a strobe during the sweep);
+       case ``hist_jumbo_short`` (freezes written during the sweep of the one before)
+   * - H2
+     - A credit stall fills the buffer and port 2 loses frame k to ``DROP_NO_CELL``. The histogram
+       counts it with its stamp, but the model sees stamps only in records and knows frame k's stamp
+       from the stimulus only within +/-16 ns, so the intervals of frames k and k + 1 near 672 ns
+       straddle a 64 ns bin edge about half the time. Flushed frames do the same.
+     - high
+     - the testbench takes every start stamp from the start words at the ingress writers and hands it
+       to the model, which bins from it and checks each record's stamp against it
+     - case ``hist_drops_flush``; every top-level case checks its histograms bin for bin
+   * - H3
+     - A port at +100 ppm with back-to-back 64-byte frames sees about one interval in 119 of 664 ns,
+       and the stamp bound allows 640 ns. With the first bin edge at 672 ns the index is -1, so the
+       event is lost or misfiled.
+     - medium
+     - the interval range starts at 512 ns with an underflow bin below it, and the bins below 1,024 ns
+       are 64 ns wide
+     - case ``hist_line_rate`` (ports at +100 and -100 ppm, checked bin for bin); writer unit test of
+       the interval bins
+   * - H4
+     - The host freezes at cycle S and clears the live bins with a second write 36 to 45 cell cycles
+       later. At line rate with 64-byte frames each port ends a frame every 60.5 cycles, so about five
+       frames over eight ports fall in neither interval and the bin sums no longer equal the counters.
+     - medium
+     - one ``COUNTER_CONTROL`` write freezes and clears ([0] and [2]) or freezes and loads ([0] and
+       [1]) at the counters' boundary cycle
+     - case ``hist_line_rate`` (repeated freeze and clear, bin sums equal to the counter snapshot
+       differences); histogram unit test
+   * - H5
+     - Stamps are 32-bit seconds and 32-bit nanoseconds. From (5 s, 999,999,700 ns) to (6 s, 372 ns)
+       the interval is 672 ns, but a plain 64-bit difference gives 3.29 s and the overflow bin, once a
+       second on every busy port.
+     - medium
+     - the interval is the seconds difference times 10^9 plus the nanoseconds difference, and a seconds
+       difference of 3 or more gives the overflow bin
+     - writer unit test (intervals across a second boundary); case ``hist_second``; the model computes
+       intervals in 64-bit nanoseconds of its own
+   * - DR-66
+     - Release 1.0 counts ``DROP_NO_CELL`` at the refusal of a cell, before the frame's end word. A
+       frame refused a cell whose FCS then proves bad is counted as ``DROP_NO_CELL``, and its length
+       is not known, so the length histogram cannot count it and its bins cannot sum to
+       ``FRAMES_QUEUED + DROP_NO_CELL + DROP_NO_DESCRIPTOR``.
+     - medium
+     - a refused frame is counted at its end word, as ``DROP_NO_CELL`` with a histogram event if its
+       status is good and as its bad cause otherwise (*Specification*, Histograms, Counted frames)
+     - writer unit test of the refusal; cases ``hist_drops_flush`` and ``errors_full_load`` (model
+       with the same rule)
+   * - DR-67
+     - ``make release`` on a clean clone of the release 1.0 head stopped on seed 1 with ``ref_clk`` at
+       125.30 MHz of 127, the only change from the recorded run being the ``COMMIT`` constant. The
+       7.98 ns path ran from the bus's flash address register through the flash unit's read select and
+       the management register decode and back into the bus, 6.33 ns of it routing.
+     - high
+     - every reference register unit registers its read data and the bus registers its target
+       select, so no path leaves the bus's address registers and returns in one cycle; ``COMMIT`` is
+       taken from the last commit that changed a build input
+     - out-of-context run of the ``ref_clk`` logic; ``make pnr SEEDS="1 2 3 4"``; register bus unit
+       test (new access times)
+   * - DR-68
+     - A histogram reply of 256 bins at 5 bytes is 1,296 bytes, over the 512-byte reply store of the
+       management port.
+     - low
+     - ``HIST_READ`` takes at most 64 bins (a 336-byte reply), and a whole histogram takes four
+       commands on a frozen copy that does not change between them
+     - command engine unit test of ``HIST_READ``; host tool tests
