@@ -15,7 +15,7 @@ mutation-draw:
 	python3 tests/mutation/draw.py --add $(or $(N),3) --seed $(or $(SEED),1)
 
 mutation-run:
-	python3 tests/mutation/run.py
+	MUTATION_JOBS=$(or $(MUTATION_JOBS),1) python3 tests/mutation/run.py
 
 .PHONY: lpf-check
 lpf-check:

@@ -1,53 +1,85 @@
 #!/usr/bin/env python3
-"""Runs every CI step in order and prints one closing count."""
+"""Runs every CI step and prints one closing count."""
+import pathlib
 import subprocess
 import sys
+import threading
 import time
 
-STEPS = [
-    ("lint", ["make", "lint"]),
-    ("reference model unit tests", ["make", "refmodel-test"]),
-    ("host tool tests", ["make", "host-test"]),
-    ("capture unit tests", ["make", "-j6", "capture-test"]),
-    ("cell buffer unit tests", ["make", "-j6", "cellbuf-test"]),
-    ("cell core unit tests", ["make", "-j6", "cell-test"]),
-    ("link unit tests", ["make", "-j6", "link-test"]),
-    ("primitive model, crossing buffer and link start-up tests",
-     ["make", "top-models-test", "top-xbuf-test", "top-start-test"]),
-    ("management network unit tests", ["make", "-j3", "mgmt-test"]),
-    ("management command unit tests", ["make", "-j3", "mgmtcmd-test"]),
-    ("flash controller unit tests", ["make", "-j3", "flash-test"]),
-    ("flash and boot model tests", ["make", "flashmodel-test"]),
-    ("pin file check", ["make", "lpf-check", "top-pins-check"]),
-    ("top-level testbench, short case", ["make", "tb-short"]),
-    ("four-state top-level run", ["make", "tb-fourstate"]),
-    ("synthesis and pack", ["make", "pack-only"]),
-    ("planted faults", ["make", "mutation-run"]),
+# Steps of one lane run in order, because they share build folders or the reference model's
+# objects. Lanes run side by side.
+LANES = [
+    [
+        ("lint", ["make", "lint"]),
+        ("reference model unit tests", ["make", "refmodel-test"]),
+        ("host tool tests", ["make", "host-test"]),
+        ("top-level testbench, short case", ["make", "tb-short"]),
+        ("four-state top-level run", ["make", "tb-fourstate"]),
+    ],
+    [
+        ("synthesis and pack", ["make", "pack-only"]),
+        ("frozen pin file and clock plan", ["make", "frozen-check"]),
+    ],
+    [
+        ("planted faults", ["make", "mutation-run", "MUTATION_JOBS=3"]),
+    ],
+    [
+        ("capture unit tests", ["make", "-j4", "capture-test"]),
+        ("cell buffer unit tests", ["make", "-j4", "cellbuf-test"]),
+        ("cell core unit tests", ["make", "-j4", "cell-test"]),
+        ("histogram unit tests", ["make", "-j4", "hist-test"]),
+        ("link unit tests", ["make", "-j4", "link-test"]),
+        ("primitive model, crossing buffer and link start-up tests",
+         ["make", "top-models-test", "top-xbuf-test", "top-start-test"]),
+        ("management network unit tests", ["make", "-j3", "mgmt-test"]),
+        ("management command unit tests", ["make", "-j3", "mgmtcmd-test"]),
+        ("flash controller unit tests", ["make", "-j3", "flash-test"]),
+        ("flash and boot model tests", ["make", "flashmodel-test"]),
+        ("pin file check", ["make", "lpf-check", "top-pins-check"]),
+    ],
 ]
+
+LOGS = pathlib.Path("build/ci")
+lock = threading.Lock()
+results = {}
+
+
+def run_lane(lane):
+    for name, command in lane:
+        log = LOGS / (name.replace(" ", "_").replace(",", "") + ".log")
+        start = time.time()
+        with lock:
+            print(f"=== {name}: {' '.join(command)} (log {log})", flush=True)
+        with open(log, "w") as out:
+            code = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+        seconds = time.time() - start
+        text = log.read_text(errors="replace").splitlines()
+        with lock:
+            results[name] = code
+            shown = text if code else text[-15:]
+            for line in shown:
+                print(f"    {line}")
+            verdict = "passed" if code == 0 else f"FAILED (exit {code})"
+            print(f"=== {name}: {verdict} in {seconds:.0f} s", flush=True)
 
 
 def main():
     only = set(sys.argv[1:])
-    passed, failed = 0, 0
-    misses = []
-    for name, command in STEPS:
-        if only and name not in only:
-            continue
-        start = time.time()
-        print(f"=== {name}: {' '.join(command)}", flush=True)
-        result = subprocess.run(command)
-        seconds = time.time() - start
-        if result.returncode == 0:
-            passed += 1
-            print(f"=== {name}: passed in {seconds:.0f} s", flush=True)
-        else:
-            failed += 1
-            misses.append(name)
-            print(f"=== {name}: FAILED (exit {result.returncode}) in {seconds:.0f} s", flush=True)
+    lanes = [[step for step in lane if not only or step[0] in only] for lane in LANES]
+    LOGS.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    threads = [threading.Thread(target=run_lane, args=(lane,)) for lane in lanes if lane]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    names = [name for lane in lanes for name, _ in lane]
+    misses = [name for name in names if results.get(name, 1) != 0]
     for name in misses:
         print(f"miss: {name}")
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    print(f"steps took {time.time() - start:.0f} s")
+    print(f"{len(names) - len(misses)} passed, {len(misses)} failed")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 """Plants each active fault of table.tsv in a copy of the tree and runs the check that must catch it."""
+import concurrent.futures
+import os
 import pathlib
 import shutil
 import subprocess
@@ -20,6 +22,7 @@ CHECKS = {
     "rtl/regbus": ["lint", "capture-test"],
     "rtl/cellbuf": ["lint", "cellbuf-test"],
     "rtl/cell": ["lint", "cell-test"],
+    "rtl/hist": ["lint", "hist-test"],
     "rtl/link": ["lint", "link-test"],
     "rtl/mgmt": ["lint", "mgmt-test", "mgmtcmd-test"],
     "rtl/flash": ["lint", "flash-test"],
@@ -53,6 +56,26 @@ def plant(tree, path, operator_name, line):
     return False
 
 
+def run_fault(row):
+    """Returns (caught, lines to print) for one active row."""
+    ident, path, operator_name, line, _status = row
+    targets = check_for(path)
+    if targets is None:
+        return False, [f"fault {ident}: no check is mapped for {path}"]
+    with tempfile.TemporaryDirectory(prefix="fault", dir="/tmp") as scratch:
+        tree = pathlib.Path(scratch) / "tree"
+        shutil.copytree(ROOT, tree, ignore=shutil.ignore_patterns("build", ".git"))
+        (tree / "build").mkdir()
+        if not plant(tree, path, operator_name, line):
+            return False, [f"fault {ident}: line no longer present in {path}; the row must leave the table"]
+        result = subprocess.run(["make", "-j4", "-C", str(tree)] + targets,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if result.returncode != 0:
+            return True, [f"fault {ident}: caught by {' '.join(targets)} ({operator_name} in {path})"]
+        tail = result.stdout.splitlines()[-5:]
+        return False, [f"fault {ident}: NOT caught by {' '.join(targets)} ({operator_name} in {path})"] + tail
+
+
 def main():
     if not TABLE.exists():
         print("mutation: table.tsv is missing")
@@ -64,33 +87,18 @@ def main():
     if len(active) < 3:
         print(f"mutation: only {len(active)} active faults, at least 3 are required")
         missed += 1
-    for ident, path, operator_name, line, status in rows:
-        if status != "active":
-            print(f"fault {ident}: {status}, not run")
-            continue
-        targets = check_for(path)
-        if targets is None:
-            print(f"fault {ident}: no check is mapped for {path}")
-            missed += 1
-            continue
-        with tempfile.TemporaryDirectory(prefix="fault", dir="/tmp") as scratch:
-            tree = pathlib.Path(scratch) / "tree"
-            shutil.copytree(ROOT, tree, ignore=shutil.ignore_patterns("build", ".git"))
-            (tree / "build").mkdir()
-            if not plant(tree, path, operator_name, line):
-                print(f"fault {ident}: line no longer present in {path}; the row must leave the table")
-                missed += 1
-                continue
-            result = subprocess.run(["make", "-j6", "-C", str(tree)] + targets,
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            tail = "\n".join(result.stdout.splitlines()[-5:])
-            if result.returncode != 0:
+    for row in rows:
+        if row[4] != "active":
+            print(f"fault {row[0]}: {row[4]}, not run")
+    # Each fault runs in a copy of its own, so several run side by side
+    jobs = max(1, int(os.environ.get("MUTATION_JOBS", "1")))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        for was_caught, lines in pool.map(run_fault, active):
+            print("\n".join(lines), flush=True)
+            if was_caught:
                 caught += 1
-                print(f"fault {ident}: caught by {' '.join(targets)} ({operator_name} in {path})")
             else:
                 missed += 1
-                print(f"fault {ident}: NOT caught by {' '.join(targets)} ({operator_name} in {path})")
-                print(tail)
     print(f"{caught} passed, {missed} failed")
     return 1 if missed else 0
 

@@ -45,6 +45,26 @@ first; the commit above is the clone's HEAD, read by hand. The first `make relea
 with the keep-out on the right edge stopped on seed 1 (`ref_clk` 126.15 MHz, `mgmt_rx_clk` 119.99
 MHz; runs/top/pnr-release.md, r10).
 
+## Run of the release head after the release
+
+`make release` on a clean clone of the release head 5b3dff3 (rtl/ equal to the release's, an empty
+build folder, an idle machine) stopped on seed 1:
+
+```
+FAIL ref_clk reaches 125.30 MHz of 127.00
+```
+
+Every other clock met, hold was clean, 23 of 23 crossings were inside their bounds and the keep-out
+was clear. Only the `COMMIT` constant differs from the recorded 7439d33 run. The critical path,
+7.98 ns with 6.33 ns of routing, is register-bus read data: `u_regbus.flash_lb_addr[2]` at (72,76)
+into the flash unit's local-bus read select at (53,89), six more LUT levels through the PHY reset
+and MDC register decode, and back to a `u_regbus.to_unit` register at (75,86). r11's worst
+`ref_clk` seed kept only 1.4% over 127 MHz, so a change of constants alone can flip the committed
+seed. The run above therefore does not stand for the release head. The fix (every reference
+register unit registers its read data, the bus registers its target select, and `COMMIT` names the
+last commit that changed a build input) goes into release 1.1, whose record shows it on four seeds.
+Release 1.0's bitstream remains the one from the 7439d33 run above, which met every clock.
+
 ## Every clock on each seed
 
 Run r11 on commit fb6167e (the release RTL and floorplan), four seeds side by side, static placer,
