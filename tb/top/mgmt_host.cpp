@@ -717,8 +717,9 @@ MgmtJob MgmtHost::flash_job(Command command, const std::string &label)
     return job;
 }
 
-// Erase, pages 1 to the last, page 0, check, reboot; a corrupt update sends one page with a byte
-// flipped, and a cut one stops after some pages and power-cycles the board.
+// Erase, pages from the last down to page 0 as the host tool sends them, check, reboot; a corrupt
+// update sends one page with a byte flipped, and a cut one stops after some pages and power-cycles
+// the board.
 void MgmtHost::flash_update(const std::string &mode, size_t body_bytes, int cut_pages)
 {
     if (!model_.flash()) {
@@ -750,9 +751,8 @@ void MgmtHost::flash_update(const std::string &mode, size_t body_bytes, int cut_
 
     uint32_t pages = uint32_t(padded.size() / kPage);
     std::vector<uint32_t> order;
-    for (uint32_t page = 1; page < pages; page++)
+    for (uint32_t page = pages; page-- > 0;)
         order.push_back(page);
-    order.push_back(0);
     int sent = 0;
     for (uint32_t page : order) {
         if (cut && sent == cut_pages)
