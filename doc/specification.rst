@@ -1301,15 +1301,27 @@ late adds up to one far and one ``ref_clk`` cycle, so a cell access can take up 
 Identity
 --------
 
-``RELEASE`` and ``COMMIT`` identify the tree an image was built from. Before every synthesis
-``flow/identity.py`` reads them and hands them to Yosys as the ``regbus`` parameters:
+``RELEASE`` and ``COMMIT`` identify the build inputs an image was made from. The build inputs are
+``rtl/``, ``flow/``, ``constraints/``, ``mk/``, the ``Makefile`` and ``RELEASE``. Before every
+synthesis ``flow/identity.py`` reads them and hands them to Yosys as the ``regbus`` parameters:
 
 * the release number comes from the file ``RELEASE`` at the top of the repository, one line
   ``major.minor`` with each part from 0 to 255 (``1.0`` gives 32'h0100_0000);
-* ``COMMIT`` holds the first eight hexadecimal digits of ``git rev-parse HEAD``;
-* ``RELEASE`` [0] is set when ``git status --porcelain -- rtl flow constraints`` lists anything,
+* ``COMMIT`` holds the first eight hexadecimal digits of the last commit that changed a build
+  input (``git log -1 --format=%H --`` and the paths above);
+* ``RELEASE`` [0] is set when ``git status --porcelain`` on the same paths lists anything,
   untracked files included.
 
-Synthesis stops with an error when the tree has no ``.git``, when git fails, or when the ``RELEASE``
-file is missing or malformed. An image therefore never carries zeros in place of its identity.
+A commit of documents, run records or tests therefore names the same image as the commit before
+it. The synthesis script in the build folder holds the identity and the SHA-256 of every RTL file,
+and it is rewritten only when its content changes, so such a commit leaves the netlist and every
+place and route in place, and a new date on an unchanged file does too. ``make release`` writes
+the commit that the image names into ``release.txt`` beside the commit of the checkout.
+``make top-identity-test`` checks all of this in a scratch clone.
+
+Synthesis stops with an error when the tree has no ``.git``, when git fails, when the ``RELEASE``
+file is missing or malformed, or when the last commit of the build inputs is the boundary of a
+shallow clone, whose history cannot tell when they last changed. An image therefore never carries
+zeros or a guess in place of its identity.
+
 Simulation uses the defaults of ``regbus``, 32'h0100_0000 and 32'h0000_0000.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prints the Yosys command that gives regbus the release number and commit of the tree."""
+"""Prints the Yosys command that gives regbus the release number and the last commit of the build inputs."""
 import argparse
 import os
 import re
@@ -34,16 +34,34 @@ def release_number(root):
     return int(match.group(1)), int(match.group(2))
 
 
+# Build inputs. A commit that touches none of them (documents, run records, tests) names no new
+# image, so it leaves the identity and with it the synthesis inputs as they were.
+INPUTS = ["rtl", "flow", "constraints", "mk", "Makefile", "RELEASE"]
+
+
+def last_input_commit(root):
+    commit = git(root, "log", "-1", "--format=%H", "--", *INPUTS).strip()
+    if not re.fullmatch(r"[0-9a-f]{40}", commit):
+        raise IdentityError(f"git log gave {commit!r} as the last commit of the build inputs")
+    # In a shallow clone the oldest commit present seems to add every file, so the answer would
+    # be that commit whatever changed later.
+    if git(root, "rev-parse", "--is-shallow-repository").strip() == "true":
+        shallow = git(root, "rev-parse", "--git-path", "shallow").strip()
+        with open(os.path.join(root, shallow)) as handle:
+            if commit in handle.read().split():
+                raise IdentityError(f"{commit[:8]} is the boundary of a shallow clone, so the last "
+                                    "change of the build inputs is unknown")
+    return commit
+
+
 def identity(root):
     if not os.path.exists(os.path.join(root, ".git")):
         raise IdentityError(f"{root} is not a git checkout, so the image would carry no commit")
     major, minor = release_number(root)
-    head = git(root, "rev-parse", "HEAD").strip()
-    if not re.fullmatch(r"[0-9a-f]{40}", head):
-        raise IdentityError(f"git rev-parse HEAD gave {head!r}")
-    changes = git(root, "status", "--porcelain", "--", "rtl", "flow", "constraints")
+    commit = last_input_commit(root)
+    changes = git(root, "status", "--porcelain", "--", *INPUTS)
     dirty = 1 if changes.strip() else 0
-    return (major << 24) | (minor << 16) | dirty, int(head[:8], 16), head, dirty
+    return (major << 24) | (minor << 16) | dirty, int(commit[:8], 16), commit, dirty
 
 
 def main():
@@ -52,12 +70,12 @@ def main():
     args = parser.parse_args()
 
     try:
-        release, commit, head, dirty = identity(os.path.abspath(args.root))
+        release, commit, full, dirty = identity(os.path.abspath(args.root))
     except IdentityError as error:
         print(f"identity: {error}", file=sys.stderr)
         return 1
     state = "uncommitted changes" if dirty else "clean"
-    print(f"# release {release >> 24}.{(release >> 16) & 0xFF}, commit {head}, {state}")
+    print(f"# release {release >> 24}.{(release >> 16) & 0xFF}, commit {full}, {state}")
     print(f"chparam -set RELEASE 32'h{release:08x} -set COMMIT 32'h{commit:08x} regbus")
     return 0
 

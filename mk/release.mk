@@ -1,7 +1,8 @@
 # RELEASE
 # make release runs the release from its own folder: synthesis, place and route of the committed
 # seed, its reports and budgets, the bitstream and the flash image. It prints the SHA-256 of each
-# result and keeps them, with the commit and the wall time, in build/release/release.txt.
+# result and keeps them, with the commit, the commit that the image names (COMMIT, the last commit
+# of the build inputs) and the wall time, in build/release/release.txt.
 RELEASE_BUILD := $(BUILD)/release
 RELEASE_FILES = top/massicot.json top/pnr/seed$(SEED)/routed.json top/pnr/seed$(SEED)/massicot.config \
   top/massicot.bit flash/image/primary_slot.bin flash/image/massicot_flash.bin top/pin_list.rst
@@ -22,8 +23,13 @@ release:
 	$(MAKE) BUILD=$(RELEASE_BUILD) bitstream
 	$(MAKE) BUILD=$(RELEASE_BUILD) flash-image
 	$(MAKE) BUILD=$(RELEASE_BUILD) pin-list
-	@commit=$$(git rev-parse HEAD); cd $(RELEASE_BUILD) && { \
+	@image=$$(sed -n 's/^# release \([0-9.]*\), commit \([0-9a-f]\{40\}\), clean$$/\2 (release \1)/p' \
+	  $(RELEASE_BUILD)/top/synth.ys); test -n "$$image" || \
+	  { echo "release: no clean identity line in $(RELEASE_BUILD)/top/synth.ys"; exit 1; }; \
+	  commit=$$(git rev-parse HEAD); cd $(RELEASE_BUILD) && { \
 	  echo "commit $$commit"; \
+	  echo "image commit $$image"; \
+	  grep -m1 '^chparam' top/synth.ys; \
 	  echo "seed $(SEED)"; \
 	  echo "wall time $$(( $$(date +%s) - $$(cat start) )) s"; \
 	  echo "load $$(cut -d' ' -f1-3 /proc/loadavg)"; \

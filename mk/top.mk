@@ -12,7 +12,7 @@ SEED ?= 1
 # Clock names as the report gives them, after the clock buffers of the top level
 TOP_CLOCKS := ref_clk=127 cell_clk=91.44 link_sclk=152.4 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
 
-.PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-delay-test top-delay-plant top-start-test top-plant top-identity-plant top-probe top-xbuf-test top-xbuf-plant \
+.PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-delay-test top-delay-plant top-start-test top-plant top-identity-plant top-identity-test top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
         top-picture
 lint: top-lint
@@ -163,7 +163,8 @@ top-xbuf-plant:
 	  echo "$$name: caught, $$(grep -m1 '^FAIL' $$dir/run.log)"; done
 
 # IDENTITY PLANTS
-# Synthesis must stop when the tree is not a git checkout or the RELEASE file is malformed.
+# Synthesis must stop when the tree is not a git checkout or the RELEASE file is malformed, and the
+# identity test must fail on an identity or a rebuild rule that misses a build input.
 top-identity-plant:
 	@rm -rf $(TOP_BUILD)/identity-plant && mkdir -p $(TOP_BUILD)/identity-plant/nogit $(TOP_BUILD)/identity-plant/badrelease
 	@echo "identity plant 1: a copy of the tree without .git"
@@ -176,7 +177,34 @@ top-identity-plant:
 	  commit -q --allow-empty -m plant
 	@! python3 flow/identity.py --root $(TOP_BUILD)/identity-plant/badrelease > $(TOP_BUILD)/identity-plant/bad.ys
 	@test ! -s $(TOP_BUILD)/identity-plant/bad.ys
-	@echo "top-identity-plant: both plants stopped the identity"
+	@echo "identity plant 3: a build input left out of the identity (mk/)"
+	@sed 's/"constraints", "mk", /"constraints", /' flow/identity.py > $(TOP_BUILD)/identity-plant/no_mk.py
+	@! cmp -s $(TOP_BUILD)/identity-plant/no_mk.py flow/identity.py
+	@! python3 flow/identity_test.py --folder $(TOP_BUILD)/identity-plant/no_mk \
+	  --identity $(TOP_BUILD)/identity-plant/no_mk.py > $(TOP_BUILD)/identity-plant/no_mk.txt
+	@grep FAIL $(TOP_BUILD)/identity-plant/no_mk.txt
+	@echo "identity plant 4: COMMIT from HEAD, as in release 1.0"
+	@sed 's/commit = last_input_commit(root)/commit = git(root, "rev-parse", "HEAD").strip()/' \
+	  flow/identity.py > $(TOP_BUILD)/identity-plant/head.py
+	@! cmp -s $(TOP_BUILD)/identity-plant/head.py flow/identity.py
+	@! python3 flow/identity_test.py --folder $(TOP_BUILD)/identity-plant/head \
+	  --identity $(TOP_BUILD)/identity-plant/head.py > $(TOP_BUILD)/identity-plant/head.txt
+	@grep FAIL $(TOP_BUILD)/identity-plant/head.txt
+	@echo "identity plant 5: the netlist also follows the dates of the RTL"
+	@sed 's/^$$(TOP_JSON): $$(TOP_SYNTH_YS)$$/$$(TOP_JSON): $$(TOP_RTL) $$(TOP_SYNTH_YS)/' mk/top.mk \
+	  > $(TOP_BUILD)/identity-plant/top.mk
+	@! cmp -s $(TOP_BUILD)/identity-plant/top.mk mk/top.mk
+	@! python3 flow/identity_test.py --folder $(TOP_BUILD)/identity-plant/dates \
+	  --top-mk $(TOP_BUILD)/identity-plant/top.mk > $(TOP_BUILD)/identity-plant/dates.txt
+	@grep FAIL $(TOP_BUILD)/identity-plant/dates.txt
+	@rm -rf $(TOP_BUILD)/identity-plant/no_mk $(TOP_BUILD)/identity-plant/head $(TOP_BUILD)/identity-plant/dates
+	@echo "top-identity-plant: every plant was caught"
+
+# IDENTITY
+# COMMIT and the synthesis script follow the build inputs in a scratch clone, with yosys stubbed.
+top-identity-test:
+	python3 flow/identity_test.py --folder $(TOP_BUILD)/identity-test
+	@rm -rf $(TOP_BUILD)/identity-test
 
 # PLANTED FAULTS
 # Every check of this area is run once on a bad copy and must fail. Each line prints the
@@ -297,24 +325,25 @@ top-plant: $(TOP_BUILD)/probe/report.json top-identity-plant top-delay-plant
 	@echo "top-plant: every planted fault was caught"
 
 # SYNTHESIS
-# RELEASE and COMMIT of the tree go into regbus by a chparam after the RTL is read. The identity
-# file is rewritten only when it changes, so a new commit synthesizes again and nothing else does.
-TOP_IDENTITY := $(TOP_BUILD)/identity.ys
+# The synthesis script is rewritten only when its content changes. It holds the identity
+# parameters and the SHA-256 of every RTL file it reads, so the netlist follows the content of its
+# inputs and not their dates, and a commit that changes no build input leaves it alone.
+TOP_SYNTH_YS := $(TOP_BUILD)/synth.ys
+YOSYS ?= yosys
 
-.PHONY: top-identity-always
-$(TOP_IDENTITY): top-identity-always
+.PHONY: top-synth-inputs-always
+$(TOP_SYNTH_YS): top-synth-inputs-always
 	@mkdir -p $(TOP_BUILD)
-	python3 flow/identity.py > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(TOP_BUILD)/synth.ys: flow/synth.ys $(TOP_IDENTITY)
 	@test "$$(grep -c '^read_verilog' flow/synth.ys)" -eq 1 || \
 	  { echo "synth: flow/synth.ys must read the RTL in exactly one read_verilog line"; exit 1; }
-	sed '/^read_verilog/r $(TOP_IDENTITY)' flow/synth.ys > $@
+	@python3 flow/identity.py > $(TOP_BUILD)/identity.ys
+	@{ sha256sum $(TOP_RTL) | sed 's/^/# /'; \
+	  sed '/^read_verilog/r $(TOP_BUILD)/identity.ys' flow/synth.ys; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed, $$(grep -m1 '^# release' $@)"; fi
 
-$(TOP_JSON): $(TOP_RTL) $(TOP_BUILD)/synth.ys
+$(TOP_JSON): $(TOP_SYNTH_YS)
 	@mkdir -p $(TOP_BUILD)
-	yosys -q -l $(TOP_BUILD)/synth.log -p "script $(TOP_BUILD)/synth.ys; tee -q -o $(TOP_BUILD)/synth.stat stat; write_json $@.tmp"
+	$(YOSYS) -q -l $(TOP_BUILD)/synth.log -p "script $(TOP_SYNTH_YS); tee -q -o $(TOP_BUILD)/synth.stat stat; write_json $@.tmp"
 	@! grep -E 'ABC: execution of command|Assertion .* failed' $(TOP_BUILD)/synth.log || \
 	  { echo "synth: ABC stopped, netlist not taken"; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
