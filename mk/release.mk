@@ -15,8 +15,7 @@ release:
 	@rm -rf $(RELEASE_BUILD) && mkdir -p $(RELEASE_BUILD)
 	@date +%s > $(RELEASE_BUILD)/start
 	$(MAKE) BUILD=$(RELEASE_BUILD) $(RELEASE_BUILD)/top/pnr/seed$(SEED)/result
-	@cat $(RELEASE_BUILD)/top/pnr/seed$(SEED)/summary.txt $(RELEASE_BUILD)/top/pnr/seed$(SEED)/crossings.txt \
-	  $(RELEASE_BUILD)/top/pnr/seed$(SEED)/floorplan.txt
+	@cat $(foreach c,summary crossings floorplan frozen,$(RELEASE_BUILD)/top/pnr/seed$(SEED)/$(c).txt)
 	@$(call top_seed_passes,$(RELEASE_BUILD)/top/pnr/seed$(SEED)/result) || \
 	  { echo "release: seed $(SEED) misses"; exit 1; }
 	$(MAKE) BUILD=$(RELEASE_BUILD) budgets

@@ -376,28 +376,134 @@ TOP_PLACED_JSON := $(TOP_BUILD)/massicot_floorplan.json
 $(TOP_PLACED_JSON): $(TOP_JSON) flow/floorplan.py
 	python3 flow/floorplan.py $< $@
 
+# FROZEN PINS AND CLOCKS
+# The pin file must be byte-identical to release 1.0's and the clock plan unchanged: PLL parameters,
+# connections and sites, the edge clock, the clock buffers and the clock targets. The reference is
+# generated from the release commit and its routed seed (frozen-reference), and each routed seed is
+# checked against it for the clock sites, the twelve globals and the constraints.
+FROZEN_REFERENCE := flow/frozen_1.0.json
+FROZEN_RELEASE_RUN ?= $(BUILD)/release-1.0/top/pnr/seed1
+
+.PHONY: frozen-check frozen-plant frozen-routed-plant frozen-reference
+frozen-check:
+	python3 flow/frozen.py check
+
+$(TOP_BUILD)/frozen.txt: $(TOP_LPF) $(TOP_RTL) flow/floorplan.py mk/top.mk flow/frozen.py $(FROZEN_REFERENCE)
+	@mkdir -p $(TOP_BUILD)
+	python3 flow/frozen.py check > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@ && cat $@
+
+# The release run's routed seed is needed, with the SHA-256 given in the release record.
+frozen-reference:
+	python3 flow/frozen.py generate --commit 5b3dff3 --routed $(FROZEN_RELEASE_RUN)/routed.json \
+	  --log $(FROZEN_RELEASE_RUN)/pnr.log --report $(FROZEN_RELEASE_RUN)/report.json --out $(FROZEN_REFERENCE)
+
+# Each plant changes one frozen value in a copy of the tree and must make the check fail.
+FROZEN_PLANT := $(TOP_BUILD)/frozen-plant
+FROZEN_PLANTS := \
+  pin:constraints/massicot.lpf:'s/LOCATE COMP "cap_rxd\[0\]" SITE "[A-Z0-9]*";/LOCATE COMP "cap_rxd[0]" SITE "M1";/' \
+  reference:constraints/massicot.lpf:'s/FREQUENCY PORT "ref_clk" 127 MHZ;/FREQUENCY PORT "ref_clk" 125 MHZ;/' \
+  feedback:rtl/top/clock_gen.v:'s/\.CLKFB_DIV(12),/.CLKFB_DIV(13),/' \
+  phase:rtl/top/clock_gen.v:'s/\.CLKOP_CPHASE(3),/.CLKOP_CPHASE(2),/' \
+  divider:rtl/top/clock_gen.v:'s/\.DIV("2\.0")/.DIV("3.5")/' \
+  site:flow/floorplan.py:'s|"u_clock_gen.link_pll": "X1/Y4/EHXPLL_UL"|"u_clock_gen.link_pll": "X1/Y95/EHXPLL_LL"|' \
+  target:mk/top.mk:'s/cell_clk=91.44 /cell_clk=90 /'
+
+frozen-plant:
+	@for plant in $(FROZEN_PLANTS); do name=$${plant%%:*}; rest=$${plant#*:}; file=$${rest%%:*}; expr=$${rest#*:}; \
+	  root=$(FROZEN_PLANT)/$$name; rm -rf $$root && mkdir -p $$root/flow; \
+	  cp -r rtl constraints mk $$root/ && cp flow/floorplan.py $$root/flow/; \
+	  sed "$$expr" $$file > $$root/$$file; \
+	  if cmp -s $$root/$$file $$file; then echo "$$name: line gone"; exit 1; fi; \
+	  if python3 flow/frozen.py check --root $$root > $$root.txt 2>&1; then echo "$$name: NOT caught"; exit 1; fi; \
+	  echo "$$name: caught, $$(grep -m1 -A1 CHANGED $$root.txt | tr -s ' ' | tr '\n' ' ')"; rm -rf $$root; done
+	@rm -rf $(FROZEN_PLANT)/bridge && mkdir -p $(FROZEN_PLANT)/bridge/flow
+	@cp -r rtl constraints mk $(FROZEN_PLANT)/bridge/ && cp flow/floorplan.py $(FROZEN_PLANT)/bridge/flow/
+	@python3 -c "import sys; path = sys.argv[1]; text = open(path).read(); \
+	  old = 'ECLKSYNCB edge_sync (.ECLKI(link_clkop)'; assert old in text; \
+	  open(path, 'w').write(text.replace(old, 'wire link_bridged;\n    ECLKBRIDGECS bridge (.CLK0(link_clkop), .CLK1(1\'b0), ' \
+	  '.SEL(1\'b0), .ECSOUT(link_bridged));\n    ECLKSYNCB edge_sync (.ECLKI(link_bridged)'))" \
+	  $(FROZEN_PLANT)/bridge/rtl/top/clock_gen.v
+	@if python3 flow/frozen.py check --root $(FROZEN_PLANT)/bridge > $(FROZEN_PLANT)/bridge.txt 2>&1; then \
+	  echo "bridge: NOT caught"; exit 1; fi
+	@echo "bridge: caught, $$(grep -m1 -A1 CHANGED $(FROZEN_PLANT)/bridge.txt | tr -s ' ' | tr '\n' ' ')"
+	@rm -rf $(FROZEN_PLANT)/bridge
+	@echo "frozen-plant: every planted change was caught"
+
+# The same for the checks of a routed seed, on copies of its log, report and netlist.
+FROZEN_SEED ?= $(TOP_BUILD)/pnr/seed$(SEED)
+
+frozen-routed-plant:
+	@test -f $(FROZEN_SEED)/routed.json || { echo "frozen-routed-plant: no routed seed in $(FROZEN_SEED)"; exit 1; }
+	@rm -rf $(FROZEN_PLANT)/routed && mkdir -p $(FROZEN_PLANT)/routed
+	@python3 flow/frozen.py routed $(FROZEN_SEED)/routed.json --log $(FROZEN_SEED)/pnr.log \
+	  --report $(FROZEN_SEED)/report.json > $(FROZEN_PLANT)/routed/good.txt || \
+	  { cat $(FROZEN_PLANT)/routed/good.txt; echo "frozen-routed-plant: the unchanged seed fails"; exit 1; }
+	@echo "routed plant 1: capture[0].rx_clk left off the globals"
+	@grep -v 'routing clock net capture\[0\].rx_clk using global' $(FROZEN_SEED)/pnr.log > $(FROZEN_PLANT)/routed/pnr.log
+	@! python3 flow/frozen.py routed $(FROZEN_SEED)/routed.json --log $(FROZEN_PLANT)/routed/pnr.log \
+	  --report $(FROZEN_SEED)/report.json > $(FROZEN_PLANT)/routed/globals.txt
+	@grep -A1 CHANGED $(FROZEN_PLANT)/routed/globals.txt
+	@echo "routed plant 2: cell_clk constrained at 90 MHz in the report"
+	@python3 -c "import json; r = json.load(open('$(FROZEN_SEED)/report.json')); \
+	  r['fmax']['\$$glbnet\$$cell_clk']['constraint'] = 90.0; json.dump(r, open('$(FROZEN_PLANT)/routed/report.json', 'w'))"
+	@! python3 flow/frozen.py routed $(FROZEN_SEED)/routed.json --log $(FROZEN_SEED)/pnr.log \
+	  --report $(FROZEN_PLANT)/routed/report.json > $(FROZEN_PLANT)/routed/constraint.txt
+	@grep -A1 CHANGED $(FROZEN_PLANT)/routed/constraint.txt
+	@echo "routed plant 3: the link PLL placed in the lower left"
+	@python3 -c "import json; d = json.load(open('$(FROZEN_SEED)/routed.json')); m = next(iter(d['modules'].values())); \
+	  m['cells']['u_clock_gen.link_pll']['attributes']['NEXTPNR_BEL'] = 'X1/Y95/EHXPLL_LL'; \
+	  json.dump(d, open('$(FROZEN_PLANT)/routed/routed.json', 'w'))"
+	@! python3 flow/frozen.py routed $(FROZEN_PLANT)/routed/routed.json --log $(FROZEN_SEED)/pnr.log \
+	  --report $(FROZEN_SEED)/report.json > $(FROZEN_PLANT)/routed/site.txt
+	@grep -A1 CHANGED $(FROZEN_PLANT)/routed/site.txt
+	@rm -rf $(FROZEN_PLANT)/routed
+	@echo "frozen-routed-plant: every planted change was caught"
+
 # PLACE AND ROUTE
-# make pnr SEEDS="1 2 3 4" -j3 runs one nextpnr a seed. A seed passes when nextpnr, the clock
-# report and the crossing check all pass. The committed seed must pass and at least one other too.
-$(TOP_BUILD)/pnr/seed%/result: $(TOP_PLACED_JSON) $(TOP_LPF) flow/keepout.py
+# make pnr SEEDS="1 2 3 4" -j3 runs one nextpnr a seed. A seed passes when nextpnr and each check
+# of its routed design pass. The committed seed must pass and at least one other too. The pin file
+# and clock plan are checked against release 1.0 once before any seed starts.
+TOP_SEED_CHECKS := report crossings floorplan frozen
+
+define top_seed_checks
+python3 flow/report.py $(1)report.json --log $(1)pnr.log --edge-banks 6,7 --globals \
+  --edge-config $(1)massicot.config \
+  $(foreach c,$(TOP_CLOCKS),--expect '$(c)') > $(1)summary.txt 2>&1; echo "report exit $$?" >> $(1)result
+python3 flow/crossings.py $(1)report.json > $(1)crossings.txt 2>&1; echo "crossings exit $$?" >> $(1)result
+python3 flow/floorplan_check.py $(1)routed.json > $(1)floorplan.txt 2>&1; echo "floorplan exit $$?" >> $(1)result
+python3 flow/frozen.py routed $(1)routed.json --log $(1)pnr.log --report $(1)report.json \
+  > $(1)frozen.txt 2>&1; echo "frozen exit $$?" >> $(1)result
+endef
+
+$(TOP_BUILD)/pnr/seed%/result: $(TOP_PLACED_JSON) $(TOP_LPF) flow/keepout.py | $(TOP_BUILD)/frozen.txt
 	@mkdir -p $(dir $@)
 	$(NEXTPNR) --lpf $(TOP_LPF) --json $(TOP_PLACED_JSON) --placer static --seed $* --threads 1 \
 	  --pre-place flow/keepout.py \
 	  --report $(dir $@)report.json --detailed-timing-report --textcfg $(dir $@)massicot.config \
 	  --write $(dir $@)routed.json --log $(dir $@)pnr.log > /dev/null 2>&1; echo "nextpnr exit $$?" > $@
-	python3 flow/report.py $(dir $@)report.json --log $(dir $@)pnr.log --edge-banks 6,7 --globals \
-	  --edge-config $(dir $@)massicot.config \
-	  $(foreach c,$(TOP_CLOCKS),--expect '$(c)') > $(dir $@)summary.txt 2>&1; echo "report exit $$?" >> $@
-	python3 flow/crossings.py $(dir $@)report.json > $(dir $@)crossings.txt 2>&1; echo "crossings exit $$?" >> $@
-	python3 flow/floorplan_check.py $(dir $@)routed.json > $(dir $@)floorplan.txt 2>&1; echo "floorplan exit $$?" >> $@
+	$(call top_seed_checks,$(dir $@))
 
-# A result passes only with its four lines, each ending in exit 0.
-top_seed_passes = test "$$(grep -cE '^(nextpnr|report|crossings|floorplan) exit 0$$' $(1))" -eq 4
+# make pnr-checks runs the checks again on routed seeds that are already there.
+.PHONY: pnr-checks
+pnr-checks: $(foreach s,$(SEEDS),top-seed-checks-$(s))
+	@for s in $(SEEDS); do echo "== seed $$s: $$(tr '\n' ' ' < $(TOP_BUILD)/pnr/seed$$s/result)"; done
+
+top-seed-checks-%:
+	@test -f $(TOP_BUILD)/pnr/seed$*/routed.json || { echo "pnr-checks: seed $* has no routed design"; exit 1; }
+	@grep '^nextpnr exit' $(TOP_BUILD)/pnr/seed$*/result > $(TOP_BUILD)/pnr/seed$*/result.new || \
+	  { echo "pnr-checks: seed $* has no nextpnr line"; exit 1; }
+	@mv $(TOP_BUILD)/pnr/seed$*/result.new $(TOP_BUILD)/pnr/seed$*/result
+	$(call top_seed_checks,$(TOP_BUILD)/pnr/seed$*/)
+
+# A result passes only with the nextpnr line and one line a check, each ending in exit 0.
+top_empty :=
+top_seed_lines := $(subst $(top_empty) $(top_empty),|,nextpnr $(TOP_SEED_CHECKS))
+top_seed_passes = test "$$(grep -cE '^($(top_seed_lines)) exit 0$$' $(1))" -eq $(words nextpnr $(TOP_SEED_CHECKS))
 
 pnr top-pnr: $(foreach s,$(SEEDS),$(TOP_BUILD)/pnr/seed$(s)/result)
 	@for s in $(SEEDS); do echo "== seed $$s: $$(tr '\n' ' ' < $(TOP_BUILD)/pnr/seed$$s/result)"; \
-	  cat $(TOP_BUILD)/pnr/seed$$s/summary.txt $(TOP_BUILD)/pnr/seed$$s/crossings.txt \
-	    $(TOP_BUILD)/pnr/seed$$s/floorplan.txt; done
+	  cat $(foreach c,summary crossings floorplan frozen,$(TOP_BUILD)/pnr/seed$$s/$(c).txt); done
 	@$(call top_seed_passes,$(TOP_BUILD)/pnr/seed$(SEED)/result) || \
 	  { echo "pnr: committed seed $(SEED) misses"; exit 1; }
 	@for s in $(filter-out $(SEED),$(SEEDS)); do \
