@@ -14,7 +14,7 @@ TOP_CLOCKS := ref_clk=127 cell_clk=91.44 link_sclk=152.4 mgmt_rx_clk=125 $(forea
 
 .PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-delay-test top-delay-plant top-start-test top-plant top-identity-plant top-identity-test top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
-        top-picture
+        top-picture top-area-probe floorplan-plant
 lint: top-lint
 test: top-models-test top-xbuf-test top-start-test
 
@@ -460,18 +460,77 @@ frozen-routed-plant:
 	@rm -rf $(FROZEN_PLANT)/routed
 	@echo "frozen-routed-plant: every planted change was caught"
 
+# HISTOGRAM AREA
+# A small design with a stand-in histogram unit placed with flow/keepout.py, to show the region
+# constraints work both ways before the real unit is there.
+AREA_PROBE := $(TOP_BUILD)/area-probe
+
+$(AREA_PROBE)/result: flow/probe/area_probe.v flow/keepout.py flow/floorplan_check.py
+	@mkdir -p $(AREA_PROBE)
+	yosys -q -p "read_verilog flow/probe/area_probe.v; synth_ecp5 -nowidelut -top area_probe; \
+	  write_json $(AREA_PROBE)/probe.json"
+	@{ printf '%s\n' 'LOCATE COMP "clk" SITE "A12";' 'IOBUF PORT "clk" IO_TYPE=LVCMOS25;' 'FREQUENCY PORT "clk" 90 MHZ;'; \
+	  sed -n 's/^LOCATE COMP "cap_rxd\[\([0-9]*\)\]" SITE "\([A-Z0-9]*\)";$$/\1 \2/p' $(TOP_LPF) | head -16 | \
+	  while read bit site; do if [ $$bit -lt 8 ]; then port="din[$$bit]"; else port="dout[$$((bit - 8))]"; fi; \
+	    printf 'LOCATE COMP "%s" SITE "%s";\nIOBUF PORT "%s" IO_TYPE=LVCMOS25;\n' $$port $$site $$port; done; \
+	  } > $(AREA_PROBE)/probe.lpf
+	$(NEXTPNR) --lpf $(AREA_PROBE)/probe.lpf --json $(AREA_PROBE)/probe.json \
+	  --placer static --seed $(SEED) --threads 1 --pre-place flow/keepout.py --write $(AREA_PROBE)/routed.json \
+	  --log $(AREA_PROBE)/pnr.log > $(AREA_PROBE)/pnr.out 2>&1; echo "nextpnr exit $$?" > $@
+	python3 flow/floorplan_check.py --histogram $(AREA_PROBE)/routed.json > $(AREA_PROBE)/floorplan.txt 2>&1; \
+	  echo "floorplan exit $$?" >> $@
+
+top-area-probe: $(AREA_PROBE)/result
+	@grep keepout: $(AREA_PROBE)/pnr.out; cat $(AREA_PROBE)/floorplan.txt $<
+	@test "$$(grep -cE '^(nextpnr|floorplan) exit 0$$' $<)" -eq 2
+
+# Each plant moves one cell across the area edge in a copy of a routed design and must make the
+# check fail. The probe's routed design is used, so the cells are real packed cells.
+FLOORPLAN_PLANT := $(TOP_BUILD)/floorplan-plant
+floorplan_move = python3 -c "import json, sys; d = json.load(open('$(AREA_PROBE)/routed.json')); \
+  cells = d['modules']['top']['cells']; name = next(n for n in sorted(cells) if $(1)); \
+  cells[name]['attributes']['NEXTPNR_BEL'] = '$(2)'; print(name); json.dump(d, open('$(3)', 'w'))"
+
+floorplan-plant: $(AREA_PROBE)/result
+	@rm -rf $(FLOORPLAN_PLANT) && mkdir -p $(FLOORPLAN_PLANT)
+	@echo "floorplan plant 1: one histogram cell moved out of the area"
+	@$(call floorplan_move,n.startswith('u_cell_core.u_hist.') and cells[n]['type'] == 'TRELLIS_COMB',X40/Y60/SLICEA.K0,$(FLOORPLAN_PLANT)/out.json)
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/out.json > $(FLOORPLAN_PLANT)/out.txt
+	@grep -E 'outside|FAIL' $(FLOORPLAN_PLANT)/out.txt
+	@echo "floorplan plant 2: one base cell moved into the area"
+	@$(call floorplan_move,n.startswith('u_cell_core.base_sum') and cells[n]['type'] == 'TRELLIS_FF',X10/Y60/SLICEA.Q0,$(FLOORPLAN_PLANT)/in.json)
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/in.json > $(FLOORPLAN_PLANT)/in.txt
+	@grep -E 'inside|FAIL' $(FLOORPLAN_PLANT)/in.txt
+	@echo "floorplan plant 3: a histogram EBR moved to a base site"
+	@$(call floorplan_move,n.startswith('u_cell_core.u_hist.') and cells[n]['type'] == 'DP16KD',X40/Y70/EBR1,$(FLOORPLAN_PLANT)/ebr.json)
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/ebr.json > $(FLOORPLAN_PLANT)/ebr.txt
+	@grep -E 'outside|FAIL' $(FLOORPLAN_PLANT)/ebr.txt
+	@echo "floorplan plant 4: the histogram names match nothing"
+	@sed 's/u_cell_core\.u_hist\./u_cell_core.u_histogram./g; s/u_cell_core\.hist_stage_/u_cell_core.stage_/g' \
+	  $(AREA_PROBE)/routed.json > $(FLOORPLAN_PLANT)/renamed.json
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/renamed.json > $(FLOORPLAN_PLANT)/renamed.txt
+	@grep FAIL $(FLOORPLAN_PLANT)/renamed.txt
+	@echo "floorplan plant 5: a cell whose bel cannot be read"
+	@$(call floorplan_move,cells[n]['type'] == 'TRELLIS_FF',SLICEA.Q0,$(FLOORPLAN_PLANT)/bel.json)
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/bel.json > $(FLOORPLAN_PLANT)/bel.txt
+	@grep FAIL $(FLOORPLAN_PLANT)/bel.txt
+	@rm -rf $(FLOORPLAN_PLANT)
+	@echo "floorplan-plant: every planted fault was caught"
+
 # PLACE AND ROUTE
 # make pnr SEEDS="1 2 3 4" -j3 runs one nextpnr a seed. A seed passes when nextpnr and each check
 # of its routed design pass. The committed seed must pass and at least one other too. The pin file
 # and clock plan are checked against release 1.0 once before any seed starts.
 TOP_SEED_CHECKS := report crossings floorplan frozen
+TOP_HISTOGRAM = $(if $(shell grep -ls '^module hist_unit\b' $(TOP_RTL)),--histogram)
 
 define top_seed_checks
 python3 flow/report.py $(1)report.json --log $(1)pnr.log --edge-banks 6,7 --globals \
   --edge-config $(1)massicot.config \
   $(foreach c,$(TOP_CLOCKS),--expect '$(c)') > $(1)summary.txt 2>&1; echo "report exit $$?" >> $(1)result
 python3 flow/crossings.py $(1)report.json > $(1)crossings.txt 2>&1; echo "crossings exit $$?" >> $(1)result
-python3 flow/floorplan_check.py $(1)routed.json > $(1)floorplan.txt 2>&1; echo "floorplan exit $$?" >> $(1)result
+python3 flow/floorplan_check.py $(TOP_HISTOGRAM) $(1)routed.json > $(1)floorplan.txt 2>&1; \
+  echo "floorplan exit $$?" >> $(1)result
 python3 flow/frozen.py routed $(1)routed.json --log $(1)pnr.log --report $(1)report.json \
   > $(1)frozen.txt 2>&1; echo "frozen exit $$?" >> $(1)result
 endef
@@ -481,7 +540,7 @@ $(TOP_BUILD)/pnr/seed%/result: $(TOP_PLACED_JSON) $(TOP_LPF) flow/keepout.py | $
 	$(NEXTPNR) --lpf $(TOP_LPF) --json $(TOP_PLACED_JSON) --placer static --seed $* --threads 1 \
 	  --pre-place flow/keepout.py \
 	  --report $(dir $@)report.json --detailed-timing-report --textcfg $(dir $@)massicot.config \
-	  --write $(dir $@)routed.json --log $(dir $@)pnr.log > /dev/null 2>&1; echo "nextpnr exit $$?" > $@
+	  --write $(dir $@)routed.json --log $(dir $@)pnr.log > $(dir $@)pnr.out 2>&1; echo "nextpnr exit $$?" > $@
 	$(call top_seed_checks,$(dir $@))
 
 # make pnr-checks runs the checks again on routed seeds that are already there.
