@@ -46,7 +46,12 @@ The upgrade adds per-port histograms of frame length and inter-arrival time, kep
 read-modify-write in block RAM on ``cell_clk`` and frozen by the counter snapshot strobe
 (``counter_snapshot`` at the cell core boundary). The requirements allow it a tenth of the 43,600
 LUTs of the build list, 4,360 LUT-equivalents, and 16 EBR, both measured as the growth of the whole
-design over release 1.0 (``make utilization``). We reserve for it the rectangle X 2 to 23, Y 51 to
+design over release 1.0. ``make utilization`` synthesizes with the hierarchy kept, lists the units
+and fails when the growth over the release's 43,662 LUT-equivalents and 119 EBR exceeds either
+limit. The release figures are the total row of the release record's utilization by unit, kept in
+``flow/release_1.0.json``. When the committed seed has been routed, the growth of its TRELLIS_COMB
+count over the release run's 45,994 is printed beside them, with no limit of its own, because
+nextpnr counts carry and RAM cells differently. We reserve for it the rectangle X 2 to 23, Y 51 to
 92 on the left edge of the die, which holds 6,240 LUT4 and 18 free EBR sites (rows 70 and 82 at X 4
 to 22). The base image used this area least in the routed runs without a keep-out, with about
 1,000 LUTs of the link's fabric logic, which moves right and keeps 11% margin on ``link_sclk`` in

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the pin file and the clock plan against those of release 1.0."""
+"""Checks the pin file and the clock plan against those of release 1.0, and writes its reference."""
 import argparse
 import ast
 import hashlib
@@ -10,7 +10,7 @@ import subprocess
 import sys
 import tempfile
 
-REFERENCE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "frozen_1.0.json")
+REFERENCE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "release_1.0.json")
 PIN_FILE = "constraints/massicot.lpf"
 CLOCK_TYPES = ["EHXPLLL", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "DCCA"]
 ROUTED_TYPES = CLOCK_TYPES + ["TRELLIS_ECLKBUF"]
@@ -260,6 +260,15 @@ def release_routed_sha(record):
     return match[1]
 
 
+def release_utilization(record):
+    """The total row of the release record's utilization by unit."""
+    match = re.search(r"^\| total \| ([0-9,]+) \| ([0-9,]+) \| ([0-9,]+) \| ([0-9,]+) \| ([0-9,]+) \|$", record, re.M)
+    if not match:
+        raise FrozenError("no total row of the utilization by unit in the release record")
+    luts, _, flip_flops, ebr, _ = (int(group.replace(",", "")) for group in match.groups())
+    return {"lut_equivalents": luts, "flip_flops": flip_flops, "ebr": ebr}
+
+
 def generate(commit, routed, log, report_path, output):
     root = run(["git", "rev-parse", "--show-toplevel"]).strip()
     full = run(["git", "-C", root, "rev-parse", commit]).strip()
@@ -280,7 +289,16 @@ def generate(commit, routed, log, report_path, output):
         "source": source,
         "routed_source": f"top/pnr/seed1/routed.json of the release run, SHA-256 {got}, with its log and report",
         "routed": routed_values(routed, log, report_path),
+        "utilization_source": "runs/release/1.0.md of the release commit, Utilization by unit, total row "
+                              "(make utilization on the release RTL); routed figures from the report of "
+                              "the release run's seed 1",
+        "utilization": release_utilization(record),
     }
+    try:
+        used = json.loads(read(report_path))["utilization"]
+        reference["utilization"]["routed"] = {kind: used[kind]["used"] for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")}
+    except (KeyError, TypeError) as error:
+        raise FrozenError(f"no utilization figure {error} in {report_path}")
     with open(output, "w") as handle:
         json.dump(reference, handle, indent=1, sort_keys=True)
         handle.write("\n")

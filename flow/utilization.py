@@ -1,7 +1,15 @@
 #!/usr/bin/env python3
 import argparse
+import json
+import os
 import re
 import sys
+
+REFERENCE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "release_1.0.json")
+
+# The upgrade may add a tenth of the build list's 43,600 LUTs and 16 block RAMs to release 1.0.
+GROWTH_LUTS = 4360
+GROWTH_EBR = 16
 
 # Units of the requirements' build list, by the modules that make them up, with the estimates
 # (LUTs, block RAMs) given there. Ingress writers are the capture port's cell cutter.
@@ -15,6 +23,7 @@ UNITS = [
     ("management port and register bus", ["mgmt_port", "mgmt_io", "regbus"], 4500, 4),
     ("time base and per-port counters", ["time_base", "cell_regs", "counter_store"], 3000, 2),
     ("flash update", ["flash_ctrl"], 1200, 1),
+    ("per-port histograms", ["hist_unit"], GROWTH_LUTS, GROWTH_EBR),
 ]
 KINDS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD"]
 
@@ -75,7 +84,17 @@ def lut_equivalent(counts):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stat", help="yosys stat of synth_ecp5 -noflatten")
+    parser.add_argument("--reference", default=REFERENCE, help="release 1.0 figures")
+    parser.add_argument("--routed", help="nextpnr report of a routed seed, for the routed growth")
     args = parser.parse_args()
+
+    try:
+        with open(args.reference) as handle:
+            release = json.load(handle)["utilization"]
+        base_luts, base_ebr = release["lut_equivalents"], release["ebr"]
+        base_comb = release["routed"]["TRELLIS_COMB"]
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit(f"utilization: FAIL, no release 1.0 figure in {args.reference}: {error}")
 
     modules = parse(args.stat)
     if "massicot_top" not in modules:
@@ -120,6 +139,32 @@ def main():
     for kind in KINDS:
         if listed.get(kind, 0) != top.get(kind, 0):
             sys.exit(f"utilization: FAIL, {kind} rows sum to {listed.get(kind, 0)}, design has {top.get(kind, 0)}")
+
+    # GROWTH OVER RELEASE 1.0
+    luts, ebr = lut_equivalent(top), top.get("DP16KD", 0)
+    print()
+    print(f"{'growth over release 1.0':36} {'now':>7} {'1.0':>7} {'growth':>7} {'limit':>7}")
+    print(f"{'LUT-equivalents':36} {luts:>7} {base_luts:>7} {luts - base_luts:>+7} {GROWTH_LUTS:>7}")
+    print(f"{'EBR':36} {ebr:>7} {base_ebr:>7} {ebr - base_ebr:>+7} {GROWTH_EBR:>7}")
+    if args.routed:
+        try:
+            with open(args.routed) as handle:
+                comb = json.load(handle)["utilization"]["TRELLIS_COMB"]["used"]
+            if isinstance(comb, bool) or not isinstance(comb, int):
+                raise ValueError(f"unparsed TRELLIS_COMB figure {comb!r}")
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            sys.exit(f"utilization: FAIL, no routed TRELLIS_COMB figure in {args.routed}: {error}")
+        print(f"{'routed TRELLIS_COMB (not limited)':36} {comb:>7} {base_comb:>7} {comb - base_comb:>+7} {'':>7}")
+    else:
+        print("routed TRELLIS_COMB: no routed report given, not compared")
+    failures = []
+    if luts - base_luts > GROWTH_LUTS:
+        failures.append(f"LUT-equivalents grow by {luts - base_luts}, more than {GROWTH_LUTS}")
+    if ebr - base_ebr > GROWTH_EBR:
+        failures.append(f"EBR grow by {ebr - base_ebr}, more than {GROWTH_EBR}")
+    if failures:
+        sys.exit("utilization: FAIL, " + "; ".join(failures))
+    print("utilization: growth within the upgrade's limits")
     return 0
 
 

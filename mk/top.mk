@@ -14,7 +14,7 @@ TOP_CLOCKS := ref_clk=127 cell_clk=91.44 link_sclk=152.4 mgmt_rx_clk=125 $(forea
 
 .PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-delay-test top-delay-plant top-start-test top-plant top-identity-plant top-identity-test top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
-        top-picture top-area-probe floorplan-plant
+        top-picture top-area-probe floorplan-plant utilization-plant
 lint: top-lint
 test: top-models-test top-xbuf-test top-start-test
 
@@ -360,8 +360,34 @@ $(TOP_BUILD)/utilization.stat: $(TOP_RTL)
 	  { echo "utilization: ABC stopped"; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
+# The growth over release 1.0 is judged on this synthesis. The routed TRELLIS_COMB growth is shown
+# beside it when the committed seed has been routed.
+UTILIZATION_ROUTED = $(wildcard $(TOP_BUILD)/pnr/seed$(SEED)/report.json)
+
 utilization: $(TOP_BUILD)/utilization.stat
-	python3 flow/utilization.py $<
+	python3 flow/utilization.py $< $(if $(UTILIZATION_ROUTED),--routed $(UTILIZATION_ROUTED))
+
+# Each plant adds cells to one module of a copy of the statistics and must make the growth fail.
+UTILIZATION_PLANT := $(TOP_BUILD)/utilization-plant
+
+utilization-plant: $(TOP_BUILD)/utilization.stat
+	@rm -rf $(UTILIZATION_PLANT) && mkdir -p $(UTILIZATION_PLANT)
+	@echo "utilization plant 1: 4,361 more LUT4 in the top level"
+	@python3 flow/utilization_plant.py $< LUT4 4361 > $(UTILIZATION_PLANT)/luts.stat
+	@! python3 flow/utilization.py $(UTILIZATION_PLANT)/luts.stat > $(UTILIZATION_PLANT)/luts.txt 2>&1
+	@grep -E 'FAIL' $(UTILIZATION_PLANT)/luts.txt
+	@echo "utilization plant 2: 17 more DP16KD in the top level"
+	@python3 flow/utilization_plant.py $< DP16KD 17 > $(UTILIZATION_PLANT)/ebr.stat
+	@! python3 flow/utilization.py $(UTILIZATION_PLANT)/ebr.stat > $(UTILIZATION_PLANT)/ebr.txt 2>&1
+	@grep -E 'FAIL' $(UTILIZATION_PLANT)/ebr.txt
+	@echo "utilization plant 3: 4,360 more LUT4, exactly the limit"
+	@python3 flow/utilization_plant.py $< LUT4 4360 > $(UTILIZATION_PLANT)/edge.stat
+	@python3 flow/utilization.py $(UTILIZATION_PLANT)/edge.stat | grep -E '^(LUT-equivalents|utilization)'
+	@echo "utilization plant 4: a routed report without the TRELLIS_COMB figure"
+	@echo '{"utilization": {}}' > $(UTILIZATION_PLANT)/report.json
+	@! python3 flow/utilization.py $< --routed $(UTILIZATION_PLANT)/report.json > $(UTILIZATION_PLANT)/routed.txt 2>&1
+	@grep FAIL $(UTILIZATION_PLANT)/routed.txt
+	@echo "utilization-plant: every planted fault was caught"
 
 # Packing with the pin file checks every port, I/O type and I/O cell placement without routing.
 pack-only top-pack-only: $(TOP_JSON)
@@ -381,7 +407,7 @@ $(TOP_PLACED_JSON): $(TOP_JSON) flow/floorplan.py
 # connections and sites, the edge clock, the clock buffers and the clock targets. The reference is
 # generated from the release commit and its routed seed (frozen-reference), and each routed seed is
 # checked against it for the clock sites, the twelve globals and the constraints.
-FROZEN_REFERENCE := flow/frozen_1.0.json
+FROZEN_REFERENCE := flow/release_1.0.json
 FROZEN_RELEASE_RUN ?= $(BUILD)/release-1.0/top/pnr/seed1
 
 .PHONY: frozen-check frozen-plant frozen-routed-plant frozen-reference
