@@ -1178,8 +1178,8 @@ Clock crossings
 
 Each signal that leaves one clock domain for another goes through one of the structures below.
 None of them relies on a timing constraint, because nextpnr does not time paths between unrelated
-clocks. Each bound is meant to be checked on the routed design instead. No script reads these delays
-from the routed design yet, so none of the bounds has been checked.
+clocks. Each bound is checked on the routed design of every seed instead, by ``flow/crossings.py``
+(``make pnr``).
 
 .. list-table::
    :header-rows: 1
@@ -1207,8 +1207,12 @@ from the routed design yet, so none of the bounds has been checked.
    * - ``ref_clk``, ``rx_clk[n]``
      - ``time_toggle``
      - two flops
-     - under 10.81 ns including clock skew while the PPS loop trims the rate (d of Stamp error bound
-       and Stamp offset)
+     - d between -10.81 and 10.81 ns, so that every stamp stays within the stamp bound while the PPS
+       loop trims the rate (Stamp error bound, Stamp offset). d is taken from the ``ref_clk`` pin
+       through the toggle flop and its route to each port's first synchronizer flop, its setup
+       included, less the delay of ``rx_clk[n]`` from its pin to that flop, as the SDF of the routed
+       design gives them. nextpnr gives the global network no delay, so the clock terms are the
+       routes from each pad to its global buffer
    * - ``ref_clk``, ``rx_clk[n]``
      - ``time_hold[63:0]``
      - none, sampled every ``rx_clk`` cycle and used at a reload 88 ns or more after the flip

@@ -14,7 +14,7 @@ TOP_CLOCKS := ref_clk=127 cell_clk=91.44 link_sclk=152.4 mgmt_rx_clk=125 $(forea
 
 .PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-delay-test top-delay-plant top-start-test top-plant top-identity-plant top-identity-test top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
-        top-picture top-area-probe floorplan-plant utilization-plant
+        top-picture top-area-probe floorplan-plant utilization-plant crossings-plant
 lint: top-lint
 test: top-models-test top-xbuf-test top-start-test
 
@@ -543,6 +543,37 @@ floorplan-plant: $(AREA_PROBE)/result
 	@rm -rf $(FLOORPLAN_PLANT)
 	@echo "floorplan-plant: every planted fault was caught"
 
+# CROSSINGS
+# Each plant changes one routed delay of the time reload toggle in a copy of a seed's SDF, or takes
+# the SDF away, and must make the crossing check fail.
+CROSSINGS_SEED ?= $(TOP_BUILD)/pnr/seed$(SEED)
+CROSSINGS_PLANT := $(TOP_BUILD)/crossings-plant
+
+crossings-plant:
+	@test -f $(CROSSINGS_SEED)/routed.sdf || { echo "crossings-plant: no routed SDF in $(CROSSINGS_SEED)"; exit 1; }
+	@rm -rf $(CROSSINGS_PLANT) && mkdir -p $(CROSSINGS_PLANT)
+	@python3 flow/crossings.py $(CROSSINGS_SEED)/report.json --sdf $(CROSSINGS_SEED)/routed.sdf \
+	  > $(CROSSINGS_PLANT)/good.txt || { tail -5 $(CROSSINGS_PLANT)/good.txt; echo "crossings-plant: the seed fails"; exit 1; }
+	@echo "crossings plant 1: the toggle route to port 1 made 6 ns longer"
+	@python3 flow/sdf_plant.py $(CROSSINGS_SEED)/routed.sdf $(CROSSINGS_PLANT)/long.sdf \
+	  --source u_time_base.time_toggle_TRELLIS_FF_Q/Q --sink '^capture\[1\]\.' --add-ps 6000
+	@! python3 flow/crossings.py $(CROSSINGS_SEED)/report.json --sdf $(CROSSINGS_PLANT)/long.sdf > $(CROSSINGS_PLANT)/long.txt
+	@grep -E 'capture\[1\].*FAIL|time toggle ref -> rx' $(CROSSINGS_PLANT)/long.txt
+	@echo "crossings plant 2: ref_clk 6 ns later into its global buffer, which the toggle's own route does not show"
+	@python3 flow/sdf_plant.py $(CROSSINGS_SEED)/routed.sdf $(CROSSINGS_PLANT)/skew.sdf \
+	  --source 'ref_clk$$tr_io/O' --sink '^\$$gbuf\$$ref_clk' --add-ps 6000
+	@! python3 flow/crossings.py $(CROSSINGS_SEED)/report.json --sdf $(CROSSINGS_PLANT)/skew.sdf > $(CROSSINGS_PLANT)/skew.txt
+	@grep -m2 -E 'FAIL|time toggle ref -> rx' $(CROSSINGS_PLANT)/skew.txt
+	@echo "crossings plant 3: the SDF without the toggle's routes"
+	@grep -v 'INTERCONNECT u_time_base.time_toggle_TRELLIS_FF_Q/Q ' $(CROSSINGS_SEED)/routed.sdf > $(CROSSINGS_PLANT)/cut.sdf
+	@! python3 flow/crossings.py $(CROSSINGS_SEED)/report.json --sdf $(CROSSINGS_PLANT)/cut.sdf > $(CROSSINGS_PLANT)/cut.txt
+	@grep -m1 'crossings: time reload toggle' $(CROSSINGS_PLANT)/cut.txt
+	@echo "crossings plant 4: no SDF"
+	@! python3 flow/crossings.py $(CROSSINGS_SEED)/report.json > $(CROSSINGS_PLANT)/none.txt
+	@grep -m1 'crossings: no SDF' $(CROSSINGS_PLANT)/none.txt
+	@rm -rf $(CROSSINGS_PLANT)
+	@echo "crossings-plant: every planted fault was caught"
+
 # PLACE AND ROUTE
 # make pnr SEEDS="1 2 3 4" -j3 runs one nextpnr a seed. A seed passes when nextpnr and each check
 # of its routed design pass. The committed seed must pass and at least one other too. The pin file
@@ -554,7 +585,8 @@ define top_seed_checks
 python3 flow/report.py $(1)report.json --log $(1)pnr.log --edge-banks 6,7 --globals \
   --edge-config $(1)massicot.config \
   $(foreach c,$(TOP_CLOCKS),--expect '$(c)') > $(1)summary.txt 2>&1; echo "report exit $$?" >> $(1)result
-python3 flow/crossings.py $(1)report.json > $(1)crossings.txt 2>&1; echo "crossings exit $$?" >> $(1)result
+python3 flow/crossings.py $(1)report.json --sdf $(1)routed.sdf > $(1)crossings.txt 2>&1; \
+  echo "crossings exit $$?" >> $(1)result
 python3 flow/floorplan_check.py $(TOP_HISTOGRAM) $(1)routed.json > $(1)floorplan.txt 2>&1; \
   echo "floorplan exit $$?" >> $(1)result
 python3 flow/frozen.py routed $(1)routed.json --log $(1)pnr.log --report $(1)report.json \
@@ -566,7 +598,8 @@ $(TOP_BUILD)/pnr/seed%/result: $(TOP_PLACED_JSON) $(TOP_LPF) flow/keepout.py | $
 	$(NEXTPNR) --lpf $(TOP_LPF) --json $(TOP_PLACED_JSON) --placer static --seed $* --threads 1 \
 	  --pre-place flow/keepout.py \
 	  --report $(dir $@)report.json --detailed-timing-report --textcfg $(dir $@)massicot.config \
-	  --write $(dir $@)routed.json --log $(dir $@)pnr.log > $(dir $@)pnr.out 2>&1; echo "nextpnr exit $$?" > $@
+	  --write $(dir $@)routed.json --sdf $(dir $@)routed.sdf --log $(dir $@)pnr.log > $(dir $@)pnr.out 2>&1; \
+	  echo "nextpnr exit $$?" > $@
 	$(call top_seed_checks,$(dir $@))
 
 # make pnr-checks runs the checks again on routed seeds that are already there.
@@ -646,8 +679,10 @@ budgets-plant: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	@grep -o 'management: mgmt_rxd\[0\] delay has no MOVE, so it is not a DELAYF' $(BUDGET_PLANT)/no_move.txt
 	@echo "budgets-plant: every planted fault was caught"
 
+# The picture names the seed and the commit that the image names.
 top-picture: $(TOP_BUILD)/pnr/seed$(SEED)/result
-	python3 flow/placement_png.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json runs/top/placement.png
+	python3 flow/placement_png.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json runs/top/placement.png \
+	  --title "seed $(SEED), $$(sed -n 's/^# release \([0-9.]*\), commit \([0-9a-f]\{8\}\).*/\1 of \2/p' $(TOP_SYNTH_YS))"
 
 # PROBE
 # The throwaway top of the clock plan, kept to show the edge clocks of banks 6 and 7 on their own.
