@@ -1323,9 +1323,10 @@ place and route in place, and a new date on an unchanged file does too. ``make r
 the commit that the image names into ``release.txt`` beside the commit of the checkout.
 ``make top-identity-test`` checks all of this in a scratch clone.
 
-Synthesis stops with an error when the tree has no ``.git``, when git fails, when the ``RELEASE``
-file is missing or malformed, or when the last commit of the build inputs is the boundary of a
-shallow clone, whose history cannot tell when they last changed. An image therefore never carries
-zeros or a guess in place of its identity.
+Synthesis stops with an error when the tree has no ``.git``, when git fails, or when the
+``RELEASE`` file is missing or malformed, so an image never carries zeros in place of its identity.
+A shallow clone whose oldest commit is the last one found for the build inputs cannot tell when they
+last changed. ``COMMIT`` then names ``HEAD``, which holds the same inputs, and ``make release``
+refuses such a clone.
 
 Simulation uses the defaults of ``regbus``, 32'h0100_0000 and 32'h0000_0000.

@@ -43,14 +43,16 @@ def last_input_commit(root):
     commit = git(root, "log", "-1", "--format=%H", "--", *INPUTS).strip()
     if not re.fullmatch(r"[0-9a-f]{40}", commit):
         raise IdentityError(f"git log gave {commit!r} as the last commit of the build inputs")
-    # In a shallow clone the oldest commit present seems to add every file, so the answer would
-    # be that commit whatever changed later.
+    # In a shallow clone the oldest commit present seems to add every file, so the last change of
+    # the build inputs is unknown. HEAD holds the same inputs, so it is named instead, and make
+    # release refuses such a clone.
     if git(root, "rev-parse", "--is-shallow-repository").strip() == "true":
         shallow = git(root, "rev-parse", "--git-path", "shallow").strip()
         with open(os.path.join(root, shallow)) as handle:
             if commit in handle.read().split():
-                raise IdentityError(f"{commit[:8]} is the boundary of a shallow clone, so the last "
-                                    "change of the build inputs is unknown")
+                print(f"identity: {commit[:8]} is the boundary of a shallow clone, so COMMIT names HEAD",
+                      file=sys.stderr)
+                commit = git(root, "rev-parse", "HEAD").strip()
     return commit
 
 

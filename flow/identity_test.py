@@ -163,6 +163,16 @@ def main():
     rebuilt, text, _ = scratch.synthesize()
     check("an untracked RTL file sets the dirty bit and synthesizes again", parameters(text)[0] & 1 == 1 and rebuilt)
 
+    # A shallow clone of the last commit names HEAD, the only commit it has.
+    shallow = os.path.join(scratch.folder, "shallow")
+    subprocess.run(["git", "clone", "-q", "--depth", "1", f"file://{scratch.tree}", shallow], check=True)
+    result = subprocess.run([sys.executable, os.path.join(shallow, "flow", "identity.py"), "--root", shallow],
+                            capture_output=True, text=True)
+    head = subprocess.run(["git", "-C", shallow, "rev-parse", "HEAD"], capture_output=True, text=True,
+                          check=True).stdout.strip()
+    check("a shallow clone names its HEAD", result.returncode == 0 and f"COMMIT 32'h{head[:8]}" in result.stdout,
+          (result.stdout + result.stderr).strip())
+
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
     return 0 if passed == len(results) else 1

@@ -12,6 +12,8 @@ RELEASE_FILES = top/massicot.json top/pnr/seed$(SEED)/routed.json top/pnr/seed$(
 release:
 	@test -z "$$(git status --porcelain -- rtl flow constraints mk Makefile RELEASE)" || \
 	  { echo "release: the tree has uncommitted changes"; exit 1; }
+	@test "$$(git rev-parse --is-shallow-repository)" = false || \
+	  { echo "release: a shallow clone cannot tell which commit the image names"; exit 1; }
 	@rm -rf $(RELEASE_BUILD) && mkdir -p $(RELEASE_BUILD)
 	@date +%s > $(RELEASE_BUILD)/start
 	$(MAKE) BUILD=$(RELEASE_BUILD) $(RELEASE_BUILD)/top/pnr/seed$(SEED)/result
