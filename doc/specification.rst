@@ -1178,8 +1178,8 @@ Clock crossings
 
 Each signal that leaves one clock domain for another goes through one of the structures below.
 None of them relies on a timing constraint, because nextpnr does not time paths between unrelated
-clocks. Each bound is meant to be checked on the routed design instead. No script reads these delays
-from the routed design yet, so none of the bounds has been checked.
+clocks. Each bound is checked on the routed design of every seed instead, by ``flow/crossings.py``
+(``make pnr``).
 
 .. list-table::
    :header-rows: 1
@@ -1207,8 +1207,12 @@ from the routed design yet, so none of the bounds has been checked.
    * - ``ref_clk``, ``rx_clk[n]``
      - ``time_toggle``
      - two flops
-     - under 10.81 ns including clock skew while the PPS loop trims the rate (d of Stamp error bound
-       and Stamp offset)
+     - d between -10.81 and 10.81 ns, so that every stamp stays within the stamp bound while the PPS
+       loop trims the rate (Stamp error bound, Stamp offset). d is taken from the ``ref_clk`` pin
+       through the toggle flop and its route to each port's first synchronizer flop, its setup
+       included, less the delay of ``rx_clk[n]`` from its pin to that flop, as the SDF of the routed
+       design gives them. nextpnr gives the global network no delay, so the clock terms are the
+       routes from each pad to its global buffer
    * - ``ref_clk``, ``rx_clk[n]``
      - ``time_hold[63:0]``
      - none, sampled every ``rx_clk`` cycle and used at a reload 88 ns or more after the flip
@@ -1301,15 +1305,28 @@ late adds up to one far and one ``ref_clk`` cycle, so a cell access can take up 
 Identity
 --------
 
-``RELEASE`` and ``COMMIT`` identify the tree an image was built from. Before every synthesis
-``flow/identity.py`` reads them and hands them to Yosys as the ``regbus`` parameters:
+``RELEASE`` and ``COMMIT`` identify the build inputs an image was made from. The build inputs are
+``rtl/``, ``flow/``, ``constraints/``, ``mk/``, the ``Makefile`` and ``RELEASE``. Before every
+synthesis ``flow/identity.py`` reads them and hands them to Yosys as the ``regbus`` parameters:
 
 * the release number comes from the file ``RELEASE`` at the top of the repository, one line
   ``major.minor`` with each part from 0 to 255 (``1.0`` gives 32'h0100_0000);
-* ``COMMIT`` holds the first eight hexadecimal digits of ``git rev-parse HEAD``;
-* ``RELEASE`` [0] is set when ``git status --porcelain -- rtl flow constraints`` lists anything,
+* ``COMMIT`` holds the first eight hexadecimal digits of the last commit that changed a build
+  input (``git log -1 --format=%H --`` and the paths above);
+* ``RELEASE`` [0] is set when ``git status --porcelain`` on the same paths lists anything,
   untracked files included.
 
-Synthesis stops with an error when the tree has no ``.git``, when git fails, or when the ``RELEASE``
-file is missing or malformed. An image therefore never carries zeros in place of its identity.
+A commit of documents, run records or tests therefore names the same image as the commit before
+it. The synthesis script in the build folder holds the identity and the SHA-256 of every RTL file,
+and it is rewritten only when its content changes, so such a commit leaves the netlist and every
+place and route in place, and a new date on an unchanged file does too. ``make release`` writes
+the commit that the image names into ``release.txt`` beside the commit of the checkout.
+``make top-identity-test`` checks all of this in a scratch clone.
+
+Synthesis stops with an error when the tree has no ``.git``, when git fails, or when the
+``RELEASE`` file is missing or malformed, so an image never carries zeros in place of its identity.
+A shallow clone whose oldest commit is the last one found for the build inputs cannot tell when they
+last changed. ``COMMIT`` then names ``HEAD``, which holds the same inputs, and ``make release``
+refuses such a clone.
+
 Simulation uses the defaults of ``regbus``, 32'h0100_0000 and 32'h0000_0000.

@@ -12,9 +12,9 @@ SEED ?= 1
 # Clock names as the report gives them, after the clock buffers of the top level
 TOP_CLOCKS := ref_clk=127 cell_clk=91.44 link_sclk=152.4 mgmt_rx_clk=125 $(foreach n,0 1 2 3 4 5 6 7,capture[$(n)].rx_clk=125)
 
-.PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-delay-test top-delay-plant top-start-test top-plant top-identity-plant top-probe top-xbuf-test top-xbuf-plant \
+.PHONY: budgets budgets-plant utilization top-pins top-pins-check pin-list top-lint top-models-test top-delay-test top-delay-plant top-start-test top-plant top-identity-plant top-identity-test top-probe top-xbuf-test top-xbuf-plant \
         synth top-synth pack-only top-pack-only pnr top-pnr ooc top-ooc bitstream top-bitstream \
-        top-picture
+        top-picture top-area-probe floorplan-plant utilization-plant crossings-plant
 lint: top-lint
 test: top-models-test top-xbuf-test top-start-test
 
@@ -163,7 +163,8 @@ top-xbuf-plant:
 	  echo "$$name: caught, $$(grep -m1 '^FAIL' $$dir/run.log)"; done
 
 # IDENTITY PLANTS
-# Synthesis must stop when the tree is not a git checkout or the RELEASE file is malformed.
+# Synthesis must stop when the tree is not a git checkout or the RELEASE file is malformed, and the
+# identity test must fail on an identity or a rebuild rule that misses a build input.
 top-identity-plant:
 	@rm -rf $(TOP_BUILD)/identity-plant && mkdir -p $(TOP_BUILD)/identity-plant/nogit $(TOP_BUILD)/identity-plant/badrelease
 	@echo "identity plant 1: a copy of the tree without .git"
@@ -176,7 +177,34 @@ top-identity-plant:
 	  commit -q --allow-empty -m plant
 	@! python3 flow/identity.py --root $(TOP_BUILD)/identity-plant/badrelease > $(TOP_BUILD)/identity-plant/bad.ys
 	@test ! -s $(TOP_BUILD)/identity-plant/bad.ys
-	@echo "top-identity-plant: both plants stopped the identity"
+	@echo "identity plant 3: a build input left out of the identity (mk/)"
+	@sed 's/"constraints", "mk", /"constraints", /' flow/identity.py > $(TOP_BUILD)/identity-plant/no_mk.py
+	@! cmp -s $(TOP_BUILD)/identity-plant/no_mk.py flow/identity.py
+	@! python3 flow/identity_test.py --folder $(TOP_BUILD)/identity-plant/no_mk \
+	  --identity $(TOP_BUILD)/identity-plant/no_mk.py > $(TOP_BUILD)/identity-plant/no_mk.txt
+	@grep FAIL $(TOP_BUILD)/identity-plant/no_mk.txt
+	@echo "identity plant 4: COMMIT from HEAD, as in release 1.0"
+	@sed 's/commit = last_input_commit(root)/commit = git(root, "rev-parse", "HEAD").strip()/' \
+	  flow/identity.py > $(TOP_BUILD)/identity-plant/head.py
+	@! cmp -s $(TOP_BUILD)/identity-plant/head.py flow/identity.py
+	@! python3 flow/identity_test.py --folder $(TOP_BUILD)/identity-plant/head \
+	  --identity $(TOP_BUILD)/identity-plant/head.py > $(TOP_BUILD)/identity-plant/head.txt
+	@grep FAIL $(TOP_BUILD)/identity-plant/head.txt
+	@echo "identity plant 5: the netlist also follows the dates of the RTL"
+	@sed 's/^$$(TOP_JSON): $$(TOP_SYNTH_YS)$$/$$(TOP_JSON): $$(TOP_RTL) $$(TOP_SYNTH_YS)/' mk/top.mk \
+	  > $(TOP_BUILD)/identity-plant/top.mk
+	@! cmp -s $(TOP_BUILD)/identity-plant/top.mk mk/top.mk
+	@! python3 flow/identity_test.py --folder $(TOP_BUILD)/identity-plant/dates \
+	  --top-mk $(TOP_BUILD)/identity-plant/top.mk > $(TOP_BUILD)/identity-plant/dates.txt
+	@grep FAIL $(TOP_BUILD)/identity-plant/dates.txt
+	@rm -rf $(TOP_BUILD)/identity-plant/no_mk $(TOP_BUILD)/identity-plant/head $(TOP_BUILD)/identity-plant/dates
+	@echo "top-identity-plant: every plant was caught"
+
+# IDENTITY
+# COMMIT and the synthesis script follow the build inputs in a scratch clone, with yosys stubbed.
+top-identity-test:
+	python3 flow/identity_test.py --folder $(TOP_BUILD)/identity-test
+	@rm -rf $(TOP_BUILD)/identity-test
 
 # PLANTED FAULTS
 # Every check of this area is run once on a bad copy and must fail. Each line prints the
@@ -297,24 +325,25 @@ top-plant: $(TOP_BUILD)/probe/report.json top-identity-plant top-delay-plant
 	@echo "top-plant: every planted fault was caught"
 
 # SYNTHESIS
-# RELEASE and COMMIT of the tree go into regbus by a chparam after the RTL is read. The identity
-# file is rewritten only when it changes, so a new commit synthesizes again and nothing else does.
-TOP_IDENTITY := $(TOP_BUILD)/identity.ys
+# The synthesis script is rewritten only when its content changes. It holds the identity
+# parameters and the SHA-256 of every RTL file it reads, so the netlist follows the content of its
+# inputs and not their dates, and a commit that changes no build input leaves it alone.
+TOP_SYNTH_YS := $(TOP_BUILD)/synth.ys
+YOSYS ?= yosys
 
-.PHONY: top-identity-always
-$(TOP_IDENTITY): top-identity-always
+.PHONY: top-synth-inputs-always
+$(TOP_SYNTH_YS): top-synth-inputs-always
 	@mkdir -p $(TOP_BUILD)
-	python3 flow/identity.py > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(TOP_BUILD)/synth.ys: flow/synth.ys $(TOP_IDENTITY)
 	@test "$$(grep -c '^read_verilog' flow/synth.ys)" -eq 1 || \
 	  { echo "synth: flow/synth.ys must read the RTL in exactly one read_verilog line"; exit 1; }
-	sed '/^read_verilog/r $(TOP_IDENTITY)' flow/synth.ys > $@
+	@python3 flow/identity.py > $(TOP_BUILD)/identity.ys
+	@{ sha256sum $(TOP_RTL) | sed 's/^/# /'; \
+	  sed '/^read_verilog/r $(TOP_BUILD)/identity.ys' flow/synth.ys; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed, $$(grep -m1 '^# release' $@)"; fi
 
-$(TOP_JSON): $(TOP_RTL) $(TOP_BUILD)/synth.ys
+$(TOP_JSON): $(TOP_SYNTH_YS)
 	@mkdir -p $(TOP_BUILD)
-	yosys -q -l $(TOP_BUILD)/synth.log -p "script $(TOP_BUILD)/synth.ys; tee -q -o $(TOP_BUILD)/synth.stat stat; write_json $@.tmp"
+	$(YOSYS) -q -l $(TOP_BUILD)/synth.log -p "script $(TOP_SYNTH_YS); tee -q -o $(TOP_BUILD)/synth.stat stat; write_json $@.tmp"
 	@! grep -E 'ABC: execution of command|Assertion .* failed' $(TOP_BUILD)/synth.log || \
 	  { echo "synth: ABC stopped, netlist not taken"; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
@@ -331,8 +360,34 @@ $(TOP_BUILD)/utilization.stat: $(TOP_RTL)
 	  { echo "utilization: ABC stopped"; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
+# The growth over release 1.0 is judged on this synthesis. The routed TRELLIS_COMB growth is shown
+# beside it when the committed seed has been routed.
+UTILIZATION_ROUTED = $(wildcard $(TOP_BUILD)/pnr/seed$(SEED)/report.json)
+
 utilization: $(TOP_BUILD)/utilization.stat
-	python3 flow/utilization.py $<
+	python3 flow/utilization.py $< $(if $(UTILIZATION_ROUTED),--routed $(UTILIZATION_ROUTED))
+
+# Each plant adds cells to one module of a copy of the statistics and must make the growth fail.
+UTILIZATION_PLANT := $(TOP_BUILD)/utilization-plant
+
+utilization-plant: $(TOP_BUILD)/utilization.stat
+	@rm -rf $(UTILIZATION_PLANT) && mkdir -p $(UTILIZATION_PLANT)
+	@echo "utilization plant 1: 4,361 more LUT4 in the top level"
+	@python3 flow/utilization_plant.py $< LUT4 4361 > $(UTILIZATION_PLANT)/luts.stat
+	@! python3 flow/utilization.py $(UTILIZATION_PLANT)/luts.stat > $(UTILIZATION_PLANT)/luts.txt 2>&1
+	@grep -E 'FAIL' $(UTILIZATION_PLANT)/luts.txt
+	@echo "utilization plant 2: 17 more DP16KD in the top level"
+	@python3 flow/utilization_plant.py $< DP16KD 17 > $(UTILIZATION_PLANT)/ebr.stat
+	@! python3 flow/utilization.py $(UTILIZATION_PLANT)/ebr.stat > $(UTILIZATION_PLANT)/ebr.txt 2>&1
+	@grep -E 'FAIL' $(UTILIZATION_PLANT)/ebr.txt
+	@echo "utilization plant 3: 4,360 more LUT4, exactly the limit"
+	@python3 flow/utilization_plant.py $< LUT4 4360 > $(UTILIZATION_PLANT)/edge.stat
+	@python3 flow/utilization.py $(UTILIZATION_PLANT)/edge.stat | grep -E '^(LUT-equivalents|utilization)'
+	@echo "utilization plant 4: a routed report without the TRELLIS_COMB figure"
+	@echo '{"utilization": {}}' > $(UTILIZATION_PLANT)/report.json
+	@! python3 flow/utilization.py $< --routed $(UTILIZATION_PLANT)/report.json > $(UTILIZATION_PLANT)/routed.txt 2>&1
+	@grep FAIL $(UTILIZATION_PLANT)/routed.txt
+	@echo "utilization-plant: every planted fault was caught"
 
 # Packing with the pin file checks every port, I/O type and I/O cell placement without routing.
 pack-only top-pack-only: $(TOP_JSON)
@@ -347,28 +402,226 @@ TOP_PLACED_JSON := $(TOP_BUILD)/massicot_floorplan.json
 $(TOP_PLACED_JSON): $(TOP_JSON) flow/floorplan.py
 	python3 flow/floorplan.py $< $@
 
+# FROZEN PINS AND CLOCKS
+# The pin file must be byte-identical to release 1.0's and the clock plan unchanged: PLL parameters,
+# connections and sites, the edge clock, the clock buffers and the clock targets. The reference is
+# generated from the release commit and its routed seed (frozen-reference), and each routed seed is
+# checked against it for the clock sites, the twelve globals and the constraints.
+FROZEN_REFERENCE := flow/release_1.0.json
+FROZEN_RELEASE_RUN ?= $(BUILD)/release-1.0/top/pnr/seed1
+
+.PHONY: frozen-check frozen-plant frozen-routed-plant frozen-reference
+frozen-check:
+	python3 flow/frozen.py check
+
+$(TOP_BUILD)/frozen.txt: $(TOP_LPF) $(TOP_RTL) flow/floorplan.py mk/top.mk flow/frozen.py $(FROZEN_REFERENCE)
+	@mkdir -p $(TOP_BUILD)
+	python3 flow/frozen.py check > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@ && cat $@
+
+# The release run's routed seed is needed, with the SHA-256 given in the release record.
+frozen-reference:
+	python3 flow/frozen.py generate --commit 5b3dff3 --routed $(FROZEN_RELEASE_RUN)/routed.json \
+	  --log $(FROZEN_RELEASE_RUN)/pnr.log --report $(FROZEN_RELEASE_RUN)/report.json --out $(FROZEN_REFERENCE)
+
+# Each plant changes one frozen value in a copy of the tree and must make the check fail.
+FROZEN_PLANT := $(TOP_BUILD)/frozen-plant
+FROZEN_PLANTS := \
+  pin:constraints/massicot.lpf:'s/LOCATE COMP "cap_rxd\[0\]" SITE "[A-Z0-9]*";/LOCATE COMP "cap_rxd[0]" SITE "M1";/' \
+  reference:constraints/massicot.lpf:'s/FREQUENCY PORT "ref_clk" 127 MHZ;/FREQUENCY PORT "ref_clk" 125 MHZ;/' \
+  feedback:rtl/top/clock_gen.v:'s/\.CLKFB_DIV(12),/.CLKFB_DIV(13),/' \
+  phase:rtl/top/clock_gen.v:'s/\.CLKOP_CPHASE(3),/.CLKOP_CPHASE(2),/' \
+  divider:rtl/top/clock_gen.v:'s/\.DIV("2\.0")/.DIV("3.5")/' \
+  site:flow/floorplan.py:'s|"u_clock_gen.link_pll": "X1/Y4/EHXPLL_UL"|"u_clock_gen.link_pll": "X1/Y95/EHXPLL_LL"|' \
+  target:mk/top.mk:'s/cell_clk=91.44 /cell_clk=90 /'
+
+frozen-plant:
+	@for plant in $(FROZEN_PLANTS); do name=$${plant%%:*}; rest=$${plant#*:}; file=$${rest%%:*}; expr=$${rest#*:}; \
+	  root=$(FROZEN_PLANT)/$$name; rm -rf $$root && mkdir -p $$root/flow; \
+	  cp -r rtl constraints mk $$root/ && cp flow/floorplan.py $$root/flow/; \
+	  sed "$$expr" $$file > $$root/$$file; \
+	  if cmp -s $$root/$$file $$file; then echo "$$name: line gone"; exit 1; fi; \
+	  if python3 flow/frozen.py check --root $$root > $$root.txt 2>&1; then echo "$$name: NOT caught"; exit 1; fi; \
+	  echo "$$name: caught, $$(grep -m1 -A1 CHANGED $$root.txt | tr -s ' ' | tr '\n' ' ')"; rm -rf $$root; done
+	@rm -rf $(FROZEN_PLANT)/bridge && mkdir -p $(FROZEN_PLANT)/bridge/flow
+	@cp -r rtl constraints mk $(FROZEN_PLANT)/bridge/ && cp flow/floorplan.py $(FROZEN_PLANT)/bridge/flow/
+	@python3 -c "import sys; path = sys.argv[1]; text = open(path).read(); \
+	  old = 'ECLKSYNCB edge_sync (.ECLKI(link_clkop)'; assert old in text; \
+	  open(path, 'w').write(text.replace(old, 'wire link_bridged;\n    ECLKBRIDGECS bridge (.CLK0(link_clkop), .CLK1(1\'b0), ' \
+	  '.SEL(1\'b0), .ECSOUT(link_bridged));\n    ECLKSYNCB edge_sync (.ECLKI(link_bridged)'))" \
+	  $(FROZEN_PLANT)/bridge/rtl/top/clock_gen.v
+	@if python3 flow/frozen.py check --root $(FROZEN_PLANT)/bridge > $(FROZEN_PLANT)/bridge.txt 2>&1; then \
+	  echo "bridge: NOT caught"; exit 1; fi
+	@echo "bridge: caught, $$(grep -m1 -A1 CHANGED $(FROZEN_PLANT)/bridge.txt | tr -s ' ' | tr '\n' ' ')"
+	@rm -rf $(FROZEN_PLANT)/bridge
+	@echo "frozen-plant: every planted change was caught"
+
+# The same for the checks of a routed seed, on copies of its log, report and netlist.
+FROZEN_SEED ?= $(TOP_BUILD)/pnr/seed$(SEED)
+
+frozen-routed-plant:
+	@test -f $(FROZEN_SEED)/routed.json || { echo "frozen-routed-plant: no routed seed in $(FROZEN_SEED)"; exit 1; }
+	@rm -rf $(FROZEN_PLANT)/routed && mkdir -p $(FROZEN_PLANT)/routed
+	@python3 flow/frozen.py routed $(FROZEN_SEED)/routed.json --log $(FROZEN_SEED)/pnr.log \
+	  --report $(FROZEN_SEED)/report.json > $(FROZEN_PLANT)/routed/good.txt || \
+	  { cat $(FROZEN_PLANT)/routed/good.txt; echo "frozen-routed-plant: the unchanged seed fails"; exit 1; }
+	@echo "routed plant 1: capture[0].rx_clk left off the globals"
+	@grep -v 'routing clock net capture\[0\].rx_clk using global' $(FROZEN_SEED)/pnr.log > $(FROZEN_PLANT)/routed/pnr.log
+	@! python3 flow/frozen.py routed $(FROZEN_SEED)/routed.json --log $(FROZEN_PLANT)/routed/pnr.log \
+	  --report $(FROZEN_SEED)/report.json > $(FROZEN_PLANT)/routed/globals.txt
+	@grep -A1 CHANGED $(FROZEN_PLANT)/routed/globals.txt
+	@echo "routed plant 2: cell_clk constrained at 90 MHz in the report"
+	@python3 -c "import json; r = json.load(open('$(FROZEN_SEED)/report.json')); \
+	  r['fmax']['\$$glbnet\$$cell_clk']['constraint'] = 90.0; json.dump(r, open('$(FROZEN_PLANT)/routed/report.json', 'w'))"
+	@! python3 flow/frozen.py routed $(FROZEN_SEED)/routed.json --log $(FROZEN_SEED)/pnr.log \
+	  --report $(FROZEN_PLANT)/routed/report.json > $(FROZEN_PLANT)/routed/constraint.txt
+	@grep -A1 CHANGED $(FROZEN_PLANT)/routed/constraint.txt
+	@echo "routed plant 3: the link PLL placed in the lower left"
+	@python3 -c "import json; d = json.load(open('$(FROZEN_SEED)/routed.json')); m = next(iter(d['modules'].values())); \
+	  m['cells']['u_clock_gen.link_pll']['attributes']['NEXTPNR_BEL'] = 'X1/Y95/EHXPLL_LL'; \
+	  json.dump(d, open('$(FROZEN_PLANT)/routed/routed.json', 'w'))"
+	@! python3 flow/frozen.py routed $(FROZEN_PLANT)/routed/routed.json --log $(FROZEN_SEED)/pnr.log \
+	  --report $(FROZEN_SEED)/report.json > $(FROZEN_PLANT)/routed/site.txt
+	@grep -A1 CHANGED $(FROZEN_PLANT)/routed/site.txt
+	@rm -rf $(FROZEN_PLANT)/routed
+	@echo "frozen-routed-plant: every planted change was caught"
+
+# HISTOGRAM AREA
+# A small design with a stand-in histogram unit placed with flow/keepout.py, to show the region
+# constraints work both ways before the real unit is there.
+AREA_PROBE := $(TOP_BUILD)/area-probe
+
+$(AREA_PROBE)/result: flow/probe/area_probe.v flow/keepout.py flow/floorplan_check.py
+	@mkdir -p $(AREA_PROBE)
+	yosys -q -p "read_verilog flow/probe/area_probe.v; synth_ecp5 -nowidelut -top area_probe; \
+	  write_json $(AREA_PROBE)/probe.json"
+	@{ printf '%s\n' 'LOCATE COMP "clk" SITE "A12";' 'IOBUF PORT "clk" IO_TYPE=LVCMOS25;' 'FREQUENCY PORT "clk" 90 MHZ;'; \
+	  sed -n 's/^LOCATE COMP "cap_rxd\[\([0-9]*\)\]" SITE "\([A-Z0-9]*\)";$$/\1 \2/p' $(TOP_LPF) | head -16 | \
+	  while read bit site; do if [ $$bit -lt 8 ]; then port="din[$$bit]"; else port="dout[$$((bit - 8))]"; fi; \
+	    printf 'LOCATE COMP "%s" SITE "%s";\nIOBUF PORT "%s" IO_TYPE=LVCMOS25;\n' $$port $$site $$port; done; \
+	  } > $(AREA_PROBE)/probe.lpf
+	$(NEXTPNR) --lpf $(AREA_PROBE)/probe.lpf --json $(AREA_PROBE)/probe.json \
+	  --placer static --seed $(SEED) --threads 1 --pre-place flow/keepout.py --write $(AREA_PROBE)/routed.json \
+	  --log $(AREA_PROBE)/pnr.log > $(AREA_PROBE)/pnr.out 2>&1; echo "nextpnr exit $$?" > $@
+	python3 flow/floorplan_check.py --histogram $(AREA_PROBE)/routed.json > $(AREA_PROBE)/floorplan.txt 2>&1; \
+	  echo "floorplan exit $$?" >> $@
+
+top-area-probe: $(AREA_PROBE)/result
+	@grep keepout: $(AREA_PROBE)/pnr.out; cat $(AREA_PROBE)/floorplan.txt $<
+	@test "$$(grep -cE '^(nextpnr|floorplan) exit 0$$' $<)" -eq 2
+
+# Each plant moves one cell across the area edge in a copy of a routed design and must make the
+# check fail. The probe's routed design is used, so the cells are real packed cells.
+FLOORPLAN_PLANT := $(TOP_BUILD)/floorplan-plant
+floorplan_move = python3 -c "import json, sys; d = json.load(open('$(AREA_PROBE)/routed.json')); \
+  cells = d['modules']['top']['cells']; name = next(n for n in sorted(cells) if $(1)); \
+  cells[name]['attributes']['NEXTPNR_BEL'] = '$(2)'; print(name); json.dump(d, open('$(3)', 'w'))"
+
+floorplan-plant: $(AREA_PROBE)/result
+	@rm -rf $(FLOORPLAN_PLANT) && mkdir -p $(FLOORPLAN_PLANT)
+	@echo "floorplan plant 1: one histogram cell moved out of the area"
+	@$(call floorplan_move,n.startswith('u_cell_core.u_hist.') and cells[n]['type'] == 'TRELLIS_COMB',X40/Y60/SLICEA.K0,$(FLOORPLAN_PLANT)/out.json)
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/out.json > $(FLOORPLAN_PLANT)/out.txt
+	@grep -E 'outside|FAIL' $(FLOORPLAN_PLANT)/out.txt
+	@echo "floorplan plant 2: one base cell moved into the area"
+	@$(call floorplan_move,n.startswith('u_cell_core.base_sum') and cells[n]['type'] == 'TRELLIS_FF',X10/Y60/SLICEA.Q0,$(FLOORPLAN_PLANT)/in.json)
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/in.json > $(FLOORPLAN_PLANT)/in.txt
+	@grep -E 'inside|FAIL' $(FLOORPLAN_PLANT)/in.txt
+	@echo "floorplan plant 3: a histogram EBR moved to a base site"
+	@$(call floorplan_move,n.startswith('u_cell_core.u_hist.') and cells[n]['type'] == 'DP16KD',X40/Y70/EBR1,$(FLOORPLAN_PLANT)/ebr.json)
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/ebr.json > $(FLOORPLAN_PLANT)/ebr.txt
+	@grep -E 'outside|FAIL' $(FLOORPLAN_PLANT)/ebr.txt
+	@echo "floorplan plant 4: the histogram names match nothing"
+	@sed 's/u_cell_core\.u_hist\./u_cell_core.u_histogram./g; s/u_cell_core\.hist_stage_/u_cell_core.stage_/g' \
+	  $(AREA_PROBE)/routed.json > $(FLOORPLAN_PLANT)/renamed.json
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/renamed.json > $(FLOORPLAN_PLANT)/renamed.txt
+	@grep FAIL $(FLOORPLAN_PLANT)/renamed.txt
+	@echo "floorplan plant 5: a cell whose bel cannot be read"
+	@$(call floorplan_move,cells[n]['type'] == 'TRELLIS_FF',SLICEA.Q0,$(FLOORPLAN_PLANT)/bel.json)
+	@! python3 flow/floorplan_check.py --histogram $(FLOORPLAN_PLANT)/bel.json > $(FLOORPLAN_PLANT)/bel.txt
+	@grep FAIL $(FLOORPLAN_PLANT)/bel.txt
+	@rm -rf $(FLOORPLAN_PLANT)
+	@echo "floorplan-plant: every planted fault was caught"
+
+# CROSSINGS
+# Each plant changes one routed delay of the time reload toggle in a copy of a seed's SDF, or takes
+# the SDF away, and must make the crossing check fail.
+CROSSINGS_SEED ?= $(TOP_BUILD)/pnr/seed$(SEED)
+CROSSINGS_PLANT := $(TOP_BUILD)/crossings-plant
+
+crossings-plant:
+	@test -f $(CROSSINGS_SEED)/routed.sdf || { echo "crossings-plant: no routed SDF in $(CROSSINGS_SEED)"; exit 1; }
+	@rm -rf $(CROSSINGS_PLANT) && mkdir -p $(CROSSINGS_PLANT)
+	@python3 flow/crossings.py $(CROSSINGS_SEED)/report.json --sdf $(CROSSINGS_SEED)/routed.sdf \
+	  > $(CROSSINGS_PLANT)/good.txt || { tail -5 $(CROSSINGS_PLANT)/good.txt; echo "crossings-plant: the seed fails"; exit 1; }
+	@echo "crossings plant 1: the toggle route to port 1 made 6 ns longer"
+	@python3 flow/sdf_plant.py $(CROSSINGS_SEED)/routed.sdf $(CROSSINGS_PLANT)/long.sdf \
+	  --source u_time_base.time_toggle_TRELLIS_FF_Q/Q --sink '^capture\[1\]\.' --add-ps 6000
+	@! python3 flow/crossings.py $(CROSSINGS_SEED)/report.json --sdf $(CROSSINGS_PLANT)/long.sdf > $(CROSSINGS_PLANT)/long.txt
+	@grep -E 'capture\[1\].*FAIL|time toggle ref -> rx' $(CROSSINGS_PLANT)/long.txt
+	@echo "crossings plant 2: ref_clk 6 ns later into its global buffer, which the toggle's own route does not show"
+	@python3 flow/sdf_plant.py $(CROSSINGS_SEED)/routed.sdf $(CROSSINGS_PLANT)/skew.sdf \
+	  --source 'ref_clk$$tr_io/O' --sink '^\$$gbuf\$$ref_clk' --add-ps 6000
+	@! python3 flow/crossings.py $(CROSSINGS_SEED)/report.json --sdf $(CROSSINGS_PLANT)/skew.sdf > $(CROSSINGS_PLANT)/skew.txt
+	@grep -m2 -E 'FAIL|time toggle ref -> rx' $(CROSSINGS_PLANT)/skew.txt
+	@echo "crossings plant 3: the SDF without the toggle's routes"
+	@grep -v 'INTERCONNECT u_time_base.time_toggle_TRELLIS_FF_Q/Q ' $(CROSSINGS_SEED)/routed.sdf > $(CROSSINGS_PLANT)/cut.sdf
+	@! python3 flow/crossings.py $(CROSSINGS_SEED)/report.json --sdf $(CROSSINGS_PLANT)/cut.sdf > $(CROSSINGS_PLANT)/cut.txt
+	@grep -m1 'crossings: time reload toggle' $(CROSSINGS_PLANT)/cut.txt
+	@echo "crossings plant 4: no SDF"
+	@! python3 flow/crossings.py $(CROSSINGS_SEED)/report.json > $(CROSSINGS_PLANT)/none.txt
+	@grep -m1 'crossings: no SDF' $(CROSSINGS_PLANT)/none.txt
+	@rm -rf $(CROSSINGS_PLANT)
+	@echo "crossings-plant: every planted fault was caught"
+
 # PLACE AND ROUTE
-# make pnr SEEDS="1 2 3 4" -j3 runs one nextpnr a seed. A seed passes when nextpnr, the clock
-# report and the crossing check all pass. The committed seed must pass and at least one other too.
-$(TOP_BUILD)/pnr/seed%/result: $(TOP_PLACED_JSON) $(TOP_LPF) flow/keepout.py
+# make pnr SEEDS="1 2 3 4" -j3 runs one nextpnr a seed. A seed passes when nextpnr and each check
+# of its routed design pass. The committed seed must pass and at least one other too. The pin file
+# and clock plan are checked against release 1.0 once before any seed starts.
+TOP_SEED_CHECKS := report crossings floorplan frozen
+TOP_HISTOGRAM = $(if $(shell grep -ls '^module hist_unit\b' $(TOP_RTL)),--histogram)
+
+define top_seed_checks
+python3 flow/report.py $(1)report.json --log $(1)pnr.log --edge-banks 6,7 --globals \
+  --edge-config $(1)massicot.config \
+  $(foreach c,$(TOP_CLOCKS),--expect '$(c)') > $(1)summary.txt 2>&1; echo "report exit $$?" >> $(1)result
+python3 flow/crossings.py $(1)report.json --sdf $(1)routed.sdf > $(1)crossings.txt 2>&1; \
+  echo "crossings exit $$?" >> $(1)result
+python3 flow/floorplan_check.py $(TOP_HISTOGRAM) $(1)routed.json > $(1)floorplan.txt 2>&1; \
+  echo "floorplan exit $$?" >> $(1)result
+python3 flow/frozen.py routed $(1)routed.json --log $(1)pnr.log --report $(1)report.json \
+  > $(1)frozen.txt 2>&1; echo "frozen exit $$?" >> $(1)result
+endef
+
+$(TOP_BUILD)/pnr/seed%/result: $(TOP_PLACED_JSON) $(TOP_LPF) flow/keepout.py | $(TOP_BUILD)/frozen.txt
 	@mkdir -p $(dir $@)
 	$(NEXTPNR) --lpf $(TOP_LPF) --json $(TOP_PLACED_JSON) --placer static --seed $* --threads 1 \
 	  --pre-place flow/keepout.py \
 	  --report $(dir $@)report.json --detailed-timing-report --textcfg $(dir $@)massicot.config \
-	  --write $(dir $@)routed.json --log $(dir $@)pnr.log > /dev/null 2>&1; echo "nextpnr exit $$?" > $@
-	python3 flow/report.py $(dir $@)report.json --log $(dir $@)pnr.log --edge-banks 6,7 --globals \
-	  --edge-config $(dir $@)massicot.config \
-	  $(foreach c,$(TOP_CLOCKS),--expect '$(c)') > $(dir $@)summary.txt 2>&1; echo "report exit $$?" >> $@
-	python3 flow/crossings.py $(dir $@)report.json > $(dir $@)crossings.txt 2>&1; echo "crossings exit $$?" >> $@
-	python3 flow/floorplan_check.py $(dir $@)routed.json > $(dir $@)floorplan.txt 2>&1; echo "floorplan exit $$?" >> $@
+	  --write $(dir $@)routed.json --sdf $(dir $@)routed.sdf --log $(dir $@)pnr.log > $(dir $@)pnr.out 2>&1; \
+	  echo "nextpnr exit $$?" > $@
+	$(call top_seed_checks,$(dir $@))
 
-# A result passes only with its four lines, each ending in exit 0.
-top_seed_passes = test "$$(grep -cE '^(nextpnr|report|crossings|floorplan) exit 0$$' $(1))" -eq 4
+# make pnr-checks runs the checks again on routed seeds that are already there.
+.PHONY: pnr-checks
+pnr-checks: $(foreach s,$(SEEDS),top-seed-checks-$(s))
+	@for s in $(SEEDS); do echo "== seed $$s: $$(tr '\n' ' ' < $(TOP_BUILD)/pnr/seed$$s/result)"; done
+
+top-seed-checks-%:
+	@test -f $(TOP_BUILD)/pnr/seed$*/routed.json || { echo "pnr-checks: seed $* has no routed design"; exit 1; }
+	@grep '^nextpnr exit' $(TOP_BUILD)/pnr/seed$*/result > $(TOP_BUILD)/pnr/seed$*/result.new || \
+	  { echo "pnr-checks: seed $* has no nextpnr line"; exit 1; }
+	@mv $(TOP_BUILD)/pnr/seed$*/result.new $(TOP_BUILD)/pnr/seed$*/result
+	$(call top_seed_checks,$(TOP_BUILD)/pnr/seed$*/)
+
+# A result passes only with the nextpnr line and one line a check, each ending in exit 0.
+top_empty :=
+top_seed_lines := $(subst $(top_empty) $(top_empty),|,nextpnr $(TOP_SEED_CHECKS))
+top_seed_passes = test "$$(grep -cE '^($(top_seed_lines)) exit 0$$' $(1))" -eq $(words nextpnr $(TOP_SEED_CHECKS))
 
 pnr top-pnr: $(foreach s,$(SEEDS),$(TOP_BUILD)/pnr/seed$(s)/result)
 	@for s in $(SEEDS); do echo "== seed $$s: $$(tr '\n' ' ' < $(TOP_BUILD)/pnr/seed$$s/result)"; \
-	  cat $(TOP_BUILD)/pnr/seed$$s/summary.txt $(TOP_BUILD)/pnr/seed$$s/crossings.txt \
-	    $(TOP_BUILD)/pnr/seed$$s/floorplan.txt; done
+	  cat $(foreach c,summary crossings floorplan frozen,$(TOP_BUILD)/pnr/seed$$s/$(c).txt); done
 	@$(call top_seed_passes,$(TOP_BUILD)/pnr/seed$(SEED)/result) || \
 	  { echo "pnr: committed seed $(SEED) misses"; exit 1; }
 	@for s in $(filter-out $(SEED),$(SEEDS)); do \
@@ -426,8 +679,10 @@ budgets-plant: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	@grep -o 'management: mgmt_rxd\[0\] delay has no MOVE, so it is not a DELAYF' $(BUDGET_PLANT)/no_move.txt
 	@echo "budgets-plant: every planted fault was caught"
 
+# The picture names the seed and the commit that the image names.
 top-picture: $(TOP_BUILD)/pnr/seed$(SEED)/result
-	python3 flow/placement_png.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json runs/top/placement.png
+	python3 flow/placement_png.py $(TOP_BUILD)/pnr/seed$(SEED)/routed.json runs/top/placement.png \
+	  --title "seed $(SEED), $$(sed -n 's/^# release \([0-9.]*\), commit \([0-9a-f]\{8\}\).*/\1 of \2/p' $(TOP_SYNTH_YS))"
 
 # PROBE
 # The throwaway top of the clock plan, kept to show the edge clocks of banks 6 and 7 on their own.
