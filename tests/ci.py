@@ -18,7 +18,10 @@ LANES = [
     ],
     [
         ("synthesis and pack", ["make", "pack-only"]),
-        ("frozen pin file and clock plan", ["make", "frozen-check"]),
+        ("frozen pin file and clock plan, identity",
+         ["make", "frozen-check", "frozen-plant", "top-identity-test", "top-identity-plant"]),
+        ("histogram area constraint", ["make", "top-area-probe", "floorplan-plant"]),
+        ("size growth over release 1.0", ["make", "utilization", "utilization-plant"]),
     ],
     [
         ("planted faults", ["make", "mutation-run", "MUTATION_JOBS=3"]),
