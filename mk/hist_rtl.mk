@@ -1,6 +1,7 @@
 # Histogram unit: lint and out-of-context place and route.
 HIST_RTL_BUILD := $(BUILD)/hist_rtl
 HIST_RTL := $(sort $(wildcard rtl/hist/*.v))
+HIST_MODELS := sim/ecp5/DP16KD.v sim/ecp5/CCU2C.v
 HIST_OOC_FREQ ?= 120
 HIST_OOC_SEEDS ?= 1 2 3
 
@@ -8,7 +9,7 @@ HIST_OOC_SEEDS ?= 1 2 3
 lint: hist-lint
 
 hist-lint:
-	verilator --lint-only -Wall --top-module hist_unit sim/ecp5/DP16KD.v $(HIST_RTL)
+	verilator --lint-only -Wall --top-module hist_unit $(HIST_MODELS) $(HIST_RTL)
 
 # SYNTHESIS
 # The unit alone, flattened, as the ooc target of the top level synthesizes it

@@ -31,59 +31,56 @@ module hist_sequencer #(
 );
 
     // EVENT QUEUE
+    // Pointers run modulo 8 over four entries, so equal pointers mean empty and a difference of
+    // four means full.
 
     localparam DEPTH = 4;
-    localparam integer LAST = BINS - 1;
-    localparam [7:0] LAST_BIN = LAST[7:0];
+    localparam [7:0] SWEEP_END = BINS[7:0];
 
     reg  [7:0] entry [0:DEPTH-1];
-    reg  [1:0] head;
-    reg  [1:0] tail;
-    reg  [2:0] count;
-
+    reg  [2:0] head;
+    reg  [2:0] tail;
     wire       take_event;
-    wire       accepted = push && push_bin <= LAST_BIN;
+
+    wire       empty = head == tail;
+    wire       full = (head ^ tail) == 3'b100;
 
     always @(posedge clk)
-        if (accepted)
-            entry[tail] <= push_bin;
+        if (push)
+            entry[tail[1:0]] <= push_bin;
 
     always @(posedge clk)
         if (rst) begin
-            head <= 2'd0;
-            tail <= 2'd0;
-            count <= 3'd0;
+            head <= 3'd0;
+            tail <= 3'd0;
         end else begin
-            if (accepted)
-                tail <= tail + 2'd1;
+            if (push)
+                tail <= tail + 3'd1;
             if (take_event)
-                head <= head + 2'd1;
-            count <= count + {2'd0, accepted} - {2'd0, take_event};
+                head <= head + 3'd1;
         end
 
     // MARKER
-    // A marker takes no queue entry. It keeps the number of events still ahead of it instead,
-    // which is enough because a strobe while busy is ignored, so one marker at most is pending.
+    // A marker takes no queue entry. It keeps the tail pointer of its cycle and is due when the
+    // head reaches it. A strobe while busy is ignored, so one marker at most is pending.
 
     reg        marker_pending;
-    reg  [2:0] marker_ahead;
+    reg  [2:0] marker_tail;
     reg        phase;
     reg        sweep_active;
-    reg        sweep_issuing;
     wire       take_marker;
 
     always @(posedge clk)
-        if (rst) begin
+        if (rst)
             marker_pending <= 1'b0;
-            marker_ahead <= 3'd0;
-        end else if (marker) begin
+        else if (marker)
             marker_pending <= 1'b1;
-            marker_ahead <= count - {2'd0, take_event};
-        end else if (take_marker) begin
+        else if (take_marker)
             marker_pending <= 1'b0;
-        end else if (take_event && marker_pending) begin
-            marker_ahead <= marker_ahead - 3'd1;
-        end
+
+    always @(posedge clk)
+        if (marker)
+            marker_tail <= tail;
 
     assign busy = marker_pending | sweep_active;
 
@@ -94,17 +91,16 @@ module hist_sequencer #(
     reg  [1:0] reads_left;
     reg        latch_valid, latch_second;
     reg        out_valid, out_second;
-
-    wire       idle = reads_left == 2'd0 && !latch_valid && !out_valid;
-
-    assign take_marker = idle && marker_pending && marker_ahead == 3'd0;
-    assign take_event = idle && !take_marker && count != 3'd0;
-    wire   take_sweep = idle && !marker_pending && count == 3'd0 && sweep_issuing;
-
     reg  [7:0] op_bin;
     reg  [7:0] sweep_bin;
     reg        op_event;
-    reg        op_last;
+
+    wire       idle = reads_left == 2'd0 && !latch_valid && !out_valid;
+    wire       sweep_done = sweep_bin == SWEEP_END;
+
+    assign take_marker = idle && marker_pending && head == marker_tail;
+    assign take_event = idle && !take_marker && !empty;
+    wire   take_sweep = idle && !marker_pending && empty && sweep_active && !sweep_done;
 
     // The reset clear walks op_bin through every bin twice, one a cycle, behind sweep_bin.
     always @(posedge clk)
@@ -117,20 +113,15 @@ module hist_sequencer #(
         end else if (take_marker) begin
             sweep_bin <= 8'd0;
         end else if (take_event) begin
-            op_bin <= entry[head];
+            op_bin <= entry[head[1:0]];
         end else if (take_sweep) begin
             op_bin <= sweep_bin;
             sweep_bin <= sweep_bin + 8'd1;
         end
 
     always @(posedge clk)
-        if (rst) begin
-            op_event <= 1'b0;
-            op_last <= 1'b0;
-        end else if (take_event || take_sweep) begin
+        if (take_event || take_sweep)
             op_event <= take_event;
-            op_last <= take_sweep && sweep_bin == LAST_BIN;
-        end
 
     // READS
     // Every operation reads its live word twice. The first copy goes to the frozen write and
@@ -166,16 +157,20 @@ module hist_sequencer #(
 
     wire        stale_now = ram_word[35] != phase;
     wire        rewrite_now = out_second && stale && mode_rewrite;
-    wire [34:0] base = rewrite_now ? rewrite_value : ram_word[34:0];
+    wire [34:0] counted;
     wire        saturated = rewrite_now ? rewrite_saturated : count_saturated;
     wire        increment = out_second && op_event && !saturated;
+
+    hist_count update (
+        .stored(ram_word[34:0]), .rewrite_value(rewrite_value), .rewrite(rewrite_now),
+        .increment(increment), .result(counted));
 
     // write_word stays zero through the reset clear, because nothing is read then
     always @(posedge clk)
         if (rst)
             write_word <= 36'd0;
         else if (out_valid)
-            write_word <= {phase, base + {34'd0, increment}};
+            write_word <= {phase, counted};
 
     always @(posedge clk)
         if (out_valid && !out_second) begin
@@ -198,22 +193,19 @@ module hist_sequencer #(
         if (rst) begin
             phase <= 1'b0;
             sweep_active <= 1'b0;
-            sweep_issuing <= 1'b0;
             live_flag <= 1'b0;
             frozen_flag <= 1'b0;
         end else begin
             if (take_marker) begin
                 phase <= ~phase;
                 sweep_active <= 1'b1;
-                sweep_issuing <= 1'b1;
                 if (mode_freeze)
                     frozen_flag <= live_flag;
                 if (mode_rewrite)
                     live_flag <= 1'b0;
             end
-            if (take_sweep && sweep_bin == LAST_BIN)
-                sweep_issuing <= 1'b0;
-            if (out_valid && out_second && op_last)
+            // The last sweep step writes in this idle cycle at the latest
+            if (idle && !take_marker && sweep_done)
                 sweep_active <= 1'b0;
             if (out_valid && out_second && op_event && saturated)
                 live_flag <= 1'b1;
@@ -238,8 +230,11 @@ module hist_sequencer #(
     // CHECKS
     always @(posedge clk)
         if (!rst) begin
-            if (accepted && count == DEPTH && !take_event)
+            if (push && full && !take_event)
                 $fatal(1, "hist_unit: event queue of histogram %0d overflows", HISTOGRAM);
+            if (push && push_bin >= SWEEP_END)
+                $fatal(1, "hist_unit: bin %0d of histogram %0d lies outside its layout", push_bin,
+                       HISTOGRAM);
             if (marker && busy)
                 $fatal(1, "hist_unit: marker for histogram %0d while a marker or sweep is pending",
                        HISTOGRAM);
