@@ -1047,48 +1047,108 @@ the latest load or clear, and the live bins after a clear or load count the even
 on. Freeze and clear in one write therefore loses no frame between two intervals, and the bins of
 two consecutive freeze-and-clear intervals add up to the counters' difference over the same span.
 
-Each live word holds its count and a phase bit. The unit keeps a phase of its own, which a freeze,
-clear or load flips at the boundary. The rewrite is lazy: the first touch of a bin whose phase
-differs from the unit's, by an event or by the sweep, copies the old count to the frozen bin if
-freezing, writes the old count, the load value or zero as the live count, sets the bin's phase, and
-then, for an event, adds one. After that the bin is an ordinary live bin, so the sweep never
-overwrites a bin that an event has already handled. The sweep visits every bin of every histogram in
-the sequencer cycles that events leave free. ``COUNTER_CONTROL`` [8] reads 1 until the counter copy
-and the sweep of every histogram have both ended, at most 4,096 cycles (45.5 us) after W, and a
-``COUNTER_CONTROL`` write whose ``lb_req`` falls while [8] is set is ignored for counters and
-histograms alike.
+Each live word holds its count in [34:0] and a phase bit in [35]. Each histogram's sequencer keeps
+a phase of its own, which it flips when it takes the marker of a freeze, clear or load (below), so
+the flip falls at the boundary in that histogram's own order of events. The rewrite is lazy: the
+first touch of a bin whose phase differs from the sequencer's, by an event or by the sweep, copies
+the old count to the frozen bin if freezing, writes the old count, the load value or zero as the
+live count, sets the bin's phase, and then, for an event, adds one. After that the bin is an
+ordinary live bin, so the sweep never overwrites a bin that an event has already handled. The sweep
+visits the bins of the layout (0 to 213 of a length histogram, 0 to 169 of an inter-arrival
+histogram) in the sequencer cycles that events leave free. Bins outside the layout are never
+touched after the reset, so they read zero whatever value was loaded. ``COUNTER_CONTROL`` [8] reads
+1 until the counter copy and the sweep of every histogram have both ended, at most 4,096 cycles
+(45.5 us) after W, and a ``COUNTER_CONTROL`` write whose ``lb_req`` falls while [8] is set is
+ignored for counters and histograms alike.
 
 Sequencer and event queue
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each histogram has one DP16KD in 512 x 36 pseudo-dual-port mode, live bins at addresses 0 to 255
-and frozen bins at 256 to 511, and one sequencer. The sequencer performs one operation at a time (an
-event, a sweep step, or a freeze marker), each complete before the next reads, so two events on one
-bin back to back never read a stale count. An event queue of four entries is ahead of each
-sequencer. A freeze, clear or load enters every queue as a marker in order with the events, so the
-events ahead of the marker belong to the old interval whatever the queue's depth.
+and frozen bins at 256 to 511, and one sequencer. The block RAM is read through its output
+register. ``hist_unit`` registers every input once before any logic uses it, so a strobe or an
+event at its ports in cycle X acts in cycle X + 1. The events and the strobes must reach those ports
+through the same number of register stages from the writers and the cell registers, because the
+boundary at the unit is the cycle of the strobe at its ports, and the events of that cycle count
+after it.
+
+The sequencer performs one operation at a time (an event, a sweep step or a marker), and chooses
+the next only when the last one has no read in flight. An event or sweep step on bin b runs as
+follows, counting the cycle in which it is chosen as cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - 0
+     - chosen from the queue, or a sweep step when the queue is empty and no marker is due
+   * - 1, 2
+     - live word b read twice
+   * - 3
+     - first copy out of the block RAM, which decides whether the bin is stale and saturated
+   * - 4
+     - second copy out, counted. The old count is written to frozen bin b when the bin is stale and
+       the marker froze.
+   * - 5
+     - live word b written, for an event always and for a sweep step when the bin was stale. The
+       next operation can be chosen in this cycle.
+
+An operation therefore takes 5 cycles, and its next read follows its live write, so two events on
+one bin back to back never read a stale count. A register read of a frozen bin takes the read port
+of every block RAM for one cycle, and a read in cycle 1 or 2 then moves to the next cycle, which
+makes the operation 6 cycles. A marker takes one cycle, in which the sequencer flips its phase,
+starts its sweep, copies the live saturation flag to the frozen flag if freezing and clears the live
+flag if clearing or loading.
+
+An event queue of four entries is ahead of each sequencer. A freeze, clear or load enters every
+queue as a marker in order with the events, so the events ahead of the marker belong to the old
+interval whatever the queue's depth. The marker takes no entry. It records the queue's tail pointer
+of its cycle and is due when the head reaches that pointer, which is enough because one marker at
+most is pending.
 
 A port ends a counted frame at most once every 10 cell cycles, because the shortest counted frame is
-10 crossing-FIFO words and the writer takes at most one a cycle. An event operation and a sweep
-step each take at most 6 cycles, and a sweep step starts only with the queue empty. An event
-therefore waits at most 6 cycles for a sweep step in progress and takes 6 itself, so it leaves the
-queue within 12 cycles of its arrival, before the second event after it can arrive (20 cycles).
-With a marker and a register read each taking a cycle, at most three entries are ever queued, and
-the fourth is a spare. A simulation assertion stops the run if a queue would overflow.
+10 crossing-FIFO words and the writer takes at most one a cycle. Register accesses to target 5 are at
+least 9 cell cycles apart, since a bridged access takes at least 13 ``ref_clk`` cycles. An event that
+enters the queue in cycle p waits at most for the operation in flight, chosen by p and done by
+p + 6 with one register read, and for a marker due ahead of it, one cycle. It is chosen by p + 7,
+before the next event of its port can enter (p + 10), so one entry at most is ever queued and three
+are spare. A simulation assertion stops the run if a queue would overflow.
 
-A register read of a frozen bin takes the read port of its EBR in the cycle after ``lb_req`` and
-delays the sequencer's next read by one cycle. The histogram unit answers ``lb_rdata`` four cycles
-after ``lb_req`` (the bridge's ``READ_LATENCY`` of target 5).
+While the sweep runs, every cycle in which a sequencer is free starts an operation, and register
+reads of frozen bins do not take the read port (they return an undefined value, see below). A marker
+is taken at most 12 cycles after the strobe reaches the unit, behind the operation in flight (6
+cycles with a register read that came just before ``busy``) and at most one queued event. Over the T
+cycles from the marker to the last live write of a sweep of 214 steps, the sweep steps take 1,070
+cycles and at most T / 10 + 2 events take 5 cycles each, so T is at most 2,160 cycles. ``busy``
+falls two cycles after the last live write, so the histograms are busy for at most 2,180 cycles
+after the strobe reaches the unit. This leaves over 1,900 cycles of the 4,096 for the register
+stages between the cell registers and the unit. With 64-byte frames at line rate, one event every
+60.5 cycles, the sweep takes about 1,170 cycles.
+
+A register read of a frozen bin takes the read port of every block RAM in the cycle after
+``lb_req``. The selected histogram's block RAM reads the bin and every other one reads frozen bin
+255, which is outside every layout and holds zero, so the unit ORs the sixteen outputs. The word
+leaves the output registers two cycles later and ``lb_rdata`` is registered in the cycle after, so
+the histogram unit answers ``lb_rdata`` four cycles after ``lb_req`` (the bridge's ``READ_LATENCY``
+of target 5) and holds it until the next read. While ``busy`` is high a bin read leaves the block
+RAMs to the sweep and returns zero, one of the undefined values that the *Unit interfaces and data
+formats* allow. Reads of the other registers do not use the block RAMs.
+
+The unit relies on the writers' bins lying inside the layout, because an event on bin 255 would
+break the zero word. A simulation assertion stops the run on an event outside the layout.
 
 Reset
 ^^^^^
 
-After the cell reset the unit writes zero with phase 0 into all 512 words of every EBR, which
-takes 512 cycles, and clears ``HIST_SELECT``, the flags and the phase. Until it has finished it
-takes no event and its bridge refuses every access. An event that arrives while it clears is
-counted in ``HIST_MISSED``. The writers take no word until the free list is initialized, 2,048
-cycles after the reset, so in normal operation no event arrives and ``HIST_MISSED`` reads zero. A
-flush does not touch the histograms.
+After the cell reset the unit writes zero with phase 0 into all 512 words of every EBR, one word a
+cycle, and clears ``HIST_SELECT``, the flags and every phase. ``ready`` rises 512 cycles after the
+last cycle with the reset high. Until then the unit takes no event and its bridge refuses every
+access. Each frame event (a bit of ``event_valid``) at the unit's ports while ``ready`` is low is
+counted in ``HIST_MISSED``, which has 13 bits and cannot wrap, since at most 8 x 512 such events
+can arrive. The writers take no word until the free list is initialized, 2,048 cycles after the
+reset, so in normal operation no event arrives and ``HIST_MISSED`` reads zero. A strobe while
+``ready`` is low is ignored. A flush does not touch the histograms.
 
 Resets
 ------

@@ -1329,8 +1329,9 @@ Each ``ingress_writer`` also gives its histogram event, in the cycle of its ``ev
      - 8
      - its inter-arrival bin
 
-``hist_unit`` (inside the histogram area, events and freeze through register stages of equal
-depth):
+``hist_unit`` sits inside the histogram area on ``cell_clk`` (``clk``) and the cell reset
+(``rst``). It registers every input once, and its events and strobes must come through register
+stages of equal depth (*Specification*, Histograms):
 
 .. list-table::
    :header-rows: 1
@@ -1358,11 +1359,12 @@ depth):
    * - ``busy``
      - out
      - 1
-     - a marker or sweep still pending, high from the cycle after a strobe
+     - a marker or sweep still pending, high from the cycle after a strobe. A strobe while it is
+       high, or while ``ready`` is low, is ignored.
    * - ``ready``
      - out
      - 1
-     - every bin cleared after the reset
+     - every bin cleared after the reset, 512 cycles after ``rst`` falls
    * - ``lb_req``, ``lb_we``, ``lb_addr``, ``lb_wdata``
      - in
      - 1, 1, 12, 32
@@ -1370,7 +1372,11 @@ depth):
    * - ``lb_rdata``
      - out
      - 32
-     - read data four cycles after ``lb_req``
+     - read data four cycles after ``lb_req``, held until the next read
+
+``rewrite_value`` takes ``COUNTER_LOAD_LOW`` and [2:0] of ``COUNTER_LOAD_HIGH`` for a load and zero
+for a clear. The unit's carry chains are CCU2C cells instantiated in the RTL, so a simulation of it
+needs ``sim/ecp5/CCU2C.v`` beside ``sim/ecp5/DP16KD.v``.
 
 ``cell_core`` brings out ``hist_lb_req``, ``hist_lb_we``, ``hist_lb_addr[11:0]``,
 ``hist_lb_wdata[31:0]``, ``hist_lb_rdata[31:0]`` and ``hist_ready`` (the free list initialized and

@@ -5,11 +5,48 @@ HIST_MODELS := sim/ecp5/DP16KD.v sim/ecp5/CCU2C.v
 HIST_OOC_FREQ ?= 120
 HIST_OOC_SEEDS ?= 1 2 3
 
-.PHONY: hist-lint hist-ooc hist-synth lint
+.PHONY: hist-lint hist-smoke hist-smoke-plant hist-ooc hist-synth lint
 lint: hist-lint
 
 hist-lint:
 	verilator --lint-only -Wall --top-module hist_unit $(HIST_MODELS) $(HIST_RTL)
+
+# SMOKE TEST
+# A short run against a bin model, ending with "N passed, 0 failed"
+$(HIST_RTL_BUILD)/smoke/tb: tb/unit/hist_smoke/tb_hist_smoke.sv $(HIST_MODELS) $(HIST_RTL)
+	@mkdir -p $(HIST_RTL_BUILD)/smoke
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_hist_smoke \
+	  -Mdir $(HIST_RTL_BUILD)/smoke/obj -o ../tb $^ > $(HIST_RTL_BUILD)/smoke/build.log 2>&1 \
+	  || { tail -n 20 $(HIST_RTL_BUILD)/smoke/build.log; exit 1; }
+
+hist-smoke: $(HIST_RTL_BUILD)/smoke/tb
+	$< > $(HIST_RTL_BUILD)/smoke/run.log 2>&1; status=$$?; grep -v '^-' $(HIST_RTL_BUILD)/smoke/run.log | tail -n 12; \
+	  test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(HIST_RTL_BUILD)/smoke/run.log
+
+# Each plant edits one line of a copy of the RTL or the testbench and must make the smoke test fail.
+HIST_PLANTS := \
+  late_marker:hist_sequencer.v:'s/            marker_tail <= tail;/            marker_tail <= tail + 3'"'"'d1;/' \
+  no_saturation:hist_sequencer.v:'s/op_event \&\& !saturated;/op_event;/' \
+  phase_inverted:hist_sequencer.v:'s/ram_word\[35\] != phase;/ram_word[35] == phase;/' \
+  early_data:hist_unit.v:'s/            bins_out <= bins_latch;/            bins_out <= slot;/' \
+  select_ignored:hist_unit.v:'s/slot \&\& select_line\[h\]/slot \&\& h == 0/' \
+  queue_flood:tb_hist_smoke.sv:'s/cycle + 10 + /cycle + 1 + /'
+
+hist-smoke-plant:
+	@for plant in $(HIST_PLANTS); do name=$${plant%%:*}; rest=$${plant#*:}; file=$${rest%%:*}; expr=$${rest#*:}; \
+	  dir=$(HIST_RTL_BUILD)/plant-$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  cp $(HIST_RTL) tb/unit/hist_smoke/tb_hist_smoke.sv $$dir/; \
+	  sed -i "$$expr" $$dir/$$file; \
+	  if cmp -s $$dir/$$file $$(ls rtl/hist/$$file tb/unit/hist_smoke/$$file 2>/dev/null); then \
+	    echo "$$name: line gone"; exit 1; fi; \
+	  verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_hist_smoke \
+	    -Mdir $$dir/obj -o ../tb $$dir/tb_hist_smoke.sv $(HIST_MODELS) $(addprefix $$dir/,$(notdir $(HIST_RTL))) \
+	    > $$dir/build.log 2>&1 || { echo "$$name: does not build"; exit 1; }; \
+	  $$dir/tb > $$dir/run.log 2>&1; status=$$?; \
+	  if test $$status -eq 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $$dir/run.log; then \
+	    echo "$$name: NOT caught"; exit 1; fi; \
+	  echo "$$name: caught, $$(grep -m1 -E 'FAIL|fatal|hist_unit:' $$dir/run.log)"; done
+	@echo "hist-smoke-plant: every planted fault was caught"
 
 # SYNTHESIS
 # The unit alone, flattened, as the ooc target of the top level synthesizes it

@@ -140,8 +140,10 @@ module hist_unit (
         bus_req <= !rst && lb_req;
     end
 
-    wire slot = bus_req && !bus_we;
+    // A bin read takes the block RAMs only while no sweep runs, so the sweep never waits
+    wire read = bus_req && !bus_we;
     wire window = bus_addr[11];
+    wire slot = read && window && !busy_state;
 
     always @(posedge clk)
         if (rst) begin
@@ -177,7 +179,7 @@ module hist_unit (
                 .push(push), .push_bin(bin),
                 .marker(accept), .mode_freeze(mode_freeze), .mode_rewrite(mode_rewrite),
                 .rewrite_value(rewrite_hold), .rewrite_saturated(rewrite_saturated),
-                .slot(slot), .slot_select(slot && window && select_line[h]),
+                .slot(slot), .slot_select(slot && select_line[h]),
                 .slot_bin(bus_addr[10:3]), .frozen_word(frozen_words[35*h +: 35]),
                 .busy(sequencer_busy[h]), .live_flag(live_flags[h]), .frozen_flag(frozen_flags[h]));
         end
@@ -188,11 +190,11 @@ module hist_unit (
     // every block RAM but the selected one shows zero.
 
     reg  [31:0] register_word;
-    reg         read_latch;
-    reg         read_out;
+    reg         read_latch, bins_latch;
+    reg         read_out, bins_out;
 
     always @(posedge clk)
-        if (slot)
+        if (read)
             case (bus_addr)
                 12'h000: register_word <= {28'd0, select};
                 12'h004: register_word <= {live_flags, frozen_flags};
@@ -205,10 +207,14 @@ module hist_unit (
     always @(posedge clk)
         if (rst) begin
             read_latch <= 1'b0;
+            bins_latch <= 1'b0;
             read_out <= 1'b0;
+            bins_out <= 1'b0;
         end else begin
-            read_latch <= slot;
+            read_latch <= read;
+            bins_latch <= slot;
             read_out <= read_latch;
+            bins_out <= bins_latch;
         end
 
     integer k;
@@ -219,13 +225,14 @@ module hist_unit (
             frozen_any = frozen_any | frozen_words[35*k +: 35];
     end
 
-    wire high = bus_addr[2];
+    wire [31:0] bin_field = !bins_out ? 32'd0
+                          : bus_addr[2] ? {29'd0, frozen_any[34:32]} : frozen_any[31:0];
 
     always @(posedge clk)
         if (rst)
             lb_rdata <= 32'd0;
         else if (read_out)
-            lb_rdata <= register_word | (high ? {29'd0, frozen_any[34:32]} : frozen_any[31:0]);
+            lb_rdata <= register_word | bin_field;
 
 endmodule
 

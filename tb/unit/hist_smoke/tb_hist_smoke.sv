@@ -127,8 +127,14 @@ module tb_hist_smoke;
         end
     endtask
 
-    task automatic wait_idle;
-        while (busy) step;
+    // Busy must fall within the specified 4,096 cycles of the strobe
+    task automatic wait_idle(input integer since);
+        while (busy && cycle - since < 4096) step;
+        if (busy) begin
+            $display("FAIL busy still high 4,096 cycles after the strobe");
+            $display("%0d passed, %0d failed", passed, failed + 1);
+            $finish;
+        end
         step;
     endtask
 
@@ -162,7 +168,7 @@ module tb_hist_smoke;
     endtask
 
     reg [31:0] value;
-    integer round, start;
+    integer round, start, missed;
     initial begin
         for (h = 0; h < 16; h = h + 1)
             for (b = 0; b < 256; b = b + 1) begin
@@ -176,12 +182,26 @@ module tb_hist_smoke;
         rst <= 1'b0;
         events_on = 0;
         start = cycle;
-        while (!ready) step;
+        // Events while the bins are cleared are counted in HIST_MISSED and nowhere else
+        missed = 0;
+        while (!ready) begin
+            value = $urandom;
+            event_valid <= value[7:0];
+            event_length_bin <= 64'd0;
+            event_interval_valid <= 8'hFF;
+            missed = missed + $countones(value[7:0]);
+            @(posedge clk);
+            #1;
+            cycle = cycle + 1;
+        end
+        event_valid <= 8'd0;
         check("ready after 512 cycles", cycle - start, 512);
+        step;
         access(1'b0, 12'h010, 0, value);
         check("layout", value, 32'h4849_0001);
         access(1'b0, 12'h00C, 0, value);
-        check("missed", value, 0);
+        check("missed", value, missed);
+        compare_all("bin after reset");
 
         events_on = 1;
         for (round = 0; round < 6; round = round + 1) begin
@@ -199,7 +219,7 @@ module tb_hist_smoke;
             // a second strobe while busy must be ignored
             repeat (20) step;
             strobe(1'b1, 1'b1, 35'd99);
-            wait_idle;
+            wait_idle(start);
             $display("round %0d: busy for %0d cycles", round, cycle - start);
             compare_all("bin");
         end
