@@ -1,7 +1,7 @@
 # Histogram unit: lint and out-of-context place and route.
 HIST_RTL_BUILD := $(BUILD)/hist_rtl
 HIST_RTL := $(sort $(wildcard rtl/hist/*.v))
-HIST_MODELS := sim/ecp5/DP16KD.v sim/ecp5/CCU2C.v
+HIST_MODELS := sim/ecp5/CCU2C.v sim/ecp5/DP16KD.v
 HIST_OOC_FREQ ?= 120
 HIST_OOC_SEEDS ?= 1 2 3
 

@@ -1,4 +1,5 @@
 // Behavioural model of the ECP5 CCU2C carry cell, written for simulation only.
+`timescale 1ps/1ps
 `default_nettype none
 
 // The INJECT1 strings differ in length
