@@ -26,10 +26,11 @@ hist-smoke: $(HIST_RTL_BUILD)/smoke/tb
 # Each plant edits one line of a copy of the RTL or the testbench and must make the smoke test fail.
 HIST_PLANTS := \
   late_marker:hist_sequencer.v:'s/            marker_tail <= tail;/            marker_tail <= tail + 3'"'"'d1;/' \
-  no_saturation:hist_sequencer.v:'s/op_event \&\& !saturated;/op_event;/' \
+  no_saturation:hist_sequencer.v:'s/counts \&\& !saturated;/counts;/' \
   phase_inverted:hist_sequencer.v:'s/ram_word\[35\] != phase;/ram_word[35] == phase;/' \
   early_data:hist_unit.v:'s/            bins_out <= bins_latch;/            bins_out <= slot;/' \
-  select_ignored:hist_unit.v:'s/slot \&\& select_line\[h\]/slot \&\& h == 0/' \
+  select_ignored:hist_unit.v:'s/.slot_select(select_line\[2\*n +: 2\] \& {2{slot}})/.slot_select({2{slot}})/' \
+  interval_beyond_layout:hist_sequencer.v:'s/counts = k == 0 || op_bin < INTERVAL_BINS;/counts = 1'"'"'b1;/' \
   queue_flood:tb_hist_smoke.sv:'s/cycle + 10 + /cycle + 1 + /'
 
 hist-smoke-plant:

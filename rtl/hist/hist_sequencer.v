@@ -1,9 +1,8 @@
-// Read-modify-write sequencer of one histogram, with its event queue and block RAM.
+// Read-modify-write sequencer of one port's length and inter-arrival histograms.
 `default_nettype none
 
 module hist_sequencer #(
-    parameter integer BINS = 214,           // bins of the layout, the rest are never touched
-    parameter integer HISTOGRAM = 0
+    parameter integer PORT = 0
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -12,7 +11,8 @@ module hist_sequencer #(
     input  wire        clear_high,          // frozen half of the reset clear
 
     input  wire        push,
-    input  wire [7:0]  push_bin,
+    input  wire [7:0]  push_length_bin,
+    input  wire [7:0]  push_interval_bin,   // 255 when the frame has no interval
 
     input  wire        marker,              // behind every event pushed before this cycle
     input  wire        mode_freeze,
@@ -20,34 +20,38 @@ module hist_sequencer #(
     input  wire [34:0] rewrite_value,
     input  wire        rewrite_saturated,   // rewrite_value is 2^35 - 1
 
-    input  wire        slot,                // a register read owns the read port
-    input  wire        slot_select,         // and reads this histogram's frozen bin
+    input  wire        slot,                // a register read owns the read ports
+    input  wire [1:0]  slot_select,         // and reads the frozen bin of this histogram
     input  wire [7:0]  slot_bin,
-    output wire [34:0] frozen_word,         // two cycles after the slot, zero unless selected
+    output wire [69:0] frozen_words,        // two cycles after the slot, zero unless selected
 
     output wire        busy,
-    output reg         live_flag,
-    output reg         frozen_flag
+    output reg  [1:0]  live_flags,
+    output reg  [1:0]  frozen_flags
 );
+
+    // Histogram 0 of a port counts lengths, histogram 1 intervals
+    localparam [7:0] LENGTH_BINS = 8'd214;
+    localparam [7:0] INTERVAL_BINS = 8'd170;
 
     // EVENT QUEUE
     // Pointers run modulo 8 over four entries, so equal pointers mean empty and a difference of
     // four means full.
 
     localparam DEPTH = 4;
-    localparam [7:0] SWEEP_END = BINS[7:0];
 
-    reg  [7:0] entry [0:DEPTH-1];
-    reg  [2:0] head;
-    reg  [2:0] tail;
-    wire       take_event;
+    reg  [15:0] entry [0:DEPTH-1];          // interval bin, length bin
+    reg  [2:0]  head;
+    reg  [2:0]  tail;
+    wire        take_event;
 
-    wire       empty = head == tail;
-    wire       full = (head ^ tail) == 3'b100;
+    wire        empty = head == tail;
+    wire        full = (head ^ tail) == 3'b100;
+    wire [15:0] head_entry = entry[head[1:0]];
 
     always @(posedge clk)
         if (push)
-            entry[tail[1:0]] <= push_bin;
+            entry[tail[1:0]] <= {push_interval_bin, push_length_bin};
 
     always @(posedge clk)
         if (rst) begin
@@ -86,36 +90,36 @@ module hist_sequencer #(
 
     // OPERATION CHOICE
     // One operation at a time: the next one is chosen only when the last one has no read in flight,
-    // which is also the cycle of its live write at the earliest.
+    // which is also the cycle of its live writes at the earliest.
 
     reg  [1:0] reads_left;
     reg        latch_valid, latch_second;
     reg        out_valid, out_second;
-    reg  [7:0] op_bin;
     reg  [7:0] sweep_bin;
+    reg [15:0] op_bins;                     // interval bin, length bin
     reg        op_event;
 
     wire       idle = reads_left == 2'd0 && !latch_valid && !out_valid;
-    wire       sweep_done = sweep_bin == SWEEP_END;
+    wire       sweep_done = sweep_bin == LENGTH_BINS;
 
     assign take_marker = idle && marker_pending && head == marker_tail;
     assign take_event = idle && !take_marker && !empty;
     wire   take_sweep = idle && !marker_pending && empty && sweep_active && !sweep_done;
 
-    // The reset clear walks op_bin through every bin twice, one a cycle, behind sweep_bin.
+    // The reset clear walks op_bins through every bin twice, one a cycle, behind sweep_bin.
     always @(posedge clk)
         if (rst) begin
-            op_bin <= 8'd0;
+            op_bins <= 16'd0;
             sweep_bin <= 8'd1;
         end else if (clearing) begin
-            op_bin <= sweep_bin;
+            op_bins <= {sweep_bin, sweep_bin};
             sweep_bin <= sweep_bin + 8'd1;
         end else if (take_marker) begin
             sweep_bin <= 8'd0;
         end else if (take_event) begin
-            op_bin <= entry[head[1:0]];
+            op_bins <= head_entry;
         end else if (take_sweep) begin
-            op_bin <= sweep_bin;
+            op_bins <= {sweep_bin, sweep_bin};
             sweep_bin <= sweep_bin + 8'd1;
         end
 
@@ -124,7 +128,7 @@ module hist_sequencer #(
             op_event <= take_event;
 
     // READS
-    // Every operation reads its live word twice. The first copy goes to the frozen write and
+    // Every operation reads its live words twice. The first copy goes to the frozen write and
     // decides the phase, the second is the one counted. A register read slot delays a read.
 
     wire issue = reads_left != 2'd0 && !slot;
@@ -147,103 +151,130 @@ module hist_sequencer #(
             out_second <= latch_second;
         end
 
-    // COUNT
-    wire [35:0] ram_word;
-    reg  [35:0] write_word;
-    reg         stale;
-    reg         count_saturated;
-    reg         freeze_write;
-    reg         live_write;
-
-    wire        stale_now = ram_word[35] != phase;
-    wire        rewrite_now = out_second && stale && mode_rewrite;
-    wire [34:0] counted;
-    wire        saturated = rewrite_now ? rewrite_saturated : count_saturated;
-    wire        increment = out_second && op_event && !saturated;
-
-    hist_count update (
-        .stored(ram_word[34:0]), .rewrite_value(rewrite_value), .rewrite(rewrite_now),
-        .increment(increment), .result(counted));
-
-    // write_word stays zero through the reset clear, because nothing is read then
-    always @(posedge clk)
-        if (rst)
-            write_word <= 36'd0;
-        else if (out_valid)
-            write_word <= {phase, counted};
-
-    always @(posedge clk)
-        if (out_valid && !out_second) begin
-            stale <= stale_now;
-            count_saturated <= &ram_word[34:0];
-        end
-
-    always @(posedge clk)
-        if (rst) begin
-            freeze_write <= 1'b0;
-            live_write <= 1'b0;
-        end else begin
-            freeze_write <= out_valid && !out_second && stale_now && mode_freeze;
-            live_write <= out_valid && out_second && (op_event || stale);
-        end
-
-    // PHASE, SWEEP AND FLAGS
+    // PHASE AND SWEEP
 
     always @(posedge clk)
         if (rst) begin
             phase <= 1'b0;
             sweep_active <= 1'b0;
-            live_flag <= 1'b0;
-            frozen_flag <= 1'b0;
         end else begin
             if (take_marker) begin
                 phase <= ~phase;
                 sweep_active <= 1'b1;
-                if (mode_freeze)
-                    frozen_flag <= live_flag;
-                if (mode_rewrite)
-                    live_flag <= 1'b0;
             end
             // The last sweep step writes in this idle cycle at the latest
             if (idle && !take_marker && sweep_done)
                 sweep_active <= 1'b0;
-            if (out_valid && out_second && op_event && saturated)
-                live_flag <= 1'b1;
         end
 
-    // BLOCK RAM
-    // A slot reads the frozen bin of the selected histogram and word 511 elsewhere. Word 511 is
-    // frozen bin 255, outside every layout, so it holds zero and the unit can OR the outputs.
+    // HISTOGRAMS
+    // The sweep runs over the length layout. The interval block RAM reads the bins beyond its own
+    // layout then but never writes them, and an event without an interval is one on bin 255.
 
-    wire       write = clearing | freeze_write | live_write;
-    wire [8:0] write_address = {clearing ? clear_high : freeze_write, op_bin};
-    wire [8:0] read_address = {slot, slot_select ? slot_bin : op_bin | {8{slot}}};
+    wire [71:0] ram_words;
+    wire [1:0]  writing;
+    wire [17:0] write_addresses;
 
-    hist_ram ram (
-        .clk(clk),
-        .write(write), .write_address(write_address), .write_data(write_word),
-        .read(slot | reads_left != 2'd0), .read_address(read_address), .read_data(ram_word));
+    genvar k;
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : histograms
+            wire [7:0]  op_bin = op_bins[8*k +: 8];
+            wire [35:0] ram_word = ram_words[36*k +: 36];
+            reg  [35:0] write_word;
+            reg         stale;
+            reg         count_saturated;
+            reg         freeze_write;
+            reg         live_write;
 
-    assign frozen_word = ram_word[34:0];
+            wire        counts = k == 0 || op_bin < INTERVAL_BINS;
+            wire        stale_now = ram_word[35] != phase;
+            wire        rewrite_now = out_second && stale && mode_rewrite;
+            wire [34:0] counted;
+            wire        saturated = rewrite_now ? rewrite_saturated : count_saturated;
+            wire        increment = out_second && op_event && counts && !saturated;
+
+            hist_count update (
+                .stored(ram_word[34:0]), .rewrite_value(rewrite_value), .rewrite(rewrite_now),
+                .increment(increment), .result(counted));
+
+            // write_word stays zero through the reset clear, because nothing is read then
+            always @(posedge clk)
+                if (rst)
+                    write_word <= 36'd0;
+                else if (out_valid)
+                    write_word <= {phase, counted};
+
+            always @(posedge clk)
+                if (out_valid && !out_second) begin
+                    stale <= stale_now;
+                    count_saturated <= &ram_word[34:0];
+                end
+
+            always @(posedge clk)
+                if (rst) begin
+                    freeze_write <= 1'b0;
+                    live_write <= 1'b0;
+                end else begin
+                    freeze_write <= out_valid && !out_second && counts && stale_now && mode_freeze;
+                    live_write <= out_valid && out_second && counts && (op_event || stale);
+                end
+
+            always @(posedge clk)
+                if (rst) begin
+                    live_flags[k] <= 1'b0;
+                    frozen_flags[k] <= 1'b0;
+                end else if (take_marker) begin
+                    if (mode_freeze)
+                        frozen_flags[k] <= live_flags[k];
+                    if (mode_rewrite)
+                        live_flags[k] <= 1'b0;
+                end else if (out_valid && out_second && op_event && counts && saturated) begin
+                    live_flags[k] <= 1'b1;
+                end
+
+            // BLOCK RAM
+            // A slot reads the frozen bin of the selected histogram and word 511 elsewhere. Word
+            // 511 is frozen bin 255, outside every layout, so it holds zero and the unit can OR
+            // the outputs.
+            assign writing[k] = clearing | freeze_write | live_write;
+            assign write_addresses[9*k +: 9] = {clearing ? clear_high : freeze_write, op_bin};
+            wire [8:0] read_address = {slot, slot_select[k] ? slot_bin : op_bin | {8{slot}}};
+
+            hist_ram ram (
+                .clk(clk),
+                .write(writing[k]), .write_address(write_addresses[9*k +: 9]),
+                .write_data(write_word),
+                .read(slot | reads_left != 2'd0), .read_address(read_address),
+                .read_data(ram_words[36*k +: 36]));
+
+            assign frozen_words[35*k +: 35] = ram_word[34:0];
+        end
+    endgenerate
 
 `ifndef SYNTHESIS
     // CHECKS
+    integer c;
     always @(posedge clk)
         if (!rst) begin
             if (push && full && !take_event)
-                $fatal(1, "hist_unit: event queue of histogram %0d overflows", HISTOGRAM);
-            if (push && push_bin >= SWEEP_END)
-                $fatal(1, "hist_unit: bin %0d of histogram %0d lies outside its layout", push_bin,
-                       HISTOGRAM);
+                $fatal(1, "hist_unit: event queue of port %0d overflows", PORT);
+            if (push && push_length_bin >= LENGTH_BINS)
+                $fatal(1, "hist_unit: length bin %0d of port %0d lies outside the layout",
+                       push_length_bin, PORT);
+            if (push && push_interval_bin >= INTERVAL_BINS && push_interval_bin != 8'hFF)
+                $fatal(1, "hist_unit: interval bin %0d of port %0d lies outside the layout",
+                       push_interval_bin, PORT);
             if (marker && busy)
-                $fatal(1, "hist_unit: marker for histogram %0d while a marker or sweep is pending",
-                       HISTOGRAM);
-            if (issue && write && write_address == {1'b0, op_bin})
-                $fatal(1, "hist_unit: histogram %0d reads bin %0d while writing it", HISTOGRAM,
-                       op_bin);
-            if (out_valid && !clearing && ^ram_word === 1'bx)
-                $fatal(1, "hist_unit: histogram %0d read an unknown word at bin %0d", HISTOGRAM,
-                       op_bin);
+                $fatal(1, "hist_unit: marker for port %0d while a marker or sweep is pending", PORT);
+            for (c = 0; c < 2; c = c + 1) begin
+                if (issue && writing[c]
+                    && write_addresses[9*c +: 9] == {1'b0, op_bins[8*c +: 8]})
+                    $fatal(1, "hist_unit: histogram %0d reads bin %0d while writing it",
+                           2 * PORT + c, op_bins[8*c +: 8]);
+                if (out_valid && ^ram_words[36*c +: 36] === 1'bx)
+                    $fatal(1, "hist_unit: histogram %0d read an unknown word at bin %0d",
+                           2 * PORT + c, op_bins[8*c +: 8]);
+            end
         end
 `endif
 

@@ -26,14 +26,11 @@ module hist_unit (
 );
 
     localparam [31:0] LAYOUT = 32'h4849_0001;
-    localparam LENGTH_BINS = 214;
-    localparam INTERVAL_BINS = 170;
 
     // INPUT STAGE
     // Every input is registered once inside the area before any logic sees it.
 
     reg  [7:0]  valid_in;
-    reg  [7:0]  interval_valid_in;
     reg  [63:0] length_in;
     reg  [63:0] interval_in;
     reg  [7:0]  missed_in;
@@ -41,10 +38,12 @@ module hist_unit (
     reg         rewrite_in;
     reg  [34:0] value_in;
 
+    // A frame without an interval carries interval bin 255, which lies outside the layout
+    integer i;
     always @(posedge clk) begin
-        interval_valid_in <= event_interval_valid;
+        for (i = 0; i < 8; i = i + 1)
+            interval_in[8*i +: 8] <= event_interval_valid[i] ? event_interval_bin[8*i +: 8] : 8'hFF;
         length_in <= event_length_bin;
-        interval_in <= event_interval_bin;
         value_in <= rewrite_value;
         if (rst) begin
             valid_in <= 8'd0;
@@ -99,7 +98,7 @@ module hist_unit (
     reg         mode_rewrite;
     reg  [34:0] rewrite_hold;
     reg         rewrite_saturated;
-    wire [15:0] sequencer_busy;
+    wire [7:0]  sequencer_busy;
 
     wire accept = (freeze_in | rewrite_in) && !busy_state && ready;
 
@@ -161,27 +160,22 @@ module hist_unit (
     wire [15:0]      live_flags;
     wire [15:0]      frozen_flags;
 
-    genvar h;
+    genvar n;
     generate
-        for (h = 0; h < 16; h = h + 1) begin : histograms
-            localparam integer PORT = h / 2;
-            localparam integer INTERVAL = h % 2;
-
-            wire       push = valid_in[PORT] && (INTERVAL == 0 || interval_valid_in[PORT]);
-            wire [7:0] bin = INTERVAL != 0 ? interval_in[8*PORT +: 8] : length_in[8*PORT +: 8];
-
+        for (n = 0; n < 8; n = n + 1) begin : ports
             hist_sequencer #(
-                .BINS(INTERVAL != 0 ? INTERVAL_BINS : LENGTH_BINS),
-                .HISTOGRAM(h)
+                .PORT(n)
             ) sequencer (
                 .clk(clk), .rst(rst),
                 .clearing(clearing), .clear_high(clear_count[8]),
-                .push(push), .push_bin(bin),
+                .push(valid_in[n]), .push_length_bin(length_in[8*n +: 8]),
+                .push_interval_bin(interval_in[8*n +: 8]),
                 .marker(accept), .mode_freeze(mode_freeze), .mode_rewrite(mode_rewrite),
                 .rewrite_value(rewrite_hold), .rewrite_saturated(rewrite_saturated),
-                .slot(slot), .slot_select(slot && select_line[h]),
-                .slot_bin(bus_addr[10:3]), .frozen_word(frozen_words[35*h +: 35]),
-                .busy(sequencer_busy[h]), .live_flag(live_flags[h]), .frozen_flag(frozen_flags[h]));
+                .slot(slot), .slot_select(select_line[2*n +: 2] & {2{slot}}),
+                .slot_bin(bus_addr[10:3]), .frozen_words(frozen_words[70*n +: 70]),
+                .busy(sequencer_busy[n]), .live_flags(live_flags[2*n +: 2]),
+                .frozen_flags(frozen_flags[2*n +: 2]));
         end
     endgenerate
 
