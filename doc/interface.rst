@@ -215,8 +215,8 @@ Where requests meet
      - not counted, and the histogram's live saturation flag is set
    * - a register read of a frozen bin and the sequencer on one EBR
      - the read takes the read port of every EBR for one cycle and every sequencer waits a cycle.
-       While ``COUNTER_CONTROL`` [8] is set the read leaves the EBRs to the sequencers instead. The
-       read always answers four cycles after ``lb_req``.
+       While a histogram sweep runs the read leaves the EBRs to the sequencers instead. The read
+       always answers four cycles after ``lb_req``.
    * - a ``COUNTER_CONTROL`` write while the sweep runs
      - ignored for counters and histograms, as while the counter copy runs
    * - a read of a frozen bin or ``HIST_FLAGS`` [15:0] while ``COUNTER_CONTROL`` [8] is set

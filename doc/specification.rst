@@ -1047,34 +1047,36 @@ the latest load or clear, and the live bins after a clear or load count the even
 on. Freeze and clear in one write therefore loses no frame between two intervals, and the bins of
 two consecutive freeze-and-clear intervals add up to the counters' difference over the same span.
 
-Each live word holds its count in [34:0] and a phase bit in [35]. Each histogram's sequencer keeps
-a phase of its own, which it flips when it takes the marker of a freeze, clear or load (below), so
-the flip falls at the boundary in that histogram's own order of events. The rewrite is lazy: the
-first touch of a bin whose phase differs from the sequencer's, by an event or by the sweep, copies
-the old count to the frozen bin if freezing, writes the old count, the load value or zero as the
-live count, sets the bin's phase, and then, for an event, adds one. After that the bin is an
-ordinary live bin, so the sweep never overwrites a bin that an event has already handled. The sweep
-visits the bins of the layout (0 to 213 of a length histogram, 0 to 169 of an inter-arrival
-histogram) in the sequencer cycles that events leave free. Bins outside the layout are never
-touched after the reset, so they read zero whatever value was loaded. ``COUNTER_CONTROL`` [8] reads
-1 until the counter copy and the sweep of every histogram have both ended, at most 4,096 cycles
-(45.5 us) after W, and a ``COUNTER_CONTROL`` write whose ``lb_req`` falls while [8] is set is
+Each live word holds its count in [34:0] and a phase bit in [35]. The sequencer of each port (below)
+keeps a phase of its own for the port's two histograms, which it flips when it takes the marker of a
+freeze, clear or load, so the flip falls at the boundary in the port's own order of events. The
+rewrite is lazy: the first touch of a bin whose phase differs from the sequencer's, by an event or
+by the sweep, copies the old count to the frozen bin if freezing, writes the old count, the load
+value or zero as the live count, sets the bin's phase, and then, for an event, adds one. After that
+the bin is an ordinary live bin, so the sweep never overwrites a bin that an event has already
+handled. The sweep visits the bins of the layout (0 to 213 of a length histogram, 0 to 169 of an
+inter-arrival histogram) in the sequencer cycles that events leave free. Bins outside the layout are
+never written after the reset, so they read zero whatever value was loaded. ``COUNTER_CONTROL`` [8]
+reads 1 until the counter copy and the sweep of every histogram have both ended, at most 4,096
+cycles (45.5 us) after W, and a ``COUNTER_CONTROL`` write whose ``lb_req`` falls while [8] is set is
 ignored for counters and histograms alike.
 
 Sequencer and event queue
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each histogram has one DP16KD in 512 x 36 pseudo-dual-port mode, live bins at addresses 0 to 255
-and frozen bins at 256 to 511, and one sequencer. The block RAM is read through its output
-register. ``hist_unit`` registers every input once before any logic uses it, so a strobe or an
-event at its ports in cycle X acts in cycle X + 1. The events and the strobes must reach those ports
-through the same number of register stages from the writers and the cell registers, because the
-boundary at the unit is the cycle of the strobe at its ports, and the events of that cycle count
-after it.
+Each histogram has one DP16KD in 512 x 36 pseudo-dual-port mode, live bins at addresses 0 to 255 and
+frozen bins at 256 to 511, read through its output register. The two histograms of a port share one
+sequencer, which runs every operation on both block RAMs in the same cycles. Its event carries the
+length bin and the inter-arrival bin, and a frame without an interval carries inter-arrival bin 255,
+which lies outside the layout, so that block RAM is read and not written. ``hist_unit`` registers
+every input once before any logic uses it, so a strobe or an event at its ports in cycle X acts in
+cycle X + 1. The events and the strobes must reach those ports through the same number of register
+stages from the writers and the cell registers, because the boundary at the unit is the cycle of the
+strobe at its ports, and the events of that cycle count after it.
 
 The sequencer performs one operation at a time (an event, a sweep step or a marker), and chooses
-the next only when the last one has no read in flight. An event or sweep step on bin b runs as
-follows, counting the cycle in which it is chosen as cycle 0.
+the next only when the last one has no read in flight. An event or sweep step runs as follows in
+each block RAM on its own bin b, counting the cycle in which it is chosen as cycle 0.
 
 .. list-table::
    :header-rows: 1
@@ -1095,22 +1097,23 @@ follows, counting the cycle in which it is chosen as cycle 0.
        next operation can be chosen in this cycle.
 
 An operation therefore takes 5 cycles, and its next read follows its live write, so two events on
-one bin back to back never read a stale count. A register read of a frozen bin takes the read port
-of every block RAM for one cycle, and a read in cycle 1 or 2 then moves to the next cycle, which
-makes the operation 6 cycles. A marker takes one cycle, in which the sequencer flips its phase,
-starts its sweep, copies the live saturation flag to the frozen flag if freezing and clears the live
-flag if clearing or loading.
+one bin back to back never read a stale count. A sweep step visits one bin of both block RAMs, from
+0 to 213, and the inter-arrival block RAM writes only the bins below 170. A register read of a
+frozen bin takes the read port of every block RAM for one cycle, and a read in cycle 1 or 2 then
+moves to the next cycle, which makes the operation 6 cycles. A marker takes one cycle, in which the
+sequencer flips its phase, starts its sweep, copies the live saturation flags of its histograms to
+their frozen flags if freezing and clears the live flags if clearing or loading.
 
-An event queue of four entries is ahead of each sequencer. A freeze, clear or load enters every
-queue as a marker in order with the events, so the events ahead of the marker belong to the old
-interval whatever the queue's depth. The marker takes no entry. It records the queue's tail pointer
-of its cycle and is due when the head reaches that pointer, which is enough because one marker at
-most is pending.
+An event queue of four entries, each with both bins of a frame, is ahead of each sequencer. A
+freeze, clear or load enters every queue as a marker in order with the events, so the events ahead
+of the marker belong to the old interval whatever the queue's depth. The marker takes no entry. It
+records the queue's tail pointer of its cycle and is due when the head reaches that pointer, which
+is enough because one marker at most is pending.
 
 A port ends a counted frame at most once every 10 cell cycles, because the shortest counted frame is
-10 crossing-FIFO words and the writer takes at most one a cycle. Register accesses to target 5 are at
-least 9 cell cycles apart, since a bridged access takes at least 13 ``ref_clk`` cycles. An event that
-enters the queue in cycle p waits at most for the operation in flight, chosen by p and done by
+10 crossing-FIFO words and the writer takes at most one a cycle. Register accesses to target 5 are
+at least 9 cell cycles apart, since a bridged access takes at least 13 ``ref_clk`` cycles. An event
+that enters the queue in cycle p waits at most for the operation in flight, chosen by p and done by
 p + 6 with one register read, and for a marker due ahead of it, one cycle. It is chosen by p + 7,
 before the next event of its port can enter (p + 10), so one entry at most is ever queued and three
 are spare. A simulation assertion stops the run if a queue would overflow.
@@ -1135,8 +1138,8 @@ of target 5) and holds it until the next read. While ``busy`` is high a bin read
 RAMs to the sweep and returns zero, one of the undefined values that the *Unit interfaces and data
 formats* allow. Reads of the other registers do not use the block RAMs.
 
-The unit relies on the writers' bins lying inside the layout, because an event on bin 255 would
-break the zero word. A simulation assertion stops the run on an event outside the layout.
+The unit relies on the writers' bins lying inside the layout, because a length event on bin 255
+would break the zero word. A simulation assertion stops the run on an event outside the layout.
 
 Reset
 ^^^^^

@@ -265,7 +265,8 @@ module hist_sequencer #(
                 $fatal(1, "hist_unit: interval bin %0d of port %0d lies outside the layout",
                        push_interval_bin, PORT);
             if (marker && busy)
-                $fatal(1, "hist_unit: marker for port %0d while a marker or sweep is pending", PORT);
+                $fatal(1, "hist_unit: marker for port %0d while a marker or sweep is pending",
+                       PORT);
             for (c = 0; c < 2; c = c + 1) begin
                 if (issue && writing[c]
                     && write_addresses[9*c +: 9] == {1'b0, op_bins[8*c +: 8]})
