@@ -1,4 +1,4 @@
-// Cell-domain core: ingress writers, cell buffer and allocator, merge, reassembly and registers.
+// Cell-domain core: ingress writers, cell buffer and allocator, merge, reassembly, registers and histograms.
 `default_nettype none
 
 module cell_core (
@@ -24,12 +24,20 @@ module cell_core (
     output wire [31:0]    lb_rdata,
 
     output wire           ready,
-    output wire           counter_snapshot
+    output wire           counter_snapshot,
+
+    input  wire           hist_lb_req,
+    input  wire           hist_lb_we,
+    input  wire [11:0]    hist_lb_addr,
+    input  wire [31:0]    hist_lb_wdata,
+    output wire [31:0]    hist_lb_rdata,
+    output reg            hist_ready
 );
 
     localparam RD_LATENCY = 6;
     localparam WR_TO_RD = 2;
     localparam WALK_LATENCY = 3;
+    localparam HIST_RETURN = 4;             // two stages to the histogram unit and two back
 
     // WRITER BUSES
     wire [7:0]       alloc_req;
@@ -57,6 +65,10 @@ module cell_core (
     wire [8*10-1:0]  flush_queued;
     wire [8*3-1:0]   flush_released;
     wire [7:0]       flush_waiting;
+    wire [7:0]       hist_valid;
+    wire [7:0]       hist_interval_valid;
+    wire [8*8-1:0]   hist_length_bin;
+    wire [8*8-1:0]   hist_interval_bin;
 
     // MERGE AND REASSEMBLY BUSES
     wire [7:0]       head_valid;
@@ -104,12 +116,14 @@ module cell_core (
     wire       merge_rst;
     wire       reassembly_rst;
     wire       regs_rst;
+    wire       hist_rst;
 
     reset_copy buffer_reset (.clk(clk), .rst_in(rst), .rst_out(buffer_rst));
     reset_copy allocator_reset (.clk(clk), .rst_in(rst), .rst_out(allocator_rst));
     reset_copy merge_reset (.clk(clk), .rst_in(rst), .rst_out(merge_rst));
     reset_copy reassembly_reset (.clk(clk), .rst_in(rst), .rst_out(reassembly_rst));
     reset_copy regs_reset (.clk(clk), .rst_in(rst), .rst_out(regs_rst));
+    reset_copy hist_reset (.clk(clk), .rst_in(rst), .rst_out(hist_rst));
 
     // FLUSH COPIES
     // The flush pulse of the registers reaches the same units, so each takes its own copy too. Every
@@ -145,7 +159,10 @@ module cell_core (
                 .desc_full(desc_full[n]),
                 .horizon(horizon[64*n +: 64]), .flush_frame(flush_frame[n]),
                 .event_valid(event_valid[n]), .event_code(event_code[3*n +: 3]),
-                .event_length(event_length[14*n +: 14]), .event_skipped(event_skipped[6*n +: 6]));
+                .event_length(event_length[14*n +: 14]), .event_skipped(event_skipped[6*n +: 6]),
+                .hist_valid(hist_valid[n]), .hist_length_bin(hist_length_bin[8*n +: 8]),
+                .hist_interval_valid(hist_interval_valid[n]),
+                .hist_interval_bin(hist_interval_bin[8*n +: 8]));
 
             desc_fifo queue (
                 .clk(clk), .rst(port_rst[n]), .flush(port_flush[n]),
@@ -209,12 +226,19 @@ module cell_core (
 
     // REGISTERS
 
-    cell_regs regs (
+    wire        hist_freeze;
+    wire        hist_rewrite;
+    wire [34:0] hist_rewrite_value;
+    reg         hist_back_busy;
+
+    cell_regs #(.HIST_RETURN(HIST_RETURN)) regs (
         .clk(clk), .rst(regs_rst),
         .lb_req(lb_req), .lb_we(lb_we), .lb_addr(lb_addr), .lb_wdata(lb_wdata), .lb_rdata(lb_rdata),
         .init_done(init_done), .free_count(free_count), .port_down(port_down),
         .flush(flush), .ready(ready), .port_reset(port_reset),
         .counter_snapshot(counter_snapshot),
+        .hist_freeze(hist_freeze), .hist_rewrite(hist_rewrite),
+        .hist_rewrite_value(hist_rewrite_value), .hist_busy(hist_back_busy),
         .lt_inject_bits(inject_bits), .lt_inject_arm(inject_arm),
         .link_write(|(alloc_gnt & prev_valid)),
         .event_valid(event_valid), .event_code(event_code), .event_length(event_length),
@@ -223,6 +247,87 @@ module cell_core (
         .flush_waiting(flush_waiting),
         .lt_corrected(lt_corrected), .lt_uncorrectable(lt_uncorrectable),
         .parity_error(parity_error));
+
+    // HISTOGRAM STAGES
+    // Events and strobes reach the histogram area through the same two stages, so a strobe keeps
+    // its place among the events. The hist_send stage is placed freely between the writers and the
+    // area, and the hist_stage registers and u_hist are placed inside it. The busy and ready bits
+    // come back through one stage in the area and one outside.
+    reg [7:0]   hist_send_valid;
+    reg [7:0]   hist_send_interval_valid;
+    reg [63:0]  hist_send_length_bin;
+    reg [63:0]  hist_send_interval_bin;
+    reg         hist_send_freeze;
+    reg         hist_send_rewrite;
+    reg [34:0]  hist_send_rewrite_value;
+    reg [7:0]   hist_stage_valid;
+    reg [7:0]   hist_stage_interval_valid;
+    reg [63:0]  hist_stage_length_bin;
+    reg [63:0]  hist_stage_interval_bin;
+    reg         hist_stage_freeze;
+    reg         hist_stage_rewrite;
+    reg [34:0]  hist_stage_rewrite_value;
+    reg         hist_stage_busy;
+    reg         hist_stage_ready;
+    reg         hist_back_ready;
+    reg         hist_initialized;           // the free list has been initialized since the reset
+    wire        hist_busy;
+    wire        hist_unit_ready;
+
+    always @(posedge clk)
+        if (hist_rst) begin
+            hist_send_valid <= 8'd0;
+            hist_send_interval_valid <= 8'd0;
+            hist_send_freeze <= 1'b0;
+            hist_send_rewrite <= 1'b0;
+            hist_stage_valid <= 8'd0;
+            hist_stage_interval_valid <= 8'd0;
+            hist_stage_freeze <= 1'b0;
+            hist_stage_rewrite <= 1'b0;
+            hist_stage_busy <= 1'b0;
+            hist_stage_ready <= 1'b0;
+            hist_back_busy <= 1'b0;
+            hist_back_ready <= 1'b0;
+            hist_initialized <= 1'b0;
+            hist_ready <= 1'b0;
+        end else begin
+            hist_send_valid <= hist_valid;
+            hist_send_interval_valid <= hist_interval_valid;
+            hist_send_freeze <= hist_freeze;
+            hist_send_rewrite <= hist_rewrite;
+            hist_stage_valid <= hist_send_valid;
+            hist_stage_interval_valid <= hist_send_interval_valid;
+            hist_stage_freeze <= hist_send_freeze;
+            hist_stage_rewrite <= hist_send_rewrite;
+            hist_stage_busy <= hist_busy;
+            hist_stage_ready <= hist_unit_ready;
+            hist_back_busy <= hist_stage_busy;
+            hist_back_ready <= hist_stage_ready;
+            if (init_done)
+                hist_initialized <= 1'b1;
+            hist_ready <= hist_initialized & hist_back_ready;
+        end
+
+    always @(posedge clk) begin
+        hist_send_length_bin <= hist_length_bin;
+        hist_send_interval_bin <= hist_interval_bin;
+        hist_send_rewrite_value <= hist_rewrite_value;
+        hist_stage_length_bin <= hist_send_length_bin;
+        hist_stage_interval_bin <= hist_send_interval_bin;
+        hist_stage_rewrite_value <= hist_send_rewrite_value;
+    end
+
+    // HISTOGRAM UNIT
+
+    hist_unit u_hist (
+        .clk(clk), .rst(hist_rst),
+        .event_valid(hist_stage_valid), .event_interval_valid(hist_stage_interval_valid),
+        .event_length_bin(hist_stage_length_bin), .event_interval_bin(hist_stage_interval_bin),
+        .freeze(hist_stage_freeze), .rewrite(hist_stage_rewrite),
+        .rewrite_value(hist_stage_rewrite_value),
+        .busy(hist_busy), .ready(hist_unit_ready),
+        .lb_req(hist_lb_req), .lb_we(hist_lb_we), .lb_addr(hist_lb_addr), .lb_wdata(hist_lb_wdata),
+        .lb_rdata(hist_lb_rdata));
 
 endmodule
 

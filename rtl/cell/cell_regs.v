@@ -1,7 +1,9 @@
 // Cell-domain registers and per-port counters on the local bus.
 `default_nettype none
 
-module cell_regs (
+module cell_regs #(
+    parameter HIST_RETURN = 4           // cycles from a histogram strobe until the unit's busy is back
+) (
     input  wire          clk,
     input  wire          rst,
 
@@ -19,6 +21,10 @@ module cell_regs (
     output reg  [7:0]    port_reset,
 
     output reg           counter_snapshot,   // one cycle, the snapshot instant
+    output reg           hist_freeze,        // same cycle as counter_snapshot
+    output reg           hist_rewrite,
+    output reg  [34:0]   hist_rewrite_value,
+    input  wire          hist_busy,
 
     output reg  [1:0]    lt_inject_bits,
     output reg           lt_inject_arm,      // one cycle after the write
@@ -145,7 +151,16 @@ module cell_regs (
     wire        counter_busy;
     wire [63:0] counter_word;
 
-    wire counter_write = write & (lb_addr == A_COUNTER_CONTROL) & ~counter_busy;
+    // The unit's busy comes back HIST_RETURN cycles after the strobe, so [8] is held over that gap
+    // by a count of its own and never drops between the strobe and the sweep.
+    localparam RETURN_BITS = $clog2(HIST_RETURN + 1);
+    /* verilator lint_off WIDTHTRUNC */
+    localparam [RETURN_BITS-1:0] RETURN_COUNT = HIST_RETURN;
+    /* verilator lint_on WIDTHTRUNC */
+    reg [RETURN_BITS-1:0] hist_wait;
+
+    wire control_busy = counter_busy | hist_freeze | hist_rewrite | (hist_wait != 0) | hist_busy;
+    wire counter_write = write & (lb_addr == A_COUNTER_CONTROL) & ~control_busy;
 
     always @(posedge clk)
         if (rst) begin
@@ -153,6 +168,10 @@ module cell_regs (
             load_high <= 32'd0;
             counter_snapshot <= 1'b0;
             counter_load <= 1'b0;
+            hist_freeze <= 1'b0;
+            hist_rewrite <= 1'b0;
+            hist_rewrite_value <= 35'd0;
+            hist_wait <= 0;
         end else begin
             if (write & (lb_addr == A_LOAD_LOW))
                 load_low <= lb_wdata;
@@ -160,6 +179,16 @@ module cell_regs (
                 load_high <= lb_wdata;
             counter_snapshot <= counter_write & lb_wdata[0];
             counter_load <= counter_write & lb_wdata[1];
+
+            // HISTOGRAM STROBES
+            hist_freeze <= counter_write & lb_wdata[0];
+            hist_rewrite <= counter_write & (lb_wdata[1] | lb_wdata[2]);
+            if (counter_write)
+                hist_rewrite_value <= lb_wdata[2] ? 35'd0 : {load_high[2:0], load_low};
+            if (hist_freeze | hist_rewrite)
+                hist_wait <= RETURN_COUNT;
+            else if (hist_wait != 0)
+                hist_wait <= hist_wait - 1'b1;
         end
 
     // The snapshot word follows lb_addr in every cycle, so it is ready two cycles after lb_req
@@ -211,7 +240,7 @@ module cell_regs (
                     A_BUF_PARITY:      local_word <= parity_count;
                     A_LT_INJECT:       local_word <= {29'd0, lt_inject_armed, lt_inject_bits};
                     A_FREE_LOW:        local_word <= {20'd0, free_low};
-                    A_COUNTER_CONTROL: local_word <= {23'd0, counter_busy, 8'd0};
+                    A_COUNTER_CONTROL: local_word <= {23'd0, control_busy, 8'd0};
                     A_LOAD_LOW:        local_word <= load_low;
                     A_LOAD_HIGH:       local_word <= load_high;
                     default:           local_word <= 32'd0;

@@ -40,7 +40,12 @@ module ingress_writer (
     output reg          event_valid,
     output reg  [2:0]   event_code,     // drop cause, or EV_QUEUED
     output reg  [13:0]  event_length,
-    output reg  [5:0]   event_skipped
+    output reg  [5:0]   event_skipped,
+
+    output reg          hist_valid,     // with event_valid of a counted frame
+    output reg  [7:0]   hist_length_bin,
+    output reg          hist_interval_valid,
+    output reg  [7:0]   hist_interval_bin
 );
 
     // EVENT CODES
@@ -102,9 +107,13 @@ module ingress_writer (
     // A refusal is acted on a cycle after it arrives, from a register of the writer's own, so the
     // route from the allocator never reaches the crossing-FIFO read. No word can be taken in
     // between, because the frame waits for its cell.
+    // A frame refused a cell skips its words and is counted at its end word. Until then it is
+    // still a frame in progress for a lost clock, a cutting start word and a flush.
     reg  refused;
+    reg  refused_frame;
     wire in_frame = (stream == FRAME) | (stream == FINISH);
-    wire lost = enable & in_frame & (xf_in_reset | port_down);
+    wire open_frame = in_frame | (stream == SKIP) & refused_frame;
+    wire lost = enable & open_frame & (xf_in_reset | port_down);
     wire no_cell = enable & (stream == FRAME) & refused;
     wire drop_now = lost | no_cell;
 
@@ -149,6 +158,7 @@ module ingress_writer (
 
     wire bad_end = take & (stream == FRAME) & (kind == KIND_END) & (status != 4'd0);
     wire good_end = take & (stream == FRAME) & (kind == KIND_END) & (status == 4'd0);
+    wire refused_end = take & (stream == SKIP) & refused_frame & (kind == KIND_END);
     wire finish_ready = enable & (stream == FINISH) & ~words_out & ~lost;
     wire push_now = finish_ready & ~desc_full;
 
@@ -178,7 +188,7 @@ module ingress_writer (
             else if (stream == FINISH)
                 stream <= IDLE;
         end else if (lost) begin
-            stream <= (stream == FRAME && !xf_in_reset) ? SKIP : IDLE;
+            stream <= (stream != FINISH && !xf_in_reset) ? SKIP : IDLE;
         end else if (no_cell) begin
             stream <= SKIP;
         end else if (start_cuts_frame) begin
@@ -218,7 +228,15 @@ module ingress_writer (
             low_word <= in_payload;
 
     always @(posedge clk)
-        if (good_end)
+        if (rst | flush)
+            refused_frame <= 1'b0;
+        else if (no_cell & ~lost)
+            refused_frame <= 1'b1;
+        else if (lost | refused_end | start_cuts_frame)
+            refused_frame <= 1'b0;
+
+    always @(posedge clk)
+        if (good_end | refused_end)
             frame_length <= payload[13:0];
 
     // CELL CHAIN
@@ -227,7 +245,7 @@ module ingress_writer (
     // A chain set to drop belongs to a frame already closed, so no new drop meets a hand-over
     wire hand_over = chain_drop & ~alloc_pending & ~words_out & ~discard_pending;
     reg  pushed;                    // the chain went with a descriptor last cycle
-    wire drop_chain = drop_now | bad_end | (finish_ready & desc_full)
+    wire drop_chain = lost & in_frame | no_cell | bad_end | (finish_ready & desc_full)
                     | start_cuts_frame & (stream == FRAME);
 
     always @(posedge clk)
@@ -332,18 +350,18 @@ module ingress_writer (
     // A frame whose start word was taken and that was neither dropped nor queued is cut by a flush
 
     always @(posedge clk)
-        flush_frame <= ~rst & flush & in_frame;
+        flush_frame <= ~rst & flush & open_frame;
 
     // EVENTS
     // The causes are registered first and coded a cycle later, away from the pop decision
 
     reg       seen_drop;
-    reg       seen_lost;
     reg       seen_bad;
     reg [2:0] seen_cause;
     reg       seen_down_start;
     reg       seen_finish;
     reg       seen_full;
+    reg       seen_no_cell;
 
     always @(posedge clk)
         if (rst) begin
@@ -351,15 +369,18 @@ module ingress_writer (
             seen_bad <= 1'b0;
             seen_down_start <= 1'b0;
             seen_finish <= 1'b0;
+            seen_no_cell <= 1'b0;
         end else begin
-            seen_drop <= drop_now | start_cuts_frame & (stream == FRAME);
-            seen_lost <= lost | start_cuts_frame;
-            seen_bad <= bad_end;
+            seen_drop <= lost | start_cuts_frame & open_frame;
+            seen_bad <= bad_end | refused_end & (status != 4'd0);
             seen_cause <= bad_cause;
             seen_down_start <= take & (stream == IDLE) & (kind == KIND_START) & port_down;
             seen_finish <= finish_ready;
             seen_full <= desc_full;
+            seen_no_cell <= refused_end & (status == 4'd0);
         end
+
+    wire seen_counted = ~seen_drop & ~seen_bad & ~seen_down_start & (seen_finish | seen_no_cell);
 
     always @(posedge clk)
         if (rst) begin
@@ -371,18 +392,136 @@ module ingress_writer (
             event_length <= frame_length;
             if (seen_drop) begin
                 event_valid <= 1'b1;
-                event_code <= seen_lost ? EV_LOST_CLOCK : EV_NO_CELL;
+                event_code <= EV_LOST_CLOCK;
             end else if (seen_bad) begin
                 event_valid <= 1'b1;
                 event_code <= seen_cause;
             end else if (seen_down_start) begin
                 event_valid <= 1'b1;
                 event_code <= EV_LOST_CLOCK;
+            end else if (seen_no_cell) begin
+                event_valid <= 1'b1;
+                event_code <= EV_NO_CELL;
             end else if (seen_finish) begin
                 event_valid <= 1'b1;
                 event_code <= seen_full ? EV_NO_DESCRIPTOR : EV_QUEUED;
             end
         end
+
+    // LENGTH BIN
+    // Between 128 and 1,518 bytes both table rows reduce to 1 + L / 16, and above 1,518 the offset
+    // of 1,519 is folded into the shift as 72 + (L + 17) / 64.
+    reg  [7:0]  length_bin;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [13:0] length_less_one = frame_length - 14'd1;
+    wire [13:0] length_plus_17 = frame_length + 14'd17;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @*
+        if (frame_length <= 14'd64)
+            length_bin = 8'd0;
+        else if (frame_length <= 14'd127)
+            length_bin = {3'd0, length_less_one[7:3]} - 8'd7;
+        else if (frame_length <= 14'd1518)
+            length_bin = 8'd1 + frame_length[11:4];
+        else
+            length_bin = 8'd72 + length_plus_17[13:6];
+
+    // INTERVAL PIPELINE
+    // Runs freely on the horizon and the previous counted stamp. Both hold from two cycles after
+    // the start word until the frame's event, and a counted frame's event comes at least ten cycles
+    // after its start word, so the bin has settled well before it is taken.
+    reg  [63:0] previous_stamp;
+    reg         previous_valid;         // a counted frame since the reset or the port was down
+    reg  [31:0] seconds_step;
+    reg  [31:0] nanoseconds_step;       // modulo 2^32, negative across a second boundary
+    reg         interval_far;           // seconds differ by 3 or more
+    reg  [31:0] interval;
+    reg  [20:0] interval_top;           // one-hot highest set bit, bits 9 to 29
+    reg         interval_under;
+    reg         interval_over;
+    reg  [4:0]  octave;
+    reg  [2:0]  mantissa;
+    reg         code_under;
+    reg         code_over;
+    reg  [7:0]  interval_bin;
+
+    always @(posedge clk) begin
+        seconds_step <= horizon[63:32] - previous_stamp[63:32];
+        nanoseconds_step <= horizon[31:0] - previous_stamp[31:0];
+    end
+
+    always @(posedge clk) begin
+        interval_far <= (seconds_step[31:2] != 30'd0) | (seconds_step[1:0] == 2'd3);
+        case (seconds_step[1:0])
+            2'd1:    interval <= nanoseconds_step + 32'd1_000_000_000;
+            2'd2:    interval <= nanoseconds_step + 32'd2_000_000_000;
+            default: interval <= nanoseconds_step;
+        endcase
+    end
+
+    integer bit_index;
+    always @(posedge clk) begin
+        interval_under <= interval[31:9] == 23'd0;
+        interval_over <= interval_far | (interval[31:30] != 2'd0);
+        for (bit_index = 0; bit_index < 21; bit_index = bit_index + 1)
+            interval_top[bit_index] <= interval[bit_index + 9]
+                                     & ((interval[29:9] >> (bit_index + 1)) == 21'd0);
+    end
+
+    // The three bits below each candidate top bit, taken at the same stage as interval_top
+    reg [62:0] interval_window;
+    always @(posedge clk)
+        for (bit_index = 0; bit_index < 21; bit_index = bit_index + 1)
+            interval_window[3*bit_index +: 3] <= interval[bit_index + 6 +: 3];
+
+    reg [4:0] octave_next;
+    reg [2:0] mantissa_next;
+    always @* begin
+        octave_next = 5'd0;
+        mantissa_next = 3'd0;
+        for (bit_index = 0; bit_index < 21; bit_index = bit_index + 1)
+            if (interval_top[bit_index]) begin
+                octave_next = octave_next | bit_index[4:0];
+                mantissa_next = mantissa_next | interval_window[3*bit_index +: 3];
+            end
+    end
+
+    always @(posedge clk) begin
+        octave <= octave_next;
+        mantissa <= mantissa_next;
+        code_under <= interval_under;
+        code_over <= interval_over;
+        interval_bin <= code_over ? 8'd169 : code_under ? 8'd0 : {octave, mantissa} + 8'd1;
+    end
+
+    // HISTOGRAM EVENT
+    // The previous stamp is taken from the horizon in the cycle the cause is seen, while the
+    // horizon still holds this frame's start stamp; the next start word lands a cycle later.
+    always @(posedge clk)
+        if (rst) begin
+            previous_valid <= 1'b0;
+            previous_stamp <= 64'd0;
+        end else if (port_down | xf_in_reset) begin
+            previous_valid <= 1'b0;
+        end else if (seen_counted) begin
+            previous_valid <= 1'b1;
+            previous_stamp <= horizon;
+        end
+
+    always @(posedge clk)
+        if (rst) begin
+            hist_valid <= 1'b0;
+            hist_interval_valid <= 1'b0;
+        end else begin
+            hist_valid <= seen_counted;
+            hist_interval_valid <= seen_counted & previous_valid;
+        end
+
+    always @(posedge clk) begin
+        hist_length_bin <= length_bin;
+        hist_interval_bin <= interval_bin;
+    end
 
 endmodule
 

@@ -48,6 +48,13 @@ module regbus #(
     output wire [31:0] cell_lb_wdata,
     input  wire [31:0] cell_lb_rdata,
 
+    input  wire        hist_ready,
+    output wire        hist_lb_req,
+    output wire        hist_lb_we,
+    output wire [11:0] hist_lb_addr,
+    output wire [31:0] hist_lb_wdata,
+    input  wire [31:0] hist_lb_rdata,
+
     input  wire        link_clk,
     input  wire        link_rst,
     input  wire        link_ready,
@@ -78,6 +85,8 @@ module regbus #(
     wire cell_mapped = aligned && (offset <= 12'h02C
                        || (offset >= 12'h100 && offset < 12'h500 && offset[6:0] <= 7'h5C));
     wire link_mapped = aligned && offset <= 12'h014;
+    // Histograms: registers up to 16'h010, bin window 16'h800 to 16'hFFC
+    wire hist_mapped = aligned && (offset <= 12'h010 || offset[11]);
     // A write to a read-only register is ignored and acknowledged without an error
     wire time_mapped = aligned && offset >= ADDR_TIME_SEC && offset <= ADDR_PPS_ERROR;
     wire delay_mapped = aligned && offset >= ADDR_DELAY_FIRST && offset <= ADDR_DELAY_LAST;
@@ -90,16 +99,17 @@ module regbus #(
 
     wire to_cell = target == 4'd1 && cell_mapped;
     wire to_link = target == 4'd2 && link_mapped;
+    wire to_hist = target == 4'd5 && hist_mapped;
     wire to_time = target == 4'd0 && time_mapped;
     wire to_delay = target == 4'd0 && delay_mapped;
     wire to_mgmt = target == 4'd3 && mgmt_mapped;
     wire to_flash = target == 4'd4 && flash_mapped;
     wire to_unit = to_time || to_delay || to_mgmt || to_flash;
-    wire to_local = !to_cell && !to_link;
+    wire to_local = !to_cell && !to_link && !to_hist;
 
     // BRIDGES
-    wire        cell_ack, cell_err, link_ack, link_err;
-    wire [31:0] cell_rdata, link_rdata;
+    wire        cell_ack, cell_err, link_ack, link_err, hist_ack, hist_err;
+    wire [31:0] cell_rdata, link_rdata, hist_rdata;
 
     // A bridge starts a cycle after rb_req, from a registered decode, because the address comes
     // from the command engine across the die and the request fans out to the bridge's address
@@ -107,14 +117,17 @@ module regbus #(
     // clears in the cycle of the bridge's own ack, so one access never starts twice.
     reg cell_request;
     reg link_request;
+    reg hist_request;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
             cell_request <= 1'b0;
             link_request <= 1'b0;
+            hist_request <= 1'b0;
         end else begin
             cell_request <= rb_req && to_cell && !cell_ack;
             link_request <= rb_req && to_link && !link_ack;
+            hist_request <= rb_req && to_hist && !hist_ack;
         end
 
     // The cell registers answer three cycles after lb_req
@@ -132,6 +145,14 @@ module regbus #(
         .far_clk(link_clk), .far_rst(link_rst), .far_ready(link_ready),
         .lb_req(link_lb_req), .lb_we(link_lb_we), .lb_addr(link_lb_addr), .lb_wdata(link_lb_wdata),
         .lb_rdata(link_lb_rdata));
+
+    // The histogram unit answers four cycles after lb_req
+    reg_bridge #(.READ_LATENCY(4)) hist_bridge (
+        .ref_clk(ref_clk), .ref_rst(ref_rst), .req(hist_request), .we(rb_we), .addr(offset),
+        .wdata(rb_wdata), .ack(hist_ack), .rdata(hist_rdata), .err(hist_err),
+        .far_clk(cell_clk), .far_rst(cell_rst), .far_ready(hist_ready),
+        .lb_req(hist_lb_req), .lb_we(hist_lb_we), .lb_addr(hist_lb_addr), .lb_wdata(hist_lb_wdata),
+        .lb_rdata(hist_lb_rdata));
 
     // REFERENCE REGISTERS
     // A local access answers two cycles after it starts, after the unit on the reference clock has
@@ -262,10 +283,11 @@ module regbus #(
         end
 
     // ANSWER
-    assign rb_ack = local_ack | cell_ack | link_ack;
-    assign rb_err = (local_ack & local_err) | (cell_ack & cell_err) | (link_ack & link_err);
+    assign rb_ack = local_ack | cell_ack | link_ack | hist_ack;
+    assign rb_err = (local_ack & local_err) | (cell_ack & cell_err) | (link_ack & link_err)
+                  | (hist_ack & hist_err);
     assign rb_rdata = (local_ack ? local_rdata : 32'd0) | (cell_ack ? cell_rdata : 32'd0)
-                    | (link_ack ? link_rdata : 32'd0);
+                    | (link_ack ? link_rdata : 32'd0) | (hist_ack ? hist_rdata : 32'd0);
 
 endmodule
 

@@ -161,6 +161,13 @@ module massicot_top #(
     wire [31:0] cell_lb_rdata;
     wire        cell_ready;
 
+    wire        hist_lb_req;
+    wire        hist_lb_we;
+    wire [11:0] hist_lb_addr;
+    wire [31:0] hist_lb_wdata;
+    wire [31:0] hist_lb_rdata;
+    wire        hist_ready;
+
     wire        link_lb_req;
     wire        link_lb_we;
     wire [11:0] link_lb_addr;
@@ -206,6 +213,12 @@ module massicot_top #(
         .cell_lb_wdata(cell_lb_wdata),
         .cell_lb_rdata(cell_lb_rdata),
         .cell_ready(cell_ready),
+        .hist_ready(hist_ready),
+        .hist_lb_req(hist_lb_req),
+        .hist_lb_we(hist_lb_we),
+        .hist_lb_addr(hist_lb_addr),
+        .hist_lb_wdata(hist_lb_wdata),
+        .hist_lb_rdata(hist_lb_rdata),
         .link_clk(link_sclk),
         .link_rst(link_rst),
         .link_lb_req(link_lb_req),
@@ -318,7 +331,7 @@ module massicot_top #(
     wire [9:0]   of_free;
     wire         of_reset;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire         counter_snapshot;   // snapshot strobe for the histogram upgrade
+    wire         counter_snapshot;   // snapshot strobe, not used at the top
     /* verilator lint_on UNUSEDSIGNAL */
 
     cell_core u_cell_core (
@@ -340,7 +353,13 @@ module massicot_top #(
         .lb_wdata(cell_lb_wdata),
         .lb_rdata(cell_lb_rdata),
         .ready(cell_ready),
-        .counter_snapshot(counter_snapshot)
+        .counter_snapshot(counter_snapshot),
+        .hist_lb_req(hist_lb_req),
+        .hist_lb_we(hist_lb_we),
+        .hist_lb_addr(hist_lb_addr),
+        .hist_lb_wdata(hist_lb_wdata),
+        .hist_lb_rdata(hist_lb_rdata),
+        .hist_ready(hist_ready)
     );
 
     // LINK

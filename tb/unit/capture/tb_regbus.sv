@@ -159,7 +159,7 @@ module tb_regbus;
         check_name[C_UNIT_MAPPED] = "targets 3 and 4 mapped: answer in cycle 4, no rb_err";
         check_name[C_UNIT_UNMAPPED] = "targets 3 and 4 unmapped: rb_err, no access";
         check_name[C_PPS_MAPPED] = "PPS registers mapped in target 0";
-        check_name[C_UPPER_TARGETS] = "targets 5 to 15 answer rb_err";
+        check_name[C_UPPER_TARGETS] = "targets 6 to 15 answer rb_err";
         check_name[C_CELL_POISON] = "cell reads never return the word before the third cycle";
         check_name[C_CELL_SAMPLE] = "cell bridge takes lb_rdata in the third cycle after lb_req";
         check_name[C_IDENTITY] = "RELEASE and COMMIT defaults in cycle 2";
@@ -313,7 +313,7 @@ module tb_regbus;
         for (i = 0; i < 13; i = i + 1) begin
             case (i)
                 0: value = 16'h0064;  1: value = 16'h0100;  2: value = 16'h0FFC;  3: value = 16'h0002;
-                4: value = 16'h3020;  5: value = 16'h4200;  6: value = 16'h5000;  7: value = 16'hF000;
+                4: value = 16'h3020;  5: value = 16'h4200;  6: value = 16'h5014;  7: value = 16'hF000;
                 8: value = 16'h1030;  9: value = 16'h1500; 10: value = 16'h1160; 11: value = 16'h2018;
                 default: value = 16'h2100;
             endcase
@@ -402,8 +402,8 @@ module tb_regbus;
         for (i = 0; i < 5; i = i + 1)
             unit_access(4'd4, i == 0 ? 12'h020 : i == 1 ? 12'h0FC : i == 2 ? 12'h200 : i == 3 ? 12'h101 : 12'hFFC, 1'b0);
 
-        // Targets 5 to 15
-        for (i = 5; i < 16; i = i + 1) begin
+        // Targets 6 to 15
+        for (i = 6; i < 16; i = i + 1) begin
             unit_reads = mgmt_target.reads + flash_target.reads + cell_target.reads + link_target.reads;
             access(1'b0, {i[3:0], 12'h000}, 0);
             check(C_UPPER_TARGETS, read_err && read_data == 0, $sformatf("target %0d offset 0", i));

@@ -335,9 +335,10 @@ module tb_cell_core;
         logic [31:0] control;
         reg_write(12'h024, 32'h1);
         control = 32'h100;
-        for (int poll = 0; poll < 40 && control[8]; poll++)
+        // [8] also covers the histogram sweep, up to 4,096 cycles
+        for (int poll = 0; poll < 1100 && control[8]; poll++)
             reg_read(12'h024, control);
-        check(c_counters, !control[8], "snapshot copy still in progress after 40 polls");
+        check(c_counters, !control[8], "snapshot copy or sweep still in progress after 1,100 polls");
     endtask
 
     task automatic counter_read(input int p, input int k, output longint value);
