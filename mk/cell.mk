@@ -72,11 +72,12 @@ CELL_OOC_FREQ ?= 120
 CELL_OOC_SEEDS ?= 1 2 3
 CELL_OOC_TAG ?= main
 CELL_OOC := $(CELL_BUILD)/ooc/$(CELL_OOC_TAG)
+CELL_OOC_SRC ?= $(filter rtl/%,$(CELL_CORE_RTL))
 
-.PHONY: cell-ooc
+.PHONY: cell-ooc cell-ooc-base
 cell-ooc:
 	@mkdir -p $(CELL_OOC)
-	yosys -q -l $(CELL_OOC)/synth.log -p "read_verilog -D SYNTHESIS $(filter rtl/%,$(CELL_CORE_RTL)); scratchpad -set abc9.nomfs 1; \
+	yosys -q -l $(CELL_OOC)/synth.log -p "read_verilog -D SYNTHESIS $(CELL_OOC_SRC); scratchpad -set abc9.nomfs 1; \
 	  synth_ecp5 -nowidelut -top $(CELL_OOC_UNIT) -json $(CELL_OOC)/$(CELL_OOC_UNIT).json; \
 	  tee -q -o $(CELL_OOC)/synth.stat stat" > /dev/null
 	for seed in $(CELL_OOC_SEEDS); do \
@@ -87,3 +88,12 @@ cell-ooc:
 	done; wait
 	python3 tb/unit/cellbuf/ooc_summary.py --freq $(CELL_OOC_FREQ) \
 	  $(foreach seed,$(CELL_OOC_SEEDS),$(CELL_OOC)/pnr$(seed).log)
+
+# The same run on the cell core of release 1.0, without histograms, from its own tree
+CELL_OOC_BASE_COMMIT ?= 5b3dff3
+CELL_OOC_BASE := $(CELL_BUILD)/ooc/base/tree
+cell-ooc-base:
+	@rm -rf $(CELL_OOC_BASE) && mkdir -p $(CELL_OOC_BASE)
+	git archive $(CELL_OOC_BASE_COMMIT) rtl/cell rtl/cellbuf rtl/common | tar -x -C $(CELL_OOC_BASE)
+	$(MAKE) cell-ooc CELL_OOC_TAG=base CELL_OOC_SRC="$$(cd $(CELL_OOC_BASE) && ls rtl/cell/*.v rtl/cellbuf/*.v \
+	  rtl/common/reset_copy.v rtl/common/pulse_copy.v | sed 's|^|$(CELL_OOC_BASE)/|' | tr '\n' ' ')"
