@@ -15,7 +15,7 @@ CELL_CORE_RTL := $(CELL_UNITS) rtl/cell/cell_core.v rtl/common/reset_copy.v rtl/
 CELL_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -I$(CELL_TB)
 
 # Unit testbenches: name, sources and top module
-CELL_TESTS := desc_fifo merge writer writer_rate reassembly regs store counters core
+CELL_TESTS := desc_fifo merge writer writer_rate reassembly regs store counters strobes core
 cell_desc_fifo_SRC := $(CELL_TB)/tb_desc_fifo.sv rtl/cell/desc_fifo.v
 cell_merge_SRC := $(CELL_TB)/tb_merge.sv rtl/cell/desc_fifo.v rtl/cell/merge.v
 cell_writer_SRC := $(CELL_TB)/tb_ingress_writer.sv rtl/cell/ingress_writer.v
@@ -25,6 +25,7 @@ cell_regs_SRC := $(CELL_TB)/tb_cell_regs.sv rtl/cell/cell_regs.v rtl/cell/counte
 cell_store_SRC := $(CELL_TB)/tb_counter_store.sv rtl/cell/counter_store.v sim/ecp5/DP16KD.v
 cell_core_SRC := $(CELL_TB)/tb_cell_core.sv $(CELL_CORE_RTL)
 cell_counters_SRC := $(CELL_TB)/tb_counters.sv $(filter-out $(CELL_TB)/%,$(cell_regs_SRC))
+cell_strobes_SRC := $(CELL_TB)/tb_hist_strobes.sv $(filter-out $(CELL_TB)/%,$(cell_regs_SRC))
 cell_desc_fifo_TOP := tb_desc_fifo
 cell_merge_TOP := tb_merge
 cell_writer_TOP := tb_ingress_writer
@@ -34,6 +35,7 @@ cell_regs_TOP := tb_cell_regs
 cell_store_TOP := tb_counter_store
 cell_core_TOP := tb_cell_core
 cell_counters_TOP := tb_counters
+cell_strobes_TOP := tb_hist_strobes
 
 .PHONY: cell-lint cell-test cell-plant lint test
 lint: cell-lint

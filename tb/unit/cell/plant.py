@@ -20,6 +20,7 @@ TESTBENCHES = {
     "reassembly": "tb_reassembly.sv",
     "regs": "tb_cell_regs.sv",
     "counters": "tb_counters.sv",
+    "strobes": "tb_hist_strobes.sv",
     "store": "tb_counter_store.sv",
     "core": "tb_cell_core.sv",
 }

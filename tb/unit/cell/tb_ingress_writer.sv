@@ -42,6 +42,11 @@ module tb_ingress_writer;
     wire [2:0]   event_code;
     wire [13:0]  event_length;
     wire [5:0]   event_skipped;
+    wire         flush_frame;
+    wire         hist_valid;
+    wire [7:0]   hist_length_bin;
+    wire         hist_interval_valid;
+    wire [7:0]   hist_interval_bin;
 
     ingress_writer dut (
         .clk(clk), .rst(rst), .enable(enable), .flush(flush),
@@ -53,13 +58,16 @@ module tb_ingress_writer;
         .discard_req(discard_req), .discard_head(discard_head), .discard_count(discard_count),
         .discard_gnt(discard_gnt),
         .desc_push(desc_push), .desc_data(desc_data), .desc_full(desc_full),
-        .horizon(horizon),
+        .horizon(horizon), .flush_frame(flush_frame),
         .event_valid(event_valid), .event_code(event_code), .event_length(event_length),
-        .event_skipped(event_skipped));
+        .event_skipped(event_skipped),
+        .hist_valid(hist_valid), .hist_length_bin(hist_length_bin),
+        .hist_interval_valid(hist_interval_valid), .hist_interval_bin(hist_interval_bin));
 
     // CHECKS
     int c_bytes, c_desc, c_counts, c_cells, c_links, c_horizon, c_drain, c_disabled, c_no_cell,
-        c_no_desc, c_lost, c_in_reset, c_skip, c_rate, c_priority, c_flush;
+        c_no_desc, c_lost, c_in_reset, c_skip, c_rate, c_priority, c_flush, c_hist_event,
+        c_hist_length, c_hist_interval, c_hist_first, c_refused_end, c_refused_cut;
     initial begin
         c_bytes = check_add("queued frame bytes read back along the chain");
         c_desc = check_add("descriptor stamp and length");
@@ -77,6 +85,12 @@ module tb_ingress_writer;
         c_rate = check_add("jumbo written at the pop rate");
         c_priority = check_add("drop cause priority");
         c_flush = check_add("flush mid-frame writes nothing more");
+        c_hist_event = check_add("histogram event with every counted frame's event, none other");
+        c_hist_length = check_add("length bin as the table gives it");
+        c_hist_interval = check_add("inter-arrival bin from seconds and nanoseconds");
+        c_hist_first = check_add("no interval after reset or a down port, a flush keeps it");
+        c_refused_end = check_add("refused frame counted at its end word by its status");
+        c_refused_cut = check_add("refused frame cut before its end word counted as if not refused");
     end
 
     // CROSSING FIFO MODEL
@@ -168,7 +182,7 @@ module tb_ingress_writer;
     end
 
     // FRAMES
-    typedef struct { logic [63:0] stamp; int length; byte bytes []; } frame_t;
+    typedef struct { logic [63:0] stamp; longint unsigned start_ns; int length; byte bytes []; } frame_t;
     frame_t queued [$];             // good frames expected to get a descriptor, in order
     int expect_count [8];
     int seen_count [8];
@@ -176,8 +190,14 @@ module tb_ingress_writer;
     longint seen_bytes = 0;
     int expect_skipped = 0;
     int seen_skipped = 0;
-    logic [63:0] now = 64'd5000;
+    // Time runs as a nanosecond count and is written as seconds and nanoseconds. It starts just
+    // before a second boundary, so the first frames already step across one.
+    longint unsigned now = 64'd999_900_000;
     logic [63:0] last_time = 0;     // latest start or horizon payload written
+
+    function automatic logic [63:0] stamp_of(input longint unsigned ns);
+        return {32'(ns / 1_000_000_000), 32'(ns % 1_000_000_000)};
+    endfunction
 
     localparam [2:0] EV_CRC = 0, EV_RUNT = 1, EV_OVERSIZE = 2, EV_ABORT = 3, EV_NO_CELL = 4,
                      EV_NO_DESCRIPTOR = 5, EV_LOST_CLOCK = 6, EV_QUEUED = 7;
@@ -191,7 +211,8 @@ module tb_ingress_writer;
     // Writes a frame of `length` bytes into the crossing FIFO model; `status` goes into the end word.
     task automatic send_frame(input int length, input logic [3:0] status, input bit expect_queued,
                               output frame_t frame);
-        frame.stamp = now;
+        frame.stamp = stamp_of(now);
+        frame.start_ns = now;
         frame.length = length;
         frame.bytes = new[length];
         foreach (frame.bytes[i])
@@ -209,6 +230,8 @@ module tb_ingress_writer;
         xf.push_back(word(2'd2, {44'd0, status, 2'd0, 14'(length)}));
         if (expect_queued)
             queued.push_back(frame);
+        if (status == 4'd0 && !cut_next)
+            expect_hist(frame);
     endtask
 
     task automatic send_good(input int length);
@@ -218,9 +241,81 @@ module tb_ingress_writer;
 
     task automatic send_horizon();
         now += 64'd128;
-        last_time = now;
-        xf.push_back(word(2'd3, now));
+        last_time = stamp_of(now);
+        xf.push_back(word(2'd3, stamp_of(now)));
     endtask
+
+    // HISTOGRAM MODEL
+    // Bins follow the tables of the specification, computed from the nanosecond count.
+    typedef struct { int length_bin; bit interval_valid; int interval_bin; longint unsigned interval; }
+        hist_t;
+    hist_t           hist_expected [$];
+    bit              cut_next = 0;          // the frames now sent will be cut, so not counted
+    bit              previous_valid = 0;
+    longint unsigned previous_ns = 0;
+    int              hist_events = 0;
+    int              hist_intervals = 0;
+    int              interval_bins_seen [170];
+
+    function automatic int length_bin_of(input int length);
+        if (length == 64) return 0;
+        if (length <= 127) return 1 + (length - 65) / 8;
+        if (length <= 1023) return 9 + (length - 128) / 16;
+        if (length <= 1518) return 65 + (length - 1024) / 16;
+        return 96 + (length - 1519) / 64;
+    endfunction
+
+    function automatic int interval_bin_of(input longint unsigned v);
+        int e;
+        if (v < 512) return 0;
+        if (v >= (64'd1 << 30)) return 169;
+        e = 29;
+        while (!v[e]) e--;
+        return 1 + 8 * (e - 9) + int'((v >> (e - 3)) & 7);
+    endfunction
+
+    function automatic void expect_hist(input frame_t frame);
+        hist_t h;
+        h.length_bin = length_bin_of(frame.length);
+        h.interval_valid = previous_valid;
+        h.interval = frame.start_ns - previous_ns;
+        h.interval_bin = interval_bin_of(frame.start_ns - previous_ns);
+        hist_expected.push_back(h);
+        previous_valid = 1;
+        previous_ns = frame.start_ns;
+    endfunction
+
+    always @(posedge clk) if (!rst) begin
+        bit counted_event;
+        counted_event = event_valid && (event_code == EV_QUEUED || event_code == EV_NO_CELL
+                                        || event_code == EV_NO_DESCRIPTOR);
+        check(c_hist_event, hist_valid == counted_event,
+              $sformatf("hist_valid %0b with event %0b code %0d", hist_valid, event_valid, event_code));
+        if (hist_valid) begin
+            hist_t h;
+            hist_events++;
+            if (hist_expected.size() == 0) begin
+                check(c_hist_event, 0, "histogram event for no counted frame");
+            end else begin
+                h = hist_expected.pop_front();
+                check(c_hist_length, hist_length_bin == h.length_bin,
+                      $sformatf("length bin %0d, expected %0d", hist_length_bin, h.length_bin));
+                check(c_hist_first, hist_interval_valid == h.interval_valid,
+                      $sformatf("interval valid %0b, expected %0b", hist_interval_valid, h.interval_valid));
+                if (h.interval_valid) begin
+                    hist_intervals++;
+                    interval_bins_seen[h.interval_bin]++;
+                    check(c_hist_interval, hist_interval_bin == h.interval_bin,
+                          $sformatf("interval %0d ns in bin %0d, expected %0d", h.interval,
+                                    hist_interval_bin, h.interval_bin));
+                end
+            end
+        end
+    end
+
+    // FLUSH MONITOR
+    int flush_frames = 0;
+    always @(posedge clk) if (!rst && flush_frame) flush_frames++;
 
     // DESCRIPTOR MONITOR
     int descriptors = 0;
@@ -324,6 +419,7 @@ module tb_ingress_writer;
     endfunction
 
     int start_cycle, end_cycle, cycle_count = 0;
+    int edges [$];
     always @(posedge clk) cycle_count++;
 
     initial begin
@@ -345,9 +441,11 @@ module tb_ingress_writer;
         check(c_horizon, horizon == last_time, "horizon is not the last start stamp");
 
         // GOOD FRAMES OF EVERY SHAPE, FREE GRANTS
+        edges = '{127, 128, 255, 256, 1023, 1024, 1500, 1518, 1519, 1582, 1583, 9017, 9018};
         for (int length = 64; length <= 200; length++)
             good(length);
-        good(1500);
+        foreach (edges[i])
+            good(edges[i]);
         good(9000);
         good(9017);
         send_horizon();
@@ -466,13 +564,16 @@ module tb_ingress_writer;
             int gaps;
             earlier = discarded_cells;
             gaps = 0;
+            cut_next = 1;
             send_frame(9000, 4'd0, 0, frame);
             for (int i = 0; i < 5; i++)
                 bad(100 + i, 4'd0, EV_LOST_CLOCK);
+            cut_next = 0;
             send_horizon();
             expect_count[EV_LOST_CLOCK]++;
             cycles(200);
             port_down = 1'b1;
+            previous_valid = 0;
             cycles(3);
             for (int limit = 0; limit < 5000 && xf.size() > 0; limit++) begin
                 @(posedge clk);
@@ -496,13 +597,16 @@ module tb_ingress_writer;
         hold_after_end = 1;
         begin
             frame_t frame;
+            cut_next = 1;
             send_frame(70, 4'd0, 0, frame);
+            cut_next = 0;
             expect_count[EV_LOST_CLOCK]++;
             for (int limit = 0; limit < 5000 && xf.size() > 0; limit++)
                 cycles(1);
             cycles(5);
             check(c_lost, holding && wr_req, "end word not taken with its last word waiting");
             port_down = 1'b1;
+            previous_valid = 0;
             cycles(5);
             hold_after_end = 0;
             holding = 0;
@@ -516,10 +620,13 @@ module tb_ingress_writer;
             frame_t frame;
             int earlier;
             earlier = discarded_cells;
+            cut_next = 1;
             send_frame(3000, 4'd0, 0, frame);
+            cut_next = 0;
             expect_count[EV_LOST_CLOCK]++;
             cycles(100);
             xf_in_reset = 1'b1;
+            previous_valid = 0;
             foreach (xf[i])
                 expect_skipped -= xf[i][69:64];
             xf.delete();
@@ -535,7 +642,9 @@ module tb_ingress_writer;
         // START WORD WITHOUT THE END OF THE FRAME BEFORE IT
         begin
             frame_t frame;
+            cut_next = 1;
             send_frame(640, 4'd0, 0, frame);
+            cut_next = 0;
             expect_skipped -= xf[$][69:64];
             void'(xf.pop_back());
             expect_count[EV_LOST_CLOCK]++;
@@ -553,7 +662,9 @@ module tb_ingress_writer;
             earlier = discarded_chains;
             reclaimed = 0;
             pushes = descriptors;
+            cut_next = 1;
             send_frame(5000, 4'd0, 0, frame);
+            cut_next = 0;
             cycles(150);
             @(negedge clk);
             flush = 1'b1;
@@ -577,7 +688,136 @@ module tb_ingress_writer;
         end
         check_counts("flush");
 
+        // REFUSED FRAMES COUNTED AT THE END WORD
+        // Every cell is held back, so each frame below is refused its first cell and skipped.
+        while (free_list.size() > 0)
+            reserve.push_back(free_list.pop_front());
+        begin
+            frame_t frame;
+            int end_pop;
+            int event_at;
+            int earlier;
+            // good end word: DROP_NO_CELL once the end word has been taken
+            end_pop = -1;
+            event_at = -1;
+            send_frame(2000, 4'd0, 0, frame);
+            expect_count[EV_NO_CELL]++;
+            fork
+                begin
+                    for (int limit = 0; limit < 5000 && end_pop < 0; limit++) begin
+                        @(posedge clk);
+                        if (xf_pop && xf_data[71:70] == 2'd2)
+                            end_pop = cycle_count;
+                        if (event_valid && event_code == EV_NO_CELL && event_at < 0)
+                            event_at = cycle_count;
+                    end
+                    for (int limit = 0; limit < 10 && event_at < 0; limit++) begin
+                        @(posedge clk);
+                        if (event_valid && event_code == EV_NO_CELL)
+                            event_at = cycle_count;
+                    end
+                end
+            join
+            check(c_refused_end, end_pop >= 0 && event_at > end_pop,
+                  $sformatf("end word taken in cycle %0d, DROP_NO_CELL in cycle %0d", end_pop, event_at));
+            drain();
+            check_counts("refused, good end word");
+
+            // bad end words: the frame's own cause, no histogram event
+            bad(1000, 4'b0001, EV_CRC);
+            bad(9018, 4'b0100, EV_OVERSIZE);
+            bad(700, 4'b1000, EV_ABORT);
+            drain();
+            check(c_refused_end, seen_count[EV_NO_CELL] == expect_count[EV_NO_CELL],
+                  "a bad refused frame counted as DROP_NO_CELL");
+            check_counts("refused, bad end words");
+
+            // cut by a down port: DROP_LOST_CLOCK, and the next frame has no interval
+            earlier = seen_count[EV_LOST_CLOCK];
+            cut_next = 1;
+            send_frame(9000, 4'd0, 0, frame);
+            cut_next = 0;
+            expect_count[EV_LOST_CLOCK]++;
+            cycles(300);
+            port_down = 1'b1;
+            previous_valid = 0;
+            drain();
+            port_down = 1'b0;
+            check(c_refused_cut, seen_count[EV_LOST_CLOCK] == earlier + 1
+                                 && seen_count[EV_NO_CELL] == expect_count[EV_NO_CELL],
+                  "refused frame cut by a down port");
+            check_counts("refused, port down");
+
+            // cut by the start word of the next frame: DROP_LOST_CLOCK
+            earlier = seen_count[EV_LOST_CLOCK];
+            cut_next = 1;
+            send_frame(800, 4'd0, 0, frame);
+            cut_next = 0;
+            expect_skipped -= xf[$][69:64];
+            void'(xf.pop_back());
+            expect_count[EV_LOST_CLOCK]++;
+            send_frame(100, 4'd0, 0, frame);
+            expect_count[EV_NO_CELL]++;
+            drain();
+            check(c_refused_cut, seen_count[EV_LOST_CLOCK] == earlier + 1, "refused frame cut by a start word");
+            check_counts("refused, start word");
+
+            // cut by a flush: DROP_FLUSH through flush_frame, and the flush keeps the previous stamp
+            earlier = flush_frames;
+            cut_next = 1;
+            send_frame(9000, 4'd0, 0, frame);
+            cut_next = 0;
+            cycles(300);
+            @(negedge clk);
+            flush = 1'b1;
+            enable = 1'b0;
+            @(negedge clk);
+            flush = 1'b0;
+            cycles(20);
+            enable = 1'b1;
+            drain();
+            check(c_refused_cut, flush_frames == earlier + 1, $sformatf("%0d flush counts", flush_frames - earlier));
+            send_frame(64, 4'd0, 0, frame);
+            expect_count[EV_NO_CELL]++;
+            drain();
+            check_counts("refused, flush");
+        end
+        while (reserve.size() > 0)
+            free_list.push_back(reserve.pop_front());
+
+        // INTER-ARRIVAL BINS
+        // Starts placed at chosen distances from the previous counted start, with no horizon words
+        // between, cover the bin edges, second boundaries and the overflow rule.
+        begin
+            longint unsigned distances [$] = '{0, 511, 512, 575, 576, 639, 640, 672, 703, 704, 1023,
+                1024, 1151, 1152, 65535, 65536, 999_999, 1_000_000, (64'd1 << 29) - 1, 64'd1 << 29,
+                (64'd1 << 30) - 1, 64'd1 << 30, 1_999_999_999, 2_000_000_000, 2_999_999_999,
+                3_000_000_000, 7_000_000_123};
+            for (int i = 0; i < 400; i++)
+                distances.push_back(64'd512 << $urandom_range(21) | 64'($urandom_range(511)));
+            foreach (distances[i]) begin
+                now = previous_ns + distances[i];
+                good(64 + $urandom_range(100));
+                drain();
+            end
+            // 5 s + 999,999,700 ns to 6 s + 372 ns is 672 ns
+            now = 64'd5_999_999_700 - 64'd712;
+            good(64);
+            now = 64'd5_999_999_700;
+            good(64);
+            now = 64'd6_000_000_372;
+            good(64);
+            drain();
+            check(c_hist_interval, interval_bins_seen[0] > 0 && interval_bins_seen[3] > 0
+                                   && interval_bins_seen[168] > 0 && interval_bins_seen[169] > 0,
+                  "edge bins not reached");
+        end
+        check_counts("intervals");
+
         // ALL CELLS BACK
+        check(c_hist_event, hist_expected.size() == 0,
+              $sformatf("%0d counted frames without a histogram event", hist_expected.size()));
+        $display("%0d histogram events, %0d with an interval", hist_events, hist_intervals);
         check(c_cells, free_total() == CELLS, $sformatf("%0d of %0d cells free", free_total(), CELLS));
         check(c_desc, queued.size() == 0, $sformatf("%0d descriptors missing", queued.size()));
         report();
