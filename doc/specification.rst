@@ -996,11 +996,45 @@ time reload falls between two stamps, still bin 3 (640 to 703 ns), and the stamp
 on each stamp allows 640 to 704 ns. The range starts at 512 ns so that no interval of real frames
 falls below it.
 
-The first counted frame after a cell reset, and the first after its port has been down, has no
-interval and adds nothing to the inter-arrival histogram. A flush keeps the previous stamp. A
+The first counted frame after a cell reset, the first after its port has been down and the first
+after its crossing FIFO has been held in reset have no interval and add nothing to the
+inter-arrival histogram. A flush keeps the previous stamp. A
 forward step of the time base lands in one interval of every busy port, which grows by the step. A
 time that is slewed back makes a port's copy advance by 0 ns instead of 8 ns in some cycles, and
 shortens the intervals across it by at most 8 ns a cycle so held.
+
+Events at the writer
+^^^^^^^^^^^^^^^^^^^^
+
+Each ingress writer bins its own frames, so only the small event travels to the histogram area.
+
+* The length bin is formed from the end word's length in the cycle after the end word is taken.
+* The interval is worked out during the frame in five register stages, from the horizon and the
+  stamp of the port's previous counted frame. The horizon holds the frame's start stamp from two
+  cycles after the start word is taken until the frame's event. The stages take the two
+  differences, form v or the overflow flag, find the highest set bit, and code the bin. A counted
+  frame's event comes at least ten cycles after its start word (eight data words and the end word
+  at one a cycle, then the cause register), so the bin has settled long before it is taken.
+* The previous stamp is loaded from the horizon in the cycle in which the cause of a counted frame
+  is registered, one cycle before its event. The next start word can be taken in that cycle at the
+  earliest, and its stamp reaches the horizon only a cycle later.
+* The previous stamp is forgotten in every cycle in which ``port_down`` or the crossing FIFO's
+  ``xf_in_reset`` is high. A flush leaves it alone.
+* ``hist_valid`` and the bins are registered and valid only in the cycle of ``event_valid`` for
+  ``EV_QUEUED``, ``EV_NO_CELL`` and ``EV_NO_DESCRIPTOR``. A refused frame's ``EV_NO_CELL`` event
+  comes two cycles after its end word is taken.
+
+The events and the freeze and rewrite strobes pass the same two register stages of the cell core
+(``hist_send``, placed freely, then ``hist_stage``, placed inside the histogram area) and then the
+unit's own input register. The strobes leave the cell registers in cycle W + 1 together with
+``counter_snapshot``, so an event in cycle W or earlier falls before the boundary and an event in
+cycle W + 1 or later falls after it, exactly as for the counters.
+
+``COUNTER_CONTROL`` [8] is the OR of the counter copy's busy, the two strobes, a count that holds
+it for four cycles after the strobes, and the unit's busy as it comes back through two register
+stages. The unit's busy is high from the cycle after the strobe reaches it (W + 4), so the cell
+registers see it from W + 6, and the count covers W + 2 to W + 5. [8] therefore has no gap after any
+write that is not ignored, including a clear alone, which starts no counter copy.
 
 Counts and saturation
 ^^^^^^^^^^^^^^^^^^^^^

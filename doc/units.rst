@@ -418,8 +418,8 @@ controller also takes every write into a register stage of its own and acts on i
 ``lb_req``, so its bus must leave at least one idle cycle after a write. The decoder leaves at least
 four between any two accesses of one target.
 
-An unmapped address reads zero and is acknowledged with ``rb_err`` set. The decoder holds the cell
-and link maps itself, so an unmapped offset in those targets is refused without crossing. A write to
+An unmapped address reads zero and is acknowledged with ``rb_err`` set. The decoder holds the cell,
+link and histogram maps itself, so an unmapped offset in those targets is refused without crossing. A write to
 a read-only register is ignored and acknowledged without error.
 
 A bridge flips a request toggle and holds the address and data. The far side acts on the request
@@ -1329,8 +1329,36 @@ Each ``ingress_writer`` also gives its histogram event, in the cycle of its ``ev
      - 8
      - its inter-arrival bin
 
-``hist_unit`` (inside the histogram area, events and freeze through register stages of equal
-depth):
+``cell_regs`` gives the histogram strobes in cycle W + 1 of a ``COUNTER_CONTROL`` write that is
+not ignored, the cycle of ``counter_snapshot``. Its parameter ``HIST_RETURN`` (4) is the number of
+cycles from the strobes until the unit's busy can be seen at ``hist_busy``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``hist_freeze``
+     - out
+     - 1
+     - [0] written
+   * - ``hist_rewrite``
+     - out
+     - 1
+     - [1] or [2] written
+   * - ``hist_rewrite_value``
+     - out
+     - 35
+     - zero if [2] was written, otherwise [2:0] of ``COUNTER_LOAD_HIGH`` and ``COUNTER_LOAD_LOW``
+   * - ``hist_busy``
+     - in
+     - 1
+     - the unit's ``busy`` after its two return stages, part of ``COUNTER_CONTROL`` [8]
+
+``hist_unit`` (inside the histogram area, events and strobes through two register stages of
+``cell_core``, ``hist_send`` and ``hist_stage``):
 
 .. list-table::
    :header-rows: 1
@@ -1373,8 +1401,11 @@ depth):
      - read data four cycles after ``lb_req``
 
 ``cell_core`` brings out ``hist_lb_req``, ``hist_lb_we``, ``hist_lb_addr[11:0]``,
-``hist_lb_wdata[31:0]``, ``hist_lb_rdata[31:0]`` and ``hist_ready`` (the free list initialized and
-the bins cleared) for the target 5 bridge of ``regbus``.
+``hist_lb_wdata[31:0]``, ``hist_lb_rdata[31:0]`` and ``hist_ready`` for the target 5 bridge of
+``regbus``, which takes ``hist_ready`` as its ``far_ready``. ``hist_ready`` is registered and high
+once the free list has been initialized after the cell reset and the unit's ``ready`` has come
+back through two register stages. A flush does not lower it. The local bus goes to the unit
+without a stage, and the unit answers in the fourth cycle after ``lb_req``.
 
 ``desc_fifo``, ``merge`` and ``reassembly`` connect inside ``cell_core``. Reassembly writes the
 output FIFO through ``of_wr`` and ``of_data[143:0]``. It reads ``of_free[9:0]``, the free words as

@@ -31,6 +31,12 @@ module tb_cell_core;
     reg  [31:0]    lb_wdata = 0;
     wire [31:0]    lb_rdata;
     wire           ready;
+    reg            hist_lb_req = 0;
+    reg            hist_lb_we = 0;
+    reg  [11:0]    hist_lb_addr = 0;
+    reg  [31:0]    hist_lb_wdata = 0;
+    wire [31:0]    hist_lb_rdata;
+    wire           hist_ready;
 
     cell_core dut (
         .clk(clk), .rst(rst),
@@ -38,12 +44,14 @@ module tb_cell_core;
         .port_down(port_down), .port_reset(port_reset),
         .of_wr(of_wr), .of_data(of_data), .of_free(of_free), .of_reset(of_reset),
         .lb_req(lb_req), .lb_we(lb_we), .lb_addr(lb_addr), .lb_wdata(lb_wdata), .lb_rdata(lb_rdata),
-        .ready(ready));
+        .ready(ready),
+        .hist_lb_req(hist_lb_req), .hist_lb_we(hist_lb_we), .hist_lb_addr(hist_lb_addr),
+        .hist_lb_wdata(hist_lb_wdata), .hist_lb_rdata(hist_lb_rdata), .hist_ready(hist_ready));
 
     // CHECKS
     int c_order, c_bytes, c_header, c_sequence, c_free, c_counters, c_missing, c_ties, c_period,
         c_race, c_down_queue, c_full_buffer, c_double_bit, c_single_bit, c_flush, c_ready,
-        c_line_rate, c_output, c_flush_count;
+        c_line_rate, c_output, c_flush_count, c_hist_sums, c_hist_boundary;
     initial begin
         c_order = check_add("records in (stamp, port) order");
         c_bytes = check_add("record bytes exact");
@@ -64,6 +72,8 @@ module tb_cell_core;
         c_line_rate = check_add("eight ports of 65-byte frames at line rate, no drop");
         c_output = check_add("output FIFO never overfilled");
         c_flush_count = check_add("flush counts the frames it drops");
+        c_hist_sums = check_add("length bins of each port sum to its counted frames at each snapshot");
+        c_hist_boundary = check_add("freeze and clear at line rate: each interval's bins equal the counters' growth");
     end
 
     // TIME
@@ -326,6 +336,78 @@ module tb_cell_core;
         reg_access(0, addr, 0, value);
     endtask
 
+    // HISTOGRAM INTERVALS
+    // A freeze and clear starts a new interval, whose frozen bins must equal the growth of the
+    // counted frames from the previous one's snapshot to its own.
+    longint hist_base [8];
+    initial foreach (hist_base[p]) hist_base[p] = 0;
+
+    task automatic counted_frames(output longint counted [8]);
+        for (int p = 0; p < 8; p++) begin
+            longint queued, no_cell, no_descriptor;
+            counter_read(p, K_FRAMES, queued);
+            counter_read(p, K_NO_CELL, no_cell);
+            counter_read(p, K_NO_DESCRIPTOR, no_descriptor);
+            counted[p] = queued + no_cell + no_descriptor;
+        end
+    endtask
+
+    task automatic freeze_and_clear();
+        logic [31:0] control;
+        reg_write(12'h024, 32'h5);
+        control = 32'h100;
+        for (int poll = 0; poll < 1100 && control[8]; poll++)
+            reg_read(12'h024, control);
+        check(c_hist_boundary, !control[8], "sweep still in progress after 1,100 polls");
+    endtask
+
+    // Every frame of the interval is 65 bytes long, so all of them are in length bin 1
+    task automatic check_interval(input string where);
+        longint counted [8];
+        bit same;
+        same = 1;
+        freeze_and_clear();
+        counted_frames(counted);
+        for (int p = 0; p < 8; p++) begin
+            logic [31:0] bin0, bin1, bin1_high, bin2;
+            hist_write(12'h000, 32'(2 * p));
+            hist_read(12'h800, bin0);
+            hist_read(12'h808, bin1);
+            hist_read(12'h80C, bin1_high);
+            hist_read(12'h810, bin2);
+            if (bin0 != 0 || bin2 != 0 || bin1_high != 0 || bin1 != counted[p] - hist_base[p]) begin
+                same = 0;
+                $display("  %s: port %0d bin 1 holds %0d, counters grew by %0d (bins 0 and 2: %0d %0d)",
+                         where, p, bin1, counted[p] - hist_base[p], bin0, bin2);
+            end
+            hist_base[p] = counted[p];
+        end
+        check(c_hist_boundary, same, $sformatf("%s: interval bins and counters differ", where));
+    endtask
+
+    // Target 5 answers four cycles after lb_req
+    task automatic hist_read(input logic [11:0] addr, output logic [31:0] value);
+        @(negedge clk);
+        hist_lb_req = 1;
+        hist_lb_we = 0;
+        hist_lb_addr = addr;
+        @(negedge clk);
+        hist_lb_req = 0;
+        repeat (3) @(negedge clk);
+        value = hist_lb_rdata;
+    endtask
+
+    task automatic hist_write(input logic [11:0] addr, input logic [31:0] data);
+        @(negedge clk);
+        hist_lb_req = 1;
+        hist_lb_we = 1;
+        hist_lb_addr = addr;
+        hist_lb_wdata = data;
+        @(negedge clk);
+        hist_lb_req = 0;
+        repeat (3) @(negedge clk);
+    endtask
+
     // Port counters are read from the snapshot copy, so every read follows a snapshot
     function automatic logic [11:0] counter_address(input int p, input int k);
         return 12'h100 + 12'(p * 'h80) + 12'(k * 8);
@@ -431,6 +513,37 @@ module tb_cell_core;
             end
         end
         check(c_missing, same, $sformatf("%s: missing frames and drop counters differ", where));
+
+        // the frozen length bins hold exactly the frames counted up to the same snapshot
+        same = hist_ready;
+        for (int p = 0; p < 8; p++) begin
+            longint counted, no_cell, no_descriptor, binned;
+            logic [31:0] value;
+            counter_read(p, K_FRAMES, counted);
+            counter_read(p, K_NO_CELL, no_cell);
+            counter_read(p, K_NO_DESCRIPTOR, no_descriptor);
+            hist_write(12'h000, 32'(2 * p));
+            binned = 0;
+            for (int b = 0; b < 214; b++) begin
+                hist_read(12'h800 + 12'(8 * b), value);
+                binned += value;
+                hist_read(12'h804 + 12'(8 * b), value);
+                binned += longint'(value) << 32;
+            end
+            if (binned != counted + no_cell + no_descriptor - hist_base[p]) begin
+                same = 0;
+                $display("  %s: port %0d length bins sum to %0d, counters %0d + %0d + %0d less %0d",
+                         where, p, binned, counted, no_cell, no_descriptor, hist_base[p]);
+            end
+        end
+        begin
+            logic [31:0] flags, missed;
+            hist_read(12'h004, flags);
+            hist_read(12'h00C, missed);
+            if (flags != 0 || missed != 0)
+                same = 0;
+        end
+        check(c_hist_sums, same, $sformatf("%s: histograms and counters differ", where));
     endtask
 
     // Frames still awaited after a quiet output are missing too
@@ -511,20 +624,34 @@ module tb_cell_core;
             records_before = records;
             deepest = 0;
             sent = 0;
+            // a first freeze and clear while quiet, so every interval below holds 65-byte frames only
+            begin
+                longint counted [8];
+                freeze_and_clear();
+                counted_frames(counted);
+                foreach (counted[p])
+                    hist_base[p] = counted[p];
+            end
             for (int p = 0; p < 8; p++)
                 next_frame[p] = real'(cycle) + real'($urandom_range(60));
-            repeat (30000) begin
-                @(negedge clk);
-                for (int p = 0; p < 8; p++) begin
-                    if (real'(cycle) >= next_frame[p]) begin
-                        send(p, 65, 0, 1);
-                        sent++;
-                        next_frame[p] += 61.2;
+            fork
+                repeat (30000) begin
+                    @(negedge clk);
+                    for (int p = 0; p < 8; p++) begin
+                        if (real'(cycle) >= next_frame[p]) begin
+                            send(p, 65, 0, 1);
+                            sent++;
+                            next_frame[p] += 61.2;
+                        end
+                        if (xf[p].size() + stage[p].size() > deepest)
+                            deepest = xf[p].size() + stage[p].size();
                     end
-                    if (xf[p].size() + stage[p].size() > deepest)
-                        deepest = xf[p].size() + stage[p].size();
                 end
-            end
+                repeat (12) begin
+                    cycles($urandom_range(300, 1200));
+                    check_interval("line rate");
+                end
+            join
             // frames still inside the core when the stimulus stops: a few a port at most
             $display("line rate: %0d frames sent, %0d records out by the end of the window",
                      sent, records - records_before);
