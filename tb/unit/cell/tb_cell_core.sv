@@ -73,7 +73,7 @@ module tb_cell_core;
         c_output = check_add("output FIFO never overfilled");
         c_flush_count = check_add("flush counts the frames it drops");
         c_hist_sums = check_add("length bins of each port sum to its counted frames at each snapshot");
-        c_hist_boundary = check_add("freeze and clear at line rate: each interval's bins equal the counters' growth");
+        c_hist_boundary = check_add("freeze and clear at line rate, each interval's bins equal to the counters' growth");
     end
 
     // TIME
@@ -647,8 +647,10 @@ module tb_cell_core;
                             deepest = xf[p].size() + stage[p].size();
                     end
                 end
-                repeat (12) begin
-                    cycles($urandom_range(300, 1200));
+                // An event in the cycle after a write is the one a stage mismatch would misfile,
+                // and each round has about one chance in eight of meeting one.
+                repeat (24) begin
+                    cycles($urandom_range(100, 600));
                     check_interval("line rate");
                 end
             join
