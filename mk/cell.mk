@@ -15,7 +15,7 @@ CELL_CORE_RTL := $(CELL_UNITS) rtl/cell/cell_core.v rtl/common/reset_copy.v rtl/
 CELL_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -I$(CELL_TB)
 
 # Unit testbenches: name, sources and top module
-CELL_TESTS := desc_fifo merge writer writer_rate reassembly regs store counters strobes core
+CELL_TESTS := desc_fifo merge writer writer_rate reassembly regs store counters strobes hist_bridge core
 cell_desc_fifo_SRC := $(CELL_TB)/tb_desc_fifo.sv rtl/cell/desc_fifo.v
 cell_merge_SRC := $(CELL_TB)/tb_merge.sv rtl/cell/desc_fifo.v rtl/cell/merge.v
 cell_writer_SRC := $(CELL_TB)/tb_ingress_writer.sv rtl/cell/ingress_writer.v
@@ -36,6 +36,9 @@ cell_store_TOP := tb_counter_store
 cell_core_TOP := tb_cell_core
 cell_counters_TOP := tb_counters
 cell_strobes_TOP := tb_hist_strobes
+cell_hist_bridge_SRC := $(CELL_TB)/tb_hist_bridge.sv rtl/regbus/regbus.v rtl/regbus/reg_bridge.v \
+                        rtl/common/sync_bits.v rtl/common/reset_sync.v
+cell_hist_bridge_TOP := tb_hist_bridge
 
 .PHONY: cell-lint cell-test cell-plant lint test
 lint: cell-lint
@@ -68,7 +71,8 @@ cell-plant:
 
 # OUT-OF-CONTEXT TIMING
 # make cell-ooc places the cell core alone with no pins, one nextpnr a seed side by side, and fails
-# unless every seed meets the frequency. The detailed report gives the arrival at every endpoint.
+# unless every seed meets the frequency. The routed netlist and the detailed report give the slack
+# of every endpoint through flow/slack.py (CLOCK=clk).
 CELL_OOC_UNIT ?= cell_core
 CELL_OOC_FREQ ?= 120
 CELL_OOC_SEEDS ?= 1 2 3
@@ -85,7 +89,7 @@ cell-ooc:
 	for seed in $(CELL_OOC_SEEDS); do \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --threads 1 \
 	    --json $(CELL_OOC)/$(CELL_OOC_UNIT).json --freq $(CELL_OOC_FREQ) --seed $$seed \
-	    --detailed-timing-report --report $(CELL_OOC)/report$$seed.json \
+	    --detailed-timing-report --report $(CELL_OOC)/report$$seed.json --write $(CELL_OOC)/routed$$seed.json \
 	    --log $(CELL_OOC)/pnr$$seed.log > /dev/null 2>&1 & \
 	done; wait
 	python3 tb/unit/cellbuf/ooc_summary.py --freq $(CELL_OOC_FREQ) \

@@ -21,6 +21,7 @@ TESTBENCHES = {
     "regs": "tb_cell_regs.sv",
     "counters": "tb_counters.sv",
     "strobes": "tb_hist_strobes.sv",
+    "hist_bridge": "tb_hist_bridge.sv",
     "store": "tb_counter_store.sv",
     "core": "tb_cell_core.sv",
 }
