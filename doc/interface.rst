@@ -48,7 +48,9 @@ manufacture), and the image keeps no setting across a reference reset.
      - the frame is skipped whole (``DROP_OVERFLOW``)
    * - a good frame
      - one record on the link, unless the buffer has no free cell or the descriptor FIFO no slot at
-       the moment it is needed (``DROP_NO_CELL``, ``DROP_NO_DESCRIPTOR``)
+       the moment it is needed (``DROP_NO_CELL``, ``DROP_NO_DESCRIPTOR``). A frame refused a cell
+       is counted when its end word arrives, so one that is cut before then counts as cut
+       (``DROP_LOST_CLOCK`` or ``DROP_FLUSH``) and one whose end word is bad counts its bad cause
    * - RXC stops
      - the port is marked down after 0.5 us (see Lost clock)
    * - RX_DV low between frames with any data (in-band status)
