@@ -409,23 +409,33 @@ module ingress_writer (
         end
 
     // LENGTH BIN
-    // Between 128 and 1,518 bytes both table rows reduce to 1 + L / 16, and above 1,518 the offset
-    // of 1,519 is folded into the shift as 72 + (L + 17) / 64.
-    reg  [7:0]  length_bin;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [13:0] length_less_one = frame_length - 14'd1;
-    wire [13:0] length_plus_17 = frame_length + 14'd17;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Written as bit tests and one adder, because compares and adders each take a carry chain.
+    // From 65 to 127 bytes the bin is L[5:3] rounded up. From 128 to 1,518 both table rows come to
+    // 1 + L / 16. From 1,519 on the bin is 72 + (L + 17) / 64, where the 17 carries into L[13:6]
+    // once L[5:0] reaches 47.
+    wire [13:0] length = frame_length;
+    wire        length_short = length[13:7] == 7'd0;
+    wire        length_long = (length[13:11] != 3'd0) | length[10] & (length[9] | (&length[8:4]))
+                            | (length == 14'd1519);
+    reg  [7:0]  length_base;
+    reg         length_carry;
 
     always @*
-        if (frame_length <= 14'd64)
-            length_bin = 8'd0;
-        else if (frame_length <= 14'd127)
-            length_bin = {3'd0, length_less_one[7:3]} - 8'd7;
-        else if (frame_length <= 14'd1518)
-            length_bin = 8'd1 + frame_length[11:4];
-        else
-            length_bin = 8'd72 + length_plus_17[13:6];
+        if (length_short) begin
+            length_base = {5'd0, length[5:3]};
+            length_carry = |length[2:0];
+        end else if (length_long) begin
+            length_base = length[13:6];
+            length_carry = length[5] & (length[4] | (&length[3:0]));
+        end else begin
+            length_base = length[11:4];
+            length_carry = 1'b1;
+        end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0]  length_sum = {length_base, 1'b1} + {1'b0, length_long, 2'd0, length_long, 3'd0, length_carry};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [7:0]  length_bin = length_sum[8:1];
 
     // INTERVAL PIPELINE
     // Runs freely on the horizon and the previous counted stamp. Both hold from two cycles after
@@ -436,8 +446,12 @@ module ingress_writer (
     reg  [31:0] seconds_step;
     reg  [31:0] nanoseconds_step;       // modulo 2^32, negative across a second boundary
     reg         interval_far;           // seconds differ by 3 or more
-    reg  [31:0] interval;
-    reg  [20:0] interval_top;           // one-hot highest set bit, bits 9 to 29
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [31:0] interval;               // v, of which bits 2 to 0 never reach a bin
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [2:0]  group_top;              // 5 less the group of the highest set bit
+    reg  [2:0]  group_below;            // group_top - 1
+    reg  [6:0]  group_window;           // that group's four bits and the three below
     reg         interval_under;
     reg         interval_over;
     reg  [4:0]  octave;
@@ -451,48 +465,74 @@ module ingress_writer (
         nanoseconds_step <= horizon[31:0] - previous_stamp[31:0];
     end
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] second_value = seconds_step[1] ? 32'd2_000_000_000
+                             : seconds_step[0] ? 32'd1_000_000_000 : 32'd0;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge clk) begin
         interval_far <= (seconds_step[31:2] != 30'd0) | (seconds_step[1:0] == 2'd3);
-        case (seconds_step[1:0])
-            2'd1:    interval <= nanoseconds_step + 32'd1_000_000_000;
-            2'd2:    interval <= nanoseconds_step + 32'd2_000_000_000;
-            default: interval <= nanoseconds_step;
-        endcase
+        interval <= nanoseconds_step + second_value;
     end
 
-    integer bit_index;
+    // The highest set bit of v[29:9] is found in two steps. Its group of four (29-26, 25-22,
+    // 21-18, 17-14, 13-10, and bit 9 alone) is picked first with the three bits below it, then the
+    // bit within the group.
+    wire [5:0] group_any = {interval[29:26] != 4'd0, interval[25:22] != 4'd0, interval[21:18] != 4'd0,
+                            interval[17:14] != 4'd0, interval[13:10] != 4'd0, interval[9]};
+
     always @(posedge clk) begin
         interval_under <= interval[31:9] == 23'd0;
         interval_over <= interval_far | (interval[31:30] != 2'd0);
-        for (bit_index = 0; bit_index < 21; bit_index = bit_index + 1)
-            interval_top[bit_index] <= interval[bit_index + 9]
-                                     & ((interval[29:9] >> (bit_index + 1)) == 21'd0);
+        casez (group_any)
+            6'b1?????: begin group_top <= 3'd5; group_below <= 3'd4; group_window <= interval[29:23]; end
+            6'b01????: begin group_top <= 3'd4; group_below <= 3'd3; group_window <= interval[25:19]; end
+            6'b001???: begin group_top <= 3'd3; group_below <= 3'd2; group_window <= interval[21:15]; end
+            6'b0001??: begin group_top <= 3'd2; group_below <= 3'd1; group_window <= interval[17:11]; end
+            6'b00001?: begin group_top <= 3'd1; group_below <= 3'd0; group_window <= interval[13:7]; end
+            default:   begin group_top <= 3'd0; group_below <= 3'd0; group_window <= interval[9:3]; end
+        endcase
     end
 
-    // The three bits below each candidate top bit, taken at the same stage as interval_top
-    reg [62:0] interval_window;
-    always @(posedge clk)
-        for (bit_index = 0; bit_index < 21; bit_index = bit_index + 1)
-            interval_window[3*bit_index +: 3] <= interval[bit_index + 6 +: 3];
-
+    // With the highest bit p places below the group's top, the octave is 4 group_top - p
+    reg [1:0] position;
     reg [4:0] octave_next;
     reg [2:0] mantissa_next;
     always @* begin
-        octave_next = 5'd0;
-        mantissa_next = 3'd0;
-        for (bit_index = 0; bit_index < 21; bit_index = bit_index + 1)
-            if (interval_top[bit_index]) begin
-                octave_next = octave_next | bit_index[4:0];
-                mantissa_next = mantissa_next | interval_window[3*bit_index +: 3];
-            end
+        casez (group_window[6:4])
+            3'b1??:  position = 2'd0;
+            3'b01?:  position = 2'd1;
+            3'b001:  position = 2'd2;
+            default: position = 2'd3;
+        endcase
+        case (position)
+            2'd0:    mantissa_next = group_window[5:3];
+            2'd1:    mantissa_next = group_window[4:2];
+            2'd2:    mantissa_next = group_window[3:1];
+            default: mantissa_next = group_window[2:0];
+        endcase
+        case (position)
+            2'd0:    octave_next = {group_top, 2'd0};
+            2'd1:    octave_next = {group_below, 2'd3};
+            2'd2:    octave_next = {group_below, 2'd2};
+            default: octave_next = {group_below, 2'd1};
+        endcase
     end
+
+    // The bin is {octave, mantissa} + 1, with the increment spelled out so it takes no carry chain
+    wire       mantissa_full = &mantissa;
+    wire [2:0] mantissa_up = {mantissa[2] ^ (mantissa[1] & mantissa[0]), mantissa[1] ^ mantissa[0],
+                              ~mantissa[0]};
+    wire [4:0] octave_carry = {&octave[3:0], &octave[2:0], &octave[1:0], octave[0], 1'b1}
+                            & {5{mantissa_full}};
+    wire [4:0] octave_up = octave ^ octave_carry;
 
     always @(posedge clk) begin
         octave <= octave_next;
         mantissa <= mantissa_next;
         code_under <= interval_under;
         code_over <= interval_over;
-        interval_bin <= code_over ? 8'd169 : code_under ? 8'd0 : {octave, mantissa} + 8'd1;
+        interval_bin <= code_over ? 8'd169 : code_under ? 8'd0 : {octave_up, mantissa_up};
     end
 
     // HISTOGRAM EVENT
