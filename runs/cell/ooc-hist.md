@@ -1,0 +1,86 @@
+# Out-of-context timing of the cell core with and without histograms
+
+We placed and routed the cell core alone at 120 MHz against the 90 MHz cell clock, once as release
+1.0 has it and once with the histogram path (writer events, the two stages and `hist_unit`). Both
+use the same commands: yosys `synth_ecp5 -nowidelut`, then nextpnr-ecp5 0.11.1 out of context with
+the static placer, one thread a seed, seeds 1 to 3 side by side. Ports are not timed out of
+context, so only register-to-register paths count.
+
+    make cell-ooc CELL_OOC_TAG=hist                 # tree of commit abb6a94
+    make cell-ooc-base                              # rtl/ of release 1.0 (5b3dff3)
+    make cell-ooc CELL_OOC_TAG=lean CELL_OOC_SEEDS="1 2"    # tree of commit 65a5b0c
+
+The machine was shared with other place-and-route and simulation jobs, with a load average of 14 to
+19, and a seed took 25 to 70 minutes.
+
+## Results
+
+| run | tree | seed 1 | seed 2 | seed 3 | LUT4 | CCU2C | FF | EBR |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| base | release 1.0 | 137.16, pass | still routing | 130.24, pass | 15,305 | 1,897 | 17,141 | 96 |
+| hist | abb6a94 | 127.91, pass | 119.72 | 116.00 | 19,271 | 3,101 | 21,081 | 112 |
+| lean | 65a5b0c | routing | routing | not run yet | 18,810 | 2,717 | 20,881 | 112 |
+
+Figures are MHz against 120 MHz. LUT4, CCU2C and FF are from yosys `stat`. The base core has not
+been timed out of context since the merged core, and it meets 120 MHz on the two seeds that have
+finished.
+
+## Critical paths
+
+With histograms, no failing or worst path starts or ends in a writer's histogram logic, the stages
+or the unit. The two failing seeds end in units that the upgrade does not change, and both miss by
+less than 0.3 ns.
+
+Seed 2 (119.72 MHz) goes from the allocator's walk answer through reassembly's walk decision back
+into the allocator's link-table read address:
+
+    routing  1.12  1.52 Net walk_valid (53,47) -> (55,48)
+    routing  1.04  4.96 Net reassembly.walk_waiting_LUT4_B_Z[1] (55,50) -> (55,48)
+    routing  1.36  8.18 Net allocator.link_read_cell[6] (55,45) -> (49,46)
+    1.83 ns logic, 6.52 ns routing
+
+Seed 3 (116.00 MHz) is port 5's descriptor FIFO, whose head-free term was placed 60 columns away
+from the FIFO and back:
+
+    routing  2.97  6.07 Net ports[5].queue.any_next_LUT4_Z_B[2] (29,35) -> (91,39)
+    routing  2.37  8.62 Net ports[5].queue.head_free_LUT4_C_Z (91,39) -> (48,35)
+    1.29 ns logic, 7.33 ns routing
+
+Seed 1 (127.91 MHz) is the merge's release queue into reassembly's record word count, 7.82 ns. The
+base runs' worst paths are the merge's release into its queue (seed 1, 7.29 ns) and the allocator's
+discard choice through the writers' discard select (seed 3, 7.68 ns). The core with histograms is
+about 30% larger, so its units spread further, and its two failing seeds lose their margin in
+routing of base paths rather than on a new path.
+
+## Size of the histogram path
+
+The growth of the core is much larger than planned. It is counted here as LUT4 + 2 x CCU2C, the
+unit's 32 distributed-RAM cells aside.
+
+| part | LUT4 | CCU2C | LUT-equivalents |
+| --- | --- | --- | --- |
+| `hist_unit` alone (`make hist-synth`) | 2,469 | 428 | 3,325 |
+| one writer, abb6a94, over release 1.0 | +192 | +97 | +386 |
+| one writer, 65a5b0c, over release 1.0 | +128 | +49 | +226 |
+| `cell_regs`, strobes and [8] | +35 | 0 | +35 |
+| target 5 `reg_bridge` in `regbus` | 172 | 5 | 182 |
+| whole core, hist over base | +3,966 | +1,204 | +6,374 |
+| whole core, lean over base | +3,505 | +820 | +5,145 |
+
+The first writer took 135 CCU2C, because yosys puts every compare and every adder on a carry chain:
+three 14-bit compares and five small adders for the length bin, two adders for the second offsets
+and one for the final increment. Commit 65a5b0c forms the length bin from bit tests and one 8-bit
+adder, adds the second offset through one adder, spells out the increment, and finds the interval's
+top bit by groups of four. What is left a writer is the two 32-bit stamp differences and the offset
+adder (48 CCU2C) and about 90 LUT4 of binning. With the lean writers the path from the writers to
+the register bus adds about 2,000 LUT-equivalents, and the unit 3,325. Together that is well over
+the 4,360 that the upgrade may add, so the budget is not met.
+
+## Not met or not checked
+
+- Seeds 2 and 3 of the core with histograms miss 120 MHz by 0.07 and 0.29 ns on base paths. The
+  allocator walk and the descriptor FIFO head are not part of this change and were not touched.
+- Seed 2 of the base core and the lean run were still routing when this record was written.
+- The growth is over the budget of 4,360 LUT-equivalents.
+- Paths into the histogram area with its placement constraint are timed only in the full design,
+  which this record does not cover.
