@@ -998,10 +998,10 @@ falls below it.
 
 The first counted frame after a cell reset, the first after its port has been down and the first
 after its crossing FIFO has been held in reset have no interval and add nothing to the
-inter-arrival histogram. A flush keeps the previous stamp. A
-forward step of the time base lands in one interval of every busy port, which grows by the step. A
-time that is slewed back makes a port's copy advance by 0 ns instead of 8 ns in some cycles, and
-shortens the intervals across it by at most 8 ns a cycle so held.
+inter-arrival histogram. A flush keeps the previous stamp. A forward step of the time base lands
+in one interval of every busy port, which grows by the step. A time that is slewed back makes a
+port's copy advance by 0 ns instead of 8 ns in some cycles, and shortens the intervals across it by
+at most 8 ns a cycle so held.
 
 Events at the writer
 ^^^^^^^^^^^^^^^^^^^^

@@ -419,8 +419,8 @@ controller also takes every write into a register stage of its own and acts on i
 four between any two accesses of one target.
 
 An unmapped address reads zero and is acknowledged with ``rb_err`` set. The decoder holds the cell,
-link and histogram maps itself, so an unmapped offset in those targets is refused without crossing. A write to
-a read-only register is ignored and acknowledged without error.
+link and histogram maps itself, so an unmapped offset in those targets is refused without crossing.
+A write to a read-only register is ignored and acknowledged without error.
 
 A bridge flips a request toggle and holds the address and data. The far side acts on the request
 once it has been pending for three far cycles, performs one local access and flips the acknowledge
