@@ -113,9 +113,9 @@ module flash_ctrl #(
     reg        reboot_pending;
 
     // WRITE STAGE
-    // A write is decoded from these registers a cycle after lb_req, because the bus stage in front
-    // of the controller sits across the die. The decoder leaves at least one idle cycle after every
-    // access, so a read never sees a write before it has acted.
+    // A write is decoded from these registers a cycle after lb_req, because the decoder sits across
+    // the die. The decoder leaves at least one idle cycle after every access, so a read never sees
+    // a write before it has acted.
     reg        write_valid;
     reg [11:0] write_addr;
     reg [31:0] write_data;
@@ -129,6 +129,22 @@ module flash_ctrl #(
             write_valid <= lb_req && lb_we;
             write_addr <= lb_addr;
             write_data <= lb_wdata;
+        end
+
+    // READ STAGE
+    // A read is taken into registers of its own in the same way and answered a cycle later, two
+    // cycles after lb_req, so the window's read port and the register select see only local
+    // registers.
+    reg        read_valid;
+    reg [11:2] read_addr;
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst) begin
+            read_valid <= 1'b0;
+            read_addr <= 10'd0;
+        end else begin
+            read_valid <= lb_req && !lb_we;
+            read_addr <= lb_addr[11:2];
         end
 
     wire command_write = write_valid && write_addr == ADDR_COMMAND && !busy && !reboot_pending;
@@ -195,7 +211,7 @@ module flash_ctrl #(
     reg  [31:0] program_word;
     reg         program_word_valid;
 
-    wire        lb_window_read = lb_req && !lb_we && lb_addr[11:8] == 4'h1;
+    wire        lb_window_read = read_valid && read_addr[11:8] == 4'h1;
     wire        window_write = write_valid && write_addr[11:8] == 4'h1 && !busy;
     wire        fetch_issue = fetch_request;
     wire        rx_to_window = rx_valid && operation == CMD_READ;
@@ -210,7 +226,7 @@ module flash_ctrl #(
         .write_data(busy ? {4{rx_byte}} : write_data),
         .read_index(fetch_index),
         .read_data(window_read_data),
-        .bus_index(lb_addr[7:2]),
+        .bus_index(read_addr[7:2]),
         .bus_data(window_bus_data));
 
     // CRC
@@ -562,8 +578,8 @@ module flash_ctrl #(
             lb_rdata <= 32'd0;
         else if (lb_window_read)
             lb_rdata <= window_bus_data;
-        else if (lb_req && !lb_we)
-            case (lb_addr[4:2])
+        else if (read_valid)
+            case (read_addr[4:2])
                 ADDR_STATUS[4:2]:
                     lb_rdata <= {27'd0, reboot_pending, timed_out, refused, check_good, busy};
                 ADDR_ADDRESS[4:2]:  lb_rdata <= {8'd0, address};

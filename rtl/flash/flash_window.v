@@ -16,9 +16,8 @@ module flash_window (
 );
 
     // An EBR would put its slow clock-to-out in front of the local bus read mux, so the window
-    // lives in LUT RAM and the local bus takes the word into a register in the request cycle. The
-    // bus has a read port of its own, addressed by lb_addr alone, so lb_req reaches only the
-    // register enable and not the read address.
+    // lives in LUT RAM and the local bus takes the word into a register in the cycle after its
+    // read stage. The bus has a read port of its own, addressed by the staged address alone.
     reg [7:0] lane0 [0:63];
     reg [7:0] lane1 [0:63];
     reg [7:0] lane2 [0:63];

@@ -44,7 +44,28 @@ module mgmt_regs (
 
     localparam integer COUNTERS = 15;
 
-    wire write = lb_req && lb_we;
+    // BUS STAGE
+    // The local bus is taken into registers beside the unit and decoded from them, so a write acts
+    // a cycle after lb_req and a read answers a cycle after that.
+    reg        bus_req;
+    reg        bus_we;
+    reg [11:0] bus_addr;
+    reg [31:0] bus_wdata;
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst) begin
+            bus_req <= 1'b0;
+            bus_we <= 1'b0;
+            bus_addr <= 12'd0;
+            bus_wdata <= 32'd0;
+        end else begin
+            bus_req <= lb_req;
+            bus_we <= lb_we;
+            bus_addr <= lb_addr;
+            bus_wdata <= lb_wdata;
+        end
+
+    wire write = bus_req && bus_we;
 
     // SETTINGS
     always @(posedge ref_clk or posedge ref_rst)
@@ -54,22 +75,22 @@ module mgmt_regs (
             udp_port <= 16'h4D43;
             phy_reset <= 1'b0;
         end else if (write)
-            case (lb_addr)
-                ADDR_MAC_HIGH:    mac_address[47:32] <= lb_wdata[15:0];
-                ADDR_MAC_LOW:     mac_address[31:0] <= lb_wdata;
-                ADDR_IP:          ip_address <= lb_wdata;
-                ADDR_UDP_PORT:    udp_port <= lb_wdata[15:0];
-                ADDR_PHY_CONTROL: phy_reset <= lb_wdata[0];
+            case (bus_addr)
+                ADDR_MAC_HIGH:    mac_address[47:32] <= bus_wdata[15:0];
+                ADDR_MAC_LOW:     mac_address[31:0] <= bus_wdata;
+                ADDR_IP:          ip_address <= bus_wdata;
+                ADDR_UDP_PORT:    udp_port <= bus_wdata[15:0];
+                ADDR_PHY_CONTROL: phy_reset <= bus_wdata[0];
                 default: ;
             endcase
 
     // MDIO
     // The master ignores a start while it is busy.
-    assign mdio_start = write && lb_addr == ADDR_MDIO_COMMAND;
-    assign mdio_write = lb_wdata[26];
-    assign mdio_phy = lb_wdata[25:21];
-    assign mdio_register = lb_wdata[20:16];
-    assign mdio_wdata = lb_wdata[15:0];
+    assign mdio_start = write && bus_addr == ADDR_MDIO_COMMAND;
+    assign mdio_write = bus_wdata[26];
+    assign mdio_phy = bus_wdata[25:21];
+    assign mdio_register = bus_wdata[20:16];
+    assign mdio_wdata = bus_wdata[15:0];
 
     // COUNTERS
     wire [COUNTERS-1:0] events = {net_event[10], count_dropped, count_rejected, count_replayed,
@@ -92,17 +113,17 @@ module mgmt_regs (
     endgenerate
 
     // READ
-    wire       counter_space = lb_addr[11:6] == 6'h01 && lb_addr[5:2] != 4'hF;
-    wire [3:0] counter_index = lb_addr[5:2];
+    wire       counter_space = bus_addr[11:6] == 6'h01 && bus_addr[5:2] != 4'hF;
+    wire [3:0] counter_index = bus_addr[5:2];
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst)
             lb_rdata <= 32'd0;
-        else if (lb_req && !lb_we) begin
+        else if (bus_req && !bus_we) begin
             if (counter_space)
                 lb_rdata <= counts[32*counter_index +: 32];
             else
-                case (lb_addr)
+                case (bus_addr)
                     ADDR_MAC_HIGH:    lb_rdata <= {16'd0, mac_address[47:32]};
                     ADDR_MAC_LOW:     lb_rdata <= mac_address[31:0];
                     ADDR_IP:          lb_rdata <= ip_address;

@@ -134,35 +134,51 @@ module regbus #(
         .lb_rdata(link_lb_rdata));
 
     // REFERENCE REGISTERS
-    // A local access answers two cycles after it starts, after the unit on the reference clock has
-    // had its read cycle. The management and flash units sit across the die from the bus, so
-    // their accesses pass one more register stage and answer a cycle later.
+    // A local access starts a cycle after rb_req from a registered target select, as a bridge does.
+    // Each unit takes its local bus into registers beside itself and answers two cycles after
+    // lb_req, so no path runs from the bus's address registers through a unit's read select and
+    // back in one cycle.
+    localparam [1:0] UNIT_WAIT = 2'd2;
+
+    reg        local_request;
+    reg        select_time;
+    reg        select_delay;
+    reg        select_mgmt;
+    reg        select_flash;
+    reg        select_unit;
+    reg        select_identity;         // ID, SCRATCH, RELEASE or COMMIT
+    reg [1:0]  local_select;            // 0 SCRATCH, 1 ID, 2 RELEASE, 3 COMMIT
     reg        local_busy;
+    reg [1:0]  local_wait;
     reg        local_unit;
     reg [1:0]  local_source;            // 0 time base, 1 management, 2 flash, 3 receive delays
+    reg        local_write;
+    reg        local_read;              // a read of ID, SCRATCH, RELEASE or COMMIT
     reg        local_ack;
     reg        local_err;
-    reg        local_read;              // a read of ID, SCRATCH, RELEASE or COMMIT
-    reg [1:0]  local_select;            // 0 SCRATCH, 1 ID, 2 RELEASE, 3 COMMIT
     reg [31:0] local_rdata;
     reg [31:0] scratch;
-    reg        mgmt_stage_req;
-    reg        flash_stage_req;
-    reg        stage_we;
-    reg [11:0] stage_addr;
-    reg [31:0] stage_wdata;
 
-    wire local_start = rb_req && to_local && !rb_ack && !local_busy;
+    wire local_start = local_request && !local_busy && !local_ack;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
+            local_request <= 1'b0;
+            select_time <= 1'b0;
+            select_delay <= 1'b0;
+            select_mgmt <= 1'b0;
+            select_flash <= 1'b0;
+            select_unit <= 1'b0;
+            select_identity <= 1'b0;
+            local_select <= 2'd0;
             local_busy <= 1'b0;
+            local_wait <= 2'd0;
             local_unit <= 1'b0;
             local_source <= 2'd0;
+            local_write <= 1'b0;
+            local_read <= 1'b0;
             local_ack <= 1'b0;
             local_err <= 1'b0;
-            local_read <= 1'b0;
-            local_select <= 2'd0;
             local_rdata <= 32'd0;
             scratch <= 32'd0;
             time_lb_req <= 1'b0;
@@ -181,21 +197,23 @@ module regbus #(
             flash_lb_we <= 1'b0;
             flash_lb_addr <= 12'd0;
             flash_lb_wdata <= 32'd0;
-            mgmt_stage_req <= 1'b0;
-            flash_stage_req <= 1'b0;
-            stage_we <= 1'b0;
-            stage_addr <= 12'd0;
-            stage_wdata <= 32'd0;
         end else begin
             time_lb_req <= 1'b0;
             delay_lb_req <= 1'b0;
-            mgmt_stage_req <= 1'b0;
-            flash_stage_req <= 1'b0;
+            mgmt_lb_req <= 1'b0;
+            flash_lb_req <= 1'b0;
             local_ack <= 1'b0;
 
-            // LOCAL READ SELECT
-            // Decoded every cycle from the address the master holds until rb_ack, and used only when
-            // the access completes, which keeps the full address decode out of local_rdata.
+            // TARGET SELECT
+            // Taken every cycle from the address that the master holds until rb_ack. The request
+            // register clears in the cycle of the ack, so one access never starts twice.
+            local_request <= rb_req && to_local && !rb_ack;
+            select_time <= to_time;
+            select_delay <= to_delay;
+            select_mgmt <= to_mgmt;
+            select_flash <= to_flash;
+            select_unit <= to_unit;
+            select_identity <= target == 4'd0 && local_mapped;
             case (offset)
                 ADDR_ID:      local_select <= 2'd1;
                 ADDR_RELEASE: local_select <= 2'd2;
@@ -203,46 +221,53 @@ module regbus #(
                 default:      local_select <= 2'd0;
             endcase
 
-            // UNIT STAGE
-            mgmt_lb_req <= mgmt_stage_req;
-            mgmt_lb_we <= stage_we;
-            mgmt_lb_addr <= stage_addr;
-            mgmt_lb_wdata <= stage_wdata;
-            flash_lb_req <= flash_stage_req;
-            flash_lb_we <= stage_we;
-            flash_lb_addr <= stage_addr;
-            flash_lb_wdata <= stage_wdata;
-
+            // START
+            // Every unit bus loads only for its own access, so each address and data register
+            // drives one unit.
             if (local_start) begin
                 local_busy <= 1'b1;
-                local_unit <= to_unit;
-                local_source <= to_delay ? 2'd3 : to_flash ? 2'd2 : to_mgmt ? 2'd1 : 2'd0;
-                time_lb_req <= to_time;
+                local_wait <= select_unit ? UNIT_WAIT : 2'd0;
+                local_unit <= select_unit;
+                local_source <= select_delay ? 2'd3 : select_flash ? 2'd2 : select_mgmt ? 2'd1 : 2'd0;
+                local_write <= rb_we;
+                local_read <= !rb_we && select_identity;
+                local_err <= !(select_unit || select_identity);
+                if (select_identity && rb_we && local_select == 2'd0)
+                    scratch <= rb_wdata;
+            end
+            if (local_start && select_time) begin
+                time_lb_req <= 1'b1;
                 time_lb_we <= rb_we;
                 time_lb_addr <= offset;
                 time_lb_wdata <= rb_wdata;
-                delay_lb_req <= to_delay;
+            end
+            if (local_start && select_delay) begin
+                delay_lb_req <= 1'b1;
                 delay_lb_we <= rb_we;
                 delay_lb_addr <= offset;
                 delay_lb_wdata <= rb_wdata;
-                mgmt_stage_req <= to_mgmt;
-                flash_stage_req <= to_flash;
-                stage_we <= rb_we;
-                stage_addr <= offset;
-                stage_wdata <= rb_wdata;
-                local_err <= !(to_unit || (target == 4'd0 && local_mapped));
-                local_read <= !rb_we && target == 4'd0 && local_mapped;
-                if (target == 4'd0 && local_mapped && rb_we && offset == ADDR_SCRATCH)
-                    scratch <= rb_wdata;
+            end
+            if (local_start && select_mgmt) begin
+                mgmt_lb_req <= 1'b1;
+                mgmt_lb_we <= rb_we;
+                mgmt_lb_addr <= offset;
+                mgmt_lb_wdata <= rb_wdata;
+            end
+            if (local_start && select_flash) begin
+                flash_lb_req <= 1'b1;
+                flash_lb_we <= rb_we;
+                flash_lb_addr <= offset;
+                flash_lb_wdata <= rb_wdata;
             end
 
             // COMPLETION
             // A start needs the bus idle and a completion needs it busy, so the two never meet.
-            if (local_busy && !(time_lb_req || delay_lb_req || mgmt_stage_req || flash_stage_req
-                                || mgmt_lb_req || flash_lb_req)) begin
+            if (local_busy && local_wait != 2'd0)
+                local_wait <= local_wait - 2'd1;
+            if (local_busy && local_wait == 2'd0) begin
                 local_busy <= 1'b0;
                 local_ack <= 1'b1;
-                if (local_unit && !stage_we)
+                if (local_unit && !local_write)
                     case (local_source)
                         2'd1:    local_rdata <= mgmt_lb_rdata;
                         2'd2:    local_rdata <= flash_lb_rdata;

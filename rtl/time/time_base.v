@@ -205,10 +205,31 @@ module time_base #(
         trim_under <= trim_sum < -TRIM_LIMIT;
     end
 
+    // BUS STAGE
+    // The local bus is taken into registers beside the time base, which decodes it a cycle after
+    // lb_req and answers a read a cycle after that.
+    reg        bus_req;
+    reg        bus_we;
+    reg [11:0] bus_addr;
+    reg [31:0] bus_wdata;
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst) begin
+            bus_req <= 1'b0;
+            bus_we <= 1'b0;
+            bus_addr <= 12'd0;
+            bus_wdata <= 32'd0;
+        end else begin
+            bus_req <= lb_req;
+            bus_we <= lb_we;
+            bus_addr <= lb_addr;
+            bus_wdata <= lb_wdata;
+        end
+
     wire        accept = pps_rise && (!have_edge || since_edge >= EARLY_CYCLES);
-    wire        status_read = lb_req && !lb_we && lb_addr == ADDR_PPS_STATUS;
-    wire        increment_write = lb_req && lb_we && lb_addr == ADDR_TIME_INCREMENT;
-    wire        control_write = lb_req && lb_we && lb_addr == ADDR_PPS_CONTROL;
+    wire        status_read = bus_req && !bus_we && bus_addr == ADDR_PPS_STATUS;
+    wire        increment_write = bus_req && bus_we && bus_addr == ADDR_TIME_INCREMENT;
+    wire        control_write = bus_req && bus_we && bus_addr == ADDR_PPS_CONTROL;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
@@ -426,8 +447,8 @@ module time_base #(
 
             // Registers
             if (control_write) begin
-                pps_enable <= lb_wdata[0];
-                if (!lb_wdata[0]) begin
+                pps_enable <= bus_wdata[0];
+                if (!bus_wdata[0]) begin
                     tracking <= 1'b0;
                     good_edges <= 3'd0;
                     locked <= 1'b0;
@@ -436,7 +457,7 @@ module time_base #(
                 end
             end
             if (increment_write) begin
-                increment <= lb_wdata;
+                increment <= bus_wdata;
                 load_pending <= 1'b1;
                 increment_written <= 1'b1;
                 estimate_valid <= 1'b0;
@@ -450,8 +471,8 @@ module time_base #(
         if (ref_rst) begin
             ns_latched <= 32'd0;
             lb_rdata <= 32'd0;
-        end else if (lb_req && !lb_we) begin
-            case (lb_addr)
+        end else if (bus_req && !bus_we) begin
+            case (bus_addr)
                 ADDR_TIME_SEC: begin
                     lb_rdata <= seconds;
                     ns_latched <= nanoseconds;

@@ -47,10 +47,28 @@ module rx_delay_ctrl #(
         .clk(ref_clk), .rst(ref_rst), .d(delay_cflag), .q(cflag_sync)
     );
 
+    // BUS STAGE
+    // The local bus is taken into registers beside the unit, so a write acts a cycle
+    // after lb_req and a read answers a cycle after that.
+    reg        bus_write;
+    reg [11:0] bus_addr;
+    reg [6:0]  bus_wdata;
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst) begin
+            bus_write <= 1'b0;
+            bus_addr <= 12'd0;
+            bus_wdata <= 7'd0;
+        end else begin
+            bus_write <= lb_req && lb_we;
+            bus_addr <= lb_addr;
+            bus_wdata <= lb_wdata[6:0];
+        end
+
     // ADDRESS
     // RX_DELAY of port n sits at 16'h040 + 4 n, the management port at 16'h060
-    wire [3:0]  port_select = lb_addr[5:2];
-    wire        port_mapped = lb_addr >= 12'h040 && lb_addr <= 12'h060 && lb_addr[1:0] == 2'd0;
+    wire [3:0]  port_select = bus_addr[5:2];
+    wire        port_mapped = bus_addr >= 12'h040 && bus_addr <= 12'h060 && bus_addr[1:0] == 2'd0;
 
     // PORTS
     reg [6:0] target [0:8];
@@ -76,8 +94,8 @@ module rx_delay_ctrl #(
                 delay_loadn <= 9'h1FF;
 
             for (port = 0; port < 9; port = port + 1) begin
-                if (lb_req && lb_we && port_mapped && port_select == port[3:0])
-                    target[port] <= lb_wdata[6:0];
+                if (bus_write && port_mapped && port_select == port[3:0])
+                    target[port] <= bus_wdata;
 
                 // Each step is decided at the end of the frame before it, so DIRECTION is in place
                 // a cycle ahead of MOVE.
@@ -97,7 +115,7 @@ module rx_delay_ctrl #(
         end
 
     // READ
-    // The local bus answers one cycle after lb_req, as the time base does.
+    // Every cycle from the staged address, so a read answers two cycles after lb_req
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst)
             lb_rdata <= 32'd0;

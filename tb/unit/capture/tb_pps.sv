@@ -194,6 +194,7 @@ module tb_pps;
             lb_wdata = wdata;
             @(negedge ref_clk);
             lb_req = 1'b0;
+            @(negedge ref_clk);
             rdata = lb_rdata;
         end
     endtask
@@ -410,6 +411,7 @@ module tb_pps;
         lb_addr = A_STATUS;
         @(negedge ref_clk);
         lb_req = 1'b0;
+        @(negedge ref_clk);
         status = lb_rdata;
         check(C_FIRST_ACCESS, status == 0, $sformatf("status %h after reset", status));
         bus(1'b0, A_INCREMENT, 0, data);

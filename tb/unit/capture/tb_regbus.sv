@@ -118,22 +118,23 @@ module tb_regbus;
 
     far_target #(.TAG(4'h1), .LATENCY(3)) cell_target (.clk(cell_clk), .lb_req(cell_lb_req),
         .lb_we(cell_lb_we), .lb_addr(cell_lb_addr), .lb_wdata(cell_lb_wdata), .lb_rdata(cell_lb_rdata));
-    far_target #(.TAG(4'h0)) delay_target (.clk(ref_clk), .lb_req(delay_lb_req), .lb_we(delay_lb_we),
+    far_target #(.TAG(4'h0), .LATENCY(2)) delay_target (.clk(ref_clk), .lb_req(delay_lb_req), .lb_we(delay_lb_we),
         .lb_addr(delay_lb_addr), .lb_wdata(delay_lb_wdata), .lb_rdata(delay_lb_rdata));
-    far_target #(.TAG(4'h3)) mgmt_target (.clk(ref_clk), .lb_req(mgmt_lb_req), .lb_we(mgmt_lb_we),
+    far_target #(.TAG(4'h3), .LATENCY(2)) mgmt_target (.clk(ref_clk), .lb_req(mgmt_lb_req), .lb_we(mgmt_lb_we),
         .lb_addr(mgmt_lb_addr), .lb_wdata(mgmt_lb_wdata), .lb_rdata(mgmt_lb_rdata));
-    far_target #(.TAG(4'h4)) flash_target (.clk(ref_clk), .lb_req(flash_lb_req), .lb_we(flash_lb_we),
+    far_target #(.TAG(4'h4), .LATENCY(2)) flash_target (.clk(ref_clk), .lb_req(flash_lb_req), .lb_we(flash_lb_we),
         .lb_addr(flash_lb_addr), .lb_wdata(flash_lb_wdata), .lb_rdata(flash_lb_rdata));
     far_target #(.TAG(4'h2)) link_target (.clk(link_clk), .lb_req(link_lb_req), .lb_we(link_lb_we),
         .lb_addr(link_lb_addr), .lb_wdata(link_lb_wdata), .lb_rdata(link_lb_rdata));
 
     // CHECK BOOKKEEPING
-    localparam NCHECK = 21;
+    localparam NCHECK = 24;
     localparam C_LOCAL = 0, C_UNMAPPED = 1, C_TIME = 2, C_FAR = 3, C_RESET_ERROR = 4,
                C_NOT_READY = 5, C_TIMEOUT = 6, C_STUCK = 7, C_WRITE_DONE = 8, C_ONE_ACK = 9,
                C_FIRST_CYCLE = 10, C_UNIT_RESET = 11, C_NO_STRAY = 12, C_UNIT_MAPPED = 13,
                C_UNIT_UNMAPPED = 14, C_PPS_MAPPED = 15, C_UPPER_TARGETS = 16, C_CELL_POISON = 17,
-               C_CELL_SAMPLE = 18, C_IDENTITY = 19, C_DELAY = 20;
+               C_CELL_SAMPLE = 18, C_IDENTITY = 19, C_DELAY = 20, C_ACK_TABLE = 21, C_UNIT_POISON = 22,
+               C_UNIT_SPACING = 23;
     integer runs [0:NCHECK-1];
     integer errors [0:NCHECK-1];
     string check_name [0:NCHECK-1];
@@ -156,14 +157,17 @@ module tb_regbus;
         check_name[C_FIRST_CYCLE] = "access in first cycle after a reset";
         check_name[C_UNIT_RESET] = "unit reset clears the time-out state";
         check_name[C_NO_STRAY] = "no far access from a refused request";
-        check_name[C_UNIT_MAPPED] = "targets 3 and 4 mapped: answer in cycle 4, no rb_err";
+        check_name[C_UNIT_MAPPED] = "targets 3 and 4 mapped: answer in cycle 5, no rb_err";
         check_name[C_UNIT_UNMAPPED] = "targets 3 and 4 unmapped: rb_err, no access";
         check_name[C_PPS_MAPPED] = "PPS registers mapped in target 0";
         check_name[C_UPPER_TARGETS] = "targets 5 to 15 answer rb_err";
         check_name[C_CELL_POISON] = "cell reads never return the word before the third cycle";
         check_name[C_CELL_SAMPLE] = "cell bridge takes lb_rdata in the third cycle after lb_req";
-        check_name[C_IDENTITY] = "RELEASE and COMMIT defaults in cycle 2";
-        check_name[C_DELAY] = "RX_DELAY offsets reach the delay bus, answer in cycle 3";
+        check_name[C_IDENTITY] = "RELEASE and COMMIT defaults in cycle 3";
+        check_name[C_DELAY] = "RX_DELAY offsets reach the delay bus, answer in cycle 5";
+        check_name[C_ACK_TABLE] = "every kind of access acknowledged in its table cycles";
+        check_name[C_UNIT_POISON] = "unit reads never return the word before the second cycle";
+        check_name[C_UNIT_SPACING] = "at least five idle cycles between two lb_req of one unit";
     end
 
     task check(input integer id, input bit ok, input string what);
@@ -178,7 +182,8 @@ module tb_regbus;
     endtask
 
     // MASTER
-    // Driven and sampled on the falling edge, so nothing races the DUT's own edge.
+    // Driven and sampled on the falling edge, so nothing races the DUT's own edge, except that the
+    // request falls just after the edge that ends the ack cycle.
     reg  [31:0] read_data;
     reg         read_err;
     integer     latency;
@@ -200,6 +205,9 @@ module tb_regbus;
             end
             read_data = rb_rdata;
             read_err = rb_err;
+            // Held through the edge that ends the ack cycle, as the command engine holds it
+            @(posedge ref_clk);
+            #1;
             rb_req = 1'b0;
             accesses = accesses + 1;
         end
@@ -209,6 +217,71 @@ module tb_regbus;
         #1;
         if (rb_ack)
             ack_cycles = ack_cycles + 1;
+    end
+
+    // ACK CYCLE TABLE
+    // The cycle of rb_ack for each row of the register bus timing table, counting the first
+    // cycle of rb_req as 0, against the table's range
+    localparam NROW = 9;
+    localparam R_IDENTITY = 0, R_UNMAPPED = 1, R_TIME = 2, R_DELAY = 3, R_UNIT = 4, R_REFUSED = 5,
+               R_CELL = 6, R_LINK = 7, R_TIMEOUT = 8;
+    integer row_min [0:NROW-1];
+    integer row_max [0:NROW-1];
+    integer row_count [0:NROW-1];
+    integer row_low [0:NROW-1];
+    integer row_high [0:NROW-1];
+    string  row_name [0:NROW-1];
+    initial begin
+        for (k = 0; k < NROW; k = k + 1) begin
+            row_min[k] = 1 << 30;
+            row_max[k] = -1;
+            row_count[k] = 0;
+        end
+        row_name[R_IDENTITY] = "ID, SCRATCH, RELEASE, COMMIT";    row_low[R_IDENTITY] = 3;  row_high[R_IDENTITY] = 3;
+        row_name[R_UNMAPPED] = "unmapped address";                row_low[R_UNMAPPED] = 3;  row_high[R_UNMAPPED] = 3;
+        row_name[R_TIME] = "time base registers";                 row_low[R_TIME] = 5;      row_high[R_TIME] = 5;
+        row_name[R_DELAY] = "RX_DELAY";                           row_low[R_DELAY] = 5;     row_high[R_DELAY] = 5;
+        row_name[R_UNIT] = "mapped offsets of targets 3 and 4";   row_low[R_UNIT] = 5;      row_high[R_UNIT] = 5;
+        row_name[R_REFUSED] = "refused by a bridge";              row_low[R_REFUSED] = 2;   row_high[R_REFUSED] = 2;
+        row_name[R_CELL] = "cell register";                       row_low[R_CELL] = 16;     row_high[R_CELL] = 17;
+        row_name[R_LINK] = "link register";                       row_low[R_LINK] = 10;     row_high[R_LINK] = 11;
+        row_name[R_TIMEOUT] = "no acknowledge (time-out)";        row_low[R_TIMEOUT] = 1025; row_high[R_TIMEOUT] = 1026;
+    end
+
+    task row(input integer id);
+        begin
+            row_count[id] = row_count[id] + 1;
+            if (latency + 1 < row_min[id])
+                row_min[id] = latency + 1;
+            if (latency + 1 > row_max[id])
+                row_max[id] = latency + 1;
+        end
+    endtask
+
+    // UNIT READ TIMING
+    // A reference unit model shows the poison word until its answer, and the bus must take the
+    // answer, never the poison. lb_req of one unit is also timed against the one before it.
+    integer unit_spacing_min [0:2];
+    integer unit_since [0:2];
+    initial
+        for (k = 0; k < 3; k = k + 1) begin
+            unit_spacing_min[k] = 1 << 30;
+            unit_since[k] = -1;
+        end
+
+    always @(negedge ref_clk) begin
+        if (dut.local_ack && dut.local_unit && !dut.local_write)
+            check(C_UNIT_POISON, dut.local_rdata != 32'hDEAD_BEEF,
+                  $sformatf("poison word read from source %0d", dut.local_source));
+        for (k = 0; k < 3; k = k + 1) begin
+            if (unit_since[k] >= 0)
+                unit_since[k] = unit_since[k] + 1;
+            if (k == 0 ? delay_lb_req : k == 1 ? mgmt_lb_req : flash_lb_req) begin
+                if (unit_since[k] > 0 && unit_since[k] < unit_spacing_min[k])
+                    unit_spacing_min[k] = unit_since[k];
+                unit_since[k] = 0;
+            end
+        end
     end
 
     // CELL READ TIMING
@@ -265,20 +338,23 @@ module tb_regbus;
             unit_value = $urandom;
             access(1'b1, {target, unit_offset}, unit_value);
             write_cycle = latency + 1;
+            row(mapped ? R_UNIT : R_UNMAPPED);
             if (mapped) begin
-                check(C_UNIT_MAPPED, !read_err && write_cycle == 4 && mgmt_target.writes + flash_target.writes == unit_writes + 1
+                check(C_UNIT_MAPPED, !read_err && write_cycle == 5 && mgmt_target.writes + flash_target.writes == unit_writes + 1
                       && (target == 4'd3 ? mgmt_target.last_write_addr == unit_offset && mgmt_target.last_write_data == unit_value
                                          : flash_target.last_write_addr == unit_offset && flash_target.last_write_data == unit_value),
                       $sformatf("write %h: err %b in cycle %0d", {target, unit_offset}, read_err, write_cycle));
                 access(1'b0, {target, unit_offset}, 0);
                 read_cycle = latency + 1;
-                check(C_UNIT_MAPPED, !read_err && read_cycle == 4 && read_data == unit_value
+                row(R_UNIT);
+                check(C_UNIT_MAPPED, !read_err && read_cycle == 5 && read_data == unit_value
                       && mgmt_target.reads + flash_target.reads == unit_reads + 1,
                       $sformatf("read %h: %h, err %b in cycle %0d", {target, unit_offset}, read_data, read_err, read_cycle));
             end else begin
                 access(1'b0, {target, unit_offset}, 0);
                 read_cycle = latency + 1;
-                check(C_UNIT_UNMAPPED, read_err && read_data == 0 && write_cycle == 2 && read_cycle == 2
+                row(R_UNMAPPED);
+                check(C_UNIT_UNMAPPED, read_err && read_data == 0 && write_cycle == 3 && read_cycle == 3
                       && mgmt_target.reads + flash_target.reads == unit_reads
                       && mgmt_target.writes + flash_target.writes == unit_writes,
                       $sformatf("%h: err %b, data %h, cycles %0d and %0d", {target, unit_offset}, read_err, read_data,
@@ -297,12 +373,15 @@ module tb_regbus;
 
         // Access in the first cycle after the reference reset ends
         access(1'b0, 16'h0000, 0);
+        row(R_IDENTITY);
         check(C_FIRST_CYCLE, !read_err && read_data == 32'h4D43_0001, "ID right after ref reset");
 
         // Reference registers
         access(1'b1, 16'h0004, 32'hA5A5_0F0F);
+        row(R_IDENTITY);
         check(C_LOCAL, !read_err, "SCRATCH write");
         access(1'b0, 16'h0004, 0);
+        row(R_IDENTITY);
         check(C_LOCAL, !read_err && read_data == 32'hA5A5_0F0F, "SCRATCH read back");
         access(1'b1, 16'h0000, 32'h1234_5678);
         check(C_LOCAL, !read_err, "write to ID answered with an error");
@@ -319,38 +398,47 @@ module tb_regbus;
             endcase
             before_reads = cell_target.reads + link_target.reads;
             access(1'b0, value[15:0], 0);
+            row(R_UNMAPPED);
             check(C_UNMAPPED, read_err && read_data == 0, $sformatf("address %h", value[15:0]));
             check(C_NO_STRAY, cell_target.reads + link_target.reads == before_reads,
                   $sformatf("unmapped %h reached a far domain", value[15:0]));
         end
         t0 = time_now[63:32];
         access(1'b1, 16'h0010, 32'd5);
+        row(R_TIME);
         check(C_TIME, !read_err && time_now[63:32] == t0, "write to TIME_SEC answered with an error or done");
 
         // Time registers
         access(1'b0, 16'h0010, 0);
+        row(R_TIME);
         value = read_data;
         check(C_TIME, !read_err, "TIME_SEC error");
         t0 = time_now[31:0];
         repeat (30) @(posedge ref_clk);
         access(1'b0, 16'h0014, 0);
+        row(R_TIME);
         check(C_TIME, !read_err && read_data < t0 && t0 - read_data < 64, $sformatf("TIME_NS %0d, time %0d", read_data, t0));
         access(1'b0, 16'h0018, 0);
         check(C_TIME, !read_err && read_data == 32'h0800_0000, "TIME_INCREMENT");
 
-        // Answer cycles: ID in cycle 2, time base in cycle 3
+        // Answer cycles: ID in cycle 3, time base in cycle 5
         access(1'b0, 16'h0000, 0);
         read_cycle = latency + 1;
+        row(R_IDENTITY);
         access(1'b0, 16'h0010, 0);
+        row(R_TIME);
         $display("answer cycle: ID %0d, TIME_SEC %0d", read_cycle, latency + 1);
-        check(C_TIME, read_cycle == 2 && latency + 1 == 3, $sformatf("ID in cycle %0d, TIME_SEC in cycle %0d", read_cycle, latency + 1));
+        check(C_TIME, read_cycle == 3 && latency + 1 == 5, $sformatf("ID in cycle %0d, TIME_SEC in cycle %0d", read_cycle, latency + 1));
 
         // PPS registers
         access(1'b0, 16'h001C, 0);
+        row(R_TIME);
         check(C_PPS_MAPPED, !read_err && read_data == 1, $sformatf("PPS_CONTROL %h, err %b", read_data, read_err));
         access(1'b0, 16'h0020, 0);
+        row(R_TIME);
         check(C_PPS_MAPPED, !read_err && read_data == 0, $sformatf("PPS_STATUS %h, err %b", read_data, read_err));
         access(1'b0, 16'h0024, 0);
+        row(R_TIME);
         check(C_PPS_MAPPED, !read_err && read_data == 0, $sformatf("PPS_ERROR %h, err %b", read_data, read_err));
         access(1'b1, 16'h001C, 0);
         access(1'b0, 16'h001C, 0);
@@ -359,10 +447,12 @@ module tb_regbus;
 
         // Identity
         access(1'b0, 16'h0008, 0);
-        check(C_IDENTITY, !read_err && read_data == 32'h0100_0000 && latency + 1 == 2,
+        row(R_IDENTITY);
+        check(C_IDENTITY, !read_err && read_data == 32'h0100_0000 && latency + 1 == 3,
               $sformatf("RELEASE %h, err %b in cycle %0d", read_data, read_err, latency + 1));
         access(1'b0, 16'h000C, 0);
-        check(C_IDENTITY, !read_err && read_data == 32'h0000_0000 && latency + 1 == 2,
+        row(R_IDENTITY);
+        check(C_IDENTITY, !read_err && read_data == 32'h0000_0000 && latency + 1 == 3,
               $sformatf("COMMIT %h, err %b in cycle %0d", read_data, read_err, latency + 1));
         access(1'b1, 16'h0008, 32'hFFFF_FFFF);
         access(1'b0, 16'h0008, 0);
@@ -375,11 +465,13 @@ module tb_regbus;
             before_reads = delay_target.reads;
             value = $urandom;
             access(1'b1, {4'h0, offset}, value);
-            check(C_DELAY, !read_err && latency + 1 == 3 && delay_target.writes == before_writes + 1
+            row(R_DELAY);
+            check(C_DELAY, !read_err && latency + 1 == 5 && delay_target.writes == before_writes + 1
                   && delay_target.last_write_addr == offset && delay_target.last_write_data == value,
                   $sformatf("write %h: err %b in cycle %0d", offset, read_err, latency + 1));
             access(1'b0, {4'h0, offset}, 0);
-            check(C_DELAY, !read_err && latency + 1 == 3 && read_data == value
+            row(R_DELAY);
+            check(C_DELAY, !read_err && latency + 1 == 5 && read_data == value
                   && delay_target.reads == before_reads + 1,
                   $sformatf("read %h: %h, err %b in cycle %0d", offset, read_data, read_err, latency + 1));
         end
@@ -387,6 +479,7 @@ module tb_regbus;
             offset = i == 0 ? 12'h03C : i == 1 ? 12'h042 : 12'h064;
             before_reads = delay_target.reads;
             access(1'b0, {4'h0, offset}, 0);
+            row(R_UNMAPPED);
             check(C_DELAY, read_err && read_data == 0 && delay_target.reads == before_reads,
                   $sformatf("unmapped %h: err %b, data %h", offset, read_err, read_data));
         end
@@ -406,8 +499,10 @@ module tb_regbus;
         for (i = 5; i < 16; i = i + 1) begin
             unit_reads = mgmt_target.reads + flash_target.reads + cell_target.reads + link_target.reads;
             access(1'b0, {i[3:0], 12'h000}, 0);
+            row(R_UNMAPPED);
             check(C_UPPER_TARGETS, read_err && read_data == 0, $sformatf("target %0d offset 0", i));
             access(1'b1, {i[3:0], 12'h01C}, 32'hFFFF_FFFF);
+            row(R_UNMAPPED);
             check(C_UPPER_TARGETS, read_err, $sformatf("target %0d write", i));
             check(C_NO_STRAY, mgmt_target.reads + flash_target.reads + cell_target.reads + link_target.reads == unit_reads
                               && mgmt_target.writes + flash_target.writes == 10,
@@ -417,8 +512,10 @@ module tb_regbus;
         // Far domains in reset, then initializing
         before_reads = cell_target.reads;
         access(1'b0, 16'h1000, 0);
+        row(R_REFUSED);
         check(C_RESET_ERROR, read_err && latency < 4, $sformatf("cell in reset: err %b after %0d", read_err, latency));
         access(1'b0, 16'h2004, 0);
+        row(R_REFUSED);
         check(C_RESET_ERROR, read_err && latency < 4, "link in reset");
         cell_rst <= 1'b1;
         @(posedge cell_clk);
@@ -426,6 +523,7 @@ module tb_regbus;
         link_rst <= 1'b0;
         repeat (20) @(posedge ref_clk);
         access(1'b0, 16'h1000, 0);
+        row(R_REFUSED);
         check(C_NOT_READY, read_err && latency < 4, "cell initializing");
         check(C_NO_STRAY, cell_target.reads == before_reads, "refused request reached the cell domain");
         cell_ready <= 1'b1;
@@ -437,8 +535,10 @@ module tb_regbus;
             value = $urandom;
             offset = i[0] ? 12'h4 * (i[4:1] % 6) : 12'h100 + 12'h40 * i[3:1] + 12'h4 * i[4];
             access_far_write(i[0], offset, value);
+            row(i[0] ? R_LINK : R_CELL);
             check(C_FAR, !read_err, $sformatf("far write error at %h", offset));
             access(1'b0, {i[0] ? 4'h2 : 4'h1, offset}, 0);
+            row(i[0] ? R_LINK : R_CELL);
             check(C_FAR, !read_err && read_data == value, $sformatf("far read %h at %h", read_data, offset));
             if (!i[0])
                 check(C_CELL_POISON, read_data != 32'hDEAD_BEEF, $sformatf("cell read at %h", offset));
@@ -480,6 +580,7 @@ module tb_regbus;
         before_reads = cell_target.reads;
         cell_running = 1'b0;
         access(1'b0, 16'h1010, 0);
+        row(R_TIMEOUT);
         check(C_TIMEOUT, read_err && latency >= 1024 && latency <= 1030, $sformatf("stopped clock: %0d", latency));
         access_far_write(1'b0, 12'h00C, 32'h1111_2222);
         check(C_STUCK, read_err && latency < 4, "write accepted while stuck");
@@ -568,6 +669,18 @@ module tb_regbus;
         repeat (10) @(posedge ref_clk);
         check(C_ONE_ACK, ack_cycles == accesses, $sformatf("%0d ack cycles for %0d accesses", ack_cycles, accesses));
         $display("cell lb_req spacing: at least %0d cycles", cell_spacing_min);
+        for (k = 0; k < 3; k = k + 1) begin
+            $display("%0s lb_req spacing: at least %0d cycles", k == 0 ? "delay" : k == 1 ? "mgmt" : "flash",
+                     unit_spacing_min[k]);
+            check(C_UNIT_SPACING, unit_spacing_min[k] >= 6 && unit_spacing_min[k] < (1 << 30),
+                  $sformatf("unit %0d: lb_req %0d cycles apart", k, unit_spacing_min[k]));
+        end
+        for (k = 0; k < NROW; k = k + 1) begin
+            $display("ack cycle %0s: %0d to %0d over %0d accesses (table %0d to %0d)", row_name[k],
+                     row_min[k], row_max[k], row_count[k], row_low[k], row_high[k]);
+            check(C_ACK_TABLE, row_count[k] > 0 && row_min[k] >= row_low[k] && row_max[k] <= row_high[k],
+                  $sformatf("%0s: cycles %0d to %0d", row_name[k], row_min[k], row_max[k]));
+        end
         report;
     end
 

@@ -106,6 +106,7 @@ module tb_time_base;
             lb_wdata = wdata;
             @(negedge ref_clk);
             lb_req = 1'b0;
+            @(negedge ref_clk);
             rdata = lb_rdata;
         end
     endtask
@@ -152,9 +153,10 @@ module tb_time_base;
         lb_req = 1'b1;
         lb_we = 1'b0;
         lb_addr = 12'h010;
-        at_read = time_now;
         @(negedge ref_clk);
         lb_req = 1'b0;
+        at_read = time_now;
+        @(negedge ref_clk);
         seconds_read = lb_rdata;
         repeat (37) @(negedge ref_clk);
         bus(1'b0, 12'h014, 0, ns_read);
@@ -174,8 +176,9 @@ module tb_time_base;
         lb_addr = 12'h018;
         @(negedge ref_clk);
         lb_req = 1'b0;
+        @(negedge ref_clk);
         check(C_FIRST_ACCESS, lb_rdata == 32'h0800_0000, "increment after reset");
-        check(C_RESET, total_ns(time_now) == total_ns(start_time) + 7 * 8, "time disturbed after reset");
+        check(C_RESET, total_ns(time_now) == total_ns(start_time) + 8 * 8, "time disturbed after reset");
 
         // 8 ns plus 2^-12 ns a cycle gains exactly 1 ns every 4,096 cycles
         bus(1'b1, 12'h018, 32'h0800_1000, data);

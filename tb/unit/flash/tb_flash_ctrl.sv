@@ -246,7 +246,8 @@ module tb_flash_ctrl #(
         lb_we <= 1'b0;
     endtask
 
-    // The word is taken on the edge that ends the cycle after the request, like the register bus.
+    // The word is taken on the edge that ends the second cycle after the request, as the register
+    // bus takes it.
     task automatic lb_read(input logic [11:0] address, output logic [31:0] data);
         @(posedge ref_clk);
         lb_req <= 1'b1;
@@ -254,6 +255,7 @@ module tb_flash_ctrl #(
         lb_addr <= address;
         @(posedge ref_clk);
         lb_req <= 1'b0;
+        @(posedge ref_clk);
         @(posedge ref_clk);
         data = lb_rdata;
     endtask

@@ -489,6 +489,7 @@ module tb_mgmt_command;
                         lb_addr <= offset;
                         lb_wdata <= rb_wdata;
                         bus_local = 1;
+                        bus_wait = 2;
                     end
                 end
                 4'd4: begin

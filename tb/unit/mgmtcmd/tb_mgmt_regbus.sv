@@ -135,7 +135,7 @@ module tb_mgmt_regbus;
         c_cell = check_add("cell target through its bridge");
         c_link = check_add("link target not ready answers status 3");
         c_unmapped = check_add("unmapped offset stops a burst with status 3");
-        c_timing = check_add("READ of n words in 50 + 12 n cycles on target 3");
+        c_timing = check_add("READ of n words in 50 + 13 n cycles on target 3");
     end
 
     // PAYLOAD AND REPLY
@@ -262,9 +262,9 @@ module tb_mgmt_regbus;
         run(8'h01, 8'd7, 32'h0000_3000, none, reply, head);
         check(c_settings, same(reply, answer(head, 0, 7, '{32'h024D, 32'h4300_0001, 32'hC0A8_01C8,
                                                           32'h4D43, 0, 0, 0})), hex(reply));
-        check(c_timing, last_cycles == 50 + 12 * 7, $sformatf("seven words in %0d cycles", last_cycles));
+        check(c_timing, last_cycles == 50 + 13 * 7, $sformatf("seven words in %0d cycles", last_cycles));
         run(8'h01, 8'd1, 32'h0000_3000, none, reply, head);
-        check(c_timing, last_cycles == 50 + 12, $sformatf("one word in %0d cycles", last_cycles));
+        check(c_timing, last_cycles == 50 + 13, $sformatf("one word in %0d cycles", last_cycles));
 
         run(8'h01, 8'd1, 32'h0000_3068, none, reply, head);
         check(c_counters, same(reply, answer(head, 0, 1, '{executed - 1})), hex(reply));

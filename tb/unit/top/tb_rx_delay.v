@@ -157,7 +157,7 @@ module tb_rx_delay;
 
     // REFERENCE MODEL
     // Target, tap in use, step and limit flag of each port as the register map describes them. A
-    // write takes effect in the cycle after its lb_req, where a read of the same register sees it.
+    // write takes effect two cycles after its lb_req, where a read of the same register sees it.
     reg [6:0] model_target [0:PORTS-1];
     reg [6:0] model_tap [0:PORTS-1];
     reg       model_step [0:PORTS-1];       // this frame is a step
@@ -173,16 +173,23 @@ module tb_rx_delay;
         for (port = 0; port < PORTS; port = port + 1)
             write_seen[port] = 1'b0;
 
-    // Writes seen on the local bus, whoever drives it
-    integer written;
+    // Writes seen on the local bus, whoever drives it, a cycle late as the unit's bus stage takes them
+    integer    written;
+    reg        staged_write = 1'b0;
+    reg [11:0] staged_addr = 12'd0;
+    reg [6:0]  staged_data = 7'd0;
 
-    always @(posedge ref_clk)
-        if (!ref_rst && lb_req && lb_we)
+    always @(posedge ref_clk) begin
+        if (!ref_rst && staged_write)
             for (written = 0; written < PORTS; written = written + 1)
-                if (lb_addr == register_offset(written)) begin
-                    write_target[written] = lb_wdata[6:0];
+                if (staged_addr == register_offset(written)) begin
+                    write_target[written] = staged_data;
                     write_seen[written] = 1'b1;
                 end
+        staged_write <= !ref_rst && lb_req && lb_we;
+        staged_addr <= lb_addr;
+        staged_data <= lb_wdata[6:0];
+    end
 
     // The model and the control checks run at the falling edge, on the values held in the cycle.
     integer reset_cycles = 0;
@@ -281,8 +288,9 @@ module tb_rx_delay;
     endfunction
 
     // BUS ACCESSES
-    // lb_req is high for one cycle and lb_rdata is taken one cycle later. A read is compared with
-    // the model in its request cycle and in the cycle after, since the register may show either.
+    // lb_req is high for one cycle and lb_rdata is taken two cycles later. A read is compared with
+    // the model in the cycle after its request and in the cycle after that, since the register may
+    // show either.
     task bus_write(input integer port, input [31:0] data);
         begin
             @(posedge ref_clk);
@@ -309,11 +317,11 @@ module tb_rx_delay;
             test_req = 1'b1;
             test_we = 1'b0;
             test_addr = register_offset(port);
-            @(negedge ref_clk);
-            model_in_request = model_register(port);
             @(posedge ref_clk);
             #1;
             test_req = 1'b0;
+            @(negedge ref_clk);
+            model_in_request = model_register(port);
             @(negedge ref_clk);
             model_after = model_register(port);
             read_data = lb_rdata;
