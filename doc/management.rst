@@ -378,9 +378,8 @@ reply is kept, so a retry of an earlier command is performed again.
 Timing
 ^^^^^^
 
-The time base (target 0) acknowledges in the fourth cycle of a request, and the management and
-flash targets (3 and 4) in the fifth. At the speed of the time base, the engine takes from
-``cmd_valid`` to ``cmd_done``:
+The time base (target 0) and the management and flash targets (3 and 4) all acknowledge in the
+sixth cycle of a request. At that speed the engine takes from ``cmd_valid`` to ``cmd_done``:
 
 .. list-table::
    :header-rows: 1
@@ -388,13 +387,16 @@ flash targets (3 and 4) in the fifth. At the speed of the time base, the engine 
    * - command
      - ``ref_clk`` cycles
    * - ``READ`` of n words
-     - 50 + 11 n (754 for 64 words, 6.0 us), and 50 + 12 n on targets 3 and 4
+     - 50 + 13 n (882 for 64 words, 7.1 us)
    * - ``WRITE`` of n words
-     - 50 + 14 n
+     - 50 + 16 n
    * - rejected
      - 40
    * - retry
      - 23
+
+The ``READ`` figure is measured on target 3 in the engine's testbench on the real decoder. The
+``WRITE`` figure follows from it and the ack cycles and is not measured.
 
 The engine takes a bus answer into registers in the cycle after ``rb_ack``, because the answer is a
 select across the register bus that reaches most of the engine. It decides its next state from them

@@ -1273,30 +1273,39 @@ new request can start in the next cycle.
      - ``rb_ack`` in cycle
    * - ``ID``, ``SCRATCH``, ``RELEASE``, ``COMMIT``, an unmapped address (targets 5 to 15 and
        unmapped offsets of 3 and 4 included)
-     - 2
-   * - time base registers (``TIME_*``, ``PPS_*``), ``RX_DELAY``
      - 3
+   * - time base registers (``TIME_*``, ``PPS_*``), ``RX_DELAY``
+     - 5
    * - mapped offsets of targets 3 and 4
-     - 4
+     - 5
    * - refused by a bridge (far domain in reset or not ready, or after a time-out)
      - 2
    * - cell register, read or write
-     - 13 to 14
+     - 16 to 17
    * - link register, read or write
-     - 9 to 10
+     - 10 to 11
    * - no acknowledge (time-out)
-     - about 1,025
+     - 1,026
 
-The first three rows are measured in the register bus unit testbench, on every offset of targets 3
-and 4 that it tries, and on ``RELEASE``, ``COMMIT`` and the ``RX_DELAY`` offsets. A bridge takes the
-request a cycle after ``rb_req`` from a registered decode of the address, because the address
-comes from the command engine across the die. A bridged access then runs from the launch edge through seven far-domain edges (two synchronizer stages, three cycles
-pending, the local access and its read-data cycle) and three ``ref_clk`` edges (two synchronizer
-stages and the answer register). The first edge of each clock adds up to one period of
-phase. The cell and link figures come from a short simulation of ``regbus`` alone, with
-synchronizers that resolve at once, which is not part of the unit tests, plus the cycle of the
-registered decode, which was added later and not simulated on its own. A synchronizer that resolves
-late adds up to one far and one ``ref_clk`` cycle, so a cell access can take up to 16 cycles.
+A local access starts in cycle 1 from a registered decode of the address, because the address
+comes from the command engine across the die. Its unit sees ``lb_req`` in cycle 2, takes the local
+bus into registers of its own and answers two cycles later, and the decoder takes the answer in
+cycle 4. The identity registers and an unmapped address are answered from the decoder in cycle 3.
+A bridge also takes the request in cycle 1 from a registered decode. A bridged access then runs
+from the launch edge through the far domain's edges (two synchronizer stages, three cycles pending,
+the ``lb_req`` cycle and ``READ_LATENCY`` cycles, nine for the cell registers and eight for the
+link) and three ``ref_clk`` edges (two synchronizer stages and the answer register). The first
+edge of each clock adds up to one period of phase. With the launch edge at the end of cycle 1, the
+answer register's edge falls 15.1 to 17.5 ``ref_clk`` periods after the start of cycle 0 for a cell
+access at 90 MHz, and 9.8 to 11.7 periods for a link access at 150 MHz.
+
+Every row of the table is measured in the register bus unit testbench (``tb_regbus``), which
+records the ack cycle of every access it makes and checks each row's range: the identity
+registers, 60 unmapped accesses, every time base register, every ``RX_DELAY`` offset, five mapped
+offsets each of targets 3 and 4, 20 cell and 20 link accesses with the far clocks at 90 and 150 MHz
+and unrelated phases, and a time-out. Its synchronizers resolve at once. A synchronizer that
+resolves late adds up to one far and one ``ref_clk`` cycle, so a cell access can take up to 19
+cycles and a link access up to 13.
 
 Identity
 --------

@@ -409,14 +409,18 @@ Bits [15:12] of the address select the target.
      - cell (bridge of its own)
 
 The time base, the receive delay control, the management port and the flash controller each take a
-local bus on ``ref_clk`` with the same timing as a far domain's local bus below (``lb_req`` for one
-cycle, ``lb_rdata`` one cycle later). The decoder answers them like the identity registers. The
-receive delay control is answered in the same cycle as the time base. The management port and the
-flash controller sit across the die from the decoder, so their bus passes one more register stage
-and their accesses are acknowledged one cycle later than those of the time base. The flash
-controller also takes every write into a register stage of its own and acts on it one cycle after
-``lb_req``, so its bus must leave at least one idle cycle after a write. The decoder leaves at least
-four between any two accesses of one target.
+local bus on ``ref_clk`` of their own. ``lb_req`` is high for one cycle with ``lb_we``,
+``lb_addr[11:0]`` and ``lb_wdata``, which stay unchanged until the next access of that unit. The
+decoder drives each unit's bus from a registered decode of ``rb_addr`` and loads it only for that
+unit's accesses, so every address and data register of the bus drives one unit. Each unit takes its
+bus into registers beside itself and decodes it from them, because the decoder sits across the die
+from the management port and the flash controller. A write therefore acts one cycle after
+``lb_req``, and ``lb_rdata`` holds the read word two cycles after ``lb_req``. The word is the
+register as it stands one cycle after ``lb_req``, except that the receive delay control keeps each
+port's word in a register and answers with the word of the ``lb_req`` cycle. The decoder takes
+``lb_rdata`` two cycles after ``lb_req`` and acknowledges in the next cycle. The flash controller
+acts on writes from the same register stage, so its bus must leave at least one idle cycle after a
+write. The decoder leaves at least five idle cycles between two accesses of one unit.
 
 An unmapped address reads zero and is acknowledged with ``rb_err`` set. The decoder holds the cell
 and link maps itself, so an unmapped offset in those targets is refused without crossing. A write to

@@ -266,8 +266,8 @@ These are the known issues, each with its reason. None is waived.
      bitstream, and `make bitstream` packs a compressed one that the flash image does not use.
    - The ABC binary of this Yosys stops on an assertion in its `&mfs` step on the full netlist, so
      the flow maps without `&mfs` and fails on any ABC stop (runs/top/synth-abc.md).
-   - The command engine takes 50 + 11 n cycles for a READ of n words on the time base and 50 + 12 n
-     on targets 3 and 4; a bridged access answers a cycle after the registered decode.
+   - The command engine takes 50 + 13 n cycles for a READ of n words on the time base and on
+     targets 3 and 4; every access starts a cycle after a registered decode.
    - `RELEASE` and `COMMIT` change with every commit, so `make synth` and every target after it
      run again after any commit, documents included.
    - Several units exceed the requirements' LUT estimates (table above).
