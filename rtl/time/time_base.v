@@ -155,6 +155,7 @@ module time_base #(
     reg         pps_enable;
     reg         have_edge;                 // an edge was used since the reference reset
     reg  [27:0] since_edge;                // saturates at MISSING_CYCLES
+    reg         since_early;               // since_edge >= EARLY_CYCLES
     reg         edge_pending;
     reg         load_pending;              // frequency term to be taken from a written increment
     reg         loading;
@@ -226,7 +227,7 @@ module time_base #(
             bus_wdata <= lb_wdata;
         end
 
-    wire        accept = pps_rise && (!have_edge || since_edge >= EARLY_CYCLES);
+    wire        accept = pps_rise && (!have_edge || since_early);
     wire        status_read = bus_req && !bus_we && bus_addr == ADDR_PPS_STATUS;
     wire        increment_write = bus_req && bus_we && bus_addr == ADDR_TIME_INCREMENT;
     wire        control_write = bus_req && bus_we && bus_addr == ADDR_PPS_CONTROL;
@@ -240,6 +241,7 @@ module time_base #(
             pps_enable <= 1'b1;
             have_edge <= 1'b0;
             since_edge <= 28'd0;
+            since_early <= 1'b0;
             edge_pending <= 1'b0;
             load_pending <= 1'b0;
             loading <= 1'b0;
@@ -279,6 +281,10 @@ module time_base #(
             end
 
             // Edge timing
+            // since_early follows since_edge >= EARLY_CYCLES exactly, a cycle ahead, because the
+            // compare in front of accept is too slow for its fanout. Saturated at MISSING_CYCLES
+            // the count is past EARLY_CYCLES - 1 too.
+            since_early <= !accept && since_edge >= EARLY_CYCLES - 28'd1;
             if (accept) begin
                 edge_ns <= nanoseconds;
                 edge_pending <= 1'b1;

@@ -39,10 +39,10 @@ module tb_pps;
         .lb_addr(lb_addr), .lb_wdata(lb_wdata), .lb_rdata(lb_rdata));
 
     // CHECK BOOKKEEPING
-    localparam NCHECK = 15;
+    localparam NCHECK = 16;
     localparam C_ERROR = 0, C_MONOTONIC = 1, C_RATE = 2, C_STEP = 3, C_NO_BACK_STEP = 4, C_LOCK = 5,
                C_LOCK_RULE = 6, C_SLEW = 7, C_MISSING = 8, C_EARLY = 9, C_RESET = 10,
-               C_REACQUIRE = 11, C_DISABLE = 12, C_WRITE = 13, C_FIRST_ACCESS = 14;
+               C_REACQUIRE = 11, C_DISABLE = 12, C_WRITE = 13, C_FIRST_ACCESS = 14, C_SINCE_EARLY = 15;
     integer runs [0:NCHECK-1];
     integer errors [0:NCHECK-1];
     string check_name [0:NCHECK-1];
@@ -62,12 +62,19 @@ module tb_pps;
         check_name[C_SLEW] = "negative error slewed at the 488 ppm limit";
         check_name[C_MISSING] = "missing pulse flagged at 1.5 periods, trim held";
         check_name[C_EARLY] = "early pulse flagged, cleared on read and not used";
+        check_name[C_SINCE_EARLY] = "since_early equals since_edge >= EARLY_CYCLES in every cycle";
         check_name[C_RESET] = "reference reset keeps time, resets the loop";
         check_name[C_REACQUIRE] = "loop locks again after a reference reset";
         check_name[C_DISABLE] = "disabled loop measures but does not steer";
         check_name[C_WRITE] = "TIME_INCREMENT write used, loop continues from it";
         check_name[C_FIRST_ACCESS] = "register read in first cycle after reset";
     end
+
+    // The registered early compare must match the compare it replaces in every cycle
+    always @(negedge ref_clk)
+        if (!ref_rst)
+            check(C_SINCE_EARLY, dut.since_early == (dut.since_edge >= dut.EARLY_CYCLES),
+                  $sformatf("since_early %b at %0d", dut.since_early, dut.since_edge));
 
     task check(input integer id, input bit ok, input string what);
         begin
