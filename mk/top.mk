@@ -96,7 +96,7 @@ DELAY_PLANTS := \
   no_load:'s/delay_loadn <= 9.d0;/delay_loadn <= 9'"'"'h1FF;/' \
   early_step:'s/loaded <= 1.b0;/loaded <= 1'"'"'b1;/' \
   shared_target:'s/stepping\[port\] <= loaded \&\& tap\[port\] != target\[port\];/stepping[port] <= loaded \&\& tap[port] != target[port \& 7];/' \
-  idle_early:'s/stepping\[port_select\] || tap\[port_select\]/tap[port_select]/'
+  idle_early:'s/stepping\[port\] || tap\[port\] != target\[port\]/tap[port] != target[port]/'
 
 top-delay-plant:
 	@for plant in $(DELAY_PLANTS); do name=$${plant%%:*}; expr=$${plant#*:}; dir=$(DELAY_BUILD)/plant-$$name; \

@@ -115,15 +115,27 @@ module rx_delay_ctrl #(
         end
 
     // READ
-    // Every cycle from the staged address, so a read answers two cycles after lb_req
+    // Each port's word is kept in a register of its own, so the read is a select of registers
+    // from the staged address. A read answers two cycles after lb_req with the state of the
+    // lb_req cycle.
+    reg [17:0] port_word [0:8];
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst)
+            for (port = 0; port < 9; port = port + 1)
+                port_word[port] <= 18'd0;
+        else
+            for (port = 0; port < 9; port = port + 1)
+                port_word[port] <= {limit[port], stepping[port] || tap[port] != target[port],
+                                    1'b0, tap[port], 1'b0, target[port]};
+
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst)
             lb_rdata <= 32'd0;
         else if (!port_mapped || port_select > 4'd8)
             lb_rdata <= 32'd0;
         else
-            lb_rdata <= {14'd0, limit[port_select], stepping[port_select] || tap[port_select] != target[port_select],
-                         1'b0, tap[port_select], 1'b0, target[port_select]};
+            lb_rdata <= {14'd0, port_word[port_select]};
 
 endmodule
 

@@ -289,8 +289,7 @@ module tb_rx_delay;
 
     // BUS ACCESSES
     // lb_req is high for one cycle and lb_rdata is taken two cycles later. A read is compared with
-    // the model in the cycle after its request and in the cycle after that, since the register may
-    // show either.
+    // the model in its request cycle and in the cycle after, since the register may show either.
     task bus_write(input integer port, input [31:0] data);
         begin
             @(posedge ref_clk);
@@ -317,13 +316,14 @@ module tb_rx_delay;
             test_req = 1'b1;
             test_we = 1'b0;
             test_addr = register_offset(port);
+            @(negedge ref_clk);
+            model_in_request = model_register(port);
             @(posedge ref_clk);
             #1;
             test_req = 1'b0;
             @(negedge ref_clk);
-            model_in_request = model_register(port);
-            @(negedge ref_clk);
             model_after = model_register(port);
+            @(negedge ref_clk);
             read_data = lb_rdata;
             check(read_data == model_in_request || read_data == model_after,
                   "RX_DELAY reads target, tap in use, moving and limit");
