@@ -51,6 +51,11 @@ module mgmt_regs (
     reg        bus_we;
     reg [11:0] bus_addr;
     reg [31:0] bus_wdata;
+    reg [COUNTERS-1:0] bus_counter;     // one-hot counter of a read
+
+    // The counter select is decoded into the stage, so the read is an AND-OR of registered
+    // selects rather than a 15-way mux behind the address.
+    integer select;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
@@ -58,11 +63,15 @@ module mgmt_regs (
             bus_we <= 1'b0;
             bus_addr <= 12'd0;
             bus_wdata <= 32'd0;
+            bus_counter <= {COUNTERS{1'b0}};
         end else begin
             bus_req <= lb_req;
             bus_we <= lb_we;
             bus_addr <= lb_addr;
             bus_wdata <= lb_wdata;
+            for (select = 0; select < COUNTERS; select = select + 1)
+                bus_counter[select] <= lb_req && !lb_we && lb_addr[11:6] == 6'h01
+                                       && lb_addr[5:2] == select[3:0];
         end
 
     wire write = bus_req && bus_we;
@@ -113,15 +122,21 @@ module mgmt_regs (
     endgenerate
 
     // READ
-    wire       counter_space = bus_addr[11:6] == 6'h01 && bus_addr[5:2] != 4'hF;
-    wire [3:0] counter_index = bus_addr[5:2];
+    reg [31:0] counter_word;
+    integer    word;
+
+    always @(*) begin
+        counter_word = 32'd0;
+        for (word = 0; word < COUNTERS; word = word + 1)
+            counter_word = counter_word | (bus_counter[word] ? counts[32*word +: 32] : 32'd0);
+    end
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst)
             lb_rdata <= 32'd0;
         else if (bus_req && !bus_we) begin
-            if (counter_space)
-                lb_rdata <= counts[32*counter_index +: 32];
+            if (bus_counter != {COUNTERS{1'b0}})
+                lb_rdata <= counter_word;
             else
                 case (bus_addr)
                     ADDR_MAC_HIGH:    lb_rdata <= {16'd0, mac_address[47:32]};
