@@ -90,9 +90,12 @@ module time_base #(
     assign time_now = {seconds, nanoseconds};
 
     // COPY SOURCE
+    // The wrap is decided on nanoseconds itself and both sums are taken from it side by side,
+    // which keeps one carry chain between nanoseconds and time_hold.
     reg  [3:0]  phase;
-    wire [32:0] hold_ns_sum = {1'b0, nanoseconds} + {1'b0, COMPENSATION_NS};
-    wire        hold_wrap = hold_ns_sum >= {1'b0, NS_PER_SECOND};
+    wire [31:0] hold_ns_sum = nanoseconds + COMPENSATION_NS;
+    wire [31:0] hold_ns_wrapped = nanoseconds - (NS_PER_SECOND - COMPENSATION_NS);
+    wire        hold_wrap = nanoseconds >= NS_PER_SECOND - COMPENSATION_NS;
 
     initial begin
         seconds = 32'd0;
@@ -109,9 +112,9 @@ module time_base #(
         if (phase == 4'd15) begin
             time_toggle <= ~time_toggle;
             if (hold_wrap)
-                time_hold <= {seconds + 32'd1, hold_ns_sum[31:0] - NS_PER_SECOND};
+                time_hold <= {seconds + 32'd1, hold_ns_wrapped};
             else
-                time_hold <= {seconds, hold_ns_sum[31:0]};
+                time_hold <= {seconds, hold_ns_sum};
         end
     end
 
