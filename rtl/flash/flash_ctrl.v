@@ -134,17 +134,27 @@ module flash_ctrl #(
     // READ STAGE
     // A read is taken into registers of its own in the same way and answered a cycle later, two
     // cycles after lb_req, so the window's read port and the register select see only local
-    // registers.
+    // registers. The register of a read is decoded one-hot into the stage.
     reg        read_valid;
-    reg [11:2] read_addr;
+    reg        read_window;
+    reg [7:0]  read_register;           // by address bits [4:2]
+    reg [7:2]  read_addr;
+
+    integer select;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
             read_valid <= 1'b0;
-            read_addr <= 10'd0;
+            read_window <= 1'b0;
+            read_register <= 8'd0;
+            read_addr <= 6'd0;
         end else begin
             read_valid <= lb_req && !lb_we;
-            read_addr <= lb_addr[11:2];
+            read_window <= lb_req && !lb_we && lb_addr[11:8] == 4'h1;
+            for (select = 0; select < 8; select = select + 1)
+                read_register[select] <= lb_req && !lb_we && lb_addr[11:8] != 4'h1
+                                         && lb_addr[4:2] == select[2:0];
+            read_addr <= lb_addr[7:2];
         end
 
     wire command_write = write_valid && write_addr == ADDR_COMMAND && !busy && !reboot_pending;
@@ -211,7 +221,6 @@ module flash_ctrl #(
     reg  [31:0] program_word;
     reg         program_word_valid;
 
-    wire        lb_window_read = read_valid && read_addr[11:8] == 4'h1;
     wire        window_write = write_valid && write_addr[11:8] == 4'h1 && !busy;
     wire        fetch_issue = fetch_request;
     wire        rx_to_window = rx_valid && operation == CMD_READ;
@@ -576,20 +585,17 @@ module flash_ctrl #(
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst)
             lb_rdata <= 32'd0;
-        else if (lb_window_read)
+        else if (read_window)
             lb_rdata <= window_bus_data;
         else if (read_valid)
-            case (read_addr[4:2])
-                ADDR_STATUS[4:2]:
-                    lb_rdata <= {27'd0, reboot_pending, timed_out, refused, check_good, busy};
-                ADDR_ADDRESS[4:2]:  lb_rdata <= {8'd0, address};
-                ADDR_LENGTH[4:2]:   lb_rdata <= {8'd0, length};
-                ADDR_ID[4:2]:       lb_rdata <= {8'd0, flash_id};
-                ADDR_CRC[4:2]:      lb_rdata <= check_crc;
-                ADDR_EXPECTED[4:2]: lb_rdata <= expected;
-                ADDR_REFUSED[4:2]:  lb_rdata <= refused_count;
-                default:            lb_rdata <= 32'd0;
-            endcase
+            lb_rdata <= {32{read_register[ADDR_STATUS[4:2]]}}
+                            & {27'd0, reboot_pending, timed_out, refused, check_good, busy}
+                      | {32{read_register[ADDR_ADDRESS[4:2]]}} & {8'd0, address}
+                      | {32{read_register[ADDR_LENGTH[4:2]]}} & {8'd0, length}
+                      | {32{read_register[ADDR_ID[4:2]]}} & {8'd0, flash_id}
+                      | {32{read_register[ADDR_CRC[4:2]]}} & check_crc
+                      | {32{read_register[ADDR_EXPECTED[4:2]]}} & expected
+                      | {32{read_register[ADDR_REFUSED[4:2]]}} & refused_count;
 
     // REGISTER WRITES
     // A running command works from these registers, so they change only while idle.

@@ -211,11 +211,15 @@ module time_base #(
 
     // BUS STAGE
     // The local bus is taken into registers beside the time base, which decodes it a cycle after
-    // lb_req and answers a read a cycle after that.
+    // lb_req and answers a read a cycle after that. A read's register is decoded one-hot into the
+    // stage, so the answer is an AND-OR of registered selects.
     reg        bus_req;
     reg        bus_we;
     reg [11:0] bus_addr;
     reg [31:0] bus_wdata;
+    reg [5:0]  bus_read;                   // TIME_SEC, TIME_NS, TIME_INCREMENT, PPS_CONTROL, PPS_STATUS, PPS_ERROR
+
+    wire lb_read = lb_req && !lb_we;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
@@ -223,15 +227,19 @@ module time_base #(
             bus_we <= 1'b0;
             bus_addr <= 12'd0;
             bus_wdata <= 32'd0;
+            bus_read <= 6'd0;
         end else begin
             bus_req <= lb_req;
             bus_we <= lb_we;
             bus_addr <= lb_addr;
             bus_wdata <= lb_wdata;
+            bus_read <= {lb_read && lb_addr == ADDR_PPS_ERROR, lb_read && lb_addr == ADDR_PPS_STATUS,
+                         lb_read && lb_addr == ADDR_PPS_CONTROL, lb_read && lb_addr == ADDR_TIME_INCREMENT,
+                         lb_read && lb_addr == ADDR_TIME_NS, lb_read && lb_addr == ADDR_TIME_SEC};
         end
 
     wire        accept = pps_rise && (!have_edge || since_early);
-    wire        status_read = bus_req && !bus_we && bus_addr == ADDR_PPS_STATUS;
+    wire        status_read = bus_read[4];
     wire        increment_write = bus_req && bus_we && bus_addr == ADDR_TIME_INCREMENT;
     wire        control_write = bus_req && bus_we && bus_addr == ADDR_PPS_CONTROL;
 
@@ -481,18 +489,14 @@ module time_base #(
             ns_latched <= 32'd0;
             lb_rdata <= 32'd0;
         end else if (bus_req && !bus_we) begin
-            case (bus_addr)
-                ADDR_TIME_SEC: begin
-                    lb_rdata <= seconds;
-                    ns_latched <= nanoseconds;
-                end
-                ADDR_TIME_NS:        lb_rdata <= ns_latched;
-                ADDR_TIME_INCREMENT: lb_rdata <= increment;
-                ADDR_PPS_CONTROL:    lb_rdata <= {31'd0, pps_enable};
-                ADDR_PPS_STATUS:     lb_rdata <= {28'd0, stepped, early_seen, missing, locked};
-                ADDR_PPS_ERROR:      lb_rdata <= pps_error;
-                default:             lb_rdata <= 32'd0;
-            endcase
+            lb_rdata <= {32{bus_read[0]}} & seconds
+                      | {32{bus_read[1]}} & ns_latched
+                      | {32{bus_read[2]}} & increment
+                      | {32{bus_read[3]}} & {31'd0, pps_enable}
+                      | {32{bus_read[4]}} & {28'd0, stepped, early_seen, missing, locked}
+                      | {32{bus_read[5]}} & pps_error;
+            if (bus_read[0])
+                ns_latched <= nanoseconds;
         end
 
 endmodule
