@@ -52,9 +52,10 @@ module mgmt_regs (
     reg [11:0] bus_addr;
     reg [31:0] bus_wdata;
     reg [COUNTERS-1:0] bus_counter;     // one-hot counter of a read
+    reg        bus_mdio_start;
 
-    // The counter select is decoded into the stage, so the read is an AND-OR of registered
-    // selects rather than a 15-way mux behind the address.
+    // The counter select and the MDIO command are decoded into the stage, so a counter read is an
+    // AND-OR of registered selects and the MDIO start reaches the master from one register.
     integer select;
 
     always @(posedge ref_clk or posedge ref_rst)
@@ -64,11 +65,13 @@ module mgmt_regs (
             bus_addr <= 12'd0;
             bus_wdata <= 32'd0;
             bus_counter <= {COUNTERS{1'b0}};
+            bus_mdio_start <= 1'b0;
         end else begin
             bus_req <= lb_req;
             bus_we <= lb_we;
             bus_addr <= lb_addr;
             bus_wdata <= lb_wdata;
+            bus_mdio_start <= lb_req && lb_we && lb_addr == ADDR_MDIO_COMMAND;
             for (select = 0; select < COUNTERS; select = select + 1)
                 bus_counter[select] <= lb_req && !lb_we && lb_addr[11:6] == 6'h01
                                        && lb_addr[5:2] == select[3:0];
@@ -95,7 +98,7 @@ module mgmt_regs (
 
     // MDIO
     // The master ignores a start while it is busy.
-    assign mdio_start = write && bus_addr == ADDR_MDIO_COMMAND;
+    assign mdio_start = bus_mdio_start;
     assign mdio_write = bus_wdata[26];
     assign mdio_phy = bus_wdata[25:21];
     assign mdio_register = bus_wdata[20:16];
