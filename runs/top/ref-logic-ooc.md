@@ -1,0 +1,136 @@
+# Reference-clock logic out of context
+
+A clean-checkout `make release` of the release 1.0 head put `ref_clk` at 125.30 MHz against 127 on
+seed 1, on a path from the register bus's flash unit address register through the flash and
+management read selects and back to a register by the bus (7.98 ns, 6.33 ns of routing). Release
+1.0 kept only 1.4% over 127 MHz on its worst seed, so we now time the `ref_clk` logic alone and aim
+for about a third over 127 MHz, 169 MHz.
+
+## Setup
+
+`make ref-ooc` synthesizes `flow/ooc/ref_logic.v` and places and routes it with `nextpnr-ecp5
+--out-of-context --placer static --threads 1` on seeds 1 to 3 side by side, then runs
+`flow/report.py` on each seed with `ref_clk` at 169 MHz, `cell_clk` at 91.44 MHz and `link_clk` at
+152.44 MHz. The wrapper holds the register bus with both bridges, the time base, the receive delay
+control, the flash controller, the management registers and the MDIO master. The command engine is
+left out (its bus outputs are registers, modelled by registers in the wrapper), because its file
+belongs to the command protocol work and its own paths were timed with the management port
+(*Timing fixes at their causes*). `REF_OOC_MGMT=1` puts the whole management port in its place.
+
+Every run was made on this machine at a load of 14 to 22 on 15 cores, with router1 taking about
+15 s a seed. The before run used the release RTL (commit a18d7fb, `rtl/` of 6ed384c) with the same
+wrapper. About 5,700 LUTs and 2,800 to 3,150 flip-flops are placed.
+
+## Causes and fixes
+
+**Decoder address registers through a unit's read select (before, seeds 1 and 3).** The worst path
+left a register bus unit register and ended in a unit's read data register:
+
+    Source TRELLIS_FF Q rtl/regbus/regbus.v:157      (67,41)
+    ... 6 LUTs ...
+    Sink   TRELLIS_FF DI rtl/top/rx_delay_ctrl.v:101  (62,43)    6.78 ns (5.12 ns routing)
+
+Yosys merges the decoder's time and delay address registers, and its management and flash address
+registers, because each pair has the same input, so one register drives two units' read selects
+and is placed between them. This is the path of the release finding. The decoder now registers the
+target select a cycle after `rb_req` (as the bridges already did), loads each unit's bus only for
+that unit's accesses, and every unit takes its bus into registers of its own and answers two cycles
+after `lb_req` (commit 196d050). Local accesses answer in cycle 3 (identity) and 5 (units),
+measured in `tb_regbus`.
+
+**Read selects inside the units (steps 1 to 4).** With the bus path gone, the units' own read
+selects led:
+
+- `rx_delay_ctrl`: a 9-way select of tap and target, then their compare, into `lb_rdata[16]`
+  (7 LUT levels). Each port's word is now kept in a register and the read selects registers
+  (commit 5dd761c).
+- `mgmt_regs`: a 15-way counter select behind the staged address. The counter is decoded one-hot
+  into the stage (commit f19938e), and later the MDIO command too, whose start fanned out to the
+  MDIO master's frame enables (commit c54ce51).
+- `time_base` and `flash_ctrl` reads: the register is decoded one-hot into the stage (commit
+  1f415a3).
+
+**Time base arithmetic (steps 3 and 5).** The compare `since_edge >= EARLY_CYCLES` sat in front of
+`accept`, which drives about 70 registers. It is kept as a registered flag that follows the compare
+exactly, and `tb_pps` checks the two against each other in every cycle (commit 3b21de9). The time
+copy source added 128 ns, compared with 10^9 and subtracted in series (31 carry hops on seed 2 of
+step 4). It now decides the wrap on `nanoseconds` and takes both sums side by side (commit
+ee45dae), proved equal to the previous time base with `equiv_make`, `equiv_simple -seq 2` and
+`equiv_induct`: 1,150 of 1,150 equivalence cells proven. The same proof with the wrap compare made
+strict leaves one cell unproven and fails.
+
+## Results
+
+`ref_clk` in MHz, target 169. The clocks of the bridges' far sides pass by 56% or more on every run,
+and no run has a hold violation.
+
+| run | tree | seed 1 | seed 2 | seed 3 |
+| --- | --- | --- | --- | --- |
+| before | a18d7fb (release RTL) | 147.58 | 149.66 | 147.08 |
+| step 2 | 196d050, bus stage and registered select | 150.63 | 152.65 | 141.32 |
+| step 3 | 5dd761c, receive delay words, early flag | 155.59 | 158.48 | 157.48 |
+| step 4 | f19938e, one-hot counter select | 166.03 | 166.47 | 165.86 |
+| step 5 | ee45dae, time copy sums | 159.54 | 164.80 | 171.85 |
+| step 6 | 1f415a3, one-hot time and flash reads | 156.25 | 176.62 | 173.94 |
+| step 7 | c54ce51, MDIO start registered | 166.06 | 174.19 | 166.44 |
+
+Step 1 (196d050 with an earlier wrapper that held the command engine) gave 148.94, 153.00 and
+140.81 MHz, against 133.48, 134.28 and 146.86 MHz for the release RTL in the same wrapper. Those two
+runs are not reproducible from this tree, since the wrapper no longer holds the engine.
+
+The spread between steps with unrelated changes (seed 1 from 166.03 to 159.54 MHz between steps 4
+and 5) is the placer's, so a single seed says little. Step 7 meets 169 MHz on seed 2 only.
+
+## What limits it
+
+On every seed of step 7 the worst path lies inside the flash controller's update path, which this
+work was not to change:
+
+    seed 1  Source TRELLIS_FF Q rtl/flash/flash_ctrl.v:256 (sequence)  (40,52)
+            ... 4 LUTs ...
+            Sink   window LUT RAM WRE                                  (52,43)   6.02 ns (4.46 ns routing)
+    seed 3  Source TRELLIS_FF Q rtl/flash/flash_ctrl.v:602 (register writes)
+            ... 5 LUTs ...
+            Sink   TRELLIS_FF CE rtl/flash/flash_ctrl.v:256 (sequence)  (45,59)   6.01 ns (4.53 ns routing)
+
+The first is the page window's write enable, decoded from the sequence state and the write stage
+and fanned out to both copies of the window (Yosys keeps one copy for each read port). The second
+is the command decode from the write stage into the sequence's enables. Decoding the command and
+window writes into the write stage, as the units' reads now are, would shorten both, but it changes
+the update path's logic, which must stay as release 1.0 has it, so we neither made nor timed it. The
+best figures are therefore 166.06, 174.19 and 166.44 MHz, 31% to 37% over 127 MHz, and the 169 MHz
+aim is missed on seeds 1 and 3 by up to 0.11 ns.
+
+## With the whole management port
+
+`make ref-ooc REF_OOC_MGMT=1` on c54ce51 places 9,506 LUTs and 3 EBR with `mgmt_rx_clk` at
+125 MHz. `ref_clk` reaches 164.47, 153.87 and 158.63 MHz on seeds 1 to 3, `mgmt_rx_clk` 236.69,
+233.05 and 230.79 MHz. The worst paths are the flash sequence into its own enables (seed 1, 6.09 ns
+with 4.61 ns of routing), the flash write stage into the sequence (seed 3, 6.30 ns) and, on seed 2,
+the command engine's answer registers (`mgmt_command.v:273`) into the enables of its state block
+(6.50 ns with 5.02 ns of routing). None of them passes through the register bus or a unit's read
+select. The engine's path belongs to the command protocol work and was left as it is.
+
+## Checks
+
+- `flow/report.py` fails the target on any seed under its clock, on a clock that is missing from the
+  report (`--expect mgmt_rx_clk=125` on the registers-only report) or constrained to another value
+  (`--expect ref_clk=150`), and on a missing report. Each was seen failing on these runs.
+- `tb_regbus` measures the ack cycle of every access against the table in the *Specification*
+  (Register bus timing), checks that no unit read returns its model's poison word and that one unit
+  sees at least five idle cycles between requests. Plants that answer a cycle early or late, start
+  an access twice, or skip the registered select each fail it, as does a cell bridge latency of 4.
+- `tb_pps` checks the early flag against the compare in every cycle, and a plant that sets the flag
+  a cycle late fails it (84 of 21.6 M checks).
+- On the RTL of c54ce51: `make lint`, `make capture-test` (12 benches), `make flash-test` (3 runs),
+  `make mgmtcmd-test`, `make mgmt-test`, `make top-models-test` (with `tb_rx_delay`, 555,110 checks
+  in Icarus and Verilator), `make tb-fourstate` (43 of 43) and `make tb-short` (6,259 passed, 0
+  failed) all pass. The planted faults of the capture area (58 of 58), the flash controller (26 of
+  26), the command engine and registers (29 of 29) and the receive delays (9 of 9) are caught.
+
+## Not run
+
+- The full design was not placed and routed with these changes, so the 125.30 MHz finding is not
+  yet shown cleared on the full die.
+- The flash controller's update path and the command engine were not changed, so their paths
+  above stay as the limit.
