@@ -83,14 +83,14 @@ and 5) is the placer's, so a single seed says little. Step 7 meets 169 MHz on se
 
 ## What limits it
 
-On every seed of step 7 the worst path lies inside the flash controller's update path, which this
-work was not to change:
+On seeds 1 and 3 of step 7 the worst path lies inside the flash controller's update path, which
+must stay as release 1.0 has it:
 
     seed 1  Source TRELLIS_FF Q rtl/flash/flash_ctrl.v:256 (sequence)  (40,52)
-            ... 4 LUTs ...
+            ... 5 LUTs ...
             Sink   window LUT RAM WRE                                  (52,43)   6.02 ns (4.46 ns routing)
     seed 3  Source TRELLIS_FF Q rtl/flash/flash_ctrl.v:602 (register writes)
-            ... 5 LUTs ...
+            ... 6 LUTs ...
             Sink   TRELLIS_FF CE rtl/flash/flash_ctrl.v:256 (sequence)  (45,59)   6.01 ns (4.53 ns routing)
 
 The first is the page window's write enable, decoded from the sequence state and the write stage
@@ -109,7 +109,7 @@ aim is missed on seeds 1 and 3 by up to 0.11 ns.
 with 4.61 ns of routing), the flash write stage into the sequence (seed 3, 6.30 ns) and, on seed 2,
 the command engine's answer registers (`mgmt_command.v:273`) into the enables of its state block
 (6.50 ns with 5.02 ns of routing). None of them passes through the register bus or a unit's read
-select. The engine's path belongs to the command protocol work and was left as it is.
+select. The engine was left as it is.
 
 ## Checks
 
