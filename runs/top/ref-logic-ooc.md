@@ -27,7 +27,7 @@ wrapper. About 5,700 LUTs and 2,800 to 3,150 flip-flops are placed.
 left a register bus unit register and ended in a unit's read data register:
 
     Source TRELLIS_FF Q rtl/regbus/regbus.v:157      (67,41)
-    ... 6 LUTs ...
+    ... 7 LUTs ...
     Sink   TRELLIS_FF DI rtl/top/rx_delay_ctrl.v:101  (62,43)    6.78 ns (5.12 ns routing)
 
 Yosys merges the decoder's time and delay address registers, and its management and flash address
