@@ -246,9 +246,10 @@ These complete the register description for cases that it leaves open.
   is refused.
 - ``FLASH_STATUS[2]`` and ``[3]`` describe the last command and clear when the next one starts.
 - The controller takes a write into a register stage of its own and acts on it one cycle after
-  ``lb_req``, as in release 1.0. A read is taken into a second stage in the same way (the request
-  and address bits [11:2]), and the window word or register is selected from that stage, so
-  ``lb_rdata`` holds the word two cycles after ``lb_req`` instead of one. This is the only change
+  ``lb_req``, as in release 1.0. A read is taken into a second stage of its own (the request, a
+  page window flag, a one-hot register select from address bits [4:2] and the window index from
+  bits [7:2]), and the window word or register is selected from that stage, so ``lb_rdata`` holds
+  the word two cycles after ``lb_req`` instead of one. This is the only change
   to the controller since release 1.0. Commands, window writes, program, erase, check and reboot
   act on the same cycles as before, so a board updated from release 1.0 goes through the same
   sequence.
