@@ -90,9 +90,12 @@ module time_base #(
     assign time_now = {seconds, nanoseconds};
 
     // COPY SOURCE
+    // The wrap is decided on nanoseconds itself and both sums are taken from it side by side,
+    // which keeps one carry chain between nanoseconds and time_hold.
     reg  [3:0]  phase;
-    wire [32:0] hold_ns_sum = {1'b0, nanoseconds} + {1'b0, COMPENSATION_NS};
-    wire        hold_wrap = hold_ns_sum >= {1'b0, NS_PER_SECOND};
+    wire [31:0] hold_ns_sum = nanoseconds + COMPENSATION_NS;
+    wire [31:0] hold_ns_wrapped = nanoseconds - (NS_PER_SECOND - COMPENSATION_NS);
+    wire        hold_wrap = nanoseconds >= NS_PER_SECOND - COMPENSATION_NS;
 
     initial begin
         seconds = 32'd0;
@@ -109,9 +112,9 @@ module time_base #(
         if (phase == 4'd15) begin
             time_toggle <= ~time_toggle;
             if (hold_wrap)
-                time_hold <= {seconds + 32'd1, hold_ns_sum[31:0] - NS_PER_SECOND};
+                time_hold <= {seconds + 32'd1, hold_ns_wrapped};
             else
-                time_hold <= {seconds, hold_ns_sum[31:0]};
+                time_hold <= {seconds, hold_ns_sum};
         end
     end
 
@@ -155,6 +158,7 @@ module time_base #(
     reg         pps_enable;
     reg         have_edge;                 // an edge was used since the reference reset
     reg  [27:0] since_edge;                // saturates at MISSING_CYCLES
+    reg         since_early;               // since_edge >= EARLY_CYCLES
     reg         edge_pending;
     reg         load_pending;              // frequency term to be taken from a written increment
     reg         loading;
@@ -205,10 +209,39 @@ module time_base #(
         trim_under <= trim_sum < -TRIM_LIMIT;
     end
 
-    wire        accept = pps_rise && (!have_edge || since_edge >= EARLY_CYCLES);
-    wire        status_read = lb_req && !lb_we && lb_addr == ADDR_PPS_STATUS;
-    wire        increment_write = lb_req && lb_we && lb_addr == ADDR_TIME_INCREMENT;
-    wire        control_write = lb_req && lb_we && lb_addr == ADDR_PPS_CONTROL;
+    // BUS STAGE
+    // The local bus is taken into registers beside the time base, which decodes it a cycle after
+    // lb_req and answers a read a cycle after that. A read's register is decoded one-hot into the
+    // stage, so the answer is an AND-OR of registered selects.
+    reg        bus_req;
+    reg        bus_we;
+    reg [11:0] bus_addr;
+    reg [31:0] bus_wdata;
+    reg [5:0]  bus_read;                   // TIME_SEC, TIME_NS, TIME_INCREMENT, PPS_CONTROL, PPS_STATUS, PPS_ERROR
+
+    wire lb_read = lb_req && !lb_we;
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst) begin
+            bus_req <= 1'b0;
+            bus_we <= 1'b0;
+            bus_addr <= 12'd0;
+            bus_wdata <= 32'd0;
+            bus_read <= 6'd0;
+        end else begin
+            bus_req <= lb_req;
+            bus_we <= lb_we;
+            bus_addr <= lb_addr;
+            bus_wdata <= lb_wdata;
+            bus_read <= {lb_read && lb_addr == ADDR_PPS_ERROR, lb_read && lb_addr == ADDR_PPS_STATUS,
+                         lb_read && lb_addr == ADDR_PPS_CONTROL, lb_read && lb_addr == ADDR_TIME_INCREMENT,
+                         lb_read && lb_addr == ADDR_TIME_NS, lb_read && lb_addr == ADDR_TIME_SEC};
+        end
+
+    wire        accept = pps_rise && (!have_edge || since_early);
+    wire        status_read = bus_read[4];
+    wire        increment_write = bus_req && bus_we && bus_addr == ADDR_TIME_INCREMENT;
+    wire        control_write = bus_req && bus_we && bus_addr == ADDR_PPS_CONTROL;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
@@ -219,6 +252,7 @@ module time_base #(
             pps_enable <= 1'b1;
             have_edge <= 1'b0;
             since_edge <= 28'd0;
+            since_early <= 1'b0;
             edge_pending <= 1'b0;
             load_pending <= 1'b0;
             loading <= 1'b0;
@@ -258,6 +292,10 @@ module time_base #(
             end
 
             // Edge timing
+            // since_early follows since_edge >= EARLY_CYCLES exactly, a cycle ahead, because the
+            // compare in front of accept is too slow for its fanout. Saturated at MISSING_CYCLES
+            // the count is past EARLY_CYCLES - 1 too.
+            since_early <= !accept && since_edge >= EARLY_CYCLES - 28'd1;
             if (accept) begin
                 edge_ns <= nanoseconds;
                 edge_pending <= 1'b1;
@@ -426,8 +464,8 @@ module time_base #(
 
             // Registers
             if (control_write) begin
-                pps_enable <= lb_wdata[0];
-                if (!lb_wdata[0]) begin
+                pps_enable <= bus_wdata[0];
+                if (!bus_wdata[0]) begin
                     tracking <= 1'b0;
                     good_edges <= 3'd0;
                     locked <= 1'b0;
@@ -436,7 +474,7 @@ module time_base #(
                 end
             end
             if (increment_write) begin
-                increment <= lb_wdata;
+                increment <= bus_wdata;
                 load_pending <= 1'b1;
                 increment_written <= 1'b1;
                 estimate_valid <= 1'b0;
@@ -450,19 +488,15 @@ module time_base #(
         if (ref_rst) begin
             ns_latched <= 32'd0;
             lb_rdata <= 32'd0;
-        end else if (lb_req && !lb_we) begin
-            case (lb_addr)
-                ADDR_TIME_SEC: begin
-                    lb_rdata <= seconds;
-                    ns_latched <= nanoseconds;
-                end
-                ADDR_TIME_NS:        lb_rdata <= ns_latched;
-                ADDR_TIME_INCREMENT: lb_rdata <= increment;
-                ADDR_PPS_CONTROL:    lb_rdata <= {31'd0, pps_enable};
-                ADDR_PPS_STATUS:     lb_rdata <= {28'd0, stepped, early_seen, missing, locked};
-                ADDR_PPS_ERROR:      lb_rdata <= pps_error;
-                default:             lb_rdata <= 32'd0;
-            endcase
+        end else if (bus_req && !bus_we) begin
+            lb_rdata <= {32{bus_read[0]}} & seconds
+                      | {32{bus_read[1]}} & ns_latched
+                      | {32{bus_read[2]}} & increment
+                      | {32{bus_read[3]}} & {31'd0, pps_enable}
+                      | {32{bus_read[4]}} & {28'd0, stepped, early_seen, missing, locked}
+                      | {32{bus_read[5]}} & pps_error;
+            if (bus_read[0])
+                ns_latched <= nanoseconds;
         end
 
 endmodule

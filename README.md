@@ -47,6 +47,7 @@ does on a clean checkout.
 | `make flash-image`, `make flash-image-boot` | the flash image that manufacture writes, built with ecppack and ecpmulti, and the boot test on it (outside CI) |
 | `make flash-image-plant` | planted faults of the image flow (MCLK too fast, one-line SPI mode, wrong jump address) |
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
+| `make ref-ooc` | the reference-clock logic out of context on seeds 1 to 3 at 169 MHz (`REF_OOC_MGMT=1` with the whole management port) |
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
 | `make top-identity-plant` | synthesis identity refused without git or with a malformed `RELEASE` file |
 | `make mutation-draw N=k SEED=s` | appends k planted-fault rows to tests/mutation/table.tsv |
@@ -266,8 +267,8 @@ These are the known issues, each with its reason. None is waived.
      bitstream, and `make bitstream` packs a compressed one that the flash image does not use.
    - The ABC binary of this Yosys stops on an assertion in its `&mfs` step on the full netlist, so
      the flow maps without `&mfs` and fails on any ABC stop (runs/top/synth-abc.md).
-   - The command engine takes 50 + 11 n cycles for a READ of n words on the time base and 50 + 12 n
-     on targets 3 and 4; a bridged access answers a cycle after the registered decode.
+   - The command engine takes 50 + 13 n cycles for a READ of n words on the time base and on
+     targets 3 and 4; every access starts a cycle after a registered decode.
    - `RELEASE` and `COMMIT` change with every commit, so `make synth` and every target after it
      run again after any commit, documents included.
    - Several units exceed the requirements' LUT estimates (table above).
