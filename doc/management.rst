@@ -261,6 +261,10 @@ Each payload taken is counted in exactly one of these four counters.
      - 1 to 64
      - 16 + 4 x count
      - [1:0] = 0
+   * - ``HIST_READ``
+     - 1 to 64
+     - 16
+     - [31:4] = 0, the argument below 256 and argument + count at most 256
    * - ``FLASH_ID``, ``REBOOT``
      - 0
      - 16
@@ -284,12 +288,15 @@ Each payload taken is counted in exactly one of these four counters.
 
 So a command carries data words only when it writes them. ``READ`` and ``WRITE`` use address
 [15:0], and consecutive addresses are formed in 16 bits. The flash commands use address [23:0].
-The unused upper bits are ignored and echoed in the reply.
+The unused upper bits are ignored and echoed in the reply. ``HIST_READ`` is the exception, and
+refuses a histogram number above 15 as malformed.
 
 Accesses
 ^^^^^^^^
 
-``READ`` and ``WRITE`` access address, address + 4 and so on, in ascending order. A flash command
+``READ`` and ``WRITE`` access address, address + 4 and so on, in ascending order. ``HIST_READ``
+writes address [3:0] to ``HIST_SELECT`` (16'h5000), then reads the low word (16'h5800 + 8 b) and
+the high word (16'h5804 + 8 b) of each bin b from the argument on, in ascending order. A flash command
 first reads ``FLASH_STATUS`` until busy is clear, so that a controller still busy from an earlier
 command never ignores a write. It then makes these accesses on target 4:
 
@@ -342,6 +349,9 @@ Reply
    * - ``READ``, ``FLASH_READ``
      - words read
      - the words read
+   * - ``HIST_READ``
+     - bins read
+     - 5 bytes a bin
    * - ``WRITE``
      - words written
      - none
@@ -355,15 +365,19 @@ Reply
      - zero
      - none
 
-The reply is 16 + 4 x (data words) bytes, at most 272.
+The reply is 16 + 4 x (data words) bytes, at most 272, or 16 + 5 x (bins read) for ``HIST_READ``,
+at most 336. A bin leaves as 40 bits, most significant byte first: five zero bits, then count
+[34:32] from the high word, then the low word. Bits [31:3] of the high word are not sent.
 
 Register errors
 ^^^^^^^^^^^^^^^
 
 An access answered with ``rb_err`` ends the command with status 3. Nothing after it is accessed.
 The words before it stay written, and a ``READ`` or ``FLASH_READ`` returns the words read before
-it, with their number in the result. A flash command stopped this way may leave the controller
-busy, and the next flash command waits for it.
+it, with their number in the result. A ``HIST_READ`` returns the bins whose two words were both
+read, so an error on the high word of a bin drops that bin's low word. An error on the
+``HIST_SELECT`` write returns no bin, which is the answer of a board without histograms. A flash
+command stopped this way may leave the controller busy, and the next flash command waits for it.
 
 Retry store
 ^^^^^^^^^^^
@@ -391,6 +405,9 @@ flash targets (3 and 4) in the fifth. At the speed of the time base, the engine 
      - 50 + 11 n (754 for 64 words, 6.0 us), and 50 + 12 n on targets 3 and 4
    * - ``WRITE`` of n words
      - 50 + 14 n
+   * - ``HIST_READ`` of n bins
+     - 57 + 19 n, with every access answered as fast as the time base (a bridged target adds its
+       crossing time to each of the 2 n + 1 accesses)
    * - rejected
      - 40
    * - retry

@@ -880,8 +880,11 @@ big-endian field, so its payload is 16 + 5 x count bytes. It is malformed when a
 zero, when argument [31:8] is not zero, or when argument [7:0] plus count exceeds 256. A whole
 histogram takes four commands (first bins 0, 64, 128 and 192, count 64), each reply 336 bytes, and
 the frozen copy does not change between them unless a snapshot is written. A ``HIST_READ`` that
-meets ``rb_err`` stops there and returns the bins read before it with status 3. A board without
-histograms answers ``HIST_READ`` with status 3, because its target 5 answers ``rb_err``.
+meets ``rb_err`` stops there and returns the bins read before it with status 3, so a
+``HIST_READ`` while target 5 refuses accesses, as after a cell reset until the bins are cleared,
+answers status 3 with no bin. A board running release 1.0 answers ``HIST_READ`` with
+status 1, because its command engine has no such opcode, and answers every access to target 5 with
+``rb_err``.
 
 A payload shorter than 16 bytes or without the magic is dropped without a reply and counted in
 ``CMD_DROPPED``. The reply to a command with status 1 or 2 has no data and is counted in

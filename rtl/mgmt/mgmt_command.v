@@ -44,6 +44,7 @@ module mgmt_command #(
 
     localparam [7:0] OP_READ          = 8'h01;
     localparam [7:0] OP_WRITE         = 8'h02;
+    localparam [7:0] OP_HIST_READ     = 8'h03;
     localparam [7:0] OP_FLASH_ID      = 8'h10;
     localparam [7:0] OP_FLASH_READ    = 8'h11;
     localparam [7:0] OP_FLASH_ERASE   = 8'h12;
@@ -67,6 +68,9 @@ module mgmt_command #(
     localparam [15:0] FLASH_CRC      = 16'h4014;
     localparam [15:0] FLASH_EXPECTED = 16'h4018;
     localparam [15:0] FLASH_PAGE     = 16'h4100;
+
+    localparam [15:0] HIST_SELECT    = 16'h5000;
+    localparam [15:0] HIST_BINS      = 16'h5800;
 
     // Steps of a command in the order they run, each opcode enabling some of them
     localparam [3:0] STEP_WAIT     = 4'd0;      // flash idle before anything is written
@@ -95,6 +99,7 @@ module mgmt_command #(
     localparam [3:0] S_FINISH   = 4'd11;
     localparam [3:0] S_ANSWER   = 4'd13;
     localparam [3:0] S_APPLY    = 4'd14;
+    localparam [3:0] S_BIN      = 4'd15;
 
     localparam [1:0] OUTCOME_EXECUTED = 2'd0;
     localparam [1:0] OUTCOME_REPLAYED = 2'd1;
@@ -143,6 +148,8 @@ module mgmt_command #(
     reg sector_aligned;
     reg inside_page;
     reg argument_length;                // a 24-bit byte count
+    reg histogram_number;               // address [31:4] clear
+    reg bins_inside;                    // first bin and count inside the 256 bins
 
     wire [8:0] page_end = {1'b0, address[7:0]} + {count[6:0], 2'b00};
 
@@ -162,6 +169,10 @@ module mgmt_command #(
             OP_WRITE: begin
                 well_formed = count_in_range && length_count_words && word_aligned;
                 opcode_steps = 10'b10_0000_0010;
+            end
+            OP_HIST_READ: begin
+                well_formed = count_in_range && length_header && histogram_number && bins_inside;
+                opcode_steps = 10'b11_0000_0100;
             end
             OP_FLASH_ID:
                 opcode_steps = 10'b10_1110_0001;
@@ -205,6 +216,13 @@ module mgmt_command #(
     // change of word_index.
     reg         last_word;
     wire        words_out = opcode == OP_READ || opcode == OP_FLASH_READ;
+
+    // HIST_READ
+    // Each bin is read as its low word and then its high word, and leaves as 5 reply bytes.
+    wire        histogram_opcode = opcode == OP_HIST_READ;
+    wire [7:0]  bin = argument[7:0] + {1'b0, word_index};
+    reg         bin_high;               // the next access reads the high word
+    reg [2:0]   bin_top;                // count [34:32]
 
     reg [15:0] access_addr;
     reg        access_we;
@@ -252,6 +270,18 @@ module mgmt_command #(
                 access_addr = loop_base + {7'd0, word_index[6:0], 2'b00};
             default: ;
         endcase
+
+        // histogram select and bin words
+        if (histogram_opcode)
+            case (step)
+                STEP_ADDRESS: begin
+                    access_addr = HIST_SELECT;
+                    access_wdata = {28'd0, address[3:0]};
+                end
+                STEP_LOOP_OUT:
+                    access_addr = HIST_BINS | {5'd0, bin, bin_high, 2'b00};
+                default: ;
+            endcase
     end
 
     // PAYLOAD READS
@@ -305,6 +335,10 @@ module mgmt_command #(
             sector_aligned <= 1'b0;
             inside_page <= 1'b0;
             argument_length <= 1'b0;
+            histogram_number <= 1'b0;
+            bins_inside <= 1'b0;
+            bin_high <= 1'b0;
+            bin_top <= 3'd0;
             rejected_unknown <= 1'b0;
             rejected_malformed <= 1'b0;
             word_index <= 7'd0;
@@ -404,6 +438,9 @@ module mgmt_command #(
                     sector_aligned <= address[15:0] == 16'd0;
                     inside_page <= page_end <= 9'd256;
                     argument_length <= argument[31:24] == 8'd0;
+                    histogram_number <= address[31:4] == 28'd0;
+                    bins_inside <= argument[31:8] == 24'd0
+                                   && {1'b0, argument[7:0]} + {1'b0, count} <= 9'd256;
                     command_sequence <= sequence_number;
                     state <= S_JUDGE;
                 end
@@ -420,6 +457,7 @@ module mgmt_command #(
                     word_index <= 7'd0;
                     result <= 32'd0;
                     reply_pointer <= 9'd16;
+                    bin_high <= 1'b0;
                     status <= STATUS_DONE;
                     outcome <= OUTCOME_EXECUTED;
                     if (!magic_ok) begin
@@ -486,6 +524,16 @@ module mgmt_command #(
                     if (answer_err) begin
                         status <= STATUS_REGISTER;
                         answer_next <= S_LOAD;
+                    end else if (histogram_opcode && step == STEP_LOOP_OUT) begin
+                        bin_high <= !bin_high;
+                        if (!bin_high) begin
+                            word <= answer_rdata;
+                            answer_next <= S_ISSUE;
+                        end else begin
+                            bin_top <= answer_rdata[2:0];
+                            byte_index <= 2'd0;
+                            answer_next <= S_BIN;
+                        end
                     end else
                         case (step)
                             STEP_LOOP_IN: begin
@@ -570,12 +618,23 @@ module mgmt_command #(
                     end
                 end
 
+                // The top byte of a bin, then its low word through S_STORE
+                S_BIN: begin
+                    reply_wr <= 1'b1;
+                    reply_wr_addr <= reply_pointer;
+                    reply_wr_data <= {5'd0, bin_top};
+                    reply_pointer <= reply_pointer + 9'd1;
+                    state <= S_STORE;
+                end
+
                 // REPLY HEADER
                 S_LOAD: begin
                     header <= {MAGIC, opcode | 8'h80, status, sequence_number, address,
-                               register_opcode || opcode == OP_FLASH_READ ? {25'd0, word_index}
-                                                                          : result};
-                    reply_length <= 9'd16 + (words_out ? {word_index, 2'b00} : 9'd0);
+                               register_opcode || opcode == OP_FLASH_READ || histogram_opcode
+                               ? {25'd0, word_index} : result};
+                    reply_length <= 9'd16 + (words_out ? {word_index, 2'b00} : 9'd0)
+                                    + (histogram_opcode ? {word_index, 2'b00} + {2'd0, word_index}
+                                                        : 9'd0);
                     reply_pointer <= 9'd0;
                     state <= S_REPLY;
                 end

@@ -93,7 +93,9 @@ module tb_mgmt_command;
         c_flash_program, c_flash_check, c_flash_check_failed, c_flash_refused, c_flash_timeout,
         c_flash_guard, c_flash_wait, c_flash_register_error, c_reboot_refused, c_reboot,
         c_flash_order, c_protocol, c_settings, c_phy_reset, c_counters, c_command_counters,
-        c_mdio_write, c_mdio_read, c_mdio_drive, c_mdio_clock, c_mdio_busy, c_reply_idle, c_timing;
+        c_mdio_write, c_mdio_read, c_mdio_drive, c_mdio_clock, c_mdio_busy, c_reply_idle, c_timing,
+        c_hist_read, c_hist_order, c_hist_whole, c_hist_malformed, c_hist_error, c_hist_retry,
+        c_hist_absent, c_hist_timing;
     initial begin
         c_read = check_add("READ returns the register words");
         c_write = check_add("WRITE writes the words in order");
@@ -138,6 +140,14 @@ module tb_mgmt_command;
         c_mdio_busy = check_add("MDIO_COMMAND while busy ignored");
         c_reply_idle = check_add("reply area written only inside a command");
         c_timing = check_add("command cycles at the fastest register answer");
+        c_hist_read = check_add("HIST_READ returns the bins, 5 bytes each");
+        c_hist_order = check_add("HIST_READ writes HIST_SELECT, then low and high word a bin");
+        c_hist_whole = check_add("whole histogram in four HIST_READs");
+        c_hist_malformed = check_add("malformed HIST_READ gets status 2 and no access");
+        c_hist_error = check_add("register error stops a HIST_READ with the bins before it");
+        c_hist_retry = check_add("retried HIST_READ gets the stored reply");
+        c_hist_absent = check_add("HIST_READ without histograms gives status 3");
+        c_hist_timing = check_add("HIST_READ cycles at the fastest register answer");
     end
 
     // STUB NET
@@ -293,7 +303,8 @@ module tb_mgmt_command;
 
     // MODEL REGISTER BUS
     // Targets 0 to 2 are a memory with a random answer time, target 3 is mgmt_regs through its
-    // local bus, target 4 is a model of the flash registers, and targets 5 on answer rb_err.
+    // local bus, target 4 is a model of the flash registers, target 5 a model of the histogram
+    // window, and targets 6 on answer rb_err.
     bit [31:0] memory [int];
     bit        error_address [int];
     int        register_writes = 0;     // writes done on targets 0 to 2
@@ -304,6 +315,33 @@ module tb_mgmt_command;
 
     function automatic bit [31:0] memory_value(input int address);
         return memory.exists(address) ? memory[address] : 32'h5A00_0000 | address;
+    endfunction
+
+    // HISTOGRAM WINDOW MODEL
+    // Counts use all 35 bits so that a byte out of place or a lost top bit shows.
+    bit [3:0]  hist_select = 0;
+    bit [34:0] hist_offset = 0;
+    bit        hist_absent = 0;         // release 1.0: target 5 answers rb_err
+    bit [31:0] hist_log[$];             // target 5 accesses, {we, 15'd0, address}
+
+    function automatic bit [34:0] bin_value(input int histogram, input int bin);
+        bit [34:0] v;
+        v = 35'(histogram) * 35'h5_2345_6789 + 35'(bin) * 35'h0_9E37_79B9 + 35'h4_0301_0080
+            + hist_offset;
+        if (bin == 255)
+            v = 35'h7_FFFF_FFFF;
+        return v;
+    endfunction
+
+    function automatic bit [31:0] hist_read(input bit [11:0] offset, output bit error);
+        error = 0;
+        if (offset == 12'h000)
+            return {28'd0, hist_select};
+        if (offset >= 12'h800)
+            return offset[2] ? {29'd0, bin_value(hist_select, offset[10:3])[34:32]}
+                             : bin_value(hist_select, offset[10:3])[31:0];
+        error = 1;
+        return 0;
     endfunction
 
     // FLASH REGISTER MODEL
@@ -498,6 +536,20 @@ module tb_mgmt_command;
                             flash_write(offset, rb_wdata);
                         else
                             bus_value = flash_read(offset);
+                    end
+                end
+                4'd5: begin
+                    bit refused;
+                    hist_log.push_back({rb_we, 15'd0, rb_addr});
+                    bus_wait = $urandom_range(latency_max, latency_min);
+                    bus_error |= hist_absent;
+                    if (rb_we) begin
+                        bus_error |= offset != 12'h000;
+                        if (!bus_error)
+                            hist_select = rb_wdata[3:0];
+                    end else begin
+                        bus_value = hist_read(offset, refused);
+                        bus_error |= refused;
                     end
                 end
                 default:
@@ -821,7 +873,7 @@ module tb_mgmt_command;
         reject(c_malformed, 2, make_message(8'h15, 8'd0, next_sequence++, 0, 0, pattern(1, 5)));
 
         reject(c_unknown, 1, make_message(8'h00, 8'd1, next_sequence++, 32'h40, 0, none));
-        reject(c_unknown, 1, make_message(8'h03, 8'd1, next_sequence++, 32'h40, 0, none));
+        reject(c_unknown, 1, make_message(8'h04, 8'd1, next_sequence++, 32'h40, 0, none));
         reject(c_unknown, 1, make_message(8'h16, 8'd0, next_sequence++, 0, 0, none));
         reject(c_unknown, 1, make_message(8'h81, 8'd1, next_sequence++, 32'h40, 0, none));
 
@@ -870,8 +922,8 @@ module tb_mgmt_command;
               $sformatf("reply %s, %0d attempts", hex(reply), write_attempts - prior));
         error_address.delete();
 
-        run(8'h01, 8'd1, 32'h0000_5000, 0, none, EXECUTED, reply, s);
-        check(c_target_error, same(reply, expected_reply(8'h01, 3, s, 32'h5000, 0, none)),
+        run(8'h01, 8'd1, 32'h0000_6000, 0, none, EXECUTED, reply, s);
+        check(c_target_error, same(reply, expected_reply(8'h01, 3, s, 32'h6000, 0, none)),
               {"reply ", hex(reply)});
         run(8'h02, 8'd2, 32'h0000_3FF8, 0, pattern(2, 7), EXECUTED, reply, s);
         check(c_target_error, same(reply, expected_reply(8'h02, 3, s, 32'h3FF8, 0, none)),
@@ -1166,6 +1218,163 @@ module tb_mgmt_command;
               {"reply ", hex(reply)});
     endtask
 
+    // HISTOGRAM READS
+    function automatic bytes_t bin_bytes(input int histogram, input int first, input int count);
+        bytes_t b;
+        for (int k = 0; k < count; k++) begin
+            bit [39:0] field = {5'd0, bin_value(histogram, first + k)};
+            for (int i = 4; i >= 0; i--)
+                b.push_back(field[8 * i +: 8]);
+        end
+        return b;
+    endfunction
+
+    function automatic bytes_t hist_reply(input bit [7:0] status, input bit [31:0] sequence_number,
+                                          input bit [31:0] address, input int histogram,
+                                          input int first, input int count);
+        bytes_t b = expected_reply(8'h03, status, sequence_number, address, count, none);
+        b = {b, bin_bytes(histogram, first, count)};
+        return b;
+    endfunction
+
+    // The target 5 accesses of one HIST_READ, and of the bin after the last when one failed
+    function automatic bit hist_accesses_are(input int histogram, input int first, input int count,
+                                             input bit failed_high);
+        int expected = 1 + 2 * count + (failed_high ? 2 : 0);
+        if (hist_log.size() != expected || hist_log[0] != {1'b1, 15'd0, 16'h5000})
+            return 1'b0;
+        for (int k = 1; k < expected; k++)
+            if (hist_log[k] != {1'b0, 15'd0, 16'h5800 + 16'(8 * (first + (k - 1) / 2))
+                                                + 16'(4 * ((k - 1) % 2))})
+                return 1'b0;
+        return hist_select == 4'(histogram);
+    endfunction
+
+    function automatic string log_text();
+        string s = "";
+        foreach (hist_log[k])
+            s = {s, $sformatf("%s%04x ", hist_log[k][31] ? "w" : "r", hist_log[k][15:0])};
+        return s;
+    endfunction
+
+    task automatic test_histograms();
+        bytes_t reply, first, again;
+        bytes_t whole, expected;
+        bytes_t message;
+        bit sent;
+        bit [31:0] s;
+        int prior;
+
+        // one command of 64 bins, and smaller ones at odd places
+        hist_log.delete();
+        run(8'h03, 8'd64, 32'h0000_0005, 0, none, EXECUTED, reply, s);
+        check(c_hist_read, reply.size() == 336 && same(reply, hist_reply(0, s, 5, 5, 0, 64)),
+              $sformatf("length %0d, %s", reply.size(), hex(reply[0:31])));
+        check(c_hist_order, hist_accesses_are(5, 0, 64, 0), log_text());
+        hist_log.delete();
+        run(8'h03, 8'd1, 32'h0000_000C, 32'd255, none, EXECUTED, reply, s);
+        check(c_hist_read, same(reply, hist_reply(0, s, 12, 12, 255, 1)), {"reply ", hex(reply)});
+        check(c_hist_order, hist_accesses_are(12, 255, 1, 0), log_text());
+        hist_log.delete();
+        run(8'h03, 8'd56, 32'h0000_0000, 32'd200, none, EXECUTED, reply, s);
+        check(c_hist_read, same(reply, hist_reply(0, s, 0, 0, 200, 56)), {"reply ", hex(reply[0:31])});
+        check(c_hist_order, hist_accesses_are(0, 200, 56, 0), log_text());
+        hist_log.delete();
+        run(8'h03, 8'd3, 32'h0000_0009, 32'd61, none, EXECUTED, reply, s);
+        check(c_hist_read, same(reply, hist_reply(0, s, 9, 9, 61, 3)), {"reply ", hex(reply)});
+        check(c_hist_order, hist_accesses_are(9, 61, 3, 0), log_text());
+
+        // every histogram whole, as the host reads it
+        latency_max = 12;
+        for (int h = 0; h < 16; h++) begin
+            whole.delete();
+            expected.delete();
+            for (int part = 0; part < 4; part++) begin
+                run(8'h03, 8'd64, 32'(h), 32'(64 * part), none, EXECUTED, reply, s);
+                whole = {whole, reply[16:$]};
+                check(c_hist_whole, reply.size() == 336 && reply[3] == 0
+                                    && {reply[12], reply[13], reply[14], reply[15]} == 64,
+                      $sformatf("histogram %0d part %0d: %s", h, part, hex(reply[0:15])));
+            end
+            expected = bin_bytes(h, 0, 256);
+            check(c_hist_whole, same(whole, expected), $sformatf("histogram %0d bins differ", h));
+        end
+        latency_max = 6;
+
+        // malformed
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd0, next_sequence++, 1, 0, none));
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd65, next_sequence++, 1, 0, none));
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd200, next_sequence++, 1, 0, none));
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd1, next_sequence++, 1, 0, pattern(1, 5)));
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd4, next_sequence++, 32'h10, 0, none));
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd4, next_sequence++, 32'h8000_0003, 0, none));
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd4, next_sequence++, 3, 32'h100, none));
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd4, next_sequence++, 3, 32'h8000_0000, none));
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd64, next_sequence++, 3, 193, none));
+        reject(c_hist_malformed, 2, make_message(8'h03, 8'd2, next_sequence++, 3, 255, none));
+        message = make_message(8'h03, 8'd4, next_sequence++, 3, 0, none);
+        void'(message.pop_back());
+        prior = accesses;
+        exchange(message, host_ip, host_port, DROPPED, sent, reply);
+        check(c_hist_malformed, !sent && accesses == prior, "15-byte HIST_READ answered");
+
+        // rb_err on a low word, on a high word and on the select write
+        error_address[16'h5800 + 8 * 20] = 1;
+        hist_log.delete();
+        run(8'h03, 8'd64, 32'h0000_0007, 0, none, EXECUTED, reply, s);
+        check(c_hist_error, same(reply, hist_reply(3, s, 7, 7, 0, 20)),
+              $sformatf("length %0d, %s", reply.size(), hex(reply[0:15])));
+        check(c_hist_error, hist_log.size() == 1 + 2 * 20 + 1, log_text());
+        error_address.delete();
+        error_address[16'h5800 + 8 * 70 + 4] = 1;
+        hist_log.delete();
+        run(8'h03, 8'd64, 32'h0000_0002, 32'd64, none, EXECUTED, reply, s);
+        check(c_hist_error, same(reply, hist_reply(3, s, 2, 2, 64, 6)),
+              $sformatf("length %0d, %s", reply.size(), hex(reply[0:15])));
+        check(c_hist_order, hist_accesses_are(2, 64, 6, 1), log_text());
+        error_address.delete();
+        error_address[16'h5000] = 1;
+        hist_log.delete();
+        run(8'h03, 8'd64, 32'h0000_0004, 0, none, EXECUTED, reply, s);
+        check(c_hist_error, same(reply, hist_reply(3, s, 4, 4, 0, 0)) && hist_log.size() == 1,
+              {"reply ", hex(reply), " accesses ", log_text()});
+        error_address.delete();
+
+        // a retry gets the first answer although the bins have changed since
+        s = next_sequence++;
+        message = make_message(8'h03, 8'd64, s, 32'h0000_000B, 32'd128, none);
+        exchange(message, host_ip, host_port, EXECUTED, sent, first);
+        hist_offset = 35'h1_0000_0101;
+        hist_log.delete();
+        reply_writes = 0;
+        exchange(message, host_ip, host_port, REPLAYED, sent, again);
+        check(c_hist_retry, sent && again.size() == 336 && same(again, first)
+                            && hist_log.size() == 0 && reply_writes == 0,
+              $sformatf("replayed %0d bytes, %0d accesses", again.size(), hist_log.size()));
+        run(8'h03, 8'd64, 32'h0000_000B, 32'd128, none, EXECUTED, reply, s);
+        check(c_hist_retry, same(reply, hist_reply(0, s, 11, 11, 128, 64)) && !same(reply, first),
+              "new sequence number not performed");
+        hist_offset = 0;
+
+        // a board whose target 5 answers rb_err, as release 1.0
+        hist_absent = 1;
+        run(8'h03, 8'd64, 32'h0000_0001, 0, none, EXECUTED, reply, s);
+        check(c_hist_absent, same(reply, hist_reply(3, s, 1, 1, 0, 0)), {"reply ", hex(reply)});
+        hist_absent = 0;
+
+        // cycles at the fastest answer
+        latency_max = 1;
+        latency_min = 1;
+        run(8'h03, 8'd1, 32'h0000_0001, 0, none, EXECUTED, reply, s);
+        prior = last_cycles;
+        run(8'h03, 8'd64, 32'h0000_0001, 0, none, EXECUTED, reply, s);
+        $display("HIST_READ of 1 bin in %0d cycles, of 64 bins in %0d cycles", prior, last_cycles);
+        check(c_hist_timing, prior == 57 + 19 && last_cycles == 57 + 19 * 64,
+              $sformatf("HIST_READ 1 %0d, HIST_READ 64 %0d", prior, last_cycles));
+        latency_max = 6;
+        latency_min = 0;
+    endtask
+
     // RUN
     initial begin
         foreach (payload[k])
@@ -1188,6 +1397,7 @@ module tb_mgmt_command;
         test_settings();
         test_mdio();
         test_counters();
+        test_histograms();
         report();
     end
 

@@ -126,7 +126,8 @@ module tb_mgmt_regbus;
         end
 
     // CHECKS
-    int c_identity, c_scratch, c_settings, c_counters, c_cell, c_link, c_unmapped, c_timing;
+    int c_identity, c_scratch, c_settings, c_counters, c_cell, c_link, c_unmapped, c_timing,
+        c_histograms;
     initial begin
         c_identity = check_add("ID through the decoder");
         c_scratch = check_add("SCRATCH written and read back");
@@ -136,6 +137,7 @@ module tb_mgmt_regbus;
         c_link = check_add("link target not ready answers status 3");
         c_unmapped = check_add("unmapped offset stops a burst with status 3");
         c_timing = check_add("READ of n words in 50 + 12 n cycles on target 3");
+        c_histograms = check_add("HIST_READ on a decoder without target 5 answers status 3");
     end
 
     // PAYLOAD AND REPLY
@@ -283,6 +285,9 @@ module tb_mgmt_regbus;
         run(8'h01, 8'd64, 32'h0000_3000, none, reply, head);
         check(c_unmapped, same(reply, answer(head, 3, 8, '{32'h024D, 32'h4300_0001, 32'hC0A8_01C8,
                                                          32'h4D43, 0, 0, 0, 0})), hex(reply));
+
+        run(8'h03, 8'd64, 32'h0000_0006, none, reply, head);
+        check(c_histograms, same(reply, answer(head, 3, 0, '{})), hex(reply));
         report();
     end
 
