@@ -58,6 +58,8 @@ The board is named with ``--board`` or the ``MASSICOT_BOARD`` environment variab
      - prints the taps saved in the board settings sector
    * - ``apply-settings [--if-needed]``
      - writes the saved taps into ``RX_DELAY``
+   * - ``hist [--clear] [--csv FILE]``
+     - freezes and reads the 16 per-port histograms, prints their range sums and flags
    * - ``update IMAGE``
      - writes an image into the primary slot, checks it and boots it
 
@@ -174,6 +176,146 @@ zero, since a reference reset returns every tap to its budget setting and ``SCRA
 record that fails its CRC is refused and no tap is written. Without a record every port keeps its
 budget setting.
 
+Histograms
+----------
+
+Each capture port has a frame length histogram and an inter-arrival histogram, 16 in all, kept by
+release 1.1 and later (*Specification*, Histograms). Histogram h belongs to port h / 2 and is the
+length histogram when h is even and the inter-arrival histogram when h is odd. The CSV and the
+messages name them ``port0_length``, ``port0_interval`` and so on. Hosts read a frozen copy that a
+``COUNTER_CONTROL`` write takes at the same cell cycle as the counter snapshot, while the live bins
+go on counting.
+
+Identity check
+^^^^^^^^^^^^^^
+
+``hist`` first reads ``ID``, ``RELEASE`` and ``COMMIT``. Boards in the field keep release 1.0 as
+their shipping image, and a board whose update failed boots it again, so a board may well run an
+image without histograms. When ``RELEASE`` is below 1.1 the tool stops before it writes anything,
+with the message ``the board runs release 1.0 commit 0c479b50, an image without histograms``
+(release and commit as read) and exit status 1. Release 1.0 answers ``HIST_READ`` with status 1,
+since its command engine has no such opcode, and every access to target 5 with status 3.
+
+The tool then reads ``HIST_LAYOUT``. Status 3 there means that target 5 refuses accesses, which it
+does while the cell domain is in reset and until the bins have been cleared after it. A layout
+other than 32'h4849_0001 is refused, because the bin bounds below would not apply.
+
+Reading
+^^^^^^^
+
+1. Read ``COUNTER_CONTROL`` until [8] is clear, since a write while it is set is ignored.
+2. Write ``COUNTER_CONTROL`` with [0] set, or with [0] and [2] set for ``--clear``.
+3. Read ``COUNTER_CONTROL`` until [8] is clear again. The sweep that fills the frozen copy takes up
+   to 4,096 cell cycles (45.5 us), and a bin read before it ends returns an undefined value.
+4. Four ``HIST_READ`` commands a histogram, first bins 0, 64, 128 and 192 with 64 bins each, 64
+   commands with replies of 336 bytes. A bin arrives as 5 bytes, most significant first.
+5. ``HIST_FLAGS``, ``HIST_MISSED`` and the port counters of the same snapshot.
+6. ``COUNTER_CONTROL`` once more. [8] set there means that another host froze the copy during the
+   read, and the tool fails rather than print bins of two intervals.
+
+Note that ``counters`` writes the same snapshot bit, so it also refreshes the frozen histograms, and
+two hosts that freeze in turn read each other's intervals. A snapshot that another host takes and
+completes between two of the tool's reads is not detected, so one host at a time should freeze.
+
+Length bins
+^^^^^^^^^^^
+
+A histogram counts the good frames of its port (good FCS, 64 to 9,018 bytes), whether or not the
+frame then found a cell and a descriptor, so it describes the link rather than the buffer. The
+length counts every byte after the SFD, the FCS included. The bins are 1 byte wide at 64, 8 bytes
+wide up to 127, 16 bytes wide up to 1,518 and 64 bytes wide up to 9,018. Bins 214 to 255 stay zero.
+The table gives the RMON size ranges, each a sum of whole bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - range (bytes)
+     - bins
+   * - 64
+     - 0
+   * - 65 to 127
+     - 1 to 8
+   * - 128 to 255
+     - 9 to 16
+   * - 256 to 511
+     - 17 to 32
+   * - 512 to 1,023
+     - 33 to 64
+   * - 1,024 to 1,518
+     - 65 to 95
+   * - 1,519 to 9,018
+     - 96 to 213
+
+The column ``counters`` is ``FRAMES_QUEUED + DROP_NO_CELL + DROP_NO_DESCRIPTOR`` from the snapshot
+of the same write. The length bins sum to the growth of these three counters since the latest clear
+of the histograms, load of zero or cell reset. ``total`` therefore equals ``counters`` only while
+both started together, after a cell reset or a load of zero, which sets the counters and the live
+bins alike. After a ``--clear`` compare the growth of the counters instead.
+
+Inter-arrival bins
+^^^^^^^^^^^^^^^^^^
+
+The interval of a counted frame is its start stamp less that of the port's previous counted frame.
+The bins are log-linear, eight an octave from 512 ns, so bin i of 1 to 168 starts at (8 + m) x 2^(e -
+3) ns with e = 9 + (i - 1) / 8 and m = (i - 1) mod 8. Bins below 1,024 ns are 64 ns wide, and the
+widest, just below 2^30 ns, is 67 ms wide. Back-to-back 64-byte frames fall in bin 3 (640 to 703
+ns). The table prints the number of intervals, the two end bins and the lower bound of the bin that
+holds the median interval.
+
+- Bin 0 (underflow) counts intervals below 512 ns. Two real frames never start that close, so it
+  stays at zero on a healthy port. A count there means stamps closer than the wire allows, for
+  example from a time base that was slewed back.
+- Bin 169 (overflow) counts intervals of 2^30 ns (1.074 s) and more, which are pauses of the
+  traffic. A forward step of the time base also lands in one interval of every busy port.
+- The first counted frame after a cell reset or after its port was down has no interval, so a
+  port's interval total is its length total less one for each such start.
+
+Saturation
+^^^^^^^^^^
+
+A bin is a 35-bit count and stops at 2^35 - 1 (34,359,738,367), which one bin of a port at line
+rate with 64-byte frames reaches after 6.4 hours. The event that finds its bin full is lost and
+sets the live flag of its histogram (``HIST_FLAGS`` [31:16]). A freeze copies the live flag into the
+frozen flag ([15:0]), a clear or load clears the live flag and a freeze alone keeps it. The table's
+``saturated`` column is the frozen flag. ``yes`` means that the frozen bins have lost events since
+the live bins were last cleared, so their sums are lower bounds. Histograms whose live flag is set
+are listed under the table. A port kept busy for hours should therefore be read with ``--clear`` at
+intervals well below 6.4 hours.
+
+``HIST_MISSED`` counts events that arrived while the unit cleared its bins after a cell reset. It is
+zero in normal operation, because the writers take no word until the free list is ready, and the
+tool prints it only when it is not.
+
+Freeze-and-clear intervals
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``hist --clear`` sets [0] and [2] in one write, so the freeze and the clear fall at the same cell
+cycle. The frozen copy holds every frame counted up to that cycle since the previous clear, and the
+live bins count every frame from the next cycle on. No frame is lost between two intervals and none
+is counted in both, so the bins of consecutive intervals add up to the counters' growth over the
+same span. With a freeze and a clear as two writes, the frames counted between them would belong
+to neither interval.
+
+CSV
+^^^
+
+``--csv FILE`` saves one row a bin, 256 rows after a header row, with these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``bin``
+     - 0 to 255
+   * - ``length_low_bytes``, ``length_high_bytes``
+     - the lengths of the length bin, both included, empty from bin 214
+   * - ``interval_low_ns``, ``interval_high_ns``
+     - the intervals of the inter-arrival bin in ns, both included, empty from bin 170. Bin 0
+       starts at 0 and bin 169 has no upper bound
+   * - ``port0_length`` to ``port7_interval``
+     - the frozen count of each of the 16 histograms, in histogram order
+
 Field update
 ------------
 
@@ -213,7 +355,20 @@ datagram as the management model of the reference model does, and runs the unit 
 ``tests/host/`` against it. The server puts a stand-in register file behind the model's bus, with
 the counter snapshot rule, receive delays with a simulated eye, nine PHYs and a time base, and a
 flash from the model. On request it drops, delays, garbles or repeats replies, answers a chosen
-command with an error status, and reboots with a given identity. ``make host-plants`` plants faults
-in copies of the tool and fails unless the tests catch each. ``make host-rtl`` runs the tool against
+command with an error status, and reboots with a given identity. It starts as a board of release
+1.0 without histograms unless ``--release 1.1`` is given, and an update reboots it into release 1.1
+with histograms. ``make host-plants`` plants faults in copies of the tool and fails unless the tests
+catch each, and ``make host-model-plants`` does the same with faults in the management model and in
+the server.
+
+The server's histograms are a stand-in for target 5 with live and frozen bins. ``COUNTER_CONTROL``
+freezes, clears and loads them as *Specification* (Freeze, clear and load) states, and [8] then
+reads 1 for six register accesses, during which the frozen bins read an undefined value. The live
+bins are filled from a test-set file, given with ``--histograms FILE`` or the control word
+``histograms FILE``, whose lines are ``HISTOGRAM BIN COUNT`` (decimal) or ``flags MASK`` (hex, the
+live flags), with ``#`` for a comment. Control words also set one bin (``bin H B COUNT``), add N
+events to a bin at every register access (``events H B N``), dump the frozen or live bins (``frozen
+H``, ``live H``), give the events added so far (``added H B``) and make target 5 refuse the next N
+accesses (``refuse N``). ``make host-rtl`` runs the tool against
 the RTL top level through the testbench's relay mode (``tb_top --relay PORT``), which passes
 datagrams between a localhost port and the management pins and checks every reply against the model.

@@ -195,6 +195,10 @@ std::vector<uint8_t> reply_payload(const Reply& reply) {
   put32(payload, reply.address);
   put32(payload, reply.result);
   for (uint32_t word : reply.data) put32(payload, word);
+  for (uint64_t bin : reply.bins) {
+    payload.push_back(uint8_t(bin >> 32 & 0x07));
+    put32(payload, uint32_t(bin));
+  }
   return payload;
 }
 
@@ -209,7 +213,10 @@ bool udp_payload(const std::vector<uint8_t>& frame, std::vector<uint8_t>& payloa
 }
 
 bool parse_reply(const std::vector<uint8_t>& payload, Reply& reply) {
-  if (payload.size() < kHeaderBytes || (payload.size() - kHeaderBytes) % 4 != 0) return false;
+  if (payload.size() < kHeaderBytes) return false;
+  bool bins = payload[2] == (kHistRead | 0x80);
+  size_t unit = bins ? 5 : 4;
+  if ((payload.size() - kHeaderBytes) % unit != 0) return false;
   reply.magic = get16(payload, 0);
   reply.opcode = payload[2];
   reply.status = payload[3];
@@ -217,8 +224,13 @@ bool parse_reply(const std::vector<uint8_t>& payload, Reply& reply) {
   reply.address = get32(payload, 8);
   reply.result = get32(payload, 12);
   reply.data.clear();
-  for (size_t offset = kHeaderBytes; offset < payload.size(); offset += 4)
-    reply.data.push_back(get32(payload, offset));
+  reply.bins.clear();
+  for (size_t offset = kHeaderBytes; offset < payload.size(); offset += unit) {
+    if (bins)
+      reply.bins.push_back(uint64_t(payload[offset]) << 32 | get32(payload, offset + 1));
+    else
+      reply.data.push_back(get32(payload, offset));
+  }
   return true;
 }
 
@@ -563,6 +575,14 @@ Reply Model::execute(const Command& command, size_t payload_length, Bus& bus) {
     carried = command.count;
     aligned = (command.address & 3) == 0;
     break;
+  case kHistRead:
+    if (!hist_read_) {
+      reply.status = kUnknownOpcode;
+      return reply;
+    }
+    aligned = (command.address >> 4) == 0 && (command.argument >> 8) == 0 &&
+              command.argument + command.count <= kHistogramBins;
+    break;
   case kFlashProgram:
     carried = command.count;
     aligned = (command.address & 0xFF) + 4u * command.count <= 256;
@@ -604,8 +624,36 @@ Reply Model::execute(const Command& command, size_t payload_length, Bus& bus) {
     }
     return reply;
   }
+  if (command.opcode == kHistRead) {
+    hist_read_command(command, bus, reply);
+    return reply;
+  }
   flash_command(command, reply);
   return reply;
+}
+
+// HIST_SELECT first, then the low and the high word of each bin. A bin is returned only when both
+// words were read.
+void Model::hist_read_command(const Command& command, Bus& bus, Reply& reply) {
+  if (bus_access(bus, true, reg::hist_select, command.address & 0xF).error) {
+    reply.status = kRegisterError;
+    return;
+  }
+  for (unsigned i = 0; i < command.count; i++) {
+    uint16_t address = uint16_t(reg::hist_bins + 8 * (command.argument + i));
+    BusAnswer low = bus_access(bus, false, address, 0);
+    if (low.error) {
+      reply.status = kRegisterError;
+      return;
+    }
+    BusAnswer high = bus_access(bus, false, uint16_t(address + 4), 0);
+    if (high.error) {
+      reply.status = kRegisterError;
+      return;
+    }
+    reply.bins.push_back(uint64_t(high.data & 7) << 32 | low.data);
+    reply.result++;
+  }
 }
 
 void Model::flash_command(const Command& command, Reply& reply) {

@@ -54,8 +54,8 @@ constexpr unsigned kCounterCount = 15;
 const char* counter_name(Counter counter);
 
 enum Opcode : uint8_t {
-  kRead = 0x01, kWrite = 0x02, kFlashId = 0x10, kFlashRead = 0x11, kFlashErase = 0x12,
-  kFlashProgram = 0x13, kFlashCheck = 0x14, kReboot = 0x15
+  kRead = 0x01, kWrite = 0x02, kHistRead = 0x03, kFlashId = 0x10, kFlashRead = 0x11,
+  kFlashErase = 0x12, kFlashProgram = 0x13, kFlashCheck = 0x14, kReboot = 0x15
 };
 
 enum Status : uint8_t {
@@ -77,7 +77,18 @@ constexpr uint16_t flash_refused = 0x401C;
 constexpr uint16_t id = 0x0000;
 constexpr uint16_t scratch = 0x0004;
 constexpr uint32_t id_value = 0x4D430001;
+constexpr uint16_t hist_select = 0x5000;
+constexpr uint16_t hist_flags = 0x5004;
+constexpr uint16_t hist_status = 0x5008;
+constexpr uint16_t hist_missed = 0x500C;
+constexpr uint16_t hist_layout = 0x5010;
+constexpr uint16_t hist_bins = 0x5800;
+constexpr uint32_t hist_layout_value = 0x48490001;
 }  // namespace reg
+
+constexpr unsigned kHistograms = 16;
+constexpr unsigned kHistogramBins = 256;
+constexpr uint64_t kBinTop = (uint64_t(1) << 35) - 1;
 
 // BYTES AND CHECKSUMS
 uint16_t ones_complement_sum(const uint8_t* data, size_t length, uint32_t start = 0);
@@ -118,6 +129,7 @@ struct Reply {
   uint32_t address = 0;
   uint32_t result = 0;
   std::vector<uint32_t> data;
+  std::vector<uint64_t> bins;           // HIST_READ, 5 bytes each on the wire
 };
 
 std::vector<uint8_t> command_payload(const Command& command);
@@ -201,6 +213,10 @@ class Model {
   void set_flash(const FlashLayout& layout);
   Flash* flash() { return flash_.get(); }
 
+  // Release 1.0's command engine has no HIST_READ and answers it as an unknown opcode.
+  void set_hist_read(bool known) { hist_read_ = known; }
+  bool hist_read() const { return hist_read_; }
+
   // A frame as it arrived at the receive pins (bytes after the SFD, FCS included). RX_ER on
   // any byte, or a cut by the receive reset, makes it a CRC error.
   Outcome receive(const std::vector<uint8_t>& frame, Bus& bus, bool receive_error = false);
@@ -234,6 +250,7 @@ class Model {
                   Bus& bus);
   Reply execute(const Command& command, size_t payload_length, Bus& bus);
   void flash_command(const Command& command, Reply& reply);
+  void hist_read_command(const Command& command, Bus& bus, Reply& reply);
   BusAnswer bus_access(Bus& bus, bool write, uint16_t address, uint32_t data);
   void register_written(uint16_t address, uint32_t data);
   std::vector<uint8_t> udp_reply_frame(const Mac& destination, uint32_t ip, uint16_t port,
@@ -258,6 +275,7 @@ class Model {
   bool check_good_ = false;
   bool reboot_pending_ = false;
   uint32_t flash_refused_ = 0;
+  bool hist_read_ = true;
 
   std::vector<Mismatch> mismatches_;
 };

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import select
 import socket
@@ -17,6 +18,7 @@ MAX_WORDS = 64
 
 READ = 0x01
 WRITE = 0x02
+HIST_READ = 0x03
 FLASH_ID = 0x10
 FLASH_READ = 0x11
 FLASH_ERASE = 0x12
@@ -62,6 +64,11 @@ MGMT_COUNTERS = 0x3040
 
 FLASH_REFUSED = 0x401C
 
+HIST_SELECT = 0x5000
+HIST_FLAGS = 0x5004
+HIST_MISSED = 0x500C
+HIST_LAYOUT = 0x5010
+
 ID_VALUE = 0x4D430001
 PORTS = 8
 
@@ -71,6 +78,7 @@ PORT_COUNTER_NAMES = [
     "LOST_CLOCK_EVENTS", "DROP_FLUSH",
 ]
 DROP_CRC_INDEX = 2
+COUNTED_INDICES = (0, 6, 7)     # FRAMES_QUEUED, DROP_NO_CELL, DROP_NO_DESCRIPTOR
 
 MGMT_COUNTER_NAMES = [
     "RX_FRAMES", "RX_CRC_ERRORS", "RX_LENGTH_ERRORS", "RX_DROP_ADDRESS", "RX_DROP_PROTOCOL",
@@ -116,13 +124,14 @@ class CommandFailed(ToolError):
 
 
 class Reply:
-    def __init__(self, opcode, status, sequence, address, result, data):
+    def __init__(self, opcode, status, sequence, address, result, data, bins=()):
         self.opcode = opcode
         self.status = status
         self.sequence = sequence
         self.address = address
         self.result = result
         self.data = data
+        self.bins = list(bins)
 
 
 def crc32(data):
@@ -135,6 +144,11 @@ def words_to_bytes(words):
 
 def bytes_to_words(data):
     return list(struct.unpack(f">{len(data) // 4}I", data))
+
+
+# A bin is 5 bytes on the wire, the 35-bit count right-aligned and the first byte most significant.
+def bins_from_bytes(data):
+    return [int.from_bytes(data[k:k + 5], "big") for k in range(0, len(data), 5)]
 
 
 def parse_int(text):
@@ -212,14 +226,20 @@ class Board:
             payload, source = self.socket.recvfrom(2048)
 
             # Late answers to earlier attempts or commands are dropped here
-            if source != self.address or len(payload) < HEADER_BYTES or len(payload) % 4:
+            unit = 5 if opcode == HIST_READ else 4
+            if (source != self.address or len(payload) < HEADER_BYTES
+                    or (len(payload) - HEADER_BYTES) % unit):
                 continue
             magic, reply_opcode, status, reply_sequence, address, result = struct.unpack(
                 ">HBBIII", payload[:HEADER_BYTES])
             if magic != MAGIC or reply_opcode != opcode | 0x80 or reply_sequence != sequence:
                 continue
+            body = payload[HEADER_BYTES:]
+            if opcode == HIST_READ:
+                return Reply(reply_opcode, status, reply_sequence, address, result, [],
+                             bins_from_bytes(body))
             return Reply(reply_opcode, status, reply_sequence, address, result,
-                         bytes_to_words(payload[HEADER_BYTES:]))
+                         bytes_to_words(body))
 
     # REGISTERS
     def read(self, address, count=1):
@@ -276,6 +296,16 @@ class Board:
 
     def flash_check(self, address, length, expected):
         return self.transact(FLASH_CHECK, 1, address, length, [expected]).result
+
+    # HISTOGRAMS
+    def hist_read(self, histogram, first, count):
+        reply = self.transact(HIST_READ, count, histogram, first)
+        if reply.result != count or len(reply.bins) != count:
+            raise ToolError(f"HIST_READ of {count} bins of histogram {histogram} from bin {first} "
+                            f"returned {len(reply.bins)}")
+        if any(value > BIN_TOP for value in reply.bins):
+            raise ToolError(f"HIST_READ of histogram {histogram} returned a count over 35 bits")
+        return reply.bins
 
     # A resent REBOOT would reach a board that is already reloading, or one that has come up with
     # an empty retry store and refuses it, so a lost reply is left to the identity read after it.
@@ -389,6 +419,212 @@ def status(board):
         "in_record": bool(link_status & 2),
         "credit": credit,
     }
+
+
+# HISTOGRAMS
+HISTOGRAMS = 16
+BINS = 256
+BIN_TOP = (1 << 35) - 1
+LAYOUT = 0x48490001
+FIRST_HISTOGRAM_RELEASE = (1, 1)
+SNAPSHOT_POLLS = 100
+
+# RMON size ranges as sums of whole length bins
+RMON_RANGES = [
+    ("64", 0, 0),
+    ("65-127", 1, 8),
+    ("128-255", 9, 16),
+    ("256-511", 17, 32),
+    ("512-1023", 33, 64),
+    ("1024-1518", 65, 95),
+    ("1519-9018", 96, 213),
+]
+INTERVAL_UNDERFLOW = 0
+INTERVAL_OVERFLOW = 169
+
+
+def histogram_name(histogram):
+    kind = "interval" if histogram % 2 else "length"
+    return f"port{histogram // 2}_{kind}"
+
+
+# Frame length in bytes, FCS included, of each length bin, or None past the layout
+def length_bounds(bin_number):
+    if bin_number == 0:
+        return 64, 64
+    if bin_number <= 8:
+        low = 65 + 8 * (bin_number - 1)
+        return low, min(low + 7, 127)
+    if bin_number <= 64:
+        low = 128 + 16 * (bin_number - 9)
+        return low, low + 15
+    if bin_number <= 95:
+        low = 1024 + 16 * (bin_number - 65)
+        return low, min(low + 15, 1518)
+    if bin_number <= 213:
+        low = 1519 + 64 * (bin_number - 96)
+        return low, min(low + 63, 9018)
+    return None
+
+
+# Interval in ns of each inter-arrival bin; the overflow bin has no upper bound
+def interval_bounds(bin_number):
+    if bin_number == INTERVAL_UNDERFLOW:
+        return 0, 511
+    if bin_number == INTERVAL_OVERFLOW:
+        return 1 << 30, None
+    if bin_number > INTERVAL_OVERFLOW:
+        return None
+    octave, step = 9 + (bin_number - 1) // 8, (bin_number - 1) % 8
+    low = (8 + step) << (octave - 3)
+    return low, ((9 + step) << (octave - 3)) - 1
+
+
+def release_number(text):
+    major, minor = text.split(".")
+    return int(major), int(minor)
+
+
+# The identity decides whether the image has histograms at all, before anything is written.
+def histogram_image(board):
+    found = identity(board)
+    if found["id"] != ID_VALUE:
+        raise ToolError(f"ID reads {found['id']:08x}, not {ID_VALUE:08x}")
+    if release_number(found["release"]) < FIRST_HISTOGRAM_RELEASE:
+        raise ToolError(f"the board runs release {found['release']} commit {found['commit']}, "
+                        "an image without histograms; update it to release 1.1 or later")
+    try:
+        layout = board.read_word(HIST_LAYOUT)
+    except CommandFailed as failure:
+        raise ToolError(f"release {found['release']} commit {found['commit']} refused the "
+                        f"histogram registers ({failure}); the cell domain may be in reset or "
+                        "still clearing its bins") from None
+    if layout != LAYOUT:
+        raise ToolError(f"HIST_LAYOUT reads {layout:08x}, this tool knows the bin layout "
+                        f"{LAYOUT:08x} only")
+    return found
+
+
+def wait_snapshot(board, polls=SNAPSHOT_POLLS):
+    for _ in range(polls):
+        if not board.read_word(COUNTER_CONTROL) & 0x100:
+            return
+    raise ToolError(f"COUNTER_CONTROL [8] still set after {polls} reads")
+
+
+# One write freezes counters and histograms at the same cell cycle, and with [2] also clears the
+# live bins at that cycle, so no frame falls between two intervals. A write while [8] is set is
+# ignored, so the tool waits for [8] before and after.
+def freeze(board, clear=False):
+    wait_snapshot(board)
+    board.write_word(COUNTER_CONTROL, 0x5 if clear else 0x1)
+    wait_snapshot(board)
+    return time.monotonic()
+
+
+def read_histograms(board, clear=False):
+    found = histogram_image(board)
+    taken = freeze(board, clear)
+    histograms = []
+    for histogram in range(HISTOGRAMS):
+        bins = []
+        for first in range(0, BINS, MAX_WORDS):
+            bins += board.hist_read(histogram, first, MAX_WORDS)
+        histograms.append(bins)
+    flags = board.read_word(HIST_FLAGS)
+    missed = board.read_word(HIST_MISSED)
+    counted = []
+    for port in range(PORTS):
+        counters = port_counters(board, port)
+        counted.append(sum(counters[k] for k in COUNTED_INDICES))
+    if board.read_word(COUNTER_CONTROL) & 0x100:
+        raise ToolError("another snapshot started while the histograms were read; read again")
+    return {
+        "identity": found,
+        "time": taken,
+        "cleared": clear,
+        "bins": histograms,
+        "saturated": [bool(flags >> histogram & 1) for histogram in range(HISTOGRAMS)],
+        "saturated_live": [bool(flags >> (16 + histogram) & 1) for histogram in range(HISTOGRAMS)],
+        "missed": missed,
+        "counted": counted,
+    }
+
+
+def rmon_sums(bins):
+    return [sum(bins[first:last + 1]) for _, first, last in RMON_RANGES]
+
+
+def median_interval(bins):
+    total = sum(bins)
+    if total == 0:
+        return None
+    running = 0
+    for bin_number, count in enumerate(bins):
+        running += count
+        if 2 * running >= total:
+            return interval_bounds(bin_number)[0]
+    return None
+
+
+def format_ns(value):
+    if value is None:
+        return "-"
+    for unit, scale in (("s", 1e9), ("ms", 1e6), ("us", 1e3)):
+        if value >= scale:
+            return f"{value / scale:.3g} {unit}"
+    return f"{value} ns"
+
+
+def format_histograms(found):
+    identity_found = found["identity"]
+    lines = [f"release {identity_found['release']} commit {identity_found['commit']}, "
+             + ("frozen and live bins cleared" if found["cleared"] else "frozen")
+             + " at one snapshot"]
+    names = [name for name, _, _ in RMON_RANGES]
+    width = 13                  # a 35-bit count and two spaces
+    lines.append("")
+    lines.append("frame length (bytes)")
+    lines.append(f"{'port':<6}" + "".join(f"{name:>{width}}" for name in names)
+                 + f"{'total':>{width}}{'counters':>{width}}  saturated")
+    for port in range(PORTS):
+        bins = found["bins"][2 * port]
+        sums = rmon_sums(bins)
+        lines.append(f"{port:<6}" + "".join(f"{value:>{width}}" for value in sums)
+                     + f"{sum(bins):>{width}}{found['counted'][port]:>{width}}"
+                     + f"  {'yes' if found['saturated'][2 * port] else 'no'}")
+    lines.append("")
+    lines.append("inter-arrival time")
+    heads = ["intervals", "below 512 ns", "from 1.07 s", "median from"]
+    width = max(len(head) for head in heads) + 2
+    lines.append(f"{'port':<6}" + "".join(f"{head:>{width}}" for head in heads) + "  saturated")
+    for port in range(PORTS):
+        bins = found["bins"][2 * port + 1]
+        values = [sum(bins), bins[INTERVAL_UNDERFLOW], bins[INTERVAL_OVERFLOW],
+                  format_ns(median_interval(bins))]
+        lines.append(f"{port:<6}" + "".join(f"{value:>{width}}" for value in values)
+                     + f"  {'yes' if found['saturated'][2 * port + 1] else 'no'}")
+    live = [histogram_name(h) for h in range(HISTOGRAMS) if found["saturated_live"][h]]
+    if live:
+        lines.append("")
+        lines.append("live bins saturated since their last clear: " + ", ".join(live))
+    if found["missed"]:
+        lines.append("")
+        lines.append(f"HIST_MISSED {found['missed']}: events lost while the bins were cleared "
+                     "after a cell reset")
+    return "\n".join(lines)
+
+
+def save_histograms(found, path):
+    with open(path, "w", newline="") as output:
+        writer = csv.writer(output)
+        writer.writerow(["bin", "length_low_bytes", "length_high_bytes", "interval_low_ns",
+                         "interval_high_ns"] + [histogram_name(h) for h in range(HISTOGRAMS)])
+        for bin_number in range(BINS):
+            length = length_bounds(bin_number) or ("", "")
+            interval = interval_bounds(bin_number) or ("", "")
+            writer.writerow([bin_number, *length, *("" if v is None else v for v in interval)]
+                            + [found["bins"][h][bin_number] for h in range(HISTOGRAMS)])
 
 
 # MDIO
@@ -763,6 +999,14 @@ def run_settings(board, args):
         print(f"{port_name(port)}: tap {tap}")
 
 
+def run_hist(board, args):
+    found = read_histograms(board, args.clear)
+    print(format_histograms(found))
+    if args.csv:
+        save_histograms(found, args.csv)
+        print(f"\nsaved {BINS} bins of {HISTOGRAMS} histograms in {args.csv}")
+
+
 def run_update(board, args):
     with open(args.image, "rb") as image:
         data = image.read()
@@ -833,6 +1077,12 @@ def parser():
 
     command = commands.add_parser("settings", help="print the saved taps")
     command.set_defaults(run=run_settings)
+
+    command = commands.add_parser("hist", help="freeze and read the 16 per-port histograms")
+    command.add_argument("--clear", action="store_true",
+                         help="clear the live bins at the freeze, to start a new interval")
+    command.add_argument("--csv", metavar="FILE", help="save every bin, one row a bin")
+    command.set_defaults(run=run_hist)
 
     command = commands.add_parser("update", help="write an image into the primary slot and boot it")
     command.add_argument("image")

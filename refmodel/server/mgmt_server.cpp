@@ -13,6 +13,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <fstream>
 #include <map>
 #include <sstream>
 #include <string>
@@ -26,6 +27,8 @@ constexpr unsigned kPorts = 8;
 constexpr unsigned kPortCounters = 12;
 constexpr unsigned kPhys = 9;
 constexpr unsigned kSnapshotAccesses = 2;   // COUNTER_CONTROL reads [8] set this many accesses
+constexpr unsigned kSweepAccesses = 6;      // the same for the histogram sweep
+constexpr uint32_t kFirstHistogramRelease = 0x01010000;
 constexpr unsigned kMdioAccesses = 3;
 constexpr uint32_t kShippingBase = 0x800000;
 constexpr uint32_t kUndefined = 0xDEAD0000;
@@ -97,11 +100,98 @@ class Registers : public Bus {
         }
         cell_control_ = 0;
         lt_inject_ = 0;
+        for (auto &bins : live_bins_)
+            bins.fill(0);
+        frozen_bins_ = live_bins_;
+        live_flags_ = frozen_flags_ = 0;
+        hist_select_ = 0;
+        sweep_busy_ = 0;
+        events_.clear();
     }
+
+    // Release 1.1 brought the histograms; an older image answers rb_err on target 5.
+    bool histograms() const { return release >= kFirstHistogramRelease; }
+
+    // A test set: lines of "histogram bin count" and "flags mask" for the live bins, every bin
+    // not named reads zero. Lines starting with # are comments.
+    bool load_histograms(const std::string &path, std::string &error)
+    {
+        std::ifstream file(path);
+        if (!file) {
+            error = "cannot read " + path;
+            return false;
+        }
+        std::array<std::array<uint64_t, kHistogramBins>, kHistograms> bins{};
+        uint32_t flags = 0;
+        std::string line;
+        for (unsigned number = 1; std::getline(file, line); number++) {
+            std::istringstream words(line);
+            std::string first;
+            if (!(words >> first) || first[0] == '#')
+                continue;
+            unsigned long long histogram = 0, bin = 0, count = 0;
+            std::string rest;
+            bool good;
+            if (first == "flags") {
+                good = bool(words >> std::hex >> count) && !(words >> rest) && count <= 0xFFFF;
+                flags = uint32_t(count);
+            } else {
+                histogram = std::strtoull(first.c_str(), nullptr, 0);
+                good = bool(words >> bin >> count) && !(words >> rest) && histogram < kHistograms &&
+                       bin < kHistogramBins && count <= kBinTop;
+                if (good)
+                    bins[histogram][bin] = count;
+            }
+            if (!good) {
+                error = path + ":" + std::to_string(number) + ": not a bin or flags line";
+                return false;
+            }
+        }
+        live_bins_ = bins;
+        live_flags_ = flags;
+        return true;
+    }
+
+    void set_bin(unsigned histogram, unsigned bin, uint64_t count)
+    {
+        live_bins_[histogram % kHistograms][bin % kHistogramBins] = count & kBinTop;
+    }
+
+    // Events counted into one live bin at every register access
+    void add_events(unsigned histogram, unsigned bin, unsigned per_access)
+    {
+        events_.push_back({histogram % kHistograms, bin % kHistogramBins, per_access, 0});
+    }
+
+    // Events added to one live bin so far, counted or lost to saturation
+    uint64_t events_added(unsigned histogram, unsigned bin) const
+    {
+        uint64_t total = 0;
+        for (const Events &events : events_)
+            if (events.histogram == histogram && events.bin == bin)
+                total += events.added;
+        return total;
+    }
+
+    const std::array<uint64_t, kHistogramBins> &frozen(unsigned histogram) const
+    {
+        return frozen_bins_[histogram % kHistograms];
+    }
+
+    const std::array<uint64_t, kHistogramBins> &live(unsigned histogram) const
+    {
+        return live_bins_[histogram % kHistograms];
+    }
+
+    // Target 5 answers rb_err to this many accesses, as while the cell domain is in reset
+    unsigned refuse_histograms = 0;
+
+    uint32_t histogram_flags() const { return live_flags_ << 16 | frozen_flags_; }
 
     BusAnswer access(bool write, uint16_t address, uint32_t data) override
     {
         advance();
+        count_events();
         if (write)
             writes[address]++;
         BusAnswer answer{true, 0, false};
@@ -112,10 +202,13 @@ class Registers : public Bus {
         case 2: mapped = link(write, address & 0xFFF, data, answer.data); break;
         case 3: mapped = management(write, address, data, answer.data); break;
         case 4: mapped = flash(write, address & 0xFFF, data, answer.data); break;
+        case 5: mapped = histogram(write, address & 0xFFF, data, answer.data); break;
         default: break;
         }
         if (snapshot_busy_ > 0 && !(address == 0x1024 && write))
             snapshot_busy_--;
+        if (sweep_busy_ > 0 && !(address == 0x1024 && write))
+            sweep_busy_--;
         if (!mapped) {
             answer.data = 0;
             answer.error = true;
@@ -137,6 +230,19 @@ class Registers : public Bus {
     std::map<uint16_t, unsigned> writes;
 
   private:
+    void count_events()
+    {
+        for (Events &events : events_) {
+            uint64_t &bin = live_bins_[events.histogram][events.bin];
+            events.added += events.per_access;
+            bin += events.per_access;
+            if (bin > kBinTop) {
+                bin = kBinTop;
+                live_flags_ |= 1u << events.histogram;
+            }
+        }
+    }
+
     // LIVE COUNTERS
     void advance()
     {
@@ -251,7 +357,7 @@ class Registers : public Bus {
             return true;
         case 0x020: value = 2011; return true;
         case 0x024:
-            if (write && snapshot_busy_ == 0) {
+            if (write && snapshot_busy_ == 0 && sweep_busy_ == 0) {
                 if (data & 1) {
                     copy_ = live_;
                     snapshot_busy_ = kSnapshotAccesses;
@@ -259,8 +365,10 @@ class Registers : public Bus {
                 if (data & 2)
                     for (auto &port : live_)
                         port.fill(uint64_t(load_high_) << 32 | load_low_);
+                if (histograms())
+                    freeze_clear_load(data);
             }
-            value = snapshot_busy_ > 0 ? 0x100 : 0;
+            value = snapshot_busy_ > 0 || sweep_busy_ > 0 ? 0x100 : 0;
             return true;
         case 0x028:
             if (write)
@@ -272,6 +380,57 @@ class Registers : public Bus {
                 load_high_ = data;
             value = load_high_;
             return true;
+        default: return false;
+        }
+    }
+
+    // Freeze, then clear or load, at one write
+    void freeze_clear_load(uint32_t data)
+    {
+        if (!(data & 7))
+            return;
+        if (data & 1) {
+            frozen_bins_ = live_bins_;
+            frozen_flags_ = live_flags_;
+        }
+        if (data & 6) {
+            uint64_t value = data & 4 ? 0 : (uint64_t(load_high_ & 7) << 32 | load_low_);
+            for (auto &bins : live_bins_)
+                bins.fill(value);
+            live_flags_ = 0;
+        }
+        sweep_busy_ = kSweepAccesses;
+    }
+
+    // TARGET 5
+    // The frozen copy reads undefined while the sweep runs, as on the board.
+    bool histogram(bool write, uint16_t offset, uint32_t data, uint32_t &value)
+    {
+        if (refuse_histograms > 0) {
+            refuse_histograms--;
+            return false;
+        }
+        if (!histograms() || offset % 4 != 0)
+            return false;
+        if (offset >= 0x800) {
+            uint64_t count = frozen_bins_[hist_select_][(offset - 0x800) / 8];
+            value = offset % 8 ? uint32_t(count >> 32) : uint32_t(count);
+            if (sweep_busy_ > 0)
+                value = offset % 8 ? 0x5 : kUndefined | offset;
+            return !write;
+        }
+        switch (offset) {
+        case 0x000:
+            if (write)
+                hist_select_ = data & 0xF;
+            value = hist_select_;
+            return true;
+        case 0x004:
+            value = live_flags_ << 16 | (sweep_busy_ > 0 ? 0xA5A5 : frozen_flags_);
+            return !write;
+        case 0x008: value = sweep_busy_ > 0 ? 1 : 0; return !write;
+        case 0x00C: value = 0; return !write;
+        case 0x010: value = reg::hist_layout_value; return !write;
         default: return false;
         }
     }
@@ -363,12 +522,27 @@ class Registers : public Bus {
     uint32_t cell_control_ = 0;
     uint32_t lt_inject_ = 0;
     std::array<uint32_t, 64> page_{};
+    std::array<std::array<uint64_t, kHistogramBins>, kHistograms> live_bins_{};
+    std::array<std::array<uint64_t, kHistogramBins>, kHistograms> frozen_bins_{};
+    uint32_t live_flags_ = 0;
+    uint32_t frozen_flags_ = 0;
+    uint32_t hist_select_ = 0;
+    unsigned sweep_busy_ = 0;
+    struct Events {
+        unsigned histogram;
+        unsigned bin;
+        unsigned per_access;
+        uint64_t added;
+    };
+    std::vector<Events> events_;
 };
 
 // SERVER
 struct Options {
     uint16_t port = 0;
     double boot_seconds = 0.3;
+    uint32_t release = 0x01000000;
+    std::string histograms;
 };
 
 class Server {
@@ -388,10 +562,17 @@ class Server {
         // A stand-in for the shipping image, so that a change to it can be seen
         for (uint32_t i = 0; i < 4096; i++)
             model_.flash()->bytes()[kShippingBase + i] = uint8_t(i * 31 + 7);
+        registers_.release = options.release;
     }
 
     int run()
     {
+        std::string error;
+        if (!options_.histograms.empty() && !registers_.load_histograms(options_.histograms, error)) {
+            std::fprintf(stderr, "mgmt_server: %s\n", error.c_str());
+            return 2;
+        }
+
         socket_ = ::socket(AF_INET, SOCK_DGRAM, 0);
         sockaddr_in local{};
         local.sin_family = AF_INET;
@@ -464,6 +645,7 @@ class Server {
         Endpoint host{{0x02, 0x00, 0x5E, 0x10, 0x00, 0x42}, ntohl(source.sin_addr.s_addr),
                       ntohs(source.sin_port)};
         std::vector<uint8_t> frame = command_frame(host, model_.settings(), payload);
+        model_.set_hist_read(registers_.histograms());
         Outcome outcome = model_.receive(frame, registers_);
         for (; reported_ < model_.mismatches().size(); reported_++)
             std::fprintf(stderr, "mgmt_server: model mismatch (%s) %s\n",
@@ -588,6 +770,39 @@ class Server {
         } else if (verb == "quiet") {
             quiet_until_ = seconds_now() + double(number()) / 1000.0;
             answer << "ok";
+        } else if (verb == "histograms") {
+            std::string path, error;
+            words >> path;
+            if (registers_.load_histograms(path, error))
+                answer << "ok";
+            else
+                answer << "error " << error;
+        } else if (verb == "bin") {
+            unsigned histogram = number();
+            unsigned bin = number();
+            std::string text;
+            words >> text;
+            registers_.set_bin(histogram, bin, std::strtoull(text.c_str(), nullptr, 0));
+            answer << "ok";
+        } else if (verb == "events") {
+            unsigned histogram = number();
+            unsigned bin = number();
+            registers_.add_events(histogram, bin, number());
+            answer << "ok";
+        } else if (verb == "added") {
+            unsigned histogram = number();
+            answer << registers_.events_added(histogram, number());
+        } else if (verb == "frozen") {
+            for (uint64_t value : registers_.frozen(number()))
+                answer << value << " ";
+        } else if (verb == "live") {
+            for (uint64_t value : registers_.live(number()))
+                answer << value << " ";
+        } else if (verb == "refuse") {
+            registers_.refuse_histograms = number();
+            answer << "ok";
+        } else if (verb == "histflags") {
+            answer << registers_.histogram_flags();
         } else if (verb == "mismatches") {
             answer << model_.mismatches().size();
         } else if (verb == "stop") {
@@ -641,8 +856,20 @@ int main(int argc, char **argv)
             options.port = uint16_t(std::atoi(argv[i + 1]));
         else if (name == "--boot-seconds")
             options.boot_seconds = std::atof(argv[i + 1]);
+        else if (name == "--release") {
+            unsigned major = 0, minor = 0;
+            if (std::sscanf(argv[i + 1], "%u.%u", &major, &minor) != 2 || major > 255 || minor > 255) {
+                std::fprintf(stderr, "mgmt_server: release %s is not MAJOR.MINOR\n", argv[i + 1]);
+                return 2;
+            }
+            options.release = major << 24 | minor << 16;
+        } else if (name == "--histograms")
+            options.histograms = argv[i + 1];
         else {
-            std::fprintf(stderr, "usage: %s [--port N] [--boot-seconds S]\n", argv[0]);
+            std::fprintf(stderr,
+                         "usage: %s [--port N] [--boot-seconds S] [--release MAJOR.MINOR] "
+                         "[--histograms FILE]\n",
+                         argv[0]);
             return 2;
         }
     }

@@ -416,11 +416,154 @@ void flash() {
   });
 }
 
+// HISTOGRAM READS
+void histogram_reads() {
+  run("HIST_READ selects, reads two words a bin and packs 5 bytes a bin", [] {
+    Model model;
+    ScriptedBus bus;
+    bus.answers = {{true, 0, false},
+                   {true, 0x89ABCDEF, false}, {true, 0xFFFFFFFD, false},
+                   {true, 0x00000001, false}, {true, 0x00000000, false}};
+    Command read;
+    read.opcode = kHistRead;
+    read.sequence = 0x31;
+    read.count = 2;
+    read.address = 9;
+    read.argument = 254;
+    Outcome outcome = model.receive(frame_for(read), bus);
+    std::vector<uint8_t> payload;
+    check(udp_payload(outcome.frame, payload), "reply is not a UDP frame");
+    static const uint8_t expected[26] = {0x4D, 0x43, 0x83, 0x00, 0x00, 0x00, 0x00, 0x31, 0x00,
+                                         0x00, 0x00, 0x09, 0x00, 0x00, 0x00, 0x02, 0x05, 0x89,
+                                         0xAB, 0xCD, 0xEF, 0x00, 0x00, 0x00, 0x00, 0x01};
+    check(payload.size() == 26, "16 + 5 x 2 bytes");
+    for (size_t i = 0; i < 26 && i < payload.size(); i++)
+      check(payload[i] == expected[i], "byte " + std::to_string(i));
+    check(bus.seen.size() == 5 && bus.seen[0].write && bus.seen[0].address == reg::hist_select &&
+              bus.seen[0].data == 9,
+          "HIST_SELECT written with the histogram");
+    static const uint16_t reads[4] = {0x5FF0, 0x5FF4, 0x5FF8, 0x5FFC};
+    for (size_t i = 1; i < 5 && i < bus.seen.size(); i++)
+      check(!bus.seen[i].write && bus.seen[i].address == reads[i - 1],
+            "access " + std::to_string(i));
+    Reply reply = reply_of(outcome);
+    check(reply.bins.size() == 2 && reply.bins[0] == 0x589ABCDEFull && reply.bins[1] == 1 &&
+              reply.data.empty() && reply.result == 2,
+          "parsed bins");
+    check(model.counter(Counter::CmdExecuted) == 1, "CMD_EXECUTED");
+  });
+
+  run("HIST_READ stops at a register error with the bins before it", [] {
+    struct Case {
+      const char* where;
+      std::deque<BusAnswer> answers;
+      size_t accesses;
+      uint32_t bins;
+    };
+    const BusAnswer good{true, 7, false}, bad{true, 0, true};
+    const Case cases[] = {{"select write", {bad}, 1, 0},
+                          {"low word of bin 1", {good, good, good, bad}, 4, 1},
+                          {"high word of bin 1", {good, good, good, good, bad}, 5, 1}};
+    uint32_t sequence = 40;
+    for (const Case& one : cases) {
+      Model model;
+      ScriptedBus bus;
+      bus.answers = one.answers;
+      Command read;
+      read.opcode = kHistRead;
+      read.sequence = sequence++;
+      read.count = 64;
+      read.address = 3;
+      Reply reply = reply_of(model.receive(frame_for(read), bus));
+      check(reply.status == kRegisterError && reply.result == one.bins &&
+                reply.bins.size() == one.bins && bus.seen.size() == one.accesses,
+            one.where);
+    }
+  });
+
+  run("malformed HIST_READ is rejected without an access", [] {
+    Model model;
+    ScriptedBus bus;
+    struct Case {
+      const char* what;
+      uint8_t count;
+      uint32_t address, argument;
+      size_t words;
+    };
+    const Case cases[] = {{"count 0", 0, 1, 0, 0},         {"count 65", 65, 1, 0, 0},
+                          {"a data word", 1, 1, 0, 1},     {"histogram 16", 4, 16, 0, 0},
+                          {"address [31]", 4, 0x80000003, 0, 0}, {"argument 256", 4, 3, 256, 0},
+                          {"past bin 255", 64, 3, 193, 0}, {"two from 255", 2, 3, 255, 0}};
+    uint32_t sequence = 50;
+    for (const Case& one : cases) {
+      Command read;
+      read.opcode = kHistRead;
+      read.sequence = sequence++;
+      read.count = one.count;
+      read.address = one.address;
+      read.argument = one.argument;
+      read.data.assign(one.words, 0);
+      Reply reply = reply_of(model.receive(frame_for(read), bus));
+      check(reply.status == kMalformed && reply.result == 0 && reply.bins.empty(), one.what);
+    }
+    check(bus.seen.empty(), "bus accessed");
+    Command edge;
+    edge.opcode = kHistRead;
+    edge.sequence = sequence++;
+    edge.count = 64;
+    edge.address = 15;
+    edge.argument = 192;
+    Reply reply = reply_of(model.receive(frame_for(edge), bus));
+    check(reply.status == kDone && reply.result == 64 && bus.seen.size() == 129,
+          "bins 192 to 255 of histogram 15");
+  });
+
+  run("release 1.0 answers HIST_READ as an unknown opcode", [] {
+    Model model;
+    model.set_hist_read(false);
+    ScriptedBus bus;
+    Command read;
+    read.opcode = kHistRead;
+    read.sequence = 60;
+    read.count = 64;
+    read.address = 2;
+    Reply reply = reply_of(model.receive(frame_for(read), bus));
+    check(reply.status == kUnknownOpcode && reply.result == 0 && bus.seen.empty(), "status 1");
+    check(model.counter(Counter::CmdRejected) == 1, "CMD_REJECTED");
+  });
+
+  run("retried HIST_READ gets the stored bins", [] {
+    Model model;
+    ScriptedBus bus;
+    Command read;
+    read.opcode = kHistRead;
+    read.sequence = 70;
+    read.count = 64;
+    read.address = 1;
+    bus.answers.push_back({true, 0, false});
+    for (uint32_t i = 0; i < 64; i++) {
+      bus.answers.push_back({true, 0x01000000u * i + i, false});
+      bus.answers.push_back({true, i & 7, false});
+    }
+    Outcome first = model.receive(frame_for(read), bus);
+    Outcome again = model.receive(frame_for(read), bus);
+    std::vector<uint8_t> first_payload, again_payload;
+    check(udp_payload(first.frame, first_payload) && udp_payload(again.frame, again_payload) &&
+              first_payload == again_payload && first_payload.size() == 336,
+          "same 336-byte reply");
+    check(again.replayed && again.answer.bins.size() == 64 &&
+              again.answer.bins[63] == (uint64_t(7) << 32 | 0x3F00003F),
+          "stored bins parsed");
+    check(bus.seen.size() == 129, "retry performed again");
+  });
+}
+
 int main() {
   known_answers();
   receive_filter();
   commands();
   flash();
+  histogram_reads();
   std::printf("%d passed, %d failed\n", tests_passed, tests_failed);
   return tests_failed == 0 ? 0 : 1;
 }

@@ -1,4 +1,5 @@
 import contextlib
+import csv
 import importlib.util
 import io
 import os
@@ -27,10 +28,13 @@ def quiet(text):
 
 
 class ServerCase(unittest.TestCase):
+    server_options = []
+
     def setUp(self):
         if not os.access(SERVER, os.X_OK):
             self.fail(f"protocol model server {SERVER} is missing, run make host-server")
-        self.server = subprocess.Popen([SERVER, "--port", "0", "--boot-seconds", str(BOOT_SECONDS)],
+        self.server = subprocess.Popen([SERVER, "--port", "0", "--boot-seconds", str(BOOT_SECONDS),
+                                        *self.server_options],
                                        stdout=subprocess.PIPE, text=True)
         line = self.server.stdout.readline()
         if not line.startswith("listening on 127.0.0.1:"):
@@ -366,6 +370,205 @@ class Update(ServerCase):
 
     def test_flash_id(self):
         self.assertEqual(self.board.flash_id(), 0x5A4018)
+
+
+# HISTOGRAMS
+# Bin rules typed in from the specification's tables, kept apart from the tool's own.
+def length_bin(length):
+    if length == 64:
+        return 0
+    if length <= 127:
+        return 1 + (length - 65) // 8
+    if length <= 1023:
+        return 9 + (length - 128) // 16
+    if length <= 1518:
+        return 65 + (length - 1024) // 16
+    return 96 + (length - 1519) // 64
+
+
+RMON = [(64, 64), (65, 127), (128, 255), (256, 511), (512, 1023), (1024, 1518), (1519, 9018)]
+TOP = (1 << 35) - 1
+
+
+def test_set(seed):
+    generator = random.Random(seed)
+    bins = [[0] * 256 for _ in range(16)]
+    for histogram in range(16):
+        used = 170 if histogram % 2 else 214
+        for bin_number in range(used):
+            bins[histogram][bin_number] = generator.choice(
+                [0, generator.randrange(1, 300), generator.randrange(1 << 32, 1 << 35)])
+    return bins
+
+
+class Histograms(ServerCase):
+    server_options = ["--release", "1.1"]
+
+    def load(self, bins, flags=0):
+        path = os.path.join(self.tmp(), "histograms.txt")
+        with open(path, "w") as test_set:
+            test_set.write("# histogram bin count\n")
+            for histogram, counts in enumerate(bins):
+                for bin_number, count in enumerate(counts):
+                    if count:
+                        test_set.write(f"{histogram} {bin_number} {count}\n")
+            test_set.write(f"flags {flags:#x}\n")
+        self.assertEqual(self.control(f"histograms {path}"), "ok")
+
+    def frozen(self, histogram):
+        return [int(word) for word in self.control(f"frozen {histogram}").split()]
+
+    def live(self, histogram):
+        return [int(word) for word in self.control(f"live {histogram}").split()]
+
+    def tmp(self):
+        path = os.path.join(os.environ.get("TMPDIR", "/tmp"), f"massicot-test-{os.getpid()}")
+        os.makedirs(path, exist_ok=True)
+        return path
+
+    def test_every_bin_of_every_histogram_read(self):
+        bins = test_set(3)
+        self.load(bins)
+        found = massicot.read_histograms(self.board)
+        self.assertEqual(found["bins"], bins)
+        self.assertEqual(self.number("performed 0x03"), 64)
+        self.assertEqual(found["identity"]["release"], "1.1")
+
+    def test_partial_read_and_malformed_read(self):
+        bins = test_set(4)
+        self.load(bins)
+        massicot.freeze(self.board)
+        self.assertEqual(self.board.hist_read(13, 200, 56), bins[13][200:])
+        self.assertEqual(self.board.hist_read(2, 255, 1), [bins[2][255]])
+        with self.assertRaises(massicot.CommandFailed) as failure:
+            self.board.transact(massicot.HIST_READ, 64, 2, 193)
+        self.assertEqual(failure.exception.status, 2)
+
+    def test_csv_has_every_bin_and_its_bounds(self):
+        bins = test_set(5)
+        self.load(bins)
+        path = os.path.join(self.tmp(), "bins.csv")
+        status, output, errors = self.cli("hist", "--csv", path)
+        self.assertEqual(status, 0, errors)
+        with open(path) as saved:
+            rows = list(csv.reader(saved))
+        self.assertEqual(rows[0][:5], ["bin", "length_low_bytes", "length_high_bytes",
+                                       "interval_low_ns", "interval_high_ns"])
+        self.assertEqual(rows[0][5:8], ["port0_length", "port0_interval", "port1_length"])
+        self.assertEqual(len(rows), 257)
+        for bin_number, row in enumerate(rows[1:]):
+            self.assertEqual([int(value) for value in row[5:]],
+                             [bins[h][bin_number] for h in range(16)])
+        bounds = {row[0]: row[1:5] for row in rows[1:]}
+        self.assertEqual(bounds["0"], ["64", "64", "0", "511"])
+        self.assertEqual(bounds["3"], ["81", "88", "640", "703"])
+        self.assertEqual(bounds["8"], ["121", "127", "960", "1023"])
+        self.assertEqual(bounds["9"], ["128", "143", "1024", "1151"])
+        self.assertEqual(bounds["95"], ["1504", "1518", "1835008", "1966079"])
+        self.assertEqual(bounds["168"], ["6127", "6190", "1006632960", "1073741823"])
+        self.assertEqual(bounds["169"], ["6191", "6254", "1073741824", ""])
+        self.assertEqual(bounds["213"], ["9007", "9018", "", ""])
+        self.assertEqual(bounds["214"], ["", "", "", ""])
+        for length in (64, 65, 127, 128, 1023, 1024, 1518, 1519, 9018):
+            low, high = (int(value) for value in bounds[str(length_bin(length))][:2])
+            self.assertTrue(low <= length <= high, f"{length} bytes outside bin "
+                                                   f"{length_bin(length)} ({low} to {high})")
+
+    def test_table_gives_rmon_sums_and_flags(self):
+        bins = [[0] * 256 for _ in range(16)]
+        for length in range(64, 9019):
+            bins[4][length_bin(length)] += length % 5 + 1
+        bins[9][0] = 17
+        bins[9][169] = 23
+        bins[9][3] = 99
+        self.load(bins, flags=1 << 6 | 1 << 9)
+
+        # the flags of the frozen copy, the live ones being cleared with the bins
+        status, output, errors = self.cli("hist", "--clear")
+        self.assertEqual(status, 0, errors)
+        lines = output.splitlines()
+        port2 = next(line for line in lines if line.startswith("2 ")).split()
+        expected = [sum(length % 5 + 1 for length in range(low, high + 1)) for low, high in RMON]
+        self.assertEqual([int(word) for word in port2[1:8]], expected)
+        self.assertEqual(int(port2[8]), sum(expected))
+        self.assertEqual(port2[-1], "no")
+        port3 = next(line for line in lines if line.startswith("3 ")).split()
+        self.assertEqual(port3[-1], "yes")
+        intervals = [line.split() for line in lines if line.startswith("4 ")][1]
+        self.assertEqual(intervals[1:4], ["139", "17", "23"])
+        self.assertEqual(intervals[-1], "yes")
+        self.assertNotIn("live bins saturated", output)
+
+        # a bin that saturates after the clear
+        self.control(f"bin 6 100 {TOP}")
+        self.control("events 6 100 1")
+        status, output, errors = self.cli("hist")
+        lines = output.splitlines()
+        self.assertEqual(next(line for line in lines if line.startswith("3 ")).split()[-1], "yes")
+        self.assertEqual([line.split() for line in lines if line.startswith("4 ")][1][-1], "no")
+        self.assertIn("live bins saturated since their last clear: port3_length", output)
+
+    def test_frozen_copy_read_only_after_the_sweep(self):
+        bins = test_set(6)
+        self.load(bins)
+        for histogram in (0, 5, 15):
+            self.control(f"events {histogram} 1 3")
+        found = massicot.read_histograms(self.board)
+        for histogram in range(16):
+            self.assertEqual(found["bins"][histogram], self.frozen(histogram))
+        self.assertGreater(found["bins"][5][1], bins[5][1])
+
+    def test_write_while_the_sweep_runs_is_ignored(self):
+        bins = test_set(8)
+        self.load(bins)
+        self.board.write_word(massicot.COUNTER_CONTROL, 0x1)
+        self.assertTrue(self.board.read_word(massicot.COUNTER_CONTROL) & 0x100)
+        self.board.write_word(massicot.COUNTER_CONTROL, 0x4)
+        massicot.wait_snapshot(self.board)
+        self.assertEqual(self.live(7), bins[7])
+        self.assertEqual(self.board.hist_read(7, 0, 64), bins[7][:64])
+
+    def test_freeze_and_clear_lose_no_event(self):
+        bins = test_set(7)
+        self.load(bins)
+        self.control("events 3 10 1")
+        first = massicot.read_histograms(self.board, clear=True)
+        self.assertTrue(first["cleared"])
+        live = self.live(3)
+        self.assertEqual(first["bins"][3][10] + live[10], bins[3][10] + self.number("added 3 10"))
+        self.assertEqual(sum(live) - live[10], 0)
+        second = massicot.read_histograms(self.board)
+        self.assertEqual(sum(second["bins"][2]), 0)
+        self.assertEqual(second["bins"][3][11], 0)
+
+    def test_image_without_histograms_is_named_and_left_alone(self):
+        self.stop_and_start(["--release", "1.0"])
+        status, output, errors = self.cli("hist")
+        self.assertEqual(status, 1)
+        self.assertIn("release 1.0 commit 0c479b50, an image without histograms", errors)
+        self.assertEqual(self.number("writes 0x1024"), 0)
+        self.assertEqual(self.number("performed 0x03"), 0)
+
+    def test_release_1_0_answers_hist_read_as_unknown(self):
+        self.stop_and_start(["--release", "1.0"])
+        with self.assertRaises(massicot.CommandFailed) as failure:
+            self.board.transact(massicot.HIST_READ, 64, 0, 0)
+        self.assertEqual(failure.exception.status, 1)
+        with self.assertRaises(massicot.CommandFailed) as failure:
+            self.board.read_word(massicot.HIST_LAYOUT)
+        self.assertEqual(failure.exception.status, 3)
+
+    def test_refused_target_is_reported(self):
+        self.control("refuse 1")
+        status, output, errors = self.cli("hist")
+        self.assertEqual(status, 1)
+        self.assertIn("refused the histogram registers", errors)
+        self.assertEqual(self.number("writes 0x1024"), 0)
+
+    def stop_and_start(self, options):
+        self.tearDown()
+        self.server_options = options
+        self.setUp()
 
 
 # COMMAND LINE
