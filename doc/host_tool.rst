@@ -189,16 +189,33 @@ go on counting.
 Identity check
 ^^^^^^^^^^^^^^
 
-``hist`` first reads ``ID``, ``RELEASE`` and ``COMMIT``. Boards in the field keep release 1.0 as
-their shipping image, and a board whose update failed boots it again, so a board may well run an
-image without histograms. When ``RELEASE`` is below 1.1 the tool stops before it writes anything,
-with the message ``the board runs release 1.0 commit 0c479b50, an image without histograms``
-(release and commit as read) and exit status 1. Release 1.0 answers ``HIST_READ`` with status 1,
-since its command engine has no such opcode, and every access to target 5 with status 3.
+``hist`` first reads ``ID``, ``RELEASE`` and ``COMMIT`` and then ``HIST_LAYOUT``, and writes
+nothing before both have answered. Boards in the field keep release 1.0 as their shipping image,
+and a board whose update failed boots it again, so a board may well run an image without
+histograms. Release 1.0 answers every access to target 5 with status 3, and ``HIST_READ`` with
+status 1, since its command engine has no such opcode.
 
-The tool then reads ``HIST_LAYOUT``. Status 3 there means that target 5 refuses accesses, which it
-does while the cell domain is in reset and until the bins have been cleared after it. A layout
-other than 32'h4849_0001 is refused, because the bin bounds below would not apply.
+.. list-table::
+   :header-rows: 1
+
+   * - ``RELEASE``
+     - ``HIST_LAYOUT`` read
+     - the tool
+   * - below 1.1
+     - status 3
+     - stops with ``the board runs release 1.0 commit 0c479b50, an image without histograms``
+       (release and commit as read) and exit status 1
+   * - 1.1 or later
+     - status 3
+     - stops, because target 5 refuses accesses while the cell domain is in reset and until the
+       bins have been cleared after it
+   * - any
+     - 32'h4849_0001
+     - reads the histograms. Below 1.1 it notes that the image was built before its ``RELEASE``
+       file moved to 1.1, as a development image or the simulation's default identity is
+   * - any
+     - another value
+     - stops, because the bin bounds below would not apply
 
 Reading
 ^^^^^^^

@@ -485,23 +485,27 @@ def release_number(text):
     return int(major), int(minor)
 
 
-# The identity decides whether the image has histograms at all, before anything is written.
-def histogram_image(board):
+# The identity and HIST_LAYOUT decide whether the image has histograms, before anything is
+# written. Release 1.0 answers every access to target 5 with a register error.
+def histogram_image(board, log=None):
     found = identity(board)
     if found["id"] != ID_VALUE:
         raise ToolError(f"ID reads {found['id']:08x}, not {ID_VALUE:08x}")
-    if release_number(found["release"]) < FIRST_HISTOGRAM_RELEASE:
-        raise ToolError(f"the board runs release {found['release']} commit {found['commit']}, "
-                        "an image without histograms; update it to release 1.1 or later")
+    named = f"release {found['release']} commit {found['commit']}"
+    without = release_number(found["release"]) < FIRST_HISTOGRAM_RELEASE
     try:
         layout = board.read_word(HIST_LAYOUT)
     except CommandFailed as failure:
-        raise ToolError(f"release {found['release']} commit {found['commit']} refused the "
-                        f"histogram registers ({failure}); the cell domain may be in reset or "
-                        "still clearing its bins") from None
+        if without:
+            raise ToolError(f"the board runs {named}, an image without histograms; update it to "
+                            "release 1.1 or later") from None
+        raise ToolError(f"{named} refused the histogram registers ({failure}); the cell domain "
+                        "may be in reset or still clearing its bins") from None
     if layout != LAYOUT:
         raise ToolError(f"HIST_LAYOUT reads {layout:08x}, this tool knows the bin layout "
                         f"{LAYOUT:08x} only")
+    if without and log:
+        log(f"{named} has histograms, so it was built before its RELEASE file moved to 1.1")
     return found
 
 
@@ -522,8 +526,8 @@ def freeze(board, clear=False):
     return time.monotonic()
 
 
-def read_histograms(board, clear=False):
-    found = histogram_image(board)
+def read_histograms(board, clear=False, log=None):
+    found = histogram_image(board, log)
     taken = freeze(board, clear)
     histograms = []
     for histogram in range(HISTOGRAMS):
@@ -1000,7 +1004,7 @@ def run_settings(board, args):
 
 
 def run_hist(board, args):
-    found = read_histograms(board, args.clear)
+    found = read_histograms(board, args.clear, log=lambda text: print(text, file=sys.stderr))
     print(format_histograms(found))
     if args.csv:
         save_histograms(found, args.csv)

@@ -109,8 +109,9 @@ class Registers : public Bus {
         events_.clear();
     }
 
-    // Release 1.1 brought the histograms; an older image answers rb_err on target 5.
-    bool histograms() const { return release >= kFirstHistogramRelease; }
+    // Release 1.1 brought the histograms; an older image answers rb_err on target 5. An image
+    // built before its RELEASE file moved on has them while it reads release 1.0.
+    bool histograms() const { return with_histograms || release >= kFirstHistogramRelease; }
 
     // A test set: lines of "histogram bin count" and "flags mask" for the live bins, every bin
     // not named reads zero. Lines starting with # are comments.
@@ -226,6 +227,7 @@ class Registers : public Bus {
 
     uint8_t ports_down = 0;
     uint32_t release = 0x01000000;
+    bool with_histograms = false;
     uint32_t commit = 0x0c479b50;
     std::map<uint16_t, unsigned> writes;
 
@@ -542,6 +544,7 @@ struct Options {
     uint16_t port = 0;
     double boot_seconds = 0.3;
     uint32_t release = 0x01000000;
+    bool with_histograms = false;
     std::string histograms;
 };
 
@@ -563,6 +566,7 @@ class Server {
         for (uint32_t i = 0; i < 4096; i++)
             model_.flash()->bytes()[kShippingBase + i] = uint8_t(i * 31 + 7);
         registers_.release = options.release;
+        registers_.with_histograms = options.with_histograms;
     }
 
     int run()
@@ -865,10 +869,12 @@ int main(int argc, char **argv)
             options.release = major << 24 | minor << 16;
         } else if (name == "--histograms")
             options.histograms = argv[i + 1];
+        else if (name == "--with-histograms")
+            options.with_histograms = std::strcmp(argv[i + 1], "yes") == 0;
         else {
             std::fprintf(stderr,
                          "usage: %s [--port N] [--boot-seconds S] [--release MAJOR.MINOR] "
-                         "[--histograms FILE]\n",
+                         "[--histograms FILE] [--with-histograms yes|no]\n",
                          argv[0]);
             return 2;
         }

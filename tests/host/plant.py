@@ -66,8 +66,8 @@ PLANTS = [
      "    board.write_word(COUNTER_CONTROL, 0x5 if clear else 0x1)\n    wait_snapshot(board)\n",
      "    board.write_word(COUNTER_CONTROL, 0x5 if clear else 0x1)\n"),
     ("no_identity_check",
-     "    if release_number(found[\"release\"]) < FIRST_HISTOGRAM_RELEASE:",
-     "    if False:"),
+     "    found = histogram_image(board, log)",
+     "    found = {\"release\": \"?\", \"commit\": \"?\"}"),
     ("clear_as_second_write",
      "    board.write_word(COUNTER_CONTROL, 0x5 if clear else 0x1)\n",
      "    board.write_word(COUNTER_CONTROL, 0x1)\n    if clear:\n        wait_snapshot(board)\n"

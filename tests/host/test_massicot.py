@@ -549,6 +549,16 @@ class Histograms(ServerCase):
         self.assertEqual(self.number("writes 0x1024"), 0)
         self.assertEqual(self.number("performed 0x03"), 0)
 
+    def test_image_reading_release_1_0_with_histograms_is_read(self):
+        self.stop_and_start(["--release", "1.0", "--with-histograms", "yes"])
+        bins = test_set(9)
+        self.load(bins)
+        status, output, errors = self.cli("hist")
+        self.assertEqual(status, 0, errors)
+        self.assertIn("release 1.0 commit 0c479b50 has histograms, so it was built before its "
+                      "RELEASE file moved to 1.1", errors)
+        self.assertEqual(self.frozen(11), bins[11])
+
     def test_release_1_0_answers_hist_read_as_unknown(self):
         self.stop_and_start(["--release", "1.0"])
         with self.assertRaises(massicot.CommandFailed) as failure:
