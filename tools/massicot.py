@@ -320,9 +320,14 @@ class Board:
 # COUNTERS
 def snapshot(board, polls=100):
     board.write_word(COUNTER_CONTROL, 1)
+    wait_snapshot(board, polls)
+    return time.monotonic()
+
+
+def wait_snapshot(board, polls=100):
     for _ in range(polls):
         if not board.read_word(COUNTER_CONTROL) & 0x100:
-            return time.monotonic()
+            return
     raise ToolError(f"COUNTER_CONTROL still shows a copy in progress after {polls} reads")
 
 
@@ -427,7 +432,6 @@ BINS = 256
 BIN_TOP = (1 << 35) - 1
 LAYOUT = 0x48490001
 FIRST_HISTOGRAM_RELEASE = (1, 1)
-SNAPSHOT_POLLS = 100
 
 # RMON size ranges as sums of whole length bins
 RMON_RANGES = [
@@ -507,13 +511,6 @@ def histogram_image(board, log=None):
     if without and log:
         log(f"{named} has histograms, so it was built before its RELEASE file moved to 1.1")
     return found
-
-
-def wait_snapshot(board, polls=SNAPSHOT_POLLS):
-    for _ in range(polls):
-        if not board.read_word(COUNTER_CONTROL) & 0x100:
-            return
-    raise ToolError(f"COUNTER_CONTROL [8] still set after {polls} reads")
 
 
 # One write freezes counters and histograms at the same cell cycle, and with [2] also clears the

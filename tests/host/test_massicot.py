@@ -521,7 +521,9 @@ class Histograms(ServerCase):
     def test_write_while_the_sweep_runs_is_ignored(self):
         bins = test_set(8)
         self.load(bins)
+        # the counter copy ends after two reads in the server, the sweep after six
         self.board.write_word(massicot.COUNTER_CONTROL, 0x1)
+        self.assertTrue(self.board.read_word(massicot.COUNTER_CONTROL) & 0x100)
         self.assertTrue(self.board.read_word(massicot.COUNTER_CONTROL) & 0x100)
         self.board.write_word(massicot.COUNTER_CONTROL, 0x4)
         massicot.wait_snapshot(self.board)
