@@ -44,6 +44,11 @@ module tb_mgmt_regbus;
     wire [11:0] cell_lb_addr, link_lb_addr;
     wire [31:0] cell_lb_wdata, link_lb_wdata;
     reg  [31:0] cell_lb_rdata = 32'd0;
+    wire        hist_lb_req, hist_lb_we;
+    wire [11:0] hist_lb_addr;
+    wire [31:0] hist_lb_wdata;
+    reg  [31:0] hist_lb_rdata = 32'd0;
+    reg         hist_ready = 1'b0;
 
     wire        mdio_start, mdio_write, mdio_busy, mdc, mdio_out, mdio_drive, phy_reset;
     wire [4:0]  mdio_phy, mdio_register;
@@ -78,6 +83,8 @@ module tb_mgmt_regbus;
         .cell_clk(cell_clk), .cell_rst(cell_rst), .cell_ready(1'b1),
         .cell_lb_req(cell_lb_req), .cell_lb_we(cell_lb_we), .cell_lb_addr(cell_lb_addr),
         .cell_lb_wdata(cell_lb_wdata), .cell_lb_rdata(cell_lb_rdata),
+        .hist_ready(hist_ready), .hist_lb_req(hist_lb_req), .hist_lb_we(hist_lb_we),
+        .hist_lb_addr(hist_lb_addr), .hist_lb_wdata(hist_lb_wdata), .hist_lb_rdata(hist_lb_rdata),
         .link_clk(link_clk), .link_rst(link_rst), .link_ready(1'b0),
         .link_lb_req(link_lb_req), .link_lb_we(link_lb_we), .link_lb_addr(link_lb_addr),
         .link_lb_wdata(link_lb_wdata), .link_lb_rdata(32'd0));
@@ -125,9 +132,39 @@ module tb_mgmt_regbus;
             cell_wait <= cell_wait - 2'd1;
         end
 
+    // HISTOGRAM WINDOW
+    // HIST_SELECT and the frozen bins, answered on the fourth edge after the lb_req cycle as the
+    // histogram unit does, with a poison word until then.
+    reg [3:0]  hist_select = 4'd0;
+    reg [31:0] hist_answer;
+    reg [2:0]  hist_wait = 3'd0;
+
+    function automatic bit [34:0] bin_value(input int histogram, input int bin);
+        return 35'(histogram) * 35'h3_1234_5678 + 35'(bin) * 35'h0_0101_0101 + 35'h4_8000_0001;
+    endfunction
+
+    always @(posedge cell_clk)
+        if (hist_lb_req) begin
+            if (hist_lb_we && hist_lb_addr == 12'h000)
+                hist_select <= hist_lb_wdata[3:0];
+            if (!hist_lb_we) begin
+                hist_lb_rdata <= 32'hDEAD_BEEF;
+                hist_answer <= hist_lb_addr == 12'h000 ? {28'd0, hist_select}
+                             : hist_lb_addr == 12'h010 ? 32'h4849_0001
+                             : !hist_lb_addr[11] ? 32'd0
+                             : hist_lb_addr[2] ? {29'd0, bin_value(hist_select, hist_lb_addr[10:3])[34:32]}
+                             : bin_value(hist_select, hist_lb_addr[10:3])[31:0];
+                hist_wait <= 3'd3;
+            end
+        end else if (hist_wait != 3'd0) begin
+            if (hist_wait == 3'd1)
+                hist_lb_rdata <= hist_answer;
+            hist_wait <= hist_wait - 3'd1;
+        end
+
     // CHECKS
     int c_identity, c_scratch, c_settings, c_counters, c_cell, c_link, c_unmapped, c_timing,
-        c_histograms;
+        c_histograms, c_hist_bridge;
     initial begin
         c_identity = check_add("ID through the decoder");
         c_scratch = check_add("SCRATCH written and read back");
@@ -137,7 +174,8 @@ module tb_mgmt_regbus;
         c_link = check_add("link target not ready answers status 3");
         c_unmapped = check_add("unmapped offset stops a burst with status 3");
         c_timing = check_add("READ of n words in 50 + 12 n cycles on target 3");
-        c_histograms = check_add("HIST_READ on a decoder without target 5 answers status 3");
+        c_histograms = check_add("HIST_READ with target 5 not ready answers status 3");
+        c_hist_bridge = check_add("HIST_READ through the target 5 bridge");
     end
 
     // PAYLOAD AND REPLY
@@ -288,6 +326,25 @@ module tb_mgmt_regbus;
 
         run(8'h03, 8'd64, 32'h0000_0006, none, reply, head);
         check(c_histograms, same(reply, answer(head, 3, 0, '{})), hex(reply));
+
+        hist_ready = 1'b1;
+        repeat (10) @(posedge clk);
+        run(8'h03, 8'd64, 32'h0000_000D, none, reply, head);
+        begin
+            bytes_t expected;
+            expected = answer(head, 0, 64, '{});
+            for (int b = 0; b < 64; b++) begin
+                bit [39:0] field;
+                field = {5'd0, bin_value(13, b)};
+                for (int i = 4; i >= 0; i--)
+                    expected.push_back(field[8 * i +: 8]);
+            end
+            check(c_hist_bridge, same(reply, expected) && hist_select == 4'd13,
+                  $sformatf("%0d bytes, %s", reply.size(), hex(reply[0:31])));
+        end
+        $display("HIST_READ of 64 bins through the bridge in %0d cycles", last_cycles);
+        run(8'h01, 8'd1, 32'h0000_5010, none, reply, head);
+        check(c_hist_bridge, same(reply, answer(head, 0, 1, '{32'h4849_0001})), hex(reply));
         report();
     end
 
