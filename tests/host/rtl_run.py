@@ -86,6 +86,83 @@ def queued_frames(output):
     return good, f"FRAMES_QUEUED {frames}"
 
 
+# Rows of the two tables that hist prints, by port: the length table's total and counters column,
+# and the inter-arrival table's number of intervals.
+def histogram_rows(output):
+    lengths, intervals = {}, {}
+    table = None
+    for line in output.splitlines():
+        if line.startswith("frame length"):
+            table = lengths
+        elif line.startswith("inter-arrival"):
+            table = intervals
+        elif table is not None and line[:1].isdigit():
+            words = line.split()
+            table[int(words[0])] = [int(word) for word in words[1:] if word.isdigit()]
+    return {port: (lengths[port][7], lengths[port][8], intervals[port][0])
+            for port in lengths if port in intervals}
+
+
+# The length bins of an interval sum to the growth of FRAMES_QUEUED + DROP_NO_CELL +
+# DROP_NO_DESCRIPTOR over it, and every frame in it has an interval when its port had a frame before.
+def interval_agrees(totals, intervals, grown):
+    return totals == grown and intervals == totals and all(total > 0 for total in totals)
+
+
+# Traffic runs only over the first few hundred microseconds, so the first interval is taken through
+# the module right away: freeze and clear, then freeze again, then read the length bins at leisure.
+def interval_step(port, session_path, baseline):
+    spec = importlib.util.spec_from_file_location("massicot", TOOL)
+    massicot = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(massicot)
+    board = massicot.Board("127.0.0.1", port, timeout=120, retries=1)
+    try:
+        massicot.histogram_image(board)
+        massicot.freeze(board, clear=True)
+        first = [sum(massicot.port_counters(board, n)[k] for k in massicot.COUNTED_INDICES)
+                 for n in range(8)]
+        massicot.freeze(board)
+        second = [sum(massicot.port_counters(board, n)[k] for k in massicot.COUNTED_INDICES)
+                  for n in range(8)]
+        totals = [sum(sum(board.hist_read(h, part, 64)) for part in range(0, 256, 64))
+                  for h in range(0, 16, 2)]
+        intervals = [sum(sum(board.hist_read(h, part, 64)) for part in range(0, 256, 64))
+                     for h in range(1, 16, 2)]
+        grown = [b - a for a, b in zip(first, second)]
+        baseline.extend(first)
+        passed = interval_agrees(totals, intervals, grown)
+        detail = f"length totals {totals}, counters grew {grown}, intervals {intervals}"
+    except massicot.ToolError as error:
+        passed, detail = False, str(error)
+    finally:
+        board.close()
+    with open(session_path, "a") as session:
+        session.write(f"$ freeze and clear, freeze, read through the module\n{detail}\n\n")
+    return ("one freeze-and-clear interval with traffic", passed, detail)
+
+
+# The tool's table after that interval: the live bins were last cleared at its start, so the totals
+# are the counters' growth since then.
+def histogram_table(output, baseline):
+    lengths, intervals = {}, {}
+    table = None
+    for line in output.splitlines():
+        if line.startswith("frame length"):
+            table = lengths
+        elif line.startswith("inter-arrival"):
+            table = intervals
+        elif table is not None and line[:1].isdigit():
+            words = line.split()
+            table[int(words[0])] = [int(word) for word in words[1:] if word.isdigit()]
+    if sorted(lengths) != list(range(8)) or sorted(intervals) != list(range(8)) or len(baseline) != 8:
+        return False, "tables or baseline incomplete"
+    totals = [lengths[n][7] for n in range(8)]
+    grown = [lengths[n][8] - baseline[n] for n in range(8)]
+    counts = [intervals[n][0] for n in range(8)]
+    return totals == grown and counts == totals, (f"length totals {totals}, counters grew {grown}, "
+                                                  f"intervals {counts}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True)
@@ -134,12 +211,19 @@ def main():
         results.append(("relay answers", False, "no answer in 120 s"))
 
     if simulation.poll() is None:
+        baseline = []
+        results.append(interval_step(port, session_path, baseline))
         step("ID and SCRATCH read", ["read", "0x0", "2"])
         step("identity", ["identity"])
         step("status", ["status"])
         step("counters", ["counters"], judge=queued_frames)
         step("time and PPS", ["time"])
         step("MDIO read", ["mdio", "3", "2"])
+        hist_csv = os.path.join(args.build, "histograms.csv")
+        step("hist, totals equal to the counters' growth", ["hist", "--csv", hist_csv],
+             judge=lambda output: histogram_table(output, baseline))
+        step("hist --clear, the same", ["hist", "--clear"],
+             judge=lambda output: histogram_table(output, baseline))
         # Flash commands first, since an accepted reboot leaves the running image refusing them.
         results.append(settings_step(port, session_path))
         step("RX_DELAY read", ["read", "0x40", "9"])

@@ -97,6 +97,86 @@ d861aad (testbench 512 passed, 0 failed, 55 s). The number of testbench checks v
 run, because the frames that arrive depend on how far simulated time runs between the host's
 commands.
 
+## Histograms against the protocol model
+
+`massicot hist` and the server's target 5 were added for the histogram upgrade, and the management
+model learned `HIST_READ`. The server keeps live and frozen bins for 16 histograms, fills the live
+ones from a test-set file, freezes, clears and loads them on `COUNTER_CONTROL` as the
+*Specification* states, holds [8] for six register accesses (two for the counter copy alone) with
+the frozen bins undefined meanwhile, and has no target 5 below release 1.1 unless told otherwise.
+Its model answers `HIST_READ` with status 1 for a release 1.0 image, as the release 1.0 engine does
+for an unknown opcode.
+
+    make refmodel-test       # mgmt_model_test: 18 passed, 0 failed (5 of them HIST_READ)
+    make host-test           # 43 passed, 0 failed, 19 s (11 of them histograms)
+    make host-plants         # 22 passed, 0 failed, 120 s
+    make host-model-plants   # 10 passed, 0 failed, 83 s
+
+The histogram tests compare against rules typed in from the *Specification*'s tables, not against
+the tool's own functions: the bin of a length, the RMON ranges in bytes and a set of bin bounds.
+Two of the typed-in bounds were wrong at first (bins 3 and 95), and the tool was right both times.
+
+| plant in the tool | caught by |
+| --- | --- |
+| bin bytes taken little-endian | every bin read, frozen copy, freeze and clear |
+| RMON range 128-255 taking bin 17 | RMON sums and flags |
+| bins read before [8] clears | every bin read, frozen copy, CSV |
+| no identity check | image without histograms left alone, every bin read |
+| freeze and clear as two writes | freeze and clear lose no event |
+| live flags shown as the frozen ones | RMON sums and flags |
+| interval bin upper bound one too high | CSV bounds |
+| histogram number not sent | CSV, every bin read, freeze and clear |
+
+| plant in the model or server | caught by |
+| --- | --- |
+| top byte sent after the low word | `mgmt_model_test`, bytes of a HIST_READ reply |
+| HIST_READ reply parsed as words | `mgmt_model_test`, three tests |
+| `HIST_SELECT` from address [7:4] | `mgmt_model_test` |
+| bins up to 255 refused | `mgmt_model_test` |
+| a bin returned when its high word failed | `mgmt_model_test` |
+| release 1.0 engine knowing HIST_READ | `mgmt_model_test` |
+| freeze copying no bins | host tests |
+| [8] not held for the sweep | write while the sweep runs is ignored |
+| histograms in release 1.0 | three host tests |
+| clear keeping the live flags | RMON sums and flags |
+
+A first model plant, the high word not masked to [2:0], was not caught. It is equivalent, since
+the reply is serialized through the same mask, and it was replaced by the parsing plant. The first
+`make host-plants` run reported the old plant `no_snapshot_wait` as missed, because its text then
+occurred twice, in the counters' wait and in the histograms' wait. The tool now has one wait for
+both, and the plant applies to it.
+
+## Histograms through the RTL
+
+With the histogram unit and path merged (commit e139286), `make host-rtl` adds three steps. Because
+the case `host_relay` has traffic only in its first 200 us, the first step runs before the others
+through the tool's module: a freeze and clear, a second freeze, and the 16 histograms read after
+it. Then `hist --csv` and `hist --clear` run from the command line. The simulator reads `RELEASE`
+1.0, its default, and the tool notes that this image has histograms. Run on the tree of this
+record, 180 s, at a load of about 10:
+
+| step | result |
+| --- | --- |
+| one freeze-and-clear interval with traffic | pass, length totals 9, 7, 9, 8, 7, 9, 6, 5 equal the growth of `FRAMES_QUEUED + DROP_NO_CELL + DROP_NO_DESCRIPTOR` and the interval counts |
+| `hist --csv`, totals against the counters' growth since that clear | pass, the same figures, 33 s |
+| `hist --clear`, the same | pass, 36 s |
+| the ten earlier steps | pass |
+| testbench checks | 1,435 passed, 1 failed |
+
+The failed check is the testbench's own final counter snapshot, `COUNTER_CONTROL [8] clear and
+[1:0] zero after a snapshot (final, COUNTER_CONTROL 00000100 after 4 reads)`. The harness reads [8]
+four times, enough for the 128-cycle counter copy of release 1.0 but not for the histogram sweep of
+up to 4,096 cell cycles that now holds [8]. The harness (tb/top/bench_counters.cpp) needs more
+polls. Every relayed `HIST_READ` reply, 336 bytes each, matched the management model byte for byte.
+
+The first runs of these steps failed, and the checks were changed for the reasons below:
+
+- An interval taken after the first `hist` held no frame, since the traffic had ended, and the
+  check that asked for frames in it failed (totals and growth both zero). The interval now comes
+  first.
+- The totals of the later `hist` were compared with the counters' growth from the end of that
+  interval instead of from its start, where the live bins were cleared.
+
 ## Not checked
 
 - The server's register file was written from the register map together with the tool, so a
@@ -112,3 +192,7 @@ commands.
 - The byte order of the settings record's CRC is not stated in the *Specification*. We store it most
   significant byte first.
 - The 120 s limit of `tests/host/run.py` was never seen failing, and no full-size image was written.
+- The server's histograms were written from the same reading of the *Specification* as the tool.
+  It models the sweep as a number of register accesses, not cell cycles, and it has no cell reset
+  (target 5 refusing is a control word), so `HIST_MISSED` is always zero there.
+- A snapshot that another host takes and completes between two of the tool's reads is not detected.

@@ -118,3 +118,58 @@ It was 154.4 MHz. The worst path is now the receive slot's block RAM read into t
 byte: 4.26 ns of clock-to-output of the DP16KD without its output register, then two LUTs. The
 port takes 5,079 TRELLIS_COMB (4,761 LUT4), 3,451 TRELLIS_FF and 3 DP16KD. The next step is the
 slot RAM's output register, which adds a cycle to the engine's payload fetch, and it was not made.
+
+## HIST_READ
+
+`HIST_READ` (8'h03) was added to the engine for the histogram upgrade. It reuses the address step
+for the `HIST_SELECT` write and the output loop for the bins, with a second access a bin for the
+high word and one more state (`S_BIN`) that writes the top byte before `S_STORE` writes the low
+word. The flash commands keep their logic. Apart from added lines, the diff of `mgmt_command.v`
+changes the two lines of `S_LOAD` that form the result and the reply length, which take
+`HIST_READ` in beside `READ` and `FLASH_READ`. Every flash check below ran unchanged on the new
+engine and passed, reply bytes and register-write order included.
+
+The testbench's model bus got a histogram window on target 5 (`HIST_SELECT`, and bins whose counts
+use all 35 bits, bin 255 at 2^35 - 1), and its unmapped-target check moved from 16'h5000 to
+16'h6000. The regbus testbench now runs the decoder with the target 5 bridge of the histogram path
+(merged from the histogram path's tree) into a window model that answers four cycles after `lb_req`.
+
+    make mgmtcmd-test        # tree of this record, load about 10
+    tb_mgmt_command: 51 passed, 0 failed
+    tb_mgmt_regbus:  10 passed, 0 failed
+    HIST_READ of 1 bin in 76 cycles, of 64 bins in 1273 cycles
+    HIST_READ of 64 bins through the bridge in 3141 cycles
+
+| check | cases |
+| --- | --- |
+| bins, 5 bytes each | 64 bins of histogram 5 (336 bytes), one bin at 255, 56 bins from 200, 3 bins from 61 |
+| access order | `HIST_SELECT` write, then low and high word of each bin in ascending order |
+| whole histograms | all 16, four commands each, with 0 to 12 cycles of bus latency |
+| malformed, status 2, no access | count 0, 65 and 200, a data word, address 16'h10 and 32'h8000_0003, argument 16'h100 and 32'h8000_0000, 193 + 64 and 255 + 2 bins; a 15-byte payload is dropped |
+| register error, status 3 | on the low word of bin 20 (20 bins back), the high word of bin 70 (6 bins from 64), the `HIST_SELECT` write (none) |
+| retry | stored 336-byte reply, no access and no reply-area write although the bins changed |
+| target 5 refusing | status 3, no bin |
+| cycles | 57 + 19 n at the fastest answer, exactly |
+| regbus | target 5 not ready gives status 3; through the bridge 64 bins byte for byte and `HIST_LAYOUT` |
+
+Opcode 8'h03 was one of the unknown opcodes of the old check. It is replaced there by 8'h04.
+
+Plants H1 to H14 were added to `plants.txt`. The whole table ran on commit dd18015 (three jobs,
+about 70 minutes at a load of 10 to 16):
+
+    43 of 43 plants caught, 60 of 60 checks seen failing
+
+    H1   HIST_READ reads the low word twice
+         FAIL HIST_READ returns the bins, 5 bytes each
+    H4   last bin past 255 accepted
+         FAIL one counter event per command, the expected one (status 0 where 2 was due)
+    H11  HIST_SELECT not written
+         FAIL HIST_READ returns the bins, 5 bytes each: length 336, ...
+    H14  HIST_READ unknown, as release 1.0
+         FAIL one counter event per command, the expected one
+
+The two regbus checks were added after that run. Plants H1 and H14 alone, run again on the merged
+tree with the same script, fail both: H1 the bridge read, H14 the bridge read and the not-ready
+case (status 1 where 3 was due). The other plants were not run again on it.
+
+`make mgmtcmd-lint` is clean on the merged tree.
