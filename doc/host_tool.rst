@@ -389,3 +389,5 @@ H``, ``live H``), give the events added so far (``added H B``) and make target 5
 accesses (``refuse N``). ``make host-rtl`` runs the tool against
 the RTL top level through the testbench's relay mode (``tb_top --relay PORT``), which passes
 datagrams between a localhost port and the management pins and checks every reply against the model.
+Its session includes a freeze-and-clear interval and two ``hist`` runs, whose length totals must
+equal the growth of ``FRAMES_QUEUED + DROP_NO_CELL + DROP_NO_DESCRIPTOR`` over the same span.
