@@ -95,6 +95,10 @@ module tb_hist_unit;
         frozen_since_reset = 0;
     endfunction
 
+    function automatic int layout_bins(input int h);
+        return h % 2 == 0 ? LENGTH_BINS : INTERVAL_BINS;
+    endfunction
+
     function automatic void count(input int h, input int b);
         if (live[h][b] == TOP)
             live_flag[h] = 1;
@@ -118,10 +122,11 @@ module tb_hist_unit;
                         frozen_flag = live_flag;
                         frozen_since_reset = 1;
                     end
+                    // bins outside the layout read zero whatever the load value
                     if (rewrite) begin
                         for (int h = 0; h < HISTS; h++) begin
                             for (int b = 0; b < BINS; b++)
-                                live[h][b] = rewrite_value;
+                                live[h][b] = b < layout_bins(h) ? rewrite_value : 35'd0;
                             live_flag[h] = 0;
                         end
                     end
