@@ -248,6 +248,8 @@ module tb_writer_hist;
             e.end_ordinal = end_pushed;
         end
         if (counted(code)) begin
+            if (previous_valid && now < previous_stamp)
+                $fatal(1, "stimulus: stamp %0h before the previous counted stamp %0h", now, previous_stamp);
             e.interval_valid = previous_valid;
             if (previous_valid)
                 e.interval_bin = interval_bin(previous_stamp, now);
@@ -346,6 +348,20 @@ module tb_writer_hist;
         endcase
     endfunction
 
+    // Stamps of a port never decrease, so a move back in time takes the port down first.
+    task automatic jump_to(input logic [63:0] stamp);
+        if (stamp < now) begin
+            drain();
+            @(negedge clk);
+            port_down = 1'b1;
+            forget();
+            cycles(20);
+            port_down = 1'b0;
+            cycles(5);
+        end
+        now = stamp;
+    endtask
+
     task automatic reset_writer();
         @(negedge clk);
         rst = 1'b1;
@@ -412,7 +428,7 @@ module tb_writer_hist;
 
         // SECOND BOUNDARIES AND LONG INTERVALS
         interval_check = c_second;
-        now = {32'd5, 32'd999_999_700};
+        jump_to({32'd5, 32'd999_999_700});
         good(64);
         now = {32'd6, 32'd372};
         good(64);                                           // 672 ns, bin 3
@@ -460,14 +476,14 @@ module tb_writer_hist;
             now = later(now, longint'($urandom_range(20000, 0)));
             good(64);
             if (now[63:32] > 32'hFFFF_FF00)
-                now = {32'd100, 32'd0};
+                jump_to({32'd100, 32'd0});
         end
         drain();
         all_seen("random second boundaries");
         interval_check = c_interval;
 
         // PORT DOWN: frames drained as lost, the next counted frame has no interval
-        now = {32'd200, 32'd0};
+        jump_to({32'd20000, 32'd0});
         good(64);
         now = later(now, 1000);
         good(200);
