@@ -107,10 +107,15 @@ module tb_writer_hist;
     assign alloc_empty = (free_list.size() == 0);
     assign alloc_gnt = alloc_req && !alloc_empty && grant_roll;
     assign alloc_cell = free_list.size() > 0 ? free_list[0] : 11'd0;
-    assign wr_gnt = wr_req;
+    int          write_percent = 100;
+    bit          write_roll = 1;
+    assign wr_gnt = wr_req && write_roll;
     assign discard_gnt = discard_req;
 
-    always @(negedge clk) grant_roll = ($urandom_range(99) < grant_percent);
+    always @(negedge clk) begin
+        grant_roll = ($urandom_range(99) < grant_percent);
+        write_roll = ($urandom_range(99) < write_percent);
+    end
 
     always @(posedge clk) if (!rst && alloc_gnt) begin
         logic [10:0] cell_id;
@@ -264,7 +269,9 @@ module tb_writer_hist;
         send(length, 4'd0, EV_QUEUED);
     endtask
 
+    // A horizon word carries a time after the last start, as the capture port's idle words do.
     task automatic horizon_word();
+        now = later(now, longint'($urandom_range(5000, 100)));
         xf.push_back(word(2'd3, now));
     endtask
 
@@ -731,8 +738,9 @@ module tb_writer_hist;
             all_seen("frame cut by a flush");
         end
 
-        // RANDOM MIX WITH SLOW GRANTS
+        // RANDOM MIX WITH SLOW GRANTS, HORIZON WORDS BEHIND END WORDS
         grant_percent = 40;
+        write_percent = 30;
         repeat (3000) begin
             int r;
             r = $urandom_range(99);
@@ -745,12 +753,15 @@ module tb_writer_hist;
                 send($urandom_range(63, 20), 4'b0010, EV_RUNT);
             else
                 horizon_word();
+            if ($urandom_range(3) == 0)
+                horizon_word();
             if ($urandom_range(19) == 0)
                 drain();
         end
         drain();
         all_seen("random mix");
         grant_percent = 100;
+        write_percent = 100;
 
         $display("%0d events, %0d counted frames", events_seen, counted_frames);
         report();
