@@ -1046,6 +1046,8 @@ holds exactly the events of frames whose counter events fell in cycles up to and
 the latest load or clear, and the live bins after a clear or load count the events from cycle W + 1
 on. Freeze and clear in one write therefore loses no frame between two intervals, and the bins of
 two consecutive freeze-and-clear intervals add up to the counters' difference over the same span.
+A load writes its value into the bins of the layout only (bins 0 to 213 of a length histogram and
+0 to 169 of an inter-arrival histogram), so the other bins read zero after a load too.
 
 Each live word holds its count and a phase bit. The unit keeps a phase of its own, which a freeze,
 clear or load flips at the boundary. The rewrite is lazy: the first touch of a bin whose phase

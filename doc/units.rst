@@ -1350,11 +1350,12 @@ depth):
    * - ``freeze``, ``rewrite``
      - in
      - 1, 1
-     - one-cycle strobes. The boundary falls before the events of the strobe's cycle
+     - one-cycle strobes. The boundary falls before the events of the strobe's cycle, and a
+       strobe in a cycle with ``busy`` high is ignored
    * - ``rewrite_value``
      - in
      - 35
-     - the value a rewrite writes into every live bin, zero for a clear
+     - the value a rewrite writes into every live bin of the layout, zero for a clear
    * - ``busy``
      - out
      - 1
