@@ -8,7 +8,7 @@ HIST_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-styl
 
 # Testbenches: name, sources, top module and the seeds each runs with
 HIST_TESTS := unit writer
-hist_unit_SRC := $(HIST_TB)/tb_hist_unit.sv $(HIST_RTL) sim/ecp5/DP16KD.v
+hist_unit_SRC := $(HIST_TB)/tb_hist_unit.sv $(HIST_RTL) sim/ecp5/DP16KD.v sim/ecp5/CCU2C.v
 hist_writer_SRC := $(HIST_TB)/tb_writer_hist.sv rtl/cell/ingress_writer.v
 hist_unit_TOP := tb_hist_unit
 hist_writer_TOP := tb_writer_hist
