@@ -16,6 +16,7 @@ module tb_hist_unit;
     localparam BUSY_BOUND = 4096;
     localparam CLEAR_CYCLES = 512;
     localparam READ_LATENCY = 4;
+    localparam ACCESS_GAP = 9;                  // cycles from one lb_req to the next, as the bridge allows
     localparam [34:0] TOP = {35{1'b1}};
 
     localparam [11:0] A_SELECT = 12'h000, A_FLAGS = 12'h004, A_STATUS = 12'h008,
@@ -288,10 +289,14 @@ module tb_hist_unit;
 
     // BUS
     int read_count = 0;
+    int last_access = -1000;
 
     task automatic bus_read(input logic [11:0] address, output logic [31:0] data);
         int issued;
         step();
+        while (now < last_access + ACCESS_GAP)
+            step();
+        last_access = now;
         lb_req = 1'b1;
         lb_we = 1'b0;
         lb_addr = address;
@@ -307,6 +312,9 @@ module tb_hist_unit;
     task automatic bus_write(input logic [11:0] address, input logic [31:0] data);
         int issued;
         step();
+        while (now < last_access + ACCESS_GAP)
+            step();
+        last_access = now;
         lb_req = 1'b1;
         lb_we = 1'b1;
         lb_addr = address;
@@ -440,6 +448,7 @@ module tb_hist_unit;
         $display("%s: ready %0d cycles after the reset", where, rose - released);
 
         // first access in the first ready cycle
+        last_access = now;
         lb_req = 1'b1;
         lb_we = 1'b0;
         lb_addr = A_MISSED;
