@@ -195,13 +195,12 @@ module tb_writer_hist;
 
     // EXPECTED EVENTS
     // Each frame sent leaves one counter event, in order. A counted frame also leaves a histogram
-    // event with its bins; `interval_known` is clear where the interval's presence is not specified.
+    // event with its bins.
     typedef struct {
         logic [2:0]  code;
         int          length;
         logic [63:0] stamp;
         bit          interval_valid;
-        bit          interval_known;
         int          interval_bin;
         int          end_ordinal;   // the frame's end word among all end words taken, 0 if none
         int          check_id;      // check that a wrong interval bin counts against
@@ -209,7 +208,6 @@ module tb_writer_hist;
     expect_t expected [$];
     bit          previous_valid = 0;
     logic [63:0] previous_stamp = 64'd0;
-    bit          previous_known = 1;
     logic [63:0] now = {32'd5, 32'd0};
     int          interval_check = 0;
     int          counted_frames = 0;
@@ -240,7 +238,6 @@ module tb_writer_hist;
         e.length = length;
         e.stamp = now;
         e.interval_valid = 0;
-        e.interval_known = previous_known;
         e.interval_bin = 0;
         e.end_ordinal = 0;
         e.check_id = interval_check;
@@ -260,7 +257,6 @@ module tb_writer_hist;
                 e.interval_bin = interval_bin(previous_stamp, now);
             previous_valid = 1;
             previous_stamp = now;
-            previous_known = 1;
         end
         expected.push_back(e);
     endtask
@@ -306,10 +302,9 @@ module tb_writer_hist;
                           $sformatf("length %0d in bin %0d, expected %0d", e.length, hist_length_bin, bin));
                     if (hist_length_bin == 8'(bin))
                         length_checked[bin]++;
-                    if (e.interval_known)
-                        check(c_interval_valid, hist_interval_valid == e.interval_valid,
-                              $sformatf("frame stamped %0d.%09d: interval valid %0d, expected %0d",
-                                        e.stamp[63:32], e.stamp[31:0], hist_interval_valid, e.interval_valid));
+                    check(c_interval_valid, hist_interval_valid == e.interval_valid,
+                          $sformatf("frame stamped %0d.%09d: interval valid %0d, expected %0d",
+                                    e.stamp[63:32], e.stamp[31:0], hist_interval_valid, e.interval_valid));
                     if (e.interval_valid && hist_interval_valid)
                         check(e.check_id, hist_interval_bin == 8'(e.interval_bin),
                               $sformatf("frame stamped %0d.%09d: interval bin %0d, expected %0d",
@@ -648,7 +643,7 @@ module tb_writer_hist;
         drain();
         all_seen("refused frame cut by port down");
 
-        // by the receive reset: the interval of the next frame is not specified
+        // by the receive reset, after which the next counted frame has no interval
         while (free_list.size() > 3)
             reserve.push_back(free_list.pop_front());
         now = later(now, 1000);
@@ -660,7 +655,7 @@ module tb_writer_hist;
         xf_in_reset = 1'b0;
         while (reserve.size() > 0)
             free_list.push_back(reserve.pop_front());
-        previous_known = 0;
+        forget();
         now = later(now, 1000);
         good(64);
         now = later(now, 1000);
