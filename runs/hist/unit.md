@@ -44,9 +44,10 @@ descriptor FIFOs, and 3,000 random frames with slow grants and horizon words beh
 
 ## Results
 
-Final tree: commit f4e4b77, which holds `rtl/hist` of the unit at 1daee5c (one sequencer a port)
-and `ingress_writer` at 1ad5ff8. The machine was shared (load average about 17), and `make
-hist-test` took about 20 minutes.
+The unit bench ran on commit f4e4b77, which holds `rtl/hist` of the unit at 1daee5c (one sequencer
+a port). The writer bench ran there on `ingress_writer` of 1ad5ff8 and again on commit 2ff63ab with
+the writer of 65a5b0c (bit-test length bin, two-step interval search), with the same counts. The
+machine was shared (load average about 17), and `make hist-test` took about 20 minutes.
 
 | testbench, seed | checks passed | figures |
 | --- | --- | --- |
@@ -83,8 +84,8 @@ the catch is the testbench's.
 
 On the final tree every plant was caught, and every named check (12 of the unit bench, 8 of the
 writer bench) failed under at least one plant. The rows were run in three invocations of the script
-with `--only` (U1 and U2, U3 to U16, W1 to W9), three plants side by side, because the RTL changed
-while a full run was under way. A single `make hist-plant` over all 25 rows has not been run on the
+with `--only` (U1 and U2, U3 to U16, W1 to W9 on commit 2ff63ab), two or three plants side by side,
+because the RTL changed while a full run was under way. A single `make hist-plant` over all 25 rows has not been run on the
 final tree. The first versions of the RTL (unit 9da6d03, writer cc64ba4) caught all 25 as well,
 with the find lines of their time.
 
@@ -114,7 +115,7 @@ with the find lines of their time.
 | W6 | a refused good frame counted at the refusal, as release 1.0 did | caught | one counter event a frame with the expected cause; length bin of every length 64 to 9,018; interval bin from seconds and nanoseconds; a refused frame is counted at its end word |
 | W7 | frames with a bad status also move the previous stamp | caught | interval bin from seconds and nanoseconds |
 | W8 | a flush does not report a refused frame that it cuts | caught | a flush cuts a refused frame as any other |
-| W9 | mantissa taken one bit too low | caught | interval bin from seconds and nanoseconds; intervals across a second boundary and of 3 s or more |
+| W9 | mantissa taken one bit too low where the highest bit leads its group of four | caught | interval bin from seconds and nanoseconds; intervals across a second boundary and of 3 s or more |
 
 ## What the specification left open
 
