@@ -1080,6 +1080,8 @@ holds exactly the events of frames whose counter events fell in cycles up to and
 the latest load or clear, and the live bins after a clear or load count the events from cycle W + 1
 on. Freeze and clear in one write therefore loses no frame between two intervals, and the bins of
 two consecutive freeze-and-clear intervals add up to the counters' difference over the same span.
+A load writes its value into the bins of the layout only (bins 0 to 213 of a length histogram and
+0 to 169 of an inter-arrival histogram), so the other bins read zero after a load too.
 
 Each live word holds its count in [34:0] and a phase bit in [35]. The sequencer of each port (below)
 keeps a phase of its own for the port's two histograms, which it flips when it takes the marker of a

@@ -1365,8 +1365,8 @@ cycles from the strobes until the unit's busy can be seen at ``hist_busy``.
      - the unit's ``busy`` after its two return stages, part of ``COUNTER_CONTROL`` [8]
 
 ``hist_unit`` sits inside the histogram area on ``cell_clk`` (``clk``) and the cell reset
-(``rst``). It registers every input once, and its events and strobes come through two register
-stages of ``cell_core`` of equal depth, ``hist_send`` and ``hist_stage`` (*Specification*,
+(``rst``). It registers every input once, and its events and strobes come through the two register
+stages of ``cell_core`` (``hist_send`` and ``hist_stage``), equal in depth (*Specification*,
 Histograms):
 
 .. list-table::
@@ -1391,7 +1391,7 @@ Histograms):
    * - ``rewrite_value``
      - in
      - 35
-     - the value a rewrite writes into every live bin, zero for a clear
+     - the value a rewrite writes into every live bin of the layout, zero for a clear
    * - ``busy``
      - out
      - 1
