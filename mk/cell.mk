@@ -5,11 +5,10 @@ CELL_TB := tb/unit/cell
 CELL_UNITS := rtl/cell/desc_fifo.v rtl/cell/ingress_writer.v rtl/cell/merge.v \
               rtl/cell/reassembly.v rtl/cell/cell_regs.v rtl/cell/counter_store.v
 CELL_BUFFER_RTL := $(sort $(wildcard rtl/cellbuf/*.v)) sim/ecp5/DP16KD.v
-# The cell core takes the histogram unit from rtl/hist/, or the testbench's stand-in while there
-# is none. Synthesis and out-of-context runs take rtl/ only.
-CELL_HIST_RTL := $(sort $(wildcard rtl/hist/*.v))
-CELL_HIST := $(if $(CELL_HIST_RTL),$(CELL_HIST_RTL),$(CELL_TB)/hist_unit_stub.v)
-CELL_CORE_RTL := $(CELL_UNITS) rtl/cell/cell_core.v rtl/common/reset_copy.v rtl/common/pulse_copy.v \
+# The histogram unit instantiates CCU2C carry cells. Their model comes first, because its
+# timescale then applies to every file after it.
+CELL_HIST := $(sort $(wildcard rtl/hist/*.v))
+CELL_CORE_RTL := sim/ecp5/CCU2C.v $(CELL_UNITS) rtl/cell/cell_core.v rtl/common/reset_copy.v rtl/common/pulse_copy.v \
                  $(CELL_BUFFER_RTL) $(CELL_HIST)
 
 CELL_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -I$(CELL_TB)
