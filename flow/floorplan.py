@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
+
+from pinplan import DEFAULT_DB, PlanError, load_pins
 
 # EBR SITES
 # The LFE5U-85F has four EBR rows of 52 sites at these columns, each site named X<x>/Y<y>/EBR<n>
@@ -64,10 +67,65 @@ RULES = [
 PLL_SITES = {"u_clock_gen.link_pll": "X1/Y4/EHXPLL_UL", "u_clock_gen.cell_pll": "X125/Y4/EHXPLL_UR"}
 
 
+# DELAY CONTROL STAGES
+# MOVE and DIRECTION of a port's five DELAYF leave ref_clk through one register pair that must sit
+# beside the pins, because the crossing is bounded at one ref_clk period. nextpnr does not time
+# the path into the DELAYF, so left alone it puts the pair anywhere between the controller and the
+# pins. Each pair is fixed in the first slice row inside the edge, at the middle of its pins.
+STAGE_CELL = re.compile(r"^(capture\[(\d+)\]\.u_pins|u_mgmt_io)\.stage_(move|direction)_TRELLIS_FF_Q$")
+STAGE_ROWS = {"top": 2, "bottom": 93}
+
+
+def port_pins(lpf_path, port):
+    if port is None:
+        names = ["mgmt_rx_ctl"] + [f"mgmt_rxd[{bit}]" for bit in range(4)]
+    else:
+        names = [f"cap_rx_ctl[{port}]"] + [f"cap_rxd[{4 * port + bit}]" for bit in range(4)]
+    sites = dict(re.findall(r'LOCATE COMP "([^"]+)" SITE "([^"]+)";', open(lpf_path).read()))
+    missing = [name for name in names if name not in sites]
+    if missing:
+        sys.exit(f"floorplan: FAIL, no site for {', '.join(missing)} in {lpf_path}")
+    return [sites[name] for name in names]
+
+
+def stage_sites(top, lpf_path, db_root):
+    try:
+        pins = load_pins(db_root)
+    except PlanError as error:
+        sys.exit(f"floorplan: FAIL, {error}")
+    pairs = {}
+    for name, cell in top["cells"].items():
+        match = STAGE_CELL.match(name)
+        if match:
+            port = None if match[2] is None else int(match[2])
+            pairs.setdefault(port, {})[match[3]] = (name, cell)
+
+    placed = {}
+    used = set()
+    for port in sorted(pairs, key=lambda p: -1 if p is None else p):
+        if set(pairs[port]) != {"move", "direction"}:
+            sys.exit(f"floorplan: FAIL, port {port} lacks a MOVE or DIRECTION stage")
+        sides = {pins[site]["side"] for site in port_pins(lpf_path, port)}
+        if len(sides) != 1 or sides - set(STAGE_ROWS):
+            sys.exit(f"floorplan: FAIL, the pins of port {port} are not on one of {sorted(STAGE_ROWS)}")
+        columns = sorted(pins[site]["col"] for site in port_pins(lpf_path, port))
+        x, y = columns[len(columns) // 2], STAGE_ROWS[sides.pop()]
+        slice_name = next(f"X{x}/Y{y}/SLICE{letter}" for letter in "ABCD"
+                          if f"X{x}/Y{y}/SLICE{letter}" not in used)
+        used.add(slice_name)
+        for flop, signal in enumerate(("move", "direction")):
+            name, cell = pairs[port][signal]
+            cell["attributes"]["BEL"] = f"{slice_name}.FF{flop}"
+            placed[name] = cell["attributes"]["BEL"]
+    return placed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
+    parser.add_argument("--lpf", default="constraints/massicot.lpf")
+    parser.add_argument("--db", default=os.environ.get("TRELLIS_DB", DEFAULT_DB))
     args = parser.parse_args()
 
     design = json.load(open(args.netlist))
@@ -104,6 +162,12 @@ def main():
         if cell is None or cell["type"] != "EHXPLLL":
             sys.exit(f"floorplan: FAIL, no PLL {name} to fix at {bel}")
         cell["attributes"]["BEL"] = bel
+        print(f"floorplan: {name} fixed at {bel}")
+
+    stages = stage_sites(top, args.lpf, args.db)
+    if len(stages) != 18:
+        sys.exit(f"floorplan: FAIL, {len(stages)} delay control stages found, 18 expected")
+    for name, bel in stages.items():
         print(f"floorplan: {name} fixed at {bel}")
 
     # nextpnr hands out globals in the reverse of the order in which it holds the buffers, those it

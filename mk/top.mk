@@ -399,8 +399,8 @@ pack-only top-pack-only: $(TOP_JSON)
 # EBR sites and the order of the clock buffers are fixed in a copy of the netlist.
 TOP_PLACED_JSON := $(TOP_BUILD)/massicot_floorplan.json
 
-$(TOP_PLACED_JSON): $(TOP_JSON) flow/floorplan.py
-	python3 flow/floorplan.py $< $@
+$(TOP_PLACED_JSON): $(TOP_JSON) flow/floorplan.py flow/pinplan.py $(TOP_LPF)
+	python3 flow/floorplan.py $< $@ --lpf $(TOP_LPF)
 
 # FROZEN PINS AND CLOCKS
 # The pin file must be byte-identical to release 1.0's and the clock plan unchanged: PLL parameters,
