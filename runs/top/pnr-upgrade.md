@@ -1,0 +1,54 @@
+# Place and route of the histogram upgrade
+
+Every run here uses the release flow (runs/top/pnr-release.md) with the upgrade's checks: the
+histogram cells constrained into X 2 to 23, Y 51 to 92 and every base cell out of it
+(`flow/keepout.py`), the frozen pin file and clock plan on each seed (`flow/frozen.py`), and the
+time reload toggle read from the routed SDF (`flow/crossings.py`). `ref_clk` is constrained at
+127 MHz, so `cell_clk` is timed at 91.44 MHz and `link_sclk` at 152.44 MHz. A seed passes when
+nextpnr, the clock report, the crossing check, the floorplan check and the frozen check all pass.
+
+## u1: first run of the whole upgrade
+
+A scratch merge of the histogram unit, its wiring (writer events, cell registers, cell core stages,
+target 5 bridge), the registered read path of the reference register units and `HIST_READ`, as they
+stood at the time. The scratch tree was not kept; its writer binning and register units are earlier
+versions than those of the next run. Four
+seeds side by side at a machine load of 15 to 21. Seed 4 was stopped in routing after 2,700 s of
+router1 with 22,531 arcs left, once seeds 1 to 3 had shown what follows.
+
+| clock | target | seed 1 | seed 2 | seed 3 |
+| --- | --- | --- | --- | --- |
+| `ref_clk` | 127 MHz | 126.17, FAIL | 123.26, FAIL | 127.52 |
+| `cell_clk` | 91.44 MHz | 97.60 | 100.14 | 100.88 |
+| `link_sclk` | 152.44 MHz | 185.63 | 173.70 | 160.88 |
+| `mgmt_rx_clk` | 125 MHz | 228.89 | 217.20 | 214.18 |
+| receive clocks | 125 MHz | 153.52 or more | 147.17 or more | 155.64 or more |
+| hold violations | | 0 | 0 | 0 |
+| crossings | | fail (receive delay control 8.13 and 8.15 ns) | fail (8.02 ns) | fail (8.07 to 8.27 ns) |
+| floorplan | | pass | pass | pass |
+| frozen | | pass | pass | pass |
+| router1 | | 2,103 s | 2,571 s | 2,270 s |
+
+The histogram area held 4,589 histogram cells and no base cell on every seed, with the 16 EBR of
+the unit on 16 of its 18 sites; 138 cells followed the region of their carry chain or DI LUT. Every
+seed used 53,005 TRELLIS_COMB (63%), 16 DP16KD more than release 1.0 (135), and twelve globals.
+
+Three causes were read from the reports.
+
+- `ref_clk` on seed 1: 7.93 ns (6.09 ns routing, nine LUT levels) inside the flash controller, from
+  a register beside its CRC through the page window read and the SPI take logic to the clock enable
+  of the window's fetch register. On seed 2: 8.11 ns (6.10 ns routing, nine LUT levels) inside the
+  command engine, from `answer_rdata` through its access data logic into a state enable. The
+  release 1.0 finding (the bus's address registers through a unit's read select and back) no longer
+  appears on any seed. The out-of-context run of the reference-clock logic shows the same two
+  units as its limit (runs/top/ref-logic-ooc.md).
+- Crossings: the MOVE and DIRECTION stage registers of a receive port, which must sit beside the
+  pins because the crossing is bounded at one `ref_clk` period, were placed up to 11 rows away
+  (seed 3, `capture[1].u_pins.stage_direction` at X87/Y84). nextpnr does not time the route into
+  the DELAYF, so nothing pulls the stage toward its pins. Release 1.0's r11 already had 7.29 to
+  7.58 ns on these nets.
+- The time reload toggle stayed at 3.19 to 5.92 ns of its 10.81 ns bound.
+
+Fixes that followed: the floorplan now fixes each port's stage pair in the first slice row inside
+its pins' edge (`flow/floorplan.py`), and the flash controller and the command engine get their
+decisions registered a cycle earlier (runs/top/ref-logic-ooc.md, runs/top/mgmt-ooc.md).
