@@ -109,6 +109,9 @@ def main():
     parser.add_argument("--freq-code", type=lambda text: int(text, 0), required=True)
     parser.add_argument("--spi-mode", type=lambda text: int(text, 0), required=True)
     parser.add_argument("--output", required=True, help="folder for the image and the slot file")
+    parser.add_argument("--shipping-reference",
+                        help="flash image whose shipping area, settings sector and jump page this "
+                             "image must repeat byte for byte")
     args = parser.parse_args()
 
     try:
@@ -164,6 +167,23 @@ def main():
                 "settings sector not erased")
         require(image[JUMP_SECTOR:JUMP_PAGE] == b"\xff" * (JUMP_PAGE - JUMP_SECTOR),
                 "last sector holds more than the jump page")
+
+        # SHIPPING AREA OF THE BOARDS IN THE FIELD
+        reference_line = None
+        if args.shipping_reference:
+            with open(args.shipping_reference, "rb") as handle:
+                reference = handle.read()
+            require(len(reference) == len(image),
+                    f"reference {args.shipping_reference}: {len(reference)} bytes, image {len(image)}")
+            for base, end, area in ((SHIPPING_BASE, SETTINGS_BASE, "shipping area"),
+                                    (SETTINGS_BASE, JUMP_SECTOR, "settings sector"),
+                                    (JUMP_SECTOR, len(image), "last sector")):
+                if image[base:end] != reference[base:end]:
+                    first = next(i for i in range(base, end) if image[i] != reference[i])
+                    raise LayoutError(f"{area} differs from {args.shipping_reference} "
+                                      f"from {first:06x} on")
+            reference_line = (f"shipping area, settings sector and jump page equal to "
+                              f"{args.shipping_reference} (sha256 {hashlib.sha256(reference).hexdigest()})")
     except (OSError, ValueError, LayoutError) as error:
         print(f"flash image: {error}")
         return 1
@@ -175,6 +195,9 @@ def main():
         handle.write(image)
     with open(slot_path, "wb") as handle:
         handle.write(slot)
+    shipping_path = os.path.join(args.output, "shipping.bit")
+    with open(shipping_path, "wb") as handle:
+        handle.write(shipping_bit)
 
     lines = [
         f"image {image_path}: {len(image)} bytes, sha256 {hashlib.sha256(image).hexdigest()}",
@@ -182,13 +205,17 @@ def main():
         f"{-(-len(slot) // PAGE)} pages, CRC-32 {zlib.crc32(slot):08X}, "
         f"sha256 {hashlib.sha256(slot).hexdigest()}",
         f"primary bitstream {args.primary}: {len(primary)} bytes, SPI mode {spi_mode:02x}, "
-        f"control {control:08x}, next boot 000000",
+        f"control {control:08x}, next boot 000000, sha256 {hashlib.sha256(primary).hexdigest()}",
         f"shipping image at {SHIPPING_BASE:06x}: {len(shipping)} bytes to {SHIPPING_BASE + len(shipping) - 1:06x}, "
         f"SPI mode {'none' if shipping_mode is None else format(shipping_mode, '02x')}, "
         f"control {shipping_control:08x}, next boot 000000",
+        f"shipping bitstream {shipping_path}: {len(shipping_bit)} bytes, "
+        f"sha256 {hashlib.sha256(shipping_bit).hexdigest()}",
         f"jump page at {JUMP_PAGE:06x}: {len(jump)} bytes, target {SHIPPING_BASE:06x}",
         f"settings sector {SETTINGS_BASE:06x} to {SETTINGS_BASE + SECTOR - 1:06x}: erased",
     ]
+    if reference_line:
+        lines.append(reference_line)
     with open(os.path.join(args.output, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -50,37 +50,47 @@ flash-plant:
 		$(FLASH_TB)/plants.txt
 
 # FLASH IMAGE
-# The primary slot holds ecppack's bitstream, which keeps its SPI mode command and a next-boot
-# address of 0. ecpmulti rewrites every input without the SPI mode command and points each at the
-# next image, so only the shipping image is taken from its two-image run. With --golden it stops
-# unless a third image follows, so the jump page comes from a run with a third copy at C0_0000.
-FLASH_CONFIG ?= $(BUILD)/top/pnr/seed$(SEED)/massicot.config
-FLASH_IMAGE_DIR ?= $(FLASH_BUILD)/image
+# The release bitstream is packed once, uncompressed, with quad SPI, the MCLK code and a next-boot
+# address of 0, and the flash image and the update file are built from that file. ecpmulti rewrites
+# every input without the SPI mode command and points each at the next image, so only the shipping
+# image is taken from its two-image run. With --golden it stops unless a third image follows, so the
+# jump page comes from a run with a third copy at C0_0000.
 FLASH_FREQ := 19.4
 FLASH_FREQ_CODE := 0x30
 FLASH_SPIMODE := qspi
 FLASH_SPIMODE_CODE := 0x59
 FLASH_JUMP_TARGET := 0x800000
 
-# $(1) routed configuration, $(2) output folder
-define FLASH_IMAGE_STEPS
-	@test -f $(1) || { echo "flash image: no routed configuration $(1)"; exit 1; }
-	@mkdir -p $(2)
-	ecppack --spimode $(FLASH_SPIMODE) --freq $(FLASH_FREQ) --bootaddr 0x000000 --input $(1) \
-	  --bit $(2)/primary.bit
-	ecpmulti --input $(2)/primary.bit --input $(2)/primary.bit --address 0x800000 --flashsize 128 \
-	  --output $(2)/images.bin > $(2)/ecpmulti.log 2>&1
-	ecpmulti --input $(2)/primary.bit --golden $(2)/primary.bit --goldenaddr $(FLASH_JUMP_TARGET) \
-	  --input $(2)/primary.bit --address 0xC00000 --flashsize 128 \
-	  --output $(2)/golden_run.bin > $(2)/ecpmulti_golden.log 2>&1
-	python3 flow/flash_image.py --primary $(2)/primary.bit --images $(2)/images.bin \
-	  --golden-run $(2)/golden_run.bin --freq-code $(FLASH_FREQ_CODE) \
-	  --spi-mode $(FLASH_SPIMODE_CODE) --output $(2)
+# $(1) routed configuration, $(2) bitstream
+define FLASH_PACK
+	@test -f $(1) || { echo "pack: no routed configuration $(1)"; exit 1; }
+	ecppack --spimode $(FLASH_SPIMODE) --freq $(FLASH_FREQ) --bootaddr 0x000000 --input $(1) --bit $(2)
 endef
 
+# $(1) primary bitstream, $(2) shipping bitstream, $(3) output folder, $(4) further options of
+# flow/flash_image.py
+define FLASH_IMAGE_STEPS
+	@test -f $(1) || { echo "flash image: no primary bitstream $(1)"; exit 1; }
+	@test -f $(2) || { echo "flash image: no shipping bitstream $(2)"; exit 1; }
+	@mkdir -p $(3)
+	ecpmulti --input $(1) --input $(2) --address 0x800000 --flashsize 128 \
+	  --output $(3)/images.bin > $(3)/ecpmulti.log 2>&1
+	ecpmulti --input $(1) --golden $(2) --goldenaddr $(FLASH_JUMP_TARGET) \
+	  --input $(1) --address 0xC00000 --flashsize 128 \
+	  --output $(3)/golden_run.bin > $(3)/ecpmulti_golden.log 2>&1
+	python3 flow/flash_image.py --primary $(1) --images $(3)/images.bin \
+	  --golden-run $(3)/golden_run.bin --freq-code $(FLASH_FREQ_CODE) \
+	  --spi-mode $(FLASH_SPIMODE_CODE) --output $(3) $(4)
+endef
+
+# make flash-image takes the release bitstream of the committed seed, or the one named by FLASH_BIT,
+# for both slots.
+FLASH_BIT ?= $(BUILD)/top/massicot.bit
+FLASH_IMAGE_DIR ?= $(FLASH_BUILD)/image
+
 .PHONY: flash-image flash-image-boot
-flash-image:
-	$(call FLASH_IMAGE_STEPS,$(FLASH_CONFIG),$(FLASH_IMAGE_DIR))
+flash-image: $(FLASH_BIT)
+	$(call FLASH_IMAGE_STEPS,$(FLASH_BIT),$(FLASH_BIT),$(FLASH_IMAGE_DIR))
 
 # The boot test on the release image, outside CI
 flash-image-boot: flash-image

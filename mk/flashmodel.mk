@@ -59,8 +59,11 @@ $(FLASHMODEL_PROBE)/probe.config: $(FLASHMODEL_TB)/boot_probe.v
 	  --textcfg $@ --log $(FLASHMODEL_PROBE)/pnr.log > /dev/null 2>&1 \
 	  || { grep ERROR $(FLASHMODEL_PROBE)/pnr.log; exit 1; }
 
-$(FLASHMODEL_PROBE)/image/massicot_flash.bin: $(FLASHMODEL_PROBE)/probe.config flow/flash_image.py
-	$(call FLASH_IMAGE_STEPS,$<,$(FLASHMODEL_PROBE)/image)
+$(FLASHMODEL_PROBE)/probe.bit: $(FLASHMODEL_PROBE)/probe.config
+	$(call FLASH_PACK,$<,$@)
+
+$(FLASHMODEL_PROBE)/image/massicot_flash.bin: $(FLASHMODEL_PROBE)/probe.bit flow/flash_image.py
+	$(call FLASH_IMAGE_STEPS,$<,$<,$(FLASHMODEL_PROBE)/image)
 
 $(FLASHMODEL_BUILD)/image/tb: $(FLASHMODEL_TB)/tb_boot_image.sv sim/flash/qspi_flash.v sim/flash/boot_model.v
 	@mkdir -p $(FLASHMODEL_BUILD)/image
@@ -77,25 +80,37 @@ flashmodel-image-test: $(FLASHMODEL_BUILD)/image/tb $(FLASHMODEL_IMAGE)
 		test "$$(grep -v '^-' run.log | tail -1 | grep -Ec '^[0-9]+ passed, 0 failed$$')" = 1 && test $$status -eq 0
 
 # Planted faults of the image flow, each of which must fail: MCLK one and two steps too fast for
-# the read timing, a one-line SPI mode, and a jump page that names the wrong address.
+# the read timing, a one-line SPI mode, and a jump page that names the wrong address. Each plant
+# packs its own bitstream from the probe.
 FLASH_IMAGE_PLANT := $(FLASH_BUILD)/image_plant
 
-.PHONY: flash-image-plant
-flash-image-plant: $(FLASHMODEL_PROBE)/probe.config
+# $(1) plant name, $(2) make options of the plant
+define FLASH_PLANT_PACK
+	$(MAKE) flash-plant-pack FLASH_PLANT_BIT=$(FLASH_IMAGE_PLANT)/$(1).bit $(2) \
+	  > $(FLASH_IMAGE_PLANT)/$(1).log 2>&1 || { echo "plant $(1): bitstream not packed"; exit 1; }
+endef
+
+.PHONY: flash-image-plant flash-plant-pack
+flash-plant-pack: $(FLASHMODEL_PROBE)/probe.config
+	$(call FLASH_PACK,$<,$(FLASH_PLANT_BIT))
+
+flash-image-plant: $(FLASHMODEL_PROBE)/probe.bit
 	@rm -rf $(FLASH_IMAGE_PLANT) && mkdir -p $(FLASH_IMAGE_PLANT)
 	for freq in 38.8:0x38 62.0:0x3B; do \
-	  $(MAKE) flash-image FLASH_CONFIG=$< FLASH_FREQ=$${freq%:*} FLASH_FREQ_CODE=$${freq#*:} \
-	    FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/$${freq%:*} > $(FLASH_IMAGE_PLANT)/$${freq%:*}.log 2>&1 \
+	  $(call FLASH_PLANT_PACK,$${freq%:*},FLASH_FREQ=$${freq%:*}); \
+	  $(MAKE) flash-image FLASH_BIT=$(FLASH_IMAGE_PLANT)/$${freq%:*}.bit FLASH_FREQ_CODE=$${freq#*:} \
+	    FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/$${freq%:*} >> $(FLASH_IMAGE_PLANT)/$${freq%:*}.log 2>&1 \
 	    || { echo "plant $${freq%:*} MHz: image not built"; exit 1; }; \
 	  ! $(MAKE) flashmodel-image-test FLASHMODEL_IMAGE=$(FLASH_IMAGE_PLANT)/$${freq%:*}/massicot_flash.bin \
 	    >> $(FLASH_IMAGE_PLANT)/$${freq%:*}.log 2>&1 || { echo "plant $${freq%:*} MHz: missed"; exit 1; }; \
 	  grep -E '^FAIL|passed' $(FLASH_IMAGE_PLANT)/$${freq%:*}.log; \
 	done
-	! $(MAKE) flash-image FLASH_CONFIG=$< FLASH_SPIMODE=fast-read \
-	  FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/mode > $(FLASH_IMAGE_PLANT)/mode.log 2>&1 \
+	$(call FLASH_PLANT_PACK,mode,FLASH_SPIMODE=fast-read)
+	! $(MAKE) flash-image FLASH_BIT=$(FLASH_IMAGE_PLANT)/mode.bit \
+	  FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/mode >> $(FLASH_IMAGE_PLANT)/mode.log 2>&1 \
 	  || { echo "plant mode: missed"; exit 1; }
 	@grep 'flash image:' $(FLASH_IMAGE_PLANT)/mode.log
-	! $(MAKE) flash-image FLASH_CONFIG=$< FLASH_JUMP_TARGET=0x900000 \
+	! $(MAKE) flash-image FLASH_BIT=$(FLASHMODEL_PROBE)/probe.bit FLASH_JUMP_TARGET=0x900000 \
 	  FLASH_IMAGE_DIR=$(FLASH_IMAGE_PLANT)/jump > $(FLASH_IMAGE_PLANT)/jump.log 2>&1 \
 	  || { echo "plant jump: missed"; exit 1; }
 	@grep 'flash image:' $(FLASH_IMAGE_PLANT)/jump.log

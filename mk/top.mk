@@ -641,11 +641,13 @@ ooc top-ooc:
 	python3 flow/report.py $(TOP_BUILD)/ooc/$(UNIT)/report.json --log $(TOP_BUILD)/ooc/$(UNIT)/pnr.log
 
 # BITSTREAM
-bitstream top-bitstream: $(TOP_BUILD)/pnr/seed$(SEED)/result
+# The release bitstream, packed for the flash boot as mk/flash.mk sets it
+$(TOP_BUILD)/massicot.bit: $(TOP_BUILD)/pnr/seed$(SEED)/result
 	@$(call top_seed_passes,$<) || { echo "bitstream: seed $(SEED) misses"; exit 1; }
-	ecppack --compress --spimode qspi --input $(TOP_BUILD)/pnr/seed$(SEED)/massicot.config \
-	  --bit $(TOP_BUILD)/massicot.bit
-	@ls -l $(TOP_BUILD)/massicot.bit
+	$(call FLASH_PACK,$(TOP_BUILD)/pnr/seed$(SEED)/massicot.config,$@)
+	@ls -l $@
+
+bitstream top-bitstream: $(TOP_BUILD)/massicot.bit
 
 # RGMII receive budgets and link clock delays from the routed seed; fails unless the DELAYF taps in
 # the top level equal the budget's choice and the routed DEL_VALUE
