@@ -35,7 +35,8 @@ module boot_model #(
     parameter [31:0] IDCODE = 32'h41113043,     // LFE5U-85F
     parameter integer FRAMES = 13294,
     parameter integer FRAME_BYTES = 142,
-    parameter JUMP_REQUIRED = 0
+    parameter JUMP_REQUIRED = 0,
+    parameter integer CAPTURE_BYTES = 0         // bytes of the last stream kept for the testbench
 ) (
     input  wire        programn,                // low pulse starts a configuration
     output reg         configuring,             // the engine owns the flash pins, the design is held
@@ -59,6 +60,14 @@ module boot_model #(
     reg [8*48-1:0] failure /*verilator public*/;
     reg [8*48-1:0] primary_failure /*verilator public*/;
 
+    // Every byte read from the start address of the last stream, the one that loaded or failed,
+    // so a testbench can tell which bitstream the engine took by its bytes.
+    localparam integer CAPTURE_DEPTH = CAPTURE_BYTES > 0 ? CAPTURE_BYTES : 1;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [7:0] captured [0:CAPTURE_DEPTH-1];
+    /* verilator lint_on UNUSEDSIGNAL */
+    integer captured_bytes /*verilator public*/;
+
     reg [31:0] crc;
     reg [15:0] crc16;
     event request;
@@ -79,6 +88,7 @@ module boot_model #(
         boot_count = 0;
         primary_failures = 0;
         stream_bytes = 0;
+        captured_bytes = 0;
         loaded_control = 32'h0;
         loaded_read = 8'h0;
         loaded_period_ps = 0;
@@ -146,6 +156,9 @@ module boot_model #(
                     #(half_ps);
                     sck = 1'b0;
                 end
+            if (captured_bytes < CAPTURE_BYTES)
+                captured[captured_bytes] = value;
+            captured_bytes = captured_bytes + 1;
             read_address = read_address + 24'd1;
         end
     endtask
@@ -554,6 +567,7 @@ module boot_model #(
                 jumped = 1'b0;
                 image_address = target;
                 stream_bytes = 0;
+                captured_bytes = 0;
                 start_read(target);
                 find_preamble(hops == 0 && address == JUMP_ADDRESS ? 256 : SEARCH_BYTES, found);
                 if (!found)

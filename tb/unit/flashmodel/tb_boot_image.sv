@@ -69,7 +69,7 @@ module tb_boot_image;
     qspi_flash #(.OUTPUT_VALID_NS(9), .OUTPUT_HOLD_NS(1)) flash (.sck(sck), .cs_n(cs_n), .dq(dq));
 
     boot_model #(.SCK_PERIOD_NS(417), .READ_COMMAND(8'h03), .SEARCH_BYTES(4096),
-                 .SAMPLE_LEAD_PS(6000), .JUMP_REQUIRED(1))
+                 .SAMPLE_LEAD_PS(6000), .JUMP_REQUIRED(1), .CAPTURE_BYTES(SLOT_BYTES))
         boot (.programn(1'b1), .configuring(configuring), .loaded_image(loaded_image),
               .loaded_id(loaded_id), .loaded_address(loaded_address), .sck(sck), .cs_n(cs_n),
               .si(si), .si_enable(si_enable), .so(dq[1]), .dq_in(dq));
@@ -110,11 +110,36 @@ module tb_boot_image;
                 flash.memory[page * PAGE + i] = flash.memory[page * PAGE + i] & slot[page * PAGE + i];
     endtask
 
+    // BOOT
+    // With +dump=PREFIX the bytes of each boot's last stream go to PREFIX<n>.bin, from which
+    // flow/boot_identity.py names the bitstream that was loaded.
+    string dump_prefix;
+    integer boots = 0;
+
+    task automatic dump_stream;
+        integer fd, i;
+        string name;
+        name = $sformatf("%s%0d.bin", dump_prefix, boots);
+        fd = $fopen(name, "wb");
+        if (fd == 0)
+            $display("cannot write %s", name);
+        else begin
+            for (i = 0; i < boot.captured_bytes && i < SLOT_BYTES; i = i + 1)
+                $fwrite(fd, "%c", boot.captured[i]);
+            $fclose(fd);
+        end
+        $display("boot %0d: image %0d at %06h, %0d bytes read from the stream start, in %s", boots,
+                 loaded_image, loaded_address, boot.captured_bytes, name);
+    endtask
+
     task automatic boot_and_wait;
         boot.power_cycle;
         #(1000);
         wait (!configuring);
         #(100 * 1000);
+        boots = boots + 1;
+        if (dump_prefix != "")
+            dump_stream;
     endtask
 
     function automatic bit primary_loaded;
@@ -227,6 +252,8 @@ module tb_boot_image;
 
     initial begin
         #(1000 * 1000);
+        if (!$value$plusargs("dump=%s", dump_prefix))
+            dump_prefix = "";
         ok = $value$plusargs("image=%s", image_name) && $value$plusargs("slot=%s", slot_name);
         image_bytes = 0;
         slot_bytes = 0;
