@@ -5,7 +5,8 @@
 # of the build inputs) and the wall time, in build/release/release.txt.
 RELEASE_BUILD := $(BUILD)/release
 RELEASE_FILES = top/massicot.json top/pnr/seed$(SEED)/routed.json top/pnr/seed$(SEED)/massicot.config \
-  top/massicot.bit flash/image/primary_slot.bin flash/image/massicot_flash.bin top/pin_list.rst
+  top/massicot.bit flash/image/primary_slot.bin flash/image/massicot_flash.bin top/pin_list.rst \
+  field-update/primary_slot.bin field-update/massicot_flash.bin
 
 .PHONY: release
 
@@ -23,6 +24,7 @@ release:
 	$(MAKE) BUILD=$(RELEASE_BUILD) budgets
 	$(MAKE) BUILD=$(RELEASE_BUILD) bitstream
 	$(MAKE) BUILD=$(RELEASE_BUILD) flash-image
+	$(MAKE) BUILD=$(RELEASE_BUILD) RELEASE_BASE_TREE=$(abspath $(RELEASE_BASE_TREE)) field-update-boot
 	$(MAKE) BUILD=$(RELEASE_BUILD) pin-list
 	@image=$$(sed -n 's/^# release \([0-9.]*\), commit \([0-9a-f]\{40\}\), clean$$/\2 (release \1)/p' \
 	  $(RELEASE_BUILD)/top/synth.ys); test -n "$$image" || \
@@ -37,3 +39,73 @@ release:
 	  cat top/pnr/seed$(SEED)/result; \
 	  sha256sum $(RELEASE_FILES); } > release.txt
 	@cat $(RELEASE_BUILD)/release.txt
+
+# FIELD UPDATE
+# Boards in the field hold release 1.0 in both slots and keep its shipping image. The field-update
+# image holds their shipping area, settings sector and jump page byte for byte, with this tree's
+# bitstream as the primary. Release 1.0 is built again from its own commit by its own make release
+# in a worktree, and its results must have the SHA-256 of its release record, kept in
+# flow/release_1.0.sha256. The worktree stays between runs, since the build takes 30 to 50 minutes.
+RELEASE_BASE_COMMIT := 7439d33e0694712b12c64d6a82cfa782ce69af92
+RELEASE_BASE_TREE ?= $(BUILD)/release-1.0
+RELEASE_BASE_BUILD = $(RELEASE_BASE_TREE)/build/release
+FIELD_UPDATE_DIR = $(BUILD)/field-update
+FIELD_UPDATE_SHIPPING = $(RELEASE_BASE_BUILD)/flash/image/primary.bit
+FIELD_UPDATE_REFERENCE = --shipping-reference $(RELEASE_BASE_BUILD)/flash/image/massicot_flash.bin
+
+.PHONY: release-base release-base-check field-update-image field-update-boot
+
+# The worktree's make must not see this make's variables, BUILD above all. It is called as a plain
+# make, not $(MAKE), so that make -n here does not start it: without MAKEFLAGS it would run for real.
+$(RELEASE_BASE_BUILD)/release.txt:
+	@test -d $(RELEASE_BASE_TREE) || git worktree add --detach $(RELEASE_BASE_TREE) $(RELEASE_BASE_COMMIT)
+	@test "$$(git -C $(RELEASE_BASE_TREE) rev-parse HEAD)" = $(RELEASE_BASE_COMMIT) || \
+	  { echo "release base: $(RELEASE_BASE_TREE) is not at $(RELEASE_BASE_COMMIT)"; exit 1; }
+	cd $(RELEASE_BASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make release
+
+release-base: $(RELEASE_BASE_BUILD)/release.txt
+
+release-base-check: $(RELEASE_BASE_BUILD)/release.txt
+	cd $(RELEASE_BASE_BUILD) && sha256sum --strict -c $(CURDIR)/flow/release_1.0.sha256
+
+field-update-image: release-base-check $(BUILD)/top/massicot.bit
+	$(call FLASH_IMAGE_STEPS,$(BUILD)/top/massicot.bit,$(FIELD_UPDATE_SHIPPING),$(FIELD_UPDATE_DIR),$(FIELD_UPDATE_REFERENCE))
+
+# Seven boots: this tree's primary, a cut update, the completed update, a cut in the erases, the
+# completed update again, a flipped bit, and a flash without the jump page. Each loaded stream is
+# named by its bytes.
+field-update-boot: field-update-image
+	rm -f $(FIELD_UPDATE_DIR)/boot_*.bin
+	$(MAKE) flashmodel-image-test FLASHMODEL_IMAGE=$(FIELD_UPDATE_DIR)/massicot_flash.bin \
+	  'FLASHMODEL_IMAGE_RUN=+full +dump=$(abspath $(FIELD_UPDATE_DIR))/boot_'
+	python3 flow/boot_identity.py --dump $(FIELD_UPDATE_DIR)/boot_ \
+	  --bitstream this-tree=$(BUILD)/top/massicot.bit --bitstream release-1.0=$(FIELD_UPDATE_DIR)/shipping.bit \
+	  --expect this-tree release-1.0 this-tree release-1.0 this-tree release-1.0 none \
+	  > $(FIELD_UPDATE_DIR)/boot_identity.txt; status=$$?; cat $(FIELD_UPDATE_DIR)/boot_identity.txt; \
+	  exit $$status
+
+# Each tree's own testbench and RTL answer over UDP: this tree's HIST_LAYOUT and HIST_READ, and
+# release 1.0's register error on target 5 and unknown opcode for HIST_READ. Outside make release.
+.PHONY: field-update-answers
+field-update-answers:
+	@mkdir -p $(FIELD_UPDATE_DIR)
+	@test -d $(RELEASE_BASE_TREE) || git worktree add --detach $(RELEASE_BASE_TREE) $(RELEASE_BASE_COMMIT)
+	$(MAKE) tb-build
+	cd $(RELEASE_BASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make tb-build
+	python3 flow/histogram_answer.py --name "this tree" --expect histograms --sim $(TB_SIM) \
+	  --case tests/cases/host_relay.case --build $(FIELD_UPDATE_DIR)/answers/tree \
+	  > $(FIELD_UPDATE_DIR)/answers-tree.txt; tree=$$?; \
+	python3 flow/histogram_answer.py --name "release 1.0" --expect none \
+	  --sim $(RELEASE_BASE_TREE)/build/tb/obj/tb_top --case $(RELEASE_BASE_TREE)/tests/cases/host_relay.case \
+	  --build $(FIELD_UPDATE_DIR)/answers/release-1.0 > $(FIELD_UPDATE_DIR)/answers-release-1.0.txt; base=$$?; \
+	cat $(FIELD_UPDATE_DIR)/answers-tree.txt $(FIELD_UPDATE_DIR)/answers-release-1.0.txt; \
+	test $$tree -eq 0 && test $$base -eq 0
+
+# The update path against release 1.0: flash controller, the engine's flash commands, the host
+# tool's update procedure and the flash layout. Changes are listed, not refused.
+UPDATE_PATH_BASE ?= $(RELEASE_BASE_COMMIT)
+
+.PHONY: update-path-diff
+update-path-diff:
+	@mkdir -p $(BUILD)
+	python3 flow/update_path.py --base $(UPDATE_PATH_BASE) --output $(BUILD)/update-path.diff
