@@ -65,19 +65,26 @@ leave room for the histogram upgrade and for any later growth of the EBR content
 Building the image
 ------------------
 
-``make flash-image`` builds the image from the routed configuration of the committed seed, or from
-the one named by ``FLASH_CONFIG``. It packs the configuration itself, because ``make bitstream``
-compresses and sets neither MCLK nor a next-boot address. The steps are:
+The release has one bitstream. ``make bitstream`` packs the routed configuration of the committed
+seed as ``top/massicot.bit``, uncompressed, with the quad SPI mode, the MCLK code and a next-boot
+address of 0, and that file is the primary image, the content of the update file and the stream
+that the boot test loads. Release 1.0 packed a second, compressed bitstream in ``make bitstream``,
+which the flash image did not use. It is gone, so that the bitstream named in a release record is
+the one that the boards boot, and because the boot model reads no compressed stream.
+
+``make flash-image`` builds an image with ``top/massicot.bit``, or the file named by ``FLASH_BIT``,
+in both slots. The field-update image below takes release 1.0's bitstream as the shipping input
+instead. The steps are:
 
 1. ``ecppack --spimode qspi --freq 19.4 --bootaddr 0x000000`` packs the configuration as
-   ``primary.bit``.
-2. ``ecpmulti --input primary.bit --input primary.bit --address 0x800000 --flashsize 128`` writes
+   ``top/massicot.bit`` (``make bitstream``).
+2. ``ecpmulti --input massicot.bit --input <shipping> --address 0x800000 --flashsize 128`` writes
    both images. Only the shipping image is taken from its output.
-3. ``ecpmulti --input primary.bit --golden primary.bit --goldenaddr 0x800000 --input primary.bit
+3. ``ecpmulti --input massicot.bit --golden <shipping> --goldenaddr 0x800000 --input massicot.bit
    --address 0xC00000 --flashsize 128`` writes the jump bitstream. Only the last page is taken.
 4. ``flow/flash_image.py`` checks each part and writes ``massicot_flash.bin`` (16,777,018 bytes,
-   up to the end of the jump bitstream) and ``primary_slot.bin``, the file that a field update
-   writes.
+   up to the end of the jump bitstream), ``primary_slot.bin``, the file that a field update
+   writes, and ``shipping.bit``, the shipping bitstream as ``ecpmulti`` wrote it.
 
 We read what the tools write from their source and from the bytes they produced:
 
@@ -103,6 +110,32 @@ its SPI mode command, so it is read from one data line. ``flow/flash_image.py`` 
 primary lacks the quad mode, the MCLK code or a next-boot address of 0, when the shipping image has
 another MCLK code or next-boot address, when the jump bitstream does not name 24'h800000, or when
 anything is written in the settings sector or in the last sector outside the jump page.
+
+Field-update image
+------------------
+
+Boards shipped with release 1.0 hold release 1.0 in both slots, and they keep its shipping image,
+settings sector and jump page for good. An upgrade reaches them only through the primary slot and
+the update procedure below. ``make field-update-image`` builds the flash as it stands on such a
+board after the update: this tree's ``top/massicot.bit`` as the primary, and from 24'h800000 to the
+end the bytes of release 1.0's own image. Boards built from release 1.1 on are written with this
+image too, so that every board in the field has the same shipping image and takes the same updates.
+
+Release 1.0 is built again from its recorded commit (7439d33) by its own ``make release``, in a
+git worktree under the build folder that is kept between runs. Its netlist, routed netlist,
+configuration, compressed bitstream, slot file, flash image and pin list must have the SHA-256 of
+*Release 1.0* (Clean-checkout run), which ``flow/release_1.0.sha256`` repeats. Its ``primary.bit``,
+which ``ecppack`` packed from that configuration, is the shipping input of ``ecpmulti``. The
+assembled image must then equal release 1.0's image byte for byte from 24'h800000 to its end
+(``flow/flash_image.py --shipping-reference``), so the shipping area is exactly what the boards
+hold, not a rebuild that merely decodes to the same design.
+
+``make field-update-boot`` runs the full boot test on this image and names the bitstream that each
+boot loaded by its bytes. The boot model keeps every byte it read from the start of the last stream,
+the testbench writes them out after each boot, and ``flow/boot_identity.py`` compares them from the
+preamble to the ``DONE`` command with the same span of ``top/massicot.bit`` and of the shipping
+bitstream. A boot passes only when its stream equals the expected one and no other. ``make release``
+runs both targets and records the SHA-256 of the field-update image and its slot file.
 
 Boot rule
 ---------

@@ -39,12 +39,14 @@ does on a clean checkout.
 | `make time-base-long`, `make time-base-long-plant` | the time base alone in Verilator for 5 s after PPS lock at +50 and -50 ppm, about 9 min (outside CI), and the same with the trim sign flipped |
 | `make model`, `make model-planted` | both Murphi models, and each with its planted bug (outside CI) |
 | `make synth`, `make pnr SEEDS="1 2 3 4" -j4` | full synthesis, floorplan, and place and route a seed with the histogram keep-out; a seed passes when nextpnr, the clock report, the crossing check and the keep-out check pass |
-| `make release` | the release from its own folder: synthesis, place and route of the committed seed, budgets, bitstream, flash image and pin list, with the SHA-256 of each in build/release/release.txt |
+| `make release` | the release from its own folder: synthesis, place and route of the committed seed, budgets, bitstream, flash image, field-update image with its boot test, and pin list, with the SHA-256 of each in build/release/release.txt |
 | `make budgets`, `make budgets-plant` | RGMII budgets from the routed seed, checked against `RX_DELAY_TAPS` and the routed DELAYF settings, with the management transmit clock to pad and a check of both PLLs' reference route, and the planted faults of these checks |
 | `make pin-list` | the board designer's pin list in build/, checked to cover every port of the pin file |
 | `make utilization` | LUT, FF and EBR by unit beside the requirements' estimates |
-| `make bitstream` | packs the committed seed's routed configuration with ecppack |
+| `make bitstream` | packs the committed seed's routed configuration with ecppack as the one release bitstream, uncompressed and set for the quad SPI boot, which the flash images hold |
 | `make flash-image`, `make flash-image-boot` | the flash image that manufacture writes, built with ecppack and ecpmulti, and the boot test on it (outside CI) |
+| `make field-update-image`, `make field-update-boot` | the flash of a release 1.0 board after the update (release 1.0 rebuilt in a worktree and checked against its recorded SHA-256, its shipping area byte for byte, this tree's bitstream as the primary), and the boot test on it that names each loaded bitstream by its bytes; both run in `make release` |
+| `make field-update-answers`, `make update-path-diff` | each tree's own testbench asked over UDP for `HIST_LAYOUT` and `HIST_READ` (this tree answers, release 1.0 refuses), and the diff of the flash update path against release 1.0 |
 | `make flash-image-plant` | planted faults of the image flow (MCLK too fast, one-line SPI mode, wrong jump address) |
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
@@ -263,7 +265,7 @@ These are the known issues, each with its reason. None is waived.
      run.
    - The top-level harness's flash update programs pages 1 to the last and then page 0, not from
      the last page down as the flash note and the host tool do; the boot model reads no compressed
-     bitstream, and `make bitstream` packs a compressed one that the flash image does not use.
+     bitstream.
    - The ABC binary of this Yosys stops on an assertion in its `&mfs` step on the full netlist, so
      the flow maps without `&mfs` and fails on any ABC stop (runs/top/synth-abc.md).
    - The command engine takes 50 + 11 n cycles for a READ of n words on the time base and 50 + 12 n
