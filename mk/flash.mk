@@ -87,10 +87,11 @@ endef
 # for both slots.
 FLASH_BIT ?= $(BUILD)/top/massicot.bit
 FLASH_IMAGE_DIR ?= $(FLASH_BUILD)/image
+FLASH_IMAGE_OPTIONS ?=
 
 .PHONY: flash-image flash-image-boot
 flash-image: $(FLASH_BIT)
-	$(call FLASH_IMAGE_STEPS,$(FLASH_BIT),$(FLASH_BIT),$(FLASH_IMAGE_DIR))
+	$(call FLASH_IMAGE_STEPS,$(FLASH_BIT),$(FLASH_BIT),$(FLASH_IMAGE_DIR),$(FLASH_IMAGE_OPTIONS))
 
 # The boot test on the release image, outside CI
 flash-image-boot: flash-image

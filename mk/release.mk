@@ -65,8 +65,10 @@ $(RELEASE_BASE_BUILD)/release.txt:
 
 release-base: $(RELEASE_BASE_BUILD)/release.txt
 
+RELEASE_BASE_SHA256 ?= flow/release_1.0.sha256
+
 release-base-check: $(RELEASE_BASE_BUILD)/release.txt
-	cd $(RELEASE_BASE_BUILD) && sha256sum --strict -c $(CURDIR)/flow/release_1.0.sha256
+	cd $(RELEASE_BASE_BUILD) && sha256sum --strict -c $(abspath $(RELEASE_BASE_SHA256))
 
 field-update-image: release-base-check $(BUILD)/top/massicot.bit
 	$(call FLASH_IMAGE_STEPS,$(BUILD)/top/massicot.bit,$(FIELD_UPDATE_SHIPPING),$(FIELD_UPDATE_DIR),$(FIELD_UPDATE_REFERENCE))
@@ -109,3 +111,42 @@ UPDATE_PATH_BASE ?= $(RELEASE_BASE_COMMIT)
 update-path-diff:
 	@mkdir -p $(BUILD)
 	python3 flow/update_path.py --base $(UPDATE_PATH_BASE) --output $(BUILD)/update-path.diff
+
+# Planted faults of the field-update checks on the CI probe image, each of which must fail: a
+# reference image with one byte changed in the shipping area and one in the jump page, a boot test
+# that expects the images the wrong way round, and a candidate bitstream with one byte changed.
+FIELD_UPDATE_PLANT := $(BUILD)/field-update-plant
+
+.PHONY: field-update-plant
+field-update-plant: $(FLASHMODEL_PROBE)/image/massicot_flash.bin $(FLASHMODEL_BUILD)/image/tb
+	@rm -rf $(FIELD_UPDATE_PLANT) && mkdir -p $(FIELD_UPDATE_PLANT)
+	for plant in shipping:0x900000 jump:0xFFFF20; do \
+	  python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); \
+	    data[int(sys.argv[3], 0)] ^= 0x01; open(sys.argv[2], 'wb').write(data)" \
+	    $(FLASHMODEL_PROBE)/image/massicot_flash.bin $(FIELD_UPDATE_PLANT)/$${plant%:*}.bin $${plant#*:}; \
+	  ! $(MAKE) flash-image FLASH_BIT=$(FLASHMODEL_PROBE)/probe.bit FLASH_IMAGE_DIR=$(FIELD_UPDATE_PLANT)/$${plant%:*} \
+	    "FLASH_IMAGE_OPTIONS=--shipping-reference $(FIELD_UPDATE_PLANT)/$${plant%:*}.bin" \
+	    > $(FIELD_UPDATE_PLANT)/$${plant%:*}.log 2>&1 || { echo "plant $${plant%:*}: missed"; exit 1; }; \
+	  grep 'flash image: .* differs from' $(FIELD_UPDATE_PLANT)/$${plant%:*}.log \
+	    || { echo "plant $${plant%:*}: failed for another reason"; exit 1; }; \
+	done
+	cd $(FLASHMODEL_BUILD)/image && ./tb +short +dump=$(abspath $(FIELD_UPDATE_PLANT))/boot_ \
+	  +image=$(abspath $(FLASHMODEL_PROBE))/image/massicot_flash.bin \
+	  +slot=$(abspath $(FLASHMODEL_PROBE))/image/primary_slot.bin > $(abspath $(FIELD_UPDATE_PLANT))/boot.log 2>&1
+	python3 flow/boot_identity.py --dump $(FIELD_UPDATE_PLANT)/boot_ \
+	  --bitstream primary=$(FLASHMODEL_PROBE)/probe.bit --bitstream shipping=$(FLASHMODEL_PROBE)/image/shipping.bit \
+	  --expect primary shipping none
+	! python3 flow/boot_identity.py --dump $(FIELD_UPDATE_PLANT)/boot_ \
+	  --bitstream primary=$(FLASHMODEL_PROBE)/probe.bit --bitstream shipping=$(FLASHMODEL_PROBE)/image/shipping.bit \
+	  --expect shipping primary none > $(FIELD_UPDATE_PLANT)/swapped.log || { echo "plant swapped: missed"; exit 1; }
+	@grep FAIL $(FIELD_UPDATE_PLANT)/swapped.log
+	@grep -q '^FAIL boot 1: loaded primary, expected shipping' $(FIELD_UPDATE_PLANT)/swapped.log
+	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); \
+	  data[len(data) // 2] ^= 0x01; open(sys.argv[2], 'wb').write(data)" \
+	  $(FLASHMODEL_PROBE)/probe.bit $(FIELD_UPDATE_PLANT)/changed.bit
+	! python3 flow/boot_identity.py --dump $(FIELD_UPDATE_PLANT)/boot_ \
+	  --bitstream primary=$(FIELD_UPDATE_PLANT)/changed.bit --bitstream shipping=$(FLASHMODEL_PROBE)/image/shipping.bit \
+	  --expect primary shipping none > $(FIELD_UPDATE_PLANT)/changed.log || { echo "plant changed: missed"; exit 1; }
+	@grep FAIL $(FIELD_UPDATE_PLANT)/changed.log
+	@grep -q '^FAIL boot 1: loaded none, expected primary' $(FIELD_UPDATE_PLANT)/changed.log
+	@echo "4 of 4 field-update plants caught"
