@@ -28,8 +28,9 @@ STATUS_REGISTER_ERROR = 3
 HIST_BINS = 4
 REPLY_WAIT = 120.0
 START_WAIT = 600.0
-# Target 5 answers rb_err until the bins are cleared after the reset, so an image with histograms
-# is asked again a few times, half a second of wall time apart.
+# Target 5 answers rb_err until the bins are cleared after the reset, so HIST_LAYOUT is asked up to
+# 20 times, half a second of wall time apart (about 6 us of simulated time), until it answers. An
+# image without histograms must refuse every time, so a slow clear cannot pass for one.
 LAYOUT_TRIES = 20
 SIMULATION_LIMIT = 1800
 
@@ -124,8 +125,7 @@ def main():
             while True:
                 tries += 1
                 status, result_word, data = relay.command(READ, 1, HIST_LAYOUT)
-                if (args.expect == "none" or status != STATUS_REGISTER_ERROR
-                        or tries >= LAYOUT_TRIES):
+                if status != STATUS_REGISTER_ERROR or tries >= LAYOUT_TRIES:
                     break
                 time.sleep(0.5)
             layout = words(data)
