@@ -58,7 +58,8 @@ FIELD_UPDATE_REFERENCE = --shipping-reference $(RELEASE_BASE_BUILD)/flash/image/
 # The worktree's make must not see this make's variables, BUILD above all. It is called as a plain
 # make, not $(MAKE), so that make -n here does not start it: without MAKEFLAGS it would run for real.
 $(RELEASE_BASE_BUILD)/release.txt:
-	@test -d $(RELEASE_BASE_TREE) || git worktree add --detach $(RELEASE_BASE_TREE) $(RELEASE_BASE_COMMIT)
+	@test -d $(RELEASE_BASE_TREE) || { git worktree prune && \
+	  git worktree add --detach $(RELEASE_BASE_TREE) $(RELEASE_BASE_COMMIT); }
 	@test "$$(git -C $(RELEASE_BASE_TREE) rev-parse HEAD)" = $(RELEASE_BASE_COMMIT) || \
 	  { echo "release base: $(RELEASE_BASE_TREE) is not at $(RELEASE_BASE_COMMIT)"; exit 1; }
 	cd $(RELEASE_BASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make release
@@ -91,7 +92,8 @@ field-update-boot: field-update-image
 .PHONY: field-update-answers
 field-update-answers:
 	@mkdir -p $(FIELD_UPDATE_DIR)
-	@test -d $(RELEASE_BASE_TREE) || git worktree add --detach $(RELEASE_BASE_TREE) $(RELEASE_BASE_COMMIT)
+	@test -d $(RELEASE_BASE_TREE) || { git worktree prune && \
+	  git worktree add --detach $(RELEASE_BASE_TREE) $(RELEASE_BASE_COMMIT); }
 	$(MAKE) tb-build
 	cd $(RELEASE_BASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make tb-build
 	python3 flow/histogram_answer.py --name "this tree" --expect histograms --sim $(TB_SIM) \

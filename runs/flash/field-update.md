@@ -135,7 +135,7 @@ with its own testbench and model.
 | `READ` of `HIST_LAYOUT` (16'h5010) | status 0, 48490001, on the second try | status 3 on all 20 tries, no data |
 | `HIST_READ` of histogram 0, bins 0 to 3 | status 0, result 4, 20 data bytes | status 1, result 0, no data |
 | `READ` of `ID` afterwards | status 0 | status 0 |
-| testbench checks | 216 passed, 1 failed | 262 passed, 0 failed |
+| testbench checks | 219 passed, 1 failed | 262 passed, 0 failed |
 
 `RELEASE` and `COMMIT` read the parameter defaults of `regbus` in both, 1.0 and zero, because only
 synthesis sets them, so in simulation the two trees are told apart by target 5 alone.
@@ -143,7 +143,10 @@ synthesis sets them, so in simulation the two trees are told apart by target 5 a
 The one failed check on the merge is the harness's final snapshot: `COUNTER_CONTROL [8] clear and
 [1:0] zero after a snapshot (final, COUNTER_CONTROL 00000100 after 4 reads)`. The harness reads
 [8] four times, while with histograms [8] stays set until the histogram sweep has ended,
-up to 4,096 `cell_clk` cycles (45 us, *Unit interfaces and data formats*, Port counters). The harness is not part of the update path, and the check stays a listed miss of the merge.
+up to 4,096 `cell_clk` cycles (45 us, *Unit interfaces and data formats*, Port counters). With the harness reading [8] up to 40 times (a scratch edit of `kCopyPolls` in
+`tb/top/bench_counters.cpp`, not committed) the same run gives 223 passed, 0 failed, with the same
+answers. The harness is not part of the update path, and the check stays a listed miss of the merge
+until the harness waits for the sweep.
 
 ## Planted faults
 
