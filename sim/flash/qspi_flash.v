@@ -52,7 +52,7 @@ module qspi_flash #(
 
     // PUBLIC STATE
     reg [7:0] memory [0:SIZE-1] /*verilator public*/;
-    integer error_count /*verilator public*/;   // FLASH ERROR lines printed
+    integer error_count /*verilator public*/;   // errors seen, the first PRINTED_ERRORS printed
     integer ignored_count /*verilator public*/; // program and erase commands ignored without WEL
     integer program_count /*verilator public*/;
     integer erase_count /*verilator public*/;
@@ -95,12 +95,19 @@ module qspi_flash #(
     assign dq[2] = out_enable[2] ? out_value[2] : 1'bz;
     assign dq[3] = out_enable[3] ? out_value[3] : 1'bz;
 
+    // A clock that is too fast raises an error on every edge, which filled gigabytes of log in a
+    // boot of a whole image, so only the first errors are printed. The count goes on.
+    localparam integer PRINTED_ERRORS = 1000;
+
     task flash_error;
         input [8*64-1:0] text;
         begin
             error_count = error_count + 1;
-            $display("[%0t] FLASH ERROR %0s (command %02h, %0d clocks)", $time, text, command,
-                     rising_count);
+            if (error_count <= PRINTED_ERRORS)
+                $display("[%0t] FLASH ERROR %0s (command %02h, %0d clocks)", $time, text, command,
+                         rising_count);
+            if (error_count == PRINTED_ERRORS)
+                $display("[%0t] FLASH ERROR lines stop here, later errors are only counted", $time);
         end
     endtask
 
