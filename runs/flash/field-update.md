@@ -170,6 +170,11 @@ as before (38.8 MHz fails two boots, 62.0 MHz three, the one-line SPI mode gives
 49, expected 59`, the jump plant `jump: does not name the shipping base`). The flash and boot model
 testbench with the boot model's capture gives 32 of 32 in Verilator and in Icarus.
 
+The 62.0 MHz plant left an 11 GB `run.log`, because the flash model printed one `FLASH ERROR` line
+for every clock edge of a whole image read too fast. The model now prints the first 1,000 errors
+and a line saying that the rest are only counted, and `error_count` counts them all. The flash and
+boot model testbench, which checks exact error counts, gives 32 of 32 again in both simulators.
+
 ## Not run or not checked
 
 - The primary is 30c2a37's bitstream, without histograms. The image with the histogram RTL, its
