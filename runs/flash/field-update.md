@@ -173,7 +173,8 @@ testbench with the boot model's capture gives 32 of 32 in Verilator and in Icaru
 The 62.0 MHz plant left an 11 GB `run.log`, because the flash model printed one `FLASH ERROR` line
 for every clock edge of a whole image read too fast. The model now prints the first 1,000 errors
 and a line saying that the rest are only counted, and `error_count` counts them all. The flash and
-boot model testbench, which checks exact error counts, gives 32 of 32 again in both simulators.
+boot model testbench, which checks exact error counts, gives 32 of 32 again in both simulators, and
+the 62.0 MHz plant image fails the same three checks with a log of 80 KB.
 
 ## Not run or not checked
 

@@ -22,7 +22,10 @@ parsed. `UPDATE_PATH_BASE` names another base.
 
 ## The tree
 
-    base 7439d33e0694712b12c64d6a82cfa782ce69af92, head working tree of 08f6ed8...
+The tree is 30c2a37 with the flash image and release flow changes of the field-update record on
+top, and its update path is that of release 1.0:
+
+    base 7439d33e0694712b12c64d6a82cfa782ce69af92, head working tree of 507b7146a93b289125ad8c0d0469d6fd3eecc1f3
     rtl/flash/flash_ctrl.v: unchanged
     rtl/flash/flash_spi.v: unchanged
     rtl/flash/flash_window.v: unchanged
