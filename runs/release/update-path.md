@@ -70,7 +70,7 @@ Two scratch merges, not committed: 30c2a37 with the heads of the histogram unit 
 histogram path (79cc8a4) and the command engine (e139286), and that merge with the registered flash
 read data (275cf3d) as well. Both have the top-level harness edited to read `COUNTER_CONTROL` [8]
 up to 40 times at a snapshot, because the histogram sweep holds [8] longer than its four reads wait
-(runs/flash/field-update.md).
+(*Field-update image from release 1.0*).
 
 | run | tree | result |
 | --- | --- | --- |
@@ -90,5 +90,5 @@ up to 40 times at a snapshot, because the histogram sweep holds [8] longer than 
 - The register bus change that comes with the registered flash read data (the target select and
   the answer cycle of the flash unit in `regbus`) lies outside the four sources above. It is
   covered by the register bus unit test and by the same flash cases.
-- The shipping image is release 1.0's by its bytes (runs/flash/field-update.md), so the fallback
+- The shipping image is release 1.0's by its bytes (*Field-update image from release 1.0*), so the fallback
   runs release 1.0's own controller and engine, whatever changes in the upgrade.
