@@ -11,6 +11,7 @@ over UDP whether they have the histograms. Tools: Yosys, nextpnr-ecp5, Project T
     make release-base-check
     make field-update-boot           # builds field-update-image first
     make field-update-answers        # on the histogram merge described below
+    python3 flow/histogram_answer.py ...   # the reruns and plants below, one tree at a time
     make field-update-plant
     make flash-image-plant
     make flashmodel-test-2state flashmodel-test-4state
@@ -50,10 +51,10 @@ SHA-256 of *Release 1.0* (Clean-checkout run), so the release reproduces:
     flash/image/massicot_flash.bin: OK
     top/pin_list.rst: OK
 
-The netlist came out the same in all three syntheses of 7439d33 in this work. A `make -n` of the first version of the target started the worktree's make for real, because
-that make runs without `MAKEFLAGS` and the line named `$(MAKE)`. It deleted the running build's
-folder, so that run was stopped and started again. The recipe now calls a plain `make`, which
-`make -n` only prints.
+The netlist came out the same in all three syntheses of 7439d33 in this work. A `make -n` of the
+first version of the target started the worktree's make for real, because that make runs without
+`MAKEFLAGS` and the line named `$(MAKE)`. It deleted the running build's folder, so that run was
+stopped and started again. The recipe now calls a plain `make`, which `make -n` only prints.
 
 ## This tree's bitstream
 
