@@ -180,7 +180,13 @@ the 62.0 MHz plant image fails the same three checks with a log of 80 KB.
 ## Not run or not checked
 
 - The primary is 30c2a37's bitstream, without histograms. The image with the histogram RTL, its
-  closure on seed 1 and its boot were not built, because that RTL is not in the tree yet.
+  closure on seed 1 and its boot were not shown, because that RTL is not in the tree yet. A
+  `make field-update-boot` on the scratch merge of both changes was started and stopped after
+  1,474 s of routing seed 1, with router1 still at 30,530 overused wires and slowing. The
+  bitstream rule then refused the stopped seed (`bitstream: seed 1 misses`), so no image was
+  packed from it. Synthesis of that merge warned of multiple drivers of the loop variables `port`
+  in `rx_delay_ctrl` and `bit_index` in `ingress_writer`, each an integer shared by several
+  always blocks.
 - `make release` with the field-update steps was not run end to end. Its parts ran one by one on
   the 30c2a37 results, with `make -o` keeping make from placing and routing that seed again.
 - The update in the boot test acts on the flash array directly. The update through the controller
