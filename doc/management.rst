@@ -418,11 +418,13 @@ The ``READ`` figure is measured on target 3 in the engine's testbench on the rea
 ``WRITE`` figure follows from it and the ack cycles and is not measured.
 
 The engine takes a bus answer into registers in the cycle after ``rb_ack``, because the answer is a
-select across the register bus that reaches most of the engine. It decides its next state from them
-in the following cycle and moves to that state one cycle later, so that the step decode it shares
-with the access address stays off its state register. The engine is therefore in its next state
-three cycles after ``rb_ack``. A bridged target (cell or link) adds its crossing time to every
-access. A flash command adds the flash's own busy time.
+select across the register bus that reaches most of the engine. In the following cycle it takes the
+answer's data (read word, result, bin) and registers a decision: the next state, whether the step
+advances, and the status to set. It applies the decision one cycle later, so the answer decode and
+the check compare stay off the enables of its state, step and status registers. The engine is
+therefore in its next state three cycles after ``rb_ack``, and no command time changed with this
+split. A bridged target (cell or link) adds its crossing time to every access. A flash command adds
+the flash's own busy time.
 
 ``REBOOT``
 ^^^^^^^^^^

@@ -210,16 +210,19 @@ module mgmt_command #(
     reg [8:0]   reply_pointer;
     reg [POLL_LIMIT_LOG2:0] poll_time;
 
-    wire        register_opcode = opcode == OP_READ || opcode == OP_WRITE;
+    // Opcode groups are registered in S_CHECK, once the header is complete, to keep the 8-bit
+    // opcode compare off the access select and the answer decisions.
+    reg         register_opcode;
+    reg         check_opcode;
     wire [15:0] loop_base = register_opcode ? address[15:0] : FLASH_PAGE;
     // Registered, so it lags word_index by a cycle. No access or store ends within a cycle of a
     // change of word_index.
     reg         last_word;
-    wire        words_out = opcode == OP_READ || opcode == OP_FLASH_READ;
+    reg         words_out;
 
     // HIST_READ
     // Each bin is read as its low word and then its high word, and leaves as 5 reply bytes.
-    wire        histogram_opcode = opcode == OP_HIST_READ;
+    reg         histogram_opcode;
     wire [7:0]  bin = argument[7:0] + {1'b0, word_index};
     reg         bin_high;               // the next access reads the high word
     reg [2:0]   bin_top;                // count [34:32]
@@ -245,7 +248,7 @@ module mgmt_command #(
             STEP_LENGTH: begin
                 access_addr = FLASH_LENGTH;
                 access_we = 1'b1;
-                access_wdata = opcode == OP_FLASH_CHECK ? {8'd0, argument[23:0]}
+                access_wdata = check_opcode ? {8'd0, argument[23:0]}
                                                         : {23'd0, count[6:0], 2'b00};
             end
             STEP_EXPECTED: begin
@@ -265,7 +268,7 @@ module mgmt_command #(
                 endcase
             end
             STEP_RESULT:
-                access_addr = opcode == OP_FLASH_CHECK ? FLASH_CRC : FLASH_ID;
+                access_addr = check_opcode ? FLASH_CRC : FLASH_ID;
             STEP_LOOP_OUT:
                 access_addr = loop_base + {7'd0, word_index[6:0], 2'b00};
             default: ;
@@ -298,11 +301,68 @@ module mgmt_command #(
     // BUS ANSWER
     reg        answer_err;
     reg [31:0] answer_rdata;
-    reg [3:0]  answer_next;             // state after S_APPLY
+    reg        answer_mismatch;         // answer_rdata != word, a cycle later
 
     always @(posedge ref_clk) begin
         answer_err <= rb_err;
         answer_rdata <= rb_rdata;
+        answer_mismatch <= answer_rdata != word;
+    end
+
+    // ANSWER DECISION
+    // Worked out from the answer registers in every cycle and used only in S_APPLY, the cycle
+    // after S_ANSWER. The step, status and state registers then take it through a plain enable,
+    // where the answer decode used to reach their enables through nine LUTs.
+    reg [3:0]  answer_next;             // state after S_APPLY
+    reg        answer_advance;          // next step in S_APPLY
+    reg        answer_stop;             // status from answer_status in S_APPLY
+    reg [7:0]  answer_status;
+
+    always @(posedge ref_clk) begin
+        answer_next <= S_NEXT;
+        answer_advance <= 1'b0;
+        answer_stop <= 1'b0;
+        answer_status <= STATUS_REGISTER;
+        if (answer_err) begin
+            answer_stop <= 1'b1;
+            answer_next <= S_LOAD;
+        end else if (histogram_opcode && step == STEP_LOOP_OUT)
+            answer_next <= bin_high ? S_BIN : S_ISSUE;
+        else
+            case (step)
+                STEP_LOOP_IN:
+                    if (last_word)
+                        answer_advance <= 1'b1;
+                    else
+                        answer_next <= S_FETCH;
+
+                STEP_WAIT, STEP_POLL:
+                    if (answer_rdata[0]) begin
+                        if (poll_time[POLL_LIMIT_LOG2]) begin
+                            answer_stop <= 1'b1;
+                            answer_status <= STATUS_TIMEOUT;
+                            answer_next <= S_LOAD;
+                        end else
+                            answer_next <= S_ISSUE;
+                    end else if (step == STEP_POLL ? answer_rdata[2] : answer_rdata[4]) begin
+                        // The controller ignores every command once a reboot is pending, so none
+                        // is written.
+                        answer_stop <= 1'b1;
+                        answer_status <= STATUS_REFUSED;
+                        answer_next <= S_LOAD;
+                    end else if (step == STEP_POLL && answer_rdata[3]) begin
+                        answer_stop <= 1'b1;
+                        answer_status <= STATUS_TIMEOUT;
+                        answer_next <= S_LOAD;
+                    end else
+                        answer_advance <= 1'b1;
+
+                STEP_LOOP_OUT:
+                    answer_next <= S_STORE;
+
+                default:
+                    answer_advance <= 1'b1;
+            endcase
     end
 
     // ENGINE
@@ -353,7 +413,10 @@ module mgmt_command #(
             arriving <= 1'b0;
             landed <= 1'b0;
             arrive_left <= 5'd0;
-            answer_next <= S_IDLE;
+            register_opcode <= 1'b0;
+            check_opcode <= 1'b0;
+            words_out <= 1'b0;
+            histogram_opcode <= 1'b0;
             cmd_take <= 1'b0;
             cmd_rd_addr <= 11'd0;
             reply_wr <= 1'b0;
@@ -416,9 +479,10 @@ module mgmt_command #(
 
                 // HEADER
                 // The length is judged from its register, to keep the network layer's output off
-                // the path. Bytes already asked for by then are ignored.
+                // the path, and by its upper bits, which Yosys maps to LUTs rather than a carry
+                // chain. Bytes already asked for by then are ignored.
                 S_HEADER:
-                    if (length < 11'd16) begin
+                    if (length[10:4] == 7'd0) begin
                         outcome <= OUTCOME_DROPPED;
                         state <= S_FINISH;
                     end else if (last_arrival)
@@ -442,6 +506,10 @@ module mgmt_command #(
                     bins_inside <= argument[31:8] == 24'd0
                                    && {1'b0, argument[7:0]} + {1'b0, count} <= 9'd256;
                     command_sequence <= sequence_number;
+                    register_opcode <= opcode == OP_READ || opcode == OP_WRITE;
+                    check_opcode <= opcode == OP_FLASH_CHECK;
+                    words_out <= opcode == OP_READ || opcode == OP_FLASH_READ;
+                    histogram_opcode <= opcode == OP_HIST_READ;
                     state <= S_JUDGE;
                 end
 
@@ -516,88 +584,54 @@ module mgmt_command #(
                         state <= S_ANSWER;
                     end
 
-                // The next state is decided here into answer_next and taken a cycle later, so the
-                // step and answer decode that also builds the access address stays off the state
-                // register.
+                // Data from the answer is taken here, and the step, status and next state a cycle
+                // later in S_APPLY from the answer decision.
                 S_ANSWER: begin
                     state <= S_APPLY;
-                    if (answer_err) begin
-                        status <= STATUS_REGISTER;
-                        answer_next <= S_LOAD;
-                    end else if (histogram_opcode && step == STEP_LOOP_OUT) begin
-                        bin_high <= !bin_high;
-                        if (!bin_high) begin
-                            word <= answer_rdata;
-                            answer_next <= S_ISSUE;
-                        end else begin
-                            bin_top <= answer_rdata[2:0];
-                            byte_index <= 2'd0;
-                            answer_next <= S_BIN;
-                        end
-                    end else
-                        case (step)
-                            STEP_LOOP_IN: begin
-                                word_index <= word_index + 7'd1;
-                                if (last_word) begin
-                                    step <= step + 4'd1;
-                                    steps_left <= steps_left >> 1;
-                                    answer_next <= S_NEXT;
-                                end else begin
-                                    ask_left <= 5'd4;
-                                    arrive_left <= 5'd4;
-                                    answer_next <= S_FETCH;
-                                end
-                            end
-
-                            STEP_WAIT, STEP_POLL:
-                                if (answer_rdata[0]) begin
-                                    if (poll_time[POLL_LIMIT_LOG2]) begin
-                                        status <= STATUS_TIMEOUT;
-                                        answer_next <= S_LOAD;
-                                    end else
-                                        answer_next <= S_ISSUE;
-                                end else if (step == STEP_POLL ? answer_rdata[2] : answer_rdata[4]) begin
-                                    // The controller ignores every command once a reboot
-                                    // is pending, so none is written.
-                                    status <= STATUS_REFUSED;
-                                    answer_next <= S_LOAD;
-                                end else if (step == STEP_POLL && answer_rdata[3]) begin
-                                    status <= STATUS_TIMEOUT;
-                                    answer_next <= S_LOAD;
-                                end else begin
-                                    step <= step + 4'd1;
-                                    steps_left <= steps_left >> 1;
-                                    answer_next <= S_NEXT;
-                                end
-
-                            STEP_RESULT: begin
-                                if (opcode == OP_FLASH_CHECK) begin
-                                    result <= answer_rdata;
-                                    if (answer_rdata != word)
-                                        status <= STATUS_CHECK;
-                                end else
-                                    result <= {8'd0, answer_rdata[23:0]};
-                                step <= step + 4'd1;
-                                steps_left <= steps_left >> 1;
-                                answer_next <= S_NEXT;
-                            end
-
-                            STEP_LOOP_OUT: begin
+                    if (!answer_err) begin
+                        if (histogram_opcode && step == STEP_LOOP_OUT) begin
+                            bin_high <= !bin_high;
+                            if (!bin_high)
                                 word <= answer_rdata;
+                            else begin
+                                bin_top <= answer_rdata[2:0];
                                 byte_index <= 2'd0;
-                                answer_next <= S_STORE;
                             end
+                        end else
+                            case (step)
+                                STEP_LOOP_IN: begin
+                                    word_index <= word_index + 7'd1;
+                                    if (!last_word) begin
+                                        ask_left <= 5'd4;
+                                        arrive_left <= 5'd4;
+                                    end
+                                end
 
-                            default: begin
-                                step <= step + 4'd1;
-                                steps_left <= steps_left >> 1;
-                                answer_next <= S_NEXT;
-                            end
-                        endcase
+                                STEP_RESULT:
+                                    result <= check_opcode ? answer_rdata
+                                                           : {8'd0, answer_rdata[23:0]};
+
+                                STEP_LOOP_OUT: begin
+                                    word <= answer_rdata;
+                                    byte_index <= 2'd0;
+                                end
+
+                                default: ;
+                            endcase
+                    end
                 end
 
-                S_APPLY:
+                S_APPLY: begin
                     state <= answer_next;
+                    if (answer_advance) begin
+                        step <= step + 4'd1;
+                        steps_left <= steps_left >> 1;
+                    end
+                    if (answer_stop)
+                        status <= answer_status;
+                    else if (check_opcode && step == STEP_RESULT && answer_mismatch)
+                        status <= STATUS_CHECK;
+                end
 
                 // REPLY DATA
                 S_STORE: begin
