@@ -117,7 +117,7 @@ module mgmt_net (
     reg  [10:0] offset;           // offset of the next byte, saturating at 2047
     reg  [31:0] crc;
     reg  [335:0] header;          // bytes 0 to 41, byte 0 in the top bits
-    reg  [16:0] ip_end;           // 14 + IPv4 total length
+    reg  [16:0] ip_last;          // 13 + IPv4 total length, offset of the last IPv4 byte
     reg         ip_end_known;
     reg  [25:0] header_sum;
     reg  [25:0] address_sum;
@@ -164,7 +164,7 @@ module mgmt_net (
             offset <= 11'd0;
             crc <= 32'hFFFF_FFFF;
             header <= 336'd0;
-            ip_end <= 17'd0;
+            ip_last <= 17'd0;
             ip_end_known <= 1'b0;
             header_sum <= 26'd0;
             address_sum <= 26'd0;
@@ -219,14 +219,18 @@ module mgmt_net (
                 if (offset != 11'd2047)
                     offset <= offset_next;
                 header_position <= header_position << 1;
-                in_header_sum <= offset_next >= 11'd14 && offset_next < 11'd34;
-                in_address_sum <= offset_next >= 11'd26 && offset_next < 11'd34;
-                in_payload_sum <= offset_next >= 11'd34 && ip_end_known && {6'd0, offset_next} < ip_end;
+                // The sum windows are compared on offset, one less than the byte they are for, to
+                // keep the offset adder ahead of the compares off the path. Offset 2047 is held
+                // there and ends every window, as the wrapped offset_next did.
+                in_header_sum <= offset >= 11'd13 && offset < 11'd33;
+                in_address_sum <= offset >= 11'd25 && offset < 11'd33;
+                in_payload_sum <= offset >= 11'd33 && offset != 11'd2047 && ip_end_known
+                                  && {6'd0, offset} < ip_last;
                 for (h = 0; h < 42; h = h + 1)
                     if (header_position[h])
                         header[335 - 8 * h -: 8] <= word_byte;
                 if (header_position[18]) begin
-                    ip_end <= {1'b0, header[335 - 8 * 16 -: 16]} + 17'd14;
+                    ip_last <= {1'b0, header[335 - 8 * 16 -: 16]} + 17'd13;
                     ip_end_known <= 1'b1;
                 end
                 if (in_header_sum)

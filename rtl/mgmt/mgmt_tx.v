@@ -47,7 +47,7 @@ module mgmt_tx #(
     reg  [2:0]  state;
     reg  [3:0]  count;
     reg  [10:0] frame_length;
-    reg  [10:0] data_length;          // frame length padded to 60
+    reg  [10:0] data_last;            // frame length padded to 60, less one
     reg  [10:0] data_index;
     reg         data_real;            // this cycle's byte is a frame byte, not padding
     reg  [31:0] crc;
@@ -65,7 +65,7 @@ module mgmt_tx #(
             state <= S_IDLE;
             count <= 4'd0;
             frame_length <= 11'd0;
-            data_length <= 11'd0;
+            data_last <= 11'd0;
             data_index <= 11'd0;
             data_real <= 1'b0;
             fetch_valid <= 1'b0;
@@ -85,7 +85,7 @@ module mgmt_tx #(
                 fetch_offset <= 11'd0;
             end else if (fetch_valid) begin
                 fetch_offset <= fetch_offset + 11'd1;
-                if (fetch_offset == data_length - 11'd1)
+                if (fetch_offset == data_last)
                     fetch_valid <= 1'b0;
             end
 
@@ -98,7 +98,7 @@ module mgmt_tx #(
                         state <= S_PREAMBLE;
                         count <= 4'd0;
                         frame_length <= length;
-                        data_length <= length < MIN_DATA ? MIN_DATA : length;
+                        data_last <= (length < MIN_DATA ? MIN_DATA : length) - 11'd1;
                     end
                 end
 
@@ -119,7 +119,7 @@ module mgmt_tx #(
                     data_index <= data_index + 11'd1;
                     data_real <= data_index + 11'd1 < frame_length;
                     count <= 4'd0;
-                    if (data_index == data_length - 11'd1)
+                    if (data_index == data_last)
                         state <= S_FCS;
                 end
 

@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-COPIED = ["Makefile", "mk/mgmt.mk", "rtl/common", "rtl/mgmt", "tb/unit/mgmt"]
+COPIED = ["Makefile", "mk/mgmt.mk", "rtl/common", "rtl/mgmt", "sim/ecp5", "tb/unit/mgmt"]
 TIMEOUT = 1200
 
 
@@ -56,6 +56,9 @@ def run_plant(plant, build):
     except subprocess.TimeoutExpired:
         return plant, "caught", [f"testbench ran past {TIMEOUT} s"]
     output = result.stdout + result.stderr
+    # A testbench that did not build has caught nothing.
+    if not os.path.exists(os.path.join(copy, "build", "mgmt", plant["test"], "tb")):
+        return plant, "broken", ["testbench not built"] + evidence(output)
     return plant, "caught" if result.returncode != 0 else "missed", evidence(output)
 
 
