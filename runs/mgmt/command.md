@@ -173,3 +173,40 @@ tree with the same script, fail both: H1 the bridge read, H14 the bridge read an
 case (status 1 where 3 was due). The other plants were not run again on it.
 
 `make mgmtcmd-lint` is clean on the merged tree.
+
+## Answer decision
+
+The first full place and route of the upgrade missed `ref_clk` on seed 2 on a path from
+`answer_rdata` through nine LUTs into an enable of the engine's state block. `S_ANSWER` wrote
+`status`, `step` and `steps_left` under conditions that took the check compare, the opcode compares
+and the poll flags. The engine now registers a decision from the answer registers in every cycle
+(`answer_next`, `answer_advance`, `answer_stop`, `answer_status`, `answer_mismatch`) and applies it
+in `S_APPLY`. `S_ANSWER` keeps only the data moves. The opcode groups are registered in `S_CHECK`,
+and the payload length test in `S_HEADER` is the zero test of `length[10:4]`. The port's timing
+is in *Management port out of context at 169 MHz*.
+
+No command time changed. Every flash check ran unchanged and passed, reply bytes and register
+writes included.
+
+    make mgmtcmd-test
+    tb_mgmt_command: 51 passed, 0 failed
+    tb_mgmt_regbus:  10 passed, 0 failed
+    HIST_READ of 1 bin in 76 cycles, of 64 bins in 1273 cycles
+    READ of n words in 50 + 13 n cycles on target 3
+
+Plant E7 found the old compare line and was rewritten against `answer_mismatch`. Plants E22 (the
+failed check status set outside the result step) and E23 (the decision applied without its step
+advance) were added. The plants whose lines this change touched, E4, E6, E7, E10, E17, E22, E23 and
+H10, ran with the same script on a table of their own:
+
+    8 of 8 plants caught (two jobs, 12 minutes)
+
+    E7   check result not compared with the expected CRC
+         FAIL FLASH_CHECK failed gives status 6 and the CRC: reply 4d439400 00001036 00000000 6e331880
+    E22  failed check status set outside the result step
+         FAIL FLASH_CHECK good: reply 4d439406 00001033 00000000 6e331880
+    E23  answer decision applied without its step advance
+         FAIL one counter event per command, the expected one: takes 1, events 0 0 0 0, expected event 0
+
+The whole table was not run again, so the other 37 plants are not shown caught on this engine, and
+the script's "every check seen failing" condition does not hold for a table of eight.

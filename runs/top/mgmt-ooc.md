@@ -91,7 +91,16 @@ the port may bring it back on any seed.
   model bus, HIST_READ 57 + 19 n, READ 50 + 13 n on target 3.
 - `make mgmt-test`: net_fast 24 passed, net_slow 24 passed, 0 failed.
 - `make mgmtcmd-lint` is clean.
-- Planted faults: see *Command engine, management registers and MDIO master*, Answer decision.
+- Planted faults: the eight engine plants on the changed lines are caught (*Command engine,
+  management registers and MDIO master*, Answer decision). Two new network plants, the payload
+  window one byte late and `ip_last` one high, and the existing `short-padding` on the transmitter
+  fail `net_fast` (`make mgmt-plant` with `--only`, 3 passed, 0 failed). The plant script had
+  counted these three as caught in 0.4 s, because its copy of the tree lacked the DP16KD model and
+  a testbench that did not build was taken for a catch. It now copies `sim/ecp5` and reports a
+  plant whose testbench was not built as broken.
+- `make host-rtl`: 12 passed, 1 failed. The testbench check `COUNTER_CONTROL [8] clear and [1:0]
+  zero after a snapshot` (a cell register) fails, and it fails in the same way on the tree before
+  these changes (2375360), so it is not caused by them. It stays a listed miss.
 
 ## Not run
 
