@@ -39,9 +39,9 @@ module flash_spi (
     reg [2:0] kind;
     reg [6:0] tx_shift;                 // bits still to send after DQ0
     reg [6:0] rx_shift;
+    reg       last_slot;                // phase 3 of the last slot, registered from phase 2
 
     wire slot_end = active && phase == 2'd3;
-    wire last_slot = slot_end && slots_left == 3'd0;
     wire clocked = kind != STEP_DESELECT;
 
     assign step_ready = !active || last_slot;
@@ -71,9 +71,13 @@ module flash_spi (
             flash_cs_n <= 1'b1;
             flash_dq_out <= 4'b0000;
             flash_dq_drive <= 4'b0000;
+            last_slot <= 1'b0;
         end else begin
             if (active)
                 phase <= phase + 2'd1;
+
+            // A step can be taken only when idle or in this phase, so phase 2 is never cut short.
+            last_slot <= active && phase == 2'd2 && slots_left == 3'd0;
 
             if (active && phase == 2'd1 && clocked)
                 flash_clk <= 1'b1;
