@@ -246,13 +246,20 @@ These complete the register description for cases that it leaves open.
   is refused.
 - ``FLASH_STATUS[2]`` and ``[3]`` describe the last command and clear when the next one starts.
 - The controller takes a write into a register stage of its own and acts on it one cycle after
-  ``lb_req``, as in release 1.0. A read is taken into a second stage of its own (the request, a
-  page window flag, a one-hot register select from address bits [4:2] and the window index from
-  bits [7:2]), and the window word or register is selected from that stage, so ``lb_rdata`` holds
-  the word two cycles after ``lb_req`` instead of one. This is the only change
-  to the controller since release 1.0. Commands, window writes, program, erase, check and reboot
-  act on the same cycles as before, so a board updated from release 1.0 goes through the same
-  sequence.
+  ``lb_req``, as in release 1.0. The stage holds the write already decoded (a start flag for
+  command codes 1 to 5, a reboot flag, the reboot key compare, a page window flag and a one-hot
+  register select from address bits [4:2]). A read is taken into a second stage of its own (the
+  request, a page window flag, a one-hot register select and the window index from bits [7:2]),
+  and the window word or register is selected from that stage, so ``lb_rdata`` holds the word two
+  cycles after ``lb_req`` instead of one.
+- A bus write to the page window lands at the end of the write stage, so a read of the same word
+  in the next cycle returns the new word. Each byte that a read command stores reaches the window
+  through a register, one cycle after ``rx_valid``, so a window word read while the command is
+  still busy can show its bytes one cycle later than in release 1.0. After busy falls the window
+  is the same.
+- The read latency and the byte stores above are the only changes since release 1.0. Commands,
+  window writes, program, erase, check and reboot act on the same cycles at the register bus and
+  at the flash pins as before, so a board updated from release 1.0 goes through the same sequence.
 
 Serial timing
 -------------

@@ -112,23 +112,46 @@ module flash_ctrl #(
     reg        timed_out;
     reg        reboot_pending;
 
+    integer select;
+
     // WRITE STAGE
-    // A write is decoded from these registers a cycle after lb_req, because the decoder sits across
-    // the die. The decoder leaves at least one idle cycle after every access, so a read never sees
-    // a write before it has acted.
+    // A write acts from these registers a cycle after lb_req, because the decoder sits across the
+    // die. Its target, command code and reboot key are decoded on the way in, so that only the
+    // stage and the controller's own state meet at the sequence's enables. The decoder leaves at
+    // least one idle cycle after every access, so a read never sees a write before it has acted.
     reg        write_valid;
-    reg [11:0] write_addr;
+    reg [7:2]  write_addr;
     reg [31:0] write_data;
+    reg        write_start;             // command codes 1 to 5
+    reg        write_reboot;
+    reg        write_key;
+    reg        write_window;
+    reg [7:0]  write_register;          // by address bits [4:2]
+
+    wire lb_write = lb_req && lb_we;
+    wire lb_command = lb_write && lb_addr == ADDR_COMMAND;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
             write_valid <= 1'b0;
-            write_addr <= 12'd0;
+            write_addr <= 6'd0;
             write_data <= 32'd0;
+            write_start <= 1'b0;
+            write_reboot <= 1'b0;
+            write_key <= 1'b0;
+            write_window <= 1'b0;
+            write_register <= 8'd0;
         end else begin
-            write_valid <= lb_req && lb_we;
-            write_addr <= lb_addr;
+            write_valid <= lb_write;
+            write_addr <= lb_addr[7:2];
             write_data <= lb_wdata;
+            write_start <= lb_command && lb_wdata[3:0] >= CMD_READ_ID && lb_wdata[3:0] <= CMD_CHECK;
+            write_reboot <= lb_command && lb_wdata[3:0] == CMD_REBOOT;
+            write_key <= lb_wdata[31:16] == REBOOT_KEY;
+            write_window <= lb_write && lb_addr[11:8] == 4'h1;
+            for (select = 0; select < 8; select = select + 1)
+                write_register[select] <= lb_write && lb_addr[11:5] == 7'd0 && lb_addr[1:0] == 2'd0
+                                          && lb_addr[4:2] == select[2:0];
         end
 
     // READ STAGE
@@ -139,8 +162,6 @@ module flash_ctrl #(
     reg        read_window;
     reg [7:0]  read_register;           // by address bits [4:2]
     reg [7:2]  read_addr;
-
-    integer select;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
@@ -157,11 +178,11 @@ module flash_ctrl #(
             read_addr <= lb_addr[7:2];
         end
 
-    wire command_write = write_valid && write_addr == ADDR_COMMAND && !busy && !reboot_pending;
+    wire command_open = !busy && !reboot_pending;
     wire [3:0] command_code = write_data[3:0];
-    wire command_starts = command_write && command_code >= CMD_READ_ID && command_code <= CMD_CHECK;
-    wire reboot_write = command_write && command_code == CMD_REBOOT;
-    wire reboot_allowed = write_data[31:16] == REBOOT_KEY && check_good;
+    wire command_starts = write_start && command_open;
+    wire reboot_write = write_reboot && command_open;
+    wire reboot_allowed = write_key && check_good;
 
     // OPERATION STATE
     reg [4:0]  state;
@@ -172,6 +193,7 @@ module flash_ctrl #(
     reg        length_over_page;
     reg        length_over_slot;
     reg [23:0] remaining;
+    reg        remaining_last;          // remaining is 1
     reg [1:0]  address_byte;
     reg [7:0]  byte_index;
     reg        polling_after_write;
@@ -221,18 +243,39 @@ module flash_ctrl #(
     reg  [31:0] program_word;
     reg         program_word_valid;
 
-    wire        window_write = write_valid && write_addr[11:8] == 4'h1 && !busy;
+    wire        window_write = write_window && !busy;
     wire        fetch_issue = fetch_request;
-    wire        rx_to_window = rx_valid && operation == CMD_READ;
     wire [31:0] window_read_data;
     wire [31:0] window_bus_data;
 
+    // A byte from a read command is written a cycle after it arrives, from registers, to keep the
+    // sequence's state out of the window's write enables. The bus reads the window only after
+    // busy falls, many cycles later. Bus writes still land at the end of the write stage, because
+    // the bus can read the word back in the next cycle.
+    reg         rx_write;
+    reg  [5:0]  rx_index;
+    reg  [3:0]  rx_lanes;
+    reg  [7:0]  rx_data;
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst) begin
+            rx_write <= 1'b0;
+            rx_index <= 6'd0;
+            rx_lanes <= 4'd0;
+            rx_data <= 8'd0;
+        end else begin
+            rx_write <= rx_valid && operation == CMD_READ;
+            rx_index <= byte_index[7:2];
+            rx_lanes <= 4'b1000 >> byte_index[1:0];
+            rx_data <= rx_byte;
+        end
+
     flash_window window (
         .clk(ref_clk),
-        .write_enable(window_write || rx_to_window),
-        .write_index(busy ? byte_index[7:2] : write_addr[7:2]),
-        .write_lanes(busy ? 4'b1000 >> byte_index[1:0] : 4'b1111),
-        .write_data(busy ? {4{rx_byte}} : write_data),
+        .write_enable(window_write || rx_write),
+        .write_index(rx_write ? rx_index : write_addr[7:2]),
+        .write_lanes(rx_write ? rx_lanes : 4'b1111),
+        .write_data(rx_write ? {4{rx_data}} : write_data),
         .read_index(fetch_index),
         .read_data(window_read_data),
         .bus_index(read_addr[7:2]),
@@ -263,6 +306,7 @@ module flash_ctrl #(
             length_over_page <= 1'b0;
             length_over_slot <= 1'b0;
             remaining <= 24'd0;
+            remaining_last <= 1'b0;
             address_byte <= 2'd0;
             byte_index <= 8'd0;
             polling_after_write <= 1'b0;
@@ -331,6 +375,7 @@ module flash_ctrl #(
                     length_over_page <= length > 24'd256;
                     length_over_slot <= length > SLOT_BYTES;
                     remaining <= length;
+                    remaining_last <= length == 24'd1;
                     byte_index <= 8'd0;
                     address_byte <= 2'd0;
                     crc_state <= 32'hFFFF_FFFF;
@@ -341,6 +386,7 @@ module flash_ctrl #(
                     case (operation)
                         CMD_READ_ID: begin
                             remaining <= 24'd3;
+                            remaining_last <= 1'b0;
                             state <= S_ID_COMMAND;
                         end
                         CMD_READ:
@@ -405,7 +451,8 @@ module flash_ctrl #(
                         step_valid <= 1'b1;
                         step_kind <= STEP_RECEIVE;
                         remaining <= remaining - 24'd1;
-                        if (remaining == 24'd1)
+                        remaining_last <= remaining == 24'd2;
+                        if (remaining_last)
                             state <= S_END;
                     end
 
@@ -444,7 +491,8 @@ module flash_ctrl #(
                         step_valid <= 1'b1;
                         step_kind <= STEP_QUAD;
                         remaining <= remaining - 24'd1;
-                        if (remaining == 24'd1)
+                        remaining_last <= remaining == 24'd2;
+                        if (remaining_last)
                             state <= S_END;
                     end
 
@@ -518,12 +566,13 @@ module flash_ctrl #(
                         endcase
                         byte_index <= byte_index + 8'd1;
                         remaining <= remaining - 24'd1;
+                        remaining_last <= remaining == 24'd2;
                         if (byte_index[1:0] == 2'd3) begin
                             program_word_valid <= 1'b0;
                             fetch_request <= 1'b1;
                             fetch_index <= byte_index[7:2] + 6'd1;
                         end
-                        if (remaining == 24'd1)
+                        if (remaining_last)
                             state <= S_END;
                     end
 
@@ -604,13 +653,14 @@ module flash_ctrl #(
             address <= 24'd0;
             length <= 24'd0;
             expected <= 32'd0;
-        end else if (write_valid && !busy)
-            case (write_addr)
-                ADDR_ADDRESS:  address <= write_data[23:0];
-                ADDR_LENGTH:   length <= write_data[23:0];
-                ADDR_EXPECTED: expected <= write_data;
-                default: ;
-            endcase
+        end else if (write_valid && !busy) begin
+            if (write_register[ADDR_ADDRESS[4:2]])
+                address <= write_data[23:0];
+            if (write_register[ADDR_LENGTH[4:2]])
+                length <= write_data[23:0];
+            if (write_register[ADDR_EXPECTED[4:2]])
+                expected <= write_data;
+        end
 
 endmodule
 
