@@ -44,6 +44,33 @@ $(foreach r,$(FLASH_RUNS),$(eval $(call FLASH_TEST_RULE,$(r))))
 
 flash-test: $(addprefix flash-test-,$(FLASH_RUNS))
 
+# Pin comparison: the slow run with a hash of the controller's bus answer and flash pins in every
+# cycle, once on this tree and once on the controller of FLASH_TRACE_REF. Equal hashes show that no
+# command has moved by a cycle at the register bus or at the pins.
+FLASH_TRACE := $(FLASH_BUILD)/trace
+FLASH_TRACE_REF ?=
+
+.PHONY: flash-trace-compare
+flash-trace-compare:
+	@test -n "$(FLASH_TRACE_REF)" || { echo "flash-trace-compare: FLASH_TRACE_REF is not set"; exit 1; }
+	rm -rf $(FLASH_TRACE) && mkdir -p $(FLASH_TRACE)/ref $(FLASH_TRACE)/this
+	git archive $(FLASH_TRACE_REF) rtl/flash | tar -x -C $(FLASH_TRACE)/ref
+	cp -r rtl $(FLASH_TRACE)/this
+	for side in ref this; do \
+	  $(FLASH_VERILATOR) $(flash_slow_OPT) -Mdir $(FLASH_TRACE)/$$side/obj -o ../tb \
+	    --top-module tb_flash_ctrl $(filter-out $(FLASH_RTL),$(FLASH_SRC)) $(FLASH_TB)/pin_trace.sv \
+	    $$(ls $(FLASH_TRACE)/$$side/rtl/flash/*.v) > $(FLASH_TRACE)/$$side/build.log 2>&1 \
+	    || { tail -20 $(FLASH_TRACE)/$$side/build.log; exit 1; }; \
+	done
+	for side in ref this; do (cd $(FLASH_TRACE)/$$side && ./tb > run.log 2>&1) & done; wait
+	@for side in ref this; do \
+	  tail -1 $(FLASH_TRACE)/$$side/run.log | grep -Eq '^[0-9]+ passed, 0 failed$$' \
+	    || { echo "flash-trace-compare: $$side run failed"; exit 1; }; \
+	  test -s $(FLASH_TRACE)/$$side/pins.sum || { echo "flash-trace-compare: no $$side hash"; exit 1; }; \
+	  echo "$$side $$(cat $(FLASH_TRACE)/$$side/pins.sum)"; \
+	done
+	cmp -s $(FLASH_TRACE)/ref/pins.sum $(FLASH_TRACE)/this/pins.sum
+
 # Planted faults: every one must make its run fail.
 flash-plant:
 	python3 $(FLASH_TB)/plant.py --build $(abspath $(FLASH_BUILD))/plant --jobs 3 \
