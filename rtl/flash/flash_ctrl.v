@@ -211,6 +211,33 @@ module flash_ctrl #(
     wire is_program = operation == CMD_PROGRAM;
     localparam [23:0] SLOT_BYTES = PROTECT_BASE - PRIMARY_BASE;
 
+    // The range and its flags follow the registers in every cycle, two stages behind, so that no
+    // compare sits in front of the judgement. The registers change only while idle, and a command
+    // is judged two cycles after its write stage, so even a write in the cycle before the command
+    // has reached the flags by then.
+    reg        sector_refused;
+    reg        program_refused;
+    reg        page_refused;
+
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst) begin
+            op_last <= 25'd0;
+            length_zero <= 1'b0;
+            length_over_page <= 1'b0;
+            length_over_slot <= 1'b0;
+            sector_refused <= 1'b0;
+            program_refused <= 1'b0;
+            page_refused <= 1'b0;
+        end else begin
+            op_last <= {1'b0, address} + {1'b0, length} - 25'd1;
+            length_zero <= length == 24'd0;
+            length_over_page <= length > 24'd256;
+            length_over_slot <= length > SLOT_BYTES;
+            sector_refused <= sector_protected;
+            program_refused <= program_protected;
+            page_refused <= length_zero || length_over_page || page_crossing;
+        end
+
     // TIMER
     // A microsecond count bounds each wait for the flash's write-in-progress bit.
     localparam [7:0] TICK_LAST = TICK_CYCLES - 8'd1;
@@ -301,10 +328,6 @@ module flash_ctrl #(
             state <= S_IDLE;
             after_address <= S_IDLE;
             operation <= 4'd0;
-            op_last <= 25'd0;
-            length_zero <= 1'b0;
-            length_over_page <= 1'b0;
-            length_over_slot <= 1'b0;
             remaining <= 24'd0;
             remaining_last <= 1'b0;
             address_byte <= 2'd0;
@@ -370,10 +393,6 @@ module flash_ctrl #(
                     end
 
                 S_DECODE: begin
-                    op_last <= {1'b0, address} + {1'b0, length} - 25'd1;
-                    length_zero <= length == 24'd0;
-                    length_over_page <= length > 24'd256;
-                    length_over_slot <= length > SLOT_BYTES;
                     remaining <= length;
                     remaining_last <= length == 24'd1;
                     byte_index <= 8'd0;
@@ -406,11 +425,11 @@ module flash_ctrl #(
                                 state <= S_READ_COMMAND;
                             end
                         CMD_PROGRAM:
-                            if (program_protected) begin
+                            if (program_refused) begin
                                 refused <= 1'b1;
                                 refused_count <= refused_count + 32'd1;
                                 state <= S_FINISH;
-                            end else if (length_zero || length_over_page || page_crossing) begin
+                            end else if (page_refused) begin
                                 refused <= 1'b1;
                                 state <= S_FINISH;
                             end else begin
@@ -424,7 +443,7 @@ module flash_ctrl #(
                                 state <= S_POLL_COMMAND;
                             end
                         default:
-                            if (sector_protected) begin
+                            if (sector_refused) begin
                                 refused <= 1'b1;
                                 refused_count <= refused_count + 32'd1;
                                 state <= S_FINISH;
