@@ -276,9 +276,10 @@ module flash_ctrl #(
     wire [31:0] window_bus_data;
 
     // A byte from a read command is written a cycle after it arrives, from registers, to keep the
-    // sequence's state out of the window's write enables. The bus reads the window only after
-    // busy falls, many cycles later. Bus writes still land at the end of the write stage, because
-    // the bus can read the word back in the next cycle.
+    // sequence's state out of the window's write enables. The command stays busy for at least a
+    // deselect step after its last byte, so the window is complete when busy falls. Bus writes
+    // still land at the end of the write stage, because the bus can read the word back in the
+    // next cycle.
     reg         rx_write;
     reg  [5:0]  rx_index;
     reg  [3:0]  rx_lanes;

@@ -9,6 +9,7 @@ module pin_trace (
     input wire        programn
 );
 
+    integer handle;
     longint unsigned cycle = 0;
     longint unsigned changes = 0;
     longint unsigned hash = 64'hCBF2_9CE4_8422_2325;
@@ -16,23 +17,21 @@ module pin_trace (
 
     wire [44:0] now = {lb_rdata, flash_clk, flash_cs_n, flash_dq_out, flash_dq_drive, programn};
 
-    // FNV-1a over the cycle number and value of every change
+    initial handle = $fopen("pins.sum", "w");
+
+    // FNV-1a over the cycle number and value of every change. The testbench ends through the C
+    // library's exit, which skips final blocks, so the line is rewritten in place at every change
+    // and left to the library's flush. A file of its own keeps the log's summary line last.
     always @(posedge ref_clk) begin
         cycle <= cycle + 1;
         if (now !== last) begin
             hash = (hash ^ cycle) * 64'h0000_0100_0000_01B3;
             hash = (hash ^ {19'd0, now}) * 64'h0000_0100_0000_01B3;
-            changes <= changes + 1;
+            changes = changes + 1;
+            void'($fseek(handle, 0, 0));
+            $fwrite(handle, "%20d changes, last in cycle %20d, hash %h\n", changes, cycle, hash);
         end
         last <= now;
-    end
-
-    // Written to a file of its own, because the testbench log must end with its summary line.
-    final begin
-        integer handle;
-        handle = $fopen("pins.sum", "w");
-        $fwrite(handle, "%0d changes in %0d cycles, hash %h\n", changes, cycle, hash);
-        $fclose(handle);
     end
 
 endmodule

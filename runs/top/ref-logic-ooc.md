@@ -134,3 +134,79 @@ select. The engine was left as it is.
   yet shown cleared on the full die.
 - The flash controller's update path and the command engine were not changed, so their paths
   above stay as the limit.
+
+## Flash controller paths
+
+We then shortened the flash controller's own paths, which limited seeds 1 and 3 above and seed 1
+of the first full place and route of the upgrade (126.17 MHz against 127, nine LUT levels from the
+page window's read port through the step handshake into the window's write enable). The before run
+is the tree of 2375360, which holds the register bus change and the histogram RTL, so its figures
+differ from step 7. nextpnr loses the flash registers' names in this netlist, so the endpoints below
+are given by the always block that yosys records for them.
+
+    before, seed 1  Source TRELLIS_FF Q flash_ctrl.v:256 (sequence)
+                    ... 5 LUTs ...
+                    Sink   TRELLIS_FF CE flash_ctrl.v:256 (sequence)      6.01 ns (4.53 ns routing)
+    before, seed 3  Source TRELLIS_FF Q flash_ctrl.v:121 (write_data[19], reboot key)
+                    ... 5 LUTs ...
+                    Sink   TRELLIS_FF DI flash_ctrl.v:256 (sequence)      6.55 ns (5.26 ns routing)
+
+The changes are:
+
+- The step engine registers its last-slot flag from phase 2 instead of decoding it from the phase
+  and slot count, so `step_ready` is two flip-flops deep (commit cbcd30f). `equiv_make`,
+  `equiv_simple -seq 2` and `equiv_induct` against the previous engine prove 56 of 56 equivalence
+  cells. With the flag planted from phase 1 one cell stays unproven and the proof fails.
+- The write stage holds the write decoded: a start flag for codes 1 to 5, a reboot flag, the reboot
+  key compare, a page window flag and a one-hot register select. Bytes of a read command reach the
+  window a cycle after `rx_valid` from registers of their own (commit d126fd2).
+- The range (`op_last`) and the refusal flags follow `FLASH_ADDRESS` and `FLASH_LENGTH` in every
+  cycle, two stages behind, and the judgement state reads flags instead of the 17-bit page compare
+  (commit 90f10c7). The registers change only while idle and a command is judged two cycles after
+  its write stage, so the flags have settled even after a write in the cycle before the command.
+
+A first version also put bus writes to the window behind a register. It reached 181.98, 178.64 and
+182.08 MHz but failed `flash-test-slow` (register reads and writes, page word 63), because the
+testbench reads a window word back in the cycle after writing it. We dropped it, and bus writes
+land at the end of the write stage as before.
+
+| run | tree | seed 1 | seed 2 | seed 3 |
+| --- | --- | --- | --- | --- |
+| before | 2375360 | 166.44 | 170.39 | 152.63 |
+| step 8 | d126fd2, decoded write stage, registered read bytes | 184.54 | 157.98 | 170.56 |
+| step 9 | 90f10c7, registered range flags | 178.06 | 174.67 | 180.54 |
+
+Step 8 missed on seed 2, again inside the flash sequence (6.33 ns, 4.86 ns of routing, through the
+logic of the `fetch_index` enable into a sequence register's CE), which the range flags removed.
+Step 9 passes 169 MHz on every seed, by 3.4% to 6.8%, and no flash path leads any seed:
+
+    seed 1  u_time_base.advance -> u_time_base.nanoseconds      5.62 ns (2.84 ns routing)
+    seed 2  u_time_base.nanoseconds -> u_time_base.nanoseconds  5.72 ns (3.17 ns routing)
+    seed 3  u_regbus mgmt write stage -> u_regbus.to_mgmt       5.54 ns (4.24 ns routing)
+
+The other clocks pass with 77% or more, and no run has a hold violation.
+
+### Flash checks
+
+- `make flash-test` passes its three runs on 90f10c7 (20, 20 and 2 checks passed, none failed).
+- `make flash-plant` on 90f10c7 catches 26 of 26 planted faults, each by its named check. Three
+  plants name lines that moved (the reboot key, the busy gate of register writes and the window
+  lanes of a read), so their original and planted text follow the new lines with the same fault.
+- `make flash-trace-compare FLASH_TRACE_REF=2375360` hashes the bus answer and pins in every cycle
+  of the slow run on both controllers. It fails. The two runs show the same 604,202 first changes
+  in the same order, but at cycle offsets that vary between 13 and 41, and they part after that.
+  The offsets begin with the first accesses, before any flash activity, and the testbench then
+  drives `lb_req` in consecutive cycles in one build, so the Verilator schedule of the testbench's
+  bus tasks differs between the two builds. Until that is fixed, the claim that no command moved
+  by a cycle at the bus or the pins rests on the unit tests and on reading the RTL, not on this
+  comparison.
+
+### Not run
+
+- The full design was not placed and routed, so the 126.17 MHz miss of the first upgrade run is
+  not yet shown cleared on the full die.
+- `make tb-top` with `flash_update`, `flash_cut`, `flash_corrupt`, `flash_shipping` and
+  `flash_under_load` was not run on these changes.
+- `REF_OOC_MGMT=1` was not run.
+- The synthesis log warns that `u_regbus.hist_bridge` has no driver for `far_ready` and `lb_rdata`
+  in this wrapper, so the histogram bridge's paths are not timed here.
