@@ -52,3 +52,11 @@ Three causes were read from the reports.
 Fixes that followed: the floorplan now fixes each port's stage pair in the first slice row inside
 its pins' edge (`flow/floorplan.py`), and the flash controller and the command engine get their
 decisions registered a cycle earlier (runs/top/ref-logic-ooc.md, runs/top/mgmt-ooc.md).
+
+## r12: the merged upgrade with the fixed delay stages, stopped
+
+Commit 2375360 (the merged upgrade and the fixed MOVE and DIRECTION stages, before the flash
+controller and command engine changes), four seeds at a machine load of 13 to 17. It was stopped in
+routing after about 1,500 s of router1 on each seed (15,699 to 18,090 arcs left), once the flash and
+engine changes had been timed out of context, because their run (r13) supersedes it. No figure of
+r12 is used.
