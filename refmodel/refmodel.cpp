@@ -4,6 +4,7 @@
 #include <array>
 #include <cinttypes>
 #include <cstdio>
+#include <deque>
 #include <sstream>
 
 namespace refmodel {
@@ -187,6 +188,48 @@ std::vector<uint64_t> record_words(const std::vector<uint8_t>& bytes, unsigned p
   return words;
 }
 
+// HISTOGRAM BINS
+// The model finds a bin by searching a table of lower bin edges built from the layout's ranges,
+// rather than by the arithmetic of the specification's formulas.
+namespace {
+
+std::vector<unsigned> make_length_edges() {
+  std::vector<unsigned> edges{kMinFrame};
+  struct Range { unsigned first, last, width; };
+  static const Range kRanges[] = {{65, 127, 8}, {128, 1023, 16}, {1024, 1518, 16}, {1519, 9018, 64}};
+  for (const Range& range : kRanges)
+    for (unsigned edge = range.first; edge <= range.last; edge += range.width) edges.push_back(edge);
+  return edges;
+}
+
+std::vector<int64_t> make_interval_edges() {
+  std::vector<int64_t> edges{0};
+  for (int64_t octave = 512; octave < (int64_t(1) << 30); octave *= 2)
+    for (int64_t step = 0; step < 8; step++) edges.push_back(octave + step * octave / 8);
+  edges.push_back(int64_t(1) << 30);
+  return edges;
+}
+
+}  // namespace
+
+unsigned length_bin(unsigned length) {
+  static const std::vector<unsigned> edges = make_length_edges();
+  if (length < kMinFrame) return 0;
+  return unsigned(std::upper_bound(edges.begin(), edges.end(), length) - edges.begin()) - 1;
+}
+
+int64_t stamp_interval_ns(uint64_t earlier, uint64_t later) {
+  int64_t seconds = int64_t(later >> 32) - int64_t(earlier >> 32);
+  int64_t nanoseconds = int64_t(later & 0xFFFFFFFFull) - int64_t(earlier & 0xFFFFFFFFull);
+  return seconds * 1000000000 + nanoseconds;
+}
+
+unsigned interval_bin(int64_t interval_ns) {
+  static const std::vector<int64_t> edges = make_interval_edges();
+  if (interval_ns < 0) return 0;
+  return unsigned(std::upper_bound(edges.begin(), edges.end(), interval_ns) - edges.begin()) - 1;
+}
+
 // CHECKER STATE
 namespace {
 
@@ -202,6 +245,8 @@ struct FrameExtra {
   bool link_candidate = false;    // may have been lost in the output FIFO at a link restart
   unsigned appeared_epoch = 0;
   uint64_t effective_last_ns = 0;
+  bool writer_seen = false;       // its start word reached the ingress writer
+  uint64_t writer_stamp = 0;
 };
 
 enum class Match { Exact, Cut, Fill, Differ, Length };
@@ -238,6 +283,15 @@ constexpr unsigned kDescriptorSlots = 512;
 constexpr unsigned kUncounted = 31;             // cause bit: may vanish without a count
 constexpr uint64_t kResetEdgeNs = 1000;         // frames this close to a reset edge are uncertain
 constexpr uint64_t kUnknownTime = UINT64_MAX;
+
+// HISTOGRAM LIMITS
+// A good end word is followed by the descriptor push once the frame's last buffer word is
+// granted, so a flush or the port going down this soon after it may or may not cut the frame.
+constexpr uint64_t kFinishCycles = 32;
+// A counted frame's counter event falls this many cycles after its end word at most.
+constexpr uint64_t kEventCycles = 40;
+// Undecided frames of one port tried in every combination at a freeze
+constexpr unsigned kMostUndecided = 12;
 
 // Largest value of a step function between two times, the step at `from` included.
 struct Steps {
@@ -331,6 +385,66 @@ struct Checker::State {
       if (sfd >= hold.from + kResetEdgeNs && sfd + kResetEdgeNs <= hold.to) return true;
     return false;
   }
+  // INGRESS WRITER PROBE
+  struct WriterEvent {
+    bool start;
+    uint64_t word;
+    uint64_t cycle;
+  };
+  struct WriterEntry {
+    size_t frame = kNoFrame;
+    uint64_t stamp = 0;
+    uint64_t start_cycle = 0;
+    bool ended = false;
+    uint64_t end_cycle = 0;
+    uint64_t end_word = 0;
+    bool closed = false;       // cut before its end word
+    int resolved = -1;         // an undecided frame settled by a freeze's count
+    bool judged = false;       // end word compared with the frame
+  };
+  struct WriterPort {
+    std::deque<WriterEvent> queue;      // events waiting for their frame
+    std::vector<WriterEntry> entries;   // since the latest cell reset
+    size_t cursor = 0;                  // next position in Port::frames to match
+    std::vector<Interval> off;          // cycles off, to kUnknownTime while off
+    bool have_stamp = false;
+    uint64_t last_stamp = 0;
+  };
+  enum class Decision { Pending, NotCounted, Counted, Undecided };
+  struct Control {
+    unsigned bits;
+    uint64_t load;
+    uint64_t counted[kPorts];
+    uint64_t cycle;
+  };
+  struct Freeze {
+    unsigned epoch;
+    size_t control;
+  };
+  // A counted frame in a walk of one port's entries
+  struct Counted {
+    uint64_t index;       // counted frames before it since the cell reset
+    unsigned length_bin;
+    int interval_bin;     // -1 without an interval
+    uint64_t end_cycle;
+  };
+
+  WriterPort writers[kPorts];
+  std::vector<uint64_t> writer_flushes;   // since the latest cell reset
+  std::vector<Control> controls;          // since the latest cell reset
+  std::vector<Freeze> freezes;
+  unsigned writer_epoch = 0;
+  unsigned histograms_undecided = 0;
+
+  void writer_process(unsigned port, bool final);
+  bool off_between(const WriterPort& writer, uint64_t from, uint64_t to) const;
+  bool off_rise_between(const WriterPort& writer, uint64_t from, uint64_t to) const;
+  Decision decide(const WriterEntry& entry, const WriterPort& writer) const;
+  unsigned entry_length(const WriterEntry& entry) const;
+  void judge_end(unsigned port, WriterEntry& entry);
+  bool walk(unsigned port, const std::vector<size_t>& undecided, uint32_t mask, uint64_t low,
+            uint64_t low_cycle, uint64_t high, uint64_t high_cycle, std::vector<Counted>& counted) const;
+
   bool epoch_started = false;
   unsigned epoch = 0;
   uint64_t max_latency_ns = 0;
@@ -549,6 +663,7 @@ void Checker::State::end_record() {
 
   // FRAME SEARCH
   Port& port = ports[header.port];
+  writer_process(header.port, false);
   advance_head(header.port);
   bool stamp_known = words.size() > 1 && words[1] != kFillerWord;
   int64_t stamp_ns = !stamp_known ? 0
@@ -662,6 +777,11 @@ void Checker::State::end_record() {
     state.record = records.size();
     extra[chosen].appeared_epoch = old_epoch && epoch > 0 ? epoch - 1 : epoch;
 
+    if (config.writer_probe && stamp_known && !extra[chosen].writer_seen)
+      fail(at, "stamp", name + ": its frame's start word was not seen at the writer");
+    else if (config.writer_probe && stamp_known && extra[chosen].writer_stamp != result.stamp)
+      fail(at, "stamp", name + ": stamp " + hex(result.stamp) + ", start word at the writer " +
+                            hex(extra[chosen].writer_stamp));
     if (stamp_error(state) > config.stamp_bound_ns)
       fail(at, "stamp", name + ": stamp " + std::to_string(stamp_ns) + " ns against SFD at " +
                             std::to_string(state.frame.sfd_ns) + " ns, bound " +
@@ -844,6 +964,428 @@ void Checker::State::judge_latency() {
   }
 }
 
+// INGRESS WRITER PROBE
+// Start and end words are matched in order as their frames arrive. A start waits while a frame
+// of its port could still be added with an SFD inside the stamp bound.
+void Checker::State::writer_process(unsigned port, bool final) {
+  WriterPort& writer = writers[port];
+  Port& stimulus = ports[port];
+  while (!writer.queue.empty()) {
+    const WriterEvent event = writer.queue.front();
+    std::string name = "port " + std::to_string(port) + ": ";
+    if (!event.start) {
+      if (writer.entries.empty() || writer.entries.back().ended || writer.entries.back().closed) {
+        fail(0, "writer", name + "end word at the writer without a start word, cell cycle " +
+                              std::to_string(event.cycle));
+      } else {
+        WriterEntry& entry = writer.entries.back();
+        entry.ended = true;
+        entry.end_cycle = event.cycle;
+        entry.end_word = event.word;
+      }
+      writer.queue.pop_front();
+      continue;
+    }
+
+    int64_t stamp_ns = config.stamp_time ? config.stamp_time(stamp_to_ns(event.word))
+                                         : int64_t(stamp_to_ns(event.word)) - config.stamp_offset_ns;
+    size_t chosen = kNoFrame;
+    size_t position = writer.cursor;
+    bool later_seen = false;
+    for (; position < stimulus.frames.size(); position++) {
+      const FrameState& state = frames[stimulus.frames[position]];
+      int64_t error = stamp_ns - int64_t(state.frame.sfd_ns);
+      if (error < -int64_t(config.stamp_bound_ns)) {
+        later_seen = true;
+        break;
+      }
+      if (error <= int64_t(config.stamp_bound_ns)) {
+        chosen = stimulus.frames[position];
+        break;
+      }
+    }
+    if (chosen == kNoFrame && !later_seen && !final) return;
+
+    if (!writer.entries.empty() && !writer.entries.back().ended) writer.entries.back().closed = true;
+    WriterEntry entry;
+    entry.stamp = event.word;
+    entry.start_cycle = event.cycle;
+    if (!stamp_valid(event.word))
+      fail(0, "stamp", name + "start word at the writer with nanoseconds out of range, " + hex(event.word));
+    if (writer.have_stamp && event.word < writer.last_stamp)
+      fail(0, "stamp", name + "start stamp " + hex(event.word) + " below the port's previous " +
+                           hex(writer.last_stamp));
+    writer.have_stamp = true;
+    writer.last_stamp = event.word;
+    if (chosen == kNoFrame) {
+      fail(uint64_t(std::max<int64_t>(stamp_ns, 0)), "writer",
+           name + "start word stamped " + hex(event.word) + " matches no frame within the stamp bound");
+    } else {
+      entry.frame = chosen;
+      extra[chosen].writer_seen = true;
+      extra[chosen].writer_stamp = event.word;
+      writer.cursor = position + 1;
+    }
+    writer.entries.push_back(entry);
+    writer.queue.pop_front();
+  }
+}
+
+bool Checker::State::off_between(const WriterPort& writer, uint64_t from, uint64_t to) const {
+  for (const Interval& off : writer.off)
+    if (off.from <= to && off.to >= from) return true;
+  return false;
+}
+
+bool Checker::State::off_rise_between(const WriterPort& writer, uint64_t from, uint64_t to) const {
+  for (const Interval& off : writer.off)
+    if (off.from >= from && off.from <= to) return true;
+  return false;
+}
+
+// A frame is counted when its good end word reached the writer and nothing cut it before its
+// counter event: the port off or a flush from its start word to its end word, or in the few
+// cycles before the push, where it cannot be told.
+Checker::State::Decision Checker::State::decide(const WriterEntry& entry, const WriterPort& writer) const {
+  if (!entry.ended) return entry.closed ? Decision::NotCounted : Decision::Pending;
+  if (off_between(writer, entry.start_cycle, entry.end_cycle)) return Decision::NotCounted;
+  for (uint64_t flush : writer_flushes)
+    if (flush >= entry.start_cycle && flush <= entry.end_cycle) return Decision::NotCounted;
+  if ((entry.end_word >> 16) & 0xF) return Decision::NotCounted;
+  if (entry.resolved >= 0) return entry.resolved ? Decision::Counted : Decision::NotCounted;
+  for (uint64_t flush : writer_flushes)
+    if (flush > entry.end_cycle && flush <= entry.end_cycle + kFinishCycles) return Decision::Undecided;
+  if (off_rise_between(writer, entry.end_cycle + 1, entry.end_cycle + kFinishCycles))
+    return Decision::Undecided;
+  return Decision::Counted;
+}
+
+// The frame's own length, or the end word's where the frame may have been received otherwise.
+unsigned Checker::State::entry_length(const WriterEntry& entry) const {
+  if (entry.frame != kNoFrame && !frames[entry.frame].uncertain)
+    return frames[entry.frame].prediction.length;
+  return unsigned(entry.end_word & 0x3FFF);
+}
+
+// The end word must agree with the frame driven, except where the model allows the crossing FIFO
+// to have closed it early or the frame to have been received otherwise.
+void Checker::State::judge_end(unsigned port, WriterEntry& entry) {
+  if (entry.judged || !entry.ended || entry.frame == kNoFrame) return;
+  entry.judged = true;
+  const FrameState& state = frames[entry.frame];
+  if (state.uncertain || state.prediction.fate == Fate::DropLostClock) return;
+  for (const Interval& wait : writer_waits())
+    if (state.frame.sfd_ns + kFlushMarginNs >= wait.from && state.frame.sfd_ns <= wait.to + kFlushStallNs)
+      return;
+  unsigned status = unsigned(entry.end_word >> 16) & 0xF;
+  unsigned length = unsigned(entry.end_word & 0x3FFF);
+  bool good = state.prediction.fate == Fate::Record;
+  std::string name = "port " + std::to_string(port) + ": frame with SFD at " +
+                     std::to_string(state.frame.sfd_ns) + " ns, ";
+  if (good && status != 0)
+    fail(state.frame.sfd_ns, "writer", name + "good, reached the writer with end status " + std::to_string(status));
+  else if (!good && status == 0)
+    fail(state.frame.sfd_ns, "writer", name + fate_name(state.prediction.fate) + ", reached the writer good");
+  else if (good && length != state.prediction.length)
+    fail(state.frame.sfd_ns, "writer", name + std::to_string(state.prediction.length) +
+                                           " bytes, end word length " + std::to_string(length));
+}
+
+// Counted frames of a port in order, with their bins, for one choice of the undecided frames
+// (bit k of `mask` counts undecided[k]). The choice must put every frame whose counter event
+// certainly fell by a control write's cycle before that write's count, and none after it.
+bool Checker::State::walk(unsigned port, const std::vector<size_t>& undecided, uint32_t mask,
+                          uint64_t low, uint64_t low_cycle, uint64_t high, uint64_t high_cycle,
+                          std::vector<Counted>& counted) const {
+  const WriterPort& writer = writers[port];
+  counted.clear();
+  uint64_t index = 0;
+  bool have_earlier = false;
+  uint64_t earlier_stamp = 0, earlier_end = 0;
+  size_t next_undecided = 0;
+  for (size_t i = 0; i < writer.entries.size(); i++) {
+    const WriterEntry& entry = writer.entries[i];
+    Decision decision = decide(entry, writer);
+    bool take = decision == Decision::Counted;
+    if (decision == Decision::Undecided) {
+      if (next_undecided < undecided.size() && undecided[next_undecided] == i)
+        take = (mask >> next_undecided++) & 1;
+    }
+    if (!take) continue;
+    auto check_boundary = [&](uint64_t count, uint64_t cycle) {
+      if (cycle == kUnknownTime) return true;
+      if (entry.end_cycle + kEventCycles <= cycle && index >= count) return false;
+      if (entry.end_cycle >= cycle && index < count) return false;
+      return true;
+    };
+    if (!check_boundary(low, low_cycle) || !check_boundary(high, high_cycle)) return false;
+    Counted frame;
+    frame.index = index++;
+    frame.length_bin = length_bin(entry_length(entry));
+    frame.interval_bin = -1;
+    if (have_earlier && !off_between(writer, earlier_end, entry.start_cycle))
+      frame.interval_bin = int(interval_bin(stamp_interval_ns(earlier_stamp, entry.stamp)));
+    frame.end_cycle = entry.end_cycle;
+    counted.push_back(frame);
+    have_earlier = true;
+    earlier_stamp = entry.stamp;
+    earlier_end = entry.end_cycle;
+  }
+  return index >= high;
+}
+
+// INGRESS WRITER PROBE
+void Checker::writer_start(unsigned port, uint64_t stamp, uint64_t cycle) {
+  State& s = *state_;
+  if (port >= kPorts) return s.fail(0, "usage", "writer_start for a bad port");
+  s.writers[port].queue.push_back(State::WriterEvent{true, stamp, cycle});
+  s.writer_process(port, false);
+}
+
+void Checker::writer_end(unsigned port, uint64_t payload, uint64_t cycle) {
+  State& s = *state_;
+  if (port >= kPorts) return s.fail(0, "usage", "writer_end for a bad port");
+  s.writers[port].queue.push_back(State::WriterEvent{false, payload, cycle});
+  s.writer_process(port, false);
+}
+
+void Checker::writer_off(unsigned port, bool off, uint64_t cycle) {
+  State& s = *state_;
+  if (port >= kPorts) return s.fail(0, "usage", "writer_off for a bad port");
+  std::vector<Interval>& periods = s.writers[port].off;
+  bool open = !periods.empty() && periods.back().to == kUnknownTime;
+  if (off && !open) periods.push_back(Interval{cycle, kUnknownTime, false});
+  if (!off && open) periods.back().to = cycle > 0 ? cycle - 1 : 0;
+}
+
+void Checker::writer_flush(uint64_t cycle) { state_->writer_flushes.push_back(cycle); }
+
+void Checker::writer_reset(uint64_t cycle) {
+  State& s = *state_;
+  for (unsigned port = 0; port < kPorts; port++) {
+    s.writer_process(port, false);
+    State::WriterPort& writer = s.writers[port];
+    for (State::WriterEntry& entry : writer.entries) s.judge_end(port, entry);
+    writer.queue.clear();
+    writer.entries.clear();
+    writer.have_stamp = false;
+    bool open = !writer.off.empty() && writer.off.back().to == kUnknownTime;
+    writer.off.clear();
+    if (open) writer.off.push_back(Interval{cycle, kUnknownTime, false});
+  }
+  s.writer_flushes.clear();
+  s.controls.clear();
+  s.writer_epoch++;
+}
+
+int Checker::histogram_control(unsigned bits, uint64_t load_value, const uint64_t counted[kPorts],
+                               uint64_t cycle) {
+  State& s = *state_;
+  State::Control control;
+  control.bits = bits & 7;
+  control.load = load_value & kBinTop;
+  for (unsigned port = 0; port < kPorts; port++) control.counted[port] = counted[port];
+  control.cycle = cycle;
+  s.controls.push_back(control);
+  if (!(bits & 1)) return -1;
+  s.freezes.push_back(State::Freeze{s.writer_epoch, s.controls.size() - 1});
+  return int(s.freezes.size() - 1);
+}
+
+unsigned Checker::histograms_undecided() const { return state_->histograms_undecided; }
+
+// For each port the frozen bins hold the live start value (zero, or the load value in every bin)
+// plus the frames counted from the latest clear or load up to the freeze, taken from the count
+// of counter events at each of those writes.
+HistogramJudgement Checker::check_histograms(int freeze, const HistogramCopy& copy,
+                                             uint64_t flags_from, uint64_t flags_to,
+                                             uint64_t time_ns) {
+  State& s = *state_;
+  HistogramJudgement judgement;
+  if (freeze < 0 || size_t(freeze) >= s.freezes.size() ||
+      s.freezes[size_t(freeze)].epoch != s.writer_epoch) {
+    s.fail(time_ns, "usage", "histograms checked for a freeze before the latest cell reset");
+    return judgement;
+  }
+  size_t at = s.freezes[size_t(freeze)].control;
+  const State::Control& control = s.controls[at];
+
+  // the live interval that the freeze copied, and the one after it
+  int start = -1;
+  for (size_t i = 0; i < at; i++)
+    if (s.controls[i].bits & 6) start = int(i);
+  auto start_value = [&](int index) -> uint64_t {
+    if (index < 0) return 0;
+    unsigned bits = s.controls[size_t(index)].bits;
+    return (bits & 2) && !(bits & 4) ? s.controls[size_t(index)].load : 0;
+  };
+  uint64_t live_value = start_value(start);
+  bool cleared_here = control.bits & 6;
+  uint64_t after_value = cleared_here ? start_value(int(at)) : live_value;
+
+  uint32_t frozen_flags = 0, live_low = 0, live_high = 0;
+  bool live_known = true;
+  for (unsigned port = 0; port < kPorts; port++) {
+    State::WriterPort& writer = s.writers[port];
+    s.writer_process(port, false);
+    for (State::WriterEntry& entry : writer.entries)
+      if (entry.ended && entry.end_cycle < control.cycle) s.judge_end(port, entry);
+
+    uint64_t low = start >= 0 ? s.controls[size_t(start)].counted[port] : 0;
+    uint64_t low_cycle = start >= 0 ? s.controls[size_t(start)].cycle : kUnknownTime;
+    uint64_t high = control.counted[port];
+    std::vector<size_t> undecided;
+    for (size_t i = 0; i < writer.entries.size(); i++)
+      if (writer.entries[i].ended && writer.entries[i].end_cycle < control.cycle &&
+          s.decide(writer.entries[i], writer) == State::Decision::Undecided)
+        undecided.push_back(i);
+    std::string name = "port " + std::to_string(port) + ": ";
+    if (undecided.size() > kMostUndecided) undecided.resize(kMostUndecided);
+
+    // every choice of the undecided frames that the counts allow
+    using Bins = std::array<std::array<uint64_t, kHistogramBins>, 2>;
+    std::vector<Bins> predictions;
+    std::vector<uint32_t> masks;
+    std::vector<State::Counted> counted, chosen;
+    for (uint32_t mask = 0; mask < (1u << undecided.size()); mask++) {
+      if (!s.walk(port, undecided, mask, low, low_cycle, high, control.cycle, counted)) continue;
+      Bins bins{};
+      for (const State::Counted& frame : counted) {
+        if (frame.index < low || frame.index >= high) continue;
+        bins[0][frame.length_bin]++;
+        if (frame.interval_bin >= 0) bins[1][size_t(frame.interval_bin)]++;
+      }
+      if (std::find(predictions.begin(), predictions.end(), bins) == predictions.end()) {
+        predictions.push_back(bins);
+        if (predictions.size() == 1) chosen = counted;
+      }
+      masks.push_back(mask);
+    }
+
+    if (predictions.empty()) {
+      // no choice fits: show the bins of the frames the model counts, first `high` of them
+      uint64_t certain = 0, possible = 0;
+      for (const State::WriterEntry& entry : writer.entries) {
+        State::Decision decision = s.decide(entry, writer);
+        if (entry.ended && entry.end_cycle + kEventCycles <= control.cycle &&
+            decision == State::Decision::Counted)
+          certain++;
+        if (entry.ended && entry.end_cycle < control.cycle &&
+            (decision == State::Decision::Counted || decision == State::Decision::Undecided))
+          possible++;
+      }
+      s.fail(time_ns, "histogram", name + "counter events show " + std::to_string(high) +
+                                       " counted frames at the freeze and " + std::to_string(low) +
+                                       " at the latest clear, the model counts " +
+                                       std::to_string(certain) + " to " + std::to_string(possible));
+      s.walk(port, undecided, 0, 0, kUnknownTime, 0, kUnknownTime, counted);
+      Bins bins{};
+      for (const State::Counted& frame : counted) {
+        if (frame.index < low || frame.index >= high) continue;
+        bins[0][frame.length_bin]++;
+        if (frame.interval_bin >= 0) bins[1][size_t(frame.interval_bin)]++;
+      }
+      predictions.push_back(bins);
+      chosen = counted;
+    } else if (masks.size() == 1) {
+      for (size_t k = 0; k < undecided.size(); k++)
+        writer.entries[undecided[k]].resolved = int((masks[0] >> k) & 1);
+    }
+
+    for (unsigned kind = 0; kind < 2; kind++) {
+      unsigned h = 2 * port + kind;
+      const char* what = kind ? "interval" : "length";
+      if (predictions.size() > 1) {
+        bool same = true;
+        for (const Bins& bins : predictions) same = same && bins[kind] == predictions[0][kind];
+        if (!same) {
+          judgement.undecided++;
+          s.histograms_undecided++;
+          judgement.lines.push_back("histogram " + std::to_string(h) + " (" + what + ", " + name +
+                                    std::to_string(undecided.size()) + " frames near a flush or "
+                                    "the port going down, " + std::to_string(predictions.size()) +
+                                    " choices fit the counts): undecided");
+          continue;
+        }
+      }
+      const auto& events = predictions[0][kind];
+      bool saturated = false;
+      unsigned wrong = 0;
+      std::string first;
+      for (unsigned bin = 0; bin < kHistogramBins; bin++) {
+        judgement.predicted_events[h] += events[bin];
+        uint64_t sum = live_value + events[bin];
+        if (sum > kBinTop) saturated = true;
+        uint64_t expected = std::min(sum, kBinTop);
+        if (copy.bins[h][bin] == expected) continue;
+        if (wrong++ < 3)
+          first += (first.empty() ? "" : ", ") + std::string("bin ") + std::to_string(bin) + " read " +
+                   std::to_string(copy.bins[h][bin]) + " predicted " + std::to_string(expected);
+      }
+      if (saturated) frozen_flags |= 1u << h;
+      if (wrong == 0) {
+        judgement.equal++;
+        continue;
+      }
+      judgement.differ++;
+      std::string line = "histogram " + std::to_string(h) + " (" + what + ", " + name +
+                         std::to_string(wrong) + " bins differ: " + first + ")";
+      judgement.lines.push_back(line);
+      s.fail(time_ns, "histogram", line);
+    }
+
+    // live flags at the read, from the frames counted after the freeze's own clear or load
+    uint64_t from = cleared_here ? high : low;
+    if (predictions.size() > 1) live_known = false;
+    std::array<uint64_t, kHistogramBins> certain[2] = {}, possible[2] = {};
+    for (const State::Counted& frame : chosen) {
+      if (frame.index < from) continue;
+      bool sure = frame.end_cycle + kEventCycles <= flags_from;
+      bool maybe = frame.end_cycle <= flags_to;
+      if (sure) certain[0][frame.length_bin]++;
+      if (maybe) possible[0][frame.length_bin]++;
+      if (frame.interval_bin >= 0) {
+        if (sure) certain[1][size_t(frame.interval_bin)]++;
+        if (maybe) possible[1][size_t(frame.interval_bin)]++;
+      }
+    }
+    for (const State::WriterEntry& entry : writer.entries)
+      if (entry.ended && entry.end_cycle >= control.cycle && entry.end_cycle <= flags_to &&
+          s.decide(entry, writer) == State::Decision::Undecided)
+        live_known = false;
+    for (unsigned kind = 0; kind < 2; kind++)
+      for (unsigned bin = 0; bin < kHistogramBins; bin++) {
+        if (after_value + certain[kind][bin] > kBinTop) live_low |= 1u << (2 * port + kind);
+        if (after_value + possible[kind][bin] > kBinTop) live_high |= 1u << (2 * port + kind);
+      }
+  }
+
+  // frozen flags
+  judgement.frozen_flags_equal = (copy.flags & 0xFFFF) == frozen_flags;
+  char text[160];
+  std::snprintf(text, sizeof text, "HIST_FLAGS [15:0] read %04X, predicted %04X", copy.flags & 0xFFFF,
+                frozen_flags);
+  if (!judgement.frozen_flags_equal) {
+    judgement.lines.push_back(text);
+    s.fail(time_ns, "histogram", text);
+  }
+  // A live flag is judged only where the frames counted by the read cannot change it.
+  judgement.live_flags_decided = live_known && live_low == live_high;
+  judgement.live_flags_equal = (copy.flags >> 16) == live_low;
+  std::snprintf(text, sizeof text, "HIST_FLAGS [31:16] read %04X, predicted %04X%s", copy.flags >> 16,
+                live_low, judgement.live_flags_decided ? "" : " or with later frames " );
+  if (!judgement.live_flags_decided) {
+    std::snprintf(text, sizeof text, "HIST_FLAGS [31:16] read %04X, predicted %04X to %04X: undecided",
+                  copy.flags >> 16, live_low, live_high);
+    judgement.lines.push_back(text);
+    s.histograms_undecided++;
+  } else if (!judgement.live_flags_equal) {
+    judgement.lines.push_back(text);
+    s.fail(time_ns, "histogram", text);
+  }
+  return judgement;
+}
+
 // CHECKER
 Checker::Checker(const CheckerConfig& config) : state_(new State) {
   state_->config = config;
@@ -876,6 +1418,7 @@ size_t Checker::add_frame(const Frame& frame) {
     s.extra[index].reset_uncertain = true;
   port.frames.push_back(index);
   s.refresh(index);
+  s.writer_process(frame.port, false);
   return index;
 }
 
@@ -1268,6 +1811,11 @@ void Checker::finish(uint64_t time_ns) {
     s.fail(time_ns, "accounting", "sequence numbers skip " + std::to_string(s.link_lost_records) +
                                       " records after link restarts, counters show " +
                                       std::to_string(link_lost) + " queued but not seen");
+
+  for (unsigned port = 0; port < kPorts; port++) {
+    s.writer_process(port, true);
+    for (State::WriterEntry& entry : s.writers[port].entries) s.judge_end(port, entry);
+  }
 
   s.judge_latency();
   s.finished = true;

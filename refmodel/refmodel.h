@@ -92,6 +92,40 @@ Header decode_header(uint64_t word0);
 std::vector<uint64_t> record_words(const std::vector<uint8_t>& bytes, unsigned port, uint64_t stamp,
                                    uint16_t sequence, bool previous_error, int cut_cell = -1);
 
+// HISTOGRAMS
+// Histogram h is the length histogram of port h / 2 for even h and the interval histogram of
+// port (h - 1) / 2 for odd h.
+constexpr unsigned kHistograms = 16;
+constexpr unsigned kHistogramBins = 256;
+constexpr unsigned kLengthBins = 214;
+constexpr unsigned kIntervalBins = 170;
+constexpr uint64_t kBinTop = (uint64_t(1) << 35) - 1;
+constexpr uint32_t kHistogramLayout = 0x48490001;
+
+// Bin of a counted frame's length (64 to 9,018 bytes).
+unsigned length_bin(unsigned length);
+// Nanoseconds from one {seconds, nanoseconds} stamp to a later one, negative if it is earlier.
+int64_t stamp_interval_ns(uint64_t earlier, uint64_t later);
+// Bin of an interval between the start stamps of two counted frames of one port.
+unsigned interval_bin(int64_t interval_ns);
+
+// The frozen copy as read over the register bus, with HIST_FLAGS.
+struct HistogramCopy {
+  uint64_t bins[kHistograms][kHistogramBins] = {};
+  uint32_t flags = 0;
+};
+
+struct HistogramJudgement {
+  unsigned equal = 0;        // histograms predicted and equal in every bin
+  unsigned differ = 0;       // histograms predicted and read otherwise
+  unsigned undecided = 0;    // histograms whose frames the model cannot tell
+  bool frozen_flags_equal = false;
+  bool live_flags_equal = false;
+  bool live_flags_decided = false;
+  uint64_t predicted_events[kHistograms] = {};   // events the model puts in each histogram
+  std::vector<std::string> lines;   // one for each histogram not equal, and for each flag
+};
+
 // CHECKER
 struct CheckerConfig {
   uint64_t stamp_bound_ns = 0;        // |stamp - offset - sfd_ns| allowed, set by the caller
@@ -104,6 +138,7 @@ struct CheckerConfig {
   bool require_counters = true;       // finish() fails a port whose counters were never given
   bool keep_bytes = false;            // otherwise a frame's bytes are released once matched
   uint64_t reset_settle_ns = 1000;    // margin around a cell reset for uncertain frames
+  bool writer_probe = false;          // start words reach writer_start(), and records must match them
 };
 
 // Port counters as the design keeps them, 64 bits wide
@@ -187,6 +222,32 @@ class Checker {
   void check_free_count(uint32_t free_count, uint64_t time_ns = 0);
   void check_uncorrectable(uint32_t lt_uncorrectable, uint64_t time_ns = 0);
   unsigned expected_free_count() const;
+
+  // INGRESS WRITER PROBE
+  // Words taken by the ingress writers and the writers' own controls, each with its cell cycle,
+  // in cycle order. A start stamp is matched to a frame of its port within the stamp bound of
+  // its SFD, and that frame's record must carry exactly that stamp. `payload` of an end word is
+  // its [63:0], length in [13:0] and status in [19:16]. `off` is the port down or its crossing
+  // FIFO in reset. `writer_flush` takes the cycle in which the cell registers raise the flush,
+  // and `writer_reset` the first cycle of a cell reset.
+  void writer_start(unsigned port, uint64_t stamp, uint64_t cycle);
+  void writer_end(unsigned port, uint64_t payload, uint64_t cycle);
+  void writer_off(unsigned port, bool off, uint64_t cycle);
+  void writer_flush(uint64_t cycle);
+  void writer_reset(uint64_t cycle);
+
+  // An accepted COUNTER_CONTROL write whose lb_req fell in cell cycle W, with its bits [2:0],
+  // the 35-bit histogram load value and, for each port, its FRAMES_QUEUED, DROP_NO_CELL and
+  // DROP_NO_DESCRIPTOR events from the cell reset up to and including W, loads added back.
+  // Returns the freeze to give check_histograms, or -1 for a write without [0].
+  int histogram_control(unsigned bits, uint64_t load_value, const uint64_t counted[kPorts],
+                        uint64_t cycle);
+  // Every bin and flag of a freeze's copy as read. HIST_FLAGS was read between cell cycles
+  // flags_from and flags_to, after which no control write came.
+  HistogramJudgement check_histograms(int freeze, const HistogramCopy& copy, uint64_t flags_from,
+                                      uint64_t flags_to, uint64_t time_ns = 0);
+  // Histograms judged undecided so far.
+  unsigned histograms_undecided() const;
 
   // Latency, leftover state, counters not given. Call once at the end.
   void finish(uint64_t time_ns = 0);

@@ -54,6 +54,20 @@ PLANTS = [
      "if (cells.peak(frame.sfd_ns, last + kDropHoldNs) >= 0)"),
     ("flush-unrecorded", "a flush not taken as a drop cause",
      "  s.flush_times.push_back(time_ns);\n", "\n"),
+    ("length-bin-edge", "the 65 to 127 byte bins start one byte late",
+     "{{65, 127, 8}, {128, 1023, 16}", "{{66, 127, 8}, {128, 1023, 16}"),
+    ("interval-plain-difference", "interval taken as one 64-bit subtraction of the stamps",
+     "return seconds * 1000000000 + nanoseconds;", "return int64_t(later - earlier);"),
+    ("interval-after-down", "a port going down keeps the interval of its next frame",
+     "if (have_earlier && !off_between(writer, earlier_end, entry.start_cycle))",
+     "if (have_earlier)"),
+    ("finish-window", "a good end word just before a flush taken as counted",
+     "    if (flush > entry.end_cycle && flush <= entry.end_cycle + kFinishCycles) return Decision::Undecided;\n",
+     "\n"),
+    ("writer-stamp-unchecked", "a record's stamp not compared with its start word",
+     "extra[chosen].writer_stamp != result.stamp", "extra[chosen].writer_stamp != extra[chosen].writer_stamp"),
+    ("saturation-wraps", "a bin at the top wraps instead of stopping",
+     "uint64_t expected = std::min(sum, kBinTop);", "uint64_t expected = sum & kBinTop;"),
 ]
 
 

@@ -1106,6 +1106,219 @@ static void test_uncertain_window() {
   check(count_kind(twice, "accounting") == 1, "uncertain frame counted twice: " + listing(twice));
 }
 
+// HISTOGRAMS
+// Bins typed in from the layout tables of the specification.
+static void test_length_bins() {
+  static const unsigned kAnswers[][2] = {
+      {64, 0},     {65, 1},     {72, 1},     {73, 2},     {127, 8},    {128, 9},   {143, 9},
+      {144, 10},   {255, 16},   {256, 17},   {511, 32},   {512, 33},   {1023, 64}, {1024, 65},
+      {1039, 65},  {1040, 66},  {1518, 95},  {1519, 96},  {1582, 96},  {1583, 97}, {9000, 212},
+      {9018, 213}};
+  for (const auto& answer : kAnswers)
+    check(length_bin(answer[0]) == answer[1],
+          std::to_string(answer[0]) + " bytes in bin " + std::to_string(length_bin(answer[0])) +
+              ", expected " + std::to_string(answer[1]));
+}
+
+static void test_interval_bins() {
+  static const int64_t kAnswers[][2] = {
+      {0, 0},          {511, 0},          {512, 1},          {575, 1},        {576, 2},
+      {640, 3},        {664, 3},          {672, 3},          {680, 3},        {703, 3},
+      {704, 4},        {1023, 8},         {1024, 9},         {1151, 9},       {1152, 10},
+      {1073741823, 168}, {1073741824, 169}, {3000000000, 169}};
+  for (const auto& answer : kAnswers)
+    check(interval_bin(answer[0]) == unsigned(answer[1]),
+          std::to_string(answer[0]) + " ns in bin " + std::to_string(interval_bin(answer[0])) +
+              ", expected " + std::to_string(answer[1]));
+  // A second boundary between two stamps: a plain 64-bit difference would give about 3.29 s.
+  uint64_t before = uint64_t(5) << 32 | 999999700u;
+  uint64_t after = uint64_t(6) << 32 | 372u;
+  check(stamp_interval_ns(before, after) == 672,
+        "across a second: " + std::to_string(stamp_interval_ns(before, after)) + " ns");
+  check(interval_bin(stamp_interval_ns(before, after)) == 3, "across a second: bin 3");
+  check(stamp_interval_ns(uint64_t(1) << 32, uint64_t(4) << 32) == 3000000000ll, "three seconds");
+}
+
+namespace {
+
+// Frames of one or more ports with the writer events the design would show, for a run with no
+// record on the link: the writer takes a frame's start word 300 ns after its SFD and its end word
+// 300 ns after its last byte, one cell cycle every 11 ns.
+struct WriterRun {
+  Checker checker;
+  std::vector<Frame> frames;
+  uint64_t counted[kPorts] = {};
+
+  explicit WriterRun(const CheckerConfig& base) : checker(with_probe(base)) {}
+
+  static CheckerConfig with_probe(CheckerConfig base) {
+    base.writer_probe = true;
+    base.require_counters = false;
+    return base;
+  }
+  static uint64_t cycle(uint64_t ns) { return ns / 11; }
+
+  // `counts` false leaves the frame out of the counter events, as the design would for a cut.
+  void frame(const Frame& frame, bool counts = true, bool end = true, int64_t stamp_error = 0) {
+    frames.push_back(frame);
+    checker.writer_start(frame.port, ns_to_stamp(uint64_t(int64_t(frame.sfd_ns) + stamp_error)),
+                         cycle(frame.sfd_ns + 300));
+    checker.add_frame(frame);
+    Prediction prediction = predict(frame);
+    if (!end) return;
+    uint64_t status = prediction.fate == Fate::Record ? 0 : 1;
+    checker.writer_end(frame.port, status << 16 | prediction.length, cycle(frame.last_byte_ns + 300));
+    if (counts && prediction.fate == Fate::Record) counted[frame.port]++;
+  }
+  int control(unsigned bits, uint64_t ns, uint64_t load = 0) {
+    return checker.histogram_control(bits, load, counted, cycle(ns));
+  }
+};
+
+// The bins a freeze should hold, worked out by hand from the frames given.
+HistogramCopy copy_of(const std::vector<std::pair<unsigned, unsigned>>& bins) {
+  HistogramCopy copy;
+  for (const auto& entry : bins) copy.bins[entry.first][entry.second]++;
+  return copy;
+}
+
+}  // namespace
+
+static void test_histogram_freeze() {
+  WriterRun run(config());
+  // port 2: 64, 200 and 1518 bytes, 672, 1,000 and 3,000 ns apart in start
+  run.frame(make(2, 64, 1, 10000));
+  run.frame(make(2, 200, 2, 10672));
+  run.frame(make(2, 1518, 3, 11672));
+  run.frame(make(2, 100, 4, 14672, false));    // CRC error: not counted, no interval
+  run.frame(make(2, 64, 5, 40000));
+  int freeze = run.control(1, 60000);
+  // length bins 0, 13, 95 and 0; intervals 672 (bin 3), 1,000 (bin 8) and 28,328 ns
+  unsigned late = interval_bin(40000 - 11672);
+  HistogramCopy copy = copy_of({{4, 0}, {4, 13}, {4, 95}, {4, 0}, {5, 3}, {5, 8}, {5, late}});
+  HistogramJudgement judgement = run.checker.check_histograms(freeze, copy, run.cycle(61000), run.cycle(62000));
+  check(judgement.equal == 16 && judgement.differ == 0 && judgement.undecided == 0,
+        std::to_string(judgement.equal) + " equal, " + std::to_string(judgement.differ) + " differ");
+  check(judgement.frozen_flags_equal && judgement.live_flags_equal && judgement.live_flags_decided, "flags");
+  check(late == 1 + 8 * 5 + ((28328 >> 11) & 7), "bin of 28,328 ns");
+  run.checker.finish();
+  check(run.checker.passed(), listing(run.checker));
+
+  // the same copy with one count off
+  WriterRun again(config());
+  for (const Frame& frame : run.frames) again.frame(frame);
+  freeze = again.control(1, 60000);
+  copy.bins[5][3]++;
+  judgement = again.checker.check_histograms(freeze, copy, again.cycle(61000), again.cycle(62000));
+  check(judgement.differ == 1 && has_kind(again.checker, "histogram"), listing(again.checker));
+}
+
+static void test_histogram_boundary_and_clear() {
+  WriterRun run(config());
+  run.frame(make(0, 64, 1, 10000));
+  run.frame(make(0, 64, 2, 10672));
+  int first = run.control(5, 12000);           // freeze and clear
+  run.frame(make(0, 128, 3, 13000));
+  run.frame(make(0, 128, 4, 13800));
+  int second = run.control(1, 20000);
+  HistogramJudgement one = run.checker.check_histograms(first, copy_of({{0, 0}, {0, 0}, {1, 3}}),
+                                                        run.cycle(12500), run.cycle(12600));
+  check(one.equal == 16, "first freeze: " + listing(run.checker));
+  // the interval from the last frame before the clear is kept: 2,328 ns
+  HistogramJudgement two = run.checker.check_histograms(
+      second, copy_of({{0, 9}, {0, 9}, {1, interval_bin(2328)}, {1, interval_bin(800)}}),
+      run.cycle(21000), run.cycle(21100));
+  check(two.equal == 16, "second freeze: " + listing(run.checker));
+
+  // counter events that disagree with the frames the model counts
+  WriterRun wrong(config());
+  wrong.frame(make(1, 64, 1, 10000));
+  wrong.frame(make(1, 64, 2, 10672));
+  wrong.counted[1] = 3;
+  int freeze = wrong.control(1, 20000);
+  wrong.checker.check_histograms(freeze, copy_of({{2, 0}, {2, 0}, {3, 3}}), wrong.cycle(21000),
+                                 wrong.cycle(21100));
+  check(has_kind(wrong.checker, "histogram"), "three counted by the counters, two by the model");
+}
+
+static void test_histogram_cuts() {
+  // A flush between start and end words cuts the frame, a flush right after a good end word
+  // leaves it undecided until the count settles it, and the port going down takes the next
+  // frame's interval away.
+  WriterRun run(config());
+  run.frame(make(3, 64, 1, 10000));
+  Frame cut = make(3, 1000, 2, 11000);
+  run.checker.writer_flush(run.cycle(12000));
+  run.frame(cut, false);
+  run.frame(make(3, 64, 3, 30000));
+  run.checker.writer_flush(run.cycle(30576 + 300) + 5);
+  run.counted[3]--;                             // cut by the flush after all
+  run.checker.writer_off(3, true, run.cycle(40000));
+  run.checker.writer_off(3, false, run.cycle(50000));
+  run.frame(make(3, 80, 4, 60000));
+  int freeze = run.control(1, 70000);
+  HistogramJudgement judgement = run.checker.check_histograms(
+      freeze, copy_of({{6, 0}, {6, 2}}), run.cycle(71000), run.cycle(71100));
+  check(judgement.equal == 16 && judgement.undecided == 0, listing(run.checker));
+
+  // with two undecided frames and one count between them the model cannot tell
+  WriterRun open(config());
+  open.frame(make(5, 64, 1, 10000));
+  open.checker.writer_flush(open.cycle(10576 + 300) + 3);
+  open.frame(make(5, 200, 2, 20000));
+  open.checker.writer_flush(open.cycle(20000 + 1600 + 300) + 3);
+  open.counted[5] = 1;
+  freeze = open.control(1, 40000);
+  judgement = open.checker.check_histograms(freeze, copy_of({{10, 0}}), open.cycle(41000),
+                                            open.cycle(41100));
+  check(judgement.undecided >= 1 && open.checker.histograms_undecided() >= 1,
+        std::to_string(judgement.undecided) + " undecided");
+}
+
+static void test_histogram_saturation() {
+  // Loaded two below the top, three frames in one bin: the bin stops at the top and the flag is
+  // set in the frozen copy and in the live one until a clear.
+  WriterRun run(config());
+  int load = run.control(2, 5000, kBinTop - 2);
+  check(load == -1, "a load is no freeze");
+  run.frame(make(6, 64, 1, 10000));
+  run.frame(make(6, 64, 2, 10672));
+  run.frame(make(6, 64, 3, 11344));
+  int freeze = run.control(1, 20000);
+  HistogramCopy copy;
+  for (unsigned h = 0; h < kHistograms; h++)
+    for (unsigned bin = 0; bin < kHistogramBins; bin++) copy.bins[h][bin] = kBinTop - 2;
+  copy.bins[12][0] = kBinTop;
+  copy.bins[13][3] = kBinTop;
+  copy.flags = 1u << 12 | 1u << (16 + 12);
+  HistogramJudgement judgement = run.checker.check_histograms(freeze, copy, run.cycle(21000), run.cycle(21100));
+  check(judgement.equal == 16 && judgement.frozen_flags_equal && judgement.live_flags_equal,
+        listing(run.checker));
+  copy.flags = 1u << 12;
+  WriterRun again(config());
+  again.control(2, 5000, kBinTop - 2);
+  for (const Frame& frame : run.frames) again.frame(frame);
+  freeze = again.control(1, 20000);
+  again.checker.check_histograms(freeze, copy, again.cycle(21000), again.cycle(21100));
+  check(has_kind(again.checker, "histogram"), "live flag missing");
+}
+
+static void test_writer_stamps() {
+  // Records carry the start word's stamp, and a start word must match a frame.
+  Checker checker(WriterRun::with_probe(config()));
+  Frame frame = make(1, 64, 1, 10000);
+  checker.writer_start(1, ns_to_stamp(10003), 900);
+  checker.add_frame(frame);
+  checker.writer_end(1, 64, 950);
+  Stream stream;
+  stream.record(frame, 2);
+  stream.idle(2);
+  stream.feed(checker);
+  checker.writer_start(1, ns_to_stamp(90000), 9000);
+  checker.finish();
+  check(count_kind(checker, "stamp") == 1 && has_kind(checker, "writer"), listing(checker));
+}
+
 int main() {
   run("crc32 known answers", test_crc);
   run("frame building", test_frame_building);
@@ -1138,6 +1351,13 @@ int main() {
   run("dropped frame sent as a record", test_dropped_frame_recorded);
   run("frame overtaken on its own port", test_overtaken_same_port);
   run("uncertain window", test_uncertain_window);
+  run("histogram length bins", test_length_bins);
+  run("histogram interval bins", test_interval_bins);
+  run("histogram freeze bin for bin", test_histogram_freeze);
+  run("histogram boundary by count, freeze and clear", test_histogram_boundary_and_clear);
+  run("histogram cuts and undecided frames", test_histogram_cuts);
+  run("histogram saturation and flags", test_histogram_saturation);
+  run("start stamps at the writer", test_writer_stamps);
   std::printf("%d passed, %d failed\n", tests_passed, tests_failed);
   return tests_failed ? 1 : 0;
 }
