@@ -16,11 +16,14 @@ TB_CELL_RESET := dut.u_clock_gen.cell_reset_sync.rst_in
 TB_LINK_RESET := dut.u_clock_gen.link_reset_sync.rst_in
 TB_SIM := $(TB_OBJ)/tb_top
 
+# The histogram checks are required once the cell core instantiates the histogram unit.
+TB_HISTOGRAMS := $(if $(shell grep -ls hist_unit rtl/cell/cell_core.v rtl/top/massicot_top.v),1,0)
+
 TB_VERILATOR_FLAGS := --cc --exe --build --timing --vpi -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_top -Mdir $(TB_OBJ) -o tb_top -j $(TB_JOBS) \
   +define+REF_RESET_INPUT=$(TB_REF_RESET) +define+CELL_RESET_INPUT=$(TB_CELL_RESET) \
   +define+LINK_RESET_INPUT=$(TB_LINK_RESET) +define+TB_PPS_PERIOD_SHIFT=10 \
-  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top" \
+  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top -DTB_HISTOGRAMS=$(TB_HISTOGRAMS)" \
   $(if $(COVERAGE),--coverage-line)
 
 .PHONY: tb-build tb-top tb-short tb-all tb-coverage tb-plants tb-release-plant

@@ -38,7 +38,8 @@ int event_arguments(const std::string &action)
                  {"flush", 0},      {"credit_stall", 1}, {"expect_free", 0},
                  {"read", 1},       {"write", 2},        {"expect_low", 1},        {"port_release", 1},
                  {"cell_release", 0}, {"link_release", 0}, {"ref_reset", 1}, {"ref_release", 0},
-                 {"counter_snapshot", 0}, {"counter_load", 1}};
+                 {"counter_snapshot", 0}, {"counter_load", 1}, {"hist_freeze", 1},
+                 {"hist_freeze_busy", 2}, {"hist_flags", 2}, {"cell_reset_hist", 1}};
     for (const auto &entry : table)
         if (action == entry.name)
             return entry.count;
@@ -250,6 +251,9 @@ void Bench::advance()
     registers_.host().observe(now_, top_->mgmt_txc, top_->mgmt_tx_ctl, top_->mgmt_txd);
     decoder_.observe(now_, top_->link_clk, top_->link_frame, top_->link_data);
     shadow_.step(now_);
+    writer_probe_.step(now_);
+    if (!writer_probe_.events().empty() || controls_fed_ < shadow_.controls().size())
+        feed_writer();
 
     if (now_ >= watch_next_)
         watch_merge();
@@ -445,8 +449,11 @@ void Bench::start_event(CaseEvent event)
                       "port " + std::to_string(port));
             }, 0, true);
         }, now_, true);
-    } else if (action == "cell_reset") {
+    } else if (action == "hist_freeze" || action == "hist_freeze_busy" || action == "hist_flags") {
+        histogram_event(event);
+    } else if (action == "cell_reset" || action == "cell_reset_hist") {
         hold_cell_ = true;
+        hist_after_reset_ = action == "cell_reset_hist";
         init_done_at_ = -1;
         std::fill(stops_since_reset_, stops_since_reset_ + 8, 0);
         single_injections_ = double_injections_ = 0;
@@ -474,6 +481,19 @@ void Bench::start_event(CaseEvent event)
             return;
         }
         Ps released = now_ + (options_.plant == "after" ? 40 * kPsPerUs : 0);
+        if (hist_after_reset_) {
+            // The histogram target in the first cycle, then a freeze as soon as the cell domain
+            // is ready, which must be accepted.
+            registers_.exact_read(reg::hist_layout, [this](const RegisterResult &r) {
+                check("histogram access in the first cycle after a cell reset answered with an error",
+                      !r.hung && r.error, r.hung ? "(hung)" : r.error ? "" : "(answered as done)");
+            }, released);
+            auto at = std::upper_bound(events_.begin() + long(next_event_), events_.end(),
+                                       CaseEvent{now_ + kInitLeast, "", {}, 0},
+                                       [](const CaseEvent &a, const CaseEvent &b) { return a.at < b.at; });
+            events_.insert(at, CaseEvent{now_ + kInitLeast, "hist_freeze", {"1"}, 0});
+            return;
+        }
         registers_.exact_read(reg::cell_status, [this](const RegisterResult &r) {
             check("cell access in the first cycle after reset answered with an error",
                   !r.hung && r.error,
@@ -600,6 +620,7 @@ void Bench::start_event(CaseEvent event)
             return;
         }
         std::string label = "snapshot " + std::to_string(++counter_snapshots_);
+        freezes_unread_ += histograms_present_;
         read_counters(label, [this](const CounterRead &read) { judge_counter_snapshot(read); });
     } else if (action == "counter_load") {
         if (counters_busy_ || init_done_at_ < 0 || hold_cell_) {
@@ -654,6 +675,7 @@ void Bench::calibrated(uint64_t design_ns, Ps issued, Ps answered)
                              (options_.plant == "stamp" ? 200 : 0);
     config.stamp_bound_ns = uint64_t((spec_.stamp_bound + spread) / kPsPerNs);
     config.latency_bound_ns = uint64_t(spec_.latency_bound / kPsPerNs);
+    config.writer_probe = writer_probe_.bound();
     if (registers_.time_map().bound())
         config.stamp_time = [this](uint64_t stamp) { return registers_.time_map().testbench_ns(stamp); };
     model_ = std::make_unique<refmodel::Checker>(config);
@@ -994,6 +1016,7 @@ void Bench::housekeeping()
             if (init_done_at_ < 0 && !r.hung && !r.error && (r.data & 1)) {
                 init_done_at_ = r.answered;
                 note("cell domain initialized");
+                check_histogram_layout();
                 if (spec_.credit_grant > 0)
                     registers_.write(reg::credit_grant, uint32_t(spec_.credit_grant),
                                      [this](const RegisterResult &w) {
@@ -1107,7 +1130,7 @@ void Bench::final_reads()
     read_counters("final", [this](const CounterRead &counters) {
         final_counters(counters);
         final_pending_--;
-    });
+    }, 1, histograms_present_);
     read(reg::records_sent, &final_records_sent_);
     read(reg::records_filled, &final_filled_);
     read(reg::restarts, &final_restarts_);
@@ -1290,6 +1313,7 @@ void Bench::report()
     model_step("records, order and latency", before);
     judge_stamps();
     judge_far_end();
+    report_histograms();
 
     // records judged one by one
     int good = 0, bad = 0;
@@ -1401,14 +1425,34 @@ int Bench::run()
             check("counter store input present for the shadow count", false, missing);
     }
 
-    if (!options_.netlist)
+    if (!options_.netlist) {
         merge_off_ = vpi_handle_by_name(const_cast<PLI_BYTE8 *>(options_.merge_probe.c_str()), nullptr);
+        missing = writer_probe_.bind(options_.writer_scope);
+        if (!missing.empty())
+            check("cell core input present for the writer probe", false, missing);
+    }
     std::string probe = options_.plant == "noprobe" ? options_.time_probe + "_missing" : options_.time_probe;
     if (!time_probe_.bind(probe))
         check("time base probe present for the stamp bound", false, probe);
 
     top_->board_rst_n = 0;
     top_->eval();
+    if (spec_.time_start) {
+        // The time registers have no reset, so a board can start from any time.
+        for (const auto &part : {std::make_pair("seconds", spec_.time_start_seconds),
+                                 std::make_pair("nanoseconds", spec_.time_start_nanoseconds)}) {
+            std::string name = options_.time_scope + "." + part.first;
+            vpiHandle handle = vpi_handle_by_name(const_cast<PLI_BYTE8 *>(name.c_str()), nullptr);
+            check("time base register present for time_start", handle != nullptr, name);
+            if (!handle)
+                continue;
+            s_vpi_value value;
+            value.format = vpiIntVal;
+            value.value.integer = int32_t(part.second);
+            vpi_put_value(handle, &value, nullptr, vpiNoDelay);
+        }
+        top_->eval();
+    }
     startup();
     note("case %s: %s", spec_.name.c_str(), spec_.title.c_str());
 

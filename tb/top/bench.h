@@ -7,6 +7,7 @@
 #include "refmodel.h"
 #include "register_port.h"
 #include "rgmii_source.h"
+#include "writer_probe.h"
 
 #include <cstdint>
 #include <functional>
@@ -29,6 +30,8 @@ struct BenchOptions {
     std::string merge_probe = "TOP.tb_top.dut.u_cell_core.merge.port_off";
     std::string time_probe = "TOP.tb_top.dut.u_time_base.time_now";
     std::string counter_scope = "TOP.tb_top.dut.u_cell_core.regs";
+    std::string writer_scope = "TOP.tb_top.dut.u_cell_core";
+    std::string time_scope = "TOP.tb_top.dut.u_time_base";
     Ps stamp_delay = 0;                 // design's stamp minus its time at the SFD edge
     bool netlist = false;               // no stand-in master or probes, far-end checks only
     bool verbose = false;
@@ -58,9 +61,18 @@ class Bench {
         unsigned free_expected = 0;     // model's free count with nothing held, at the answer
     };
 
-    // A snapshot of the port counters read over UDP
+    // A snapshot of the port counters read over UDP, and with [0] the frozen histograms
     struct CounterRead {
         std::string label;
+        unsigned bits = 1;                  // COUNTER_CONTROL [2:0] written
+        bool histograms = false;            // frozen histograms read and judged after the counters
+        int ignored_bits = 0;               // a second write sent at once, which must be ignored
+        size_t control = SIZE_MAX;          // the write in the shadow's control list
+        int hist_pending = 0;
+        bool hist_ok = true;
+        refmodel::HistogramCopy copy;
+        Ps flags_issued = 0;
+        Ps flags_answered = 0;
         bool ok = true;
         size_t seen = 0;                    // shadow snapshots before the write
         size_t shadow_index = SIZE_MAX;
@@ -130,7 +142,8 @@ class Bench {
     void report();
 
     // PORT COUNTERS
-    void read_counters(const std::string &label, std::function<void(const CounterRead &)> done);
+    void read_counters(const std::string &label, std::function<void(const CounterRead &)> done,
+                       unsigned bits = 1, bool histograms = false, int ignored_bits = 0);
     void poll_counter_copy(std::shared_ptr<CounterRead> read, int polls);
     bool judge_counter_snapshot(const CounterRead &read);
     void load_counters(CaseEvent event);
@@ -139,6 +152,16 @@ class Bench {
     uint32_t control_value(bool flush) const { return uint32_t(port_reset_ << 8) | (flush ? 1u : 0u); }
     int other_cells(int port) const;
     bool quiet(Ps span) const;
+
+    // HISTOGRAMS (bench_histograms.cpp)
+    void feed_writer();
+    uint64_t cycle_at(Ps time) const;
+    void histogram_event(CaseEvent event);
+    void read_histograms(std::shared_ptr<CounterRead> read);
+    void read_histogram_flags(std::shared_ptr<CounterRead> read);
+    void judge_histograms(const CounterRead &read);
+    void check_histogram_layout();
+    void report_histograms();
 
     const CaseSpec &spec_;
     BenchOptions options_;
@@ -210,6 +233,19 @@ class Bench {
     uint64_t final_raw_[8][12] = {};       // as read from the copy
 
     CounterShadow shadow_;
+    WriterProbe writer_probe_;
+    size_t writer_fed_ = 0;
+    size_t controls_fed_ = 0;
+    std::vector<int> control_freeze_;       // model freeze of each shadow control, or -1
+    bool histograms_present_ = false;       // the image has the histogram unit
+    bool layout_checked_ = false;
+    int freezes_judged_ = 0;
+    int freezes_unread_ = 0;
+    int histograms_equal_ = 0;
+    int histograms_undecided_ = 0;
+    uint32_t final_missed_ = 0;
+    bool writer_planted_ = false;
+    bool hist_after_reset_ = false;
     bool counters_busy_ = false;
     int counter_snapshots_ = 0;
     int snapshots_write_edge_ = 0;          // snapshots with an event in the write cycle

@@ -4,7 +4,8 @@
 
 namespace {
 
-constexpr int kCopyPolls = 4;
+// The histogram sweep can hold [8] for 4,096 cell cycles, about 20 reads over UDP.
+constexpr int kCopyPolls = 40;
 constexpr int kFramesQueued = 0;
 constexpr int kBytesQueued = 1;
 constexpr uint64_t kCarry = 1ull << 32;
@@ -25,17 +26,23 @@ uint16_t counter_word(int port, int index, int half)
 // A snapshot write, polls of COUNTER_CONTROL until [8] is clear, then both words of every counter
 // in one READ a port.
 
-void Bench::read_counters(const std::string &label, std::function<void(const CounterRead &)> done)
+void Bench::read_counters(const std::string &label, std::function<void(const CounterRead &)> done,
+                          unsigned bits, bool histograms, int ignored_bits)
 {
     auto read = std::make_shared<CounterRead>();
     read->label = label;
+    read->bits = bits;
+    read->histograms = histograms && (bits & 1);
+    read->ignored_bits = ignored_bits;
     read->done = std::move(done);
     read->seen = shadow_.snapshots().size();
+    size_t controls = shadow_.controls().size();
     counters_busy_ = true;
-    registers_.write(reg::counter_control, 1, [this, read](const RegisterResult &r) {
-        check("COUNTER_CONTROL snapshot write acknowledged", !r.hung && !r.error, "(" + read->label + ")");
+    registers_.write(reg::counter_control, bits, [this, read, controls](const RegisterResult &r) {
+        check("COUNTER_CONTROL write acknowledged", !r.hung && !r.error, "(" + read->label + ")");
         if (options_.netlist) {
             read->shadowed = false;
+            read->histograms = false;
             if (r.hung || r.error) {
                 read->ok = false;
                 counters_busy_ = false;
@@ -45,17 +52,44 @@ void Bench::read_counters(const std::string &label, std::function<void(const Cou
             poll_counter_copy(read, 1);
             return;
         }
+        size_t writes = shadow_.controls().size() - controls;
+        bool accepted = writes == 1 && shadow_.controls()[controls].accepted;
+        check("COUNTER_CONTROL write seen once at the cell registers and accepted", accepted,
+              "(" + read->label + ", " + std::to_string(writes) + " seen)");
         size_t taken = shadow_.snapshots().size() - read->seen;
-        check("snapshot write seen once at the cell registers", taken == 1,
-              "(" + read->label + ", " + std::to_string(taken) + " seen)");
-        if (r.hung || r.error || taken != 1) {
+        bool snapshot = (read->bits & 1) ? taken == 1 : taken == 0;
+        if (read->bits & 1)
+            check("snapshot write seen once at the cell registers", snapshot,
+                  "(" + read->label + ", " + std::to_string(taken) + " seen)");
+        if (r.hung || r.error || !accepted || !snapshot) {
             read->ok = false;
             counters_busy_ = false;
             read->done(*read);
             return;
         }
-        read->shadow_index = read->seen;
-        poll_counter_copy(read, 1);
+        read->control = controls;
+        read->shadow_index = (read->bits & 1) ? read->seen : SIZE_MAX;
+        if (read->ignored_bits == 0) {
+            poll_counter_copy(read, 1);
+            return;
+        }
+        // a second write while the first one's sweep runs, which both units must ignore
+        size_t before = shadow_.controls().size();
+        registers_.write(reg::counter_control, uint32_t(read->ignored_bits), [this, read, before](const RegisterResult &w) {
+            check("second COUNTER_CONTROL write acknowledged", !w.hung && !w.error, "(" + read->label + ")");
+            bool seen = shadow_.controls().size() == before + 1;
+            const auto *second = seen ? &shadow_.controls()[before] : nullptr;
+            char detail[192];
+            std::snprintf(detail, sizeof detail, "(%s: written %llu cell cycles after the accepted one, %s)",
+                          read->label.c_str(), second ? (unsigned long long)second->since_accepted : 0ull,
+                          !second ? "not seen" : second->accepted ? "accepted" : "ignored");
+            note("second control write %s", detail);
+            check("COUNTER_CONTROL write during the histogram sweep ignored", second && !second->accepted,
+                  detail);
+            check("that write landed after the counter copy, inside the histogram sweep alone",
+                  second && second->since_accepted > 102, detail);
+            poll_counter_copy(read, 1);
+        }, 0, true);
     });
 }
 
@@ -70,8 +104,13 @@ void Bench::poll_counter_copy(std::shared_ptr<CounterRead> read, int polls)
         char detail[128];
         std::snprintf(detail, sizeof detail, "(%s, COUNTER_CONTROL %08X after %d reads)",
                       read->label.c_str(), r.data, polls);
-        check("COUNTER_CONTROL [8] clear and [1:0] zero after a snapshot",
-              !r.hung && !r.error && !busy && (r.data & 3) == 0, detail);
+        check("COUNTER_CONTROL [8] clear and [2:0] zero after a control write",
+              !r.hung && !r.error && !busy && (r.data & 7) == 0, detail);
+        if (!(read->bits & 1)) {
+            counters_busy_ = false;
+            read->done(*read);
+            return;
+        }
 
         for (int port = 0; port < CounterShadow::kPorts; port++)
             for (int index = 0; index < CounterShadow::kCounters; index++)
@@ -85,6 +124,10 @@ void Bench::poll_counter_copy(std::shared_ptr<CounterRead> read, int polls)
                         if (--read->pending > 0)
                             return;
                         check("counter snapshot words read", read->ok, "(" + read->label + ")");
+                        if (read->histograms) {
+                            read_histograms(read);
+                            return;
+                        }
                         counters_busy_ = false;
                         read->done(*read);
                     });

@@ -343,6 +343,14 @@ CaseSpec load_case(const std::string &path)
                 } else {
                     throw LineError("unknown expectation: " + words[1]);
                 }
+            } else if (key == "time_start") {
+                need(words, 3);
+                int64_t nanoseconds = parse_int(words[2]);
+                if (nanoseconds < 0 || nanoseconds >= 1000000000)
+                    throw LineError("time_start nanoseconds must be below 10^9");
+                spec.time_start = true;
+                spec.time_start_seconds = uint32_t(parse_int(words[1]));
+                spec.time_start_nanoseconds = uint32_t(nanoseconds);
             } else if (key == "stamp_offset") {
                 need(words, 2);
                 spec.stamp_offset = parse_time(words[1]);

@@ -73,6 +73,11 @@ struct CaseSpec {
     double mgmt_ppm = 0;
     Ps mgmt_phase = 1234;
 
+    // first value of the time base, written before the board reset ends
+    bool time_start = false;
+    uint32_t time_start_seconds = 0;
+    uint32_t time_start_nanoseconds = 0;
+
     // PPS input, driven from true time in segments
     struct PpsSegment {
         Ps second = 1000 * 1000 * kPsPerUs;

@@ -7,7 +7,9 @@ namespace {
 constexpr uint32_t kCounterControl = 0x024;
 constexpr uint32_t kLoadLow = 0x028;
 constexpr uint32_t kLoadHigh = 0x02C;
-constexpr uint64_t kBusyCycles = 102;          // [8] from W + 1 to W + 102
+constexpr uint64_t kBusyCycles = 102;          // [8] from W + 1 to W + 102 for the counter copy
+constexpr int kNoCell = 6;
+constexpr int kNoDescriptor = 7;
 constexpr int kFramesQueued = 0;
 constexpr int kBytesQueued = 1;
 constexpr int kOverflow = 9;
@@ -72,6 +74,9 @@ std::string CounterShadow::bind(const std::string &scope)
         if (!*signal.target)
             return name;
     }
+    // With the histograms [8] also covers the sweep, whose length depends on the traffic, so the
+    // design's own busy signal tells which writes it ignores.
+    busy_signal_ = handle(scope + ".counter_busy");
     bound_ = true;
     return "";
 }
@@ -109,6 +114,7 @@ void CounterShadow::capture()
     in.lb_we = scalar(lb_we_) & 1;
     in.lb_addr = scalar(lb_addr_) & 0xFFF;
     in.lb_wdata = scalar(lb_wdata_);
+    in.busy = busy_signal_ && (scalar(busy_signal_) & 1);
     captured_ = true;
 }
 
@@ -182,14 +188,35 @@ void CounterShadow::cycle(Ps now)
         load_value_ = (load_value_ & 0xFFFFFFFF00000000ull) | in.lb_wdata;
     if (in.lb_addr == kLoadHigh)
         load_value_ = (load_value_ & 0xFFFFFFFFull) | uint64_t(in.lb_wdata) << 32;
-    if (in.lb_addr != kCounterControl || !(in.lb_wdata & 3))
+    if (in.lb_addr != kCounterControl || !(in.lb_wdata & 7))
         return;
-    if (busy_ && cycle <= busy_last_) {
+    Control control;
+    control.cycle = cycle;
+    control.time = now;
+    control.bits = in.lb_wdata & 7;
+    control.resets = resets_;
+    control.load_value = load_value_;
+    control.since_accepted = cycle - accepted_cycle_;
+    for (int port = 0; port < kPorts; port++) {
+        const auto &count = shadow_[size_t(port)];
+        const auto &overwritten = lost_[size_t(port)];
+        control.counted[port] = count[kFramesQueued] + overwritten[kFramesQueued] + count[kNoCell] +
+                                overwritten[kNoCell] + count[kNoDescriptor] + overwritten[kNoDescriptor];
+    }
+    bool ignored = busy_signal_ ? in.busy : busy_ && cycle <= busy_last_;
+    control.busy_probe = in.busy;
+    if (ignored) {
         ignored_writes_++;
+        controls_.push_back(control);
         return;
     }
+    control.accepted = true;
+    controls_.push_back(control);
+    accepted_cycle_ = cycle;
     busy_ = true;
     busy_last_ = cycle + kBusyCycles;
+    if (!(in.lb_wdata & 3))
+        return;
 
     if (in.lb_wdata & 1) {
         Snapshot snapshot;

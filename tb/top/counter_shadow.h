@@ -31,6 +31,21 @@ class CounterShadow {
         uint64_t value = 0;
     };
 
+    // Every COUNTER_CONTROL write with [2:0] set, accepted or ignored
+    struct Control {
+        uint64_t cycle = 0;
+        Ps time = 0;
+        unsigned bits = 0;
+        bool accepted = false;
+        uint64_t resets = 0;            // cell resets before the write
+        bool busy_probe = false;        // ignored by the design's own busy signal
+        uint64_t since_accepted = 0;    // cycles after the latest accepted write
+        uint64_t load_value = 0;
+        // FRAMES_QUEUED, DROP_NO_CELL and DROP_NO_DESCRIPTOR events of each port from the cell
+        // reset up to and including the write cycle, loads added back
+        uint64_t counted[kPorts] = {};
+    };
+
     // Binds the inputs of cell_regs at `scope`; returns the first one missing, or "".
     std::string bind(const std::string &scope);
     void set_plant(const std::string &plant) { plant_ = plant; }
@@ -40,6 +55,7 @@ class CounterShadow {
 
     const std::vector<Snapshot> &snapshots() const { return snapshots_; }
     const std::vector<Load> &loads() const { return loads_; }
+    const std::vector<Control> &controls() const { return controls_; }
     uint64_t cycles() const { return cycles_; }
     uint64_t ignored_writes() const { return ignored_writes_; }
     uint64_t resets() const { return resets_; }
@@ -60,6 +76,7 @@ class CounterShadow {
         bool lb_we = false;
         uint32_t lb_addr = 0;
         uint32_t lb_wdata = 0;
+        bool busy = false;
     };
 
     void capture();
@@ -80,6 +97,7 @@ class CounterShadow {
     void *lb_we_ = nullptr;
     void *lb_addr_ = nullptr;
     void *lb_wdata_ = nullptr;
+    void *busy_signal_ = nullptr;       // [8] as the cell registers build it, where present
     bool bound_ = false;
 
     std::string plant_;
@@ -101,4 +119,6 @@ class CounterShadow {
     uint64_t resets_ = 0;
     std::vector<Snapshot> snapshots_;
     std::vector<Load> loads_;
+    std::vector<Control> controls_;
+    uint64_t accepted_cycle_ = 0;
 };

@@ -48,7 +48,7 @@ int main(int argc, char **argv)
                                          "mgmt_replay", "flash_target", "flash_byte", "stamp16",
                                          "backlog", "noprobe", "release", "lost_free", "shadow_event",
                                          "snapshot_late", "snapshot_early", "shadow_load",
-                                         "delay_write"};
+                                         "delay_write", "hist_bin", "hist_count", "writer_stamp"};
     bool known = false;
     for (const char *plant : plants)
         known = known || options.plant == plant;
@@ -56,7 +56,8 @@ int main(int argc, char **argv)
         std::fprintf(stderr, "usage: %s --case FILE [--plant byte|swap|late|frame|free|counter|"
                              "stamp|credit|lost|after|status|mgmt_byte|mgmt_fcs|mgmt_preamble|mgmt_counter|mgmt_access|mgmt_lost|time_back|mgmt_gap|mgmt_short|"
                              "mgmt_tx_er|mgmt_sfd|mgmt_cut|mgmt_replay|flash_target|flash_byte|stamp16|backlog|noprobe|"
-                             "release|lost_free|shadow_event|snapshot_late|snapshot_early|shadow_load|delay_write] "
+                             "release|lost_free|shadow_event|snapshot_late|snapshot_early|shadow_load|delay_write|"
+                             "hist_bin|hist_count|writer_stamp] "
                              "[--stub SCOPE] [--stamp-delay TIME] [--netlist] [--verbose]\n",
                      argv[0]);
         std::printf("0 passed, 1 failed\n");

@@ -16,3 +16,15 @@ public_flat_rd -module "cell_regs" -var "event_*"
 public_flat_rd -module "cell_regs" -var "flush_*"
 public_flat_rd -module "cell_regs" -var "port_down"
 public_flat_rd -module "cell_regs" -var "lb_*"
+
+// The writer probe reads the crossing-FIFO words that the ingress writers take, and their controls.
+public_flat_rd -module "cell_core" -var "clk"
+public_flat_rd -module "cell_core" -var "rst"
+public_flat_rd -module "cell_core" -var "xf_*"
+public_flat_rd -module "cell_core" -var "port_down"
+public_flat_rd -module "cell_core" -var "flush"
+public_flat_rd -module "cell_regs" -var "counter_busy"
+
+// time_start writes the first value of the time base.
+public_flat_rw -module "time_base" -var "seconds"
+public_flat_rw -module "time_base" -var "nanoseconds"
