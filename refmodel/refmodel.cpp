@@ -1194,7 +1194,8 @@ int Checker::histogram_control(unsigned bits, uint64_t load_value, const uint64_
 
 unsigned Checker::histograms_undecided() const { return state_->histograms_undecided; }
 
-// For each port the frozen bins hold the live start value (zero, or the load value in every bin)
+// For each port the frozen bins hold the live start value (zero, or the load value in every bin
+// of the layout)
 // plus the frames counted from the latest clear or load up to the freeze, taken from the count
 // of counter events at each of those writes.
 HistogramJudgement Checker::check_histograms(int freeze, const HistogramCopy& copy,
@@ -1309,12 +1310,13 @@ HistogramJudgement Checker::check_histograms(int freeze, const HistogramCopy& co
         }
       }
       const auto& events = predictions[0][kind];
+      unsigned used = kind ? kIntervalBins : kLengthBins;
       bool saturated = false;
       unsigned wrong = 0;
       std::string first;
       for (unsigned bin = 0; bin < kHistogramBins; bin++) {
         judgement.predicted_events[h] += events[bin];
-        uint64_t sum = live_value + events[bin];
+        uint64_t sum = (bin < used ? live_value : 0) + events[bin];
         if (sum > kBinTop) saturated = true;
         uint64_t expected = std::min(sum, kBinTop);
         if (copy.bins[h][bin] == expected) continue;
@@ -1354,7 +1356,7 @@ HistogramJudgement Checker::check_histograms(int freeze, const HistogramCopy& co
           s.decide(entry, writer) == State::Decision::Undecided)
         live_known = false;
     for (unsigned kind = 0; kind < 2; kind++)
-      for (unsigned bin = 0; bin < kHistogramBins; bin++) {
+      for (unsigned bin = 0; bin < (kind ? kIntervalBins : kLengthBins); bin++) {
         if (after_value + certain[kind][bin] > kBinTop) live_low |= 1u << (2 * port + kind);
         if (after_value + possible[kind][bin] > kBinTop) live_high |= 1u << (2 * port + kind);
       }

@@ -1287,7 +1287,7 @@ static void test_histogram_saturation() {
   int freeze = run.control(1, 20000);
   HistogramCopy copy;
   for (unsigned h = 0; h < kHistograms; h++)
-    for (unsigned bin = 0; bin < kHistogramBins; bin++) copy.bins[h][bin] = kBinTop - 2;
+    for (unsigned bin = 0; bin < (h % 2 ? kIntervalBins : kLengthBins); bin++) copy.bins[h][bin] = kBinTop - 2;
   copy.bins[12][0] = kBinTop;
   copy.bins[13][3] = kBinTop;
   copy.flags = 1u << 12 | 1u << (16 + 12);
