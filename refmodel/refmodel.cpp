@@ -1200,7 +1200,7 @@ unsigned Checker::histograms_undecided() const { return state_->histograms_undec
 // of counter events at each of those writes.
 HistogramJudgement Checker::check_histograms(int freeze, const HistogramCopy& copy,
                                              uint64_t flags_from, uint64_t flags_to,
-                                             uint64_t time_ns) {
+                                             uint64_t time_ns, unsigned bins_read) {
   State& s = *state_;
   HistogramJudgement judgement;
   if (freeze < 0 || size_t(freeze) >= s.freezes.size() ||
@@ -1319,7 +1319,7 @@ HistogramJudgement Checker::check_histograms(int freeze, const HistogramCopy& co
         uint64_t sum = (bin < used ? live_value : 0) + events[bin];
         if (sum > kBinTop) saturated = true;
         uint64_t expected = std::min(sum, kBinTop);
-        if (copy.bins[h][bin] == expected) continue;
+        if (bin >= bins_read || copy.bins[h][bin] == expected) continue;
         if (wrong++ < 3)
           first += (first.empty() ? "" : ", ") + std::string("bin ") + std::to_string(bin) + " read " +
                    std::to_string(copy.bins[h][bin]) + " predicted " + std::to_string(expected);

@@ -242,10 +242,12 @@ class Checker {
   // Returns the freeze to give check_histograms, or -1 for a write without [0].
   int histogram_control(unsigned bits, uint64_t load_value, const uint64_t counted[kPorts],
                         uint64_t cycle);
-  // Every bin and flag of a freeze's copy as read. HIST_FLAGS was read between cell cycles
-  // flags_from and flags_to, after which no control write came.
+  // Every bin and flag of a freeze's copy as read, or bins 0 to bins_read - 1 of each histogram.
+  // HIST_FLAGS was read between cell cycles flags_from and flags_to, after which no control
+  // write came.
   HistogramJudgement check_histograms(int freeze, const HistogramCopy& copy, uint64_t flags_from,
-                                      uint64_t flags_to, uint64_t time_ns = 0);
+                                      uint64_t flags_to, uint64_t time_ns = 0,
+                                      unsigned bins_read = kHistogramBins);
   // Histograms judged undecided so far.
   unsigned histograms_undecided() const;
 

@@ -39,7 +39,8 @@ int event_arguments(const std::string &action)
                  {"read", 1},       {"write", 2},        {"expect_low", 1},        {"port_release", 1},
                  {"cell_release", 0}, {"link_release", 0}, {"ref_reset", 1}, {"ref_release", 0},
                  {"counter_snapshot", 0}, {"counter_load", 1}, {"hist_freeze", 1},
-                 {"hist_freeze_busy", 2}, {"hist_flags", 2}, {"cell_reset_hist", 1}};
+                 {"hist_freeze_busy", 2}, {"hist_flags", 2}, {"cell_reset_hist", 1},
+                 {"hist_freeze_bins", 2}};
     for (const auto &entry : table)
         if (action == entry.name)
             return entry.count;
@@ -449,7 +450,8 @@ void Bench::start_event(CaseEvent event)
                       "port " + std::to_string(port));
             }, 0, true);
         }, now_, true);
-    } else if (action == "hist_freeze" || action == "hist_freeze_busy" || action == "hist_flags") {
+    } else if (action == "hist_freeze" || action == "hist_freeze_busy" || action == "hist_freeze_bins" ||
+               action == "hist_flags") {
         histogram_event(event);
     } else if (action == "cell_reset" || action == "cell_reset_hist") {
         hold_cell_ = true;

@@ -66,6 +66,7 @@ class Bench {
         std::string label;
         unsigned bits = 1;                  // COUNTER_CONTROL [2:0] written
         bool histograms = false;            // frozen histograms read and judged after the counters
+        unsigned bins = refmodel::kHistogramBins;   // bins read of each histogram, from bin 0
         int ignored_bits = 0;               // a second write sent at once, which must be ignored
         size_t control = SIZE_MAX;          // the write in the shadow's control list
         int hist_pending = 0;
@@ -143,7 +144,8 @@ class Bench {
 
     // PORT COUNTERS
     void read_counters(const std::string &label, std::function<void(const CounterRead &)> done,
-                       unsigned bits = 1, bool histograms = false, int ignored_bits = 0);
+                       unsigned bits = 1, bool histograms = false, int ignored_bits = 0,
+                       unsigned bins = refmodel::kHistogramBins);
     void poll_counter_copy(std::shared_ptr<CounterRead> read, int polls);
     bool judge_counter_snapshot(const CounterRead &read);
     void load_counters(CaseEvent event);
@@ -241,6 +243,8 @@ class Bench {
     bool layout_checked_ = false;
     int freezes_judged_ = 0;
     int freezes_unread_ = 0;
+    int freezes_full_ = 0;
+    int freezes_dropped_ = 0;
     int histograms_equal_ = 0;
     int histograms_undecided_ = 0;
     uint32_t final_missed_ = 0;

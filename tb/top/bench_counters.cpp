@@ -27,9 +27,10 @@ uint16_t counter_word(int port, int index, int half)
 // in one READ a port.
 
 void Bench::read_counters(const std::string &label, std::function<void(const CounterRead &)> done,
-                          unsigned bits, bool histograms, int ignored_bits)
+                          unsigned bits, bool histograms, int ignored_bits, unsigned bins)
 {
     auto read = std::make_shared<CounterRead>();
+    read->bins = bins;
     read->label = label;
     read->bits = bits;
     read->histograms = histograms && (bits & 1);

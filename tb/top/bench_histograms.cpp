@@ -99,7 +99,13 @@ void Bench::histogram_event(CaseEvent event)
 {
     const auto &action = event.action;
     const auto &args = event.args;
-    if (action == "hist_freeze" || action == "hist_freeze_busy") {
+    if (action == "hist_freeze" || action == "hist_freeze_busy" || action == "hist_freeze_bins") {
+        if (now_ > spec_.duration && event.line > 0) {
+            note("%s of line %d not written: the freeze before it was still being read when the "
+                 "traffic ended", action.c_str(), event.line);
+            freezes_dropped_++;
+            return;
+        }
         if (counters_busy_ || init_done_at_ < 0 || hold_cell_) {
             CaseEvent retry = event;
             retry.at = now_ + 1 * kPsPerUs;
@@ -110,11 +116,13 @@ void Bench::histogram_event(CaseEvent event)
         }
         unsigned bits = unsigned(std::stoul(args[0], nullptr, 0)) & 7;
         int second = action == "hist_freeze_busy" ? int(std::stoul(args[1], nullptr, 0) & 7) : 0;
+        unsigned bins = action == "hist_freeze_bins" ? unsigned(std::stoul(args[1], nullptr, 0)) + 1
+                                                     : refmodel::kHistogramBins;
         std::string label = "freeze " + std::to_string(++counter_snapshots_);
         read_counters(label, [this](const CounterRead &read) {
             if (read.bits & 1)
                 judge_counter_snapshot(read);
-        }, bits, histograms_present_, second);
+        }, bits, histograms_present_, second, std::min(bins, refmodel::kHistogramBins));
     } else if (action == "hist_flags") {
         uint32_t mask = uint32_t(std::stoul(args[0], nullptr, 0));
         uint32_t value = uint32_t(std::stoul(args[1], nullptr, 0));
@@ -146,7 +154,7 @@ void Bench::read_histograms(std::shared_ptr<CounterRead> read)
             if (--read->hist_pending == 0)
                 read_histogram_flags(read);
         });
-        for (unsigned bin = 0; bin < refmodel::kHistogramBins; bin++)
+        for (unsigned bin = 0; bin < read->bins; bin++)
             for (unsigned half = 0; half < 2; half++) {
                 read->hist_pending++;
                 uint16_t address = uint16_t(kHistWindow + 8 * bin + 4 * half);
@@ -208,9 +216,10 @@ void Bench::judge_histograms(const CounterRead &read)
     size_t before = model_->mismatches().size();
     refmodel::HistogramJudgement judgement = model_->check_histograms(
         control_freeze_[read.control], copy, cycle_at(read.flags_issued) - 40,
-        cycle_at(read.flags_answered), to_ns(now_));
+        cycle_at(read.flags_answered), to_ns(now_), read.bins);
     accounted_ += model_->mismatches().size() - before;
     freezes_judged_++;
+    freezes_full_ += read.bins == refmodel::kHistogramBins;
     histograms_equal_ += int(judgement.equal);
     histograms_undecided_ += int(judgement.undecided);
 
@@ -222,8 +231,9 @@ void Bench::judge_histograms(const CounterRead &read)
         lines += (lines.empty() ? "" : "; ") + line;
     char detail[512];
     std::snprintf(detail, sizeof detail,
-                  "(%s: %u of 16 histograms equal, %u differ, %u undecided, %llu events, HIST_FLAGS %08X%s%s)",
-                  read.label.c_str(), judgement.equal, judgement.differ, judgement.undecided,
+                  "(%s, bins 0 to %u: %u of 16 histograms equal, %u differ, %u undecided, %llu events, "
+                  "HIST_FLAGS %08X%s%s)", read.label.c_str(), read.bins - 1, judgement.equal,
+                  judgement.differ, judgement.undecided,
                   (unsigned long long)events, copy.flags, lines.empty() ? "" : "; ", lines.c_str());
     note("histograms %s", detail);
     bool live_ok = !judgement.live_flags_decided || judgement.live_flags_equal;
@@ -306,8 +316,10 @@ void Bench::report_histograms()
     }
     char detail[192];
     std::snprintf(detail, sizeof detail,
-                  "(%d freezes compared, %d histograms equal, %d undecided, %d freezes not read)",
-                  freezes_judged_, histograms_equal_, histograms_undecided_, freezes_unread_);
+                  "(%d freezes compared, %d of them in full, %d histograms equal, %d undecided, %d "
+                  "snapshots not read, %d freezes not written)",
+                  freezes_judged_, freezes_full_, histograms_equal_, histograms_undecided_,
+                  freezes_unread_, freezes_dropped_);
     note("histograms %s", detail);
     check("histograms compared at least at the end of the case", freezes_judged_ > 0, detail);
     std::snprintf(detail, sizeof detail, "(writer probe %llu cycles, counter shadow %llu)",

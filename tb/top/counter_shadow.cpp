@@ -76,7 +76,9 @@ std::string CounterShadow::bind(const std::string &scope)
     }
     // With the histograms [8] also covers the sweep, whose length depends on the traffic, so the
     // design's own busy signal tells which writes it ignores.
-    busy_signal_ = handle(scope + ".counter_busy");
+    busy_signal_ = handle(scope + ".control_busy");
+    if (!busy_signal_)
+        busy_signal_ = handle(scope + ".counter_busy");
     bound_ = true;
     return "";
 }

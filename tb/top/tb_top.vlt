@@ -24,6 +24,7 @@ public_flat_rd -module "cell_core" -var "xf_*"
 public_flat_rd -module "cell_core" -var "port_down"
 public_flat_rd -module "cell_core" -var "flush"
 public_flat_rd -module "cell_regs" -var "counter_busy"
+public_flat_rd -module "cell_regs" -var "control_busy"
 
 // time_start writes the first value of the time base.
 public_flat_rw -module "time_base" -var "seconds"
