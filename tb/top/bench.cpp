@@ -19,7 +19,8 @@ constexpr Ps kInitBound = 30 * kPsPerUs;
 constexpr Ps kInitLeast = 22 * kPsPerUs;       // the free list takes 22.8 us to initialize
 constexpr Ps kRestartLeast = 427 * kPsPerNs;    // 64 restart words at 150 MHz
 constexpr Ps kRestartMost = 2 * kPsPerUs;
-constexpr Ps kFinalReadLimit = 2000 * kPsPerUs;
+// The final reads include the frozen histograms, 64 HIST_READ commands of about 30 us each.
+constexpr Ps kFinalReadLimit = 6000 * kPsPerUs;
 // A port back from PORT_RESET: the drain (640 cell cycles, 7.1 us) runs to its end, then the
 // receive reset is released and the first time reload lands.
 constexpr uint64_t kPortResetReturnNs = 8000;
@@ -1086,8 +1087,12 @@ void Bench::housekeeping()
                                      [](const LostClock &l) { return l.judged; });
         bool drained = quiet(spec_.quiet_time) && registers_.idle() && lost_done &&
                        !hold_cell_ && !hold_link_ && !hold_ref_ && now_ >= quiet_after_ &&
-                       init_done_at_ >= 0;
-        bool late = now_ >= spec_.duration + spec_.settle;
+                       init_done_at_ >= 0 && !counters_busy_;
+        // A freeze still being read is waited for, since its reads would meet the final ones, and
+        // the output then has a while more to drain.
+        if (counters_busy_)
+            freeze_read_end_ = now_;
+        bool late = now_ >= std::max(spec_.duration + spec_.settle, freeze_read_end_ + 100 * kPsPerUs);
         if (drained || late) {
             check("design drained after the stimulus", drained,
                   drained ? "" : "(settle limit reached with records or frames outstanding)");

@@ -250,6 +250,7 @@ class Bench {
     uint32_t final_missed_ = 0;
     bool writer_planted_ = false;
     bool hist_after_reset_ = false;
+    Ps freeze_read_end_ = -1;
     bool counters_busy_ = false;
     int counter_snapshots_ = 0;
     int snapshots_write_edge_ = 0;          // snapshots with an event in the write cycle

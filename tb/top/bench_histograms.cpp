@@ -141,34 +141,37 @@ void Bench::histogram_event(CaseEvent event)
 }
 
 // FROZEN COPY
-// HIST_SELECT and then the 512 window words of each histogram, which the register port sends as
-// READ commands of 64 words, then HIST_FLAGS, HIST_STATUS and HIST_MISSED in one READ.
+// Each histogram by HIST_READ commands of 64 bins (the last one shorter for a partial read) on the
+// management pins, then HIST_FLAGS, HIST_STATUS and HIST_MISSED in one READ. The management model
+// predicts every reply from the bus accesses that the command engine made for it.
 
 void Bench::read_histograms(std::shared_ptr<CounterRead> read)
 {
-    for (unsigned h = 0; h < refmodel::kHistograms; h++) {
-        read->hist_pending++;
-        registers_.write(kHistSelect, h, [this, read](const RegisterResult &r) {
-            if (r.hung || r.error)
-                read->hist_ok = false;
-            if (--read->hist_pending == 0)
-                read_histogram_flags(read);
-        });
-        for (unsigned bin = 0; bin < read->bins; bin++)
-            for (unsigned half = 0; half < 2; half++) {
-                read->hist_pending++;
-                uint16_t address = uint16_t(kHistWindow + 8 * bin + 4 * half);
-                registers_.read(address, [this, read, h, bin, half](const RegisterResult &r) {
-                    if (r.hung || r.error)
-                        read->hist_ok = false;
-                    read->copy.bins[h][bin] |= uint64_t(half ? r.data & 7 : r.data) << (32 * half);
-                    if (half && (r.data >> 3))
-                        read->hist_ok = false;
-                    if (--read->hist_pending == 0)
-                        read_histogram_flags(read);
-                });
-            }
-    }
+    for (unsigned h = 0; h < refmodel::kHistograms; h++)
+        for (unsigned first = 0; first < read->bins; first += refmodel::mgmt::kMaxWords) {
+            unsigned count = std::min(read->bins - first, unsigned(refmodel::mgmt::kMaxWords));
+            refmodel::mgmt::Command command;
+            command.opcode = refmodel::mgmt::kHistRead;
+            command.count = uint8_t(count);
+            command.sequence = registers_.host().next_sequence();
+            command.address = h;
+            command.argument = first;
+            char label[64];
+            std::snprintf(label, sizeof label, "HIST_READ of %u bins of histogram %u from %u", count, h, first);
+            MgmtJob job = registers_.host().command_job(command, label);
+            read->hist_pending++;
+            job.done = [this, read, h, first, count](const MgmtResult &result) {
+                bool ok = result.replied && result.answer.status == refmodel::mgmt::kDone &&
+                          result.answer.bins.size() == count;
+                if (!ok)
+                    read->hist_ok = false;
+                for (size_t i = 0; i < result.answer.bins.size() && first + i < refmodel::kHistogramBins; i++)
+                    read->copy.bins[h][first + i] = result.answer.bins[i];
+                if (--read->hist_pending == 0)
+                    read_histogram_flags(read);
+            };
+            registers_.host().submit(std::move(job));
+        }
 }
 
 void Bench::read_histogram_flags(std::shared_ptr<CounterRead> read)
