@@ -1086,8 +1086,10 @@ clear or load flips at the boundary. The rewrite is lazy: the first touch of a b
 differs from the unit's, by an event or by the sweep, copies the old count to the frozen bin if
 freezing, writes the old count, the load value or zero as the live count, sets the bin's phase, and
 then, for an event, adds one. After that the bin is an ordinary live bin, so the sweep never
-overwrites a bin that an event has already handled. The sweep visits every bin of every histogram in
-the sequencer cycles that events leave free. ``COUNTER_CONTROL`` [8] reads 1 until the counter copy
+overwrites a bin that an event has already handled. The sweep visits every bin of the layout of
+every histogram (0 to 213 of a length histogram, 0 to 169 of an interval histogram) in the sequencer
+cycles that events leave free. The bins past the layout are never written, so they read zero after a
+load as well. ``COUNTER_CONTROL`` [8] reads 1 until the counter copy
 and the sweep of every histogram have both ended, at most 4,096 cycles (45.5 us) after W, and a
 ``COUNTER_CONTROL`` write whose ``lb_req`` falls while [8] is set is ignored for counters and
 histograms alike.

@@ -2,7 +2,7 @@
 # Each case in tests/cases/full/ runs 20 ms of traffic, outside CI. The wall time and the machine
 # load at start and end are written beside each log.
 TB_FULL_DIR := tests/cases/full
-TB_FULL_JOBS ?= 4
+TB_FULL_JOBS ?= 3
 
 .PHONY: tb-full
 

@@ -81,7 +81,8 @@ TB_PLANTS := equal_stamps:stamp16 equal_stamps:noprobe credit_stall:backlog equa
   mgmt_commands:mgmt_cut mgmt_commands:mgmt_replay flash_shipping:flash_target flash_shipping:flash_byte \
   lost_clock_last_cell:release lost_clock_last_cell:lost_free \
   counters_snapshot:shadow_event counters_snapshot:snapshot_late counters_snapshot:snapshot_early \
-  counters_carry:shadow_load rx_delay_sweep:delay_write
+  counters_carry:shadow_load rx_delay_sweep:delay_write \
+  hist_saturate:hist_bin hist_saturate:hist_count equal_stamps:writer_stamp
 # The same in the netlist run's mode, where the reset and lost-clock checks go over UDP
 TB_NETLIST_PLANTS := cell_reset:after link_reset:after lost_clock_last_cell:release \
   lost_clock_last_cell:lost_free
@@ -96,7 +97,8 @@ TB_BAD_CASES := jumbo_eight:s/expect_low.920/expect_low\ 900/ \
   counters_carry:s/expect.carry.5/expect\ carry\ 9/ \
   rx_delay_sweep:s/^skew.0.1.1ns/skew\ 0\ 0ns/ \
   rx_delay_sweep:s/delay_tap.0.30.inside/delay_tap\ 0\ 30\ outside/ \
-  rx_delay_sweep:s/delay_move.0.30/delay_move\ 0\ 45/
+  rx_delay_sweep:s/delay_move.0.30/delay_move\ 0\ 45/ \
+  hist_saturate:s/0xFFFFFFFF.0x00030000/0xFFFFFFFF\ 0x00010000/
 tb-plants: $(TB_SIM)
 	@mkdir -p $(TB_DIR)/plants; caught=0; missed=0; \
 	for item in $(TB_PLANTS); do \

@@ -22,6 +22,10 @@ within a bound that the caller gives.
 | `expect_cut_records(n)`, `allow_link_fill(true)` | after `LT_INJECT` with two bits, and around resets that can leave a record filled |
 | `buffer_flush(time)` | after a flush, with the time the cell domain took it (`buffer_flush()` when it is not known) |
 | `reconcile(port, counters)`, `check_free_count(n)`, `check_uncorrectable(n)` | after the output has drained |
+| `writer_start(port, stamp, cycle)`, `writer_end(port, payload, cycle)` | for every start and end word that an ingress writer takes, with its cell cycle (`writer_probe` set in the configuration) |
+| `writer_off(port, off, cycle)`, `writer_flush(cycle)`, `writer_reset(cycle)` | when a port goes down or comes back (its crossing FIFO in reset counts as down), in the cycle the cell registers raise the flush, and in the first cycle of a cell reset |
+| `histogram_control(bits, load, counted, cycle)` | for every accepted `COUNTER_CONTROL` write, with each port's counted frames from the counter events; returns the freeze to judge |
+| `check_histograms(freeze, copy, from, to)` | with the frozen copy and `HIST_FLAGS` as read after that freeze |
 | `finish()`, then `summary()` | at the end; `passed()` stays false until `finish()` |
 
 The free functions cover the formats on their own: `crc32`, `fcs_good`, `append_fcs`, `build_frame`,
@@ -44,12 +48,14 @@ which is a byte below `min(length, 9018)`. A frame takes `ceil(length/64)` cells
 | `header` | reserved bits zero, record words match the frame length, length 64 to 9,018, previous-record-error bit set only after a padded record |
 | `sequence` | +1 a record, 0 for the first record after a cell reset |
 | `bytes` | payload equal to the frame, or the filler form when allowed |
-| `stamp` | nanoseconds below 10^9, and stamp minus offset within the bound of the SFD time |
+| `stamp` | nanoseconds below 10^9, stamp minus offset within the bound of the SFD time, and with the writer probe the record's stamp equal to its start word's and a port's start stamps never going back |
 | `order` | (stamp, port) never decreases; no frame of a port leaves after a later one of that port; no frame whose SFD is more than twice the stamp bound before an already released stamp leaves later |
 | `drop` | no frame with a static drop leaves as a record |
 | `latency` | arrival minus reference, less credit stalls, at most 100 us |
 | `accounting` | counters against the frames, below |
 | `cells` | free count and `LT_UNCORRECTABLE` against the padded records |
+| `writer` | every start word at a writer matches a frame of its port within the stamp bound, every end word follows a start word, and an end word agrees with its frame, good or bad and its length |
+| `histogram` | every bin and flag of a freeze, and the counted frames against the counter events |
 | `stimulus`, `usage` | testbench errors such as frames out of SFD order |
 
 The arrival of a record is the time of its header word. Its reference is the latest of its own last
@@ -99,6 +105,41 @@ first unreachable cell on, pad bytes included, is 8'hE7. The model accepts it on
 `expect_cut_records`, then expects the previous-record-error bit in the next record and counts the
 cells from the cut to the end of the chain as lost until a flush or a cell reset.
 
+## Histograms
+
+The model predicts all 16 histograms from the start and end words that the ingress writers take.
+Each start word is matched to a frame of its port within the stamp bound, so a frame that never
+leaves as a record, dropped for want of a cell or a descriptor or cut by a flush, still has its
+exact stamp. The length of a counted frame comes from the frame driven, and its interval from the
+two start stamps, as seconds times 10^9 plus the nanosecond difference in 64-bit arithmetic. The
+model finds a bin by searching a table of lower bin edges built from the layout's ranges, not by
+the specification's formulas.
+
+A frame is counted when its good end word reached the writer and nothing cut it:
+
+- the port was not down (or its crossing FIFO in reset) at any cycle from its start word to its end
+  word, and no flush came in that span;
+- a frame whose start word the writer took while the port was down is not counted.
+
+The interval of a counted frame is absent after a cell reset and when the port was down between
+the previous counted frame and this one's start word. A flush keeps it.
+
+The push that follows a good end word waits for the frame's last buffer word, so a flush or the
+port going down within 32 cell cycles after the end word may or may not cut the frame. Such a frame
+is undecided. At a freeze the model takes each port's counted frames from the counter events
+(`FRAMES_QUEUED + DROP_NO_CELL + DROP_NO_DESCRIPTOR` from the cell reset to the write cycle, loads
+added back), tries every choice of the undecided frames that those counts allow, and fixes them when
+one choice fits. A choice must also keep every frame whose end word came at least 40 cycles before
+the write inside, and every frame whose end word came after it outside. When no choice fits, the
+mismatch names the counts. When choices that fit give different bins, the histogram is reported as
+undecided, which the testbench counts as a miss.
+
+The frozen bins hold the live start value (zero, or the 35-bit load value in each bin of the
+layout) plus the events from the latest clear or load to the freeze, and stop at 2^35 - 1. A frozen
+flag is set when a bin would have passed the top. The live flags are judged from the frames counted
+by the time `HIST_FLAGS` was read, and only where the frames near the read cannot change them.
+`check_histograms` can judge the first bins of each histogram alone, for reads of part of a copy.
+
 ## Tests
 
 `make refmodel-test` builds the library and its unit tests into `build/refmodel/` and runs them. The
@@ -117,3 +158,9 @@ list in its own copy, and fails unless the unit tests catch every one.
 - A padded record whose frame has whole 8'hE7 words at a cell boundary is taken as cut at the latest
   such boundary, which can shift the lost-cell count.
 - Latency is judged at `finish`, so a long run reports it only at the end.
+- The histograms need the writer probe. Without it (the netlist run) they are not predicted.
+- An end word that disagrees with its frame is not judged for an uncertain frame, a frame cut by
+  a stopped clock or a frame near a flush, where the crossing FIFO may have closed it early. The end
+  word's own length is binned for an uncertain frame.
+- At most 12 undecided frames of a port are tried at a freeze; more leave the rest counted as
+  not taken.

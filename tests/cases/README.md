@@ -23,6 +23,7 @@ line stops the run with the file name and line number.
 | `skew PORTS T` | RXD and RX_CTL of the ports reach the pins T after the centre between clock edges, from 0 to below 2 ns |
 | `restart_quiet T` | idle time on a port after its clock restarts (20 us by default) |
 | `ref_ppm V` | frequency offset of the board reference `ref_clk`, at most 200 |
+| `time_start S N` | the time base starts at S seconds and N nanoseconds instead of zero, written into its registers before the board reset ends |
 | `mgmt_ppm V`, `mgmt_phase T` | frequency offset and first-edge delay of the management receive clock |
 | `pps [second T] [offset T] [width T] [from T] [until T]` | drives `pps_in` from true time: a pulse of the width (100 us) at every second (1 s) shifted by the offset, between the two times; several lines give several segments |
 | `traffic PORTS LENGTHS [gap B] [load P] [from T] [until T]` | frames back to back, the gap in bytes (12 by default) or derived from a load in percent of line rate |
@@ -63,7 +64,12 @@ it returns its whole free buffer, starting from zero.
 | `credit_stall T` | the far end returns no credit for T |
 | `expect_free` | reads `FREE_COUNT` and compares it with the model |
 | `read A`, `write A D` | a register access, printed |
-| `counter_snapshot` | a snapshot write of `COUNTER_CONTROL`, reads of it until [8] is clear, then a `READ` of both words of every counter of each port, compared with the shadow count |
+| `counter_snapshot` | a snapshot write of `COUNTER_CONTROL`, reads of it until [8] is clear, then a `READ` of both words of every counter of each port, compared with the shadow count; the histograms are frozen too but not read |
+| `hist_freeze B` | a `COUNTER_CONTROL` write of bits B ([0] freeze and snapshot, [1] load, [2] clear), reads until [8] is clear, and with [0] the counter snapshot and every bin of all 16 frozen histograms by `HIST_READ`, then `HIST_FLAGS`, `HIST_STATUS` and `HIST_MISSED`, all judged against the model |
+| `hist_freeze_bins B LAST` | the same, reading bins 0 to LAST of each histogram |
+| `hist_freeze_busy B1 B2` | `hist_freeze B1` with a write of B2 sent as soon as B1's is acknowledged, which must land while the histogram sweep alone holds [8] and be ignored |
+| `hist_flags MASK V` | reads `HIST_FLAGS`, whose bits in MASK must equal V |
+| `cell_reset_hist T` | `cell_reset` whose read in the first cycle after release goes to `HIST_LAYOUT` and must be refused, followed by `hist_freeze 1` as soon as the cell domain is initialized, which must be accepted |
 | `counter_load V` | writes the 64-bit V into `COUNTER_LOAD_LOW` and `COUNTER_LOAD_HIGH`, then loads it with `COUNTER_CONTROL` [1] |
 | `delay_tap P TAP KIND` | takes a counter snapshot, writes TAP into `RX_DELAY` of capture port P, reads it until [16] is 0 and the target and tap in use equal TAP, and opens a delay window; KIND is `inside` or `outside` the data eye |
 | `delay_window P TAP KIND` | the same without the write, after a reference reset for example, where the register must already hold TAP |
@@ -86,6 +92,38 @@ it returns its whole free buffer, starting from zero.
 | `flash_shipping` | erase and program aimed at the shipping image (status 4), then `FLASH_REFUSED` against the model and the shipping image's bytes in the flash model |
 | `boot_expect IMAGE` | the boot model has loaded `primary` (the last good update), `fallback` (the shipping image) or `none` |
 | `boot_power_cycle` | the boot model starts a configuration as at power-up |
+
+## Histograms
+
+The writer probe reads the inputs of `cell_core` in every cell cycle: each word an ingress writer
+takes from its crossing FIFO (`xf_valid`, `xf_pop`, `xf_data`), `port_down`, `xf_in_reset`, the
+flush and the cell reset. Every start stamp and end word goes to the reference model with its
+cycle, and each record must carry exactly the start stamp of its frame (refmodel/README.md,
+Histograms). The stimulus-side check of every stamp within +/-16 ns stays as it was.
+
+The counter shadow follows every `COUNTER_CONTROL` write with [2:0] set. Whether the design takes
+or ignores a write is read from `control_busy` of `cell_regs`, which is [8], because the sweep's
+length depends on the traffic. For an accepted write the model gets each port's counted frames at
+the write cycle (`FRAMES_QUEUED`, `DROP_NO_CELL` and `DROP_NO_DESCRIPTOR` events from the cell
+reset, loads added back), which fix the freeze's boundary. A freeze that is read is judged bin for
+bin in every histogram, with `HIST_FLAGS`, and each port's length bins must add up to its counted
+frames since the latest clear or cell reset, unless the live bins started from a load or a bin
+saturated.
+
+Every case ends with a freeze whose 16 histograms are read in full. Reading one freeze in full
+takes 64 `HIST_READ` commands of about 30 us each, about 2 ms, so a case spaces its freezes that
+far apart, reads part of each copy with `hist_freeze_bins`, or uses `counter_snapshot`, whose
+freeze is not read. A freeze event that would start after `duration` because the one before it is
+still being read is left out and named in the log. The final reads wait for a freeze being read.
+
+On an image whose cell core has no histogram unit (the build looks for `hist_unit` in cell_core.v
+and massicot_top.v), target 5 answers with `rb_err`, and the harness prints `NOT RUN  histograms
+bin for bin` instead of judging them. With the unit in the image, a missing or refused target 5
+fails the case. The netlist run has no writer probe and reports the histograms as not run.
+
+The plants `hist_bin` (one bin of histogram 0 read one higher), `hist_count` (port 0's counted
+frames at each control write one higher) and `writer_stamp` (one start stamp handed to the model
+1 ns late) must each fail their case.
 
 ## Receive delay windows
 
