@@ -1647,6 +1647,13 @@ void Checker::reconcile(unsigned port, const PortCounters& counters, uint64_t ti
     int64_t cells = frame.prediction.cells;
     uint64_t until = frame.appeared ? s.records[frame.record].arrival_ns
                                     : s.extra[i].effective_last_ns + kDropHoldNs;
+    // A good frame that left no record may have been queued until a flush dropped it.
+    if (!frame.appeared && frame.prediction.fate == Fate::Record)
+      for (uint64_t flush : s.flush_times)
+        if (flush != kUnknownTime && flush >= frame.frame.sfd_ns) {
+          until = std::max(until, flush + kFlushMarginNs);
+          break;
+        }
     cell_deltas.push_back({frame.frame.sfd_ns, cells});
     cell_deltas.push_back({until, -cells});
     if (frame.appeared && frame.frame.port == port) {
