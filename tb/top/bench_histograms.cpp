@@ -220,7 +220,8 @@ void Bench::judge_histograms(const CounterRead &read)
     refmodel::HistogramJudgement judgement = model_->check_histograms(
         control_freeze_[read.control], copy, cycle_at(read.flags_issued) - 40,
         cycle_at(read.flags_answered), to_ns(now_), read.bins);
-    accounted_ += model_->mismatches().size() - before;
+    size_t added = model_->mismatches().size() - before;
+    accounted_ += added;
     freezes_judged_++;
     freezes_full_ += read.bins == refmodel::kHistogramBins;
     histograms_equal_ += int(judgement.equal);
@@ -232,6 +233,10 @@ void Bench::judge_histograms(const CounterRead &read)
     std::string lines;
     for (const auto &line : judgement.lines)
         lines += (lines.empty() ? "" : "; ") + line;
+    // counted frames that the counter events contradict, which equal bins can hide at saturation
+    for (size_t i = before; i < before + added; i++)
+        if (model_->mismatches()[i].text.find("counter events show") != std::string::npos)
+            lines += (lines.empty() ? "" : "; ") + model_->mismatches()[i].text;
     char detail[512];
     std::snprintf(detail, sizeof detail,
                   "(%s, bins 0 to %u: %u of 16 histograms equal, %u differ, %u undecided, %llu events, "
@@ -241,7 +246,7 @@ void Bench::judge_histograms(const CounterRead &read)
     note("histograms %s", detail);
     bool live_ok = !judgement.live_flags_decided || judgement.live_flags_equal;
     check("histograms bin for bin and HIST_FLAGS against the model",
-          judgement.differ == 0 && judgement.frozen_flags_equal && live_ok, detail);
+          added == 0 && judgement.differ == 0 && judgement.frozen_flags_equal && live_ok, detail);
     if (judgement.undecided > 0 || !judgement.live_flags_decided)
         check("histograms decided by the model", false, detail);
 

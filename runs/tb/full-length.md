@@ -1,7 +1,37 @@
 # Full-length runs
 
 The specification takes 20 ms of traffic as full length, long enough for ports at +100 and -100 ppm
-to slip about six 64-byte line slots against each other. `make tb-full` ran the four cases of
+to slip about six 64-byte line slots against each other.
+
+## With the histograms
+
+`make tb-full TB_FULL_JOBS=2` ran the four cases of tests/cases/full/ two at a time on the tree of
+commit 07e8c33 (histogram unit, histogram path and `HIST_READ` merged), in this clone's own build
+folder, at a machine load of 9 to 16 with `make tb-plants` beside it. Each case now freezes the
+histograms three times under full load and once at the end, and reads every bin of all 16 of them
+by `HIST_READ` at each freeze, about 2 ms each. `line_rate_64`, `line_rate_65` and `jumbo_bursts`
+clear in the second freeze's write, `line_rate_mix` in the second and third. `jumbo_bursts` reads no
+free count while a freeze is read, so its `expect_free` reads follow 42 of its 66 bursts, where they
+followed every burst before.
+
+| case | records | checks | freezes, histograms equal | events in the final freeze | max latency | wall time |
+| --- | --- | --- | --- | --- | --- | --- |
+| `line_rate_64` | 237,744 | 238,859 passed, 0 failed | 4, 64 of 64 | 261,904 | 0.99 us | 1,011 s |
+| `line_rate_65` | 234,944 | 236,059 passed, 0 failed | 4, 64 of 64 | 258,816 | 1.14 us | 1,041 s |
+| `line_rate_mix` | 16,259 | 17,374 passed, 0 failed | 4, 64 of 64 | 10,224 | 46.3 us | 1,190 s |
+| `jumbo_bursts` | 46,332 | 47,892 passed, 0 failed | 4, 64 of 64 | 49,140 | 62.9 us | 897 s |
+
+Every record was byte-identical to the model, in order and carried its writer's start stamp, no
+case had a drop, and the free count read 2,048 at the end of each. No histogram was undecided. The
+freeze after the first one in `line_rate_64` held 213,576 events over 5 ms with a clear in its own
+write, and every port's length bins equalled its counted frames.
+
+Not run: these cases on the writer's later binning logic (commit 65a5b0c, merged after this run),
+which the 45 top-level cases ran on instead (runs/tb/hist-cases.md).
+
+## Release 1.0
+
+`make tb-full` ran the four cases of
 tests/cases/full/ side by side, four at a time, on the tree of commit 6ed384c (rtl/ equal to the
 release tree), in a clone with its own build folder. The Verilator testbench was built for the
 run. The machine had a load of 15 at the start and 11 to 15 at the end, with place and route, the
