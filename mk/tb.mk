@@ -16,11 +16,14 @@ TB_CELL_RESET := dut.u_clock_gen.cell_reset_sync.rst_in
 TB_LINK_RESET := dut.u_clock_gen.link_reset_sync.rst_in
 TB_SIM := $(TB_OBJ)/tb_top
 
+# The histogram checks are required once the cell core instantiates the histogram unit.
+TB_HISTOGRAMS := $(if $(shell grep -ls hist_unit rtl/cell/cell_core.v rtl/top/massicot_top.v),1,0)
+
 TB_VERILATOR_FLAGS := --cc --exe --build --timing --vpi -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_top -Mdir $(TB_OBJ) -o tb_top -j $(TB_JOBS) \
   +define+REF_RESET_INPUT=$(TB_REF_RESET) +define+CELL_RESET_INPUT=$(TB_CELL_RESET) \
   +define+LINK_RESET_INPUT=$(TB_LINK_RESET) +define+TB_PPS_PERIOD_SHIFT=10 \
-  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top" \
+  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top -DTB_HISTOGRAMS=$(TB_HISTOGRAMS)" \
   $(if $(COVERAGE),--coverage-line)
 
 .PHONY: tb-build tb-top tb-short tb-all tb-coverage tb-plants tb-release-plant
@@ -78,7 +81,8 @@ TB_PLANTS := equal_stamps:stamp16 equal_stamps:noprobe credit_stall:backlog equa
   mgmt_commands:mgmt_cut mgmt_commands:mgmt_replay flash_shipping:flash_target flash_shipping:flash_byte \
   lost_clock_last_cell:release lost_clock_last_cell:lost_free \
   counters_snapshot:shadow_event counters_snapshot:snapshot_late counters_snapshot:snapshot_early \
-  counters_carry:shadow_load rx_delay_sweep:delay_write
+  counters_carry:shadow_load rx_delay_sweep:delay_write \
+  hist_saturate:hist_bin hist_saturate:hist_count equal_stamps:writer_stamp
 # The same in the netlist run's mode, where the reset and lost-clock checks go over UDP
 TB_NETLIST_PLANTS := cell_reset:after link_reset:after lost_clock_last_cell:release \
   lost_clock_last_cell:lost_free
@@ -93,7 +97,8 @@ TB_BAD_CASES := jumbo_eight:s/expect_low.920/expect_low\ 900/ \
   counters_carry:s/expect.carry.5/expect\ carry\ 9/ \
   rx_delay_sweep:s/^skew.0.1.1ns/skew\ 0\ 0ns/ \
   rx_delay_sweep:s/delay_tap.0.30.inside/delay_tap\ 0\ 30\ outside/ \
-  rx_delay_sweep:s/delay_move.0.30/delay_move\ 0\ 45/
+  rx_delay_sweep:s/delay_move.0.30/delay_move\ 0\ 45/ \
+  hist_saturate:s/0xFFFFFFFF.0x00030000/0xFFFFFFFF\ 0x00010000/
 tb-plants: $(TB_SIM)
 	@mkdir -p $(TB_DIR)/plants; caught=0; missed=0; \
 	for item in $(TB_PLANTS); do \
