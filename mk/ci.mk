@@ -12,7 +12,7 @@ ci:
 	python3 tests/ci.py
 
 mutation-draw:
-	python3 tests/mutation/draw.py --add $(or $(N),3) --seed $(or $(SEED),1)
+	python3 tests/mutation/draw.py --add $(or $(N),3) --seed $(or $(SEED),1) --under $(or $(UNDER),rtl)
 
 mutation-run:
 	MUTATION_JOBS=$(or $(MUTATION_JOBS),1) python3 tests/mutation/run.py

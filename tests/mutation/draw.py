@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--add", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--under", default="rtl", help="draw the RTL rows from this folder")
     args = parser.parse_args()
 
     if not TABLE.exists():
@@ -44,7 +45,7 @@ def main():
     next_id = len(existing) + 1
     rng = random.Random(args.seed * 1000 + next_id)
 
-    rtl = sorted(p for p in (ROOT / "rtl").rglob("*.v"))
+    rtl = sorted(p for p in (ROOT / args.under).rglob("*.v"))
     lpf = sorted((ROOT / "constraints").glob("*.lpf"))
     if not rtl or not lpf:
         print("draw: no RTL or no pin file to draw from")
