@@ -28,17 +28,19 @@ LANES = [
     ],
     [
         ("capture unit tests", ["make", "-j4", "capture-test"]),
-        ("cell buffer unit tests", ["make", "-j4", "cellbuf-test"]),
         ("cell core unit tests", ["make", "-j4", "cell-test"]),
-        ("histogram unit tests", ["make", "-j4", "hist-test"]),
         ("link unit tests", ["make", "-j4", "link-test"]),
         ("primitive model, crossing buffer and link start-up tests",
          ["make", "top-models-test", "top-xbuf-test", "top-start-test"]),
+        ("flash and boot model tests", ["make", "flashmodel-test"]),
+        ("pin file check", ["make", "lpf-check", "top-pins-check"]),
+    ],
+    [
+        ("cell buffer unit tests", ["make", "-j4", "cellbuf-test"]),
+        ("histogram unit tests", ["make", "-j4", "hist-test"]),
         ("management network unit tests", ["make", "-j3", "mgmt-test"]),
         ("management command unit tests", ["make", "-j3", "mgmtcmd-test"]),
         ("flash controller unit tests", ["make", "-j3", "flash-test"]),
-        ("flash and boot model tests", ["make", "flashmodel-test"]),
-        ("pin file check", ["make", "lpf-check", "top-pins-check"]),
     ],
 ]
 
