@@ -39,6 +39,19 @@ of 52 sites.
      - placed by nextpnr outside the histogram area
      - short, local paths
 
+Receive delay stages
+--------------------
+
+Each receive port's ``MOVE`` and ``DIRECTION`` leave ``ref_clk`` through one register pair whose
+route into the port's five DELAYF must stay under one ``ref_clk`` period (*Specification*, Clock
+crossings). nextpnr does not time that route, so nothing pulls the pair toward its pins, and in the
+first place and route of the upgrade one pair sat 11 rows away, 8.27 ns from its DELAYF. The
+floorplan therefore fixes each pair in the first slice row inside the edge of its pins (Y 2 on the
+top edge), at the column of the middle pin, ``MOVE`` on FF0 and ``DIRECTION`` on FF1 of one slice.
+The pin sites come from the pin file and the Trellis database, and a pair that is missing, or whose
+pins are not on one edge, stops the run. This adds fixed sites to the base image and changes none
+of release 1.0's.
+
 Histogram area
 --------------
 
