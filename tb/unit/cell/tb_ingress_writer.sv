@@ -276,6 +276,8 @@ module tb_ingress_writer;
 
     function automatic void expect_hist(input frame_t frame);
         hist_t h;
+        if (previous_valid && frame.start_ns < previous_ns)
+            $fatal(1, "testbench stamps went backwards: %0d after %0d", frame.start_ns, previous_ns);
         h.length_bin = length_bin_of(frame.length);
         h.interval_valid = previous_valid;
         h.interval = frame.start_ns - previous_ns;
@@ -791,8 +793,8 @@ module tb_ingress_writer;
         begin
             longint unsigned distances [$] = '{0, 511, 512, 575, 576, 639, 640, 672, 703, 704, 1023,
                 1024, 1151, 1152, 65535, 65536, 999_999, 1_000_000, (64'd1 << 29) - 1, 64'd1 << 29,
-                (64'd1 << 30) - 1, 64'd1 << 30, 1_999_999_999, 2_000_000_000, 2_999_999_999,
-                3_000_000_000, 7_000_000_123};
+                (64'd1 << 30) - 1, 64'd1 << 30, 64'd1_999_999_999, 64'd2_000_000_000, 64'd2_999_999_999,
+                64'd3_000_000_000, 64'd7_000_000_123};
             for (int i = 0; i < 400; i++)
                 distances.push_back(64'd512 << $urandom_range(21) | 64'($urandom_range(511)));
             foreach (distances[i]) begin
@@ -800,14 +802,31 @@ module tb_ingress_writer;
                 good(64 + $urandom_range(100));
                 drain();
             end
-            // 5 s + 999,999,700 ns to 6 s + 372 ns is 672 ns
-            now = 64'd5_999_999_700 - 64'd712;
+            // Seconds 2 apart still give a bin below overflow when the nanoseconds fall back far
+            // enough, and seconds 3 apart never do.
+            now = (previous_ns / 1_000_000_000 + 1) * 1_000_000_000 + 990_000_000;
             good(64);
-            now = 64'd5_999_999_700;
+            now += 64'd1_060_000_000;
             good(64);
-            now = 64'd6_000_000_372;
+            now = (now / 1_000_000_000 + 1) * 1_000_000_000 + 950_000_000;
+            good(64);
+            now += 64'd2_060_000_000;
             good(64);
             drain();
+            // From (s, 999,999,700 ns) to (s + 1, 372 ns) is 672 ns
+            begin
+                longint unsigned second;
+                second = (now / 1_000_000_000 + 2) * 1_000_000_000;
+                now = second - 300 - 712;
+                good(64);
+                now = second - 300;
+                good(64);
+                now = second + 372;
+                good(64);
+                drain();
+                check(c_hist_interval, previous_ns - 672 == second - 300 && stamp_of(previous_ns) ==
+                      {32'(second / 1_000_000_000), 32'd372}, "second boundary case not placed");
+            end
             check(c_hist_interval, interval_bins_seen[0] > 0 && interval_bins_seen[3] > 0
                                    && interval_bins_seen[168] > 0 && interval_bins_seen[169] > 0,
                   "edge bins not reached");
