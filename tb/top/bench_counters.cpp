@@ -4,7 +4,8 @@
 
 namespace {
 
-constexpr int kCopyPolls = 4;
+// [8] also covers the histogram sweep, up to 45.5 us, and a read over UDP takes about 5 us
+constexpr int kCopyPolls = 40;
 constexpr int kFramesQueued = 0;
 constexpr int kBytesQueued = 1;
 constexpr uint64_t kCarry = 1ull << 32;

@@ -19,7 +19,8 @@ uint16_t rx_delay_register(int port)
 
 // COUNTER_CONTROL and the snapshot copy of the port counters, low word first
 constexpr uint16_t kCounterControl = reg::counter_control;
-constexpr int kCopyPolls = 4;
+// [8] also covers the histogram sweep, up to 45.5 us, and a read over UDP takes about 5 us
+constexpr int kCopyPolls = 40;
 
 uint16_t counter_word(int port, int index, int half)
 {

@@ -6,9 +6,13 @@ use the same commands: yosys `synth_ecp5 -nowidelut`, then nextpnr-ecp5 0.11.1 o
 the static placer, one thread a seed, seeds 1 to 3 side by side. Ports are not timed out of
 context, so only register-to-register paths count.
 
-    make cell-ooc CELL_OOC_TAG=hist                 # tree of commit abb6a94
-    make cell-ooc-base                              # rtl/ of release 1.0 (5b3dff3)
+    make cell-ooc CELL_OOC_TAG=hist                         # tree of commit abb6a94
+    make cell-ooc-base                                      # rtl/ of release 1.0 (5b3dff3)
     make cell-ooc CELL_OOC_TAG=lean CELL_OOC_SEEDS="1 2"    # tree of commit 65a5b0c
+    make cell-ooc CELL_OOC_TAG=lean3 CELL_OOC_SEEDS=3       # the same tree, started later
+    python3 flow/slack.py --report report<n>.json --routed routed<n>.json --clock clk
+
+Seed 3 of the lean run was started when a core was free, to keep to three jobs at a time.
 
 The machine was shared with other place-and-route and simulation jobs, with a load average of 14 to
 19, and a seed took 25 to 70 minutes.
@@ -17,13 +21,12 @@ The machine was shared with other place-and-route and simulation jobs, with a lo
 
 | run | tree | seed 1 | seed 2 | seed 3 | LUT4 | CCU2C | FF | EBR |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| base | release 1.0 | 137.16, pass | still routing | 130.24, pass | 15,305 | 1,897 | 17,141 | 96 |
+| base | release 1.0 | 137.16, pass | 122.77, pass | 130.24, pass | 15,305 | 1,897 | 17,141 | 96 |
 | hist | abb6a94 | 127.91, pass | 119.72 | 116.00 | 19,271 | 3,101 | 21,081 | 112 |
-| lean | 65a5b0c | routing | routing | not run yet | 18,810 | 2,717 | 20,881 | 112 |
+| lean | 65a5b0c | routing | 119.33 | 121.68, pass | 18,810 | 2,717 | 20,881 | 112 |
 
-Figures are MHz against 120 MHz. LUT4, CCU2C and FF are from yosys `stat`. The base core has not
-been timed out of context since the merged core, and it meets 120 MHz on the two seeds that have
-finished.
+Figures are MHz against 120 MHz. LUT4, CCU2C and FF are from yosys `stat`. The base core had not
+been timed out of context since the merged core, and it meets 120 MHz on all three seeds.
 
 ## Critical paths
 
@@ -47,10 +50,32 @@ from the FIFO and back:
     1.29 ns logic, 7.33 ns routing
 
 Seed 1 (127.91 MHz) is the merge's release queue into reassembly's record word count, 7.82 ns. The
-base runs' worst paths are the merge's release into its queue (seed 1, 7.29 ns) and the allocator's
-discard choice through the writers' discard select (seed 3, 7.68 ns). The core with histograms is
-about 30% larger, so its units spread further, and its two failing seeds lose their margin in
-routing of base paths rather than on a new path.
+base runs' worst paths are the merge's release into its queue (seed 1, 7.29 ns), reassembly's reset
+copy through its start into the release pop (seed 2, 8.15 ns) and the allocator's discard choice
+through the writers' discard select (seed 3, 7.68 ns).
+
+The lean run fails only on the descriptor FIFO path of hist seed 3, on seed 2 (8.38 ns) and not
+quite on seed 3 (8.22 ns). flow/slack.py on seed 2 finds two failing endpoints of 44,689, both of
+port 0's head register:
+
+    worst path: 8.380 ns from ports[0].queue.count_TRELLIS_FF_Q_6 to ports[0].queue.head_data_TRELLIS_FF_Q_77.CE
+    failing endpoints by hierarchy
+    ports[0]                                      2   -0.047
+
+The head-free term depends on the merge's pop, so the placer puts its LUT next to the merge and the
+path crosses the die twice. The core with histograms is about 30% larger, its units spread further,
+and this path of release 1.0 loses its margin. It is in rtl/cell/desc_fifo.v, which this change
+does not touch.
+
+The histogram logic has slack everywhere. On lean seeds 2 and 3 its worst endpoints are:
+
+| logic | worst slack, seed 2 | worst slack, seed 3 |
+| --- | --- | --- |
+| writer length bin (`hist_length_bin`) | 1.33 ns | 1.28 ns |
+| writer interval pipeline (`group_window`) | | 1.70 ns |
+| `u_hist` | 1.61 ns | 1.84 ns |
+| `hist_send` and `hist_stage` stages | | 5.55 ns |
+| `cell_regs` strobes | | 3.35 ns |
 
 ## Size of the histogram path
 
@@ -78,9 +103,11 @@ the 4,360 that the upgrade may add, so the budget is not met.
 
 ## Not met or not checked
 
-- Seeds 2 and 3 of the core with histograms miss 120 MHz by 0.07 and 0.29 ns on base paths. The
-  allocator walk and the descriptor FIFO head are not part of this change and were not touched.
-- Seed 2 of the base core and the lean run were still routing when this record was written.
+- The core with histograms misses 120 MHz on seeds 2 and 3 of the first run (by 0.02 and 0.29 ns)
+  and on seed 2 of the lean run (by 0.05 ns), each on a path of release 1.0. The allocator walk and
+  the descriptor FIFO head are not part of this change and were not touched.
+- Seed 1 of the lean run was still routing after two hours (28 overused wires left), and has no
+  figure here.
 - The growth is over the budget of 4,360 LUT-equivalents.
 - Paths into the histogram area with its placement constraint are timed only in the full design,
   which this record does not cover.
