@@ -86,3 +86,47 @@ Three plants of the earlier run were not caught and led to stronger checks:
   the middle of a jumbo record is tested only in reassembly.
 - The output FIFO reset (`of_reset`) is tested only in reassembly.
 - The core test covers one seed. Different seeds change frame lengths and timing, not scenarios.
+
+## Histogram path
+
+The histogram path added checks to the writer and core testbenches and two testbenches of its
+own. The core testbench now runs with `hist_unit` from rtl/hist/, or with the stand-in
+tb/unit/cell/hist_unit_stub.v when that folder is missing. Every testbench of `make cell-test`
+passed on commit 65a5b0c and later, with `make lint` clean.
+
+| testbench | new checks | key figures |
+| --- | --- | --- |
+| ingress writer | 6 | 892 histogram events, 888 with an interval, each bin against the specification's tables |
+| histogram strobes (`tb_hist_strobes`) | 7 | 56 control writes of every bit pattern, [8] checked in every cycle for 54,545 cycles |
+| target 5 (`tb_hist_bridge`) | 6 | 11 mapped and 7 unmapped offsets, the read sampled in the fourth cell cycle |
+| cell core | 2 | length bins against the counters at 7 snapshots, 24 freeze-and-clear rounds at line rate |
+
+The writer testbench writes its stamps as seconds and nanoseconds from just below a second
+boundary, places starts at chosen distances from the previous counted start (every bin edge, 2^30,
+seconds 2 and 3 apart, and the 672 ns step across a boundary), and checks that a refused frame is
+counted at its end word by its status, or as cut. The first version of the distance list had
+constants above 2^31 written as plain integers, which wrapped and sent stamps backwards without a
+failing check. They are now 64-bit constants, and a stamp that goes backwards stops the run.
+
+Planted faults, run with `plant.py --only` on the new and changed plants (commit 65a5b0c and the
+testbench fixes after it):
+
+| testbench | plants | caught | checks seen failing |
+| --- | --- | --- | --- |
+| ingress writer | W7, W8, W18 to W26 | 11 of 11 | the 6 new checks, each at least once |
+| histogram strobes | H1 to H6 | 6 of 6 | 7 of 7 |
+| target 5 | B1 to B6 | 6 of 6 | 6 of 6 |
+| counters | P5 | 1 of 1 | |
+| cell core | C16, C19 to C21 | 4 of 4 | both new checks |
+
+W19 first failed to apply after the interval adder was rewritten and was brought up to the new
+line. W20 (seconds 3 apart not sent to the overflow bin) was missed at first, because it changes
+the bin only when the nanoseconds fall back by more than 926 ms, and the cases with seconds 2 and 3
+apart were added for it. C21 moves the events one stage ahead of the strobes and is caught only by
+the freeze-and-clear rounds at line rate, where an event in the cycle after a write lands in the
+wrong interval:
+
+    line rate: port 0 bin 1 holds 35, counters grew by 36 (bins 0 and 2: 0 0)
+    line rate: port 3 bin 1 holds 36, counters grew by 35 (bins 0 and 2: 0 0)
+
+The full `make cell-plant` was not run again, so the older plants stand on their earlier run.
