@@ -54,9 +54,9 @@ base runs' worst paths are the merge's release into its queue (seed 1, 7.29 ns),
 copy through its start into the release pop (seed 2, 8.15 ns) and the allocator's discard choice
 through the writers' discard select (seed 3, 7.68 ns).
 
-The lean run fails only on the descriptor FIFO path of hist seed 3, on seed 2 (8.38 ns) and not
-quite on seed 3 (8.22 ns). flow/slack.py on seed 2 finds two failing endpoints of 44,689, both of
-port 0's head register:
+In the lean run the worst path of seeds 2 and 3 is the descriptor FIFO path of the first run's seed
+3, at 8.38 ns on seed 2 (a fail) and 8.22 ns on seed 3 (a pass). flow/slack.py on seed 2 finds two
+failing endpoints of 44,689, both in port 0's head register:
 
     worst path: 8.380 ns from ports[0].queue.count_TRELLIS_FF_Q_6 to ports[0].queue.head_data_TRELLIS_FF_Q_77.CE
     failing endpoints by hierarchy
@@ -67,39 +67,39 @@ path crosses the die twice. The core with histograms is about 30% larger, its un
 and this path of release 1.0 loses its margin. It is in rtl/cell/desc_fifo.v, which this change
 does not touch.
 
-The histogram logic has slack everywhere. On lean seeds 2 and 3 its worst endpoints are:
+Every endpoint of the histogram logic has positive slack. The worst of each part on the lean seeds:
 
 | logic | worst slack, seed 2 | worst slack, seed 3 |
 | --- | --- | --- |
 | writer length bin (`hist_length_bin`) | 1.33 ns | 1.28 ns |
-| writer interval pipeline (`group_window`) | | 1.70 ns |
+| writer interval pipeline (`group_window`) | 2.01 ns | 1.70 ns |
 | `u_hist` | 1.61 ns | 1.84 ns |
-| `hist_send` and `hist_stage` stages | | 5.55 ns |
-| `cell_regs` strobes | | 3.35 ns |
+| `hist_send` and `hist_stage` stages | not read | 5.55 ns |
+| `cell_regs` strobes | not read | 3.35 ns |
 
 ## Size of the histogram path
 
-The growth of the core is much larger than planned. It is counted here as LUT4 + 2 x CCU2C, the
-unit's 32 distributed-RAM cells aside.
+The growth of the core is much larger than planned. LUT-equivalents are counted as flow/utilization.py
+counts them, LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, from yosys `stat` of each part alone.
 
-| part | LUT4 | CCU2C | LUT-equivalents |
-| --- | --- | --- | --- |
-| `hist_unit` alone (`make hist-synth`) | 2,469 | 428 | 3,325 |
-| one writer, abb6a94, over release 1.0 | +192 | +97 | +386 |
-| one writer, 65a5b0c, over release 1.0 | +128 | +49 | +226 |
-| `cell_regs`, strobes and [8] | +35 | 0 | +35 |
-| target 5 `reg_bridge` in `regbus` | 172 | 5 | 182 |
-| whole core, hist over base | +3,966 | +1,204 | +6,374 |
-| whole core, lean over base | +3,505 | +820 | +5,145 |
+| part | LUT4 | CCU2C | DPR16X4 | LUT-equivalents |
+| --- | --- | --- | --- | --- |
+| `hist_unit` alone (`make hist-synth`) | 2,469 | 428 | 32 | 3,517 |
+| one writer, abb6a94, over release 1.0 | +192 | +97 | 0 | +386 |
+| one writer, 65a5b0c, over release 1.0 | +128 | +49 | 0 | +226 |
+| `cell_regs`, strobes and [8] | +35 | 0 | 0 | +35 |
+| target 5 `reg_bridge` in `regbus` | 172 | 5 | 0 | 182 |
+| whole core, abb6a94 over release 1.0 | +3,966 | +1,204 | +32 | +6,566 |
+| whole core, 65a5b0c over release 1.0 | +3,505 | +820 | +32 | +5,337 |
 
-The first writer took 135 CCU2C, because yosys puts every compare and every adder on a carry chain:
-three 14-bit compares and five small adders for the length bin, two adders for the second offsets
-and one for the final increment. Commit 65a5b0c forms the length bin from bit tests and one 8-bit
+yosys maps every compare and every adder onto a carry chain. The first writer's length bin had
+three 14-bit compares and five small adders, its second offset was a case of two sums, and its bin
+an increment, 135 CCU2C in all. Commit 65a5b0c forms the length bin from bit tests and one 8-bit
 adder, adds the second offset through one adder, spells out the increment, and finds the interval's
-top bit by groups of four. What is left a writer is the two 32-bit stamp differences and the offset
-adder (48 CCU2C) and about 90 LUT4 of binning. With the lean writers the path from the writers to
-the register bus adds about 2,000 LUT-equivalents, and the unit 3,325. Together that is well over
-the 4,360 that the upgrade may add, so the budget is not met.
+top bit by groups of four, 87 CCU2C. What is left in a writer is the two 32-bit stamp differences
+and the offset adder (48 CCU2C) and about 90 LUT4 of binning. With the lean writers the path from
+the writers to the register bus adds about 2,000 LUT-equivalents and the unit 3,517, well over the
+4,360 that the upgrade may add, so the budget is not met.
 
 ## Not met or not checked
 
