@@ -410,9 +410,9 @@ module ingress_writer (
 
     // LENGTH BIN
     // Written as bit tests and one adder, because compares and adders each take a carry chain.
-    // From 64 to 127 bytes the bin is L[5:0] / 8 rounded up. From 128 to 1,518 both table rows come to
-    // 1 + L / 16. From 1,519 on the bin is 72 + (L + 17) / 64, where the 17 carries into L[13:6]
-    // once L[5:0] reaches 47.
+    // From 64 to 127 bytes the bin is L[5:0] / 8 rounded up. From 128 to 1,518 both table rows
+    // come to 1 + L / 16. From 1,519 on the bin is 72 + (L + 17) / 64, where the 17 carries into
+    // L[13:6] once L[5:0] reaches 47.
     wire [13:0] length = frame_length;
     wire        length_short = length[13:7] == 7'd0;
     wire        length_long = (length[13:11] != 3'd0) | length[10] & (length[9] | (&length[8:4]))
