@@ -2,7 +2,7 @@
 `default_nettype none
 
 module cell_regs #(
-    parameter HIST_RETURN = 4           // cycles from a histogram strobe until the unit's busy is back
+    parameter HIST_RETURN = 4           // cycles from the strobes until the unit's busy is back
 ) (
     input  wire          clk,
     input  wire          rst,

@@ -433,7 +433,8 @@ module ingress_writer (
         end
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [8:0]  length_sum = {length_base, 1'b1} + {1'b0, length_long, 2'd0, length_long, 3'd0, length_carry};
+    wire [8:0]  length_sum = {length_base, 1'b1}
+                           + {1'b0, length_long, 2'd0, length_long, 3'd0, length_carry};
     /* verilator lint_on UNUSEDSIGNAL */
     wire [7:0]  length_bin = length_sum[8:1];
 
@@ -478,8 +479,9 @@ module ingress_writer (
     // The highest set bit of v[29:9] is found in two steps. Its group of four (29-26, 25-22,
     // 21-18, 17-14, 13-10, and bit 9 alone) is picked first with the three bits below it, then the
     // bit within the group.
-    wire [5:0] group_any = {interval[29:26] != 4'd0, interval[25:22] != 4'd0, interval[21:18] != 4'd0,
-                            interval[17:14] != 4'd0, interval[13:10] != 4'd0, interval[9]};
+    wire [5:0] group_any = {interval[29:26] != 4'd0, interval[25:22] != 4'd0,
+                            interval[21:18] != 4'd0, interval[17:14] != 4'd0,
+                            interval[13:10] != 4'd0, interval[9]};
 
     always @(posedge clk) begin
         interval_under <= interval[31:9] == 23'd0;
