@@ -1,4 +1,4 @@
-// Cell-domain core: writers, cell buffer and allocator, merge, reassembly, registers and histograms.
+// Cell-domain core: writers, cell buffer, allocator, merge, reassembly, registers and histograms.
 `default_nettype none
 
 module cell_core (
