@@ -23,7 +23,7 @@ The machine was shared with other place-and-route and simulation jobs, with a lo
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | base | release 1.0 | 137.16, pass | 122.77, pass | 130.24, pass | 15,305 | 1,897 | 17,141 | 96 |
 | hist | abb6a94 | 127.91, pass | 119.72 | 116.00 | 19,271 | 3,101 | 21,081 | 112 |
-| lean | 65a5b0c | routing | 119.33 | 121.68, pass | 18,810 | 2,717 | 20,881 | 112 |
+| lean | 65a5b0c | stopped | 119.33 | 121.68, pass | 18,810 | 2,717 | 20,881 | 112 |
 
 Figures are MHz against 120 MHz. LUT4, CCU2C and FF are from yosys `stat`. The base core had not
 been timed out of context since the merged core, and it meets 120 MHz on all three seeds.
@@ -106,8 +106,9 @@ the writers to the register bus adds about 2,000 LUT-equivalents and the unit 3,
 - The core with histograms misses 120 MHz on seeds 2 and 3 of the first run (by 0.02 and 0.29 ns)
   and on seed 2 of the lean run (by 0.05 ns), each on a path of release 1.0. The allocator walk and
   the descriptor FIFO head are not part of this change and were not touched.
-- Seed 1 of the lean run was still routing after two hours (28 overused wires left), and has no
-  figure here.
+- Seed 1 of the lean run was stopped after two and a half hours of routing with 25 overused wires
+  left, so it has no figure. Its placement estimate was 98.42 MHz, as low as those of the seeds that
+  later passed.
 - The growth is over the budget of 4,360 LUT-equivalents.
 - Paths into the histogram area with its placement constraint are timed only in the full design,
   which this record does not cover.
