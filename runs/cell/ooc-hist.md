@@ -107,8 +107,8 @@ the writers to the register bus adds about 2,000 LUT-equivalents and the unit 3,
   and on seed 2 of the lean run (by 0.05 ns), each on a path of release 1.0. The allocator walk and
   the descriptor FIFO head are not part of this change and were not touched.
 - Seed 1 of the lean run was stopped after two and a half hours of routing with 25 overused wires
-  left, so it has no figure. Its placement estimate was 98.42 MHz, as low as those of the seeds that
-  later passed.
+  left, so it has no figure. Its placement estimate, 98.42 MHz, was above those of seeds 2 and 3
+  (92.60 and 89.07 MHz), which routed to 119.33 and 121.68 MHz.
 - The growth is over the budget of 4,360 LUT-equivalents.
 - Paths into the histogram area with its placement constraint are timed only in the full design,
   which this record does not cover.
