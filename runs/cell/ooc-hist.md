@@ -6,10 +6,10 @@ use the same commands: yosys `synth_ecp5 -nowidelut`, then nextpnr-ecp5 0.11.1 o
 the static placer, one thread a seed, seeds 1 to 3 side by side. Ports are not timed out of
 context, so only register-to-register paths count.
 
-    make cell-ooc CELL_OOC_TAG=hist                         # tree of commit abb6a94
+    make cell-ooc CELL_OOC_TAG=hist                         # tree of commit de1eb75
     make cell-ooc-base                                      # rtl/ of release 1.0 (5b3dff3)
     make cell-ooc CELL_OOC_TAG=lean CELL_OOC_SEEDS="1 2"    # tree of commit 65a5b0c
-    make cell-ooc CELL_OOC_TAG=lean3 CELL_OOC_SEEDS=3       # the same tree, started later
+    make cell-ooc CELL_OOC_TAG=lean3 CELL_OOC_SEEDS=3       # the same RTL, started later
     python3 flow/slack.py --report report<n>.json --routed routed<n>.json --clock clk
 
 Seed 3 of the lean run was started when a core was free, to keep to three jobs at a time.
@@ -22,7 +22,7 @@ The machine was shared with other place-and-route and simulation jobs, with a lo
 | run | tree | seed 1 | seed 2 | seed 3 | LUT4 | CCU2C | FF | EBR |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | base | release 1.0 | 137.16, pass | 122.77, pass | 130.24, pass | 15,305 | 1,897 | 17,141 | 96 |
-| hist | abb6a94 | 127.91, pass | 119.72 | 116.00 | 19,271 | 3,101 | 21,081 | 112 |
+| hist | de1eb75 | 127.91, pass | 119.72 | 116.00 | 19,271 | 3,101 | 21,081 | 112 |
 | lean | 65a5b0c | stopped | 119.33 | 121.68, pass | 18,810 | 2,717 | 20,881 | 112 |
 
 Figures are MHz against 120 MHz. LUT4, CCU2C and FF are from yosys `stat`. The base core had not
@@ -85,11 +85,11 @@ counts them, LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4, from yosys `stat` of each p
 | part | LUT4 | CCU2C | DPR16X4 | LUT-equivalents |
 | --- | --- | --- | --- | --- |
 | `hist_unit` alone (`make hist-synth`) | 2,469 | 428 | 32 | 3,517 |
-| one writer, abb6a94, over release 1.0 | +192 | +97 | 0 | +386 |
+| one writer, cc64ba4, over release 1.0 | +192 | +97 | 0 | +386 |
 | one writer, 65a5b0c, over release 1.0 | +128 | +49 | 0 | +226 |
 | `cell_regs`, strobes and [8] | +35 | 0 | 0 | +35 |
 | target 5 `reg_bridge` in `regbus` | 172 | 5 | 0 | 182 |
-| whole core, abb6a94 over release 1.0 | +3,966 | +1,204 | +32 | +6,566 |
+| whole core, de1eb75 over release 1.0 | +3,966 | +1,204 | +32 | +6,566 |
 | whole core, 65a5b0c over release 1.0 | +3,505 | +820 | +32 | +5,337 |
 
 yosys maps every compare and every adder onto a carry chain. The first writer's length bin had
