@@ -105,11 +105,14 @@ def main():
         print(f"{'PASS' if condition else 'FAIL'} {name}{'' if condition else ': ' + detail}")
 
     # CASES
+    # HEAD can be a merge or a commit of documents, so the commit to name is looked up here
     head = scratch.git("rev-parse", "HEAD")
+    last_input = scratch.git("log", "-1", "--format=%H", "--", *INPUTS)
     rebuilt, text, mtime = scratch.synthesize()
     release, commit = parameters(text)
     check("first synthesis runs", rebuilt)
-    check("COMMIT names the last commit of the build inputs", commit == head[:8], f"{commit}, HEAD {head[:8]}")
+    check("COMMIT names the last commit of the build inputs", commit == last_input[:8],
+          f"{commit}, last input commit {last_input[:8]}, HEAD {head[:8]}")
     check("clean tree has the dirty bit clear", release & 1 == 0, f"RELEASE 32'h{release:08x}")
 
     rebuilt, again, again_mtime = scratch.synthesize()
