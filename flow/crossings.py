@@ -12,8 +12,9 @@ FLOP_MARGIN_NS = 0.6
 REQUIRED = [("rx", "cell", "FIFO pointer, Gray code"), ("cell", "rx", "FIFO pointer, Gray code"),
             ("cell", "link", "FIFO pointer, Gray code"), ("link", "cell", "FIFO pointer, Gray code"),
             ("ref", "rx", "time toggle"), ("ref", "rx", "time holding register"),
-            ("ref", "cell", "register bridge"), ("cell", "ref", "register bridge"),
-            ("ref", "link", "register bridge"), ("link", "ref", "register bridge"),
+            ("ref", "cell", "register bridge, cell"), ("cell", "ref", "register bridge, cell"),
+            ("ref", "cell", "register bridge, hist"), ("cell", "ref", "register bridge, hist"),
+            ("ref", "link", "register bridge, link"), ("link", "ref", "register bridge, link"),
             ("mgmt", "ref", "FIFO pointer, Gray code"), ("ref", "mgmt", "FIFO pointer, Gray code"),
             ("ref", "rx", "receive delay control"), ("ref", "mgmt", "receive delay control"),
             ("ref", "rx", "receive delay load"), ("ref", "mgmt", "receive delay load")]
@@ -154,7 +155,10 @@ def bound(net, source, sink):
         return 0.0, 88.0, "time holding register"
     if re.search(r"bridge|regbus|far_|near_|rb_|lb_", net):
         far = sink if source == "ref" else source
-        return 0.0, 2 * PERIOD_NS["ref" if sink == "ref" else far], "register bridge"
+        # The histograms' bridge is listed apart from the cell registers' bridge in the same domain
+        which = next((name for name in ("hist", "cell", "link") if f"{name}_bridge" in net), None)
+        row = "register bridge" if which is None else f"register bridge, {which}"
+        return 0.0, 2 * PERIOD_NS["ref" if sink == "ref" else far], row
     # nextpnr times the DELAYF control pins against the receive clock of their I/O logic. LOADN
     # changes only at a reference reset and a whole 16-cycle frame before the first MOVE.
     if re.search(r"stage_(move|direction)", net):
