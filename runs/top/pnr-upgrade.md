@@ -60,3 +60,41 @@ controller and command engine changes), four seeds at a machine load of 13 to 17
 routing after about 1,500 s of router1 on each seed (15,699 to 18,090 arcs left), once the flash and
 engine changes had been timed out of context, because their run (r13) supersedes it. No figure of
 r12 is used.
+
+## r13: with the flash controller and command engine decisions registered
+
+Commit 03c5014: the merged upgrade, the fixed delay stages, the flash controller's decodes moved into
+its write stage (runs/top/ref-logic-ooc.md, Flash controller paths) and the command engine's answer
+decision registered (runs/top/mgmt-ooc.md). `make pnr SEEDS="1 2 3 4" -j4` in a clean clone, at a
+machine load of 8 to 17 from test runs beside it; wall time 70 min 27 s.
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127 MHz | 137.04 | 135.19 | 137.08 | 138.58 |
+| `cell_clk` | 91.44 MHz | 101.54 | 100.02 | 102.22 | 98.10 |
+| `link_sclk` | 152.44 MHz | 173.16 | 180.21 | 154.75 | 160.82 |
+| `mgmt_rx_clk` | 125 MHz | 185.91 | 191.98 | 161.76 | 209.07 |
+| receive clocks | 125 MHz | 157.95 or more | 155.04 or more | 155.98 or more | 158.15 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| result lines | | all five 0 | all five 0 | all five 0 | all five 0 |
+| crossings | | 23 of 23 | 23 of 23 | 23 of 23 | 23 of 23 |
+| receive delay stages | 8.00 ns | 2.59 ns | 2.59 ns | 2.56 ns | 2.56 ns |
+| time reload toggle, worst d | 10.81 ns | 5.90 ns | 5.60 ns | 5.91 ns | 5.93 ns |
+| router1 | | 2,800 s | 2,563 s | 2,080 s | 2,224 s |
+
+On every routed seed the histogram area held the 3,970 histogram cells and no base cell, the unit's
+16 EBR sat on 16 of the area's 18 sites, the twelve clocks kept the globals of release 1.0 and the
+frozen check passed. The routed design takes 50,790 TRELLIS_COMB (60.7%), 4,796 more than release
+1.0's r11, and 135 DP16KD. Every seed meets every clock, hold, every crossing, the histogram area and the frozen pin file and
+clock plan. `ref_clk` now keeps 6.4% or more on every seed, where r11 kept 1.4% to
+3.5%, and the release 1.0 finding and the two paths of u1 are gone from its worst paths.
+
+After the run the crossing check was changed to list each register bridge on its own row and to
+require both directions of each. Run again on the four routed seeds (`flow/crossings.py
+report.json --sdf routed.sdf`), it lists 25 rows, all inside their bounds; the histogram bridge's
+worst nets are 1.98 to 2.30 ns of 22.22 ns toward the cell domain and 1.37 to 1.71 ns of 16.00 ns
+back. On release 1.0's r11 seed 1 report it fails for want of the histogram bridge rows, as it must.
+
+The tree's identity is that of 03c5014. Later commits change test targets in mk/ and flow/ checks,
+which are build inputs, so a synthesis of the head names a later commit in `COMMIT`; rtl/ and the
+constraints are those of the run.
