@@ -16,14 +16,17 @@ floorplan, the protocol models, the host tool's user guide and the design review
 
     make ci
 
-`make ci` lints all RTL, runs the unit tests of every unit (capture and time base, cell buffer,
-cell core, link, management network layer and command engine, flash controller, flash and boot
-models, crossing buffer, link start-up sequence and primitive models), the reference model's
-tests, the host tool's tests, the pin-file check, the short top-level testbench through the real
-management port, a four-state run of the top level in Icarus, synthesis of the whole design with
-nextpnr packing, and the planted-fault table. It ends with `N passed, N failed`, one count a step.
-`bash .ci/run` installs what the tests use (apt packages included) and then runs `make ci`, as CI
-does on a clean checkout.
+`make ci` lints all RTL and runs, in four lanes side by side: the unit tests of every unit (capture
+and time base, cell buffer, cell core with the writers' histogram events, histogram unit, link,
+management network layer and command engine, flash controller, flash and boot models, crossing
+buffer, link start-up sequence and primitive models), the reference model's tests, the host tool's
+tests, the pin-file check, the short top-level testbench through the real management port with its
+histograms checked bin for bin, a four-state run of the top level in Icarus, synthesis of the whole
+design with nextpnr packing, the frozen pin file and clock plan against release 1.0, the identity
+rule, the histogram area constraint on a small design, the size growth over release 1.0 with their
+plants, and the planted-fault table. It ends with `N passed, N failed`, one count a step. `bash
+.ci/run` installs what the tests use (apt packages included) and then runs `make ci`, as CI does on
+a clean checkout.
 
 ## Other targets
 
@@ -38,7 +41,7 @@ does on a clean checkout.
 | `make tb-fourstate`, `make tb-fourstate-plants` | four-state Icarus run of the top level after reset, idle and then with traffic, and its planted faults |
 | `make time-base-long`, `make time-base-long-plant` | the time base alone in Verilator for 5 s after PPS lock at +50 and -50 ppm, about 9 min (outside CI), and the same with the trim sign flipped |
 | `make model`, `make model-planted` | both Murphi models, and each with its planted bug (outside CI) |
-| `make synth`, `make pnr SEEDS="1 2 3 4" -j4` | full synthesis, floorplan, and place and route a seed with the histogram keep-out; a seed passes when nextpnr, the clock report, the crossing check and the keep-out check pass |
+| `make synth`, `make pnr SEEDS="1 2 3 4" -j4` | full synthesis, floorplan, and place and route a seed with the histogram cells inside their area and the base outside; a seed passes when nextpnr, the clock report, the crossing check, the floorplan check and the frozen check pass |
 | `make release` | the release from its own folder: synthesis, place and route of the committed seed, budgets, bitstream, flash image, field-update image with its boot test, and pin list, with the SHA-256 of each in build/release/release.txt |
 | `make budgets`, `make budgets-plant` | RGMII budgets from the routed seed, checked against `RX_DELAY_TAPS` and the routed DELAYF settings, with the management transmit clock to pad and a check of both PLLs' reference route, and the planted faults of these checks |
 | `make pin-list` | the board designer's pin list in build/, checked to cover every port of the pin file |
@@ -48,11 +51,20 @@ does on a clean checkout.
 | `make field-update-image`, `make field-update-boot` | the flash of a release 1.0 board after the update (release 1.0 rebuilt in a worktree and checked against its recorded SHA-256, its shipping area byte for byte, this tree's bitstream as the primary), and the boot test on it that names each loaded bitstream by its bytes; both run in `make release` |
 | `make field-update-answers`, `make update-path-diff` | each tree's own testbench asked over UDP for `HIST_LAYOUT` and `HIST_READ` (this tree answers, release 1.0 refuses), and the diff of the flash update path against release 1.0 |
 | `make flash-image-plant` | planted faults of the image flow (MCLK too fast, one-line SPI mode, wrong jump address) |
+| `make hist-test`, `make hist-plant` | the histogram unit and the writers' histogram events against models written from the specification, and their 25 planted faults (about 45 min) |
+| `make hist-smoke`, `make hist-smoke-plant`, `make hist-ooc` | the histogram unit's own smoke test and its plants, and the unit alone out of context at 120 MHz on seeds 1 to 3 |
+| `make cell-ooc`, `make cell-ooc-base` | the cell core out of context at 120 MHz, with the histograms and as release 1.0 has it |
+| `make frozen-check`, `make frozen-plant` | the pin file and clock plan against release 1.0 (flow/release_1.0.json), and its plants |
+| `make top-area-probe`, `make floorplan-plant` | the histogram area constraint on a small design, and the floorplan check's plants |
+| `make utilization-plant`, `make pnr-checks` | the growth limit's plants; every per-seed check again on seeds already routed |
+| `make release-base`, `make release-base-check` | release 1.0 rebuilt from its commit in a worktree, and its results against the recorded SHA-256 |
+| `make flash-trace-compare FLASH_TRACE_REF=commit` | the flash controller's bus answers and pins in every cycle against another commit's controller |
+| `make host-model-plants` | planted faults of the protocol model server |
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
 | `make ref-ooc` | the reference-clock logic out of context on seeds 1 to 3 at 169 MHz (`REF_OOC_MGMT=1` with the whole management port) |
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
 | `make top-identity-plant` | synthesis identity refused without git or with a malformed `RELEASE` file |
-| `make mutation-draw N=k SEED=s` | appends k planted-fault rows to tests/mutation/table.tsv |
+| `make mutation-draw N=k SEED=s UNDER=folder` | appends k planted-fault rows to tests/mutation/table.tsv, drawn from the RTL under the folder (rtl/ by default) |
 | `make host-test`, `make host-plants` | the host tool's tests against the protocol model server, and its planted faults |
 | `make host-rtl`, `make host-rtl-plant` | the host tool through the top-level testbench's relay to the management pins (about 1 min) |
 
@@ -61,14 +73,14 @@ tb-all`, `make tb-full`, `make tb-netlist`, `make model`, `make time-base-long`)
 
 ## Status
 
-This is release 1.0 of the base image, the one that boards ship with; its pin file and register map
-are the ones that the field upgrade must keep. The figures below come from the run records under
-runs/, each of which names its commands, its tree and the machine load. The RTL of the release is
-that of commit 6ed384c; later commits change the floorplan's keep-out area, the testbench's netlist
-mode, the release recipe, documents, run records and test targets only. The place-and-route figures
-come from run r11 (commit fb6167e, the release flow with the keep-out on the left edge). The
-top-level cases, the line coverage and the full-length runs used trees whose rtl/ equals the
-release's (commits f5bfefa and 6ed384c).
+Release 1.0 of the base image is the one that boards ship with (runs/release/1.0.md). Its pin file,
+clock plan, floorplan and register map are frozen, and the field upgrade with per-port histograms
+must close on them. The upgrade is built, tested at the top level with every histogram checked bin
+for bin, and placed and routed in its reserved area; release 1.1, the image that carries it to the
+field, is not yet made (Open, item 1). The figures below come from the run records under runs/,
+each of which names its commands, its tree and the machine load. Unless a row says otherwise, the
+upgrade's figures come from trees whose rtl/ equals that of commit 03c5014, and the place
+and route from run r13 on that commit.
 
 ### Built
 
@@ -77,204 +89,204 @@ release's (commits f5bfefa and 6ed384c).
   lost-clock watchdog) with a crossing buffer whose 512-word block RAM runs on `cell_clk` behind a
   16-word distributed-RAM stage.
 - Run-time receive delays: `rx_delay_ctrl` steps the five DELAYF of each of the nine receive ports
-  one tap at a time toward the target in its `RX_DELAY` register, through a `ref_clk` stage beside
-  the pins, and loads `DEL_VALUE` at a reference reset. The centring procedure and the board
-  settings sector (flash sector 254) are in the specification.
-- `RELEASE` and `COMMIT` identity registers, filled at synthesis from the `RELEASE` file and git by
-  `flow/identity.py`, which stops synthesis without git.
-- The 16-bank cell buffer (64 DP16KD) with a registered write grant, the allocator (free FIFO with
-  prefetch, SECDED link table, one-step discard of whole chains, registered grants), eight ingress
-  writers, eight descriptor FIFOs, the 8-way (stamp, port) merge, reassembly with free on read, and
-  a registered copy of the flush at every unit.
-- 64-bit port counters (12 a port) kept by read-modify-write in block RAM with small fabric deltas,
-  read from a snapshot copy that one register write takes at one cell cycle, with a load rule; the
-  snapshot strobe is brought out for the histogram upgrade.
-- The LVDS link (output FIFO read through the EBR output register, framing, idle words, credit,
-  restart, ODDRX2F gearing of all lanes on the left side on one edge clock, a frame pair for each
-  bank, and a start-up sequence that stops the edge clock while the divider and the gearing leave
-  reset).
+  one tap at a time toward the target in its `RX_DELAY` register, through a `ref_clk` stage fixed
+  beside the pins, and loads `DEL_VALUE` at a reference reset.
+- `RELEASE` and `COMMIT` identity registers, filled at synthesis by `flow/identity.py` from the
+  `RELEASE` file and the last commit that changed a build input, so a commit of documents or records
+  synthesizes nothing again.
+- The 16-bank cell buffer (64 DP16KD), the allocator (free FIFO with prefetch, SECDED link table,
+  one-step discard of whole chains), eight ingress writers, eight descriptor FIFOs, the 8-way
+  (stamp, port) merge, reassembly with free on read, and a registered copy of the flush at every
+  unit.
+- 64-bit port counters (12 a port) kept by read-modify-write in block RAM, read from a snapshot copy
+  that one register write takes at one cell cycle, with a load rule. A frame refused a cell is now
+  counted at its end word, so `DROP_NO_CELL` counts good frames only.
+- Per-port histograms of frame length (214 bins from which the seven RMON ranges are sums) and of
+  the time between frame starts (log-linear, eight bins an octave from 512 ns to 2^30 ns, with
+  underflow and overflow), 35-bit saturating bins with a sticky flag a histogram, in 16 DP16KD with
+  one read-modify-write sequencer a port, frozen by the counter snapshot write at the same cell
+  cycle and cleared or loaded by the same write, lazily through a phase bit a bin. Events are binned
+  at the writers (the interval as seconds difference times 10^9 plus nanoseconds difference) and
+  reach the unit through two register stages. Register target 5 reads the frozen copy through a
+  bridge of its own, and the command protocol's `HIST_READ` returns 64 bins in one reply.
+- The LVDS link (framing, idle words, credit, restart, ODDRX2F gearing on one edge clock, a frame
+  pair for each bank, and a start-up sequence that stops the edge clock while the divider and the
+  gearing leave reset).
 - The management port: RGMII receive and transmit, ARP, IPv4, ICMP echo, UDP command protocol with
   a retry store, the command engine as the only register-bus master, MDIO for the nine PHYs, PHY
-  reset under register control, and 15 counters.
+  reset under register control, and 15 counters. Every reference register unit registers its read
+  data and the bus its target select.
 - The time base with PPS discipline (rate trim, forward step, slew of a time that is ahead, missing
-  and early pulse flags, a tracking switch and a lock status that is set only within 12 ns).
+  and early pulse flags, a lock status set only within 12 ns).
 - The flash controller (quad SPI through USRMCLK, read ID, read, page program, sector erase, status
-  polling, refusal of any erase or program in the shipping image's area and the jump page sector,
-  a writable board settings sector, CRC check read back from the flash, reboot through
-  `programn_out` only after a good check), and the manufacture image built with ecppack and
-  ecpmulti in the layout those tools write.
-- Clock generation (two PLLs at fixed sites, one ECLKSYNCB, CLKDIVF, twelve global clocks with the
-  nine pin-clock buffers written in the top level), reset synchronizers, the pin file and its
-  generator, the board pin list, an EBR floorplan and a keep-out area for the histograms.
+  polling, refusal of any erase or program in the shipping image's area and the jump page sector, a
+  writable board settings sector, CRC check read back from the flash, reboot through `programn_out`
+  only after a good check). One packed bitstream is the release's, the one that the flash images
+  hold and the boot model loads.
+- Clock generation (two PLLs at fixed sites, one ECLKSYNCB, CLKDIVF, twelve global clocks), reset
+  synchronizers, the pin file and its generator, the board pin list, the EBR floorplan and the
+  histogram area with its checks.
 - A host tool for network operations (tools/massicot.py, Python standard library only, user guide
-  in doc/host_tool.rst): registers, counters through a snapshot, identity and status, MDIO, time
-  and PPS, receive-delay centring and the saved settings, and the field update with retries,
-  read-back, check and reboot.
+  in doc/host_tool.rst): registers, counters, identity and status, MDIO, time and PPS, receive-delay
+  centring, the field update, and `massicot hist` (freeze, optional clear, all 16 histograms with
+  their flags, RMON range sums, CSV), which says plainly when a board runs an image without
+  histograms.
 - Behavioural models of every ECP5 primitive used (sim/ecp5/) and of the QSPI flash and the boot
   rule (sim/flash/), all written here.
 - The C++ reference model with a model of the management port (refmodel/) and a UDP server around
-  it for the host tool's tests, the self-checking Verilator testbench of the real top level
-  (tb/top/, 38 cases in tests/cases/ and four full-length cases in tests/cases/full/), unit
-  testbenches for every unit, and two Murphi models.
+  it, the self-checking Verilator testbench of the real top level (tb/top/, 45 cases in tests/cases/
+  and four full-length cases in tests/cases/full/), unit testbenches for every unit, and two Murphi
+  models.
 
 ### Met
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | 38 of 38 pass on f5bfefa, every register access through UDP on the management pins except the cycle-exact reads listed below | runs/tb/all-cases.md |
-| full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo: every record byte-identical and in order, latency judged on every record (at most 62.9 us), no drop, free count 2,048 after every burst (on 6ed384c, 956 to 1,136 s a case) | runs/tb/full-length.md |
-| the five far-end checks | records exact and in order, free count back to 2,048, latency bound, and lost-clock recovery judged at the far end in every case; histograms not built | runs/release/1.0.md |
-| port counters | 64 bits, snapshot at one cycle: 42 snapshots over UDP during line-rate traffic equal the testbench's shadow count in all 192 words, and the final one the model; a carry past bit 31 after a load; unit test 16 of 16 with 16 plants caught | runs/tb/counters.md |
-| stamp offset | one design constant, 20 ns after the time base at the SFD's first edge at the pins; every stamp of every case within +/-16 ns of it (middles 19.98 to 20.03 ns) | runs/tb/far-end.md |
-| lost clock at the far end | the first record held back only by the stopped port reaches the far end within 5 us plus the derived transfer time (last word 0.78 to 1.40 us after the stop), and a `FREE_COUNT` read over UDP shows the cells back | runs/tb/far-end.md |
-| run-time receive delays | `tb_rx_delay` 552,825 checks on all 45 DELAYF with 9 plants caught; `rx_delay_sweep` moves a skewed port's delay over UDP and sees frames lost outside the eye and none inside | runs/tb/rx-delay.md |
-| management replies | every ARP, echo and command reply byte for byte with its FCS; the 15 management counters exact in every case | runs/tb/management.md |
-| flash update and image | good update then reboot boots the primary; cut update falls back to the shipping image; corrupt page refused at the check; shipping area refused and unchanged; the manufacture image from ecppack and ecpmulti boots in the boot model, and a cut update falls back | runs/tb/management.md, runs/flash/image.md |
-| host tool | 32 tests against the protocol model server and 14 plants caught; a small image updated, checked and rebooted through the RTL's management pins, 10 of 10 steps | runs/host/tool.md |
-| PPS | lock at +50 and -50 ppm, forward step, slew with time never going back, missing PPS, reference reset, stamps within +/-16 ns (period 1 s / 1,024 at the top level); over real seconds the time base alone locks 28 s (+50 ppm) and 31 s (-50 ppm) after the first edge and stays within +/-16 ns of true time at every cycle of the 5 s after lock | runs/capture/time_base_long.md |
-| drop accounting | every per-cause counter exact except the windows the specification names | runs/tb/checks.md |
-| line coverage of rtl/ | 95.1 % (3,146 of 3,308 lines) over 30 cases on f5bfefa | runs/tb/all-cases.md |
-| four-state run | no pin X or Z after reset in a 60 us Icarus run with frames on four capture ports, six UDP commands with their replies byte for byte, an MDIO read and a flash read, 43 of 43; 13 of 13 plants caught | runs/tb/fourstate.md |
-| netlist smoke test | the case `short` with every event on the synthesized netlist, lost clocks judged at the far end and the reads after the resets sent over UDP: 6,253 passed, 0 failed on 7439d33 | runs/tb/netlist.md, runs/tb/far-end.md |
-| Murphi models | both pass (alloc_pipe 139 s, merge_msg 140 s); each fails on its planted bug | runs/model/record.md |
-| floorplan | the keep-out area and its 18 EBR sites free on every routed seed of r11; a cell planted inside fails the check | doc/floorplan.rst, runs/top/floorplan.md |
-| crossings, hold, globals | every crossing inside its bound, no hold violation, all twelve clocks on globals, on every seed of r8, r10 and r11 | runs/top/pnr-release.md |
-| RGMII receive budgets | every port closes with its `DEL_VALUE`, PHY delay, board skew and tap size marked assumed; every other interface has its budget | doc/budgets.rst, runs/top/rx-delay.md |
-| pin file and pin list | 92 ports with LOC and IO_TYPE; ten clocks on PCLKT pins; 112 pins listed for the board with bank, VCCIO, I/O type, pair and termination | `make lpf-check`, doc/pins.rst, doc/pin_list.rst |
-| utilization | 43,662 LUT-equivalents against the 43,600 estimate, 119 EBR against 121 (table below) | runs/release/1.0.md |
-| planted faults | table rows 1 and 3 to 7 caught (row 2 retired with its line); every area's own plants caught | runs/ci/checks.md and each area's record |
-| CI | `.ci/run` on a clean clone of 7439d33: 17 passed, 0 failed in 2,608 s with installs, at a load of 9 to 19 beside five place-and-route runs; rows 8 to 10 of the planted-fault table were run apart, 9 of 9 caught | runs/ci/checks.md |
+| top-level cases | @@TBALL@@ | runs/tb/hist-cases.md |
+| histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
+| histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
+| full-length runs, 20 ms | the four cases with four freezes each (one or two with a clear), 64 of 64 histograms equal at every freeze, every record exact and in order, no drop, free count 2,048 after every burst, on 07e8c33 (histogram RTL before the writer's binning rewrite and the register-bus change) | runs/tb/full-length.md |
+| histogram unit testbench, from the specification | `tb_hist_unit` 12 of 12 checks on seeds 1 to 3 (about 230,000 bins compared after each of 56 to 60 freezes a seed; busy at most 2,145 cycles against the 2,180 derived and the 4,096 specified), `tb_writer_hist` 8 of 8 (every length, the interval edges, the second boundary, the refusal rule); 25 planted faults caught, run in three batches | runs/hist/unit.md |
+| histogram unit out of context | 164.69, 165.04 and 173.97 MHz against 120 MHz on seeds 1 to 3; 2,258 LUT-equivalents and 16 DP16KD | runs/hist/ooc.md |
+| reference-clock logic out of context | 178.06, 174.67 and 180.54 MHz against 169 MHz (a third over 127) on seeds 1 to 3, after the registered read path and the flash controller's decodes | runs/top/ref-logic-ooc.md |
+| management port out of context | 177.37, 171.17, 170.82 and 176.55 MHz against 169 MHz on seeds 1 to 4; seed 3 settles now | runs/top/mgmt-ooc.md |
+| cell core out of context, release 1.0 | 137.16, 122.77 and 130.24 MHz against 120 MHz on seeds 1 to 3 | runs/cell/ooc-hist.md |
+| size growth over release 1.0 | +4,334 LUT-equivalents (47,996 against release 1.0's 43,662) and +16 EBR (135 against 119), within the 4,360 and 16 allowed; the routed TRELLIS_COMB of r13, 50,790, is 4,796 above r11's | `make utilization`, runs/top/upgrade-checks.md |
+| frozen pin file and clock plan | the pin file's SHA-256, pin clock frequencies, timing targets, both PLLs' parameters and sites, the edge clock cells and twelve globals equal release 1.0's, before place and route and on every routed seed; each plant fails | runs/top/upgrade-checks.md |
+| histogram area | on every seed of r13 the 3,970 histogram cells inside X 2 to 23, Y 51 to 92 and every base cell outside it, the unit's 16 EBR on 16 of the 18 sites; a cell planted on either side fails the check | runs/top/pnr-upgrade.md |
+| crossings, hold, globals | every crossing inside its bound on every seed of r13, the histogram bridge on rows of its own (1.37 to 2.30 ns); no hold violation; the twelve clocks on the globals of release 1.0 | runs/top/pnr-upgrade.md |
+| time reload toggle | read from the routed SDF on every seed, 5.60 to 5.93 ns at worst against the 10.81 ns bound | runs/top/pnr-upgrade.md |
+| field update from release 1.0 | release 1.0 rebuilt from 7439d33 reproduces all seven recorded SHA-256s; a flash with release 1.0 as the shipping image and this tree's bitstream (30c2a37, before the histograms) as the primary boots the primary, and a cut update, a cut erase or a flipped bit boots release 1.0, each bitstream named by its bytes (9 of 9); release 1.0's RTL refuses target 5 and answers `HIST_READ` with status 1, the histogram RTL answers both | runs/flash/field-update.md |
+| update path | the diff of the flash controller, the command engine's flash handling and the host tool's update procedure against release 1.0, each change stated with its test | runs/release/update-path.md |
+| host tool | 43 tests and 22 plants against the model server (10 server plants); `massicot hist` through the RTL's management pins | runs/host/tool.md |
+| stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 45 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
+| four-state run | 43 of 43 after reset with traffic | runs/tb/fourstate.md |
+| planted faults | table rows 1 and 3 to 14 caught (rows 11 and 12 in rtl/hist) | runs/ci/checks.md |
+| CI | @@CI@@ | runs/ci/checks.md |
 
-### Place and route of the release
+### Place and route of the upgrade
 
-Run r11 on commit fb6167e, four seeds side by side, static placer, router1, with `ref_clk`
-constrained at 127 MHz so that the PLL clocks keep their period jitter (runs/top/pnr-release.md).
-Every seed meets every clock and hold, with all twelve clocks on globals, 23 of 23 crossings
-inside their bounds and the histogram area free. `make release` on a clean clone of 7439d33 gave
-seed 1 the same figures and packed the bitstream and the flash image (runs/release/1.0.md).
+Run r13 on commit 03c5014, four seeds side by side, static placer, router1, `ref_clk` constrained
+at 127 MHz so that the PLL clocks keep their period jitter, the histogram cells constrained into
+their area and the base cells out of it (runs/top/pnr-upgrade.md). Every seed meets every clock and
+hold, with all twelve clocks on the globals of release 1.0, every crossing inside its bound, the
+histogram area clean and the pin file and clock plan unchanged. The picture of the committed seed
+is runs/top/placement.png.
 
 | clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
 | --- | --- | --- | --- | --- | --- |
-| `ref_clk` | 127 MHz (125 and jitter) | 129.62 | 128.82 | 131.49 | 128.87 |
-| `cell_clk` | 91.44 MHz (90 and jitter) | 102.34 | 101.39 | 103.42 | 105.32 |
-| `link_sclk` | 152.44 MHz (150 and jitter) | 174.89 | 169.92 | 170.21 | 169.81 |
-| `mgmt_rx_clk` | 125 MHz | 194.89 | 140.21 | 172.38 | 166.25 |
-| receive clocks 0 to 7 | 125 MHz | 164.85 or more | 157.60 or more | 153.54 or more | 159.72 or more |
+| `ref_clk` | 127 MHz (125 and jitter) | 137.04 | 135.19 | 137.08 | 138.58 |
+| `cell_clk` | 91.44 MHz (90 and jitter) | 101.54 | 100.02 | 102.22 | 98.10 |
+| `link_sclk` | 152.44 MHz (150 and jitter) | 173.16 | 180.21 | 154.75 | 160.82 |
+| `mgmt_rx_clk` | 125 MHz | 185.91 | 191.98 | 161.76 | 209.07 |
+| receive clocks 0 to 7 | 125 MHz | 157.95 or more | 155.04 or more | 155.98 or more | 158.15 or more |
 | hold violations | | 0 | 0 | 0 | 0 |
-| result lines | | nextpnr 0, report 0, crossings 0, floorplan 0 | nextpnr 0, report 0, crossings 0, floorplan 0 | nextpnr 0, report 0, crossings 0, floorplan 0 | nextpnr 0, report 0, crossings 0, floorplan 0 |
-| router1 | | 1130.46 s | 1097.83 s | 1103.85 s | 1229.53 s |
+| result lines (nextpnr, report, crossings, floorplan, frozen) | | all 0 | all 0 | all 0 | all 0 |
+| router1 | | 2,800 s | 2,563 s | 2,080 s | 2,224 s |
 
-Utilization of r11 seed 1: 45,994 TRELLIS_COMB (55.0%), 32,333 TRELLIS_FF (38.7%), 119 DP16KD, 12 DCCA.
+Utilization of r13 seed 1: 50,790 TRELLIS_COMB (60.7%), 135 DP16KD, 12 DCCA. Release 1.0's place
+and route (r11, commit fb6167e) is kept in runs/top/pnr-release.md and runs/release/1.0.md, with
+the later clean run of its head that missed `ref_clk` (125.30 MHz) and the fix above.
 
-Utilization of the release RTL by unit (`make utilization` on 6ed384c, LUT-equivalents from a
-synthesis that keeps the hierarchy):
+Utilization by unit (`make utilization` on 03c5014, LUT-equivalents from a synthesis that keeps the
+hierarchy):
 
 | unit | LUT | estimate | FF | EBR | estimate |
 | --- | --- | --- | --- | --- | --- |
-| capture port (x8) | 16,824 | 14,400 | 13,080 | 16 | 16 |
+| capture port (x8) | 18,568 | 14,400 | 14,744 | 16 | 16 |
 | cell buffer | 3,169 | 6,500 | 1,731 | 64 | 64 |
 | cell allocator | 721 | 2,500 | 261 | 4 | 6 |
 | descriptor queues and merge | 7,781 | 4,000 | 7,381 | 24 | 16 |
 | reassembly | 614 | 4,500 | 303 | 0 | 8 |
 | LVDS link | 1,269 | 3,000 | 1,653 | 4 | 4 |
-| management port and register bus | 5,473 | 4,500 | 3,975 | 3 | 4 |
-| time base and per-port counters | 5,702 | 3,000 | 4,126 | 4 | 2 |
-| flash update | 1,544 | 1,200 | 500 | 0 | 1 |
-| other (receive delay control, top) | 565 | | 242 | 0 | |
-| total | 43,662 | 43,600 | 33,252 | 119 | 121 |
+| management port and register bus | 5,690 | 4,500 | 4,345 | 3 | 4 |
+| time base and per-port counters | 5,755 | 3,000 | 4,218 | 4 | 2 |
+| flash update | 1,549 | 1,200 | 534 | 0 | 1 |
+| per-port histograms | 2,301 | 4,360 | 1,374 | 16 | 16 |
+| other | 579 | | 775 | 0 | |
+| total | 47,996 | 43,600 | 37,319 | 135 | 121 |
+
+The writers' binning is counted with the capture ports, whose group holds the ingress writers.
 
 ### Open
 
 These are the known issues, each with its reason. None is waived.
 
-1. **Cell core alone at 120 MHz.** Out of context the cell core with the per-unit flush copies
-   reached 118.01, 120.29, 127.99 and 126.66 MHz on seeds 1 to 4 (tree of commit 471035e, before
-   the counter store), limited on seeds 1 and 3 by the cell registers' counter read select, which
-   the counter store has since replaced. The cell core with the counter store reached 129.87 MHz on
-   seed 2; its seed 1 placed with 40% more wire and was stopped unrouted after 5,462 s. The merged
-   cell core was not run alone (runs/top/timing-fixes.md, runs/cell/counters.md). In the full
-   design `cell_clk` keeps 10.9% or more over its jitter-charged target on every seed of r11.
-2. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
+1. **Release 1.1 not made.** `RELEASE` still reads 1.0. Not yet run for the upgrade: `make release`
+   from a clean clone of a release commit, the field-update image with this tree's own bitstream as
+   the primary (it was built with 30c2a37's, before the histograms), the full-length runs on the
+   final RTL (they ran on 07e8c33, before the writer's binning rewrite and the register-bus change),
+   line coverage with the histogram unit on its own line, the netlist smoke test and the four-state
+   run with a freeze and a histogram read, and CI's time on an idle machine.
+2. **Place and route on the head.** r13 ran on 03c5014. Later commits change test targets in mk/
+   and checks in flow/, which are build inputs, so a synthesis of the head carries a later `COMMIT`
+   constant than the routed design of r13, and release 1.0 showed that a constant alone can move a
+   seed. rtl/ and the constraints are those of r13.
+3. **Cell core with the histograms at 120 MHz.** Out of context the cell core with the histogram
+   path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94), and with the rewritten
+   binning 119.33 and 121.68 MHz on seeds 2 and 3 (65a5b0c). The failing paths lie in units that
+   the upgrade does not change (the allocator's walk answer through reassembly, a descriptor FIFO's
+   head-free term placed 60 columns away), and no worst path touches the histogram logic. The cell
+   core of release 1.0 meets 120 MHz on all three seeds (runs/cell/ooc-hist.md).
+4. **Size margin.** The upgrade grows the design by 4,334 of the 4,360 LUT-equivalents allowed, 26 to spare, and the writers' binning takes
+   about 1,700 of it.
+5. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
    directly and bank 7 through the neighbour input of its edge-clock selector, with the CLKDIVF on
    bank 6. No published figure bounds the SCLK-to-ECLK skew that the gearing tolerates. In bank 7
    the neighbour input is assumed to stay inside bank 6's own spread, and its sub-bit lateness is an
-   assumed 0.40 ns of the lane-skew budget. A whole-word shift of bank 7 is absorbed by its own
-   frame pair (DR-22), and the divider and the gearing leave reset while the edge clock is stopped
-   (DR-23), but that sequence is checked on the project's own primitive models only and its order
-   is the vendor's as recalled, not from a stored document.
-3. **Management port out of context.** With the slot RAMs read through the EBR output register the
-   port reaches 170.79, 177.75 and 171.44 MHz on seeds 1, 2 and 4 against 166 MHz; on seed 3 the
-   static placer did not settle its block RAMs in 33 minutes and was stopped
-   (runs/top/timing-fixes.md).
-4. **External figures assumed.** The RGMII budget's data-sheet window, DELAYF tap size, direction
+   assumed 0.40 ns of the lane-skew budget. The start-up sequence is checked on the project's own
+   primitive models only, and its order is the vendor's as recalled, not from a stored document.
+6. **External figures assumed.** The RGMII budget's data-sheet window, DELAYF tap size, direction
    sense and shortest `MOVE` pulse, PHY internal delay and board skew; the lane-skew budget's FPGA
    output window, board match and far-end figures; the PLL input limits and output jitter behind
    the 127 MHz constraint; the flash output time and the MCLK choice; and the device's boot
-   behaviour with the images that ecppack and ecpmulti write (preamble search, switch to quad read,
-   jump after a failed load, `PROGRAMN` loading the next-boot address) are taken from recalled
-   data-sheet figures or from the tools' output, not from stored vendor documents, and none is
-   measured on a board (doc/budgets.rst, doc/clocks.rst, doc/flash.rst).
-5. **Release checks not done in full.** `make release` ran from a clean clone and passed, and
-   the boot model booted its flash image (9 of 9), but the summary's commit line came out empty,
-   since fixed in the recipe (runs/release/1.0.md). The full-length cases ran on the RTL model, not
-   on the netlist. The time base ran over real seconds only at exactly +50 and -50 ppm,
-   with no PPS jitter.
-6. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
-   reference reset uses the stand-in master, because a UDP command takes about 2 us. The lost-clock
-   times are judged at the far end as well, and on the netlist only there.
-7. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
-   through the writer testbench, but not by the writer-rate check, because W10 still leaves the
-   writer at 8.71 M words/s, above the 7.78 M words/s the write-load figure needs. The rate check
-   catches the added plant W17 (runs/tb/checks.md).
-8. **Not built:** the field upgrade with per-port histograms of frame length and inter-arrival
-   time (register target 5 answers `rb_err`). Its area, EBR sites, clock domain and snapshot strobe
-   are reserved (doc/floorplan.rst).
-9. **Weaknesses found and kept listed:**
+   behaviour with the images that ecppack and ecpmulti write are taken from recalled data-sheet
+   figures or from the tools' output, not from stored vendor documents, and none is measured on a
+   board (doc/budgets.rst, doc/clocks.rst, doc/flash.rst).
+7. **Flash controller cycle comparison fails.** The flash controller's decodes were moved into its
+   write stage for `ref_clk`. Its unit tests (20, 20 and 2 checks) and 26 planted faults pass and
+   the window rule that changed is stated in doc/flash.rst, but the new cycle-by-cycle comparison
+   of its bus answers and pins against the previous controller (`make flash-trace-compare`) finds
+   the same 604,202 changes at offsets of 13 to 41 cycles and then diverges, which points at the
+   testbench's schedule and was not proved (runs/top/ref-logic-ooc.md).
+8. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
+   reference reset uses the stand-in master, because a UDP command takes about 2 us; the
+   histogram read in the first cycle after a cell reset is the exception and goes over UDP.
+9. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
+   through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
+10. **Weaknesses found and kept listed:**
    - A bridge access refused after a time-out could still be performed if the far clock stops
      without a reset and restarts within two far cycles of the time-out.
    - A queued frame dropped by a flush counts in both `FRAMES_QUEUED` and `DROP_FLUSH`, by rule.
-   - `RX_DROP_BUSY` and the management receive FIFO overflow are exercised in unit tests only, and
-     MDIO at the top level only in the four-state run, whose PHY answer is the testbench's own; no
-     case reaches `DROP_NO_DESCRIPTOR`.
    - The merge's shortest release interval is exactly the required 6 cycles, with no margin.
-   - The stamp offset of 20 ns holds on the device only while the routed delay of the time reload
-     toggle stays under 10.81 ns, which no script reads from the routed design; on assumed figures
-     the side ports stamp up to 0.62 ns later than the top ports.
+   - Histograms: the model decides a counted frame from the design's end-word status, cross-checked
+     against the stimulus except near flushes and port-down, and follows the design's own busy
+     level for ignored writes; reading all 16 histograms takes about 2 ms, so the intermediate
+     freezes of `hist_line_rate` read bins 0 to 15 only and older cases freeze without reading;
+     the netlist run reports the histograms as not run; the unit's read path relies on the writers
+     never sending a bin outside the layout (an assertion in simulation, no filter in hardware);
+     `HIST_READ`'s cycle figure with the registered bus is derived, not measured.
+   - The management port's static placement failed to settle on seed 1 for three earlier netlists
+     and on seed 3 once before, so a later change can bring it back on any seed.
    - The far-end lost-clock bound allows 0.3 us of fixed transfer, about 80 ns above what was
-     measured. Under traffic the free count read over UDP is judged within a range of up to 47
-     cells, and the second stop of `lost_clock_queued` cannot be judged at the far end.
-   - Port counters: the [8] timing and the ignored writes are checked in the unit test only; at the
-     top level the snapshot cycle is pinned only by the few snapshots that traffic meets in the
-     write cycle and the next (4 and 9 of 42); the delta widths rest on a tested, not proved,
-     192-cycle bound; the store takes 4 EBR against the 2 estimated.
-   - Receive delays: a frame at a tap outside the eye loses its SFD and is counted nowhere, and a
-     move across the eye's edge put one frame in `DROP_ABORT`, which the specification's wording
-     does not name. The image does not apply the saved taps by itself; the host tool does after
-     boot. The management port's own sweep outside its window is not tested.
+     measured, and the second stop of `lost_clock_queued` cannot be judged at the far end.
+   - Port counters: the delta widths rest on a tested, not proved, 192-cycle bound; the store takes
+     4 EBR against the 2 estimated.
+   - Receive delays: a frame at a tap outside the eye loses its SFD and is counted nowhere, the
+     simulated eye has one edge only, and the centring procedure has not been run on a board.
    - The PPS proportional term rounds toward minus infinity, so lock at -50 ppm takes 31 s of the
-     40 s allowed; an edge whose first synchronizer flop resolves late reads 8 ns low, which the
-     12 ns lock window does not cover. A time 0.5 s ahead takes about 1,140 s to slew out.
+     40 s allowed; an edge whose first synchronizer flop resolves late reads 8 ns low.
    - A burst of fewer than about ten bytes on the management port, cut by a receive reset just
      after its end, can be lost uncounted.
    - The E13 route into the reference clock buffer varies from 0.57 to 1.10 ns between runs and is
-     checked only against 1.5 ns; TXC follows the oscillator's duty cycle, so the board needs a
-     48 to 52% part; the QSPI chip-select hold has no margin at the mixed corner.
+     checked only against 1.5 ns; TXC follows the oscillator's duty cycle; the QSPI chip-select hold
+     has no margin at the mixed corner.
    - The four-state run misses 24 other unreset registers on its paths, which the design loads
      before use and Icarus resolves optimistically.
-   - The host tool's test server and the tool were written from the same map, so a shared misreading
-     would pass; through the RTL the MDIO value, `delay-centre` and the counter rate mode were not
-     run.
-   - The top-level harness's flash update programs pages 1 to the last and then page 0, not from
-     the last page down as the flash note and the host tool do; the boot model reads no compressed
-     bitstream.
+   - The host tool's test server and the tool were written from the same reading of the map, so a
+     shared misreading would pass.
    - The ABC binary of this Yosys stops on an assertion in its `&mfs` step on the full netlist, so
-     the flow maps without `&mfs` and fails on any ABC stop (runs/top/synth-abc.md).
-   - The command engine takes 50 + 13 n cycles for a READ of n words on the time base and on
-     targets 3 and 4; every access starts a cycle after a registered decode.
-   - `RELEASE` and `COMMIT` change with every commit, so `make synth` and every target after it
-     run again after any commit, documents included.
+     the flow maps without `&mfs` (runs/top/synth-abc.md).
+   - Nothing in the flow times out a stuck nextpnr run, and a packer group split between the
+     histogram area and the rest would hang a seed without an error.
    - Several units exceed the requirements' LUT estimates (table above).
-10. **Run-time receive delays partly tested.** `tb_rx_delay` and `rx_delay_sweep` cover DR-35 to
-   DR-39 in simulation. A frame arriving at the reset's jump back to `DEL_VALUE` is not tested, and
-   the simulated eye has one edge only, because the DELAYF and IDDRX1F models have no setup or hold
-   window. The centring procedure has not been run on a board (runs/tb/rx-delay.md).

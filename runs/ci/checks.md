@@ -96,3 +96,50 @@ with their apt installs apart, beside a netlist simulation (load 4 to 10):
 | 2bbcb98 | `16 passed, 0 failed` | 24 min 58 s | 1,494 s (synthesis and pack 299 s, planted faults 233 s, short case 193 s, four-state run 50 s) |
 
 The planted-fault step ran rows 1 and 3 to 7 and caught all six.
+
+## Steps side by side
+
+`tests/ci.py` now runs the steps in lanes side by side, each step's output in build/ci/ and printed
+when it ends (in full when it fails), and `tests/mutation/run.py` plants `MUTATION_JOBS` faults at a
+time, each in a copy of its own. Steps that share a build folder or the reference model's objects
+stay in one lane. The closing line still counts every step.
+
+| run | commit | steps | closing line | time of the steps | machine load |
+| --- | --- | --- | --- | --- | --- |
+| first with four lanes | 03c5014 | 21 | `20 passed, 1 failed` | 1,485 s | 11 to 17, beside four place-and-route seeds |
+| five lanes | 13e5982 | 21 | `19 passed, 2 failed` | 989 s | 8 to 17, beside place and route and `tb-all` |
+
+The first run's miss was the short case, whose harness read `COUNTER_CONTROL` [8] only four times
+after a snapshot, which the histogram sweep now outlasts; the bench polls up to 40 times since. In
+the first run one lane held all the unit tests and took 1,485 s, so they were split over two lanes.
+The second run's misses were the identity test and row 14 of the planted-fault table:
+
+- `top-identity-test` compared `COMMIT` with HEAD, which a merge or a commit of documents can
+  follow. It now compares with the last commit of the build inputs, and passed 22 of 22.
+- Row 14 (`rx_delay_ctrl.v`, the reset loop of `port_word` starting at port 1) was not caught by
+  lint and the short case. It is equivalent: `port_word[0]` loses only its reset value, which the
+  first cycle after the reset replaces, and `lb_rdata` has a reset of its own. The row stays listed
+  as equivalent, and row 15 was drawn in its place.
+
+Neither time was measured on an idle machine.
+
+## Planted faults of the upgrade
+
+`make mutation-draw N=2 SEED=11 UNDER=rtl/hist` and `make mutation-draw N=2 SEED=11` added rows 11
+to 14, and `make mutation-draw N=1 SEED=12` row 15, each committed before its first run.
+`make mutation-run MUTATION_JOBS=3` on the committed table printed `13 passed, 0 failed`:
+
+| row | file | operator | caught by |
+| --- | --- | --- | --- |
+| 11 | rtl/hist/hist_sequencer.v | const-plus-one (the width of `reads_left`) | `make lint hist-test` |
+| 12 | rtl/hist/hist_count.v | const-plus-one (the width of the adder's operand) | `make lint hist-test` |
+| 13 | rtl/cellbuf/round_robin8.v | const-plus-one (the width of `lowest_preferred`) | `make lint cellbuf-test` |
+| 14 | rtl/top/rx_delay_ctrl.v | const-plus-one (the reset loop of `port_word` from port 1) | equivalent, not run |
+| 15 | rtl/hist/hist_sequencer.v | eq-to-ne (the marker taken at the wrong tail) | `make lint hist-test` |
+
+## Crossing check with the histogram bridge
+
+`flow/crossings.py` lists each register bridge on its own row and requires both directions of the
+cell, histogram and link bridges. Run on release 1.0's r11 seed 1 report, which has no histogram
+bridge, it printed `crossings: no register bridge, hist crossing ref -> cell in the report` and the
+same for `cell -> ref`, `18 passed, 4 failed` (the other two failures are that run's missing SDF).
