@@ -142,7 +142,7 @@ and route from run r13 on that commit.
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | @@TBALL@@ | runs/tb/hist-cases.md |
+| top-level cases | 45 of 45 pass on 13e5982 (rtl/ of 03c5014), 258,442 checks in 41 min at three cases at a time, every register access through UDP on the management pins except the cycle-exact reads of Open item 8 | runs/tb/hist-cases.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | the four cases with four freezes each (one or two with a clear), 64 of 64 histograms equal at every freeze, every record exact and in order, no drop, free count 2,048 after every burst, on 07e8c33 (histogram RTL before the writer's binning rewrite and the register-bus change) | runs/tb/full-length.md |
@@ -158,7 +158,7 @@ and route from run r13 on that commit.
 | time reload toggle | read from the routed SDF on every seed, 5.60 to 5.93 ns at worst against the 10.81 ns bound | runs/top/pnr-upgrade.md |
 | field update from release 1.0 | release 1.0 rebuilt from 7439d33 reproduces all seven recorded SHA-256s; a flash with release 1.0 as the shipping image and this tree's bitstream (30c2a37, before the histograms) as the primary boots the primary, and a cut update, a cut erase or a flipped bit boots release 1.0, each bitstream named by its bytes (9 of 9); release 1.0's RTL refuses target 5 and answers `HIST_READ` with status 1, the histogram RTL answers both | runs/flash/field-update.md |
 | update path | the diff of the flash controller, the command engine's flash handling and the host tool's update procedure against release 1.0, each change stated with its test | runs/release/update-path.md |
-| host tool | 43 tests and 22 plants against the model server (10 server plants); `massicot hist` through the RTL's management pins | runs/host/tool.md |
+| host tool | 43 tests and 22 plants against the model server (10 server plants); `make host-rtl` on the release RTL, 13 of 13 steps, `massicot hist` with and without a clear among them | runs/host/tool.md |
 | stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 45 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
 | four-state run | 43 of 43 after reset with traffic | runs/tb/fourstate.md |
 | planted faults | table rows 1 and 3 to 14 caught (rows 11 and 12 in rtl/hist) | runs/ci/checks.md |

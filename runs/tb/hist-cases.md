@@ -127,3 +127,11 @@ of them with 7 new.
   them.
 - The live flags are judged only at a freeze's read. No case reads them while a frame that could
   change them is counted.
+
+## Run on the merged tree
+
+`make tb-all` in a clean clone of 13e5982, whose rtl/ equals that of r13 (03c5014: the histogram
+RTL with the register-bus read path, the flash controller's and the command engine's registered
+decisions), at a machine load of 8 to 17: 45 of 45 cases passed, 258,442 checks, 0 failed, in
+40 min 57 s. `make host-rtl` on the same RTL passed 13 of 13 steps, the testbench's own checks
+1,644 passed, 0 failed.
