@@ -108,3 +108,15 @@ the port may bring it back on any seed.
   yet shown cleared on the full die.
 - `make ref-ooc REF_OOC_MGMT=1` was not run again.
 - The baseline was not run on seed 4, and step 1 not on seeds 3 and 4.
+
+## Afterwards
+
+- The host-rtl miss above was the top-level harness reading `COUNTER_CONTROL` [8] only four times
+  after a snapshot; with the histogram sweep covered by [8] the harness now polls up to 40 times,
+  and `make host-rtl` on the merged tree passed 13 of 13 (runs/tb/hist-cases.md).
+- The 123.26 MHz finding is cleared on the full die: run r13 keeps `ref_clk` at 135.19 to 138.58 MHz
+  on all four seeds, and the command engine is on none of its worst paths (runs/top/pnr-upgrade.md).
+- Seed 3 alone on the release 1.0 RTL (`make ooc UNIT=mgmt_port FREQ=169 SEED=3`, tree of
+  3df7317, before any of these changes) placed in 26 s of simulated annealing with no block RAM
+  overlap left and routed at 170.01 MHz (`ref_clk`) and 234.03 MHz (`mgmt_rx_clk`), so the seed that
+  once never settled does so on that netlist too.
