@@ -117,6 +117,6 @@ the port may bring it back on any seed.
 - The 123.26 MHz finding is cleared on the full die: run r13 keeps `ref_clk` at 135.19 to 138.58 MHz
   on all four seeds, and the command engine is on none of its worst paths (runs/top/pnr-upgrade.md).
 - Seed 3 alone on the release 1.0 RTL (`make ooc UNIT=mgmt_port FREQ=169 SEED=3`, tree of
-  3df7317, before any of these changes) placed in 26 s of simulated annealing with no block RAM
+  e3ff672, whose rtl/ is release 1.0's) placed in 26 s of simulated annealing with no block RAM
   overlap left and routed at 170.01 MHz (`ref_clk`) and 234.03 MHz (`mgmt_rx_clk`), so the seed that
   once never settled does so on that netlist too.
