@@ -160,7 +160,7 @@ and route from run r13 on that commit.
 | update path | the diff of the flash controller, the command engine's flash handling and the host tool's update procedure against release 1.0, each change stated with its test | runs/release/update-path.md |
 | host tool | 43 tests and 22 plants against the model server (10 server plants); `make host-rtl` on the release RTL, 13 of 13 steps, `massicot hist` with and without a clear among them | runs/host/tool.md |
 | stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 45 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
-| four-state run | 43 of 43 after reset with traffic | runs/tb/fourstate.md |
+| four-state run | 43 of 43 after reset with traffic, in the CI run on 13e5982; no histogram freeze or read in it yet | runs/tb/fourstate.md |
 | planted faults | table rows 1 and 3 to 14 caught (rows 11 and 12 in rtl/hist) | runs/ci/checks.md |
 | CI | clean-clone runs of `.ci/run` with the steps in lanes side by side: 989 s of steps on 13e5982 under a load of 8 to 17, with two misses (the identity test's comparison and an equivalent planted fault) fixed and each rerun alone since | runs/ci/checks.md |
 
