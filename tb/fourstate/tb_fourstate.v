@@ -18,7 +18,7 @@ module tb_fourstate;
     localparam real RESET_HOLD_PS = 2.0e6;
     localparam real SETTLE_PS = 40.0e3;
     localparam real LINK_SETTLE_PS = 160.0e3;
-    localparam real WINDOW_PS = 60.0e6;
+    localparam real WINDOW_PS = 66.0e6;
 
     // Traffic inside the window, from its start. Capture frames wait for the free-list
     // initialization, and the MDIO read frame takes 64 MDC cycles of 512 ns.
@@ -27,6 +27,7 @@ module tb_fourstate;
     localparam real CAPTURE_START_PS = 26.0e6;
     localparam real REPLY_WAIT_PS = 10.0e6;
     localparam real MDIO_WAIT_PS = 45.0e6;
+    localparam real HIST_WAIT_PS = 36.0e6;
 
     // Three good frames on each of ports 0, 2, 5 and 7
     localparam [7:0] TRAFFIC_PORTS = 8'b1010_0101;
@@ -161,7 +162,7 @@ module tb_fourstate;
     wire [3:0] flash_dq_drive = dut.flash_dq_drive;
 
     // CHECK TABLE
-    localparam integer CHECKS = 43;
+    localparam integer CHECKS = 48;
     localparam integer C_LINK_LOCK = 0;
     localparam integer C_CELL_LOCK = 1;
     localparam integer C_REF_RST = 2;
@@ -198,6 +199,11 @@ module tb_fourstate;
     localparam integer C_RECORDS = 40;
     localparam integer C_RECORD_BYTES = 41;
     localparam integer C_LINK_WORDS = 42;
+    localparam integer C_FREEZE_WRITE = 43;
+    localparam integer C_FREEZE_DONE = 44;
+    localparam integer C_HIST_REGISTERS = 45;
+    localparam integer C_HIST_PORT0_LENGTH = 46;
+    localparam integer C_HIST_PORT2_INTERVAL = 47;
 
     reg [8*64-1:0] check_name [0:CHECKS-1];
     reg [8*64-1:0] name_text;
@@ -247,6 +253,11 @@ module tb_fourstate;
         check_name[C_RECORDS]       = "one record on the link for every frame sent";
         check_name[C_RECORD_BYTES]  = "records equal to the frames sent";
         check_name[C_LINK_WORDS]    = "link words aligned on both frame pairs";
+        check_name[C_FREEZE_WRITE]  = "reply to WRITE COUNTER_CONTROL freeze";
+        check_name[C_FREEZE_DONE]   = "reply to READ COUNTER_CONTROL, [8] clear";
+        check_name[C_HIST_REGISTERS] = "reply to READ HIST_FLAGS to HIST_LAYOUT";
+        check_name[C_HIST_PORT0_LENGTH] = "reply to HIST_READ port 0 length bins 0 to 11";
+        check_name[C_HIST_PORT2_INTERVAL] = "reply to HIST_READ port 2 interval bins 7 to 11";
         // One sample a clock cycle, or an edge for the DDR pins, less 1% for the window's ends
         for (n = 0; n < CHECKS; n = n + 1)
             least[n] = 1;
@@ -258,8 +269,8 @@ module tb_fourstate;
             least[n] = $rtoi(0.99 * WINDOW_PS / REF_HALF_PS);
         for (n = C_LINK_CLK; n <= C_LINK_DATA; n = n + 1)
             least[n] = $rtoi(0.99 * WINDOW_PS / (1.0e6 / 600.0));
-        // Six replies of 72 bytes or more, a record for every frame, a link word every 6.67 ns
-        least[C_REPLY_KNOWN] = 6 * 72;
+        // Twelve replies of 72 bytes or more, a record for every frame, a link word every 6.67 ns
+        least[C_REPLY_KNOWN] = 12 * 72;
         least[C_RECORDS] = 8;
         least[C_RECORD_BYTES] = 4 * FRAMES_PER_PORT;
         least[C_LINK_WORDS] = $rtoi(0.98 * (WINDOW_PS - LINK_SETTLE_PS) / (4.0e6 / 600.0));
@@ -878,10 +889,15 @@ module tb_fourstate;
     // COMMAND EXCHANGE
     // One command frame, then its reply compared byte for byte with the one built here. The
     // IPv4 identification of the replies counts from zero after the reference reset.
+    localparam integer REPLY_DATA_OFFSET = 8 + 42 + 16;   // preamble, headers, command header
+
     integer sequence_number = 0;
     integer reply_identification = 0;
+    reg [7:0] reply_data_bytes [0:511];
 
-    task automatic exchange;
+    // Outcome -2 for no reply, -1 for a reply equal to the one built, otherwise the first byte
+    // that differs. A check that is not counted prints nothing, so a poll can judge its own reply.
+    task automatic exchange_bytes;
         input integer index;
         input [7:0]   opcode;
         input [7:0]   count;
@@ -889,10 +905,12 @@ module tb_fourstate;
         input [31:0]  argument;
         input integer command_words;
         input [31:0]  command_data;
+        input [7:0]   status;
         input [31:0]  result;
-        input integer reply_words;
-        input [127:0] reply_data;              // first word in the top bits
-        integer replies_before, offset, word, difference;
+        input integer data_length;             // reply data bytes, from reply_data_bytes
+        input         counted;
+        output integer outcome;
+        integer replies_before, offset, difference;
         real deadline;
         begin
             sequence_number = sequence_number + 1;
@@ -904,9 +922,10 @@ module tb_fourstate;
                 command_bytes[offset] = built[offset];
             command_length = built_length;
 
-            build_payload(opcode | 8'h80, 8'd0, sequence_number, address, result, reply_words);
-            for (word = 0; word < reply_words; word = word + 1)
-                put_payload(16 + 4 * word, 4, reply_data[32 * (reply_words - 1 - word) +: 32]);
+            build_payload(opcode | 8'h80, status, sequence_number, address, result, 0);
+            for (offset = 0; offset < data_length; offset = offset + 1)
+                payload[16 + offset] = reply_data_bytes[offset];
+            payload_length = 16 + data_length;
             build_udp(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, BOARD_PORT, HOST_PORT, reply_identification);
             reply_identification = reply_identification + 1;
             for (offset = 0; offset < 8; offset = offset + 1)
@@ -922,24 +941,194 @@ module tb_fourstate;
                 #(100.0e3);
 
             difference = -1;
-            if (replies == replies_before)
-                $display("  %0s: no reply in %0.1f us", check_name[index], REPLY_WAIT_PS / 1.0e6);
-            else begin
+            if (replies == replies_before) begin
+                if (counted)
+                    $display("  %0s: no reply in %0.1f us", check_name[index], REPLY_WAIT_PS / 1.0e6);
+                outcome = -2;
+            end else begin
                 for (offset = 0; offset < expected_length && difference < 0; offset = offset + 1)
                     if (offset >= reply_length || reply_bytes[offset] !== expected_bytes[offset])
                         difference = offset;
                 if (difference < 0 && reply_length != expected_length)
                     difference = expected_length;
-                if (difference >= 0)
+                if (counted && difference >= 0)
                     $display("  %0s: %0d-byte reply differs at byte %0d, %h seen, %h expected", check_name[index],
                              reply_length, difference,
                              difference < reply_length ? reply_bytes[difference] : 8'hxx,
                              difference < expected_length ? expected_bytes[difference] : 8'hxx);
-                else
+                else if (counted)
                     $display("  %0s: %0d-byte reply at %0.3f us", check_name[index], reply_length,
                              $realtime / 1.0e6);
+                outcome = difference;
             end
-            note(index, replies == replies_before || difference >= 0, 1, {63'd0, replies == replies_before});
+            if (counted)
+                note(index, outcome != -1, 1, {63'd0, outcome == -2});
+        end
+    endtask
+
+    // Register commands, with up to four reply words
+    task automatic exchange;
+        input integer index;
+        input [7:0]   opcode;
+        input [7:0]   count;
+        input [31:0]  address;
+        input [31:0]  argument;
+        input integer command_words;
+        input [31:0]  command_data;
+        input [31:0]  result;
+        input integer reply_words;
+        input [127:0] reply_data;              // first word in the top bits
+        integer offset, outcome;
+        begin
+            for (offset = 0; offset < 4 * reply_words; offset = offset + 1)
+                reply_data_bytes[offset] = reply_data[8 * (4 * reply_words - 1 - offset) +: 8];
+            exchange_bytes(index, opcode, count, address, argument, command_words, command_data, 8'd0,
+                           result, 4 * reply_words, 1'b1, outcome);
+        end
+    endtask
+
+    // HISTOGRAMS
+    // The bins that the frames sent must give, from the layouts of the specification. A
+    // frame's interval is taken from the driver's spacing of L + 21 receive cycles of 8 ns.
+    localparam integer CELL_BASE = 32'h1000;
+    localparam integer HIST_BASE = 32'h5000;
+    localparam integer STAMP_BOUND_NS = 16;
+    localparam integer FREEZE_POLLS = 8;
+
+    reg [34:0] predicted_bins [0:15][0:255];
+    reg        unsure [0:15][0:255];          // a bin that an interval near its edge may reach
+
+    function integer length_bin;
+        input integer length;
+        begin
+            if (length <= 64)
+                length_bin = 0;
+            else if (length <= 127)
+                length_bin = 1 + (length - 65) / 8;
+            else if (length <= 1023)
+                length_bin = 9 + (length - 128) / 16;
+            else if (length <= 1518)
+                length_bin = 65 + (length - 1024) / 16;
+            else
+                length_bin = 96 + (length - 1519) / 64;
+        end
+    endfunction
+
+    function integer interval_bin;
+        input integer interval;
+        integer top;
+        begin
+            if (interval < 512)
+                interval_bin = 0;
+            else if (interval >= 32'h4000_0000)
+                interval_bin = 169;
+            else begin
+                top = 9;
+                while (interval >> (top + 1) != 0)
+                    top = top + 1;
+                interval_bin = 1 + 8 * (top - 9) + ((interval >> (top - 3)) & 7);
+            end
+        end
+    endfunction
+
+    initial begin : histogram_prediction
+        integer histogram, bin, port, index, interval, lowest, highest;
+        for (histogram = 0; histogram < 16; histogram = histogram + 1) begin
+            for (bin = 0; bin < 256; bin = bin + 1) begin
+                predicted_bins[histogram][bin] = 35'd0;
+                unsure[histogram][bin] = 1'b0;
+            end
+        end
+        for (port = 0; port < 8; port = port + 1)
+            if (TRAFFIC_PORTS[port])
+                for (index = 0; index < FRAMES_PER_PORT; index = index + 1) begin
+                    bin = length_bin(frame_length(port, index));
+                    predicted_bins[2 * port][bin] = predicted_bins[2 * port][bin] + 35'd1;
+                    if (index > 0) begin
+                        interval = 8 * (frame_length(port, index - 1) + 21);
+                        bin = interval_bin(interval);
+                        predicted_bins[2 * port + 1][bin] = predicted_bins[2 * port + 1][bin] + 35'd1;
+                        // Each stamp may be off by the stamp bound, so an interval within twice
+                        // that of a bin edge can land in either bin, and neither can be read
+                        lowest = interval_bin(interval - 2 * STAMP_BOUND_NS);
+                        highest = interval_bin(interval + 2 * STAMP_BOUND_NS);
+                        if (lowest != highest)
+                            for (bin = lowest; bin <= highest; bin = bin + 1)
+                                unsure[2 * port + 1][bin] = 1'b1;
+                    end
+                end
+    end
+
+    task automatic read_histogram;
+        input integer index;
+        input [3:0]   histogram;
+        input integer first_bin;
+        input integer count;
+        integer bin, outcome, filled, offset;
+        reg [39:0] seen;
+        reg near_edge;
+        begin
+            filled = 0;
+            near_edge = 1'b0;
+            for (bin = first_bin; bin < first_bin + count; bin = bin + 1) begin
+                reply_data_bytes[5 * (bin - first_bin)] = {5'd0, predicted_bins[histogram][bin][34:32]};
+                reply_data_bytes[5 * (bin - first_bin) + 1] = predicted_bins[histogram][bin][31:24];
+                reply_data_bytes[5 * (bin - first_bin) + 2] = predicted_bins[histogram][bin][23:16];
+                reply_data_bytes[5 * (bin - first_bin) + 3] = predicted_bins[histogram][bin][15:8];
+                reply_data_bytes[5 * (bin - first_bin) + 4] = predicted_bins[histogram][bin][7:0];
+                if (predicted_bins[histogram][bin] != 35'd0)
+                    filled = filled + 1;
+                near_edge = near_edge | unsure[histogram][bin];
+            end
+            $display("  %0s: %0d bins expected nonzero", check_name[index], filled);
+            if (near_edge)
+                $display("  %0s: an interval lies within the stamp bound of a bin edge", check_name[index]);
+            exchange_bytes(index, 8'h03, count[7:0], {28'd0, histogram}, first_bin, 0, 32'd0, 8'd0,
+                           count, 5 * count, 1'b1, outcome);
+            note(index, near_edge, 1, {63'd0, near_edge});
+            // Bins that differ
+            if (outcome >= 0)
+                for (bin = 0; bin < count; bin = bin + 1) begin
+                    seen = 40'd0;
+                    for (offset = 0; offset < 5; offset = offset + 1)
+                        seen = {seen[31:0], reply_bytes[REPLY_DATA_OFFSET + 5 * bin + offset]};
+                    if (seen !== {5'd0, predicted_bins[histogram][first_bin + bin]})
+                        $display("    bin %0d: %h seen, %h expected", first_bin + bin, seen,
+                                 {5'd0, predicted_bins[histogram][first_bin + bin]});
+                end
+        end
+    endtask
+
+    // A freeze, then COUNTER_CONTROL is read until [8] is clear. A busy reply must equal the
+    // one built with [8] set, and any other reply ends the wait as a miss.
+    task automatic freeze_histograms;
+        integer polls, outcome, offset;
+        reg done, busy;
+        begin
+            exchange(C_FREEZE_WRITE, 8'h02, 8'd1, CELL_BASE + 32'h024, 32'd0, 1, 32'h0000_0001, 32'd1,
+                     0, 128'd0);
+            polls = 0;
+            done = 1'b0;
+            busy = 1'b1;
+            while (!done && busy && polls < FREEZE_POLLS) begin
+                for (offset = 0; offset < 4; offset = offset + 1)
+                    reply_data_bytes[offset] = 8'h00;
+                exchange_bytes(C_FREEZE_DONE, 8'h01, 8'd1, CELL_BASE + 32'h024, 32'd0, 0, 32'd0, 8'd0,
+                               32'd1, 4, 1'b0, outcome);
+                polls = polls + 1;
+                done = outcome == -1;
+                busy = outcome == REPLY_DATA_OFFSET + 2 && reply_bytes[REPLY_DATA_OFFSET + 2] === 8'h01 &&
+                       reply_bytes[REPLY_DATA_OFFSET + 3] === 8'h00 && reply_length == expected_length;
+                if (busy)
+                    #(500.0e3);
+            end
+            if (done)
+                $display("  %0s: [8] clear at %0.3f us, read %0d times", check_name[C_FREEZE_DONE],
+                         $realtime / 1.0e6, polls);
+            else
+                $display("  %0s: %0d replies, last differs at byte %0d, [8] %0s", check_name[C_FREEZE_DONE],
+                         polls, outcome, busy ? "still set" : "not read");
+            note(C_FREEZE_DONE, !done, 32, polls);
         end
     endtask
 
@@ -1012,6 +1201,17 @@ module tb_fourstate;
                          {5'd0, 1'b0, MDIO_PHY, MDIO_REGISTER, 16'd0}, 32'd1, 0, 128'd0);
                 exchange(C_REPLY_FLASH_READ, 8'h11, 8'd4, {8'd0, FLASH_READ_ADDRESS}, 32'd0, 0, 32'd0, 32'd4,
                          4, FLASH_READ_DATA);
+
+                // Histograms after the last capture frame has been counted
+                while (frames_sent < 4 * FRAMES_PER_PORT && $realtime < window_start + HIST_WAIT_PS)
+                    #(100.0e3);
+                #(1.0e6);
+                freeze_histograms;
+                exchange(C_HIST_REGISTERS, 8'h01, 8'd4, HIST_BASE + 32'h004, 32'd0, 0, 32'd0, 32'd4, 4,
+                         {32'd0, 32'd0, 32'd0, 32'h4849_0001});
+                read_histogram(C_HIST_PORT0_LENGTH, 4'd0, 0, 12);
+                read_histogram(C_HIST_PORT2_INTERVAL, 4'd5, 7, 5);
+
                 while (mdio_reads + mdio_other == 0 && $realtime < window_start + MDIO_WAIT_PS)
                     #(100.0e3);
                 while (mdio_position >= 0 && $realtime < window_start + MDIO_WAIT_PS)
