@@ -269,7 +269,8 @@ module tb_fourstate;
             least[n] = $rtoi(0.99 * WINDOW_PS / REF_HALF_PS);
         for (n = C_LINK_CLK; n <= C_LINK_DATA; n = n + 1)
             least[n] = $rtoi(0.99 * WINDOW_PS / (1.0e6 / 600.0));
-        // Twelve replies of 72 bytes or more, a record for every frame, a link word every 6.67 ns
+        // The replies of eleven commands give 889 bytes or more, a record for every frame, a link
+        // word every 6.67 ns
         least[C_REPLY_KNOWN] = 12 * 72;
         least[C_RECORDS] = 8;
         least[C_RECORD_BYTES] = 4 * FRAMES_PER_PORT;
