@@ -7,7 +7,7 @@ frames on four capture ports, UDP commands on the management port, an MDIO read 
 After the capture frames it freezes the histograms and reads their registers and some frozen bins,
 which must equal the bins that the frames sent give under the layouts of the *Specification*,
 Histograms. It builds all of rtl/*/*.v with the primitive models of sim/ecp5 and the flash model of
-sim/flash. The run stays in CI, because it takes 82 s against 52 s for the earlier idle run of
+sim/flash. The run stays in CI, because it takes 74 to 82 s against 52 s for the earlier idle run of
 40 us.
 
 ## Set-up
@@ -187,7 +187,7 @@ management replies 6, MDIO read frames 1, other frames 0
 | `make tb-fourstate` with traffic, tree of 0b01458 | 62.0 us | 83 s | 43 passed, 0 failed |
 | `make tb-fourstate-plants`, four at a time, 0b01458 | 13 x 62 to 122 us | 348 s | 13 of 13 caught |
 | `make tb-fourstate` before the histogram commands, rtl/ as at 2d7cf89 | 62.0 us | 68 s | 43 passed, 0 failed |
-| `make tb-fourstate` with the histogram commands, rtl/ as at 2d7cf89 | 68.0 us | 82 s | 48 passed, 0 failed |
+| `make tb-fourstate` with the histogram commands, rtl/ as at 2d7cf89 | 68.0 us | 82 and 74 s | 48 passed, 0 failed |
 | `make tb-fourstate-plants`, three at a time, same tree | 15 x 68 to 134 us | 460 s | 15 of 15 caught |
 
 The three trees give the same record counts and sample counts. On 0b01458 the `FLASH_READ` reply
