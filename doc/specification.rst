@@ -993,8 +993,8 @@ Bins 170 to 255 stay zero. Bin i of 1 to 168 starts at (8 + m) x 2^(e - 3) ns wi
 / 8 and m = (i - 1) mod 8, so the bins below 1,024 ns are 64 ns wide and each octave has eight.
 Back-to-back 64-byte frames start 672 ns apart. A port at +/-100 ppm shows 664 or 680 ns where a
 time reload falls between two stamps, still bin 3 (640 to 703 ns), and the stamp bound of +/-16 ns
-on each stamp allows 640 to 704 ns. The range starts at 512 ns so that no interval of real frames
-falls below it.
+on each stamp allows 640 to 704 ns, so 704 ns reaches bin 4. The range starts at 512 ns so that
+no interval of real frames falls below it.
 
 The first counted frame after a cell reset, the first after its port has been down and the first
 after its crossing FIFO has been held in reset have no interval and add nothing to the

@@ -160,9 +160,9 @@ and route from run r13 on that commit.
 | update path | the diff of the flash controller, the command engine's flash handling and the host tool's update procedure against release 1.0, each change stated with its test | runs/release/update-path.md |
 | host tool | 43 tests and 22 plants against the model server (10 server plants); `make host-rtl` on the release RTL, 13 of 13 steps, `massicot hist` with and without a clear among them | runs/host/tool.md |
 | stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 45 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
-| four-state run | 43 of 43 after reset with traffic, in the CI run on 13e5982; no histogram freeze or read in it yet | runs/tb/fourstate.md |
+| four-state run | 48 of 48 after reset with traffic, a freeze and histogram reads by `READ` and `HIST_READ` compared byte for byte (17 bins of two histograms), on the RTL of r13; 15 plants caught | runs/tb/fourstate.md |
 | planted faults | table rows 1 and 3 to 14 caught (rows 11 and 12 in rtl/hist) | runs/ci/checks.md |
-| CI | clean-clone runs of `.ci/run` with the steps in lanes side by side: 989 s of steps on 13e5982 under a load of 8 to 17, with two misses (the identity test's comparison and an equivalent planted fault) fixed and each rerun alone since | runs/ci/checks.md |
+| CI | `.ci/run` on a clean clone of 3e5be45: 21 passed, 0 failed, 945 s of steps in lanes side by side beside `tb-full`, `tb-plants` and a four-state plant run (load 6 to 20); the time on an idle machine was not measured | runs/ci/checks.md |
 
 ### Place and route of the upgrade
 
@@ -216,8 +216,8 @@ These are the known issues, each with its reason. None is waived.
    from a clean clone of a release commit, the field-update image with this tree's own bitstream as
    the primary (it was built with 30c2a37's, before the histograms), the full-length runs on the
    final RTL (they ran on 07e8c33, before the writer's binning rewrite and the register-bus change),
-   line coverage with the histogram unit on its own line, the netlist smoke test and the four-state
-   run with a freeze and a histogram read, and CI's time on an idle machine.
+   line coverage with the histogram unit on its own line, the netlist smoke test with a freeze and a
+   histogram read, and CI's time on an idle machine.
 2. **Place and route on the head.** r13 ran on 03c5014. Later commits change test targets in mk/
    and checks in flow/, which are build inputs, so a synthesis of the head carries a later `COMMIT`
    constant than the routed design of r13, and release 1.0 showed that a constant alone can move a

@@ -143,3 +143,9 @@ to 14, and `make mutation-draw N=1 SEED=12` row 15, each committed before its fi
 cell, histogram and link bridges. Run on release 1.0's r11 seed 1 report, which has no histogram
 bridge, it printed `crossings: no register bridge, hist crossing ref -> cell in the report` and the
 same for `cell -> ref`, `18 passed, 4 failed` (the other two failures are that run's missing SDF).
+
+The same procedure on 3e5be45, with both fixes, beside the full-length runs, the top-level harness
+plants and a four-state plant run (load 6 to 20): `21 passed, 0 failed`, 945 s of steps. The
+slowest lanes were the unit tests (capture, cell core, link, models, flash models and pins) and
+synthesis with the flow checks. The four-state run grew by about 10 s since, with its histogram
+freeze and reads.
