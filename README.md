@@ -145,7 +145,7 @@ and route from run r13 on that commit.
 | top-level cases | 45 of 45 pass on 13e5982 (rtl/ of 03c5014), 258,442 checks in 41 min at three cases at a time, every register access through UDP on the management pins except the cycle-exact reads of Open item 8 | runs/tb/hist-cases.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
-| full-length runs, 20 ms | the four cases with four freezes each (one or two with a clear), 64 of 64 histograms equal at every freeze, every record exact and in order, no drop, free count 2,048 after every burst, on 07e8c33 (histogram RTL before the writer's binning rewrite and the register-bus change) | runs/tb/full-length.md |
+| full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 2d7cf89 (rtl/ of r13), 976 to 1,260 s a case | runs/tb/full-length.md |
 | histogram unit testbench, from the specification | `tb_hist_unit` 12 of 12 checks on seeds 1 to 3 (about 230,000 bins compared after each of 56 to 60 freezes a seed; busy at most 2,145 cycles against the 2,180 derived and the 4,096 specified), `tb_writer_hist` 8 of 8 (every length, the interval edges, the second boundary, the refusal rule); 25 planted faults caught, run in three batches | runs/hist/unit.md |
 | histogram unit out of context | 164.69, 165.04 and 173.97 MHz against 120 MHz on seeds 1 to 3; 2,258 LUT-equivalents and 16 DP16KD | runs/hist/ooc.md |
 | reference-clock logic out of context | 178.06, 174.67 and 180.54 MHz against 169 MHz (a third over 127) on seeds 1 to 3, after the registered read path and the flash controller's decodes | runs/top/ref-logic-ooc.md |
@@ -214,10 +214,9 @@ These are the known issues, each with its reason. None is waived.
 
 1. **Release 1.1 not made.** `RELEASE` still reads 1.0. Not yet run for the upgrade: `make release`
    from a clean clone of a release commit, the field-update image with this tree's own bitstream as
-   the primary (it was built with 30c2a37's, before the histograms), the full-length runs on the
-   final RTL (they ran on 07e8c33, before the writer's binning rewrite and the register-bus change),
-   line coverage with the histogram unit on its own line, the netlist smoke test with a freeze and a
-   histogram read, and CI's time on an idle machine.
+   the primary (it was built with 30c2a37's, before the histograms), line coverage with the
+   histogram unit on its own line, the netlist smoke test with a freeze and a histogram read, and
+   CI's time on an idle machine.
 2. **Place and route on the head.** r13 ran on 03c5014. Later commits change test targets in mk/
    and checks in flow/, which are build inputs, so a synthesis of the head carries a later `COMMIT`
    constant than the routed design of r13, and release 1.0 showed that a constant alone can move a

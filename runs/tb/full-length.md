@@ -58,3 +58,19 @@ target reported as a failure. The target now depends on `tb-build`.
 
 Not run: the full-length cases on the synthesized netlist, and any full-length case with errors,
 resets or lost clocks.
+
+## Run on the RTL of r13
+
+`make tb-full TB_FULL_JOBS=4` in a clean clone of 2d7cf89 (rtl/ equal to that of r13, 03c5014),
+the four cases side by side at a machine load of 13 to 23:
+
+| case | checks | wall time | records | worst latency | histograms |
+| --- | --- | --- | --- | --- | --- |
+| `jumbo_bursts` | 47,892 passed, 0 failed | 976 s | 46,332, 0 predicted drops | 62,945 ns | 4 freezes, 64 of 64 equal |
+| `line_rate_64` | 238,859 passed, 0 failed | 988 s | 237,744, 0 predicted drops | 990 ns | 4 freezes, 64 of 64 equal |
+| `line_rate_65` | 236,059 passed, 0 failed | 1,003 s | 234,944, 0 predicted drops | 1,144 ns | 4 freezes, 64 of 64 equal |
+| `line_rate_mix` | 17,374 passed, 0 failed | 1,260 s | 16,259, 0 predicted drops | 46,252 ns | 4 freezes, 64 of 64 equal |
+
+Every record was byte-identical to the model and in order, no frame was dropped, and every freeze
+compared all 256 bins of all 16 histograms with none undecided. `jumbo_bursts` read the free count
+as 2,048 after the 42 of its 66 bursts that end while no freeze is being read.
