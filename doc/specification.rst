@@ -75,8 +75,8 @@ Units and clocks
      - built
    * - histograms (upgrade)
      - ``cell_clk``
-     - 16 EBR (plan)
-     - not built
+     - 16 x 512 x 36 (16 EBR), live and frozen bins of one histogram in each
+     - built
 
 There are twelve global clocks. They are the eight capture receive clocks, the management receive
 clock, the board reference, the cell clock and the link system clock. The ten clocks from pins enter
