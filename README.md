@@ -162,7 +162,7 @@ and route from run r13 on that commit.
 | stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 45 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
 | four-state run | 48 of 48 after reset with traffic, a freeze and histogram reads by `READ` and `HIST_READ` compared byte for byte (17 bins of two histograms), on the RTL of r13; 15 plants caught | runs/tb/fourstate.md |
 | planted faults | table rows 1 and 3 to 14 caught (rows 11 and 12 in rtl/hist) | runs/ci/checks.md |
-| CI | `.ci/run` on a clean clone of 3e5be45: 21 passed, 0 failed, 945 s of steps in lanes side by side beside `tb-full`, `tb-plants` and a four-state plant run (load 6 to 20); the time on an idle machine was not measured | runs/ci/checks.md |
+| CI | `.ci/run` on a clean clone of 4a6cae1 (the four-state run with its histogram reads): 21 passed, 0 failed, 856 s of steps in lanes side by side beside `tb-full` and `tb-plants` (load 13 to 23); the time on an idle machine was not measured | runs/ci/checks.md |
 
 ### Place and route of the upgrade
 

@@ -149,3 +149,6 @@ plants and a four-state plant run (load 6 to 20): `21 passed, 0 failed`, 945 s o
 slowest lanes were the unit tests (capture, cell core, link, models, flash models and pins) and
 synthesis with the flow checks. The four-state run grew by about 10 s since, with its histogram
 freeze and reads.
+
+On 4a6cae1, with the four-state run's histogram freeze and reads, beside the full-length runs and
+the top-level harness plants (load 13 to 23): `21 passed, 0 failed`, 856 s of steps.
