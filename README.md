@@ -227,8 +227,8 @@ These are the known issues, each with its reason. None is waived.
    the upgrade does not change (the allocator's walk answer through reassembly, a descriptor FIFO's
    head-free term placed 60 columns away), and no worst path touches the histogram logic. The cell
    core of release 1.0 meets 120 MHz on all three seeds (runs/cell/ooc-hist.md).
-4. **Size margin.** The upgrade grows the design by 4,334 of the 4,360 LUT-equivalents allowed, 26 to spare, and the writers' binning takes
-   about 1,700 of it.
+4. **Size margin.** The upgrade grows the design by 4,334 of the 4,360 LUT-equivalents allowed,
+   26 to spare, and the writers' binning takes about 1,700 of it.
 5. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
    directly and bank 7 through the neighbour input of its edge-clock selector, with the CLKDIVF on
    bank 6. No published figure bounds the SCLK-to-ECLK skew that the gearing tolerates. In bank 7
