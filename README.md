@@ -161,7 +161,8 @@ and route from run r13 on that commit.
 | host tool | 43 tests and 22 plants against the model server (10 server plants); `make host-rtl` on the release RTL, 13 of 13 steps, `massicot hist` with and without a clear among them | runs/host/tool.md |
 | stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 45 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
 | four-state run | 48 of 48 after reset with traffic, a freeze and histogram reads by `READ` and `HIST_READ` compared byte for byte (17 bins of two histograms), on the RTL of r13; 15 plants caught | runs/tb/fourstate.md |
-| planted faults | table rows 1 and 3 to 14 caught (rows 11 and 12 in rtl/hist) | runs/ci/checks.md |
+| planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
+| top-level harness plants | `make tb-plants` on 13e5982 (rtl/ of r13): 52 of its 56 plants run and caught, none missed; the last four were still running when this was written, so they are not counted | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 4a6cae1 (the four-state run with its histogram reads): 21 passed, 0 failed, 856 s of steps in lanes side by side beside `tb-full` and `tb-plants` (load 13 to 23); the time on an idle machine was not measured | runs/ci/checks.md |
 
 ### Place and route of the upgrade

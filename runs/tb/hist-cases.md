@@ -135,3 +135,7 @@ RTL with the register-bus read path, the flash controller's and the command engi
 decisions), at a machine load of 8 to 17: 45 of 45 cases passed, 258,442 checks, 0 failed, in
 40 min 57 s. `make host-rtl` on the same RTL passed 13 of 13 steps, the testbench's own checks
 1,644 passed, 0 failed.
+
+`make tb-plants` in the same clone ran the 56 plants of the harness one after another beside other
+runs. When this record was written, 52 had run, each caught (its case failed on the planted fault),
+and none had been missed; the last four had not finished and are not counted.
