@@ -554,9 +554,11 @@ With the register's clock to output (about 0.5 ns) and the LVCMOS33 output buffe
 0.8 ns. Taken at 4.8 ns it leaves 23.2 ns of setup and 8.8 ns of hold, and the mixed corner below is
 unchanged.
 
-Chip select falls one slot before the first rising clock edge and rises 16 ns after the last one,
-so it meets tSLCH and tCHSH with the same arithmetic. We take both paths at the same corner, as they
-share the die. With the clock path slow and the data path fast the hold comes to 5 ns, which meets
+Chip select falls with the first bit at the start of a slot, 16 ns (two ``ref_clk`` cycles) before
+the first rising clock edge, and rises 16 ns after the last one. Its setup at the flash is therefore
+that of the data, 24 ns slow and 16 ns fast against the 5 ns of tSLCH, and it meets tCHSH with the
+same arithmetic. We take both paths at the same corner, as they share the die. With the clock path
+slow and the data path fast the hold comes to 5 ns, which meets
 tCHDX and meets tCHSH with nothing to spare. Chip select stays high for four slots (128 ns) between
 commands, and 31.25 MHz lies below the clock limit of every command used. The flash controller's
 unit testbench runs both columns of both tables with these delays on its pins and checks DQ0 setup

@@ -313,8 +313,9 @@ The request into each synchronizer of ``clock_gen`` is a named wire (``ref_reset
 ``cell_reset_request``, ``link_reset_request``), so a testbench can hold one domain in reset alone
 by forcing the ``rst_in`` of that synchronizer.
 
-The PHYs leave reset together with the reference domain (``phy_rst_n`` is the inverse of
-``ref_rst``).
+``phy_rst_n`` is the inverse of the board reset ORed with ``PHY_CONTROL[0]``, with no register
+after the gate, so a reference reset leaves the PHYs running (*Interface timing budgets*, PHY reset
+and PROGRAMN).
 
 Frozen clock plan
 -----------------

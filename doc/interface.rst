@@ -53,13 +53,14 @@ manufacture), and the image keeps no setting across a reference reset.
        (``DROP_LOST_CLOCK`` or ``DROP_FLUSH``) and one whose end word is bad counts its bad cause
    * - RXC stops
      - the port is marked down after 0.5 us (see Lost clock)
-   * - RX_DV low between frames with any data (in-band status)
+   * - RX_DV low between frames with any data (in-band status) or with RX_ER (carrier extension,
+       false carrier)
      - ignored
 
 Frames are accepted back to back with a gap of one byte time or more. A frame that starts one idle
 byte after the previous one is still stamped in the cycle that takes its SFD. The capture ports
 accept frames of any length from one byte, and only good frames of 64 to 9,018 bytes leave as
-records.
+records. An SFD followed at once by the fall of RX_DV is a frame of zero bytes (``DROP_RUNT``).
 
 A frame's stamp is the time base at the SFD's first edge at the pins, the RXC rising edge that
 carries the low nibble of 8'hD5, plus 20 ns, within +/-16 ns. One constant serves every capture

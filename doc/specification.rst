@@ -503,7 +503,9 @@ Normal operation goes as follows.
 
 * At the first edge after configuration the time is far off. If it is behind by more than the
   threshold, the time base adds the error to the time in one cycle, the trim is set to the frequency
-  term alone, and ``PPS_STATUS[3]`` is set.
+  term alone, and ``PPS_STATUS[3]`` is set. No drift has been seen at the first edge after
+  configuration or a reference reset, so the frequency term stays zero there (the trim is the
+  proportional term alone, or zero after a step).
 * The next second shows the drift of the reference, at most 50 us inside the capture range, and the
   estimate sets the frequency term from it to within a few units. The proportional term then takes
   50 us down to 1 us in 7 s, and the loop is tracking 3 edges later, about 11 s after the step.

@@ -424,7 +424,8 @@ write. The decoder leaves at least five idle cycles between two accesses of one 
 
 An unmapped address reads zero and is acknowledged with ``rb_err`` set. The decoder holds the cell,
 link and histogram maps itself, so an unmapped offset in those targets is refused without crossing.
-A write to a read-only register is ignored and acknowledged without error.
+A write to a read-only register is ignored and acknowledged without error. A read of a write-only
+register returns zero without error.
 
 A bridge flips a request toggle and holds the address and data. The far side acts on the request
 once it has been pending for three far cycles, performs one local access and flips the acknowledge
@@ -613,8 +614,9 @@ Cell registers (base 16'h1000):
 
 ``LT_INJECT`` flips stored bits of one link-table write. Bit 0 flips link data bit 0 and bit 1 flips
 check bit 0 (stored bit 11), so 2'b11 gives a double-bit error. Writing bit 2 arms the injection,
-which then applies to the first link write from the next cycle on and clears itself. A read returns
-the armed flag in bit 2 and the pattern in [1:0].
+which then applies to the first link write from the next cycle on, and the armed flag clears itself.
+The pattern in [1:0] stays as written. A read returns the armed flag in bit 2 and the pattern in
+[1:0].
 
 Every port counter is 64 bits wide and does not wrap in service (``BYTES_QUEUED`` at line rate
 takes over 4,000 years). Hosts read the counters from a snapshot copy. A write of
@@ -740,7 +742,8 @@ Link registers (base 16'h2000):
    * - 16'h010
      - ``RECORDS_FILLED``
      - RO
-     - records completed with filler words
+     - records that the link completes with filler words. A record that a flush completes in
+       reassembly is not counted.
    * - 16'h014
      - ``RESTARTS``
      - RO
@@ -912,7 +915,9 @@ finished, which for an erase can take the flash's full erase time.
 Management registers
 ^^^^^^^^^^^^^^^^^^^^
 
-Base 16'h3000, on ``ref_clk``. A settings change applies from the next received frame.
+Base 16'h3000, on ``ref_clk``. A settings change applies from the next received frame and to every
+reply that starts after the write, so the reply to the command that made it already comes from the
+new MAC address, IPv4 address and UDP port.
 
 .. list-table::
    :header-rows: 1
@@ -996,7 +1001,8 @@ Base 16'h3000, on ``ref_clk``. A settings change applies from the next received 
      - echo replies sent
    * - 10
      - ``CMD_EXECUTED``
-     - commands performed and answered, whatever their status
+     - commands performed and answered, whatever their status. A command that reads this counter
+       does not count itself.
    * - 11
      - ``CMD_REPLAYED``
      - retries answered with the stored reply
