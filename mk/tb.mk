@@ -99,32 +99,23 @@ TB_BAD_CASES := jumbo_eight:s/expect_low.920/expect_low\ 900/ \
   rx_delay_sweep:s/delay_tap.0.30.inside/delay_tap\ 0\ 30\ outside/ \
   rx_delay_sweep:s/delay_move.0.30/delay_move\ 0\ 45/ \
   hist_saturate:s/0xFFFFFFFF.0x00030000/0xFFFFFFFF\ 0x00010000/
+# The plants run side by side, TB_PLANT_JOBS at a time; a bad case keeps the checksum of its edit
+# in its name, so two edits of one case do not share a file.
+TB_PLANT_JOBS ?= 4
+
 tb-plants: $(TB_SIM)
-	@mkdir -p $(TB_DIR)/plants; caught=0; missed=0; \
-	for item in $(TB_PLANTS); do \
-	  c=$${item%%:*}; p=$${item#*:}; log=$(TB_DIR)/plants/$$c-$$p.log; \
-	  $(TB_SIM) --case $(TB_CASE_DIR)/$$c.case --plant $$p > $$log 2>&1; \
-	  if [ $$? -ne 0 ] && tail -n 1 $$log | grep -q '^[0-9]* passed, [1-9][0-9]* failed$$'; then \
-	    caught=$$((caught + 1)); echo "caught  $$c --plant $$p: $$(grep -m 1 'FAIL\|^mismatch' $$log)"; \
-	  else missed=$$((missed + 1)); echo "MISSED  $$c --plant $$p"; fi; \
-	done; \
-	for item in $(TB_NETLIST_PLANTS); do \
-	  c=$${item%%:*}; p=$${item#*:}; log=$(TB_DIR)/plants/$$c-$$p-netlist.log; \
-	  $(TB_SIM) --case $(TB_CASE_DIR)/$$c.case --plant $$p --netlist > $$log 2>&1; \
-	  if [ $$? -ne 0 ] && tail -n 1 $$log | grep -q '^[0-9]* passed, [1-9][0-9]* failed$$'; then \
-	    caught=$$((caught + 1)); echo "caught  $$c --plant $$p --netlist: $$(grep -m 1 'FAIL' $$log)"; \
-	  else missed=$$((missed + 1)); echo "MISSED  $$c --plant $$p --netlist"; fi; \
-	done; \
-	for item in $(TB_BAD_CASES); do \
-	  c=$${item%%:*}; edit=$${item#*:}; bad=$(TB_DIR)/plants/$$c-bad.case; log=$(TB_DIR)/plants/$$c-bad.log; \
-	  sed "$$edit" $(TB_CASE_DIR)/$$c.case > $$bad; \
-	  if cmp -s $$bad $(TB_CASE_DIR)/$$c.case; then missed=$$((missed + 1)); echo "MISSED  $$bad is unchanged"; continue; fi; \
-	  $(TB_SIM) --case $$bad > $$log 2>&1; \
-	  if [ $$? -ne 0 ] && tail -n 1 $$log | grep -q '^[0-9]* passed, [1-9][0-9]* failed$$'; then \
-	    caught=$$((caught + 1)); echo "caught  $$bad: $$(grep -m 1 'FAIL\|^mismatch' $$log)"; \
-	  else missed=$$((missed + 1)); echo "MISSED  $$bad"; fi; \
-	done; \
-	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
+	@rm -rf $(TB_DIR)/plants && mkdir -p $(TB_DIR)/plants
+	@{ for item in $(TB_PLANTS); do echo "plant $$item"; done; \
+	   for item in $(TB_NETLIST_PLANTS); do echo "netlist $$item"; done; \
+	   for item in $(TB_BAD_CASES); do printf 'bad %s\n' "$$item"; done; } > $(TB_DIR)/plants/list.txt
+	@xargs -d '\n' -P $(TB_PLANT_JOBS) -I{} sh tb/top/run_plant.sh $(TB_SIM) $(TB_CASE_DIR) $(TB_DIR)/plants {} \
+	  < $(TB_DIR)/plants/list.txt | tee $(TB_DIR)/plants/summary.txt
+	@caught=$$(grep -c '^caught' $(TB_DIR)/plants/summary.txt); \
+	  missed=$$(grep -vc '^caught' $(TB_DIR)/plants/summary.txt); \
+	  expected=$$(wc -l < $(TB_DIR)/plants/list.txt); \
+	  test $$((caught + missed)) -eq $$expected || \
+	    { echo "tb-plants: $$((caught + missed)) results for $$expected plants"; missed=$$((missed + 1)); }; \
+	  echo "$$caught passed, $$missed failed"; test $$missed -eq 0
 
 # A copy of the RTL whose merge lets a stopped port go only once its receive reset has reset the
 # crossing FIFO, about 7.6 us after the stop. The far-end check must fail, also with the probe
