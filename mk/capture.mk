@@ -10,7 +10,7 @@ VERILATOR_TB := verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style
 
 # Unit testbenches: sources, top module and parameters of each run
 CAPTURE_TESTS := sync fifo_small fifo_full fifo_fast fifo_wide time pps_fast pps_slow regbus capture_fast \
-	capture_slow capture_pps
+	capture_slow capture_pps capture_tail
 capture_sync_SRC := $(CAPTURE_TB)/tb_sync.sv rtl/common/reset_sync.v rtl/common/sync_bits.v
 capture_sync_TOP := tb_sync
 capture_fifo_small_SRC := $(CAPTURE_TB)/tb_async_fifo.sv $(CAPTURE_COMMON)
@@ -47,6 +47,10 @@ capture_capture_slow_OPT := -GPPM=-100 --output-split-cfuncs 1000000
 capture_capture_pps_SRC := $(capture_capture_fast_SRC)
 capture_capture_pps_TOP := tb_capture_port
 capture_capture_pps_OPT := -GPPM=100 -GLATE_SYNC=1 -GPPS=1 --output-split-cfuncs 1000000
+# Driven at the pins through the IDDRX1F and DELAYF models, which come last for their timescale.
+capture_capture_tail_SRC := $(CAPTURE_TB)/tb_capture_tail.sv rtl/top/rgmii_rx_io.v $(CAPTURE_RTL) rtl/time/time_base.v \
+	sim/ecp5/DELAYF.v sim/ecp5/IDDRX1F.v
+capture_capture_tail_TOP := tb_capture_tail
 
 .PHONY: capture-lint capture-test capture-plant capture-syn capture-ooc lint test
 lint: capture-lint
