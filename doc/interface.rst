@@ -52,7 +52,8 @@ manufacture), and the image keeps no setting across a reference reset.
        is counted when its end word arrives, so one that is cut before then counts as cut
        (``DROP_LOST_CLOCK`` or ``DROP_FLUSH``) and one whose end word is bad counts its bad cause
    * - RXC stops
-     - the port is marked down after 0.5 us (see Lost clock)
+     - a frame whose last byte RXC has not followed by 6 cycles is dropped (``DROP_LOST_CLOCK``),
+       and the port is marked down after 0.5 us (see Lost clock)
    * - RX_DV low between frames with any data (in-band status)
      - ignored
 
@@ -238,6 +239,15 @@ A port whose RXC stops is marked down within 0.5 us. Its merge key is infinity w
 partial frame's cells are back in the free count within 5 us, and its queued descriptors leave in
 order. The port comes back when RXC has run regularly for 11.4 us, and its first record follows its
 first time reload.
+
+A frame is complete once RXC has run 6 cycles after its last byte. If the clock stops sooner, the
+frame is dropped (``DROP_LOST_CLOCK``). The cycles are counted at the pins as the rising RXC edges
+after the falling edge that carries the high nibble of the last FCS byte, so the first of them is
+the edge at which RX_DV is low. The sixth edge writes the frame's end word into the crossing FIFO.
+The count was measured by the ``capture_tail`` testbench of ``make capture-test`` on the tree of
+commit b97ad87, which drives the pins through the DELAYF and IDDRX1F models.
+A complete frame is still dropped (``DROP_LOST_CLOCK``) if the port is marked down before the ingress
+writer has queued it (*Specification*, What the protocol models settled).
 
 At the link and the management port this shows as follows.
 
