@@ -235,13 +235,22 @@ module tb_flash_ctrl #(
                             COMMAND = 12'h00C, ID = 12'h010, CRC = 12'h014, EXPECTED = 12'h018,
                             REFUSED = 12'h01C, PAGE = 12'h100;
 
+    // Every input of the controller changes DRIVE_DELAY after the edge, as it would from a
+    // register. Verilator lets a process woken by the edge update a variable before the flip-flops
+    // of that edge have sampled it, and the controller sees the new value or the old one depending
+    // on whether a continuous assignment lies between, so an access driven on the edge itself can
+    // act a cycle early or not.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     task automatic lb_write(input logic [11:0] address, input logic [31:0] data);
         @(posedge ref_clk);
+        #(DRIVE_DELAY);
         lb_req <= 1'b1;
         lb_we <= 1'b1;
         lb_addr <= address;
         lb_wdata <= data;
         @(posedge ref_clk);
+        #(DRIVE_DELAY);
         lb_req <= 1'b0;
         lb_we <= 1'b0;
     endtask
@@ -250,10 +259,12 @@ module tb_flash_ctrl #(
     // bus takes it.
     task automatic lb_read(input logic [11:0] address, output logic [31:0] data);
         @(posedge ref_clk);
+        #(DRIVE_DELAY);
         lb_req <= 1'b1;
         lb_we <= 1'b0;
         lb_addr <= address;
         @(posedge ref_clk);
+        #(DRIVE_DELAY);
         lb_req <= 1'b0;
         @(posedge ref_clk);
         @(posedge ref_clk);
@@ -366,6 +377,7 @@ module tb_flash_ctrl #(
         wait (!configuring);
         ref_rst <= 1'b1;
         repeat (4) @(posedge ref_clk);
+        #(DRIVE_DELAY);
         ref_rst <= 1'b0;
         repeat (4) @(posedge ref_clk);
     endtask
@@ -710,14 +722,7 @@ module tb_flash_ctrl #(
         lb_write(EXPECTED, crc_of(image, image.size()));
         flash_op(4'd5, 24'h000000, 24'(image.size()), status);
         check(C_REBOOT, status[1], $sformatf("check before reboot %h", status));
-        @(posedge ref_clk);
-        lb_req <= 1'b1;
-        lb_we <= 1'b1;
-        lb_addr <= COMMAND;
-        lb_wdata <= 32'hB007_0006;
-        @(posedge ref_clk);
-        lb_req <= 1'b0;
-        lb_we <= 1'b0;
+        lb_write(COMMAND, 32'hB007_0006);
         #1;
         reboot_edge = cycle;
         lb_read(STATUS, value);
@@ -797,6 +802,7 @@ module tb_flash_ctrl #(
             flash.memory[24'h012300 + i] = 8'(i * 13 + 1);
 
         repeat (5) @(posedge ref_clk);
+        #(DRIVE_DELAY);
         ref_rst <= 1'b0;
         repeat (3) @(posedge ref_clk);
 
