@@ -6,8 +6,9 @@ FLASH_SRC := $(FLASH_TB)/tb_flash_ctrl.sv sim/flash/qspi_flash.v sim/flash/boot_
 
 # The flash model drives X between its output hold and valid times, and unique X assignment turns
 # that into random levels in Verilator, so a sample taken too early or too late is seen.
-FLASH_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --build-jobs 3 \
-                   --x-assign unique --x-initial unique
+FLASH_BUILD_JOBS ?= 3
+FLASH_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
+                   --build-jobs $(FLASH_BUILD_JOBS) --x-assign unique --x-initial unique
 
 # Runs: the slow corner has the longest round trip from the clock edge to the sample, the fast one
 # the shortest. The time-out run uses a flash that programs for 20 ms and erases for 3 ms.
@@ -44,18 +45,20 @@ $(foreach r,$(FLASH_RUNS),$(eval $(call FLASH_TEST_RULE,$(r))))
 
 flash-test: $(addprefix flash-test-,$(FLASH_RUNS))
 
-# Pin comparison: the slow run with a hash of the controller's bus answer and flash pins in every
-# cycle, once on this tree and once on the controller of FLASH_TRACE_REF. Equal hashes show that no
-# command has moved by a cycle at the register bus or at the pins.
+# Cycle comparison: the slow run once on this tree and once on the controller of FLASH_TRACE_REF,
+# with the bus answer, the flash pins and the inputs logged at every change. The answers and pins
+# must be equal in every cycle, no input may change at a rising edge, and the inputs may part only
+# after the answers have.
 FLASH_TRACE := $(FLASH_BUILD)/trace
 FLASH_TRACE_REF ?=
 
 .PHONY: flash-trace-compare
 flash-trace-compare:
 	@test -n "$(FLASH_TRACE_REF)" || { echo "flash-trace-compare: FLASH_TRACE_REF is not set"; exit 1; }
-	rm -rf $(FLASH_TRACE) && mkdir -p $(FLASH_TRACE)/ref $(FLASH_TRACE)/this
-	git archive $(FLASH_TRACE_REF) rtl/flash | tar -x -C $(FLASH_TRACE)/ref
-	cp -r rtl $(FLASH_TRACE)/this
+	rm -rf $(FLASH_TRACE) && mkdir -p $(FLASH_TRACE)/ref $(FLASH_TRACE)/this/rtl
+	git archive --output=$(FLASH_TRACE)/ref.tar $(FLASH_TRACE_REF) rtl/flash
+	tar -xf $(FLASH_TRACE)/ref.tar -C $(FLASH_TRACE)/ref
+	cp -r rtl/flash $(FLASH_TRACE)/this/rtl
 	for side in ref this; do \
 	  $(FLASH_VERILATOR) $(flash_slow_OPT) -Mdir $(FLASH_TRACE)/$$side/obj -o ../tb \
 	    --top-module tb_flash_ctrl $(filter-out $(FLASH_RTL),$(FLASH_SRC)) $(FLASH_TB)/pin_trace.sv \
@@ -63,17 +66,13 @@ flash-trace-compare:
 	    || { tail -20 $(FLASH_TRACE)/$$side/build.log; exit 1; }; \
 	done
 	for side in ref this; do (cd $(FLASH_TRACE)/$$side && ./tb > run.log 2>&1) & done; wait
-	@for side in ref this; do \
-	  tail -1 $(FLASH_TRACE)/$$side/run.log | grep -Eq '^[0-9]+ passed, 0 failed$$' \
-	    || { echo "flash-trace-compare: $$side run failed"; exit 1; }; \
-	  test -s $(FLASH_TRACE)/$$side/pins.sum || { echo "flash-trace-compare: no $$side hash"; exit 1; }; \
-	  echo "$$side $$(cat $(FLASH_TRACE)/$$side/pins.sum)"; \
-	done
-	cmp -s $(FLASH_TRACE)/ref/pins.sum $(FLASH_TRACE)/this/pins.sum
+	python3 $(FLASH_TB)/trace_compare.py $(FLASH_TRACE)/ref $(FLASH_TRACE)/this
 
 # Planted faults: every one must make its run fail.
+FLASH_PLANT_JOBS ?= 3
+
 flash-plant:
-	python3 $(FLASH_TB)/plant.py --build $(abspath $(FLASH_BUILD))/plant --jobs 3 \
+	python3 $(FLASH_TB)/plant.py --build $(abspath $(FLASH_BUILD))/plant --jobs $(FLASH_PLANT_JOBS) \
 		$(FLASH_TB)/plants.txt
 
 # FLASH IMAGE

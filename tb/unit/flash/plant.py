@@ -44,10 +44,18 @@ def run_plant(plant, build):
     if found != 1:
         return "broken", [f"original text found {found} times"]
     open(path, "w").write(text.replace(plant["original"], plant["planted"]))
+    # A trace plant compares the planted copy with the committed controller, or with the commit
+    # named after "trace:", which the copy reads from this repository's history.
+    if plant["run"].split(":")[0] == "trace":
+        reference = plant["run"].partition(":")[2] or "HEAD"
+        target = ["flash-trace-compare", f"FLASH_TRACE_REF={reference}"]
+    else:
+        target = [f"flash-test-{plant['run']}"]
+    environment = dict(os.environ, GIT_DIR=os.path.join(ROOT, ".git"))
     try:
         result = subprocess.run(
-            ["make", "-C", copy, f"flash-test-{plant['run']}", f"BUILD={copy}/build"],
-            capture_output=True, text=True, timeout=TIMEOUT)
+            ["make", "-C", copy, *target, f"BUILD={copy}/build"],
+            capture_output=True, text=True, timeout=TIMEOUT, env=environment)
     except subprocess.TimeoutExpired:
         return "caught", [f"testbench ran past {TIMEOUT} s"]
     output = result.stdout + result.stderr
