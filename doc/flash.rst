@@ -294,6 +294,48 @@ These complete the register description for cases that it leaves open.
   window writes, program, erase, check and reboot act on the same cycles at the register bus and
   at the flash pins as before, so a board updated from release 1.0 goes through the same sequence.
 
+Fixed and free timing
+~~~~~~~~~~~~~~~~~~~~~
+
+*Unit interfaces and data formats* (Register bus, Flash update) and the serial timing below fix
+the following cycles. Cycle 0 is the cycle in which ``lb_req`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - a write acts: a register or window word is written, a command is taken
+     - 1
+   * - ``lb_rdata`` holds the read word, the register as it stands in cycle 1
+     - 2
+   * - earliest next access after a write
+     - 2
+   * - ``FLASH_STATUS[0]`` reads busy
+     - from the next access after a ``FLASH_COMMAND`` write until the command ends
+   * - ``PROGRAMN`` falls after an accepted reboot
+     - 2^17 cycles after the edge that takes the command
+   * - serial clock, outputs and input sample
+     - every fourth ``ref_clk`` cycle, as in Serial timing
+
+The order of opcodes, address bytes, data and deselects at the pins follows from the controller
+rules and the flash's command set. The specification leaves these free:
+
+- the cycles from the write stage of a command to its first chip select, and between its steps;
+- the spacing of status polls (about 80 cycles);
+- the cycles from the last pin event of a command to the fall of busy;
+- the cycle in which a byte of a running read command appears in the window.
+
+Apart from the window bytes, the controller keeps each free cycle as release 1.0 has it, so that
+the flash sees the same sequence. ``make flash-trace-compare FLASH_TRACE_REF=<commit>`` checks
+this against the controller of another commit. It runs the slow unit test on both controllers with
+the same testbench and requires the bus answer and the flash pins to be equal in every cycle, which
+is stricter than the table. The testbench changes the bus inputs and the release of ``ref_rst``
+1 ns after a rising edge, and the comparison fails when an input changes at an edge or when the
+inputs of the two runs part before their answers do, so the two controllers are driven alike. The
+testbench reads no window word while a read command is busy, so the one difference that the rules
+allow does not arise in it.
+
 Serial timing
 -------------
 

@@ -235,11 +235,11 @@ module tb_flash_ctrl #(
                             COMMAND = 12'h00C, ID = 12'h010, CRC = 12'h014, EXPECTED = 12'h018,
                             REFUSED = 12'h01C, PAGE = 12'h100;
 
-    // Every input of the controller changes DRIVE_DELAY after the edge, as it would from a
-    // register. Verilator lets a process woken by the edge update a variable before the flip-flops
-    // of that edge have sampled it, and the controller sees the new value or the old one depending
-    // on whether a continuous assignment lies between, so an access driven on the edge itself can
-    // act a cycle early or not.
+    // The bus inputs and the release of ref_rst change DRIVE_DELAY after the edge, as they would
+    // from a register. Verilator lets a process woken by the edge update a variable before the
+    // flip-flops of that edge have sampled it, and the controller sees the new value or the old
+    // one depending on whether a continuous assignment lies between, so an access driven on the
+    // edge itself can act a cycle early or not.
     localparam realtime DRIVE_DELAY = 1ns;
 
     task automatic lb_write(input logic [11:0] address, input logic [31:0] data);

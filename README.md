@@ -58,7 +58,7 @@ a clean checkout.
 | `make top-area-probe`, `make floorplan-plant` | the histogram area constraint on a small design, and the floorplan check's plants |
 | `make utilization-plant`, `make pnr-checks` | the growth limit's plants; every per-seed check again on seeds already routed |
 | `make release-base`, `make release-base-check` | release 1.0 rebuilt from its commit in a worktree, and its results against the recorded SHA-256 |
-| `make flash-trace-compare FLASH_TRACE_REF=commit` | the flash controller's bus answers and pins in every cycle against another commit's controller |
+| `make flash-trace-compare FLASH_TRACE_REF=commit` | the flash controller's bus answers and pins in every cycle of the slow unit run against another commit's controller, with both driven alike |
 | `make host-model-plants` | planted faults of the protocol model server |
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
 | `make ref-ooc` | the reference-clock logic out of context on seeds 1 to 3 at 169 MHz (`REF_OOC_MGMT=1` with the whole management port) |
@@ -142,7 +142,7 @@ and route from run r13 on that commit.
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | 45 of 45 pass on 13e5982 (rtl/ of 03c5014), 258,442 checks in 41 min at three cases at a time, every register access through UDP on the management pins except the cycle-exact reads of Open item 8 | runs/tb/hist-cases.md |
+| top-level cases | 45 of 45 pass on 13e5982 (rtl/ of 03c5014), 258,442 checks in 41 min at three cases at a time, every register access through UDP on the management pins except the cycle-exact reads of Open item 7 | runs/tb/hist-cases.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 2d7cf89 (rtl/ of r13), 976 to 1,260 s a case | runs/tb/full-length.md |
@@ -157,6 +157,7 @@ and route from run r13 on that commit.
 | crossings, hold, globals | every crossing inside its bound on every seed of r13, the histogram bridge on rows of its own (1.37 to 2.30 ns); no hold violation; the twelve clocks on the globals of release 1.0 | runs/top/pnr-upgrade.md |
 | time reload toggle | read from the routed SDF on every seed, 5.60 to 5.93 ns at worst against the 10.81 ns bound | runs/top/pnr-upgrade.md |
 | field update from release 1.0 | release 1.0 rebuilt from 7439d33 reproduces all seven recorded SHA-256s; a flash with release 1.0 as the shipping image and this tree's bitstream (30c2a37, before the histograms) as the primary boots the primary, and a cut update, a cut erase or a flipped bit boots release 1.0, each bitstream named by its bytes (9 of 9); release 1.0's RTL refuses target 5 and answers `HIST_READ` with status 1, the histogram RTL answers both | runs/flash/field-update.md |
+| flash controller cycle comparison | the slow unit run on this controller and on that of 2375360 (before its decodes moved into the write stage): bus answer and pins equal in all 763,322 logged changes, inputs equal, none at a rising edge; flash unit tests 20, 20 and 2 passed; 32 of 32 flash plants caught, six of them in the comparison | runs/flash/trace-compare.md |
 | update path | the diff of the flash controller, the command engine's flash handling and the host tool's update procedure against release 1.0, each change stated with its test | runs/release/update-path.md |
 | host tool | 43 tests and 22 plants against the model server (10 server plants); `make host-rtl` on the release RTL, 13 of 13 steps, `massicot hist` with and without a clear among them | runs/host/tool.md |
 | stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 45 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
@@ -243,18 +244,12 @@ These are the known issues, each with its reason. None is waived.
    behaviour with the images that ecppack and ecpmulti write are taken from recalled data-sheet
    figures or from the tools' output, not from stored vendor documents, and none is measured on a
    board (doc/budgets.rst, doc/clocks.rst, doc/flash.rst).
-7. **Flash controller cycle comparison fails.** The flash controller's decodes were moved into its
-   write stage for `ref_clk`. Its unit tests (20, 20 and 2 checks) and 26 planted faults pass and
-   the window rule that changed is stated in doc/flash.rst, but the new cycle-by-cycle comparison
-   of its bus answers and pins against the previous controller (`make flash-trace-compare`) finds
-   the same 604,202 changes at offsets of 13 to 41 cycles and then diverges, which points at the
-   testbench's schedule and was not proved (runs/top/ref-logic-ooc.md).
-8. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
+7. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
    reference reset uses the stand-in master, because a UDP command takes about 2 us; the
    histogram read in the first cycle after a cell reset is the exception and goes over UDP.
-9. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
+8. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
-10. **Weaknesses found and kept listed:**
+9. **Weaknesses found and kept listed:**
    - A bridge access refused after a time-out could still be performed if the far clock stops
      without a reset and restarts within two far cycles of the time-out.
    - A queued frame dropped by a flush counts in both `FRAMES_QUEUED` and `DROP_FLUSH`, by rule.
@@ -266,6 +261,10 @@ These are the known issues, each with its reason. None is waived.
      the netlist run reports the histograms as not run; the unit's read path relies on the writers
      never sending a bin outside the layout (an assertion in simulation, no filter in hardware);
      `HIST_READ`'s cycle figure with the registered bus is derived, not measured.
+   - Flash cycle comparison: only the slow run is compared, against 2375360 rather than release
+     1.0, and the unit testbench never reads the window while a read command is busy. A testbench
+     that drives inputs on the clock edge can have them taken a cycle early in Verilator, and the
+     other unit testbenches were not searched for it (runs/flash/trace-compare.md).
    - The management port's static placement failed to settle on seed 1 for three earlier netlists
      and on seed 3 once before, so a later change can bring it back on any seed.
    - The far-end lost-clock bound allows 0.3 us of fixed transfer, about 80 ns above what was

@@ -192,14 +192,10 @@ The other clocks pass with 77% or more, and no run has a hold violation.
 - `make flash-plant` on 90f10c7 catches 26 of 26 planted faults, each by its named check. Three
   plants name lines that moved (the reboot key, the busy gate of register writes and the window
   lanes of a read), so their original and planted text follow the new lines with the same fault.
-- `make flash-trace-compare FLASH_TRACE_REF=2375360` hashes the bus answer and pins in every cycle
-  of the slow run on both controllers. It fails. The two runs show the same 604,202 first changes
-  in the same order, but at cycle offsets that vary between 13 and 41, and they part after that.
-  The offsets begin with the first accesses, before any flash activity, and the testbench then
-  drives `lb_req` in consecutive cycles in one build, so the Verilator schedule of the testbench's
-  bus tasks differs between the two builds. Until that is fixed, the claim that no command moved
-  by a cycle at the bus or the pins rests on the unit tests and on reading the RTL, not on this
-  comparison.
+- `make flash-trace-compare FLASH_TRACE_REF=2375360` failed because the unit testbench drove the
+  bus on the clock edge, and in Verilator the older controller's write stage then took each write a
+  cycle earlier than this one's. With the testbench driving 1 ns after the edge, the bus answer and
+  pins of the slow run are equal in every cycle (runs/flash/trace-compare.md).
 
 ### Not run
 
