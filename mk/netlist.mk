@@ -9,6 +9,9 @@ NETLIST_RTL := $(sort $(wildcard rtl/*/*.v))
 NETLIST_MODELS := $(sort $(wildcard sim/ecp5/*.v sim/flash/*.v))
 NETLIST_HARNESS := $(abspath $(sort $(wildcard tb/top/*.cpp refmodel/*.cpp)))
 NETLIST_HEADERS := $(sort $(wildcard tb/top/*.h refmodel/*.h))
+# The histogram checks are required once the cell core instantiates the histogram unit.
+NETLIST_HISTOGRAMS := $(if $(shell grep -ls hist_unit rtl/cell/cell_core.v rtl/top/massicot_top.v),1,0)
+
 NETLIST_BENCH := tb/top/tb_top.sv tb/netlist/massicot_top.v $(NETLIST_MODELS) $(NETLIST_HARNESS) \
   $(NETLIST_HEADERS) mk/netlist.mk
 
@@ -20,13 +23,14 @@ NETLIST_VERILATOR_FLAGS := --cc --exe --build --timing --vpi -Wno-fatal -Wno-lin
   +define+REF_RESET_INPUT=dut.ref_reset_hold +define+CELL_RESET_INPUT=dut.cell_reset_hold \
   +define+LINK_RESET_INPUT=dut.link_reset_hold +define+MGMT_RESET_INPUT=dut.mgmt_reset_hold \
   +define+FLASH_CLOCK=dut.flash_clock \
-  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
+  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top -DTB_HISTOGRAMS=$(NETLIST_HISTOGRAMS)" \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 
 # The plant swaps two bit times of every link lane in a copy of the RTL.
 NETLIST_PLANT_FILE := rtl/link/lvds_link.v
 NETLIST_PLANT_EDIT := s/out_word\[16+lane\], out_word\[lane\]}/out_word[lane], out_word[16+lane]}/
 
-.PHONY: tb-netlist tb-netlist-plant
+.PHONY: tb-netlist tb-netlist-plant tb-netlist-hist-plant
 
 # The committed script with the kept names read in after its read_verilog line
 $(NETLIST_DIR)/synth.ys: flow/synth.ys flow/netlist_keep.ys
@@ -107,3 +111,17 @@ tb-netlist-plant: $(NETLIST_PLANT)/obj/tb_top $(NETLIST_DIR)/$(NETLIST_CASE).cas
 	  if [ $$status -ne 0 ] && tail -n 1 $$log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'; then \
 	    echo "caught: $$(grep -m 1 'FAIL' $$log)"; \
 	  else echo "netlist plant: NOT caught"; exit 1; fi
+
+# The same netlist binary with bin 0 of histogram 0 read one higher before it is compared with the
+# model. Only the histogram comparison may fail.
+NETLIST_HIST_CHECK := histograms bin for bin and HIST_FLAGS against the model
+
+tb-netlist-hist-plant: $(NETLIST_DIR)/obj/tb_top $(NETLIST_DIR)/$(NETLIST_CASE).case
+	@log=$(NETLIST_DIR)/$(NETLIST_CASE)-hist-plant.log; start=$$(date +%s); \
+	  $(NETLIST_DIR)/obj/tb_top --case $(NETLIST_DIR)/$(NETLIST_CASE).case --netlist --plant hist_bin > $$log 2>&1; \
+	  status=$$?; tail -n 1 $$log; echo "log: $$log, exit $$status, $$(( $$(date +%s) - start )) s"; \
+	  caught=$$(grep -c '  FAIL  $(NETLIST_HIST_CHECK) ' $$log); others=$$(grep '  FAIL  ' $$log | grep -vc '  FAIL  $(NETLIST_HIST_CHECK) '); \
+	  if [ $$status -ne 0 ] && [ $$caught -gt 0 ] && [ $$others -eq 0 ] && \
+	    tail -n 1 $$log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$'; then \
+	    echo "caught: $$(grep -m 1 '  FAIL  $(NETLIST_HIST_CHECK) ' $$log)"; \
+	  else echo "netlist histogram plant: NOT caught ($$caught histogram failures, $$others others)"; exit 1; fi

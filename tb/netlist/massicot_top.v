@@ -68,7 +68,33 @@ module massicot_top (
 
     // PROBES
     // The testbench finds these under the instance paths of the RTL.
-    netlist_cell_core u_cell_core (.port_off(u_netlist.\u_cell_core.merge.port_off ));
+    netlist_cell_core u_cell_core (
+        .clk(u_netlist.\u_cell_core.clk ),
+        .rst(u_netlist.\u_cell_core.rst ),
+        .xf_valid(u_netlist.\u_cell_core.xf_valid ),
+        .xf_pop(u_netlist.\u_cell_core.xf_pop ),
+        .xf_data(u_netlist.\u_cell_core.xf_data ),
+        .xf_in_reset(u_netlist.\u_cell_core.xf_in_reset ),
+        .port_down(u_netlist.\u_cell_core.port_down ),
+        .flush(u_netlist.\u_cell_core.flush ),
+        .regs_clk(u_netlist.\u_cell_core.regs.clk ),
+        .regs_rst(u_netlist.\u_cell_core.regs.rst ),
+        .event_valid(u_netlist.\u_cell_core.regs.event_valid ),
+        .event_code(u_netlist.\u_cell_core.regs.event_code ),
+        .event_length(u_netlist.\u_cell_core.regs.event_length ),
+        .event_skipped(u_netlist.\u_cell_core.regs.event_skipped ),
+        .flush_frame(u_netlist.\u_cell_core.regs.flush_frame ),
+        .flush_queued(u_netlist.\u_cell_core.regs.flush_queued ),
+        .flush_released(u_netlist.\u_cell_core.regs.flush_released ),
+        .flush_waiting(u_netlist.\u_cell_core.regs.flush_waiting ),
+        .regs_port_down(u_netlist.\u_cell_core.regs.port_down ),
+        .lb_req(u_netlist.\u_cell_core.regs.lb_req ),
+        .lb_we(u_netlist.\u_cell_core.regs.lb_we ),
+        .lb_addr(u_netlist.\u_cell_core.regs.lb_addr ),
+        .lb_wdata(u_netlist.\u_cell_core.regs.lb_wdata ),
+        .control_busy(u_netlist.\u_cell_core.regs.control_busy ),
+        .port_off(u_netlist.\u_cell_core.merge.port_off )
+    );
     netlist_time_base u_time_base (.time_now(u_netlist.\u_time_base.time_now ));
 
     // The flash model takes its clock from the USRMCLK model.
@@ -103,12 +129,67 @@ module massicot_top (
 
 endmodule
 
+// The writer probe reads the cell core's inputs and the counter shadow those of its registers.
 module netlist_cell_core (
-    input wire [7:0] port_off
+    input wire           clk            /*verilator public_flat_rd*/,
+    input wire           rst            /*verilator public_flat_rd*/,
+    input wire [7:0]     xf_valid       /*verilator public_flat_rd*/,
+    input wire [7:0]     xf_pop         /*verilator public_flat_rd*/,
+    input wire [8*72-1:0] xf_data       /*verilator public_flat_rd*/,
+    input wire [7:0]     xf_in_reset    /*verilator public_flat_rd*/,
+    input wire [7:0]     port_down      /*verilator public_flat_rd*/,
+    input wire           flush          /*verilator public_flat_rd*/,
+    input wire           regs_clk,
+    input wire           regs_rst,
+    input wire [7:0]     event_valid,
+    input wire [8*3-1:0] event_code,
+    input wire [8*14-1:0] event_length,
+    input wire [8*6-1:0] event_skipped,
+    input wire [7:0]     flush_frame,
+    input wire [8*10-1:0] flush_queued,
+    input wire [8*3-1:0] flush_released,
+    input wire [7:0]     flush_waiting,
+    input wire [7:0]     regs_port_down,
+    input wire           lb_req,
+    input wire           lb_we,
+    input wire [11:0]    lb_addr,
+    input wire [31:0]    lb_wdata,
+    input wire           control_busy,
+    input wire [7:0]     port_off
 );
+
+    netlist_cell_regs regs (
+        .clk(regs_clk), .rst(regs_rst),
+        .event_valid(event_valid), .event_code(event_code), .event_length(event_length),
+        .event_skipped(event_skipped),
+        .flush_frame(flush_frame), .flush_queued(flush_queued), .flush_released(flush_released),
+        .flush_waiting(flush_waiting), .port_down(regs_port_down),
+        .lb_req(lb_req), .lb_we(lb_we), .lb_addr(lb_addr), .lb_wdata(lb_wdata),
+        .control_busy(control_busy)
+    );
 
     netlist_merge merge (.port_off(port_off));
 
+endmodule
+
+module netlist_cell_regs (
+    input wire           clk            /*verilator public_flat_rd*/,
+    input wire           rst            /*verilator public_flat_rd*/,
+    input wire [7:0]     event_valid    /*verilator public_flat_rd*/,
+    input wire [8*3-1:0] event_code     /*verilator public_flat_rd*/,
+    input wire [8*14-1:0] event_length  /*verilator public_flat_rd*/,
+    input wire [8*6-1:0] event_skipped  /*verilator public_flat_rd*/,
+    input wire [7:0]     flush_frame    /*verilator public_flat_rd*/,
+    input wire [8*10-1:0] flush_queued  /*verilator public_flat_rd*/,
+    input wire [8*3-1:0] flush_released /*verilator public_flat_rd*/,
+    input wire [7:0]     flush_waiting  /*verilator public_flat_rd*/,
+    input wire [7:0]     port_down      /*verilator public_flat_rd*/,
+    input wire           lb_req         /*verilator public_flat_rd*/,
+    input wire           lb_we          /*verilator public_flat_rd*/,
+    input wire [11:0]    lb_addr        /*verilator public_flat_rd*/,
+    input wire [31:0]    lb_wdata       /*verilator public_flat_rd*/,
+    input wire           control_busy   /*verilator public_flat_rd*/
+);
 endmodule
 
 module netlist_merge (

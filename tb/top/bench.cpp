@@ -1425,19 +1425,15 @@ int Bench::run()
         std::printf("%d passed, %d failed\n", passed_, failed_);
         return 1;
     }
-    // The netlist keeps no cell_regs hierarchy, so its counters are judged against the model only
-    if (!options_.netlist) {
-        missing = shadow_.bind(options_.counter_scope);
-        if (!missing.empty())
-            check("counter store input present for the shadow count", false, missing);
-    }
+    missing = shadow_.bind(options_.counter_scope);
+    if (!missing.empty())
+        check("counter store input present for the shadow count", false, missing);
 
-    if (!options_.netlist) {
+    if (!options_.netlist)
         merge_off_ = vpi_handle_by_name(const_cast<PLI_BYTE8 *>(options_.merge_probe.c_str()), nullptr);
-        missing = writer_probe_.bind(options_.writer_scope);
-        if (!missing.empty())
-            check("cell core input present for the writer probe", false, missing);
-    }
+    missing = writer_probe_.bind(options_.writer_scope);
+    if (!missing.empty())
+        check("cell core input present for the writer probe", false, missing);
     std::string probe = options_.plant == "noprobe" ? options_.time_probe + "_missing" : options_.time_probe;
     if (!time_probe_.bind(probe))
         check("time base probe present for the stamp bound", false, probe);

@@ -33,7 +33,7 @@ struct BenchOptions {
     std::string writer_scope = "TOP.tb_top.dut.u_cell_core";
     std::string time_scope = "TOP.tb_top.dut.u_time_base";
     Ps stamp_delay = 0;                 // design's stamp minus its time at the SFD edge
-    bool netlist = false;               // no stand-in master or probes, far-end checks only
+    bool netlist = false;               // no stand-in master, lost clocks judged at the far end
     bool verbose = false;
     int relay_port = 0;                 // host datagrams relayed to the management pins
 };
@@ -77,7 +77,6 @@ class Bench {
         bool ok = true;
         size_t seen = 0;                    // shadow snapshots before the write
         size_t shadow_index = SIZE_MAX;
-        bool shadowed = true;               // false on the netlist, which has no shadow
         int pending = 0;
         CounterShadow::Values values{};
         std::function<void(const CounterRead &)> done;

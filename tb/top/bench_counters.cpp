@@ -41,18 +41,6 @@ void Bench::read_counters(const std::string &label, std::function<void(const Cou
     counters_busy_ = true;
     registers_.write(reg::counter_control, bits, [this, read, controls](const RegisterResult &r) {
         check("COUNTER_CONTROL write acknowledged", !r.hung && !r.error, "(" + read->label + ")");
-        if (options_.netlist) {
-            read->shadowed = false;
-            read->histograms = false;
-            if (r.hung || r.error) {
-                read->ok = false;
-                counters_busy_ = false;
-                read->done(*read);
-                return;
-            }
-            poll_counter_copy(read, 1);
-            return;
-        }
         size_t writes = shadow_.controls().size() - controls;
         bool accepted = writes == 1 && shadow_.controls()[controls].accepted;
         check("COUNTER_CONTROL write seen once at the cell registers and accepted", accepted,
@@ -139,8 +127,6 @@ void Bench::poll_counter_copy(std::shared_ptr<CounterRead> read, int polls)
 // The copy must equal the shadow at the write cycle exactly, both words of every counter.
 bool Bench::judge_counter_snapshot(const CounterRead &read)
 {
-    if (!read.shadowed)
-        return read.ok;
     if (!read.ok || read.shadow_index >= shadow_.snapshots().size())
         return false;
     const auto &shadow = shadow_.snapshots()[read.shadow_index];
@@ -206,15 +192,6 @@ void Bench::final_counters(const CounterRead &read)
     judge_counter_snapshot(read);
     if (!read.ok)
         return;
-    if (!read.shadowed) {
-        for (int port = 0; port < CounterShadow::kPorts; port++)
-            for (int index = 0; index < CounterShadow::kCounters; index++) {
-                final_raw_[port][index] = read.values[size_t(port)][size_t(index)];
-                final_counters_[port][index] = final_raw_[port][index];
-            }
-        note("counter shadow off on the netlist: the final copy is judged against the model only");
-        return;
-    }
     const auto &shadow = shadow_.snapshots()[read.shadow_index];
     int too_wide = 0;
     for (int port = 0; port < CounterShadow::kPorts; port++)

@@ -295,7 +295,7 @@ void Bench::judge_histograms(const CounterRead &read)
 // with rb_err, and the histograms are then reported as not run.
 void Bench::check_histogram_layout()
 {
-    if (layout_checked_ || options_.netlist)
+    if (layout_checked_)
         return;
     layout_checked_ = true;
     registers_.read(kHistLayout, [this](const RegisterResult &r) {
@@ -313,10 +313,6 @@ void Bench::check_histogram_layout()
 
 void Bench::report_histograms()
 {
-    if (options_.netlist) {
-        std::printf("NOT RUN  histograms bin for bin: the netlist run has no writer probe\n");
-        return;
-    }
     if (!histograms_present_ && !TB_HISTOGRAMS) {
         std::printf("NOT RUN  histograms bin for bin: this image has no histogram unit (target 5 "
                     "answers rb_err)\n");

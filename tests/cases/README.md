@@ -119,7 +119,8 @@ still being read is left out and named in the log. The final reads wait for a fr
 On an image whose cell core has no histogram unit (the build looks for `hist_unit` in cell_core.v
 and massicot_top.v), target 5 answers with `rb_err`, and the harness prints `NOT RUN  histograms
 bin for bin` instead of judging them. With the unit in the image, a missing or refused target 5
-fails the case. The netlist run has no writer probe and reports the histograms as not run.
+fails the case. The netlist run reads the writer probe and the counter shadow from nets that its
+synthesis keeps under their RTL names, so its final freeze is judged in the same way.
 
 The plants `hist_bin` (one bin of histogram 0 read one higher), `hist_count` (port 0's counted
 frames at each control write one higher) and `writer_stamp` (one start stamp handed to the model
