@@ -55,20 +55,19 @@ tb-all: $(TB_SIM)
 	  sort | tee $(TB_DIR)/all.txt
 	@! grep -v ' 0 failed, exit 0$$' $(TB_DIR)/all.txt > /dev/null
 
-# Line coverage of rtl/ over the cases in TB_COVER_CASES; outside CI.
+# Line coverage of rtl/ over the cases in TB_COVER_CASES, by unit folder and in total against the
+# 90% target; outside CI. Every case must pass as well.
 TB_COVER_CASES ?= short
 tb-coverage:
 	$(MAKE) tb-build COVERAGE=1
-	@mkdir -p $(TB_DIR)/cov
-	@echo $(TB_COVER_CASES) | tr ' ' '\n' | xargs -P $(TB_JOBS) -I{} sh -c \
+	@rm -rf $(TB_DIR)/cov && mkdir -p $(TB_DIR)/cov
+	@start=$$(date +%s); echo $(TB_COVER_CASES) | tr ' ' '\n' | xargs -P $(TB_JOBS) -I{} sh -c \
 	  '$(TB_DIR)/obj-cov/tb_top --case $(TB_CASE_DIR)/{}.case --coverage $(TB_DIR)/cov/{}.dat \
-	    > $(TB_DIR)/cov/{}.log 2>&1; echo "{}: $$(tail -n 1 $(TB_DIR)/cov/{}.log)"'
+	    > $(TB_DIR)/cov/{}.log 2>&1; status=$$?; echo "{}: $$(tail -n 1 $(TB_DIR)/cov/{}.log), exit $$status"' | \
+	  sort | tee $(TB_DIR)/cov/cases.txt; echo "cases: $$(( $$(date +%s) - start )) s"
 	verilator_coverage --write-info $(TB_DIR)/cov/all.info $(TB_DIR)/cov/*.dat
-	@awk -F'[:,]' '/^SF:/ { keep = ($$2 ~ /(^|\/)rtl\//) } \
-	  keep && /^DA:/ { total++; if ($$3 > 0) hit++ } \
-	  END { if (!total) { print "no rtl lines in the coverage data"; exit 1 } \
-	        printf "rtl line coverage %d of %d, %.1f%%\n", hit, total, 100 * hit / total }' \
-	  $(TB_DIR)/cov/all.info
+	python3 tb/top/coverage_units.py $(TB_DIR)/cov/all.info $(TB_DIR)/cov/missed.txt
+	@! grep -v ' 0 failed, exit 0$$' $(TB_DIR)/cov/cases.txt
 
 # Each checker fed a known-bad input must fail the run: a plant in the harness or a copy of a
 # case with an impossible expectation.
