@@ -66,8 +66,9 @@ tb-coverage:
 	    > $(TB_DIR)/cov/{}.log 2>&1; status=$$?; echo "{}: $$(tail -n 1 $(TB_DIR)/cov/{}.log), exit $$status"' | \
 	  sort | tee $(TB_DIR)/cov/cases.txt; echo "cases: $$(( $$(date +%s) - start )) s"
 	verilator_coverage --write-info $(TB_DIR)/cov/all.info $(TB_DIR)/cov/*.dat
-	python3 tb/top/coverage_units.py $(TB_DIR)/cov/all.info $(TB_DIR)/cov/missed.txt
-	@! grep -v ' 0 failed, exit 0$$' $(TB_DIR)/cov/cases.txt
+	@python3 tb/top/coverage_units.py $(TB_DIR)/cov/all.info $(TB_DIR)/cov/missed.txt; report=$$?; \
+	  if grep -v ' 0 failed, exit 0$$' $(TB_DIR)/cov/cases.txt; then echo "tb-coverage: the cases above failed"; exit 1; fi; \
+	  exit $$report
 
 # Each checker fed a known-bad input must fail the run: a plant in the harness or a copy of a
 # case with an impossible expectation.
