@@ -1,8 +1,14 @@
 import argparse
+import math
 import re
 import sys
 
 TARGET = 90.0
+
+
+# Shares are cut, not rounded, so that 89.96% never shows as 90.0%.
+def percent(hit, lines):
+    return math.floor(1000 * hit / lines) / 10
 
 UNIT = re.compile(r"(?:^|/)rtl/([^/]+)/")
 
@@ -47,11 +53,12 @@ def main():
         hit = sum(1 for count in lines.values() if count > 0)
         total += len(lines)
         hit_total += hit
-        share = 100.0 * hit / len(lines)
-        flag = f"  under {TARGET:.0f}%" if share < TARGET else ""
+        share = percent(hit, len(lines))
+        flag = f"  under {TARGET:.0f}%" if hit < TARGET / 100 * len(lines) else ""
         print(f"rtl/{name:<6} {hit:>6} {len(lines):>6} {share:>6.1f}%{flag}")
         missed += sorted(key for key, count in lines.items() if count == 0)
-    share = 100.0 * hit_total / total
+    share = percent(hit_total, total)
+    met = hit_total >= TARGET / 100 * total
     print(f"{'total':<10} {hit_total:>6} {total:>6} {share:>6.1f}%")
 
     with open(args.missed, "w") as out:
@@ -59,8 +66,8 @@ def main():
             out.write(f"{path}:{line}\n")
 
     print(f"rtl line coverage {hit_total} of {total}, {share:.1f}%, target {TARGET:.0f}%: "
-          f"{'met' if share >= TARGET else 'NOT met'}; lines not hit in {args.missed}")
-    sys.exit(0 if share >= TARGET else 1)
+          f"{'met' if met else 'NOT met'}; lines not hit in {args.missed}")
+    sys.exit(0 if met else 1)
 
 
 if __name__ == "__main__":
