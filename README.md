@@ -35,9 +35,10 @@ a clean checkout.
 | `make tb-top CASE=name` | one top-level case from tests/cases/ |
 | `make tb-all` | every top-level case |
 | `make tb-full` | the full-length cases of tests/cases/full/ (20 ms of traffic each, outside CI), with wall time and load |
-| `make tb-coverage TB_COVER_CASES="..."` | line coverage of rtl/ over the named cases |
+| `make tb-coverage TB_COVER_CASES="..."` | line coverage of rtl/ over the named cases, each unit folder on its own line and the total against 90%; fails on a failed case or a total under 90% |
 | `make tb-plants` | every planted fault of the top-level harness must fail its case |
-| `make tb-netlist`, `make tb-netlist-plant` | the case `short` on the synthesized netlist, its lost clock judged at the far end and the reads after its cell and link resets sent over UDP (about 50 min) |
+| `make tb-netlist`, `make tb-netlist-plant` | the case `short` on the synthesized netlist, its lost clock judged at the far end, the reads after its cell and link resets sent over UDP, and its final freeze read by `HIST_READ` and compared bin for bin (about 50 min) |
+| `make tb-netlist-hist-plant` | the netlist binary of `make tb-netlist` again, with one bin read wrong before the histogram comparison, which must fail alone (about 7 min) |
 | `make tb-fourstate`, `make tb-fourstate-plants` | four-state Icarus run of the top level after reset, idle and then with traffic, and its planted faults |
 | `make time-base-long`, `make time-base-long-plant` | the time base alone in Verilator for 5 s after PPS lock at +50 and -50 ppm, about 9 min (outside CI), and the same with the trim sign flipped |
 | `make model`, `make model-planted` | both Murphi models, and each with its planted bug (outside CI) |
@@ -162,6 +163,8 @@ and route from run r13 on that commit.
 | stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 45 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
 | four-state run | 48 of 48 after reset with traffic, a freeze and histogram reads by `READ` and `HIST_READ` compared byte for byte (17 bins of two histograms), on the RTL of r13; 15 plants caught | runs/tb/fourstate.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
+| line coverage of rtl/ | 3,639 of 3,792 lines (95.9%) against 90% over the 30 cases of release 1.0's run and the seven `hist_*` cases, rtl/hist 194 of 194; rtl/time is under 90% at the unit level (Open, item 10), on a68ef61 (rtl/ of r13), 28 min on two jobs | runs/tb/coverage.md |
+| netlist smoke test | `short` on the synthesized netlist of the r13 RTL: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the counter copy equal to the shadow; the histogram plant and the lane-swap plant caught, on 2abe1d8 | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 13e5982 (rtl/ of r13): 52 of its 56 plants run and caught, none missed; the last four were still running when this was written, so they are not counted | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 4a6cae1 (the four-state run with its histogram reads): 21 passed, 0 failed, 856 s of steps in lanes side by side beside `tb-full` and `tb-plants` (load 13 to 23); the time on an idle machine was not measured | runs/ci/checks.md |
 
@@ -215,9 +218,8 @@ These are the known issues, each with its reason. None is waived.
 
 1. **Release 1.1 not made.** `RELEASE` still reads 1.0. Not yet run for the upgrade: `make release`
    from a clean clone of a release commit, the field-update image with this tree's own bitstream as
-   the primary (it was built with 30c2a37's, before the histograms), line coverage with the
-   histogram unit on its own line, the netlist smoke test with a freeze and a histogram read, and
-   CI's time on an idle machine.
+   the primary (it was built with 30c2a37's, before the histograms), and CI's time on an idle
+   machine.
 2. **Place and route on the head.** r13 ran on 03c5014. Later commits change test targets in mk/
    and checks in flow/, which are build inputs, so a synthesis of the head carries a later `COMMIT`
    constant than the routed design of r13, and release 1.0 showed that a constant alone can move a
@@ -263,7 +265,7 @@ These are the known issues, each with its reason. None is waived.
      against the stimulus except near flushes and port-down, and follows the design's own busy
      level for ignored writes; reading all 16 histograms takes about 2 ms, so the intermediate
      freezes of `hist_line_rate` read bins 0 to 15 only and older cases freeze without reading;
-     the netlist run reports the histograms as not run; the unit's read path relies on the writers
+     the netlist run reads its final freeze only, after the traffic has ended; the unit's read path relies on the writers
      never sending a bin outside the layout (an assertion in simulation, no filter in hardware);
      `HIST_READ`'s cycle figure with the registered bus is derived, not measured.
    - The management port's static placement failed to settle on seed 1 for three earlier netlists
@@ -290,3 +292,6 @@ These are the known issues, each with its reason. None is waived.
    - Nothing in the flow times out a stuck nextpnr run, and a packer group split between the
      histogram area and the rest would hang a seed without an error.
    - Several units exceed the requirements' LUT estimates (table above).
+   - Line coverage of rtl/time is 88.7%, under 90% for the unit although the total meets it. No
+     top-level case sends an early PPS pulse or writes `TIME_INCREMENT` or `PPS_CONTROL`, and those
+     paths run in the unit testbench only, whose coverage is not measured (runs/tb/coverage.md).

@@ -1,5 +1,86 @@
 # Smoke test of the top-level testbench on the synthesized netlist
 
+## Histograms on the netlist
+
+The netlist run now freezes the histograms and judges them bin for bin, as the RTL runs do. The
+model needs the words that the ingress writers take and the `COUNTER_CONTROL` writes with their cell
+cycles, which the RTL harness reads from the inputs of `cell_core` (writer probe) and of
+`cell_regs` (counter shadow). Synthesis absorbed those nets, so the netlist run had turned both
+probes off, judged its final counter copy against the model only and printed `NOT RUN  histograms
+bin for bin`.
+
+We keep the probed nets instead. flow/netlist_keep.ys marks `keep` on the writer inputs of
+`cell_core` (`clk`, `rst`, `xf_valid`, `xf_pop`, `xf_data`, `xf_in_reset`, `port_down`, `flush`)
+and on the event inputs, local bus and `control_busy` of `cell_regs`, with a count asserted for
+each group. The shell presents them under `u_cell_core` and `u_cell_core.regs`, and `--netlist`
+now binds both probes and reads `HIST_LAYOUT` as the RTL run does. The final snapshot
+(`COUNTER_CONTROL` [0]) then freezes the histograms, and the harness reads all 16 in 64 `HIST_READ`
+commands of 64 bins over UDP, then `HIST_FLAGS`, `HIST_STATUS` and `HIST_MISSED`. Each bin is
+compared with the model, and the counter copy with the shadow at its write cycle. The keep
+attributes cost 16 LUT4 (31,707 without them, 31,723 with them), and every other cell count is
+unchanged.
+
+### Run
+
+Tree: commit 2abe1d8, whose rtl/ equals that of 03c5014 (run r13). The machine load was 11 to 15.
+
+```
+make tb-netlist NETLIST_JOBS=3            # synthesis 3 min, Verilator build 10 min 48 s, run 438 s
+make tb-netlist-hist-plant                # same binary, --plant hist_bin, 411 s
+make tb-netlist-plant NETLIST_JOBS=3      # lane-swap copy: synthesis, build and run, 993 s of make
+```
+
+```
+  5976.928 us  histograms (final, bins 0 to 255: 16 of 16 histograms equal, 0 differ, 0 undecided, 3401 events, HIST_FLAGS 00000000)
+  5976.928 us  counter (final written in cell cycle 363467, 0 counters stepped in that cycle and 0 in the next; 0 of 96 differ)
+  5976.928 us  counter shadow: 537876 cell cycles, 3 cell resets, 0 control writes ignored
+  5977.000 us  histograms (1 freezes compared, 1 of them in full, 16 histograms equal, 0 undecided, 0 snapshots not read, 0 freezes not written)
+refmodel: 5987 records, 6336 frames (5987 recorded, 294 predicted drops, 55 missing), max latency 23333 ns, 0 mismatches: PASS
+6473 passed, 0 failed
+```
+
+| | release run (7439d33, release 1.0 RTL) | this run (2abe1d8, r13 RTL) |
+| --- | --- | --- |
+| histograms | not in the image | 16 of 16 equal, 4,096 bins, 3,401 events |
+| final counter copy | against the model only | against the shadow (0 of 96 differ) and the model |
+| checks | 6,253 passed, 0 failed | 6,473 passed, 0 failed |
+| end of the final reads | 4,102.750 us | 5,977.000 us (the histogram read takes about 1.9 ms) |
+| run time | 680 s | 438 s |
+
+The two columns differ in RTL as well as in harness, because this record has no earlier netlist
+run of the r13 RTL. On the same tree the RTL run of `short` (the coverage build, runs/tb/coverage.md)
+passed 6,476 checks. The two sets differ where the netlist replaces the stand-in accesses with reads
+over UDP.
+
+### Plants
+
+- `make tb-netlist-hist-plant` runs the same binary with bin 0 of histogram 0 read one higher
+  before the comparison. It passes only if the histogram check fails and no other check does:
+
+      caught:   5976.928 us  FAIL  histograms bin for bin and HIST_FLAGS against the model (final, bins 0 to 255: 15 of 16 histograms equal, 1 differ, 0 undecided, 3401 events, HIST_FLAGS 00000000; histogram 0 (length, port 0: 1 bins differ: bin 0 read 2 predicted 1))
+      6472 passed, 1 failed
+
+- The keep script with `xf_data` misspelt in its count of the writer inputs stops at once:
+  `ERROR: Assertion failed: selection contains 7 elements instead of the asserted 8`. This was run
+  by hand with Yosys on a copy of flow/netlist_keep.ys.
+- `make tb-netlist-plant` (lanes' bit times swapped in a copy of lvds_link.v, 31,567 LUT4) still
+  fails at the first records, with 466 passed and 43 failed. Its histograms were read and equal,
+  16 of 16, because the plant does not reach them.
+- The four `--netlist` plants of `make tb-plants` (`cell_reset:after`, `link_reset:after`,
+  `lost_clock_last_cell:release` and `lost_clock_last_cell:lost_free`) were run by hand with the
+  RTL coverage binary of the same tree, because `--netlist` now also binds the probes. Each was
+  caught with exactly one failure, the one it aims at. The rest of `make tb-plants` was not run, since `--netlist` does
+  not change the RTL mode.
+
+### Not checked
+
+- The only freeze of the netlist run is the final one, written after the traffic has ended.
+  Reading a freeze in full takes about 2 ms of the management port, and `short` needs that port
+  for its lost-clock and reset reads, so no freeze is read while capture runs. The freeze with
+  clear, the load, saturation and a write during the sweep run on the RTL only.
+- The exact-cycle accesses, the lost-clock poll times and the merge probe stay off on the netlist,
+  as below.
+
 ## Release run
 
 On the tree of commit 7439d33 (release RTL), `make tb-netlist` ran the case `short` with every
@@ -17,7 +98,7 @@ Synthesis, the Verilator build and the 680 s run took about 45 minutes at a load
 
 The first run of this tree failed 53 checks: the harness looked for the shadow's signals, found
 none, refused the final snapshot, and the drop accounting then saw every counter at zero. The
-harness now leaves the shadow out in `--netlist` mode (commit 7439d33). An earlier run of the
+harness then left the shadow out in `--netlist` mode (commit 7439d33), until the change above. An earlier run of the
 release RTL in another clone was lost when the machine's disk filled.
 
 The sections below are the earlier record.
