@@ -33,8 +33,10 @@ manufacture), and the image keeps no setting across a reference reset.
      - the burst is ignored up to the fall of RX_DV and is not counted
    * - RX_DV falls
      - the frame ends, and its length counts every byte after the SFD
-   * - RX_ER on one of the first 9,018 bytes of a frame
-     - dropped (``DROP_ABORT``)
+   * - RX_ER on any byte of the burst from its first through the SFD, or on one of the first 9,018
+       bytes after the SFD
+     - dropped (``DROP_ABORT``). RX_ER in a burst that ends without an SFD changes nothing, and the
+       burst is ignored and not counted
    * - FCS wrong
      - dropped (``DROP_CRC``)
    * - fewer than 64 bytes

@@ -20,8 +20,9 @@ never meet on one RAM port.
 Received frames
 ---------------
 
-A frame is every byte after the SFD up to and including the FCS. The checks are made in the order
-of the table, and the first that applies decides. Each frame gives exactly one of
+A frame is every byte after the SFD up to and including the FCS. A burst whose RX_DV falls right
+after its SFD holds no frame and is not counted, even with RX_ER in it. The checks are made in the
+order of the table, and the first that applies decides. Each frame gives exactly one of
 ``RX_FRAMES``, ``RX_CRC_ERRORS`` or ``RX_LENGTH_ERRORS``, and a frame counted in ``RX_FRAMES`` is
 either kept or counted in exactly one drop counter as well.
 
@@ -31,7 +32,7 @@ either kept or counted in exactly one drop counter as well.
    * - frame
      - result
      - counters
-   * - RX_ER on any byte of the frame
+   * - RX_ER on any byte of the burst, the preamble and the SFD included
      - dropped
      - ``RX_CRC_ERRORS``
    * - a byte lost because the receive FIFO was full

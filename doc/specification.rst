@@ -911,6 +911,11 @@ event at the descriptor push or the drop event at the end word. It carries the l
 inter-arrival bin of the frame. Frames dropped for any other cause, frames cut by a flush and frames
 lost at a receive reset are not counted.
 
+A frame aborted by RX_ER (``DROP_ABORT``) is one of them, whether RX_ER came before its SFD or after
+it. Its start word still carries the stamp of its SFD and moves the port's horizon, but the frame
+adds to neither histogram and does not become the port's previous counted frame. The interval of
+the next counted frame therefore runs from the counted frame before the aborted one.
+
 Length bins
 ^^^^^^^^^^^
 

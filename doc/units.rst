@@ -109,8 +109,8 @@ set. When several apply, the priority is aborted, oversize, runt, CRC error. A r
 The specification's maximum frame length is 9,018 bytes, so a frame of 9,018 bytes is good. Its
 record is 1,130 link words long and it holds 141 cells. A frame is closed at once when its 9,019th
 byte arrives. The end word then carries length 9,018 and the oversize bit, and the rest of the burst
-is skipped while horizon words resume. RX_ER sets the aborted bit only on a byte the port takes, one
-of the first 9,018.
+is skipped while horizon words resume. RX_ER sets the aborted bit on any byte of the burst from its
+first through the SFD, and after the SFD only on a byte the port takes, one of the first 9,018.
 
 The capture port writes a data word only while two or more words are free, so the end word always
 fits. A frame that runs out of room after its start word is closed early. Its end word has the
@@ -326,7 +326,8 @@ in one of the port's drop counters.
    * - ``DROP_OVERSIZE``
      - longer than 9,018 bytes (an oversize or jabbering frame)
    * - ``DROP_ABORT``
-     - RX_ER inside the frame, or the crossing FIFO ran out of room inside the frame
+     - RX_ER in the frame's burst (*Interface*, Capture ports), or the crossing FIFO ran out of room
+       inside the frame
    * - ``DROP_NO_CELL``
      - no free cell when the writer needed one
    * - ``DROP_NO_DESCRIPTOR``
@@ -966,8 +967,9 @@ Base 16'h3000, on ``ref_clk``. A settings change applies from the next received 
      - frames received with a good FCS and length
    * - 1
      - ``RX_CRC_ERRORS``
-     - frames with a bad FCS or an RX_ER, and frames cut by ``mgmt_rx_rst`` or left without a byte
-       for 64 ``ref_clk`` cycles, each counted once
+     - frames with a bad FCS, frames with RX_ER on any byte of their burst from the first through the
+       FCS (the preamble and the SFD included), and frames cut by ``mgmt_rx_rst`` or left without a
+       byte for 64 ``ref_clk`` cycles, each counted once
    * - 2
      - ``RX_LENGTH_ERRORS``
      - frames under 64 or over 1,518 bytes

@@ -382,7 +382,7 @@ Outcome Model::receive(const std::vector<uint8_t>& frame, Bus& bus, bool receive
     return outcome;
   };
 
-  if (receive_error) return drop(Counter::RxCrcErrors, "RX_ER in the frame");
+  if (receive_error) return drop(Counter::RxCrcErrors, "RX_ER in the burst");
   if (frame.size() < kMinFrame || frame.size() > kMaxFrame)
     return drop(Counter::RxLengthErrors, std::to_string(frame.size()) + "-byte frame");
   if (!fcs_good(frame)) return drop(Counter::RxCrcErrors, "bad FCS");

@@ -217,8 +217,9 @@ class Model {
   void set_hist_read(bool known) { hist_read_ = known; }
   bool hist_read() const { return hist_read_; }
 
-  // A frame as it arrived at the receive pins (bytes after the SFD, FCS included). RX_ER on
-  // any byte, or a cut by the receive reset, makes it a CRC error.
+  // A frame as it arrived at the receive pins (bytes after the SFD, FCS included).
+  // receive_error is RX_ER on any byte of the burst from its first preamble byte to the frame's
+  // last, SFD included, or a cut by the receive reset, and makes the frame a CRC error.
   Outcome receive(const std::vector<uint8_t>& frame, Bus& bus, bool receive_error = false);
   void frame_cut();
 

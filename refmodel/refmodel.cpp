@@ -112,7 +112,7 @@ Prediction predict(const Frame& frame) {
   prediction.length = unsigned(std::min<size_t>(size, kOversizeLength));
   prediction.cells = cells_for_length(prediction.length);
 
-  if (frame.rx_error && frame.rx_error_offset < prediction.length)
+  if (frame.rx_error_preamble || (frame.rx_error && frame.rx_error_offset < prediction.length))
     prediction.fate = Fate::DropAbort;
   else if (size > kOversizeLength)
     prediction.fate = Fate::DropOversize;

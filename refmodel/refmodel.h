@@ -46,6 +46,7 @@ struct Frame {
   std::vector<uint8_t> bytes;   // after the SFD, FCS included
   bool rx_error = false;
   size_t rx_error_offset = 0;   // byte index where RX_ER is asserted
+  bool rx_error_preamble = false;   // RX_ER on a byte of the burst up to and including the SFD
   uint64_t sfd_ns = 0;
   uint64_t last_byte_ns = 0;
 };

@@ -22,6 +22,8 @@ PLANTS = [
      "else if (size > kOversizeLength)", "else if (size >= kOversizeLength)"),
     ("abort-after-close", "RX_ER after the oversize close still aborts the frame",
      "frame.rx_error_offset < prediction.length", "frame.rx_error_offset < size"),
+    ("preamble-error-ignored", "RX_ER before the SFD does not abort the frame",
+     "frame.rx_error_preamble || (frame.rx_error", "(frame.rx_error"),
     ("cell-rounding", "cells rounded up one too many on exact multiples",
      "return (length + kCellBytes - 1) / kCellBytes;", "return length / kCellBytes + 1;"),
     ("filler-padding", "pad bytes left zero in the link-table filler form",

@@ -304,6 +304,13 @@ static void test_fate_priority() {
   check(predict(frame).fate == Fate::DropAbort, "abort over runt");
   frame.rx_error_offset = 40;
   check(predict(frame).fate == Fate::DropRunt, "RX_ER after the last byte");
+  frame.rx_error = false;
+  frame.rx_error_preamble = true;
+  frame.bytes = build_frame(100, 1);
+  check(predict(frame).fate == Fate::DropAbort, "RX_ER on a preamble byte or the SFD");
+  frame.bytes = build_frame(9500, 1);
+  check(predict(frame).fate == Fate::DropAbort && predict(frame).length == 9018,
+        "RX_ER before the SFD of an oversize frame");
 }
 
 static void test_time() {

@@ -274,6 +274,7 @@ module capture_port #(
     reg         crc_good;
     reg  [55:0] assembly;
     reg         aborted;
+    reg         burst_error;      // RX_ER seen earlier in this RX_DV burst
     reg         frame_open;       // start word issued, end word not yet taken
     reg  [13:0] end_length;
     reg  [3:0]  end_status;       // aborted, oversize, runt, CRC to be checked
@@ -300,7 +301,9 @@ module capture_port #(
     wire [1:0] skip_add = stopped ? 2'd0 : {1'b0, frame_lost} + {1'b0, sfd_skipped};
 
     // FRAME DATAPATH
-    // Cleared between frames and stepped on every frame byte, unused while no frame is open
+    // Cleared between frames and stepped on every frame byte, unused while no frame is open.
+    // RX_ER on a preamble byte or the SFD aborts the frame that the SFD starts, so aborted
+    // leaves the SFD cycle with every error of the burst so far.
     always @(posedge rx_clk or posedge rx_rst)
         if (rx_rst) begin
             length <= 14'd0;
@@ -309,16 +312,18 @@ module capture_port #(
             crc_good <= 1'b0;
             assembly <= 56'd0;
             aborted <= 1'b0;
+            burst_error <= 1'b0;
             end_length <= 14'd0;
             end_status <= 4'd0;
         end else begin
             crc_good <= crc == CRC_RESIDUE;
+            burst_error <= in_dv && (burst_error || in_er);
             if (state == S_IDLE || state == S_PREAMBLE || state == S_END) begin
                 length <= 14'd0;
                 at_max <= 1'b0;
                 crc <= 32'hFFFF_FFFF;
                 assembly <= 56'd0;
-                aborted <= 1'b0;
+                aborted <= in_dv && (burst_error || in_er);
             end else if (in_frame_state && in_frame_byte) begin
                 length <= length + 14'd1;
                 at_max <= length == MAX_FRAME - 14'd1;

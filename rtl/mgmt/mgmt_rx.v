@@ -93,6 +93,7 @@ module mgmt_rx (
     reg  [1:0] state;
     reg        first_pending;
     reg        rx_error;
+    reg        burst_error;         // RX_ER seen earlier in this RX_DV burst
     reg        overflow;
 
     // Kept through the reset without being cleared, so a frame cut by the reset is reported
@@ -127,19 +128,22 @@ module mgmt_rx (
             state <= S_IDLE;
             first_pending <= 1'b0;
             rx_error <= 1'b0;
+            burst_error <= 1'b0;
             overflow <= 1'b0;
             write_en <= 1'b0;
             write_word <= 10'd0;
         end else begin
             write_en <= 1'b0;
+            burst_error <= in_dv && (burst_error || in_er);
             case (state)
                 S_IDLE, S_PREAMBLE:
                     if (!in_dv)
                         state <= S_IDLE;
                     else if (starting) begin
+                        // RX_ER on a preamble byte or the SFD makes the frame a receive error
                         state <= S_FRAME;
                         first_pending <= 1'b1;
-                        rx_error <= 1'b0;
+                        rx_error <= burst_error || in_er;
                         overflow <= 1'b0;
                     end else if (in_preamble)
                         state <= S_PREAMBLE;

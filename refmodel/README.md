@@ -35,8 +35,9 @@ The free functions cover the formats on their own: `crc32`, `fcs_good`, `append_
 
 `predict` applies the drop priority of the crossing FIFO end word: aborted, oversize, runt, CRC
 error. A frame longer than 9,018 bytes is oversize with end-word length 9,018, so the longest record
-carries 9,018 bytes (1,130 link words, 141 cells). RX_ER counts only on a byte the capture port takes,
-which is a byte below `min(length, 9018)`. A frame takes `ceil(length/64)` cells and leaves as
+carries 9,018 bytes (1,130 link words, 141 cells). RX_ER after the SFD counts only on a byte the
+capture port takes, which is a byte below `min(length, 9018)`. RX_ER on a preamble byte or the SFD
+(`rx_error_preamble`) always aborts the frame. A frame takes `ceil(length/64)` cells and leaves as
 `2 + ceil(length/8)` words. A frame still arriving when its port's clock stops is predicted as
 `DROP_LOST_CLOCK`.
 
