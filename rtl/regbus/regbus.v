@@ -81,7 +81,7 @@ module regbus #(
     wire [11:0] offset = rb_addr[11:0];
     wire        aligned = rb_addr[1:0] == 2'd0;
 
-    // Port counters sit at 16'h100 + 16'h40 n + k, with k up to 16'h2C
+    // Port counters: 16'h100 + 16'h80 n + 8 k for ports 0 to 7 and counters 0 to 11, two words each
     wire cell_mapped = aligned && (offset <= 12'h02C
                        || (offset >= 12'h100 && offset < 12'h500 && offset[6:0] <= 7'h5C));
     wire link_mapped = aligned && offset <= 12'h014;
@@ -92,8 +92,8 @@ module regbus #(
     wire delay_mapped = aligned && offset >= ADDR_DELAY_FIRST && offset <= ADDR_DELAY_LAST;
     wire local_mapped = aligned && (offset == ADDR_SCRATCH || offset == ADDR_ID || offset == ADDR_RELEASE
                                     || offset == ADDR_COMMIT);
-    // Management: settings and MDIO up to 16'h01C, counters 16'h040 to 16'h078
-    wire mgmt_mapped = aligned && (offset <= 12'h01C || (offset >= 12'h040 && offset <= 12'h078));
+    // Management: settings and MDIO up to 16'h018, counters 16'h040 to 16'h078
+    wire mgmt_mapped = aligned && (offset <= 12'h018 || (offset >= 12'h040 && offset <= 12'h078));
     // Flash: control up to 16'h01C, page window 16'h100 to 16'h1FC
     wire flash_mapped = aligned && (offset <= 12'h01C || offset[11:8] == 4'h1);
 

@@ -486,10 +486,10 @@ module tb_regbus;
 
         // Management (target 3) and flash (target 4)
         for (i = 0; i < 5; i = i + 1)
-            unit_access(4'd3, i == 0 ? 12'h000 : i == 1 ? 12'h004 : i == 2 ? 12'h01C : i == 3 ? 12'h040 : 12'h078, 1'b1);
-        for (i = 0; i < 6; i = i + 1)
+            unit_access(4'd3, i == 0 ? 12'h000 : i == 1 ? 12'h004 : i == 2 ? 12'h018 : i == 3 ? 12'h040 : 12'h078, 1'b1);
+        for (i = 0; i < 7; i = i + 1)
             unit_access(4'd3, i == 0 ? 12'h020 : i == 1 ? 12'h03C : i == 2 ? 12'h07C : i == 3 ? 12'h100
-                              : i == 4 ? 12'h006 : 12'hFFC, 1'b0);
+                              : i == 4 ? 12'h006 : i == 5 ? 12'h01C : 12'hFFC, 1'b0);
         for (i = 0; i < 5; i = i + 1)
             unit_access(4'd4, i == 0 ? 12'h000 : i == 1 ? 12'h01C : i == 2 ? 12'h100 : i == 3 ? 12'h1A4 : 12'h1FC, 1'b1);
         for (i = 0; i < 5; i = i + 1)

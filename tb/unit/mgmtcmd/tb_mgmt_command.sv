@@ -520,7 +520,7 @@ module tb_mgmt_command;
                         bus_value = memory_value(rb_addr);
                 end
                 4'd3: begin
-                    bus_error |= !(offset <= 12'h01C || (offset >= 12'h040 && offset <= 12'h078));
+                    bus_error |= !(offset <= 12'h018 || (offset >= 12'h040 && offset <= 12'h078));
                     if (!bus_error) begin
                         lb_req <= 1'b1;
                         lb_we <= rb_we;

@@ -321,8 +321,8 @@ module tb_mgmt_regbus;
         check(c_link, same(reply, answer(head, 3, 0, '{})), hex(reply));
 
         run(8'h01, 8'd64, 32'h0000_3000, none, reply, head);
-        check(c_unmapped, same(reply, answer(head, 3, 8, '{32'h024D, 32'h4300_0001, 32'hC0A8_01C8,
-                                                         32'h4D43, 0, 0, 0, 0})), hex(reply));
+        check(c_unmapped, same(reply, answer(head, 3, 7, '{32'h024D, 32'h4300_0001, 32'hC0A8_01C8,
+                                                         32'h4D43, 0, 0, 0})), hex(reply));
 
         run(8'h03, 8'd64, 32'h0000_0006, none, reply, head);
         check(c_histograms, same(reply, answer(head, 3, 0, '{})), hex(reply));
