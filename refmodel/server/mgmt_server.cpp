@@ -405,7 +405,8 @@ class Registers : public Bus {
     }
 
     // TARGET 5
-    // The frozen copy reads undefined while the sweep runs, as on the board.
+    // The frozen copy reads undefined while the sweep runs, as on the board. A write to a
+    // read-only register is ignored without an error, as the decoder answers it.
     bool histogram(bool write, uint16_t offset, uint32_t data, uint32_t &value)
     {
         if (refuse_histograms > 0) {
@@ -419,7 +420,7 @@ class Registers : public Bus {
             value = offset % 8 ? uint32_t(count >> 32) : uint32_t(count);
             if (sweep_busy_ > 0)
                 value = offset % 8 ? 0x5 : kUndefined | offset;
-            return !write;
+            return true;
         }
         switch (offset) {
         case 0x000:
@@ -429,10 +430,10 @@ class Registers : public Bus {
             return true;
         case 0x004:
             value = live_flags_ << 16 | (sweep_busy_ > 0 ? 0xA5A5 : frozen_flags_);
-            return !write;
-        case 0x008: value = sweep_busy_ > 0 ? 1 : 0; return !write;
-        case 0x00C: value = 0; return !write;
-        case 0x010: value = reg::hist_layout_value; return !write;
+            return true;
+        case 0x008: value = sweep_busy_ > 0 ? 1 : 0; return true;
+        case 0x00C: value = 0; return true;
+        case 0x010: value = reg::hist_layout_value; return true;
         default: return false;
         }
     }
