@@ -218,18 +218,23 @@ These are the known issues, each with its reason. None is waived.
    the primary (it was built with 30c2a37's, before the histograms), line coverage with the
    histogram unit on its own line, the netlist smoke test with a freeze and a histogram read, and
    CI's time on an idle machine.
-2. **Place and route on the head.** r13 ran on 03c5014. Later commits change test targets in mk/
-   and checks in flow/, which are build inputs, so a synthesis of the head carries a later `COMMIT`
-   constant than the routed design of r13, and release 1.0 showed that a constant alone can move a
-   seed. rtl/ and the constraints are those of r13.
+2. **Place and route on the head.** r13 ran on 03c5014. Since then rtl/ has changed in three files:
+   `capture_port` and `mgmt_rx` abort a frame with RX_ER before its SFD
+   (runs/capture/rx-er-preamble.md), and `regbus` refuses offset 16'h01C of the management target
+   (runs/mgmt/unmapped-offsets.md). Synthesis, place and route on every seed and the sign-off checks
+   (clocks, hold, crossings, histogram area, frozen pins and clocks, size) have not been run on
+   this RTL. Later commits also change test targets in mk/ and checks in flow/, which are build
+   inputs, so a synthesis of the head carries a later `COMMIT` constant, and release 1.0 showed that
+   a constant alone can move a seed. The constraints are those of r13.
 3. **Cell core with the histograms at 120 MHz.** Out of context the cell core with the histogram
    path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94), and with the rewritten
    binning 119.33 and 121.68 MHz on seeds 2 and 3 (65a5b0c). The failing paths lie in units that
    the upgrade does not change (the allocator's walk answer through reassembly, a descriptor FIFO's
    head-free term placed 60 columns away), and no worst path touches the histogram logic. The cell
    core of release 1.0 meets 120 MHz on all three seeds (runs/cell/ooc-hist.md).
-4. **Size margin.** The upgrade grows the design by 4,334 of the 4,360 LUT-equivalents allowed,
-   26 to spare, and the writers' binning takes about 1,700 of it.
+4. **Size margin.** The upgrade grows the design by 4,334 of the 4,360 LUT-equivalents allowed on
+   03c5014, 26 to spare, and the writers' binning takes about 1,700 of it. With the RX_ER and
+   decode changes (e354b11) `make utilization` gives +4,336, 24 to spare.
 5. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
    directly and bank 7 through the neighbour input of its edge-clock selector, with the CLKDIVF on
    bank 6. No published figure bounds the SCLK-to-ECLK skew that the gearing tolerates. In bank 7
@@ -278,6 +283,8 @@ These are the known issues, each with its reason. None is waived.
      40 s allowed; an edge whose first synchronizer flop resolves late reads 8 ns low.
    - A burst of fewer than about ten bytes on the management port, cut by a receive reset just
      after its end, can be lost uncounted.
+   - A burst whose RX_DV falls right after its SFD is counted nowhere on the management port, even
+     with RX_ER in it, while a capture port counts it (`DROP_RUNT`, or `DROP_ABORT` with RX_ER).
    - The E13 route into the reference clock buffer varies from 0.57 to 1.10 ns between runs and is
      checked only against 1.5 ns; TXC follows the oscillator's duty cycle; the QSPI chip-select hold
      has no margin at the mixed corner.
