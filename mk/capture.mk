@@ -35,11 +35,13 @@ capture_pps_slow_TOP := tb_pps
 capture_pps_slow_OPT := -GPPM=-50 -GPERIOD_SHIFT=9 -CFLAGS -O2
 capture_regbus_SRC := $(CAPTURE_TB)/tb_regbus.sv $(REGBUS_RTL) rtl/time/time_base.v
 capture_regbus_TOP := tb_regbus
+capture_regbus_OPT := --output-split-cfuncs 1000000
 capture_capture_fast_SRC := $(CAPTURE_TB)/tb_capture_port.sv $(CAPTURE_TB)/rgmii_driver.sv $(CAPTURE_RTL) \
 	rtl/time/time_base.v
 capture_capture_fast_TOP := tb_capture_port
-# Verilator 5.046 splits the long initial block of this testbench across functions and loses the
-# join of a fork on the way, so function splitting is turned off for it.
+# Verilator 5.046 splits the long initial block of this testbench, and of the regbus testbench,
+# across functions and loses the join of a fork on the way, so function splitting is turned off
+# for both.
 capture_capture_fast_OPT := -GPPM=100 -GLATE_SYNC=1 --output-split-cfuncs 1000000
 capture_capture_slow_SRC := $(capture_capture_fast_SRC)
 capture_capture_slow_TOP := tb_capture_port

@@ -15,6 +15,7 @@ module rgmii_driver (
     realtime  sfd_sample_time;      // rx_clk edge that samples the SFD at the port
     integer   bytes_sent;           // bytes after the SFD in the burst now being sent
     reg       sfd_pending = 1'b0;
+    integer   header_error = -1;    // burst byte sent with RX_ER, the preamble's first 0 and the SFD last
 
     initial begin
         rxd_rise = 4'd0;
@@ -52,14 +53,24 @@ module rgmii_driver (
         integer i;
         begin
             for (i = 0; i < preamble; i = i + 1)
-                drive(8'h55, 1'b1, 1'b0);
-            drive(8'hD5, 1'b1, 1'b0);
+                drive(8'h55, 1'b1, i == header_error);
+            drive(8'hD5, 1'b1, preamble == header_error);
             sfd_pending = 1'b1;
             for (i = 0; i < length; i = i + 1) begin
                 bytes_sent = i;
                 drive(buffer[i % BUFFER_SIZE], 1'b1, i == error_index);
             end
             bytes_sent = length;
+            drive(8'h00, 1'b0, 1'b0);
+        end
+    endtask
+
+    // Preamble bytes alone, RX_ER on byte error_index, and RX_DV falls without an SFD
+    task burst(input integer length, input integer error_index);
+        integer i;
+        begin
+            for (i = 0; i < length; i = i + 1)
+                drive(8'h55, 1'b1, i == error_index);
             drive(8'h00, 1'b0, 1'b0);
         end
     endtask

@@ -86,13 +86,14 @@ module tb_capture_port;
         .port_down(port_down));
 
     // CHECK BOOKKEEPING
-    localparam NCHECK = 24;
+    localparam NCHECK = 26;
     localparam C_INTACT = 0, C_WORDS = 1, C_END_BITS = 2, C_STAMP = 3, C_ORDER = 4,
                C_HORIZON_AHEAD = 5, C_JABBER_HORIZONS = 6, C_OVERSIZE = 7, C_SKIPPED = 8,
                C_TRUNCATED = 9, C_STRUCTURE = 10, C_CUT = 11, C_LOST_DETECT = 12,
                C_RECOVERY = 13, C_NO_FALSE_DOWN = 14, C_QUIET_WHEN_DOWN = 15,
                C_FIRST_POP = 16, C_ACCOUNTED = 17, C_FRAME_KINDS = 18, C_COPY_MONOTONIC = 19,
-               C_NO_EARLY_STAMP = 20, C_PORT_RESET_SEQUENCE = 21, C_SKIP_RUN = 22, C_STEP_LAG = 23;
+               C_NO_EARLY_STAMP = 20, C_PORT_RESET_SEQUENCE = 21, C_SKIP_RUN = 22, C_STEP_LAG = 23,
+               C_HEADER_ER = 24, C_NO_SFD_BURST = 25;
     integer runs [0:NCHECK-1];
     integer errors [0:NCHECK-1];
     string check_name [0:NCHECK-1];
@@ -127,6 +128,8 @@ module tb_capture_port;
         check_name[C_PORT_RESET_SEQUENCE] = "PORT_RESET: down, drain 640 cycles, reset, up";
         check_name[C_SKIP_RUN] = "64 or more skips in a row reported exactly";
         check_name[C_STEP_LAG] = "stamp after a step lags by at most the step";
+        check_name[C_HEADER_ER] = "RX_ER on a preamble byte or the SFD: aborted, once";
+        check_name[C_NO_SFD_BURST] = "RX_ER in a burst without an SFD: burst ignored";
     end
 
     task check(input integer id, input bit ok, input string what);
@@ -190,6 +193,7 @@ module tb_capture_port;
         bit     allow_skip;
         bit     allow_cut;
         bit     allow_loss;
+        integer header_error;   // burst byte with RX_ER before the frame, -1 for none
         integer id;
     } frame_t;
 
@@ -201,6 +205,7 @@ module tb_capture_port;
 
     reg allow_truncate_now = 1'b0;
     reg allow_skip_now = 1'b0;
+    integer header_error_now = -1;
 
     function [31:0] fcs_of(input integer offset, input integer length);
         reg [31:0] c;
@@ -246,8 +251,9 @@ module tb_capture_port;
                 if (bad_fcs || length < 4)
                     f.status = f.status | 4'b0001;
             end
-            if (error_index >= 0 && error_index < kept)
+            if (error_index >= 0 && error_index < kept || header_error_now >= 0)
                 f.status = f.status | 4'b1000;
+            f.header_error = header_error_now;
             f.allow_truncate = allow_truncate_now;
             f.allow_skip = allow_skip_now;
             f.allow_cut = 1'b0;
@@ -256,6 +262,7 @@ module tb_capture_port;
             frames_sent = frames_sent + 1;
 
             // The entry is queued at the SFD, so the consumer can match it while the frame is arriving
+            driver.header_error = header_error_now;
             fork
                 driver.send(length, preamble, error_index);
                 begin
@@ -267,6 +274,7 @@ module tb_capture_port;
                         expected.push_back(f);
                 end
             join
+            driver.header_error = -1;
         end
     endtask
 
@@ -292,7 +300,12 @@ module tb_capture_port;
     integer lag_errors = 0;
     integer skip_field_max = 0;
     integer kinds_seen [0:7];
-    initial for (k = 0; k < 8; k = k + 1) kinds_seen[k] = 0;
+    integer header_aborts [0:7];
+    integer starts_seen = 0;
+    initial for (k = 0; k < 8; k = k + 1) begin
+        kinds_seen[k] = 0;
+        header_aborts[k] = 0;
+    end
 
     task note_order(input real value, input string what);
         begin
@@ -352,6 +365,13 @@ module tb_capture_port;
                 if (status == 4'b1000 && length % 8 == 0 && length < f.length && f.allow_truncate) begin
                     truncated_seen = truncated_seen + 1;
                     check(C_TRUNCATED, same, "truncated frame bytes differ");
+                end else if (f.header_error >= 0) begin
+                    check(C_HEADER_ER, same && length == f.length && status == f.status,
+                          $sformatf("frame %0d, RX_ER on burst byte %0d: length %0d status %b, expected %0d %b%s",
+                                    f.id, f.header_error, length, status[3:0], f.length, f.status[3:0],
+                                    same ? "" : ", bytes differ"));
+                    if (status[3] && f.header_error < 8)
+                        header_aborts[f.header_error] = header_aborts[f.header_error] + 1;
                 end else begin
                     check(C_INTACT, same && length == f.length && status == f.status,
                           $sformatf("frame %0d: length %0d status %b, expected %0d %b%s", f.id, length,
@@ -408,6 +428,7 @@ module tb_capture_port;
             case (word[71:70])
                 2'd1: begin
                     if (in_frame) frame_cut();
+                    starts_seen = starts_seen + 1;
                     in_frame = 1;
                     frame_words = 0;
                     frame_stamp = ns_of(word[63:0]);
@@ -625,6 +646,34 @@ module tb_capture_port;
         send_frame(70, 1'b0, -1, 0, 1'b1);              // SFD without a preamble byte
         driver.idle(12);
         stream(5, 64, 200);
+
+        // RX_ER on each byte from the first of the burst through the SFD, good frames around it
+        for (i = 0; i < 8; i = i + 1) begin
+            send_ok(64 + $urandom % 137);
+            driver.idle(12);
+            header_error_now = i;
+            send_frame(64 + $urandom % 137, 1'b0, -1, 7, 1'b1);
+            header_error_now = -1;
+            driver.idle(12);
+        end
+        send_ok(64 + $urandom % 137);
+        driver.idle(12);
+        drain(20.0);
+        for (i = 0; i < 8; i = i + 1)
+            check(C_HEADER_ER, header_aborts[i] == 1,
+                  $sformatf("RX_ER on burst byte %0d: %0d aborted end words", i, header_aborts[i]));
+
+        // RX_ER in a burst of preamble bytes that ends without an SFD
+        words_before = starts_seen;
+        for (i = 0; i < 8; i = i + 1) begin
+            driver.burst(8, i);
+            driver.idle(12);
+            send_ok(64 + $urandom % 137);
+            driver.idle(12);
+        end
+        drain(20.0);
+        check(C_NO_SFD_BURST, starts_seen - words_before == 8,
+              $sformatf("%0d start words for 8 good frames and 8 bursts without an SFD", starts_seen - words_before));
 
         // Oversize and jabber
         send_frame(12000, 1'b0, -1, 7, 1'b1);

@@ -92,6 +92,9 @@ module tb_regbus;
     wire        cell_lb_req, cell_lb_we, link_lb_req, link_lb_we;
     wire [11:0] cell_lb_addr, link_lb_addr;
     wire [31:0] cell_lb_wdata, link_lb_wdata, cell_lb_rdata, link_lb_rdata;
+    wire        hist_lb_req, hist_lb_we;
+    wire [11:0] hist_lb_addr;
+    wire [31:0] hist_lb_wdata, hist_lb_rdata;
 
     regbus dut (
         .ref_clk(ref_clk), .ref_rst(ref_rst), .rb_req(rb_req), .rb_we(rb_we), .rb_addr(rb_addr),
@@ -107,6 +110,8 @@ module tb_regbus;
         .cell_clk(cell_clk), .cell_rst(cell_rst), .cell_ready(cell_ready), .cell_lb_req(cell_lb_req),
         .cell_lb_we(cell_lb_we), .cell_lb_addr(cell_lb_addr), .cell_lb_wdata(cell_lb_wdata),
         .cell_lb_rdata(cell_lb_rdata),
+        .hist_ready(cell_ready), .hist_lb_req(hist_lb_req), .hist_lb_we(hist_lb_we),
+        .hist_lb_addr(hist_lb_addr), .hist_lb_wdata(hist_lb_wdata), .hist_lb_rdata(hist_lb_rdata),
         .link_clk(link_clk), .link_rst(link_rst), .link_ready(link_ready), .link_lb_req(link_lb_req),
         .link_lb_we(link_lb_we), .link_lb_addr(link_lb_addr), .link_lb_wdata(link_lb_wdata),
         .link_lb_rdata(link_lb_rdata));
@@ -124,17 +129,19 @@ module tb_regbus;
         .lb_addr(mgmt_lb_addr), .lb_wdata(mgmt_lb_wdata), .lb_rdata(mgmt_lb_rdata));
     far_target #(.TAG(4'h4), .LATENCY(2)) flash_target (.clk(ref_clk), .lb_req(flash_lb_req), .lb_we(flash_lb_we),
         .lb_addr(flash_lb_addr), .lb_wdata(flash_lb_wdata), .lb_rdata(flash_lb_rdata));
+    far_target #(.TAG(4'h5), .LATENCY(4)) hist_target (.clk(cell_clk), .lb_req(hist_lb_req),
+        .lb_we(hist_lb_we), .lb_addr(hist_lb_addr), .lb_wdata(hist_lb_wdata), .lb_rdata(hist_lb_rdata));
     far_target #(.TAG(4'h2)) link_target (.clk(link_clk), .lb_req(link_lb_req), .lb_we(link_lb_we),
         .lb_addr(link_lb_addr), .lb_wdata(link_lb_wdata), .lb_rdata(link_lb_rdata));
 
     // CHECK BOOKKEEPING
-    localparam NCHECK = 24;
+    localparam NCHECK = 26;
     localparam C_LOCAL = 0, C_UNMAPPED = 1, C_TIME = 2, C_FAR = 3, C_RESET_ERROR = 4,
                C_NOT_READY = 5, C_TIMEOUT = 6, C_STUCK = 7, C_WRITE_DONE = 8, C_ONE_ACK = 9,
                C_FIRST_CYCLE = 10, C_UNIT_RESET = 11, C_NO_STRAY = 12, C_UNIT_MAPPED = 13,
                C_UNIT_UNMAPPED = 14, C_PPS_MAPPED = 15, C_UPPER_TARGETS = 16, C_CELL_POISON = 17,
                C_CELL_SAMPLE = 18, C_IDENTITY = 19, C_DELAY = 20, C_ACK_TABLE = 21, C_UNIT_POISON = 22,
-               C_UNIT_SPACING = 23;
+               C_UNIT_SPACING = 23, C_SWEEP_UNMAPPED = 24, C_SWEEP_UNCHANGED = 25;
     integer runs [0:NCHECK-1];
     integer errors [0:NCHECK-1];
     string check_name [0:NCHECK-1];
@@ -168,6 +175,8 @@ module tb_regbus;
         check_name[C_ACK_TABLE] = "every kind of access acknowledged in its table cycles";
         check_name[C_UNIT_POISON] = "unit reads never return the word before the second cycle";
         check_name[C_UNIT_SPACING] = "at least five idle cycles between two lb_req of one unit";
+        check_name[C_SWEEP_UNMAPPED] = "targets 0 to 5, offsets 0 to 16'h0FC not in the map: zero, rb_err, no access";
+        check_name[C_SWEEP_UNCHANGED] = "writes to those offsets leave every mapped register of the target alone";
     end
 
     task check(input integer id, input bit ok, input string what);
@@ -363,6 +372,98 @@ module tb_regbus;
         end
     endtask
 
+    // UNMAPPED SWEEP
+    // The map of every target as the register tables give it, word offsets only
+    function automatic bit in_map(input [3:0] target, input [11:0] offset);
+        case (target)
+            4'd0: in_map = offset <= 12'h024 || (offset >= 12'h040 && offset <= 12'h060);
+            4'd1: in_map = offset <= 12'h02C || (offset >= 12'h100 && offset < 12'h500 && offset[6:0] <= 7'h5C);
+            4'd2: in_map = offset <= 12'h014;
+            4'd3: in_map = offset <= 12'h018 || (offset >= 12'h040 && offset <= 12'h078);
+            4'd4: in_map = offset <= 12'h01C || (offset >= 12'h100 && offset <= 12'h1FC);
+            4'd5: in_map = offset <= 12'h010 || offset >= 12'h800;
+            default: in_map = 1'b0;
+        endcase
+    endfunction
+
+    integer time_requests = 0;
+    always @(posedge ref_clk)
+        if (time_lb_req)
+            time_requests = time_requests + 1;
+
+    function automatic integer unit_accesses;
+        unit_accesses = time_requests + delay_target.reads + delay_target.writes + cell_target.reads
+                        + cell_target.writes + link_target.reads + link_target.writes + mgmt_target.reads
+                        + mgmt_target.writes + flash_target.reads + flash_target.writes + hist_target.reads
+                        + hist_target.writes;
+    endfunction
+
+    // TIME_SEC and TIME_NS move on their own, so the time read after the writes must have advanced
+    // by the time elapsed, and every other mapped word must read as before.
+    reg [31:0] map_before [0:1023];
+    reg        err_before [0:1023];
+    real       time_before_ns, read_time_before;
+
+    task read_map(input [3:0] target, input bit after);
+        integer word;
+        real    time_ns;
+        begin
+            for (word = 0; word < 1024; word = word + 1)
+                if (in_map(target, 4 * word)) begin
+                    access(1'b0, {target, word[9:0], 2'b00}, 0);
+                    if (target == 4'd0 && word == 4) begin
+                        time_ns = read_data * 1.0e9;
+                        access(1'b0, 16'h0014, 0);
+                        time_ns = time_ns + read_data;
+                        if (!after) begin
+                            time_before_ns = time_ns;
+                            read_time_before = $realtime;
+                        end else
+                            check(C_SWEEP_UNCHANGED, time_ns - time_before_ns > $realtime - read_time_before - 64.0
+                                  && time_ns - time_before_ns < $realtime - read_time_before + 64.0,
+                                  $sformatf("time moved %.0f ns in %.0f ns", time_ns - time_before_ns,
+                                            $realtime - read_time_before));
+                        word = word + 1;
+                    end else if (!after) begin
+                        map_before[word] = read_data;
+                        err_before[word] = read_err;
+                    end else
+                        check(C_SWEEP_UNCHANGED, read_data == map_before[word] && read_err == err_before[word],
+                              $sformatf("%h reads %h, err %b, before the writes %h, err %b", {target, word[9:0], 2'b00},
+                                        read_data, read_err, map_before[word], err_before[word]));
+                end
+        end
+    endtask
+
+    task sweep_target(input [3:0] target);
+        integer word, count, accesses_before;
+        reg [31:0] pattern;
+        begin
+            read_map(target, 1'b0);
+            count = 0;
+            for (word = 0; word < 64; word = word + 1)
+                if (!in_map(target, 4 * word)) begin
+                    count = count + 1;
+                    accesses_before = unit_accesses();
+                    access(1'b0, {target, word[9:0], 2'b00}, 0);
+                    row(R_UNMAPPED);
+                    check(C_SWEEP_UNMAPPED, read_err && read_data == 0 && unit_accesses() == accesses_before,
+                          $sformatf("read %h: %h, err %b, %0d unit accesses", {target, word[9:0], 2'b00}, read_data,
+                                    read_err, unit_accesses() - accesses_before));
+                    pattern = word[0] ? 32'h1234_5678 : ~{target, word[9:0], 18'd0};
+                    access(1'b1, {target, word[9:0], 2'b00}, pattern);
+                    row(R_UNMAPPED);
+                    check(C_SWEEP_UNMAPPED, read_err && unit_accesses() == accesses_before,
+                          $sformatf("write %h: err %b, %0d unit accesses", {target, word[9:0], 2'b00}, read_err,
+                                    unit_accesses() - accesses_before));
+                end
+            // Bridged targets need time for any stray far access to land
+            repeat (40) @(posedge ref_clk);
+            read_map(target, 1'b1);
+            $display("target %0d: %0d unmapped word offsets below 16'h100 read and written", target, count);
+        end
+    endtask
+
     integer before_reads, before_writes, t0, i;
     reg [11:0] offset;
     reg [31:0] value;
@@ -486,10 +587,10 @@ module tb_regbus;
 
         // Management (target 3) and flash (target 4)
         for (i = 0; i < 5; i = i + 1)
-            unit_access(4'd3, i == 0 ? 12'h000 : i == 1 ? 12'h004 : i == 2 ? 12'h01C : i == 3 ? 12'h040 : 12'h078, 1'b1);
-        for (i = 0; i < 6; i = i + 1)
+            unit_access(4'd3, i == 0 ? 12'h000 : i == 1 ? 12'h004 : i == 2 ? 12'h018 : i == 3 ? 12'h040 : 12'h078, 1'b1);
+        for (i = 0; i < 7; i = i + 1)
             unit_access(4'd3, i == 0 ? 12'h020 : i == 1 ? 12'h03C : i == 2 ? 12'h07C : i == 3 ? 12'h100
-                              : i == 4 ? 12'h006 : 12'hFFC, 1'b0);
+                              : i == 4 ? 12'h006 : i == 5 ? 12'h01C : 12'hFFC, 1'b0);
         for (i = 0; i < 5; i = i + 1)
             unit_access(4'd4, i == 0 ? 12'h000 : i == 1 ? 12'h01C : i == 2 ? 12'h100 : i == 3 ? 12'h1A4 : 12'h1FC, 1'b1);
         for (i = 0; i < 5; i = i + 1)
@@ -546,6 +647,10 @@ module tb_regbus;
         access(1'b0, 16'h1020, 0);
         check(C_FAR, !read_err && read_data == 32'h1000_0008, "cell read of untouched register");
         check(C_CELL_POISON, read_data != 32'hDEAD_BEEF, "cell read of untouched register");
+
+        // Every word offset of targets 0 to 5 below 16'h100 that the register tables leave out
+        for (i = 0; i < 6; i = i + 1)
+            sweep_target(i[3:0]);
 
         // Far domain re-initializing for 2,048 cycles, a read sent in the cycle ready falls, then
         // a write: both are refused, neither is done, and a write after the initialization works
