@@ -112,7 +112,7 @@ module tb_mgmt_net;
     int C_ARP, C_ICMP, C_ICMP_LONG, C_COMMAND, C_PAYLOAD, C_READ_TIMING, C_REPLY, C_RETRY,
         C_REPLY_KEPT, C_WIRE, C_GAP, C_EVENTS, C_NO_TX, C_BUSY_ORDER, C_ECHO_DURING_COMMAND,
         C_RESET_CUT, C_RESET_FIRST, C_RESET_EDGE, C_STOPPED, C_STOPPED_RESET, C_SETTINGS,
-        C_REF_RESET, C_PINS_IDLE, C_FIFO_ROOM;
+        C_REF_RESET, C_PINS_IDLE, C_FIFO_ROOM, C_HEADER_ER;
 
     initial begin
         C_ARP = check_add("ARP reply bytes and FCS");
@@ -139,6 +139,7 @@ module tb_mgmt_net;
         C_REF_RESET = check_add("reference reset in mid frame, next frame received");
         C_PINS_IDLE = check_add("TX_EN low and no frame outside replies");
         C_FIFO_ROOM = check_add("receive FIFO never short of room");
+        C_HEADER_ER = check_add("RX_ER on a preamble byte or the SFD: no command, one CRC error");
     end
 
     // COUNTER EVENTS
@@ -207,10 +208,12 @@ module tb_mgmt_net;
             stream.push_back('{reset: 1'b0, dv: 1'b0, er: 1'b0, data: 8'h00});
     endtask
 
-    task automatic add_frame(input bytes_t frame, input int preamble, input int error_index);
+    // header_error is the burst byte sent with RX_ER, the preamble's first 0 and the SFD last
+    task automatic add_frame(input bytes_t frame, input int preamble, input int error_index,
+                             input int header_error = -1);
         for (int i = 0; i < preamble; i++)
-            stream.push_back('{reset: 1'b0, dv: 1'b1, er: 1'b0, data: 8'h55});
-        stream.push_back('{reset: 1'b0, dv: 1'b1, er: 1'b0, data: 8'hD5});
+            stream.push_back('{reset: 1'b0, dv: 1'b1, er: i == header_error, data: 8'h55});
+        stream.push_back('{reset: 1'b0, dv: 1'b1, er: preamble == header_error, data: 8'hD5});
         foreach (frame[i])
             stream.push_back('{reset: 1'b0, dv: 1'b1, er: i == error_index, data: frame[i]});
     endtask
@@ -469,6 +472,19 @@ module tb_mgmt_net;
         return payload;
     endfunction
 
+    function automatic bytes_t read_payload(input int sequence_number, input bit [15:0] address);
+        bytes_t payload = '{8'h4D, 8'h43, 8'h01, 8'h01};
+        for (int i = 3; i >= 0; i--)
+            payload.push_back(sequence_number >> (8 * i));
+        payload.push_back(0);
+        payload.push_back(0);
+        payload.push_back(address[15:8]);
+        payload.push_back(address[7:0]);
+        for (int i = 0; i < 4; i++)
+            payload.push_back(0);
+        return payload;
+    endfunction
+
     function automatic void build_arp_request(input bit [47:0] destination, input bit [47:0] sender_mac,
                                      input bit [31:0] sender_ip, input bit [31:0] target_ip,
                                      input int operation);
@@ -567,6 +583,34 @@ module tb_mgmt_net;
         check(C_NO_TX, tx_frames.size() == sent_before, {what, ": a frame was sent"});
     endtask
 
+    // A command frame with RX_ER on one byte of its preamble and SFD: one CRC error event, nothing
+    // handed to the engine and nothing sent. A reply that does go out is taken off the queue, with
+    // its IPv4 identification, so the rounds after it are judged on their own.
+    task automatic header_error_case(input bytes_t frame, input int position);
+        int sent_before = tx_frames.size();
+        int taken_before = engine_commands;
+        int got[11];
+        bit only_crc = 1;
+        mark_events();
+        add_frame(frame, 7, -1, position);
+        add_idle(12);
+        play();
+        wait_ref(3000);
+        for (int i = 0; i < 11; i++) begin
+            got[i] = events[i] - events_mark[i];
+            if (got[i] != (i == EV_CRC ? 1 : 0))
+                only_crc = 0;
+        end
+        check(C_HEADER_ER, only_crc && engine_commands == taken_before && tx_frames.size() == sent_before,
+              $sformatf("RX_ER on burst byte %0d: %0d commands handed over, %0d frames sent, events%s",
+                        position, engine_commands - taken_before, tx_frames.size() - sent_before,
+                        event_text(got)));
+        while (tx_frames.size() > sent_before) begin
+            void'(tx_frames.pop_back());
+            identification++;
+        end
+    endtask
+
     // MAIN SEQUENCE
     bytes_t data;
     bytes_t frame;
@@ -660,6 +704,15 @@ module tb_mgmt_net;
 
         build_arp_request(BROADCAST, HOST_MAC, HOST_IP, ip_address, 1);
         drop_case(packet, '{EV_CRC}, "RX_ER in mid frame", 30);
+
+        // READ of one word at 16'h0000 with RX_ER on each byte from the first of the burst
+        // through the SFD, with commands before and after
+        for (int position = 0; position < 8; position++) begin
+            command_round(1, 1, $sformatf("command before RX_ER on burst byte %0d", position));
+            build_udp(mac_address, ip_address, 16'd40040, udp_port, read_payload(sequence_number++, 16'h0000), 1, 0);
+            header_error_case(packet, position);
+        end
+        command_round(1, 1, "command after the RX_ER bursts");
 
         build_arp_request(BROADCAST, HOST_MAC, HOST_IP, ip_address, 1);
         frame = packet;

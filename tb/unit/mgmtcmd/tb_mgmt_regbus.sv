@@ -164,7 +164,7 @@ module tb_mgmt_regbus;
 
     // CHECKS
     int c_identity, c_scratch, c_settings, c_counters, c_cell, c_link, c_unmapped, c_timing,
-        c_histograms, c_hist_bridge;
+        c_histograms, c_hist_bridge, c_offset_1c;
     initial begin
         c_identity = check_add("ID through the decoder");
         c_scratch = check_add("SCRATCH written and read back");
@@ -176,6 +176,7 @@ module tb_mgmt_regbus;
         c_timing = check_add("READ of n words in 50 + 13 n cycles on target 3");
         c_histograms = check_add("HIST_READ with target 5 not ready answers status 3");
         c_hist_bridge = check_add("HIST_READ through the target 5 bridge");
+        c_offset_1c = check_add("READ and WRITE at 16'h301C answer status 3 and change nothing");
     end
 
     // PAYLOAD AND REPLY
@@ -321,8 +322,30 @@ module tb_mgmt_regbus;
         check(c_link, same(reply, answer(head, 3, 0, '{})), hex(reply));
 
         run(8'h01, 8'd64, 32'h0000_3000, none, reply, head);
-        check(c_unmapped, same(reply, answer(head, 3, 8, '{32'h024D, 32'h4300_0001, 32'hC0A8_01C8,
-                                                         32'h4D43, 0, 0, 0, 0})), hex(reply));
+        check(c_unmapped, same(reply, answer(head, 3, 7, '{32'h024D, 32'h4300_0001, 32'hC0A8_01C8,
+                                                         32'h4D43, 0, 0, 0})), hex(reply));
+
+        // MDIO_STATUS is the last settings word, so 16'h301C is unmapped. The management
+        // registers are read before and after, and only CMD_EXECUTED may move, by the four
+        // commands from the first counter read to the second settings read.
+        begin
+            bytes_t settings_before, counters_before, settings_after, counters_after, expected;
+            run(8'h01, 8'd7, 32'h0000_3000, none, settings_before, head);
+            run(8'h01, 8'd15, 32'h0000_3040, none, counters_before, head);
+            run(8'h01, 8'd1, 32'h0000_301C, none, reply, head);
+            check(c_offset_1c, same(reply, answer(head, 3, 0, '{})), {"READ: ", hex(reply)});
+            run(8'h02, 8'd1, 32'h0000_301C, '{32'h1234_5678}, reply, head);
+            check(c_offset_1c, same(reply, answer(head, 3, 0, '{})), {"WRITE: ", hex(reply)});
+            run(8'h01, 8'd7, 32'h0000_3000, none, settings_after, head);
+            run(8'h01, 8'd15, 32'h0000_3040, none, counters_after, head);
+            check(c_offset_1c, same(settings_after[16:$], settings_before[16:$]),
+                  {"settings after: ", hex(settings_after[16:$]), "before: ", hex(settings_before[16:$])});
+            expected = counters_before;
+            {expected[16 + 40], expected[16 + 41], expected[16 + 42], expected[16 + 43]} =
+                {expected[16 + 40], expected[16 + 41], expected[16 + 42], expected[16 + 43]} + 32'd4;
+            check(c_offset_1c, counters_after.size() == 76 && same(counters_after[16:$], expected[16:$]),
+                  {"counters after: ", hex(counters_after[16:$]), "expected: ", hex(expected[16:$])});
+        end
 
         run(8'h03, 8'd64, 32'h0000_0006, none, reply, head);
         check(c_histograms, same(reply, answer(head, 3, 0, '{})), hex(reply));
