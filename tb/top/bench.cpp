@@ -276,6 +276,12 @@ void Bench::add_to_model(const SentFrame &sent)
     frame.bytes = sent.bytes;
     frame.rx_error = sent.error_offset >= 0;
     frame.rx_error_offset = frame.rx_error ? size_t(sent.error_offset) : 0;
+    // The model's frame starts after the SFD. RX_ER before it is given as RX_ER on byte 0, which
+    // has the same outcome, a DROP_ABORT and no record.
+    if (sent.preamble_error >= 0) {
+        frame.rx_error = true;
+        frame.rx_error_offset = 0;
+    }
     frame.sfd_ns = to_ns(sent.sfd_time);
     frame.last_byte_ns = to_ns(sent.last_time);
     size_t index = model_->add_frame(frame);
@@ -1270,6 +1276,17 @@ void Bench::report()
         note("plant: CELL_STATUS bits 1, 2 and 8, LT_CORRECTED, LOST_CLOCK_EVENTS of port 0 "
              "and RECORDS_SENT altered");
     }
+
+    for (const auto &expectation : spec_.counters)
+        for (int port = 0; port < 8; port++)
+            if (expectation.ports & (1u << port)) {
+                uint64_t value = final_counters_[port][expectation.counter];
+                char counter_detail[96];
+                std::snprintf(counter_detail, sizeof counter_detail, "(port %d: %llu, expected %llu)", port,
+                              (unsigned long long)value, (unsigned long long)expectation.value);
+                check(std::string("final ") + kPortCounterNames[expectation.counter] + " as the case expects",
+                      value == expectation.value, counter_detail);
+            }
 
     if (spec_.no_drops)
         for (int port = 0; port < 8; port++) {

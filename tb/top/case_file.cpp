@@ -154,6 +154,19 @@ uint8_t parse_ports(const std::string &text)
     return ports;
 }
 
+const char *const kPortCounterNames[12] = {
+    "FRAMES_QUEUED", "BYTES_QUEUED", "DROP_CRC", "DROP_RUNT", "DROP_OVERSIZE", "DROP_ABORT",
+    "DROP_NO_CELL", "DROP_NO_DESCRIPTOR", "DROP_LOST_CLOCK", "DROP_OVERFLOW", "LOST_CLOCK_EVENTS",
+    "DROP_FLUSH"};
+
+int port_counter_index(const std::string &name)
+{
+    for (int index = 0; index < 12; index++)
+        if (name == kPortCounterNames[index])
+            return index;
+    return -1;
+}
+
 const char *frame_kind_name(FrameKind kind)
 {
     switch (kind) {
@@ -299,10 +312,13 @@ CaseSpec load_case(const std::string &path)
                     if (name == "length") frame.length = parse_int(value);
                     else if (name == "kind") frame.kind = parse_kind(value);
                     else if (name == "stop_clock_at") frame.stop_clock_at = parse_int(value);
+                    else if (name == "preamble_error") frame.preamble_error = parse_int(value);
                     else if (name == "name") frame.name = value;
                     else return false;
                     return true;
                 });
+                if (frame.preamble_error < -1 || frame.preamble_error > 7)
+                    throw LineError("preamble_error must be 0 to 7");
                 uint8_t ports = parse_ports(words[1]);
                 for (int port = 0; port < 8; port++)
                     if (ports & (1u << port)) {
@@ -340,6 +356,18 @@ CaseSpec load_case(const std::string &path)
                 } else if (words[1] == "snapshot_edges") {
                     need(words, 3);
                     spec.snapshot_edges = parse_int(words[2]);
+                } else if (words[1] == "counter") {
+                    need(words, 5);
+                    CounterExpectation expectation;
+                    expectation.ports = parse_ports(words[2]);
+                    expectation.counter = port_counter_index(words[3]);
+                    if (expectation.counter < 0)
+                        throw LineError("unknown port counter: " + words[3]);
+                    int value = parse_int(words[4]);
+                    if (value < 0)
+                        throw LineError("a counter value cannot be negative");
+                    expectation.value = uint64_t(value);
+                    spec.counters.push_back(expectation);
                 } else {
                     throw LineError("unknown expectation: " + words[1]);
                 }

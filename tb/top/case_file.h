@@ -41,7 +41,14 @@ struct ExplicitFrame {
     int length;
     FrameKind kind = FrameKind::good;
     int stop_clock_at = -1;         // frame byte before which the clock stops
+    int preamble_error = -1;        // burst byte with RX_ER, 0 the first preamble byte, 7 the SFD
     std::string name;
+};
+
+struct CounterExpectation {
+    uint8_t ports;
+    int counter;                    // register order, 0 FRAMES_QUEUED to 11 DROP_FLUSH
+    uint64_t value;
 };
 
 struct CaseEvent {
@@ -107,6 +114,7 @@ struct CaseSpec {
     int back_to_back = 0;           // longest run of records with no idle word between them
     int carry_ports = 0;            // ports whose FRAMES_QUEUED and BYTES_QUEUED pass bit 31
     int snapshot_edges = 0;         // counter snapshots with events in the write and next cycles
+    std::vector<CounterExpectation> counters;  // final port counts, judged without the model
 };
 
 // Throws std::runtime_error with the file name and line on any unknown or malformed line.
@@ -115,3 +123,6 @@ CaseSpec load_case(const std::string &path);
 Ps parse_time(const std::string &text);
 uint8_t parse_ports(const std::string &text);
 const char *frame_kind_name(FrameKind kind);
+// Register order of a port counter from its name, -1 when unknown.
+int port_counter_index(const std::string &name);
+extern const char *const kPortCounterNames[12];

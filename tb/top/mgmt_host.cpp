@@ -185,6 +185,7 @@ void MgmtHost::start(Ps now, size_t bus_mark, size_t index)
     out.bytes = job_.frame;
     out.preamble = job_.preamble;
     out.error_at = job_.error_at;
+    out.preamble_error = job_.preamble_error;
     out.stop_clock_at = job_.stop_clock_at;
     out.not_before = now;
     driver_.send(out);
@@ -268,7 +269,12 @@ void MgmtHost::finish(Ps now, const std::vector<BusRecord> &bus)
         check_("no register access for a cut frame", result.accesses.empty(), "(" + label + ")");
     } else {
         RecordedBus recorded(result.accesses);
-        result.outcome = model_.receive(job_.frame, recorded, job_.error_at >= 0);
+        result.outcome = model_.receive(job_.frame, recorded, job_.error_at >= 0 || job_.preamble_error >= 0);
+        if (job_.preamble_error >= 0)
+            check_("no reply and no register access for RX_ER before the SFD",
+                   !replied_ && result.accesses.empty(),
+                   "(" + label + ": " + (replied_ ? "replied" : "no reply") + ", " +
+                       std::to_string(result.accesses.size()) + " accesses)");
         const Outcome &outcome = result.outcome;
         if (plant_ == "mgmt_replay" && outcome.replayed && !planted_) {
             planted_ = true;
@@ -342,6 +348,7 @@ int MgmtHost::event_arguments(const std::string &action)
                  {"mgmt_retry", 0},    {"mgmt_burst", 2},        {"mgmt_counters", 0},
                  {"mgmt_reset", 1},    {"mgmt_stop_clock", 1},   {"mgmt_write", 2},
                  {"mgmt_expect", 2},   {"pps_status", 2},        {"pps_error_below", 1},
+                 {"mgmt_preamble_error", 1}, {"mgmt_read_status", 2}, {"mgmt_write_status", 3},
                  {"time_watch", 2},    {"flash_update", 2},      {"flash_update_cut", 2},
                  {"flash_shipping", 0}, {"boot_expect", 1},      {"boot_power_cycle", 0}};
     for (const auto &entry : table)
@@ -493,6 +500,38 @@ void MgmtHost::event(const std::string &action, const std::vector<std::string> &
             check_("register value over UDP", ok, detail);
         };
         submit(std::move(read));
+    } else if (action == "mgmt_preamble_error") {
+        int position = std::stoi(args[0]);
+        if (position < 0 || position > 7)
+            throw std::runtime_error("mgmt_preamble_error: byte " + args[0] + " is not 0 to 7");
+        MgmtJob read = read_job(0x0000, 1, "READ ID with RX_ER on burst byte " + args[0]);
+        read.preamble_error = position;
+        read.wait = 20 * kPsPerUs;
+        submit(std::move(read));
+    } else if (action == "mgmt_read_status" || action == "mgmt_write_status") {
+        bool write = action == "mgmt_write_status";
+        uint16_t address = uint16_t(std::stoul(args[0], nullptr, 0));
+        int status = std::stoi(args[write ? 2 : 1], nullptr, 0);
+        Command command;
+        command.opcode = write ? kWrite : kRead;
+        command.sequence = next_sequence();
+        command.address = address;
+        if (write)
+            command.data = {uint32_t(std::stoul(args[1], nullptr, 0))};
+        else
+            command.count = 1;
+        MgmtJob job = command_job(command, std::string(write ? "WRITE " : "READ ") + args[0] +
+                                               " answered with status " + std::to_string(status));
+        job.done = [this, status, write](const MgmtResult &result) {
+            bool ok = result.replied && result.answer.status == status &&
+                      (status == kDone || result.answer.data.empty());
+            check_(std::string("status of a ") + (write ? "WRITE" : "READ") + " as the case expects", ok,
+                   "(" + (result.replied ? "status " + std::to_string(result.answer.status) + ", " +
+                                               std::to_string(result.answer.data.size()) + " data words"
+                                         : std::string("no reply")) +
+                       ", expected status " + std::to_string(status) + ")");
+        };
+        submit(std::move(job));
     } else if (action == "pps_status") {
         uint32_t mask = uint32_t(std::stoul(args[0], nullptr, 0));
         uint32_t value = uint32_t(std::stoul(args[1], nullptr, 0));

@@ -35,6 +35,7 @@ struct MgmtJob {
     std::vector<uint8_t> frame;
     int preamble = 7;
     int error_at = -1;
+    int preamble_error = -1;
     int stop_clock_at = -1;
     Ps not_before = 0;
     Ps wait = 200 * kPsPerUs;           // for a reply after the last byte

@@ -74,6 +74,7 @@ void MgmtReceiveDriver::fire(Ps now)
         if (mode_ == Mode::preamble) {
             dv_ = true;
             byte_ = position_ < frame_.preamble ? 0x55 : 0xD5;
+            er_ = position_ == frame_.preamble_error;
             if (position_ == frame_.preamble) {
                 frame_.sfd_time = now + period_fs_ / 4000;
                 mode_ = Mode::frame;

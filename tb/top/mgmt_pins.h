@@ -19,6 +19,7 @@ struct MgmtFrameOut {
     std::vector<uint8_t> bytes;     // after the SFD, FCS included
     int preamble = 7;               // 8'h55 bytes before the SFD
     int error_at = -1;              // byte sent with RX_ER
+    int preamble_error = -1;        // preamble or SFD byte sent with RX_ER, the SFD at `preamble`
     int stop_clock_at = -1;         // the clock stops before this byte
     Ps not_before = 0;              // preamble starts on the first clock at or after this
     Ps sfd_time = kNever;

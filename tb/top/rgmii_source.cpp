@@ -110,6 +110,7 @@ bool RgmiiSource::start_next_frame(Ps now)
         explicit_.pop_front();
         frame_ = make_frame(wanted.length, wanted.kind);
         frame_.stop_clock_at = wanted.stop_clock_at;
+        frame_.preamble_error = wanted.preamble_error;
         frame_.name = wanted.name;
         next_gap_ = 12;
         return true;
@@ -180,6 +181,7 @@ void RgmiiSource::fire(Ps now, RgmiiPins &pins)
         if (mode_ == Mode::preamble) {
             dv_ = true;
             byte_ = position_ < 7 ? 0x55 : 0xD5;
+            er_ = position_ == frame_.preamble_error;
             if (position_ == 7) {
                 frame_.sfd_time = rise_time;
                 mode_ = Mode::frame;

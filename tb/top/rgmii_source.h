@@ -14,6 +14,7 @@ struct SentFrame {
     FrameKind kind = FrameKind::good;
     std::vector<uint8_t> bytes;     // after the SFD, FCS included, as planned
     int error_offset = -1;          // byte sent with RX_ER
+    int preamble_error = -1;        // preamble or SFD byte sent with RX_ER, 7 the SFD
     int stop_clock_at = -1;
     std::string name;
     Ps sfd_time = kNever;           // rising edge carrying the SFD

@@ -134,7 +134,7 @@ and route from run r13 on that commit.
 - Behavioural models of every ECP5 primitive used (sim/ecp5/) and of the QSPI flash and the boot
   rule (sim/flash/), all written here.
 - The C++ reference model with a model of the management port (refmodel/) and a UDP server around
-  it, the self-checking Verilator testbench of the real top level (tb/top/, 45 cases in tests/cases/
+  it, the self-checking Verilator testbench of the real top level (tb/top/, 46 cases in tests/cases/
   and four full-length cases in tests/cases/full/), unit testbenches for every unit, and two Murphi
   models.
 
@@ -254,7 +254,12 @@ These are the known issues, each with its reason. None is waived.
    histogram read in the first cycle after a cell reset is the exception and goes over UDP.
 9. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
-10. **Weaknesses found and kept listed:**
+10. **RX_ER before the SFD and offset 16'h301C.** A frame with RX_ER on a byte of its preamble or
+   SFD leaves as a good record on a capture port and is performed as a command on the management
+   port, and the decoder answers 16'h301C without `rb_err`. The tests of these rules fail on this
+   RTL: `capture-test` (the three `capture_port` runs and `regbus`), `mgmt-test`, `mgmtcmd-test-regbus`
+   and the case `rx_er_preamble` (runs/tb/rx-er-offsets-tests.md).
+11. **Weaknesses found and kept listed:**
    - A bridge access refused after a time-out could still be performed if the far clock stops
      without a reset and restarts within two far cycles of the time-out.
    - A queued frame dropped by a flush counts in both `FRAMES_QUEUED` and `DROP_FLUSH`, by rule.

@@ -28,7 +28,7 @@ line stops the run with the file name and line number.
 | `pps [second T] [offset T] [width T] [from T] [until T]` | drives `pps_in` from true time: a pulse of the width (100 us) at every second (1 s) shifted by the offset, between the two times; several lines give several segments |
 | `traffic PORTS LENGTHS [gap B] [load P] [from T] [until T]` | frames back to back, the gap in bytes (12 by default) or derived from a load in percent of line rate |
 | `errors PORTS KIND PERCENT [from T] [until T]` | share of the frames of `traffic` that are turned bad |
-| `frame PORTS at T [length N] [kind K] [stop_clock_at B] [name X]` | one frame on each port listed, started at the first idle byte at or after T |
+| `frame PORTS at T [length N] [kind K] [stop_clock_at B] [preamble_error B] [name X]` | one frame on each port listed, started at the first idle byte at or after T |
 | `at T ACTION ARGS` | an event, see below |
 | `credit UNITS [drain G] [hold T] [grant N]` | far-end buffer in 64-byte units (512), drain rate in Gb/s (12), level hold of the credit pair (30 ns), and a `CREDIT_GRANT` write after start-up |
 | `stamp_offset T` | the constant by which a stamp follows the time base at the SFD's first edge at the pins (20 ns, the design's); every stamp is judged within the specification's +/-16 ns of it |
@@ -37,13 +37,17 @@ line stops the run with the file name and line number.
 | `expect back_to_back N` | at least N consecutive records leave with no idle word between them |
 | `expect carry N` | on at least N ports the final `FRAMES_QUEUED` and `BYTES_QUEUED` read 2^32 or more |
 | `expect snapshot_edges N` | at least N counter snapshots have an event in their write cycle, and at least N in the cycle after it |
+| `expect counter PORTS NAME N` | the final count of the port counter NAME (`FRAMES_QUEUED` to `DROP_FLUSH`, as in the register table) is N on every port listed, judged without the model |
 
 Where two `traffic` lines cover a port at the same time, the later line applies. Lengths are a single
 length (`64`), a uniform range (`64..1518`) or a weighted list (`64..127:6,1518:3,9000:1`). All
 lengths include the FCS. Frame kinds are `good`, `crc` (FCS bit
 flipped), `runt` (20 to 63 bytes), `abort` (RX_ER on the middle byte), `oversize` (9,019 to 12,000
 bytes) and `jabber` (24,000 to 30,000 bytes). An explicit `frame` keeps the length it is given.
-`stop_clock_at B` stops the port's clock before frame byte B is sent.
+`stop_clock_at B` stops the port's clock before frame byte B is sent. `preamble_error B` sends RX_ER
+on byte B of the preamble and SFD, from 0 for the first of the seven 8'h55 bytes to 7 for the SFD.
+The reference model's frame starts after the SFD, so it is given such a frame as one with RX_ER on
+its first byte, which has the same outcome: `DROP_ABORT` and no record.
 
 The far end holds each record's units from its header on, drains the records' bytes in order at the
 drain rate, and returns the units of a drained record as level toggles. After every restart sequence
@@ -79,6 +83,8 @@ it returns its whole free buffer, starting from zero.
 | `mgmt_expect A D` | a `READ` command of one word, whose data must be D |
 | `mgmt_burst A N` | a `READ` command of N words from A |
 | `mgmt_counters` | a `READ` of the 15 management counters, which must equal the model's |
+| `mgmt_preamble_error B` | a `READ` of `ID` with RX_ER on byte B of its preamble and SFD (7 the SFD), which must get no reply and make no register access; the model counts it in `RX_CRC_ERRORS` |
+| `mgmt_read_status A S`, `mgmt_write_status A D S` | a `READ` of one word at A, or a `WRITE` of D to A, whose reply must carry status S, and no data unless S is 0 |
 | `mgmt_arp`, `mgmt_ping N` | an ARP request for the board's address, an ICMP echo request with N data bytes |
 | `mgmt_retry` | a `WRITE` of `SCRATCH`, the same frame again with the same sequence number, then a `READ` that must show the value |
 | `mgmt_bad KIND` | one bad frame: `crc`, `runt`, `oversize`, `rx_error`, `ip_checksum`, `udp_checksum`, `udp_port`, `other_mac`, `other_ip`, `arp_other`, `fragment`, `protocol`, `ethertype`, `magic`, `short`; or a command answered with an error: `unknown_opcode`, `malformed`, `register_error` |
