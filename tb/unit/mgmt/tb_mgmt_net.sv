@@ -112,7 +112,7 @@ module tb_mgmt_net;
     int C_ARP, C_ICMP, C_ICMP_LONG, C_COMMAND, C_PAYLOAD, C_READ_TIMING, C_REPLY, C_RETRY,
         C_REPLY_KEPT, C_WIRE, C_GAP, C_EVENTS, C_NO_TX, C_BUSY_ORDER, C_ECHO_DURING_COMMAND,
         C_RESET_CUT, C_RESET_FIRST, C_RESET_EDGE, C_STOPPED, C_STOPPED_RESET, C_SETTINGS,
-        C_REF_RESET, C_PINS_IDLE, C_FIFO_ROOM, C_HEADER_ER;
+        C_REF_RESET, C_PINS_IDLE, C_FIFO_ROOM, C_HEADER_ER, C_NO_SFD_BURST;
 
     initial begin
         C_ARP = check_add("ARP reply bytes and FCS");
@@ -140,6 +140,7 @@ module tb_mgmt_net;
         C_PINS_IDLE = check_add("TX_EN low and no frame outside replies");
         C_FIFO_ROOM = check_add("receive FIFO never short of room");
         C_HEADER_ER = check_add("RX_ER on a preamble byte or the SFD: no command, one CRC error");
+        C_NO_SFD_BURST = check_add("RX_ER in a burst without an SFD: ignored and not counted");
     end
 
     // COUNTER EVENTS
@@ -611,6 +612,29 @@ module tb_mgmt_net;
         end
     endtask
 
+    // Eight 8'h55 bytes with RX_ER on one of them, then RX_DV falls: no event, nothing handed over
+    task automatic no_sfd_burst(input int position);
+        int sent_before = tx_frames.size();
+        int taken_before = engine_commands;
+        int got[11];
+        bit quiet = 1;
+        mark_events();
+        for (int i = 0; i < 8; i++)
+            stream.push_back('{reset: 1'b0, dv: 1'b1, er: i == position, data: 8'h55});
+        add_idle(12);
+        play();
+        wait_ref(300);
+        for (int i = 0; i < 11; i++) begin
+            got[i] = events[i] - events_mark[i];
+            if (got[i] != 0)
+                quiet = 0;
+        end
+        check(C_NO_SFD_BURST, quiet && engine_commands == taken_before && tx_frames.size() == sent_before,
+              $sformatf("RX_ER on burst byte %0d: %0d commands handed over, %0d frames sent, events%s",
+                        position, engine_commands - taken_before, tx_frames.size() - sent_before,
+                        event_text(got)));
+    endtask
+
     // MAIN SEQUENCE
     bytes_t data;
     bytes_t frame;
@@ -713,6 +737,9 @@ module tb_mgmt_net;
             header_error_case(packet, position);
         end
         command_round(1, 1, "command after the RX_ER bursts");
+        for (int position = 0; position < 8; position++)
+            no_sfd_burst(position);
+        command_round(1, 1, "command after the bursts without an SFD");
 
         build_arp_request(BROADCAST, HOST_MAC, HOST_IP, ip_address, 1);
         frame = packet;
