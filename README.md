@@ -135,7 +135,7 @@ and route from run r13 on that commit.
 - Behavioural models of every ECP5 primitive used (sim/ecp5/) and of the QSPI flash and the boot
   rule (sim/flash/), all written here.
 - The C++ reference model with a model of the management port (refmodel/) and a UDP server around
-  it, the self-checking Verilator testbench of the real top level (tb/top/, 45 cases in tests/cases/
+  it, the self-checking Verilator testbench of the real top level (tb/top/, 46 cases in tests/cases/
   and four full-length cases in tests/cases/full/), unit testbenches for every unit, and two Murphi
   models.
 
