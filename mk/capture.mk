@@ -1,7 +1,8 @@
 CAPTURE_BUILD := $(BUILD)/capture
 CAPTURE_TB := tb/unit/capture
 
-CAPTURE_COMMON := rtl/common/reset_sync.v rtl/common/sync_bits.v rtl/common/async_fifo.v rtl/common/crossing_buffer.v
+CAPTURE_COMMON := rtl/common/reset_sync.v rtl/common/sync_bits.v rtl/common/unit_hold.v rtl/common/async_fifo.v \
+                  rtl/common/crossing_buffer.v
 CAPTURE_RTL := $(CAPTURE_COMMON) $(sort $(wildcard rtl/capture/*.v))
 TIME_RTL := rtl/common/reset_sync.v rtl/common/sync_bits.v rtl/time/time_base.v
 REGBUS_RTL := rtl/common/reset_sync.v rtl/common/sync_bits.v $(sort $(wildcard rtl/regbus/*.v))

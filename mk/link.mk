@@ -2,7 +2,7 @@
 LINK_BUILD := $(BUILD)/link
 LINK_TB := tb/unit/link
 LINK_PRIM ?= sim/ecp5/ODDRX2F.v
-LINK_RTL := sim/ecp5/DP16KD.v rtl/common/reset_sync.v rtl/common/sync_bits.v rtl/common/async_fifo.v \
+LINK_RTL := sim/ecp5/DP16KD.v rtl/common/reset_sync.v rtl/common/sync_bits.v rtl/common/unit_hold.v rtl/common/async_fifo.v \
             rtl/link/lvds_link.v
 LINK_SEED ?= 1
 LINK_ECLK7_DELAYS ?= 0 100 400 900     # ps, bank 7 edge clock behind bank 6
@@ -44,7 +44,7 @@ LINK_OOC_TAG ?= main
 LINK_OOC := $(LINK_BUILD)/ooc/$(LINK_OOC_TAG)
 LINK_OOC_SEED ?= 1
 LINK_OOC_FIFO ?= rtl/common/async_fifo.v
-LINK_OOC_RTL := rtl/common/reset_sync.v rtl/common/sync_bits.v $(LINK_OOC_FIFO) rtl/link/lvds_link.v
+LINK_OOC_RTL := rtl/common/reset_sync.v rtl/common/sync_bits.v rtl/common/unit_hold.v $(LINK_OOC_FIFO) rtl/link/lvds_link.v
 
 link-ooc:
 	@mkdir -p $(LINK_OOC)

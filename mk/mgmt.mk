@@ -2,7 +2,7 @@
 MGMT_BUILD := $(BUILD)/mgmt
 MGMT_TB := tb/unit/mgmt
 
-MGMT_COMMON := rtl/common/reset_sync.v rtl/common/sync_bits.v rtl/common/async_fifo.v
+MGMT_COMMON := rtl/common/reset_sync.v rtl/common/sync_bits.v rtl/common/unit_hold.v rtl/common/async_fifo.v
 MGMT_NET_RTL := $(MGMT_COMMON) rtl/mgmt/mgmt_rx.v rtl/mgmt/mgmt_tx.v rtl/mgmt/mgmt_net.v \
                 $(sort $(wildcard rtl/mgmt/mgmt_net_*.v))
 MGMT_NET_SIM := $(MGMT_NET_RTL) sim/ecp5/DP16KD.v

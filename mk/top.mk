@@ -132,7 +132,7 @@ top-start-test: $(TOP_BUILD)/start/tb.vvp
 # CROSSING BUFFER
 # The receive crossing keeps its block RAM on the cell clock, behind a 16-word distributed stage.
 XBUF_BUILD := $(TOP_BUILD)/xbuf
-XBUF_RTL := rtl/common/crossing_buffer.v rtl/common/reset_sync.v rtl/common/sync_bits.v
+XBUF_RTL := rtl/common/crossing_buffer.v rtl/common/unit_hold.v rtl/common/reset_sync.v rtl/common/sync_bits.v
 XBUF_VERILATOR := verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_crossing_buffer --build-jobs 2
 
@@ -157,7 +157,7 @@ top-xbuf-plant:
 	  mkdir -p $$dir; sed "$$expr" rtl/common/crossing_buffer.v > $$dir/crossing_buffer.v; \
 	  if cmp -s $$dir/crossing_buffer.v rtl/common/crossing_buffer.v; then echo "$$name: line gone"; exit 1; fi; \
 	  $(XBUF_VERILATOR) -Mdir $$dir/obj -o ../tb $(abspath tb/unit/top/tb_crossing_buffer.sv) \
-	    $$dir/crossing_buffer.v $(abspath rtl/common/reset_sync.v rtl/common/sync_bits.v) > $$dir/build.log 2>&1 \
+	    $$dir/crossing_buffer.v $(abspath rtl/common/unit_hold.v rtl/common/reset_sync.v rtl/common/sync_bits.v) > $$dir/build.log 2>&1 \
 	    || { echo "$$name: does not build"; exit 1; }; \
 	  if $$dir/tb > $$dir/run.log 2>&1; then echo "$$name: NOT caught"; exit 1; fi; \
 	  echo "$$name: caught, $$(grep -m1 '^FAIL' $$dir/run.log)"; done

@@ -796,7 +796,9 @@ void Checker::State::end_record() {
         break;
       }
       case Match::Cut:
-        if (restart_partial || flush_fill(at, cuts_total >= cuts_allowed)) {
+        // Link filler that happens to start on a cell boundary has the same form as a cut chain
+        if (restart_partial || (link_fill_allowed && cuts_total >= cuts_allowed) ||
+            flush_fill(at, cuts_total >= cuts_allowed)) {
           result.link_filled = true;
           break;
         }

@@ -541,7 +541,7 @@ module capture_port #(
                 end
 
                 P_RESET:
-                    if (!port_reset_req && clock_steady) begin
+                    if (!port_reset_req && clock_steady && xf_in_reset) begin
                         port_state <= P_RELEASE;
                         receive_reset <= 1'b0;
                     end

@@ -36,18 +36,22 @@ module async_fifo #(
     endfunction
 
     // UNIT RESET
-
-    // Either reset holds both sides at once through the asynchronous set of both
-    // synchronizers, so the pointers are cleared together and each side is released on its own clock.
-    // The held flags are also read as levels by the logic around the FIFO.
-    wire unit_reset = wr_rst | rd_rst;
+    // Either reset holds both sides. A side is held at once by its own reset and from an edge of
+    // its own clock by the other side's (unit_hold), and the hold clears the side's registers
+    // through their asynchronous reset, so the held flag and the outputs change together and no
+    // level that the other domain sets asynchronously reaches them. The other side's pointer falls
+    // to zero at its reset, and the synchronized copy can show that jump a cycle before the hold
+    // rises, but the copy passes one more register before anything read outside the FIFO depends
+    // on it, and the hold clears that register first.
     /* verilator lint_off SYNCASYNCNET */
     wire wr_hold;
     wire rd_hold;
     /* verilator lint_on SYNCASYNCNET */
 
-    reset_sync wr_reset_sync (.clk(wr_clk), .rst_in(unit_reset), .rst_out(wr_hold));
-    reset_sync rd_reset_sync (.clk(rd_clk), .rst_in(unit_reset), .rst_out(rd_hold));
+    unit_hold write_hold (.clk(wr_clk), .rst(wr_rst), .other_rst(rd_rst), .other_hold(rd_hold),
+                          .hold(wr_hold));
+    unit_hold read_hold (.clk(rd_clk), .rst(rd_rst), .other_rst(wr_rst), .other_hold(wr_hold),
+                         .hold(rd_hold));
 
     assign wr_in_reset = wr_hold;
     assign rd_in_reset = rd_hold;

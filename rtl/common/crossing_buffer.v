@@ -39,14 +39,18 @@ module crossing_buffer #(
     endfunction
 
     // UNIT RESET
-    wire unit_reset = wr_rst | rd_rst;
+    // Either reset holds both sides through unit_hold, as in async_fifo. A stage pointer that
+    // jumps to zero at the other side's reset passes one more register after its synchronizer
+    // before any output depends on it.
     /* verilator lint_off SYNCASYNCNET */
     wire wr_hold;
     wire rd_hold;
     /* verilator lint_on SYNCASYNCNET */
 
-    reset_sync wr_reset_sync (.clk(wr_clk), .rst_in(unit_reset), .rst_out(wr_hold));
-    reset_sync rd_reset_sync (.clk(rd_clk), .rst_in(unit_reset), .rst_out(rd_hold));
+    unit_hold write_hold (.clk(wr_clk), .rst(wr_rst), .other_rst(rd_rst), .other_hold(rd_hold),
+                          .hold(wr_hold));
+    unit_hold read_hold (.clk(rd_clk), .rst(rd_rst), .other_rst(wr_rst), .other_hold(wr_hold),
+                         .hold(rd_hold));
 
     assign wr_in_reset = wr_hold;
     assign rd_in_reset = rd_hold;

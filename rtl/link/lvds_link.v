@@ -52,12 +52,8 @@ module lvds_link (
         .rd_clk(sclk), .rd_rst(rst), .rd_en(in_ready), .rd_data(fifo_data),
         .rd_valid(fifo_valid), .rd_count(fifo_count), .rd_in_reset(fifo_in_reset));
 
-    // The FIFO's reset flag rises asynchronously when the cell side is reset, so it is
-    // synchronized before it empties the staging registers.
-    wire flush;
-
-    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) flush_sync (
-        .clk(sclk), .rst(rst), .d(fifo_in_reset), .q(flush));
+    // The FIFO's held flag comes through its own synchronizer, two edges after a cell reset
+    wire flush = fifo_in_reset;
 
     // STAGING
 

@@ -16,7 +16,9 @@ module reg_bridge #(
     output reg         err,
 
     input  wire        far_clk,
-    input  wire        far_rst,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire        far_rst,         // also read on far edges, to refuse a request it meets
+    /* verilator lint_on SYNCASYNCNET */
     input  wire        far_ready,
     output reg         lb_req,
     output reg         lb_we,
@@ -26,15 +28,21 @@ module reg_bridge #(
 );
 
     // UNIT RESET
-    // A reset on either side holds both toggle phases at zero together.
-    wire unit_reset = ref_rst | far_rst;
-    /* verilator lint_off SYNCASYNCNET */
+    // A reset on either side holds both. Each side sees the other side's reset through a catch
+    // flop and two flops of its own clock, so neither reads a level that the other domain sets
+    // asynchronously. The toggle pair restarts from zero only with the near side, because a far
+    // reset alone must not flip the acknowledge that the near side compares.
     wire near_hold;
-    wire far_hold;
-    /* verilator lint_on SYNCASYNCNET */
+    wire near_reset_seen;                 // in the far domain, low during a far reset
+    wire far_reset_caught;
+    wire near_reset_caught;
 
-    reset_sync near_reset_sync (.clk(ref_clk), .rst_in(unit_reset), .rst_out(near_hold));
-    reset_sync far_reset_sync (.clk(far_clk), .rst_in(unit_reset), .rst_out(far_hold));
+    reset_sync #(.STAGES(1)) far_reset_catch (.clk(ref_clk), .rst_in(far_rst), .rst_out(far_reset_caught));
+    sync_bits #(.RESET_VALUE(1'b1)) far_reset_to_near (
+        .clk(ref_clk), .rst(ref_rst), .d(far_reset_caught), .q(near_hold));
+
+    reset_sync #(.STAGES(1)) near_reset_catch (.clk(far_clk), .rst_in(ref_rst), .rst_out(near_reset_caught));
+    sync_bits near_reset_to_far (.clk(far_clk), .rst(far_rst), .d(near_reset_caught), .q(near_reset_seen));
 
     // NEAR SIDE
     reg         request_toggle;
@@ -47,8 +55,8 @@ module reg_bridge #(
     reg  [31:0] far_rdata;
     reg         far_refused;          // acknowledged without the access being done
 
-    sync_bits ack_to_near (.clk(ref_clk), .rst(near_hold), .d(far_ack_toggle), .q(ack_sync));
-    sync_bits ready_to_near (.clk(ref_clk), .rst(near_hold), .d(far_ready), .q(ready_sync));
+    sync_bits ack_to_near (.clk(ref_clk), .rst(ref_rst), .d(far_ack_toggle), .q(ack_sync));
+    sync_bits ready_to_near (.clk(ref_clk), .rst(ref_rst), .d(far_ready), .q(ready_sync));
 
     localparam TIMER_BITS = $clog2(TIMEOUT_CYCLES);
     /* verilator lint_off WIDTHTRUNC */
@@ -58,13 +66,15 @@ module reg_bridge #(
     reg                  stuck;            // timed out, late acknowledge still owed
     reg [TIMER_BITS-1:0] timer;
 
+    // A request in flight when the far side is reset is answered by that side's refusal, which
+    // its reset sends, and never by the held flag, so the answer always says what was done.
     wire acknowledged = ack_sync == request_toggle;
     wire start = req && !ack && !waiting;
-    wire launch = start && !near_hold && !stuck && ready_sync;
-    wire timed_out = waiting && !near_hold && !acknowledged && timer == TIMER_LAST;
+    wire launch = start && !near_hold && !stuck && ready_sync && acknowledged;
+    wire timed_out = waiting && !acknowledged && timer == TIMER_LAST;
 
-    always @(posedge ref_clk or posedge near_hold)
-        if (near_hold)
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst)
             request_toggle <= 1'b0;
         else if (launch)
             request_toggle <= ~request_toggle;
@@ -76,10 +86,10 @@ module reg_bridge #(
             request_wdata <= wdata;
         end
 
-    // A late acknowledge or a unit reset ends the time-out state. The request stays abandoned
-    // meanwhile, so the far side acknowledges it without doing it.
-    always @(posedge ref_clk or posedge near_hold)
-        if (near_hold)
+    // A late acknowledge ends the time-out state. The request stays abandoned meanwhile, so the
+    // far side acknowledges it without doing it.
+    always @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst)
             stuck <= 1'b0;
         else if (timed_out)
             stuck <= 1'b1;
@@ -101,11 +111,11 @@ module reg_bridge #(
                 rdata <= 32'd0;
             if (waiting) begin
                 timer <= timer + 1'b1;
-                if (near_hold || acknowledged || timed_out) begin
+                if (acknowledged || timed_out) begin
                     waiting <= 1'b0;
                     ack <= 1'b1;
-                    err <= near_hold || !acknowledged || far_refused;
-                    rdata <= (near_hold || !acknowledged || far_refused || request_we) ? 32'd0 : far_rdata;
+                    err <= !acknowledged || far_refused;
+                    rdata <= (!acknowledged || far_refused || request_we) ? 32'd0 : far_rdata;
                 end
             end else if (start) begin
                 timer <= 0;
@@ -133,61 +143,83 @@ module reg_bridge #(
     /* verilator lint_on WIDTHTRUNC */
     reg  [WAIT_BITS-1:0] far_wait;
 
-    sync_bits request_to_far (.clk(far_clk), .rst(far_hold), .d(request_toggle), .q(request_sync));
-    sync_bits abandon_to_far (.clk(far_clk), .rst(far_hold), .d(stuck), .q(abandon_sync));
+    // The request toggle has no reset here, so a far reset can refuse what it meets
+    sync_bits request_to_far (.clk(far_clk), .rst(1'b0), .d(request_toggle), .q(request_sync));
+    sync_bits abandon_to_far (.clk(far_clk), .rst(far_rst), .d(stuck), .q(abandon_sync));
 
     wire pending = request_sync != request_seen;
+    wire decide = far_phase == 2'd0 && pending && pending_cycles == 2'd2 && !near_reset_seen;
+    wire accept = decide && far_ready && !abandon_sync;
+    wire finish = far_phase == 2'd2;
+
+    // Held at once by the far reset, and from a far edge by the near side's
+    reg far_hold;
+
+    always @(posedge far_clk or posedge far_rst)
+        if (far_rst)
+            far_hold <= 1'b1;
+        else
+            far_hold <= near_reset_seen;
 
     // Request fields are stable from the toggle flip until the acknowledge returns.
     always @(posedge far_clk or posedge far_hold)
         if (far_hold) begin
-            request_seen <= 1'b0;
             pending_cycles <= 2'd0;
-            far_ack_toggle <= 1'b0;
-            far_refused <= 1'b0;
             far_phase <= 2'd0;
             far_wait <= {WAIT_BITS{1'b0}};
             lb_req <= 1'b0;
             lb_we <= 1'b0;
             lb_addr <= 12'd0;
             lb_wdata <= 32'd0;
-            far_rdata <= 32'd0;
         end else begin
             lb_req <= 1'b0;
             case (far_phase)
                 2'd0:
-                    if (!pending)
+                    if (!pending || decide)
                         pending_cycles <= 2'd0;
-                    else if (pending_cycles != 2'd2)
+                    else
                         pending_cycles <= pending_cycles + 2'd1;
-                    else begin
-                        request_seen <= request_sync;
-                        pending_cycles <= 2'd0;
-                        if (far_ready && !abandon_sync) begin
-                            lb_req <= 1'b1;
-                            lb_we <= request_we;
-                            lb_addr <= request_addr;
-                            lb_wdata <= request_wdata;
-                            far_refused <= 1'b0;
-                            far_phase <= 2'd1;
-                            far_wait <= {WAIT_BITS{1'b0}};
-                        end else begin
-                            far_refused <= 1'b1;
-                            far_rdata <= 32'd0;
-                            far_ack_toggle <= ~far_ack_toggle;
-                        end
-                    end
                 2'd1:
                     if (far_wait == WAIT_LAST)
                         far_phase <= 2'd2;
                     else
                         far_wait <= far_wait + 1'b1;
-                default: begin
-                    far_rdata <= lb_rdata;
-                    far_ack_toggle <= ~far_ack_toggle;
+                default:
                     far_phase <= 2'd0;
-                end
             endcase
+            if (accept) begin
+                lb_req <= 1'b1;
+                lb_we <= request_we;
+                lb_addr <= request_addr;
+                lb_wdata <= request_wdata;
+                far_phase <= 2'd1;
+                far_wait <= {WAIT_BITS{1'b0}};
+            end
+        end
+
+    // The toggle pair and the answer. A far reset acknowledges as refused whatever request meets
+    // it, so every launch gets exactly one answer and nothing pending is done after the reset.
+    always @(posedge far_clk)
+        if (near_reset_seen) begin
+            request_seen <= 1'b0;
+            far_ack_toggle <= 1'b0;
+        end else if (far_rst) begin
+            request_seen <= request_sync;
+            far_ack_toggle <= request_sync;
+            far_refused <= 1'b1;
+        end else begin
+            if (decide) begin
+                request_seen <= request_sync;
+                far_refused <= !accept;
+            end
+            if (decide && !accept) begin
+                far_rdata <= 32'd0;
+                far_ack_toggle <= ~far_ack_toggle;
+            end
+            if (finish) begin
+                far_rdata <= lb_rdata;
+                far_ack_toggle <= ~far_ack_toggle;
+            end
         end
 
 endmodule

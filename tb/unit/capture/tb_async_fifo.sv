@@ -22,8 +22,8 @@ module tb_async_fifo;
     end
 
     // DUT
-    reg              wr_rst = 1'b1;
-    reg              rd_rst = 1'b1;
+    reg              wr_rst = 1'b0;
+    reg              rd_rst = 1'b0;
     reg              wr_en = 1'b0;
     reg              rd_en = 1'b0;
     reg  [WIDTH-1:0] wr_data = 0;
@@ -83,13 +83,22 @@ module tb_async_fifo;
     integer pushes = 0;
     integer pops = 0;
 
-    always @(posedge wr_rst or posedge rd_rst)
+    // A side is held at once by its own reset and within three of its own edges of the other
+    // side's. Words taken in between are lost with the rest when both sides are held.
+    integer wr_edges_in_rd_reset = 0;
+    integer rd_edges_in_wr_reset = 0;
+    integer wr_edges_since_reset = 100;
+
+    always @(posedge (wr_in_reset && rd_in_reset))
         head = tail;
 
     always @(posedge wr_clk) begin
-        if (wr_rst || rd_rst)
-            check(C_HELD, wr_in_reset && rd_in_reset, "a side not held during a reset");
-        check(C_WR_FREE, wr_free + (tail - head) <= DEPTH + rd_valid + dut.mid_valid, "wr_free above true room");
+        wr_edges_in_rd_reset = (rd_rst || dut.write_hold.other_reset_caught) ? wr_edges_in_rd_reset + 1 : 0;
+        wr_edges_since_reset = (wr_rst || rd_rst) ? 0 : wr_edges_since_reset + 1;
+        if (wr_rst || wr_edges_in_rd_reset > 3)
+            check(C_HELD, wr_in_reset, "write side not held by a reset");
+        if (!wr_in_reset && !rd_in_reset && wr_edges_since_reset > 3)
+            check(C_WR_FREE, wr_free + (tail - head) <= DEPTH + rd_valid + dut.mid_valid, "wr_free above true room");
         if (wr_in_reset)
             check(C_HELD, wr_free == 0, "wr_free nonzero in reset");
         if (wr_en && !wr_in_reset && wr_free != 0) begin
@@ -100,9 +109,12 @@ module tb_async_fifo;
     end
 
     always @(posedge rd_clk) begin
+        rd_edges_in_wr_reset = (wr_rst || dut.read_hold.other_reset_caught) ? rd_edges_in_wr_reset + 1 : 0;
         check(C_RD_COUNT, rd_count <= (tail - head) && rd_count >= rd_valid, "rd_count outside true count");
-        if (rd_in_reset || wr_in_reset)
-            check(C_HELD, !rd_valid, "rd_valid while a side is held");
+        if (rd_rst || rd_edges_in_wr_reset > 3)
+            check(C_HELD, rd_in_reset, "read side not held by a reset");
+        if (rd_in_reset)
+            check(C_HELD, !rd_valid, "rd_valid while held");
         if (rd_en && rd_valid) begin
             check(C_UNDERFLOW, tail != head, "word popped from an empty scoreboard");
             if (tail != head) begin
@@ -218,6 +230,9 @@ module tb_async_fifo;
             $dumpfile("tb_async_fifo.vcd");
             $dumpvars(0, tb_async_fifo);
         end
+        #1;
+        wr_rst = 1'b1;
+        rd_rst = 1'b1;
         repeat (5) @(negedge wr_clk);
         wr_rst = 1'b0;
         repeat (3) @(negedge rd_clk);

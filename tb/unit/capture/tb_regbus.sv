@@ -293,7 +293,7 @@ module tb_regbus;
     reg     cell_ack_before = 1'b0;
 
     always @(posedge cell_clk) begin
-        if (dut.cell_bridge.far_hold)
+        if (cell_rst || dut.cell_bridge.near_reset_seen)
             cell_read_age = -1;
         else if (dut.cell_bridge.far_ack_toggle != cell_ack_before && cell_read_age >= 0) begin
             check(C_CELL_SAMPLE, cell_read_age == 3,

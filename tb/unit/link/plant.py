@@ -8,7 +8,7 @@ import sys
 
 RTL = "rtl/link/lvds_link.v"
 TB = "tb/unit/link/tb_lvds_link.sv"
-COMMON = ["sim/ecp5/DP16KD.v", "rtl/common/reset_sync.v", "rtl/common/sync_bits.v"]
+COMMON = ["sim/ecp5/DP16KD.v", "rtl/common/reset_sync.v", "rtl/common/sync_bits.v", "rtl/common/unit_hold.v"]
 
 # name, expected miss, [(old, new), ...], simulator
 PLANTS = [

@@ -29,8 +29,8 @@ module tb_mgmt_net;
     end
 
     // DUT
-    reg         ref_rst = 1'b1;
-    reg         rx_rst = 1'b1;
+    reg         ref_rst = 1'b0;           // raised at 1 ns, so the power-up reset is an edge
+    reg         rx_rst = 1'b0;
     reg  [3:0]  rxd_rise = 4'd0;
     reg  [3:0]  rxd_fall = 4'd0;
     reg         ctl_rise = 1'b0;
@@ -578,7 +578,10 @@ module tb_mgmt_net;
     initial begin
         $display("mgmt_net testbench, receive clock %0d ppm, seed %0d", PPM, SEED);
         void'($urandom(SEED));
-        #100;
+        #1;
+        ref_rst = 1'b1;
+        rx_rst = 1'b1;
+        #99;
         @(posedge ref_clk);
         #0.5;
         ref_rst = 1'b0;
