@@ -574,6 +574,58 @@ crossings-plant:
 	@rm -rf $(CROSSINGS_PLANT)
 	@echo "crossings-plant: every planted fault was caught"
 
+# RESET LEVELS ACROSS CLOCKS
+# On the synthesized netlist, every load of a reset level or held flag in logic of another clock
+# must be an asynchronous set or reset pin or the first flop of a two-flop synchronizer.
+RESET_PROBE := $(TOP_BUILD)/reset-probe
+RESET_PROBE_RTL := flow/probe/reset_probe.v rtl/common/reset_sync.v rtl/common/sync_bits.v
+RESET_PROBE_PAIRS := --top reset_probe --require write_clk:read_clk --require read_clk:write_clk
+
+.PHONY: reset-crossings reset-crossings-plant
+reset-crossings: $(TOP_JSON)
+	python3 flow/reset_crossings.py $(TOP_JSON)
+
+# Synthesizes the probe with a copy of the FIFO and unit_hold, the plant's sed applied to one of them
+define reset_probe_synth
+@mkdir -p $(RESET_PROBE)/$(1) && cp rtl/common/async_fifo.v rtl/common/unit_hold.v $(RESET_PROBE)/$(1)/
+@$(if $(3),sed -i '$(3)' $(RESET_PROBE)/$(1)/$(2) && ! cmp -s $(RESET_PROBE)/$(1)/$(2) rtl/common/$(2))
+@yosys -q -l $(RESET_PROBE)/$(1)/synth.log -p "read_verilog -D SYNTHESIS $(RESET_PROBE_RTL) \
+  $(RESET_PROBE)/$(1)/async_fifo.v $(RESET_PROBE)/$(1)/unit_hold.v; synth_ecp5 -nowidelut -top reset_probe; \
+  write_json $(RESET_PROBE)/$(1)/probe.json"
+endef
+
+# Each plant must make the check fail, and the probe as it is must pass.
+reset-crossings-plant: $(TOP_JSON)
+	@rm -rf $(RESET_PROBE) && mkdir -p $(RESET_PROBE)
+	$(call reset_probe_synth,good)
+	@python3 flow/reset_crossings.py $(RESET_PROBE_PAIRS) $(RESET_PROBE)/good/probe.json | tail -n 1
+	@echo "reset crossings plant 1: the output FIFO's held flag read by reassembly before its synchronizer"
+	@python3 flow/netlist_plant.py $(TOP_JSON) $(RESET_PROBE)/caught.json --source of_reset \
+	  --target u_link.output_fifo.write_hold.other_reset_caught --cells u_cell_core.reassembly
+	@! python3 flow/reset_crossings.py $(RESET_PROBE)/caught.json > $(RESET_PROBE)/caught.txt
+	@grep -m2 -A1 'FAIL' $(RESET_PROBE)/caught.txt; tail -n 1 $(RESET_PROBE)/caught.txt
+	@echo "reset crossings plant 2: a second load on the first synchronizer flop"
+	@python3 flow/netlist_plant.py $(TOP_JSON) $(RESET_PROBE)/stage.json --source of_reset \
+	  --target 'u_link.output_fifo.write_hold.other_reset_seen[0]' --cells u_cell_core.reassembly --limit 1
+	@! python3 flow/reset_crossings.py $(RESET_PROBE)/stage.json > $(RESET_PROBE)/stage.txt
+	@grep -m2 -A1 'FAIL' $(RESET_PROBE)/stage.txt; tail -n 1 $(RESET_PROBE)/stage.txt
+	@echo "reset crossings plant 3: the hold taken from the caught reset through one flop only"
+	$(call reset_probe_synth,one_flop,unit_hold.v,s/hold <= other_reset_seen\[1\] | waiting;/hold <= other_reset_caught | waiting;/)
+	@! python3 flow/reset_crossings.py $(RESET_PROBE_PAIRS) $(RESET_PROBE)/one_flop/probe.json > $(RESET_PROBE)/one_flop.txt
+	@grep -m1 -A1 'FAIL' $(RESET_PROBE)/one_flop.txt; tail -n 1 $(RESET_PROBE)/one_flop.txt
+	@echo "reset crossings plant 4: the write side's held flag raised by the read side's reset directly"
+	$(call reset_probe_synth,direct,async_fifo.v,s/assign wr_in_reset = wr_hold;/assign wr_in_reset = wr_hold | rd_rst;/)
+	@! python3 flow/reset_crossings.py $(RESET_PROBE_PAIRS) $(RESET_PROBE)/direct/probe.json > $(RESET_PROBE)/direct.txt
+	@grep -m1 -A1 'FAIL' $(RESET_PROBE)/direct.txt; tail -n 1 $(RESET_PROBE)/direct.txt
+	@echo "reset crossings plant 5: a netlist without the top module, and one without a clock pair"
+	@echo '{"modules": {}}' > $(RESET_PROBE)/empty.json
+	@! python3 flow/reset_crossings.py $(RESET_PROBE)/empty.json > $(RESET_PROBE)/empty.txt
+	@head -n 1 $(RESET_PROBE)/empty.txt
+	@! python3 flow/reset_crossings.py $(RESET_PROBE_PAIRS) --require write_clk:cell_clk \
+	  $(RESET_PROBE)/good/probe.json > $(RESET_PROBE)/pair.txt
+	@grep -m1 'FAIL' $(RESET_PROBE)/pair.txt
+	@echo "reset-crossings-plant: every planted fault was caught"
+
 # PLACE AND ROUTE
 # make pnr SEEDS="1 2 3 4" -j3 runs one nextpnr a seed. A seed passes when nextpnr and each check
 # of its routed design pass. The committed seed must pass and at least one other too. The pin file

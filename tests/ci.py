@@ -18,6 +18,7 @@ LANES = [
     ],
     [
         ("synthesis and pack", ["make", "pack-only"]),
+        ("reset levels across clocks", ["make", "reset-crossings", "reset-crossings-plant"]),
         ("frozen pin file and clock plan, identity",
          ["make", "frozen-check", "frozen-plant", "top-identity-test", "top-identity-plant"]),
         ("histogram area constraint", ["make", "top-area-probe", "floorplan-plant"]),
