@@ -1337,8 +1337,9 @@ clocks. Each bound is checked on the routed design of every seed instead, by ``f
      - two flops
      - read data under two ``ref_clk`` periods (16 ns)
    * - either side of a FIFO or bridge
-     - unit reset, and the held flag where logic reads it
-     - ``reset_sync`` in the other domain, two flops on a held flag
+     - the other side's reset, as the unit reset and the held flag
+     - a catch flop set at once, then two flops, whose output is registered as the side's hold
+       (``unit_hold``)
      - none
    * - ``link_credit`` pin, ``link_sclk``
      - credit toggles
@@ -1361,6 +1362,37 @@ clocks. Each bound is checked on the routed design of every seed instead, by ``f
      - DELAYF ``CFLAG``
      - two flops, sampled 10 cycles after ``MOVE`` falls
      - single bit, no bound
+
+A reset level of one domain reaches logic of another only at an asynchronous set or reset pin or
+at the first flop of a two-flop synchronizer. A FIFO or bridge side is cleared at once by its own
+domain's reset and on its own clock by the other side's:
+
+* The other side's reset sets a catch flop at once, so a pulse of any length is seen, and then
+  passes two flops. The hold rises on the third or fourth edge after the reset and clears the
+  side's registers through their asynchronous reset just after that edge, so the held flag,
+  ``wr_free`` and ``rd_valid`` change together and logic reads them as ordinary registers.
+* Before that edge the side runs on. Words written are lost with the FIFO contents, words read
+  are whole, and ``wr_free`` and ``rd_count`` keep their values from before the reset. Reassembly
+  therefore treats words written before ``of_reset`` rises like words already in the FIFO, and
+  cuts the record it is writing when it sees the flag.
+* The other side's pointer jumps to zero at its reset, and its synchronized copy can show the jump
+  an edge before the hold rises. The copy passes one more register before any output depends on
+  it, and the hold clears that register first.
+* A side that leaves its own reset stays held until it has seen the other side's held flag, so the
+  other side's pointers are zero when it starts.
+* A bridge keeps its toggle pair through a far reset alone and acknowledges as refused any request
+  that the far reset meets. A request in flight is answered by the far side, never by the held
+  flag, so an answer always says whether the access was done.
+
+``flow/reset_crossings.py`` checks this rule on the synthesized netlist (``make reset-crossings``).
+It finds each flop's clock by tracing its clock net to a pad, PLL output or divider. A reset level
+is a flop set or cleared asynchronously whose data input is a constant or the stage before it. A
+level that only requests and levels of its own clock set is that clock's domain reset, and what it
+resets belongs to its own clock. Every other load, through any logic, of a level that another clock
+sets is judged. It passes as an asynchronous set or reset pin, as the only load of a first
+synchronizer flop whose own only load is a second flop of the same clock, or when the loading flop
+is reset by the same level. A capture port releases its receive reset only once the crossing FIFO's
+read side shows the hold, so that ``port_down`` falls after the unit reset and not before it.
 
 Register bus timing
 -------------------

@@ -431,7 +431,8 @@ once it has been pending for three far cycles, performs one local access and fli
 toggle. It refuses the request, acknowledging without the access, when the far domain is not ready
 or the near side has abandoned the request after a time-out. The near side answers with ``rb_err``
 at once while it sees the far domain in reset or not ready, and after 1,024 ``ref_clk`` cycles
-without an acknowledge. After a time-out it keeps its request toggle, raises an abandon level to the
+without an acknowledge. A request in flight when the far domain is reset is acknowledged as refused
+by the far side's reset. After a time-out it keeps its request toggle, raises an abandon level to the
 far side and answers every access with an error, until the late acknowledge arrives or the bridge is
 reset as a unit.
 
@@ -1446,7 +1447,8 @@ the EBR output register, which needs a depth of 512 and a width that is a multip
 ``crossing_buffer`` has the same ports and reset rule, with the block RAM on the read clock. An
 ``async_fifo`` of depth D (2 to the power ``DEPTH_LOG2``) holds D + 2 words, because the EBR output word
 and a fabric output register hold one each, and D + 3 with ``OUTPUT_REGISTER``. A reset of either side holds both sides, clears both
-pointers and keeps the read side empty until both sides are released.
+pointers and keeps the read side empty until both sides are released. The other side is held from the third or
+fourth of its own clock edges after the reset (*Specification*, Clock crossings).
 
 The units below are on ``ref_clk`` unless a port says otherwise.
 
