@@ -1387,8 +1387,8 @@ domain's reset and on its own clock by the other side's:
 ``flow/reset_crossings.py`` checks this rule on the synthesized netlist (``make reset-crossings``).
 It finds each flop's clock by tracing its clock net to a pad, PLL output or divider. A reset level
 is a flop set or cleared asynchronously whose data input is a constant or the stage before it. A
-level that only requests and levels of its own clock set is that clock's domain reset, and what it
-resets belongs to its own clock. Every other load, through any logic, of a level that another clock
+level set only by reset requests and by levels of its own clock is that clock's domain reset, and
+what it resets belongs to its own clock. Every other load, through any logic, of a level that another clock
 sets is judged. It passes as an asynchronous set or reset pin, as the only load of a first
 synchronizer flop whose own only load is a second flop of the same clock, or when the loading flop
 is reset by the same level. A capture port releases its receive reset only once the crossing FIFO's

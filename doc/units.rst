@@ -1447,8 +1447,9 @@ the EBR output register, which needs a depth of 512 and a width that is a multip
 ``crossing_buffer`` has the same ports and reset rule, with the block RAM on the read clock. An
 ``async_fifo`` of depth D (2 to the power ``DEPTH_LOG2``) holds D + 2 words, because the EBR output word
 and a fabric output register hold one each, and D + 3 with ``OUTPUT_REGISTER``. A reset of either side holds both sides, clears both
-pointers and keeps the read side empty until both sides are released. The other side is held from the third or
-fourth of its own clock edges after the reset (*Specification*, Clock crossings).
+pointers and keeps the read side empty until both sides are released. The other side is held
+from the third or fourth of its own clock edges after the reset (*Specification*, Clock
+crossings).
 
 The units below are on ``ref_clk`` unless a port says otherwise.
 
