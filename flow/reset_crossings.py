@@ -14,7 +14,7 @@ REQUIRED_PAIRS = [("cell_clk", "link_sclk"), ("link_sclk", "cell_clk"), ("ref_cl
                  [pair for port in range(8) for pair in
                   ((f"capture[{port}].rx_clk", "cell_clk"), ("cell_clk", f"capture[{port}].rx_clk"))]
 
-COMBINATIONAL = {"LUT4": ("Z",), "CCU2C": ("S0", "S1", "COUT"), "$_TBUF_": ("Y",)}
+COMBINATIONAL = {"LUT4", "CCU2C", "$_TBUF_"}
 # Cells whose outputs carry no reset level: clock and delay primitives
 SOURCES = {"EHXPLLL", "DCCA", "CLKDIVF", "ECLKSYNCB", "DELAYF", "USRMCLK", "ODDRX2F", "ODDRX1F"}
 IGNORED = {"$scopeinfo"}
