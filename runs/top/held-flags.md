@@ -48,10 +48,12 @@ On the parent tree (9328e57, synthesized at 03:51):
     9137 loads of reset levels in another clock judged, 6331 read as data (26 levels and clocks)
     49 passed, 26 failed
 
-With `--loads u_cell_core.reassembly`, 199 of the 320 loads behind `link_rst` are in reassembly,
-among them `busy_TRELLIS_FF_Q/DI`, `next_ready_TRELLIS_FF_Q/DI` and `/CE`, `new_port` and
-`new_first` enables, the header and chain distributed RAM write enables, `live`, `cut` and
-`chain_write`. That is the split of the issue: one start, seen differently by these flops.
+With `--loads u_cell_core.reassembly`, 199 of the 320 loads behind `link_rst` are in reassembly:
+`busy`, `next_ready`, every `new_*` register, `words_left`, `walks_left`, `tag`,
+`sequence_number`, `chain`, `chain_count`, `chain_write`, `header`, `header_in_line`, `live`,
+`outstanding`, `room`, `walk_waiting`, `walk_counted`, `upper_last` and the first slot of the read
+line. Any two of them can see one rise of `of_reset` on different edges, which is how a start
+could be taken by the release queue and not by `busy`.
 
 On the mended tree (synthesized at 04:38 from the RTL of 3a7fc5c):
 
@@ -78,7 +80,7 @@ two clocks, an `async_fifo` and logic without a reset on each side), then needs 
 
 | plant | result |
 | --- | --- |
-| reassembly's 24 `of_reset` loads moved to the caught link reset (the issue's fault) | 280 loads as data, 50 passed, 1 failed |
+| reassembly's 24 `of_reset` loads moved to the caught link reset, the fault as it was | 280 loads as data, 50 passed, 1 failed |
 | one of them moved to the first synchronizer flop | `other_reset_seen_TRELLIS_FF_Q_1/DI` fails, 50 passed, 1 failed |
 | probe: the hold taken from the catch flop through one flop | `write_hold.hold_TRELLIS_FF_Q/DI` fails, 3 passed, 2 failed |
 | probe: `wr_in_reset` ORed with `rd_rst` | 9 loads of `taken` fail, 4 passed, 1 failed |
@@ -116,7 +118,7 @@ rtl/ and as the check reports it on the parent tree.
 
 ## Cycle by cycle
 
-A link reset alone, the case of the issue: `link_rst` sets the output FIFO's write-side catch flop
+A link reset alone in traffic: `link_rst` sets the output FIFO's write-side catch flop
 at once. The two flops take it on cell edges n+1 and n+2, and the hold, `of_reset`, rises on edge
 n+3 (n+4 if the first flop resolves late). Up to that edge reassembly runs on: it may start a
 record, write words and pop the release queue, all on one value of `of_reset`. The words it writes
@@ -166,8 +168,8 @@ is allowed, and the case passes. Three unit testbenches needed changes of their 
 drops words taken before both sides are held, and it no longer compares `wr_free` with its
 scoreboard while a side is held or in the three write edges after a reset, because the read side's
 output registers may already be cleared while the write side still counts their words as taken
-(the check that `wr_free` reads zero while held stays); `tb_regbus` names the far clear by its new signals;
-`tb_mgmt_net` raises its power-up resets at 1 ns, because a flop set by a reset that starts high
+(the check that `wr_free` reads zero while held stays); `tb_regbus` names the far clear by its
+new signals; `tb_mgmt_net` raises its power-up resets at 1 ns, because a flop set by a reset that starts high
 sees no edge in Verilator. `capture_fast` first failed its port reset sequence, because port control
 found the hold not yet risen and let `port_down` fall before the unit reset, which the P_RESET
 condition now prevents.
@@ -203,11 +205,10 @@ The cases of every domain reset alone (`cell_reset`, `hist_cell_reset`, `link_re
 
 ## Commands and tree
 
-Clone of /work/main at 9328e57, build folder /var/cache/massicot-sync, three jobs at most on a
-shared machine. `make synth` (3 min), `python3 flow/reset_crossings.py build/top/massicot.json`
+A clone at 9328e57 with its own build folder, three jobs at most on a shared machine. `make synth` (3 min), `python3 flow/reset_crossings.py build/top/massicot.json`
 before and after, `make reset-crossings reset-crossings-plant` (25 s), the unit test targets
 above, `make tb-top CASE=...` for the four cases (22 to 114 s each), `make tb-fourstate`, `make
 refmodel-test`, `make utilization`, `make lint`, and
 `python3 tb/unit/capture/plant.py --build build/capture/plant tb/unit/capture/plants.txt --only ...`
-for the moved plants. Commits 683fa63 (check), 3a7fc5c (RTL and tests), f381957 (targets and CI),
-17a4bbb (documents).
+for the moved plants, `make link-plant` and `make tb-all`. Commits 683fa63 (check), 3a7fc5c (RTL
+and tests), f381957 (targets and CI), 17a4bbb and 3ca9815 (documents).
