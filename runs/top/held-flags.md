@@ -157,6 +157,8 @@ of the three pending cycles a request needs.
 | `make tb-top` for `port_reset`, `ref_reset`, `mgmt_reset`, `hist_cell_reset`, `lost_clock_all_ports`, `pps_ref_reset` | 670, 500, 731, 2,765, 404 and 3,321 checks, none failed, the model PASS in each |
 | `make tb-fourstate` | 48 of 48 |
 | `make link-plant` | 18 of 18 plants caught |
+| `make capture-plant` (all capture, FIFO and register bus plants, three at a time, 661 s) | 59 passed, 0 failed |
+| `make top-xbuf-plant` | 4 of 4 caught |
 | `python3 tests/ci.py "synthesis and pack" "reset levels across clocks"` | 2 passed, 0 failed in 216 s (synthesis and pack 193 s, the new step 23 s) |
 | `make lint` | clean |
 
@@ -193,8 +195,8 @@ condition now prevents.
   so their frame logic sees a reset of the other side two receive cycles later than the FIFO does,
   and a comment in capture_port.v still calls `fifo_held` asynchronous. capture_port.v changed in
   one condition only, to keep it apart from other work on that file.
-- Line coverage, `make tb-plants`, `make mutation-run`, the plants of the other unit areas, the
-  netlist smoke test and a full `make ci` were not run on this tree.
+- Line coverage, `make tb-plants`, `make mutation-run`, the plants of the cell, management and
+  other unit areas, the netlist smoke test and a full `make ci` were not run on this tree.
 
 ## Addendum: every top-level case
 
