@@ -51,7 +51,7 @@ module tb_cell_core;
     // CHECKS
     int c_order, c_bytes, c_header, c_sequence, c_free, c_counters, c_missing, c_ties, c_period,
         c_race, c_down_queue, c_full_buffer, c_double_bit, c_single_bit, c_flush, c_ready,
-        c_line_rate, c_output, c_flush_count, c_hist_sums, c_hist_boundary;
+        c_line_rate, c_output, c_flush_count, c_hist_sums, c_hist_boundary, c_pop_copy;
     initial begin
         c_order = check_add("records in (stamp, port) order");
         c_bytes = check_add("record bytes exact");
@@ -74,6 +74,7 @@ module tb_cell_core;
         c_flush_count = check_add("flush counts the frames it drops");
         c_hist_sums = check_add("length bins of each port sum to its counted frames at each snapshot");
         c_hist_boundary = check_add("freeze and clear at line rate, each interval's bins equal to the counters' growth");
+        c_pop_copy = check_add("every FIFO's pop copy equals the merge's pop");
     end
 
     // TIME
@@ -433,6 +434,9 @@ module tb_cell_core;
     // RELEASE MONITOR
     int pop_cycles [$];
     always @(posedge clk) if (|dut.pop) pop_cycles.push_back(cycle);
+    always @(posedge clk)
+        check(c_pop_copy, dut.queue_pop === dut.pop,
+              $sformatf("copies %b, merge %b", dut.queue_pop, dut.pop));
 
     // TASKS AND FUNCTIONS
     task automatic cycles(input int n);
