@@ -221,8 +221,11 @@ module cell_allocator #(
     reg         walker_turn;
     wire        walk_take = walk_req && !walker_turn && !rst;
     wire        walker_read = walker_wants_read && !walk_take;
-    wire        link_read = walk_take || walker_read;
-    wire [10:0] link_read_cell = walk_take ? walk_cell : walker_read_cell;
+    wire        link_read = walk_take || walker_wants_read;
+
+    // The address leaves out the reset, which is a cycle deeper on reassembly's start. Nothing is
+    // read in reset, because walk_take is low and the walker waits while restart is high.
+    wire [10:0] link_read_cell = (walk_req && !walker_turn) ? walk_cell : walker_read_cell;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [17:0] link_read_word;                 // [17:16] always zero
     /* verilator lint_on UNUSEDSIGNAL */
