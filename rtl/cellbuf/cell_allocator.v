@@ -355,6 +355,8 @@ module cell_allocator #(
     reg         reader_waiting;
     reg  [10:0] reader_cell;
     reg  [7:0]  reader_left;
+    reg         reader_above_one;       // reader_left above 1
+    reg         reader_above_two;       // reader_left above 2
     reg  [2:0]  give_entries;
     reg  [10:0] give_queue [0:3];
     reg  [1:0]  give_read;
@@ -369,9 +371,9 @@ module cell_allocator #(
 
     assign walker_read_cell = result_here ? walker_next : reader_cell;
     assign walker_wants_read = !restart && read_room
-                               && (result_here ? (!walker_bad && left_after > 8'd1)
+                               && (result_here ? (!walker_bad && reader_above_two)
                                                : (reader_active && !reader_waiting
-                                                  && reader_left > 8'd1));
+                                                  && reader_above_one));
     assign queue_pop = !restart && !reader_active && queue_entries != 5'd0;
 
     wire [7:0]  lost_cells = (result_here && walker_bad) ? left_after : 8'd0;
@@ -388,6 +390,8 @@ module cell_allocator #(
             reader_waiting <= 1'b0;
             reader_cell <= queue_head[queue_read_pointer];
             reader_left <= queue_count[queue_read_pointer];
+            reader_above_one <= queue_count[queue_read_pointer] > 8'd1;
+            reader_above_two <= queue_count[queue_read_pointer] > 8'd2;
         end else if (result_here) begin
             if (walker_bad || left_after == 8'd0) begin
                 reader_active <= 1'b0;
@@ -395,6 +399,8 @@ module cell_allocator #(
             end else begin
                 reader_cell <= walker_next;
                 reader_left <= left_after;
+                reader_above_one <= reader_above_two;
+                reader_above_two <= reader_left > 8'd3;
                 reader_waiting <= walker_read;
             end
         end else if (final_push) begin
