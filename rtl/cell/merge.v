@@ -152,6 +152,8 @@ module merge (
 
     assign pop_next = (rst | flush) ? 8'd0 : releasing;
 
+    // Kept apart from the FIFOs' copies, so this one is placed by the keys alone
+    (* keep *)
     always @(posedge clk)
         pop <= pop_next;
 
