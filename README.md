@@ -224,10 +224,12 @@ These are the known issues, each with its reason. None is waived.
    seed. rtl/ and the constraints are those of r13.
 3. **Cell core with the histograms at 120 MHz.** Out of context the cell core with the histogram
    path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94), and with the rewritten
-   binning 119.33 and 121.68 MHz on seeds 2 and 3 (65a5b0c). The failing paths lie in units that
-   the upgrade does not change (the allocator's walk answer through reassembly, a descriptor FIFO's
-   head-free term placed 60 columns away), and no worst path touches the histogram logic. The cell
-   core of release 1.0 meets 120 MHz on all three seeds (runs/cell/ooc-hist.md).
+   binning 119.33 and 121.68 MHz on seeds 2 and 3 (65a5b0c), on paths of units that the upgrade
+   does not change. A third attempt cut those paths in the descriptor FIFOs, reassembly and the
+   allocator. On 40be505 seeds 2 and 3 pass at 121.39 and 120.69 MHz, and seed 1 was stopped
+   unrouted after 51 minutes of routing. The worst path of both routed seeds is a descriptor FIFO's
+   head enable, placed near the merge, with 0.05 ns to spare. The cell core of release 1.0 meets
+   120 MHz on all three seeds (runs/cell/ooc-hist.md).
 4. **Size margin.** The upgrade grows the design by 4,334 of the 4,360 LUT-equivalents allowed,
    26 to spare, and the writers' binning takes about 1,700 of it.
 5. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6

@@ -112,3 +112,146 @@ the writers to the register bus adds about 2,000 LUT-equivalents and the unit 3,
 - The growth is over the budget of 4,360 LUT-equivalents.
 - Paths into the histogram area with its placement constraint are timed only in the full design,
   which this record does not cover.
+
+## Third attempt: the base-unit paths
+
+The two earlier attempts worked on the histogram side. This one cuts the three paths of the base
+units that the runs above name, and then the two paths that took their place. Every change keeps
+the cycle behaviour of every port of *Unit interfaces and data formats*, except the moment at which
+reassembly takes its next descriptor, described below.
+
+- Descriptor FIFO head. Each FIFO takes `pop` from its own `pulse_copy` (`ports[n].pop_copy`), fed
+  by the merge's new `pop_next`, the D input of the merge's `pop`. The merge's own register carries
+  a keep attribute, because yosys otherwise merges it into the copies and nothing changes. The core
+  testbench compares the copies with the merge's `pop` in every cycle.
+- Walk answer. Reassembly's walk request takes `walk_valid` and `walk_uncorrectable` at its last
+  gate (`walk_idle`, `walk_on_answer`), and `walk_cell` is chosen from registers only
+  (`walk_waiting`, then `busy`). The decisions are those of the former `known` sum.
+- Release queue into reassembly. `release_pop` no longer depends on `start`. A descriptor enters
+  the next-descriptor register only while it is empty, one cycle after a start instead of in the
+  start cycle. The next start needs the header cycle and at least four payload words, so no record
+  starts later. The record's first two steps in the lost-clock budget of *Specification* (release
+  queue, then "reassembly takes the descriptor and starts the record", 2 cell cycles) begin with the
+  register empty and are unchanged. A full release queue frees its entry one cycle later after a
+  start, which can delay a release by one cell cycle (11.1 ns) while the output is backed up. The
+  descriptor sizes are one carry chain each (`new_record_words` is the length in 8-byte words plus
+  two with the partial word as carry).
+- Allocator, after the first run. The link-table read address is selected by `walk_req` and
+  `walker_turn` without the reset (the read enable keeps it, and the walker waits while `restart`
+  is high), and the read enable is `walk_take | walker_wants_read`.
+- Allocator, after the second run. `reader_left > 1` and `reader_left > 2` are registers
+  (`reader_above_one`, `reader_above_two`) loaded with `reader_left`, so the walker's read request
+  starts from flags rather than the subtract and compare chains.
+
+The commands are those above, with tags per run:
+
+    make cell-ooc CELL_OOC_TAG=cut     # 69710d4 with the keep of 40be505
+    make cell-ooc CELL_OOC_TAG=cut2    # a07c2e8 with the keep of 40be505
+    make cell-ooc CELL_OOC_TAG=cut3    # 9c3620e with the keep of 40be505, rtl/ of 40be505
+    python3 flow/slack.py --report report<n>.json --routed routed<n>.json --clock clk --count 44000
+
+The keep attribute was in the working tree of all three runs and was committed last. A first start
+of `cut` without it was stopped early in routing, once the netlist showed the merged register. The
+load average was 9 to 12, and a routed seed took 22 to 35 minutes.
+
+### Results
+
+| run | tree | seed 1 | seed 2 | seed 3 | LUT4 | CCU2C | FF |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| hist (above) | de1eb75 | 127.91, pass | 119.72 | 116.00 | 19,271 | 3,101 | 21,081 |
+| lean (above) | 65a5b0c | stopped | 119.33 | 121.68, pass | 18,810 | 2,717 | 20,881 |
+| head before the cut | 9328e57 | not run | not run | not run | 17,733 | 2,645 | 20,587 |
+| cut | 69710d4 and the keep | 120.98, pass | 121.55, pass | 116.86 | 16,849 | 2,640 | 20,595 |
+| cut2 | a07c2e8 and the keep | 125.22, pass | 118.54 | 120.09, pass | 17,008 | 2,640 | 20,595 |
+| cut3 | 40be505 | stopped | 121.39, pass | 120.69, pass | 16,848 | 2,647 | 20,597 |
+
+Figures are MHz against 120 MHz, and every run has 112 DP16KD and 78 TRELLIS_DPR16X4. The head
+before the cut carries the later, smaller histogram unit, and it was only synthesized. LUT4 fell by
+about 880 between the head and the cut runs, more than the changes explain, and we did not trace
+where.
+
+### Paths
+
+The walk answer and the record word count are now far from failing. The FIFO head enable passes
+but is again the worst path of `cut3`. The worst slack over the routed seeds of each run:
+
+| path | before | worst slack, cut | cut2 | cut3 |
+| --- | --- | --- | --- | --- |
+| `walk_valid` as the worst start of any endpoint | -0.02 ns (hist, seed 2) | 2.82 ns, seed 1 only | 2.73 ns, seed 1 only | 3.16 ns, seed 3 only |
+| FIFO head enable (`head_data` CE) | -0.29 ns (hist, seed 3) | 0.57 ns | 0.35 ns | 0.05 ns |
+| `new_record_words` | 0.51 ns (hist, seed 1) | 1.97 ns | 1.82 ns | 2.39 ns |
+
+On seed 3 of the first run the worst path went from reassembly's reset copy through `start`, the
+walk request and two LUTs of `walk_take` into the link-table address (8.56 ns, six endpoints
+failing, all `allocator.link_ram`):
+
+    routing  1.68  5.65 Net allocator.walk_take_LUT4_Z_D_LUT4_Z_C[3] (63,31) -> (47,39)
+    routing  1.02  7.36 Net allocator.walk_take (47,39) -> (47,45)
+    routing  0.84  8.38 Net allocator.link_read_cell[7] (47,45) -> (44,46)
+    1.83 ns logic, 6.73 ns routing
+
+With the address select one LUT shorter this path had 2.00 ns of slack on seed 1 of `cut2`. Seed 2
+of `cut2` then failed in the walker's read request, through two carry chains into the read enable,
+with one more endpoint in the merge's release queue just failing:
+
+    routing  0.81  2.79 Net allocator.left_after[6] (38,60) -> (38,61)
+    routing  0.98  6.15 Net allocator.link_ram.read_enable_LUT4_Z_D[1] (39,62) -> (42,65)
+    routing  1.85  8.18 Net allocator.link_read (42,65) -> (13,70)
+    2.79 ns logic, 5.64 ns routing
+
+    rank    slack  arrival  routing levels  endpoint <- start
+       1   -0.103    8.180    5.643      6  allocator.link_ram.halves[1].ebr.CEB <- allocator.reader_left_TRELLIS_FF_Q_3.Q
+       2   -0.004    8.337    7.582      2  merge.queue[3]_TRELLIS_FF_Q_91.CE <- merge.tree_valid_TRELLIS_FF_Q_1.Q
+
+In `cut3` the worst read-enable path has 0.91 ns of slack (seed 2) and the release queue enable
+0.94 ns (seed 3). The worst path of both routed seeds of `cut3` is the FIFO head enable again:
+
+    routing  3.18  5.73 Net ports[6].pop_copy.pulse_out_LUT4_C_Z[2] (19,57) -> (98,57)
+    routing  2.37  8.29 Net ports[6].queue.head_free_LUT4_C_Z (98,57) -> (50,57)
+    1.12 ns logic, 7.17 ns routing
+
+The pop copy now sits at the FIFO, but the LUT that forms the enable of the 108 `head_data`
+registers is still placed near the merge, 50 to 80 columns away, because those registers feed the
+merge's keys and are spread between the FIFO and the tree. It passes by 0.05 ns (seed 3) and
+0.10 ns (seed 2). A register for the head load, decided a cycle ahead, or a copy of the enable for
+each half of the head would remove the crossing, and neither was tried.
+
+### Tests on the changed RTL
+
+| check | tree | result |
+| --- | --- | --- |
+| `make lint` | 40be505 | clean, exit 0 |
+| `make cell-test` | 69710d4 | 11 testbenches, every one "N passed, 0 failed" (core 22 of 22, with the new pop check) |
+| `make cell-test-core` | 40be505 | 22 passed, 0 failed, the pop copy compared in 315,892 cycles |
+| `make cellbuf-test-cell_allocator` | a07c2e8, 9c3620e | 2,345,033 passed, 0 failed each, with the same 32,446 walks accepted and 3,008 refused once as before the change |
+| `plant.py --only`, the 64 desc_fifo, merge, reassembly and core rows | 69710d4, core rows on a07c2e8 and 9c3620e | 62 caught, F8 equivalent as listed, R11 an error (its line was gone); every named check of the four testbenches seen failing |
+| `plant.py --only R11`, R11 moved to the new `walk_on` line | 40be505 | caught (jumbo read one word a cycle) |
+| `make tb-top CASE=...`, seven cases | 69710d4 | short 6,476, flush 487, link_reset 482, jumbo_eight 386, hist_drops_flush 2,588, hist_line_rate 36,692, line_rate_64 59,531 passed, 0 failed each |
+| the same seven cases | 40be505 | the same counts, 0 failed each |
+| `make hist-smoke` | 40be505 | 57,354 passed, 0 failed |
+
+Plant R16 was moved to the new `release_pop` line, and rows C22 (a FIFO fed the next port's
+release), R19 (a walk with an answer sent from the last known cell) and R20 (no walk while the
+ring holds one cell and an answer arrives) were added before the run. C22 fails the new pop check
+among 15 others. R11 was left on its old text by mistake and moved after the run. Each row copies
+rtl/ when it starts, so the core rows ran on the allocator of a07c2e8 or 9c3620e. The testbenches
+of the other three sets contain no allocator.
+
+### Not met or not checked
+
+- 120 MHz is not shown on all three seeds. Seed 1 of `cut3` was stopped after 3,046 s of routing
+  with 9,321 wires still overused (30,368 at 1,022 s), to finish this record in time. Its placement
+  estimate, 95.39 MHz, was the highest of the three (91.03 and 87.67 MHz), as for seed 1 of the lean
+  run, which was also stopped in routing.
+- `ooc_summary.py` reports the stopped seed as "95.39 FAIL", its placement estimate, because it
+  reads the last frequency line of the log. A stopped seed whose estimate was above 120 MHz would
+  read as a pass. The script should require the routed figure, and it was not changed here.
+- The FIFO head enable passes by 0.05 ns on seed 3 of `cut3`, so a later change anywhere in the
+  core can move it back over.
+- The full `make cell-plant` (with the writer, register, counter and bridge rows) and
+  `make cellbuf-plant` were not run on these trees. Those testbenches do not contain the changed
+  files, except `cellbuf-plant`, which covers the allocator.
+- The whole design was not placed and routed with these changes, and no other top-level case than
+  the seven above was run.
+- The full-length runs and the pipeline model were not run again. The model has no next-descriptor
+  register in reassembly (it takes a descriptor when idle), so the release-pop change is not in it.
