@@ -8,9 +8,14 @@ def summarize(path, freq):
         text = open(path).read()
     except OSError as error:
         return None, f"{path}: cannot read ({error.strerror})"
-    found = re.findall(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text)
+    # Only the figure after routing counts, since a stopped run ends on its placement estimate
+    routed = text.find("Info: Routing complete.")
+    if routed < 0 or "Info: Program finished normally." not in text:
+        return None, f"{path}: not routed to the end, the run did not finish"
+    found = re.findall(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
+                       text[routed:])
     if not found:
-        return None, f"{path}: no frequency line, the run did not finish"
+        return None, f"{path}: no frequency line after routing"
     clock, mhz, verdict, target = found[-1]
     if float(target) != freq:
         return None, f"{path}: constrained at {target} MHz, not {freq}"

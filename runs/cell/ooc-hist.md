@@ -243,9 +243,15 @@ of the other three sets contain no allocator.
   with 9,321 wires still overused (30,368 at 1,022 s), to finish this record in time. Its placement
   estimate, 95.39 MHz, was the highest of the three (91.03 and 87.67 MHz), as for seed 1 of the lean
   run, which was also stopped in routing.
-- `ooc_summary.py` reports the stopped seed as "95.39 FAIL", its placement estimate, because it
-  reads the last frequency line of the log. A stopped seed whose estimate was above 120 MHz would
-  read as a pass. The script should require the routed figure, and it was not changed here.
+- `ooc_summary.py` reported the stopped seed as "95.39 FAIL", its placement estimate, because it
+  read the last frequency line of the log, so a stopped seed whose estimate was above 120 MHz would
+  have read as a pass. It now takes the figure after `Routing complete.` and fails a log without
+  that line or `Program finished normally.`; on the logs of `cut3` it reports seed 1 as not routed
+  to the end and exits 1, and so it does on a copy of seed 2's log cut before routing with a passing
+  estimate written in.
+- The RTL of this attempt is not in the tree that is laid out for release: it misses on seed 1,
+  changes when a waiting descriptor enters reassembly, and its remaining plants and top-level cases
+  were not run. rtl/ stays as before it, and this section keeps its figures.
 - The FIFO head enable passes by 0.05 ns on seed 3 of `cut3`, so a later change anywhere in the
   core can move it back over.
 - The full `make cell-plant` (with the writer, register, counter and bridge rows) and
