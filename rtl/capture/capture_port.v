@@ -461,13 +461,21 @@ module capture_port #(
                           : skip_saturated ? 32'd0 : {30'd0, skip_pending};
 
     // Whether the next count is 63 or more, from the count now and the change this cycle, so
-    // that no compare follows the adder
+    // that no compare follows the adder. The thresholds are bit tests, because a compare with a
+    // constant takes a 32-bit carry chain of its own.
+    wire        total_64 = skip_total[31:6] != 26'd0;
+    wire        total_128 = skip_total[31:7] != 25'd0;
+    wire        total_low_60 = &skip_total[5:2];        // [5:0] at least 60
+    wire        total_low_124 = &skip_total[6:2];       // [6:0] at least 124
     reg         full_next;
     always @(*)
         case (skip_pending)
-            2'd0:    full_next = write_taken ? skip_full_field && skip_total >= 32'd126 : skip_total >= 32'd63;
-            2'd1:    full_next = write_taken ? skip_full_field && skip_total >= 32'd125 : skip_total >= 32'd62;
-            default: full_next = write_taken ? skip_full_field && skip_total >= 32'd124 : skip_total >= 32'd61;
+            2'd0:    full_next = write_taken ? skip_full_field && (total_128 || total_low_124 && skip_total[1])
+                                             : total_64 || total_low_60 && (&skip_total[1:0]);
+            2'd1:    full_next = write_taken ? skip_full_field && (total_128 || total_low_124 && (|skip_total[1:0]))
+                                             : total_64 || total_low_60 && skip_total[1];
+            default: full_next = write_taken ? skip_full_field && (total_128 || total_low_124)
+                                             : total_64 || total_low_60 && (|skip_total[1:0]);
         endcase
 
     assign skip_count = skip_full_field ? 6'd63 : skip_total[5:0];
