@@ -389,6 +389,38 @@ utilization-plant: $(TOP_BUILD)/utilization.stat
 	@grep FAIL $(UTILIZATION_PLANT)/routed.txt
 	@echo "utilization-plant: every planted fault was caught"
 
+# EQUIVALENCE
+# One module against its own source at another commit, with every other module a black box. yosys
+# pairs registers and outputs by name and must prove each pair equal in every cycle.
+EQUIV_FILE ?= rtl/capture/capture_port.v
+EQUIV_REF ?= HEAD
+EQUIV_DIR := $(TOP_BUILD)/equiv
+
+# $(1) folder, $(2) file, $(3) module, $(4) commit of the reference
+equiv_run = ( mkdir -p $(1) && git show $(4):$(2) > $(1)/gold.v && \
+  yosys -q -l $(1)/equiv.log -p "read_verilog -D SYNTHESIS -lib $(filter-out $(2),$(TOP_RTL)); \
+  read_verilog -D SYNTHESIS $(1)/gold.v; rename $(3) gold; read_verilog -D SYNTHESIS $(1)/gate.v; \
+  rename $(3) gate; proc; opt_clean; async2sync; equiv_make gold gate equiv; hierarchy -top equiv; \
+  equiv_simple -seq 5; equiv_status -assert" > /dev/null 2>&1 )
+
+.PHONY: equiv equiv-plant
+equiv:
+	@rm -rf $(EQUIV_DIR)/check && mkdir -p $(EQUIV_DIR)/check && cp $(EQUIV_FILE) $(EQUIV_DIR)/check/gate.v
+	@$(call equiv_run,$(EQUIV_DIR)/check,$(EQUIV_FILE),$(basename $(notdir $(EQUIV_FILE))),$(EQUIV_REF)) \
+	  || { grep -E 'Unproven|ERROR' $(EQUIV_DIR)/check/equiv.log | head; echo "equiv: FAIL"; exit 1; }
+	@grep -A2 'Found [0-9]* .equiv cells' $(EQUIV_DIR)/check/equiv.log | tail -3
+
+# The capture port with the skip-count threshold 126 tested on bit 0 instead of bit 1, against
+# the committed one, must leave full_next unproven.
+equiv-plant:
+	@rm -rf $(EQUIV_DIR)/plant && mkdir -p $(EQUIV_DIR)/plant
+	@sed 's/total_low_124 \&\& skip_total\[1\])/total_low_124 \&\& skip_total[0])/' \
+	  rtl/capture/capture_port.v > $(EQUIV_DIR)/plant/gate.v
+	@! cmp -s $(EQUIV_DIR)/plant/gate.v rtl/capture/capture_port.v
+	@! $(call equiv_run,$(EQUIV_DIR)/plant,rtl/capture/capture_port.v,capture_port,HEAD)
+	@grep -m1 -o 'Unproven .*full_next_gold' $(EQUIV_DIR)/plant/equiv.log
+	@echo "equiv-plant: the planted threshold was caught"
+
 # Packing with the pin file checks every port, I/O type and I/O cell placement without routing.
 pack-only top-pack-only: $(TOP_JSON)
 	$(NEXTPNR) --lpf $(TOP_LPF) --json $(TOP_JSON) --pack-only --log $(TOP_BUILD)/pack.log > /dev/null 2>&1 \
