@@ -65,6 +65,7 @@ a clean checkout.
 | `make ref-ooc` | the reference-clock logic out of context on seeds 1 to 3 at 169 MHz (`REF_OOC_MGMT=1` with the whole management port) |
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
 | `make reset-crossings`, `make reset-crossings-plant` | every load of a reset level or held flag in logic of another clock, on the synthesized netlist, must be an asynchronous set or reset pin or the first flop of a two-flop synchronizer; and its plants (two rewired netlists, two planted RTL changes on a small probe, a missing module and a missing clock pair) |
+| `make equiv EQUIV_FILE=file EQUIV_REF=commit`, `make equiv-plant` | one RTL module proved equal in every cycle, register for register, to its source at another commit (yosys `equiv_simple`, other modules as black boxes), and its plant (a capture-port skip threshold moved by one bit) |
 | `make top-identity-plant` | synthesis identity refused without git or with a malformed `RELEASE` file |
 | `make mutation-draw N=k SEED=s UNDER=folder` | appends k planted-fault rows to tests/mutation/table.tsv, drawn from the RTL under the folder (rtl/ by default) |
 | `make host-test`, `make host-plants` | the host tool's tests against the protocol model server, and its planted faults |
@@ -153,7 +154,7 @@ and route from run r13 on that commit.
 | reference-clock logic out of context | 178.06, 174.67 and 180.54 MHz against 169 MHz (a third over 127) on seeds 1 to 3, after the registered read path and the flash controller's decodes | runs/top/ref-logic-ooc.md |
 | management port out of context | 177.37, 171.17, 170.82 and 176.55 MHz against 169 MHz on seeds 1 to 4; seed 3 settles now | runs/top/mgmt-ooc.md |
 | cell core out of context, release 1.0 | 137.16, 122.77 and 130.24 MHz against 120 MHz on seeds 1 to 3 | runs/cell/ooc-hist.md |
-| size growth over release 1.0 | +4,334 LUT-equivalents (47,996 against release 1.0's 43,662) and +16 EBR (135 against 119), within the 4,360 and 16 allowed; the routed TRELLIS_COMB of r13, 50,790, is 4,796 above r11's | `make utilization`, runs/top/upgrade-checks.md |
+| size growth over release 1.0 | +3,345 LUT-equivalents (47,007 against release 1.0's 43,662) and +16 EBR (135 against 119), within the 4,360 and 16 allowed, on b5e5528; the routed TRELLIS_COMB of r13, 50,790, is 4,796 above r11's | `make utilization`, runs/top/size-trim.md |
 | frozen pin file and clock plan | the pin file's SHA-256, pin clock frequencies, timing targets, both PLLs' parameters and sites, the edge clock cells and twelve globals equal release 1.0's, before place and route and on every routed seed; each plant fails | runs/top/upgrade-checks.md |
 | histogram area | on every seed of r13 the 3,970 histogram cells inside X 2 to 23, Y 51 to 92 and every base cell outside it, the unit's 16 EBR on 16 of the 18 sites; a cell planted on either side fails the check | runs/top/pnr-upgrade.md |
 | crossings, hold, globals | every crossing inside its bound on every seed of r13, the histogram bridge on rows of its own (1.37 to 2.30 ns); no hold violation; the twelve clocks on the globals of release 1.0 | runs/top/pnr-upgrade.md |
@@ -194,23 +195,23 @@ Utilization of r13 seed 1: 50,790 TRELLIS_COMB (60.7%), 135 DP16KD, 12 DCCA. Rel
 and route (r11, commit fb6167e) is kept in runs/top/pnr-release.md and runs/release/1.0.md, with
 the later clean run of its head that missed `ref_clk` (125.30 MHz) and the fix above.
 
-Utilization by unit (`make utilization` on 03c5014, LUT-equivalents from a synthesis that keeps the
+Utilization by unit (`make utilization` on b5e5528, LUT-equivalents from a synthesis that keeps the
 hierarchy):
 
 | unit | LUT | estimate | FF | EBR | estimate |
 | --- | --- | --- | --- | --- | --- |
-| capture port (x8) | 18,568 | 14,400 | 14,744 | 16 | 16 |
+| capture port (x8) | 17,600 | 14,400 | 14,848 | 16 | 16 |
 | cell buffer | 3,169 | 6,500 | 1,731 | 64 | 64 |
 | cell allocator | 721 | 2,500 | 261 | 4 | 6 |
 | descriptor queues and merge | 7,781 | 4,000 | 7,381 | 24 | 16 |
 | reassembly | 614 | 4,500 | 303 | 0 | 8 |
-| LVDS link | 1,269 | 3,000 | 1,653 | 4 | 4 |
-| management port and register bus | 5,690 | 4,500 | 4,345 | 3 | 4 |
+| LVDS link | 1,258 | 3,000 | 1,663 | 4 | 4 |
+| management port and register bus | 5,680 | 4,500 | 4,367 | 3 | 4 |
 | time base and per-port counters | 5,755 | 3,000 | 4,218 | 4 | 2 |
 | flash update | 1,549 | 1,200 | 534 | 0 | 1 |
 | per-port histograms | 2,301 | 4,360 | 1,374 | 16 | 16 |
 | other | 579 | | 775 | 0 | |
-| total | 47,996 | 43,600 | 37,319 | 135 | 121 |
+| total | 47,007 | 43,600 | 37,455 | 135 | 121 |
 
 The writers' binning is counted with the capture ports, whose group holds the ingress writers.
 
@@ -222,12 +223,14 @@ These are the known issues, each with its reason. None is waived.
    from a clean clone of a release commit, the field-update image with this tree's own bitstream as
    the primary (it was built with 30c2a37's, before the histograms), and CI's time on an idle
    machine.
-2. **Place and route on the head.** r13 ran on 03c5014. Since then rtl/ has changed in three files:
+2. **Place and route on the head.** r13 ran on 03c5014. Since then rtl/ has changed:
    `capture_port` and `mgmt_rx` abort a frame with RX_ER before its SFD
-   (runs/capture/rx-er-preamble.md), and `regbus` refuses offset 16'h01C of the management target
-   (runs/mgmt/unmapped-offsets.md). Synthesis, place and route on every seed and the sign-off checks
-   (clocks, hold, crossings, histogram area, frozen pins and clocks, size) have not been run on
-   this RTL. Later commits also change test targets in mk/ and checks in flow/, which are build
+   (runs/capture/rx-er-preamble.md), `regbus` refuses offset 16'h01C of the management target
+   (runs/mgmt/unmapped-offsets.md), held flags and unit resets reach the other clock through two
+   flops (runs/top/held-flags.md), and the capture port's skip-count thresholds are bit tests
+   (runs/top/size-trim.md). Place and route on every seed and the sign-off checks (clocks, hold,
+   crossings, histogram area, frozen pins and clocks, routed size) have not been run on this RTL,
+   only its synthesis and the reset-level check (runs/top/size-trim.md). Later commits also change test targets in mk/ and checks in flow/, which are build
    inputs, so a synthesis of the head carries a later `COMMIT` constant, and release 1.0 showed that
    a constant alone can move a seed. The constraints are those of r13.
 3. **Cell core with the histograms at 120 MHz.** Out of context the cell core with the histogram
@@ -236,9 +239,9 @@ These are the known issues, each with its reason. None is waived.
    the upgrade does not change (the allocator's walk answer through reassembly, a descriptor FIFO's
    head-free term placed 60 columns away), and no worst path touches the histogram logic. The cell
    core of release 1.0 meets 120 MHz on all three seeds (runs/cell/ooc-hist.md).
-4. **Size margin.** The upgrade grows the design by 4,334 of the 4,360 LUT-equivalents allowed on
-   03c5014, 26 to spare, and the writers' binning takes about 1,700 of it. With the RX_ER and
-   decode changes (e354b11) `make utilization` gives +4,336, 24 to spare.
+4. **Size margin.** `make utilization` on b5e5528 gives +3,345 of the 4,360 LUT-equivalents
+   allowed, 1,015 to spare, and the writers' binning takes about 1,700 of the growth. The routed
+   growth of this RTL has not been measured (item 2).
 5. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
    directly and bank 7 through the neighbour input of its edge-clock selector, with the CLKDIVF on
    bank 6. No published figure bounds the SCLK-to-ECLK skew that the gearing tolerates. In bank 7
