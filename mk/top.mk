@@ -372,17 +372,20 @@ UTILIZATION_PLANT := $(TOP_BUILD)/utilization-plant
 
 utilization-plant: $(TOP_BUILD)/utilization.stat
 	@rm -rf $(UTILIZATION_PLANT) && mkdir -p $(UTILIZATION_PLANT)
-	@echo "utilization plant 1: 4,361 more LUT4 in the top level"
-	@python3 flow/utilization_plant.py $< LUT4 4361 > $(UTILIZATION_PLANT)/luts.stat
+	@echo "utilization plant 1: LUT4 added in the top level up to a growth of 4,361"
+	@python3 flow/utilization_plant.py $< LUT4 growth=4361 > $(UTILIZATION_PLANT)/luts.stat
 	@! python3 flow/utilization.py $(UTILIZATION_PLANT)/luts.stat > $(UTILIZATION_PLANT)/luts.txt 2>&1
 	@grep -E 'FAIL' $(UTILIZATION_PLANT)/luts.txt
-	@echo "utilization plant 2: 17 more DP16KD in the top level"
-	@python3 flow/utilization_plant.py $< DP16KD 17 > $(UTILIZATION_PLANT)/ebr.stat
+	@echo "utilization plant 2: DP16KD added in the top level up to a growth of 17"
+	@python3 flow/utilization_plant.py $< DP16KD growth=17 > $(UTILIZATION_PLANT)/ebr.stat
 	@! python3 flow/utilization.py $(UTILIZATION_PLANT)/ebr.stat > $(UTILIZATION_PLANT)/ebr.txt 2>&1
 	@grep -E 'FAIL' $(UTILIZATION_PLANT)/ebr.txt
-	@echo "utilization plant 3: 4,360 more LUT4, exactly the limit"
-	@python3 flow/utilization_plant.py $< LUT4 4360 > $(UTILIZATION_PLANT)/edge.stat
-	@python3 flow/utilization.py $(UTILIZATION_PLANT)/edge.stat | grep -E '^(LUT-equivalents|utilization)'
+	@echo "utilization plant 3: growth of exactly 4,360 LUT-equivalents and 16 EBR, which must pass"
+	@python3 flow/utilization_plant.py $< LUT4 growth=4360 > $(UTILIZATION_PLANT)/edge-luts.stat
+	@python3 flow/utilization_plant.py $(UTILIZATION_PLANT)/edge-luts.stat DP16KD growth=16 > $(UTILIZATION_PLANT)/edge.stat
+	@python3 flow/utilization.py $(UTILIZATION_PLANT)/edge.stat > $(UTILIZATION_PLANT)/edge.txt 2>&1 || \
+	  { cat $(UTILIZATION_PLANT)/edge.txt; echo "utilization-plant: a growth at the limit fails"; exit 1; }
+	@grep -E '^(LUT-equivalents|EBR) ' $(UTILIZATION_PLANT)/edge.txt
 	@echo "utilization plant 4: a routed report without the TRELLIS_COMB figure"
 	@echo '{"utilization": {}}' > $(UTILIZATION_PLANT)/report.json
 	@! python3 flow/utilization.py $< --routed $(UTILIZATION_PLANT)/report.json > $(UTILIZATION_PLANT)/routed.txt 2>&1

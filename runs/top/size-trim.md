@@ -127,8 +127,9 @@ No capture plant edits the changed lines, and none of the mutation table's rows 
 - Two more trims were measured on `capture_port` alone and not taken: the three wrap compares of the
   time copy written as bit tests (a further 55 a port, but on the paths of the time copy), and the
   skip step as a case of constants (1 a port).
-- `utilization-plant` 3 adds 4,360 LUT4 to the design as it stands, so on any design that has grown
-  at all it reports a failure, and the target only prints that line. It has never shown that a growth
-  of exactly 4,360 passes.
+- `utilization-plant` 3 added 4,360 LUT4 to the design as it stood, so on any grown design it
+  reported a failure and never showed that a growth of exactly 4,360 passes. The plants now add
+  what brings the growth to a given figure: 4,361 LUT-equivalents and 17 EBR fail, and exactly
+  4,360 and 16 pass (`make utilization-plant` after b5e5528: `+4360 4360`, `+16 16`, exit 0).
 - `make equiv` pairs registers by name, so it can judge only a change that keeps the register names,
   and it treats every other module as a black box.

@@ -100,9 +100,9 @@ Every check was run once on a bad input and had to fail. The lines are those the
 | `floorplan-plant` 3 | a histogram EBR on a base site | `histogram cell u_cell_core.u_hist.bins_a.0.0 at X40/Y70/EBR1, outside the area` |
 | `floorplan-plant` 4 | histogram names that match nothing | `the design has histograms but no cell matches their names` |
 | `floorplan-plant` 5 | a bel without coordinates | `1 cells with no readable bel` |
-| `utilization-plant` 1 | 4,361 more LUT4 | `LUT-equivalents grow by 4361, more than 4360` |
-| `utilization-plant` 2 | 17 more DP16KD | `EBR grow by 17, more than 16` |
-| `utilization-plant` 3 | 4,360 more LUT4, the limit itself | passes, as it should |
+| `utilization-plant` 1 | LUT4 added up to a growth of 4,361 | `LUT-equivalents grow by 4361, more than 4360` |
+| `utilization-plant` 2 | DP16KD added up to a growth of 17 | `EBR grow by 17, more than 16` |
+| `utilization-plant` 3 | a growth of exactly 4,360 LUT-equivalents and 16 EBR | passes, as it should |
 | `utilization-plant` 4 | a routed report without TRELLIS_COMB | `no routed TRELLIS_COMB figure` |
 | `crossings-plant` 1 | toggle route to port 1 6 ns longer | `capture[1]... 11.854 FAIL`, `time_toggle 11.85 ns outside -10.81 to 10.81 ns` |
 | `crossings-plant` 2 | `ref_clk` 6 ns later into its buffer | `capture[0]... launch 6.946 ... 10.975 FAIL` |
