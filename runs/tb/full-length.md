@@ -3,6 +3,22 @@
 The specification takes 20 ms of traffic as full length, long enough for ports at +100 and -100 ppm
 to slip about six 64-byte line slots against each other.
 
+## Release 1.1
+
+`make tb-full` (three cases at a time) ran the four cases on the tree of commit 07bd0b2, the release
+1.1 commit, whose rtl/ carries the held flags through `unit_hold`, RX_ER before the SFD and the
+skip-count trim. `make tb-all` and `make tb-plants` ran beside it, at a machine load of 3 to 14.
+
+| case | records | checks | freezes, histograms equal | events in the final freeze | max latency | wall time |
+| --- | --- | --- | --- | --- | --- | --- |
+| `line_rate_64` | 237,744 | 238,859 passed, 0 failed | 4, 64 of 64 | 261,904 | 0.99 us | 510 s |
+| `line_rate_65` | 234,944 | 236,059 passed, 0 failed | 4, 64 of 64 | 258,816 | 1.14 us | 521 s |
+| `line_rate_mix` | 16,259 | 17,374 passed, 0 failed | 4, 64 of 64 | 10,224 | 46.3 us | 582 s |
+| `jumbo_bursts` | 46,332 | 47,892 passed, 0 failed | 4, 64 of 64 | 49,140 | 62.9 us | 465 s |
+
+The figures equal those of the run below record for record. Every record matched the model, no case
+had a drop or an undecided histogram, and every `FREE_COUNT` read after a burst gave 2,048.
+
 ## With the histograms
 
 `make tb-full TB_FULL_JOBS=2` ran the four cases of tests/cases/full/ two at a time on the tree of

@@ -139,3 +139,18 @@ decisions), at a machine load of 8 to 17: 45 of 45 cases passed, 258,442 checks,
 `make tb-plants` in the same clone ran the 56 plants of the harness one after another beside other
 runs. When this record was written, 52 had run, each caught (its case failed on the planted fault),
 and none had been missed; the last four had not finished and are not counted.
+
+## Release 1.1
+
+On the tree of commit 07bd0b2 (the release 1.1 commit), with `make tb-full` and `make tb-plants`
+beside it at a machine load of 3 to 14:
+
+| run | result | wall time |
+| --- | --- | --- |
+| `make tb-all`, three cases at a time | 46 of 46 cases passed (the 45 above and `rx_er_preamble`), 259,048 checks, 0 failed | 20 min |
+| `make tb-plants`, four at a time | 56 of 56 plants and bad cases caught, none missed | 8 min 30 s |
+
+Every plant of the list now ran to its end, including the four that had not finished before. The
+plants run side by side through `tb/top/run_plant.sh`, and the count of results is compared with the
+list, so a plant that leaves no result line fails the target.
+
