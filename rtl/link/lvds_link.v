@@ -373,20 +373,32 @@ module lvds_link (
     end
 
     // The bus is taken into registers first, because the bridge sits with the reference-clock
-    // logic, and the bridge reads lb_rdata two cycles after lb_req.
-    reg        access_req;
-    reg        access_we;
-    reg [11:0] access_addr;
+    // logic, and the bridge reads lb_rdata two cycles after lb_req. The address is decoded into
+    // one select a register in that first cycle, so the read data is a plain AND-OR of registers.
+    reg access_status;
+    reg access_credit;
+    reg access_sent;
+    reg access_filled;
+    reg access_restarts;
+    reg access_read;
+
+    wire read_now = lb_req & ~lb_we;
 
     always @(posedge sclk or posedge rst)
         if (rst) begin
-            access_req <= 1'b0;
-            access_we <= 1'b0;
-            access_addr <= 12'd0;
+            access_status <= 1'b0;
+            access_credit <= 1'b0;
+            access_sent <= 1'b0;
+            access_filled <= 1'b0;
+            access_restarts <= 1'b0;
+            access_read <= 1'b0;
         end else begin
-            access_req <= lb_req;
-            access_we <= lb_we;
-            access_addr <= lb_addr;
+            access_status <= read_now & (lb_addr == 12'h000);
+            access_credit <= read_now & (lb_addr == 12'h004);
+            access_sent <= read_now & (lb_addr == 12'h00C);
+            access_filled <= read_now & (lb_addr == 12'h010);
+            access_restarts <= read_now & (lb_addr == 12'h014);
+            access_read <= lb_req;
         end
 
     always @(posedge sclk or posedge rst)
@@ -395,18 +407,12 @@ module lvds_link (
             ready <= 1'b0;
         end else begin
             ready <= 1'b1;
-            if (access_req) begin
-                lb_rdata <= 32'd0;
-                if (!access_we)
-                    case (access_addr)
-                        12'h000: lb_rdata <= {30'd0, in_record, restarting};
-                        12'h004: lb_rdata <= {16'd0, credit};
-                        12'h00C: lb_rdata <= records_sent;
-                        12'h010: lb_rdata <= records_filled;
-                        12'h014: lb_rdata <= restarts;
-                        default: ;
-                    endcase
-            end
+            if (access_read)
+                lb_rdata <= {32{access_status}} & {30'd0, in_record, restarting}
+                          | {32{access_credit}} & {16'd0, credit}
+                          | {32{access_sent}} & records_sent
+                          | {32{access_filled}} & records_filled
+                          | {32{access_restarts}} & restarts;
         end
 
     // OUTPUT WORD

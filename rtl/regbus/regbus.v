@@ -104,7 +104,6 @@ module regbus #(
     wire to_delay = target == 4'd0 && delay_mapped;
     wire to_mgmt = target == 4'd3 && mgmt_mapped;
     wire to_flash = target == 4'd4 && flash_mapped;
-    wire to_unit = to_time || to_delay || to_mgmt || to_flash;
     wire to_local = !to_cell && !to_link && !to_hist;
 
     // BRIDGES
@@ -166,7 +165,6 @@ module regbus #(
     reg        select_delay;
     reg        select_mgmt;
     reg        select_flash;
-    reg        select_unit;
     reg        select_identity;         // ID, SCRATCH, RELEASE or COMMIT
     reg [1:0]  local_select;            // 0 SCRATCH, 1 ID, 2 RELEASE, 3 COMMIT
     reg        local_busy;
@@ -182,6 +180,9 @@ module regbus #(
 
     wire local_start = local_request && !local_busy && !local_ack;
 
+    // The OR of the registered selects, so no decode of the four unit maps runs into one register
+    wire select_unit = select_time || select_delay || select_mgmt || select_flash;
+
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
             local_request <= 1'b0;
@@ -189,7 +190,6 @@ module regbus #(
             select_delay <= 1'b0;
             select_mgmt <= 1'b0;
             select_flash <= 1'b0;
-            select_unit <= 1'b0;
             select_identity <= 1'b0;
             local_select <= 2'd0;
             local_busy <= 1'b0;
@@ -233,7 +233,6 @@ module regbus #(
             select_delay <= to_delay;
             select_mgmt <= to_mgmt;
             select_flash <= to_flash;
-            select_unit <= to_unit;
             select_identity <= target == 4'd0 && local_mapped;
             case (offset)
                 ADDR_ID:      local_select <= 2'd1;
