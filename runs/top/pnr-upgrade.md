@@ -98,3 +98,37 @@ back. On release 1.0's r11 seed 1 report it fails for want of the histogram brid
 The tree's identity is that of 03c5014. Later commits change test targets in mk/ and flow/ checks,
 which are build inputs, so a synthesis of the head names a later commit in `COMMIT`; rtl/ and the
 constraints are those of the run.
+
+## r14: release 1.1 commit with the held flags, RX_ER and the skip-count trim
+
+Commit 07bd0b2 (`RELEASE` 1.1): rtl/ of r13 plus `unit_hold` on every FIFO and bridge side, the
+register bridges' refusal of a request met by a far reset, RX_ER before the SFD, the management
+decode ending at 16'h018 and the capture port's skip-count bit tests. Seed 1 ran inside `make
+release` in a clean clone, seeds 2 to 4 as `make pnr SEEDS="2 3 4" -j3` beside it, with
+`tb-all`, `tb-plants`, `tb-full` and the netlist run at a load of 8 to 14. Each seed took 34 min.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127.00 | 124.55 FAIL | 134.48 | 132.77 | 138.39 |
+| `cell_clk` | 91.44 | 98.58 | 101.78 | 96.87 | 98.85 |
+| `link_sclk` | 152.44 | 159.39 | 147.12 FAIL | 173.04 | 133.01 FAIL |
+| `mgmt_rx_clk` | 125.00 | 152.70 | 217.39 | 158.00 | 215.15 |
+| receive clocks | 125.00 | 152.18 or more | 163.56 or more | 162.47 or more | 161.92 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings, floorplan, frozen | | 29 of 29, pass, 4 of 4 | 29 of 29, pass, 4 of 4 | 29 of 29, pass, 4 of 4 | 29 of 29, pass, 4 of 4 |
+
+Only seed 3 met every clock, so the release stopped on seed 1. The three misses:
+
+    seed 1  ref_clk    8.03 ns (6.19 routing)  rb_addr from the command engine -> u_regbus select_unit, 8 LUTs
+    seed 2  link_sclk  6.80 ns (5.14 routing)  a link status register -> u_link.lb_rdata, 7 LUTs
+    seed 4  link_sclk  7.52 ns (6.04 routing)  output FIFO mid_move -> in_first -> mid_move, 6 LUTs
+
+yosys on regbus alone gives five LUT levels from `rb_addr` to `select_unit`, where the decode that
+ended the management map at 16'h01C gave four. `select_unit` is now the OR of the four registered
+unit selects, equal to the old register in every cycle, and the depth is four again. The link's read
+data had five LUT levels behind it (address compare and mux); the address is now decoded into one
+select register a register in the first cycle and the read data is an AND-OR of registers, two
+levels, in the same cycle as before. The seed 4 path is the ready chain from the link's staging
+through the output FIFO's three output stages, which r13 also ran close on one seed (154.75 MHz);
+it was not changed, because cutting it costs throughput or a skid stage whose analysis did not fit
+before the next run.
