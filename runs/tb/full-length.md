@@ -19,6 +19,10 @@ skip-count trim. `make tb-all` and `make tb-plants` ran beside it, at a machine 
 The figures equal those of the run below record for record. Every record matched the model, no case
 had a drop or an undecided histogram, and every `FREE_COUNT` read after a burst gave 2,048.
 
+The same run on 8681e70, the release commit after the register bus select and the link read data
+were made shallower, gave the same records, checks, freezes, events and latencies in every case,
+in 463 to 561 s a case at a load of 4 to 14.
+
 ## With the histograms
 
 `make tb-full TB_FULL_JOBS=2` ran the four cases of tests/cases/full/ two at a time on the tree of

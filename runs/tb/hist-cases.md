@@ -150,6 +150,9 @@ beside it at a machine load of 3 to 14:
 | `make tb-all`, three cases at a time | 46 of 46 cases passed (the 45 above and `rx_er_preamble`), 259,048 checks, 0 failed | 20 min |
 | `make tb-plants`, four at a time | 56 of 56 plants and bad cases caught, none missed | 8 min 30 s |
 
+On 8681e70 (the register bus select and the link read data one LUT level shallower) both runs
+gave the same: 46 of 46 cases with 259,048 checks in 20 min, and 56 of 56 plants caught.
+
 Every plant of the list now ran to its end, including the four that had not finished before. The
 plants run side by side through `tb/top/run_plant.sh`, and the count of results is compared with the
 list, so a plant that leaves no result line fails the target.
