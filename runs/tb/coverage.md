@@ -101,3 +101,26 @@ on commit 7c4ef3a.
 - Only line coverage is measured. Branch, toggle and expression coverage are not.
 - The unit testbenches are not in the figure. It counts the top-level cases only.
 - rtl/top includes regbus_stub.v, which exists only in simulation.
+
+## Release 1.1
+
+The same command with `TB_JOBS=4` and the case `rx_er_preamble` added (38 cases), on the tree of
+8681e70, the release 1.1 commit, beside place and route and the netlist run: every case passed,
+1,054 s of cases.
+
+| unit | hit | lines | cover |
+| --- | --- | --- | --- |
+| rtl/capture | 235 | 257 | 91.4% |
+| rtl/cell | 760 | 777 | 97.8% |
+| rtl/cellbuf | 267 | 269 | 99.2% |
+| rtl/common | 143 | 143 | 100.0% |
+| rtl/flash | 397 | 413 | 96.1% |
+| rtl/hist | 194 | 194 | 100.0% |
+| rtl/link | 200 | 205 | 97.5% |
+| rtl/mgmt | 961 | 1,015 | 94.6% |
+| rtl/regbus | 198 | 202 | 98.0% |
+| rtl/time | 220 | 248 | 88.7%, under 90% |
+| rtl/top | 90 | 90 | 100.0% |
+| total | 3,665 | 3,813 | 96.1%, target 90% met |
+
+rtl/time stays under 90% for the reasons above; no case was added for it.

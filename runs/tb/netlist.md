@@ -231,3 +231,10 @@ machine load of 4 to 13:
     refmodel: 6116 records, 6418 frames (6116 recorded, 300 predicted drops, 2 missing), max latency 23247 ns, 0 mismatches: PASS
     6372 passed, 0 failed
     log: build/nl/netlist/short.log, exit 0, 555 s
+
+## Release 1.1
+
+`make tb-netlist NETLIST_JOBS=3` on the tree of 8681e70 (the release 1.1 commit): 6,473 passed,
+0 failed, 416 s of simulation, the final freeze's 16 histograms equal bin for bin (3,401 events).
+`make tb-netlist-hist-plant` on the same binary: 1 failed, the histogram check (`histogram 0
+(length, port 0: 1 bins differ: bin 0 read 2 predicted 1)`).
