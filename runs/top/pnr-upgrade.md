@@ -132,3 +132,31 @@ levels, in the same cycle as before. The seed 4 path is the ready chain from the
 through the output FIFO's three output stages, which r13 also ran close on one seed (154.75 MHz);
 it was not changed, because cutting it costs throughput or a skid stage whose analysis did not fit
 before the next run.
+
+## r15: release 1.1 commit 8681e70
+
+The fixes of r14 above, nothing else. Seed 1 ran inside `make release` in a clean clone of 8681e70
+(runs/release/1.1.md), seeds 2 to 4 as `make pnr SEEDS="2 3 4" -j3` in the working tree at the same
+commit, beside `tb-all`, `tb-plants`, `tb-full`, the netlist run and line coverage, at a load of 6 to
+11. Every seed took 27 to 31 minutes.
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127.00 | 134.32 | 137.16 | 142.49 | 138.29 |
+| `cell_clk` | 91.44 | 101.46 | 101.36 | 98.84 | 98.14 |
+| `link_sclk` | 152.44 | 167.20 | 163.80 | 167.93 | 166.17 |
+| `mgmt_rx_clk` | 125.00 | 219.30 | 211.37 | 215.98 | 174.70 |
+| receive clocks 0 to 7 | 125.00 | 155.09 or more | 155.40 or more | 158.73 or more | 152.70 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings | | 29 of 29 | 29 of 29 | 29 of 29 | 29 of 29 |
+| histogram bridge, worst net toward ref / cell | | 1.73 / 1.97 ns | 1.87 / 2.05 ns | 1.74 / 1.96 ns | 1.71 / 1.96 ns |
+| time reload toggle, worst | 10.81 ns | 5.81 ns | 5.60 ns | 5.82 ns | 5.91 ns |
+| histogram area | | 3,975 inside, 0 base cells in it | the same | the same | the same |
+| frozen pin file and clock plan | | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 |
+| result lines | | all 0 | all 0 | all 0 | all 0 |
+| router1 | | 904 s | 949 s | 1,044 s | 896 s |
+
+Every seed meets every clock and hold, with the twelve clocks on the globals of release 1.0. The
+routed design takes 49,721 TRELLIS_COMB (59%), 1,069 fewer than r13 after the skip-count trim, and
+135 DP16KD. The seed 4 path of r14 (the output FIFO's ready chain) was not changed, and its worst
+`link_sclk` path on seed 4 now passes at 166.17 MHz, so the chain stays a placement risk.
