@@ -140,13 +140,17 @@ def main():
     check("an uncommitted document leaves the dirty bit clear", parameters(again)[0] & 1 == 0 and not rebuilt)
     scratch.commit("document")
 
+    # The RELEASE edit writes the release after the one in the tree, so that it is a change
+    # whatever the tree holds.
+    major, minor = (int(part) for part in open(os.path.join(scratch.tree, "RELEASE")).read().split("."))
+    next_release = (major, minor + 1)
     edits = {
         "rtl": lambda tree: append(os.path.join(tree, "rtl", "top", "massicot_top.v"), "// identity test"),
         "flow": lambda tree: append(os.path.join(tree, "flow", "report.py"), "# identity test"),
         "constraints": lambda tree: append(os.path.join(tree, "constraints", "massicot.lpf"), "# identity test"),
         "mk": lambda tree: append(os.path.join(tree, "mk", "ci.mk"), "# identity test"),
         "Makefile": lambda tree: append(os.path.join(tree, "Makefile"), "# identity test"),
-        "RELEASE": lambda tree: open(os.path.join(tree, "RELEASE"), "w").write("1.1\n"),
+        "RELEASE": lambda tree: open(os.path.join(tree, "RELEASE"), "w").write(f"{next_release[0]}.{next_release[1]}\n"),
     }
     for path in INPUTS:
         edits[path](scratch.tree)
@@ -160,7 +164,8 @@ def main():
               rebuilt and commit == head[:8] and release & 1 == 0,
               f"COMMIT {commit}, HEAD {head[:8]}, RELEASE 32'h{release:08x}, "
               f"{'rebuilt' if rebuilt else 'not rebuilt'}")
-    check("RELEASE 1.1 reaches the parameter", parameters(text)[0] >> 16 == 0x0101, f"RELEASE 32'h{parameters(text)[0]:08x}")
+    check(f"RELEASE {next_release[0]}.{next_release[1]} reaches the parameter",
+          parameters(text)[0] >> 16 == (next_release[0] << 8 | next_release[1]), f"RELEASE 32'h{parameters(text)[0]:08x}")
 
     append(os.path.join(scratch.tree, "rtl", "top", "identity_test.v"), "// untracked")
     rebuilt, text, _ = scratch.synthesize()
