@@ -78,12 +78,14 @@ tb-all`, `make tb-full`, `make tb-netlist`, `make model`, `make time-base-long`)
 
 Release 1.0 of the base image is the one that boards ship with (runs/release/1.0.md). Its pin file,
 clock plan, floorplan and register map are frozen, and the field upgrade with per-port histograms
-must close on them. The upgrade is built, tested at the top level with every histogram checked bin
-for bin, and placed and routed in its reserved area; release 1.1, the image that carries it to the
-field, is not yet made (Open, item 1). The figures below come from the run records under runs/,
-each of which names its commands, its tree and the machine load. Unless a row says otherwise, the
-upgrade's figures come from trees whose rtl/ equals that of commit 03c5014, and the place
-and route from run r13 on that commit.
+closes on them. Release 1.1, the image that carries the upgrade to the field, was made by `make
+release` from a clean clone of commit 8681e70 (runs/release/1.1.md): seed 1 meets every clock, and
+the field-update image with its bitstream as the primary boots it on a release 1.0 flash. The
+figures below come from the run records under runs/, each of which names its commands, its tree and
+the machine load. Unless a row says otherwise, they come from trees whose rtl/ equals that of
+8681e70, and the place and route from run r15 on that commit. Later commits change documents, run
+records and the identity test in flow/, which is a build input, so a synthesis of the head names a
+later commit in `COMMIT` than the release image does.
 
 ### Built
 
@@ -145,58 +147,64 @@ and route from run r13 on that commit.
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | 45 of 45 pass on 13e5982 (rtl/ of 03c5014), 258,442 checks in 41 min at three cases at a time, every register access through UDP on the management pins except the cycle-exact reads of Open item 7 | runs/tb/hist-cases.md |
+| top-level cases | 46 of 46 pass on 8681e70, 259,048 checks in 20 min at three cases at a time, every register access through UDP on the management pins except the cycle-exact reads of Open item 4 | runs/tb/hist-cases.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
-| full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 2d7cf89 (rtl/ of r13), 976 to 1,260 s a case | runs/tb/full-length.md |
+| full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 8681e70 with the same records, checks and latencies as on 2d7cf89 (rtl/ of r13), 463 to 561 s a case | runs/tb/full-length.md |
 | histogram unit testbench, from the specification | `tb_hist_unit` 12 of 12 checks on seeds 1 to 3 (about 230,000 bins compared after each of 56 to 60 freezes a seed; busy at most 2,145 cycles against the 2,180 derived and the 4,096 specified), `tb_writer_hist` 8 of 8 (every length, the interval edges, the second boundary, the refusal rule); 25 planted faults caught, run in three batches | runs/hist/unit.md |
 | histogram unit out of context | 164.69, 165.04 and 173.97 MHz against 120 MHz on seeds 1 to 3; 2,258 LUT-equivalents and 16 DP16KD | runs/hist/ooc.md |
 | reference-clock logic out of context | 178.06, 174.67 and 180.54 MHz against 169 MHz (a third over 127) on seeds 1 to 3, after the registered read path and the flash controller's decodes | runs/top/ref-logic-ooc.md |
 | management port out of context | 177.37, 171.17, 170.82 and 176.55 MHz against 169 MHz on seeds 1 to 4; seed 3 settles now | runs/top/mgmt-ooc.md |
 | cell core out of context, release 1.0 | 137.16, 122.77 and 130.24 MHz against 120 MHz on seeds 1 to 3 | runs/cell/ooc-hist.md |
-| size growth over release 1.0 | +3,345 LUT-equivalents (47,007 against release 1.0's 43,662) and +16 EBR (135 against 119), within the 4,360 and 16 allowed, on b5e5528; the routed TRELLIS_COMB of r13, 50,790, is 4,796 above r11's | `make utilization`, runs/top/size-trim.md |
+| size growth over release 1.0 | +3,345 LUT-equivalents (47,007 against release 1.0's 43,662) and +16 EBR (135 against 119), within the 4,360 and 16 allowed, in CI on 19f54bc (rtl/ of 8681e70); the routed TRELLIS_COMB of r15 seed 1, 49,721, is 3,727 above the release run's 45,994 | `make utilization`, runs/top/size-trim.md, runs/top/pnr-upgrade.md |
 | frozen pin file and clock plan | the pin file's SHA-256, pin clock frequencies, timing targets, both PLLs' parameters and sites, the edge clock cells and twelve globals equal release 1.0's, before place and route and on every routed seed; each plant fails | runs/top/upgrade-checks.md |
-| histogram area | on every seed of r13 the 3,970 histogram cells inside X 2 to 23, Y 51 to 92 and every base cell outside it, the unit's 16 EBR on 16 of the 18 sites; a cell planted on either side fails the check | runs/top/pnr-upgrade.md |
-| crossings, hold, globals | every crossing inside its bound on every seed of r13, the histogram bridge on rows of its own (1.37 to 2.30 ns); no hold violation; the twelve clocks on the globals of release 1.0 | runs/top/pnr-upgrade.md |
-| time reload toggle | read from the routed SDF on every seed, 5.60 to 5.93 ns at worst against the 10.81 ns bound | runs/top/pnr-upgrade.md |
-| field update from release 1.0 | release 1.0 rebuilt from 7439d33 reproduces all seven recorded SHA-256s; a flash with release 1.0 as the shipping image and this tree's bitstream (30c2a37, before the histograms) as the primary boots the primary, and a cut update, a cut erase or a flipped bit boots release 1.0, each bitstream named by its bytes (9 of 9); release 1.0's RTL refuses target 5 and answers `HIST_READ` with status 1, the histogram RTL answers both | runs/flash/field-update.md |
+| histogram area | on every seed of r15 the 3,975 histogram cells inside X 2 to 23, Y 51 to 92 and every base cell outside it, the unit's 16 EBR on 16 of the 18 sites; a cell planted on either side fails the check | runs/top/pnr-upgrade.md |
+| crossings, hold, globals | 29 of 29 crossings inside their bounds on every seed of r15, the histogram bridge on rows of its own (1.71 to 2.05 ns); no hold violation; the twelve clocks on the globals of release 1.0 | runs/top/pnr-upgrade.md |
+| time reload toggle | read from the routed SDF on every seed of r15, 5.60 to 5.91 ns at worst against the 10.81 ns bound | runs/top/pnr-upgrade.md |
+| field update from release 1.0 | release 1.0 rebuilt from 7439d33 reproduces all seven recorded SHA-256s; a flash with release 1.0 as the shipping image and the release 1.1 bitstream (8681e70) as the primary boots the primary, and a cut update, a cut erase or a flipped bit boots release 1.0, each bitstream named by its bytes, inside `make release`; release 1.0's RTL refuses target 5 and answers `HIST_READ` with status 1, the release 1.1 RTL answers both | runs/release/1.1.md, runs/flash/field-update.md |
 | flash controller cycle comparison | the slow unit run on this controller and on that of 2375360 (before its decodes moved into the write stage): bus answer and pins equal in all 763,322 logged changes, inputs equal, none at a rising edge; flash unit tests 20, 20 and 2 passed; 32 of 32 flash plants caught, six of them in the comparison | runs/flash/trace-compare.md |
 | update path | the diff of the flash controller, the command engine's flash handling and the host tool's update procedure against release 1.0, each change stated with its test | runs/release/update-path.md |
-| host tool | 43 tests and 22 plants against the model server (10 server plants); `make host-rtl` on the release RTL, 13 of 13 steps, `massicot hist` with and without a clear among them | runs/host/tool.md |
-| stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 45 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
+| host tool | 43 tests and 22 plants against the model server (10 server plants); `make host-rtl` on 19f54bc (rtl/ of 8681e70), 13 of 13 steps, `massicot hist` with and without a clear among them | runs/host/tool.md |
+| stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 46 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
 | four-state run | 48 of 48 after reset with traffic, a freeze and histogram reads by `READ` and `HIST_READ` compared byte for byte (17 bins of two histograms), on the RTL of r13; 15 plants caught | runs/tb/fourstate.md |
+| design faults mended for release 1.1 | RX_ER on any preamble byte or the SFD drops the frame (`DROP_ABORT`, `RX_CRC_ERRORS` on the management port), in `rx_er_preamble` the 64 capture frames with RX_ER dropped (`DROP_ABORT` 8 a port) and its 8 commands neither performed nor answered; offset 16'h01C of the management target reads zero with `rb_err`; each test seen to fail on the RTL before the mend | runs/capture/rx-er-preamble.md, runs/mgmt/unmapped-offsets.md, runs/tb/rx-er-offsets-tests.md |
+| reset levels across clocks | every load of a reset level or held flag in logic of another clock is an asynchronous set or reset pin or the first flop of a two-flop synchronizer, on the synthesized netlist, in CI; 26 rows read as data before the mend, 0 after; each plant caught | runs/top/held-flags.md |
+| RXC after a frame's last byte | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, measured at the pins by `tb_capture_tail` for 1 to 10 cycles | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
-| line coverage of rtl/ | 3,639 of 3,792 lines (95.9%) against 90% over the 30 cases of release 1.0's run and the seven `hist_*` cases, rtl/hist 194 of 194; rtl/time is under 90% at the unit level (Open, item 10), on a68ef61 (rtl/ of r13), 28 min on two jobs | runs/tb/coverage.md |
-| netlist smoke test | `short` on the synthesized netlist of the r13 RTL: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the counter copy equal to the shadow; the histogram plant and the lane-swap plant caught, on 2abe1d8 | runs/tb/netlist.md |
-| top-level harness plants | `make tb-plants` on 13e5982 (rtl/ of r13): 52 of its 56 plants run and caught, none missed; the last four were still running when this was written, so they are not counted | runs/tb/hist-cases.md |
-| CI | `.ci/run` on a clean clone of 4a6cae1 (the four-state run with its histogram reads): 21 passed, 0 failed, 856 s of steps in lanes side by side beside `tb-full` and `tb-plants` (load 13 to 23); the time on an idle machine was not measured | runs/ci/checks.md |
+| line coverage of rtl/ | 3,665 of 3,813 lines (96.1%) against 90% over 38 cases (release 1.0's 30, the seven `hist_*` cases and `rx_er_preamble`) on 8681e70, rtl/hist 194 of 194; rtl/time 88.7% is under 90% at the unit level (Open, item 6) | runs/tb/coverage.md |
+| netlist smoke test | `short` on the synthesized netlist of 8681e70: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin (3,401 events); the histogram plant caught on the same binary | runs/tb/netlist.md |
+| top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 plants run to their end and caught, four at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
+| CI | `.ci/run` on a clean clone of 19f54bc with an empty HOME: 22 passed, 0 failed, 407 s of steps and 410 s in all, beside one place-and-route run (load about 6 at its end); the four-lane runs before it took 856 to 1,485 s of steps on a loaded machine | runs/ci/checks.md |
 
 ### Place and route of the upgrade
 
-Run r13 on commit 03c5014, four seeds side by side, static placer, router1, `ref_clk` constrained
-at 127 MHz so that the PLL clocks keep their period jitter, the histogram cells constrained into
-their area and the base cells out of it (runs/top/pnr-upgrade.md). Every seed meets every clock and
-hold, with all twelve clocks on the globals of release 1.0, every crossing inside its bound, the
-histogram area clean and the pin file and clock plan unchanged. The picture of the committed seed
-is runs/top/placement.png.
+Run r15 on commit 8681e70, the release 1.1 commit: seed 1 inside `make release` in a clean clone,
+seeds 2 to 4 side by side, static placer, router1, `ref_clk` constrained at 127 MHz so that the PLL
+clocks keep their period jitter, the histogram cells constrained into their area and the base cells
+out of it (runs/top/pnr-upgrade.md). Every seed meets every clock and hold, with all twelve clocks on
+the globals of release 1.0, 29 of 29 crossings inside their bounds, the histogram area clean and the
+pin file and clock plan unchanged. The picture of the committed seed is runs/top/placement.png.
 
 | clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
 | --- | --- | --- | --- | --- | --- |
-| `ref_clk` | 127 MHz (125 and jitter) | 137.04 | 135.19 | 137.08 | 138.58 |
-| `cell_clk` | 91.44 MHz (90 and jitter) | 101.54 | 100.02 | 102.22 | 98.10 |
-| `link_sclk` | 152.44 MHz (150 and jitter) | 173.16 | 180.21 | 154.75 | 160.82 |
-| `mgmt_rx_clk` | 125 MHz | 185.91 | 191.98 | 161.76 | 209.07 |
-| receive clocks 0 to 7 | 125 MHz | 157.95 or more | 155.04 or more | 155.98 or more | 158.15 or more |
+| `ref_clk` | 127 MHz (125 and jitter) | 134.32 | 137.16 | 142.49 | 138.29 |
+| `cell_clk` | 91.44 MHz (90 and jitter) | 101.46 | 101.36 | 98.84 | 98.14 |
+| `link_sclk` | 152.44 MHz (150 and jitter) | 167.20 | 163.80 | 167.93 | 166.17 |
+| `mgmt_rx_clk` | 125 MHz | 219.30 | 211.37 | 215.98 | 174.70 |
+| receive clocks 0 to 7 | 125 MHz | 155.09 or more | 155.40 or more | 158.73 or more | 152.70 or more |
 | hold violations | | 0 | 0 | 0 | 0 |
 | result lines (nextpnr, report, crossings, floorplan, frozen) | | all 0 | all 0 | all 0 | all 0 |
-| router1 | | 2,800 s | 2,563 s | 2,080 s | 2,224 s |
+| router1 | | 904 s | 949 s | 1,044 s | 896 s |
 
-Utilization of r13 seed 1: 50,790 TRELLIS_COMB (60.7%), 135 DP16KD, 12 DCCA. Release 1.0's place
-and route (r11, commit fb6167e) is kept in runs/top/pnr-release.md and runs/release/1.0.md, with
-the later clean run of its head that missed `ref_clk` (125.30 MHz) and the fix above.
+Utilization of r15 seed 1: 49,721 TRELLIS_COMB (59%), 135 DP16KD, 12 DCCA. The run before it, r14 on
+07bd0b2, met every clock on seed 3 only (`ref_clk` 124.55 MHz on seed 1, `link_sclk` 147.12 and
+133.01 MHz on seeds 2 and 4); the register bus select and the link read data were made one LUT
+level shallower for r15, and the output FIFO's ready chain behind the seed 4 miss was not changed
+(Open, item 5). Release 1.0's place and route (r11, commit fb6167e) is kept in
+runs/top/pnr-release.md and runs/release/1.0.md.
 
-Utilization by unit (`make utilization` on b5e5528, LUT-equivalents from a synthesis that keeps the
-hierarchy):
+Utilization by unit (`make utilization` in CI on 19f54bc, rtl/ of 8681e70, LUT-equivalents from a
+synthesis that keeps the hierarchy):
 
 | unit | LUT | estimate | FF | EBR | estimate |
 | --- | --- | --- | --- | --- | --- |
@@ -205,13 +213,13 @@ hierarchy):
 | cell allocator | 721 | 2,500 | 261 | 4 | 6 |
 | descriptor queues and merge | 7,781 | 4,000 | 7,381 | 24 | 16 |
 | reassembly | 614 | 4,500 | 303 | 0 | 8 |
-| LVDS link | 1,258 | 3,000 | 1,663 | 4 | 4 |
-| management port and register bus | 5,680 | 4,500 | 4,367 | 3 | 4 |
+| LVDS link | 1,255 | 3,000 | 1,655 | 4 | 4 |
+| management port and register bus | 5,683 | 4,500 | 4,366 | 3 | 4 |
 | time base and per-port counters | 5,755 | 3,000 | 4,218 | 4 | 2 |
 | flash update | 1,549 | 1,200 | 534 | 0 | 1 |
 | per-port histograms | 2,301 | 4,360 | 1,374 | 16 | 16 |
 | other | 579 | | 775 | 0 | |
-| total | 47,007 | 43,600 | 37,455 | 135 | 121 |
+| total | 47,007 | 43,600 | 37,446 | 135 | 121 |
 
 The writers' binning is counted with the capture ports, whose group holds the ingress writers.
 
@@ -219,48 +227,44 @@ The writers' binning is counted with the capture ports, whose group holds the in
 
 These are the known issues, each with its reason. None is waived.
 
-1. **Release 1.1 not made.** `RELEASE` still reads 1.0. Not yet run for the upgrade: `make release`
-   from a clean clone of a release commit, the field-update image with this tree's own bitstream as
-   the primary (it was built with 30c2a37's, before the histograms), and CI's time on an idle
-   machine.
-2. **Place and route on the head.** r13 ran on 03c5014. Since then rtl/ has changed:
-   `capture_port` and `mgmt_rx` abort a frame with RX_ER before its SFD
-   (runs/capture/rx-er-preamble.md), `regbus` refuses offset 16'h01C of the management target
-   (runs/mgmt/unmapped-offsets.md), held flags and unit resets reach the other clock through two
-   flops (runs/top/held-flags.md), and the capture port's skip-count thresholds are bit tests
-   (runs/top/size-trim.md). Place and route on every seed and the sign-off checks (clocks, hold,
-   crossings, histogram area, frozen pins and clocks, routed size) have not been run on this RTL,
-   only its synthesis and the reset-level check (runs/top/size-trim.md). Later commits also change test targets in mk/ and checks in flow/, which are build
-   inputs, so a synthesis of the head carries a later `COMMIT` constant, and release 1.0 showed that
-   a constant alone can move a seed. The constraints are those of r13.
-3. **Cell core with the histograms at 120 MHz.** Out of context the cell core with the histogram
-   path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94), and with the rewritten
-   binning 119.33 and 121.68 MHz on seeds 2 and 3 (65a5b0c). The failing paths lie in units that
+1. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
+   core with the histogram path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94);
+   with the rewritten binning 119.33 and 121.68 MHz on seeds 2 and 3, seed 1 not routed (65a5b0c);
+   and with the allocator walk and the descriptor FIFO head cut (40be505, the best) 121.39 and
+   120.69 MHz on seeds 2 and 3, seed 1 not routed after 3,046 s. The failing paths lie in units that
    the upgrade does not change (the allocator's walk answer through reassembly, a descriptor FIFO's
-   head-free term placed 60 columns away), and no worst path touches the histogram logic. The cell
-   core of release 1.0 meets 120 MHz on all three seeds (runs/cell/ooc-hist.md).
-4. **Size margin.** `make utilization` on b5e5528 gives +3,345 of the 4,360 LUT-equivalents
-   allowed, 1,015 to spare, and the writers' binning takes about 1,700 of the growth. The routed
-   growth of this RTL has not been measured (item 2).
-5. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
+   head-free term placed 60 columns away), and no worst path touches the histogram logic. The third
+   attempt's RTL is not in the tree, because it misses on seed 1 and changes when a waiting
+   descriptor enters reassembly. The cell core of release 1.0 meets 120 MHz on all three seeds, and
+   in the full device `cell_clk` meets its 91.44 MHz on every seed of r15 with 98.14 MHz or more
+   (runs/cell/ooc-hist.md).
+2. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
    directly and bank 7 through the neighbour input of its edge-clock selector, with the CLKDIVF on
    bank 6. No published figure bounds the SCLK-to-ECLK skew that the gearing tolerates. In bank 7
    the neighbour input is assumed to stay inside bank 6's own spread, and its sub-bit lateness is an
    assumed 0.40 ns of the lane-skew budget. The start-up sequence is checked on the project's own
    primitive models only, and its order is the vendor's as recalled, not from a stored document.
-6. **External figures assumed.** The RGMII budget's data-sheet window, DELAYF tap size, direction
+3. **External figures assumed.** The RGMII budget's data-sheet window, DELAYF tap size, direction
    sense and shortest `MOVE` pulse, PHY internal delay and board skew; the lane-skew budget's FPGA
    output window, board match and far-end figures; the PLL input limits and output jitter behind
    the 127 MHz constraint; the flash output time and the MCLK choice; and the device's boot
    behaviour with the images that ecppack and ecpmulti write are taken from recalled data-sheet
    figures or from the tools' output, not from stored vendor documents, and none is measured on a
    board (doc/budgets.rst, doc/clocks.rst, doc/flash.rst).
-7. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
+4. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
    reference reset uses the stand-in master, because a UDP command takes about 2 us; the
    histogram read in the first cycle after a cell reset is the exception and goes over UDP.
-8. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
+5. **Output FIFO ready chain.** The ready chain from the link's staging through the output FIFO's
+   three output stages missed `link_sclk` on seed 4 of r14 (133.01 MHz of 152.44) and passed on
+   every seed of r15 with nothing changed in it, so it stays a placement risk for any later netlist.
+   Cutting it costs throughput or a skid stage, whose analysis has not been done
+   (runs/top/pnr-upgrade.md).
+6. **Line coverage of rtl/time** is 88.7%, under 90% for the unit although the total meets it. No
+   top-level case sends an early PPS pulse or writes `TIME_INCREMENT` or `PPS_CONTROL`, and those
+   paths run in the unit testbench only, whose coverage is not measured (runs/tb/coverage.md).
+7. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
-9. **Weaknesses found and kept listed:**
+8. **Weaknesses found and kept listed:**
    - A bridge access refused after a time-out could still be performed if the far clock stops
      without a reset and restarts within two far cycles of the time-out.
    - A queued frame dropped by a flush counts in both `FRAMES_QUEUED` and `DROP_FLUSH`, by rule.
@@ -302,6 +306,13 @@ These are the known issues, each with its reason. None is waived.
    - Nothing in the flow times out a stuck nextpnr run, and a packer group split between the
      histogram area and the rest would hang a seed without an error.
    - Several units exceed the requirements' LUT estimates (table above).
-   - Line coverage of rtl/time is 88.7%, under 90% for the unit although the total meets it. No
-     top-level case sends an early PPS pulse or writes `TIME_INCREMENT` or `PPS_CONTROL`, and those
-     paths run in the unit testbench only, whose coverage is not measured (runs/tb/coverage.md).
+   - The held flag of `unit_hold` clears a side through asynchronous reset pins just after a local
+     edge; the onward path from that reset to the next edge is not timed by nextpnr, and the
+     reset-level check runs on the synthesized netlist, not on each routed seed
+     (runs/top/held-flags.md).
+   - A complete frame is dropped (`DROP_LOST_CLOCK`) if its writer has not yet queued it when the
+     port goes down, and the 6-cycle tail count rests on the project's IDDRX1F model latency
+     (runs/capture/lost-clock-tail.md).
+   - Simulation builds keep the `RELEASE` parameter's default of 1.0; only synthesis takes the
+     `RELEASE` file, so the simulated image reads 1.0, and the release number is checked only in
+     the synthesis script that the identity test reads.

@@ -152,3 +152,19 @@ freeze and reads.
 
 On 4a6cae1, with the four-state run's histogram freeze and reads, beside the full-length runs and
 the top-level harness plants (load 13 to 23): `21 passed, 0 failed`, 856 s of steps.
+
+## Release 1.1 and the identity test
+
+CI on the stop after the release 1.1 commit printed `21 passed, 1 failed` in 369 s: the identity
+step failed `an uncommitted change in RELEASE sets the dirty bit`, because the test wrote `1.1` into
+`RELEASE`, which the release had already set, so the tree stayed clean and the commit that followed
+had nothing to commit. This was the check failing on a bad input of its own. The test now reads the
+tree's release and writes the next minor release (1.2 here), and checks that this value reaches the
+`RELEASE` parameter: 22 of 22 on the working tree, and `make top-identity-plant` caught its five
+plants as before.
+
+`.ci/run` on a clean clone of 19f54bc (that fix) with `HOME` set to an empty folder and no other
+environment than `PATH`, beside release 1.0's synthesis and then the place and route of its seed 1
+(one nextpnr), and no other work: `22 passed, 0 failed`, 407 s of steps, 410 s in all with the apt
+step, the load average at 6.2 over its last five minutes. This is the nearest to an idle machine
+that was measured; a machine with no other work was not used.

@@ -196,3 +196,9 @@ The first runs of these steps failed, and the checks were changed for the reason
   It models the sweep as a number of register accesses, not cell cycles, and it has no cell reset
   (target 5 refusing is a control word), so `HIST_MISSED` is always zero there.
 - A snapshot that another host takes and completes between two of the tool's reads is not detected.
+
+## Release 1.1
+
+`make host-rtl` on 19f54bc (rtl/ equal to that of 8681e70, the release 1.1 commit): 13 of 13 steps,
+the testbench's own 1,644 checks passed, 125 s of simulation; `massicot hist` and `massicot hist
+--clear` each gave length totals equal to the counters' growth on every port.
