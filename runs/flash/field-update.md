@@ -194,3 +194,12 @@ the 62.0 MHz plant image fails the same three checks with a log of 80 KB.
   stand-in images.
 - The boot model's rules (preamble search, SPI mode switch, jump page) are modelled from the tools'
   output and are not checked on a board, as in the flash image record.
+
+## Release 1.1
+
+`make release` on a clean clone of 8681e70 built the field-update image with release 1.1's own
+bitstream as the primary, beside release 1.0 rebuilt from 7439d33 with all seven recorded SHA-256s.
+The boot test gave 9 of 9 checks and named the bitstream of each of its seven boots by its bytes:
+release 1.1 after boots 1, 3 and 5, release 1.0 after the cut update, the cut erase and the flipped
+bit, and none without the jump page (runs/release/1.1.md). This closes the first item of the list
+above for the released RTL.
