@@ -49,34 +49,37 @@ module rx_delay_ctrl #(
 
     // BUS STAGE
     // The local bus is taken into registers beside the unit, so a write acts a cycle
-    // after lb_req and a read answers a cycle after that.
-    reg        bus_write;
-    reg [11:0] bus_addr;
+    // after lb_req and a read answers a cycle after that. The address is decoded into
+    // these registers too, which keeps the range compare off the paths into the targets.
+    // RX_DELAY of port n sits at 16'h040 + 4 n, the management port at 16'h060.
+    reg [8:0]  bus_write_port;
+    reg        bus_read_mapped;
+    reg [3:0]  port_select;
     reg [6:0]  bus_wdata;
+
+    wire       lb_mapped = lb_addr >= 12'h040 && lb_addr <= 12'h060 && lb_addr[1:0] == 2'd0;
+
+    integer port;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
-            bus_write <= 1'b0;
-            bus_addr <= 12'd0;
+            bus_write_port <= 9'd0;
+            bus_read_mapped <= 1'b0;
+            port_select <= 4'd0;
             bus_wdata <= 7'd0;
         end else begin
-            bus_write <= lb_req && lb_we;
-            bus_addr <= lb_addr;
+            for (port = 0; port < 9; port = port + 1)
+                bus_write_port[port] <= lb_req && lb_we && lb_mapped && lb_addr[5:2] == port[3:0];
+            bus_read_mapped <= lb_mapped;
+            port_select <= lb_addr[5:2];
             bus_wdata <= lb_wdata[6:0];
         end
-
-    // ADDRESS
-    // RX_DELAY of port n sits at 16'h040 + 4 n, the management port at 16'h060
-    wire [3:0]  port_select = bus_addr[5:2];
-    wire        port_mapped = bus_addr >= 12'h040 && bus_addr <= 12'h060 && bus_addr[1:0] == 2'd0;
 
     // PORTS
     reg [6:0] target [0:8];
     reg [6:0] tap [0:8];
     reg [8:0] stepping;
     reg [8:0] limit;
-
-    integer port;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
@@ -94,7 +97,7 @@ module rx_delay_ctrl #(
                 delay_loadn <= 9'h1FF;
 
             for (port = 0; port < 9; port = port + 1) begin
-                if (bus_write && port_mapped && port_select == port[3:0])
+                if (bus_write_port[port])
                     target[port] <= bus_wdata;
 
                 // Each step is decided at the end of the frame before it, so DIRECTION is in place
@@ -132,7 +135,7 @@ module rx_delay_ctrl #(
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst)
             lb_rdata <= 32'd0;
-        else if (!port_mapped || port_select > 4'd8)
+        else if (!bus_read_mapped || port_select > 4'd8)
             lb_rdata <= 32'd0;
         else
             lb_rdata <= {14'd0, port_word[port_select]};
