@@ -206,3 +206,34 @@ The other clocks pass with 77% or more, and no run has a hold violation.
 - `REF_OOC_MGMT=1` was not run.
 - The synthesis log warns that `u_regbus.hist_bridge` has no driver for `far_ready` and `lb_rdata`
   in this wrapper, so the histogram bridge's paths are not timed here.
+
+## Release 1.1 RTL
+
+`make ref-ooc` and `make ref-ooc REF_OOC_MGMT=1 REF_OOC_SEEDS="1 2 3 4"` on e1670e1, whose rtl/ is
+that of the release 1.1 commit 8681e70, at a load of 3 to 5:
+
+| run | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- |
+| reference logic, 8681e70 | 176.62 | 166.44 FAIL | 178.86 | |
+| with the management port, 8681e70 | 179.86 | 171.64 | 168.92 FAIL | 168.38 FAIL |
+| reference logic, write decode registered | 176.77 | 181.79 | 171.12 | |
+| with the management port, write decode registered | 175.90 | 177.78 | 174.13 | 178.35 |
+
+Figures are `ref_clk` in MHz against 169. The misses of seeds 2 and 4 ended in the enables of
+`rx_delay_ctrl`'s nine target registers:
+
+    seed 2  bus stage -> CCU2C x4 (address range compare) -> 3 LUT4 -> u_rx_delay.target[8] CE   5.92 ns (4.10 routing)
+    seed 4  u_rx_delay.limit ... -> u_rx_delay.target[8]                                          5.94 ns (4.03 routing)
+
+Release 1.1's seed 1 on the full device has its worst `ref_clk` path into the same unit (7.44 ns,
+5.79 ns of routing, into the enable of `u_rx_delay.limit`), and the register bridge changes of the
+release made the reference logic larger around it. The write select of each port and the read range
+are now registers decoded from `lb_addr` in the bus stage, so a write still acts a cycle after
+`lb_req` and a read answers a cycle after that. Seed 3 of the management run (168.92 MHz) ended in
+the management receive FIFO's word into a header compare and now passes at 174.13 MHz, with its worst
+path from the reply RAM. The worst path of the reference logic's seed 3 is the time base's
+`advance` into `nanoseconds` (5.84 ns), as before.
+
+`make top-delay-test` gave 555,110 checks passed, 0 failed, in Icarus and in Verilator, and
+`make top-delay-plant` caught 9 of 9 plants. `make tb-top CASE=rx_delay_sweep` passed 1,043 checks.
+The full device has not been placed and routed with this change at the time of this section.
