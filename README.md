@@ -85,7 +85,10 @@ figures below come from the run records under runs/, each of which names its com
 the machine load. Unless a row says otherwise, they come from trees whose rtl/ equals that of
 8681e70, and the place and route from run r15 on that commit. Later commits change documents, run
 records and the identity test in flow/, which is a build input, so a synthesis of the head names a
-later commit in `COMMIT` than the release image does.
+later commit in `COMMIT` than the release image does. Since the release, `rx_delay_ctrl` decodes its
+register writes into the bus stage (runs/top/ref-logic-ooc.md); that change has passed its unit tests
+and the reference logic out of context, and the full device has not yet been placed and routed with
+it (Open, item 1).
 
 ### Built
 
@@ -147,14 +150,14 @@ later commit in `COMMIT` than the release image does.
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | 46 of 46 pass on 8681e70, 259,048 checks in 20 min at three cases at a time, every register access through UDP on the management pins except the cycle-exact reads of Open item 4 | runs/tb/hist-cases.md |
+| top-level cases | 46 of 46 pass on 8681e70, 259,048 checks in 20 min at three cases at a time, every register access through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 8681e70 with the same records, checks and latencies as on 2d7cf89 (rtl/ of r13), 463 to 561 s a case | runs/tb/full-length.md |
 | histogram unit testbench, from the specification | `tb_hist_unit` 12 of 12 checks on seeds 1 to 3 (about 230,000 bins compared after each of 56 to 60 freezes a seed; busy at most 2,145 cycles against the 2,180 derived and the 4,096 specified), `tb_writer_hist` 8 of 8 (every length, the interval edges, the second boundary, the refusal rule); 25 planted faults caught, run in three batches | runs/hist/unit.md |
 | histogram unit out of context | 164.69, 165.04 and 173.97 MHz against 120 MHz on seeds 1 to 3; 2,258 LUT-equivalents and 16 DP16KD | runs/hist/ooc.md |
-| reference-clock logic out of context | 178.06, 174.67 and 180.54 MHz against 169 MHz (a third over 127) on seeds 1 to 3, after the registered read path and the flash controller's decodes | runs/top/ref-logic-ooc.md |
-| management port out of context | 177.37, 171.17, 170.82 and 176.55 MHz against 169 MHz on seeds 1 to 4; seed 3 settles now | runs/top/mgmt-ooc.md |
+| reference-clock logic out of context | 176.77, 181.79 and 171.12 MHz against 169 MHz (a third over 127) on seeds 1 to 3, and with the management port 175.90, 177.78, 174.13 and 178.35 MHz on seeds 1 to 4, after the RX_DELAY write decode was registered; the release 1.1 RTL missed on three of these seven runs (166.44, 168.92, 168.38 MHz) | runs/top/ref-logic-ooc.md |
+| management port out of context | 177.37, 171.17, 170.82 and 176.55 MHz against 169 MHz on seeds 1 to 4 for the port alone, before release 1.1; the whole port with the reference logic as in the row above | runs/top/mgmt-ooc.md, runs/top/ref-logic-ooc.md |
 | cell core out of context, release 1.0 | 137.16, 122.77 and 130.24 MHz against 120 MHz on seeds 1 to 3 | runs/cell/ooc-hist.md |
 | size growth over release 1.0 | +3,345 LUT-equivalents (47,007 against release 1.0's 43,662) and +16 EBR (135 against 119), within the 4,360 and 16 allowed, in CI on 19f54bc (rtl/ of 8681e70); the routed TRELLIS_COMB of r15 seed 1, 49,721, is 3,727 above the release run's 45,994 | `make utilization`, runs/top/size-trim.md, runs/top/pnr-upgrade.md |
 | frozen pin file and clock plan | the pin file's SHA-256, pin clock frequencies, timing targets, both PLLs' parameters and sites, the edge clock cells and twelve globals equal release 1.0's, before place and route and on every routed seed; each plant fails | runs/top/upgrade-checks.md |
@@ -171,7 +174,7 @@ later commit in `COMMIT` than the release image does.
 | reset levels across clocks | every load of a reset level or held flag in logic of another clock is an asynchronous set or reset pin or the first flop of a two-flop synchronizer, on the synthesized netlist, in CI; 26 rows read as data before the mend, 0 after; each plant caught | runs/top/held-flags.md |
 | RXC after a frame's last byte | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, measured at the pins by `tb_capture_tail` for 1 to 10 cycles | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
-| line coverage of rtl/ | 3,665 of 3,813 lines (96.1%) against 90% over 38 cases (release 1.0's 30, the seven `hist_*` cases and `rx_er_preamble`) on 8681e70, rtl/hist 194 of 194; rtl/time 88.7% is under 90% at the unit level (Open, item 6) | runs/tb/coverage.md |
+| line coverage of rtl/ | 3,665 of 3,813 lines (96.1%) against 90% over 38 cases (release 1.0's 30, the seven `hist_*` cases and `rx_er_preamble`) on 8681e70, rtl/hist 194 of 194; rtl/time 88.7% is under 90% at the unit level (Open, item 7) | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 8681e70: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin (3,401 events); the histogram plant caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 plants run to their end and caught, four at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 19f54bc with an empty HOME: 22 passed, 0 failed, 407 s of steps and 410 s in all, beside one place-and-route run (load about 6 at its end); the four-lane runs before it took 856 to 1,485 s of steps on a loaded machine | runs/ci/checks.md |
@@ -200,7 +203,7 @@ Utilization of r15 seed 1: 49,721 TRELLIS_COMB (59%), 135 DP16KD, 12 DCCA. The r
 07bd0b2, met every clock on seed 3 only (`ref_clk` 124.55 MHz on seed 1, `link_sclk` 147.12 and
 133.01 MHz on seeds 2 and 4); the register bus select and the link read data were made one LUT
 level shallower for r15, and the output FIFO's ready chain behind the seed 4 miss was not changed
-(Open, item 5). Release 1.0's place and route (r11, commit fb6167e) is kept in
+(Open, item 6). Release 1.0's place and route (r11, commit fb6167e) is kept in
 runs/top/pnr-release.md and runs/release/1.0.md.
 
 Utilization by unit (`make utilization` in CI on 19f54bc, rtl/ of 8681e70, LUT-equivalents from a
@@ -227,7 +230,10 @@ The writers' binning is counted with the capture ports, whose group holds the in
 
 These are the known issues, each with its reason. None is waived.
 
-1. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
+1. **Place and route of the head.** r15 ran on 8681e70. The head's rtl/ differs in
+   `rx_delay_ctrl` alone (the registered write decode), and its place and route on every seed, with
+   the sign-off checks, has not been run yet.
+2. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
    core with the histogram path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94);
    with the rewritten binning 119.33 and 121.68 MHz on seeds 2 and 3, seed 1 not routed (65a5b0c);
    and with the allocator walk and the descriptor FIFO head cut (40be505, the best) 121.39 and
@@ -238,33 +244,33 @@ These are the known issues, each with its reason. None is waived.
    descriptor enters reassembly. The cell core of release 1.0 meets 120 MHz on all three seeds, and
    in the full device `cell_clk` meets its 91.44 MHz on every seed of r15 with 98.14 MHz or more
    (runs/cell/ooc-hist.md).
-2. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
+3. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
    directly and bank 7 through the neighbour input of its edge-clock selector, with the CLKDIVF on
    bank 6. No published figure bounds the SCLK-to-ECLK skew that the gearing tolerates. In bank 7
    the neighbour input is assumed to stay inside bank 6's own spread, and its sub-bit lateness is an
    assumed 0.40 ns of the lane-skew budget. The start-up sequence is checked on the project's own
    primitive models only, and its order is the vendor's as recalled, not from a stored document.
-3. **External figures assumed.** The RGMII budget's data-sheet window, DELAYF tap size, direction
+4. **External figures assumed.** The RGMII budget's data-sheet window, DELAYF tap size, direction
    sense and shortest `MOVE` pulse, PHY internal delay and board skew; the lane-skew budget's FPGA
    output window, board match and far-end figures; the PLL input limits and output jitter behind
    the 127 MHz constraint; the flash output time and the MCLK choice; and the device's boot
    behaviour with the images that ecppack and ecpmulti write are taken from recalled data-sheet
    figures or from the tools' output, not from stored vendor documents, and none is measured on a
    board (doc/budgets.rst, doc/clocks.rst, doc/flash.rst).
-4. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
+5. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
    reference reset uses the stand-in master, because a UDP command takes about 2 us; the
    histogram read in the first cycle after a cell reset is the exception and goes over UDP.
-5. **Output FIFO ready chain.** The ready chain from the link's staging through the output FIFO's
+6. **Output FIFO ready chain.** The ready chain from the link's staging through the output FIFO's
    three output stages missed `link_sclk` on seed 4 of r14 (133.01 MHz of 152.44) and passed on
    every seed of r15 with nothing changed in it, so it stays a placement risk for any later netlist.
    Cutting it costs throughput or a skid stage, whose analysis has not been done
    (runs/top/pnr-upgrade.md).
-6. **Line coverage of rtl/time** is 88.7%, under 90% for the unit although the total meets it. No
+7. **Line coverage of rtl/time** is 88.7%, under 90% for the unit although the total meets it. No
    top-level case sends an early PPS pulse or writes `TIME_INCREMENT` or `PPS_CONTROL`, and those
    paths run in the unit testbench only, whose coverage is not measured (runs/tb/coverage.md).
-7. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
+8. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
-8. **Weaknesses found and kept listed:**
+9. **Weaknesses found and kept listed:**
    - A bridge access refused after a time-out could still be performed if the far clock stops
      without a reset and restarts within two far cycles of the time-out.
    - A queued frame dropped by a flush counts in both `FRAMES_QUEUED` and `DROP_FLUSH`, by rule.
