@@ -59,7 +59,7 @@ module rx_delay_ctrl #(
 
     wire       lb_mapped = lb_addr >= 12'h040 && lb_addr <= 12'h060 && lb_addr[1:0] == 2'd0;
 
-    integer port;
+    integer decode_port;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
@@ -68,8 +68,9 @@ module rx_delay_ctrl #(
             port_select <= 4'd0;
             bus_wdata <= 7'd0;
         end else begin
-            for (port = 0; port < 9; port = port + 1)
-                bus_write_port[port] <= lb_req && lb_we && lb_mapped && lb_addr[5:2] == port[3:0];
+            for (decode_port = 0; decode_port < 9; decode_port = decode_port + 1)
+                bus_write_port[decode_port] <= lb_req && lb_we && lb_mapped &&
+                                               lb_addr[5:2] == decode_port[3:0];
             bus_read_mapped <= lb_mapped;
             port_select <= lb_addr[5:2];
             bus_wdata <= lb_wdata[6:0];
@@ -80,6 +81,8 @@ module rx_delay_ctrl #(
     reg [6:0] tap [0:8];
     reg [8:0] stepping;
     reg [8:0] limit;
+
+    integer port;
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
@@ -123,14 +126,17 @@ module rx_delay_ctrl #(
     // lb_req cycle.
     reg [17:0] port_word [0:8];
 
+    integer word_port;
+
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst)
-            for (port = 0; port < 9; port = port + 1)
-                port_word[port] <= 18'd0;
+            for (word_port = 0; word_port < 9; word_port = word_port + 1)
+                port_word[word_port] <= 18'd0;
         else
-            for (port = 0; port < 9; port = port + 1)
-                port_word[port] <= {limit[port], stepping[port] || tap[port] != target[port],
-                                    1'b0, tap[port], 1'b0, target[port]};
+            for (word_port = 0; word_port < 9; word_port = word_port + 1)
+                port_word[word_port] <= {limit[word_port],
+                                         stepping[word_port] || tap[word_port] != target[word_port],
+                                         1'b0, tap[word_port], 1'b0, target[word_port]};
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst)

@@ -237,3 +237,9 @@ path from the reply RAM. The worst path of the reference logic's seed 3 is the t
 `make top-delay-test` gave 555,110 checks passed, 0 failed, in Icarus and in Verilator, and
 `make top-delay-plant` caught 9 of 9 plants. `make tb-top CASE=rx_delay_sweep` passed 1,043 checks.
 The full device has not been placed and routed with this change at the time of this section.
+
+Synthesis of the whole design then warned of three conflicting drivers of the loop variable `port`,
+shared by the three always blocks of `rx_delay_ctrl` (two before the change). Each block now has its
+own loop variable. `make equiv EQUIV_FILE=rtl/top/rx_delay_ctrl.v EQUIV_REF=d52d15d` proved the
+module equal to the registered decode's first commit, 401 of 401 equivalence cells, and the warning
+is gone from a synthesis of the unit alone.
