@@ -163,6 +163,8 @@ module flash_ctrl #(
     reg [7:0]  read_register;           // by address bits [4:2]
     reg [7:2]  read_addr;
 
+    integer    read_select;
+
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst) begin
             read_valid <= 1'b0;
@@ -172,9 +174,9 @@ module flash_ctrl #(
         end else begin
             read_valid <= lb_req && !lb_we;
             read_window <= lb_req && !lb_we && lb_addr[11:8] == 4'h1;
-            for (select = 0; select < 8; select = select + 1)
-                read_register[select] <= lb_req && !lb_we && lb_addr[11:8] != 4'h1
-                                         && lb_addr[4:2] == select[2:0];
+            for (read_select = 0; read_select < 8; read_select = read_select + 1)
+                read_register[read_select] <= lb_req && !lb_we && lb_addr[11:8] != 4'h1
+                                              && lb_addr[4:2] == read_select[2:0];
             read_addr <= lb_addr[7:2];
         end
 

@@ -243,3 +243,7 @@ shared by the three always blocks of `rx_delay_ctrl` (two before the change). Ea
 own loop variable. `make equiv EQUIV_FILE=rtl/top/rx_delay_ctrl.v EQUIV_REF=d52d15d` proved the
 module equal to the registered decode's first commit, 401 of 401 equivalence cells, and the warning
 is gone from a synthesis of the unit alone.
+
+The same warning came from `flash_ctrl`, whose write and read stages shared the loop variable
+`select`. The read stage now has `read_select`, and `make equiv EQUIV_FILE=rtl/flash/flash_ctrl.v
+EQUIV_REF=c5ab317` proved the module equal to its previous commit, 734 of 734 cells.
