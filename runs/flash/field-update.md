@@ -203,3 +203,8 @@ The boot test gave 9 of 9 checks and named the bitstream of each of its seven bo
 release 1.1 after boots 1, 3 and 5, release 1.0 after the cut update, the cut erase and the flipped
 bit, and none without the jump page (runs/release/1.1.md). This closes the first item of the list
 above for the released RTL.
+
+`make field-update-answers` with the testbench built from 8681e70's RTL and release 1.0's own
+testbench in its rebuilt clone: this tree 5 of 5 (`HIST_LAYOUT` status 0 with 48490001, `HIST_READ`
+of four bins with 20 data bytes, 428 testbench checks), release 1.0 5 of 5 (`HIST_LAYOUT` refused
+with status 3 in 20 tries, `HIST_READ` answered with status 1, 268 testbench checks), 83 s.

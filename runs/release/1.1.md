@@ -85,6 +85,7 @@ printed `9 passed, 0 failed` and `7 of 7 boots loaded the expected bitstream`.
 | full-length runs | 4 of 4, every record exact, 64 of 64 histograms equal a case | runs/tb/full-length.md |
 | line coverage | 96.1% over 38 cases | runs/tb/coverage.md |
 | netlist smoke test | 6,473 passed, 0 failed, 16 histograms equal | runs/tb/netlist.md |
+| histogram answers | `make field-update-answers`: the release 1.1 RTL answers `HIST_LAYOUT` (48490001) and `HIST_READ`, release 1.0's refuses target 5 and answers `HIST_READ` with status 1, 5 of 5 each | runs/flash/field-update.md |
 | host tool through the top level | 13 of 13 steps on 19f54bc, whose rtl/ is 8681e70's | runs/host/tool.md |
 | CI | 22 passed, 0 failed on 19f54bc | runs/ci/checks.md |
 
