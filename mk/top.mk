@@ -424,6 +424,29 @@ equiv-plant:
 	@grep -m1 -o 'Unproven .*full_next_gold' $(EQUIV_DIR)/plant/equiv.log
 	@echo "equiv-plant: the planted threshold was caught"
 
+# HELD FLAG COPY
+# The copy of a held flag must equal the flag in every cycle, proved by induction with the
+# asynchronous resets taken as synchronous. The plant gives the copy the wrong reset value.
+HOLD_PROOF_RTL := rtl/common/reset_sync.v rtl/common/sync_bits.v flow/probe/hold_copy_proof.v
+hold_proof_run = yosys -q -l $(1)/proof.log -p "read_verilog -formal $(2) $(HOLD_PROOF_RTL); \
+  prep -flatten -top hold_copy_proof; async2sync; sat -tempinduct -prove-asserts -verify -seq 1" > /dev/null 2>&1
+
+.PHONY: hold-copy-proof hold-copy-plant
+hold-copy-proof:
+	@mkdir -p $(TOP_BUILD)/hold-proof
+	@$(call hold_proof_run,$(TOP_BUILD)/hold-proof,rtl/common/unit_hold.v) \
+	  || { grep -E 'failed|ERROR' $(TOP_BUILD)/hold-proof/proof.log | head; echo "hold-copy-proof: FAIL"; exit 1; }
+	@grep -m1 -o 'Induction step proven: SUCCESS!' $(TOP_BUILD)/hold-proof/proof.log
+	@echo "hold-copy-proof: the copy equals the held flag in every cycle"
+
+hold-copy-plant:
+	@mkdir -p $(TOP_BUILD)/hold-plant
+	@sed "s/hold_n <= 1'b0;/hold_n <= 1'b1;/" rtl/common/unit_hold.v > $(TOP_BUILD)/hold-plant/unit_hold.v
+	@! cmp -s $(TOP_BUILD)/hold-plant/unit_hold.v rtl/common/unit_hold.v
+	@! $(call hold_proof_run,$(TOP_BUILD)/hold-plant,$(TOP_BUILD)/hold-plant/unit_hold.v)
+	@grep -m1 -o 'model found for base case: FAIL!' $(TOP_BUILD)/hold-plant/proof.log
+	@echo "hold-copy-plant: the copy with the wrong reset value was caught"
+
 # Packing with the pin file checks every port, I/O type and I/O cell placement without routing.
 pack-only top-pack-only: $(TOP_JSON)
 	$(NEXTPNR) --lpf $(TOP_LPF) --json $(TOP_JSON) --pack-only --log $(TOP_BUILD)/pack.log > /dev/null 2>&1 \

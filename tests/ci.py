@@ -18,7 +18,8 @@ LANES = [
     ],
     [
         ("synthesis and pack", ["make", "pack-only"]),
-        ("reset levels across clocks", ["make", "reset-crossings", "reset-crossings-plant"]),
+        ("reset levels across clocks", ["make", "reset-crossings", "reset-crossings-plant", "hold-copy-proof",
+                                       "hold-copy-plant"]),
         ("frozen pin file and clock plan, identity",
          ["make", "frozen-check", "frozen-plant", "top-identity-test", "top-identity-plant"]),
         ("histogram area constraint", ["make", "top-area-probe", "floorplan-plant"]),

@@ -49,9 +49,9 @@ module async_fifo #(
     /* verilator lint_on SYNCASYNCNET */
 
     unit_hold write_hold (.clk(wr_clk), .rst(wr_rst), .other_rst(rd_rst), .other_hold(rd_hold),
-                          .hold(wr_hold));
+                          .hold(wr_hold), .hold_copy());
     unit_hold read_hold (.clk(rd_clk), .rst(rd_rst), .other_rst(wr_rst), .other_hold(wr_hold),
-                         .hold(rd_hold));
+                         .hold(rd_hold), .hold_copy());
 
     assign wr_in_reset = wr_hold;
     assign rd_in_reset = rd_hold;

@@ -48,12 +48,13 @@ module crossing_buffer #(
     /* verilator lint_on SYNCASYNCNET */
 
     unit_hold write_hold (.clk(wr_clk), .rst(wr_rst), .other_rst(rd_rst), .other_hold(rd_hold),
-                          .hold(wr_hold));
-    unit_hold read_hold (.clk(rd_clk), .rst(rd_rst), .other_rst(wr_rst), .other_hold(wr_hold),
-                         .hold(rd_hold));
+                          .hold(wr_hold), .hold_copy());
+    // The read side's flag also goes to the cell core's writer, which sits far from this buffer's
+    // read registers, so that load has a copy of its own.
+    unit_hold #(.COPY(1)) read_hold (.clk(rd_clk), .rst(rd_rst), .other_rst(wr_rst),
+                                     .other_hold(wr_hold), .hold(rd_hold), .hold_copy(rd_in_reset));
 
     assign wr_in_reset = wr_hold;
-    assign rd_in_reset = rd_hold;
 
     // CROSSING STAGE, WRITE SIDE
     reg  [S:0] wr_ptr;

@@ -1,12 +1,15 @@
 // Held flag of one side of a unit reset that two clock domains share.
 `default_nettype none
 
-module unit_hold (
+module unit_hold #(
+    parameter COPY = 0                  // 1 gives hold_copy a flop of its own
+) (
     input  wire clk,
     input  wire rst,                // this side's reset
     input  wire other_rst,          // the other side's reset, of any length
     input  wire other_hold,         // the other side's held flag
-    output reg  hold                // clears this side's registers through their asynchronous reset
+    output reg  hold,               // clears this side's registers through their asynchronous reset
+    output wire hold_copy           // the same flag, for logic placed away from those registers
 );
 
     // OTHER SIDE'S RESET
@@ -43,6 +46,25 @@ module unit_hold (
             hold <= 1'b1;
         else
             hold <= other_reset_seen[1] | waiting;
+
+    // HELD FLAG COPY
+    // A second flop with the same flag, for loads far from the registers that the first clears.
+    // It holds the flag inverted, so synthesis does not merge it with the first.
+    generate
+        if (COPY) begin : copy_flop
+            reg hold_n;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    hold_n <= 1'b0;
+                else
+                    hold_n <= ~(other_reset_seen[1] | waiting);
+
+            assign hold_copy = ~hold_n;
+        end else begin : no_copy
+            assign hold_copy = hold;
+        end
+    endgenerate
 
 endmodule
 
