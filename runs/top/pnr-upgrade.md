@@ -160,3 +160,68 @@ Every seed meets every clock and hold, with the twelve clocks on the globals of 
 routed design takes 49,721 TRELLIS_COMB (59%), 1,069 fewer than r13 after the skip-count trim, and
 135 DP16KD. The seed 4 path of r14 (the output FIFO's ready chain) was not changed, and its worst
 `link_sclk` path on seed 4 now passes at 166.17 MHz, so the chain stays a placement risk.
+
+## r16: registered RX_DELAY write decode
+
+Commit ed82c81's synthesis inputs (rtl/ of 8681e70 with `rx_delay_ctrl`'s write select and read range
+decoded into its bus stage, and a loop variable for each always block there and in `flash_ctrl`),
+`make pnr SEEDS="1 2 3 4" -j4` in the working tree, beside two testbench searches and the cell
+core out of context, at a load of 10 to 15. 25 min of wall time.
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127.00 | 137.76 | 137.57 | 137.68 | 136.07 |
+| `cell_clk` | 91.44 | 90.63 FAIL | 97.30 | 100.31 | 101.74 |
+| `link_sclk` | 152.44 | 171.56 | 166.25 | 168.10 | 176.46 |
+| `mgmt_rx_clk` | 125.00 | 201.05 | 207.04 | 207.00 | 172.18 |
+| receive clocks 0 to 7 | 125.00 | 157.63 or more | 169.18 or more | 152.84 or more | 160.57 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings, floorplan, frozen | | 29 of 29, pass, 4 of 4 | the same | the same | the same |
+
+`ref_clk` rose on every seed (136.07 to 137.76 MHz against 134.32 to 142.49 in r15, and the worst
+seed from 134.32 to 136.07). The committed seed missed `cell_clk`:
+
+    seed 1  cell_clk  11.03 ns (8.87 routing)
+      capture[2].u_port.crossing_fifo.read_hold.hold (15,7)
+      -> 3.96 ns -> ports[2].writer: refused_frame, refused, chain_drop, take (44,59), 4 LUT4
+      -> 2.31 ns -> capture[2].u_port.crossing_fifo.deep_load (39,23) -> deep_rd_next carry -> deep_rd_ptr
+
+The held flag of the crossing buffer's read side clears the buffer's registers beside the capture
+port and is also read by the writer in the cell core, whose pop goes back into the buffer in the
+same cycle, so one flop sits between two groups that the placer keeps far apart. Release 1.1's
+seed 1 has the same path as its worst `cell_clk` path at 9.86 ns (7.69 ns of routing), so it is a
+placement risk of the release RTL that the new netlist brought over the limit, not a path that the
+decode change made. The writer now reads a copy of the flag in a flop of its own (r17).
+
+## r17: the writer reads a copy of the held flag
+
+Commit bfd8719's synthesis inputs: r16's plus the copy of each crossing buffer's read-side held flag
+(`unit_hold` with `COPY`), which `make hold-copy-proof` proves equal to the flag in every cycle.
+`make pnr SEEDS="1 2 3 4" -j4` in the working tree, beside `make tb-all` and two testbench searches,
+at a load of 10 to 13. 26 min of wall time.
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127.00 | 138.12 | 136.04 | 139.39 | 131.72 |
+| `cell_clk` | 91.44 | 104.40 | 104.41 | 103.28 | 105.12 |
+| `link_sclk` | 152.44 | 174.64 | 167.17 | 173.01 | 142.47 FAIL |
+| `mgmt_rx_clk` | 125.00 | 196.93 | 164.91 | 159.44 | 212.18 |
+| receive clocks 0 to 7 | 125.00 | 160.67 or more | 156.89 or more | 159.46 or more | 158.13 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings | | 29 of 29 | 29 of 29 | 29 of 29 | 29 of 29 |
+| histogram bridge, worst net toward ref / cell | | 1.37 / 2.00 ns | 1.74 / 2.18 ns | 1.66 / 1.97 ns | 1.52 / 2.16 ns |
+| time reload toggle, worst | 10.81 ns | 5.24 ns | 5.62 ns | 5.90 ns | 5.71 ns |
+| histogram area | | 3,978 inside, 0 base cells in it | the same | the same | the same |
+| frozen pin file and clock plan | | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 |
+| router1 | | 790 s | 914 s | 892 s | 947 s |
+
+`cell_clk` now has 13% to 15% of margin on every seed, against 6.4% to 11.3% in r16 and 7.3% to 11.0%
+in r15. The committed seed and seeds 2 and 3 meet every clock. Seed 4 missed `link_sclk` on the
+output FIFO's ready chain, the path of r14's seed 4:
+
+    seed 4  link_sclk  7.02 ns (5.54 routing)  u_link.output_fifo register (9,49) -> 5 LUT4 through
+            u_link.in_first at (25,53) and (20,50) -> back to (9,49)
+
+The chain was not changed in r15, r16 or r17, so it stays a placement risk of every netlist. The
+routed design takes 49,632 TRELLIS_COMB on every seed and 135 DP16KD. `make tb-all` on the same
+RTL passed 46 of 46 cases with 259,048 checks, the count of the release.
