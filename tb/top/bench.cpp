@@ -41,7 +41,7 @@ int event_arguments(const std::string &action)
                  {"cell_release", 0}, {"link_release", 0}, {"ref_reset", 1}, {"ref_release", 0},
                  {"counter_snapshot", 0}, {"counter_load", 1}, {"hist_freeze", 1},
                  {"hist_freeze_busy", 2}, {"hist_flags", 2}, {"cell_reset_hist", 1},
-                 {"hist_freeze_bins", 2}};
+                 {"hist_freeze_bins", 2}, {"pps_error_pin", 1}};
     for (const auto &entry : table)
         if (action == entry.name)
             return entry.count;
@@ -74,6 +74,10 @@ constexpr size_t kCalibrationRecords = 64;
 // its size as well.
 constexpr Ps kStepReach = 272 * kPsPerNs;
 constexpr Ps kStepBefore = 16 * kPsPerNs;
+
+// PPS period of the build (TB_PPS_PERIOD_SHIFT of 10), whose multiples from a whole second are
+// the boundaries that the error is measured against
+constexpr double kPpsPeriodNs = 1e9 / 1024;
 
 // LOST CLOCK AT THE FAR END
 // The specification's lost-clock limit, and the transfer from a merge release to the record's
@@ -210,8 +214,12 @@ void Bench::advance()
     }
     if (now_ >= registers_.host().next_time())
         registers_.host().fire(now_);
-    if (now_ >= pps_.next_time())
+    if (now_ >= pps_.next_time()) {
+        bool was_high = pps_.level();
         pps_.fire(now_);
+        if (pps_.level() && !was_high)
+            pps_rises_.push_back(now_);
+    }
     for (auto &source : sources_)
         if (now_ >= source->next_time())
             source->fire(now_, pins_);
@@ -614,6 +622,29 @@ void Bench::start_event(CaseEvent event)
                           r.data & 0xFFF, most);
             check("FREE_LOW shows the buffer held the frames at once",
                   !r.hung && !r.error && (r.data & 0xFFF) <= most, detail);
+        });
+    } else if (action == "pps_error_pin") {
+        // PPS_ERROR against the error at the pin of the last rise before the read: the nearest
+        // period boundary less the time base at that rise, from the time probe.
+        int64_t limit = std::stoll(args[0], nullptr, 0);
+        registers_.read(reg::pps_error, [this, limit](const RegisterResult &r) {
+            auto rise = std::lower_bound(pps_rises_.begin(), pps_rises_.end(), r.issued);
+            double design = 0;
+            bool known = rise != pps_rises_.begin() && time_probe_.at(*(rise - 1), &design);
+            if (r.hung || r.error || !known) {
+                check("PPS_ERROR within its bound of the error at the pin", false,
+                      r.hung || r.error ? "(read failed)" : "(no rise with a known time base before the read)");
+                return;
+            }
+            double into = std::fmod(design, kPpsPeriodNs);
+            double pin = into >= kPpsPeriodNs / 2 ? kPpsPeriodNs - into : -into;
+            int64_t measured = int64_t(int32_t(r.data));
+            char detail[160];
+            std::snprintf(detail, sizeof detail,
+                          "(%lld ns measured, %.1f ns at the pin at %.3f us, time base %.1f ns, at most %lld ns apart)",
+                          (long long)measured, pin, to_us(*(rise - 1)), design, (long long)limit);
+            check("PPS_ERROR within its bound of the error at the pin", std::fabs(double(measured) - pin) <= double(limit),
+                  detail);
         });
     } else if (action == "read") {
         uint16_t address = uint16_t(std::stoul(args[0], nullptr, 0));

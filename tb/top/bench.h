@@ -186,6 +186,7 @@ class Bench {
     FarEnd far_end_;
     RegisterPort registers_;
     PpsSource pps_;
+    std::vector<Ps> pps_rises_;
     std::unique_ptr<refmodel::Checker> model_;
     TimeProbe time_probe_;
     std::vector<double> sfd_design_;    // time base at each model frame's SFD, NaN if unknown

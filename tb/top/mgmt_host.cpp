@@ -348,6 +348,7 @@ int MgmtHost::event_arguments(const std::string &action)
                  {"mgmt_retry", 0},    {"mgmt_burst", 2},        {"mgmt_counters", 0},
                  {"mgmt_reset", 1},    {"mgmt_stop_clock", 1},   {"mgmt_write", 2},
                  {"mgmt_expect", 2},   {"pps_status", 2},        {"pps_error_below", 1},
+                 {"mgmt_expect_range", 3}, {"pps_error_range", 2},
                  {"mgmt_preamble_error", 1}, {"mgmt_read_status", 2}, {"mgmt_write_status", 3},
                  {"time_watch", 2},    {"flash_update", 2},      {"flash_update_cut", 2},
                  {"flash_shipping", 0}, {"boot_expect", 1},      {"boot_power_cycle", 0}};
@@ -500,6 +501,21 @@ void MgmtHost::event(const std::string &action, const std::vector<std::string> &
             check_("register value over UDP", ok, detail);
         };
         submit(std::move(read));
+    } else if (action == "mgmt_expect_range") {
+        uint16_t address = uint16_t(std::stoul(args[0], nullptr, 0));
+        uint32_t low = uint32_t(std::stoul(args[1], nullptr, 0));
+        uint32_t high = uint32_t(std::stoul(args[2], nullptr, 0));
+        MgmtJob read = read_job(address, 1, "READ " + args[0]);
+        read.done = [this, address, low, high](const MgmtResult &result) {
+            bool ok = result.answer.status == kDone && result.answer.data.size() == 1 &&
+                      result.answer.data[0] >= low && result.answer.data[0] <= high;
+            char detail[128];
+            std::snprintf(detail, sizeof detail, "(%04X read %s, expected %08X to %08X)", address,
+                          result.answer.data.empty() ? "nothing" : hex32(result.answer.data[0]).c_str(),
+                          low, high);
+            check_("register value over UDP within its range", ok, detail);
+        };
+        submit(std::move(read));
     } else if (action == "mgmt_preamble_error") {
         int position = std::stoi(args[0]);
         if (position < 0 || position > 7)
@@ -550,6 +566,17 @@ void MgmtHost::event(const std::string &action, const std::vector<std::string> &
             int64_t error = result.answer.data.empty() ? INT64_MAX : int64_t(int32_t(result.answer.data[0]));
             check_("PPS_ERROR within its bound", result.answer.status == kDone && std::llabs(error) <= limit,
                    "(" + std::to_string(error) + " ns, at most " + std::to_string(limit) + " ns)");
+        };
+        submit(std::move(read));
+    } else if (action == "pps_error_range") {
+        int64_t low = std::stoll(args[0], nullptr, 0);
+        int64_t high = std::stoll(args[1], nullptr, 0);
+        MgmtJob read = read_job(0x0024, 1, "READ PPS_ERROR");
+        read.done = [this, low, high](const MgmtResult &result) {
+            int64_t error = result.answer.data.empty() ? INT64_MAX : int64_t(int32_t(result.answer.data[0]));
+            check_("PPS_ERROR within its range", result.answer.status == kDone && error >= low && error <= high,
+                   "(" + std::to_string(error) + " ns, expected " + std::to_string(low) + " to " +
+                       std::to_string(high) + " ns)");
         };
         submit(std::move(read));
     } else if (action == "time_watch") {

@@ -81,6 +81,7 @@ it returns its whole free buffer, starting from zero.
 | `delay_move P TAP` | writes TAP into `RX_DELAY` of capture port P while its frames arrive and reads it until [16] is 0; no window may be open, and the model stays exact, so the move must stay inside the eye |
 | `mgmt_write A D` | a `WRITE` command of one word |
 | `mgmt_expect A D` | a `READ` command of one word, whose data must be D |
+| `mgmt_expect_range A LOW HIGH` | a `READ` command of one word, whose data must lie from LOW to HIGH |
 | `mgmt_burst A N` | a `READ` command of N words from A |
 | `mgmt_counters` | a `READ` of the 15 management counters, which must equal the model's |
 | `mgmt_preamble_error B` | a `READ` of `ID` with RX_ER on byte B of its preamble and SFD (7 the SFD), which must get no reply and make no register access; the model counts it in `RX_CRC_ERRORS` |
@@ -92,6 +93,8 @@ it returns its whole free buffer, starting from zero.
 | `mgmt_stop_clock T` | a `READ` whose receive clock stops before byte 30 for T, then a `READ` 1 us after the clock restarts |
 | `pps_status MASK V` | reads `PPS_STATUS`, whose bits in MASK must equal V |
 | `pps_error_below N` | reads `PPS_ERROR`, whose magnitude must be at most N ns |
+| `pps_error_range LOW HIGH` | reads `PPS_ERROR`, which must lie from LOW to HIGH ns |
+| `pps_error_pin N` | reads `PPS_ERROR`, which must lie within N ns of the error at the pin of the last rise of `pps_in` before the read (the nearest multiple of the build's PPS period less the time base at that rise, from the time probe); the case must make that rise an edge that the loop uses |
 | `time_watch T U` | reads `TIME_SEC` and `TIME_NS` every T for U; the time must never go back |
 | `flash_update N MODE` | an update of an N-byte stand-in image over UDP: `FLASH_ID`, erase of the sectors it covers, pages 1 to the last and then page 0, `FLASH_CHECK` and `REBOOT`; MODE `reboot` expects check and reboot to pass, `corrupt` sends page 1 with one byte flipped and expects check status 6 and reboot status 4, `noreboot` stops after the check |
 | `flash_update_cut N K` | the same, cut after K pages (page 0 never written), then a power cycle of the boot model |
