@@ -98,7 +98,12 @@ TB_BAD_CASES := jumbo_eight:s/expect_low.920/expect_low\ 900/ \
   rx_delay_sweep:s/^skew.0.1.1ns/skew\ 0\ 0ns/ \
   rx_delay_sweep:s/delay_tap.0.30.inside/delay_tap\ 0\ 30\ outside/ \
   rx_delay_sweep:s/delay_move.0.30/delay_move\ 0\ 45/ \
-  hist_saturate:s/0xFFFFFFFF.0x00030000/0xFFFFFFFF\ 0x00010000/
+  hist_saturate:s/0xFFFFFFFF.0x00030000/0xFFFFFFFF\ 0x00010000/ \
+  pps_early_ahead:s/pps_status.0xF.0x5/pps_status\ 0xF\ 0x1/ \
+  pps_early_ahead:s/-2545.-2503/-2510\ -2490/ \
+  pps_increment_write:s/0x08000AE6.0x0800186A/0x08001870\ 0x08002000/ \
+  pps_disable:s/^at.9.4ms.pps_status.0x1.0x0/at\ 9.4ms\ pps_status\ 0x1\ 0x1/ \
+  pps_disable:s/mgmt_expect.0x0018.0x07FFC000/mgmt_expect\ 0x0018\ 0x07FFC001/
 # The plants run side by side, TB_PLANT_JOBS at a time; a bad case keeps the checksum of its edit
 # in its name, so two edits of one case do not share a file.
 TB_PLANT_JOBS ?= 4
