@@ -139,7 +139,7 @@ later commit in `COMMIT` than the release image does.
 - Behavioural models of every ECP5 primitive used (sim/ecp5/) and of the QSPI flash and the boot
   rule (sim/flash/), all written here.
 - The C++ reference model with a model of the management port (refmodel/) and a UDP server around
-  it, the self-checking Verilator testbench of the real top level (tb/top/, 46 cases in tests/cases/
+  it, the self-checking Verilator testbench of the real top level (tb/top/, 50 cases in tests/cases/
   and four full-length cases in tests/cases/full/), unit testbenches for every unit, and two Murphi
   models.
 
@@ -171,7 +171,7 @@ later commit in `COMMIT` than the release image does.
 | reset levels across clocks | every load of a reset level or held flag in logic of another clock is an asynchronous set or reset pin or the first flop of a two-flop synchronizer, on the synthesized netlist, in CI; 26 rows read as data before the mend, 0 after; each plant caught | runs/top/held-flags.md |
 | RXC after a frame's last byte | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, measured at the pins by `tb_capture_tail` for 1 to 10 cycles | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
-| line coverage of rtl/ | 3,665 of 3,813 lines (96.1%) against 90% over 38 cases (release 1.0's 30, the seven `hist_*` cases and `rx_er_preamble`) on 8681e70, rtl/hist 194 of 194; rtl/time 88.7% is under 90% at the unit level (Open, item 6) | runs/tb/coverage.md |
+| line coverage of rtl/ | 3,693 of 3,813 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on 510cb9c (rtl/ of 8681e70), rtl/hist 194 of 194, rtl/time 248 of 248 (247 without the failing `pps_second_edge`, Open, item 6); 3,665 lines over the first 38 on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 8681e70: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin (3,401 events); the histogram plant caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 plants run to their end and caught, four at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 19f54bc with an empty HOME: 22 passed, 0 failed, 407 s of steps and 410 s in all, beside one place-and-route run (load about 6 at its end); the four-lane runs before it took 856 to 1,485 s of steps on a loaded machine | runs/ci/checks.md |
@@ -259,9 +259,12 @@ These are the known issues, each with its reason. None is waived.
    every seed of r15 with nothing changed in it, so it stays a placement risk for any later netlist.
    Cutting it costs throughput or a skid stage, whose analysis has not been done
    (runs/top/pnr-upgrade.md).
-6. **Line coverage of rtl/time** is 88.7%, under 90% for the unit although the total meets it. No
-   top-level case sends an early PPS pulse or writes `TIME_INCREMENT` or `PPS_CONTROL`, and those
-   paths run in the unit testbench only, whose coverage is not measured (runs/tb/coverage.md).
+6. **PPS error at a whole second, case `pps_second_edge` failing.** With the PPS period scaled to
+   1 s / 1,024, as the top-level testbench builds it, an edge 5 ns before a whole second reads a
+   `PPS_ERROR` of -508 ns, so the loop trims the wrong way and steps the time at the next edge. A
+   locked loop's error also moves from the error at the pin by 0.5 ns a period. The RTL is unchanged
+   and the case is kept failing. The unscaled period of the device is not run at the top level
+   (runs/tb/coverage.md).
 7. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
 8. **Weaknesses found and kept listed:**

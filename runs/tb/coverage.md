@@ -124,3 +124,100 @@ The same command with `TB_JOBS=4` and the case `rx_er_preamble` added (38 cases)
 | total | 3,665 | 3,813 | 96.1%, target 90% met |
 
 rtl/time stays under 90% for the reasons above; no case was added for it.
+
+## PPS cases for rtl/time
+
+Four cases now make the PPS events of the table above through the management port, with their
+expectations taken from *Specification*, PPS discipline, and the reference registers in *Unit
+interfaces and data formats*, Register bus. The harness gained three events for them:
+`pps_error_range` and `mgmt_expect_range` judge a read against a range, and `pps_error_pin` judges
+`PPS_ERROR` against the error at the pin of the last pulse, from the time base sampled at that rise.
+The ranges follow from the gains scaled to the period (64 units a ns proportional, 8 units a ns
+integral), the 119.2 ns that 16,384 units move the time in a period, a locked error within 16 ns at
+the pin and the 4 ns of sampling.
+
+| case | what it makes | checks |
+| --- | --- | --- |
+| `pps_early_ahead` | an early pulse while locked, then pulses 3 us late | early flag set and cleared by its read, lock and error kept; at the late edge lock lost with no step, error -2,998 ns, `TIME_INCREMENT` 07FF0000 (trim at its low limit) at that edge and the next |
+| `pps_increment_write` | `TIME_INCREMENT` written 61 ppm fast while locked | read back at once, lock kept until the next edge, then lost with an error of -45 ns and a trim of 4,952 (8,192 + 72 x -45) |
+| `pps_disable` | `PPS_CONTROL` cleared while locked, a slow increment written, two edges and an early pulse while disabled, then set again | lock cleared by the write, error 43 and 164 ns with no trim and no step beyond the 128 ns threshold, early flag, then a step of 285 ns at the first enabled edge |
+| `pps_second_edge` | a first edge 5 ns before second 1 at the pin, so that its sampled time falls in the first 12 ns of the second | no step; error within 4 ns of the pin, trim of the proportional term alone, and no step at the next edge. Fails, see below |
+
+Each case was run with `make tb-top`, two at a time at a machine load of about 10:
+`pps_early_ahead` 2,559 checks in 202 s, `pps_increment_write` 2,047 in 149 s, `pps_disable` 2,182
+in 169 s, all passed, and `pps_second_edge` 731 passed and 3 failed in 52 s.
+
+The coverage command of release 1.1 with the four cases added (42 cases) ran at `TB_JOBS=3` on the
+tree of 510cb9c, whose rtl/ equals that of 8681e70, in 1,440 s of cases at a machine load of 6 to
+11. Every other case passed, and the target exited with status 2 because of `pps_second_edge`.
+
+| unit | hit | lines | cover |
+| --- | --- | --- | --- |
+| rtl/capture | 235 | 257 | 91.4% |
+| rtl/cell | 760 | 777 | 97.8% |
+| rtl/cellbuf | 267 | 269 | 99.2% |
+| rtl/common | 143 | 143 | 100.0% |
+| rtl/flash | 397 | 413 | 96.1% |
+| rtl/hist | 194 | 194 | 100.0% |
+| rtl/link | 200 | 205 | 97.5% |
+| rtl/mgmt | 961 | 1,015 | 94.6% |
+| rtl/regbus | 198 | 202 | 98.0% |
+| rtl/time | 248 | 248 | 100.0% |
+| rtl/top | 90 | 90 | 100.0% |
+| total | 3,693 | 3,813 | 96.8%, target 90% met |
+
+| run | cases | rtl/time | total |
+| --- | --- | --- | --- |
+| release 1.1 | 38 | 220 of 248, 88.7% | 3,665 of 3,813, 96.1% |
+| with the PPS cases | 42 | 248 of 248, 100.0% | 3,693 of 3,813, 96.8% |
+| the same without `pps_second_edge` | 41 | 247 of 248, 99.5% | 3,692 of 3,813, 96.8% |
+
+The last row merges the 41 data files of the passing cases by hand with `verilator_coverage` and
+the unit script. Its one line not hit is the edge sampled in the first 12 ns of a second.
+
+### The edge at a whole second
+
+`pps_second_edge` starts the time base at 0.999 s. Its first pulse rises at 999.995 us of testbench
+time, between `ref_clk` rising edges 124,999 and 125,000, when the time base reads 0.999 999 995 s.
+The nearest period boundary is second 1, so the error at the pin is +5.0 ns.
+
+```
+  1103.784 us  FAIL  PPS_ERROR within its bound of the error at the pin (-508 ns measured, 5.0 ns at the pin at 999.995 us, time base 999999995.0 ns, at most 4 ns apart)
+  1151.888 us  FAIL  register value over UDP within its range (0018 read 07FF8100, expected 08000040 to 08000240)
+  2201.888 us  FAIL  PPS_STATUS (read 00000008, mask 00000008 expected 00000000)
+```
+
+The trim read is 64 x -508 units, so the loop worked the edge as 508 ns ahead, and the next edge
+then found the time 241 ns behind (240.0 ns at the pin) and stepped it. The error is taken against
+a boundary 512 ns before the whole second, the length that a period of 976,562 ns falls short of
+1 s / 1,024 over a second. The same shortfall shows on every edge of a locked loop: a run that
+judged the error against the pin at four edges of second 0 (not kept as a case) found it 2 ns off
+at 2.93 and 8.79 ms, 6 ns at 14.65 ms and 12 ns at 19.53 ms, 0.5 ns more each period, while lock
+held. The case stays failing. The RTL was not changed.
+
+### Bad inputs
+
+A copy of each case with every expectation made wrong failed every one of them (13 of 13, 6 of 6,
+14 of 14, and the two passing checks of `pps_second_edge`). Five of these edits are now rows of the
+harness plant list, and all five were caught through `tb/top/run_plant.sh`. Three faults planted
+in copies of rtl/ (one edit each in time_base.v, built with the testbench's Verilator flags) were
+caught as well:
+
+| plant | case | first failure |
+| --- | --- | --- |
+| every pulse used, none early | `pps_early_ahead` | `PPS_STATUS (read 00000000, mask 0000000F expected 00000005)` |
+| a `TIME_INCREMENT` write leaves the frequency term alone | `pps_increment_write` | `register value over UDP within its range (0018 read 07FFF174, expected 08000AE6 to 0800186A)` |
+| a disabled loop works edges as an enabled one | `pps_disable` | `register value over UDP (0018 read 07FFCAC0, expected 07FFC000)` |
+
+### Not checked
+
+- Whether tracking is lost cannot be read at the registers. At the 3 us edge only lock, the error,
+  the step flag and the trim are judged.
+- The trim after the step that follows `PPS_CONTROL` being set again is not judged. *Specification*,
+  PPS discipline, sets the trim to the frequency term at a step but does not say whether the edges
+  worked while disabled give that term a new estimate.
+- `pps_error_pin` is used in `pps_second_edge` only, since later in a second the shortfall above
+  moves the error by more than 4 ns.
+- `make tb-all` was not run. The harness changes add events and a record of PPS rises, and the 46
+  earlier cases passed on the changed harness, 38 of them in the coverage run and the other eight
+  one by one.
