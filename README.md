@@ -142,7 +142,7 @@ it (Open, item 1).
 - Behavioural models of every ECP5 primitive used (sim/ecp5/) and of the QSPI flash and the boot
   rule (sim/flash/), all written here.
 - The C++ reference model with a model of the management port (refmodel/) and a UDP server around
-  it, the self-checking Verilator testbench of the real top level (tb/top/, 46 cases in tests/cases/
+  it, the self-checking Verilator testbench of the real top level (tb/top/, 50 cases in tests/cases/
   and four full-length cases in tests/cases/full/), unit testbenches for every unit, and two Murphi
   models.
 
@@ -150,7 +150,7 @@ it (Open, item 1).
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | 46 of 46 pass on 8681e70, 259,048 checks in 20 min at three cases at a time, every register access through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md |
+| top-level cases | the 46 cases of the release pass on bfd8719 (the held-flag copy) with 259,048 checks, as on 8681e70, in 20 min at three cases at a time; of the four PPS cases added after it, three pass and `pps_second_edge` fails (Open, item 7); every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/tb/coverage.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 8681e70 with the same records, checks and latencies as on 2d7cf89 (rtl/ of r13), 463 to 561 s a case | runs/tb/full-length.md |
@@ -168,13 +168,13 @@ it (Open, item 1).
 | flash controller cycle comparison | the slow unit run on this controller and on that of 2375360 (before its decodes moved into the write stage): bus answer and pins equal in all 763,322 logged changes, inputs equal, none at a rising edge; flash unit tests 20, 20 and 2 passed; 32 of 32 flash plants caught, six of them in the comparison | runs/flash/trace-compare.md |
 | update path | the diff of the flash controller, the command engine's flash handling and the host tool's update procedure against release 1.0, each change stated with its test | runs/release/update-path.md |
 | host tool | 43 tests and 22 plants against the model server (10 server plants); `make host-rtl` on 19f54bc (rtl/ of 8681e70), 13 of 13 steps, `massicot hist` with and without a clear among them | runs/host/tool.md |
-| stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 46 | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
+| stamp offset, lost clock, counters, receive delays, management replies, flash, PPS, drop accounting | as for release 1.0, in every case of the 46 of the release | runs/tb/far-end.md, runs/tb/counters.md, runs/tb/rx-delay.md, runs/tb/management.md |
 | four-state run | 48 of 48 after reset with traffic, a freeze and histogram reads by `READ` and `HIST_READ` compared byte for byte (17 bins of two histograms), on the RTL of r13; 15 plants caught | runs/tb/fourstate.md |
 | design faults mended for release 1.1 | RX_ER on any preamble byte or the SFD drops the frame (`DROP_ABORT`, `RX_CRC_ERRORS` on the management port), in `rx_er_preamble` the 64 capture frames with RX_ER dropped (`DROP_ABORT` 8 a port) and its 8 commands neither performed nor answered; offset 16'h01C of the management target reads zero with `rb_err`; each test seen to fail on the RTL before the mend | runs/capture/rx-er-preamble.md, runs/mgmt/unmapped-offsets.md, runs/tb/rx-er-offsets-tests.md |
 | reset levels across clocks | every load of a reset level or held flag in logic of another clock is an asynchronous set or reset pin or the first flop of a two-flop synchronizer, on the synthesized netlist, in CI; 26 rows read as data before the mend, 0 after; each plant caught | runs/top/held-flags.md |
 | RXC after a frame's last byte | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, measured at the pins by `tb_capture_tail` for 1 to 10 cycles | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
-| line coverage of rtl/ | 3,665 of 3,813 lines (96.1%) against 90% over 38 cases (release 1.0's 30, the seven `hist_*` cases and `rx_er_preamble`) on 8681e70, rtl/hist 194 of 194; rtl/time 88.7% is under 90% at the unit level (Open, item 7) | runs/tb/coverage.md |
+| line coverage of rtl/ | 3,693 of 3,813 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on 510cb9c (rtl/ of 8681e70), rtl/hist 194 of 194, rtl/time 248 of 248 (247 without the failing `pps_second_edge`, Open, item 7); 3,665 lines over the first 38 on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 8681e70: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin (3,401 events); the histogram plant caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 plants run to their end and caught, four at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 19f54bc with an empty HOME: 22 passed, 0 failed, 407 s of steps and 410 s in all, beside one place-and-route run (load about 6 at its end); the four-lane runs before it took 856 to 1,485 s of steps on a loaded machine | runs/ci/checks.md |
@@ -265,9 +265,12 @@ These are the known issues, each with its reason. None is waived.
    every seed of r15 with nothing changed in it, so it stays a placement risk for any later netlist.
    Cutting it costs throughput or a skid stage, whose analysis has not been done
    (runs/top/pnr-upgrade.md).
-7. **Line coverage of rtl/time** is 88.7%, under 90% for the unit although the total meets it. No
-   top-level case sends an early PPS pulse or writes `TIME_INCREMENT` or `PPS_CONTROL`, and those
-   paths run in the unit testbench only, whose coverage is not measured (runs/tb/coverage.md).
+7. **PPS error at a whole second, case `pps_second_edge` failing.** With the PPS period scaled to
+   1 s / 1,024, as the top-level testbench builds it, an edge 5 ns before a whole second reads a
+   `PPS_ERROR` of -508 ns, so the loop trims the wrong way and steps the time at the next edge. A
+   locked loop's error also moves from the error at the pin by 0.5 ns a period. The RTL is unchanged
+   and the case is kept failing. The unscaled period of the device is not run at the top level
+   (runs/tb/coverage.md).
 8. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
 9. **Weaknesses found and kept listed:**
