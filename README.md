@@ -150,7 +150,7 @@ it (Open, item 1).
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | the 46 cases of the release pass on bfd8719 (the held-flag copy) with 259,048 checks, as on 8681e70, in 20 min at three cases at a time; of the four PPS cases added after it, three pass and `pps_second_edge` fails (Open, item 7); every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/tb/coverage.md |
+| top-level cases | the 46 cases of the release pass on bfd8719 (the held-flag copy) with 259,048 checks, as on 8681e70, in 20 min at three cases at a time; of the four PPS cases added after it, three pass on c82d5e4 and `pps_second_edge` fails with 731 passed and 3 failed (Open, item 7); every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/tb/coverage.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 8681e70 with the same records, checks and latencies as on 2d7cf89 (rtl/ of r13), 463 to 561 s a case | runs/tb/full-length.md |
