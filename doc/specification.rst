@@ -1387,6 +1387,9 @@ domain's reset and on its own clock by the other side's:
   it, and the hold clears that register first.
 * A side that leaves its own reset stays held until it has seen the other side's held flag, so the
   other side's pointers are zero when it starts.
+* The crossing buffer's read side gives the cell core a copy of its held flag from a flop of its
+  own, with the same input and reset, because the writer sits far from the buffer's read
+  registers. The copy equals the flag in every cycle (``make hold-copy-proof``).
 * A bridge keeps its toggle pair through a far reset alone and acknowledges as refused any request
   that the far reset meets. A request in flight is answered by the far side, never by the held
   flag, so an answer always says whether the access was done.
