@@ -22,7 +22,7 @@ management network layer and command engine, flash controller, flash and boot mo
 buffer, link start-up sequence and primitive models), the reference model's tests, the host tool's
 tests, the pin-file check, the short top-level testbench through the real management port with its
 histograms checked bin for bin, a four-state run of the top level in Icarus, synthesis of the whole
-design with nextpnr packing, the reset levels across clocks on that netlist, the frozen pin file and
+design with nextpnr packing, the reset levels across clocks on that netlist and the proof of the held-flag copy, the frozen pin file and
 clock plan against release 1.0, the identity rule, the histogram area constraint on a small design,
 the size growth over release 1.0 with their plants, and the planted-fault table. It ends with `N passed, N failed`, one count a step. `bash
 .ci/run` installs what the tests use (apt packages included) and then runs `make ci`, as CI does on
@@ -65,6 +65,7 @@ a clean checkout.
 | `make ref-ooc` | the reference-clock logic out of context on seeds 1 to 3 at 169 MHz (`REF_OOC_MGMT=1` with the whole management port) |
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
 | `make reset-crossings`, `make reset-crossings-plant` | every load of a reset level or held flag in logic of another clock, on the synthesized netlist, must be an asynchronous set or reset pin or the first flop of a two-flop synchronizer; and its plants (two rewired netlists, two planted RTL changes on a small probe, a missing module and a missing clock pair) |
+| `make hold-copy-proof`, `make hold-copy-plant` | proof by induction that the copy of a held flag equals the flag in every cycle, and its plant (the copy reset to the wrong value) |
 | `make equiv EQUIV_FILE=file EQUIV_REF=commit`, `make equiv-plant` | one RTL module proved equal in every cycle, register for register, to its source at another commit (yosys `equiv_simple`, other modules as black boxes), and its plant (a capture-port skip threshold moved by one bit) |
 | `make top-identity-plant` | synthesis identity refused without git or with a malformed `RELEASE` file |
 | `make mutation-draw N=k SEED=s UNDER=folder` | appends k planted-fault rows to tests/mutation/table.tsv, drawn from the RTL under the folder (rtl/ by default) |
