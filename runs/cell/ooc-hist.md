@@ -261,3 +261,19 @@ of the other three sets contain no allocator.
   the seven above was run.
 - The full-length runs and the pipeline model were not run again. The model has no next-descriptor
   register in reassembly (it takes a descriptor when idle), so the release-pop change is not in it.
+
+## Release 1.1 RTL
+
+`make cell-ooc` on e1670e1, whose rtl/ is that of the release 1.1 commit 8681e70 (the held flags,
+RX_ER and the skip-count trim since the attempts above), beside the release run and other work:
+
+| seed | result |
+| --- | --- |
+| 1 | 116.05 MHz, FAIL |
+| 2 | not routed: stopped after 8,380 s of routing with 7,815 wires still overused |
+| 3 | 124.70 MHz |
+
+Seed 1's worst path is the descriptor FIFO's head-free term again: `ports[2].queue.count` at
+(21,48) through three LUTs of `full_next` to the `head_free` LUT at (99,64) and the enable of
+`head_data`, 8.62 ns with 7.50 ns of routing. In the whole device `cell_clk` meets its target on every
+seed of r15 and r17, so this stays the listed miss of the out-of-context target.
