@@ -242,8 +242,9 @@ These are the known issues, each with its reason. None is waived.
    the upgrade does not change (the allocator's walk answer through reassembly, a descriptor FIFO's
    head-free term placed 60 columns away), and no worst path touches the histogram logic. The third
    attempt's RTL is not in the tree, because it misses on seed 1 and changes when a waiting
-   descriptor enters reassembly. The cell core of release 1.0 meets 120 MHz on all three seeds, and
-   in the full device `cell_clk` meets its 91.44 MHz on every seed of r15 with 98.14 MHz or more
+   descriptor enters reassembly. The release 1.1 RTL gives 116.05 and 124.70 MHz on seeds 1 and 3,
+   seed 2 not routed after 8,380 s. The cell core of release 1.0 meets 120 MHz on all three seeds, and
+   in the full device `cell_clk` meets its 91.44 MHz on every seed of r15 and r17 with 98.14 MHz or more
    (runs/cell/ooc-hist.md).
 3. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
    directly and bank 7 through the neighbour input of its edge-clock selector, with the CLKDIVF on
