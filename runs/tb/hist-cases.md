@@ -157,3 +157,7 @@ Every plant of the list now ran to its end, including the four that had not fini
 plants run side by side through `tb/top/run_plant.sh`, and the count of results is compared with the
 list, so a plant that leaves no result line fails the target.
 
+
+`make tb-plants TB_PLANT_JOBS=3` on the head with the four PPS cases merged (the harness's plant list
+now has their five wrong expectations, 61 rows, on the RTL with the held-flag copy): 61 passed, 0
+failed, every plant caught, 19 min at a load of 6 to 9.
