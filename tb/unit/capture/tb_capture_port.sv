@@ -44,6 +44,11 @@ module tb_capture_port;
     reg  rx_rst_in = 1'b1;
     reg  port_reset_req = 1'b0;
     reg  pop_enable = 1'b1;
+
+    // Inputs set after a clock edge change DRIVE_DELAY after it, as from a register. Verilator lets
+    // a process woken by the edge change them before the flip-flops of that edge have sampled them.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     wire xf_valid;
     wire xf_pop = xf_valid & pop_enable;
     wire [71:0] xf_data;
@@ -557,9 +562,11 @@ module tb_capture_port;
             skip_field_max = 0;
             allow_skip_now = 1'b1;
             allow_truncate_now = 1'b1;
+            #(DRIVE_DELAY);
             pop_enable = 1'b0;
             stream(150, 64, 64);
             repeat (200) @(posedge cell_clk);
+            #(DRIVE_DELAY);
             pop_enable = 1'b1;
             repeat (2000) @(posedge cell_clk);
             allow_skip_now = 1'b0;
@@ -610,10 +617,13 @@ module tb_capture_port;
 
         // Power-up resets
         repeat (4) @(posedge ref_clk);
+        #(DRIVE_DELAY);
         ref_rst = 1'b0;
         repeat (3) @(posedge cell_clk);
+        #(DRIVE_DELAY);
         cell_rst = 1'b0;
         repeat (3) @(posedge rx_clk);
+        #(DRIVE_DELAY);
         rx_rst_in = 1'b0;
         driver.idle(300);
 
@@ -701,12 +711,14 @@ module tb_capture_port;
         drain(20.0);
         allow_skip_now = 1'b1;
         allow_truncate_now = 1'b1;
+        #(DRIVE_DELAY);
         pop_enable = 1'b0;
         stream(10, 300, 300);
         send_ok(1518);
         driver.idle(12);
         stream(30, 64, 600);
         repeat (200) @(posedge cell_clk);
+        #(DRIVE_DELAY);
         pop_enable = 1'b1;
         stream(10, 64, 1518);
         allow_skip_now = 1'b0;
@@ -766,8 +778,10 @@ module tb_capture_port;
                 wait (driver.bytes_sent == 500);
                 expected[expected.size() - 1].allow_cut = 1'b1;
                 @(posedge cell_clk);
+                #(DRIVE_DELAY);
                 port_reset_req <= 1'b1;
                 repeat (5) @(posedge cell_clk);
+                #(DRIVE_DELAY);
                 port_reset_req <= 1'b0;
             end
             begin
@@ -806,8 +820,10 @@ module tb_capture_port;
         // A frame whose SFD arrives right after a port reset, before the first reload
         words_before = delivered;
         @(posedge cell_clk);
+        #(DRIVE_DELAY);
         port_reset_req <= 1'b1;
         repeat (3) @(posedge cell_clk);
+        #(DRIVE_DELAY);
         port_reset_req <= 1'b0;
         wait (dut.stopped);
         wait (!dut.stopped);
@@ -829,8 +845,10 @@ module tb_capture_port;
                 wait (driver.bytes_sent == 500);
                 expected[expected.size() - 1].allow_skip = 1'b1;
                 @(posedge cell_clk);
+                #(DRIVE_DELAY);
                 cell_rst <= 1'b1;
                 repeat (3) @(posedge cell_clk);
+                #(DRIVE_DELAY);
                 cell_rst <= 1'b0;
                 pop_enable <= 1'b1;
                 wait (!xf_in_reset);
@@ -852,8 +870,10 @@ module tb_capture_port;
                 expected[expected.size() - 1].allow_loss = 1'b1;
                 expected[expected.size() - 1].allow_cut = 1'b1;
                 @(posedge rx_clk);
+                #(DRIVE_DELAY);
                 rx_rst_in <= 1'b1;
                 repeat (3) @(posedge rx_clk);
+                #(DRIVE_DELAY);
                 rx_rst_in <= 1'b0;
             end
         join

@@ -55,6 +55,12 @@ module tb_capture_tail;
     reg  ref_rst = 1'b1;
     reg  cell_rst = 1'b1;
     reg  rx_rst_in = 1'b1;
+
+    // A reset released after a clock edge is released DRIVE_DELAY after it, as from a register,
+    // because Verilator lets a process woken by the edge change it before the flip-flops of that
+    // edge have sampled it.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     wire xf_valid;
     wire xf_pop = xf_valid;
     wire [71:0] xf_data;
@@ -214,6 +220,7 @@ module tb_capture_tail;
         seed = SEED;
         seed = $urandom(seed);
         repeat (4) @(posedge ref_clk);
+        #(DRIVE_DELAY);
         ref_rst = 1'b0;
 
         for (tail = 1; tail <= MAX_TAIL; tail = tail + 1) begin
@@ -222,6 +229,7 @@ module tb_capture_tail;
             cell_rst = 1'b1;
             idle(8);
             @(posedge cell_clk);
+            #(DRIVE_DELAY);
             cell_rst <= 1'b0;
             rx_rst_in = 1'b0;
             idle(300);

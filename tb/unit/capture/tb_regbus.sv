@@ -71,6 +71,12 @@ module tb_regbus;
     reg         link_rst = 1'b1;
     reg         cell_ready = 1'b0;
     reg         link_ready = 1'b0;
+
+    // Resets and ready levels set after a clock edge change DRIVE_DELAY after it, as from a
+    // register. Verilator lets a process woken by the edge change them before the flip-flops of
+    // that edge have sampled them.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     reg         rb_req = 1'b0;
     reg         rb_we = 1'b0;
     reg  [15:0] rb_addr = 16'd0;
@@ -470,6 +476,7 @@ module tb_regbus;
 
     initial begin
         repeat (3) @(posedge ref_clk);
+        #(DRIVE_DELAY);
         ref_rst <= 1'b0;
 
         // Access in the first cycle after the reference reset ends
@@ -620,6 +627,7 @@ module tb_regbus;
         check(C_RESET_ERROR, read_err && latency < 4, "link in reset");
         cell_rst <= 1'b1;
         @(posedge cell_clk);
+        #(DRIVE_DELAY);
         cell_rst <= 1'b0;
         link_rst <= 1'b0;
         repeat (20) @(posedge ref_clk);
@@ -656,11 +664,13 @@ module tb_regbus;
         // a write: both are refused, neither is done, and a write after the initialization works
         @(posedge ref_clk);
         @(posedge cell_clk);
+        #(DRIVE_DELAY);
         cell_ready <= 1'b0;
         before_reads = cell_target.reads;
         fork
             begin
                 repeat (2048) @(posedge cell_clk);
+                #(DRIVE_DELAY);
                 cell_ready <= 1'b1;
             end
             begin
@@ -704,12 +714,14 @@ module tb_regbus;
         cell_rst <= 1'b1;
         cell_ready <= 1'b0;
         repeat (3) @(posedge cell_clk);
+        #(DRIVE_DELAY);
         cell_rst <= 1'b0;
         // First ref cycle after the far reset ends: refused, never hangs
         @(posedge ref_clk);
         access(1'b0, 16'h1000, 0);
         check(C_FIRST_CYCLE, read_err && latency < 4, "access right after the cell reset");
         repeat (10) @(posedge cell_clk);
+        #(DRIVE_DELAY);
         cell_ready <= 1'b1;
         repeat (10) @(posedge ref_clk);
         access(1'b0, 16'h100C, 0);
@@ -722,16 +734,19 @@ module tb_regbus;
             access(1'b0, 16'h1000, 0);
             begin
                 repeat (100) @(posedge ref_clk);
+                #(DRIVE_DELAY);
                 cell_rst <= 1'b1;
                 cell_ready <= 1'b0;
                 #1;
                 cell_running = 1'b1;
                 repeat (3) @(posedge cell_clk);
+                #(DRIVE_DELAY);
                 cell_rst <= 1'b0;
             end
         join
         check(C_RESET_ERROR, read_err && latency > 90 && latency < 110, $sformatf("reset mid-access: %0d", latency));
         repeat (10) @(posedge cell_clk);
+        #(DRIVE_DELAY);
         cell_ready <= 1'b1;
         repeat (10) @(posedge ref_clk);
 
@@ -762,6 +777,7 @@ module tb_regbus;
         link_rst <= 1'b1;
         link_ready <= 1'b0;
         repeat (3) @(posedge link_clk);
+        #(DRIVE_DELAY);
         link_rst <= 1'b0;
         @(posedge ref_clk);
         access(1'b0, 16'h2000, 0);
