@@ -100,14 +100,21 @@ module tb_cell_core;
         end
     endgenerate
 
+    // A pop moves the head DRIVE_DELAY after its edge, as the FIFO's registered output would,
+    // because Verilator lets an always block on the edge change a queue before the cell core's
+    // flip-flops of that edge have sampled xf_valid and xf_data.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     always @(posedge clk) begin
-        for (int p = 0; p < 8; p++) begin
-            if (xf_pop[p]) begin
+        logic [7:0] popped;
+        popped = xf_pop;
+        for (int p = 0; p < 8; p++)
+            if (popped[p])
                 check(c_ready, ready && xf[p].size() > 0, $sformatf("port %0d popped while not ready", p));
-                if (xf[p].size() > 0)
-                    void'(xf[p].pop_front());
-            end
-        end
+        #(DRIVE_DELAY);
+        for (int p = 0; p < 8; p++)
+            if (popped[p] && xf[p].size() > 0)
+                void'(xf[p].pop_front());
     end
 
     // FRAME MODEL

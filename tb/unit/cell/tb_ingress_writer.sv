@@ -93,6 +93,11 @@ module tb_ingress_writer;
         c_refused_cut = check_add("refused frame cut before its end word counted as if not refused");
     end
 
+    // The models change what the writer sees DRIVE_DELAY after the edge that takes a word, a cell
+    // or a chain, as registered outputs would. Verilator lets an always block on the edge change a
+    // queue before the writer's flip-flops of that edge have sampled the inputs made from it.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     // CROSSING FIFO MODEL
     logic [71:0] xf [$];
     assign xf_valid = (xf.size() > 0) && !xf_in_reset;
@@ -100,15 +105,18 @@ module tb_ingress_writer;
 
     int pops = 0;
     always @(posedge clk) begin
-        if (xf_pop) begin
+        bit popped;
+        popped = xf_pop;
+        if (popped) begin
             check(c_disabled, enable && xf_valid, "pop while disabled or empty");
-            if (xf.size() > 0)
-                void'(xf.pop_front());
             pops++;
         end
         // The flush cycle itself may still show a request made earlier it
         if (!enable && !flush)
             check(c_disabled, !alloc_req && !discard_req && !desc_push, "request while disabled");
+        #(DRIVE_DELAY);
+        if (popped && xf.size() > 0)
+            void'(xf.pop_front());
     end
 
     // ALLOCATOR MODEL
@@ -128,14 +136,18 @@ module tb_ingress_writer;
 
     always @(posedge clk) if (!rst && alloc_gnt) begin
         logic [10:0] cell_id;
-        cell_id = free_list.pop_front();
+        logic [11:0] previous;
+        cell_id = alloc_cell;
+        previous = alloc_prev;
+        #(DRIVE_DELAY);
+        void'(free_list.pop_front());
         check(c_cells, !owned[cell_id], $sformatf("cell %0d handed out twice", cell_id));
         owned[cell_id] = 1;
         link_written[cell_id] = 0;
-        if (alloc_prev[11]) begin
-            check(c_links, owned[alloc_prev[10:0]], "link from a cell not owned");
-            link[alloc_prev[10:0]] = cell_id;
-            link_written[alloc_prev[10:0]] = 1;
+        if (previous[11]) begin
+            check(c_links, owned[previous[10:0]], "link from a cell not owned");
+            link[previous[10:0]] = cell_id;
+            link_written[previous[10:0]] = 1;
         end
     end
 
@@ -161,7 +173,7 @@ module tb_ingress_writer;
     assign wr_gnt = wr_req && write_roll && !holding;
     always @(posedge clk)
         if (hold_after_end && xf_pop && xf_data[71:70] == 2'd2)
-            holding = 1;
+            holding <= #(DRIVE_DELAY) 1'b1;
     always @(negedge clk) write_roll = ($urandom_range(99) < write_percent);
     always @(posedge clk) if (!rst && wr_gnt) begin
         check(c_cells, owned[wr_addr[12:2]], $sformatf("write into cell %0d not owned", wr_addr[12:2]));
@@ -176,9 +188,14 @@ module tb_ingress_writer;
     assign discard_gnt = discard_req && discard_roll;
     always @(negedge clk) discard_roll = ($urandom_range(99) < discard_percent);
     always @(posedge clk) if (!rst && discard_gnt) begin
+        logic [10:0] head;
+        logic [7:0] count;
+        head = discard_head;
+        count = discard_count;
         discarded_chains++;
-        discarded_cells += discard_count;
-        give_back(discard_head, discard_count);
+        discarded_cells += count;
+        #(DRIVE_DELAY);
+        give_back(head, count);
     end
 
     // FRAMES
@@ -330,9 +347,11 @@ module tb_ingress_writer;
         logic [10:0] cell_id;
         int length;
         int cells;
+        logic [10:0] head;
         descriptors++;
         stamp = desc_data[63:0];
         cell_id = desc_data[74:64];
+        head = cell_id;
         length = desc_data[88:75];
         cells = (length + 63) / 64;
         check(c_desc, desc_data[107:89] == 0, "reserved descriptor bits set");
@@ -361,7 +380,8 @@ module tb_ingress_writer;
             end
             check(c_bytes, same, $sformatf("frame stamped %0d differs in the buffer", stamp));
         end
-        give_back(desc_data[74:64], cells);
+        #(DRIVE_DELAY);
+        give_back(head, cells);
     end
 
     // EVENT MONITOR

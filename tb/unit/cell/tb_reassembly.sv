@@ -105,11 +105,17 @@ module tb_reassembly;
     int           last_cells [int]; // last cell of each record in flight, never walked
 
     // RELEASE QUEUE MODEL
+    // The head moves DRIVE_DELAY after the edge that pops it, as a registered output would,
+    // because Verilator lets an always block on the edge change the queue before the flip-flops of
+    // that edge have sampled release_valid and release_data.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     logic [91:0] release_queue [$];
     assign release_valid = release_queue.size() > 0;
     assign release_data = release_queue.size() > 0 ? release_queue[0] : 92'd0;
     always @(posedge clk) if (release_pop) begin
         check(c_complete, release_queue.size() > 0, "pop of an empty release queue");
+        #(DRIVE_DELAY);
         void'(release_queue.pop_front());
     end
 

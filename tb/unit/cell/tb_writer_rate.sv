@@ -66,14 +66,22 @@ module tb_writer_rate;
         c_words = check_add("every buffer word of every frame written");
     end
 
+    // The FIFO model's head and the grant pattern change DRIVE_DELAY after the edge, as registered
+    // outputs would. Verilator lets a process woken by the edge change them before the writer's
+    // flip-flops of that edge have sampled them.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     // CROSSING FIFO MODEL
     // The FIFO always holds the next frame, so only the grants limit the writer.
     logic [71:0] xf [$];
     assign xf_valid = xf.size() > 0;
     assign xf_data = xf.size() > 0 ? xf[0] : 72'd0;
     always @(posedge clk)
-        if (xf_pop && xf.size() > 0)
-            void'(xf.pop_front());
+        if (xf_pop) begin
+            #(DRIVE_DELAY);
+            if (xf.size() > 0)
+                void'(xf.pop_front());
+        end
 
     // ALLOCATOR MODEL
     logic [10:0] next_cell = 0;
@@ -131,6 +139,7 @@ module tb_writer_rate;
                                            DEMAND));
         check(c_words, written - words_before == FRAMES * WORDS,
               $sformatf("%0d words written, %0d sent", written - words_before, FRAMES * WORDS));
+        #(DRIVE_DELAY);
         mode = 0;
         repeat (50) @(negedge clk);
     endtask

@@ -81,6 +81,11 @@ module tb_writer_hist;
                      EV_NO_DESCRIPTOR = 5, EV_LOST_CLOCK = 6, EV_QUEUED = 7;
     localparam longint NS = 64'd1_000_000_000;
 
+    // The models change what the writer sees DRIVE_DELAY after the edge that takes a word, a cell
+    // or a chain, as registered outputs would. Verilator lets an always block on the edge change a
+    // queue before the writer's flip-flops of that edge have sampled the inputs made from it.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     // CROSSING FIFO MODEL
     logic [71:0] xf [$];
     assign xf_valid = (xf.size() > 0) && !xf_in_reset;
@@ -92,6 +97,7 @@ module tb_writer_hist;
         if (xf_pop && xf.size() > 0) begin
             if (xf[0][71:70] == 2'd2)
                 end_pops++;
+            #(DRIVE_DELAY);
             void'(xf.pop_front());
         end
 
@@ -119,10 +125,14 @@ module tb_writer_hist;
 
     always @(posedge clk) if (!rst && alloc_gnt) begin
         logic [10:0] cell_id;
-        cell_id = free_list.pop_front();
+        logic [11:0] previous;
+        cell_id = alloc_cell;
+        previous = alloc_prev;
+        #(DRIVE_DELAY);
+        void'(free_list.pop_front());
         owned[cell_id] = 1;
-        if (alloc_prev[11])
-            link[alloc_prev[10:0]] = cell_id;
+        if (previous[11])
+            link[previous[10:0]] = cell_id;
     end
 
     function automatic void give_back(input logic [10:0] head, input int count);
@@ -146,12 +156,23 @@ module tb_writer_hist;
     endfunction
 
     always @(posedge clk) if (!rst && discard_gnt) begin
-        discarded_cells += discard_count;
-        give_back(discard_head, discard_count);
+        logic [10:0] head;
+        logic [7:0] count;
+        head = discard_head;
+        count = discard_count;
+        discarded_cells += count;
+        #(DRIVE_DELAY);
+        give_back(head, count);
     end
 
-    always @(posedge clk) if (!rst && desc_push && !desc_full)
-        give_back(desc_data[74:64], (int'(desc_data[88:75]) + 63) / 64);
+    always @(posedge clk) if (!rst && desc_push && !desc_full) begin
+        logic [10:0] head;
+        int cells;
+        head = desc_data[74:64];
+        cells = (int'(desc_data[88:75]) + 63) / 64;
+        #(DRIVE_DELAY);
+        give_back(head, cells);
+    end
 
     // BIN MODEL
     function automatic int length_bin(input int length);
