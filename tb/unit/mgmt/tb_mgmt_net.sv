@@ -40,6 +40,12 @@ module tb_mgmt_net;
     reg  [47:0] mac_address = 48'h024D_4300_0001;
     reg  [31:0] ip_address = 32'hC0A8_01C8;
     reg  [15:0] udp_port = 16'h4D43;
+
+    // Settings changed after a clock edge change DRIVE_DELAY after it, as from a register,
+    // because Verilator lets a process woken by the edge change them before the flip-flops of that
+    // edge have sampled them.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     wire        cmd_valid;
     wire [10:0] cmd_length;
     wire [31:0] cmd_source_ip;
@@ -1099,6 +1105,7 @@ module tb_mgmt_net;
         expect_events('{EV_FRAMES, EV_ARP, EV_TX, EV_FRAMES, EV_ICMP, EV_TX}, "after reference reset");
 
         // SETTINGS
+        #(DRIVE_DELAY);
         mac_address = 48'h0200_0000_00AA;
         ip_address = 32'h0A00_0001;
         udp_port = 16'd7000;

@@ -16,6 +16,10 @@ module tb_mgmt_regbus;
     reg cell_rst = 1'b1;
     reg link_rst = 1'b1;
 
+    // The resets are released DRIVE_DELAY after a clock edge, as from a register. Verilator lets a
+    // process woken by the edge change them before the flip-flops of that edge have sampled them.
+    localparam realtime DRIVE_DELAY = 1ns;
+
     // STUB NET
     reg         cmd_valid = 1'b0;
     reg  [10:0] cmd_length = 11'd0;
@@ -288,6 +292,7 @@ module tb_mgmt_regbus;
         words_t none;
 
         repeat (5) @(posedge clk);
+        #(DRIVE_DELAY);
         rst = 1'b0;
         cell_rst = 1'b0;
         link_rst = 1'b0;
