@@ -28,6 +28,10 @@ module tb_link_start;
     always #4000 ref_clk = ~ref_clk;
     always #4100 mgmt_rx_clk = ~mgmt_rx_clk;
 
+    // 100 ns is a rising edge of ref_clk, so the board reset ends DRIVE_DELAY after it, as from a
+    // register, and neither simulator orders it against the first flip-flop of the synchronizer.
+    localparam DRIVE_DELAY = 1000;
+
     // DUT
     wire link_eclk;
     wire link_sclk;
@@ -99,7 +103,7 @@ module tb_link_start;
     integer i;
 
     initial begin
-        #(100_000);
+        #(100_000 + DRIVE_DELAY);
         board_rst_n = 1'b1;
         wait (!link_rst);
         check(sequences == 1, "one sequence at lock");

@@ -34,6 +34,10 @@ module tb_primitives;
     reg  eclk_stop = 1'b0;
     reg  bridge_select = 1'b0;
 
+    // Controls set after a clock edge change DRIVE_DELAY after it, as from a register, so that
+    // neither simulator can order them against the flip-flops or the clock select of that edge.
+    localparam DRIVE_DELAY = 1000;
+
     EHXPLLL #(
         .CLKI_DIV(5), .CLKFB_DIV(12), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .FEEDBK_PATH("CLKOP")
     ) link_pll (
@@ -238,13 +242,16 @@ module tb_primitives;
         check(period > 6665.0 && period < 6668.4, "CLKDIVF gives 150 MHz");
         measure(3, 150, period);
         check(period > 3332.0 && period < 3334.7, "bridge passes CLK0");
+        #(DRIVE_DELAY);
         bridge_select = 1'b1;
         measure(3, 20, period);
         check(period > 7999.0 && period < 8001.0, "bridge selects CLK1");
+        #(DRIVE_DELAY);
         bridge_select = 1'b0;
 
         // Gearbox order
         @(posedge sclk);
+        #(DRIVE_DELAY);
         gear_run = 1'b1;
         repeat (4) @(posedge sclk);
         sampling = 1'b1;
@@ -266,6 +273,7 @@ module tb_primitives;
         join_any
         disable fork;
         check(edge_time >= 0.0, "ECLKSYNCB gives no edge when stopped");
+        #(DRIVE_DELAY);
         eclk_stop = 1'b0;
 
         // Input DDR: Q0 is the rising-edge bit, Q1 the falling-edge bit after it

@@ -487,6 +487,7 @@ module tb_rx_delay;
             check(move_rise_cycle[MGMT] >= 0 && move_rise_cycle[MGMT] - request_cycle <= 36,
                   "management step within the next two frames");
         end
+        #1;
         bus_from_regbus = 1'b0;
         wait_settled(MGMT);
         $display("management write: first MOVE at the DELAYF at least %0d cycles after rb_ack", least_margin);
