@@ -11,6 +11,7 @@ import time
 LANES = [
     [
         ("lint", ["make", "lint"]),
+        ("testbench edge check", ["make", "tb-edge-check", "tb-edge-check-plant"]),
         ("reference model unit tests", ["make", "refmodel-test"]),
         ("host tool tests", ["make", "host-test"]),
         ("top-level testbench, short case", ["make", "tb-short"]),

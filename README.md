@@ -20,11 +20,12 @@ floorplan, the protocol models, the host tool's user guide and the design review
 and time base, cell buffer, cell core with the writers' histogram events, histogram unit, link,
 management network layer and command engine, flash controller, flash and boot models, crossing
 buffer, link start-up sequence and primitive models), the reference model's tests, the host tool's
-tests, the pin-file check, the short top-level testbench through the real management port with its
-histograms checked bin for bin, a four-state run of the top level in Icarus, synthesis of the whole
-design with nextpnr packing, the reset levels across clocks on that netlist, the frozen pin file and
-clock plan against release 1.0, the identity rule, the histogram area constraint on a small design,
-the size growth over release 1.0 with their plants, and the planted-fault table. It ends with `N passed, N failed`, one count a step. `bash
+tests, the testbench edge check with its plants, the pin-file check, the short top-level testbench
+through the real management port with its histograms checked bin for bin, a four-state run of the
+top level in Icarus, synthesis of the whole design with nextpnr packing, the reset levels across
+clocks on that netlist, the frozen pin file and clock plan against release 1.0, the identity rule,
+the histogram area constraint on a small design, the size growth over release 1.0 with their
+plants, and the planted-fault table. It ends with `N passed, N failed`, one count a step. `bash
 .ci/run` installs what the tests use (apt packages included) and then runs `make ci`, as CI does on
 a clean checkout.
 
@@ -60,6 +61,7 @@ a clean checkout.
 | `make utilization-plant`, `make pnr-checks` | the growth limit's plants; every per-seed check again on seeds already routed |
 | `make release-base`, `make release-base-check` | release 1.0 rebuilt from its commit in a worktree, and its results against the recorded SHA-256 |
 | `make flash-trace-compare FLASH_TRACE_REF=commit` | the flash controller's bus answers and pins in every cycle of the slow unit run against another commit's controller, with both driven alike |
+| `make tb-edge-check`, `make tb-edge-check-plant` | every unit testbench searched for assignments to design inputs at a rising clock edge, and three plants that each put one such line back in a copy |
 | `make host-model-plants` | planted faults of the protocol model server |
 | `make ooc UNIT=module FREQ=MHz` | one unit placed and routed out of context |
 | `make ref-ooc` | the reference-clock logic out of context on seeds 1 to 3 at 169 MHz (`REF_OOC_MGMT=1` with the whole management port) |
@@ -162,6 +164,7 @@ later commit in `COMMIT` than the release image does.
 | crossings, hold, globals | 29 of 29 crossings inside their bounds on every seed of r15, the histogram bridge on rows of its own (1.71 to 2.05 ns); no hold violation; the twelve clocks on the globals of release 1.0 | runs/top/pnr-upgrade.md |
 | time reload toggle | read from the routed SDF on every seed of r15, 5.60 to 5.91 ns at worst against the 10.81 ns bound | runs/top/pnr-upgrade.md |
 | field update from release 1.0 | release 1.0 rebuilt from 7439d33 reproduces all seven recorded SHA-256s; a flash with release 1.0 as the shipping image and the release 1.1 bitstream (8681e70) as the primary boots the primary, and a cut update, a cut erase or a flipped bit boots release 1.0, each bitstream named by its bytes, inside `make release`; release 1.0's RTL refuses target 5 and answers `HIST_READ` with status 1, the release 1.1 RTL answers both | runs/release/1.1.md, runs/flash/field-update.md |
+| testbench inputs at the clock edge | every unit testbench searched, 60 lines in 13 of them moved 1 ns after the rising edge; unit tests pass before and after, with identical logs except the capture port runs, whose receive side now starts 8 ns later; every plant of the six changed units caught, two cell rows equivalent as listed; `make tb-edge-check` finds none and catches its 3 plants, in CI | *Testbench inputs at the clock edge* |
 | flash controller cycle comparison | the slow unit run on this controller and on that of 2375360 (before its decodes moved into the write stage): bus answer and pins equal in all 763,322 logged changes, inputs equal, none at a rising edge; flash unit tests 20, 20 and 2 passed; 32 of 32 flash plants caught, six of them in the comparison | runs/flash/trace-compare.md |
 | update path | the diff of the flash controller, the command engine's flash handling and the host tool's update procedure against release 1.0, each change stated with its test | runs/release/update-path.md |
 | host tool | 43 tests and 22 plants against the model server (10 server plants); `make host-rtl` on 19f54bc (rtl/ of 8681e70), 13 of 13 steps, `massicot hist` with and without a clear among them | runs/host/tool.md |
@@ -277,9 +280,15 @@ These are the known issues, each with its reason. None is waived.
      never sending a bin outside the layout (an assertion in simulation, no filter in hardware);
      `HIST_READ`'s cycle figure with the registered bus is derived, not measured.
    - Flash cycle comparison: only the slow run is compared, against 2375360 rather than release
-     1.0, and the unit testbench never reads the window while a read command is busy. A testbench
-     that drives inputs on the clock edge can have them taken a cycle early in Verilator, and the
-     other unit testbenches were not searched for it (runs/flash/trace-compare.md).
+     1.0, and the unit testbench never reads the window while a read command is busy
+     (runs/flash/trace-compare.md).
+   - Testbench inputs at the clock edge: `make tb-edge-check` does not see a delay that happens to
+     end on an edge or a `wait` whose condition already holds, and the C++ harness of the
+     top-level testbench was not searched (*Testbench inputs at the clock edge*).
+   - `make cellbuf-test-4state` (outside CI) fails one check of the allocator testbench in Icarus,
+     `grant or refusal answers a request of the cycle before at cycle 1`. `alloc_empty`, a register
+     since c5f9cba, is unknown at the first edge, before the reset has acted, and the check does not
+     wait for the reset. The two-state run in CI passes (*Testbench inputs at the clock edge*).
    - The management port's static placement failed to settle on seed 1 for three earlier netlists
      and on seed 3 once before, so a later change can bring it back on any seed.
    - The far-end lost-clock bound allows 0.3 us of fixed transfer, about 80 ns above what was
