@@ -188,10 +188,10 @@ def find_instances(module, library):
         module.instances.append((kind, tokens[index].text, connections))
 
 
-def driven_names(module, library, helpers):
+def driven_names(module, library, drivers):
     targets, clocks = set(), set()
     for kind, _, connections in module.instances:
-        if kind in helpers:
+        if kind in drivers:
             continue
         inputs = library[kind].directions
         for port, expression in connections.items():
@@ -200,7 +200,7 @@ def driven_names(module, library, helpers):
                 targets.update(names)
                 if CLOCK_PORT.search(port):
                     clocks.update(names)
-    if module.name in helpers:
+    if module.name in drivers:
         targets.update(name for name, direction in module.directions.items() if direction == "output")
     # Continuous assignments carry a driven name back to what it is made of
     tokens = module.tokens
@@ -592,12 +592,12 @@ def main():
         print("edge check: no module in the files given")
         return 2
 
-    # A testbench module instantiated by another one is a helper whose outputs drive the design
+    # A testbench module instantiated by another one drives the design through its outputs
     for module in benches.values():
         find_instances(module, library)
         task_bodies(module)
-    helpers = {kind for module in benches.values() for kind, _, _ in module.instances if kind in benches}
-    analyses = {name: driven_names(module, library, helpers) for name, module in benches.items()}
+    drivers = {kind for module in benches.values() for kind, _, _ in module.instances if kind in benches}
+    analyses = {name: driven_names(module, library, drivers) for name, module in benches.items()}
     summaries = Summaries(benches, analyses)
     findings = []
     for module in benches.values():
