@@ -48,10 +48,12 @@ module async_fifo #(
     wire rd_hold;
     /* verilator lint_on SYNCASYNCNET */
 
+    /* verilator lint_off PINCONNECTEMPTY */
     unit_hold write_hold (.clk(wr_clk), .rst(wr_rst), .other_rst(rd_rst), .other_hold(rd_hold),
                           .hold(wr_hold), .hold_copy());
     unit_hold read_hold (.clk(rd_clk), .rst(rd_rst), .other_rst(wr_rst), .other_hold(wr_hold),
                          .hold(rd_hold), .hold_copy());
+    /* verilator lint_on PINCONNECTEMPTY */
 
     assign wr_in_reset = wr_hold;
     assign rd_in_reset = rd_hold;

@@ -47,8 +47,10 @@ module crossing_buffer #(
     wire rd_hold;
     /* verilator lint_on SYNCASYNCNET */
 
+    /* verilator lint_off PINCONNECTEMPTY */
     unit_hold write_hold (.clk(wr_clk), .rst(wr_rst), .other_rst(rd_rst), .other_hold(rd_hold),
                           .hold(wr_hold), .hold_copy());
+    /* verilator lint_on PINCONNECTEMPTY */
     // The read side's flag also goes to the cell core's writer, which sits far from this buffer's
     // read registers, so that load has a copy of its own.
     unit_hold #(.COPY(1)) read_hold (.clk(rd_clk), .rst(rd_rst), .other_rst(wr_rst),
