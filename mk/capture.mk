@@ -10,8 +10,8 @@ REGBUS_RTL := rtl/common/reset_sync.v rtl/common/sync_bits.v $(sort $(wildcard r
 VERILATOR_TB := verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style
 
 # Unit testbenches: sources, top module and parameters of each run
-CAPTURE_TESTS := sync fifo_small fifo_full fifo_fast fifo_wide time pps_fast pps_slow regbus capture_fast \
-	capture_slow capture_pps capture_tail
+CAPTURE_TESTS := sync fifo_small fifo_full fifo_fast fifo_wide time pps_fast pps_slow pps_second pps_second_scaled \
+	regbus capture_fast capture_slow capture_pps capture_tail
 capture_sync_SRC := $(CAPTURE_TB)/tb_sync.sv rtl/common/reset_sync.v rtl/common/sync_bits.v
 capture_sync_TOP := tb_sync
 capture_fifo_small_SRC := $(CAPTURE_TB)/tb_async_fifo.sv $(CAPTURE_COMMON)
@@ -34,6 +34,13 @@ capture_pps_fast_OPT := -GPPM=50 -GPERIOD_SHIFT=9 -CFLAGS -O2
 capture_pps_slow_SRC := $(capture_pps_fast_SRC)
 capture_pps_slow_TOP := tb_pps
 capture_pps_slow_OPT := -GPPM=-50 -GPERIOD_SHIFT=9 -CFLAGS -O2
+# Edges about a whole second at the device's period, and about and inside a second at the
+# top-level testbench's 1/1,024 s, whose period is not a whole number of ns.
+capture_pps_second_SRC := $(CAPTURE_TB)/tb_pps_second.sv $(TIME_RTL)
+capture_pps_second_TOP := tb_pps_second
+capture_pps_second_scaled_SRC := $(capture_pps_second_SRC)
+capture_pps_second_scaled_TOP := tb_pps_second
+capture_pps_second_scaled_OPT := -GPERIOD_SHIFT=10 -CFLAGS -O2
 capture_regbus_SRC := $(CAPTURE_TB)/tb_regbus.sv $(REGBUS_RTL) rtl/time/time_base.v
 capture_regbus_TOP := tb_regbus
 capture_regbus_OPT := --output-split-cfuncs 1000000
