@@ -31,8 +31,6 @@ module time_base #(
     localparam [11:0] ADDR_PPS_ERROR      = 12'h024;
 
     // Discipline figures
-    localparam [31:0] PERIOD_NS = NS_PER_SECOND >> PERIOD_SHIFT;
-    localparam [31:0] HALF_PERIOD_NS = (PERIOD_NS + 32'd1) >> 1;
     localparam [27:0] PERIOD_CYCLES = 28'd125_000_000 >> PERIOD_SHIFT;
     localparam [27:0] EARLY_CYCLES = PERIOD_CYCLES - (PERIOD_CYCLES >> 10);
     localparam [27:0] MISSING_CYCLES = PERIOD_CYCLES + (PERIOD_CYCLES >> 1);
@@ -46,6 +44,35 @@ module time_base #(
     localparam        FRACTION_BITS = 8;                  // of the frequency term
     localparam signed [33:0] TRIM_LIMIT = 34'sd65536;     // 488 ppm of the nominal increment
     localparam signed [33:0] FREQUENCY_LIMIT = 34'sd16384;
+
+    // Phase within the period
+    // The phase is kept in units of 2^-PERIOD_SHIFT ns, in which the period is exactly a second.
+    // A scaled period of 1 s / 1,024 is 976,562.5 ns, and cut to whole ns it would move the
+    // boundaries 0.5 ns a period away from the pulses and 512 ns by the end of a second. The
+    // error is rounded down to whole ns, and the windows below are the phases of rounded errors.
+    localparam        PHASE_BITS = 32 + PERIOD_SHIFT;
+    localparam [PHASE_BITS-1:0] PHASE_NS = 1 << PERIOD_SHIFT;
+    localparam [PHASE_BITS-1:0] PERIOD = NS_PER_SECOND;
+    localparam [PHASE_BITS-1:0] HALF_PERIOD = (NS_PER_SECOND + 32'd1) >> 1;
+    localparam [PHASE_BITS-1:0] STEP_LIMIT = PERIOD - (STEP_THRESHOLD_NS + 32'd1) * PHASE_NS;
+    localparam [PHASE_BITS-1:0] TRACK_AHEAD_LIMIT = (TRACK_WINDOW_NS - 32'd1) * PHASE_NS;
+    localparam [PHASE_BITS-1:0] TRACK_BEHIND_LIMIT = PERIOD - TRACK_WINDOW_NS * PHASE_NS;
+    localparam [PHASE_BITS-1:0] LOCK_AHEAD_LIMIT = LOCK_WINDOW_NS * PHASE_NS;
+    localparam [PHASE_BITS-1:0] LOCK_BEHIND_LIMIT = PERIOD - (LOCK_WINDOW_NS + 32'd1) * PHASE_NS;
+
+    function [PHASE_BITS-1:0] phase_of;
+        input [31:0] ns;
+        reg   [PHASE_BITS-1:0] wide;
+        begin
+            wide = ns;
+            phase_of = wide << PERIOD_SHIFT;
+        end
+    endfunction
+
+    function [31:0] rounded_error;
+        input [PHASE_BITS-1:0] error;
+        rounded_error = $signed(error) >>> PERIOD_SHIFT;
+    endfunction
 
     // PPS EDGE
     wire pps_sync;
@@ -171,7 +198,7 @@ module time_base #(
     reg         early_seen;
     reg         stepped;
     reg  [31:0] edge_ns;
-    reg  [31:0] phase_ns;                  // time at the edge within the period
+    reg  [PHASE_BITS-1:0] edge_phase;      // time at the edge within the period
     reg  signed [31:0] pps_error;
     reg         error_behind;              // above the step threshold
     reg         error_near;                // inside the tracking window
@@ -265,7 +292,7 @@ module time_base #(
             early_seen <= 1'b0;
             stepped <= 1'b0;
             edge_ns <= 32'd0;
-            phase_ns <= 32'd0;
+            edge_phase <= {PHASE_BITS{1'b0}};
             pps_error <= 32'sd0;
             error_behind <= 1'b0;
             error_near <= 1'b0;
@@ -331,27 +358,27 @@ module time_base #(
                 // Time at the pin, then its place within the period
                 L_WRAP: begin
                     if (edge_ns < PPS_LATENCY_NS)
-                        phase_ns <= edge_ns + (NS_PER_SECOND - PPS_LATENCY_NS);
+                        edge_phase <= phase_of(edge_ns + (NS_PER_SECOND - PPS_LATENCY_NS));
                     else
-                        phase_ns <= edge_ns - PPS_LATENCY_NS;
+                        edge_phase <= phase_of(edge_ns - PPS_LATENCY_NS);
                     loop_state <= L_REDUCE;
                 end
 
                 L_REDUCE:
-                    if (phase_ns >= PERIOD_NS)
-                        phase_ns <= phase_ns - PERIOD_NS;
+                    if (edge_phase >= PERIOD)
+                        edge_phase <= edge_phase - PERIOD;
                     else
                         loop_state <= L_ERROR;
 
                 // Nearest period boundary less the time, positive while the time is behind
                 L_ERROR: begin
-                    if (phase_ns >= HALF_PERIOD_NS)
-                        pps_error <= $signed(PERIOD_NS - phase_ns);
+                    if (edge_phase >= HALF_PERIOD)
+                        pps_error <= rounded_error(PERIOD - edge_phase);
                     else
-                        pps_error <= -$signed(phase_ns);
-                    error_behind <= phase_ns >= HALF_PERIOD_NS && phase_ns < PERIOD_NS - STEP_THRESHOLD_NS;
-                    error_near <= phase_ns < TRACK_WINDOW_NS || phase_ns > PERIOD_NS - TRACK_WINDOW_NS;
-                    error_bounded <= phase_ns <= LOCK_WINDOW_NS || phase_ns >= PERIOD_NS - LOCK_WINDOW_NS;
+                        pps_error <= rounded_error(-edge_phase);
+                    error_behind <= edge_phase >= HALF_PERIOD && edge_phase <= STEP_LIMIT;
+                    error_near <= edge_phase <= TRACK_AHEAD_LIMIT || edge_phase > TRACK_BEHIND_LIMIT;
+                    error_bounded <= edge_phase <= LOCK_AHEAD_LIMIT || edge_phase > LOCK_BEHIND_LIMIT;
                     loop_state <= L_DECIDE;
                 end
 
