@@ -170,13 +170,15 @@ int main(int argc, char **argv)
     dut.ref_rst = 0;
     dut.eval();
 
-    // The register read takes the request in one cycle and answers at its end
+    // The time base takes the request into its bus stage in one cycle and answers at the end of
+    // the next
     auto read = [&](uint32_t address) {
         dut.lb_req = 1;
         dut.lb_we = 0;
         dut.lb_addr = address;
         tick();
         dut.lb_req = 0;
+        tick();
         uint32_t value = dut.lb_rdata;
         tick();
         return value;
