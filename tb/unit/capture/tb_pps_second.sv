@@ -42,7 +42,7 @@ module tb_pps_second;
             runs[k] = 0;
             errors[k] = 0;
         end
-        check_name[C_ERROR] = "PPS_ERROR within 4 ns of the error at the pin";
+        check_name[C_ERROR] = "PPS_ERROR within its bound of the error at the pin";
         check_name[C_STEP] = "no step for an error below the threshold";
         check_name[C_TRIM] = "first edge trimmed by the proportional term alone";
         check_name[C_LOCK] = "locked run at 0 ppm stays locked";
@@ -90,7 +90,7 @@ module tb_pps_second;
         end
     endfunction
 
-    // Nearest period boundary less the time; the boundaries are whole multiples of the period
+    // Nearest period boundary less the time
     function real nearest_error(input real value);
         real periods;
         begin
@@ -200,7 +200,7 @@ module tb_pps_second;
     endtask
 
     // LOCKED RUN
-    // Pulses every period of true time from boundary first on, each judged against the pin
+    // A pulse every period of true time from boundary first on, each judged against the pin
     task locked_run(input integer first, input integer count);
         integer i, locked_edges;
         real    boundary, worst;
@@ -232,25 +232,25 @@ module tb_pps_second;
     endtask
 
     integer e;
-    real    errors_list [0:11];
+    real    pin_errors [0:11];
 
     initial begin
-        errors_list[0] = 5.0;
-        errors_list[1] = 1.0;
-        errors_list[2] = 9.0;
-        errors_list[3] = 11.5;
-        errors_list[4] = 12.0;
-        errors_list[5] = 0.25;
-        errors_list[6] = -3.0;
-        errors_list[7] = -5.0;
-        errors_list[8] = 6.75;
-        errors_list[9] = 20.0;
-        errors_list[10] = -20.0;
-        errors_list[11] = 3.5;
+        pin_errors[0] = 5.0;
+        pin_errors[1] = 1.0;
+        pin_errors[2] = 9.0;
+        pin_errors[3] = 11.5;
+        pin_errors[4] = 12.0;
+        pin_errors[5] = 0.25;
+        pin_errors[6] = -3.0;
+        pin_errors[7] = -5.0;
+        pin_errors[8] = 6.75;
+        pin_errors[9] = 20.0;
+        pin_errors[10] = -20.0;
+        pin_errors[11] = 3.5;
 
         // Edges about a whole second, where the sampled time can fall in the next second
         for (e = 0; e < 12; e = e + 1) begin
-            single_edge(PERIODS, errors_list[e]);
+            single_edge(PERIODS, pin_errors[e]);
             $display("whole second, error at the pin %7.3f ns: PPS_ERROR %0d, increment %h", pin_error, read_error,
                      increment);
         end
@@ -258,10 +258,10 @@ module tb_pps_second;
         // Edges at boundaries inside a second, for a scaled period
         if (PERIOD_SHIFT != 0)
             for (e = 0; e < 6; e = e + 1) begin
-                single_edge(1, errors_list[e]);
-                single_edge(PERIODS / 2, errors_list[e]);
-                single_edge(PERIODS / 2 + 1, errors_list[e]);
-                single_edge(PERIODS - 1, errors_list[e]);
+                single_edge(1, pin_errors[e]);
+                single_edge(PERIODS / 2, pin_errors[e]);
+                single_edge(PERIODS / 2 + 1, pin_errors[e]);
+                single_edge(PERIODS - 1, pin_errors[e]);
                 $display("inside the second, error at the pin %7.3f ns: last PPS_ERROR %0d", pin_error, read_error);
             end
 
