@@ -565,6 +565,15 @@ lock windows are not scaled, which makes both come sooner in these runs. The rea
 checked in the time base testbench by moving the cycle counter near each limit and by setting the
 time before an edge, and over real seconds by ``make time-base-long``.
 
+The top-level testbench uses 1/1,024 s, a period of 976,562.5 ns. The time base therefore keeps the
+phase of an edge within its period in units of 2^-``PERIOD_SHIFT`` ns, in which every period is
+exactly 10^9 units long and the boundaries stay on the whole seconds. At a boundary that falls on a
+half ns, ``PPS_ERROR`` is the exact error rounded down, so it can read up to 4.5 ns below the error
+at the pin instead of 4 ns. The windows are applied to the rounded error, as the registers show it.
+With ``PERIOD_SHIFT`` at 0 the units are whole ns. A second PPS testbench places edges about a whole
+second at the device's period, and about and inside a second at 1/1,024 s, where it also runs 64
+edges at 0 ppm, 24 of them across a whole second.
+
 .. list-table::
    :header-rows: 1
 

@@ -88,7 +88,9 @@ records and the identity test in flow/, which is a build input, so a synthesis o
 later commit in `COMMIT` than the release image does. Since the release, `rx_delay_ctrl` decodes its
 register writes into the bus stage (runs/top/ref-logic-ooc.md); that change has passed its unit tests
 and the reference logic out of context, and the full device has not yet been placed and routed with
-it (Open, item 1).
+it (Open, item 1). `time_base` now keeps the phase of a PPS edge in units of 2^-`PERIOD_SHIFT` ns, so
+the top-level testbench's 1/1,024 s period is exact. At the device's parameters yosys proves it equal
+to the released module, register for register (runs/capture/pps-second-edge.md).
 
 ### Built
 
@@ -150,7 +152,7 @@ it (Open, item 1).
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | the 46 cases of the release pass on bfd8719 (the held-flag copy) with 259,048 checks, as on 8681e70, in 20 min at three cases at a time; of the four PPS cases added after it, three pass on c82d5e4 and `pps_second_edge` fails with 731 passed and 3 failed (Open, item 7); every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/tb/coverage.md |
+| top-level cases | the 46 cases of the release pass on bfd8719 (the held-flag copy) with 259,048 checks, as on 8681e70, in 20 min at three cases at a time; the four PPS cases added after it pass on c8fc02f, `pps_second_edge` with 734 checks once the scaled PPS period was made exact, and so do the other PPS cases, `ppm_drift` and `short` run with them (11 cases); every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/tb/coverage.md, runs/capture/pps-second-edge.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 8681e70 with the same records, checks and latencies as on 2d7cf89 (rtl/ of r13), 463 to 561 s a case | runs/tb/full-length.md |
@@ -174,7 +176,7 @@ it (Open, item 1).
 | reset levels across clocks | every load of a reset level or held flag in logic of another clock is an asynchronous set or reset pin or the first flop of a two-flop synchronizer, on the synthesized netlist, in CI; 26 rows read as data before the mend, 0 after; each plant caught | runs/top/held-flags.md |
 | RXC after a frame's last byte | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, measured at the pins by `tb_capture_tail` for 1 to 10 cycles | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
-| line coverage of rtl/ | 3,693 of 3,813 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on 510cb9c (rtl/ of 8681e70), rtl/hist 194 of 194, rtl/time 248 of 248 (247 without the failing `pps_second_edge`, Open, item 7); 3,665 lines over the first 38 on 8681e70 | runs/tb/coverage.md |
+| line coverage of rtl/ | 3,693 of 3,813 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on 510cb9c (rtl/ of 8681e70), rtl/hist 194 of 194, rtl/time 248 of 248 (247 without `pps_second_edge`, which failed then), not measured again since `time_base` changed for the scaled PPS period; 3,665 lines over the first 38 on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 8681e70: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin (3,401 events); the histogram plant caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 plants run to their end and caught, four at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 19f54bc with an empty HOME: 22 passed, 0 failed, 407 s of steps and 410 s in all, beside one place-and-route run (load about 6 at its end); the four-lane runs before it took 856 to 1,485 s of steps on a loaded machine | runs/ci/checks.md |
@@ -231,8 +233,9 @@ The writers' binning is counted with the capture ports, whose group holds the in
 These are the known issues, each with its reason. None is waived.
 
 1. **Place and route of the head.** r15 ran on 8681e70. The head's rtl/ differs in
-   `rx_delay_ctrl` alone (the registered write decode), and its place and route on every seed, with
-   the sign-off checks, has not been run yet.
+   `rx_delay_ctrl` (the registered write decode) and in `time_base`, whose device logic is proved
+   equal to that of 8681e70, and its place and route on every seed, with the sign-off checks, has
+   not been run yet.
 2. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
    core with the histogram path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94);
    with the rewritten binning 119.33 and 121.68 MHz on seeds 2 and 3, seed 1 not routed (65a5b0c);
@@ -265,14 +268,12 @@ These are the known issues, each with its reason. None is waived.
    every seed of r15 with nothing changed in it, so it stays a placement risk for any later netlist.
    Cutting it costs throughput or a skid stage, whose analysis has not been done
    (runs/top/pnr-upgrade.md).
-7. **PPS error at a whole second, case `pps_second_edge` failing.** With the PPS period scaled to
-   1 s / 1,024, as the top-level testbench builds it, an edge 5 ns before a whole second reads a
-   `PPS_ERROR` of -508 ns, so the loop trims the wrong way and steps the time at the next edge. A
-   locked loop's error also moves from the error at the pin by 0.5 ns a period. The RTL is unchanged
-   and the case is kept failing. The unscaled period of the device is not run at the top level
-   (runs/tb/coverage.md).
-8. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
+7. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
+8. **`make lint` failing.** Verilator 5.046 warns `PINCONNECTEMPTY` on the unconnected `hold_copy`
+   pins of `async_fifo` and `crossing_buffer`, which came with the held-flag copy (bfd8719), so the
+   capture, link, management and top-level lint steps stop. The CI run in the table above, on
+   19f54bc, came before it (runs/capture/pps-second-edge.md).
 9. **Weaknesses found and kept listed:**
    - A bridge access refused after a time-out could still be performed if the far clock stops
      without a reset and restarts within two far cycles of the time-out.
