@@ -157,6 +157,7 @@ module tb_pps_second;
             #1.0;
             pin_error = nearest_error(tau(pulse_at));
             repeat (2 + 2 * PERIODS + 40) @(posedge ref_clk);
+            #1.0;
             pps_in = 1'b0;
             bus(1'b0, A_ERROR, 0, data);
             read_error = $signed(data);
