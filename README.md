@@ -270,17 +270,14 @@ These are the known issues, each with its reason. None is waived.
    reference reset uses the stand-in master, because a UDP command takes about 2 us; the
    histogram read in the first cycle after a cell reset is the exception and goes over UDP.
 6. **Output FIFO ready chain.** The ready chain from the link's staging through the output FIFO's
-   three output stages missed `link_sclk` on seed 4 of r14 (133.01 MHz of 152.44) and passed on
-   every seed of r15 with nothing changed in it, so it stays a placement risk for any later netlist.
-   Cutting it costs throughput or a skid stage, whose analysis has not been done
-   (runs/top/pnr-upgrade.md).
+   three output stages missed `link_sclk` on seed 4 of r14 (133.01 MHz of 152.44) and of r17 (142.47
+   MHz, six LUT levels and 5.54 ns of routing), and passed on every seed of r15 with nothing changed
+   in it, so it is a placement risk of every netlist. Cutting it costs throughput, and a shortfall in
+   the staging turns into filler words in records, or needs a skid stage whose analysis has not
+   been done (runs/top/pnr-upgrade.md).
 7. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
-8. **`make lint` failing.** Verilator 5.046 warns `PINCONNECTEMPTY` on the unconnected `hold_copy`
-   pins of `async_fifo` and `crossing_buffer`, which came with the held-flag copy (bfd8719), so the
-   capture, link, management and top-level lint steps stop. The CI run in the table above, on
-   19f54bc, came before it (runs/capture/pps-second-edge.md).
-9. **Weaknesses found and kept listed:**
+8. **Weaknesses found and kept listed:**
    - A bridge access refused after a time-out could still be performed if the far clock stops
      without a reset and restarts within two far cycles of the time-out.
    - A queued frame dropped by a flush counts in both `FRAMES_QUEUED` and `DROP_FLUSH`, by rule.

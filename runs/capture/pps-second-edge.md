@@ -125,6 +125,8 @@ ns again, caught by `pps_second_scaled`). `pps-step-when-ahead` now plants on th
   unconnected `hold_copy` pins of `async_fifo` and `crossing_buffer`, which came with the held-flag
   copy (bfd8719), in the capture, link, management and top-level lint steps. `time_base` lints clean
   at the default parameters. At `PERIOD_SHIFT` 10 it gives width warnings, which no target lints.
+  The pins are now left open inside a `lint_off PINCONNECTEMPTY` pair (79b7583), and `make lint`
+  passes on the merged tree.
 - `make time-base-long` first failed the same way on the old and the new `time_base` (4 passed, 3
   failed at each rate), every line of both logs equal over 7.6 and 8.6 s. Its harness read
   `lb_rdata` one cycle after `lb_req`, while the time base answers two cycles after it since its bus
