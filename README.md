@@ -84,17 +84,20 @@ Release 1.0 of the base image is the one that boards ship with (runs/release/1.0
 clock plan, floorplan and register map are frozen, and the field upgrade with per-port histograms
 closes on them. Release 1.1, the image that carries the upgrade to the field, was made by `make
 release` from a clean clone of commit 8681e70 (runs/release/1.1.md): seed 1 meets every clock, and
-the field-update image with its bitstream as the primary boots it on a release 1.0 flash. The
-figures below come from the run records under runs/, each of which names its commands, its tree and
-the machine load. Unless a row says otherwise, they come from trees whose rtl/ equals that of
-8681e70, and the place and route from run r15 on that commit. Later commits change documents, run
-records and the identity test in flow/, which is a build input, so a synthesis of the head names a
-later commit in `COMMIT` than the release image does. Since the release, `rx_delay_ctrl` decodes its
-register writes into the bus stage (runs/top/ref-logic-ooc.md); that change has passed its unit tests
-and the reference logic out of context, and the full device has not yet been placed and routed with
-it (Open, item 1). `time_base` now keeps the phase of a PPS edge in units of 2^-`PERIOD_SHIFT` ns, so
-the top-level testbench's 1/1,024 s period is exact. At the device's parameters yosys proves it equal
-to the released module, register for register (runs/capture/pps-second-edge.md).
+the field-update image with its bitstream as the primary boots it on a release 1.0 flash. Unless a
+row says otherwise, the figures below come from trees whose rtl/ equals that of 8681e70 and from
+run r15 on that commit. Each run record under runs/ names its commands, its tree and the machine
+load.
+
+Since the release the head has changed in four places, each with its own record. `rx_delay_ctrl`
+decodes its register writes into its bus stage (runs/top/ref-logic-ooc.md). Each crossing buffer
+gives the cell core a copy of its read side's held flag from a flop of its own, proved equal to the
+flag (runs/top/pnr-upgrade.md, r16 and r17). `time_base` keeps a PPS edge's phase in units of
+2^-`PERIOD_SHIFT` ns, so the testbench's 1/1,024 s period is exact, and yosys proves it equal to the
+released module at the device's parameters (runs/capture/pps-second-edge.md). Four PPS cases and a
+check of testbench drives at the clock edge were added. The last build-input commit is e39d26a,
+whose place and route (r18) misses `ref_clk` on seed 4 and had not finished seed 1 when this was
+written (Open, item 1).
 
 ### Built
 
@@ -156,7 +159,7 @@ to the released module, register for register (runs/capture/pps-second-edge.md).
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | the 46 cases of the release pass on bfd8719 (the held-flag copy) with 259,048 checks, as on 8681e70, in 20 min at three cases at a time; the four PPS cases added after it pass on c8fc02f, `pps_second_edge` with 734 checks once the scaled PPS period was made exact, and so do the other PPS cases, `ppm_drift` and `short` run with them (11 cases); every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/tb/coverage.md, runs/capture/pps-second-edge.md |
+| top-level cases | 50 of 50 pass on e39d26a, the head's RTL, with 266,570 checks in 24 min at three cases at a time: the 46 of the release (259,048 checks on 8681e70 and on bfd8719 as well) and four PPS cases, among them `pps_second_edge` once the scaled PPS period was made exact; every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/capture/pps-second-edge.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 8681e70 with the same records, checks and latencies as on 2d7cf89 (rtl/ of r13), 463 to 561 s a case | runs/tb/full-length.md |
@@ -183,7 +186,7 @@ to the released module, register for register (runs/capture/pps-second-edge.md).
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
 | line coverage of rtl/ | 3,693 of 3,813 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on 510cb9c (rtl/ of 8681e70), rtl/hist 194 of 194, rtl/time 248 of 248 (247 without `pps_second_edge`, which failed then), not measured again since `time_base` changed for the scaled PPS period; 3,665 lines over the first 38 on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 8681e70: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin (3,401 events); the histogram plant caught on the same binary | runs/tb/netlist.md |
-| top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 plants run to their end and caught, four at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
+| top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 19f54bc with an empty HOME: 22 passed, 0 failed, 407 s of steps and 410 s in all, beside one place-and-route run (load about 6 at its end); the four-lane runs before it took 856 to 1,485 s of steps on a loaded machine | runs/ci/checks.md |
 
 ### Place and route of the upgrade
@@ -213,6 +216,18 @@ level shallower for r15, and the output FIFO's ready chain behind the seed 4 mis
 (Open, item 6). Release 1.0's place and route (r11, commit fb6167e) is kept in
 runs/top/pnr-release.md and runs/release/1.0.md.
 
+After the release, with the changes named in the status above:
+
+| run, commit | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- |
+| r16, ed82c81 (decode) | `cell_clk` 90.63 FAIL | every clock | every clock | every clock |
+| r17, bfd8719 (held-flag copy) | every clock | every clock | every clock | `link_sclk` 142.47 FAIL |
+| r18, e39d26a (PPS phase units) | not finished | every clock | every clock | `ref_clk` 125.16 FAIL |
+
+r17 gave `cell_clk` 13% to 15% of margin on every seed (103.28 MHz or more), against 6.4% to 11.3% in
+r16. Hold, crossings, the histogram area and the frozen plan passed on every finished seed of the
+three runs (runs/top/pnr-upgrade.md).
+
 Utilization by unit (`make utilization` in CI on 19f54bc, rtl/ of 8681e70, LUT-equivalents from a
 synthesis that keeps the hierarchy):
 
@@ -237,10 +252,13 @@ The writers' binning is counted with the capture ports, whose group holds the in
 
 These are the known issues, each with its reason. None is waived.
 
-1. **Place and route of the head.** r15 ran on 8681e70. The head's rtl/ differs in
-   `rx_delay_ctrl` (the registered write decode) and in `time_base`, whose device logic is proved
-   equal to that of 8681e70, and its place and route on every seed, with the sign-off checks, has
-   not been run yet.
+1. **Place and route of the head.** r18 on e39d26a: seeds 2 and 3 meet every clock, seed 4 misses
+   `ref_clk` at 125.16 MHz of 127 on the command engine's address decode into the register bus
+   (eight LUT levels, 6.15 ns of routing), and seed 1 was still routing after 1,576 s with 16,043
+   wires overused when this was written. `ref_clk` fell on every seed against r17 (131.72 MHz or
+   more), whose only differences are the time base's phase units, which yosys proves equal at the
+   device's parameters, and the `COMMIT` constant. The release image is not affected: it is r15's
+   seed 1 of 8681e70 (runs/top/pnr-upgrade.md).
 2. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
    core with the histogram path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94);
    with the rewritten binning 119.33 and 121.68 MHz on seeds 2 and 3, seed 1 not routed (65a5b0c);

@@ -161,3 +161,7 @@ list, so a plant that leaves no result line fails the target.
 `make tb-plants TB_PLANT_JOBS=3` on the head with the four PPS cases merged (the harness's plant list
 now has their five wrong expectations, 61 rows, on the RTL with the held-flag copy): 61 passed, 0
 failed, every plant caught, 19 min at a load of 6 to 9.
+
+`make tb-all TB_JOBS=3` on e39d26a's RTL (the registered RX_DELAY decode, the held-flag copy and the
+time base's PPS phase units), 50 cases with the four PPS cases: 50 passed, 266,570 checks, 0
+failed, in 24 min beside place and route (load 10 to 14). `pps_second_edge` passed 734 checks.
