@@ -187,7 +187,7 @@ written (Open, item 1).
 | line coverage of rtl/ | 3,693 of 3,813 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on 510cb9c (rtl/ of 8681e70), rtl/hist 194 of 194, rtl/time 248 of 248 (247 without `pps_second_edge`, which failed then), not measured again since `time_base` changed for the scaled PPS period; 3,665 lines over the first 38 on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 8681e70: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin (3,401 events); the histogram plant caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
-| CI | `.ci/run` on a clean clone of 19f54bc with an empty HOME: 22 passed, 0 failed, 407 s of steps and 410 s in all, beside one place-and-route run (load about 6 at its end); the four-lane runs before it took 856 to 1,485 s of steps on a loaded machine | runs/ci/checks.md |
+| CI | `.ci/run` on a clean clone of 8e90ac0 (the head) with an empty HOME: 23 passed, 0 failed, 472 s of steps and 476 s in all, beside place and route and the netlist build (load about 10); on 19f54bc, beside one place-and-route run, 22 of 22 in 410 s | runs/ci/checks.md |
 
 ### Place and route of the upgrade
 
