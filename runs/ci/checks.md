@@ -171,7 +171,7 @@ that was measured; a machine with no other work was not used.
 
 `.ci/run` on a clean clone of 8e90ac0 with an empty HOME, with the testbench edge check and the
 held-flag copy proof among its steps, beside the place and route of r18's seed 1 and the netlist
-build: `23 passed, 0 failed`, 472 s of steps. The clone before it, of 437b194 with the PPS merge
-not yet in, failed the new edge check on one line of the PPS unit testbench written beside the
-search (`tb_pps_second.sv:160: blocking assignment to pps_in in a process resumed by posedge
-ref_clk`), `22 passed, 1 failed`; the line now drives 1 ns after the edge.
+build: `23 passed, 0 failed`, 472 s of steps. The clone before it, of e39d26a, failed the new edge
+check on one line of the PPS unit testbench written beside the search (`tb_pps_second.sv:160:
+blocking assignment to pps_in in a process resumed by posedge ref_clk`), `22 passed, 1 failed`;
+the line now drives 1 ns after the edge.
