@@ -95,9 +95,9 @@ gives the cell core a copy of its read side's held flag from a flop of its own, 
 flag (runs/top/pnr-upgrade.md, r16 and r17). `time_base` keeps a PPS edge's phase in units of
 2^-`PERIOD_SHIFT` ns, so the testbench's 1/1,024 s period is exact, and yosys proves it equal to the
 released module at the device's parameters (runs/capture/pps-second-edge.md). Four PPS cases and a
-check of testbench drives at the clock edge were added. The last build-input commit is e39d26a,
-whose place and route (r18) misses `ref_clk` on seed 4 and had not finished seed 1 when this was
-written (Open, item 1).
+check of testbench drives at the clock edge were added. The last build-input commit is e39d26a.
+Its place and route (r18) meets every clock on the committed seed 1 and on seeds 2 and 3, and
+misses `ref_clk` on seed 4 (Open, item 1).
 
 ### Built
 
@@ -185,7 +185,7 @@ written (Open, item 1).
 | RXC after a frame's last byte | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, measured at the pins by `tb_capture_tail` for 1 to 10 cycles | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
 | line coverage of rtl/ | 3,693 of 3,813 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on 510cb9c (rtl/ of 8681e70), rtl/hist 194 of 194, rtl/time 248 of 248 (247 without `pps_second_edge`, which failed then), not measured again since `time_base` changed for the scaled PPS period; 3,665 lines over the first 38 on 8681e70 | runs/tb/coverage.md |
-| netlist smoke test | `short` on the synthesized netlist of 8681e70: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin (3,401 events); the histogram plant caught on the same binary | runs/tb/netlist.md |
+| netlist smoke test | `short` on the synthesized netlist of e39d26a, the head: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 8e90ac0 (the head) with an empty HOME: 23 passed, 0 failed, 472 s of steps and 476 s in all, beside place and route and the netlist build (load about 10); on 19f54bc, beside one place-and-route run, 22 of 22 in 410 s | runs/ci/checks.md |
 
@@ -222,10 +222,11 @@ After the release, with the changes named in the status above:
 | --- | --- | --- | --- | --- |
 | r16, ed82c81 (decode) | `cell_clk` 90.63 FAIL | every clock | every clock | every clock |
 | r17, bfd8719 (held-flag copy) | every clock | every clock | every clock | `link_sclk` 142.47 FAIL |
-| r18, e39d26a (PPS phase units) | not finished | every clock | every clock | `ref_clk` 125.16 FAIL |
+| r18, e39d26a (PPS phase units) | every clock | every clock | every clock | `ref_clk` 125.16 FAIL |
 
 r17 gave `cell_clk` 13% to 15% of margin on every seed (103.28 MHz or more), against 6.4% to 11.3% in
-r16. Hold, crossings, the histogram area and the frozen plan passed on every finished seed of the
+r16. r18's seed 1 gives `ref_clk` 136.28, `cell_clk` 98.54, `link_sclk` 161.03 and `mgmt_rx_clk`
+145.52 MHz. Hold, crossings, the histogram area and the frozen plan passed on every seed of the
 three runs (runs/top/pnr-upgrade.md).
 
 Utilization by unit (`make utilization` in CI on 19f54bc, rtl/ of 8681e70, LUT-equivalents from a
@@ -252,13 +253,14 @@ The writers' binning is counted with the capture ports, whose group holds the in
 
 These are the known issues, each with its reason. None is waived.
 
-1. **Place and route of the head.** r18 on e39d26a: seeds 2 and 3 meet every clock, seed 4 misses
-   `ref_clk` at 125.16 MHz of 127 on the command engine's address decode into the register bus
-   (eight LUT levels, 6.15 ns of routing), and seed 1 was still routing after 1,576 s with 16,043
-   wires overused when this was written. `ref_clk` fell on every seed against r17 (131.72 MHz or
-   more), whose only differences are the time base's phase units, which yosys proves equal at the
-   device's parameters, and the `COMMIT` constant. The release image is not affected: it is r15's
-   seed 1 of 8681e70 (runs/top/pnr-upgrade.md).
+1. **`ref_clk` on seed 4 of the head.** r18 on e39d26a meets every clock on seeds 1 to 3, and seed 4
+   misses `ref_clk` at 125.16 MHz of 127 on the read path of `mgmt_regs` (the staged address into
+   `lb_rdata`, eight LUT levels, 6.15 ns of routing), which seed 3 passes by 0.3%. `ref_clk` fell on
+   every seed against r17 (131.72 MHz or more), whose only differences are the time base's phase
+   units, which yosys proves equal at the device's parameters, and the `COMMIT` constant. The unit
+   has not changed since release 1.0, and decoding its read select into the bus stage, as the other
+   units do, has not been done yet. The release image is r15's seed 1 of 8681e70 and is not
+   affected (runs/top/pnr-upgrade.md).
 2. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
    core with the histogram path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94);
    with the rewritten binning 119.33 and 121.68 MHz on seeds 2 and 3, seed 1 not routed (65a5b0c);

@@ -238,3 +238,10 @@ machine load of 4 to 13:
 0 failed, 416 s of simulation, the final freeze's 16 histograms equal bin for bin (3,401 events).
 `make tb-netlist-hist-plant` on the same binary: 1 failed, the histogram check (`histogram 0
 (length, port 0: 1 bins differ: bin 0 read 2 predicted 1)`).
+
+## Head
+
+`make tb-netlist NETLIST_JOBS=3` on the netlist of e39d26a (the registered RX_DELAY decode, the
+held-flag copy and the time base's PPS phase units), beside place and route: 6,473 passed, 0
+failed, the final freeze's 16 histograms equal, 22 min in all. The histogram plant was not run
+again on this binary.

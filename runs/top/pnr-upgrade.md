@@ -235,27 +235,28 @@ parameters) and two lint comments. `make pnr SEEDS="1 2 3 4" -j4` in the working
 
 | clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
 | --- | --- | --- | --- | --- | --- |
-| `ref_clk` | 127.00 | see below | 131.87 | 127.44 | 125.16 FAIL |
-| `cell_clk` | 91.44 | | 104.99 | 105.22 | 102.75 |
-| `link_sclk` | 152.44 | | 181.06 | 163.93 | 161.66 |
-| `mgmt_rx_clk` | 125.00 | | 217.58 | 137.80 | 178.57 |
-| receive clocks 0 to 7 | 125.00 | | 158.35 or more | 158.98 or more | 149.70 or more |
-| hold violations | | | 0 | 0 | 0 |
-| crossings, floorplan, frozen | | | 29 of 29, pass, 4 of 4 | the same | the same |
-| histogram bridge, worst net toward ref / cell | | | 1.74 / 1.97 ns | 1.57 / 2.00 ns | 1.61 / 2.14 ns |
-| time reload toggle, worst | 10.81 ns | | 5.91 ns | 6.12 ns | 5.96 ns |
-| router1 | | | 1,588 s | 1,258 s | 1,229 s |
+| `ref_clk` | 127.00 | 136.28 | 131.87 | 127.44 | 125.16 FAIL |
+| `cell_clk` | 91.44 | 98.54 | 104.99 | 105.22 | 102.75 |
+| `link_sclk` | 152.44 | 161.03 | 181.06 | 163.93 | 161.66 |
+| `mgmt_rx_clk` | 125.00 | 145.52 | 217.58 | 137.80 | 178.57 |
+| receive clocks 0 to 7 | 125.00 | 157.26 or more | 158.35 or more | 158.98 or more | 149.70 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings, floorplan, frozen | | 29 of 29, pass, 4 of 4 | 29 of 29, pass, 4 of 4 | the same | the same |
+| histogram bridge, worst net toward ref / cell | | 1.56 / 1.98 ns | 1.74 / 1.97 ns | 1.57 / 2.00 ns | 1.61 / 2.14 ns |
+| time reload toggle, worst | 10.81 ns | 5.77 ns | 5.91 ns | 6.12 ns | 5.96 ns |
+| router1 | | 2,530 s | 1,588 s | 1,258 s | 1,229 s |
 
-Seed 1 was still routing after 1,576 s with 16,043 wires overused and each thousand iterations
-taking longer, when this section was written. The routed design takes 49,683 TRELLIS_COMB on seeds 2
-to 4. `ref_clk` fell on every finished seed against r17 (131.72 to 139.39 MHz), and seed 4 missed it
-on a register-bus path of eight LUT levels:
+The committed seed routed last, in 2,530 s of router1, after 16,043 wires were still overused at
+1,576 s, and met every clock. The routed design takes 49,683 TRELLIS_COMB on every seed. `ref_clk`
+fell on every seed against r17 (131.72 to 139.39 MHz), and seed 4 missed it on a register read path
+of eight LUT levels:
 
-    seed 3  7.85 ns (6.01 routing)  command engine register at (97,86) -> 8 LUT4 between (94,80) and (108,83) -> u_regbus.to_time
-    seed 4  7.99 ns (6.15 routing)  command engine register at (101,84) -> 8 LUT4 up to (108,80) -> u_mgmt_io.delay_direction enable
+    seed 3  7.85 ns (6.01 routing)  mgmt_regs bus stage at (97,86) -> 8 LUT4 between (94,80) and (108,83) -> mgmt_regs lb_rdata
+    seed 4  7.99 ns (6.15 routing)  mgmt_regs bus stage at (101,84) -> 8 LUT4 up to (108,80) -> mgmt_regs lb_rdata
 
-These are the address decode paths from the command engine into the register bus's target selects,
-which r14 missed on seed 1 and which 8681e70 made one LUT level shallower. The decode is deeper than
-four levels again on the way to the management port's delay registers and the time base's select,
-and the placement of the command engine far from the bus adds 6 ns of routing. No change was made
-for it before this record.
+The cell names that nextpnr reports come from nets of other units, so the ends were read from the
+routed netlist's source attributes: on both seeds a register of the bus stage of `mgmt_regs`
+(`bus_addr`, `bus_req`, `bus_we`) and its `lb_rdata`. The read is a 12-bit `case` on
+the staged address beside a 15-way AND-OR of the counters, eight LUT levels, where the other units
+now decode their read selects into the stage. The unit has not changed since release 1.0. Its read
+select is the next change to make, and it was not made before this record.
