@@ -184,7 +184,7 @@ misses `ref_clk` on seed 4 (Open, item 1).
 | reset levels across clocks | every load of a reset level or held flag in logic of another clock is an asynchronous set or reset pin or the first flop of a two-flop synchronizer, on the synthesized netlist, in CI; 26 rows read as data before the mend, 0 after; each plant caught | runs/top/held-flags.md |
 | RXC after a frame's last byte | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, measured at the pins by `tb_capture_tail` for 1 to 10 cycles | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
-| line coverage of rtl/ | 3,693 of 3,813 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on 510cb9c (rtl/ of 8681e70), rtl/hist 194 of 194, rtl/time 248 of 248 (247 without `pps_second_edge`, which failed then), not measured again since `time_base` changed for the scaled PPS period; 3,665 lines over the first 38 on 8681e70 | runs/tb/coverage.md |
+| line coverage of rtl/ | 3,708 of 3,828 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on e39d26a, the head, every unit at 91.4% or more, rtl/time 255 of 255 and rtl/hist 194 of 194; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of e39d26a, the head: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 8e90ac0 (the head) with an empty HOME: 23 passed, 0 failed, 472 s of steps and 476 s in all, beside place and route and the netlist build (load about 10); on 19f54bc, beside one place-and-route run, 22 of 22 in 410 s | runs/ci/checks.md |

@@ -221,3 +221,26 @@ caught as well:
 - `make tb-all` was not run. The harness changes add events and a record of PPS rises, and the 46
   earlier cases passed on the changed harness, 38 of them in the coverage run and the other eight
   one by one.
+
+## Head
+
+The same command with the four PPS cases (42 cases) at `TB_JOBS=4` on e39d26a's RTL (the time base
+with its phase in units of 2^-`PERIOD_SHIFT` ns, the held-flag copy, the registered RX_DELAY
+decode), beside nothing else: every case passed, 1,262 s of cases.
+
+| unit | hit | lines | cover |
+| --- | --- | --- | --- |
+| rtl/capture | 235 | 257 | 91.4% |
+| rtl/cell | 760 | 777 | 97.8% |
+| rtl/cellbuf | 267 | 269 | 99.2% |
+| rtl/common | 147 | 147 | 100.0% |
+| rtl/flash | 397 | 413 | 96.1% |
+| rtl/hist | 194 | 194 | 100.0% |
+| rtl/link | 200 | 205 | 97.5% |
+| rtl/mgmt | 961 | 1,015 | 94.6% |
+| rtl/regbus | 198 | 202 | 98.0% |
+| rtl/time | 255 | 255 | 100.0% |
+| rtl/top | 94 | 94 | 100.0% |
+| total | 3,708 | 3,828 | 96.8%, target 90% met |
+
+Every unit is at 90% or more. The unit testbenches are still not in the figure.
