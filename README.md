@@ -187,7 +187,7 @@ misses `ref_clk` on seed 4 (Open, item 1).
 | line coverage of rtl/ | 3,708 of 3,828 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on e39d26a, the head, every unit at 91.4% or more, rtl/time 255 of 255 and rtl/hist 194 of 194; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of e39d26a, the head: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
-| CI | `.ci/run` on a clean clone of 8e90ac0 (the head) with an empty HOME: 23 passed, 0 failed, 472 s of steps and 476 s in all, beside place and route and the netlist build (load about 10); on 19f54bc, beside one place-and-route run, 22 of 22 in 410 s | runs/ci/checks.md |
+| CI | `.ci/run` on a clean clone of 57b579e with an empty HOME on an idle machine: 23 passed, 0 failed, 412 s of steps and 414 s in all | runs/ci/checks.md |
 
 ### Place and route of the upgrade
 

@@ -175,3 +175,6 @@ build: `23 passed, 0 failed`, 472 s of steps. The clone before it, of e39d26a, f
 check on one line of the PPS unit testbench written beside the search (`tb_pps_second.sv:160:
 blocking assignment to pps_in in a process resumed by posedge ref_clk`), `22 passed, 1 failed`;
 the line now drives 1 ns after the edge.
+
+`.ci/run` on a clean clone of 57b579e with an empty HOME and no other work on the machine: `23
+passed, 0 failed`, 412 s of steps and 414 s in all. This is CI's time on an idle machine.
