@@ -89,7 +89,7 @@ row says otherwise, the figures below come from trees whose rtl/ equals that of 
 run r15 on that commit. Each run record under runs/ names its commands, its tree and the machine
 load.
 
-Since the release the head has changed in four places, each with its own record. `rx_delay_ctrl`
+Since the release the RTL has changed in three places, each with its own record. `rx_delay_ctrl`
 decodes its register writes into its bus stage (runs/top/ref-logic-ooc.md). Each crossing buffer
 gives the cell core a copy of its read side's held flag from a flop of its own, proved equal to the
 flag (runs/top/pnr-upgrade.md, r16 and r17). `time_base` keeps a PPS edge's phase in units of
@@ -258,9 +258,11 @@ These are the known issues, each with its reason. None is waived.
    `lb_rdata`, eight LUT levels, 6.15 ns of routing), which seed 3 passes by 0.3%. `ref_clk` fell on
    every seed against r17 (131.72 MHz or more), whose only differences are the time base's phase
    units, which yosys proves equal at the device's parameters, and the `COMMIT` constant. The unit
-   has not changed since release 1.0, and decoding its read select into the bus stage, as the other
-   units do, has not been done yet. The release image is r15's seed 1 of 8681e70 and is not
-   affected (runs/top/pnr-upgrade.md).
+   has not changed since release 1.0. A try that decodes its read select into the bus stage, as the
+   other units do, passed the command engine's unit tests but gave the reference logic with the
+   management port 167.00, 172.06, 176.96 and 169.29 MHz out of context against 175.90 to 178.35
+   MHz without it, so it is not in the tree and no full place and route was run with it. The
+   release image is r15's seed 1 of 8681e70 and is not affected (runs/top/pnr-upgrade.md).
 2. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
    core with the histogram path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94);
    with the rewritten binning 119.33 and 121.68 MHz on seeds 2 and 3, seed 1 not routed (65a5b0c);

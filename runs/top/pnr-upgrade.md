@@ -260,3 +260,10 @@ routed netlist's source attributes: on both seeds a register of the bus stage of
 the staged address beside a 15-way AND-OR of the counters, eight LUT levels, where the other units
 now decode their read selects into the stage. The unit has not changed since release 1.0. Its read
 select is the next change to make, and it was not made before this record.
+
+A try at that change, outside the tree: `mgmt_regs` with six registered setting selects beside the
+counter selects and `lb_rdata` an AND-OR of both, with `bus_addr` kept for writes. `make
+mgmtcmd-test` passed (51 and 11 checks). `make ref-ooc REF_OOC_MGMT=1 REF_OOC_SEEDS="1 2 3 4"` gave
+`ref_clk` 167.00 (FAIL), 172.06, 176.96 and 169.29 MHz against 169, where the head gives 175.90,
+177.78, 174.13 and 178.35 MHz, so it was not taken into the tree, and the full device was not
+placed and routed with it. Its unit plants on the old read lines were not moved or run.
