@@ -313,11 +313,19 @@ void Bench::frame_ended(const SentFrame &frame)
     add_to_model(frame);
 }
 
+// The start word reaches the crossing FIFO on the fourth rising RXC edge after the SFD
+// (*Interface*, Lost clock), so a frame whose clock stops sooner is not seen and not counted.
+constexpr int kSfdEdgesSeen = 4;
+
 void Bench::frame_cut(const SentFrame &frame)
 {
-    frames_sent_[frame.port]++;
-    note("port %d clock stopped at frame byte %d of %zu (%s)", frame.port,
-         int(frame.bytes.size()) - int((frame.last_time - now_) / (8 * kPsPerNs)),
+    if (frame.cut_at < kSfdEdgesSeen) {
+        frames_sent_[frame.port]++;
+        note("port %d clock stopped %d rising edges after the SFD (%s): not seen", frame.port,
+             frame.cut_at, frame.name.c_str());
+        return;
+    }
+    note("port %d clock stopped at frame byte %d of %zu (%s)", frame.port, frame.cut_at,
          frame.bytes.size(), frame.name.c_str());
     frame_ended(frame);
 }

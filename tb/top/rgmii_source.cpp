@@ -160,6 +160,7 @@ void RgmiiSource::fire(Ps now, RgmiiPins &pins)
                 int64_t remaining = int64_t(frame_.bytes.size()) - position_;
                 frame_.last_time = now + (remaining * period_fs_ - period_fs_ / 4) / 1000;
                 frame_.cut = true;
+                frame_.cut_at = position_;
                 on_cut_(frame_);
             }
             mode_ = Mode::idle;

@@ -20,6 +20,7 @@ struct SentFrame {
     Ps sfd_time = kNever;           // rising edge carrying the SFD
     Ps last_time = kNever;          // falling edge carrying the last byte
     bool cut = false;               // the clock stopped inside the frame
+    int cut_at = -1;                // frame byte before which it stopped, the rising edges after the SFD
 };
 
 struct RgmiiPins {

@@ -1,14 +1,17 @@
-// Testbench for the receive clock cycles a capture port needs after a frame's last byte.
+// Testbench for the receive clock edges a capture port needs after a frame's last byte, and after
+// its SFD for the frame to reach the crossing FIFO at all.
 `timescale 1ns/1ps
 `default_nettype none
 
 module tb_capture_tail;
 
     parameter integer EXPECTED_TAIL = 6;    // fewest RXC cycles after the last byte that keep a frame
+    parameter integer EXPECTED_SFD = 4;     // fewest RXC rising edges after the SFD that pass its start word
     parameter integer FRAME_LENGTH = 64;
     parameter integer SEED = 1;
 
     localparam integer MAX_TAIL = 10;
+    localparam integer MAX_SFD = 8;
     localparam integer FRAME_WORDS = (FRAME_LENGTH + 7) / 8;
 
     // CLOCKS
@@ -208,23 +211,18 @@ module tb_capture_tail;
     endfunction
 
     // SCENARIO
-    // Each tail length starts from a fresh board and cell reset with RXC running, sends one good
-    // frame, gives exactly `tail` RXC cycles with RX_DV low and stops RXC low. The first of those
-    // cycles is the one whose rising edge samples RX_DV low.
-    integer tail, i, seed;
+    // Each trial starts from a fresh board and cell reset with RXC running, sends the preamble, the
+    // SFD and `bytes` frame bytes, gives exactly `tail` more RXC cycles with RX_DV low and stops RXC
+    // low. The first of those cycles is the one whose rising edge samples RX_DV low. With no frame
+    // byte and no tail, RXC stops after the falling edge that carries the SFD's high nibble, and
+    // `bytes` counts the rising edges after it.
+    integer tail, edges, i, seed;
     integer results [1:MAX_TAIL];
     integer boundary;
     real    stop_time;
 
-    initial begin
-        seed = SEED;
-        seed = $urandom(seed);
-        repeat (4) @(posedge ref_clk);
-        #(DRIVE_DELAY);
-        ref_rst = 1'b0;
-
-        for (tail = 1; tail <= MAX_TAIL; tail = tail + 1) begin
-            // Fresh reset
+    task trial(input integer bytes, input integer tail_cycles, input string name);
+        begin
             rx_rst_in = 1'b1;
             cell_rst = 1'b1;
             idle(8);
@@ -234,22 +232,22 @@ module tb_capture_tail;
             rx_rst_in = 1'b0;
             idle(300);
             check(dut.time_valid && !port_down && !xf_in_reset,
-                  $sformatf("tail %0d: port not ready after reset", tail));
+                  $sformatf("%0s: port not ready after reset", name));
 
             in_frame = 0;
             outcome = O_NONE;
+            data_words = 0;
             end_time = 0.0;
             down_time = 0.0;
             reset_time = 0.0;
             build_frame;
 
-            // Frame, tail cycles, then RXC held low
             for (i = 0; i < 7; i = i + 1)
                 pin_cycle(8'h55, 1'b1);
             pin_cycle(8'hD5, 1'b1);
-            for (i = 0; i < FRAME_LENGTH; i = i + 1)
+            for (i = 0; i < bytes; i = i + 1)
                 pin_cycle(frame[i], 1'b1);
-            idle(tail);
+            idle(tail_cycles);
             stop_time = last_rise;
 
             // The port goes down, drains and is reset as a unit
@@ -259,20 +257,32 @@ module tb_capture_tail;
             join_any
             disable wait_reset;
             check(down_time > stop_time && reset_time > down_time,
-                  $sformatf("tail %0d: no down and unit reset within 20 us of the stop", tail));
+                  $sformatf("%0s: no down and unit reset within 20 us of the stop", name));
 
             // Times from the last RXC rising edge
-
-            results[tail] = outcome;
-            $display("tail %2d: %-5s %0d data words, %0s, down at %5.1f ns, unit reset at %6.1f ns", tail,
+            $display("%0s: %-8s %0d data words, %0s, down at %5.1f ns, unit reset at %6.1f ns", name,
                      outcome_name(outcome), data_words,
                      end_time > 0.0 ? $sformatf("end word (status %0d, length %0d) at %4.1f ns", end_payload[19:16],
                                                 end_payload[13:0], end_time - stop_time) : "no end word",
                      down_time - stop_time, reset_time - stop_time);
+            end_payload = 64'd0;
+        end
+    endtask
+
+    initial begin
+        seed = SEED;
+        seed = $urandom(seed);
+        repeat (4) @(posedge ref_clk);
+        #(DRIVE_DELAY);
+        ref_rst = 1'b0;
+
+        // RXC cycles after a good frame's last byte
+        for (tail = 1; tail <= MAX_TAIL; tail = tail + 1) begin
+            trial(FRAME_LENGTH, tail, $sformatf("tail %2d", tail));
+            results[tail] = outcome;
             check(outcome == (tail >= EXPECTED_TAIL ? O_GOOD : O_CUT),
                   $sformatf("tail %0d: %0s, expected %0s", tail, outcome_name(outcome),
                             tail >= EXPECTED_TAIL ? "good" : "cut"));
-            end_payload = 64'd0;
         end
 
         // Fewest tail cycles from which every longer tail also keeps the frame
@@ -281,6 +291,20 @@ module tb_capture_tail;
             boundary = tail;
         $display("frame kept from %0d RXC cycles after its last byte, expected %0d", boundary, EXPECTED_TAIL);
         check(boundary == EXPECTED_TAIL, $sformatf("boundary %0d, expected %0d", boundary, EXPECTED_TAIL));
+
+        // RXC rising edges after the SFD: below the figure the start word never reaches the
+        // crossing FIFO, so the writer sees no frame; from it on the frame is cut and counted.
+        boundary = -1;
+        for (edges = 0; edges <= MAX_SFD; edges = edges + 1) begin
+            trial(edges, 0, $sformatf("sfd %2d", edges));
+            if (boundary < 0 && outcome != O_NONE)
+                boundary = edges;
+            check(outcome == (edges >= EXPECTED_SFD ? O_CUT : O_NONE),
+                  $sformatf("sfd %0d: %0s, expected %0s", edges, outcome_name(outcome),
+                            edges >= EXPECTED_SFD ? "cut" : "no frame"));
+        end
+        $display("start word passed from %0d RXC rising edges after the SFD, expected %0d", boundary,
+                 EXPECTED_SFD);
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
