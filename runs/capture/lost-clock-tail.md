@@ -1,4 +1,4 @@
-# RXC cycles a capture port needs after a frame's last byte
+# RXC edges a capture port needs after a frame's last byte and after its SFD
 
 *Interface*, Lost clock, gave no figure for how long RXC must keep running after a frame for the
 frame to count as complete. The figure we expected was 7 cycles, with a drop for 1 to 6. We measured
@@ -85,10 +85,58 @@ The first run of the testbench, with 7 as its expected boundary, also failed thr
 added to `tb/unit/capture/plants.txt`, because `plant.py` copies `rtl` and `tb/unit/capture` but not
 `sim/ecp5`, so a planted copy of this test would fail to build rather than fail its checks.
 
+## After the SFD
+
+*Interface*, Lost clock, did not say how long RXC must run after the SFD for a frame to be seen at
+all. A figure of one rising edge after the falling edge that carries the SFD's high nibble had been
+put forward for it. We measured 4.
+
+`tb_capture_tail` has a second sweep: for each k from 0 to 8 it sends the preamble, the SFD and k
+frame bytes, then holds RXC low, so k counts the rising edges after the SFD's falling edge. It
+asserts that no word of the frame leaves the crossing FIFO for k below `EXPECTED_SFD` (4) and that
+the frame is cut (start word out, no end word) from it on. The pipeline is the one of the table
+above: the IDDRX1F presents the SFD on edge 1, `in_byte` takes it on edge 2, the start word is
+requested on edge 3 and the crossing FIFO takes it on edge 4.
+
+`make capture-test-capture_tail` on the tree of commit 02673d5 (Verilator 5.046, 20 s):
+
+```
+sfd  0: no frame 0 data words, no end word, down at 441.2 ns, unit reset at 7586.2 ns
+sfd  3: no frame 0 data words, no end word, down at 483.9 ns, unit reset at 7628.9 ns
+sfd  4: cut      0 data words, no end word, down at 487.0 ns, unit reset at 7632.0 ns
+sfd  8: cut      0 data words, no end word, down at 410.6 ns, unit reset at 7555.6 ns
+start word passed from 4 RXC rising edges after the SFD, expected 4
+58 passed, 0 failed
+```
+
+k from 0 to 3 gives no frame and k from 4 to 8 a cut frame. The tail sweep in the same run gives the
+same boundary of 6 as before, with end words 49.2 to 81.2 ns after the last edge.
+
+At the top level the case `lost_clock_sfd` stops ports 0 to 5 after 0 to 5 rising edges and judges
+the final counters without the model: `DROP_LOST_CLOCK` is 0 on ports 0 to 3 and 1 on ports 4 and 5,
+and `LOST_CLOCK_EVENTS` is 1 on every stopped port. A long frame cut on port 7 holds a short frame
+of port 6, so the case also has a stop judged at the far end. `make tb-top CASE=lost_clock_sfd` on
+02673d5: 414 passed, 0 failed, 30 s. The harness no longer gives the reference model a frame whose
+clock stopped before its fourth byte; before, the model predicted `DROP_LOST_CLOCK` for such a frame
+and a run of the same stops (ports 0 to 7 after 0 to 7 edges, outside the tree) failed with 8
+accounting mismatches on ports 0 to 3, the design counting nothing there. No earlier case stops a
+clock that close to an SFD: the ten cases with stops give the same result lines after the change and
+none logs a frame not seen.
+
+Bad inputs, each run once and each failed:
+
+| input | result |
+| --- | --- |
+| `-GEXPECTED_SFD=1` on `tb_capture_tail` | `ERROR ... sfd 1: no frame, expected cut` and the same for 2 and 3, 55 passed, 3 failed |
+| `lost_clock_sfd` with `expect counter 0-3 DROP_LOST_CLOCK 1` (a copy outside the tree) | `FAIL final DROP_LOST_CLOCK as the case expects (port 0: 0, expected 1)` and ports 1 to 3, 410 passed, 4 failed |
+| harness built with 1 in place of 4 as the edges a frame needs (a copy outside the tree) | `FAIL drop accounting port 1 ... DROP_LOST_CLOCK 0, predicted 1` and ports 2 and 3, 411 passed, 6 failed |
+
 ## Not checked
 
-- The IDDRX1F model presents both nibbles one rising edge after the low nibble. The count assumes
+- The IDDRX1F model presents both nibbles one rising edge after the low nibble. Both counts assume
   the device does the same, and no hardware was run.
+- Only the counts at 125 MHz and tap 0 were run in the unit sweep; the top-level case has the
+  harness's own phases and taps at their factory setting.
 - Only RXC at 125 MHz with tap 0 was run. The DELAYF tap moves the sampling point inside the bit and
   not the edge count, but other taps were not run.
 - The ingress writer was not part of this testbench. The statement that a cut frame is counted as

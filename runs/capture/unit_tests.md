@@ -22,7 +22,7 @@ when every testbench is built.
 | `capture_fast` | capture_port and time_base, RX at +100 ppm, late synchronizer model | 23 | pass |
 | `capture_slow` | capture_port and time_base, RX at -100 ppm | 23 | pass |
 | `capture_pps` | as `capture_fast`, with the PPS loop slewing and then stepping the time | 24 | pass |
-| `capture_tail` | rgmii_rx_io (DELAYF and IDDRX1F models), capture_port and time_base, RXC stopped 1 to 10 cycles after a 64-byte frame | 31 | pass |
+| `capture_tail` | rgmii_rx_io (DELAYF and IDDRX1F models), capture_port and time_base, RXC stopped 1 to 10 cycles after a 64-byte frame and 0 to 8 rising edges after an SFD | 58 | pass |
 
 The FIFO runs push and pop at random rates on two unrelated clocks whose edges never meet, fill the
 FIFO to DEPTH + 1 words and drain it, try pushes that must be refused, and reset each side alone
@@ -44,8 +44,9 @@ stamp error against the time base: -0.308 to 7.680 ns
 lost clock: down 483.6 ns after stop, up 11522.2 ns after restart
 ```
 
-The `capture_tail` row comes from `make -j2 capture-test` on commit b97ad87 (every testbench passed,
-3 min 13 s). Its run is described in `runs/capture/lost-clock-tail.md`.
+The `capture_tail` row comes from `make capture-test-capture_tail` on commit 02673d5 (20 s); its
+first version, with the tail sweep alone (31 checks), passed in `make -j2 capture-test` on commit
+b97ad87 with every testbench (3 min 13 s). Its runs are described in `runs/capture/lost-clock-tail.md`.
 
 ## Stamp error bound
 
