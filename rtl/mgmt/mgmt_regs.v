@@ -43,6 +43,7 @@ module mgmt_regs (
     localparam [11:0] ADDR_MDIO_STATUS  = 12'h018;
 
     localparam integer COUNTERS = 15;
+    localparam integer SETTINGS = 6;
 
     // BUS STAGE
     // The local bus is taken into registers beside the unit and decoded from them, so a write acts
@@ -51,11 +52,13 @@ module mgmt_regs (
     reg        bus_we;
     reg [11:0] bus_addr;
     reg [31:0] bus_wdata;
+    reg        bus_read;
     reg [COUNTERS-1:0] bus_counter;     // one-hot counter of a read
+    reg [SETTINGS-1:0] bus_setting;     // one-hot setting or MDIO status of a read
     reg        bus_mdio_start;
 
-    // The counter select and the MDIO command are decoded into the stage, so a counter read is an
-    // AND-OR of registered selects and the MDIO start reaches the master from one register.
+    // Every read source and the MDIO command are decoded into the stage, so a read is an AND-OR
+    // of registered selects and the MDIO start reaches the master from one register.
     integer select;
 
     always @(posedge ref_clk or posedge ref_rst)
@@ -64,17 +67,26 @@ module mgmt_regs (
             bus_we <= 1'b0;
             bus_addr <= 12'd0;
             bus_wdata <= 32'd0;
+            bus_read <= 1'b0;
             bus_counter <= {COUNTERS{1'b0}};
+            bus_setting <= {SETTINGS{1'b0}};
             bus_mdio_start <= 1'b0;
         end else begin
             bus_req <= lb_req;
             bus_we <= lb_we;
             bus_addr <= lb_addr;
             bus_wdata <= lb_wdata;
+            bus_read <= lb_req && !lb_we;
             bus_mdio_start <= lb_req && lb_we && lb_addr == ADDR_MDIO_COMMAND;
             for (select = 0; select < COUNTERS; select = select + 1)
                 bus_counter[select] <= lb_req && !lb_we && lb_addr[11:6] == 6'h01
                                        && lb_addr[5:2] == select[3:0];
+            bus_setting[0] <= lb_req && !lb_we && lb_addr == ADDR_MAC_HIGH;
+            bus_setting[1] <= lb_req && !lb_we && lb_addr == ADDR_MAC_LOW;
+            bus_setting[2] <= lb_req && !lb_we && lb_addr == ADDR_IP;
+            bus_setting[3] <= lb_req && !lb_we && lb_addr == ADDR_UDP_PORT;
+            bus_setting[4] <= lb_req && !lb_we && lb_addr == ADDR_PHY_CONTROL;
+            bus_setting[5] <= lb_req && !lb_we && lb_addr == ADDR_MDIO_STATUS;
         end
 
     wire write = bus_req && bus_we;
@@ -125,32 +137,26 @@ module mgmt_regs (
     endgenerate
 
     // READ
-    reg [31:0] counter_word;
+    // An unmapped offset selects nothing and reads zero.
+    wire [32*SETTINGS-1:0] settings = {{mdio_busy, 15'd0, mdio_rdata}, {31'd0, phy_reset},
+                                       {16'd0, udp_port}, ip_address, mac_address[31:0],
+                                       {16'd0, mac_address[47:32]}};
+    reg [31:0] read_word;
     integer    word;
 
     always @(*) begin
-        counter_word = 32'd0;
+        read_word = 32'd0;
         for (word = 0; word < COUNTERS; word = word + 1)
-            counter_word = counter_word | (bus_counter[word] ? counts[32*word +: 32] : 32'd0);
+            read_word = read_word | (bus_counter[word] ? counts[32*word +: 32] : 32'd0);
+        for (word = 0; word < SETTINGS; word = word + 1)
+            read_word = read_word | (bus_setting[word] ? settings[32*word +: 32] : 32'd0);
     end
 
     always @(posedge ref_clk or posedge ref_rst)
         if (ref_rst)
             lb_rdata <= 32'd0;
-        else if (bus_req && !bus_we) begin
-            if (bus_counter != {COUNTERS{1'b0}})
-                lb_rdata <= counter_word;
-            else
-                case (bus_addr)
-                    ADDR_MAC_HIGH:    lb_rdata <= {16'd0, mac_address[47:32]};
-                    ADDR_MAC_LOW:     lb_rdata <= mac_address[31:0];
-                    ADDR_IP:          lb_rdata <= ip_address;
-                    ADDR_UDP_PORT:    lb_rdata <= {16'd0, udp_port};
-                    ADDR_PHY_CONTROL: lb_rdata <= {31'd0, phy_reset};
-                    ADDR_MDIO_STATUS: lb_rdata <= {mdio_busy, 15'd0, mdio_rdata};
-                    default:          lb_rdata <= 32'd0;
-                endcase
-        end
+        else if (bus_read)
+            lb_rdata <= read_word;
 
 endmodule
 
