@@ -85,8 +85,8 @@ module lvds_link (
     wire         head_in_first = in_first[in_read];
     wire         head_in_last = in_last[in_read];
     wire [127:0] head_in_data = in_data[128*in_read +: 128];
-    wire         stage_push = head_in_valid & ~stage_valid[3] & ~(head_in_first & hdr_pending) &
-                              ~flush;
+    wire         in_blocked = stage_valid[3] | (head_in_first & hdr_pending);
+    wire         stage_push = head_in_valid & ~in_blocked & ~flush;
     wire         stage_pop;
 
     // in_ready is low during a flush and for the cycle after, and the FIFO shows no word while
@@ -97,6 +97,11 @@ module lvds_link (
     wire [1:0] in_added = fifo_pop ? (in_write ? 2'b10 : 2'b01) : 2'b00;
     wire [1:0] in_valid_next = (in_valid & ~in_taken) | in_added;
 
+    // in_ready counts a word as taken whenever it is high, so it comes from staging registers
+    // only and no path runs from the FIFO's output register back into its read enable. With
+    // the entries filled in order this leaves it high when no entry is held, when it was low
+    // with an entry free, or when the head entry moves on. It is low for one cycle with an
+    // entry free after the FIFO showed no word while a blocked entry waited.
     always @(posedge sclk or posedge rst)
         if (rst) begin
             in_valid <= 2'b00;
@@ -112,7 +117,7 @@ module lvds_link (
             in_valid <= in_valid_next;
             in_read <= in_read ^ stage_push;
             in_write <= in_write ^ fifo_pop;
-            in_ready <= ~&in_valid_next;
+            in_ready <= ~|in_valid | (~in_ready & ~&in_valid) | ~in_blocked;
         end
 
     // A free input entry loads whether or not the FIFO is read, because an entry left invalid
