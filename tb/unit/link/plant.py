@@ -48,7 +48,7 @@ PLANTS = [
      [("end else if (apply_grant) begin\n                grant_pending <= 1'b0;",
        "end else if (apply_grant) begin\n                grant_pending <= 1'b1;")], "verilator"),
     ("sent-register", "link registers",
-     [("12'h00C: lb_rdata <= records_sent;", "12'h00C: lb_rdata <= records_filled;")], "verilator"),
+     [("{32{access_sent}} & records_sent", "{32{access_sent}} & records_filled")], "verilator"),
     ("ready-in-reset", "access in first cycle after reset",
      [("lb_rdata <= 32'd0;\n            ready <= 1'b0;", "lb_rdata <= 32'd0;\n            ready <= 1'b1;")],
      "verilator"),
