@@ -393,17 +393,21 @@ utilization-plant: $(TOP_BUILD)/utilization.stat
 	@echo "utilization-plant: every planted fault was caught"
 
 # EQUIVALENCE
-# One module against its own source at another commit, with every other module a black box. yosys
-# pairs registers and outputs by name and must prove each pair equal in every cycle.
+# One module against its own source at another commit, with every other module and the device's
+# primitives black boxes, at the parameters EQUIV_PARAMS gives (chparam options) or its defaults.
+# yosys pairs registers and outputs by name and must prove each pair equal in every cycle.
 EQUIV_FILE ?= rtl/capture/capture_port.v
 EQUIV_REF ?= HEAD
+EQUIV_PARAMS ?=
 EQUIV_DIR := $(TOP_BUILD)/equiv
 
 # $(1) folder, $(2) file, $(3) module, $(4) commit of the reference
 equiv_run = ( mkdir -p $(1) && git show $(4):$(2) > $(1)/gold.v && \
   yosys -q -l $(1)/equiv.log -p "read_verilog -D SYNTHESIS -lib $(filter-out $(2),$(TOP_RTL)); \
-  read_verilog -D SYNTHESIS $(1)/gold.v; rename $(3) gold; read_verilog -D SYNTHESIS $(1)/gate.v; \
-  rename $(3) gate; proc; opt_clean; async2sync; equiv_make gold gate equiv; hierarchy -top equiv; \
+  read_verilog -lib -specify +/ecp5/cells_bb.v; \
+  read_verilog -D SYNTHESIS $(1)/gold.v; $(if $(EQUIV_PARAMS),chparam $(EQUIV_PARAMS) $(3);) rename $(3) gold; \
+  read_verilog -D SYNTHESIS $(1)/gate.v; $(if $(EQUIV_PARAMS),chparam $(EQUIV_PARAMS) $(3);) rename $(3) gate; \
+  proc; memory -nomap; opt_clean; async2sync; equiv_make gold gate equiv; hierarchy -top equiv; \
   equiv_simple -seq 5; equiv_status -assert" > /dev/null 2>&1 )
 
 .PHONY: equiv equiv-plant

@@ -136,8 +136,13 @@ module async_fifo #(
     wire [A:0] rd_ptr_after = rd_ptr_plus + {{A{1'b0}}, 1'b1};
     wire [A:0] wr_ptr_now = gray_to_binary(wr_gray_sync);
     wire [A:0] held = wr_ptr_seen - out_ptr;
-    wire [A:0] held_less = wr_ptr_seen - out_ptr - {{A{1'b0}}, 1'b1};
-    wire [A:0] held_less2 = wr_ptr_seen - out_ptr - {{(A-1){1'b0}}, 2'd2};
+    // Each less term is one carry chain, so no chain feeds another. wr - out - 1 is wr + ~out,
+    // and wr - out - 2 adds the all-ones word to that in carry-save form first.
+    wire [A:0] out_inverse = ~out_ptr;
+    wire [A:0] held_less = wr_ptr_seen + out_inverse;
+    wire [A:0] save_sum = ~(wr_ptr_seen ^ out_inverse);
+    wire [A-1:0] save_carry = wr_ptr_seen[A-1:0] | out_inverse[A-1:0];
+    wire [A:0] held_less2 = save_sum + {save_carry, 1'b0};
     wire       stay_differs = rd_gray != wr_gray_sync;
     wire       step_differs = rd_gray_plus != wr_gray_sync;
 
