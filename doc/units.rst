@@ -1450,7 +1450,8 @@ the EBR output register, which needs a depth of 512 and a width that is a multip
    * - read
      - ``rd_clk``, ``rd_rst``, ``rd_en``, ``rd_data``, ``rd_valid``, ``rd_count``, ``rd_in_reset``
      - first-word fall-through, and ``rd_count`` counts a new word two cycles after its write
-       pointer has crossed
+       pointer has crossed, or three with ``COUNT_STAGE``, which the link's output FIFO sets and
+       which needs ``OUTPUT_REGISTER``
 
 ``crossing_buffer`` has the same ports and reset rule, with the block RAM on the read clock. An
 ``async_fifo`` of depth D (2 to the power ``DEPTH_LOG2``) holds D + 2 words, because the EBR output word

@@ -10,7 +10,7 @@ REGBUS_RTL := rtl/common/reset_sync.v rtl/common/sync_bits.v $(sort $(wildcard r
 VERILATOR_TB := verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style
 
 # Unit testbenches: sources, top module and parameters of each run
-CAPTURE_TESTS := sync fifo_small fifo_full fifo_fast fifo_wide time pps_fast pps_slow pps_second pps_second_scaled \
+CAPTURE_TESTS := sync fifo_small fifo_full fifo_fast fifo_wide fifo_staged time pps_fast pps_slow pps_second pps_second_scaled \
 	regbus capture_fast capture_slow capture_pps capture_tail
 capture_sync_SRC := $(CAPTURE_TB)/tb_sync.sv rtl/common/reset_sync.v rtl/common/sync_bits.v
 capture_sync_TOP := tb_sync
@@ -25,6 +25,11 @@ capture_fifo_fast_OPT := -GRD_HALF=3302
 capture_fifo_wide_SRC := $(capture_fifo_small_SRC)
 capture_fifo_wide_TOP := tb_async_fifo
 capture_fifo_wide_OPT := -GDEPTH_LOG2=9 -GWIDTH=144 -GRD_HALF=6250
+# The link's shape and clocks, with the write pointer decoded over two read cycles
+capture_fifo_staged_SRC := $(capture_fifo_small_SRC) sim/ecp5/DP16KD.v
+capture_fifo_staged_TOP := tb_async_fifo
+capture_fifo_staged_OPT := -GDEPTH_LOG2=9 -GWIDTH=144 -GWR_HALF=5468 -GRD_HALF=3280 -GOUTPUT_REGISTER=1 \
+	-GCOUNT_STAGE=1
 capture_time_SRC := $(CAPTURE_TB)/tb_time_base.sv $(TIME_RTL)
 capture_time_TOP := tb_time_base
 # The PPS runs use a period of 1/512 s, and ref_clk 50 ppm off nominal either way.

@@ -4,7 +4,8 @@
 module async_fifo #(
     parameter WIDTH = 72,
     parameter DEPTH_LOG2 = 9,
-    parameter OUTPUT_REGISTER = 0       // 1 reads through the EBR output register
+    parameter OUTPUT_REGISTER = 0,      // 1 reads through the EBR output register
+    parameter COUNT_STAGE = 0           // 1 decodes the write pointer over two read cycles
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -134,7 +135,51 @@ module async_fifo #(
     wire       array_free = OUTPUT_REGISTER ? (~array_valid | mid_free) : mid_free;
     wire       rd_load = ram_ready & array_free;
     wire [A:0] rd_ptr_after = rd_ptr_plus + {{A{1'b0}}, 1'b1};
-    wire [A:0] wr_ptr_now = gray_to_binary(wr_gray_sync);
+    wire [A:0] wr_ptr_now;
+
+    // WRITE POINTER DECODE
+    // With COUNT_STAGE each bit first takes the XOR of the Gray bits from the top of its group of
+    // four down to it, in a register, and the next cycle adds the group sums above it. yosys maps
+    // the one-cycle decode to a LUT chain the length of the pointer, which a fast read clock
+    // cannot always afford once the chain is spread out. rd_count then follows the write pointer
+    // a cycle later, still no later than the word itself with the EBR output register.
+    genvar position;
+    generate
+        if (COUNT_STAGE) begin : staged
+            reg  [A:0] part_seen;       // Gray bits from the top of the group, summed
+            wire [A:0] part_now;
+
+            for (position = 0; position <= A; position = position + 1) begin : decode
+                localparam integer GROUP = (A - position) / 4;
+                localparam integer TOP = A - 4 * GROUP;
+                reg above;
+                integer upper;
+
+                always @(*) begin
+                    above = 1'b0;
+                    for (upper = 0; upper < GROUP; upper = upper + 1)
+                        above = above ^ part_seen[A - 4 * upper - 3];
+                end
+
+                assign part_now[position] = ^wr_gray_sync[TOP:position];
+                assign wr_ptr_now[position] = above ^ part_seen[position];
+            end
+
+            always @(posedge rd_clk or posedge rd_hold)
+                if (rd_hold)
+                    part_seen <= 0;
+                else
+                    part_seen <= part_now;
+        end else begin : direct
+            assign wr_ptr_now = gray_to_binary(wr_gray_sync);
+        end
+
+        // The staged count keeps up with a word only if the EBR output register delays it too
+        if (COUNT_STAGE && !OUTPUT_REGISTER) begin : bad_count_stage
+            async_fifo_count_stage_needs_output_register mismatch ();
+        end
+    endgenerate
+
     wire [A:0] held = wr_ptr_seen - out_ptr;
     // Each less term is one carry chain, so no chain feeds another. wr - out - 1 is wr + ~out,
     // and wr - out - 2 adds the all-ones word to that in carry-save form first.

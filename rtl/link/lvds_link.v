@@ -46,7 +46,7 @@ module lvds_link (
     wire [9:0]   fifo_count;
     wire         fifo_in_reset;
 
-    async_fifo #(.WIDTH(144), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1)) output_fifo (
+    async_fifo #(.WIDTH(144), .DEPTH_LOG2(9), .OUTPUT_REGISTER(1), .COUNT_STAGE(1)) output_fifo (
         .wr_clk(cell_clk), .wr_rst(cell_rst), .wr_en(of_wr), .wr_data(of_data),
         .wr_free(of_free), .wr_in_reset(of_reset),
         .rd_clk(sclk), .rd_rst(rst), .rd_en(in_ready), .rd_data(fifo_data),

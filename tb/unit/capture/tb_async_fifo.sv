@@ -9,6 +9,10 @@ module tb_async_fifo;
     parameter WR_HALF = 4000;       // even, so write edges never meet read edges
     parameter RD_HALF = 5556;
     parameter CYCLES = 200000;
+    parameter OUTPUT_REGISTER = 0;
+    parameter COUNT_STAGE = 0;
+
+    localparam integer CAPACITY = (1 << DEPTH_LOG2) + 2 + OUTPUT_REGISTER;
 
     localparam DEPTH = 1 << DEPTH_LOG2;
 
@@ -34,7 +38,8 @@ module tb_async_fifo;
     wire             wr_in_reset;
     wire             rd_in_reset;
 
-    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .OUTPUT_REGISTER(OUTPUT_REGISTER),
+                 .COUNT_STAGE(COUNT_STAGE)) dut (
         .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_en(wr_en), .wr_data(wr_data),
         .wr_free(wr_free), .wr_in_reset(wr_in_reset),
         .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_en(rd_en), .rd_data(rd_data),
@@ -58,7 +63,7 @@ module tb_async_fifo;
         check_name[C_HELD] = "held side accepts nothing";
         check_name[C_WR_FREE] = "wr_free never overstates";
         check_name[C_RD_COUNT] = "rd_count never overstates";
-        check_name[C_FULL] = "holds exactly DEPTH+2 words";
+        check_name[C_FULL] = "holds exactly its capacity";
         check_name[C_DRAIN] = "drains completely";
         check_name[C_FIRST_PUSH] = "push in first cycle after release";
         check_name[C_FIRST_POP] = "pop in first cycle after release";
@@ -98,7 +103,8 @@ module tb_async_fifo;
         if (wr_rst || wr_edges_in_rd_reset > 3)
             check(C_HELD, wr_in_reset, "write side not held by a reset");
         if (!wr_in_reset && !rd_in_reset && wr_edges_since_reset > 3)
-            check(C_WR_FREE, wr_free + (tail - head) <= DEPTH + rd_valid + dut.mid_valid, "wr_free above true room");
+            check(C_WR_FREE, wr_free + (tail - head) <= DEPTH + rd_valid + dut.mid_valid
+                                        + (OUTPUT_REGISTER != 0 && dut.array_valid), "wr_free above true room");
         if (wr_in_reset)
             check(C_HELD, wr_free == 0, "wr_free nonzero in reset");
         if (wr_en && !wr_in_reset && wr_free != 0) begin
@@ -183,7 +189,7 @@ module tb_async_fifo;
         check(C_FIRST_POP, rd_en && !rd_valid, "no pop request in first cycle");
         @(posedge rd_clk);
         #2;
-        check(C_FIRST_POP, rd_count <= tail - head && rd_count <= DEPTH + 2, "count broken by first pop");
+        check(C_FIRST_POP, rd_count <= tail - head && rd_count <= CAPACITY, "count broken by first pop");
         force_pop = 1'b0;
     end
 
@@ -219,8 +225,8 @@ module tb_async_fifo;
             push_percent = 100;
             for (i = 0; i < 4 * DEPTH + 50; i = i + 1)
                 @(negedge wr_clk);
-            check(C_FULL, tail - head == DEPTH + 2 && wr_free == 0 && rd_valid
-                  && rd_count == DEPTH + 2, "full level wrong");
+            check(C_FULL, tail - head == CAPACITY && wr_free == 0 && rd_valid
+                  && rd_count == CAPACITY, "full level wrong");
         end
     endtask
 
