@@ -69,7 +69,7 @@ a clean checkout.
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
 | `make reset-crossings`, `make reset-crossings-plant` | every load of a reset level or held flag in logic of another clock, on the synthesized netlist, must be an asynchronous set or reset pin or the first flop of a two-flop synchronizer; and its plants (two rewired netlists, two planted RTL changes on a small probe, a missing module and a missing clock pair) |
 | `make hold-copy-proof`, `make hold-copy-plant` | proof by induction that the copy of a held flag equals the flag in every cycle, and its plant (the copy reset to the wrong value) |
-| `make equiv EQUIV_FILE=file EQUIV_REF=commit`, `make equiv-plant` | one RTL module proved equal in every cycle, register for register, to its source at another commit (yosys `equiv_simple`, other modules as black boxes), and its plant (a capture-port skip threshold moved by one bit) |
+| `make equiv EQUIV_FILE=file EQUIV_REF=commit [EQUIV_PARAMS="-set NAME value ..."]`, `make equiv-plant` | one RTL module proved equal in every cycle, register for register, to its source at another commit, at the given parameters (yosys `equiv_simple`, other modules and the device primitives as black boxes, memories mapped), and its plant (a capture-port skip threshold moved by one bit) |
 | `make top-identity-plant` | synthesis identity refused without git or with a malformed `RELEASE` file |
 | `make mutation-draw N=k SEED=s UNDER=folder` | appends k planted-fault rows to tests/mutation/table.tsv, drawn from the RTL under the folder (rtl/ by default) |
 | `make host-test`, `make host-plants` | the host tool's tests against the protocol model server, and its planted faults |
@@ -89,15 +89,19 @@ row says otherwise, the figures below come from trees whose rtl/ equals that of 
 run r15 on that commit. Each run record under runs/ names its commands, its tree and the machine
 load.
 
-Since the release the RTL has changed in three places, each with its own record. `rx_delay_ctrl`
+Since the release the RTL has changed in six places, each with its own record. `rx_delay_ctrl`
 decodes its register writes into its bus stage (runs/top/ref-logic-ooc.md). Each crossing buffer
 gives the cell core a copy of its read side's held flag from a flop of its own, proved equal to the
 flag (runs/top/pnr-upgrade.md, r16 and r17). `time_base` keeps a PPS edge's phase in units of
 2^-`PERIOD_SHIFT` ns, so the testbench's 1/1,024 s period is exact, and yosys proves it equal to the
 released module at the device's parameters (runs/capture/pps-second-edge.md). Four PPS cases and a
-check of testbench drives at the clock edge were added. The last build-input commit is e39d26a.
-Its place and route (r18) meets every clock on the committed seed 1 and on seeds 2 and 3, and
-misses `ref_clk` on seed 4 (Open, item 1).
+check of testbench drives at the clock edge were added. `mgmt_regs` decodes every read source into
+its bus stage (runs/top/ref-logic-ooc.md). The link's `in_ready` comes from staging registers only,
+the output FIFO's read-count terms are one carry chain each, proved equal to the earlier module, and
+the FIFO decodes its write pointer over two read cycles (`COUNT_STAGE`), so its count shows a word a
+cycle later (runs/link/ready-chain.md). The last build-input commit is 8cdb54a. Its place and route
+(r21) meets every clock on the committed seed 1 and on seeds 2 and 3, and misses `link_sclk` on
+seed 4 (Open, item 1).
 
 ### Built
 
@@ -159,7 +163,7 @@ misses `ref_clk` on seed 4 (Open, item 1).
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | 50 of 50 pass on e39d26a, the head's RTL, with 266,570 checks in 24 min at three cases at a time: the 46 of the release (259,048 checks on 8681e70 and on bfd8719 as well) and four PPS cases, among them `pps_second_edge` once the scaled PPS period was made exact; every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/capture/pps-second-edge.md |
+| top-level cases | 51 of 51 pass on 8cdb54a, the head's RTL, with 266,984 checks in 23 min at three cases at a time: the 46 of the release (259,048 checks on 8681e70 and on bfd8719 as well), four PPS cases and `lost_clock_sfd`; 50 of 50 with 266,570 checks on e39d26a; every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/capture/pps-second-edge.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 8681e70 with the same records, checks and latencies as on 2d7cf89 (rtl/ of r13), 463 to 561 s a case | runs/tb/full-length.md |
@@ -185,7 +189,7 @@ misses `ref_clk` on seed 4 (Open, item 1).
 | RXC after a frame's last byte and after its SFD | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, and is not seen or counted when RXC stops fewer than 4 rising edges after its SFD, measured at the pins by `tb_capture_tail` for 1 to 10 cycles and 0 to 8 edges on 02673d5; `lost_clock_sfd` (414 checks, passed alone on 02673d5) shows the counters of stops 0 to 5 edges after an SFD | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
 | line coverage of rtl/ | 3,708 of 3,828 lines (96.8%) against 90% over 42 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble` and four PPS cases) on e39d26a, the head, every unit at 91.4% or more, rtl/time 255 of 255 and rtl/hist 194 of 194; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
-| netlist smoke test | `short` on the synthesized netlist of e39d26a, the head: 6,473 passed, 0 failed, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md |
+| netlist smoke test | `short` on the synthesized netlist of 8cdb54a, the head: 6,473 passed, 0 failed, as on a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
 | CI | `.ci/run` on a clean clone of 57b579e with an empty HOME on an idle machine: 23 passed, 0 failed, 412 s of steps and 414 s in all | runs/ci/checks.md |
 
@@ -223,11 +227,14 @@ After the release, with the changes named in the status above:
 | r16, ed82c81 (decode) | `cell_clk` 90.63 FAIL | every clock | every clock | every clock |
 | r17, bfd8719 (held-flag copy) | every clock | every clock | every clock | `link_sclk` 142.47 FAIL |
 | r18, e39d26a (PPS phase units) | every clock | every clock | every clock | `ref_clk` 125.16 FAIL |
+| r20, a84f533 (read select, ready, read count) | `link_sclk` 141.18 FAIL | every clock | every clock | every clock |
+| r21, 8cdb54a (staged write pointer decode) | every clock | every clock | every clock | `link_sclk` 145.77 FAIL |
 
 r17 gave `cell_clk` 13% to 15% of margin on every seed (103.28 MHz or more), against 6.4% to 11.3% in
-r16. r18's seed 1 gives `ref_clk` 136.28, `cell_clk` 98.54, `link_sclk` 161.03 and `mgmt_rx_clk`
-145.52 MHz. Hold, crossings, the histogram area and the frozen plan passed on every seed of the
-three runs (runs/top/pnr-upgrade.md).
+r16. r20 raised `ref_clk` to 137.44 MHz or more on every seed, with no worst path left in
+`mgmt_regs`. r21's seed 1 gives `ref_clk` 143.37, `cell_clk` 100.48, `link_sclk` 161.66 and
+`mgmt_rx_clk` 223.36 MHz. Hold, crossings, the histogram area and the frozen plan passed on every seed
+of the five runs (runs/top/pnr-upgrade.md).
 
 Utilization by unit (`make utilization` in CI on 19f54bc, rtl/ of 8681e70, LUT-equivalents from a
 synthesis that keeps the hierarchy):
@@ -253,16 +260,14 @@ The writers' binning is counted with the capture ports, whose group holds the in
 
 These are the known issues, each with its reason. None is waived.
 
-1. **`ref_clk` on seed 4 of the head.** r18 on e39d26a meets every clock on seeds 1 to 3, and seed 4
-   misses `ref_clk` at 125.16 MHz of 127 on the read path of `mgmt_regs` (the staged address into
-   `lb_rdata`, eight LUT levels, 6.15 ns of routing), which seed 3 passes by 0.3%. `ref_clk` fell on
-   every seed against r17 (131.72 MHz or more), whose only differences are the time base's phase
-   units, which yosys proves equal at the device's parameters, and the `COMMIT` constant. The unit
-   has not changed since release 1.0. A try that decodes its read select into the bus stage, as the
-   other units do, passed the command engine's unit tests but gave the reference logic with the
-   management port 167.00, 172.06, 176.96 and 169.29 MHz out of context against 175.90 to 178.35
-   MHz without it, so it is not in the tree and no full place and route was run with it. The
-   release image is r15's seed 1 of 8681e70 and is not affected (runs/top/pnr-upgrade.md).
+1. **`link_sclk` on seed 4 of the head.** r21 on 8cdb54a meets every clock on seeds 1 to 3, and seed
+   4 misses `link_sclk` at 145.77 MHz of 152.44 on the link's staging: five LUT levels from a
+   register of the record state through the shift decision into a staging flag, 6.86 ns with 5.57 ns
+   of routing, one LUT placed eight columns from the rest. The same logic is the worst `link_sclk`
+   path of seeds 2 and 3 with 6.30 and 6.15 ns, and it has not changed since release 1.1. The
+   `ref_clk` miss of r18's seed 4 (`mgmt_regs`' read, eight LUT levels) is gone: r20 and r21 meet
+   `ref_clk` on every seed at 130.26 MHz or more, none through `mgmt_regs` (runs/top/pnr-upgrade.md).
+   The release image is r15's seed 1 of 8681e70 and is not affected.
 2. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
    core with the histogram path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94);
    with the rewritten binning 119.33 and 121.68 MHz on seeds 2 and 3, seed 1 not routed (65a5b0c);
@@ -291,12 +296,13 @@ These are the known issues, each with its reason. None is waived.
 5. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
    reference reset uses the stand-in master, because a UDP command takes about 2 us; the
    histogram read in the first cycle after a cell reset is the exception and goes over UDP.
-6. **Output FIFO ready chain.** The ready chain from the link's staging through the output FIFO's
-   three output stages missed `link_sclk` on seed 4 of r14 (133.01 MHz of 152.44) and of r17 (142.47
-   MHz, six LUT levels and 5.54 ns of routing), and passed on every seed of r15 with nothing changed
-   in it, so it is a placement risk of every netlist. Cutting it costs throughput, and a shortfall in
-   the staging turns into filler words in records, or needs a skid stage whose analysis has not
-   been done (runs/top/pnr-upgrade.md).
+6. **Output FIFO paths.** The link's `in_ready` now comes from staging registers only, the read
+   count is one carry chain a term and the write pointer decode spans two read cycles, and no worst
+   path of r21 runs through the FIFO. The paths behind the r14 and r17 misses were read from names
+   that yosys gives after neighbouring signals, and the r14 and r17 logs are gone, so which of these
+   paths they were is argued from the r18 and r20 logs, not proved. The staged decode has no proof;
+   it rests on an argument, the FIFO and link unit tests and the top-level cases
+   (runs/link/ready-chain.md).
 7. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
 8. **Weaknesses found and kept listed:**

@@ -1,4 +1,4 @@
-# Output FIFO ready chain
+# Output FIFO ready chain, read count and write pointer decode
 
 `in_ready` is the output FIFO's read enable and a flop of its own. Until this change it was set from
 `~&in_valid_next`, so its cone held the FIFO's `rd_valid` (through `fifo_pop`) as well as the
@@ -95,6 +95,72 @@ A local copy of `async_fifo` with each count subtractor as one carry chain (`wr_
 227.63 MHz before the change and 226.50 to 231.21 MHz after it on the same four seeds. Its worst
 paths are then in the link's header, credit and register logic.
 
+## Read count
+
+The read count is now one carry chain a term. `held_less` (`wr_ptr_seen - out_ptr - 1`) is
+`wr_ptr_seen + ~out_ptr`, and `held_less2` adds the all-ones word to that sum in carry-save form
+(a sum word `~(wr ^ ~out)` and a carry word `wr | ~out` shifted up by one) before a single chain, so
+no register has a logic path through two chains. No register was added or removed, so `make equiv`
+pairs every register with its counterpart at 3c5038f:
+
+| shape (`EQUIV_PARAMS`) | result |
+| --- | --- |
+| link, `-set DEPTH_LOG2 9 -set OUTPUT_REGISTER 1 -set WIDTH 144` | 1,052 equivalence cells proven, 0 unproven |
+| management receiver, `-set DEPTH_LOG2 4 -set WIDTH 10` | 202 proven, 0 unproven |
+| defaults (`DEPTH_LOG2` 9, `WIDTH` 72) | 699 proven, 0 unproven |
+| link shape with the carry word's low bit set (a copy of the file, run once) | `Unproven ... held_less2_gold [0]`, `equiv: FAIL` |
+
+`make equiv` had to map memories and read the device primitives as black boxes to run on this
+module, and it now takes `EQUIV_PARAMS`. Its plant on the capture port is still caught.
+
+`make link-ooc LINK_OOC_TAG=r<n> LINK_OOC_SEED=<n>` on commit a84f533 (this and the `in_ready`
+change), four seeds side by side:
+
+| seed | `sclk` | worst `sclk` path | `cell_clk` |
+| --- | --- | --- | --- |
+| 1 | 219.93 MHz | the write pointer's Gray-to-binary conversion (`async_fifo.v` line 137) | 215.98 MHz |
+| 2 | 207.90 MHz | staging flags (`lvds_link.v` line 145) | 211.60 MHz |
+| 3 | 233.37 MHz | credit sum (`lvds_link.v` lines 315 to 326) | 205.00 MHz |
+| 4 | 224.77 MHz | credit sum | 213.86 MHz |
+
+The read count is the worst path on no seed. `make capture-test-fifo_full capture-test-fifo_fast
+capture-test-fifo_wide link-test` pass on a84f533 (10, 10, 10 and 17 checks at each of the four
+bank 7 delays).
+
+## Write pointer decode
+
+With the read count shortened, r20's seed 1 missed `link_sclk` on the read side's Gray-to-binary
+decode of the write pointer, seven LUT4 in a ripple spread over ten rows (runs/top/pnr-upgrade.md).
+The decode feeds only `wr_ptr_seen`, and so the count. `COUNT_STAGE` splits it over two read cycles:
+each bit first registers the XOR of the Gray bits from the top of its group of four down to it, and
+the next cycle adds the group sums above it, at most two LUT levels in either cycle. `rd_count`
+then shows a new word a cycle later. It never overstates, because the count only lags, and it still
+counts a word by the cycle the word is shown, because with `OUTPUT_REGISTER` the word passes the EBR
+output register too: a word loaded in cycle t is shown from t + 3, and `wr_ptr_seen` holds it from
+t + 1. Without `OUTPUT_REGISTER` the word is shown a cycle sooner, so the module refuses
+`COUNT_STAGE` alone. The link's start rule reads the count, so a start can come a cycle later, never
+sooner. The management receiver's FIFO keeps the one-cycle decode, and the module without
+`COUNT_STAGE` is proved equal to 3c5038f at the three shapes above.
+
+`tb_async_fifo` now takes `OUTPUT_REGISTER` and `COUNT_STAGE`, and a new run, `fifo_staged`, has the
+link's shape (512 x 144, EBR output register) with the write clock at 91.4 MHz and the read clock at
+152.4 MHz: 10 passed, 0 failed on 8cdb54a. Its checks were seen to fail twice: with `COUNT_STAGE`
+and no EBR output register (`rd_count never overstates`, whose bound also needs the count to cover a
+shown word, 9 passed, 1 failed), and with the group sums left out of the decode (a copy of the file,
+the same check failing from 291,921 ns). The testbench's room bound had no term for the EBR output
+register's word and failed with it at first (`wr_free never overstates`), which was a fault of the
+bound. `make link-test` 17 of 17 at each of the four delays, `make link-plant` 19 of 19, `make lint`
+clean.
+
+`make link-ooc LINK_OOC_TAG=st<n> LINK_OOC_SEED=<n>` on 8cdb54a:
+
+| seed | `sclk` | worst `sclk` path | `cell_clk` |
+| --- | --- | --- | --- |
+| 1 | 208.64 MHz | from a reset synchronizer | 214.92 MHz |
+| 2 | 223.31 MHz | credit sum | 209.82 MHz |
+| 3 | 210.13 MHz | from a reset synchronizer | 200.68 MHz |
+| 4 | 227.43 MHz | from a reset synchronizer | 198.45 MHz |
+
 `make link-test` passes all 17 checks at every bank 7 delay, before and after, with 405 good
 records, 2 filled, 1 cut and 156,413 link words each time. `make link-lint` is clean. `make
 link-plant` catches 19 of 19. The unchanged tree gave 17 of 18 there, because the `sent-register`
@@ -120,10 +186,11 @@ and of those in which the FIFO had a word waiting. The unit testbench gives 414 
 
 ## Not checked
 
-- No full-device place and route was run with the change, so its effect on the seed 4 miss is
-  unknown. If the miss was the read count, as argued above, this change does not fix it.
-- The read-count change in `async_fifo` was only timed. The FIFO is shared with the capture ports
-  and the management port, so it needs their tests and its own review before it goes in.
+- The full device was placed and routed with the ready and read-count changes in r20 and with the
+  staged decode in r21 (runs/top/pnr-upgrade.md).
+- The staged decode has no proof. It rests on the argument above, `fifo_staged`, the link unit
+  tests and the top-level cases.
+- The carry-save form is proved equal at three shapes only, not for every `DEPTH_LOG2`.
 - Hold is not reported by these out-of-context runs, and the gearing and pins are untimed here.
 - The held-header case with staging not full cannot occur with records of 10 link words or more, so
   no test reaches it.

@@ -165,3 +165,14 @@ failed, every plant caught, 19 min at a load of 6 to 9.
 `make tb-all TB_JOBS=3` on e39d26a's RTL (the registered RX_DELAY decode, the held-flag copy and the
 time base's PPS phase units), 50 cases with the four PPS cases: 50 passed, 266,570 checks, 0
 failed, in 24 min beside place and route (load 10 to 14). `pps_second_edge` passed 734 checks.
+
+## The head with the read select and the output FIFO changes
+
+`make tb-all TB_JOBS=4` runs 51 cases, `lost_clock_sfd` added (runs/capture/lost-clock-tail.md).
+
+| tree | `make tb-all` | `make tb-plants` |
+| --- | --- | --- |
+| a84f533 (read select, `in_ready`, read count) | 51 of 51 passed, 24 min beside place and route | 61 of 61 caught, 16 min |
+| 8cdb54a (and the staged write pointer decode) | 51 of 51 passed, 266,984 checks, 23 min beside place and route and the netlist run (load 5 to 9) | see below |
+
+The check counts of the a84f533 run were not kept, because the next run wrote over its list.

@@ -267,3 +267,76 @@ mgmtcmd-test` passed (51 and 11 checks). `make ref-ooc REF_OOC_MGMT=1 REF_OOC_SE
 `ref_clk` 167.00 (FAIL), 172.06, 176.96 and 169.29 MHz against 169, where the head gives 175.90,
 177.78, 174.13 and 178.35 MHz, so it was not taken into the tree, and the full device was not
 placed and routed with it. Its unit plants on the old read lines were not moved or run.
+
+## r19: stopped
+
+`make pnr SEEDS="1 2 3 4" -j4` on 3c5038f, the read select alone, was stopped during placement once
+the output FIFO changes below were ready, so that one run would carry every fix. It gave no figure.
+
+## r20: read select, output FIFO ready and read count
+
+Commit a84f533's synthesis inputs: r18's plus `mgmt_regs` decoding every read source into its bus
+stage (runs/top/ref-logic-ooc.md), the link's `in_ready` from staging registers only, and the output
+FIFO's read-count terms as one carry chain each (runs/link/ready-chain.md). `make pnr SEEDS="1 2 3
+4" -j4` in the working tree, 28 min, beside `make tb-all`, the netlist run and `make tb-plants`, at a
+load of 4 to 9.
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127.00 | 137.44 | 138.39 | 140.55 | 145.12 |
+| `cell_clk` | 91.44 | 96.39 | 103.98 | 102.29 | 97.63 |
+| `link_sclk` | 152.44 | 141.18 FAIL | 175.93 | 161.34 | 166.09 |
+| `mgmt_rx_clk` | 125.00 | 208.07 | 208.20 | 214.73 | 200.60 |
+| receive clocks 0 to 7 | 125.00 | 151.54 or more | 158.13 or more | 160.51 or more | 160.03 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings, floorplan, frozen | | 29 of 29, pass, 4 of 4 | the same | the same | the same |
+| time reload toggle, worst | 10.81 ns | 5.87 ns | 5.65 ns | 5.78 ns | 5.66 ns |
+
+`ref_clk` rose on every seed (137.44 MHz or more, against 125.16 to 136.28 in r18), and its worst
+paths left `mgmt_regs`: the management network layer's offset into its frame-kind decision on seeds 1
+to 3 (7.12 to 7.28 ns), and on seed 4 a receive delay direction register into its stage beside
+the pins (6.89 ns, 6.50 ns of routing). Seed 1 missed `link_sclk` on
+the read side's Gray-to-binary decode of the output FIFO's write pointer, which the read-count change
+left as the longest logic behind the FIFO's synchronizer:
+
+    seed 1  link_sclk  7.08 ns (5.43 routing)  wr_gray_sync -> 7 LUT4, (25,57) (25,51) (26,60) (22,49) (23,49) (26,56) -> wr_ptr_seen
+
+yosys maps the decode as a ripple, one LUT a bit, and the placer spread it over ten rows. Two forms
+that keep the decode in one cycle were tried on the FIFO alone before the next run. A `(* keep *)` on
+four-bit group sums, and the per-bit XOR reductions in place of the ripple, both left five LUT levels
+from the synchronizer to `wr_ptr_seen` in `synth_ecp5 -nowidelut`, the same as the ripple, so neither
+went in. The decode now spans two read cycles (`COUNT_STAGE`, runs/link/ready-chain.md). The pnr logs
+of r20 were overwritten by r21; the figures above come from the saved summaries and checks, and the
+router times were not kept.
+
+## r21: the head, with the staged write pointer decode
+
+Commit 8cdb54a's synthesis inputs: r20's plus `COUNT_STAGE` on the link's output FIFO
+(runs/link/ready-chain.md). `make pnr SEEDS="1 2 3 4" -j4` in the working tree, 24 min, beside `make
+tb-all` and the netlist run, at a load of 5 to 9. `make pnr` passed: the committed seed and two others
+meet every clock.
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127.00 | 143.37 | 136.56 | 137.40 | 130.26 |
+| `cell_clk` | 91.44 | 100.48 | 104.42 | 103.55 | 103.86 |
+| `link_sclk` | 152.44 | 161.66 | 158.78 | 162.47 | 145.77 FAIL |
+| `mgmt_rx_clk` | 125.00 | 223.36 | 180.77 | 182.58 | 180.15 |
+| receive clocks 0 to 7 | 125.00 | 157.46 or more | 160.03 or more | 155.62 or more | 161.66 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings, floorplan, frozen | | 29 of 29, pass, 4 of 4 | the same | the same | the same |
+| histogram bridge, worst net toward ref / cell | | 1.95 / 1.96 ns | 1.73 / 2.18 ns | 1.71 / 1.98 ns | 1.52 / 2.21 ns |
+| time reload toggle, worst | 10.81 ns | 5.30 ns | 5.51 ns | 5.69 ns | 5.86 ns |
+| router1 | | 831 s | 860 s | 714 s | 854 s |
+
+No worst path of any seed runs through the output FIFO's decode or count. Seed 4 missed `link_sclk`
+on the link's staging, five LUT4 between a register of the record state (`lvds_link.v` lines 256 to
+294) and a staging flag (lines 145 to 169), ends read from the routed netlist's source attributes:
+
+    seed 4  link_sclk  6.86 ns (5.57 routing)  record state (24,65) -> (24,54) -> (24,64) x2 -> (16,50) -> (24,65) staging flag
+
+The logic is the shift decision (`shift` from `in_record`, `source_live`, `half` and the head
+entry's flags) into the next staging flags. It sits in one column but for one LUT placed eight
+columns away, and the same family is the worst `link_sclk` path of seeds 2 and 3 (6.30 and 6.15 ns).
+It was not changed. The worst `ref_clk` paths are now the command engine (seeds 1 and 3), the
+reference reset's fan-out (seeds 2 and 4) and none in `mgmt_regs`.

@@ -247,3 +247,36 @@ is gone from a synthesis of the unit alone.
 The same warning came from `flash_ctrl`, whose write and read stages shared the loop variable
 `select`. The read stage now has `read_select`, and `make equiv EQUIV_FILE=rtl/flash/flash_ctrl.v
 EQUIV_REF=c5ab317` proved the module equal to its previous commit, 734 of 734 cells.
+
+## Management register read select
+
+r18 seed 4 missed `ref_clk` on the read of `mgmt_regs`, from its bus stage into `lb_rdata` through
+eight LUT levels, and seed 3 passed the same path by 0.3%. The unit now decodes every read source
+into the bus stage: 15 counter selects, five setting selects and the MDIO status select, one-hot,
+and a registered read flag that enables `lb_rdata`. The read word is the AND-OR of the selects, so it
+still answers two cycles after `lb_req` with the registers as they stand one cycle after it. An
+unmapped offset selects nothing and reads zero. The write decode keeps `bus_addr`.
+
+On the whole design's synthesis (`make synth` on the tree of 3c5038f) the deepest path into
+`mgmt_regs`' `lb_rdata` is five LUT levels from a select of the bus stage, counted on the netlist's
+LUT4 cells. On the unit alone `synth_ecp5 -nowidelut` gives five levels before and three after.
+
+`make ref-ooc REF_OOC_MGMT=1 REF_OOC_SEEDS="1 2 3 4"` on the tree of 3c5038f:
+
+| seed | `ref_clk` | worst `ref_clk` path |
+| --- | --- | --- |
+| 1 | 170.50 | flash controller, `sector_protected` into the write stage |
+| 2 | 175.25 | management receive FIFO's load into the network layer's decision |
+| 3 | 168.49 FAIL | command engine, `answer_advance` into `access_wdata` |
+| 4 | 175.87 | network layer's offset into its decision |
+
+The management register read is the worst path on no seed, and out of context the figures spread
+over the same range as before (167.00 to 178.35 MHz on this run and the two before it), so this run
+does not rank the change. The earlier try of the same change outside the tree gave 167.00, 172.06,
+176.96 and 169.29 MHz, with its worst paths in the network layer's decision (seeds 1 and 3), the time
+base and the flash controller, again none in `mgmt_regs`. Seed 3's miss, 0.02 ns, is in the command
+engine, which this change does not touch. The change was taken for the full device, where the read
+was the worst path on two seeds of r18.
+
+`make mgmtcmd-test` passed (51 and 11 checks) and `make mgmtcmd-plant` caught 46 of 46 plants with 62
+of 62 checks seen failing, the read plants R1 to R3 among them.
