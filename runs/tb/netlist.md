@@ -245,3 +245,8 @@ machine load of 4 to 13:
 held-flag copy and the time base's PPS phase units), beside place and route: 6,473 passed, 0
 failed, the final freeze's 16 histograms equal, 22 min in all. The histogram plant was not run
 again on this binary.
+
+`make tb-netlist` on the netlists of a84f533 and 8cdb54a (the read select, the output FIFO's ready,
+read count and staged write pointer decode), each beside place and route: 6,473 passed, 0 failed
+on both, 459 s and 399 s of simulation, 18 and 16 min in all, and on 8cdb54a the final freeze's 16
+histograms equal. The histogram plant was not run again on these binaries.
