@@ -178,3 +178,7 @@ the line now drives 1 ns after the edge.
 
 `.ci/run` on a clean clone of 57b579e with an empty HOME and no other work on the machine: `23
 passed, 0 failed`, 412 s of steps and 414 s in all. This is CI's time on an idle machine.
+
+`.ci/run` on a clean clone of c048b31 (the head after r21, 8cdb54a's RTL) with an empty HOME, beside
+line coverage and `make tb-plants`: `23 passed, 0 failed`, 552 s of steps and 9 min 16 s in all.
+The capture unit tests now include `fifo_staged`.

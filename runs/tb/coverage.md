@@ -244,3 +244,27 @@ decode), beside nothing else: every case passed, 1,262 s of cases.
 | total | 3,708 | 3,828 | 96.8%, target 90% met |
 
 Every unit is at 90% or more. The unit testbenches are still not in the figure.
+
+## Head with the output FIFO changes
+
+The same command with `lost_clock_sfd` added (43 cases) at `TB_JOBS=4` on 8cdb54a's RTL (the read
+select of `mgmt_regs`, the link's `in_ready`, the FIFO's read count and staged write pointer
+decode), beside `make tb-plants` and a CI run: every case passed, 1,347 s of cases.
+
+| unit | hit | lines | cover |
+| --- | --- | --- | --- |
+| rtl/capture | 235 | 257 | 91.4% |
+| rtl/cell | 760 | 777 | 97.8% |
+| rtl/cellbuf | 267 | 269 | 99.2% |
+| rtl/common | 155 | 155 | 100.0% |
+| rtl/flash | 397 | 413 | 96.1% |
+| rtl/hist | 194 | 194 | 100.0% |
+| rtl/link | 200 | 205 | 97.5% |
+| rtl/mgmt | 964 | 1,017 | 94.7% |
+| rtl/regbus | 198 | 202 | 98.0% |
+| rtl/time | 255 | 255 | 100.0% |
+| rtl/top | 94 | 94 | 100.0% |
+| total | 3,719 | 3,838 | 96.8%, target 90% met |
+
+rtl/common holds both forms of the FIFO's write pointer decode, the staged one from the link and the
+one-cycle one from the management receiver, and every line of it is hit.

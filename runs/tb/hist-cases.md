@@ -173,6 +173,6 @@ failed, in 24 min beside place and route (load 10 to 14). `pps_second_edge` pass
 | tree | `make tb-all` | `make tb-plants` |
 | --- | --- | --- |
 | a84f533 (read select, `in_ready`, read count) | 51 of 51 passed, 24 min beside place and route | 61 of 61 caught, 16 min |
-| 8cdb54a (and the staged write pointer decode) | 51 of 51 passed, 266,984 checks, 23 min beside place and route and the netlist run (load 5 to 9) | see below |
+| 8cdb54a (and the staged write pointer decode) | 51 of 51 passed, 266,984 checks, 23 min beside place and route and the netlist run (load 5 to 9) | 61 of 61 caught, 16 min beside line coverage and a CI run |
 
 The check counts of the a84f533 run were not kept, because the next run wrote over its list.
