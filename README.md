@@ -263,8 +263,11 @@ These are the known issues, each with its reason. None is waived.
 1. **`link_sclk` on seed 4 of the head.** r21 on 8cdb54a meets every clock on seeds 1 to 3, and seed
    4 misses `link_sclk` at 145.77 MHz of 152.44 on the link's staging: five LUT levels from a
    register of the record state through the shift decision into a staging flag, 6.86 ns with 5.57 ns
-   of routing, one LUT placed eight columns from the rest. The same logic is the worst `link_sclk`
-   path of seeds 2 and 3 with 6.30 and 6.15 ns, and it has not changed since release 1.1. The
+   of routing, one LUT placed eight columns from the rest. The link's input entries and staging also
+   hold the worst `link_sclk` paths of seeds 2 and 3 (6.30 and 6.15 ns). The staging logic has not
+   changed since release 1.1. A form
+   that selects the next flags by the shift decision last was proved equal but synthesized to the
+   same five levels, so it is not in the tree. The
    `ref_clk` miss of r18's seed 4 (`mgmt_regs`' read, eight LUT levels) is gone: r20 and r21 meet
    `ref_clk` on every seed at 130.26 MHz or more, none through `mgmt_regs` (runs/top/pnr-upgrade.md).
    The release image is r15's seed 1 of 8681e70 and is not affected.

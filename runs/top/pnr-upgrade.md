@@ -337,6 +337,11 @@ on the link's staging, five LUT4 between a register of the record state (`lvds_l
 
 The logic is the shift decision (`shift` from `in_record`, `source_live`, `half` and the head
 entry's flags) into the next staging flags. It sits in one column but for one LUT placed eight
-columns away, and the same family is the worst `link_sclk` path of seeds 2 and 3 (6.30 and 6.15 ns).
-It was not changed. The worst `ref_clk` paths are now the command engine (seeds 1 and 3), the
+columns away. The worst `link_sclk` paths of seeds 2 and 3 are in the same input and staging logic:
+the input entries' control (lines 105 to 121) into the staging flags on seed 2 (6.30 ns), and an
+input entry's flag into the input control on seed 3 (6.15 ns).
+It was not changed. A form that builds the next flags for both values of `shift` and selects by it
+last was proved equal to 8cdb54a by `make equiv` (1,921 of 1,921 cells), but the whole design's
+synthesis still gave five LUT levels into the staging flags, the same as before, so it was not
+kept and not placed. The worst `ref_clk` paths are now the command engine (seeds 1 and 3), the
 reference reset's fan-out (seeds 2 and 4) and none in `mgmt_regs`.
