@@ -191,7 +191,7 @@ seed 4 (Open, item 1).
 | line coverage of rtl/ | 3,719 of 3,838 lines (96.8%) against 90% over 43 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble`, four PPS cases and `lost_clock_sfd`) on 8cdb54a, the head, every unit at 91.4% or more, rtl/time 255 of 255, rtl/hist 194 of 194 and rtl/common 155 of 155; 3,708 of 3,828 over 42 cases on e39d26a; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 8cdb54a, the head: 6,473 passed, 0 failed, as on a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, and 61 of 61 again on a84f533 and on 8cdb54a, the head, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
-| CI | `.ci/run` on a clean clone of c048b31 (8cdb54a's RTL) with an empty HOME: 23 passed, 0 failed, 552 s of steps beside other runs; 412 s of steps on an idle machine on 57b579e | runs/ci/checks.md |
+| CI | `.ci/run` on a clean clone of 780e422 (8cdb54a's RTL) with an empty HOME on an idle machine: 23 passed, 0 failed, 443 s of steps and 7 min 26 s in all; 23 of 23 on c048b31 beside other runs | runs/ci/checks.md |
 
 ### Place and route of the upgrade
 

@@ -182,3 +182,6 @@ passed, 0 failed`, 412 s of steps and 414 s in all. This is CI's time on an idle
 `.ci/run` on a clean clone of c048b31 (the head after r21, 8cdb54a's RTL) with an empty HOME, beside
 line coverage and `make tb-plants`: `23 passed, 0 failed`, 552 s of steps and 9 min 16 s in all.
 The capture unit tests now include `fifo_staged`.
+
+`.ci/run` on a clean clone of 780e422 (the same RTL, records only since) with an empty HOME and no
+other run on the machine: `23 passed, 0 failed`, 443 s of steps and 7 min 26 s in all.
