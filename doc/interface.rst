@@ -55,8 +55,8 @@ manufacture), and the image keeps no setting across a reference reset.
        (``DROP_LOST_CLOCK`` or ``DROP_FLUSH``) and one whose end word is bad counts its bad cause
    * - RXC stops
      - a frame whose last byte RXC has not followed by 6 cycles is dropped (``DROP_LOST_CLOCK``),
-       one whose SFD it has not followed by 4 rising edges is not seen, and the port is marked down
-       after 0.5 us (see Lost clock)
+       one whose SFD it has not followed by 4 rising edges is not seen unless RXC runs again before
+       the receive reset, and the port is marked down after 0.5 us (see Lost clock)
    * - RX_DV low between frames with any data (in-band status) or with RX_ER (carrier extension,
        false carrier)
      - ignored
@@ -245,8 +245,10 @@ order. The port comes back when RXC has run regularly for 11.4 us, and its first
 first time reload.
 
 A frame is complete once RXC has run 6 cycles after its last byte. If the clock stops sooner, the
-frame is dropped (``DROP_LOST_CLOCK``). A frame whose SFD RXC has not followed by 4 rising edges is
-not seen and not counted. Cycles are counted at the pins as the rising RXC edges after the falling
+frame is dropped (``DROP_LOST_CLOCK``). A frame whose SFD RXC has not followed by a rising edge is
+not seen and not counted. With 1 to 3 such edges the frame is also not seen if RXC stays stopped
+until the receive reset (*Units*, Lost clock), and is dropped (``DROP_LOST_CLOCK``) if RXC runs again
+before it. Cycles are counted at the pins as the rising RXC edges after the falling
 edge that carries the high nibble of the last FCS byte (the first of them samples RX_DV low) or of
 the SFD. The sixth edge after the last byte writes the frame's end word into the crossing FIFO, and
 the fourth after the SFD its start word. Both counts rest on the project's IDDRX1F model.

@@ -314,7 +314,9 @@ void Bench::frame_ended(const SentFrame &frame)
 }
 
 // The start word reaches the crossing FIFO on the fourth rising RXC edge after the SFD
-// (*Interface*, Lost clock), so a frame whose clock stops sooner is not seen and not counted.
+// (*Interface*, Lost clock), so a frame whose clock stops sooner is not seen and not counted if
+// the clock stays stopped until the receive reset. Every case restarts a stopped clock later than
+// that; a clock back before the reset would need the model to predict DROP_LOST_CLOCK for 1 to 3.
 constexpr int kSfdEdgesSeen = 4;
 
 void Bench::frame_cut(const SentFrame &frame)

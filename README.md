@@ -186,7 +186,7 @@ seed 4 (Open, item 1).
 | four-state run | 48 of 48 after reset with traffic, a freeze and histogram reads by `READ` and `HIST_READ` compared byte for byte (17 bins of two histograms), on the RTL of r13; 15 plants caught | runs/tb/fourstate.md |
 | design faults mended for release 1.1 | RX_ER on any preamble byte or the SFD drops the frame (`DROP_ABORT`, `RX_CRC_ERRORS` on the management port), in `rx_er_preamble` the 64 capture frames with RX_ER dropped (`DROP_ABORT` 8 a port) and its 8 commands neither performed nor answered; offset 16'h01C of the management target reads zero with `rb_err`; each test seen to fail on the RTL before the mend | runs/capture/rx-er-preamble.md, runs/mgmt/unmapped-offsets.md, runs/tb/rx-er-offsets-tests.md |
 | reset levels across clocks | every load of a reset level or held flag in logic of another clock is an asynchronous set or reset pin or the first flop of a two-flop synchronizer, on the synthesized netlist, in CI; 26 rows read as data before the mend, 0 after; each plant caught | runs/top/held-flags.md |
-| RXC after a frame's last byte and after its SFD | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, and is not seen or counted when RXC stops fewer than 4 rising edges after its SFD, measured at the pins by `tb_capture_tail` for 1 to 10 cycles and 0 to 8 edges on 02673d5; `lost_clock_sfd` (414 checks, passed alone on 02673d5) shows the counters of stops 0 to 5 edges after an SFD | runs/capture/lost-clock-tail.md |
+| RXC after a frame's last byte and after its SFD | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, and is not seen or counted when RXC stops before the first rising edge after its SFD, or 1 to 3 edges after it and stays stopped until the receive reset, measured at the pins by `tb_capture_tail` for 1 to 10 cycles and 0 to 8 edges on 02673d5 (stops held past the receive reset only; a stop of 1 to 3 edges that ends sooner gives `DROP_LOST_CLOCK`, read from the ingress writer and not run); `lost_clock_sfd` (414 checks, passed alone on 02673d5) shows the counters of stops 0 to 5 edges after an SFD | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
 | line coverage of rtl/ | 3,719 of 3,838 lines (96.8%) against 90% over 43 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble`, four PPS cases and `lost_clock_sfd`) on 8cdb54a, the head, every unit at 91.4% or more, rtl/time 255 of 255, rtl/hist 194 of 194 and rtl/common 155 of 155; 3,708 of 3,828 over 42 cases on e39d26a; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 8cdb54a, the head: 6,473 passed, 0 failed, as on a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md |

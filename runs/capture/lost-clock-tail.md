@@ -123,6 +123,21 @@ accounting mismatches on ports 0 to 3, the design counting nothing there. No ear
 clock that close to an SFD: the ten cases with stops give the same result lines after the change and
 none logs a frame not seen.
 
+Every stop above, in the unit sweep and at the top level, lasts past the receive reset, which
+*Units*, Lost clock, puts 640 `cell_clk` cycles after the port is marked down (about 7.6 us after
+the stop). The figure of 4 holds only for such stops, and *Interface*, Lost clock, said it without
+that condition. From the first edge after the SFD on, the SFD is past the input register. Read from
+`capture_port.v` and `ingress_writer.v`: if RXC runs again before the receive reset, the pipeline
+goes on, the start word reaches the crossing FIFO, and the ingress writer takes it while
+`port_down` is high, skips the frame and counts it as `DROP_LOST_CLOCK` (`seen_down_start`). A
+stop of 1 to 3 edges that ends that soon was simulated outside this project's tests at the pins of
+a capture port, on four port phases: dropped (`DROP_LOST_CLOCK`) with RXC back after 3 us and up to 7.3 us, not seen from
+7.6 us; with no edge the frame is not seen either way. The frame is counted once or not at all in
+both cases. *Interface*, Lost clock, and its capture-port row now give both outcomes; with no edge
+after the SFD the frame is never seen. The top-level harness still hands the model no frame cut
+before its fourth edge, which is right for every case here, all of them restarting a clock 20 us or
+more after the stop.
+
 Bad inputs, each run once and each failed:
 
 | input | result |
@@ -146,6 +161,10 @@ Bad inputs, each run once and each failed:
   406 to 530 ns after it, so an idle writer has the frame well before then. A writer that has not
   queued the frame by the time the port goes down would drop it although it is complete.
 - Back-to-back frames, where the next SFD arrives during the tail, were not run.
+- No test of this project stops RXC 1 to 3 edges after an SFD and restarts it before the receive
+  reset; the `DROP_LOST_CLOCK` outcome of that stop is read from the RTL and from the measurement
+  described above, and the top-level harness could not predict it (it treats such a frame as not
+  seen).
 
 Tree: commit b97ad87 plus the document change. Command: `make capture-test-capture_tail`, or
 `make -j2 capture-test` for every unit testbench (all passed, 3 min 13 s). The plants were run with the Verilator command of
