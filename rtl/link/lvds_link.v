@@ -84,7 +84,7 @@ module lvds_link (
     wire         head_in_upper = in_upper[in_read];
     wire         head_in_first = in_first[in_read];
     wire         head_in_last = in_last[in_read];
-    wire [127:0] head_in_data = in_data[128*in_read +: 128];
+    wire [10:0]  head_in_length = in_data[128*in_read + 21 +: 11];
     wire         in_blocked = stage_valid[3] | (head_in_first & hdr_pending);
     wire         stage_push = head_in_valid & ~in_blocked & ~flush;
     wire         stage_pop;
@@ -133,12 +133,25 @@ module lvds_link (
     // first free entry after it. The data stays where it was written, in a ring, so that the
     // 512 data flops see a short enable. A free ring entry loads whether or not a push happens,
     // because an entry left invalid is never read.
+    //
+    // The ring is written and read one cycle after the flags, from registered copies of the
+    // ring pointers, the full flag, the input head and the half select, so that no register of
+    // the staging and framer logic drives the data flops or the word mux. Reads and writes of
+    // the ring keep their order, one cycle late. A pushed input entry is loaded again at the
+    // earliest at the end of the cycle after its push, so its word is still there for the late
+    // write; the late write can differ only in a cycle without a push, into a free entry that
+    // a push writes again before it is read.
     wire       shift = stage_valid[0] & (in_record ? source_live & (half | ~stage_upper[0])
                                                    : ~stage_first[0]);
     wire [3:0] shifted_valid = shift ? {1'b0, stage_valid[3:1]} : stage_valid;
     wire [3:0] free_entry = ~shifted_valid & {shifted_valid[2:0], 1'b1};
     reg  [1:0] ring_read;
     reg  [1:0] ring_write;
+    reg  [1:0] data_read;                   // ring_read, one cycle late
+    reg  [1:0] data_write;                  // ring_write, one cycle late
+    reg        data_full;                   // stage_valid[3], one cycle late
+    reg        data_in_read;                // in_read, one cycle late
+    reg        data_half;                   // half, one cycle late
 
     assign stage_pop = shift & ~flush;
 
@@ -168,16 +181,33 @@ module lvds_link (
             end
         end
 
+    always @(posedge sclk or posedge rst)
+        if (rst) begin
+            data_read <= 2'd0;
+            data_write <= 2'd0;
+            data_full <= 1'b0;
+            data_in_read <= 1'b0;
+            data_half <= 1'b0;
+        end else begin
+            data_read <= ring_read;
+            data_write <= ring_write;
+            data_full <= stage_valid[3];
+            data_in_read <= in_read;
+            data_half <= half;
+        end
+
+    wire [127:0] late_in_data = in_data[128*data_in_read +: 128];
+
     genvar slot;
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : staging
             always @(posedge sclk)
-                if (ring_write == slot && !stage_valid[3])
-                    stage_data[128*slot +: 128] <= head_in_data;
+                if (data_write == slot && !data_full)
+                    stage_data[128*slot +: 128] <= late_in_data;
         end
     endgenerate
 
-    wire [127:0] head_data = stage_data[128*ring_read +: 128];
+    wire [127:0] head_data = stage_data[128*data_read +: 128];
 
     // NEXT RECORD HEADER
 
@@ -186,7 +216,7 @@ module lvds_link (
     // and no word from the header on leaves before it, so each may be computed a cycle late.
     // The rule is compared as 8 x credit >= W and 2 x words >= W, to keep adders off the path.
     wire        capture = stage_push & head_in_first;
-    wire [10:0] in_length = head_in_data[31:21];
+    wire [10:0] in_length = head_in_length;
 
     reg  [10:0] hdr_length;                 // record words, at least the header
     reg  [10:0] hdr_rest;                   // words after header word 0
@@ -429,32 +459,42 @@ module lvds_link (
     localparam [3:0] CLOCK_WORD = 4'b0101;          // D0 first: 1, 0, 1, 0
 
     // The head half-word and the choice between it, filler and idle are registered apart, so
-    // the start decision and the staging mux never meet in one path.
+    // the start decision and the staging mux never meet in one path. The half-word comes from
+    // the ring a cycle late (see STAGING), so the choice waits a cycle in take_*.
     reg [63:0] head_word;
     reg        pick_head;
     reg        pick_fill;
     reg [3:0]  pick_frame;
+    reg        take_head;
+    reg        take_fill;
+    reg [3:0]  take_frame;
     reg [63:0] out_word;
     reg [3:0]  out_frame;
 
     always @(posedge sclk)
-        head_word <= half ? head_data[127:64] : head_data[63:0];
+        head_word <= data_half ? head_data[127:64] : head_data[63:0];
 
     always @(posedge sclk or posedge rst)
         if (rst) begin
             pick_head <= 1'b0;
             pick_fill <= 1'b0;
             pick_frame <= FRAME_NONE;
+            take_head <= 1'b0;
+            take_fill <= 1'b0;
+            take_frame <= FRAME_NONE;
             out_word <= IDLE_WORD;
             out_frame <= FRAME_NONE;
         end else begin
             pick_head <= from_stage;
             pick_fill <= fill_now;
             pick_frame <= restarting ? FRAME_RESTART : FRAME_WORD;
-            out_frame <= pick_frame;
-            if (pick_head)
+            take_head <= pick_head;
+            take_fill <= pick_fill;
+            take_frame <= pick_frame;
+            out_frame <= take_frame;
+            if (take_head)
                 out_word <= head_word;
-            else if (pick_fill)
+            else if (take_fill)
                 out_word <= FILL_WORD;
             else
                 out_word <= IDLE_WORD;
