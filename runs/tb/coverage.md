@@ -268,3 +268,28 @@ decode), beside `make tb-plants` and a CI run: every case passed, 1,347 s of cas
 
 rtl/common holds both forms of the FIFO's write pointer decode, the staged one from the link and the
 one-cycle one from the management receiver, and every line of it is hit.
+
+## Head with the late staging ring
+
+The same 43-case command at `TB_JOBS=3` on ab7aca2's RTL (the link's staging ring and word mux a
+cycle behind the staging flags, runs/link/late-ring.md), beside three place-and-route seeds and
+`make tb-plants`: every case passed, 1,603 s of cases.
+
+| unit | hit | lines | cover |
+| --- | --- | --- | --- |
+| rtl/capture | 235 | 257 | 91.4% |
+| rtl/cell | 760 | 777 | 97.8% |
+| rtl/cellbuf | 267 | 269 | 99.2% |
+| rtl/common | 155 | 155 | 100.0% |
+| rtl/flash | 397 | 413 | 96.1% |
+| rtl/hist | 194 | 194 | 100.0% |
+| rtl/link | 219 | 224 | 97.7% |
+| rtl/mgmt | 964 | 1,017 | 94.7% |
+| rtl/regbus | 198 | 202 | 98.0% |
+| rtl/time | 255 | 255 | 100.0% |
+| rtl/top | 94 | 94 | 100.0% |
+| total | 3,738 | 3,857 | 96.9%, target 90% met |
+
+rtl/link gained 19 lines, all hit. It still has five lines not hit, as before: the `CREDIT_GRANT`
+write and its operand in the credit sum (`lvds_link.v` lines 351 and 374 to 378 on ab7aca2), which
+no top-level case writes; the link unit test writes it.

@@ -345,3 +345,33 @@ last was proved equal to 8cdb54a by `make equiv` (1,921 of 1,921 cells), but the
 synthesis still gave five LUT levels into the staging flags, the same as before, so it was not
 kept and not placed. The worst `ref_clk` paths are now the command engine (seeds 1 and 3), the
 reference reset's fan-out (seeds 2 and 4) and none in `mgmt_regs`.
+
+## r22: the staging ring a cycle behind the staging flags
+
+Commit ab7aca2's synthesis inputs: r21's plus the link's staging ring and word mux driven from
+registered copies of the staging pointers, the full flag, the input head and the half select
+(runs/link/late-ring.md). Seed 1 ran once alone beside `make tb-all` and was then run again by itself
+through `make build/top/pnr/seed1/result`, because the make around the first run was stopped before
+it wrote the result lines; the figures below are from the second run. Its fmax lines equal the first
+run's log; router1 took 1,030 s against 1,238 s in the first run. Seeds 2 to 4 ran side by side (`make -j3`) beside `make tb-all`,
+the netlist run, `make tb-plants` and the coverage run, at a load of 5 to 11. `make pnr` then passed
+on the four results.
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127.00 | 143.20 | 144.15 | 148.74 | 147.86 |
+| `cell_clk` | 91.44 | 103.49 | 98.06 | 98.29 | 100.22 |
+| `link_sclk` | 152.44 | 178.99 | 182.88 | 180.77 | 166.28 |
+| `mgmt_rx_clk` | 125.00 | 193.91 | 186.15 | 201.17 | 223.36 |
+| receive clocks 0 to 7 | 125.00 | 151.98 or more | 155.45 or more | 160.13 or more | 158.96 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings, floorplan, frozen | | 29 of 29, pass, 4 of 4 | the same | the same | the same |
+| histogram bridge, worst net toward ref / cell | | 1.61 / 2.03 ns | 1.76 / 1.98 ns | 1.81 / 2.22 ns | 1.86 / 2.24 ns |
+| time reload toggle, worst | 10.81 ns | 5.58 ns | 5.93 ns | 5.92 ns | 5.75 ns |
+| router1 | | 1,030 s | 983 s | 802 s | 2,198 s |
+
+Every seed meets every clock. `link_sclk` has 9.1% to 20.0% of margin, against -4.4% to 6.6% in r21.
+The worst `link_sclk` path of every seed is no longer in the link's staging: it is the link reset
+synchronizer's fan-out (415 loads) through two or three LUT4 into the link register bridge
+(`reg_bridge.v` lines 202 to 223), read from the routed netlists' source attributes. Seed 1 has 49,735 LUT4, 36,477
+flip-flops and 135 EBR (seed 1 of r21: 49,732 LUT4 and 36,465 flip-flops).
