@@ -89,7 +89,7 @@ row says otherwise, the figures below come from trees whose rtl/ equals that of 
 run r15 on that commit. Each run record under runs/ names its commands, its tree and the machine
 load.
 
-Since the release the RTL has changed in six places, each with its own record. `rx_delay_ctrl`
+Since the release the RTL has changed in seven places, each with its own record. `rx_delay_ctrl`
 decodes its register writes into its bus stage (runs/top/ref-logic-ooc.md). Each crossing buffer
 gives the cell core a copy of its read side's held flag from a flop of its own, proved equal to the
 flag (runs/top/pnr-upgrade.md, r16 and r17). `time_base` keeps a PPS edge's phase in units of
@@ -99,9 +99,10 @@ check of testbench drives at the clock edge were added. `mgmt_regs` decodes ever
 its bus stage (runs/top/ref-logic-ooc.md). The link's `in_ready` comes from staging registers only,
 the output FIFO's read-count terms are one carry chain each, proved equal to the earlier module, and
 the FIFO decodes its write pointer over two read cycles (`COUNT_STAGE`), so its count shows a word a
-cycle later (runs/link/ready-chain.md). The last build-input commit is 8cdb54a. Its place and route
-(r21) meets every clock on the committed seed 1 and on seeds 2 and 3, and misses `link_sclk` on
-seed 4 (Open, item 1).
+cycle later (runs/link/ready-chain.md). The link's staging ring and word mux run a cycle behind the
+staging flags, from registered copies of them, so the link sends the same words a `link_sclk` cycle
+later (runs/link/late-ring.md). The last build-input commit is ab7aca2. Its place and route (r22)
+meets every clock on all four seeds.
 
 ### Built
 
@@ -163,7 +164,7 @@ seed 4 (Open, item 1).
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | 51 of 51 pass on 8cdb54a, the head's RTL, with 266,984 checks in 23 min at three cases at a time: the 46 of the release (259,048 checks on 8681e70 and on bfd8719 as well), four PPS cases and `lost_clock_sfd`; 50 of 50 with 266,570 checks on e39d26a; every register access goes through UDP on the management pins except the cycle-exact reads of Open item 5 | runs/tb/hist-cases.md, runs/capture/pps-second-edge.md |
+| top-level cases | 51 of 51 pass on ab7aca2, the head's RTL, with 266,984 checks in 25 min with the build at three cases at a time, as on 8cdb54a: the 46 of the release (259,048 checks on 8681e70 and on bfd8719 as well), four PPS cases and `lost_clock_sfd`; 50 of 50 with 266,570 checks on e39d26a; every register access goes through UDP on the management pins except the cycle-exact reads of Open item 4 | runs/tb/hist-cases.md, runs/capture/pps-second-edge.md, runs/link/late-ring.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 8681e70 with the same records, checks and latencies as on 2d7cf89 (rtl/ of r13), 463 to 561 s a case | runs/tb/full-length.md |
@@ -188,9 +189,9 @@ seed 4 (Open, item 1).
 | reset levels across clocks | every load of a reset level or held flag in logic of another clock is an asynchronous set or reset pin or the first flop of a two-flop synchronizer, on the synthesized netlist, in CI; 26 rows read as data before the mend, 0 after; each plant caught | runs/top/held-flags.md |
 | RXC after a frame's last byte and after its SFD | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, and is not seen or counted when RXC stops before the first rising edge after its SFD, or 1 to 3 edges after it and stays stopped until the receive reset, measured at the pins by `tb_capture_tail` for 1 to 10 cycles and 0 to 8 edges on 02673d5 (stops held past the receive reset only; a stop of 1 to 3 edges that ends sooner gives `DROP_LOST_CLOCK`, read from the ingress writer and not run); `lost_clock_sfd` (414 checks, passed alone on 02673d5) shows the counters of stops 0 to 5 edges after an SFD | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
-| line coverage of rtl/ | 3,719 of 3,838 lines (96.8%) against 90% over 43 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble`, four PPS cases and `lost_clock_sfd`) on 8cdb54a, the head, every unit at 91.4% or more, rtl/time 255 of 255, rtl/hist 194 of 194 and rtl/common 155 of 155; 3,708 of 3,828 over 42 cases on e39d26a; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
-| netlist smoke test | `short` on the synthesized netlist of 8cdb54a, the head: 6,473 passed, 0 failed, as on a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md |
-| top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, and 61 of 61 again on a84f533 and on 8cdb54a, the head, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md |
+| line coverage of rtl/ | 3,738 of 3,857 lines (96.9%) against 90% over 43 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble`, four PPS cases and `lost_clock_sfd`) on ab7aca2, the head, every unit at 91.4% or more, rtl/link 219 of 224, rtl/time 255 of 255, rtl/hist 194 of 194 and rtl/common 155 of 155; 3,719 of 3,838 over the same cases on 8cdb54a; 3,708 of 3,828 over 42 cases on e39d26a; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
+| netlist smoke test | `short` on the synthesized netlist of ab7aca2, the head: 6,473 passed, 0 failed, as on 8cdb54a, a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md, runs/link/late-ring.md |
+| top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, and 61 of 61 again on a84f533, on 8cdb54a and on ab7aca2, the head, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md, runs/link/late-ring.md |
 | CI | `.ci/run` on a clean clone of 780e422 (8cdb54a's RTL) with an empty HOME on an idle machine: 23 passed, 0 failed, 443 s of steps and 7 min 26 s in all; 23 of 23 on c048b31 beside other runs | runs/ci/checks.md |
 
 ### Place and route of the upgrade
@@ -217,7 +218,7 @@ Utilization of r15 seed 1: 49,721 TRELLIS_COMB (59%), 135 DP16KD, 12 DCCA. The r
 07bd0b2, met every clock on seed 3 only (`ref_clk` 124.55 MHz on seed 1, `link_sclk` 147.12 and
 133.01 MHz on seeds 2 and 4); the register bus select and the link read data were made one LUT
 level shallower for r15, and the output FIFO's ready chain behind the seed 4 miss was not changed
-(Open, item 6). Release 1.0's place and route (r11, commit fb6167e) is kept in
+(Open, item 5). Release 1.0's place and route (r11, commit fb6167e) is kept in
 runs/top/pnr-release.md and runs/release/1.0.md.
 
 After the release, with the changes named in the status above:
@@ -229,12 +230,17 @@ After the release, with the changes named in the status above:
 | r18, e39d26a (PPS phase units) | every clock | every clock | every clock | `ref_clk` 125.16 FAIL |
 | r20, a84f533 (read select, ready, read count) | `link_sclk` 141.18 FAIL | every clock | every clock | every clock |
 | r21, 8cdb54a (staged write pointer decode) | every clock | every clock | every clock | `link_sclk` 145.77 FAIL |
+| r22, ab7aca2 (late staging ring) | every clock | every clock | every clock | every clock |
 
 r17 gave `cell_clk` 13% to 15% of margin on every seed (103.28 MHz or more), against 6.4% to 11.3% in
 r16. r20 raised `ref_clk` to 137.44 MHz or more on every seed, with no worst path left in
-`mgmt_regs`. r21's seed 1 gives `ref_clk` 143.37, `cell_clk` 100.48, `link_sclk` 161.66 and
-`mgmt_rx_clk` 223.36 MHz. Hold, crossings, the histogram area and the frozen plan passed on every seed
-of the five runs (runs/top/pnr-upgrade.md).
+`mgmt_regs`. r22 on ab7aca2, the head, gives `link_sclk` 166.28 to 182.88 MHz (9.1% to 20.0% of
+margin, against -4.4% to 6.6% in r21), `ref_clk` 143.20 to 148.74, `cell_clk` 98.06 to 103.49 and
+`mgmt_rx_clk` 186.15 MHz or more; its seed 1 gives `ref_clk` 143.20, `cell_clk` 103.49, `link_sclk`
+178.99 and `mgmt_rx_clk` 193.91 MHz with 49,735 LUT4, 36,477 flip-flops and 135 EBR. The worst
+`link_sclk` path of every r22 seed is the link reset synchronizer's fan-out into the link register
+bridge. Hold, crossings, the histogram area and the frozen plan passed on every seed of the six runs
+(runs/top/pnr-upgrade.md).
 
 Utilization by unit (`make utilization` in CI on 19f54bc, rtl/ of 8681e70, LUT-equivalents from a
 synthesis that keeps the hierarchy):
@@ -260,18 +266,7 @@ The writers' binning is counted with the capture ports, whose group holds the in
 
 These are the known issues, each with its reason. None is waived.
 
-1. **`link_sclk` on seed 4 of the head.** r21 on 8cdb54a meets every clock on seeds 1 to 3, and seed
-   4 misses `link_sclk` at 145.77 MHz of 152.44 on the link's staging: five LUT levels from a
-   register of the record state through the shift decision into a staging flag, 6.86 ns with 5.57 ns
-   of routing, one LUT placed eight columns from the rest. The link's input entries and staging also
-   hold the worst `link_sclk` paths of seeds 2 and 3 (6.30 and 6.15 ns). The staging logic has not
-   changed since release 1.1. A form
-   that selects the next flags by the shift decision last was proved equal but synthesized to the
-   same five levels, so it is not in the tree. The
-   `ref_clk` miss of r18's seed 4 (`mgmt_regs`' read, eight LUT levels) is gone: r20 and r21 meet
-   `ref_clk` on every seed at 130.26 MHz or more, none through `mgmt_regs` (runs/top/pnr-upgrade.md).
-   The release image is r15's seed 1 of 8681e70 and is not affected.
-2. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
+1. **Cell core with the histograms at 120 MHz, missed by three attempts.** Out of context the cell
    core with the histogram path reached 127.91, 119.72 and 116.00 MHz on seeds 1 to 3 (abb6a94);
    with the rewritten binning 119.33 and 121.68 MHz on seeds 2 and 3, seed 1 not routed (65a5b0c);
    and with the allocator walk and the descriptor FIFO head cut (40be505, the best) 121.39 and
@@ -283,32 +278,32 @@ These are the known issues, each with its reason. None is waived.
    seed 2 not routed after 8,380 s. The cell core of release 1.0 meets 120 MHz on all three seeds, and
    in the full device `cell_clk` meets its 91.44 MHz on every seed of r15 and r17 with 98.14 MHz or more
    (runs/cell/ooc-hist.md).
-3. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
+2. **Link clock transfer in bank 7.** Every lane sits on the left, and one ECLKSYNCB drives bank 6
    directly and bank 7 through the neighbour input of its edge-clock selector, with the CLKDIVF on
    bank 6. No published figure bounds the SCLK-to-ECLK skew that the gearing tolerates. In bank 7
    the neighbour input is assumed to stay inside bank 6's own spread, and its sub-bit lateness is an
    assumed 0.40 ns of the lane-skew budget. The start-up sequence is checked on the project's own
    primitive models only, and its order is the vendor's as recalled, not from a stored document.
-4. **External figures assumed.** The RGMII budget's data-sheet window, DELAYF tap size, direction
+3. **External figures assumed.** The RGMII budget's data-sheet window, DELAYF tap size, direction
    sense and shortest `MOVE` pulse, PHY internal delay and board skew; the lane-skew budget's FPGA
    output window, board match and far-end figures; the PLL input limits and output jitter behind
    the 127 MHz constraint; the flash output time and the MCLK choice; and the device's boot
    behaviour with the images that ecppack and ecpmulti write are taken from recalled data-sheet
    figures or from the tools' output, not from stored vendor documents, and none is measured on a
    board (doc/budgets.rst, doc/clocks.rst, doc/flash.rst).
-5. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
+4. **Accesses on the simulation stand-in.** The read in the first cycle after a cell, link or
    reference reset uses the stand-in master, because a UDP command takes about 2 us; the
    histogram read in the first cycle after a cell reset is the exception and goes over UDP.
-6. **Output FIFO paths.** The link's `in_ready` now comes from staging registers only, the read
+5. **Output FIFO paths.** The link's `in_ready` now comes from staging registers only, the read
    count is one carry chain a term and the write pointer decode spans two read cycles, and no worst
-   path of r21 runs through the FIFO. The paths behind the r14 and r17 misses were read from names
+   path of r21 or r22 runs through the FIFO. The paths behind the r14 and r17 misses were read from names
    that yosys gives after neighbouring signals, and the r14 and r17 logs are gone, so which of these
    paths they were is argued from the r18 and r20 logs, not proved. The staged decode has no proof;
    it rests on an argument, the FIFO and link unit tests and the top-level cases
    (runs/link/ready-chain.md).
-7. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
+6. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
-8. **Weaknesses found and kept listed:**
+7. **Weaknesses found and kept listed:**
    - A bridge access refused after a time-out could still be performed if the far clock stops
      without a reset and restarts within two far cycles of the time-out.
    - A queued frame dropped by a flush counts in both `FRAMES_QUEUED` and `DROP_FLUSH`, by rule.
@@ -363,6 +358,9 @@ These are the known issues, each with its reason. None is waived.
    - A complete frame is dropped (`DROP_LOST_CLOCK`) if its writer has not yet queued it when the
      port goes down, and the 6-cycle tail count and the 4 edges after the SFD rest on the project's
      IDDRX1F model latency (runs/capture/lost-clock-tail.md).
+   - The link's late staging ring rests on an argument, the link unit test, the top-level cases and
+     the netlist run, not on a proof, and its extra `link_sclk` cycle of latency is in no budget
+     (runs/link/late-ring.md).
    - Simulation builds keep the `RELEASE` parameter's default of 1.0; only synthesis takes the
      `RELEASE` file, so the simulated image reads 1.0, and the release number is checked only in
      the synthesis script that the identity test reads.
