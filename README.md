@@ -192,7 +192,7 @@ meets every clock on all four seeds.
 | line coverage of rtl/ | 3,738 of 3,857 lines (96.9%) against 90% over 43 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble`, four PPS cases and `lost_clock_sfd`) on ab7aca2, the head, every unit at 91.4% or more, rtl/link 219 of 224, rtl/time 255 of 255, rtl/hist 194 of 194 and rtl/common 155 of 155; 3,719 of 3,838 over the same cases on 8cdb54a; 3,708 of 3,828 over 42 cases on e39d26a; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of ab7aca2, the head: 6,473 passed, 0 failed, as on 8cdb54a, a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md, runs/link/late-ring.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, and 61 of 61 again on a84f533, on 8cdb54a and on ab7aca2, the head, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md, runs/link/late-ring.md |
-| CI | `.ci/run` on a clean clone of 780e422 (8cdb54a's RTL) with an empty HOME on an idle machine: 23 passed, 0 failed, 443 s of steps and 7 min 26 s in all; 23 of 23 on c048b31 beside other runs | runs/ci/checks.md |
+| CI | `.ci/run` on a clean clone of 0809b0b (ab7aca2's RTL) with an empty HOME, beside other runs at a load of 13.5: 23 passed, 0 failed, 871 s of steps and 14 min 36 s in all; on 780e422 (8cdb54a's RTL) on an idle machine, 443 s of steps and 7 min 26 s in all | runs/ci/checks.md |
 
 ### Place and route of the upgrade
 

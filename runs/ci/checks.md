@@ -185,3 +185,8 @@ The capture unit tests now include `fifo_staged`.
 
 `.ci/run` on a clean clone of 780e422 (the same RTL, records only since) with an empty HOME and no
 other run on the machine: `23 passed, 0 failed`, 443 s of steps and 7 min 26 s in all.
+
+`.ci/run` on a clean clone of 0809b0b (ab7aca2's RTL, the late staging ring) with an empty HOME, on
+a freshly started machine, beside a cell core place and route of three seeds and two formal runs:
+`23 passed, 0 failed`, 871 s of steps and 14 min 36 s in all with the apt step, the load average at
+13.5 over its last five minutes.
