@@ -707,14 +707,30 @@ python3 flow/frozen.py routed $(1)routed.json --log $(1)pnr.log --report $(1)rep
   > $(1)frozen.txt 2>&1; echo "frozen exit $$?" >> $(1)result
 endef
 
+# A seed still running after NEXTPNR_TIMEOUT is stopped and fails as nextpnr exit 124. The slowest
+# seed so far took about an hour, and a hung packer or router would otherwise wait for ever.
+NEXTPNR_TIMEOUT ?= 4h
+
 $(TOP_BUILD)/pnr/seed%/result: $(TOP_PLACED_JSON) $(TOP_LPF) flow/keepout.py | $(TOP_BUILD)/frozen.txt
 	@mkdir -p $(dir $@)
-	$(NEXTPNR) --lpf $(TOP_LPF) --json $(TOP_PLACED_JSON) --placer static --seed $* --threads 1 \
+	timeout $(NEXTPNR_TIMEOUT) $(NEXTPNR) --lpf $(TOP_LPF) --json $(TOP_PLACED_JSON) --placer static --seed $* --threads 1 \
 	  --pre-place flow/keepout.py \
 	  --report $(dir $@)report.json --detailed-timing-report --textcfg $(dir $@)massicot.config \
 	  --write $(dir $@)routed.json --sdf $(dir $@)routed.sdf --log $(dir $@)pnr.log > $(dir $@)pnr.out 2>&1; \
 	  echo "nextpnr exit $$?" > $@
 	$(call top_seed_checks,$(dir $@))
+
+# A seed given 30 s must be stopped and fail. Seed 99 is kept for this plant.
+PNR_PLANT_TIMEOUT ?= 30s
+
+.PHONY: pnr-timeout-plant
+pnr-timeout-plant: $(TOP_PLACED_JSON) | $(TOP_BUILD)/frozen.txt
+	@rm -rf $(TOP_BUILD)/pnr/seed99
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/pnr/seed99/result NEXTPNR_TIMEOUT=$(PNR_PLANT_TIMEOUT) \
+	  > $(TOP_BUILD)/pnr-timeout-plant.log 2>&1
+	@grep -x 'nextpnr exit 124' $(TOP_BUILD)/pnr/seed99/result
+	@! $(call top_seed_passes,$(TOP_BUILD)/pnr/seed99/result)
+	@echo "pnr-timeout-plant: the seed stopped after $(PNR_PLANT_TIMEOUT) fails"
 
 # make pnr-checks runs the checks again on routed seeds that are already there.
 .PHONY: pnr-checks

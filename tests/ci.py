@@ -23,7 +23,7 @@ LANES = [
                                        "hold-copy-plant"]),
         ("frozen pin file and clock plan, identity",
          ["make", "frozen-check", "frozen-plant", "top-identity-test", "top-identity-plant"]),
-        ("histogram area constraint", ["make", "top-area-probe", "floorplan-plant"]),
+        ("histogram area constraint", ["make", "top-area-probe", "floorplan-plant", "pnr-timeout-plant"]),
         ("size growth over release 1.0", ["make", "utilization", "utilization-plant"]),
     ],
     [

@@ -16,7 +16,7 @@ floorplan, the protocol models, the host tool's user guide and the design review
 
     make ci
 
-`make ci` lints all RTL and runs, in four lanes side by side: the unit tests of every unit (capture
+`make ci` lints all RTL and runs, in five lanes side by side: the unit tests of every unit (capture
 and time base, cell buffer, cell core with the writers' histogram events, histogram unit, link,
 management network layer and command engine, flash controller, flash and boot models, crossing
 buffer, link start-up sequence and primitive models), the reference model's tests, the host tool's
@@ -24,11 +24,10 @@ tests, the testbench edge check with its plants, the pin-file check, the short t
 through the real management port with its histograms checked bin for bin, a four-state run of the
 top level in Icarus, synthesis of the whole design with nextpnr packing, the reset levels across
 clocks on that netlist and the proof of the held-flag copy, the frozen pin file and clock plan
-against release 1.0, the identity rule, the histogram area constraint on a small design, the size
-growth over release 1.0 with their plants, and the planted-fault table. It ends with `N passed, N
-failed`, one count a step. `bash
-.ci/run` installs what the tests use (apt packages included) and then runs `make ci`, as CI does on
-a clean checkout.
+against release 1.0, the identity rule, the histogram area constraint on a small design, a seed
+stopped by its time limit, the size growth over release 1.0 with their plants, and the planted-fault
+table. It ends with `N passed, N failed`, one count a step. `bash .ci/run` installs what the tests
+use (apt packages included) and then runs `make ci`, as CI does on a clean checkout.
 
 ## Other targets
 
@@ -44,7 +43,7 @@ a clean checkout.
 | `make tb-fourstate`, `make tb-fourstate-plants` | four-state Icarus run of the top level after reset, idle and then with traffic, and its planted faults |
 | `make time-base-long`, `make time-base-long-plant` | the time base alone in Verilator for 5 s after PPS lock at +50 and -50 ppm, about 9 min (outside CI), and the same with the trim sign flipped |
 | `make model`, `make model-planted` | both Murphi models, and each with its planted bug (outside CI) |
-| `make synth`, `make pnr SEEDS="1 2 3 4" -j4` | full synthesis, floorplan, and place and route a seed with the histogram cells inside their area and the base outside; a seed passes when nextpnr, the clock report, the crossing check, the floorplan check and the frozen check pass |
+| `make synth`, `make pnr SEEDS="1 2 3 4" -j4` | full synthesis, floorplan, and place and route a seed with the histogram cells inside their area and the base outside; a seed passes when nextpnr, the clock report, the crossing check, the floorplan check and the frozen check pass; nextpnr is stopped and the seed fails after `NEXTPNR_TIMEOUT` (4 h) |
 | `make release` | the release from its own folder: synthesis, place and route of the committed seed, budgets, bitstream, flash image, field-update image with its boot test, and pin list, with the SHA-256 of each in build/release/release.txt |
 | `make budgets`, `make budgets-plant` | RGMII budgets from the routed seed, checked against `RX_DELAY_TAPS` and the routed DELAYF settings, with the management transmit clock to pad and a check of both PLLs' reference route, and the planted faults of these checks |
 | `make pin-list` | the board designer's pin list in build/, checked to cover every port of the pin file |
@@ -59,6 +58,7 @@ a clean checkout.
 | `make cell-ooc`, `make cell-ooc-base` | the cell core out of context at 120 MHz, with the histograms and as release 1.0 has it |
 | `make frozen-check`, `make frozen-plant` | the pin file and clock plan against release 1.0 (flow/release_1.0.json), and its plants |
 | `make top-area-probe`, `make floorplan-plant` | the histogram area constraint on a small design, and the floorplan check's plants |
+| `make pnr-timeout-plant` | a seed given 30 s must end as `nextpnr exit 124` and fail |
 | `make utilization-plant`, `make pnr-checks` | the growth limit's plants; every per-seed check again on seeds already routed |
 | `make release-base`, `make release-base-check` | release 1.0 rebuilt from its commit in a worktree, and its results against the recorded SHA-256 |
 | `make flash-trace-compare FLASH_TRACE_REF=commit` | the flash controller's bus answers and pins in every cycle of the slow unit run against another commit's controller, with both driven alike |
@@ -348,8 +348,8 @@ These are the known issues, each with its reason. None is waived.
      shared misreading would pass.
    - The ABC binary of this Yosys stops on an assertion in its `&mfs` step on the full netlist, so
      the flow maps without `&mfs` (runs/top/synth-abc.md).
-   - Nothing in the flow times out a stuck nextpnr run, and a packer group split between the
-     histogram area and the rest would hang a seed without an error.
+   - A packer group split between the histogram area and the rest would hang a seed without an
+     error until its 4 h limit ends it.
    - Several units exceed the requirements' LUT estimates (table above).
    - The held flag of `unit_hold` clears a side through asynchronous reset pins just after a local
      edge; the onward path from that reset to the next edge is not timed by nextpnr, and the
