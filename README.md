@@ -101,8 +101,9 @@ the output FIFO's read-count terms are one carry chain each, proved equal to the
 the FIFO decodes its write pointer over two read cycles (`COUNT_STAGE`), so its count shows a word a
 cycle later (runs/link/ready-chain.md). The link's staging ring and word mux run a cycle behind the
 staging flags, from registered copies of them, so the link sends the same words a `link_sclk` cycle
-later (runs/link/late-ring.md). The last build-input commit is ab7aca2. Its place and route (r22)
-meets every clock on all four seeds.
+later (runs/link/late-ring.md). The RTL was last changed in ab7aca2, and its place and route (r22)
+meets every clock on all four seeds. The last build-input commit is 32a9c20, which adds a time limit
+to each place-and-route seed and changes the synthesized design only in its `COMMIT` value.
 
 ### Built
 
