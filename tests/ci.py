@@ -28,6 +28,7 @@ LANES = [
     ],
     [
         ("planted faults", ["make", "mutation-run", "MUTATION_JOBS=3"]),
+        ("proof of the late staging ring", ["make", "late-ring-proof", "late-ring-proof-plant"]),
     ],
     [
         ("capture unit tests", ["make", "-j4", "capture-test"]),

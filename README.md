@@ -23,11 +23,12 @@ buffer, link start-up sequence and primitive models), the reference model's test
 tests, the testbench edge check with its plants, the pin-file check, the short top-level testbench
 through the real management port with its histograms checked bin for bin, a four-state run of the
 top level in Icarus, synthesis of the whole design with nextpnr packing, the reset levels across
-clocks on that netlist and the proof of the held-flag copy, the frozen pin file and clock plan
-against release 1.0, the identity rule, the histogram area constraint on a small design, a seed
-stopped by its time limit, the size growth over release 1.0 with their plants, and the planted-fault
-table. It ends with `N passed, N failed`, one count a step. `bash .ci/run` installs what the tests
-use (apt packages included) and then runs `make ci`, as CI does on a clean checkout.
+clocks on that netlist, the proof of the held-flag copy, the proof of the link's late staging ring,
+the frozen pin file and clock plan against release 1.0, the identity rule, the histogram area
+constraint on a small design, a seed stopped by its time limit, the size growth over release 1.0
+with their plants, and the planted-fault table. It ends with `N passed, N failed`, one count a step.
+`bash .ci/run` installs what the tests use (apt packages included) and then runs `make ci`, as CI
+does on a clean checkout.
 
 ## Other targets
 
@@ -68,6 +69,7 @@ use (apt packages included) and then runs `make ci`, as CI does on a clean check
 | `make ref-ooc` | the reference-clock logic out of context on seeds 1 to 3 at 169 MHz (`REF_OOC_MGMT=1` with the whole management port) |
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
 | `make reset-crossings`, `make reset-crossings-plant` | every load of a reset level or held flag in logic of another clock, on the synthesized netlist, must be an asynchronous set or reset pin or the first flop of a two-flop synchronizer; and its plants (two rewired netlists, two planted RTL changes on a small probe, a missing module and a missing clock pair) |
+| `make late-ring-proof`, `make late-ring-proof-plant` | proof by k-induction that the link sends the words of the link of 8cdb54a one `link_sclk` cycle later and is otherwise equal, on a shared free output FIFO, and its three plants |
 | `make hold-copy-proof`, `make hold-copy-plant` | proof by induction that the copy of a held flag equals the flag in every cycle, and its plant (the copy reset to the wrong value) |
 | `make equiv EQUIV_FILE=file EQUIV_REF=commit [EQUIV_PARAMS="-set NAME value ..."]`, `make equiv-plant` | one RTL module proved equal in every cycle, register for register, to its source at another commit, at the given parameters (yosys `equiv_simple`, other modules and the device primitives as black boxes, memories mapped), and its plant (a capture-port skip threshold moved by one bit) |
 | `make top-identity-plant` | synthesis identity refused without git or with a malformed `RELEASE` file |
@@ -101,7 +103,8 @@ the output FIFO's read-count terms are one carry chain each, proved equal to the
 the FIFO decodes its write pointer over two read cycles (`COUNT_STAGE`), so its count shows a word a
 cycle later (runs/link/ready-chain.md). The link's staging ring and word mux run a cycle behind the
 staging flags, from registered copies of them, so the link sends the same words a `link_sclk` cycle
-later (runs/link/late-ring.md). The RTL was last changed in ab7aca2, and its place and route (r22)
+later, proved against the link before it (runs/link/late-ring.md, runs/link/late-ring-proof.md).
+The RTL was last changed in ab7aca2, and its place and route (r22)
 meets every clock on all four seeds. The last build-input commit is 32a9c20, which adds a time limit
 to each place-and-route seed and changes the synthesized design only in its `COMMIT` value.
 
@@ -359,9 +362,11 @@ These are the known issues, each with its reason. None is waived.
    - A complete frame is dropped (`DROP_LOST_CLOCK`) if its writer has not yet queued it when the
      port goes down, and the 6-cycle tail count and the 4 edges after the SFD rest on the project's
      IDDRX1F model latency (runs/capture/lost-clock-tail.md).
-   - The link's late staging ring rests on an argument, the link unit test, the top-level cases and
-     the netlist run, not on a proof, and its extra `link_sclk` cycle of latency is in no budget
-     (runs/link/late-ring.md).
+   - The link's late staging ring is proved to send the earlier link's words a `link_sclk` cycle
+     later, except at a link reset: the third cycle after it carries an idle word where the earlier
+     link had zero, and the last word before it is not given to the gearing, so a record cut by a
+     link reset loses one more word. The proof leaves out the FIFO (free outputs), the gearing
+     primitive and the netlist, and the extra cycle is in no budget (runs/link/late-ring-proof.md).
    - Simulation builds keep the `RELEASE` parameter's default of 1.0; only synthesis takes the
      `RELEASE` file, so the simulated image reads 1.0, and the release number is checked only in
      the synthesis script that the identity test reads.

@@ -81,8 +81,8 @@ The full device is r22 in runs/top/pnr-upgrade.md.
 
 ## Not checked
 
-- The late ring has no proof. It rests on the argument above, the unit test's byte-identical
-  records over random traffic, resets and underflow at four bank 7 delays, the 51 top-level cases
-  and the netlist run.
+- The late ring had no proof when these results were taken. It is now proved against 8cdb54a by
+  k-induction, with two differences at a link reset that the argument above missed
+  (runs/link/late-ring-proof.md).
 - The extra cycle of link latency (6.56 ns) is not named in any budget; the far-end bounds of
   *Specification*, Lost clock at the far end, are in microseconds.
