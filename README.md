@@ -104,9 +104,9 @@ the FIFO decodes its write pointer over two read cycles (`COUNT_STAGE`), so its 
 cycle later (runs/link/ready-chain.md). The link's staging ring and word mux run a cycle behind the
 staging flags, from registered copies of them, so the link sends the same words a `link_sclk` cycle
 later, proved against the link before it (runs/link/late-ring.md, runs/link/late-ring-proof.md).
-The RTL was last changed in ab7aca2, and its place and route (r22)
-meets every clock on all four seeds. The last build-input commit is 32a9c20, which adds a time limit
-to each place-and-route seed and changes the synthesized design only in its `COMMIT` value.
+The RTL was last changed in ab7aca2, and its place and route (r22) meets every clock on all four
+seeds. The build-input commits after it add proofs and a time limit for each place-and-route seed,
+and change the synthesized design only in its `COMMIT` value.
 
 ### Built
 
