@@ -77,7 +77,11 @@ module cell_core (
     wire [8*108-1:0] next_data;
     wire [7:0]       more_queued;
     wire [7:0]       loading;
-    wire [7:0]       pop;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]       pop;               // the merge's own, watched by the testbench
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [7:0]       pop_next;
+    wire [7:0]       queue_pop;         // a copy of pop at each FIFO
     wire             release_valid;
     wire [91:0]      release_data;
     wire             release_pop;
@@ -164,10 +168,13 @@ module cell_core (
                 .hist_interval_valid(hist_interval_valid[n]),
                 .hist_interval_bin(hist_interval_bin[8*n +: 8]));
 
+            // Each FIFO pops from its own copy of the merge's pop, which enables the whole head
+            pulse_copy pop_copy (.clk(clk), .pulse_in(pop_next[n]), .pulse_out(queue_pop[n]));
+
             desc_fifo queue (
                 .clk(clk), .rst(port_rst[n]), .flush(port_flush[n]),
                 .push(desc_push[n]), .push_data(desc_data[108*n +: 108]), .full(desc_full[n]),
-                .pop(pop[n]), .head_valid(head_valid[n]), .head_data(head_data[108*n +: 108]),
+                .pop(queue_pop[n]), .head_valid(head_valid[n]), .head_data(head_data[108*n +: 108]),
                 .next_valid(next_valid[n]), .next_data(next_data[108*n +: 108]),
                 .more_queued(more_queued[n]), .loading(loading[n]),
                 .flush_count(flush_queued[10*n +: 10]));
@@ -206,7 +213,7 @@ module cell_core (
         .clk(clk), .rst(merge_rst), .flush(merge_flush),
         .head_valid(head_valid), .head_data(head_data), .next_valid(next_valid),
         .next_data(next_data), .more_queued(more_queued), .loading(loading),
-        .port_off(port_down | xf_in_reset), .horizon(horizon), .pop(pop),
+        .port_off(port_down | xf_in_reset), .horizon(horizon), .pop(pop), .pop_next(pop_next),
         .release_valid(release_valid), .release_data(release_data), .release_pop(release_pop),
         .flush_released(flush_released));
 

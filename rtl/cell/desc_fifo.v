@@ -79,15 +79,22 @@ module desc_fifo #(
 
     wire head_free = ~head_valid | leave;
 
+    // head_fill is next_valid | read_stage2 | empty, registered from their next values, so the
+    // enable of the 108 head registers is one LUT of registers. The count compare behind empty
+    // otherwise sits in front of an enable that the placer stretches across the die.
+    reg  head_fill;
+    wire next_valid_after = head_free ? (next_valid & read_stage2) : (next_valid | read_stage2);
+    wire head_load = head_free & head_fill;
+
     // The push word is taken whenever the FIFO is empty, pushed or not, because head_data then
     // holds nothing the merge reads. This keeps the late push off the 108 enables.
     always @(posedge clk)
-        if (head_free) begin
+        if (head_load) begin
             if (next_valid)
                 head_data <= next_data;
             else if (read_stage2)
                 head_data <= ram_out;
-            else if (empty)
+            else
                 head_data <= push_data;
         end
 
@@ -103,6 +110,7 @@ module desc_fifo #(
         if (rst | flush) begin
             head_valid <= 1'b0;
             next_valid <= 1'b0;
+            head_fill <= 1'b1;
             read_stage1 <= 1'b0;
             read_stage2 <= 1'b0;
             count <= 0;
@@ -119,6 +127,7 @@ module desc_fifo #(
                 next_valid <= next_valid & read_stage2;
             else
                 next_valid <= next_valid | read_stage2;
+            head_fill <= next_valid_after | read_stage1 | ~any_next;
 
             read_stage1 <= read_issue;
             read_stage2 <= read_stage1;

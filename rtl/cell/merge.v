@@ -15,6 +15,7 @@ module merge (
     input  wire [7:0]       port_off,       // down or in reset
     input  wire [8*64-1:0]  horizon,
     output reg  [7:0]       pop,            // one cycle after the release
+    output wire [7:0]       pop_next,       // the D input of pop, for copies at the FIFOs
 
     output wire             release_valid,  // head of the release queue
     output wire [91:0]      release_data,   // {port, length, first cell, stamp}
@@ -149,8 +150,12 @@ module merge (
     assign release_now = tree_valid[4] & level3_real & room;
     assign winner = level3[2:0];
 
+    assign pop_next = (rst | flush) ? 8'd0 : releasing;
+
+    // Kept apart from the FIFOs' copies, which yosys would otherwise merge into this one
+    (* keep *)
     always @(posedge clk)
-        pop <= (rst | flush) ? 8'd0 : releasing;
+        pop <= pop_next;
 
     // Every result still in the tree was computed before this release, so all of it is thrown away,
     // and so is the key taken in the release cycle.

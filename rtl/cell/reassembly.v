@@ -49,9 +49,10 @@ module reassembly #(
     // The next released descriptor waits here with its sizes worked out, so starting a record
     // depends on registers only and not on the release queue.
 
+    // Each size is one carry chain from the queue word. The record's link words, header
+    // included, are the length in 8-byte words plus two.
     wire [13:0] release_length = release_data[88:75];
-    wire [10:0] release_link_words = release_length[13:3] + {10'd0, |release_length[2:0]};
-    wire [7:0]  release_cells = release_length[13:6] + {7'd0, |release_length[5:0]};
+    wire        release_partial = |release_length[2:0];
 
     reg         next_ready;
     reg [2:0]   new_port;
@@ -85,9 +86,9 @@ module reassembly #(
             new_first <= release_data[74:64];
             new_stamp <= release_data[63:0];
             new_words <= release_length[13:4] + {9'd0, |release_length[3:0]};
-            new_walks <= release_cells - 8'd1;
-            new_upper_last <= ~release_link_words[0];
-            new_record_words <= release_link_words + 11'd2;
+            new_walks <= release_length[13:6] - {7'd0, ~|release_length[5:0]};
+            new_upper_last <= ~(release_length[3] ^ release_partial);
+            new_record_words <= release_length[13:3] + {9'd0, 1'b1, release_partial};
         end
 
     // RECORD STATE
@@ -143,14 +144,17 @@ module reassembly #(
     wire answer = walk_valid & walk_waiting & ~flushing;
     wire answer_good = answer & ~walk_uncorrectable;
     wire [1:0] kept = chain_count - {1'b0, advance};
-    wire [2:0] known = {1'b0, chain_count} + {2'd0, answer_good};
 
+    // The answer enters the walk request at its last gate, and the walk cell is chosen from
+    // registers alone, because both go straight on to the link-table read address. The ring must
+    // hold a cell to walk from and must keep room for the answer of the walk.
     wire walk_first = start & (new_walks != 8'd0);
-    wire walk_on = busy & ~flushing & ~chain_cut & ~(answer & walk_uncorrectable)
-                 & (walks_left != 8'd0) & (~walk_waiting | answer)
-                 & (known != 3'd0) & (known != 3'd3) & ~flush;
+    wire walk_allowed = busy & ~flushing & ~chain_cut & (walks_left != 8'd0) & ~flush;
+    wire walk_room = walk_waiting ? ~walk_uncorrectable & (chain_count != 2'd2)
+                                  : (chain_count != 2'd0) & (chain_count != 2'd3);
+    wire walk_on = walk_allowed & (~walk_waiting | answer) & walk_room;
     assign walk_req = walk_first | walk_on;
-    assign walk_cell = start ? new_first : answer_good ? walk_next : chain[chain_write - 2'd1];
+    assign walk_cell = walk_waiting ? walk_next : busy ? chain[chain_write - 2'd1] : new_first;
     wire walk_taken = walk_req & walk_ready;
 
     always @(posedge clk)

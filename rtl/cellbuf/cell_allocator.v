@@ -221,8 +221,11 @@ module cell_allocator #(
     reg         walker_turn;
     wire        walk_take = walk_req && !walker_turn && !rst;
     wire        walker_read = walker_wants_read && !walk_take;
-    wire        link_read = walk_take || walker_read;
-    wire [10:0] link_read_cell = walk_take ? walk_cell : walker_read_cell;
+    wire        link_read = walk_take || walker_wants_read;
+
+    // The address leaves out the reset, which comes a LUT later than reassembly's request. Nothing
+    // is read in reset, because walk_take is low and the walker waits while restart is high.
+    wire [10:0] link_read_cell = (walk_req && !walker_turn) ? walk_cell : walker_read_cell;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [17:0] link_read_word;                 // [17:16] always zero
     /* verilator lint_on UNUSEDSIGNAL */
@@ -352,6 +355,8 @@ module cell_allocator #(
     reg         reader_waiting;
     reg  [10:0] reader_cell;
     reg  [7:0]  reader_left;
+    reg         reader_above_one;       // reader_left above 1
+    reg         reader_above_two;       // reader_left above 2
     reg  [2:0]  give_entries;
     reg  [10:0] give_queue [0:3];
     reg  [1:0]  give_read;
@@ -366,9 +371,9 @@ module cell_allocator #(
 
     assign walker_read_cell = result_here ? walker_next : reader_cell;
     assign walker_wants_read = !restart && read_room
-                               && (result_here ? (!walker_bad && left_after > 8'd1)
+                               && (result_here ? (!walker_bad && reader_above_two)
                                                : (reader_active && !reader_waiting
-                                                  && reader_left > 8'd1));
+                                                  && reader_above_one));
     assign queue_pop = !restart && !reader_active && queue_entries != 5'd0;
 
     wire [7:0]  lost_cells = (result_here && walker_bad) ? left_after : 8'd0;
@@ -385,6 +390,8 @@ module cell_allocator #(
             reader_waiting <= 1'b0;
             reader_cell <= queue_head[queue_read_pointer];
             reader_left <= queue_count[queue_read_pointer];
+            reader_above_one <= queue_count[queue_read_pointer] > 8'd1;
+            reader_above_two <= queue_count[queue_read_pointer] > 8'd2;
         end else if (result_here) begin
             if (walker_bad || left_after == 8'd0) begin
                 reader_active <= 1'b0;
@@ -392,6 +399,8 @@ module cell_allocator #(
             end else begin
                 reader_cell <= walker_next;
                 reader_left <= left_after;
+                reader_above_one <= reader_above_two;
+                reader_above_two <= reader_left > 8'd3;
                 reader_waiting <= walker_read;
             end
         end else if (final_push) begin

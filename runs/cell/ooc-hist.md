@@ -277,3 +277,164 @@ Seed 1's worst path is the descriptor FIFO's head-free term again: `ports[2].que
 (21,48) through three LUTs of `full_next` to the `head_free` LUT at (99,64) and the enable of
 `head_data`, 8.62 ns with 7.50 ns of routing. In the whole device `cell_clk` meets its target on every
 seed of r15 and r17, so this stays the listed miss of the out-of-context target.
+
+## Fourth attempt: the FIFO head enable from registers
+
+We placed and routed the head's cell core again, then a core with the changes below. None of them
+changes what any port of the cell core does in any cycle. The release-pop change of the third
+attempt, which moved the moment a waiting descriptor enters reassembly, is left out. The commands
+are those of the runs above:
+
+    make cell-ooc CELL_OOC_TAG=r4head                       # 0809b0b, clean tree
+    make cell-ooc CELL_OOC_TAG=r4a CELL_OOC_SEEDS=1         # 0809b0b with the changes below
+    make cell-ooc CELL_OOC_TAG=r4a CELL_OOC_SEEDS="2 3"     # the same RTL, once a core was free
+    python3 tb/unit/cellbuf/ooc_summary.py --freq 120 pnr1.log pnr2.log pnr3.log
+    python3 flow/slack.py --report report<n>.json --routed routed<n>.json --clock clk --count 44000
+
+The changes were in the working tree of 0809b0b for every r4a run, and they are the RTL of the
+commit that adds this section. The load average was 10 to 18 beside other
+simulation and synthesis jobs, and never more than four of these seeds ran at once.
+
+### Cause
+
+Seed 1 of the head fails at 116.05 MHz, as in the release 1.1 run, and seed 3 passes. The worst
+path of both is the enable of the 108 `head_data` registers of a descriptor FIFO. The enable is `head_free & (next_valid | read_stage2
+| empty)`, and `empty` is the 10-bit compare of `count`, shared with `full_next`. Three LUTs of it sit
+at the FIFO (X 21 to 23), and the `head_free` LUT that forms the enable is placed at X 99, among the
+head registers, which spread from X 50 to 114 beside the merge's keys:
+
+    routing  0.72  2.12 Net ports[2].queue.full_next_LUT4_Z_C_LUT4_Z_1_D[0] (21,48) -> (23,49)
+    routing  3.97  6.27 Net ports[2].port_flush_copy.pulse_out_LUT4_D_Z[1] (23,49) -> (99,64)
+    routing  2.16  8.62 Net ports[2].queue.head_free_LUT4_C_Z (99,64) -> (54,64)
+    1.12 ns logic, 7.50 ns routing
+
+flow/slack.py finds 11 failing endpoints of 43,973 on seed 1, all of them in `ports[2].queue`
+`head_data` enables (worst -0.284 ns). Next come the enables of ports 3, 1 and 0 and the link-table
+read enable from `reader_left` (0.298 ns). Seed 3 has the same worst path at 8.02 ns (0.314 ns of
+slack).
+
+### Changes
+
+- Descriptor FIFO head (desc_fifo.v). A new register, `head_fill`, holds `next_valid | read_stage2
+  | (count == 0)`. It is loaded from the next values of those terms (`next_valid_after`,
+  `read_stage1`, `~any_next`), so the head enable `head_load = head_free & head_fill` is one LUT of
+  registers. The push word is taken in the last branch of the head select, because the enable
+  already holds the empty test.
+- Pop copies (merge.v, cell_core.v). Each FIFO takes `pop` from its own `pulse_copy`, fed by the
+  merge's new `pop_next` output, the D input of the merge's `pop`. The merge's register carries a
+  keep attribute, as in the third attempt.
+- Walk request (reassembly.v). `walk_valid` and `walk_uncorrectable` enter at the last gate
+  (`walk_allowed`, `walk_room`), and `walk_cell` is chosen from registers (`walk_waiting`, then
+  `busy`), as in the third attempt. The text that plant R11 edits is kept.
+- Descriptor sizes (reassembly.v). `new_walks`, `new_upper_last` and `new_record_words` are one
+  carry chain or one LUT each from the queue word, as in the third attempt.
+- Allocator (cell_allocator.v). The link-table read address is selected without the reset,
+  `link_read` is `walk_take | walker_wants_read`, and `reader_above_one` and `reader_above_two` are
+  registers loaded with `reader_left`, as in the third attempt.
+
+### Results
+
+| run | tree | seed 1 | seed 2 | seed 3 | LUT4 | CCU2C | FF | EBR |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| r4head | 0809b0b | 116.05 | not routed | 124.70, pass | 17,733 | 2,645 | 20,587 | 112 |
+| r4a | 0809b0b with the changes | 130.16, pass | 120.93, pass | 131.72, pass | 16,923 | 2,647 | 20,605 | 112 |
+
+Figures are MHz against 120 MHz, with LUT4, CCU2C and FF from yosys `stat`, and both cores have 78
+TRELLIS_DPR16X4. `ooc_summary.py` gives PASS on all three r4a logs and exits 0. Router1 took 651 and
+1,252 s on seeds 1 and 3 of the head, and 936, 2,438 and 1,749 s on r4a. Seed 2 of the head was
+stopped after 5,387 s, 4,851 s of them in routing, with 20,115 wires still overused. The same seed
+of the release 1.1 RTL did not route in 8,380 s either. The 18 new flip-flops are the eight pop
+copies, the eight `head_fill` registers and the two walker flags. LUT4 fell by 810, although
+desc_fifo, merge and reassembly synthesized alone change by +3, -14 and -1 LUT4. The third attempt
+saw the same fall, and we did not trace it.
+
+A fourth netlist, r4a with the slot registers of reassembly loaded whenever the slot is free or
+freed (`~next_ready | start`), was started on seed 2 from a copy of the tree. It was stopped after
+1,184 s of routing with 54,109 wires overused, once r4a had passed, and it is not in the tree.
+
+### Paths
+
+The FIFO head enable now has 3.19, 2.58 and 2.69 ns of slack on seeds 1 to 3. The worst path of
+each r4a seed:
+
+| seed | slack | path |
+| --- | --- | --- |
+| 1 | 0.650 ns | `walk_waiting` through `start` and `release_pop` into the `new_stamp` enables |
+| 2 | 0.064 ns | `walk_waiting` through `start`, `walk_req` and `walk_take` into the link-table read enable (CEB) |
+| 3 | 0.741 ns | port 1's `horizon` through the writer's `load_start` carry chain into the `horizon` enables |
+
+Seed 2 passes by 0.064 ns. Its path has seven LUTs and 6.36 ns of routing:
+
+    routing  1.34  1.74 Net reassembly.answer_good_LUT4_Z_D[2] (48,60) -> (52,71)
+    routing  1.43  5.41 Net allocator.walker_turn_LUT4_C_D[1] (52,69) -> (49,60)
+    routing  0.99  8.01 Net allocator.link_read (46,59) -> (49,46)
+    1.91 ns logic, 6.36 ns routing
+
+The link-table address inputs on the same seed follow at 0.247 ns and more. No failing or worst
+path touches the histogram logic.
+
+### Cycle behaviour and tests
+
+No port of the cell core changes in any cycle, so the top-level cases were not run again. Only the
+merge gains a port, `pop_next`, which the pop copies take. Two outputs inside the core change only
+in cycles in which nothing reads them. `walk_cell` differs while `walk_req` is low, and the
+link-table read address differs while the read enable is low in reset.
+
+| check | tree | result |
+| --- | --- | --- |
+| `make lint` | r4a | exit 0, no warning |
+| `make -j4 cell-test` | r4a | 11 testbenches, every one "N passed, 0 failed" (core 21 of 21) |
+| `make -j4 cellbuf-test` | r4a | allocator 2,345,033 passed, 0 failed, with the same 32,446 walks accepted and 3,008 refused once as before, and buffer 146,742, SECDED 282,624 and DP16KD 31,440 passed, 0 failed |
+| `make cell-plant` | r4a | 144 of 146 plants caught, F8 and S4 pass as their listed equivalence says, every named check of the 11 testbenches seen failing ("144 passed, 0 failed", exit 0) |
+| `make cellbuf-plant` | r4a | 22 of 22 planted faults caught |
+| core trace | 0809b0b against r4a | every output of the core and the merge, FIFO, walk, read and free buses compared in each of 315,892 cycles of the core testbench: equal |
+| `make equiv EQUIV_REF=0809b0b` | r4a | fails on every changed file, for the reasons below |
+
+The core trace logs, at every rising edge of the core testbench, every output of `cell_core`, the
+`pop`, head and next buses of all eight FIFOs, the release queue word while it is valid, the walk
+request with `walk_cell` while `walk_req` is high, the walk answer, the buffer read requests, the
+frees, the allocation grants and the link-table read with its address while it is read. The r4a log
+equals the log of 0809b0b. The same log with the third attempt's release pop in reassembly differs
+first at cycle 4,389, in 1,840 of the 315,892 lines, while its testbench still passes 21 of 21.
+
+`make equiv` pairs registers and named wires by name, so it cannot prove these changes alone:
+
+- desc_fifo.v leaves the 108 `head_data` bits unproven, because `head_fill` has no partner.
+- merge.v stops at the new port (`Can't match gate port pop_next_gate to a gold port`).
+- reassembly.v leaves the 11 `walk_cell` bits unproven.
+- cell_core.v leaves 133 bits unproven, all of them outputs of the changed merge or the pop copies.
+- cell_allocator.v stops before the proof, because the gold and gate files both define
+  `ebr_2048x18` (`Re-definition of module`). The target cannot run on this file at any commit.
+
+We proved each file with the same yosys commands (`equiv_make`, `equiv_simple -seq 5`,
+`equiv_status -assert`) on copies in the build folder, after the edits named here, and proved each
+new register by temporal induction with `sat -tempinduct -prove-asserts -verify`. None of these
+scripts is in the repository or in CI.
+
+| file | proof | result | planted fault |
+| --- | --- | --- | --- |
+| desc_fifo.v | `head_fill` equals `next_valid \| read_stage2 \| (count == 0)` after a reset, with the count, full, queued and head invariants, WIDTH 1 and DEPTH_LOG2 9 | induction proven at length 2 | `read_stage1` left out of the load: base case fails at length 6 |
+| desc_fifo.v | the file with `head_fill` a wire of that expression, against 0809b0b | 769 of 769 proven | the wire without `read_stage2`: 108 `head_data` bits unproven |
+| merge.v | the file with `pop_next` an internal wire, against 0809b0b | 2,612 of 2,612 proven | `pop_next` cleared by `rst` only: 8 `pop` bits unproven |
+| reassembly.v | both files with `walk_cell` forced to zero while `walk_req` is low | 1,025 of 1,025 proven | `walk_cell` without the `walk_waiting` choice: 11 bits unproven |
+| cell_allocator.v | `reader_above_one` and `reader_above_two` equal `reader_left > 1` and `> 2` while the reader is active, after a reset | induction proven at length 1 | `reader_above_two` loaded with `reader_left > 2`: induction does not close in 12 steps, proof fails |
+| cell_allocator.v | both files with the address forced to zero while not read, the flags as wires of those compares, `ebr_2048x18` read once as a black box | 668 of 668 proven | the second flag as `reader_left > 1`: `walker_wants_read` unproven |
+
+The pop copies need no proof of their own. Each is a register with the D input of the merge's `pop`
+and no reset or enable, so it equals `pop` in every cycle.
+
+### Not met or not checked
+
+- Seed 2 passes by 0.064 ns on the link-table read enable, seven LUTs from `walk_waiting`, so a
+  later change in the core can move it back over. Taking `start` off that path was not tried.
+- The proofs above ran from scratch scripts outside the repository. `make equiv` itself fails on
+  all five files, and on cell_allocator.v it cannot run at all.
+- The pop copies rest on the argument above and on the core trace. The core trace covers the
+  stimulus of the core testbench only.
+- The whole design was not placed and routed with these changes, and no top-level case, netlist
+  run, coverage run or top-level plant was run. By the proofs and the core trace their results
+  should not change.
+- The allocator's induction uses the two-valued model. With undefined values modelled it did not
+  close in 12 steps. The FIFO's induction closes with them.
+- Seed 2 of the head did not route, so the head has no figure on it.
+- The fall of 810 LUT4 in the flattened core is not traced.

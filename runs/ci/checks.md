@@ -197,7 +197,7 @@ A hung nextpnr used to hold `make pnr` and `make release` for ever. The seed rul
 under `timeout $(NEXTPNR_TIMEOUT)` (4 h, about four times the slowest seed so far), and a stopped
 seed writes `nextpnr exit 124`, so it fails like any other nextpnr error. `make pnr-timeout-plant`
 routes seed 99 of the real floorplanned netlist with a 30 s limit and passes only if the result reads
-`nextpnr exit 124` and the seed's pass rule fails. On the working tree after 11fbe8a it printed
+`nextpnr exit 124` and the seed's pass rule fails. On the tree of 4d5df14 it printed
 `nextpnr exit 124` and passed in 32 s (the netlist already built). Run with the limit disabled
 (`PNR_PLANT_TIMEOUT=0`, the rule as it was before) under an outer 120 s stop, the plant reached no
 result and failed with exit 124 from the outer stop, and its nextpnr went on running until it was

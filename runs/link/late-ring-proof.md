@@ -59,7 +59,7 @@ them.
 
 ## Results
 
-All runs are on commit 9bc2583 with rtl/link/lvds_link.v equal to that of ab7aca2. The working
+All runs are on a tree whose rtl/link and rtl/common equal those of ab7aca2. The working
 tree had the new files of this record and two untracked files of another task in flow/probe/.
 Yosys 0.69, SBY 0.68, yices through `smtbmc`. The machine ran other jobs at load 7 to 11 on 15 cores.
 
