@@ -28,7 +28,8 @@ LANES = [
     ],
     [
         ("planted faults", ["make", "mutation-run", "MUTATION_JOBS=3"]),
-        ("proof of the late staging ring", ["make", "late-ring-proof", "late-ring-proof-plant"]),
+        ("proofs of the link", ["make", "late-ring-proof", "late-ring-proof-plant", "fifo-count-proof",
+                                 "fifo-count-proof-plant"]),
     ],
     [
         ("capture unit tests", ["make", "-j4", "capture-test"]),

@@ -23,12 +23,12 @@ buffer, link start-up sequence and primitive models), the reference model's test
 tests, the testbench edge check with its plants, the pin-file check, the short top-level testbench
 through the real management port with its histograms checked bin for bin, a four-state run of the
 top level in Icarus, synthesis of the whole design with nextpnr packing, the reset levels across
-clocks on that netlist, the proof of the held-flag copy, the proof of the link's late staging ring,
-the frozen pin file and clock plan against release 1.0, the identity rule, the histogram area
-constraint on a small design, a seed stopped by its time limit, the size growth over release 1.0
-with their plants, and the planted-fault table. It ends with `N passed, N failed`, one count a step.
-`bash .ci/run` installs what the tests use (apt packages included) and then runs `make ci`, as CI
-does on a clean checkout.
+clocks on that netlist, the proof of the held-flag copy, the proofs of the link's late staging ring
+and its FIFO count, the frozen pin file and clock plan against release 1.0, the identity rule, the
+histogram area constraint on a small design, a seed stopped by its time limit, the size growth over
+release 1.0 with their plants, and the planted-fault table. It ends with `N passed, N failed`, one
+count a step. `bash .ci/run` installs what the tests use (apt packages included) and then runs `make
+ci`, as CI does on a clean checkout.
 
 ## Other targets
 
@@ -69,6 +69,7 @@ does on a clean checkout.
 | `make ref-ooc` | the reference-clock logic out of context on seeds 1 to 3 at 169 MHz (`REF_OOC_MGMT=1` with the whole management port) |
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
 | `make reset-crossings`, `make reset-crossings-plant` | every load of a reset level or held flag in logic of another clock, on the synthesized netlist, must be an asynchronous set or reset pin or the first flop of a two-flop synchronizer; and its plants (two rewired netlists, two planted RTL changes on a small probe, a missing module and a missing clock pair) |
+| `make fifo-count-proof`, `make fifo-count-proof-plant` | proof with independent clocks that the link's output FIFO count never overstates, covers the shown word and equals the one-cycle decode's count a read edge later, and its plant (the group sums left out) |
 | `make late-ring-proof`, `make late-ring-proof-plant` | proof by k-induction that the link sends the words of the link of 8cdb54a one `link_sclk` cycle later and is otherwise equal, on a shared free output FIFO, and its three plants |
 | `make hold-copy-proof`, `make hold-copy-plant` | proof by induction that the copy of a held flag equals the flag in every cycle, and its plant (the copy reset to the wrong value) |
 | `make equiv EQUIV_FILE=file EQUIV_REF=commit [EQUIV_PARAMS="-set NAME value ..."]`, `make equiv-plant` | one RTL module proved equal in every cycle, register for register, to its source at another commit, at the given parameters (yosys `equiv_simple`, other modules and the device primitives as black boxes, memories mapped), and its plant (a capture-port skip threshold moved by one bit) |
@@ -291,14 +292,24 @@ These are the known issues, each with its reason. None is waived.
    histogram read in the first cycle after a cell reset is the exception and goes over UDP.
 4. **Output FIFO paths.** The link's `in_ready` now comes from staging registers only, the read
    count is one carry chain a term and the write pointer decode spans two read cycles, and no worst
-   path of r21 or r22 runs through the FIFO. The paths behind the r14 and r17 misses were read from names
-   that yosys gives after neighbouring signals, and the r14 and r17 logs are gone, so which of these
-   paths they were is argued from the r18 and r20 logs, not proved. The staged decode has no proof;
-   it rests on an argument, the FIFO and link unit tests and the top-level cases
-   (runs/link/ready-chain.md).
-5. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
+   path of r21 or r22 runs through the FIFO. The paths behind the r14 and r17 misses were read from
+   names that yosys gives after neighbouring signals, and the r14 and r17 logs are gone, so which of
+   these paths they were is argued from the r18 and r20 logs, not proved. The staged decode is now
+   proved at the link's shape with independent clocks: the count never overstates and covers the
+   shown word, with no margin, and equals the one-cycle count of the read edge before less its
+   take. The proof splits its induction into nine steps whose chaining is argued, not checked by a
+   tool, and it covers only a first reset (runs/link/count-stage-proof.md).
+5. **Crossing FIFO after a second reset soon after the first.** The FIFO proof found a trace in
+   which a read reset pulse shorter than a read cycle arrives while both sides are still held from
+   an earlier reset. The read side's wait for the write side's held flag is met by the flag of the
+   earlier reset, so it leaves its hold, copies a write pointer that the write side then clears as it
+   holds again for the pulse, shows that word, and goes on loading rows that were never written. The
+   same trace fails with the one-cycle decode, so the fault is in `unit_hold`, which every crossing
+   FIFO uses. How far apart two resets must be to avoid it was not determined, and no top-level case
+   makes two resets that close (runs/link/count-stage-proof.md, section Against the argument).
+6. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
-6. **Weaknesses found and kept listed:**
+7. **Weaknesses found and kept listed:**
    - A bridge access refused after a time-out could still be performed if the far clock stops
      without a reset and restarts within two far cycles of the time-out.
    - A queued frame dropped by a flush counts in both `FRAMES_QUEUED` and `DROP_FLUSH`, by rule.
