@@ -30,6 +30,7 @@ LANES = [
         ("planted faults", ["make", "mutation-run", "MUTATION_JOBS=3"]),
         ("proofs of the link", ["make", "late-ring-proof", "late-ring-proof-plant", "fifo-count-proof",
                                  "fifo-count-proof-plant"]),
+        ("proofs of the cell core change", ["make", "cell-change-proof", "cell-change-proof-plant"]),
     ],
     [
         ("capture unit tests", ["make", "-j4", "capture-test"]),

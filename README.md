@@ -24,11 +24,11 @@ tests, the testbench edge check with its plants, the pin-file check, the short t
 through the real management port with its histograms checked bin for bin, a four-state run of the
 top level in Icarus, synthesis of the whole design with nextpnr packing, the reset levels across
 clocks on that netlist, the proof of the held-flag copy, the proofs of the link's late staging ring
-and its FIFO count, the frozen pin file and clock plan against release 1.0, the identity rule, the
-histogram area constraint on a small design, a seed stopped by its time limit, the size growth over
-release 1.0 with their plants, and the planted-fault table. It ends with `N passed, N failed`, one
-count a step. `bash .ci/run` installs what the tests use (apt packages included) and then runs `make
-ci`, as CI does on a clean checkout.
+and its FIFO count, the proofs of the cell core change, the frozen pin file and clock plan against
+release 1.0, the identity rule, the histogram area constraint on a small design, a seed stopped by
+its time limit, the size growth over release 1.0 with their plants, and the planted-fault table. It
+ends with `N passed, N failed`, one count a step. `bash .ci/run` installs what the tests use (apt
+packages included) and then runs `make ci`, as CI does on a clean checkout.
 
 ## Other targets
 
@@ -70,6 +70,7 @@ ci`, as CI does on a clean checkout.
 | `make top-plant`, `make top-xbuf-plant` | planted faults of the flow checks, the primitive models and the crossing buffer |
 | `make reset-crossings`, `make reset-crossings-plant` | every load of a reset level or held flag in logic of another clock, on the synthesized netlist, must be an asynchronous set or reset pin or the first flop of a two-flop synchronizer; and its plants (two rewired netlists, two planted RTL changes on a small probe, a missing module and a missing clock pair) |
 | `make fifo-count-proof`, `make fifo-count-proof-plant` | proof with independent clocks that the link's output FIFO count never overstates, covers the shown word and equals the one-cycle decode's count a read edge later, and its plant (the group sums left out) |
+| `make cell-change-proof`, `make cell-change-proof-plant` | the cell core's FIFO head, pop copies, walk request and allocator flags proved equal to the core of 0809b0b in nine proofs, and one plant a proof |
 | `make late-ring-proof`, `make late-ring-proof-plant` | proof by k-induction that the link sends the words of the link of 8cdb54a one `link_sclk` cycle later and is otherwise equal, on a shared free output FIFO, and its three plants |
 | `make hold-copy-proof`, `make hold-copy-plant` | proof by induction that the copy of a held flag equals the flag in every cycle, and its plant (the copy reset to the wrong value) |
 | `make equiv EQUIV_FILE=file EQUIV_REF=commit [EQUIV_PARAMS="-set NAME value ..."]`, `make equiv-plant` | one RTL module proved equal in every cycle, register for register, to its source at another commit, at the given parameters (yosys `equiv_simple`, other modules and the device primitives as black boxes, memories mapped), and its plant (a capture-port skip threshold moved by one bit) |
@@ -359,8 +360,9 @@ These are the known issues, each with its reason. None is waived.
    - Several units exceed the requirements' LUT estimates (table above).
    - The cell core meets 120 MHz out of context on seed 2 by 0.064 ns, on a path of seven LUTs from
      reassembly's `walk_waiting` into the link-table read enable, so a later change in the core
-     can take it back over. Its changes were proved equal file by file with scripts that are not in
-     the repository, and `make equiv` cannot pair their new registers (runs/cell/ooc-hist.md).
+     can take it back over (runs/cell/ooc-hist.md). Its changes are proved equal to the core
+     before them, unit by unit and for the core with its merge, with edits whose lemmas are proved,
+     except that the link table ignores its address while not read (runs/cell/change-proof.md).
    - The held flag of `unit_hold` clears a side through asynchronous reset pins just after a local
      edge; the onward path from that reset to the next edge is not timed by nextpnr, and the
      reset-level check runs on the synthesized netlist, not on each routed seed

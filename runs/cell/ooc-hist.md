@@ -408,8 +408,9 @@ first at cycle 4,389, in 1,840 of the 315,892 lines, while its testbench still p
 
 We proved each file with the same yosys commands (`equiv_make`, `equiv_simple -seq 5`,
 `equiv_status -assert`) on copies in the build folder, after the edits named here, and proved each
-new register by temporal induction with `sat -tempinduct -prove-asserts -verify`. None of these
-scripts is in the repository or in CI.
+new register by temporal induction with `sat -tempinduct -prove-asserts -verify`. These scripts
+were later made into `make cell-change-proof`, which adds the lemma behind the `walk_cell` edit and
+a proof of the whole core with the pop copies (runs/cell/change-proof.md).
 
 | file | proof | result | planted fault |
 | --- | --- | --- | --- |
@@ -427,10 +428,9 @@ and no reset or enable, so it equals `pop` in every cycle.
 
 - Seed 2 passes by 0.064 ns on the link-table read enable, seven LUTs from `walk_waiting`, so a
   later change in the core can move it back over. Taking `start` off that path was not tried.
-- The proofs above ran from scratch scripts outside the repository. `make equiv` itself fails on
-  all five files, and on cell_allocator.v it cannot run at all.
-- The pop copies rest on the argument above and on the core trace. The core trace covers the
-  stimulus of the core testbench only.
+- `make equiv` itself fails on all five files, and on cell_allocator.v it cannot run at all. The
+  proofs are in `make cell-change-proof` (runs/cell/change-proof.md).
+- The core trace covers the stimulus of the core testbench only.
 - The whole design was not placed and routed with these changes, and no top-level case, netlist
   run, coverage run or top-level plant was run. By the proofs and the core trace their results
   should not change.
