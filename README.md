@@ -109,9 +109,9 @@ later, proved against the link before it (runs/link/late-ring.md, runs/link/late
 In the cell core, each descriptor FIFO enables its head from a register and pops from its own copy
 of the merge's pop, and reassembly and the allocator take their walk decisions from registers, with
 no change at any port of the core, so the core meets 120 MHz out of context (runs/cell/ooc-hist.md).
-The RTL was last changed in 855ffad, the cell core. The top-level figures below are from ab7aca2,
-whose place and route (r22) meets every clock on all four seeds; its RTL differs from 855ffad's only
-in the cell core.
+The RTL was last changed in 855ffad, the cell core, and its place and route (r23) meets every clock
+on all four seeds. The build-input commits after it add proofs to CI and change the synthesized
+design only in its `COMMIT` value.
 
 ### Built
 
@@ -173,7 +173,7 @@ in the cell core.
 
 | check | result | run record |
 | --- | --- | --- |
-| top-level cases | 51 of 51 pass on ab7aca2, the head's RTL, with 266,984 checks in 25 min with the build at three cases at a time, as on 8cdb54a: the 46 of the release (259,048 checks on 8681e70 and on bfd8719 as well), four PPS cases and `lost_clock_sfd`; 50 of 50 with 266,570 checks on e39d26a; every register access goes through UDP on the management pins except the cycle-exact reads of Open item 3 | runs/tb/hist-cases.md, runs/capture/pps-second-edge.md, runs/link/late-ring.md |
+| top-level cases | 51 of 51 pass on 855ffad, the head's RTL, with 266,984 checks in 50 min with the build at three cases at a time beside place and route, as on ab7aca2 and 8cdb54a: the 46 of the release (259,048 checks on 8681e70 and on bfd8719 as well), four PPS cases and `lost_clock_sfd`; 50 of 50 with 266,570 checks on e39d26a; every register access goes through UDP on the management pins except the cycle-exact reads of Open item 3 | runs/tb/hist-cases.md, runs/capture/pps-second-edge.md, runs/link/late-ring.md |
 | histograms bin for bin (the fifth far-end check) | every case freezes at least at its end and compares every bin of all 16 histograms and `HIST_FLAGS` with the model, read by `HIST_READ` on the management pins; no histogram undecided in any case | runs/tb/hist-cases.md |
 | histogram cases | line rate with 64-byte frames at +100 and -100 ppm with nine freeze-and-clear writes (every port's length bins equal to its counted frames between snapshots), a jumbo mix with writes during the sweep (ignored by counters and histograms), drops for want of cells and descriptors and a flush, a bin loaded near 2^35 and saturated with the flag read over UDP, a lost clock in mid-frame, a cell reset with a read in its first cycle (refused) and a freeze after it, and a second boundary and a PPS forward step | runs/tb/hist-cases.md |
 | full-length runs, 20 ms | 64- and 65-byte frames at line rate on all eight ports at +/-100 ppm, a jumbo mix, and 66 bursts of eight 9,000-byte frames with short frames behind an earlier jumbo, each with four freezes compared in full (64 of 64 histograms equal a case): every record byte-identical and in order, latency at most 62.9 us, no drop, free count 2,048 after each burst read (42 of 66), on 8681e70 with the same records, checks and latencies as on 2d7cf89 (rtl/ of r13), 463 to 561 s a case | runs/tb/full-length.md |
@@ -199,7 +199,7 @@ in the cell core.
 | RXC after a frame's last byte and after its SFD | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, and is not seen or counted when RXC stops before the first rising edge after its SFD, or 1 to 3 edges after it and stays stopped until the receive reset, measured at the pins by `tb_capture_tail` for 1 to 10 cycles and 0 to 8 edges on 02673d5 (stops held past the receive reset only; a stop of 1 to 3 edges that ends sooner gives `DROP_LOST_CLOCK`, read from the ingress writer and not run); `lost_clock_sfd` (414 checks, passed alone on 02673d5) shows the counters of stops 0 to 5 edges after an SFD | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
 | line coverage of rtl/ | 3,738 of 3,857 lines (96.9%) against 90% over 43 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble`, four PPS cases and `lost_clock_sfd`) on ab7aca2, the head, every unit at 91.4% or more, rtl/link 219 of 224, rtl/time 255 of 255, rtl/hist 194 of 194 and rtl/common 155 of 155; 3,719 of 3,838 over the same cases on 8cdb54a; 3,708 of 3,828 over 42 cases on e39d26a; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
-| netlist smoke test | `short` on the synthesized netlist of ab7aca2, the head: 6,473 passed, 0 failed, as on 8cdb54a, a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md, runs/link/late-ring.md |
+| netlist smoke test | `short` on the synthesized netlist of 855ffad, the head's RTL: 6,473 passed, 0 failed, as on ab7aca2, 8cdb54a, a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md, runs/link/late-ring.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, and 61 of 61 again on a84f533, on 8cdb54a and on ab7aca2, the head, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md, runs/link/late-ring.md |
 | CI | `.ci/run` on a clean clone of 0809b0b (ab7aca2's RTL) with an empty HOME, beside other runs at a load of 13.5: 23 passed, 0 failed, 871 s of steps and 14 min 36 s in all; on 780e422 (8cdb54a's RTL) on an idle machine, 443 s of steps and 7 min 26 s in all | runs/ci/checks.md |
 
@@ -240,16 +240,18 @@ After the release, with the changes named in the status above:
 | r20, a84f533 (read select, ready, read count) | `link_sclk` 141.18 FAIL | every clock | every clock | every clock |
 | r21, 8cdb54a (staged write pointer decode) | every clock | every clock | every clock | `link_sclk` 145.77 FAIL |
 | r22, ab7aca2 (late staging ring) | every clock | every clock | every clock | every clock |
+| r23, 855ffad (cell core head enable and walk decisions) | every clock | every clock | every clock | every clock |
 
 r17 gave `cell_clk` 13% to 15% of margin on every seed (103.28 MHz or more), against 6.4% to 11.3% in
 r16. r20 raised `ref_clk` to 137.44 MHz or more on every seed, with no worst path left in
-`mgmt_regs`. r22 on ab7aca2, the head, gives `link_sclk` 166.28 to 182.88 MHz (9.1% to 20.0% of
-margin, against -4.4% to 6.6% in r21), `ref_clk` 143.20 to 148.74, `cell_clk` 98.06 to 103.49 and
-`mgmt_rx_clk` 186.15 MHz or more; its seed 1 gives `ref_clk` 143.20, `cell_clk` 103.49, `link_sclk`
-178.99 and `mgmt_rx_clk` 193.91 MHz with 49,735 LUT4, 36,477 flip-flops and 135 EBR. The worst
-`link_sclk` path of every r22 seed is the link reset synchronizer's fan-out into the link register
-bridge. Hold, crossings, the histogram area and the frozen plan passed on every seed of the six runs
-(runs/top/pnr-upgrade.md).
+`mgmt_regs`. r22 on ab7aca2 gives `link_sclk` 166.28 to 182.88 MHz (9.1% to 20.0% of margin,
+against -4.4% to 6.6% in r21). r23 on 855ffad, the head's RTL, gives `ref_clk` 131.32 to 144.01,
+`cell_clk` 97.30 to 103.57 (6.4% to 13.3% of margin, as in r22), `link_sclk` 164.02 to 186.39 and
+`mgmt_rx_clk` 178.73 MHz or more; its seed 1 gives `ref_clk` 144.01, `cell_clk` 103.57, `link_sclk`
+164.02 and `mgmt_rx_clk` 182.32 MHz with 49,734 LUT4, 36,495 flip-flops and 135 EBR. The worst
+`cell_clk` paths of r23 start at held flags and resets, and the worst `link_sclk` paths at the link
+reset into the link register bridge. Hold, crossings, the histogram area and the frozen plan passed
+on every seed of the seven runs (runs/top/pnr-upgrade.md).
 
 Utilization by unit (`make utilization` in CI on 19f54bc, rtl/ of 8681e70, LUT-equivalents from a
 synthesis that keeps the hierarchy):
@@ -306,8 +308,14 @@ These are the known issues, each with its reason. None is waived.
    earlier reset, so it leaves its hold, copies a write pointer that the write side then clears as it
    holds again for the pulse, shows that word, and goes on loading rows that were never written. The
    same trace fails with the one-cycle decode, so the fault is in `unit_hold`, which every crossing
-   FIFO uses. How far apart two resets must be to avoid it was not determined, and no top-level case
-   makes two resets that close (runs/link/count-stage-proof.md, section Against the argument).
+   FIFO and crossing buffer uses. For the held flags alone the window is proved: the second reset of
+   a side must start after the second edge of the other clock that follows the end of its first
+   reset, and no later than the third edge of its own clock after the other side leaves its hold.
+   No top-level case makes two resets that close. A fix in which each side answers the other's reset
+   with a flag of its own is proved to close the window for the held flags, but it lets a side
+   leave its hold three to five edges later after a long reset, which loses the management port's
+   first frame after a receive reset (`make mgmt-test` 48 passed, 4 failed), so it is kept as a
+   patch and not applied (runs/link/count-stage-proof.md, runs/top/unit-hold-race.md).
 6. **Planted fault W10** (writer throughput under slow grants) is caught by `make cell-plant`
    through the writer testbench, but not by the writer-rate check (runs/tb/checks.md).
 7. **Weaknesses found and kept listed:**

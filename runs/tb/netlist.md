@@ -250,3 +250,9 @@ again on this binary.
 read count and staged write pointer decode), each beside place and route: 6,473 passed, 0 failed
 on both, 459 s and 399 s of simulation, 18 and 16 min in all, and on 8cdb54a the final freeze's 16
 histograms equal. The histogram plant was not run again on these binaries.
+
+`make tb-netlist` on the netlist of ab7aca2 (the link's late staging ring): 6,473 passed, 0 failed
+(runs/link/late-ring.md). On the netlist of 855ffad (the cell core's FIFO head enable, pop copies
+and walk decisions from registers), beside place and route, the top-level cases and two formal
+runs: 6,473 passed, 0 failed, the final freeze's 16 histograms equal, 1,126 s of simulation and 45
+min in all with the netlist build. The histogram plant was not run again on these binaries.

@@ -375,3 +375,35 @@ The worst `link_sclk` path of every seed is no longer in the link's staging: it 
 synchronizer's fan-out (415 loads) through two or three LUT4 into the link register bridge
 (`reg_bridge.v` lines 202 to 223), read from the routed netlists' source attributes. Seed 1 has 49,735 LUT4, 36,477
 flip-flops and 135 EBR (seed 1 of r21: 49,732 LUT4 and 36,465 flip-flops).
+
+## r23: the cell core's FIFO head enable and walk decisions from registers
+
+Commit 855ffad's RTL: r22's plus the cell core change that meets 120 MHz out of context
+(runs/cell/ooc-hist.md, fourth attempt). The synthesis names commit 855ffad with the dirty bit set,
+because proof files of the next commits lay untracked in flow/probe/ and mk/; they are not read by
+synthesis. `make pnr SEEDS="1 2 3 4" -j4` ran the four seeds side by side, beside `make tb-all`, the
+netlist run and two formal runs, at a load of 10 to 19, in 52 min with the synthesis.
+
+| clock | target | seed 1 (committed) | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| `ref_clk` | 127.00 | 144.01 | 131.32 | 138.26 | 140.83 |
+| `cell_clk` | 91.44 | 103.57 | 97.30 | 101.76 | 103.21 |
+| `link_sclk` | 152.44 | 164.02 | 175.81 | 186.39 | 173.64 |
+| `mgmt_rx_clk` | 125.00 | 182.32 | 178.73 | 209.78 | 201.17 |
+| receive clocks 0 to 7 | 125.00 | 162.15 or more | 154.97 or more | 161.37 or more | 165.78 or more |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings, floorplan, frozen | | 29 of 29, pass, 4 of 4 | the same | the same | the same |
+| histogram bridge, worst net toward ref / cell | | 1.74 / 2.04 ns | 1.65 / 1.98 ns | 1.51 / 2.20 ns | 1.72 / 2.22 ns |
+| time reload toggle, worst | 10.81 ns | 5.74 ns | 5.71 ns | 5.60 ns | 5.67 ns |
+| router1 | | 1,422 s | 1,436 s | 1,501 s | 1,406 s |
+
+Every seed meets every clock. `cell_clk` has 6.4% to 13.3% of margin, against 7.2% to 13.2% in r22,
+so the out-of-context gain does not show in the full device, where the worst `cell_clk` paths now
+start at held flags and resets: a crossing buffer's held flag into a descriptor FIFO (seed 1,
+9.66 ns), a cell reset copy into the cell register bridge (seed 2, 10.28 ns), a crossing buffer's
+output word into its read count (seed 3) and a writer's refused-frame flag into its chain drop
+(seed 4), read from the report summaries. The worst `link_sclk` paths of seeds 1 and 4 are still
+the link reset into the link register bridge (6.10 and 5.76 ns). Seed 1 has 49,734 LUT4, 36,495
+flip-flops and 135 EBR (r22: 49,735 and 36,477); the 18 new flip-flops are the cell core's pop
+copies, FIFO fill flags and walker flags, and the 810 LUT4 that the core lost out of context are
+not lost in the whole design.
