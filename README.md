@@ -182,7 +182,7 @@ design only in its `COMMIT` value.
 | reference-clock logic out of context | 176.77, 181.79 and 171.12 MHz against 169 MHz (a third over 127) on seeds 1 to 3, and with the management port 175.90, 177.78, 174.13 and 178.35 MHz on seeds 1 to 4, after the RX_DELAY write decode was registered; the release 1.1 RTL missed on three of these seven runs (166.44, 168.92, 168.38 MHz) | runs/top/ref-logic-ooc.md |
 | management port out of context | 177.37, 171.17, 170.82 and 176.55 MHz against 169 MHz on seeds 1 to 4 for the port alone, before release 1.1; the whole port with the reference logic as in the row above | runs/top/mgmt-ooc.md, runs/top/ref-logic-ooc.md |
 | cell core out of context with the histograms | 130.16, 120.93 and 131.72 MHz against 120 MHz on seeds 1 to 3 on 855ffad (the fourth attempt), after three attempts that missed; seed 2 by 0.064 ns; the head's core before it 116.05 MHz on seed 1 and not routed on seed 2; release 1.0's core 137.16, 122.77 and 130.24 MHz | runs/cell/ooc-hist.md |
-| size growth over release 1.0 | +3,345 LUT-equivalents (47,007 against release 1.0's 43,662) and +16 EBR (135 against 119), within the 4,360 and 16 allowed, in CI on 19f54bc (rtl/ of 8681e70); the routed TRELLIS_COMB of r15 seed 1, 49,721, is 3,727 above the release run's 45,994 | `make utilization`, runs/top/size-trim.md, runs/top/pnr-upgrade.md |
+| size growth over release 1.0 | +3,454 LUT-equivalents (47,116 against release 1.0's 43,662) and +16 EBR (135 against 119), within the 4,360 and 16 allowed, in CI on f1615df (rtl/ of 855ffad); +3,345 (47,007) on 19f54bc (rtl/ of 8681e70); the routed TRELLIS_COMB of r23 seed 1, 49,734, is 3,740 above the release run's 45,994 | `make utilization`, runs/top/size-trim.md, runs/top/pnr-upgrade.md |
 | frozen pin file and clock plan | the pin file's SHA-256, pin clock frequencies, timing targets, both PLLs' parameters and sites, the edge clock cells and twelve globals equal release 1.0's, before place and route and on every routed seed; each plant fails | runs/top/upgrade-checks.md |
 | histogram area | on every seed of r15 the 3,975 histogram cells inside X 2 to 23, Y 51 to 92 and every base cell outside it, the unit's 16 EBR on 16 of the 18 sites; a cell planted on either side fails the check | runs/top/pnr-upgrade.md |
 | crossings, hold, globals | 29 of 29 crossings inside their bounds on every seed of r15, the histogram bridge on rows of its own (1.71 to 2.05 ns); no hold violation; the twelve clocks on the globals of release 1.0 | runs/top/pnr-upgrade.md |
@@ -200,8 +200,8 @@ design only in its `COMMIT` value.
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
 | line coverage of rtl/ | 3,738 of 3,857 lines (96.9%) against 90% over 43 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble`, four PPS cases and `lost_clock_sfd`) on ab7aca2, the head, every unit at 91.4% or more, rtl/link 219 of 224, rtl/time 255 of 255, rtl/hist 194 of 194 and rtl/common 155 of 155; 3,719 of 3,838 over the same cases on 8cdb54a; 3,708 of 3,828 over 42 cases on e39d26a; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 855ffad, the head's RTL: 6,473 passed, 0 failed, as on ab7aca2, 8cdb54a, a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md, runs/link/late-ring.md |
-| top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, and 61 of 61 again on a84f533, on 8cdb54a and on ab7aca2, the head, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md, runs/link/late-ring.md |
-| CI | `.ci/run` on a clean clone of 0809b0b (ab7aca2's RTL) with an empty HOME, beside other runs at a load of 13.5: 23 passed, 0 failed, 871 s of steps and 14 min 36 s in all; on 780e422 (8cdb54a's RTL) on an idle machine, 443 s of steps and 7 min 26 s in all | runs/ci/checks.md |
+| top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, and 61 of 61 again on a84f533, on 8cdb54a, on ab7aca2 and on 855ffad, the head's RTL, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md, runs/link/late-ring.md |
+| CI | `.ci/run` on a clean clone of f1615df (855ffad's RTL, with the proof steps) with an empty HOME, beside other runs at a load of 15 to 19: 25 passed, 0 failed, 987 s of steps and 16 min 32 s in all; on 780e422 (8cdb54a's RTL) on an idle machine, 443 s of steps and 7 min 26 s in all | runs/ci/checks.md |
 
 ### Place and route of the upgrade
 
@@ -253,23 +253,23 @@ against -4.4% to 6.6% in r21). r23 on 855ffad, the head's RTL, gives `ref_clk` 1
 reset into the link register bridge. Hold, crossings, the histogram area and the frozen plan passed
 on every seed of the seven runs (runs/top/pnr-upgrade.md).
 
-Utilization by unit (`make utilization` in CI on 19f54bc, rtl/ of 8681e70, LUT-equivalents from a
+Utilization by unit (`make utilization` in CI on f1615df, rtl/ of 855ffad, LUT-equivalents from a
 synthesis that keeps the hierarchy):
 
 | unit | LUT | estimate | FF | EBR | estimate |
 | --- | --- | --- | --- | --- | --- |
-| capture port (x8) | 17,600 | 14,400 | 14,848 | 16 | 16 |
+| capture port (x8) | 17,624 | 14,400 | 14,856 | 16 | 16 |
 | cell buffer | 3,169 | 6,500 | 1,731 | 64 | 64 |
-| cell allocator | 721 | 2,500 | 261 | 4 | 6 |
-| descriptor queues and merge | 7,781 | 4,000 | 7,381 | 24 | 16 |
-| reassembly | 614 | 4,500 | 303 | 0 | 8 |
-| LVDS link | 1,255 | 3,000 | 1,655 | 4 | 4 |
-| management port and register bus | 5,683 | 4,500 | 4,366 | 3 | 4 |
-| time base and per-port counters | 5,755 | 3,000 | 4,218 | 4 | 2 |
+| cell allocator | 735 | 2,500 | 263 | 4 | 6 |
+| descriptor queues and merge | 7,789 | 4,000 | 7,389 | 24 | 16 |
+| reassembly | 600 | 4,500 | 303 | 0 | 8 |
+| LVDS link | 1,294 | 3,000 | 1,677 | 4 | 4 |
+| management port and register bus | 5,677 | 4,500 | 4,373 | 3 | 4 |
+| time base and per-port counters | 5,786 | 3,000 | 4,218 | 4 | 2 |
 | flash update | 1,549 | 1,200 | 534 | 0 | 1 |
 | per-port histograms | 2,301 | 4,360 | 1,374 | 16 | 16 |
-| other | 579 | | 775 | 0 | |
-| total | 47,007 | 43,600 | 37,446 | 135 | 121 |
+| other | 592 | | 784 | 0 | |
+| total | 47,116 | 43,600 | 37,502 | 135 | 121 |
 
 The writers' binning is counted with the capture ports, whose group holds the ingress writers.
 

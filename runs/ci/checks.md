@@ -202,3 +202,8 @@ routes seed 99 of the real floorplanned netlist with a 30 s limit and passes onl
 (`PNR_PLANT_TIMEOUT=0`, the rule as it was before) under an outer 120 s stop, the plant reached no
 result and failed with exit 124 from the outer stop, and its nextpnr went on running until it was
 killed by hand. The plant is in CI beside the histogram area probe.
+
+`.ci/run` on a clean clone of f1615df (855ffad's RTL, with the three proof steps: the late staging
+ring, the FIFO count and the cell core change, each with its plants) with an empty HOME, beside
+line coverage and `make tb-plants`: `25 passed, 0 failed`, 987 s of steps and 16 min 32 s in all,
+at a load of 15 to 19.

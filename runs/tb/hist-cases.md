@@ -174,5 +174,7 @@ failed, in 24 min beside place and route (load 10 to 14). `pps_second_edge` pass
 | --- | --- | --- |
 | a84f533 (read select, `in_ready`, read count) | 51 of 51 passed, 24 min beside place and route | 61 of 61 caught, 16 min |
 | 8cdb54a (and the staged write pointer decode) | 51 of 51 passed, 266,984 checks, 23 min beside place and route and the netlist run (load 5 to 9) | 61 of 61 caught, 16 min beside line coverage and a CI run |
+| ab7aca2 (the link's late staging ring) | 51 of 51 passed, 266,984 checks, 25 min with the build | 61 of 61 caught |
+| 855ffad (the cell core's FIFO head enable and walk decisions) | 51 of 51 passed, 266,984 checks, 50 min with the build beside place and route and the netlist run (load 10 to 19) | 61 of 61 caught, 27 min beside line coverage and a CI run |
 
 The check counts of the a84f533 run were not kept, because the next run wrote over its list.
