@@ -198,7 +198,7 @@ design only in its `COMMIT` value.
 | reset levels across clocks | every load of a reset level or held flag in logic of another clock is an asynchronous set or reset pin or the first flop of a two-flop synchronizer, on the synthesized netlist, in CI; 26 rows read as data before the mend, 0 after; each plant caught | runs/top/held-flags.md |
 | RXC after a frame's last byte and after its SFD | a frame is kept when RXC runs 6 cycles after its last byte and dropped (`DROP_LOST_CLOCK`) with 1 to 5, and is not seen or counted when RXC stops before the first rising edge after its SFD, or 1 to 3 edges after it and stays stopped until the receive reset, measured at the pins by `tb_capture_tail` for 1 to 10 cycles and 0 to 8 edges on 02673d5 (stops held past the receive reset only; a stop of 1 to 3 edges that ends sooner gives `DROP_LOST_CLOCK`, read from the ingress writer and not run); `lost_clock_sfd` (414 checks, passed alone on 02673d5) shows the counters of stops 0 to 5 edges after an SFD | runs/capture/lost-clock-tail.md |
 | planted faults | table rows 1, 3 to 13 and 15 caught (rows 11, 12 and 15 in rtl/hist), row 14 listed as equivalent with its reason; every area's own plants caught, the top-level harness's as below | runs/ci/checks.md |
-| line coverage of rtl/ | 3,738 of 3,857 lines (96.9%) against 90% over 43 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble`, four PPS cases and `lost_clock_sfd`) on ab7aca2, the head, every unit at 91.4% or more, rtl/link 219 of 224, rtl/time 255 of 255, rtl/hist 194 of 194 and rtl/common 155 of 155; 3,719 of 3,838 over the same cases on 8cdb54a; 3,708 of 3,828 over 42 cases on e39d26a; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
+| line coverage of rtl/ | 3,747 of 3,866 lines (96.9%) against 90% over 43 cases (release 1.0's 30, the seven `hist_*` cases, `rx_er_preamble`, four PPS cases and `lost_clock_sfd`) on 855ffad, the head's RTL, every unit at 91.4% or more, rtl/link 219 of 224, rtl/time 255 of 255, rtl/hist 194 of 194 and rtl/common 155 of 155; 3,738 of 3,857 on ab7aca2; 3,719 of 3,838 over the same cases on 8cdb54a; 3,708 of 3,828 over 42 cases on e39d26a; 3,665 of 3,813 (96.1%) over 38 cases on 8681e70 | runs/tb/coverage.md |
 | netlist smoke test | `short` on the synthesized netlist of 855ffad, the head's RTL: 6,473 passed, 0 failed, as on ab7aca2, 8cdb54a, a84f533 and e39d26a, the final freeze's 16 histograms read by `HIST_READ` and equal bin for bin, the same count as on 8681e70, where the histogram plant was caught on the same binary | runs/tb/netlist.md, runs/link/late-ring.md |
 | top-level harness plants | `make tb-plants` on 8681e70: 56 of 56 caught; on the RTL of bfd8719 with the PPS cases' five wrong expectations added, 61 of 61, and 61 of 61 again on a84f533, on 8cdb54a, on ab7aca2 and on 855ffad, the head's RTL, three at a time through `tb/top/run_plant.sh`, the count of results compared with the list | runs/tb/hist-cases.md, runs/link/late-ring.md |
 | CI | `.ci/run` on a clean clone of f1615df (855ffad's RTL, with the proof steps) with an empty HOME, beside other runs at a load of 15 to 19: 25 passed, 0 failed, 987 s of steps and 16 min 32 s in all; on 780e422 (8cdb54a's RTL) on an idle machine, 443 s of steps and 7 min 26 s in all | runs/ci/checks.md |

@@ -293,3 +293,26 @@ cycle behind the staging flags, runs/link/late-ring.md), beside three place-and-
 rtl/link gained 19 lines, all hit. It still has five lines not hit, as before: the `CREDIT_GRANT`
 write and its operand in the credit sum (`lvds_link.v` lines 351 and 374 to 378 on ab7aca2), which
 no top-level case writes; the link unit test writes it.
+
+## Head with the cell core change
+
+The same 43-case command at `TB_JOBS=3` on 855ffad's RTL (the cell core's FIFO head enable, pop
+copies and walk decisions from registers), beside `make tb-plants` and a CI run at a load of 15 to
+19: every case passed, 2,582 s of cases and 45 min in all with the coverage build.
+
+| unit | hit | lines | cover |
+| --- | --- | --- | --- |
+| rtl/capture | 235 | 257 | 91.4% |
+| rtl/cell | 765 | 782 | 97.8% |
+| rtl/cellbuf | 271 | 273 | 99.2% |
+| rtl/common | 155 | 155 | 100.0% |
+| rtl/flash | 397 | 413 | 96.1% |
+| rtl/hist | 194 | 194 | 100.0% |
+| rtl/link | 219 | 224 | 97.7% |
+| rtl/mgmt | 964 | 1,017 | 94.7% |
+| rtl/regbus | 198 | 202 | 98.0% |
+| rtl/time | 255 | 255 | 100.0% |
+| rtl/top | 94 | 94 | 100.0% |
+| total | 3,747 | 3,866 | 96.9%, target 90% met |
+
+rtl/cell gained 5 lines and rtl/cellbuf 4, all hit.
